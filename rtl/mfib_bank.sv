@@ -1,0 +1,461 @@
+// Route table bank: probe queue, eight-way bucket read and compare, RPF check, aging memory and memory BIST.
+module mfib_bank (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic test_mode,
+  input  logic [1:0] scan_in,
+  output logic [1:0] scan_out,
+  input  logic wake,
+  input  logic probe_valid,
+  input  logic [1:0] probe_kind,
+  input  logic [5:0] probe_slot,
+  input  logic [11:0] probe_vrf,
+  input  logic [31:0] probe_group,
+  input  logic [31:0] probe_source,
+  input  logic [2:0] probe_gidx,
+  input  logic [2:0] probe_sidx,
+  input  logic [11:0] probe_iif,
+  input  logic [2:0] probe_way,
+  input  logic probe_rpf_fail,
+  output logic resp_valid,
+  output logic [5:0] resp_slot,
+  output logic resp_hit,
+  output logic resp_rpf_fail,
+  output logic resp_parity_error,
+  output logic [2:0] resp_way,
+  output logic [7:0] resp_smask,
+  output logic [31:0] resp_data,
+  output logic resp_credit,
+  input  logic cfg_valid,
+  input  logic [2:0] cfg_op,
+  input  logic [7:0] cfg_index,
+  input  logic [2:0] cfg_way,
+  input  logic [1:0] cfg_word,
+  input  logic [31:0] cfg_wdata,
+  output logic cfg_ack,
+  input  logic bist_start,
+  output logic bist_busy,
+  output logic bist_fail
+);
+
+  import mfib_pkg::*;
+
+  // LOCAL RESET
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= ~rst_n;
+  end
+
+  // INPUT REGISTER
+  // The input register runs on the ungated clock because the root gate opens
+  // only after the wake bit has been registered.
+  logic in_wake;
+  logic in_probe_valid;
+  logic in_cfg_valid;
+  logic in_bist_start;
+  logic probe_clk;
+  logic cfg_clk;
+  logic [1:0] in_kind;
+  logic [5:0] in_slot;
+  logic [11:0] in_vrf;
+  logic [31:0] in_group;
+  logic [31:0] in_source;
+  logic [2:0] in_gidx;
+  logic [2:0] in_sidx;
+  logic [11:0] in_iif;
+  logic [2:0] in_way;
+  logic in_rpf_fail;
+  logic [2:0] in_cfg_op;
+  logic [7:0] in_cfg_index;
+  logic [2:0] in_cfg_way;
+  logic [1:0] in_cfg_word;
+  logic [31:0] in_cfg_wdata;
+
+  // The valid flops take rst_n itself, so that a transfer in the first clock
+  // after the reset is kept. The rest of the bank leaves reset one clock
+  // later, when that transfer is first seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_wake <= 1'b0;
+      in_probe_valid <= 1'b0;
+      in_cfg_valid <= 1'b0;
+      in_bist_start <= 1'b0;
+    end else begin
+      in_wake <= wake;
+      in_probe_valid <= probe_valid;
+      in_cfg_valid <= cfg_valid;
+      in_bist_start <= bist_start;
+    end
+  end
+
+  mfib_icg u_probe_icg (
+    .clk(clk),
+    .enable(probe_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
+    in_kind <= probe_kind;
+    in_slot <= probe_slot;
+    in_vrf <= probe_vrf;
+    in_group <= probe_group;
+    in_source <= probe_source;
+    in_gidx <= probe_gidx;
+    in_sidx <= probe_sidx;
+    in_iif <= probe_iif;
+    in_way <= probe_way;
+    in_rpf_fail <= probe_rpf_fail;
+  end
+
+  // The configuration fields stay in this register until cfg_ack, because
+  // the next operation comes only after it. Later stages read them here.
+  mfib_icg u_cfg_icg (
+    .clk(clk),
+    .enable(cfg_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    in_cfg_op <= cfg_op;
+    in_cfg_index <= cfg_index;
+    in_cfg_way <= cfg_way;
+    in_cfg_word <= cfg_word;
+    in_cfg_wdata <= cfg_wdata;
+  end
+
+  // PROBE RECORD
+  mfib_bank_pkg::probe_t in_probe;
+  logic [7:0] in_bucket;
+
+  mfib_bank_bucket u_bucket (
+    .kind(in_kind),
+    .vrf(in_vrf),
+    .group(in_group),
+    .gidx(in_gidx),
+    .source(in_source),
+    .sidx(in_sidx),
+    .bucket(in_bucket)
+  );
+
+  always_comb begin
+    in_probe.kind = in_kind;
+    in_probe.slot = in_slot;
+    in_probe.vrf = in_vrf;
+    in_probe.group = in_group;
+    in_probe.gidx = in_gidx;
+    in_probe.source = in_source;
+    in_probe.sidx = in_sidx;
+    in_probe.iif = (in_kind == KIND_AGING) ? {8'd0, in_rpf_fail, in_way} : in_iif;
+    in_probe.bucket = in_bucket;
+  end
+
+  // ROOT CLOCK GATE
+  logic bank_clk;
+  logic busy;
+  logic head_valid;
+  logic read_valid;
+  logic compare_valid;
+  logic bist_running;
+
+  assign busy = in_probe_valid
+              | in_cfg_valid
+              | head_valid
+              | read_valid
+              | compare_valid
+              | resp_valid
+              | cfg_ack
+              | resp_credit;
+
+  mfib_icg u_root_icg (
+    .clk(clk),
+    .enable(in_wake | busy | bist_running | in_bist_start),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(bank_clk)
+  );
+
+  // PROBE QUEUE
+  logic push;
+  logic pop;
+  logic queue_full;
+  mfib_bank_pkg::probe_t head_probe;
+
+  mfib_bank_queue u_queue (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .push(push),
+    .push_probe(in_probe),
+    .pop(pop),
+    .head_valid(head_valid),
+    .head_probe(head_probe),
+    .full(queue_full)
+  );
+
+  // ISSUE
+  logic [7:0] table_ce;
+  logic table_we;
+  logic [7:0] table_addr;
+  logic [127:0] staging;
+  logic aging_ren;
+  logic [5:0] aging_raddr;
+  logic read_lookup;
+  logic read_update;
+  logic read_cfg;
+  logic read_table_read;
+  logic read_aging_read;
+  logic read_aging_clear;
+  mfib_bank_pkg::probe_t read_probe;
+
+  mfib_bank_issue u_issue (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_probe_valid(in_probe_valid),
+    .in_probe(in_probe),
+    .in_cfg_valid(in_cfg_valid),
+    .cfg_op(in_cfg_op),
+    .cfg_index(in_cfg_index),
+    .cfg_way(in_cfg_way),
+    .cfg_word(in_cfg_word),
+    .cfg_wdata(in_cfg_wdata),
+    .head_valid(head_valid),
+    .head_probe(head_probe),
+    .push(push),
+    .pop(pop),
+    .table_ce(table_ce),
+    .table_we(table_we),
+    .table_addr(table_addr),
+    .staging(staging),
+    .aging_ren(aging_ren),
+    .aging_raddr(aging_raddr),
+    .read_valid(read_valid),
+    .read_lookup(read_lookup),
+    .read_update(read_update),
+    .read_cfg(read_cfg),
+    .read_table_read(read_table_read),
+    .read_aging_read(read_aging_read),
+    .read_aging_clear(read_aging_clear),
+    .read_probe(read_probe),
+    .credit(resp_credit)
+  );
+
+  // MEMORY BIST
+  logic sp_sel;
+  logic sp_ce;
+  logic sp_we;
+  logic [7:0] sp_addr;
+  logic sp_wbit;
+  logic sp_check;
+  logic sp_expect;
+  logic sp_error;
+  logic rf_sel;
+  logic rf_ren;
+  logic [5:0] rf_raddr;
+  logic rf_wen;
+  logic [5:0] rf_waddr;
+  logic rf_wbit;
+  logic rf_check;
+  logic rf_expect;
+  logic rf_error;
+  logic bist_done;
+
+  mfib_bist #(
+    .SP_ADDR_BITS(8),
+    .RF_ADDR_BITS(6)
+  ) u_bist (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .start(in_bist_start),
+    .busy(bist_running),
+    .done(bist_done),
+    .fail(bist_fail),
+    .sp_sel(sp_sel),
+    .sp_ce(sp_ce),
+    .sp_we(sp_we),
+    .sp_addr(sp_addr),
+    .sp_wbit(sp_wbit),
+    .sp_check(sp_check),
+    .sp_expect(sp_expect),
+    .sp_error(sp_error),
+    .rf_sel(rf_sel),
+    .rf_ren(rf_ren),
+    .rf_raddr(rf_raddr),
+    .rf_wen(rf_wen),
+    .rf_waddr(rf_waddr),
+    .rf_wbit(rf_wbit),
+    .rf_check(rf_check),
+    .rf_expect(rf_expect),
+    .rf_error(rf_error)
+  );
+
+  assign bist_busy = bist_running;
+
+  // TABLE
+  logic [31:0] table_word;
+  logic [7:0] match;
+  logic [7:0] parity_error;
+  logic [7:0] rpf_mismatch;
+  logic [7:0][7:0] smask;
+  logic [7:0][11:0] entry_iif;
+  logic [7:0][19:0] pointer;
+
+  mfib_bank_table u_table (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .ce(table_ce),
+    .we(table_we),
+    .addr(table_addr),
+    .wdata(staging),
+    .lookup(read_lookup),
+    .probe(read_probe),
+    .cfg_way(in_cfg_way),
+    .cfg_word(in_cfg_word),
+    .read_word(table_word),
+    .match(match),
+    .parity_error(parity_error),
+    .rpf_mismatch(rpf_mismatch),
+    .smask(smask),
+    .entry_iif(entry_iif),
+    .pointer(pointer),
+    .bist_sel(sp_sel),
+    .bist_ce(sp_ce),
+    .bist_we(sp_we),
+    .bist_addr(sp_addr),
+    .bist_wbit(sp_wbit),
+    .bist_check(sp_check),
+    .bist_expect(sp_expect),
+    .bist_error(sp_error)
+  );
+
+  // AGING
+  logic [31:0] aging_word;
+  logic set_valid;
+  logic [7:0] set_bucket;
+  logic [2:0] set_way;
+  logic set_rpf_fail;
+  logic clear_valid;
+
+  mfib_bank_aging u_aging (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .ren(aging_ren),
+    .raddr(aging_raddr),
+    .half(in_cfg_word[0]),
+    .read_half(aging_word),
+    .set_valid(set_valid),
+    .set_bucket(set_bucket),
+    .set_way(set_way),
+    .set_rpf_fail(set_rpf_fail),
+    .clear_valid(clear_valid),
+    .clear_word(in_cfg_index[5:0]),
+    .clear_mask(staging[63:0]),
+    .bist_sel(rf_sel),
+    .bist_ren(rf_ren),
+    .bist_raddr(rf_raddr),
+    .bist_wen(rf_wen),
+    .bist_waddr(rf_waddr),
+    .bist_wbit(rf_wbit),
+    .bist_check(rf_check),
+    .bist_expect(rf_expect),
+    .bist_error(rf_error)
+  );
+
+  // RESULT
+  mfib_bank_result u_result (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .read_valid(read_valid),
+    .read_lookup(read_lookup),
+    .read_update(read_update),
+    .read_cfg(read_cfg),
+    .read_table_read(read_table_read),
+    .read_aging_read(read_aging_read),
+    .read_aging_clear(read_aging_clear),
+    .read_probe(read_probe),
+    .table_word(table_word),
+    .aging_word(aging_word),
+    .match(match),
+    .parity_error(parity_error),
+    .rpf_mismatch(rpf_mismatch),
+    .smask(smask),
+    .entry_iif(entry_iif),
+    .pointer(pointer),
+    .compare_valid(compare_valid),
+    .set_valid(set_valid),
+    .set_bucket(set_bucket),
+    .set_way(set_way),
+    .set_rpf_fail(set_rpf_fail),
+    .clear_valid(clear_valid),
+    .resp_valid(resp_valid),
+    .resp_slot(resp_slot),
+    .resp_hit(resp_hit),
+    .resp_rpf_fail(resp_rpf_fail),
+    .resp_parity_error(resp_parity_error),
+    .resp_way(resp_way),
+    .resp_smask(resp_smask),
+    .resp_data(resp_data),
+    .cfg_ack(cfg_ack)
+  );
+
+  // SCAN
+  assign scan_out = '0;
+
+  // ASSERTIONS
+  logic [7:0] table_enable;
+  logic aging_read_enable;
+  logic aging_write_enable;
+  logic any_macro_enable;
+
+  assign table_enable = sp_sel ? {8{sp_ce}} : table_ce;
+  assign aging_read_enable = rf_sel ? rf_ren : aging_ren;
+  assign aging_write_enable = rf_sel ? rf_wen : (set_valid | clear_valid);
+  assign any_macro_enable = (|table_enable) | aging_read_enable | aging_write_enable;
+
+  // table enables need work
+  assert property (@(posedge clk) disable iff (rst)
+    (|table_ce) |-> (in_cfg_valid && (in_cfg_op == CFG_TABLE_WRITE || in_cfg_op == CFG_TABLE_READ))
+                 || (!in_cfg_valid && (head_valid || in_probe_valid)));
+
+  // aging enables need work
+  assert property (@(posedge clk) disable iff (rst)
+    aging_ren |-> in_cfg_valid && in_cfg_op == CFG_AGING_READ);
+
+  assert property (@(posedge clk) disable iff (rst)
+    (set_valid || clear_valid) |-> compare_valid);
+
+  assert property (@(posedge clk) disable iff (rst)
+    !(set_valid && clear_valid));
+
+  // BIST enables while running
+  assert property (@(posedge clk) disable iff (rst)
+    (sp_ce || rf_ren || rf_wen) |-> bist_running);
+
+  // no enables at idle
+  assert property (@(posedge clk) disable iff (rst)
+    !(in_wake || busy || bist_running || in_bist_start) |-> !any_macro_enable);
+
+  // queue never overflows
+  assert property (@(posedge clk) disable iff (rst)
+    !(push && queue_full && !pop));
+
+  assert property (@(posedge clk) disable iff (rst)
+    !(resp_valid && cfg_ack));
+
+  // no requests during BIST
+  assert property (@(posedge clk) disable iff (rst)
+    bist_running |-> !in_probe_valid && !in_cfg_valid);
+
+endmodule
