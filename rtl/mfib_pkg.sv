@@ -8,7 +8,7 @@ package mfib_pkg;
   localparam int CANDIDATES = 8;
   localparam int WAYS = 8;
   localparam int MAX_PROBES = 6;
-  localparam int BANK_QUEUE_DEPTH = 16;
+  localparam int BANK_QUEUE_DEPTH = 24;
   localparam int SCAN_CHAINS = 12;
   localparam int BANK_SCAN_CHAINS = 2;
 

@@ -1,0 +1,93 @@
+// Request port register and the slot credits that decide req_ready.
+module mfib_ingress (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic hold,                  // memory BIST waiting or running
+  input  logic slot_release,
+
+  input  logic req_valid,
+  output logic req_ready,
+  input  logic [11:0] req_vrf,
+  input  logic [31:0] req_group,
+  input  logic [31:0] req_source,
+  input  logic [11:0] req_iif,
+  input  logic [15:0] req_tag,
+
+  output logic in_valid,
+  output logic [11:0] in_vrf,
+  output logic [31:0] in_group,
+  output logic [31:0] in_source,
+  output logic [11:0] in_iif,
+  output logic [15:0] in_tag
+);
+
+  localparam logic [6:0] ALL_SLOTS = 7'd64;
+
+  logic port_valid;
+  logic ready_seen;
+  logic port_clk;
+  logic [6:0] credits;
+  logic [6:0] credits_next;
+  logic ready_next;
+
+  // PORT REGISTER
+  // The port flops take the pins with no reset or logic ahead, so accept is formed behind them.
+  always_ff @(posedge clk) begin
+    port_valid <= req_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= req_ready;
+    end
+  end
+
+  mfib_icg u_port_icg (
+    .clk(clk),
+    .enable(req_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    in_vrf <= req_vrf;
+    in_group <= req_group;
+    in_source <= req_source;
+    in_iif <= req_iif;
+    in_tag <= req_tag;
+  end
+
+  assign in_valid = port_valid & ready_seen;
+
+  // SLOT CREDITS
+  assign credits_next = credits - {6'd0, in_valid} + {6'd0, slot_release};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= ALL_SLOTS;
+    end else begin
+      credits <= credits_next;
+    end
+  end
+
+  // READY
+  // Ready for the next clock assumes that this clock's offer is taken, because req_valid is seen only behind its flop.
+  assign ready_next = ~hold & (credits_next > {6'd0, req_ready});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= ready_next;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) credits <= ALL_SLOTS);
+  assert property (@(posedge clk) disable iff (rst) in_valid |-> credits != 7'd0);
+
+endmodule
