@@ -158,7 +158,7 @@ own domain, so assertion and release are seen a few clocks late.
      - Clears every lookup in flight, the result credit count, the filter
        hit and probe pipelines, the bank queues and the prefix length
        registers. Lookups in flight are lost and their results are never
-       sent. ``req_ready`` and ``res_valid`` are low from the third
+       sent. ``req_ready`` and ``res_valid`` are low from the fifth
        ``clk`` edge after ``rst_n`` falls until the reset has ended.
        While the core is in reset, every APB access to a core register
        completes at once with ``pslverr`` = 1 and no effect, and an
@@ -279,7 +279,7 @@ is enabled and passes its filter:
    ``(vrf, gm[g], g, sm[s], s)``. The first hit resolves the lookup as an
    (S,G) hit.
 3. A group hit with no (S,G) hit among its source candidates resolves the
-   lookup as a (*,G) hit with the group entry. Shorter group candidates are
+   lookup as a (\*,G) hit with the group entry. Shorter group candidates are
    not probed.
 4. With no group hit, the lookup resolves as no route. A lookup with no
    group candidate resolves as no route without a probe.
@@ -296,7 +296,7 @@ should not install duplicates.
 RPF check
 ~~~~~~~~~
 
-For a (S,G) or (*,G) hit the result carries the matched entry's pointer and
+For a (S,G) or (\*,G) hit the result carries the matched entry's pointer and
 expected interface, and the RPF fail bit is set when ``req_iif`` differs
 from the expected interface. The RPF fail bit is only a report: the result
 is sent in every case.
@@ -311,7 +311,7 @@ Result status
    * - Bits
      - Meaning
    * - ``[1:0]``
-     - 0: no route, 1: (*,G) hit, 2: (S,G) hit, 3: slow path
+     - 0: no route, 1: (\*,G) hit, 2: (S,G) hit, 3: slow path
    * - ``[2]``
      - RPF fail (hits only)
    * - ``[3]``
@@ -327,7 +327,7 @@ They are set when the entry decides a lookup's result:
 
 * an (S,G) hit sets the hit bit of that (S,G) entry, and its RPF-fail bit
   when the RPF check failed;
-* a (*,G) result sets the bits of the group entry in the same way. The
+* a (\*,G) result sets the bits of the group entry in the same way. The
   block sends the group entry's bank a separate aging update for this, after
   the lookup has resolved. A group probe that leads to an (S,G) hit, to the
   slow path or to a parity error sets no bit.

@@ -1,0 +1,890 @@
+Heiferix-MFIB specification
+===========================
+
+Heiferix-MFIB is the multicast (S,G) route lookup of one 800 Gb/s pipe. It
+takes one request a clock at 1.190 GHz (0.840 ns), screens sixteen masked
+prefix candidates with blocked Bloom filters, probes a four-bank hash table
+from a sequencer that holds 64 lookups, checks the incoming interface against
+the entry's expected RPF interface and returns a 52-bit result in request
+order on a credit link. One lookup a clock is one 84-byte minimum frame at
+800 Gb/s. The kit is ASAP7.
+
+What is seen at the ports and in the registers is specified in the Interface
+specification. This document is the plan behind it. Its figures are derived
+from the plan and the kit's data, and none of them rests on a run yet. Figures
+that a later run sets are marked as pending, and the note names the run
+record.
+
+Levels, clocks and modes
+------------------------
+
+We harden the bank once and place it four times inside one hardened top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level
+     - ``mfib``
+   * - Bank partition
+     - ``mfib_bank``, instances ``u_bank0`` to ``u_bank3``
+   * - Core clock
+     - ``clk``, 0.840 ns in ``func``
+   * - APB clock
+     - ``pclk``, 10.0 ns, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n`` (core) and ``presetn`` (APB), active low
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10.0 ns, ``scan_en`` = 1
+       and ``test_mode`` = 1
+
+The partition has only ``clk``. Flops take a synchronous reset from their
+domain's reset synchronizer, so each maps to a plain D flop that has
+a scan twin. The clocks must run during reset.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. The backward
+signals of each link take their direction's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - Request and ``res_credit`` inputs
+     - ``clk``
+     - 340 ps
+   * - Result and ``req_ready`` outputs
+     - ``clk``
+     - 420 ps
+   * - APB inputs and outputs
+     - ``pclk``
+     - 5 ns each way
+
+Uncertainty is 25 ps for setup and 8 ps for hold on both clocks. Timing is
+signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF (0.77 V,
+0 C).
+
+Data flow
+---------
+
+A lookup passes the units below in this order. A heading gives the clocks
+that its unit takes, at the farthest bank with no contention, where they are
+fixed by the unit alone.
+
+Ingress (top, west)
+~~~~~~~~~~~~~~~~~~~
+
+* The request is registered at the port with no logic ahead of the flops.
+* ``req_ready`` comes straight from a flop. It is driven by a slot credit
+  counter that starts at 64, loses one at each accept and gains one for each
+  slot freed at retire. Reset and a running BIST hold it low.
+
+Mask and hash (top, 2 clocks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The key is registered again in several copies and buffered as a tree,
+  because it fans out to 16 hash trees.
+* Eight group candidates and eight source candidates are masked with the
+  length registers (see Interface, Prefix candidates).
+* ``FG`` and ``FS`` give each candidate its filter word and three bit
+  positions. ``BG`` and ``BS`` give its 2-bit bank part. The (S,G) bank is
+  the XOR of the group part and the source part, so it is known from stored
+  parts without another hash.
+* Group and source parts use different matrices for each field, VRF
+  included, so (S,G) placement does not depend on G XOR S alone. The matrices
+  are listed in Interface, Hash matrices.
+* The hash outputs are registered. The bucket is not computed here: the bank
+  computes it with ``HB`` from the masked key it receives.
+
+Bloom filters (top, 2 clocks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sixteen ``fakeram_256x64``, one per candidate. Each lookup reads one word of
+  each filter whose candidate is enabled and tests three bits of it.
+* A software access to a filter word takes that macro's cycle. The lookup
+  that meets it treats that filter as passing, which costs a probe at most
+  and never stalls ingress.
+
+Sequencer (top)
+~~~~~~~~~~~~~~~
+
+The sequencer holds 64 lookups in slots that are allocated and retired in
+order. It is the hardest unit and sets the decision-clock timing.
+
+* Each bank has its own copy of the keys (VRF, group, source, iif, 88 bits)
+  in two ``fakeregfile_64x64``, so the four issue ports can read keys in the
+  same clock. The ninth register file holds the tag, written at allocation
+  and read at retire, so it sees one write and one read a clock.
+* Each slot keeps its outcome (pointer, expected iif and status, 36 bits) in
+  registers, written by the four return ports. Outcomes can finish up
+  to four a clock, which one write port could not take. Retire joins tag and
+  outcome.
+* Per-slot state in registers: candidate filter bits, bank parts, probe
+  count, state and outcome.
+* Each bank issue port picks the oldest ready slot that wants its bank, and
+  sends only with a credit for that bank's queue.
+* The first probe goes to the first group candidate that passes its filter,
+  with the key taken from the pipeline register and no key read. Later keys
+  are read from the bank's key copy, and the register file's read data goes
+  onto the link as the launch stage.
+* The probe order follows Interface, Probe order. While a probe is out, the
+  slot's next bank for a miss is precomputed, and a returning slot is offered
+  to that bank's issue port in the decision clock, so the key read address is
+  registered at the end of that clock.
+* A lookup that resolves as (\*,G) sends an aging update to the group entry's
+  bank (see Interface, Aging). The update goes through that bank's issue port
+  and queue like a probe and takes a credit, but gets no response. The slot is
+  freed only after its update has been issued, because the update reads the
+  key from the slot's key copy.
+
+Bank links (top, band)
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Outbound per bank: the probe or aging update (107 bits), a wake bit, the
+  configuration valid, reset and two scan inputs. The configuration bus (48
+  bits), BIST start, ``scan_en`` and ``test_mode`` are shared by the four
+  banks.
+* Return per bank: the response with its credit (54 bits), configuration
+  acknowledge, BIST busy and fail, and two scan outputs.
+* Banks 2 and 3 have one relay stage each way, placed in the band. The wake
+  bit is relayed with the same delay. Banks 0 and 1 have none.
+* The wake bit runs one clock ahead of each probe or configuration access and
+  opens the bank's root clock gate (see `Clock gating`_).
+
+Bank partition
+~~~~~~~~~~~~~~
+
+Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
+``fakeram_256x128``, and the aging bits of its 2,048 entries in one
+``fakeregfile_64x64`` (4 buckets x 8 ways x 2 bits a word).
+
+* The input register is always clocked and takes the wake bit with the probe.
+* ``HB`` gives the bucket from the masked key. When the probe queue is empty,
+  the input register addresses the macros directly. Otherwise the probe waits
+  in the queue of depth ``BANK_QUEUE_DEPTH``.
+* All eight ways are read at one bucket address. Eight masked compares and the
+  parity check work on the 1,024-bit read, followed by way select (lowest way
+  wins), RPF compare and the output register.
+* A dequeue returns a credit.
+* An (S,G) hit sets its entry's aging bits by a masked write, so a hit needs
+  no read-modify-write. An aging update sets the bits of the group entry that
+  it names. A group probe sets nothing, and a parity error sets nothing.
+* Table writes and reads, aging reads and aging clears come over the
+  configuration bus. A table entry is loaded 32 bits at a time into a 128-bit
+  staging register and written from it in one macro cycle. An aging clear is
+  a masked write with its mask from the staging register. There is no read and
+  clear. When a set and a clear meet in one clock, they are merged into one
+  masked write in which the clear wins.
+* A BIST controller in the bank tests its nine macros.
+
+The partition's ports are given below, in the order of the RTL. Inputs are
+sampled at ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, taken by the root clock gate and the input register.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, already synchronized at the top.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     - 1
+     - Holds the macro enables low.
+   * - ``scan_in``
+     - in
+     - 2
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 2
+     - Scan chain outputs. Tied low in RTL and connected when the chains are
+       stitched.
+   * - ``wake``
+     - in
+     - 1
+     - High in the clock before any clock with ``probe_valid`` or
+       ``cfg_valid``.
+   * - ``probe_valid``
+     - in
+     - 1
+     - A probe or aging update in this clock. Sent only with a credit.
+   * - ``probe_kind``
+     - in
+     - 2
+     - Group probe, (S,G) probe or aging update.
+   * - ``probe_slot``
+     - in
+     - 6
+     - Sequencer slot, returned with the response.
+   * - ``probe_vrf``
+     - in
+     - 12
+     - VRF.
+   * - ``probe_group``
+     - in
+     - 32
+     - Masked group address.
+   * - ``probe_source``
+     - in
+     - 32
+     - Masked source address, 0 for group probes and aging updates.
+   * - ``probe_gidx``
+     - in
+     - 3
+     - Group candidate index.
+   * - ``probe_sidx``
+     - in
+     - 3
+     - Source candidate index, 0 for group probes and aging updates.
+   * - ``probe_iif``
+     - in
+     - 12
+     - Request's incoming interface, for the RPF compare.
+   * - ``probe_way``
+     - in
+     - 3
+     - Way of the group entry (aging updates only).
+   * - ``probe_rpf_fail``
+     - in
+     - 1
+     - RPF result of the (\*,G) lookup (aging updates only).
+   * - ``resp_valid``
+     - out
+     - 1
+     - Probe response. None for aging updates.
+   * - ``resp_slot``
+     - out
+     - 6
+     - Slot of the probe.
+   * - ``resp_hit``
+     - out
+     - 1
+     - An entry matched.
+   * - ``resp_rpf_fail``
+     - out
+     - 1
+     - Hit, and ``probe_iif`` differs from the entry's interface.
+   * - ``resp_parity_error``
+     - out
+     - 1
+     - One of the eight ways read fails even parity.
+   * - ``resp_way``
+     - out
+     - 3
+     - Lowest matching way.
+   * - ``resp_smask``
+     - out
+     - 8
+     - ``smask`` of a matching group entry.
+   * - ``resp_data``
+     - out
+     - 32
+     - Probe: entry interface and pointer. Configuration read: read data.
+   * - ``resp_credit``
+     - out
+     - 1
+     - One queue entry freed.
+   * - ``cfg_valid``
+     - in
+     - 1
+     - One configuration operation. The next comes only after ``cfg_ack``.
+   * - ``cfg_op``
+     - in
+     - 3
+     - Load staging word, table write, table read, aging read or aging
+       clear.
+   * - ``cfg_index``
+     - in
+     - 8
+     - Bucket, or aging word (0 to 63).
+   * - ``cfg_way``
+     - in
+     - 3
+     - Way for table operations.
+   * - ``cfg_word``
+     - in
+     - 2
+     - Staging word to load, table word to read, or aging half (bit 0).
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Data for a staging word load.
+   * - ``cfg_ack``
+     - out
+     - 1
+     - Operation done. Read data is on ``resp_data`` in the same clock, which
+       never carries a response then.
+   * - ``bist_start``
+     - in
+     - 1
+     - Starts the bank's BIST (one-clock pulse).
+   * - ``bist_busy``
+     - out
+     - 1
+     - BIST running. It holds the root clock gate open.
+   * - ``bist_fail``
+     - out
+     - 1
+     - A fault was found, held until the next start.
+
+That is 164 input and 59 output pins, all on the south edge.
+
+Egress (top)
+~~~~~~~~~~~~
+
+* Retire is in order at the head of the slot ring. The result credit counter
+  sits beside it, so retire sends only with a credit. A credit pulse that
+  arrives in the retire clock counts in that clock.
+* Two relays carry the result along the band to the output register at the
+  east edge. ``res_credit`` is registered at the east edge and two relays
+  bring the pulses back west.
+
+Control (top, west)
+~~~~~~~~~~~~~~~~~~~
+
+* The APB bridge runs on ``pclk`` and holds ``ID``, ``STATUS`` and the DATA
+  registers. Core registers are reached by a four-phase request and
+  acknowledge handshake into ``clk``, with address, write flag and data held
+  stable while the request is up.
+* A core-in-reset flag, taken from ``rst_n`` through a ``pclk`` synchronizer,
+  ends each core access at once with ``pslverr`` = 1 while ``rst_n`` is
+  asserted, and aborts a pending handshake when it sets.
+* On the core side the configuration unit holds the length registers, runs
+  ``COMMAND`` on the filters and on the banks' configuration bus, and starts
+  the BIST and collects its status. For the BIST it holds ingress and waits
+  until no lookup is in flight.
+
+Cycle budget
+------------
+
+Latency is counted in ``clk`` edges, from the edge that accepts the request
+to the edge that loads its result into the output register, so that
+``res_valid`` is high right after it. The bench measures it on a lookup of
+two probes, both at bank 3, with no other traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Step
+     - Clocks
+     - Edge after accept
+   * - Ingress register to hash register
+     - 2
+     - 2
+   * - Filter read and bit test
+     - 2
+     - 4
+   * - Allocate, launch first probe from the pipeline register
+     - 1
+     - 5
+   * - First probe loop
+     - 8
+     - 13
+   * - Key read and second launch
+     - 1
+     - 14
+   * - Second probe loop
+     - 8
+     - 22
+   * - Outcome register, retire with tag read, two relays, output register
+     - 5
+     - 27
+
+The latency is 27 against a limit of 32, a margin of 5 clocks.
+
+The probe loop at bank 3 counts edges after the launch: relay (1), bank input
+register (2), macro read from an empty queue (3), compare register (4), bank
+output register (5), relay (6), head capture (7) and decision, which
+registers the next key read address (8). With the key read the round trip,
+from one launch to the next launch of the same lookup, is 9 clocks, which is
+the limit. Banks 0 and 1 have no relays and take 7. The bench measures the
+round trip as the added latency of a third probe at bank 3.
+
+Two timing points follow from this pipeline:
+
+* The decision clock was estimated at about 940 ps in RVT when the next bank
+  was chosen in it. With the next bank precomputed while the probe is out,
+  the decision only offers the slot to that bank's issue port. LVT is used on
+  this path where it is needed.
+* The key file's read data is the launch stage, so the first link segment
+  starts at the macro's clock-to-output time (about 0.22 ns in its model).
+  The key files are placed at the head's east side, nearest the band.
+
+Sizes and margins
+-----------------
+
+Slots
+~~~~~
+
+A slot credit is taken at accept and returned at retire. A lookup of six
+probes at bank 3 decides its sixth probe at edge 5 + 5 x 9 + 8 = 58 and
+retires about two clocks later, so it holds a slot credit for about 60 clocks,
+56 of them in the sequencer. At one lookup a clock, 64 slots leave about 4
+clocks for such a lookup to wait at the issue ports over its six grants before
+in-order retire stalls ingress. Without the six-probe limit (Design review,
+R4) a lookup could hold a slot for 128 clocks.
+
+Bank queue and its credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At bank 3 a credit taken at issue (edge 0) is back at the issue port after
+the relay (1), input register (2), dequeue into the macro read (3), bank
+output register (4), relay (5) and head capture (6), and can be spent at edge
+7. Banks 0 and 1 take 5. An issue port sends at most one probe a clock and the
+bank serves one a clock, so a queue of 7 covers the loop, and the queue fills
+beyond the loop only while other accesses take the bank's macros.
+
+Those accesses are few. Each command needs at least one core register write,
+which crosses into ``clk`` and back, and takes the bank for one clock, so at
+the APB's peak rate a bank loses about 1% of its clocks (see Throughput model,
+APB command rate). Aging updates, at most one per lookup, travel as bank
+messages too. By this pipeline the queue does not limit throughput from a
+depth of 8 up, which differs from the architects' statement that depth 8
+holds full rate only to about 2.0 probes per lookup.
+
+The throughput model measures the highest probes per lookup at full rate for
+depths 8, 16 and 24, with commands at the APB's peak rate and with aging
+updates counted as bank messages. Its figures, and the difference from the
+architects' statement, are recorded in Throughput model, Results and Queue
+depth and the stated limit. It finds the three depths alike, and the limit set
+by the slot margin above and the workload's probe-count mix.
+
+The depth is then chosen within 8 to 24, nearest the planned cell count of
+the bank. We plan 16.
+
+.. note::
+
+   Pending. ``BANK_QUEUE_DEPTH`` and the bank's cell count at that depth are
+   set from the run record of the bank's trial synthesis.
+
+Result credit loop
+~~~~~~~~~~~~~~~~~~
+
+A credit spent at retire (edge 0) gives ``res_valid`` after two relays and the
+output register (edge 3). The receiver samples it at edge 4 and, freeing the
+buffer in the next clock, pulses ``res_credit``, which the east register
+samples at edge 5. Two relays bring it to retire in the clock before edge 8,
+where it counts at once. The loop is 8 clocks, so the receiver needs 8
+buffers for one result a clock. If retire could spend a credit only a clock
+after it arrived, the loop would be 9. The receiver's rules are in
+Interface, Result interface.
+
+Band wires
+~~~~~~~~~~
+
+From the partition's ports, each bank needs 171 private wires in the band
+(probe 107, wake, configuration valid, reset, two scan inputs, and 59 back).
+The shared configuration bus and test and BIST signals add 51, and the result
+path 54 (53 east and ``res_credit`` west). At the band's west end, where all
+four links pass, that is 4 x 171 + 51 + 54 = 789 wires. A private
+configuration bus per bank would raise it to 933, so the bus is shared.
+
+The band routes east and west on M2, M4 and M6. Taking a quarter of M2 (25.9
+tracks per um, also used by the relay cells) and 60% of M4 (20.8 per um) and
+M6 (15.6 per um) gives 28.4 wires per um, so 789 wires need 28 um. We plan
+the band 30 um tall. The count falls eastward, to 495 past the relays at
+bank 1's east end, where banks 2 and 3 each get a relayed copy of the bus, and
+to 276 past bank 2.
+
+Pins
+~~~~
+
+* Bank: 223 signal pins on its south edge, 230 um long. On M5, at 0.048 um
+  pitch, the edge has about 4,800 tracks, so pins are placed over the band
+  wires they connect to, not packed.
+* Top, west edge: request 106, APB 85, clocks and resets 4, test 26, in all
+  221 on 145 um. Top, east edge: 54. The long edges have no pins.
+
+Memories
+--------
+
+The block has 61 macros, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 8 10 40
+
+   * - Macro
+     - Size (um)
+     - Level
+     - Count
+     - Use
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - top
+     - 16
+     - Bloom filters
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - top
+     - 9
+     - key copies (8), result tags (1)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - bank
+     - 8 x 4
+     - table ways
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - bank
+     - 1 x 4
+     - aging bits
+
+* The kit's model of ``fakeregfile_64x64`` has the wrong ports and the
+  ``fakeram`` models OR their writes into the word, so the project writes
+  simulation models for all three. The register file is 1R1W with a bit
+  write mask, and a read of the word being written returns the old word.
+* A macro's enable is asserted only in a clock that carries a read or write
+  for it, and its clock is gated by the same condition. No macro is enabled
+  at idle. A bank's macros are enabled only in clocks that carry a probe,
+  aging update or configuration access for that bank. Assertions in the RTL
+  check both rules.
+* ``test_mode`` holds the macro enables low.
+* The macros' timing views are typical only. Timing through them carries the
+  10% derate for a typical-only view, and figures that rest on them are
+  estimates.
+* Each level has a March BIST controller, one at the top and one in each
+  bank, started over APB. It covers all 61 macros and ends by writing 0 to
+  each word. It must pass in simulation of the final netlist.
+
+Clocking
+--------
+
+Clock gating
+~~~~~~~~~~~~
+
+All clock gates are one ICG wrapper. Its test enable is ``scan_en``, and the
+domain's synchronized reset is ORed into its enable, so gated flops see
+edges during reset.
+
+* Each bank has a root gate at its clock pin. Its enable is the OR of:
+
+  * the wake bit in the input register,
+  * the bank's busy term: input register valid, queue not empty, any
+    pipeline stage valid, output register valid, a pending aging write or a
+    pending credit,
+  * a configuration access,
+  * BIST busy,
+  * reset.
+
+* The wake bit gives the root gate a clock of notice, because the gate sits
+  at the clock pin, ahead of the bank's insertion delay. A probe to an idle
+  bank must clock its way through all stages to the output register, which
+  the busy term keeps open after the wake has passed (Design review,
+  R2).
+* Each sequencer slot, pipeline stage and queue entry has a gate of its
+  own, enabled by its load condition.
+* The flops left ungated are the bank input registers with their wake bit,
+  the valid bits of relays, the reset and clock-crossing synchronizers, and
+  the east credit register. The bank input register is 108 flops in each
+  bank.
+
+The target is at least 92% of flops behind a clock gate at each level, and we
+aim at 95%.
+
+.. note::
+
+   Pending. Flop counts and the gated share of each level are set from the
+   run record of the first synthesis.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge at the band's height. The tree is a designed
+trunk along the band, built from one buffer type at an even spacing, with taps
+at the four partition clock pins, the relays and the east port registers.
+
+* The registers on port paths, at the west edge (request, ``req_ready``) and
+  at the east edge (result, ``res_credit``), must arrive within 42 ps of their
+  mean at every corner. That is 5% of the period.
+* ASAP7 has one RC set, so a wire's delay is the same at SS and FF while a
+  buffer's is not. A short buffered west branch and a long wire branch east
+  would drift apart between corners, which is why the first estimate put the
+  port registers 28 to 48 ps from the mean (Design review, R11).
+* The west and east branches therefore leave the trunk at a common point near
+  the middle of the strip and have matched wire length and the same buffer
+  stages, so their delays track at every corner. The trunk from the clock pin
+  to that point is common to both and adds no skew.
+* The head's tree is balanced to the partitions' insertion delay, which
+  is read from their timing views at each corner.
+* All four partitions are placed at R0 and have the same tree. A bank farther
+  east is clocked later by the trunk's delay to it, which helps the outbound
+  link paths and costs the return paths. Relays split the links of banks 2 and
+  3 so that each segment sees only part of it.
+
+The APB tree is small and local to the west end of the head. Its port
+registers are allowed 5% of the ``pclk`` period, 500 ps.
+
+Resets
+------
+
+Each domain has a reset of its own, taken through a two-flop synchronizer and a
+register into an active-high synchronous reset. What each reset does alone,
+and the minimum lengths, are given in Interface, Clocks and resets.
+
+* The core reset leaves the synchronizer at the west edge and is registered
+  again along the band, next to the relays, so that no reset net spans more
+  than about a bank's width. The partitions take it already synchronized.
+* The head and the banks are reset together. The first accept follows the
+  end of the head's reset, and its first probe is launched 5 clocks later. A
+  bank's reset ends at most 3 clocks after the head's, so no bank receives a
+  probe while the bank's reset is still asserted.
+* ``rst_n`` alone reloads the bank credit counters to the queue depth, the
+  slot credit to 64 and the result credit count to 0, and drops the lookups
+  in flight. The ``pclk`` side sees it only through the core-in-reset flag.
+* ``presetn`` alone clears the bridge, the DATA registers and the ``pclk``
+  side of the handshake. The core goes on with lookups, and a command already
+  handed to it finishes there.
+* SRAM contents are not changed by a reset. A BIST cut short by ``rst_n``
+  leaves part of a March pattern in the memories, so software starts it
+  again.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``req_ready`` is low while ``rst_n`` is in effect.
+* Core registers answer with ``pslverr`` = 1 and no effect while the
+  core-in-reset flag is set.
+* The bank links and the configuration bus are driven from logic in the same
+  reset, so they are idle while it lasts.
+* Credit pulses that arrive while ``rst_n`` is in effect are lost, which is
+  why the receiver waits before its first credit.
+* While ``presetn`` is asserted the bridge ignores APB inputs. After it, the
+  bridge starts no new core request until the core's acknowledge has been
+  seen low, because the core may still be answering the abandoned one.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The figures in the Interface specification cover what each reset must clear:
+
+* ``rst_n`` in ``clk``: two synchronizer flops and the reset register, up to
+  three distribution stages to the far banks and the east edge, and one edge
+  with reset at all flops. The gates open in the same clock because reset is
+  in their enables. That is 7 clocks, or 8 when the first flop resolves a
+  clock late, well inside the figure.
+* ``rst_n`` in ``pclk``: the core-in-reset flag needs up to 3 ``pclk``
+  periods through its synchronizer, and the aborted request must then be seen
+  low by the core while the core is still in reset, or the core could carry
+  out the command after the reset. That is about 4 ``pclk`` periods and 3
+  ``clk`` periods, and 8 ``pclk`` periods gives twice the margin.
+* ``presetn``: two synchronizer flops, the reset register and one edge in
+  reset make 4 ``pclk`` periods.
+
+From the first edge at which ``rst_n`` is sampled high, the east credit
+register makes its first normal capture at most 7 edges later (up to 4 in the
+synchronizer and reset register, since the first flop may resolve a clock
+late, and 3 in distribution). A credit sampled 16 edges after that first edge
+is therefore counted, with 9 clocks to spare.
+
+Design for test
+---------------
+
+* Full scan at both levels. All flops are scan flops, and chains are formed
+  by clock domain, balanced and stitched by placement.
+* The top has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, all on
+  the west edge. One chain holds the ``pclk`` flops alone.
+* Each bank has 2 chains. Bank ``b``'s chain ``c`` is a segment of top chain
+  ``2b + c``: the top chain runs along the band to the bank's ``scan_in[c]``
+  and returns from its ``scan_out[c]`` to the west edge. That keeps all test
+  pins on the west edge and costs 16 band wires.
+* In ``shift`` both clocks run at 10.0 ns, ``scan_en`` opens all clock gates
+  and ``test_mode`` holds the macro enables low. Nothing else is bypassed.
+* ``scan_en`` is distributed by a buffer tree.
+
+.. note::
+
+   Pending. Chain lengths at each level are set from the run record of the
+   first scan insertion.
+
+Floorplan
+---------
+
+The block is an 8:1 strip of about 1,160 x 145 um between the pipe's unicast
+FIB and its flow counters. Requests, APB and test enter on the west edge and
+results leave on the east edge toward the replication engine.
+
+.. code-block:: text
+
+    west                                                                  east
+    +------------+-------------+-------------+-------------+-------------+
+    | head       | u_bank0     | u_bank1     | u_bank2     | u_bank3     |
+    | 16 filters | 8 x 256x128 |             |             |             |
+    | sequencer  | aging file  |             |             |             |
+    | 9 files    | pins south  |             |             |             |
+    |            +-------------+-------------+-------------+-------------+
+    |            | band: links, relays, wake bits, clock trunk, results      |-->
+    +------------+-----------------------------------------------------------+
+
+* The head is about 230 um wide and full height. The filters stand in two rows
+  of eight, north and south, in mirrored pairs that share a pin channel, with
+  ingress, mask and hash between the rows. The sequencer and its nine register
+  files sit at the head's east side, nearest the band.
+* Four partitions of about 230 x 115 um stand in a row along the north edge,
+  4 to 12 um apart, all at R0, so bank 3 is the farthest. Inside, the eight
+  table macros stand in a row along the north edge in mirrored pairs around a
+  pin channel that holds that pair's compares. The queue and control sit
+  along the south edge by the pins.
+* The band, 30 um tall, runs under the partitions. It carries the bank links
+  with their relays and wake bits, the clock trunk and the result path. The
+  relays for banks 2 and 3 stand under the east end of bank 1, so that no
+  link segment is longer than the path from the head to bank 1's far pins,
+  about 470 um. The result and credit relays divide the 930 um from the head
+  to the east edge into three segments of about 310 um.
+* Partitions route to M6 and the top to M7. M8 and M9 carry power only.
+* Channels between partitions hold no logic and are at most 12 um wide.
+
+The strip's length follows from its parts: 230 + 4 x 230 um with four gaps of
+4 um is 1,166 um. The gaps therefore stay near their 4 um minimum unless the
+partitions come out narrower. A partition is at least as wide as its macro
+row, 8 x 16.72 = 134 um plus four pin channels, about 190 um in all.
+
+Partitions start at 54% utilization. A 230 x 115 um partition has about
+13,200 um² outside its macros and their halos, which at 54% would hold about
+7,100 um² of cells. A bank of about 19,000 cells, at ASAP7 sizes (0.36 um²
+for a scan flop and far less for most gates), is expected to need well under
+half of that. The partition's size is therefore set from the first synthesis
+at 54%, between the macro row's minimum and the size above.
+
+.. note::
+
+   Pending. The partition size, the head width and the strip's final outline
+   are set from the run record of the first synthesis of both levels.
+
+Power grid and IR drop
+----------------------
+
+* Bumps on a 50 um grid cover the strip, with VDD and VSS alternating in a
+  checkerboard. That is about 23 columns and 3 rows, so about 35 bumps per
+  rail, depending on where the chip's grid falls.
+* The bumps feed M9, and M9 feeds M8. Each bump is modelled as its pad
+  footprint on the M9 straps of its own net, never as one point.
+* M7 straps run over the partitions down to their M6 straps, which are the
+  partitions' supply pins.
+* The head, at about 1.3 W/mm², sets the M8 and M9 strap widths. Its 0.033 mm²
+  then draw about 43 mW, about 62 mA at 0.70 V over about 7 VDD bumps.
+
+The limit is 3% of the supply on each rail at 1.25 times full-load power.
+Static drop scales with current, so at the workload's power the limit is
+3% / 1.25 = 2.4%. The drops of the two levels add, so the budget is shared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Share
+     - Limit
+     - At 0.70 V
+   * - Top: bumps to partition pins and top cells
+     - 2.0%
+     - 14.0 mV
+   * - Bank: its M6 pins to its cells
+     - 0.4%
+     - 2.8 mV
+
+Macro power for IR is 2.0, 1.0 and 0.6 mW for a ``fakeram_256x128``, a
+``fakeram_256x64`` and a ``fakeregfile_64x64`` enabled every clock, scaled by
+each macro's enable rate in the full-load workload. For a two-port macro a
+clock with either port enabled counts. The planning figures at one lookup a
+clock and 2.5 probes per lookup are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 12 16
+
+   * - Macro
+     - Count
+     - Enable rate
+     - mW each
+     - mW in all
+   * - Filters
+     - 16
+     - 1.0, one read a lookup
+     - 1.0
+     - 16.0
+   * - Key files
+     - 8
+     - 1.0, written at each allocation
+     - 0.6
+     - 4.8
+   * - Tag file
+     - 1
+     - 1.0
+     - 0.6
+     - 0.6
+   * - Table ways
+     - 32
+     - 0.625, probes per bank a clock
+     - 1.25
+     - 40.0
+   * - Aging files
+     - 4
+     - at most 0.25, one set a lookup over four banks
+     - 0.15
+     - 0.6
+
+That is 21.4 mW of macros in the head and about 10.2 mW in each bank.
+
+.. note::
+
+   Pending. The enable rates used in the IR runs, and the drops found at both
+   levels, are set from the run records of the workload simulation and of the
+   IR runs.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Measured by
+   * - One lookup a clock at 2.5 probes per lookup on average
+     - ``workload`` run
+   * - Latency at most 32 clocks, two probes, no contention
+     - ``latency`` run
+   * - Round trip at most 9 clocks at bank 3
+     - ``latency`` run
+   * - Standard-cell power at idle at most 15% of full load
+     - ``idle`` run on the routed netlist, TT activity
+   * - Standard-cell power at quarter load at most 40% of full load
+     - ``quarter`` run on the routed netlist, TT activity
+   * - At least 92% of flops behind clock gates
+     - netlist count at each level
+   * - SLVT at most 35% of cells at each level
+     - netlist count at each level
+   * - No macro enabled at idle
+     - assertions, ``idle`` run
+   * - Static IR drop within the shares above
+     - IR check at both levels
+
+Standard cells use RVT and LVT. SLVT goes only where timing needs it. Full
+load is the ``workload`` run with table writes at the APB's peak rate.
+
+.. note::
+
+   Pending. Cell counts of both levels are set from the run record of the
+   first synthesis. The plan estimates about 19,000 cells per partition and
+   20,000 at the top.
