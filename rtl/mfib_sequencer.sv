@@ -1,0 +1,850 @@
+// Lookup sequencer: 64 slots in order, four bank issue ports and in-order retire.
+module mfib_sequencer
+  import mfib_pkg::*;
+  import mfib_seq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic test_mode,
+  input  logic lk_valid,
+  input  logic [11:0] lk_vrf,
+  input  logic [31:0] lk_group,
+  input  logic [31:0] lk_source,
+  input  logic [11:0] lk_iif,
+  input  logic [15:0] lk_tag,
+  input  logic [7:0] lk_gpass,
+  input  logic [7:0] lk_spass,
+  input  logic [7:0][1:0] lk_gbank,
+  input  logic [7:0][1:0] lk_sbank,
+  input  logic [7:0][5:0] glen,
+  input  logic [7:0][5:0] slen,
+  output logic slot_release,
+  output logic idle,
+  output logic [3:0] bk_wake,
+  output logic [3:0] bk_valid,
+  output logic [3:0][1:0] bk_kind,
+  output logic [3:0][5:0] bk_slot,
+  output logic [3:0][11:0] bk_vrf,
+  output logic [3:0][31:0] bk_group,
+  output logic [3:0][31:0] bk_source,
+  output logic [3:0][2:0] bk_gidx,
+  output logic [3:0][2:0] bk_sidx,
+  output logic [3:0][11:0] bk_iif,
+  output logic [3:0][2:0] bk_way,
+  output logic [3:0] bk_rpf_fail,
+  input  logic [3:0] rs_valid,
+  input  logic [3:0][5:0] rs_slot,
+  input  logic [3:0] rs_hit,
+  input  logic [3:0] rs_rpf_fail,
+  input  logic [3:0] rs_parity_error,
+  input  logic [3:0][2:0] rs_way,
+  input  logic [3:0][7:0] rs_smask,
+  input  logic [3:0][31:0] rs_data,
+  input  logic [3:0] rs_credit,
+  output logic ret_valid,
+  output logic [15:0] ret_tag,
+  output logic [19:0] ret_pointer,
+  output logic [11:0] ret_iif,
+  output logic [3:0] ret_status,
+  input  logic credit_pulse,
+  input  logic bist_sel,
+  input  logic bist_ren,
+  input  logic [5:0] bist_raddr,
+  input  logic bist_wen,
+  input  logic [5:0] bist_waddr,
+  input  logic bist_wbit,
+  input  logic bist_check,
+  input  logic bist_expect,
+  output logic bist_error
+);
+
+  localparam int RESULT_CREDIT_BITS = 7;
+  localparam int BANK_CREDIT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
+
+  // PREFIX MASKS
+  function automatic logic [31:0] prefix_mask(input logic [5:0] length);
+    logic [31:0] mask;
+    for (int j = 0; j < 32; j++) begin
+      mask[j] = length > 6'(31 - j);
+    end
+    return mask;
+  endfunction
+
+  logic [7:0][31:0] group_prefix;
+  logic [7:0][31:0] source_prefix;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      group_prefix[i] = prefix_mask(glen[i]);
+      source_prefix[i] = prefix_mask(slen[i]);
+    end
+  end
+
+  // SLOT SIGNALS
+  logic [63:0] slot_busy;
+  logic [63:0][3:0] slot_ready;
+  logic [63:0] slot_done;
+  logic [63:0] slot_freeable;
+  logic [63:0] slot_outstanding;
+  response_context_t [63:0] slot_context;
+  issue_t [63:0] slot_issue;
+  outcome_t [63:0] slot_outcome;
+  logic [63:0] slot_allocate;
+  logic [63:0][3:0] slot_arrive;
+  logic [63:0] slot_launch;
+  logic [63:0] slot_retire;
+  logic [63:0] slot_free;
+
+  // POINTERS
+  logic [5:0] tail;
+  logic [5:0] head;
+  logic [63:0] head_one_hot;
+  logic [5:0] oldest;
+  logic [63:0] oldest_one_hot;
+  logic [63:0] from_oldest;                 // slots at or above the oldest slot in use
+  logic [6:0] in_use;
+  logic retire;
+  logic release_oldest;
+
+  // ALLOCATION
+  logic [7:0] first_group;
+  logic has_group;
+  logic [2:0] first_gidx;
+  logic [1:0] first_bank;
+  logic [3:0] bypass;
+  logic [3:0] stage_valid;
+  logic [3:0] credit_one;
+  logic [3:0] credit_two;
+  allocation_t allocation;
+
+  assign first_group = lowest_one(lk_gpass);
+  assign has_group = |lk_gpass;
+  assign first_gidx = encode_one_hot(first_group);
+  assign first_bank = select_part(first_group, lk_gbank);
+
+  // The first probe leaves straight from the lookup fields when its port has no launch
+  // in progress. Two credits are required because a pick in the same clock may take one.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bypass[b] = lk_valid & has_group & (first_bank == 2'(b)) & ~stage_valid[b] & credit_two[b];
+    end
+  end
+
+  assign allocation.no_candidate = ~has_group;
+  assign allocation.launch = |bypass;
+  assign allocation.spass = lk_spass;
+  assign allocation.sbank = lk_sbank;
+  assign allocation.gbank = lk_gbank;
+  assign allocation.remaining = lk_gpass & ~first_group;
+  assign allocation.gidx = first_gidx;
+  assign allocation.bank = first_bank;
+  assign allocation.miss = plan_miss(lk_gpass & ~first_group, 1'b0, 3'd1, first_bank, lk_gbank, lk_sbank);
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_allocate[s] = lk_valid & (tail == 6'(s));
+    end
+  end
+
+  // RESPONSE CAPTURE
+  logic [3:0] capture_valid;
+  logic [3:0] capture_credit;
+  logic [3:0][5:0] capture_slot;
+  logic [3:0] capture_hit;
+  logic [3:0] capture_rpf_fail;
+  logic [3:0] capture_parity_error;
+  logic [3:0][2:0] capture_way;
+  logic [3:0][7:0] capture_smask;
+  logic [3:0][31:0] capture_data;
+  response_context_t [3:0] capture_context;
+  response_context_t [3:0] context_select;
+  logic [3:0][63:0] capture_decode;
+
+  // The slot state needed for the decision is selected here, ahead of the capture
+  // register, so that the decision clock starts from registered context.
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      context_select[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        context_select[p] = context_select[p] | ({$bits(response_context_t){rs_slot[p] == 6'(s)}} & slot_context[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= '0;
+      capture_credit <= '0;
+    end else begin
+      capture_valid <= rs_valid;
+      capture_credit <= rs_credit;
+    end
+  end
+
+  for (genvar p = 0; p < BANKS; p++) begin : g_capture
+    logic capture_clk;
+    logic [5:0] slot_q;
+    logic hit_q;
+    logic rpf_fail_q;
+    logic parity_error_q;
+    logic [2:0] way_q;
+    logic [7:0] smask_q;
+    logic [31:0] data_q;
+    response_context_t context_q;
+
+    mfib_icg u_capture_icg (
+      .clk(clk),
+      .enable(rs_valid[p]),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gclk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      slot_q <= rs_slot[p];
+      hit_q <= rs_hit[p];
+      rpf_fail_q <= rs_rpf_fail[p];
+      parity_error_q <= rs_parity_error[p];
+      way_q <= rs_way[p];
+      smask_q <= rs_smask[p];
+      data_q <= rs_data[p];
+      context_q <= context_select[p];
+    end
+
+    assign capture_slot[p] = slot_q;
+    assign capture_hit[p] = hit_q;
+    assign capture_rpf_fail[p] = rpf_fail_q;
+    assign capture_parity_error[p] = parity_error_q;
+    assign capture_way[p] = way_q;
+    assign capture_smask[p] = smask_q;
+    assign capture_data[p] = data_q;
+    assign capture_context[p] = context_q;
+  end
+
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      capture_decode[p] = '0;
+      capture_decode[p][capture_slot[p]] = capture_valid[p];
+    end
+  end
+
+  // DECISION
+  decision_t [3:0] decision;
+  logic [3:0][3:0] target;                  // port p continues at bank b
+
+  for (genvar p = 0; p < BANKS; p++) begin : g_decide
+    mfib_seq_decide #(
+      .PORT(2'(p))
+    ) u_decide (
+      .hit(capture_hit[p]),
+      .rpf_fail(capture_rpf_fail[p]),
+      .parity_error(capture_parity_error[p]),
+      .way(capture_way[p]),
+      .smask(capture_smask[p]),
+      .data(capture_data[p]),
+      .context_in(capture_context[p]),
+      .decision(decision[p])
+    );
+  end
+
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        target[p][b] = capture_valid[p] & decision[p].advance & (decision[p].bank == 2'(b));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int p = 0; p < BANKS; p++) begin
+        slot_arrive[s][p] = capture_decode[p][s];
+      end
+    end
+  end
+
+  // AGE OF RETURNING SLOTS
+  logic [3:0][63:0] older_than_return;
+  logic [3:0][63:0] below_return;
+  logic [3:0][5:0] return_age;
+  logic [3:0][3:0] return_older;            // port q holds an older slot than port p
+
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        below_return[p][s] = 6'(s) < capture_slot[p];
+      end
+      if (oldest <= capture_slot[p]) begin
+        older_than_return[p] = from_oldest & below_return[p];
+      end else begin
+        older_than_return[p] = from_oldest | below_return[p];
+      end
+      return_age[p] = capture_slot[p] - oldest;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      for (int q = 0; q < BANKS; q++) begin
+        return_older[p][q] = return_age[q] < return_age[p];
+      end
+    end
+  end
+
+  // ISSUE ARBITRATION
+  logic [3:0][63:0] stage_one_hot;
+  logic [3:0][5:0] stage_slot;
+  logic [3:0][63:0] request;
+  logic [3:0] pick_any;
+  logic [3:0][63:0] pick_grant;
+  logic [3:0][5:0] pick_index;
+  logic [3:0][3:0] eligible;                // [b][p]
+  logic [3:0][3:0] winner;                  // [b][p]
+  logic [3:0] issue_return;
+  logic [3:0] issue;
+  logic [3:0][5:0] issue_slot;
+  logic [3:0][63:0] issue_one_hot;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        request[b][s] = slot_ready[s][b] & ~stage_one_hot[b][s];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pick
+    mfib_seq_pick u_pick (
+      .request(request[b]),
+      .from_oldest(from_oldest),
+      .any(pick_any[b]),
+      .grant(pick_grant[b]),
+      .index(pick_index[b])
+    );
+  end
+
+  // A returning slot takes the port in its decision clock when no waiting slot for that
+  // bank is older, and the oldest of several such returning slots wins.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < BANKS; p++) begin
+        eligible[b][p] = target[p][b] & ~|(request[b] & older_than_return[p]);
+      end
+      for (int p = 0; p < BANKS; p++) begin
+        winner[b][p] = eligible[b][p];
+        for (int q = 0; q < BANKS; q++) begin
+          if (q != p) begin
+            winner[b][p] = winner[b][p] & ~(eligible[b][q] & return_older[p][q]);
+          end
+        end
+      end
+      issue_return[b] = |eligible[b];
+      issue[b] = (issue_return[b] | pick_any[b]) & credit_one[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      issue_slot[b] = '0;
+      issue_one_hot[b] = '0;
+      for (int p = 0; p < BANKS; p++) begin
+        issue_slot[b] = issue_slot[b] | ({6{winner[b][p]}} & capture_slot[p]);
+        issue_one_hot[b] = issue_one_hot[b] | ({64{winner[b][p]}} & capture_decode[p]);
+      end
+      if (!issue_return[b]) begin
+        issue_slot[b] = pick_index[b];
+        issue_one_hot[b] = pick_grant[b];
+      end
+    end
+  end
+
+  // LAUNCH STAGE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= issue;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_stage
+    logic stage_clk;
+    logic select_clk;
+    logic [5:0] slot_q;
+    logic [63:0] one_hot_q;
+
+    mfib_icg u_stage_icg (
+      .clk(clk),
+      .enable(issue[b]),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gclk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      slot_q <= issue_slot[b];
+    end
+
+    // Cleared in the clock after a launch, so the gate opens for that clock too.
+    mfib_icg u_select_icg (
+      .clk(clk),
+      .enable(issue[b] | stage_valid[b]),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gclk(select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      if (rst) begin
+        one_hot_q <= '0;
+      end else if (issue[b]) begin
+        one_hot_q <= issue_one_hot[b];
+      end else begin
+        one_hot_q <= '0;
+      end
+    end
+
+    assign stage_slot[b] = slot_q;
+    assign stage_one_hot[b] = one_hot_q;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_launch[s] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        slot_launch[s] = slot_launch[s] | (stage_valid[b] & stage_one_hot[b][s]);
+      end
+    end
+  end
+
+  // KEY AND TAG REGISTER FILES
+  logic [3:0][63:0] key_low;                // {group, source}
+  logic [3:0][63:0] key_high;               // {vrf, iif} in bits 23:0
+  logic [63:0] tag_word;
+  logic key_write;
+  logic tag_read;
+  logic [5:0] tag_address;
+  logic [63:0] bist_wdata;
+  logic [63:0] bist_wdata_expect;
+  logic [8:0] bist_mismatch;
+
+  assign key_write = lk_valid & has_group;
+  assign bist_wdata = {64{bist_wbit}};
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_keys
+    mfib_rf_64x64 u_key_low (
+      .clk(clk),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .ren(issue[b]),
+      .raddr(issue_slot[b]),
+      .rdata(key_low[b]),
+      .wen(key_write),
+      .waddr(tail),
+      .wdata({lk_group, lk_source}),
+      .wmask({64{1'b1}}),
+      .bist_sel(bist_sel),
+      .bist_ren(bist_ren),
+      .bist_raddr(bist_raddr),
+      .bist_wen(bist_wen),
+      .bist_waddr(bist_waddr),
+      .bist_wdata(bist_wdata)
+    );
+
+    mfib_rf_64x64 u_key_high (
+      .clk(clk),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .ren(issue[b]),
+      .raddr(issue_slot[b]),
+      .rdata(key_high[b]),
+      .wen(key_write),
+      .waddr(tail),
+      .wdata({40'd0, lk_vrf, lk_iif}),
+      .wmask({{40{1'b0}}, {24{1'b1}}}),
+      .bist_sel(bist_sel),
+      .bist_ren(bist_ren),
+      .bist_raddr(bist_raddr),
+      .bist_wen(bist_wen),
+      .bist_waddr(bist_waddr),
+      .bist_wdata(bist_wdata)
+    );
+
+    assign bist_mismatch[2 * b] = key_low[b] != bist_wdata_expect;
+    assign bist_mismatch[2 * b + 1] = key_high[b] != bist_wdata_expect;
+  end
+
+  mfib_rf_64x64 u_tags (
+    .clk(clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .ren(tag_read),
+    .raddr(tag_address),
+    .rdata(tag_word),
+    .wen(lk_valid),
+    .waddr(tail),
+    .wdata({48'd0, lk_tag}),
+    .wmask({{48{1'b0}}, {16{1'b1}}}),
+    .bist_sel(bist_sel),
+    .bist_ren(bist_ren),
+    .bist_raddr(bist_raddr),
+    .bist_wen(bist_wen),
+    .bist_waddr(bist_waddr),
+    .bist_wdata(bist_wdata)
+  );
+
+  // BIST COMPARE
+  assign bist_wdata_expect = {64{bist_expect}};
+  assign bist_mismatch[8] = tag_word != bist_wdata_expect;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_error <= 1'b0;
+    end else begin
+      bist_error <= bist_check & |bist_mismatch;
+    end
+  end
+
+  // LAUNCH REGISTERS
+  issue_t [3:0] stage_issue;
+  logic [3:0][31:0] stage_group_mask;
+  logic [3:0][31:0] stage_source_mask;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      stage_issue[b] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        stage_issue[b] = stage_issue[b] | ({$bits(issue_t){stage_one_hot[b][s]}} & slot_issue[s]);
+      end
+      stage_group_mask[b] = '0;
+      stage_source_mask[b] = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        stage_group_mask[b] = stage_group_mask[b] | ({32{stage_issue[b].gidx == 3'(i)}} & group_prefix[i]);
+        stage_source_mask[b] = stage_source_mask[b] | ({32{stage_issue[b].sidx == 3'(i)}} & source_prefix[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bk_valid <= '0;
+    end else begin
+      bk_valid <= stage_valid | bypass;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_launch
+    logic launch_clk;
+    logic [1:0] kind_q;
+    logic [5:0] slot_q;
+    logic [11:0] vrf_q;
+    logic [11:0] iif_q;
+    logic [31:0] group_q;
+    logic [31:0] source_q;
+    logic [2:0] gidx_q;
+    logic [2:0] sidx_q;
+    logic [2:0] way_q;
+    logic rpf_fail_q;
+
+    mfib_icg u_launch_icg (
+      .clk(clk),
+      .enable(stage_valid[b] | bypass[b]),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gclk(launch_clk)
+    );
+
+    always_ff @(posedge launch_clk) begin
+      if (stage_valid[b]) begin
+        kind_q <= stage_issue[b].kind;
+        slot_q <= stage_slot[b];
+        vrf_q <= key_high[b][23:12];
+        iif_q <= key_high[b][11:0];
+        group_q <= key_low[b][63:32] & stage_group_mask[b];
+        source_q <= key_low[b][31:0] & stage_source_mask[b] & {32{stage_issue[b].kind == KIND_SOURCE_GROUP}};
+        gidx_q <= stage_issue[b].gidx;
+        sidx_q <= stage_issue[b].sidx;
+        way_q <= stage_issue[b].way;
+        rpf_fail_q <= stage_issue[b].rpf_fail;
+      end else begin
+        kind_q <= KIND_GROUP;
+        slot_q <= tail;
+        vrf_q <= lk_vrf;
+        iif_q <= lk_iif;
+        group_q <= lk_group & group_prefix[first_gidx];
+        source_q <= '0;
+        gidx_q <= first_gidx;
+        sidx_q <= '0;
+        way_q <= '0;
+        rpf_fail_q <= 1'b0;
+      end
+    end
+
+    assign bk_kind[b] = kind_q;
+    assign bk_slot[b] = slot_q;
+    assign bk_vrf[b] = vrf_q;
+    assign bk_iif[b] = iif_q;
+    assign bk_group[b] = group_q;
+    assign bk_source[b] = source_q;
+    assign bk_gidx[b] = gidx_q;
+    assign bk_sidx[b] = sidx_q;
+    assign bk_way[b] = way_q;
+    assign bk_rpf_fail[b] = rpf_fail_q;
+  end
+
+  // Wake covers every bank that the lookup in this clock could bypass to, a superset.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bk_wake[b] = stage_valid[b];
+      for (int i = 0; i < CANDIDATES; i++) begin
+        bk_wake[b] = bk_wake[b] | (lk_valid & lk_gpass[i] & (lk_gbank[i] == 2'(b)));
+      end
+    end
+  end
+
+  // BANK CREDITS
+  // Credits taken in a clock are subtracted in the next one, to keep the deep issue decision
+  // away from the counter. Returned credits are counted one clock late, which only delays them.
+  logic [3:0][BANK_CREDIT_BITS-1:0] bank_credits;
+  logic [3:0][1:0] bank_taken;              // credits taken in the previous clock
+  logic [3:0][BANK_CREDIT_BITS-1:0] bank_available;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_available[b] = bank_credits[b] - BANK_CREDIT_BITS'(bank_taken[b]);
+      credit_one[b] = bank_available[b] != '0;
+      credit_two[b] = bank_available[b] > BANK_CREDIT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_credits <= {BANKS{BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH)}};
+      bank_taken <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_credits[b] <= bank_available[b] + BANK_CREDIT_BITS'(capture_credit[b]);
+        bank_taken[b] <= 2'(issue[b]) + 2'(bypass[b]);
+      end
+    end
+  end
+
+  // RETIRE
+  logic head_done;
+  outcome_t head_outcome;
+  logic [RESULT_CREDIT_BITS-1:0] result_credits;
+  logic tag_loaded;
+  logic hit_code;
+
+  always_comb begin
+    head_done = 1'b0;
+    head_outcome = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_done = head_done | (head_one_hot[s] & slot_done[s]);
+      head_outcome = head_outcome | ({$bits(outcome_t){head_one_hot[s]}} & slot_outcome[s]);
+    end
+  end
+
+  assign retire = head_done & tag_loaded & (result_credits != '0);
+  assign hit_code = head_outcome.status[1] ^ head_outcome.status[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_credits <= '0;
+      ret_valid <= 1'b0;
+    end else begin
+      result_credits <= result_credits + RESULT_CREDIT_BITS'(credit_pulse) - RESULT_CREDIT_BITS'(retire);
+      ret_valid <= retire;
+    end
+  end
+
+  logic retire_clk;
+
+  mfib_icg u_retire_icg (
+    .clk(clk),
+    .enable(retire),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    ret_tag <= tag_word[15:0];
+    ret_pointer <= head_outcome.pointer & {20{hit_code}};
+    ret_iif <= head_outcome.iif & {12{hit_code}};
+    ret_status <= head_outcome.status;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_retire[s] = retire & head_one_hot[s];
+    end
+  end
+
+  // TAG PREFETCH
+  // The tag register file output holds the tag of the head slot. A slot written in this
+  // clock reads back old data, so its tag is read in a later clock.
+  logic head_busy;
+  logic next_busy;
+  logic head_written;
+  logic [63:0] next_one_hot;
+
+  assign next_one_hot = {head_one_hot[62:0], head_one_hot[63]};
+  assign head_busy = |(head_one_hot & slot_busy);
+  assign next_busy = |(next_one_hot & slot_busy);
+  assign head_written = lk_valid & (tail == head);
+
+  always_comb begin
+    if (retire) begin
+      tag_read = next_busy;
+      tag_address = head + 6'd1;
+    end else begin
+      tag_read = ~tag_loaded & head_busy;
+      tag_address = head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_loaded <= 1'b0;
+    end else if (retire) begin
+      tag_loaded <= next_busy;
+    end else if (!tag_loaded) begin
+      tag_loaded <= head_busy;
+    end else if (head_written) begin
+      tag_loaded <= 1'b0;
+    end
+  end
+
+  // RELEASE
+  assign release_oldest = |(oldest_one_hot & slot_freeable);
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_free[s] = release_oldest & oldest_one_hot[s];
+    end
+  end
+
+  // POINTER UPDATE
+  logic head_clk;
+  logic oldest_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+      in_use <= '0;
+      slot_release <= 1'b0;
+    end else begin
+      if (lk_valid) begin
+        tail <= tail + 6'd1;
+      end
+      in_use <= in_use + 7'(lk_valid) - 7'(release_oldest);
+      slot_release <= release_oldest;
+    end
+  end
+
+  mfib_icg u_head_icg (
+    .clk(clk),
+    .enable(retire),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      head <= '0;
+      head_one_hot <= 64'd1;
+    end else begin
+      head <= head + 6'd1;
+      head_one_hot <= next_one_hot;
+    end
+  end
+
+  mfib_icg u_oldest_icg (
+    .clk(clk),
+    .enable(release_oldest),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk) begin
+    if (rst) begin
+      oldest <= '0;
+      oldest_one_hot <= 64'd1;
+      from_oldest <= '1;
+    end else begin
+      oldest <= oldest + 6'd1;
+      oldest_one_hot <= {oldest_one_hot[62:0], oldest_one_hot[63]};
+      if (oldest == 6'd63) begin
+        from_oldest <= '1;
+      end else begin
+        from_oldest <= from_oldest & ~oldest_one_hot;
+      end
+    end
+  end
+
+  assign idle = in_use == '0;
+
+  // SLOTS
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    mfib_seq_slot u_slot (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .allocate(slot_allocate[s]),
+      .allocation(allocation),
+      .arrive(slot_arrive[s]),
+      .decision(decision),
+      .launch(slot_launch[s]),
+      .retire(slot_retire[s]),
+      .release_slot(slot_free[s]),
+      .busy(slot_busy[s]),
+      .ready(slot_ready[s]),
+      .done(slot_done[s]),
+      .freeable(slot_freeable[s]),
+      .outstanding(slot_outstanding[s]),
+      .context_out(slot_context[s]),
+      .issue(slot_issue[s]),
+      .outcome(slot_outcome[s])
+    );
+  end
+
+  // ASSERTIONS
+  logic [8:0] rf_enable;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      rf_enable[2 * b] = issue[b] | key_write;
+      rf_enable[2 * b + 1] = issue[b] | key_write;
+    end
+    rf_enable[8] = tag_read | lk_valid;
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (idle & ~lk_valid) |-> (rf_enable == '0))
+    else $error("register file enabled while idle");
+
+  assert property (@(posedge clk) disable iff (rst) retire |-> (result_credits != '0))
+    else $error("result retired without a credit");
+
+  assert property (@(posedge clk) disable iff (rst) credit_pulse |-> (result_credits != '1))
+    else $error("result credit count overflow");
+
+  assert property (@(posedge clk) disable iff (rst) lk_valid |-> ~slot_busy[tail])
+    else $error("lookup allocated to a busy slot");
+
+  for (genvar p = 0; p < BANKS; p++) begin : g_response_check
+    assert property (@(posedge clk) disable iff (rst) capture_valid[p] |-> slot_outstanding[capture_slot[p]])
+      else $error("response for a slot without a probe out");
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (rst) bank_credits[b] <= BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH))
+      else $error("bank credits above the queue depth");
+    assert property (@(posedge clk) disable iff (rst) bk_valid[b] |-> $past(bk_wake[b]))
+      else $error("probe without wake in the clock before");
+  end
+
+endmodule
