@@ -158,6 +158,8 @@ module mfib_bank (
   // ROOT CLOCK GATE
   logic bank_clk;
   logic busy;
+  logic bist_pending;
+  logic bist_go;
   logic head_valid;
   logic read_valid;
   logic compare_valid;
@@ -172,9 +174,24 @@ module mfib_bank (
               | cfg_ack
               | resp_credit;
 
+  // BIST START
+  // A start waits for the queue and the read pipeline to drain, so that aging updates sent just before the
+  // start reach the aging memory ahead of the BIST.
+  assign bist_go = bist_pending & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_pending <= 1'b0;
+    end else if (in_bist_start) begin
+      bist_pending <= 1'b1;
+    end else if (bist_go) begin
+      bist_pending <= 1'b0;
+    end
+  end
+
   mfib_icg u_root_icg (
     .clk(clk),
-    .enable(in_wake | busy | bist_running | in_bist_start),
+    .enable(in_wake | busy | bist_running | bist_pending),
     .rst(rst),
     .scan_en(scan_en),
     .gclk(bank_clk)
@@ -273,7 +290,7 @@ module mfib_bank (
     .clk(bank_clk),
     .rst(rst),
     .scan_en(scan_en),
-    .start(in_bist_start),
+    .start(bist_go),
     .busy(bist_running),
     .done(bist_done),
     .fail(bist_fail),
@@ -296,7 +313,7 @@ module mfib_bank (
     .rf_error(rf_error)
   );
 
-  assign bist_busy = bist_running;
+  assign bist_busy = bist_running | bist_pending;
 
   // TABLE
   logic [31:0] table_word;

@@ -1,0 +1,38 @@
+include = "signoff/mfib.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mfib/synth.v"
+def = "build/mfib/final.def"
+gds = "build/mfib/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "mfib_bank"
+lef = "build/mfib_bank/mfib_bank.lef"
+gds = "build/mfib_bank/final.gds"
+lib = { slow = "build/mfib_bank/mfib_bank_slow.lib", typical = "build/mfib_bank/mfib_bank_typical.lib", fast = "build/mfib_bank/mfib_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement"

@@ -1,0 +1,28 @@
+include = "signoff/mfib_bank.limits.toml"
+design = "designs/mfib_bank.json"
+
+[files]
+synth = "build/mfib_bank/synth.v"
+def = "build/mfib_bank/final.def"
+gds = "build/mfib_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib_bank.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement"
