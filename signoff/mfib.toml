@@ -2,7 +2,7 @@ include = "signoff/mfib.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mfib/synth.v"
+synth = "build/mfib/1_synth.v"
 def = "build/mfib/final.def"
 gds = "build/mfib/final.gds"
 
@@ -36,3 +36,17 @@ sdc = ["constraints/mfib.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

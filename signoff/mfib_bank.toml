@@ -2,7 +2,7 @@ include = "signoff/mfib_bank.limits.toml"
 design = "designs/mfib_bank.json"
 
 [files]
-synth = "build/mfib_bank/synth.v"
+synth = "build/mfib_bank/1_synth.v"
 def = "build/mfib_bank/final.def"
 gds = "build/mfib_bank/final.gds"
 
@@ -26,3 +26,19 @@ sdc = ["constraints/mfib_bank.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.378]
+output_ns = [0.0, 0.462]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,123 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+LEVELS := mfib_bank mfib
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+STAMPS := $(BUILD)/stamps
+LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch
+
+.PHONY: all FORCE $(LEVELS) $(foreach level,$(LEVELS),synth-$(level) $(addsuffix -$(level),$(LAYOUT_STAGES)) \
+	times-$(level) check-$(level) early-$(level)) check-floorplan-test versions
+.DELETE_ON_ERROR:
+
+all: mfib_bank
+
+# CONTENT STAMPS
+# A stage depends on the stamps of its inputs. A stamp is rewritten only when the content of its
+# file changes, so a new date alone redoes nothing.
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+stamps = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+# A new version of a tool redoes every stage that it runs.
+TOOLS_STAMP := $(STAMPS)/tool_versions.txt
+$(TOOLS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); } 2>&1 | cmp -s - $@ 2>/dev/null || { $(TOOL_VERSIONS); } > $@ 2>&1
+
+# A level's own script for a stage, where it has one, stands in for the shared script.
+# $(1) level, $(2) stage
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(2).tcl)
+
+# Runs a stage, with its log and its wall time in seconds under build/LEVEL/logs.
+# $(1) level, $(2) stage, $(3) command
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@/usr/bin/time -f %e -o $(BUILD)/$(1)/logs/$(2).seconds $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# STAGES
+# $(1) level
+define level_rules
+$(BUILD)/$(1)/1_synth.v: $(call stamps,$(RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),1_synth,$(SYNTH_RUN) $(1) $$@ $(RTL))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(call stamps,$(BUILD)/$(1)/1_synth.v flow/$(1)/floorplan.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),2_floorplan,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/$(1)/floorplan.tcl)
+
+$(BUILD)/$(1)/3_pdn.odb: $(call stamps,$(BUILD)/$(1)/2_floorplan.odb $(call stage_script,$(1),pdn) \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),3_pdn,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),pdn))
+
+$(BUILD)/$(1)/4_scan_swap.odb: $(call stamps,$(BUILD)/$(1)/3_pdn.odb flow/scan_swap.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),4_scan_swap,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/scan_swap.tcl)
+
+$(BUILD)/$(1)/5_place.odb: $(call stamps,$(BUILD)/$(1)/4_scan_swap.odb $(call stage_script,$(1),place) \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),5_place,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),place))
+
+$(BUILD)/$(1)/6_scan_stitch.odb: $(call stamps,$(BUILD)/$(1)/5_place.odb flow/scan_stitch.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),6_scan_stitch,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/scan_stitch.tcl)
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+scan_swap-$(1): $(BUILD)/$(1)/4_scan_swap.odb
+place-$(1): $(BUILD)/$(1)/5_place.odb
+scan_stitch-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
+$(1): scan_stitch-$(1)
+
+times-$(1):
+	@for stage in 1_synth 2_floorplan 3_pdn 4_scan_swap 5_place 6_scan_stitch; do \
+		file=$(BUILD)/$(1)/logs/$$$$stage.seconds; \
+		[ -f $$$$file ] && printf "%-16s %8s s\n" $$$$stage "$$$$(tail -1 $$$$file)"; \
+	done; true
+
+# Floorplan and scan targets of the placed and stitched partition.
+check-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
+	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_DB=$(BUILD)/$(1)/6_scan_stitch.odb \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl
+
+early-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/6_scan_stitch.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The checker must fail on a partition that breaks its targets.
+check-floorplan-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
+	@mkdir -p $(BUILD)/tests
+	env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank BAD_DB=$(BUILD)/tests/bad_floorplan.odb \
+		$(ROUTER_RUN) tests/cases/bad_floorplan.tcl > $(BUILD)/tests/bad_floorplan.log 2>&1
+	@if env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank CHECK_DB=$(BUILD)/tests/bad_floorplan.odb \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(BUILD)/tests/check_bad_floorplan.log 2>&1; then \
+		echo "the floorplan check passed a bad floorplan"; exit 1; \
+	else \
+		grep FAIL $(BUILD)/tests/check_bad_floorplan.log; echo "the floorplan check failed the bad floorplan, as it must"; \
+	fi
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# TOP LEVEL
+# The top takes the partition's abstract and slow timing view. Until the partition's flow writes
+# its routed hand-off views, they are written from its stitched placement.
+BANK_VIEWS := $(BUILD)/mfib/bank_views
+
+$(BANK_VIEWS)/mfib_bank.lef $(BANK_VIEWS)/mfib_bank_slow.lib &: $(call stamps,$(BUILD)/mfib_bank/6_scan_stitch.odb \
+		flow/abstract.tcl flow/common.tcl flow/mfib_bank/config.tcl constraints/mfib_bank.func.sdc tools/tools.mk)
+	$(call run_stage,mfib,0_bank_views,env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank VIEW_STAGE=6_scan_stitch \
+		VIEWS_DIR=$(BANK_VIEWS) $(ROUTER_RUN) flow/abstract.tcl)
+
+$(BUILD)/mfib/1_synth.v: export BANK_LIB = $(BANK_VIEWS)/mfib_bank_slow.lib
+$(BUILD)/mfib/1_synth.v: $(call stamps,$(BANK_VIEWS)/mfib_bank_slow.lib)
+$(BUILD)/mfib/2_floorplan.odb: $(call stamps,$(BANK_VIEWS)/mfib_bank.lef $(BANK_VIEWS)/mfib_bank_slow.lib \
+		flow/mfib/floorplan.tcl)

@@ -1,0 +1,36 @@
+# FLOORPLAN
+set die_width 230.0                     ;# 4219 sites
+set die_height 113.2                    ;# 411 rows, cells and macros at 54%
+set site_name asap7sc7p5t
+set core_margin 1.08                    ;# four rows
+set table_master fakeram_256x128
+set aging_master fakeregfile_64x64
+set back_gap 1.08                       ;# between the pinless backs of two pairs
+set aging_channel 6.0                   ;# in front of the register file's pins
+set macro_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer M5
+set clock_port clk
+
+# POWER GRID
+set grid_pin_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+set setup_margin 10                     ;# ps, kept for the clock tree and routing
+
+# SCAN
+set scan_enable scan_en
+set scan_chains {
+    {scan_in[0] scan_out[0] clk}
+    {scan_in[1] scan_out[1] clk}
+}
+set scan_band 5.4                       ;# height of one serpentine band
+set sync_first_stages {*stage1*}
