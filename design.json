@@ -89,6 +89,7 @@
  "model": "tb/mfib_model_pkg.sv",
  "macros": [
   "fakeram_256x64",
+  "fakeram_256x128",
   "fakeregfile_64x64",
   "mfib_bank"
  ],
