@@ -1,0 +1,5 @@
+# equivalence: $(EQUIV_RUN) --top T --netlist FILE --stages DIR --out DIR --clock C [..] SOURCES..
+EQUIV_THREADS ?= 6
+EQUIV_BUDGET ?= 300
+EQUIV_RUN = env SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) python3 tools/equivalence.py
