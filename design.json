@@ -64,6 +64,8 @@
   "top": "mfib_tb",
   "files": [
    "tb/mfib_model_pkg.sv",
+   "tb/mfib_tb_if.sv",
+   "tb/mfib_tb_pkg.sv",
    "tb/mfib_tb_receiver.sv",
    "tb/mfib_tb.sv"
   ],
@@ -71,7 +73,7 @@
    "tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 30,
   "plusargs": [
    "+test=workload",
    "+test=latency",
@@ -82,8 +84,11 @@
    "+test=bist",
    "+test=limits",
    "+test=credits",
-   "+test=banks"
-  ]
+   "+test=banks",
+   "+test=ordering",
+   "+test=random"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/mfib_model_pkg.sv",

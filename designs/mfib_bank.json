@@ -52,6 +52,8 @@
    "rtl/mfib_sram_256x64.sv",
    "rtl/mfib_sync.sv",
    "tb/mfib_model_pkg.sv",
+   "tb/mfib_tb_if.sv",
+   "tb/mfib_tb_pkg.sv",
    "tb/mfib_tb_receiver.sv",
    "tb/mfib_tb.sv"
   ],
@@ -59,7 +61,7 @@
    "tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 30,
   "plusargs": [
    "+test=workload",
    "+test=latency",
@@ -70,9 +72,12 @@
    "+test=bist",
    "+test=limits",
    "+test=credits",
-   "+test=banks"
+   "+test=banks",
+   "+test=ordering",
+   "+test=random"
   ],
-  "instance": "dut.u_bank0"
+  "instance": "dut.u_bank0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/mfib_model_pkg.sv",

@@ -1,0 +1,240 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``mfib_tb``, written from
+the interface specification alone. A transaction-level model predicts every result, and the
+bench compares each result in order, every register read and every ``pslverr`` against it.
+Every run starts with both resets and the memory BIST, which leaves every memory word zero,
+so that no run depends on the power-up contents. The bank partition is tested where it
+stands, as ``dut.u_bank0`` to ``dut.u_bank3``, and every run sends probes to all four banks.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/mfib_model_pkg.sv``
+     - Types, register map, hash functions over the matrices of the specification
+       (``tb/mfib_hash_tables.svh``, the bench's own copy), entry builders with parity.
+   * - ``tb/mfib_model.svh``
+     - The model class: table (4 banks, 256 buckets, 8 ways), filters (16 of 256 words),
+       aging words, length registers, and the lookup with its probe order, six-probe limit,
+       parity and RPF rules and aging effect. It also returns the probe count.
+   * - ``tb/mfib_tb_if.sv``
+     - Interface between the bench class and the top module.
+   * - ``tb/mfib_tb_env.svh``
+     - Request driver, result checker, APB master, reset and BIST sequences, and the traffic
+       builder.
+   * - ``tb/mfib_tb_tests.svh``
+     - One task per run.
+   * - ``tb/mfib_tb_pkg.sv``
+     - Package that holds the two classes.
+   * - ``tb/mfib_tb_receiver.sv``
+     - Result receiver.
+   * - ``tb/mfib_tb.sv``
+     - Top module: clocks, DUT, receiver and the copy of driven values onto the DUT inputs.
+
+The model is a class, and the sequences are class methods, because Verilator inlines module
+tasks and package functions at every call. With the model as package functions the bench
+did not compile in reasonable time.
+
+Driving and sampling
+~~~~~~~~~~~~~~~~~~~~
+
+The bench drives at the falling edge of each clock. The top module copies the driven values
+onto the DUT inputs a little later (an eighth of a ``clk`` period, 0.2 ns on ``pclk``),
+because Verilator did not re-evaluate logic behind a DUT port when a class wrote an
+interface signal, and the APB bridge then decoded a stale address. Core outputs are sampled
+at the falling edge and APB outputs 0.5 ns before the rising edge of ``pclk``. ``pclk`` runs
+at 10 ns with a 3.37 ns offset, so that its edges never meet those of ``clk`` at 0.840 ns.
+
+Checks
+~~~~~~
+
+- Each accepted request gets the model's outcome at acceptance. Results must arrive in order
+  with tag, pointer, interface and status equal to it. In the ordering cases the model
+  computes every allowed outcome and the result must match one of them.
+- Aging words are read back after the lookups that set them have drained, and compared with
+  the model, which applies an outcome's aging bits when its result is checked.
+- Every APB read is compared, and ``pslverr`` is checked on every access. Registers of the
+  ``pclk`` domain must answer with no wait state, and core registers during ``rst_n`` at
+  once.
+- The receiver asserts that results received never exceed credits granted, and that results
+  held never exceed its buffers.
+- Reset rules: ``req_ready`` and ``res_valid`` low from the third ``clk`` edge of ``rst_n``,
+  ``req_ready`` low until 4 edges after ``rst_n`` is sampled high, ``STATUS.CORE_RESET``
+  clear within 4 ``pclk`` periods of the end of ``rst_n``.
+- A run fails when a result is missing for 4,000 clocks, when an APB access waits 2,000
+  ``pclk`` periods, or after 2 ms of simulated time.
+
+Result receiver
+~~~~~~~~~~~~~~~
+
+The receiver follows the integration rules of the specification. Its input side is reset by
+``rst_n``. After its reset it grants one credit per clock for each buffer, the first in the
+16th clock after the first rising edge at which ``rst_n`` is high, which is the first clock
+the rule allows. It frees a buffer in the clock after a result arrives, so a result launched
+at edge *k* returns a credit that the block samples at edge *k* + 2. The buffer count is set
+per run. A hold input keeps results in their buffers, which stops the credits.
+
+Traffic
+~~~~~~~
+
+The workload uses group candidates /32 and /24 and source candidates /32 and /24 in one VRF.
+Each group has four flows: (S,G) at /32 (two probes), (S,G) at /24 behind a /32 source that
+passes its filter without an entry (three probes), a second /32 flow, and (\*,G) after both
+source probes (three). One more group misses at /32 and hits at /24 with one flow. The 33
+flows average 2.515 probes, and their addresses are chosen so that the planned probes are
+spread evenly over the banks. Every seventh lookup arrives on a wrong interface. While
+lookups run at one a clock, the APB rewrites installed entries and filter words with their
+own values, back to back, which keeps the bus at its peak rate without a race with any
+checked lookup.
+
+Runs
+----
+
+All twelve runs together take 14 to 20 s in Verilator as the sign-off command builds them.
+The design review findings named below are those of the Design review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Coverage
+   * - ``workload``
+     - One request offered every clock for about 10,000 clocks, 8 receiver buffers (the
+       minimum of the specification), table and filter writes at the APB's peak rate. Measures
+       the rate over 8,192 clocks after 1,000 of warm-up. Covers R1 (result file write port)
+       at full rate and R6 (result credit counter position) with the minimum buffer count.
+   * - ``latency``
+     - Lone lookups of one and two probes to each bank, and of three probes all in bank 3.
+   * - ``quarter``
+     - The workload's flows at one lookup every fourth clock, for power.
+   * - ``idle``
+     - Clock running with no requests for 4,096 clocks, for power. Checks that nothing
+       comes out and ``req_ready`` stays high.
+   * - ``resets``
+     - ``rst_n`` alone in mid-traffic at its minimum length, then again while results wait
+       for credits, ``presetn`` alone while a table write is on the bus, both together. After
+       each, a request in the first cycle ``req_ready`` allows, the receiver's first credit
+       in the first allowed clock and an access in the first allowed cycle (polled, and once
+       exactly 4 ``pclk`` periods after ``rst_n``). Then ``rst_n`` in each ``pclk`` cycle of
+       a table write and of a length write, and ``presetn`` in each cycle of a table write,
+       each checked for old or new entry as the ordering table allows. Covers R3 (APB access
+       during core reset), R5 (result credits after ``rst_n``) and R13 (credits lost at
+       reset).
+   * - ``apb``
+     - Every register, bit 6 of the length bytes, ignored address bits 1:0, unlisted
+       addresses (with aliases of listed ones), writes to read-only registers, every command
+       and its errors (unknown ops, bank above 3, aging index above 63), DATA registers left
+       alone by failing commands and by filter and aging reads, aging read and partial clear,
+       and core accesses during ``rst_n`` and right after it. Covers R3.
+   * - ``bist``
+     - BIST started with lookups waiting for credits (it must wait, ``req_ready`` low), every
+       command failing while busy, a second start ignored, length registers usable, all
+       memories zero after it, lookups finding nothing, then a BIST at idle. Covers R2 (bank
+       root clock gate) for a BIST started at idle.
+   * - ``limits``
+     - Lookups of exactly six and of seven probes with and without a group hit, five group
+       misses then a group hit as the sixth probe (R4, six-probe limit), parity errors in the
+       group bucket, in the (S,G) bucket and in an invalid entry, RPF fail on (S,G) and
+       (\*,G), lowest way wins, aging of a (\*,G) entry against an (S,G) entry with
+       different interfaces (R12, aging bits of group entries), and the channel plan of
+       sources 10.0.0.n sending to groups 232.0.0.n for n = 1 to 100, all installed and
+       looked up (R9, shared hash matrix).
+   * - ``credits``
+     - A receiver with one buffer at full offered load, then credits withheld until
+       ``req_ready`` drops, then released. Covers R6.
+   * - ``banks``
+     - Single probes to each bank in turn at quarter load and alone after 300 idle clocks
+       (R2), four lookups timed from the measured latencies to finish in four banks in the
+       same clock with a sweep of one clock either way (R1), then 1,500 lookups at full rate.
+   * - ``ordering``
+     - Table write against probes of the same entry ((S,G) entry, and group entry whose new
+       source mask gives (\*,G)), filter write and read against lookups at the six-probe
+       limit, length changes with lookups in flight, and aging set against a clear of the
+       same word. Each accepts exactly the outcomes that the ordering table allows.
+   * - ``random``
+     - Random descending lengths, groups, sources, false filter passes, lookups at random
+       gaps, entries and a filter word removed between rounds.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Line
+     - Run
+     - Meaning
+   * - ``FIGURE lookups_per_kclk N``
+     - workload
+     - Accepted requests per 1,000 clocks over the 8,192-clock window, rounded down.
+   * - ``FIGURE probes_per_klookup N``
+     - workload
+     - Probes per 1,000 lookups from the model, over the lookups of the same window.
+   * - ``FIGURE latency_two_probes N``
+     - latency
+     - Clocks from acceptance to ``res_valid`` of a lone two-probe lookup, the largest over
+       the four banks.
+   * - ``FIGURE round_trip N``
+     - latency
+     - Extra clocks per added probe in bank 3: the larger of the steps from one to two and
+       from two to three probes.
+   * - ``FIGURE credit_loop_clocks N``
+     - credits
+     - Clocks between results with a single credit.
+   * - ``FIGURE bist_clocks N``
+     - bist
+     - Clocks from the last result to the BIST status read that shows it done.
+   * - ``FIGURE quarter_lookups_per_kclk N``
+     - quarter
+     - Lookups per 1,000 clocks in the quarter-load window.
+   * - ``FIGURE window_start_ns N``, ``window_end_ns N``
+     - workload, quarter, idle
+     - The measurement window, for the power analysis.
+   * - ``FIGURE cycles N``
+     - every run
+     - Rising edges of ``clk`` in the run.
+
+Plusargs
+~~~~~~~~
+
+- ``+test=NAME`` chooses the run (default ``workload``), ``+seed=N`` the bench's own random
+  sequence (gate-level runs reseed ``$urandom``, so the bench does not use it).
+- ``+buffers=N`` overrides the receiver's buffer count, ``+no_writes`` leaves out the
+  workload's APB writes, ``+max_errors=N`` raises the error count that ends a run (20).
+- ``+period_ns=T`` sets the ``clk`` period.
+
+Choices where the specification is silent
+-----------------------------------------
+
+- The first APB access after ``presetn`` starts three rising ``pclk`` edges after
+  ``presetn`` rises. The specification gives no figure, and an access started earlier is
+  never completed by the bridge.
+- Aging words are read 64 clocks after the last result, since the specification does not
+  bound how long the aging update of a (\*,G) result may take.
+- ``FILTER_READ`` and ``AGING_READ`` must leave ``DATA2`` and ``DATA3`` unchanged, and a
+  failing command must leave every DATA register unchanged.
+- Reads of ``COMMAND`` and ``BIST_CTRL`` return 0 without an error.
+- While the BIST is busy only ``BIST_STATUS.busy`` is checked, not ``done``.
+- A reset pulse is held one ``clk`` period longer than its minimum, since the copy onto the
+  DUT pins moves each edge by up to one period.
+
+Not covered
+-----------
+
+- Scan shift and ``test_mode`` (held low here), which the scan simulation covers.
+- BIST fault detection: the memory models have no faults, so the fail bits are only checked
+  to stay 0.
+- Random start states and four-state behaviour after reset, which the gate-level runs and
+  the four-state run cover.
+- Credit pulses sent before the allowed clock or while ``rst_n`` is low, and a receiver that
+  leaves reset early, which the integration rules exclude.
+- Throughput above 2.5 probes a lookup, and other bank queue depths.

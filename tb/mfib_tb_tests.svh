@@ -1,0 +1,1143 @@
+class mfib_tb_tests extends mfib_tb_env;
+
+  function new(virtual mfib_tb_if bus, realtime period);
+    super.new(bus, period);
+  endfunction
+
+  // SHAPES FOR LATENCY AND BANK CASES
+  // one_probe[b]: (*,G) in bank b in one probe. two_probe[b]: group and (S,G) both in bank b.
+  // three_probe: group, a source miss and an (S,G) hit, all in bank 3.
+  request_t one_probe [4];
+  request_t two_probe [4];
+  request_t three_probe;
+
+  task automatic build_shapes();
+    logic [31:0] group, source;
+    build_traffic(0, 0, 0);
+    for (int b = 0; b < 4; b++) begin
+      group = pick_address(0, 8'd233, TRAFFIC_VRF, traffic_group_lengths[0], 0, b);
+      install_entry(group_entry(TRAFFIC_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, TRAFFIC_VRF, group);
+      one_probe[b] = make_request(TRAFFIC_VRF, group, {8'd10, 24'(random32())}, 12'h0);
+
+      group = pick_address(0, 8'd234, TRAFFIC_VRF, traffic_group_lengths[0], 0, b);
+      source = pick_address(1, 8'd11, TRAFFIC_VRF, traffic_source_lengths[0], 0, 0);
+      install_entry(group_entry(TRAFFIC_VRF, group, 0, 8'b11, 12'(random32()), 20'(random32())));
+      install_entry(sg_entry(TRAFFIC_VRF, group, 0, source, 0, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, TRAFFIC_VRF, group);
+      model.filter_mark(1, 0, TRAFFIC_VRF, source);
+      two_probe[b] = make_request(TRAFFIC_VRF, group, source, 12'h0);
+    end
+
+    // a source whose /32 and /24 candidates both land in bank 3 under that group
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      source = pick_address(1, 8'd12, TRAFFIC_VRF, traffic_source_lengths[0], 0, 0);
+      if (source_bank(TRAFFIC_VRF, source & 32'hFFFF_FF00, 1) == 2'b00) break;
+    end
+    model.filter_mark(1, 0, TRAFFIC_VRF, source);
+    model.filter_mark(1, 1, TRAFFIC_VRF, source & 32'hFFFF_FF00);
+    install_entry(sg_entry(TRAFFIC_VRF, two_probe[3].group, 0, source & 32'hFFFF_FF00, 1,
+                           12'(random32()), 20'(random32())));
+    three_probe = make_request(TRAFFIC_VRF, two_probe[3].group, source, 12'h0);
+    flush_filters();
+
+    for (int b = 0; b < 4; b++) begin
+      one_probe[b] = matching_request(TRAFFIC_VRF, one_probe[b].group, one_probe[b].source);
+      two_probe[b] = matching_request(TRAFFIC_VRF, two_probe[b].group, two_probe[b].source);
+      require(one_probe[b], 4'h1, 1, "one probe");
+      require(two_probe[b], 4'h2, 2, "two probes");
+    end
+    three_probe = matching_request(TRAFFIC_VRF, three_probe.group, three_probe.source);
+    require(three_probe, 4'h2, 3, "three probes");
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint table_writes, filter_writes;
+    start_run(8);
+    build_traffic(8, 4, 1);
+    traffic_interval = 1;
+    if (!$test$plusargs("no_writes")) start_writer();
+    wait_clocks(1000);
+    table_writes = writer_table_writes;
+    filter_writes = writer_filter_writes;
+    open_window(8192);
+    $display("INFO window: %0d lookups, %0d table writes, %0d filter writes", window_accepted,
+             writer_table_writes - table_writes, writer_filter_writes - filter_writes);
+    $display("FIGURE lookups_per_kclk %0d", window_accepted * 1000 / 8192);
+    if (window_accepted != 0) $display("FIGURE probes_per_klookup %0d", window_probes * 1000 / window_accepted);
+    if (writer_on) stop_writer();
+    stop_traffic();
+    drain();
+
+    // aging after the run
+    wait_clocks(64);
+    for (int i = 0; i < 8; i++) aging_check(installed[i].bank, installed[i].bucket / 4);
+  endtask
+
+  // QUARTER LOAD
+  task automatic test_quarter();
+    start_run(8);
+    build_traffic(8, 4, 1);
+    traffic_interval = 4;
+    wait_clocks(500);
+    open_window(4096);
+    $display("FIGURE quarter_lookups_per_kclk %0d", window_accepted * 1000 / 4096);
+    if (window_accepted * 4 < 4096 - 4) fail("quarter load fell behind one lookup every fourth clock");
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    longint ready_before;
+    start_run(8);
+    build_traffic(2, 2, 0);
+    for (int i = 0; i < 16; i++) offer(flows[i % flows.size()].request);
+    drain();
+    wait_clocks(200);
+    ready_before = ready_high_count;
+    open_window(4096);
+    if (ready_high_count - ready_before < 4096) fail("req_ready dropped while idle");
+    if (results_total != accepted_total) fail("result while idle");
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    longint latency, one [4], two [4], three, worst_two, step_one, step_two;
+    outcome_t outcome;
+    start_run(8);
+    build_shapes();
+    for (int b = 0; b < 4; b++) begin
+      one[b] = 0;
+      two[b] = 0;
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        lone_lookup(one_probe[b], latency, outcome);
+        if (latency > one[b]) one[b] = latency;
+        lone_lookup(two_probe[b], latency, outcome);
+        if (latency > two[b]) two[b] = latency;
+      end
+      $display("INFO bank %0d: one probe %0d clocks, two probes %0d clocks", b, one[b], two[b]);
+    end
+    three = 0;
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+      lone_lookup(three_probe, latency, outcome);
+      if (latency > three) three = latency;
+    end
+    $display("INFO bank 3: three probes %0d clocks", three);
+    worst_two = 0;
+    for (int b = 0; b < 4; b++) if (two[b] > worst_two) worst_two = two[b];
+    step_one = two[3] - one[3];
+    step_two = three - two[3];
+    $display("INFO bank 3 probe steps %0d and %0d clocks", step_one, step_two);
+    $display("FIGURE latency_two_probes %0d", worst_two);
+    $display("FIGURE round_trip %0d", (step_one > step_two) ? step_one : step_two);
+  endtask
+
+  // BANKS
+  task automatic test_banks();
+    longint latency, one [4], two [4], chosen [4], longest, base;
+    request_t shape [4];
+    int order [4], best;
+    bit found;
+    outcome_t outcome;
+    longint times [4];
+
+    start_run(8);
+    build_shapes();
+
+    // single probes to each bank in turn at quarter load, then alone after long idle
+    for (int i = 0; i < 64; i++) offer(one_probe[i % 4], cycle + 4 * i + 8);
+    drain();
+    for (int b = 0; b < 4; b++) begin
+      wait_clocks(300);
+      lone_lookup(one_probe[b], latency, outcome);
+      one[b] = latency;
+      lone_lookup(two_probe[b], latency, outcome);
+      two[b] = latency;
+    end
+
+    // four lookups that finish in different banks in the same clock: choose one or two probes
+    // per bank so that the start offsets differ, then sweep one clock either way around them
+    found = 0;
+    for (int choice = 0; choice < 16 && !found; choice++) begin
+      for (int b = 0; b < 4; b++) chosen[b] = choice[b] ? two[b] : one[b];
+      found = 1;
+      for (int a = 0; a < 4; a++)
+        for (int b = a + 1; b < 4; b++)
+          if (chosen[a] == chosen[b]) found = 0;
+      if (found) for (int b = 0; b < 4; b++) shape[b] = choice[b] ? two_probe[b] : one_probe[b];
+    end
+    if (!found) begin
+      for (int b = 0; b < 4; b++) begin
+        chosen[b] = one[b];
+        shape[b] = one_probe[b];
+      end
+      $display("INFO no set of shapes with distinct latencies, four banks use one probe");
+    end
+    longest = 0;
+    for (int b = 0; b < 4; b++) if (chosen[b] > longest) longest = chosen[b];
+
+    for (int sweep = 0; sweep < 27; sweep++) begin
+      base = cycle + 8;
+      for (int b = 0; b < 4; b++) times[b] = base + longest - chosen[b];
+      times[1] += sweep % 3 - 1;
+      times[2] += (sweep / 3) % 3 - 1;
+      times[3] += sweep / 9 - 1;
+      // offers go out in time order, one per clock at most
+      for (int b = 0; b < 4; b++) order[b] = b;
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 3 - a; b++)
+          if (times[order[b]] > times[order[b + 1]]) begin
+            best = order[b];
+            order[b] = order[b + 1];
+            order[b + 1] = best;
+          end
+      for (int k = 0; k < 4; k++) offer(shape[order[k]], times[order[k]]);
+      drain();
+      wait_clocks(10);
+    end
+
+    // full rate over all shapes
+    for (int i = 0; i < 1500; i++) begin
+      case (random_below(9))
+        0, 1, 2, 3: offer(one_probe[random_below(4)]);
+        8:          offer(three_probe);
+        default:    offer(two_probe[random_below(4)]);
+      endcase
+    end
+    drain();
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    longint first_result, results_before, interval;
+    start_run(1);
+    build_traffic(4, 4, 0);
+    traffic_interval = 1;
+    wait_clocks(400);
+    results_before = results_total;
+    first_result = last_result_cycle;
+    wait_clocks(600);
+    if (results_total - results_before < 2) fail("results stopped with one credit");
+    else begin
+      interval = (last_result_cycle - first_result) / (results_total - results_before);
+      $display("FIGURE credit_loop_clocks %0d", interval);
+    end
+
+    // withhold the credit: at most the one buffer fills, then the block stops taking requests
+    vif.receiver_hold = 1;
+    results_before = vif.results_received;
+    wait_clocks(600);
+    if (vif.req_ready !== 1'b0) fail("req_ready still high with no credits for 600 clocks");
+    if (vif.results_received - results_before > 1) fail("more than one result on a single credit");
+    vif.receiver_hold = 0;
+    wait_clocks(400);
+    stop_traffic();
+    drain();
+  endtask
+
+  // LIMITS
+  localparam logic [11:0] LIMITS_VRF = 12'h123;
+
+  task automatic mark_group(logic [11:0] vrf, logic [31:0] group, int from, int to);
+    for (int g = from; g <= to; g++) model.filter_mark(0, g, vrf, group & prefix_mask(model.group_lengths[g]));
+  endtask
+
+  task automatic mark_source(logic [11:0] vrf, logic [31:0] source, int from, int to);
+    for (int s = from; s <= to; s++) model.filter_mark(1, s, vrf, source & prefix_mask(model.source_lengths[s]));
+  endtask
+
+  task automatic add_group(logic [11:0] vrf, logic [31:0] group, int g, logic [7:0] smask, logic [11:0] iif,
+                           logic [19:0] pointer);
+    install_entry(group_entry(vrf, group & prefix_mask(model.group_lengths[g]), g, smask, iif, pointer));
+  endtask
+
+  task automatic add_sg(logic [11:0] vrf, logic [31:0] group, int g, logic [31:0] source, int s,
+                        logic [11:0] iif, logic [19:0] pointer);
+    install_entry(sg_entry(vrf, group & prefix_mask(model.group_lengths[g]), g, source & prefix_mask(model.source_lengths[s]),
+                           s, iif, pointer));
+  endtask
+
+  // words of the aging memory that hold bits of this entry
+  task automatic aging_check_entry(logic [127:0] entry);
+    aging_check(entry_bank(entry), entry_bucket(entry) / 4);
+  endtask
+
+  task automatic test_limits();
+    lengths_t glen, slen;
+    logic [31:0] group [12], source [12];
+    logic [11:0] iif_a, iif_b;
+    request_t request;
+    int bank, bucket, ways [2];
+    logic [127:0] entry, bad;
+    logic [127:0] channel_group [100], channel_sg [100];
+    int load [4][256], fullest;
+    table_location_t location;
+
+    start_run(8);
+    glen[0] = 8'h80 | 8'd40;              // above 32 counts as 32
+    glen[1] = 8'h80 | 8'd31;
+    glen[2] = 8'h80 | 8'd30;
+    glen[3] = 8'h80 | 8'd29;
+    glen[4] = 8'h80 | 8'd28;
+    glen[5] = 8'h80 | 8'd27;
+    glen[6] = 8'h80 | 8'd26;
+    glen[7] = 8'h80 | 8'd25;
+    slen[0] = 8'h80 | 8'd32;
+    slen[1] = 8'h80 | 8'd30;
+    slen[2] = 8'h80 | 8'd28;
+    slen[3] = 8'h80 | 8'd26;
+    slen[4] = 8'h80 | 8'd24;
+    slen[5] = 8'h80 | 8'd22;
+    slen[6] = 8'h80 | 8'd20;
+    slen[7] = 8'h80 | 8'd0;               // the whole source space
+    set_lengths(glen, slen);
+    read_register(ADDR_GROUP_LEN_LO, glen[3:0]);
+    read_register(ADDR_SOURCE_LEN_HI, slen[7:4]);
+
+    // channel plan 10.0.0.n to 232.0.0.n, all in VRF 0
+    for (int b = 0; b < 4; b++) for (int k = 0; k < 256; k++) load[b][k] = 0;
+    for (int n = 1; n <= 100; n++) begin
+      channel_group[n - 1] = group_entry(12'h0, {8'd232, 16'd0, 8'(n)}, 0, 8'h01, 12'h0C8, 20'h000C8);
+      channel_sg[n - 1] = sg_entry(12'h0, {8'd232, 16'd0, 8'(n)}, 0, {8'd10, 16'd0, 8'(n)}, 0, 12'(100 + n),
+                                   20'(1000 + n));
+      install_entry(channel_group[n - 1]);
+      install_entry(channel_sg[n - 1]);
+      load[entry_bank(channel_sg[n - 1])][entry_bucket(channel_sg[n - 1])]++;
+      mark_group(12'h0, {8'd232, 16'd0, 8'(n)}, 0, 0);
+      mark_source(12'h0, {8'd10, 16'd0, 8'(n)}, 0, 0);
+    end
+    flush_filters();
+    fullest = 0;
+    for (int b = 0; b < 4; b++) for (int k = 0; k < 256; k++) if (load[b][k] > fullest) fullest = load[b][k];
+    $display("INFO channel plan: at most %0d of the 100 (S,G) entries share a bucket", fullest);
+    for (int n = 1; n <= 100; n++) begin
+      request = matching_request(12'h0, {8'd232, 16'd0, 8'(n)}, {8'd10, 16'd0, 8'(n)});
+      require(request, 4'h2, 2, "channel plan");
+      offer(request);
+    end
+    drain();
+    for (int n = 1; n <= 100; n += 9) aging_check_entry(channel_sg[n - 1]);
+
+    for (int i = 0; i < 12; i++) begin
+      group[i] = {8'd239, 24'(random32())};
+      source[i] = {8'd172, 24'(random32())};
+    end
+
+    // six group misses: no route; seven: slow path, even when the seventh would hit
+    mark_group(LIMITS_VRF, group[0], 0, 5);
+    mark_group(LIMITS_VRF, group[1], 0, 6);
+    mark_group(LIMITS_VRF, group[2], 0, 6);
+    add_group(LIMITS_VRF, group[2], 6, 8'h00, 12'h111, 20'h11111);
+
+    // group hit, then source probes up to the sixth and beyond
+    mark_group(LIMITS_VRF, group[3], 0, 0);
+    add_group(LIMITS_VRF, group[3], 0, 8'hFF, 12'h222, 20'h22222);
+    mark_source(LIMITS_VRF, source[3], 0, 4);
+    add_sg(LIMITS_VRF, group[3], 0, source[3], 4, 12'h223, 20'h22223);
+    mark_source(LIMITS_VRF, source[4], 0, 5);
+    add_sg(LIMITS_VRF, group[3], 0, source[4], 5, 12'h224, 20'h22224);
+    mark_group(LIMITS_VRF, group[4], 0, 0);
+    add_group(LIMITS_VRF, group[4], 0, 8'h1F, 12'h333, 20'h33333);
+    mark_source(LIMITS_VRF, source[5], 0, 4);
+
+    // five group misses, then a group hit as the sixth probe
+    mark_group(LIMITS_VRF, group[5], 0, 5);
+    add_group(LIMITS_VRF, group[5], 5, 8'h01, 12'h444, 20'h44444);
+    mark_source(LIMITS_VRF, source[6], 0, 0);
+    add_sg(LIMITS_VRF, group[5], 5, source[6], 0, 12'h445, 20'h44445);
+    mark_group(LIMITS_VRF, group[6], 0, 5);
+    add_group(LIMITS_VRF, group[6], 5, 8'h00, 12'h555, 20'h55555);
+    flush_filters();
+
+    request = make_request(LIMITS_VRF, group[0], source[0], 12'h0);
+    require(request, 4'h0, 6, "six group misses");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[1], source[0], 12'h0);
+    require(request, 4'h3, 6, "seven group candidates");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[2], source[0], 12'h111);
+    require(request, 4'h3, 6, "seventh group candidate would hit");
+    offer(request);
+    request = matching_request(LIMITS_VRF, group[3], source[3]);
+    require(request, 4'h2, 6, "(S,G) hit at the sixth probe");
+    offer(request);
+    request = matching_request(LIMITS_VRF, group[3], source[4]);
+    require(request, 4'h3, 6, "group hit and six source candidates");
+    offer(request);
+    request = matching_request(LIMITS_VRF, group[4], source[5]);
+    require(request, 4'h1, 6, "(*,G) after five source misses");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[5], source[6], 12'h445);
+    require(request, 4'h3, 6, "group hit as sixth probe with a source candidate");
+    offer(request);
+    request = matching_request(LIMITS_VRF, group[6], source[6]);
+    require(request, 4'h1, 6, "group hit as sixth probe, no source candidate");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[5], source[7], 12'h444);
+    require(request, 4'h1, 6, "group hit as sixth probe, source filter fails");
+    offer(request);
+    drain();
+
+    // RPF, and aging of (*,G) against (S,G) with different expected interfaces
+    iif_a = 12'h6A1;
+    iif_b = 12'h6B2;
+    mark_group(LIMITS_VRF, group[7], 0, 0);
+    add_group(LIMITS_VRF, group[7], 0, 8'h01, iif_a, 20'h66661);
+    mark_source(LIMITS_VRF, source[8], 0, 0);
+    add_sg(LIMITS_VRF, group[7], 0, source[8], 0, iif_b, 20'h66662);
+    flush_filters();
+    request = make_request(LIMITS_VRF, group[7], source[8], iif_b);
+    require(request, 4'h2, 2, "(S,G) hit");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[7], source[8], iif_a);
+    require(request, 4'h6, 2, "(S,G) hit with RPF fail");
+    offer(request);
+    drain();
+    wait_clocks(64);
+    aging_check_entry(group_entry(LIMITS_VRF, group[7], 0, 8'h01, iif_a, 20'h66661));
+    aging_check_entry(sg_entry(LIMITS_VRF, group[7], 0, source[8], 0, iif_b, 20'h66662));
+    request = make_request(LIMITS_VRF, group[7], source[9], iif_a);
+    require(request, 4'h1, 1, "(*,G) hit");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[7], source[9], iif_b);
+    require(request, 4'h5, 1, "(*,G) hit with RPF fail");
+    offer(request);
+    drain();
+    wait_clocks(64);
+    aging_check_entry(group_entry(LIMITS_VRF, group[7], 0, 8'h01, iif_a, 20'h66661));
+    aging_check_entry(sg_entry(LIMITS_VRF, group[7], 0, source[8], 0, iif_b, 20'h66662));
+
+    // group entries of the slow-path cases keep their aging bits clear
+    aging_check_entry(group_entry(LIMITS_VRF, group[3] & prefix_mask(model.group_lengths[0]), 0, 8'hFF, 12'h222, 20'h22222));
+    aging_check_entry(group_entry(LIMITS_VRF, group[5] & prefix_mask(model.group_lengths[5]), 5, 8'h01, 12'h444, 20'h44444));
+
+    // lowest way wins, written high way first
+    entry = group_entry(LIMITS_VRF, group[8], 0, 8'h01, 12'h771, 20'h77771);
+    bank = entry_bank(entry);
+    bucket = entry_bucket(entry);
+    ways[0] = model.free_way(bank, bucket);
+    model.table_entry[bank][bucket][ways[0]][126] = 1'b1;
+    ways[1] = model.free_way(bank, bucket);
+    model.table_entry[bank][bucket][ways[0]][126] = 1'b0;
+    table_write(bank, bucket, ways[1], group_entry(LIMITS_VRF, group[8], 0, 8'h01, 12'h772, 20'h77772));
+    table_write(bank, bucket, ways[0], entry);
+    entry = sg_entry(LIMITS_VRF, group[8], 0, source[10], 0, 12'h773, 20'h77773);
+    bank = entry_bank(entry);
+    bucket = entry_bucket(entry);
+    ways[0] = model.free_way(bank, bucket);
+    model.table_entry[bank][bucket][ways[0]][126] = 1'b1;
+    ways[1] = model.free_way(bank, bucket);
+    model.table_entry[bank][bucket][ways[0]][126] = 1'b0;
+    table_write(bank, bucket, ways[1], sg_entry(LIMITS_VRF, group[8], 0, source[10], 0, 12'h774, 20'h77774));
+    table_write(bank, bucket, ways[0], entry);
+    mark_group(LIMITS_VRF, group[8], 0, 0);
+    mark_source(LIMITS_VRF, source[10], 0, 0);
+    flush_filters();
+    request = make_request(LIMITS_VRF, group[8], source[10], 12'h773);
+    require(request, 4'h2, 2, "lowest way of (S,G)");
+    offer(request);
+    request = make_request(LIMITS_VRF, group[8], source[11], 12'h771);
+    require(request, 4'h1, 1, "lowest way of group");
+    offer(request);
+    drain();
+    wait_clocks(64);
+    aging_check_entry(entry);
+    aging_check_entry(group_entry(LIMITS_VRF, group[8], 0, 8'h01, 12'h771, 20'h77771));
+
+    // parity: a bad entry anywhere in the bucket read, valid or not
+    entry = group_entry(LIMITS_VRF, group[9], 0, 8'h01, 12'h881, 20'h88881);
+    install(entry, location);
+    bad = group_entry(LIMITS_VRF, group[9] ^ 32'h0000_0100, 0, 8'h00, 12'h882, 20'h88882) ^ (128'h1 << 127);
+    table_write(location.bank, location.bucket, model.free_way(location.bank, location.bucket), bad);
+    mark_group(LIMITS_VRF, group[9], 0, 0);
+    entry = group_entry(LIMITS_VRF, group[10], 0, 8'h01, 12'h991, 20'h99991);
+    install_entry(entry);
+    mark_group(LIMITS_VRF, group[10], 0, 0);
+    mark_source(LIMITS_VRF, source[1], 0, 0);
+    entry = sg_entry(LIMITS_VRF, group[10], 0, source[1], 0, 12'h992, 20'h99992);
+    install(entry, location);
+    bad = with_parity(128'h1234_5678_9ABC_DEF0_0000_0000_0000_0000) ^ (128'h1 << 127);
+    table_write(location.bank, location.bucket, model.free_way(location.bank, location.bucket), bad);
+    entry = group_entry(LIMITS_VRF, group[11], 0, 8'h00, 12'haa1, 20'haaaa1);
+    install(entry, location);
+    mark_group(LIMITS_VRF, group[11], 0, 0);
+    bad = 128'h0;
+    bad[127] = 1'b1;
+    table_write(location.bank, location.bucket, model.free_way(location.bank, location.bucket), bad);
+    flush_filters();
+    request = matching_request(LIMITS_VRF, group[9], source[2]);
+    require(request, 4'hB, 1, "parity error in the group bucket");
+    offer(request);
+    request = matching_request(LIMITS_VRF, group[10], source[1]);
+    require(request, 4'hB, 2, "parity error in the (S,G) bucket");
+    offer(request);
+    request = matching_request(LIMITS_VRF, group[11], source[2]);
+    require(request, 4'hB, 1, "parity error in an invalid entry");
+    offer(request);
+    drain();
+    wait_clocks(64);
+    aging_check_entry(group_entry(LIMITS_VRF, group[10], 0, 8'h01, 12'h991, 20'h99991));
+  endtask
+
+  // RESETS
+  localparam logic [11:0] PROBE_VRF = 12'h7E1;
+
+  task automatic reset_sweep_core(bit length_write);
+    int setups_before;
+    table_location_t target;
+    logic [127:0] old_entry, new_entry, seen;
+    logic [31:0] word;
+    logic [31:0] rdata;
+    bit error, aborted;
+    int steps;
+    realtime delay;
+
+    // the length of a normal access sets the sweep
+    target.bank = 2;
+    target.bucket = 77;
+    target.way = 7;
+    write_data(128'h0);
+    command(OP_TABLE_WRITE, target.bank, target.bucket, target.way);
+    model.table_entry[target.bank][target.bucket][target.way] = '0;
+    steps = apb_waits + 3;
+
+    for (int step = 0; step < steps; step++) begin
+      old_entry = model.table_entry[target.bank][target.bucket][target.way];
+      new_entry = group_entry(PROBE_VRF, 32'hE000_0000 | step, 0, 8'h00, 12'(step), 20'(step + 1));
+      if (!length_write) write_data(new_entry);
+      delay = 2ns + step * PCLK_PERIOD;
+      setups_before = apb_setups;
+      fork
+        begin
+          if (length_write) apb_access(1, ADDR_GROUP_LEN_HI, 32'h8888_8888, rdata, error, aborted);
+          else apb_access(1, ADDR_COMMAND, command_word(OP_TABLE_WRITE, target.bank, target.bucket, target.way),
+                          rdata, error, aborted);
+        end
+        begin
+          wait (apb_setups > setups_before);
+          #(delay);
+          core_reset_pulse(core_reset_min);
+        end
+      join
+      if (aborted) fail("access aborted by rst_n");
+      wait_core_ready();
+      if (length_write) begin
+        read_register(ADDR_GROUP_LEN_HI, 32'h0);
+      end else begin
+        command(OP_TABLE_READ, target.bank, target.bucket, target.way);
+        for (int i = 0; i < 4; i++) begin
+          read_value(ADDR_DATA0 + 16'(4 * i), word);
+          seen[32 * i +: 32] = word;
+        end
+        if (seen !== old_entry && seen !== new_entry)
+          fail($sformatf("table write cut by rst_n left %h", seen));
+        if (!error && seen !== new_entry) fail("table write ended without error but did not take effect");
+        model.table_entry[target.bank][target.bucket][target.way] = seen;
+        wait_clocks(200);
+        table_check(target.bank, target.bucket, target.way);
+      end
+      $display("INFO rst_n %0d pclk periods into a %s: pslverr %b", step,
+               length_write ? "length write" : "table write", error);
+    end
+  endtask
+
+  task automatic reset_sweep_apb();
+    int setups_before;
+    table_location_t target;
+    logic [127:0] old_entry, new_entry, seen;
+    logic [31:0] rdata, word;
+    bit error, aborted;
+
+    target.bank = 1;
+    target.bucket = 200;
+    target.way = 7;
+    for (int step = 0; step < 6; step++) begin
+      old_entry = model.table_entry[target.bank][target.bucket][target.way];
+      new_entry = group_entry(PROBE_VRF, 32'hE100_0000 | step, 0, 8'h00, 12'(step), 20'(step + 1));
+      write_data(new_entry);
+      setups_before = apb_setups;
+      fork
+        apb_access(1, ADDR_COMMAND, command_word(OP_TABLE_WRITE, target.bank, target.bucket, target.way),
+                   rdata, error, aborted);
+        begin
+          wait (apb_setups > setups_before);
+          #(step * PCLK_PERIOD + 3ns);
+          apb_reset_pulse(apb_reset_min);
+        end
+      join
+      wait (vif.presetn === 1'b1);
+      check_data(128'h0);
+      command(OP_TABLE_READ, target.bank, target.bucket, target.way);
+      for (int i = 0; i < 4; i++) begin
+        read_value(ADDR_DATA0 + 16'(4 * i), word);
+        seen[32 * i +: 32] = word;
+      end
+      if (seen !== old_entry && seen !== new_entry) fail($sformatf("table write cut by presetn left %h", seen));
+      if (!aborted && !error && seen !== new_entry) fail("table write completed but did not take effect");
+      model.table_entry[target.bank][target.bucket][target.way] = seen;
+      $display("INFO presetn %0d pclk periods into a table write: aborted %b", step, aborted);
+    end
+  endtask
+
+  task automatic test_resets();
+    int setups_before;
+    logic [31:0] rdata;
+    bit error, aborted;
+    table_location_t spare;
+    logic [127:0] spare_entry, seen;
+    logic [31:0] word;
+
+    start_run(8);
+    build_traffic(4, 4, 0);
+
+    // rst_n alone in mid-traffic at its minimum length, then the first access once the core is out
+    traffic_interval = 1;
+    wait_clocks(300);
+    #(0.31ns);
+    core_reset_pulse(core_reset_min);
+    length_change_begin(traffic_group_lengths, traffic_source_lengths);
+    wait_core_ready();
+    length_change_write();
+    read_register(ADDR_GROUP_LEN_LO, traffic_group_lengths[3:0]);
+    wait_clocks(400);
+
+    // rst_n while results wait for credits
+    vif.receiver_hold = 1;
+    wait_clocks(300);
+    fork
+      core_reset_pulse(core_reset_min);
+      begin
+        wait (vif.rst_n === 1'b0);
+        vif.receiver_hold = 0;
+      end
+    join
+    length_change_begin(traffic_group_lengths, traffic_source_lengths);
+    // the first access at exactly 4 pclk periods after rst_n rose
+    #(4 * PCLK_PERIOD - 5ns);
+    length_change_write();
+    wait_clocks(400);
+
+    // presetn alone in mid-traffic while a table write is on the bus
+    spare.bank = 3;
+    spare.bucket = 5;
+    spare.way = 7;
+    spare_entry = group_entry(PROBE_VRF, 32'hEF00_0001, 0, 8'h00, 12'h123, 20'h45678);
+    write_data(spare_entry);
+    setups_before = apb_setups;
+    fork
+      apb_access(1, ADDR_COMMAND, command_word(OP_TABLE_WRITE, spare.bank, spare.bucket, spare.way),
+                 rdata, error, aborted);
+      begin
+        wait (apb_setups > setups_before);
+        #(2 * PCLK_PERIOD + 3ns);
+        apb_reset_pulse(apb_reset_min);
+      end
+    join
+    // first access in the first cycle after presetn
+    read_register(ADDR_DATA0, 32'h0);
+    check_data(128'h0);
+    read_register(ADDR_ID, ID_VALUE);
+    command(OP_TABLE_READ, spare.bank, spare.bucket, spare.way);
+    for (int i = 0; i < 4; i++) begin
+      read_value(ADDR_DATA0 + 16'(4 * i), word);
+      seen[32 * i +: 32] = word;
+    end
+    if (seen !== 128'h0 && seen !== spare_entry) fail($sformatf("table write cut by presetn left %h", seen));
+    model.table_entry[spare.bank][spare.bucket][spare.way] = seen;
+    wait_clocks(400);
+
+    // both together at their minimum lengths
+    fork
+      core_reset_pulse(core_reset_min);
+      apb_reset_pulse(apb_reset_min);
+    join
+    length_change_begin(traffic_group_lengths, traffic_source_lengths);
+    read_register(ADDR_DATA3, 32'h0);
+    wait_core_ready();
+    length_change_write();
+    wait_clocks(400);
+    stop_traffic();
+    drain();
+
+    // rst_n in each pclk cycle of a core access
+    reset_sweep_core(0);
+    reset_sweep_core(1);
+    reset_sweep_apb();
+
+    // traffic again
+    set_lengths(traffic_group_lengths, traffic_source_lengths);
+    traffic_interval = 1;
+    wait_clocks(400);
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [31:0] pattern;
+    logic [127:0] entry;
+    lengths_t glen, slen;
+    table_location_t location;
+    request_t request;
+
+    start_run(8);
+
+    // identity and status
+    read_register(ADDR_ID, ID_VALUE);
+    write_register(ADDR_ID, 32'h0, 1);
+    read_register(ADDR_ID, ID_VALUE);
+    read_register(ADDR_STATUS, 32'h0);
+    write_register(ADDR_STATUS, 32'h1, 1);
+    read_register(ADDR_BIST_STATUS, 32'h2);
+    write_register(ADDR_BIST_STATUS, 32'h0, 1);
+    read_register(ADDR_COMMAND, 32'h0);
+    read_register(ADDR_BIST_CTRL, 32'h0);
+
+    // DATA registers, with the low address bits ignored
+    for (int i = 0; i < 4; i++) begin
+      pattern = 32'hA5A5_0000 | (i << 8) | i;
+      write_register(ADDR_DATA0 + 16'(4 * i), pattern);
+    end
+    for (int i = 0; i < 4; i++) read_register(ADDR_DATA0 + 16'(4 * i), 32'hA5A5_0000 | (i << 8) | i);
+    write_register(ADDR_DATA1 + 16'd3, 32'hFFFF_FFFF);
+    read_register(ADDR_DATA1 + 16'd1, 32'hFFFF_FFFF);
+    read_register(ADDR_DATA1, 32'hFFFF_FFFF);
+    write_register(ADDR_DATA1, 32'h0);
+    read_register(ADDR_DATA1, 32'h0);
+
+    // addresses that are not listed
+    write_register(ADDR_DATA0, 32'h1357_9BDF);
+    begin
+      logic [15:0] unlisted [10];
+      unlisted = '{16'h008, 16'h00C, 16'h020, 16'h03C, 16'h05C, 16'h060, 16'h100, 16'h1010, 16'h8040, 16'hFFFC};
+      for (int i = 0; i < 10; i++) begin
+        read_register(unlisted[i], 32'h0, 1);
+        write_register(unlisted[i], 32'hFFFF_FFFF, 1);
+      end
+    end
+    read_register(ADDR_DATA0, 32'h1357_9BDF);
+    read_register(ADDR_GROUP_LEN_LO, 32'h0);
+
+    // length registers: bit 6 of each byte reads 0
+    write_register(ADDR_GROUP_LEN_LO, 32'hFFFF_FFFF);
+    write_register(ADDR_GROUP_LEN_HI, 32'h7F40_C001);
+    write_register(ADDR_SOURCE_LEN_LO, 32'h1234_5678);
+    write_register(ADDR_SOURCE_LEN_HI, 32'h9ABC_DEF0);
+    read_register(ADDR_GROUP_LEN_LO, 32'hBFBF_BFBF);
+    read_register(ADDR_GROUP_LEN_HI, 32'h3F00_8001);
+    read_register(ADDR_SOURCE_LEN_LO, 32'h1234_1638);
+    read_register(ADDR_SOURCE_LEN_HI, 32'h9ABC_9EB0);
+    glen = '0;
+    slen = '0;
+    glen[0] = 8'hA0;
+    glen[1] = 8'h98;
+    slen[0] = 8'hA0;
+    slen[1] = 8'h98;
+    set_lengths(glen, slen);
+    read_register(ADDR_GROUP_LEN_LO, 32'h0000_98A0);
+    read_register(ADDR_GROUP_LEN_HI, 32'h0);
+    read_register(ADDR_SOURCE_LEN_LO, 32'h0000_98A0);
+    read_register(ADDR_SOURCE_LEN_HI, 32'h0);
+
+    // table writes and reads in every bank, at the edges of bucket and way
+    for (int b = 0; b < 4; b++) begin
+      table_write(b, 0, 0, {random32(), random32(), random32(), random32()});
+      table_write(b, 255, 7, {random32(), random32(), random32(), random32()});
+      table_write(b, 128 + b, 3 + b, {random32(), random32(), random32(), random32()});
+    end
+    for (int b = 0; b < 4; b++) begin
+      table_check(b, 0, 0);
+      table_check(b, 255, 7);
+      table_check(b, 128 + b, 3 + b);
+    end
+
+    // filter writes and reads in every filter; a filter read leaves DATA2 and DATA3 alone
+    write_data({32'hD3D3_D3D3, 32'hD2D2_D2D2, 64'h0}, 4);
+    for (int f = 0; f < 16; f++) filter_write(f, (f * 17) % 256, {random32(), random32()});
+    filter_write(15, 255, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_register(ADDR_DATA2, 32'hD2D2_D2D2);
+    write_register(ADDR_DATA3, 32'hD3D3_D3D3);
+    for (int f = 0; f < 16; f++) filter_check(f, (f * 17) % 256);
+    filter_check(15, 255);
+    read_register(ADDR_DATA2, 32'hD2D2_D2D2);
+    read_register(ADDR_DATA3, 32'hD3D3_D3D3);
+    filter_write(15, 255, 64'h0);
+    for (int f = 0; f < 16; f++) filter_write(f, (f * 17) % 256, 64'h0);
+
+    // aging read and clear, with bits set by lookups
+    for (int b = 0; b < 4; b++) for (int k = 0; k < 256; k += 255) for (int w = 0; w < 8; w += 7) begin
+      if (model.table_entry[b][k][w] != 0) table_write(b, k, w, 128'h0);
+    end
+    for (int b = 0; b < 4; b++) table_write(b, 128 + b, 3 + b, 128'h0);
+    build_traffic(2, 4, 0);
+    for (int i = 0; i < flows.size(); i++) begin
+      offer(flows[i].request);
+      request = flows[i].request;
+      request.iif ^= 12'h001;
+      offer(request);
+    end
+    drain();
+    wait_clocks(64);
+    for (int i = 0; i < installed.size(); i++) aging_check(installed[i].bank, installed[i].bucket / 4);
+    location = installed[0];
+    aging_clear(location.bank, location.bucket / 4, 64'h5555_5555_5555_5555);
+    aging_check(location.bank, location.bucket / 4);
+    aging_clear(location.bank, location.bucket / 4, 64'hFFFF_FFFF_FFFF_FFFF);
+    aging_check(location.bank, location.bucket / 4);
+    for (int b = 0; b < 4; b++) begin
+      aging_check(b, 0);
+      aging_check(b, 63);
+    end
+
+    // command errors have no effect
+    entry = {random32(), random32(), random32(), random32()};
+    write_data(entry);
+    for (int op = 0; op < 16; op++) begin
+      if (op >= 1 && op <= 6) continue;
+      command(4'(op), 0, 0, 0, 1);
+    end
+    command(OP_TABLE_WRITE, 4, 0, 0, 1);
+    command(OP_TABLE_WRITE, 15, 1, 1, 1);
+    command(OP_TABLE_READ, 5, 0, 0, 1);
+    command(OP_AGING_READ, 4, 0, 0, 1);
+    command(OP_AGING_READ, 0, 64, 0, 1);
+    command(OP_AGING_READ, 3, 255, 0, 1);
+    command(OP_AGING_CLEAR, 0, 64 + installed[0].bucket / 4, 0, 1);
+    command(OP_AGING_CLEAR, 6, 0, 0, 1);
+    check_data(entry);
+    table_check(0, 0, 0);
+    table_check(3, 1, 1);
+    for (int i = 0; i < installed.size(); i++) aging_check(installed[i].bank, installed[i].bucket / 4);
+
+    // core registers during rst_n: error at once and no effect; pclk registers still answer
+    write_data({32'h0, 32'h0, 32'h0, 32'hC0DE_0001});
+    vif.rst_n = 1'b0;
+    core_reset_model();
+    wait_core_in_reset();
+    read_register(ADDR_STATUS, 32'h1);
+    read_register(ADDR_ID, ID_VALUE);
+    write_register(ADDR_GROUP_LEN_LO, 32'h8080_8080, 1);
+    if (apb_waits != 0) fail("core write during rst_n took wait states");
+    read_register(ADDR_GROUP_LEN_LO, 32'h0, 1);
+    if (apb_waits != 0) fail("core read during rst_n took wait states");
+    write_register(ADDR_COMMAND, command_word(OP_TABLE_WRITE, 1, 9, 2), 1);
+    write_register(ADDR_BIST_CTRL, 32'h1, 1);
+    read_register(ADDR_BIST_STATUS, 32'h0, 1);
+    write_register(ADDR_DATA0, 32'hC0DE_0002);
+    read_register(ADDR_DATA0, 32'hC0DE_0002);
+    wait_clocks(100);
+    release_core_reset();
+
+    // the first access once the core is out of reset
+    wait_core_ready();
+    read_register(ADDR_GROUP_LEN_LO, 32'h0);
+    read_register(ADDR_BIST_STATUS, 32'h0);
+    set_lengths(glen, slen);
+    table_check(1, 9, 2);
+    for (int i = 0; i < flows.size(); i++) offer(flows[i].request);
+    drain();
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    logic [31:0] status;
+    longint last_out, polls;
+    logic [127:0] entry;
+
+    start_run(8);
+    build_traffic(2, 4, 0);
+
+    // lookups wait for credits, so the BIST waits for them
+    vif.receiver_hold = 1;
+    traffic_interval = 1;
+    wait_clocks(300);
+    traffic_interval = 0;
+    offers.delete();
+    write_register(ADDR_BIST_CTRL, 32'h1);
+    read_register(ADDR_BIST_STATUS, 32'h1, 0, 32'h1);
+
+    // every command fails while busy; the DATA registers keep their value
+    entry = {random32(), random32(), random32(), random32()};
+    write_data(entry);
+    command(OP_TABLE_WRITE, 0, 1, 2, 1);
+    command(OP_TABLE_READ, 0, 1, 2, 1);
+    command(OP_FILTER_WRITE, 3, 4, 0, 1);
+    command(OP_FILTER_READ, 3, 4, 0, 1);
+    command(OP_AGING_READ, 1, 2, 0, 1);
+    command(OP_AGING_CLEAR, 1, 2, 0, 1);
+    command(4'd0, 0, 0, 0, 1);
+    check_data(entry);
+    write_register(ADDR_BIST_CTRL, 32'h1);
+    write_register(ADDR_SOURCE_LEN_HI, 32'h0000_0080);
+    read_register(ADDR_SOURCE_LEN_HI, 32'h0000_0080);
+    write_register(ADDR_SOURCE_LEN_HI, 32'h0);
+    wait_clocks(500);
+    read_register(ADDR_BIST_STATUS, 32'h1, 0, 32'h1);
+    if (vif.req_ready !== 1'b0) fail("req_ready high while the BIST waits");
+
+    // release the credits; the BIST starts once the last result has left
+    vif.receiver_hold = 0;
+    wait (expected.size() == 0);
+    last_out = last_result_cycle;
+    polls = 0;
+    do begin
+      read_value(ADDR_BIST_STATUS, status);
+      polls++;
+      if (polls > 1000) stop_run("BIST never finishes");
+    end while (status[0]);
+    if (status !== 32'h2) fail($sformatf("BIST_STATUS %h, expected 2", status));
+    $display("FIGURE bist_clocks %0d", cycle - last_out);
+    if (cycle - last_out >= 4000 + 200) fail("BIST took 4000 clocks or more after the last lookup");
+    if (ready_high_count == 0) fail("req_ready never high");
+
+    // every word is zero, and lookups find nothing
+    model.clear_memories();
+    for (int i = 0; i < installed.size(); i++) table_check(installed[i].bank, installed[i].bucket, installed[i].way);
+    for (int i = 0; i < written_filters.size(); i++) filter_check(written_filters[i].filter, written_filters[i].index);
+    for (int i = 0; i < installed.size(); i++) aging_check(installed[i].bank, installed[i].bucket / 4);
+    for (int i = 0; i < flows.size(); i++) offer(flows[i].request);
+    drain();
+
+    // at idle, and a BIST_CTRL write of 0 starts nothing
+    write_register(ADDR_BIST_CTRL, 32'h0);
+    read_register(ADDR_BIST_STATUS, 32'h2);
+    run_bist();
+    $display("INFO BIST at idle took %0d clocks with polling", bist_clocks);
+    installed.delete();
+    build_traffic(2, 2, 0);
+    for (int i = 0; i < flows.size(); i++) offer(flows[i].request);
+    drain();
+  endtask
+
+  // ORDERING
+  function automatic request_t first_flow(int probes);
+    foreach (flows[i]) if (flows[i].probes == probes) return flows[i].request;
+    fail($sformatf("bench: no flow of %0d probes", probes));
+    return flows[0].request;
+  endfunction
+
+  task automatic test_ordering();
+    lengths_t glen, slen;
+    request_t target;
+    table_location_t location;
+    logic [127:0] entry;
+    logic [31:0] group;
+    outcome_t outcome;
+
+    start_run(8);
+    build_traffic(2, 2, 0);
+
+    // table write against probes of the same entry: whole old or whole new entry
+    target = first_flow(2);
+    outcome = model.lookup(target);
+    flows.delete();
+    flows.push_back(make_flow(target, 2));
+    for (int pass = 0; pass < 2; pass++) begin
+      // pass 0 rewrites the (S,G) entry, pass 1 the group entry with an empty source mask
+      for (int i = 0; i < installed.size(); i++) begin
+        entry = model.table_entry[installed[i].bank][installed[i].bucket][installed[i].way];
+        if (pass == 0 && entry[125] && entry[111:80] == target.group && entry[79:48] == target.source)
+          location = installed[i];
+        if (pass == 1 && !entry[125] && entry[111:80] == target.group) location = installed[i];
+      end
+      entry = model.table_entry[location.bank][location.bucket][location.way];
+      race_bank = location.bank;
+      race_bucket = location.bucket;
+      race_way = location.way;
+      race_old_entry = entry;
+      if (pass == 1) entry[41:34] = 8'h00;
+      entry[33:22] = entry[33:22] ^ 12'h00F;
+      entry[21:2] = entry[21:2] ^ 20'h0F0F0;
+      race_new_entry = with_parity(entry);
+      model.table_entry[race_bank][race_bucket][race_way] = race_new_entry;
+      table_race_end = 1.0e18;
+      table_race = 1;
+      traffic_interval = 1;
+      wait_clocks(RACE_MARGIN);
+      write_data(race_new_entry);
+      command(OP_TABLE_WRITE, race_bank, race_bucket, race_way);
+      table_race_end = apb_end_time;
+      wait_clocks(300);
+      stop_traffic();
+      drain();
+      table_race = 0;
+    end
+
+    // filter access against a lookup: the candidate may pass, which only the probe limit shows
+    glen = '0;
+    slen = '0;
+    for (int g = 0; g < 8; g++) glen[g] = 8'h80 | 8'(32 - g);
+    slen[0] = 8'hA0;
+    set_lengths(glen, slen);
+    group = {8'd238, 24'(random32())};
+    for (int g = 0; g < 6; g++) model.filter_mark(0, g, TRAFFIC_VRF, group & prefix_mask(glen[g]));
+    flush_filters();
+    target = make_request(TRAFFIC_VRF, group, 32'h0A00_0001, 12'h0);
+    outcome = model.lookup(target);
+    if (outcome.result.status != 4'h0 || outcome.probes != 6) fail("bench: filter case is not six misses");
+    flows.delete();
+    flows.push_back(make_flow(target, 6));
+    race_filter = 6;
+    filter_race_start = $realtime;
+    filter_race_end = 1.0e18;
+    filter_race = 1;
+    traffic_interval = 1;
+    wait_clocks(RACE_MARGIN);
+    filter_write(6, random_below(256), 64'h0);
+    filter_write(6, random_below(256), 64'h0);
+    filter_check(6, 17);
+    filter_race_end = apb_end_time;
+    wait_clocks(300);
+    stop_traffic();
+    drain();
+    filter_race = 0;
+
+    // length change against lookups in flight: old or new length per candidate
+    installed.delete();
+    written_filters.delete();
+    build_traffic(2, 2, 0);
+    target = first_flow(2);
+    flows.delete();
+    flows.push_back(make_flow(target, 2));
+    traffic_interval = 1;
+    glen = traffic_group_lengths;
+    glen[0] = 8'h80 | 8'd31;
+    set_lengths(glen, traffic_source_lengths, 1);
+    wait_clocks(300);
+    slen = traffic_source_lengths;
+    slen[0] = 8'h80 | 8'd30;
+    set_lengths(traffic_group_lengths, slen, 1);
+    wait_clocks(300);
+    set_lengths(traffic_group_lengths, traffic_source_lengths, 1);
+    wait_clocks(300);
+
+    // aging set against a clear of the same word: lookups after the clear set the bit again
+    outcome = model.lookup(target);
+    wait_clocks(100);
+    aging_clear(outcome.aging_bank, outcome.aging_index, 64'hFFFF_FFFF_FFFF_FFFF);
+    wait_clocks(200);
+    stop_traffic();
+    drain();
+    wait_clocks(64);
+    aging_check(outcome.aging_bank, outcome.aging_index);
+    aging_clear(outcome.aging_bank, outcome.aging_index, 64'hFFFF_FFFF_FFFF_FFFF);
+    aging_check(outcome.aging_bank, outcome.aging_index);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    lengths_t glen, slen;
+    int count, length, gidx, sidx;
+    logic [31:0] group, source;
+    logic [11:0] vrf;
+    logic [7:0] smask;
+    request_t request;
+    logic [31:0] groups [$];
+    logic [11:0] vrfs [$];
+    logic [31:0] sources [$];
+    table_location_t location;
+
+    start_run(8);
+
+    // descending lengths
+    glen = '0;
+    slen = '0;
+    count = 1 + random_below(8);
+    length = 32;
+    for (int i = 0; i < count; i++) begin
+      glen[i] = 8'h80 | 8'(length);
+      length -= 1 + random_below(4);
+      if (length < 0) length = 0;
+    end
+    count = 1 + random_below(8);
+    length = 32;
+    for (int i = 0; i < count; i++) begin
+      slen[i] = 8'h80 | 8'(length);
+      length -= 1 + random_below(6);
+      if (length < 0) length = 0;
+    end
+    set_lengths(glen, slen);
+
+    for (int round = 0; round < 2; round++) begin
+      // entries and filter marks, some with no entry behind them
+      for (int i = 0; i < 8; i++) begin
+        vrf = 12'(random_below(4));
+        group = {8'(224 + random_below(16)), 24'(random32())};
+        gidx = random_below(8);
+        smask = 8'(random32());
+        if (length_enabled(glen[gidx])) begin
+          add_group(vrf, group, gidx, smask, 12'(random32()), 20'(random32()));
+          mark_group(vrf, group, gidx, gidx);
+          groups.push_back(group);
+          vrfs.push_back(vrf);
+          for (int j = 0; j < 3; j++) begin
+            source = random32();
+            sidx = random_below(8);
+            sources.push_back(source);
+            if (smask[sidx] && length_enabled(slen[sidx])) begin
+              add_sg(vrf, group, gidx, source, sidx, 12'(random32()), 20'(random32()));
+              mark_source(vrf, source, sidx, sidx);
+            end
+          end
+        end
+        if (random_below(2) == 0) mark_group(vrf, {8'(224 + random_below(16)), 24'(random32())}, 0, 7);
+        if (random_below(2) == 0 && sources.size() != 0)
+          mark_source(vrf, sources[random_below(sources.size())], random_below(8), 7);
+      end
+      flush_filters();
+
+      // lookups at random gaps
+      for (int i = 0; i < 300 && groups.size() != 0; i++) begin
+        count = random_below(groups.size());
+        request = make_request(vrfs[count], groups[count], sources[random_below(sources.size())], 12'(random32()));
+        if (random_below(2) == 0) request = matching_request(request.vrf, request.group, request.source);
+        if (random_below(8) == 0) request.group = request.group ^ 32'(1 << random_below(32));
+        offer(request, cycle + random_below(4));
+      end
+      drain();
+
+      // remove some entries and a filter word
+      for (int i = 0; i < 4 && installed.size() != 0; i++) begin
+        location = installed[random_below(installed.size())];
+        table_write(location.bank, location.bucket, location.way, 128'h0);
+      end
+      if (written_filters.size() != 0) begin
+        count = random_below(written_filters.size());
+        filter_write(written_filters[count].filter, written_filters[count].index, 64'h0);
+      end
+    end
+    wait_clocks(64);
+    for (int i = 0; i < installed.size(); i += 5) aging_check(installed[i].bank, installed[i].bucket / 4);
+  endtask
+
+  // RUN
+  task run();
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    random_seed(64'd1);
+    if ($value$plusargs("seed=%d", seed)) random_seed(64'(seed));
+    $display("INFO test %s, clk period %0.3f ns", test_name, clk_period / 1ns);
+    start_loops();
+    fork
+      begin
+        #2ms;
+        stop_run("watchdog: run longer than 2 ms");
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "quarter":  test_quarter();
+      "idle":     test_idle();
+      "resets":   test_resets();
+      "apb":      test_apb();
+      "bist":     test_bist();
+      "limits":   test_limits();
+      "credits":  test_credits();
+      "banks":    test_banks();
+      "ordering": test_ordering();
+      "random":   test_random();
+      default:    stop_run($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+endclass
