@@ -78,9 +78,9 @@ checks.
        arrive against one credit.
      - serious
      - The counter sits beside retire at the head, and ``res_credit`` comes
-       back west through two relays. The receiver's minimum of 8 buffers is
+       back west through two relays. The receiver's minimum of 9 buffers is
        derived from that loop.
-     - ``credits`` with a single credit, ``workload`` with 8 buffers
+     - ``credits`` with a single credit, ``workload`` with 9 buffers
    * - R7. Key read and decision
      - The decision picks the bank whose key copy must be read in the same
        clock. That clock was estimated at about 940 ps in RVT against 840 ps.

@@ -66,12 +66,12 @@ rules:
 * it sends no ``res_credit`` pulse earlier than 16 ``clk`` periods after the
   first ``clk`` edge at which ``rst_n`` is sampled high, and then one pulse for
   each free buffer;
-* it has at least 8 result buffers for one result a clock, which assumes that
+* it has at least 9 result buffers for one result a clock, which assumes that
   it returns each buffer's credit in the clock after the result arrives.
 
 Credits pulsed while ``rst_n`` is low, or earlier than the second rule
 allows, can be lost, and the link then runs with fewer buffers than the
-receiver has. With fewer than 8 buffers the link is correct but slower.
+receiver has. With fewer than 9 buffers the link is correct but slower.
 
 Software
 --------

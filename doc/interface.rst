@@ -168,7 +168,9 @@ own domain, so assertion and release are seen a few clocks late.
      - 4 ``pclk`` periods
      - Clears the APB bridge and the DATA registers. An APB access in
        progress is abandoned. A core command that had already been handed
-       to the core may or may not take effect. Lookups go on.
+       to the core may or may not take effect. Lookups go on. The master
+       starts its first access (``psel`` rising) no earlier than the fourth
+       rising edge of ``pclk`` at which ``presetn`` is high.
    * - both
      - both of the above
      - Both effects.
@@ -350,9 +352,10 @@ reset, and one more each time it frees a buffer. Integration rules:
 * the receiver sends no ``res_credit`` pulse earlier than 16 ``clk``
   periods after the first rising edge of ``clk`` at which ``rst_n`` is
   high, so that the block's reset has ended at the credit counter;
-* for one result per clock the receiver needs at least 8 buffers, the length
-  of the credit loop from ``res_valid`` to a returned ``res_credit``, when
-  it frees a buffer in the clock after the result arrives.
+* for one result per clock the receiver needs at least 9 buffers, the length
+  of the credit loop, when it frees a buffer in the clock after the result
+  arrives. The loop is the retire clock, two relays, the output register,
+  the receiver's clock, the input register, two relays and the counter.
 
 Credit pulses that arrive while ``rst_n`` is low, or earlier than the rule
 above allows, may be lost.
@@ -513,10 +516,10 @@ effect.
 
 Every access to a core register while ``STATUS.CORE_RESET`` is set, or
 that is waiting when it sets, ends with ``pslverr`` = 1 and no effect.
-Length registers take effect for requests accepted at least 4 ``clk``
-periods after the write completes. Changing them while lookups are in
-flight is allowed, and each lookup then uses either the old or the new
-lengths for each candidate.
+A write to a length register drops ``req_ready``, waits until every
+lookup in flight has left the block, takes effect and then completes, so
+that no lookup mixes two settings. Like the BIST, it waits for result
+credits while lookups are in flight.
 
 Commands
 ~~~~~~~~
@@ -625,7 +628,9 @@ Where requests meet on one address or resource, the outcome is as follows.
      - The count is 0 after the reset. Results in flight at the reset are
        lost. See `Result interface`_ for the receiver's rules.
    * - Length register write and lookups in flight
-     - Each candidate of a lookup uses the old or the new length.
+     - Lookups accepted before the write use the old lengths, and lookups
+       accepted after it completes use the new ones. None is accepted in
+       between.
 
 Hash matrices
 -------------

@@ -476,8 +476,10 @@ the bank. We plan 16.
 
 .. note::
 
-   Pending. ``BANK_QUEUE_DEPTH`` and the bank's cell count at that depth are
-   set from the run record of the bank's trial synthesis.
+   The bank's trial synthesis gave 6,587, 8,248 and 9,317 cells (macros
+   included) at depths 8, 16 and 24. The throughput model shows no
+   difference in rate between these depths, so ``BANK_QUEUE_DEPTH`` is 24,
+   the depth whose size comes nearest the planned 19,000 cells.
 
 Result credit loop
 ~~~~~~~~~~~~~~~~~~
@@ -485,11 +487,12 @@ Result credit loop
 A credit spent at retire (edge 0) gives ``res_valid`` after two relays and the
 output register (edge 3). The receiver samples it at edge 4 and, freeing the
 buffer in the next clock, pulses ``res_credit``, which the east register
-samples at edge 5. Two relays bring it to retire in the clock before edge 8,
-where it counts at once. The loop is 8 clocks, so the receiver needs 8
-buffers for one result a clock. If retire could spend a credit only a clock
-after it arrived, the loop would be 9. The receiver's rules are in
-Interface, Result interface.
+samples at edge 5. Two relays bring it to the credit counter at edge 8, and
+retire can spend it from the next clock. The loop is 9 clocks, so the receiver
+needs 9 buffers for one result a clock. Spending a credit in the clock it
+arrives would save one clock, at the cost of the pulse from the last relay
+reaching the retire decision. The receiver's rules are in Interface, Result
+interface.
 
 Band wires
 ~~~~~~~~~~

@@ -64,14 +64,15 @@ module mfib_config (
   localparam logic [3:0] OP_AGING_CLEAR = 4'd6;
 
   // COMMAND STATES
-  localparam logic [2:0] S_IDLE = 3'd0;
-  localparam logic [2:0] S_DECODE = 3'd1;
-  localparam logic [2:0] S_BANK_WAKE = 3'd2;
-  localparam logic [2:0] S_BANK_ISSUE = 3'd3;
-  localparam logic [2:0] S_BANK_WAIT = 3'd4;
-  localparam logic [2:0] S_FILTER_ISSUE = 3'd5;
-  localparam logic [2:0] S_FILTER_WAIT = 3'd6;
-  localparam logic [2:0] S_RESPOND = 3'd7;
+  localparam logic [3:0] S_IDLE = 4'd0;
+  localparam logic [3:0] S_DECODE = 4'd1;
+  localparam logic [3:0] S_BANK_WAKE = 4'd2;
+  localparam logic [3:0] S_BANK_ISSUE = 4'd3;
+  localparam logic [3:0] S_BANK_WAIT = 4'd4;
+  localparam logic [3:0] S_FILTER_ISSUE = 4'd5;
+  localparam logic [3:0] S_FILTER_WAIT = 4'd6;
+  localparam logic [3:0] S_RESPOND = 4'd7;
+  localparam logic [3:0] S_LENGTH_DRAIN = 4'd8;
 
   // BIST STATES
   localparam logic [2:0] B_IDLE = 3'd0;
@@ -96,7 +97,11 @@ module mfib_config (
   logic [3:0] length_clk;
   logic [3:0] result_clk;
 
-  logic [2:0] state;
+  logic [3:0] state;
+  logic [4:0] length_count;
+  logic length_hold;
+  logic bist_hold;
+  logic finish_length;
   logic [2:0] step;
   logic [2:0] held_reg;
   logic held_write;
@@ -233,7 +238,9 @@ module mfib_config (
 
   // REGISTER ACCESS DECODE
   assign decode = state == S_DECODE;
-  assign length_write = decode & held_write & (held_reg[2] == 1'b0);
+  // A length write waits until every lookup in flight has left, so that no lookup mixes two settings.
+  assign finish_length = (state == S_LENGTH_DRAIN) & (length_count == DRAIN_CLOCKS) & seq_idle;
+  assign length_write = finish_length;
   assign bist_request = decode & held_write & (held_reg == REG_BIST_CTRL) & held_wdata[0] & ~status_busy;
 
   always_comb begin
@@ -242,18 +249,22 @@ module mfib_config (
     respond_error = 1'b0;
     case (held_reg)
       REG_GROUP_LO: begin
+        respond_now = ~held_write;
         respond_rdata = {group_field[3][6], 1'b0, group_field[3][5:0], group_field[2][6], 1'b0, group_field[2][5:0],
                          group_field[1][6], 1'b0, group_field[1][5:0], group_field[0][6], 1'b0, group_field[0][5:0]};
       end
       REG_GROUP_HI: begin
+        respond_now = ~held_write;
         respond_rdata = {group_high_field[3][6], 1'b0, group_high_field[3][5:0], group_high_field[2][6], 1'b0, group_high_field[2][5:0],
                          group_high_field[1][6], 1'b0, group_high_field[1][5:0], group_high_field[0][6], 1'b0, group_high_field[0][5:0]};
       end
       REG_SOURCE_LO: begin
+        respond_now = ~held_write;
         respond_rdata = {source_field[3][6], 1'b0, source_field[3][5:0], source_field[2][6], 1'b0, source_field[2][5:0],
                          source_field[1][6], 1'b0, source_field[1][5:0], source_field[0][6], 1'b0, source_field[0][5:0]};
       end
       REG_SOURCE_HI: begin
+        respond_now = ~held_write;
         respond_rdata = {source_high_field[3][6], 1'b0, source_high_field[3][5:0], source_high_field[2][6], 1'b0, source_high_field[2][5:0],
                          source_high_field[1][6], 1'b0, source_high_field[1][5:0], source_high_field[0][6], 1'b0, source_high_field[0][5:0]};
       end
@@ -279,7 +290,7 @@ module mfib_config (
 
   assign finish_bank = (state == S_BANK_WAIT) & bank_acked & (step == last_step);
   assign finish_filter = (state == S_FILTER_WAIT) & filt_ack;
-  assign respond = (decode & respond_now) | finish_bank | finish_filter;
+  assign respond = (decode & respond_now) | finish_bank | finish_filter | finish_length;
 
   // COMMAND SEQUENCE
   mfib_icg u_command_icg (
@@ -294,6 +305,8 @@ module mfib_config (
     if (rst) begin
       state <= S_IDLE;
       step <= '0;
+      length_count <= '0;
+      length_hold <= 1'b0;
       core_busy <= 1'b0;
       command_wake <= '0;
       cfg_valid <= '0;
@@ -311,6 +324,11 @@ module mfib_config (
           step <= '0;
           if (respond_now) begin
             state <= S_RESPOND;
+          end
+          else if (held_reg[2] == 1'b0) begin
+            state <= S_LENGTH_DRAIN;
+            length_count <= '0;
+            length_hold <= 1'b1;
           end
           else if (filter_command) begin
             state <= S_FILTER_ISSUE;
@@ -340,6 +358,15 @@ module mfib_config (
               step <= step + 3'd1;
               command_wake[target[1:0]] <= 1'b1;
             end
+          end
+        end
+        S_LENGTH_DRAIN: begin
+          if (length_count != DRAIN_CLOCKS) begin
+            length_count <= length_count + 5'd1;
+          end
+          else if (seq_idle) begin
+            state <= S_RESPOND;
+            length_hold <= 1'b0;
           end
         end
         S_FILTER_ISSUE: begin
@@ -495,6 +522,8 @@ module mfib_config (
   end
 
   // MEMORY BIST
+  assign hold = bist_hold | length_hold;
+
   mfib_icg u_bist_icg (
     .clk(clk),
     .enable(bist_request | status_busy),
@@ -509,7 +538,7 @@ module mfib_config (
       bist_state <= B_IDLE;
       bist_count <= '0;
       bist_wake <= '0;
-      hold <= 1'b0;
+      bist_hold <= 1'b0;
       bist_start <= 1'b0;
       status_busy <= 1'b0;
       status_done <= 1'b0;
@@ -521,7 +550,7 @@ module mfib_config (
           if (bist_request) begin
             bist_state <= B_DRAIN;
             bist_count <= '0;
-            hold <= 1'b1;
+            bist_hold <= 1'b1;
             status_busy <= 1'b1;
             status_done <= 1'b0;
             status_fail <= '0;
@@ -555,7 +584,7 @@ module mfib_config (
         default: begin
           if (!bist_busy && bank_bist_busy == 4'b0000) begin
             bist_state <= B_IDLE;
-            hold <= 1'b0;
+            bist_hold <= 1'b0;
             status_busy <= 1'b0;
             status_done <= 1'b1;
             status_fail <= {bank_bist_fail, bist_fail};
