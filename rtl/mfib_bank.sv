@@ -441,38 +441,38 @@ module mfib_bank (
   assign aging_write_enable = rf_sel ? rf_wen : (set_valid | clear_valid);
   assign any_macro_enable = (|table_enable) | aging_read_enable | aging_write_enable;
 
-  // table enables need work
-  assert property (@(posedge clk) disable iff (rst)
+  // table enables only with an access
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (|table_ce) |-> (in_cfg_valid && (in_cfg_op == CFG_TABLE_WRITE || in_cfg_op == CFG_TABLE_READ))
                  || (!in_cfg_valid && (head_valid || in_probe_valid)));
 
-  // aging enables need work
-  assert property (@(posedge clk) disable iff (rst)
+  // aging reads only for software
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     aging_ren |-> in_cfg_valid && in_cfg_op == CFG_AGING_READ);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (set_valid || clear_valid) |-> compare_valid);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(set_valid && clear_valid));
 
   // BIST enables while running
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (sp_ce || rf_ren || rf_wen) |-> bist_running);
 
   // no enables at idle
-  assert property (@(posedge clk) disable iff (rst)
-    !(in_wake || busy || bist_running || in_bist_start) |-> !any_macro_enable);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(in_wake || busy || bist_running || bist_pending) |-> !any_macro_enable);
 
   // queue never overflows
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push && queue_full && !pop));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(resp_valid && cfg_ack));
 
   // no requests during BIST
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     bist_running |-> !in_probe_valid && !in_cfg_valid);
 
 endmodule

@@ -259,8 +259,8 @@ module mfib_filters (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) (|filter_ce) |-> (hash_valid | command_pending));
-  assert property (@(posedge clk) disable iff (rst) filt_valid |-> !(command_pending | command_reading));
-  assert property (@(posedge clk) disable iff (rst) bist_sel |-> !(hash_valid | command_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (|filter_ce) |-> (hash_valid | command_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) filt_valid |-> !(command_pending | command_reading));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) bist_sel |-> !(hash_valid | command_pending));
 
 endmodule

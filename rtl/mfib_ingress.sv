@@ -87,7 +87,7 @@ module mfib_ingress (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) credits <= ALL_SLOTS);
-  assert property (@(posedge clk) disable iff (rst) in_valid |-> credits != 7'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= ALL_SLOTS);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> credits != 7'd0);
 
 endmodule

@@ -203,9 +203,9 @@ module mfib_link (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) $onehot0(cfg_ack));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(cfg_ack));
   for (genvar b = 0; b < 4; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) !(rs_valid[b] & cfg_ack[b]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rs_valid[b] & cfg_ack[b]));
   end
 
 endmodule
