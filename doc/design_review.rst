@@ -142,3 +142,21 @@ checks.
        periods after ``rst_n`` is sampled high, an integration rule in the
        Interface specification.
      - ``resets`` with the first credit at the first allowed clock
+   * - R14. Response select behind a bank's wire
+     - At the first top-level placement the responses of banks 0 and 1 went
+       from the bank's output register across up to 460 um of band and
+       through the sequencer's 64-way select of the slot's state into the
+       capture register, 126 ps over the clock.
+     - serious
+     - Every bank's return path ends in a register at the head end of the
+       band. Banks 0 and 1 take 8 clocks a probe instead of 7, and bank 3
+       keeps its 9.
+     - top placement timing, ``latency`` (``round_trip``)
+   * - R15. Length writes under traffic
+     - With a group length changed while lookups were in flight, a lookup
+       hit its group entry at the old length and masked its (S,G) probe with
+       the new one, and returned (\*,G) where either setting gives (S,G).
+     - serious
+     - A length write holds ingress, waits until every lookup in flight has
+       left, takes effect and then completes.
+     - ``ordering``

@@ -153,8 +153,12 @@ Bank links (top, band)
   banks.
 * Return per bank: the response with its credit (54 bits), configuration
   acknowledge, BIST busy and fail, and two scan outputs.
-* Banks 2 and 3 have one relay stage each way, placed in the band. The wake
+* Banks 2 and 3 have one outbound relay stage, placed in the band. The wake
   bit is relayed with the same delay. Banks 0 and 1 have none.
+* Every bank's return path ends in a register at the head end of the band.
+  The sequencer selects the responding slot's state right behind it, and
+  the first placement showed that a bank's wire and that select do not fit
+  in one clock (see the run records).
 * The wake bit runs one clock ahead of each probe or configuration access and
   opens the bank's root clock gate (see `Clock gating`_).
 
@@ -419,7 +423,7 @@ register (2), macro read from an empty queue (3), compare register (4), bank
 output register (5), relay (6), head capture (7) and decision, which
 registers the next key read address (8). With the key read the round trip,
 from one launch to the next launch of the same lookup, is 9 clocks, which is
-the limit. Banks 0 and 1 have no relays and take 7. The bench measures the
+the limit. Banks 0 and 1 have no outbound relay and take 8. The bench measures the
 round trip as the added latency of a third probe at bank 3.
 
 Two timing points follow from this pipeline:
@@ -452,7 +456,7 @@ Bank queue and its credit loop
 At bank 3 a credit taken at issue (edge 0) is back at the issue port after
 the relay (1), input register (2), dequeue into the macro read (3), bank
 output register (4), relay (5) and head capture (6), and can be spent at edge
-7. Banks 0 and 1 take 5. An issue port sends at most one probe a clock and the
+7. Banks 0 and 1 take 6. An issue port sends at most one probe a clock and the
 bank serves one a clock, so a queue of 7 covers the loop, and the queue fills
 beyond the loop only while other accesses take the bank's macros.
 
@@ -751,9 +755,10 @@ results leave on the east edge toward the replication engine.
   along the south edge by the pins.
 * The band, 30 um tall, runs under the partitions. It carries the bank links
   with their relays and wake bits, the clock trunk and the result path. The
-  relays for banks 2 and 3 stand under the east end of bank 1, so that no
-  link segment is longer than the path from the head to bank 1's far pins,
-  about 470 um. The result and credit relays divide the 930 um from the head
+  outbound relays for banks 2 and 3 stand under the east end of bank 1, so
+  that no outbound segment is longer than the path from the head to bank 1's
+  far pins, about 470 um. The return registers of all four banks stand at
+  the head end of the band, next to the sequencer. The result and credit relays divide the 930 um from the head
   to the east edge into three segments of about 310 um.
 * Partitions route to M6 and the top to M7. M8 and M9 carry power only.
 * Channels between partitions hold no logic and are at most 12 um wide.

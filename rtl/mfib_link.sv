@@ -1,4 +1,4 @@
-// Links between the head and the four banks, with a relay stage each way for the two far banks.
+// Links between the head and the four banks: an outbound relay for the two far banks and a return register for every bank.
 module mfib_link (
   input  logic clk,
   input  logic rst,
@@ -118,9 +118,7 @@ module mfib_link (
     assign bist_busy[b] = busy;
     assign bist_fail[b] = fail;
 
-    if (b >= 2) begin : g_relay
-      logic response_clk;
-
+    if (b >= 2) begin : g_outbound_relay
       // OUTBOUND RELAY
       // The wake takes the same single stage as the probe, so it still leads the probe by one clock at the bank.
       always_ff @(posedge clk) begin
@@ -156,49 +154,47 @@ module mfib_link (
         .out_valid(config_valid),
         .out_data(config_bank)
       );
-
-      // RETURN RELAY
-      // Read data for a configuration access comes back on the response data, so either valid loads it.
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          response_valid <= 1'b0;
-          response_credit <= 1'b0;
-          ack <= 1'b0;
-          busy <= 1'b0;
-          fail <= 1'b0;
-        end else begin
-          response_valid <= bank_resp_valid[b];
-          response_credit <= bank_resp_credit[b];
-          ack <= bank_cfg_ack[b];
-          busy <= bank_bist_busy[b];
-          fail <= bank_bist_fail[b];
-        end
-      end
-
-      mfib_icg u_response_icg (
-        .clk(clk),
-        .enable(bank_resp_valid[b] | bank_cfg_ack[b]),
-        .rst(rst),
-        .scan_en(scan_en),
-        .gclk(response_clk)
-      );
-
-      always_ff @(posedge response_clk) begin
-        response_head <= response_bank;
-      end
-    end else begin : g_direct
+    end else begin : g_outbound_direct
       assign wake = bk_wake[b] | cfg_wake[b];
       assign start = bist_start;
       assign probe_valid = bk_valid[b];
       assign probe_bank = probe_head;
       assign config_valid = cfg_valid[b];
       assign config_bank = config_head;
-      assign response_valid = bank_resp_valid[b];
-      assign response_credit = bank_resp_credit[b];
-      assign ack = bank_cfg_ack[b];
-      assign busy = bank_bist_busy[b];
-      assign fail = bank_bist_fail[b];
-      assign response_head = response_bank;
+    end
+
+    // RETURN RELAY
+    // Every bank's response is registered at the head end of the band, because the sequencer selects the
+    // slot's context right behind it and a bank's wire alone takes a good part of the clock.
+    logic response_clk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        response_valid <= 1'b0;
+        response_credit <= 1'b0;
+        ack <= 1'b0;
+        busy <= 1'b0;
+        fail <= 1'b0;
+      end else begin
+        response_valid <= bank_resp_valid[b];
+        response_credit <= bank_resp_credit[b];
+        ack <= bank_cfg_ack[b];
+        busy <= bank_bist_busy[b];
+        fail <= bank_bist_fail[b];
+      end
+    end
+
+    // Read data for a configuration access comes back on the response data, so either valid loads it.
+    mfib_icg u_response_icg (
+      .clk(clk),
+      .enable(bank_resp_valid[b] | bank_cfg_ack[b]),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gclk(response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      response_head <= response_bank;
     end
   end
 
