@@ -517,9 +517,11 @@ effect.
 Every access to a core register while ``STATUS.CORE_RESET`` is set, or
 that is waiting when it sets, ends with ``pslverr`` = 1 and no effect.
 A write to a length register drops ``req_ready``, waits until every
-lookup in flight has left the block, takes effect and then completes, so
-that no lookup mixes two settings. Like the BIST, it waits for result
-credits while lookups are in flight.
+lookup in flight has left the block and takes effect, so that no lookup
+mixes two settings. ``req_ready`` then rises again, and the APB access
+completes a few ``pclk`` periods later, once the acknowledge has crossed
+into ``pclk``. Like the BIST, the write waits for result credits while
+lookups are in flight.
 
 Commands
 ~~~~~~~~
@@ -628,9 +630,8 @@ Where requests meet on one address or resource, the outcome is as follows.
      - The count is 0 after the reset. Results in flight at the reset are
        lost. See `Result interface`_ for the receiver's rules.
    * - Length register write and lookups in flight
-     - Lookups accepted before the write use the old lengths, and lookups
-       accepted after it completes use the new ones. None is accepted in
-       between.
+     - Lookups accepted before ``req_ready`` drops use the old lengths, and
+       lookups accepted after it rises again use the new ones.
 
 Hash matrices
 -------------
