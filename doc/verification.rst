@@ -52,6 +52,10 @@ interface signal, and the APB bridge then decoded a stale address. Core outputs 
 at the falling edge and APB outputs 0.5 ns before the rising edge of ``pclk``. ``pclk`` runs
 at 10 ns with a 3.37 ns offset, so that its edges never meet those of ``clk`` at 0.840 ns.
 
+After ``presetn`` the master raises ``psel`` at the falling edge that follows the fourth rising
+edge of ``pclk`` with ``presetn`` high, which is the earliest start that the specification
+allows. The DUT first samples ``psel`` high at the fifth edge.
+
 Checks
 ~~~~~~
 
@@ -65,9 +69,15 @@ Checks
   once.
 - The receiver asserts that results received never exceed credits granted, and that results
   held never exceed its buffers.
-- Reset rules: ``req_ready`` and ``res_valid`` low from the third ``clk`` edge of ``rst_n``,
+- Reset rules: ``req_ready`` and ``res_valid`` low from the fifth ``clk`` edge of ``rst_n``,
   ``req_ready`` low until 4 edges after ``rst_n`` is sampled high, ``STATUS.CORE_RESET``
   clear within 4 ``pclk`` periods of the end of ``rst_n``.
+- Length writes: the model takes the new value at the ``pclk`` edge that completes the write,
+  so lookups accepted before that edge are predicted with the old lengths and later ones with
+  the new. Every length write must drop ``req_ready`` while it is on the bus, and once
+  ``req_ready`` has dropped no lookup may be accepted until the write completes. Length
+  writes are started only while ``req_ready`` is steady, because a low that ends just as the
+  write reaches the core would read as a drop.
 - A run fails when a result is missing for 4,000 clocks, when an APB access waits 2,000
   ``pclk`` periods, or after 2 ms of simulated time.
 
@@ -78,26 +88,31 @@ The receiver follows the integration rules of the specification. Its input side 
 ``rst_n``. After its reset it grants one credit per clock for each buffer, the first in the
 16th clock after the first rising edge at which ``rst_n`` is high, which is the first clock
 the rule allows. It frees a buffer in the clock after a result arrives, so a result launched
-at edge *k* returns a credit that the block samples at edge *k* + 2. The buffer count is set
-per run. A hold input keeps results in their buffers, which stops the credits.
+at edge *k* returns a credit that the block samples at edge *k* + 2. Every run uses 9 buffers,
+the minimum for one result a clock, except ``credits``. A hold input keeps results in their
+buffers, which stops the credits.
 
 Traffic
 ~~~~~~~
 
 The workload uses group candidates /32 and /24 and source candidates /32 and /24 in one VRF.
-Each group has four flows: (S,G) at /32 (two probes), (S,G) at /24 behind a /32 source that
-passes its filter without an entry (three probes), a second /32 flow, and (\*,G) after both
-source probes (three). One more group misses at /32 and hits at /24 with one flow. The 33
-flows average 2.515 probes, and their addresses are chosen so that the planned probes are
-spread evenly over the banks. Every seventh lookup arrives on a wrong interface. While
-lookups run at one a clock, the APB rewrites installed entries and filter words with their
-own values, back to back, which keeps the bus at its peak rate without a race with any
-checked lookup.
+Its mix has 33 flows, sent in turn in a shuffled order:
+
+- eight groups that hit at /32, each with four flows: two (S,G) hits at /32 (two probes
+  each), an (S,G) hit at /24 behind a /32 source that passes its filter without an entry
+  (three probes), and a (\*,G) hit after both source probes miss (three probes)
+- one group that misses at /32 and hits at /24, with one (S,G) hit at /32 (three probes)
+
+That is 83 probes in 33 lookups, 2.515 a lookup, which the window reports as 2515 per 1,000.
+Addresses are chosen so that the planned probes are spread evenly over the banks. Every
+seventh lookup arrives on a wrong interface. While lookups run at one a clock, the APB
+rewrites installed entries and filter words with their own values, back to back, which keeps
+the bus at its peak rate without a race with any checked lookup.
 
 Runs
 ----
 
-All twelve runs together take 14 to 20 s in Verilator as the sign-off command builds them.
+All twelve runs together take about 19 s in Verilator as the sign-off command builds them.
 The design review findings named below are those of the Design review table.
 
 .. list-table::
@@ -107,7 +122,7 @@ The design review findings named below are those of the Design review table.
    * - Run
      - Coverage
    * - ``workload``
-     - One request offered every clock for about 10,000 clocks, 8 receiver buffers (the
+     - One request offered every clock for about 10,000 clocks, 9 receiver buffers (the
        minimum of the specification), table and filter writes at the APB's peak rate. Measures
        the rate over 8,192 clocks after 1,000 of warm-up. Covers R1 (result file write port)
        at full rate and R6 (result credit counter position) with the minimum buffer count.
@@ -122,9 +137,10 @@ The design review findings named below are those of the Design review table.
      - ``rst_n`` alone in mid-traffic at its minimum length, then again while results wait
        for credits, ``presetn`` alone while a table write is on the bus, both together. After
        each, a request in the first cycle ``req_ready`` allows, the receiver's first credit
-       in the first allowed clock and an access in the first allowed cycle (polled, and once
-       exactly 4 ``pclk`` periods after ``rst_n``). Then ``rst_n`` in each ``pclk`` cycle of
-       a table write and of a length write, and ``presetn`` in each cycle of a table write,
+       in the first allowed clock and an access in the first allowed cycle (polled, once
+       exactly 4 ``pclk`` periods after ``rst_n``, and after ``presetn`` at the fourth edge,
+       checked to the half period). Then ``rst_n`` in each ``pclk`` cycle of a table write
+       and of a length write, and ``presetn`` in each cycle of a table write,
        each checked for old or new entry as the ordering table allows. Covers R3 (APB access
        during core reset), R5 (result credits after ``rst_n``) and R13 (credits lost at
        reset).
@@ -136,9 +152,10 @@ The design review findings named below are those of the Design review table.
        and core accesses during ``rst_n`` and right after it. Covers R3.
    * - ``bist``
      - BIST started with lookups waiting for credits (it must wait, ``req_ready`` low), every
-       command failing while busy, a second start ignored, length registers usable, all
-       memories zero after it, lookups finding nothing, then a BIST at idle. Covers R2 (bank
-       root clock gate) for a BIST started at idle.
+       command failing while busy, a second start ignored, length registers usable once the
+       lookups have left (``req_ready`` still low), all memories zero after it, lookups
+       finding nothing, then a BIST at idle. Covers R2 (bank root clock gate) for a BIST
+       started at idle.
    * - ``limits``
      - Lookups of exactly six and of seven probes with and without a group hit, five group
        misses then a group hit as the sixth probe (R4, six-probe limit), parity errors in the
@@ -157,8 +174,13 @@ The design review findings named below are those of the Design review table.
    * - ``ordering``
      - Table write against probes of the same entry ((S,G) entry, and group entry whose new
        source mask gives (\*,G)), filter write and read against lookups at the six-probe
-       limit, length changes with lookups in flight, and aging set against a clear of the
-       same word. Each accepts exactly the outcomes that the ordering table allows.
+       limit, and aging set against a clear of the same word, each accepting exactly the
+       outcomes that the ordering table allows. Length writes at full offered load, with flows
+       whose results differ between the settings, and one issued while credits are withheld,
+       which must wait with ``req_ready`` low for 600 clocks and complete only after the
+       credits return. Lookups accepted before each write completes must use the old lengths
+       and later ones the new, with none accepted between the drop of ``req_ready`` and the
+       completion.
    * - ``random``
      - Random descending lengths, groups, sources, false filter passes, lookups at random
        gaps, entries and a filter word removed between rounds.
@@ -215,9 +237,6 @@ Plusargs
 Choices where the specification is silent
 -----------------------------------------
 
-- The first APB access after ``presetn`` starts three rising ``pclk`` edges after
-  ``presetn`` rises. The specification gives no figure, and an access started earlier is
-  never completed by the bridge.
 - Aging words are read 64 clocks after the last result, since the specification does not
   bound how long the aging update of a (\*,G) result may take.
 - ``FILTER_READ`` and ``AGING_READ`` must leave ``DATA2`` and ``DATA3`` unchanged, and a
@@ -238,3 +257,12 @@ Not covered
 - Credit pulses sent before the allowed clock or while ``rst_n`` is low, and a receiver that
   leaves reset early, which the integration rules exclude.
 - Throughput above 2.5 probes a lookup, and other bank queue depths.
+
+Open misses
+-----------
+
+- ``ordering`` and ``resets`` fail. After a length write has taken effect the block raises
+  ``req_ready`` again 33 to 35 ns (about 40 clocks) before the APB write completes, and the
+  lookups accepted in that gap already use the new lengths. The specification allows no
+  acceptance between the write and its completion. The check stays in until the block holds
+  ``req_ready`` low up to the completion or the specification changes.

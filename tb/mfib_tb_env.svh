@@ -3,10 +3,11 @@ class mfib_tb_env;
   localparam realtime PCLK_PERIOD = 10.0ns;
   localparam int RACE_MARGIN = 200;         // clocks, longer than any lookup can stay in flight
   localparam int MAX_ALTERNATIVES = 16;
+  localparam int RESULT_BUFFERS = 9;        // one result a clock over the 9-clock credit loop
 
-  // The APB bridge takes no access until three rising pclk edges after presetn rises, and an
-  // access started earlier never completes.
-  localparam int APB_RESET_EDGES = 3;
+  // The first access after presetn goes out at the falling edge after the fourth rising edge of
+  // pclk with presetn high, the earliest that the master may raise psel.
+  localparam int APB_RESET_EDGES = 4;
 
   virtual mfib_tb_if vif;
   mfib_model model;
@@ -80,11 +81,24 @@ class mfib_tb_env;
   longint    window_accepted;
   longint    window_probes;
 
+  // length writes
+  realtime   length_change_time;    // completion of the last length write that took effect
+  lengths_t  previous_group_lengths;
+  lengths_t  previous_source_lengths;
+  bit        length_write_active;
+  realtime   length_write_end;
+  bit        length_write_error;
+  bit        length_write_reset;
+  bit        length_write_dropped;
+  bit        length_write_reported;
+  bit        length_write_late_accept;
+  realtime   length_write_setup_time;
+  realtime   length_write_drop_time;
+  realtime   length_write_rise_time;
+  longint    length_write_accepted;  // lookups accepted while the write was on the bus
+  longint    core_resets;
+
   // ordering cases with more than one allowed outcome
-  bit        length_race;
-  realtime   length_race_end;
-  lengths_t  old_group_lengths;
-  lengths_t  old_source_lengths;
   bit        table_race;
   realtime   table_race_end;
   int        race_bank;
@@ -112,7 +126,6 @@ class mfib_tb_env;
 
   function automatic void expect_lookup(request_t request, longint accept_cycle, realtime accept_time);
     expected_t item;
-    int differing [$];
     lengths_t glen, slen;
     logic [127:0] saved;
 
@@ -121,35 +134,35 @@ class mfib_tb_env;
     item.accept_cycle = accept_cycle;
     item.accept_time = accept_time;
 
-    if (length_race && accept_time < length_race_end) begin
-      for (int i = 0; i < 8; i++) begin
-        if (old_group_lengths[i] != model.group_lengths[i]) differing.push_back(i);
-        if (old_source_lengths[i] != model.source_lengths[i]) differing.push_back(8 + i);
+    // A length write can complete between this prediction and the accepting edge, so a lookup
+    // taken before the completion still gets the lengths that held before it.
+    glen = model.group_lengths;
+    slen = model.source_lengths;
+    if (accept_time < length_change_time) begin
+      glen = previous_group_lengths;
+      slen = previous_source_lengths;
+    end
+    if (length_write_active && accept_time < length_write_end) begin
+      length_write_accepted++;
+      if (length_write_dropped && !length_write_reset && !length_write_late_accept) begin
+        fail($sformatf("lookup accepted after req_ready dropped at %0t for a length write and before it completed",
+                       length_write_drop_time));
+        length_write_late_accept = 1;
       end
-      if (differing.size() > 4) fail("bench: a length change touches more than four candidates");
-      for (int combination = 0; combination < (1 << differing.size()); combination++) begin
-        glen = model.group_lengths;
-        slen = model.source_lengths;
-        for (int k = 0; k < differing.size(); k++) begin
-          if (combination[k]) begin
-            if (differing[k] < 8) glen[differing[k]] = old_group_lengths[differing[k]];
-            else slen[differing[k] - 8] = old_source_lengths[differing[k] - 8];
-          end
-        end
-        add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
-      end
-    end else if (table_race && accept_time < table_race_end) begin
+    end
+
+    if (table_race && accept_time < table_race_end) begin
       saved = model.table_entry[race_bank][race_bucket][race_way];
       model.table_entry[race_bank][race_bucket][race_way] = race_new_entry;
-      add_alternative(item, model.lookup(request));
+      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
       model.table_entry[race_bank][race_bucket][race_way] = race_old_entry;
-      add_alternative(item, model.lookup(request));
+      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
       model.table_entry[race_bank][race_bucket][race_way] = saved;
     end else if (filter_race && accept_time >= filter_race_start && accept_time < filter_race_end) begin
-      add_alternative(item, model.lookup(request));
-      add_alternative(item, model.lookup_with(request, model.group_lengths, model.source_lengths, 16'(1 << race_filter)));
+      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
+      add_alternative(item, model.lookup_with(request, glen, slen, 16'(1 << race_filter)));
     end else begin
-      add_alternative(item, model.lookup(request));
+      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
     end
 
     if (expected.size() == 0) last_progress_cycle = cycle;
@@ -246,7 +259,7 @@ class mfib_tb_env;
 
       // reset rules, reported once a reset
       if (checking && !reset_rule_failed) begin
-        if (vif.dut_rst_n !== 1'b1 && low_edges >= 3 && (vif.req_ready !== 1'b0 || vif.res_valid !== 1'b0)) begin
+        if (vif.dut_rst_n !== 1'b1 && low_edges >= 5 && (vif.req_ready !== 1'b0 || vif.res_valid !== 1'b0)) begin
           fail($sformatf("req_ready %b res_valid %b at edge %0d of rst_n", vif.req_ready, vif.res_valid, low_edges));
           reset_rule_failed = 1;
         end
@@ -256,6 +269,28 @@ class mfib_tb_env;
         end
       end
       if (vif.dut_rst_n === 1'b1 && high_edges > 4) reset_rule_failed = 0;
+
+      // length write: once req_ready drops, nothing is accepted until the write completes
+      if (length_write_active) begin
+        if (vif.rst_n !== 1'b1 || vif.dut_rst_n !== 1'b1) length_write_reset = 1;
+        if ($realtime + clk_period / 2 < length_write_end) begin
+          if (vif.req_ready === 1'b0 && !length_write_dropped) begin
+            length_write_dropped = 1;
+            length_write_drop_time = $realtime;
+          end else if (vif.req_ready === 1'b1 && length_write_dropped && !length_write_reported) begin
+            length_write_reported = 1;
+            length_write_rise_time = $realtime;
+          end
+        end else begin
+          if (length_write_reported && !length_write_reset)
+            $display("INFO %0t req_ready rose %0.1f ns before a length write completed (setup %0t, drop %0t)",
+                     $realtime, (length_write_end - length_write_rise_time) / 1ns, length_write_setup_time,
+                     length_write_drop_time);
+          if (!length_write_error && !length_write_reset && !length_write_dropped)
+            fail("length write completed without dropping req_ready");
+          length_write_active = 0;
+        end
+      end
 
       // results
       if (vif.rst_n !== 1'b1) begin
@@ -346,6 +381,8 @@ class mfib_tb_env;
   int          apb_waits;
   realtime     apb_end_time;
   int          apb_setups;
+  realtime     apb_setup_time;
+  realtime     apb_allowed_time;      // fourth rising pclk edge with presetn high
   apb_item_t   apb_current;
   bit          apb_finished;
 
@@ -370,6 +407,8 @@ class mfib_tb_env;
         vif.paddr = apb_current.addr;
         vif.pwdata = apb_current.write ? apb_current.data : junk;
         apb_setups++;
+        apb_setup_time = $realtime;
+        if (apb_current.write && length_register(apb_current.addr)) length_write_begin();
         apb_aborted = 1'b0;
         apb_error = 1'b0;
         apb_rdata = '0;
@@ -397,6 +436,7 @@ class mfib_tb_env;
           vif.penable = 1'b0;
         end
         apb_end_time = $realtime + 0.5ns;
+        if (apb_current.write && length_register(apb_current.addr)) length_write_complete();
         apb_done++;
       end
     end
@@ -563,37 +603,59 @@ class mfib_tb_env;
     install(entry, location);
   endtask
 
-  // Lengths change in the model at once. Lookups accepted until 4 clocks after the last write
-  // may use the old or the new length of each candidate that changes.
-  task automatic length_change_begin(lengths_t glen, lengths_t slen);
-    if (!length_race || $realtime >= length_race_end) begin
-      old_group_lengths = model.group_lengths;
-      old_source_lengths = model.source_lengths;
-    end
-    model.group_lengths = glen;
-    model.source_lengths = slen;
-    length_race = 1;
-    length_race_end = 1.0e18;
-  endtask
+  // LENGTH REGISTERS
+  function automatic bit length_register(logic [15:0] addr);
+    return addr[15:4] == 12'h004;
+  endfunction
 
-  task automatic length_change_write();
-    write_register(ADDR_GROUP_LEN_LO, model.group_lengths[3:0]);
-    write_register(ADDR_GROUP_LEN_HI, model.group_lengths[7:4]);
-    write_register(ADDR_SOURCE_LEN_LO, model.source_lengths[3:0]);
-    write_register(ADDR_SOURCE_LEN_HI, model.source_lengths[7:4]);
-    length_race_end = apb_end_time + 4 * clk_period;
-  endtask
+  longint length_write_epoch;
 
-  task automatic set_lengths(lengths_t glen, lengths_t slen, bit traffic = 0);
-    length_change_begin(glen, slen);
-    if (traffic) wait_clocks(RACE_MARGIN);
-    length_change_write();
+  function automatic void length_write_begin();
+    length_write_active = 1;
+    length_write_end = 1.0e18;
+    length_write_error = 0;
+    length_write_reset = 0;
+    length_write_dropped = 0;
+    length_write_reported = 0;
+    length_write_late_accept = 0;
+    length_write_setup_time = $realtime;
+    length_write_accepted = 0;
+    length_write_epoch = core_resets;
+  endfunction
+
+  // The model takes the new lengths at the completing pclk edge. A core reset during the access
+  // clears them whether or not the write took effect first.
+  function automatic void length_write_complete();
+    logic [31:0] value;
+    length_write_end = apb_end_time;
+    length_write_error = apb_error || apb_aborted;
+    if (apb_aborted || length_write_epoch != core_resets) length_write_reset = 1;
+    if (apb_aborted || apb_error || length_write_epoch != core_resets || vif.rst_n !== 1'b1) return;
+    previous_group_lengths = model.group_lengths;
+    previous_source_lengths = model.source_lengths;
+    length_change_time = apb_end_time;
+    value = apb_current.data & 32'hBFBF_BFBF;
+    case (apb_current.addr[3:2])
+      2'd0: model.group_lengths[3:0] = value;
+      2'd1: model.group_lengths[7:4] = value;
+      2'd2: model.source_lengths[3:0] = value;
+      default: model.source_lengths[7:4] = value;
+    endcase
+  endfunction
+
+  task automatic set_lengths(lengths_t glen, lengths_t slen);
+    write_register(ADDR_GROUP_LEN_LO, glen[3:0]);
+    write_register(ADDR_GROUP_LEN_HI, glen[7:4]);
+    write_register(ADDR_SOURCE_LEN_LO, slen[3:0]);
+    write_register(ADDR_SOURCE_LEN_HI, slen[7:4]);
   endtask
 
   // RESETS
   task automatic core_reset_model();
     model.core_reset();
-    length_race = 0;
+    previous_group_lengths = '0;
+    previous_source_lengths = '0;
+    core_resets++;
   endtask
 
   // The copy onto the DUT pins moves each edge by up to one clock, so a pulse is held one clock
@@ -619,6 +681,7 @@ class mfib_tb_env;
     vif.presetn = 1'b1;
     wait (vif.dut_presetn === 1'b1);
     repeat (APB_RESET_EDGES) @(posedge vif.pclk);
+    apb_allowed_time = $realtime;
   endtask
 
   // polls STATUS until the core is out of reset; STATUS must clear within 4 pclk periods
@@ -936,7 +999,14 @@ class mfib_tb_env;
     results_total = 0;
     ambiguous_results = 0;
     window_open = 0;
-    length_race = 0;
+    length_change_time = 0;
+    previous_group_lengths = '0;
+    previous_source_lengths = '0;
+    length_write_active = 0;
+    length_write_end = 0;
+    length_write_accepted = 0;
+    length_write_epoch = 0;
+    core_resets = 0;
     table_race = 0;
     filter_race = 0;
     traffic_interval = 0;
@@ -959,7 +1029,7 @@ class mfib_tb_env;
   task start_loops();
     vif.rst_n = 1'b0;
     vif.presetn = 1'b0;
-    vif.receiver_buffers = 8;
+    vif.receiver_buffers = RESULT_BUFFERS;
     vif.receiver_hold = 0;
     vif.req_valid = 1'b0;
     vif.req_vrf = '0;

@@ -54,7 +54,7 @@ class mfib_tb_tests extends mfib_tb_env;
   // WORKLOAD
   task automatic test_workload();
     longint table_writes, filter_writes;
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_traffic(8, 4, 1);
     traffic_interval = 1;
     if (!$test$plusargs("no_writes")) start_writer();
@@ -77,7 +77,7 @@ class mfib_tb_tests extends mfib_tb_env;
 
   // QUARTER LOAD
   task automatic test_quarter();
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_traffic(8, 4, 1);
     traffic_interval = 4;
     wait_clocks(500);
@@ -89,7 +89,7 @@ class mfib_tb_tests extends mfib_tb_env;
   // IDLE
   task automatic test_idle();
     longint ready_before;
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_traffic(2, 2, 0);
     for (int i = 0; i < 16; i++) offer(flows[i % flows.size()].request);
     drain();
@@ -104,7 +104,7 @@ class mfib_tb_tests extends mfib_tb_env;
   task automatic test_latency();
     longint latency, one [4], two [4], three, worst_two, step_one, step_two;
     outcome_t outcome;
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_shapes();
     for (int b = 0; b < 4; b++) begin
       one[b] = 0;
@@ -141,7 +141,7 @@ class mfib_tb_tests extends mfib_tb_env;
     outcome_t outcome;
     longint times [4];
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_shapes();
 
     // single probes to each bank in turn at quarter load, then alone after long idle
@@ -273,7 +273,7 @@ class mfib_tb_tests extends mfib_tb_env;
     int load [4][256], fullest;
     table_location_t location;
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     glen[0] = 8'h80 | 8'd40;              // above 32 counts as 32
     glen[1] = 8'h80 | 8'd31;
     glen[2] = 8'h80 | 8'd30;
@@ -587,7 +587,7 @@ class mfib_tb_tests extends mfib_tb_env;
     logic [127:0] spare_entry, seen;
     logic [31:0] word;
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_traffic(4, 4, 0);
 
     // rst_n alone in mid-traffic at its minimum length, then the first access once the core is out
@@ -595,9 +595,8 @@ class mfib_tb_tests extends mfib_tb_env;
     wait_clocks(300);
     #(0.31ns);
     core_reset_pulse(core_reset_min);
-    length_change_begin(traffic_group_lengths, traffic_source_lengths);
     wait_core_ready();
-    length_change_write();
+    set_lengths(traffic_group_lengths, traffic_source_lengths);
     read_register(ADDR_GROUP_LEN_LO, traffic_group_lengths[3:0]);
     wait_clocks(400);
 
@@ -611,10 +610,10 @@ class mfib_tb_tests extends mfib_tb_env;
         vif.receiver_hold = 0;
       end
     join
-    length_change_begin(traffic_group_lengths, traffic_source_lengths);
+
     // the first access at exactly 4 pclk periods after rst_n rose
     #(4 * PCLK_PERIOD - 5ns);
-    length_change_write();
+    set_lengths(traffic_group_lengths, traffic_source_lengths);
     wait_clocks(400);
 
     // presetn alone in mid-traffic while a table write is on the bus
@@ -635,6 +634,10 @@ class mfib_tb_tests extends mfib_tb_env;
     join
     // first access in the first cycle after presetn
     read_register(ADDR_DATA0, 32'h0);
+    if (apb_setup_time - apb_allowed_time < PCLK_PERIOD / 2 - 0.01ns ||
+        apb_setup_time - apb_allowed_time > PCLK_PERIOD / 2 + 0.01ns)
+      fail($sformatf("bench: first access after presetn set up %0.2f ns after the fourth edge",
+                     (apb_setup_time - apb_allowed_time) / 1ns));
     check_data(128'h0);
     read_register(ADDR_ID, ID_VALUE);
     command(OP_TABLE_READ, spare.bank, spare.bucket, spare.way);
@@ -651,10 +654,9 @@ class mfib_tb_tests extends mfib_tb_env;
       core_reset_pulse(core_reset_min);
       apb_reset_pulse(apb_reset_min);
     join
-    length_change_begin(traffic_group_lengths, traffic_source_lengths);
     read_register(ADDR_DATA3, 32'h0);
     wait_core_ready();
-    length_change_write();
+    set_lengths(traffic_group_lengths, traffic_source_lengths);
     wait_clocks(400);
     stop_traffic();
     drain();
@@ -678,7 +680,7 @@ class mfib_tb_tests extends mfib_tb_env;
     table_location_t location;
     request_t request;
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
 
     // identity and status
     read_register(ADDR_ID, ID_VALUE);
@@ -842,7 +844,7 @@ class mfib_tb_tests extends mfib_tb_env;
     longint last_out, polls;
     logic [127:0] entry;
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_traffic(2, 4, 0);
 
     // lookups wait for credits, so the BIST waits for them
@@ -866,9 +868,6 @@ class mfib_tb_tests extends mfib_tb_env;
     command(4'd0, 0, 0, 0, 1);
     check_data(entry);
     write_register(ADDR_BIST_CTRL, 32'h1);
-    write_register(ADDR_SOURCE_LEN_HI, 32'h0000_0080);
-    read_register(ADDR_SOURCE_LEN_HI, 32'h0000_0080);
-    write_register(ADDR_SOURCE_LEN_HI, 32'h0);
     wait_clocks(500);
     read_register(ADDR_BIST_STATUS, 32'h1, 0, 32'h1);
     if (vif.req_ready !== 1'b0) fail("req_ready high while the BIST waits");
@@ -877,6 +876,13 @@ class mfib_tb_tests extends mfib_tb_env;
     vif.receiver_hold = 0;
     wait (expected.size() == 0);
     last_out = last_result_cycle;
+
+    // A length write waits for lookups in flight, so it is only tried once they have left.
+    write_register(ADDR_SOURCE_LEN_HI, 32'h0000_0080);
+    read_register(ADDR_SOURCE_LEN_HI, 32'h0000_0080);
+    write_register(ADDR_SOURCE_LEN_HI, 32'h0);
+    read_value(ADDR_BIST_STATUS, status);
+    if (status[0] && vif.req_ready !== 1'b0) fail("req_ready high after a length write while the BIST runs");
     polls = 0;
     do begin
       read_value(ADDR_BIST_STATUS, status);
@@ -914,7 +920,20 @@ class mfib_tb_tests extends mfib_tb_env;
     return flows[0].request;
   endfunction
 
+  // length write at full offered load, which waits for the lookups in flight
+  task automatic length_write_under_traffic(logic [15:0] addr, logic [31:0] value);
+    longint accepted_before;
+    accepted_before = accepted_total;
+    write_register(addr, value);
+    if (apb_waits == 0) fail($sformatf("length write %h took no wait states", addr));
+    $display("INFO length write %h: %0d wait states, %0d lookups accepted while on the bus", addr, apb_waits,
+             length_write_accepted);
+    if (accepted_total == accepted_before) fail("bench: no lookup offered around the length write");
+  endtask
+
   task automatic test_ordering();
+    longint done_before, ready_before;
+    int changed_group, changed_source;
     lengths_t glen, slen;
     request_t target;
     table_location_t location;
@@ -922,7 +941,7 @@ class mfib_tb_tests extends mfib_tb_env;
     logic [31:0] group;
     outcome_t outcome;
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
     build_traffic(2, 2, 0);
 
     // table write against probes of the same entry: whole old or whole new entry
@@ -990,24 +1009,55 @@ class mfib_tb_tests extends mfib_tb_env;
     drain();
     filter_race = 0;
 
-    // length change against lookups in flight: old or new length per candidate
+    // length writes against lookups in flight, with flows whose results differ between settings
     installed.delete();
     written_filters.delete();
     build_traffic(2, 2, 0);
     target = first_flow(2);
-    flows.delete();
-    flows.push_back(make_flow(target, 2));
-    traffic_interval = 1;
     glen = traffic_group_lengths;
     glen[0] = 8'h80 | 8'd31;
-    set_lengths(glen, traffic_source_lengths, 1);
-    wait_clocks(300);
     slen = traffic_source_lengths;
     slen[0] = 8'h80 | 8'd30;
-    set_lengths(traffic_group_lengths, slen, 1);
+    changed_group = 0;
+    changed_source = 0;
+    foreach (flows[i]) begin
+      outcome = model.lookup(flows[i].request);
+      if (model.lookup_with(flows[i].request, glen, traffic_source_lengths, 16'h0).result != outcome.result)
+        changed_group++;
+      if (model.lookup_with(flows[i].request, traffic_group_lengths, slen, 16'h0).result != outcome.result)
+        changed_source++;
+    end
+    $display("INFO length changes alter the result of %0d and %0d of %0d flows", changed_group, changed_source,
+             flows.size());
+    if (changed_group == 0 || changed_source == 0) fail("bench: a length change leaves every result alone");
+    traffic_interval = 1;
+    wait_clocks(200);
+    length_write_under_traffic(ADDR_GROUP_LEN_LO, glen[3:0]);
     wait_clocks(300);
-    set_lengths(traffic_group_lengths, traffic_source_lengths, 1);
+    length_write_under_traffic(ADDR_GROUP_LEN_LO, traffic_group_lengths[3:0]);
     wait_clocks(300);
+    length_write_under_traffic(ADDR_SOURCE_LEN_LO, slen[3:0]);
+    wait_clocks(300);
+
+    // the write waits with req_ready low while results wait for credits
+    vif.receiver_hold = 1;
+    wait_clocks(300);
+    if (vif.req_ready !== 1'b0) fail("req_ready still high with credits withheld");
+    done_before = apb_done;
+    fork
+      write_register(ADDR_SOURCE_LEN_LO, traffic_source_lengths[3:0]);
+      begin
+        ready_before = ready_high_count;
+        wait_clocks(600);
+        if (apb_done != done_before) fail("length write completed with lookups in flight");
+        if (ready_high_count != ready_before) fail("req_ready high while the length write waits");
+        vif.receiver_hold = 0;
+      end
+    join
+    $display("INFO length write behind held credits: %0d wait states, %0d lookups accepted while on the bus",
+             apb_waits, length_write_accepted);
+    wait_clocks(300);
+    if (model.source_lengths != traffic_source_lengths) fail("bench: source lengths not restored");
 
     // aging set against a clear of the same word: lookups after the clear set the bit again
     outcome = model.lookup(target);
@@ -1035,7 +1085,7 @@ class mfib_tb_tests extends mfib_tb_env;
     logic [31:0] sources [$];
     table_location_t location;
 
-    start_run(8);
+    start_run(RESULT_BUFFERS);
 
     // descending lengths
     glen = '0;
