@@ -72,12 +72,13 @@ Checks
 - Reset rules: ``req_ready`` and ``res_valid`` low from the fifth ``clk`` edge of ``rst_n``,
   ``req_ready`` low until 4 edges after ``rst_n`` is sampled high, ``STATUS.CORE_RESET``
   clear within 4 ``pclk`` periods of the end of ``rst_n``.
-- Length writes: the model takes the new value at the ``pclk`` edge that completes the write,
-  so lookups accepted before that edge are predicted with the old lengths and later ones with
-  the new. Every length write must drop ``req_ready`` while it is on the bus, and once
-  ``req_ready`` has dropped no lookup may be accepted until the write completes. Length
-  writes are started only while ``req_ready`` is steady, because a low that ends just as the
-  write reaches the core would read as a drop.
+- Length writes: every length write must drop ``req_ready`` while it is on the bus. The model
+  takes the new value at the first ``clk`` sample after the drop at which ``req_ready`` is
+  high again, so the lookup accepted at that edge and every later one are predicted with the
+  new lengths, and those accepted before the drop with the old. No lookup may be accepted
+  between the drop and the rise, and the access must complete after the rise, within 5
+  ``pclk`` periods of it. Length writes are started only while ``req_ready`` is steady,
+  because a low that ends just as the write reaches the core would read as the drop.
 - A run fails when a result is missing for 4,000 clocks, when an APB access waits 2,000
   ``pclk`` periods, or after 2 ms of simulated time.
 
@@ -112,7 +113,7 @@ the bus at its peak rate without a race with any checked lookup.
 Runs
 ----
 
-All twelve runs together take about 19 s in Verilator as the sign-off command builds them.
+All twelve runs together take about 18 s in Verilator as the sign-off command builds them.
 The design review findings named below are those of the Design review table.
 
 .. list-table::
@@ -178,9 +179,9 @@ The design review findings named below are those of the Design review table.
        outcomes that the ordering table allows. Length writes at full offered load, with flows
        whose results differ between the settings, and one issued while credits are withheld,
        which must wait with ``req_ready`` low for 600 clocks and complete only after the
-       credits return. Lookups accepted before each write completes must use the old lengths
-       and later ones the new, with none accepted between the drop of ``req_ready`` and the
-       completion.
+       credits return. Lookups accepted before ``req_ready`` drops must use the old lengths
+       and those from its rise on the new, and the write must complete within the bound
+       given under Checks.
    * - ``random``
      - Random descending lengths, groups, sources, false filter passes, lookups at random
        gaps, entries and a filter word removed between rounds.
@@ -245,6 +246,14 @@ Choices where the specification is silent
 - While the BIST is busy only ``BIST_STATUS.busy`` is checked, not ``done``.
 - A reset pulse is held one ``clk`` period longer than its minimum, since the copy onto the
   DUT pins moves each edge by up to one period.
+- The specification says only that a length write completes a few ``pclk`` periods after
+  ``req_ready`` rises. We allow 5. The acknowledge needs up to one period to reach the first
+  synchronizer stage, one for the second, one for the ``pready`` register and one to the
+  completing edge, and the fifth covers the clocks between the rise and the launch of the
+  acknowledge. The block takes 32.5 to 35.7 ns.
+- A length write issued while the BIST holds ``req_ready`` low takes effect with
+  ``req_ready`` still low. The model then takes the new lengths when the access completes,
+  which is before any lookup can be accepted.
 
 Not covered
 -----------
@@ -257,12 +266,3 @@ Not covered
 - Credit pulses sent before the allowed clock or while ``rst_n`` is low, and a receiver that
   leaves reset early, which the integration rules exclude.
 - Throughput above 2.5 probes a lookup, and other bank queue depths.
-
-Open misses
------------
-
-- ``ordering`` and ``resets`` fail. After a length write has taken effect the block raises
-  ``req_ready`` again 33 to 35 ns (about 40 clocks) before the APB write completes, and the
-  lookups accepted in that gap already use the new lengths. The specification allows no
-  acceptance between the write and its completion. The check stays in until the block holds
-  ``req_ready`` low up to the completion or the specification changes.

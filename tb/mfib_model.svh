@@ -37,6 +37,17 @@ class mfib_model;
     source_lengths = '0;
   endfunction
 
+  // length register write, bit 6 of each byte dropped
+  function void write_lengths(logic [15:0] addr, logic [31:0] value);
+    value = value & 32'hBFBF_BFBF;
+    case (addr[3:2])
+      2'd0: group_lengths[3:0] = value;
+      2'd1: group_lengths[7:4] = value;
+      2'd2: source_lengths[3:0] = value;
+      default: source_lengths[7:4] = value;
+    endcase
+  endfunction
+
   function void apply_aging(outcome_t outcome);
     if (outcome.aging_valid) aging_word[outcome.aging_bank][outcome.aging_index] |= outcome.aging_bits;
   endfunction

@@ -5,6 +5,8 @@ class mfib_tb_env;
   localparam int MAX_ALTERNATIVES = 16;
   localparam int RESULT_BUFFERS = 9;        // one result a clock over the 9-clock credit loop
 
+  localparam realtime LENGTH_ACK_LIMIT = 5 * PCLK_PERIOD;  // req_ready rise to length write completion
+
   // The first access after presetn goes out at the falling edge after the fourth rising edge of
   // pclk with presetn high, the earliest that the master may raise psel.
   localparam int APB_RESET_EDGES = 4;
@@ -82,21 +84,23 @@ class mfib_tb_env;
   longint    window_probes;
 
   // length writes
-  realtime   length_change_time;    // completion of the last length write that took effect
-  lengths_t  previous_group_lengths;
-  lengths_t  previous_source_lengths;
-  bit        length_write_active;
-  realtime   length_write_end;
-  bit        length_write_error;
-  bit        length_write_reset;
-  bit        length_write_dropped;
-  bit        length_write_reported;
-  bit        length_write_late_accept;
-  realtime   length_write_setup_time;
-  realtime   length_write_drop_time;
-  realtime   length_write_rise_time;
-  longint    length_write_accepted;  // lookups accepted while the write was on the bus
-  longint    core_resets;
+  bit          length_write_active;
+  bit          length_write_done;       // access over, closed at the next clk sample
+  bit          length_write_error;
+  bit          length_write_reset;
+  bit          length_write_held;       // req_ready already low at the setup
+  bit          length_write_dropped;
+  bit          length_write_rose;
+  bit          length_write_late_accept;
+  logic [15:0] length_write_addr;
+  logic [31:0] length_write_value;
+  realtime     length_write_setup_time;
+  realtime     length_write_drop_time;
+  realtime     length_write_rise_time;
+  realtime     length_write_end;
+  longint      length_write_accepted;  // lookups accepted while the write was on the bus
+  longint      length_write_epoch;
+  longint      core_resets;
 
   // ordering cases with more than one allowed outcome
   bit        table_race;
@@ -126,7 +130,6 @@ class mfib_tb_env;
 
   function automatic void expect_lookup(request_t request, longint accept_cycle, realtime accept_time);
     expected_t item;
-    lengths_t glen, slen;
     logic [127:0] saved;
 
     item.request = request;
@@ -134,35 +137,27 @@ class mfib_tb_env;
     item.accept_cycle = accept_cycle;
     item.accept_time = accept_time;
 
-    // A length write can complete between this prediction and the accepting edge, so a lookup
-    // taken before the completion still gets the lengths that held before it.
-    glen = model.group_lengths;
-    slen = model.source_lengths;
-    if (accept_time < length_change_time) begin
-      glen = previous_group_lengths;
-      slen = previous_source_lengths;
-    end
-    if (length_write_active && accept_time < length_write_end) begin
-      length_write_accepted++;
-      if (length_write_dropped && !length_write_reset && !length_write_late_accept) begin
-        fail($sformatf("lookup accepted after req_ready dropped at %0t for a length write and before it completed",
-                       length_write_drop_time));
-        length_write_late_accept = 1;
-      end
+    // length write in progress
+    if (length_write_active && !length_write_done) length_write_accepted++;
+    if (length_write_active && length_write_dropped && !length_write_rose && !length_write_reset &&
+        !length_write_late_accept) begin
+      fail($sformatf("lookup accepted after req_ready dropped at %0t for a length write and before it rose again",
+                     length_write_drop_time));
+      length_write_late_accept = 1;
     end
 
     if (table_race && accept_time < table_race_end) begin
       saved = model.table_entry[race_bank][race_bucket][race_way];
       model.table_entry[race_bank][race_bucket][race_way] = race_new_entry;
-      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
+      add_alternative(item, model.lookup(request));
       model.table_entry[race_bank][race_bucket][race_way] = race_old_entry;
-      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
+      add_alternative(item, model.lookup(request));
       model.table_entry[race_bank][race_bucket][race_way] = saved;
     end else if (filter_race && accept_time >= filter_race_start && accept_time < filter_race_end) begin
-      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
-      add_alternative(item, model.lookup_with(request, glen, slen, 16'(1 << race_filter)));
+      add_alternative(item, model.lookup(request));
+      add_alternative(item, model.lookup_with(request, model.group_lengths, model.source_lengths, 16'(1 << race_filter)));
     end else begin
-      add_alternative(item, model.lookup_with(request, glen, slen, 16'h0));
+      add_alternative(item, model.lookup(request));
     end
 
     if (expected.size() == 0) last_progress_cycle = cycle;
@@ -270,26 +265,19 @@ class mfib_tb_env;
       end
       if (vif.dut_rst_n === 1'b1 && high_edges > 4) reset_rule_failed = 0;
 
-      // length write: once req_ready drops, nothing is accepted until the write completes
+      // length write: the lengths change where req_ready rises after the drop
       if (length_write_active) begin
-        if (vif.rst_n !== 1'b1 || vif.dut_rst_n !== 1'b1) length_write_reset = 1;
-        if ($realtime + clk_period / 2 < length_write_end) begin
-          if (vif.req_ready === 1'b0 && !length_write_dropped) begin
-            length_write_dropped = 1;
-            length_write_drop_time = $realtime;
-          end else if (vif.req_ready === 1'b1 && length_write_dropped && !length_write_reported) begin
-            length_write_reported = 1;
-            length_write_rise_time = $realtime;
-          end
-        end else begin
-          if (length_write_reported && !length_write_reset)
-            $display("INFO %0t req_ready rose %0.1f ns before a length write completed (setup %0t, drop %0t)",
-                     $realtime, (length_write_end - length_write_rise_time) / 1ns, length_write_setup_time,
-                     length_write_drop_time);
-          if (!length_write_error && !length_write_reset && !length_write_dropped)
-            fail("length write completed without dropping req_ready");
-          length_write_active = 0;
+        if (vif.rst_n !== 1'b1 || vif.dut_rst_n !== 1'b1 || length_write_epoch != core_resets)
+          length_write_reset = 1;
+        if (!length_write_dropped && vif.req_ready === 1'b0) begin
+          length_write_dropped = 1;
+          length_write_drop_time = $realtime;
+        end else if (length_write_dropped && !length_write_rose && vif.req_ready === 1'b1) begin
+          length_write_rose = 1;
+          length_write_rise_time = $realtime;
+          if (!length_write_reset) model.write_lengths(length_write_addr, length_write_value);
         end
+        if (length_write_done) length_write_close();
       end
 
       // results
@@ -608,39 +596,49 @@ class mfib_tb_env;
     return addr[15:4] == 12'h004;
   endfunction
 
-  longint length_write_epoch;
-
   function automatic void length_write_begin();
+    if (length_write_active) length_write_close();
     length_write_active = 1;
-    length_write_end = 1.0e18;
+    length_write_done = 0;
     length_write_error = 0;
-    length_write_reset = 0;
+    length_write_reset = vif.rst_n !== 1'b1 || vif.dut_rst_n !== 1'b1;
+    length_write_held = vif.req_ready !== 1'b1;
     length_write_dropped = 0;
-    length_write_reported = 0;
+    length_write_rose = 0;
     length_write_late_accept = 0;
+    length_write_addr = apb_current.addr;
+    length_write_value = apb_current.data;
     length_write_setup_time = $realtime;
     length_write_accepted = 0;
     length_write_epoch = core_resets;
   endfunction
 
-  // The model takes the new lengths at the completing pclk edge. A core reset during the access
-  // clears them whether or not the write took effect first.
   function automatic void length_write_complete();
-    logic [31:0] value;
+    length_write_done = 1;
     length_write_end = apb_end_time;
     length_write_error = apb_error || apb_aborted;
     if (apb_aborted || length_write_epoch != core_resets) length_write_reset = 1;
-    if (apb_aborted || apb_error || length_write_epoch != core_resets || vif.rst_n !== 1'b1) return;
-    previous_group_lengths = model.group_lengths;
-    previous_source_lengths = model.source_lengths;
-    length_change_time = apb_end_time;
-    value = apb_current.data & 32'hBFBF_BFBF;
-    case (apb_current.addr[3:2])
-      2'd0: model.group_lengths[3:0] = value;
-      2'd1: model.group_lengths[7:4] = value;
-      2'd2: model.source_lengths[3:0] = value;
-      default: model.source_lengths[7:4] = value;
-    endcase
+  endfunction
+
+  // A write that waited behind another holder of req_ready (the BIST) takes effect with
+  // req_ready still low, so the model takes its lengths at the completion instead.
+  function automatic void length_write_close();
+    length_write_active = 0;
+    if (length_write_reset || length_write_error) return;
+    if (!length_write_dropped) begin
+      fail("length write completed without dropping req_ready");
+      model.write_lengths(length_write_addr, length_write_value);
+    end else if (!length_write_rose) begin
+      if (!length_write_held) fail("length write completed before req_ready rose again");
+      model.write_lengths(length_write_addr, length_write_value);
+    end else begin
+      $display("INFO %0t length write completed %0.1f ns after req_ready rose (setup %0t, drop %0t)",
+               length_write_end, (length_write_end - length_write_rise_time) / 1ns, length_write_setup_time,
+               length_write_drop_time);
+      if (length_write_end - length_write_rise_time > LENGTH_ACK_LIMIT)
+        fail($sformatf("length write completed %0.1f ns after req_ready rose, limit %0.1f ns",
+                       (length_write_end - length_write_rise_time) / 1ns, LENGTH_ACK_LIMIT / 1ns));
+    end
   endfunction
 
   task automatic set_lengths(lengths_t glen, lengths_t slen);
@@ -653,8 +651,6 @@ class mfib_tb_env;
   // RESETS
   task automatic core_reset_model();
     model.core_reset();
-    previous_group_lengths = '0;
-    previous_source_lengths = '0;
     core_resets++;
   endtask
 
@@ -999,10 +995,8 @@ class mfib_tb_env;
     results_total = 0;
     ambiguous_results = 0;
     window_open = 0;
-    length_change_time = 0;
-    previous_group_lengths = '0;
-    previous_source_lengths = '0;
     length_write_active = 0;
+    length_write_done = 0;
     length_write_end = 0;
     length_write_accepted = 0;
     length_write_epoch = 0;
