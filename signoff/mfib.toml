@@ -20,9 +20,9 @@ model = ["macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "mfib_bank"
-lef = "build/mfib_bank/mfib_bank.lef"
+lef = "build/mfib/bank_views/mfib_bank.lef"
 gds = "build/mfib_bank/final.gds"
-lib = { slow = "build/mfib_bank/mfib_bank_slow.lib", typical = "build/mfib_bank/mfib_bank_typical.lib", fast = "build/mfib_bank/mfib_bank_fast.lib" }
+lib = { slow = "build/mfib/bank_views/mfib_bank_slow.lib", typical = "build/mfib/bank_views/mfib_bank_typical.lib", fast = "build/mfib/bank_views/mfib_bank_fast.lib" }
 
 [[mode]]
 name = "func"

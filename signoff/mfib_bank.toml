@@ -14,6 +14,11 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# The bench runs the partition inside the top, whose filters need their model too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mfib_bank.func.sdc"]
