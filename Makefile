@@ -112,12 +112,62 @@ versions:
 # its routed hand-off views, they are written from its stitched placement.
 BANK_VIEWS := $(BUILD)/mfib/bank_views
 
-$(BANK_VIEWS)/mfib_bank.lef $(BANK_VIEWS)/mfib_bank_slow.lib &: $(call stamps,$(BUILD)/mfib_bank/6_scan_stitch.odb \
+BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/mfib_bank,.lef _slow.lib _typical.lib _fast.lib)
+bank_view = env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank VIEW_STAGE=6_scan_stitch VIEWS_DIR=$(BANK_VIEWS) \
+	VIEW_CORNER=$(1) $(ROUTER_RUN) flow/abstract.tcl
+
+$(BANK_VIEW_FILES) &: $(call stamps,$(BUILD)/mfib_bank/6_scan_stitch.odb \
 		flow/abstract.tcl flow/common.tcl flow/mfib_bank/config.tcl constraints/mfib_bank.func.sdc tools/tools.mk)
-	$(call run_stage,mfib,0_bank_views,env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank VIEW_STAGE=6_scan_stitch \
-		VIEWS_DIR=$(BANK_VIEWS) $(ROUTER_RUN) flow/abstract.tcl)
+	$(call run_stage,mfib,0_bank_views_slow,$(call bank_view,SS))
+	$(call run_stage,mfib,0_bank_views_typical,$(call bank_view,TT))
+	$(call run_stage,mfib,0_bank_views_fast,$(call bank_view,FF))
 
 $(BUILD)/mfib/1_synth.v: export BANK_LIB = $(BANK_VIEWS)/mfib_bank_slow.lib
 $(BUILD)/mfib/1_synth.v: $(call stamps,$(BANK_VIEWS)/mfib_bank_slow.lib)
 $(BUILD)/mfib/2_floorplan.odb: $(call stamps,$(BANK_VIEWS)/mfib_bank.lef $(BANK_VIEWS)/mfib_bank_slow.lib \
 		flow/mfib/floorplan.tcl)
+
+# Pictures of the placed top, drawn by OpenROAD from the stage's DEF: the layout, and the
+# estimated routing congestion over it.
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash
+
+.PHONY: picture-mfib
+picture-mfib: $(BUILD)/mfib/5_place.odb
+	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PICTURE_STAGE=5_place $(PICTURE_RUN) flow/picture.tcl \
+		> $(BUILD)/mfib/logs/picture.log 2>&1
+	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PICTURE_STAGE=5_place HEATMAP="Estimated Congestion (RUDY)" \
+		$(PICTURE_RUN) flow/picture.tcl >> $(BUILD)/mfib/logs/picture.log 2>&1
+
+# LANDING CHECKS
+.PHONY: test
+test:
+	scripts/ci_test.sh
+
+# EQUIVALENCE
+# The last netlist of a level against its RTL. Scan is held off and the scan outputs are
+# left out, since the RTL ties them low. At the top the partition is a black box.
+include tools/equivalence.mk
+.PHONY: equiv-mfib_bank equiv-mfib equiv-test
+
+BANK_EQUIV = --top mfib_bank --design designs/mfib_bank.json --clock clk --hold scan_en=0 --scan-out scan_out \
+	--stages $(BUILD)/mfib_bank/synth_stages
+
+equiv-mfib_bank: $(BUILD)/mfib_bank/6_scan_stitch.odb
+	$(EQUIV_RUN) $(BANK_EQUIV) --netlist $(BUILD)/mfib_bank/6_scan_stitch.v --out $(BUILD)/mfib_bank/eq
+
+equiv-mfib: $(BUILD)/mfib/6_scan_stitch.odb
+	$(EQUIV_RUN) --top mfib --clock clk --clock pclk --hold scan_en=0 --scan-out scan_out \
+		--blackbox mfib_bank --liberty $(BANK_VIEWS)/mfib_bank_slow.lib --stages $(BUILD)/mfib/synth_stages \
+		--netlist $(BUILD)/mfib/6_scan_stitch.v --out $(BUILD)/mfib/eq $(RTL)
+
+# The check must find a netlist with one gate changed, here the driver of bist_busy.
+equiv-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/bad_netlist.py $(BUILD)/mfib_bank/6_scan_stitch.v bist_busy $(BUILD)/tests/bad_netlist.v
+	@$(EQUIV_RUN) $(BANK_EQUIV) --netlist $(BUILD)/tests/bad_netlist.v --out $(BUILD)/tests/eq_bad_netlist; \
+	code=$$?; if [ $$code -eq 1 ]; then \
+		echo "the equivalence check found the changed gate, as it must"; \
+	else \
+		echo "the equivalence check gave exit $$code on a changed netlist, where 1 is due"; exit 1; \
+	fi
+

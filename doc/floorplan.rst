@@ -136,3 +136,239 @@ up to M6, and two chains that reach their ports, hold every scan flop, differ
 by at most one flop and end on no synchronizer. ``make check-floorplan-test``
 breaks a copy of the partition (a macro turned, a pin on the north edge, a cut
 chain) and passes only if the check fails on it.
+
+Top floorplan
+=============
+
+The top ``mfib`` is an 8:1 strip. The head stands at the west end, full
+height, and the four partitions stand in a row along the north edge with bank
+3 farthest east. The band runs under the partitions from the head to the east
+edge and carries the bank links, their relays, the clock trunk and the result
+path. Requests, APB, clocks, resets and test pins enter on the west edge, and
+the result link leaves on the east edge at the band's height. The numbers
+below stand in ``flow/mfib/config.tcl``, and the scripts find every macro,
+partition, pin and relay group by query.
+
+.. code-block:: text
+
+    west                                                                        east
+    +----------------------------+----------+ +----------+ +----------+ +----------+
+    | F  F | F  F | F  F | F  F  | u_bank0  | | u_bank1  | | u_bank2  | | u_bank3  |
+    | group filters, 4 pairs  tag|          | |          | |          | |          |
+    |                         RF |          | |          | |          | |          |
+    | ingress, mask, hash,  RF RF|          | |          | |          | |          |
+    | sequencer, control   key RF|          | |          | |          | |          |
+    |                      key RF+----------+ +----------+ +----------+ +----------+
+    | F  F | F  F | F  F | F  F  link | band     far relays   result relays      port|-->
+    +----------------------------+---------------------------------------------------+
+
+Outline
+-------
+
+The partitions fix the strip's height and most of its length. Their size is
+read from the partition's abstract, 229.99 x 113.13 um, which is written from
+its placed database until its routed views exist. The band is 111 rows
+(29.97 um), the height that its 789 wires at the west end need on M2, M4 and
+M6 by the specification's count. The partitions stand flush with the north
+edge on top of the band, so the strip is 1.08 + 29.97 + 113.13 = 144.18 um
+tall.
+
+The head's width is set from the first synthesis, so that the head's own cells
+fill about 55% of the rows left between its macros once the flops are scan
+flops. The head's core is 142.02 um tall, and its 25 macros with their 2 um
+halos and gaps take 16,762 um² of it, so its rows grow by 142.02 um² for each
+um of width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - um²
+   * - Cells of the synthesis (64,794 cells, 9,398 um²), less the band's relay
+       groups (216 um²), with the head's 5,403 taps and end caps
+     - 9,340
+   * - Scan swap: 11,999 head flops from DFFHQNx1 (0.2916) to SDFHx1 (0.3645)
+     - 875
+   * - Head cells after the swap
+     - 10,215
+   * - Rows needed at 55%
+     - 18,573
+   * - Sixteen ``fakeram_256x64`` and nine ``fakeregfile_64x64`` with halos
+     - 16,762
+
+That gives (18,573 + 16,762) / 142.02 + 1.08 = 250 um. The floorplan run
+reads 18,590 um² of rows in the head. Placement repairs then add about a
+third to the head's cells, which brings the head to about 69% after global
+placement.
+
+The partitions' pitch is a whole number of M5 tracks and sites (0.432 um), so
+that their M5 pins stay on the top's tracks. Bank 0 starts at 254.016 um and
+the pitch is 234.144 um, so the channels are 4.158 um wide. Bank 3 ends at
+1,186.434 um, the strip's length, which makes the strip 8.23 times as long as
+it is tall.
+
+Head
+----
+
+* The sixteen filters stand in two rows of four mirrored pairs, group filters
+  along the north edge and source filters along the south edge, flush with the
+  west end of the core. The left macro of a pair is flipped (MY) so that both
+  face a 10.8 um pin channel. The backs of two pairs stand 1.08 um apart.
+* Ingress, mask and hash sit between the two rows, next to the west pins.
+* The eight key files stand in two tiers of two mirrored pairs at the head's
+  east side, from 2 um above the band's top edge, one pair for each bank with
+  banks 0 and 1 in the lower tier. Their channels are 8.1 um wide and line up
+  from tier to tier. The tag file stands above them at the east end.
+* The sequencer fills the rest of the head's east half. The corner below the
+  key files, where the band starts, holds the link ends.
+
+Band and relays
+---------------
+
+Each group of band registers is held to a stretch of the band by a region
+during global placement. The gate that drives one of their flops alone and
+the inverter behind each flop's output go with it, because they carry no
+name of their unit. Soft blockages close the rest of the band at the same
+time, so that the head's logic does not spread under the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Group
+     - Registers
+     - Stretch
+   * - far links
+     - outbound relays and return registers of banks 2 and 3, and their
+       reset copy
+     - 24 um centred on the channel east of bank 1
+   * - link ends
+     - return registers of banks 0 and 1, launch and capture registers of the
+       four bank ports, the result words and configuration bus registers of
+       the control
+     - 100 um centred on the head's east side
+   * - result near
+     - first result relay and the last credit relay
+     - 24 um at a third of the band
+   * - result far
+     - second result relay and the first credit relay
+     - 24 um at two thirds of the band
+   * - result port
+     - output register and credit input register
+     - 24 um at the east edge
+
+The return registers of banks 2 and 3 stand under the east end of bank 1,
+not at the head end. From bank 3's far pins to the head is about 930 um, which
+missed the clock by about 190 ps in one stage, while from bank 1's east end
+each side is about 470 um.
+
+The placement stage lifts the regions and the soft blockages once global
+placement has put the cells. The router's repairs put each new buffer into
+the group of the cell that drives its net, and legalization keeps buffers out
+of soft blockages, so with either left in place the links got no repeaters
+between the stretches.
+
+Keep-outs
+---------
+
+* A halo of 2 um around every macro and partition is cut from the rows.
+* The channels between partitions have hard placement blockages over their
+  whole height above the band.
+* The gaps between the backs of two pairs, in the filter rows and the key file
+  tiers, have hard placement blockages.
+* The inner 8 um of each filter channel, toward the hash, has a partial
+  blockage of 50%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 25 35
+
+   * - Pins
+     - Edge
+     - Span
+     - Layers
+   * - request, APB, resets, ``pclk``, test
+     - west
+     - between the filter rows, y = 46.1 to 98.0 um
+     - M4 and M6
+   * - ``clk``
+     - west
+     - y = 16.1 um, the band's height
+     - M6
+   * - ``res_*``, ``res_credit``
+     - east
+     - y = 2.1 to 30.1 um
+     - M4 and M6
+
+No pin stands on the north or south edge. ``clk`` enters at the band's
+height, where its trunk starts, and its wire crosses the south filter row on
+M6.
+
+Power grid
+----------
+
+Rails on M1 and M2 and straps on M5 and M6 follow the partition's numbers
+over the head and the band. M7 straps run over the whole strip and drop vias
+onto the partitions' M6 straps, which are their supply pins. M8 and M9 carry
+supply only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Layer
+     - Width (um)
+     - Pitch of a pair (um)
+     - Joins
+   * - M5
+     - 0.12
+     - 5.4
+     - M2 rails, and the macros' M4 bars
+   * - M6
+     - 0.288
+     - 5.4
+     - M5
+   * - M7
+     - 0.544
+     - 10.8
+     - M6, and the partitions' M6 pins
+   * - M8
+     - 1.6
+     - 10.8
+     - M7
+   * - M9
+     - 1.6
+     - 10.8
+     - M8, and the bumps
+
+The vias above M6 are drawn at cut pitches of 0.078 um (V6), 0.080 um (V7)
+and 0.114 um (V8), which the deck's spacing needs and the grid generator's
+default arrays break.
+
+The bumps stand on a 50 um grid centred on the strip, 24 columns by 3 rows,
+with VDD and VSS alternating in a checkerboard (36 of each). The grid stage
+writes them to ``build/mfib/mfib.bumps.toml`` as the IR check's sources. Each
+bump is a 16 um square pad, written as feed points every 2 um along each M9
+strap of its own net under the pad. With a pair of M9 straps every 10.8 um,
+every pad covers at least one strap of its net.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Above the partitions only
+M7 is free for signals, and the top sends none there. M8 and M9 hold no
+signal.
+
+Scan
+----
+
+Scan swap and stitching use the shared stage scripts. The head has four
+chains, stitched by location after placement: three for the ``clk`` flops,
+split into equal groups by x, and one for the ``pclk`` flops. All scan ports
+are on the west edge. The partitions' chains stay as they are at their pins,
+and the top connects bank ``b``'s chain ``c`` to ``scan_in[2b+c]`` and
+``scan_out[2b+c]`` as the RTL does.

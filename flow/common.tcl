@@ -28,15 +28,16 @@ proc read_cell_views {} {
 }
 
 # Setup is judged at the slow corner. The macros have a typical view only, which the SDC derates.
-proc read_timing_views {} {
+# A block's own views for the other corners (TT, FF) are written from sessions that read those.
+proc read_timing_views {{corner SS}} {
     global liberty_dir threshold_kinds macro_masters hardened_libraries
     foreach kind $threshold_kinds {
         set vt ${kind}VT
-        read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     foreach macro $macro_masters {
         read_liberty $liberty_dir/$macro.lib

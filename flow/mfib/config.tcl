@@ -1,0 +1,74 @@
+# PARTITION VIEWS
+# Abstract and slow timing view of mfib_bank, written from the partition's placed database until
+# its routed hand-off views exist.
+set bank_views $build_dir/bank_views
+set hardened_lefs [list $bank_views/mfib_bank.lef]
+set hardened_libraries [list $bank_views/mfib_bank_slow.lib]
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_margin 1.08                    ;# four rows
+set head_width 250.0                    ;# cells at about 55% of the head's free area
+set band_height 30.0                    ;# bank links at the west end, 789 wires
+set bank_master mfib_bank
+set bank_gap 4.0                        ;# least channel between partitions
+set bank_step 0.432                     ;# M5 track and site grid, so partition pins stay on track
+set filter_master fakeram_256x64
+set filter_channel 10.8
+set regfile_master fakeregfile_64x64
+set regfile_channel 8.1
+set back_gap 1.08                       ;# between the pinless backs of two macros
+set macro_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set clock_port clk
+set west_pin_layers {M4 M6}
+
+# BAND
+# Register groups by instance name prefix, each held to a stretch of the band of the given width.
+# A stretch is centred at a share of the way from the head's east side to the east edge, or on
+# the channel east of a partition. An instance joins the first group that names it, so the far
+# banks' registers come before the link ends, which take those of banks 0 and 1.
+# The return registers of banks 2 and 3 stand with their outbound relays under the east end of
+# bank 1, not at the head end, because a return from bank 3's far pins to the head misses the
+# clock by about 190 ps in one stage. From there the capture path is about 470 um.
+set relay_groups {
+    far_links   {u_link.g_bank[2]. u_link.g_bank[3]. bank_far_rst$}  {edge u_bank1} 24.0
+    link_ends   {u_link.g_bank[ u_sequencer.g_launch[ u_sequencer.bk_valid u_sequencer.g_capture[
+                 u_sequencer.capture_ u_config.g_result[ u_config.cfg_}  {share 0.0}    100.0
+    result_near {u_egress.u_result_relay0. u_egress.credit_pulse$}    {share 0.333}  24.0
+    result_far  {u_egress.u_result_relay1. u_egress.credit_relay$}    {share 0.667}  24.0
+    result_port {u_egress.u_result_port. u_egress.credit_port$}       {share 1.0}    24.0
+}
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.7}
+set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set cut_pitch_v6 0.078
+set cut_pitch_v7 0.080
+set cut_pitch_v8 0.114
+set bump_pitch 50.0
+set bump_pad 16.0                       ;# square pad footprint on M9
+set bump_point_step 2.0                 ;# feed points along a strap under a pad
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set setup_margin 10                     ;# ps, kept for the clock tree and routing
+
+# SCAN
+set scan_enable scan_en
+set scan_chains {
+    {scan_in[8] scan_out[8] clk}
+    {scan_in[9] scan_out[9] clk}
+    {scan_in[10] scan_out[10] clk}
+    {scan_in[11] scan_out[11] pclk}
+}
+set scan_band 5.4                       ;# height of one serpentine band
+set sync_first_stages {*stage1*}
