@@ -1,4 +1,4 @@
-// Decision on one captured bank response: resolve, record, or pick the next probe.
+// Decision on one captured bank response: resolve, or name the bank of the next issue.
 module mfib_seq_decide
   import mfib_pkg::*;
   import mfib_seq_pkg::*;
@@ -6,11 +6,8 @@ module mfib_seq_decide
   parameter logic [1:0] PORT = 2'd0
 ) (
   input  logic hit,
-  input  logic rpf_fail,
   input  logic parity_error,
-  input  logic [2:0] way,
   input  logic [7:0] smask,
-  input  logic [31:0] data,
   input  response_context_t context_in,
   output decision_t decision
 );
@@ -18,21 +15,28 @@ module mfib_seq_decide
   logic [7:0] candidates;
   logic [7:0] first;
   logic more_sources;
+  logic [3:0][7:0] placed;                  // [b][i] the (S,G) entry of source candidate i lies in bank b
+  logic [3:0] source_ready;
 
   assign candidates = context_in.spass & smask;
   assign first = lowest_one(candidates);
   assign more_sources = |candidates;
 
+  // The banks of all candidates are decoded alongside the search for the first, which
+  // keeps the decode off the path from the captured response to the issue ports.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        placed[b][i] = (PORT ^ context_in.sbank[i]) == 2'(b);
+      end
+      source_ready[b] = |(first & placed[b]);
+    end
+  end
+
   always_comb begin
     decision = '0;
-    decision.pointer = data[19:0];
-    decision.iif = data[31:20];
-    decision.way = way;
-    decision.rpf_fail = rpf_fail;
-    decision.remaining = candidates;
-    decision.index = context_in.miss.index;
-    decision.bank = context_in.miss.bank;
-    decision.kind = context_in.source_phase ? KIND_SOURCE_GROUP : KIND_GROUP;
+    decision.code = CODE_NO_ROUTE;
+    decision.candidates = candidates;
 
     if (parity_error) begin
       decision.resolve = 1'b1;
@@ -45,41 +49,27 @@ module mfib_seq_decide
     end else if (hit) begin
       decision.record = 1'b1;
       if (!more_sources) begin
-        decision.advance = 1'b1;
-        decision.kind = KIND_AGING;
-        decision.bank = PORT;
+        decision.ready[PORT] = 1'b1;
         decision.resolve = 1'b1;
         decision.code = CODE_STAR_G;
-      end else if (!context_in.miss.more_probes) begin
+      end else if (!context_in.more_probes) begin
         decision.resolve = 1'b1;
         decision.code = CODE_SLOW_PATH;
       end else begin
-        decision.advance = 1'b1;
-        decision.kind = KIND_SOURCE_GROUP;
-        decision.index = encode_one_hot(first);
-        decision.bank = PORT ^ select_part(first, context_in.sbank);
-        decision.load_remaining = 1'b1;
+        decision.ready = source_ready;
+        decision.load = 1'b1;
       end
+    end else if (context_in.exhausted) begin
+      decision.resolve = 1'b1;
+      if (context_in.source_phase) begin
+        decision.ready[context_in.next_bank] = 1'b1;
+        decision.code = CODE_STAR_G;
+      end
+    end else if (!context_in.more_probes) begin
+      decision.resolve = 1'b1;
+      decision.code = CODE_SLOW_PATH;
     end else begin
-      case (context_in.miss.action)
-        MISS_PROBE: begin
-          decision.advance = 1'b1;
-        end
-        MISS_NO_ROUTE: begin
-          decision.resolve = 1'b1;
-          decision.code = CODE_NO_ROUTE;
-        end
-        MISS_SLOW_PATH: begin
-          decision.resolve = 1'b1;
-          decision.code = CODE_SLOW_PATH;
-        end
-        default: begin
-          decision.advance = 1'b1;
-          decision.kind = KIND_AGING;
-          decision.resolve = 1'b1;
-          decision.code = CODE_STAR_G;
-        end
-      endcase
+      decision.ready[context_in.next_bank] = 1'b1;
     end
   end
 

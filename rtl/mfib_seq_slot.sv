@@ -10,13 +10,12 @@ module mfib_seq_slot
   input  allocation_t allocation,
   input  logic [3:0] arrive,                // response of this slot decided on port p
   input  decision_t [3:0] decision,
-  input  logic launch,                      // a launch stage holds this slot
-  input  logic retire,
-  input  logic release_slot,
-  output logic busy,
+  input  record_t [3:0] entry,              // entry fields of the response on port p
+  input  logic launch,                      // the launch stage of its ready bank holds this slot
+  input  logic [3:0][1:0] following_bank,   // bank of the group candidate after the one on stage b
   output logic [3:0] ready,
-  output logic done,                        // resolved and not retired
-  output logic freeable,                    // retired and no aging update left
+  output logic resolved,
+  output logic aging_pending,               // next issue is the aging update
   output logic outstanding,
   output response_context_t context_out,
   output issue_t issue,
@@ -26,74 +25,76 @@ module mfib_seq_slot
   // RESPONSE SELECT
   logic arrived;
   decision_t selected;
+  record_t entry_selected;
+  logic [1:0] following_selected;
 
   always_comb begin
     selected = '0;
+    entry_selected = '0;
+    following_selected = '0;
     for (int p = 0; p < BANKS; p++) begin
       selected = selected | ({$bits(decision_t){arrive[p]}} & decision[p]);
+      entry_selected = entry_selected | ({$bits(record_t){arrive[p]}} & entry[p]);
+      following_selected = following_selected | ({2{ready[p]}} & following_bank[p]);
     end
   end
 
   assign arrived = |arrive;
 
   // STATE
-  logic resolved;
-  logic retired;
-  logic aging_pending;
   logic [1:0] code;
   logic parity_error;
-  logic [7:0] remaining;
-  logic [2:0] group_index;
+  logic [7:0] remaining;                    // candidates of the phase not yet probed
   logic [2:0] probes;
   logic source_phase;
-  logic [1:0] group_bank;
-  logic [1:0] next_kind;
-  logic [2:0] next_index;
-  logic [1:0] next_bank;
+  logic [2:0] group_index;                  // group candidate in probe, or the group entry
+  logic [1:0] group_bank;                   // next group candidate's, the entry's in the source phase
   logic [7:0] spass;
   logic [7:0][1:0] sbank;
-  logic [7:0][1:0] gbank;
   logic [19:0] pointer;
   logic [11:0] iif;
   logic [2:0] way;
   logic rpf_fail;
-  miss_plan_t miss_plan;
 
+  // NEXT CANDIDATE
+  // The next probe is always the lowest remaining candidate of the phase, so the step
+  // after a miss follows from the state that the launch leaves.
+  logic [7:0] next_one_hot;
+  logic [2:0] next_index;
+  logic [1:0] source_bank;
+  logic [1:0] hit_bank;
+  logic more_probes;
   logic launch_probe;
   logic launch_aging;
-  logic [7:0] remaining_after;
-  logic [7:0] next_one_hot;
-  logic source_after;
-  logic [1:0] group_bank_after;
-  logic [2:0] probes_after;
-  miss_plan_t planned;
+  logic group_advance;
 
-  assign launch_aging = launch & (next_kind == KIND_AGING);
-  assign launch_probe = launch & (next_kind != KIND_AGING);
+  assign next_one_hot = lowest_one(remaining);
+  assign next_index = encode_one_hot(next_one_hot);
+  assign source_bank = group_bank ^ select_part(next_one_hot, sbank);
+  assign hit_bank = {arrive[2] | arrive[3], arrive[1] | arrive[3]};
+  assign more_probes = probes < 3'(MAX_PROBES);
 
-  always_comb begin
-    next_one_hot = '0;
-    next_one_hot[next_index] = 1'b1;
-  end
+  assign launch_aging = launch & aging_pending;
+  assign launch_probe = launch & ~aging_pending;
 
-  assign remaining_after = remaining & ~next_one_hot;
-  assign source_after = next_kind == KIND_SOURCE_GROUP;
-  assign group_bank_after = source_after ? group_bank : next_bank;
-  assign probes_after = probes + 3'd1;
-  assign planned = plan_miss(remaining_after, source_after, probes_after, group_bank_after, gbank, sbank);
+  // A group miss that goes on to the next group candidate
+  assign group_advance = arrived & ~source_phase & ~selected.resolve & ~selected.load;
 
   // CLOCK GATES
   logic control_enable;
   logic record_enable;
-  logic plan_enable;
+  logic progress_enable;
+  logic group_enable;
   logic static_clk;
   logic control_clk;
   logic record_clk;
-  logic plan_clk;
+  logic progress_clk;
+  logic group_clk;
 
-  assign control_enable = allocate | arrived | launch | retire | release_slot;
+  assign control_enable = allocate | arrived | launch;
   assign record_enable = arrived & selected.record;
-  assign plan_enable = allocate | launch_probe;
+  assign progress_enable = allocate | (arrived & selected.load) | launch_probe;
+  assign group_enable = allocate | group_advance;
 
   mfib_icg u_static_icg (
     .clk(clk),
@@ -119,67 +120,86 @@ module mfib_seq_slot
     .gclk(record_clk)
   );
 
-  mfib_icg u_plan_icg (
+  mfib_icg u_progress_icg (
     .clk(clk),
-    .enable(plan_enable),
+    .enable(progress_enable),
     .rst(rst),
     .scan_en(scan_en),
-    .gclk(plan_clk)
+    .gclk(progress_clk)
+  );
+
+  mfib_icg u_group_icg (
+    .clk(clk),
+    .enable(group_enable),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(group_clk)
   );
 
   // LOOKUP FIELDS
   always_ff @(posedge static_clk) begin
     spass <= allocation.spass;
     sbank <= allocation.sbank;
-    gbank <= allocation.gbank;
   end
 
   // HIT ENTRY
   always_ff @(posedge record_clk) begin
-    pointer <= selected.pointer;
-    iif <= selected.iif;
-    way <= selected.way;
-    rpf_fail <= selected.rpf_fail;
+    pointer <= entry_selected.pointer;
+    iif <= entry_selected.iif;
+    way <= entry_selected.way;
+    rpf_fail <= entry_selected.rpf_fail;
   end
 
-  // MISS PLAN
-  always_ff @(posedge plan_clk) begin
+  // CANDIDATES
+  // A response and a launch of one slot never meet, so an arrival here is a group hit.
+  always_ff @(posedge progress_clk) begin
     if (allocate) begin
-      miss_plan <= allocation.miss;
+      remaining <= allocation.remaining;
+      probes <= {2'b00, allocation.launch};
+      source_phase <= 1'b0;
+      group_bank <= allocation.next_bank;
+    end else if (arrived) begin
+      remaining <= selected.candidates;
+      source_phase <= 1'b1;
+      group_bank <= hit_bank;
     end else begin
-      miss_plan <= planned;
+      remaining <= remaining & ~next_one_hot;
+      probes <= probes + 3'd1;
+      if (!source_phase) begin
+        group_bank <= following_selected;
+      end
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (allocate) begin
+      group_index <= allocation.gidx;
+    end else begin
+      group_index <= next_index;
     end
   end
 
   // PROGRESS
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      busy <= 1'b0;
       outstanding <= 1'b0;
       resolved <= 1'b0;
-      retired <= 1'b0;
       aging_pending <= 1'b0;
       ready <= '0;
     end else if (allocate) begin
-      busy <= 1'b1;
       outstanding <= allocation.launch;
       resolved <= allocation.no_candidate;
-      retired <= 1'b0;
       aging_pending <= 1'b0;
-      ready <= '0;
-      if (!allocation.launch && !allocation.no_candidate) begin
-        ready[allocation.bank] <= 1'b1;
-      end
+      ready <= allocation.ready;
     end else begin
       if (arrived) begin
         outstanding <= 1'b0;
+        ready <= ready | selected.ready;
         if (selected.resolve) begin
           resolved <= 1'b1;
         end
-        if (selected.advance) begin
-          ready[selected.bank] <= 1'b1;
-        end
-        if (selected.advance && selected.kind == KIND_AGING) begin
+        // A (*,G) result always leaves an aging update to send.
+        if (selected.code == CODE_STAR_G) begin
           aging_pending <= 1'b1;
         end
       end
@@ -192,65 +212,41 @@ module mfib_seq_slot
       if (launch_aging) begin
         aging_pending <= 1'b0;
       end
-      if (retire) begin
-        retired <= 1'b1;
-      end
-      if (release_slot) begin
-        busy <= 1'b0;
-      end
     end
   end
 
+  // Responses that leave the slot unresolved carry CODE_NO_ROUTE, the value it holds until
+  // then, so the code is taken from every arrival.
   always_ff @(posedge control_clk) begin
     if (allocate) begin
       code <= CODE_NO_ROUTE;
       parity_error <= 1'b0;
-      remaining <= allocation.remaining;
-      group_index <= allocation.gidx;
-      probes <= {2'b00, allocation.launch};
-      source_phase <= 1'b0;
-      group_bank <= allocation.bank;
-      next_kind <= KIND_GROUP;
-      next_index <= allocation.gidx;
-      next_bank <= allocation.bank;
-    end else begin
-      if (arrived && selected.resolve) begin
-        code <= selected.code;
-        parity_error <= selected.parity_error;
-      end
-      if (arrived && selected.load_remaining) begin
-        remaining <= selected.remaining;
-      end
-      if (arrived && selected.advance) begin
-        next_kind <= selected.kind;
-        next_index <= selected.index;
-        next_bank <= selected.bank;
-      end
-      if (launch_probe) begin
-        remaining <= remaining_after;
-        probes <= probes_after;
-        source_phase <= source_after;
-        group_bank <= group_bank_after;
-      end
-      if (launch_probe && !source_after) begin
-        group_index <= next_index;
-      end
+    end else if (arrived) begin
+      code <= selected.code;
+      parity_error <= selected.parity_error;
     end
   end
 
   // OUTPUTS
-  assign done = busy & resolved & ~retired;
-  assign freeable = busy & retired & ~aging_pending;
-
   assign context_out.source_phase = source_phase;
+  assign context_out.exhausted = remaining == '0;
+  assign context_out.more_probes = more_probes;
+  assign context_out.next_bank = source_phase ? source_bank : group_bank;
   assign context_out.spass = spass;
   assign context_out.sbank = sbank;
-  assign context_out.miss = miss_plan;
 
-  assign issue.kind = next_kind;
-  assign issue.gidx = (next_kind == KIND_GROUP) ? next_index : group_index;
-  assign issue.sidx = (next_kind == KIND_SOURCE_GROUP) ? next_index : 3'd0;
-  assign issue.way = way;
+  always_comb begin
+    if (aging_pending) begin
+      issue.kind = KIND_AGING;
+    end else if (source_phase) begin
+      issue.kind = KIND_SOURCE_GROUP;
+    end else begin
+      issue.kind = KIND_GROUP;
+    end
+  end
+
+  assign issue.gidx = group_index;
+  assign issue.sidx_way = aging_pending ? way : next_index;
   assign issue.rpf_fail = rpf_fail;
 
   assign outcome.pointer = pointer;

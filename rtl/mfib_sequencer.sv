@@ -71,30 +71,17 @@ module mfib_sequencer
     return mask;
   endfunction
 
-  logic [7:0][31:0] group_prefix;
-  logic [7:0][31:0] source_prefix;
-
-  always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      group_prefix[i] = prefix_mask(glen[i]);
-      source_prefix[i] = prefix_mask(slen[i]);
-    end
-  end
-
   // SLOT SIGNALS
-  logic [63:0] slot_busy;
   logic [63:0][3:0] slot_ready;
-  logic [63:0] slot_done;
-  logic [63:0] slot_freeable;
+  logic [63:0] slot_resolved;
+  logic [63:0] slot_aging;
   logic [63:0] slot_outstanding;
   response_context_t [63:0] slot_context;
   issue_t [63:0] slot_issue;
   outcome_t [63:0] slot_outcome;
   logic [63:0] slot_allocate;
   logic [63:0][3:0] slot_arrive;
-  logic [63:0] slot_launch;
-  logic [63:0] slot_retire;
-  logic [63:0] slot_free;
+  logic [63:0] staged;                      // slot held by the launch stage of its ready bank
 
   // POINTERS
   logic [5:0] tail;
@@ -104,6 +91,8 @@ module mfib_sequencer
   logic [63:0] oldest_one_hot;
   logic [63:0] from_oldest;                 // slots at or above the oldest slot in use
   logic [6:0] in_use;
+  logic [6:0] retired_count;                // retired slots not yet released
+  logic head_busy;
   logic retire;
   logic release_oldest;
 
@@ -113,6 +102,7 @@ module mfib_sequencer
   logic [2:0] first_gidx;
   logic [1:0] first_bank;
   logic [3:0] bypass;
+  logic bypassed;
   logic [3:0] stage_valid;
   logic [3:0] credit_one;
   logic [3:0] credit_two;
@@ -131,15 +121,16 @@ module mfib_sequencer
     end
   end
 
+  assign bypassed = |bypass;
+
   assign allocation.no_candidate = ~has_group;
-  assign allocation.launch = |bypass;
+  assign allocation.launch = bypassed;
   assign allocation.spass = lk_spass;
   assign allocation.sbank = lk_sbank;
-  assign allocation.gbank = lk_gbank;
-  assign allocation.remaining = lk_gpass & ~first_group;
+  assign allocation.remaining = bypassed ? lk_gpass & ~first_group : lk_gpass;
   assign allocation.gidx = first_gidx;
-  assign allocation.bank = first_bank;
-  assign allocation.miss = plan_miss(lk_gpass & ~first_group, 1'b0, 3'd1, first_bank, lk_gbank, lk_sbank);
+  assign allocation.next_bank = bypassed ? select_part(lowest_one(lk_gpass & ~first_group), lk_gbank) : first_bank;
+  assign allocation.ready = (has_group & ~bypassed) ? 4'(1) << first_bank : '0;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -152,13 +143,11 @@ module mfib_sequencer
   logic [3:0] capture_credit;
   logic [3:0][5:0] capture_slot;
   logic [3:0] capture_hit;
-  logic [3:0] capture_rpf_fail;
   logic [3:0] capture_parity_error;
-  logic [3:0][2:0] capture_way;
   logic [3:0][7:0] capture_smask;
-  logic [3:0][31:0] capture_data;
   response_context_t [3:0] capture_context;
   response_context_t [3:0] context_select;
+  record_t [3:0] capture_entry;
   logic [3:0][63:0] capture_decode;
 
   // The slot state needed for the decision is selected here, ahead of the capture
@@ -186,12 +175,10 @@ module mfib_sequencer
     logic capture_clk;
     logic [5:0] slot_q;
     logic hit_q;
-    logic rpf_fail_q;
     logic parity_error_q;
-    logic [2:0] way_q;
     logic [7:0] smask_q;
-    logic [31:0] data_q;
     response_context_t context_q;
+    record_t entry_q;
 
     mfib_icg u_capture_icg (
       .clk(clk),
@@ -204,22 +191,21 @@ module mfib_sequencer
     always_ff @(posedge capture_clk) begin
       slot_q <= rs_slot[p];
       hit_q <= rs_hit[p];
-      rpf_fail_q <= rs_rpf_fail[p];
       parity_error_q <= rs_parity_error[p];
-      way_q <= rs_way[p];
       smask_q <= rs_smask[p];
-      data_q <= rs_data[p];
       context_q <= context_select[p];
+      entry_q.pointer <= rs_data[p][19:0];
+      entry_q.iif <= rs_data[p][31:20];
+      entry_q.way <= rs_way[p];
+      entry_q.rpf_fail <= rs_rpf_fail[p];
     end
 
     assign capture_slot[p] = slot_q;
     assign capture_hit[p] = hit_q;
-    assign capture_rpf_fail[p] = rpf_fail_q;
     assign capture_parity_error[p] = parity_error_q;
-    assign capture_way[p] = way_q;
     assign capture_smask[p] = smask_q;
-    assign capture_data[p] = data_q;
     assign capture_context[p] = context_q;
+    assign capture_entry[p] = entry_q;
   end
 
   always_comb begin
@@ -238,11 +224,8 @@ module mfib_sequencer
       .PORT(2'(p))
     ) u_decide (
       .hit(capture_hit[p]),
-      .rpf_fail(capture_rpf_fail[p]),
       .parity_error(capture_parity_error[p]),
-      .way(capture_way[p]),
       .smask(capture_smask[p]),
-      .data(capture_data[p]),
       .context_in(capture_context[p]),
       .decision(decision[p])
     );
@@ -251,7 +234,7 @@ module mfib_sequencer
   always_comb begin
     for (int p = 0; p < BANKS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
-        target[p][b] = capture_valid[p] & decision[p].advance & (decision[p].bank == 2'(b));
+        target[p][b] = capture_valid[p] & decision[p].ready[b];
       end
     end
   end
@@ -304,12 +287,12 @@ module mfib_sequencer
   logic [3:0] issue_return;
   logic [3:0] issue;
   logic [3:0][5:0] issue_slot;
-  logic [3:0][63:0] issue_one_hot;
+  logic [3:0] return_issued;                // the returning slot on port p takes an issue
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        request[b][s] = slot_ready[s][b] & ~stage_one_hot[b][s];
+        request[b][s] = slot_ready[s][b] & ~staged[s];
       end
     end
   end
@@ -347,14 +330,20 @@ module mfib_sequencer
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       issue_slot[b] = '0;
-      issue_one_hot[b] = '0;
       for (int p = 0; p < BANKS; p++) begin
         issue_slot[b] = issue_slot[b] | ({6{winner[b][p]}} & capture_slot[p]);
-        issue_one_hot[b] = issue_one_hot[b] | ({64{winner[b][p]}} & capture_decode[p]);
       end
       if (!issue_return[b]) begin
         issue_slot[b] = pick_index[b];
-        issue_one_hot[b] = pick_grant[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      return_issued[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        return_issued[p] = return_issued[p] | (winner[b][p] & issue[b]);
       end
     end
   end
@@ -370,9 +359,7 @@ module mfib_sequencer
 
   for (genvar b = 0; b < BANKS; b++) begin : g_stage
     logic stage_clk;
-    logic select_clk;
     logic [5:0] slot_q;
-    logic [63:0] one_hot_q;
 
     mfib_icg u_stage_icg (
       .clk(clk),
@@ -386,47 +373,57 @@ module mfib_sequencer
       slot_q <= issue_slot[b];
     end
 
-    // Cleared in the clock after a launch, so the gate opens for that clock too.
-    mfib_icg u_select_icg (
-      .clk(clk),
-      .enable(issue[b] | stage_valid[b]),
-      .rst(rst),
-      .scan_en(scan_en),
-      .gclk(select_clk)
-    );
-
-    always_ff @(posedge select_clk) begin
-      if (rst) begin
-        one_hot_q <= '0;
-      end else if (issue[b]) begin
-        one_hot_q <= issue_one_hot[b];
-      end else begin
-        one_hot_q <= '0;
-      end
-    end
-
     assign stage_slot[b] = slot_q;
-    assign stage_one_hot[b] = one_hot_q;
+  end
+
+  // A slot waits for one bank at a time and keeps that ready bit until it launches, so a
+  // staged bit for each slot, with its ready bits, tells each stage which slot it holds.
+  logic staged_clk;
+  logic [63:0] staged_next;
+
+  always_comb begin
+    staged_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      staged_next = staged_next | ({64{issue[b] & ~issue_return[b]}} & pick_grant[b]);
+    end
+    for (int p = 0; p < BANKS; p++) begin
+      staged_next = staged_next | ({64{return_issued[p]}} & capture_decode[p]);
+    end
+  end
+
+  // Cleared in the clock after a launch, so the gate opens for that clock too.
+  mfib_icg u_staged_icg (
+    .clk(clk),
+    .enable(|issue | |stage_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    if (rst) begin
+      staged <= '0;
+    end else begin
+      staged <= staged_next;
+    end
   end
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_launch[s] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        slot_launch[s] = slot_launch[s] | (stage_valid[b] & stage_one_hot[b][s]);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        stage_one_hot[b][s] = staged[s] & slot_ready[s][b];
       end
     end
   end
 
   // KEY AND TAG REGISTER FILES
   logic [3:0][63:0] key_low;                // {group, source}
-  logic [3:0][63:0] key_high;               // {vrf, iif} in bits 23:0
+  logic [3:0][63:0] key_high;               // {gpass, gbank, vrf, iif} in bits 47:0
   logic [63:0] tag_word;
   logic key_write;
   logic tag_read;
   logic [5:0] tag_address;
   logic [63:0] bist_wdata;
-  logic [63:0] bist_wdata_expect;
   logic [8:0] bist_mismatch;
 
   assign key_write = lk_valid & has_group;
@@ -461,8 +458,8 @@ module mfib_sequencer
       .rdata(key_high[b]),
       .wen(key_write),
       .waddr(tail),
-      .wdata({40'd0, lk_vrf, lk_iif}),
-      .wmask({{40{1'b0}}, {24{1'b1}}}),
+      .wdata({16'd0, lk_gpass, lk_gbank, lk_vrf, lk_iif}),
+      .wmask({{16{1'b0}}, {48{1'b1}}}),
       .bist_sel(bist_sel),
       .bist_ren(bist_ren),
       .bist_raddr(bist_raddr),
@@ -471,8 +468,8 @@ module mfib_sequencer
       .bist_wdata(bist_wdata)
     );
 
-    assign bist_mismatch[2 * b] = key_low[b] != bist_wdata_expect;
-    assign bist_mismatch[2 * b + 1] = key_high[b] != bist_wdata_expect;
+    assign bist_mismatch[2 * b] = bist_expect ? ~&key_low[b] : |key_low[b];
+    assign bist_mismatch[2 * b + 1] = bist_expect ? ~&key_high[b] : |key_high[b];
   end
 
   mfib_rf_64x64 u_tags (
@@ -495,8 +492,7 @@ module mfib_sequencer
   );
 
   // BIST COMPARE
-  assign bist_wdata_expect = {64{bist_expect}};
-  assign bist_mismatch[8] = tag_word != bist_wdata_expect;
+  assign bist_mismatch[8] = bist_expect ? ~&tag_word : |tag_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -510,6 +506,19 @@ module mfib_sequencer
   issue_t [3:0] stage_issue;
   logic [3:0][31:0] stage_group_mask;
   logic [3:0][31:0] stage_source_mask;
+  logic [3:0][7:0] following_group;
+  logic [3:0][1:0] following_bank;
+
+  // The group candidates and their banks come with the key, so each stage finds the
+  // candidate after the one it launches, for the slot to take on a miss.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        following_group[b][i] = key_high[b][40 + i] & (3'(i) > stage_issue[b].gidx);
+      end
+      following_bank[b] = select_part(lowest_one(following_group[b]), key_high[b][39:24]);
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -517,12 +526,8 @@ module mfib_sequencer
       for (int s = 0; s < SLOTS; s++) begin
         stage_issue[b] = stage_issue[b] | ({$bits(issue_t){stage_one_hot[b][s]}} & slot_issue[s]);
       end
-      stage_group_mask[b] = '0;
-      stage_source_mask[b] = '0;
-      for (int i = 0; i < CANDIDATES; i++) begin
-        stage_group_mask[b] = stage_group_mask[b] | ({32{stage_issue[b].gidx == 3'(i)}} & group_prefix[i]);
-        stage_source_mask[b] = stage_source_mask[b] | ({32{stage_issue[b].sidx == 3'(i)}} & source_prefix[i]);
-      end
+      stage_group_mask[b] = prefix_mask(glen[stage_issue[b].gidx]);
+      stage_source_mask[b] = prefix_mask(slen[stage_issue[b].sidx_way]);
     end
   end
 
@@ -564,15 +569,15 @@ module mfib_sequencer
         group_q <= key_low[b][63:32] & stage_group_mask[b];
         source_q <= key_low[b][31:0] & stage_source_mask[b] & {32{stage_issue[b].kind == KIND_SOURCE_GROUP}};
         gidx_q <= stage_issue[b].gidx;
-        sidx_q <= stage_issue[b].sidx;
-        way_q <= stage_issue[b].way;
-        rpf_fail_q <= stage_issue[b].rpf_fail;
+        sidx_q <= (stage_issue[b].kind == KIND_SOURCE_GROUP) ? stage_issue[b].sidx_way : 3'd0;
+        way_q <= (stage_issue[b].kind == KIND_AGING) ? stage_issue[b].sidx_way : 3'd0;
+        rpf_fail_q <= (stage_issue[b].kind == KIND_AGING) & stage_issue[b].rpf_fail;
       end else begin
         kind_q <= KIND_GROUP;
         slot_q <= tail;
         vrf_q <= lk_vrf;
         iif_q <= lk_iif;
-        group_q <= lk_group & group_prefix[first_gidx];
+        group_q <= lk_group & prefix_mask(glen[first_gidx]);
         source_q <= '0;
         gidx_q <= first_gidx;
         sidx_q <= '0;
@@ -631,6 +636,7 @@ module mfib_sequencer
   end
 
   // RETIRE
+  logic head_resolved;
   logic head_done;
   outcome_t head_outcome;
   logic [RESULT_CREDIT_BITS-1:0] result_credits;
@@ -638,13 +644,16 @@ module mfib_sequencer
   logic hit_code;
 
   always_comb begin
-    head_done = 1'b0;
+    head_resolved = 1'b0;
     head_outcome = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      head_done = head_done | (head_one_hot[s] & slot_done[s]);
+      head_resolved = head_resolved | (head_one_hot[s] & slot_resolved[s]);
       head_outcome = head_outcome | ({$bits(outcome_t){head_one_hot[s]}} & slot_outcome[s]);
     end
   end
+
+  // The head slot is retired already only when all 64 slots wait for release.
+  assign head_done = head_busy & head_resolved & ~retired_count[6];
 
   assign retire = head_done & tag_loaded & (result_credits != '0);
   assign hit_code = head_outcome.status[1] ^ head_outcome.status[0];
@@ -676,23 +685,18 @@ module mfib_sequencer
     ret_status <= head_outcome.status;
   end
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_retire[s] = retire & head_one_hot[s];
-    end
-  end
-
   // TAG PREFETCH
   // The tag register file output holds the tag of the head slot. A slot written in this
   // clock reads back old data, so its tag is read in a later clock.
-  logic head_busy;
   logic next_busy;
   logic head_written;
   logic [63:0] next_one_hot;
 
   assign next_one_hot = {head_one_hot[62:0], head_one_hot[63]};
-  assign head_busy = |(head_one_hot & slot_busy);
-  assign next_busy = |(next_one_hot & slot_busy);
+
+  // Slots from the oldest up to the tail are in use.
+  assign head_busy = (head != tail) | in_use[6];
+  assign next_busy = (head + 6'd1 != tail) | in_use[6];
   assign head_written = lk_valid & (tail == head);
 
   always_comb begin
@@ -718,11 +722,18 @@ module mfib_sequencer
   end
 
   // RELEASE
-  assign release_oldest = |(oldest_one_hot & slot_freeable);
+  // Slots from the oldest up to the head are retired. The oldest is released once its
+  // aging update has left.
+  logic oldest_aging;
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_free[s] = release_oldest & oldest_one_hot[s];
+  assign oldest_aging = |(oldest_one_hot & slot_aging);
+  assign release_oldest = (retired_count != '0) & ~oldest_aging;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retired_count <= '0;
+    end else begin
+      retired_count <= retired_count + 7'(retire) - 7'(release_oldest);
     end
   end
 
@@ -798,13 +809,12 @@ module mfib_sequencer
       .allocation(allocation),
       .arrive(slot_arrive[s]),
       .decision(decision),
-      .launch(slot_launch[s]),
-      .retire(slot_retire[s]),
-      .release_slot(slot_free[s]),
-      .busy(slot_busy[s]),
+      .entry(capture_entry),
+      .launch(staged[s]),
+      .following_bank(following_bank),
       .ready(slot_ready[s]),
-      .done(slot_done[s]),
-      .freeable(slot_freeable[s]),
+      .resolved(slot_resolved[s]),
+      .aging_pending(slot_aging[s]),
       .outstanding(slot_outstanding[s]),
       .context_out(slot_context[s]),
       .issue(slot_issue[s]),
@@ -823,27 +833,27 @@ module mfib_sequencer
     rf_enable[8] = tag_read | lk_valid;
   end
 
-  assert property (@(posedge clk) disable iff (rst) (idle & ~lk_valid) |-> (rf_enable == '0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (idle & ~lk_valid) |-> (rf_enable == '0))
     else $error("register file enabled while idle");
 
-  assert property (@(posedge clk) disable iff (rst) retire |-> (result_credits != '0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) retire |-> (result_credits != '0))
     else $error("result retired without a credit");
 
-  assert property (@(posedge clk) disable iff (rst) credit_pulse |-> (result_credits != '1))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_pulse |-> (result_credits != '1))
     else $error("result credit count overflow");
 
-  assert property (@(posedge clk) disable iff (rst) lk_valid |-> ~slot_busy[tail])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lk_valid |-> ~in_use[6])
     else $error("lookup allocated to a busy slot");
 
   for (genvar p = 0; p < BANKS; p++) begin : g_response_check
-    assert property (@(posedge clk) disable iff (rst) capture_valid[p] |-> slot_outstanding[capture_slot[p]])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) capture_valid[p] |-> slot_outstanding[capture_slot[p]])
       else $error("response for a slot without a probe out");
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst) bank_credits[b] <= BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) bank_credits[b] <= BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH))
       else $error("bank credits above the queue depth");
-    assert property (@(posedge clk) disable iff (rst) bk_valid[b] |-> $past(bk_wake[b]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) bk_valid[b] |-> $past(bk_wake[b]))
       else $error("probe without wake in the clock before");
   end
 
