@@ -29,18 +29,23 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # CORE PORTS AND SCAN PORTS
-# The tester gives every port of the core domain 0.4 of the shift period each way.
+# The tester gives every port 0.4 of the shift period each way. The last chain holds the pclk flops,
+# so its scan ports are timed on pclk.
 set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
 set tester_budget [expr {0.4 * $clk_period}]
-set core_inputs [get_ports {req_valid req_vrf* req_group* req_source* req_iif* req_tag* res_credit scan_en test_mode scan_in*}]
-set core_outputs [get_ports {req_ready res_valid res_tag* res_pointer* res_iif* res_status* scan_out*}]
+set core_inputs [get_ports {req_valid req_vrf* req_group* req_source* req_iif* req_tag* res_credit scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_outputs [get_ports {req_ready res_valid res_tag* res_pointer* res_iif* res_status* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core -max $tester_budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $tester_budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$apb -max $tester_budget [get_ports {scan_in[11]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$apb -max $tester_budget [get_ports {scan_out[11]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 
 # APB PORTS
-set apb [at_mean_arrival pclk]
 set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
 set apb_outputs [get_ports {prdata* pready pslverr}]
 set_input_delay {*}$apb -max 5000 $apb_inputs
