@@ -56,6 +56,14 @@ set_output_delay {*}$core 0 $clk_scan_outputs
 set_input_delay {*}$apb 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$apb 0 [get_ports {scan_out[11]}]
 
+# The partitions' chains run from the west edge to their pins with no top register, up to 1,200 um
+# each way, which no single clock covers. Their setup is left to the shift mode, which times them
+# at the tester's rate, and their hold stays checked here.
+set partition_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set partition_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_false_path -setup -from $partition_scan_inputs
+set_false_path -setup -to $partition_scan_outputs
+
 # RESETS
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]

@@ -239,10 +239,19 @@ time, so that the head's logic does not spread under the partitions.
    * - Group
      - Registers
      - Stretch
-   * - far links
-     - outbound relays and return registers of banks 2 and 3, and their
-       reset copy
-     - 24 um centred on the channel east of bank 1
+   * - bank 2 outbound
+     - probe and configuration relays, wake and BIST start of bank 2, and
+       the far banks' reset copy
+     - 24 um centred 25 um east of bank 2's west edge
+   * - bank 3 outbound
+     - the same for bank 3
+     - 24 um centred 92 um west of bank 3's west edge
+   * - bank 2 return
+     - response, credit, acknowledge and BIST status registers of bank 2
+     - 24 um centred 285 um west of bank 2's west edge
+   * - bank 3 return
+     - the same for bank 3
+     - 24 um centred 402 um west of bank 3's west edge
    * - link ends
      - return registers of banks 0 and 1, launch and capture registers of the
        four bank ports, the result words and configuration bus registers of
@@ -258,10 +267,75 @@ time, so that the head's logic does not spread under the partitions.
      - output register and credit input register
      - 24 um at the east edge
 
-The return registers of banks 2 and 3 stand under the east end of bank 1,
-not at the head end. From bank 3's far pins to the head is about 930 um, which
-missed the clock by about 190 ps in one stage, while from bank 1's east end
-each side is about 470 um.
+The far banks' registers stand where the wire to the partition's pins and
+the wire and logic to the head leave the same slack. The partition's port
+budget gives the top 0.55 of the period (462 ps) between a pin and a top
+register. Less 25 ps of uncertainty and about 45 ps for the register, about
+390 ps remain for the wire next to the bank. The segment next to the head
+has the full period less the uncertainty and 90 ps for its two registers,
+725 ps, and carries the logic.
+With a wire delay of v ps/um, a distance D from the pins to the head's
+registers and logic L on the head side, the register stands
+
+.. code-block:: text
+
+    d = D / 2 + (L - 335 ps) / (2 v)
+
+west of the pins. The first placements measured v = 0.68 ps/um on band wires
+that the repair had buffered for timing (BUFx6f every 45 um) and 1.4 to
+1.7 ps/um where it had only mended slew. We take 0.7 ps/um, since the
+repair speeds up whichever segment fails. The capture select of the 64 slots
+took L = 470 ps from the edge of the head to the capture register, and the
+launch masking about 50 ps. The head's registers stand at about x = 225 um.
+The pins are at their centroids, 110 um (probe) and 125 um (response) from
+the partition's west edge, and 160 um for the outbound relays, whose 48
+configuration wires end near the partition's east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Group
+     - Pins x (um)
+     - D (um)
+     - L (ps)
+     - d (um)
+     - x (um)
+   * - bank 2 outbound
+     - 861
+     - 636
+     - 50
+     - 114
+     - 747
+   * - bank 3 outbound
+     - 1,095
+     - 870
+     - 50
+     - 231
+     - 864
+   * - bank 2 return
+     - 847
+     - 622
+     - 470
+     - 409
+     - 437
+   * - bank 3 return
+     - 1,081
+     - 856
+     - 470
+     - 526
+     - 554
+
+The outbound relays stand near their banks, because the head side has
+little logic, and the return registers stand near the head, because the
+select takes more than half of the period. Bank 3's return has about 20 ps
+to spare each way at 0.7 ps/um, so it needs a select of no more than about
+510 ps. The return registers of banks 0 and 1 stay at the head end, next to
+the capture logic. Their pins are at most 390 um away, which fits the bank
+side's 390 ps at 1.0 ps/um, and the head side then keeps the whole period
+for the select. The partition's placed view now drives its outputs at
+about 150 ps rather than the budget's 378 ps, so the bank sides have more
+slack in the present runs than this derivation gives them.
 
 The placement stage lifts the regions and the soft blockages once global
 placement has put the cells. The router's repairs put each new buffer into

@@ -755,10 +755,11 @@ results leave on the east edge toward the replication engine.
   along the south edge by the pins.
 * The band, 30 um tall, runs under the partitions. It carries the bank links
   with their relays and wake bits, the clock trunk and the result path. The
-  outbound relays for banks 2 and 3 stand under the east end of bank 1, so
-  that no outbound segment is longer than the path from the head to bank 1's
-  far pins, about 470 um. The return registers of all four banks stand at
-  the head end of the band, next to the sequencer. The result and credit relays divide the 930 um from the head
+  outbound relays of banks 2 and 3 stand near their banks and the return
+  registers of banks 2 and 3 near the head, each where its two segments
+  leave equal slack (see the floorplan notes, Band and relays). The return
+  registers of banks 0 and 1 stand at the head end of the band, next to the
+  sequencer. The result and credit relays divide the 930 um from the head
   to the east edge into three segments of about 310 um.
 * Partitions route to M6 and the top to M7. M8 and M9 carry power only.
 * Channels between partitions hold no logic and are at most 12 um wide.

@@ -26,19 +26,24 @@ set west_pin_layers {M4 M6}
 
 # BAND
 # Register groups by instance name prefix, each held to a stretch of the band of the given width.
-# A stretch is centred at a share of the way from the head's east side to the east edge, or on
-# the channel east of a partition. An instance joins the first group that names it, so the far
-# banks' registers come before the link ends, which take those of banks 0 and 1.
-# The return registers of banks 2 and 3 stand with their outbound relays under the east end of
-# bank 1, not at the head end, because a return from bank 3's far pins to the head misses the
-# clock by about 190 ps in one stage. From there the capture path is about 470 um.
+# A stretch is centred at a share of the way from the head's east side to the east edge, or at an
+# offset from a partition's west edge. An instance joins the first group that names it, so each
+# far bank's outbound relay comes before its return registers, and both before the link ends,
+# which take those of banks 0 and 1.
+# The far banks' registers stand where the slack of the wire to the partition's pins equals that
+# of the wire and logic to the head, which puts the return registers well west of the relays.
 set relay_groups {
-    far_links   {u_link.g_bank[2]. u_link.g_bank[3]. bank_far_rst$}  {edge u_bank1} 24.0
-    link_ends   {u_link.g_bank[ u_sequencer.g_launch[ u_sequencer.bk_valid u_sequencer.g_capture[
-                 u_sequencer.capture_ u_config.g_result[ u_config.cfg_}  {share 0.0}    100.0
-    result_near {u_egress.u_result_relay0. u_egress.credit_pulse$}    {share 0.333}  24.0
-    result_far  {u_egress.u_result_relay1. u_egress.credit_relay$}    {share 0.667}  24.0
-    result_port {u_egress.u_result_port. u_egress.credit_port$}       {share 1.0}    24.0
+    bank2_outbound {u_link.g_bank[2].g_outbound_relay. u_link.g_bank[2].wake u_link.g_bank[2].start
+                    bank_far_rst$}                                     {bank u_bank2 25.0}    24.0
+    bank3_outbound {u_link.g_bank[3].g_outbound_relay. u_link.g_bank[3].wake
+                    u_link.g_bank[3].start}                            {bank u_bank3 -92.0}   24.0
+    bank2_return   {u_link.g_bank[2].}                                 {bank u_bank2 -285.0}  24.0
+    bank3_return   {u_link.g_bank[3].}                                 {bank u_bank3 -402.0}  24.0
+    link_ends      {u_link.g_bank[ u_sequencer.g_launch[ u_sequencer.bk_valid u_sequencer.g_capture[
+                    u_sequencer.capture_ u_config.g_result[ u_config.cfg_}  {share 0.0}   100.0
+    result_near    {u_egress.u_result_relay0. u_egress.credit_pulse$}    {share 0.333}  24.0
+    result_far     {u_egress.u_result_relay1. u_egress.credit_relay$}    {share 0.667}  24.0
+    result_port    {u_egress.u_result_port. u_egress.credit_port$}       {share 1.0}    24.0
 }
 
 # POWER GRID

@@ -232,6 +232,9 @@ foreach {name prefixes anchor width} $relay_groups {
     if {$kind eq "edge"} {
         set bank [$block findInst $value]
         set centre [expr {[um [[$bank getBBox] xMax]] + $bank_gap / 2.0}]
+    } elseif {$kind eq "bank"} {
+        set bank [$block findInst $value]
+        set centre [expr {[um [[$bank getBBox] xMin]] + [lindex $anchor 2]}]
     } else {
         set centre [expr {$band_lx + $value * ($band_ux - $band_lx)}]
     }
