@@ -1,0 +1,103 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are in ps at the SS
+corner with ideal clocks unless a record says otherwise. The placed figures
+come from the flow's own timing after global placement and repair, not from
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 14 8 9 7 8 6 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - `bank-depth`_
+     - ef8ac38
+     - mfib_bank
+     - synthesis
+     - +6
+     - 0
+     - not run
+     - not run
+     - not run
+     - cells only
+   * - `bank-place-1`_
+     - 841ab39
+     - mfib_bank
+     - scan stitch
+     - +82
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,827 (55%)
+   * - `top-synth-1`_
+     - 218b588
+     - mfib
+     - synthesis
+     - +4 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,398 cells
+   * - `top-place-1`_
+     - 218b588
+     - mfib
+     - global placement
+     - -126
+     - -16,410
+     - not run
+     - not run
+     - not run
+     - see record
+   * - `top-place-2`_
+     - 2402314
+     - mfib
+     - global placement
+     - -71
+     - -8,042
+     - not run
+     - not run
+     - not run
+     - see record
+   * - `top-synth-2`_
+     - 41e30f8
+     - mfib
+     - synthesis
+     - +8 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 55,452 cells
+   * - `top-place-3`_
+     - aada77f
+     - mfib
+     - scan stitch
+     - -38
+     - -1,513
+     - not run
+     - not run
+     - not run
+     - see record
+
+Hold, overflow and DRC are not measured before routing, which no run has
+reached yet.
+
+.. _bank-depth: bank-depth.rst
+.. _bank-place-1: bank-place-1.rst
+.. _top-synth-1: top-synth-1.rst
+.. _top-place-1: top-place-1.rst
+.. _top-place-2: top-place-2.rst
+.. _top-place-3: top-place-3.rst
+.. _top-synth-2: top-synth-2.rst
