@@ -63,7 +63,10 @@ Checks
   with tag, pointer, interface and status equal to it. In the ordering cases the model
   computes every allowed outcome and the result must match one of them.
 - Aging words are read back after the lookups that set them have drained, and compared with
-  the model, which applies an outcome's aging bits when its result is checked.
+  the model, which applies an outcome's aging bits when its result is checked. A core reset
+  at idle must leave every aging bit as it was.
+- Latency: a lone two-probe lookup at bank 3 must take at most 32 clocks, and each added probe
+  at bank 3 at most 9, the round trip.
 - Every APB read is compared, and ``pslverr`` is checked on every access. Registers of the
   ``pclk`` domain must answer with no wait state, and core registers during ``rst_n`` at
   once.
@@ -113,7 +116,7 @@ the bus at its peak rate without a race with any checked lookup.
 Runs
 ----
 
-All twelve runs together take about 18 s in Verilator as the sign-off command builds them.
+All twelve runs together take about 17 s in Verilator as the sign-off command builds them.
 The design review findings named below are those of the Design review table.
 
 .. list-table::
@@ -128,7 +131,10 @@ The design review findings named below are those of the Design review table.
        the rate over 8,192 clocks after 1,000 of warm-up. Covers R1 (result file write port)
        at full rate and R6 (result credit counter position) with the minimum buffer count.
    * - ``latency``
-     - Lone lookups of one and two probes to each bank, and of three probes all in bank 3.
+     - Lone lookups of one and two probes to each bank, and of three probes all in bank 3,
+       with the latency and round-trip limits (R7). Then one (S,G) lookup per bank on a wrong
+       interface, a core reset at idle, and the aging words read back, every word of bank 0
+       among them.
    * - ``quarter``
      - The workload's flows at one lookup every fourth clock, for power.
    * - ``idle``
@@ -164,7 +170,9 @@ The design review findings named below are those of the Design review table.
        (\*,G), lowest way wins, aging of a (\*,G) entry against an (S,G) entry with
        different interfaces (R12, aging bits of group entries), and the channel plan of
        sources 10.0.0.n sending to groups 232.0.0.n for n = 1 to 100, all installed and
-       looked up (R9, shared hash matrix).
+       looked up (R9, shared hash matrix). Last, source candidate 7 (/0) with an (S,G) entry
+       and a passing filter, under a group whose ``smask`` leaves it out, which must give
+       (\*,G), and under one whose ``smask`` names only it, which must give (S,G).
    * - ``credits``
      - A receiver with one buffer at full offered load, then credits withheld until
        ``req_ready`` drops, then released. Covers R6.
@@ -172,6 +180,7 @@ The design review findings named below are those of the Design review table.
      - Single probes to each bank in turn at quarter load and alone after 300 idle clocks
        (R2), four lookups timed from the measured latencies to finish in four banks in the
        same clock with a sweep of one clock either way (R1), then 1,500 lookups at full rate.
+       Last, the way sweep described below.
    * - ``ordering``
      - Table write against probes of the same entry ((S,G) entry, and group entry whose new
        source mask gives (\*,G)), filter write and read against lookups at the six-probe
@@ -185,6 +194,28 @@ The design review findings named below are those of the Design review table.
    * - ``random``
      - Random descending lengths, groups, sources, false filter passes, lookups at random
        gaps, entries and a filter word removed between rounds.
+
+Way sweep
+~~~~~~~~~
+
+The ``banks`` run ends with hits from every way of full buckets. We use two sets of two
+buckets, found by trying random addresses against the model's hash functions:
+
+- a group bucket that holds eight group entries, one a way
+- an (S,G) bucket that holds eight (S,G) entries under the group entry at way 0, and in
+  which a ninth source of that group lands without an entry
+
+Every group entry gives a (\*,G) hit, the one at way 0 after its (S,G) probe for the ninth
+source misses, so the (S,G) probe must not match any of the eight entries that share its group
+and bucket. Every (S,G) entry gives an (S,G) hit. Each lookup is sent once on the expected
+interface and once on its inverse, so every way reports both RPF pass and RPF fail, and every
+entry ends with both aging bits set. The second set takes the first set's interface and
+pointer values inverted, and its group and source addresses with all bits but at most one
+flipped. Because every hash is linear, the flipped addresses land together again. The bit
+left alone is chosen so that the flipped buckets can take the other two values of
+bucket[1:0], and the first group and source are picked so that the four buckets take all
+four values and sit in four different aging words. Every aging pair position
+(``16*b[1:0] + 2*w``) is then read back after the lookups.
 
 Figures
 ~~~~~~~
@@ -254,6 +285,8 @@ Choices where the specification is silent
 - A length write issued while the BIST holds ``req_ready`` low takes effect with
   ``req_ready`` still low. The model then takes the new lengths when the access completes,
   which is before any lookup can be accepted.
+- The interface specification gives no latency. The limits of 32 clocks for two probes and 9
+  for the round trip are those of the cycle budget in the design specification.
 
 Not covered
 -----------
@@ -266,3 +299,6 @@ Not covered
 - Credit pulses sent before the allowed clock or while ``rst_n`` is low, and a receiver that
   leaves reset early, which the integration rules exclude.
 - Throughput above 2.5 probes a lookup, and other bank queue depths.
+- Aging bits of lookups in flight at ``rst_n``. The specification lets a reset drop those
+  lookups and clear the bank queues, so the aging words are not compared after a reset in
+  traffic.

@@ -101,9 +101,13 @@ class mfib_tb_tests extends mfib_tb_env;
   endtask
 
   // LATENCY
+  localparam int LATENCY_LIMIT = 32;        // two probes at bank 3, accept to output register
+  localparam int ROUND_TRIP_LIMIT = 9;      // launch to launch of the next probe at bank 3
+
   task automatic test_latency();
     longint latency, one [4], two [4], three, worst_two, step_one, step_two;
     outcome_t outcome;
+    request_t request;
     start_run(RESULT_BUFFERS);
     build_shapes();
     for (int b = 0; b < 4; b++) begin
@@ -130,6 +134,166 @@ class mfib_tb_tests extends mfib_tb_env;
     $display("INFO bank 3 probe steps %0d and %0d clocks", step_one, step_two);
     $display("FIGURE latency_two_probes %0d", worst_two);
     $display("FIGURE round_trip %0d", (step_one > step_two) ? step_one : step_two);
+    if (worst_two > LATENCY_LIMIT) fail($sformatf("two-probe latency %0d clocks, limit %0d", worst_two, LATENCY_LIMIT));
+    if (step_one > ROUND_TRIP_LIMIT || step_two > ROUND_TRIP_LIMIT)
+      fail($sformatf("probe round trip %0d and %0d clocks, limit %0d", step_one, step_two, ROUND_TRIP_LIMIT));
+
+    // a core reset at idle leaves the aging bits alone; all of bank 0 is read back after it
+    for (int b = 0; b < 4; b++) begin
+      request = two_probe[b];
+      request.iif = ~request.iif;
+      lone_lookup(request, latency, outcome);
+    end
+    wait_clocks(64);
+    for (int i = 0; i < installed.size(); i++) aging_check(installed[i].bank, installed[i].bucket / 4);
+    core_reset_pulse(core_reset_min);
+    wait_core_ready();
+    for (int i = 0; i < installed.size(); i++) aging_check(installed[i].bank, installed[i].bucket / 4);
+    for (int k = 0; k < 64; k++) aging_check(0, k);
+  endtask
+
+  // WAY SWEEP
+  // Each set fills a group bucket with eight group entries and an (S,G) bucket with eight (S,G)
+  // entries under the group at way 0. A ninth source lands in the same (S,G) bucket without an
+  // entry. The second set takes the first set's iif and pointer values inverted, and its
+  // addresses with every bit flipped but at most one. Every hash is linear, so the flipped
+  // addresses land together again, and the unflipped bit moves them to the other two values
+  // of bucket[1:0].
+  localparam logic [11:0] SWEEP_VRF = 12'h3C5;
+  localparam int SWEEP_TRIES = 32768;
+
+  // bank and bucket as one number, bank * 256 + bucket
+  function automatic int entry_place(logic [127:0] entry);
+    return 256 * entry_bank(entry) + entry_bucket(entry);
+  endfunction
+
+  function automatic int group_place(logic [31:0] group);
+    return entry_place(group_entry(SWEEP_VRF, group, 0, 8'h00, 12'h0, 20'h0));
+  endfunction
+
+  function automatic int sg_place(logic [31:0] group, logic [31:0] source);
+    return entry_place(sg_entry(SWEEP_VRF, group, 0, source, 0, 12'h0, 20'h0));
+  endfunction
+
+  function automatic bit place_empty(int place);
+    for (int w = 0; w < 8; w++) if (model.table_entry[place / 256][place % 256][w] != '0) return 0;
+    return 1;
+  endfunction
+
+  // The four buckets must cover every value of bucket[1:0] and sit in four different aging
+  // words, so that a bit set at the wrong position cannot hide behind a right one.
+  function automatic bit places_apart(int places [4]);
+    for (int a = 0; a < 4; a++) begin
+      if (!place_empty(places[a])) return 0;
+      for (int b = a + 1; b < 4; b++)
+        if (places[a] % 4 == places[b] % 4 || places[a] / 4 == places[b] / 4) return 0;
+    end
+    return 1;
+  endfunction
+
+  // a random address that lands in the given place, about one try in 1,024
+  function automatic logic [31:0] colliding_group(int place);
+    logic [31:0] group;
+    for (int attempt = 0; attempt < SWEEP_TRIES; attempt++) begin
+      group = random32();
+      if (group_place(group) == place) return group;
+    end
+    fail("bench: no group found for the way sweep");
+    return group;
+  endfunction
+
+  function automatic logic [31:0] colliding_source(logic [31:0] group, int place);
+    logic [31:0] source;
+    for (int attempt = 0; attempt < SWEEP_TRIES; attempt++) begin
+      source = random32();
+      if (sg_place(group, source) == place) return source;
+    end
+    fail("bench: no source found for the way sweep");
+    return source;
+  endfunction
+
+  task automatic sweep_offer(request_t request, logic [1:0] code, int probes);
+    request = matching_request(request.vrf, request.group, request.source);
+    require(request, {2'b00, code}, probes, "way sweep");
+    offer(request);
+    request.iif = ~request.iif;
+    require(request, {2'b01, code}, probes, "way sweep on a wrong interface");
+    offer(request);
+  endtask
+
+  task automatic way_sweep();
+    logic [31:0] group [2][8];
+    logic [31:0] source [2][9];
+    logic [11:0] group_iif [2][8], sg_iif [2][8];
+    logic [19:0] group_pointer [2][8], sg_pointer [2][8];
+    logic [31:0] group_flip, source_flip;
+    int places [4];
+    int attempt;
+
+    // flip masks: flipped groups change bucket[1:0], flipped sources add no further change
+    group_flip = '1;
+    for (int j = 0; j < 32 && (bucket_hash(0, 12'h0, group_flip, 0, 32'h0, 0) & 8'h3) == 0; j++)
+      group_flip = ~(32'h1 << j);
+    source_flip = '1;
+    for (int j = 0; j < 32 && (bucket_hash(0, 12'h0, 32'h0, 0, source_flip, 0) & 8'h3) != 0; j++)
+      source_flip = ~(32'h1 << j);
+
+    // first group and source of each set
+    for (attempt = 0; attempt < 4096; attempt++) begin
+      group[0][0] = random32();
+      source[0][0] = random32();
+      places[0] = group_place(group[0][0]);
+      places[1] = group_place(group[0][0] ^ group_flip);
+      places[2] = sg_place(group[0][0], source[0][0]);
+      places[3] = sg_place(group[0][0] ^ group_flip, source[0][0] ^ source_flip);
+      if (places_apart(places)) break;
+    end
+    if (attempt == 4096) fail("bench: no four buckets apart for the way sweep");
+
+    // the rest of the first set, then the second
+    for (int w = 1; w < 8; w++) group[0][w] = colliding_group(places[0]);
+    for (int w = 1; w < 9; w++) source[0][w] = colliding_source(group[0][0], places[2]);
+    for (int w = 0; w < 8; w++) begin
+      group_iif[0][w] = 12'(random32());
+      sg_iif[0][w] = 12'(random32());
+      group_pointer[0][w] = 20'(random32());
+      sg_pointer[0][w] = 20'(random32());
+      group[1][w] = group[0][w] ^ group_flip;
+      group_iif[1][w] = ~group_iif[0][w];
+      sg_iif[1][w] = ~sg_iif[0][w];
+      group_pointer[1][w] = ~group_pointer[0][w];
+      sg_pointer[1][w] = ~sg_pointer[0][w];
+    end
+    for (int w = 0; w < 9; w++) source[1][w] = source[0][w] ^ source_flip;
+
+    // entries in way order, filters for every group and all nine sources
+    for (int k = 0; k < 2; k++) begin
+      for (int w = 0; w < 9; w++) begin
+        if ((w < 8 && group_place(group[k][w]) != places[k]) || sg_place(group[k][0], source[k][w]) != places[2 + k])
+          fail("bench: a way sweep address left its bucket");
+      end
+      for (int w = 0; w < 8; w++) begin
+        install_entry(group_entry(SWEEP_VRF, group[k][w], 0, (w == 0) ? 8'h01 : 8'h00, group_iif[k][w],
+                                  group_pointer[k][w]));
+        model.filter_mark(0, 0, SWEEP_VRF, group[k][w]);
+      end
+      for (int w = 0; w < 8; w++)
+        install_entry(sg_entry(SWEEP_VRF, group[k][0], 0, source[k][w], 0, sg_iif[k][w], sg_pointer[k][w]));
+      for (int w = 0; w < 9; w++) model.filter_mark(1, 0, SWEEP_VRF, source[k][w]);
+    end
+    flush_filters();
+
+    // (*,G) from ways 1 to 7, (S,G) from every way, and (*,G) from way 0 behind a full (S,G) bucket
+    for (int k = 0; k < 2; k++) begin
+      for (int w = 1; w < 8; w++)
+        sweep_offer(make_request(SWEEP_VRF, group[k][w], source[k][0], 12'h0), CODE_STAR_G, 1);
+      for (int w = 0; w < 8; w++)
+        sweep_offer(make_request(SWEEP_VRF, group[k][0], source[k][w], 12'h0), CODE_SG, 2);
+      sweep_offer(make_request(SWEEP_VRF, group[k][0], source[k][8], 12'h0), CODE_STAR_G, 2);
+    end
+    drain();
+    wait_clocks(64);
+    for (int i = 0; i < 4; i++) aging_check(places[i] / 256, (places[i] % 256) / 4);
   endtask
 
   // BANKS
@@ -205,6 +369,9 @@ class mfib_tb_tests extends mfib_tb_env;
       endcase
     end
     drain();
+
+    // hits from every way of a bucket
+    way_sweep();
   endtask
 
   // CREDITS
@@ -237,6 +404,7 @@ class mfib_tb_tests extends mfib_tb_env;
 
   // LIMITS
   localparam logic [11:0] LIMITS_VRF = 12'h123;
+  localparam logic [11:0] SMASK_VRF = 12'h124;
 
   task automatic mark_group(logic [11:0] vrf, logic [31:0] group, int from, int to);
     for (int g = from; g <= to; g++) model.filter_mark(0, g, vrf, group & prefix_mask(model.group_lengths[g]));
@@ -477,6 +645,30 @@ class mfib_tb_tests extends mfib_tb_env;
     drain();
     wait_clocks(64);
     aging_check_entry(group_entry(LIMITS_VRF, group[10], 0, 8'h01, 12'h991, 20'h99991));
+
+    // source candidate 7 (/0) with an (S,G) entry and a passing filter, under a group whose
+    // mask leaves it out and under one that names only it
+    for (int i = 0; i < 2; i++) begin
+      group[i] = {8'd235, 24'(random32())};
+      source[i] = {8'd173, 24'(random32())};
+      mark_group(SMASK_VRF, group[i], 0, 0);
+      add_group(SMASK_VRF, group[i], 0, i ? 8'h80 : 8'h7F, 12'hB10 + 12'(i), 20'hBBB10 + 20'(i));
+      add_sg(SMASK_VRF, group[i], 0, source[i], 7, 12'hB20 + 12'(i), 20'hBBB20 + 20'(i));
+    end
+    mark_source(SMASK_VRF, source[0], 7, 7);
+    flush_filters();
+    request = matching_request(SMASK_VRF, group[0], source[1]);
+    require(request, 4'h1, 1, "(*,G) with source candidate 7 left out of the mask");
+    offer(request);
+    request = matching_request(SMASK_VRF, group[1], source[0]);
+    require(request, 4'h2, 2, "(S,G) at source candidate 7");
+    offer(request);
+    drain();
+    wait_clocks(64);
+    for (int i = 0; i < 2; i++) begin
+      aging_check_entry(group_entry(SMASK_VRF, group[i], 0, 8'h00, 12'h0, 20'h0));
+      aging_check_entry(sg_entry(SMASK_VRF, group[i], 0, 32'h0, 7, 12'h0, 20'h0));
+    end
   endtask
 
   // RESETS
