@@ -47,14 +47,17 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # TEST PORTS
-# The scan ports carry nothing while scan_en is low, so they get no outside budget here and the shift
-# mode times them against the tester. The last chain holds the pclk flops and is timed on pclk.
+# The scan ports take the request and APB figures of their clock. The last chain holds the pclk flops.
 set clk_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$core 0 $clk_scan_inputs
-set_output_delay {*}$core 0 $clk_scan_outputs
-set_input_delay {*}$apb 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$apb 0 [get_ports {scan_out[11]}]
+set_input_delay {*}$core -max 340 $clk_scan_inputs
+set_input_delay {*}$core -min 0 $clk_scan_inputs
+set_output_delay {*}$core -max 420 $clk_scan_outputs
+set_output_delay {*}$core -min 0 $clk_scan_outputs
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[11]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[11]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 
 # The partitions' chains run from the west edge to their pins with no top register, up to 1,200 um
 # each way, which no single clock covers. Their setup is left to the shift mode, which times them
