@@ -26,10 +26,12 @@ step() {
 }
 
 # A signoff run passes here only with its verdict line, never on its exit code alone.
+jobs=${SIGNOFF_JOBS:-12}
+
 signoff_step() {
     local name=$1
     shift
-    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ "$@"
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ -j "$jobs" "$@"
 }
 
 mkdir -p build/ci
