@@ -6,6 +6,7 @@ LEVELS := mfib_bank mfib
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAMPS := $(BUILD)/stamps
 LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch
+ROUTED_STAGES := cts grt route final
 
 .PHONY: all FORCE $(LEVELS) $(foreach level,$(LEVELS),synth-$(level) $(addsuffix -$(level),$(LAYOUT_STAGES)) \
 	times-$(level) check-$(level) early-$(level)) check-floorplan-test versions
@@ -76,7 +77,7 @@ scan_stitch-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
 $(1): scan_stitch-$(1)
 
 times-$(1):
-	@for stage in 1_synth 2_floorplan 3_pdn 4_scan_swap 5_place 6_scan_stitch; do \
+	@for stage in 1_synth 2_floorplan 3_pdn 4_scan_swap 5_place 6_scan_stitch 7_cts 8_grt 9_route 10_final; do \
 		file=$(BUILD)/$(1)/logs/$$$$stage.seconds; \
 		[ -f $$$$file ] && printf "%-16s %8s s\n" $$$$stage "$$$$(tail -1 $$$$file)"; \
 	done; true
@@ -91,6 +92,74 @@ early-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ROUTED STAGES
+# Clock tree, global route, detailed route and fill with the final views of a level.
+# $(1) level
+define routed_rules
+$(BUILD)/$(1)/7_cts.odb: $(call stamps,$(BUILD)/$(1)/6_scan_stitch.odb flow/cts.tcl flow/corners.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),7_cts,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/cts.tcl)
+
+$(BUILD)/$(1)/8_grt.odb: $(call stamps,$(BUILD)/$(1)/7_cts.odb flow/global_route.tcl flow/corners.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),8_grt,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/global_route.tcl)
+
+$(BUILD)/$(1)/9_route.odb: $(call stamps,$(BUILD)/$(1)/8_grt.odb flow/route.tcl flow/corners.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),9_route,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/route.tcl)
+
+$(BUILD)/$(1)/final.odb: $(call stamps,$(BUILD)/$(1)/9_route.odb flow/final.tcl flow/corners.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),10_final,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/final.tcl)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
+# The technology file names the LEFs relative to the DEF's folder, as KLayout reads them from there.
+$(BUILD)/$(1)/final.gds: $(call stamps,$(BUILD)/$(1)/final.def)
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/$(1)/final.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/$(1)
+	@echo "$(1): 10_final_gds"
+	@env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final.lyt \
+		-rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/10_final_gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/10_final_gds.log; rm -f $$@; exit 1; }
+
+# Hand-off views, each corner in a session of its own.
+$(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(call stamps,$(BUILD)/$(1)/final.odb \
+		flow/abstract.tcl flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk)
+	$$(call run_stage,$(1),11_views_slow,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,SS))
+	$$(call run_stage,$(1),11_views_typical,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,TT))
+	$$(call run_stage,$(1),11_views_fast,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,FF))
+
+cts-$(1): $(BUILD)/$(1)/7_cts.odb
+grt-$(1): $(BUILD)/$(1)/8_grt.odb
+route-$(1): $(BUILD)/$(1)/9_route.odb
+final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
+$(1): final-$(1) views-$(1)
+
+picture-$(1): $(BUILD)/$(1)/final.odb
+	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final $(PICTURE_RUN) flow/picture.tcl \
+		> $(BUILD)/$(1)/logs/picture.log 2>&1
+endef
+
+# $(1) level, $(2) stage, $(3) folder, $(4) corner
+level_view = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_STAGE=$(2) VIEWS_DIR=$(3) VIEW_CORNER=$(4) \
+	$(ROUTER_RUN) flow/abstract.tcl
+
+ROUTED_LEVELS := mfib_bank
+KLAYOUT ?= klayout
+PYTHON ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach kind,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach kind,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(kind)_220121a.gds)
+# The kit's SRAM and register file stand-ins have no layout.
+GDS_ALLOW_EMPTY := fake.*
+
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
 
 # The checker must fail on a partition that breaks its targets.
 check-floorplan-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
@@ -108,15 +177,15 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # TOP LEVEL
-# The top takes the partition's abstract and slow timing view. Until the partition's flow writes
-# its routed hand-off views, they are written from its stitched placement.
+# The top takes the partition's abstract and slow timing view, written from its stitched
+# placement unless BANK_VIEW_STAGE=final names the routed database.
 BANK_VIEWS := $(BUILD)/mfib/bank_views
+BANK_VIEW_STAGE ?= 6_scan_stitch
 
 BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/mfib_bank,.lef _slow.lib _typical.lib _fast.lib)
-bank_view = env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank VIEW_STAGE=6_scan_stitch VIEWS_DIR=$(BANK_VIEWS) \
-	VIEW_CORNER=$(1) $(ROUTER_RUN) flow/abstract.tcl
+bank_view = $(call level_view,mfib_bank,$(BANK_VIEW_STAGE),$(BANK_VIEWS),$(1))
 
-$(BANK_VIEW_FILES) &: $(call stamps,$(BUILD)/mfib_bank/6_scan_stitch.odb \
+$(BANK_VIEW_FILES) &: $(call stamps,$(BUILD)/mfib_bank/$(BANK_VIEW_STAGE).odb \
 		flow/abstract.tcl flow/common.tcl flow/mfib_bank/config.tcl constraints/mfib_bank.func.sdc tools/tools.mk)
 	$(call run_stage,mfib,0_bank_views_slow,$(call bank_view,SS))
 	$(call run_stage,mfib,0_bank_views_typical,$(call bank_view,TT))

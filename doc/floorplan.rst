@@ -125,6 +125,45 @@ placement the flops are stitched into two chains by location:
 * No chain may end on the first stage of a synchronizer. The bank has none,
   but the rule is kept for the top.
 
+Clock tree
+----------
+
+The root clock gate (``u_root_icg``) is moved next to the ``clk`` pin
+before the tree is built, so the whole tree hangs below it and only the
+input register, the probe and configuration gates and the root gate see the
+ungated clock. The tree is built of RVT buffers (BUFx4 to BUFx12) with a
+skew limit of 20 ps, and clock wires are estimated on M5.
+
+Every macro has a clock gate of its own beside its clock pin, at the far end
+of its channel from the registers. We handle these as follows:
+
+* The macros' clock pins are taken off their gates while the tree is built
+  and put back after it, so that the tree builder does not give the macros a
+  tree of their own.
+* The macro gates are sized to ICGx4, which drives the 25 fF clock pin with
+  a sharp edge.
+* Each macro gate gets a BUFx12 of its own, placed beside the driver of the
+  leaf that the tree put the gate on and fed from one level higher. That
+  buffer drives the channel's length, about 80 um.
+
+The floorplan leaves the macros' M4 pins 18 nm off the M4 tracks, where the
+router finds no access to them. The clock tree stage moves every macro by
+less than one track pitch (0.048 um), so that its pins lie on the tracks.
+
+After the tree the SDC is read again, so the port budgets count from the
+registers' mean clock arrival. Setup is repaired at SS and hold at SS and FF
+with a margin of 10 ps, because flat timing at the top reads hold inside a
+block a few ps worse than the block does alone.
+
+Routing
+-------
+
+Global routing runs on M2 to M6 (clocks on M4 to M6) with the platform's
+layer adjustment of 0.25, then timing is repaired on the global routes. The
+detailed router gets the same layers. The rows are filled with decap and
+filler cells of every threshold flavour after routing, because each flavour
+fills beside its own implant.
+
 Checks
 ------
 

@@ -12,6 +12,15 @@ file mkdir $views_dir
 read_timing_views $corner
 read_db $build_dir/$stage.odb
 
+# A routed stage has its parasitics extracted beside its database, and a built clock tree, whose
+# mean arrival the port budgets then count from.
+set spef $build_dir/$stage.spef
+set routed [file exists $spef]
+set ::clock_tree_built $routed
+if {$routed} {
+    read_spef $spef
+}
+
 # The clock port's driving cell would be counted into every arc of the timing model, so the
 # views are timed from a copy of the constraints without the driving cells.
 set sdc_in [open constraints/$level.func.sdc]
@@ -30,6 +39,11 @@ source $platform/setRC.tcl
 # VIEWS
 # Every layer that the level uses is closed over its whole outline, so the parent routes over it
 # only above its top routing layer.
-estimate_parasitics -placement
+# The loads of the constraints count only once the parasitics are read again.
+if {$routed} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 write_timing_model -library_name ${level}_$view_name -cell_name $level $views_dir/${level}_$view_name.lib

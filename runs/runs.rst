@@ -90,9 +90,19 @@ sign-off.
      - not run
      - not run
      - see record
+   * - `bank-route-1`_
+     - uncommitted
+     - mfib_bank
+     - final, sign-off
+     - +53
+     - 0
+     - +7
+     - 0
+     - 0
+     - 14,135 (56%)
 
-Hold, overflow and DRC are not measured before routing, which no run has
-reached yet.
+Hold, overflow and DRC are not measured before routing. The routed
+partition's figures are sign-off's.
 
 .. _bank-depth: bank-depth.rst
 .. _bank-place-1: bank-place-1.rst
@@ -101,3 +111,4 @@ reached yet.
 .. _top-place-2: top-place-2.rst
 .. _top-place-3: top-place-3.rst
 .. _top-synth-2: top-synth-2.rst
+.. _bank-route-1: bank-route-1.rst

@@ -34,3 +34,22 @@ set scan_chains {
 }
 set scan_band 5.4                       ;# height of one serpentine band
 set sync_first_stages {*stage1*}
+
+# CLOCK TREE
+set root_clock_gate u_root_icg.u_cell
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 20                   ;# ps
+set macro_gate_master ICGx4_ASAP7_75t_R
+set hold_margin 10                      ;# ps, at SS and FF
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set layer_adjustment 0.25
+set congestion_iterations 100
+set route_iterations 64
+
+# FINAL
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}      ;# every flavour, for its own implant

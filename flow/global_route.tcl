@@ -1,0 +1,28 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_built_stage 7_cts
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/8_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 8_grt_routed
+
+# REPAIR ON ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_grt_congestion_repaired.rpt
+check_placement
+connect_supplies
+
+# RESULTS
+check_constrained 8_grt
+estimate_parasitics -global_routing
+report_corners 8_grt
+save_stage 8_grt
