@@ -2,87 +2,87 @@
 package mfib_hash_pkg;
 
   // FG: 26 rows over {vrf[11:0], gm[31:0]}
-  localparam logic [43:0] FG [26] = '{
-    44'h5848576b07d,
-    44'hed909a19073,
-    44'h291853d93bf,
-    44'h56c1bb35959,
-    44'h7d63ab87a79,
-    44'h8a16cf68e9d,
-    44'h33dbfed214d,
-    44'hbc29450282f,
-    44'h6e9695c9e80,
-    44'hfc2895dbbfc,
-    44'h77ffaaba499,
-    44'hf7770363e50,
-    44'h076f69e2419,
-    44'h67ae8dd52dd,
-    44'h06f3ed5a1ea,
-    44'h12c5953bd82,
-    44'h7bca00aee95,
-    44'hcbaa4e4c4b5,
-    44'h04ae6098f27,
-    44'h4eb6b65ddfd,
-    44'h78bc0916c25,
-    44'h35ac4f21499,
-    44'haaba9d8740a,
-    44'h4ac21f8240f,
+  localparam logic [25:0][43:0] FG = {
+    44'h6d4c1821388,
     44'h0d406f91025,
-    44'h6d4c1821388
+    44'h4ac21f8240f,
+    44'haaba9d8740a,
+    44'h35ac4f21499,
+    44'h78bc0916c25,
+    44'h4eb6b65ddfd,
+    44'h04ae6098f27,
+    44'hcbaa4e4c4b5,
+    44'h7bca00aee95,
+    44'h12c5953bd82,
+    44'h06f3ed5a1ea,
+    44'h67ae8dd52dd,
+    44'h076f69e2419,
+    44'hf7770363e50,
+    44'h77ffaaba499,
+    44'hfc2895dbbfc,
+    44'h6e9695c9e80,
+    44'hbc29450282f,
+    44'h33dbfed214d,
+    44'h8a16cf68e9d,
+    44'h7d63ab87a79,
+    44'h56c1bb35959,
+    44'h291853d93bf,
+    44'hed909a19073,
+    44'h5848576b07d
   };
 
   // FS: 26 rows over {vrf[11:0], sm[31:0]}
-  localparam logic [43:0] FS [26] = '{
-    44'ha67319bf27f,
-    44'hfd67ad2b5e4,
-    44'h3c34bd96159,
-    44'h6c928cef6cf,
-    44'hbfadf1168a8,
-    44'h8fe3cf71119,
-    44'h0ee59676ee2,
-    44'he3bda46e2ca,
-    44'h731098da4ba,
-    44'h25914c3699b,
-    44'hbe091f01fd9,
-    44'h945778806ef,
-    44'hf7d7d55cae3,
-    44'h5ebd89e5669,
-    44'h65a7670af72,
-    44'ha4a5928e64d,
-    44'h96221c1cd6e,
-    44'h2f2f33b78cd,
-    44'h24992f4f5aa,
-    44'hd132e622f2c,
-    44'hb6a9b435b07,
-    44'h58e9ede7fd5,
-    44'h31ed7d8c7be,
-    44'ha83b6582bcc,
+  localparam logic [25:0][43:0] FS = {
+    44'h9f0e33be94c,
     44'h444e0302ffe,
-    44'h9f0e33be94c
+    44'ha83b6582bcc,
+    44'h31ed7d8c7be,
+    44'h58e9ede7fd5,
+    44'hb6a9b435b07,
+    44'hd132e622f2c,
+    44'h24992f4f5aa,
+    44'h2f2f33b78cd,
+    44'h96221c1cd6e,
+    44'ha4a5928e64d,
+    44'h65a7670af72,
+    44'h5ebd89e5669,
+    44'hf7d7d55cae3,
+    44'h945778806ef,
+    44'hbe091f01fd9,
+    44'h25914c3699b,
+    44'h731098da4ba,
+    44'he3bda46e2ca,
+    44'h0ee59676ee2,
+    44'h8fe3cf71119,
+    44'hbfadf1168a8,
+    44'h6c928cef6cf,
+    44'h3c34bd96159,
+    44'hfd67ad2b5e4,
+    44'ha67319bf27f
   };
 
   // BG: 2 rows over {vrf[11:0], gm[31:0], gidx[2:0]}
-  localparam logic [46:0] BG [2] = '{
-    47'h01b033307226,
-    47'h7aa3ba864a3a
+  localparam logic [1:0][46:0] BG = {
+    47'h7aa3ba864a3a,
+    47'h01b033307226
   };
 
   // BS: 2 rows over {vrf[11:0], sm[31:0], sidx[2:0]}
-  localparam logic [46:0] BS [2] = '{
-    47'h391b7444bf56,
-    47'h412ef5eeeb6e
+  localparam logic [1:0][46:0] BS = {
+    47'h412ef5eeeb6e,
+    47'h391b7444bf56
   };
 
   // HB: 8 rows over {kind, vrf[11:0], gm[31:0], gidx[2:0], sm[31:0], sidx[2:0]}
-  localparam logic [82:0] HB [8] = '{
-    83'h7c1cadcc1f0388836de73,
-    83'h6f437d5e92cca4006b647,
-    83'h66136d2a59904e7f2bceb,
-    83'h249f0f7d746e488166306,
-    83'h165c4634a6b7a47846c34,
-    83'h336a5e65ef00d6e29242d,
+  localparam logic [7:0][82:0] HB = {
+    83'h170cdc33edf83d8b2c605,
     83'h09ec15f7ba96bb973ee32,
-    83'h170cdc33edf83d8b2c605
+    83'h336a5e65ef00d6e29242d,
+    83'h165c4634a6b7a47846c34,
+    83'h249f0f7d746e488166306,
+    83'h66136d2a59904e7f2bceb,
+    83'h6f437d5e92cca4006b647,
+    83'h7c1cadcc1f0388836de73
   };
 
 endpackage
