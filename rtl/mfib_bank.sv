@@ -441,38 +441,49 @@ module mfib_bank (
   assign aging_write_enable = rf_sel ? rf_wen : (set_valid | clear_valid);
   assign any_macro_enable = (|table_enable) | aging_read_enable | aging_write_enable;
 
+  // ASSERTION ENABLE
+  // The checks start after the first reset, because the state before it is arbitrary. The flag is read
+  // by assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // table enables only with an access
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (|table_ce) |-> (in_cfg_valid && (in_cfg_op == CFG_TABLE_WRITE || in_cfg_op == CFG_TABLE_READ))
                  || (!in_cfg_valid && (head_valid || in_probe_valid)));
 
   // aging reads only for software
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     aging_ren |-> in_cfg_valid && in_cfg_op == CFG_AGING_READ);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (set_valid || clear_valid) |-> compare_valid);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(set_valid && clear_valid));
 
   // BIST enables while running
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (sp_ce || rf_ren || rf_wen) |-> bist_running);
 
   // no enables at idle
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(in_wake || busy || bist_running || bist_pending) |-> !any_macro_enable);
 
   // queue never overflows
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(push && queue_full && !pop));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(resp_valid && cfg_ack));
 
   // no requests during BIST
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     bist_running |-> !in_probe_valid && !in_cfg_valid);
 
 endmodule

@@ -258,9 +258,20 @@ module mfib_filters (
     end
   end
 
+  // ASSERTION ENABLE
+  // The checks start after the first reset, because the state before it is arbitrary. The flag is read
+  // by assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (|filter_ce) |-> (hash_valid | command_pending));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) filt_valid |-> !(command_pending | command_reading));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) bist_sel |-> !(hash_valid | command_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (|filter_ce) |-> (hash_valid | command_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) filt_valid |-> !(command_pending | command_reading));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) bist_sel |-> !(hash_valid | command_pending));
 
 endmodule

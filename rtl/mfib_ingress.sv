@@ -86,8 +86,19 @@ module mfib_ingress (
     end
   end
 
+  // ASSERTION ENABLE
+  // The checks start after the first reset, because the state before it is arbitrary. The flag is read
+  // by assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= ALL_SLOTS);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> credits != 7'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) credits <= ALL_SLOTS);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) in_valid |-> credits != 7'd0);
 
 endmodule

@@ -198,10 +198,21 @@ module mfib_link (
     end
   end
 
+  // ASSERTION ENABLE
+  // The checks start after the first reset, because the state before it is arbitrary. The flag is read
+  // by assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(cfg_ack));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) $onehot0(cfg_ack));
   for (genvar b = 0; b < 4; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rs_valid[b] & cfg_ack[b]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(rs_valid[b] & cfg_ack[b]));
   end
 
 endmodule

@@ -833,27 +833,38 @@ module mfib_sequencer
     rf_enable[8] = tag_read | lk_valid;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (idle & ~lk_valid) |-> (rf_enable == '0))
+  // ASSERTION ENABLE
+  // The checks start after the first reset, because the state before it is arbitrary. The flag is read
+  // by assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (idle & ~lk_valid) |-> (rf_enable == '0))
     else $error("register file enabled while idle");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) retire |-> (result_credits != '0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) retire |-> (result_credits != '0))
     else $error("result retired without a credit");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_pulse |-> (result_credits != '1))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) credit_pulse |-> (result_credits != '1))
     else $error("result credit count overflow");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) lk_valid |-> ~in_use[6])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) lk_valid |-> ~in_use[6])
     else $error("lookup allocated to a busy slot");
 
   for (genvar p = 0; p < BANKS; p++) begin : g_response_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) capture_valid[p] |-> slot_outstanding[capture_slot[p]])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) capture_valid[p] |-> slot_outstanding[capture_slot[p]])
       else $error("response for a slot without a probe out");
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) bank_credits[b] <= BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) bank_credits[b] <= BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH))
       else $error("bank credits above the queue depth");
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) bk_valid[b] |-> $past(bk_wake[b]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) bk_valid[b] |-> $past(bk_wake[b]))
       else $error("probe without wake in the clock before");
   end
 
