@@ -81,7 +81,7 @@
    "+test=idle",
    "+test=resets",
    "+test=apb",
-   "+test=bist",
+   "+test=bist +memory_faults",
    "+test=limits",
    "+test=credits",
    "+test=banks",

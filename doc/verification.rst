@@ -82,6 +82,9 @@ Checks
   between the drop and the rise, and the access must complete after the rise, within 5
   ``pclk`` periods of it. Length writes are started only while ``req_ready`` is steady,
   because a low that ends just as the write reaches the core would read as the drop.
+- BIST: ``BIST_STATUS`` must read 2 (done) after a clean BIST, and after a BIST over
+  faulty macros it must carry the fail bit and the fail bit of every controller that owns a
+  faulty macro, as described under Memory faults.
 - A run fails when a result is missing for 4,000 clocks, when an APB access waits 2,000
   ``pclk`` periods, or after 2 ms of simulated time.
 
@@ -113,10 +116,40 @@ seventh lookup arrives on a wrong interface. While lookups run at one a clock, t
 rewrites installed entries and filter words with their own values, back to back, which keeps
 the bus at its peak rate without a race with any checked lookup.
 
+Memory faults
+~~~~~~~~~~~~~
+
+The simulation models in ``macros/`` can hold one stuck-at-1 fault each, on bit 0 of one
+word. Faults are only possible with the plusarg ``+memory_faults``, and without it the models
+behave as before. A fault is armed in one macro instance by writing a fixed pattern to the
+word, and dropped by writing its inverse anywhere in that instance. We select instances this
+way because a fault in every macro at once would let the other macros of a controller hide a
+compare path that never reports. The patterns are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Model
+     - Arming write
+     - Command that issues it
+   * - ``fakeram_256x128``
+     - data ``FA170A2B3C4D5E6F708192A3B4C5D6E7``
+     - ``TABLE_WRITE``
+   * - ``fakeram_256x64``
+     - data ``FA175E6F708192A3``
+     - ``FILTER_WRITE``
+   * - ``fakeregfile_64x64``
+     - data 0 under the mask ``FA175E6F708192A3``
+     - ``AGING_CLEAR``
+
+A lookup never writes these values, and no other run uses them.
+
 Runs
 ----
 
-All twelve runs together take about 17 s in Verilator as the sign-off command builds them.
+All twelve runs together take about 25 s in Verilator as the sign-off command builds them.
+The ``bist`` run needs ``+memory_faults`` for its fault cases and skips them without it.
 The design review findings named below are those of the Design review table.
 
 .. list-table::
@@ -148,11 +181,14 @@ The design review findings named below are those of the Design review table.
        exactly 4 ``pclk`` periods after ``rst_n``, and after ``presetn`` at the fourth edge,
        checked to the half period). Then ``rst_n`` in each ``pclk`` cycle of a table write
        and of a length write, and ``presetn`` in each cycle of a table write,
-       each checked for old or new entry as the ordering table allows. Covers R3 (APB access
+       each checked for old or new entry as the ordering table allows. ``presetn`` also
+       abandons a length write that waits for held credits, and a core read issued at the
+       first allowed edge must wait for the core and return the register. Covers R3 (APB access
        during core reset), R5 (result credits after ``rst_n``) and R13 (credits lost at
        reset).
    * - ``apb``
-     - Every register, bit 6 of the length bytes, ignored address bits 1:0, unlisted
+     - Every register, the four length registers read at their reset value before any
+       write, bit 6 of the length bytes, ignored address bits 1:0, unlisted
        addresses (with aliases of listed ones), writes to read-only registers, every command
        and its errors (unknown ops, bank above 3, aging index above 63), DATA registers left
        alone by failing commands and by filter and aging reads, aging read and partial clear,
@@ -162,7 +198,13 @@ The design review findings named below are those of the Design review table.
        command failing while busy, a second start ignored, length registers usable once the
        lookups have left (``req_ready`` still low), all memories zero after it, lookups
        finding nothing, then a BIST at idle. Covers R2 (bank root clock gate) for a BIST
-       started at idle.
+       started at idle. Words of every bank's table and aging memory and of a filter that no
+       step wrote must read zero. Then ``rst_n`` in the middle of a BIST, after which
+       ``BIST_STATUS`` must read 0 and words written in every bank and in filters must keep
+       their value for longer than the BIST would have run. With ``+memory_faults``, a BIST with one
+       faulty table way in each bank (way 2 in bank 2) and one faulty filter word must set
+       every fail bit, and one with only a faulty aging word in each bank must set those of
+       the four banks.
    * - ``limits``
      - Lookups of exactly six and of seven probes with and without a group hit, five group
        misses then a group hit as the sixth probe (R4, six-probe limit), parity errors in the
@@ -172,7 +214,9 @@ The design review findings named below are those of the Design review table.
        sources 10.0.0.n sending to groups 232.0.0.n for n = 1 to 100, all installed and
        looked up (R9, shared hash matrix). Last, source candidate 7 (/0) with an (S,G) entry
        and a passing filter, under a group whose ``smask`` leaves it out, which must give
-       (\*,G), and under one whose ``smask`` names only it, which must give (S,G).
+       (\*,G), and under one whose ``smask`` names only it, which must give (S,G). The six-
+       and seven-probe cases and the parity cases are also sent back to back, more than 128
+       each, so that every one of the 64 lookup slots takes them.
    * - ``credits``
      - A receiver with one buffer at full offered load, then credits withheld until
        ``req_ready`` drops, then released. Covers R6.
@@ -180,7 +224,10 @@ The design review findings named below are those of the Design review table.
      - Single probes to each bank in turn at quarter load and alone after 300 idle clocks
        (R2), four lookups timed from the measured latencies to finish in four banks in the
        same clock with a sweep of one clock either way (R1), then 1,500 lookups at full rate.
-       Last, the way sweep described below.
+       Then each bank in turn takes 256 lookups with both probes in that bank, which keeps
+       its queue fed at one probe a clock, while three table writes and a table read to the
+       bank leave probes waiting in the queue. Then the way sweep and the candidate bank
+       sweep described below.
    * - ``ordering``
      - Table write against probes of the same entry ((S,G) entry, and group entry whose new
        source mask gives (\*,G)), filter write and read against lookups at the six-probe
@@ -216,6 +263,27 @@ left alone is chosen so that the flipped buckets can take the other two values o
 bucket[1:0], and the first group and source are picked so that the four buckets take all
 four values and sit in four different aging words. Every aging pair position
 (``16*b[1:0] + 2*w``) is then read back after the lookups.
+
+Candidate bank sweep
+~~~~~~~~~~~~~~~~~~~~
+
+The last step of ``banks`` sends the probes of later candidates to every bank. Group
+candidates are /32, /20 and /8 and source candidates /32 down to /4 in steps of 4.
+
+- Group side: for each bank *t*, a /8 group entry in bank *t*, and under it four /20
+  candidates in banks 0 to 3 and /32 candidates in bank (*b* + *t*) mod 4 below the /20 in
+  bank *b*. The /32 and /20 pass their filters without an entry, so each of the 16 lookups
+  takes three probes and ends as (\*,G), and the pairs of banks of consecutive probes take
+  all 16 values. They are sent alone, 48 clocks apart, so that the first probe bypasses the
+  launch stage, and then twice at full rate.
+- Source side: a /32 group entry in each bank with all eight source candidates in its
+  ``smask``, and for each source candidate four sources whose source part of the bank takes
+  each value, with only that candidate marked in the filters. The 128 lookups put the first
+  (S,G) probe after a group hit in every bank at every candidate index. No (S,G) entry is
+  installed, so each ends as (\*,G).
+
+Filter marks of one candidate are put in one filter word where the address space allows,
+which keeps the number of filter writes low.
 
 Figures
 ~~~~~~~
@@ -264,6 +332,7 @@ Plusargs
   sequence (gate-level runs reseed ``$urandom``, so the bench does not use it).
 - ``+buffers=N`` overrides the receiver's buffer count, ``+no_writes`` leaves out the
   workload's APB writes, ``+max_errors=N`` raises the error count that ends a run (20).
+- ``+memory_faults`` allows the fault patterns of the memory models (``bist`` run).
 - ``+period_ns=T`` sets the ``clk`` period.
 
 Choices where the specification is silent
@@ -292,8 +361,11 @@ Not covered
 -----------
 
 - Scan shift and ``test_mode`` (held low here), which the scan simulation covers.
-- BIST fault detection: the memory models have no faults, so the fail bits are only checked
-  to stay 0.
+- A bank BIST that ends later than the others. Every controller runs the same March C-
+  over the same depth and starts once its bank is idle, so the ports cannot make one run
+  longer.
+- A fault that only the last read of the March can find, such as a retention fault at the
+  last address. The stuck-at faults of the models are found by the first read element.
 - Random start states and four-state behaviour after reset, which the gate-level runs and
   the four-state run cover.
 - Credit pulses sent before the allowed clock or while ``rst_n`` is low, and a receiver that

@@ -10,12 +10,33 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
+  // FAULT INJECTION
+  // With +memory_faults, a write of FAULT_ARM leaves bit 0 of that word stuck at 1 until FAULT_DISARM is
+  // written to the macro. The pattern picks one instance, which a plusarg alone cannot do.
+  localparam logic [63:0] FAULT_ARM = 64'hFA17_5E6F_7081_92A3;
+  localparam logic [63:0] FAULT_DISARM = ~FAULT_ARM;
+
+  bit fault_enabled;
+  bit fault_armed;
+  logic [7:0] fault_addr;
+
+  initial begin
+    fault_enabled = $test$plusargs("memory_faults");
+    fault_armed = 1'b0;
+    fault_addr = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (fault_enabled && wd_in == FAULT_ARM) begin
+          fault_armed <= 1'b1;
+          fault_addr <= addr_in;
+        end
+        if (fault_enabled && wd_in == FAULT_DISARM) fault_armed <= 1'b0;
       end else begin
-        rd_out <= mem[addr_in];
+        rd_out <= mem[addr_in] | 64'(fault_armed && addr_in == fault_addr);
       end
     end
   end

@@ -4,6 +4,7 @@ class mfib_tb_env;
   localparam int RACE_MARGIN = 200;         // clocks, longer than any lookup can stay in flight
   localparam int MAX_ALTERNATIVES = 16;
   localparam int RESULT_BUFFERS = 9;        // one result a clock over the 9-clock credit loop
+  localparam int SLOTS = 64;                // lookups in flight
 
   localparam realtime LENGTH_ACK_LIMIT = 5 * PCLK_PERIOD;  // req_ready rise to length write completion
 
@@ -708,7 +709,7 @@ class mfib_tb_env;
   // BIST
   longint bist_clocks;
 
-  task automatic run_bist(bit check_ready = 1);
+  task automatic run_bist(bit check_ready = 1, logic [31:0] expected_status = 32'h2);
     logic [31:0] status;
     longint ready_before, ready_at_start, start_cycle;
     int polls;
@@ -727,7 +728,8 @@ class mfib_tb_env;
       if (polls > 1000) stop_run("BIST never finishes");
     end while (status[0]);
     bist_clocks = cycle - start_cycle;
-    if (status !== 32'h2) fail($sformatf("BIST_STATUS %h after the BIST, expected 2", status));
+    if (status !== expected_status)
+      fail($sformatf("BIST_STATUS %h after the BIST, expected %h", status, expected_status));
     model.clear_memories();
     written_filters.delete();
     installed.delete();

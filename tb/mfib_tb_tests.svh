@@ -370,8 +370,137 @@ class mfib_tb_tests extends mfib_tb_env;
     end
     drain();
 
-    // hits from every way of a bucket
+    // one bank fed at its full rate, then hits from every way of a bucket
+    queue_backlog();
     way_sweep();
+
+    // banks of the later group and source candidates
+    candidate_banks();
+  endtask
+
+  // QUEUE BACKLOG
+  // Every lookup of two_probe[b] puts both its probes in bank b, so the bank's queue stays fed at one
+  // probe a clock and each table access to the bank leaves one more probe waiting behind it.
+  task automatic queue_backlog();
+    table_location_t location;
+    logic [127:0] entry;
+    for (int b = 0; b < 4; b++) begin
+      foreach (installed[i]) begin
+        entry = model.table_entry[installed[i].bank][installed[i].bucket][installed[i].way];
+        if (installed[i].bank == b && !entry[125] && entry[111:80] == two_probe[b].group) location = installed[i];
+      end
+      entry = model.table_entry[location.bank][location.bucket][location.way];
+      for (int i = 0; i < 256; i++) offer(two_probe[b]);
+      wait_clocks(60);
+      for (int k = 0; k < 3; k++) table_write(location.bank, location.bucket, location.way, entry);
+      table_check(location.bank, location.bucket, location.way);
+      drain();
+    end
+  endtask
+
+  // CANDIDATE BANKS
+  // Group side: three group candidates, /32 and /20 passing their filters with no entry and /8 hitting, for
+  // every pair of banks of consecutive probes. Source side: a group hit in each bank whose first source
+  // candidate is each of the eight, with its (S,G) probe sent to each bank.
+  localparam logic [11:0] CANDIDATE_VRF = 12'h2B7;
+  localparam int CANDIDATE_TRIES = 8192;
+
+  // An address that keeps base under keep_mask, whose candidate lands in the bank (or, on the source side,
+  // gives that bank part) and, where it can, in the given filter word. A negative word is set by the first find.
+  function automatic logic [31:0] candidate_address(bit source_side, int index, logic [31:0] base,
+                                                    logic [31:0] keep_mask, int bank, ref int word);
+    logic [31:0] address, masked;
+    logic [7:0] length_byte;
+    length_byte = source_side ? model.source_lengths[index] : model.group_lengths[index];
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int attempt = 0; attempt < CANDIDATE_TRIES; attempt++) begin
+        address = (base & keep_mask) | (random32() & ~keep_mask);
+        masked = address & prefix_mask(length_byte);
+        if ((source_side ? source_bank(CANDIDATE_VRF, masked, index) : group_bank(CANDIDATE_VRF, masked, index))
+            != 2'(bank))
+          continue;
+        if (pass == 0 && word >= 0 && int'(filter_hash(source_side, CANDIDATE_VRF, masked) & 26'hFF) != word)
+          continue;
+        if (word < 0) word = int'(filter_hash(source_side, CANDIDATE_VRF, masked) & 26'hFF);
+        return address;
+      end
+    end
+    fail("bench: no address for a candidate bank case");
+    return address;
+  endfunction
+
+  task automatic candidate_banks();
+    lengths_t glen, slen;
+    logic [31:0] top [4], middle, group, source [8][4], groups [4];
+    int words [11], no_word;
+    request_t request, cases [$], lone [$];
+    outcome_t outcome;
+
+    glen = '0;
+    slen = '0;
+    glen[0] = 8'h80 | 8'd32;
+    glen[1] = 8'h80 | 8'd20;
+    glen[2] = 8'h80 | 8'd8;
+    for (int s = 0; s < 8; s++) slen[s] = 8'h80 | 8'(32 - 4 * s);
+    set_lengths(glen, slen);
+    for (int i = 0; i < 11; i++) words[i] = -1;
+
+    // group side: /8 entries in each bank t, /20 in bank b1 and /32 in bank (b1 + t) % 4
+    for (int t = 0; t < 4; t++) begin
+      no_word = -1;
+      top[t] = candidate_address(0, 2, 32'h0, 32'h0, t, no_word);
+      install_entry(group_entry(CANDIDATE_VRF, top[t] & prefix_mask(glen[2]), 2, 8'h00, 12'(random32()),
+                                20'(random32())));
+      model.filter_mark(0, 2, CANDIDATE_VRF, top[t] & prefix_mask(glen[2]));
+      for (int b1 = 0; b1 < 4; b1++) begin
+        middle = candidate_address(0, 1, top[t], prefix_mask(glen[2]), b1, words[1]);
+        group = candidate_address(0, 0, middle, prefix_mask(glen[1]), (b1 + t) % 4, words[0]);
+        model.filter_mark(0, 1, CANDIDATE_VRF, middle & prefix_mask(glen[1]));
+        model.filter_mark(0, 0, CANDIDATE_VRF, group);
+        lone.push_back(make_request(CANDIDATE_VRF, group, random32(), 12'h0));
+      end
+    end
+
+    // source side: a /32 group entry in each bank p with every source candidate in its mask
+    for (int p = 0; p < 4; p++) begin
+      groups[p] = candidate_address(0, 0, 32'h0, 32'h0, p, words[2]);
+      install_entry(group_entry(CANDIDATE_VRF, groups[p], 0, 8'hFF, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, CANDIDATE_VRF, groups[p]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int u = 0; u < 4; u++) begin
+        source[s][u] = candidate_address(1, s, 32'h0, 32'h0, u, words[3 + s]);
+        model.filter_mark(1, s, CANDIDATE_VRF, source[s][u] & prefix_mask(slen[s]));
+      end
+    end
+    flush_filters();
+
+    // group cases that take their three probes as planned; every source case ends as (*,G)
+    foreach (lone[i]) begin
+      request = matching_request(CANDIDATE_VRF, lone[i].group, lone[i].source);
+      outcome = model.lookup(request);
+      if (outcome.result.status == 4'h1 && outcome.probes == 3) cases.push_back(request);
+    end
+    $display("INFO candidate banks: %0d of %0d group cases as planned", cases.size(), lone.size());
+    if (cases.size() < lone.size() - 2) fail("bench: too few group cases as planned");
+    lone = cases;
+    cases.delete();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int u = 0; u < 4; u++) begin
+          request = matching_request(CANDIDATE_VRF, groups[p], source[s][u]);
+          if (model.lookup(request).result.status != 4'h1) fail("bench: a source candidate case is not (*,G)");
+          cases.push_back(request);
+        end
+      end
+    end
+
+    // group cases alone, so that the first probe takes the bypass, then all at full rate
+    foreach (lone[i]) offer(lone[i], cycle + 48 * i + 8);
+    drain();
+    for (int k = 0; k < 2; k++) foreach (lone[i]) offer(lone[i]);
+    foreach (cases[i]) offer(cases[i]);
+    drain();
   endtask
 
   // CREDITS
@@ -428,6 +557,20 @@ class mfib_tb_tests extends mfib_tb_env;
   // words of the aging memory that hold bits of this entry
   task automatic aging_check_entry(logic [127:0] entry);
     aging_check(entry_bank(entry), entry_bucket(entry) / 4);
+  endtask
+
+  // cases kept for a burst that passes through every slot
+  request_t kept [$];
+
+  task automatic offer_kept(request_t request);
+    offer(request);
+    kept.push_back(request);
+  endtask
+
+  task automatic burst_kept(int count);
+    for (int i = 0; i < count; i++) offer(kept[i % kept.size()]);
+    drain();
+    kept.delete();
   endtask
 
   task automatic test_limits();
@@ -519,32 +662,35 @@ class mfib_tb_tests extends mfib_tb_env;
 
     request = make_request(LIMITS_VRF, group[0], source[0], 12'h0);
     require(request, 4'h0, 6, "six group misses");
-    offer(request);
+    offer_kept(request);
     request = make_request(LIMITS_VRF, group[1], source[0], 12'h0);
     require(request, 4'h3, 6, "seven group candidates");
-    offer(request);
+    offer_kept(request);
     request = make_request(LIMITS_VRF, group[2], source[0], 12'h111);
     require(request, 4'h3, 6, "seventh group candidate would hit");
-    offer(request);
+    offer_kept(request);
     request = matching_request(LIMITS_VRF, group[3], source[3]);
     require(request, 4'h2, 6, "(S,G) hit at the sixth probe");
-    offer(request);
+    offer_kept(request);
     request = matching_request(LIMITS_VRF, group[3], source[4]);
     require(request, 4'h3, 6, "group hit and six source candidates");
-    offer(request);
+    offer_kept(request);
     request = matching_request(LIMITS_VRF, group[4], source[5]);
     require(request, 4'h1, 6, "(*,G) after five source misses");
-    offer(request);
+    offer_kept(request);
     request = make_request(LIMITS_VRF, group[5], source[6], 12'h445);
     require(request, 4'h3, 6, "group hit as sixth probe with a source candidate");
-    offer(request);
+    offer_kept(request);
     request = matching_request(LIMITS_VRF, group[6], source[6]);
     require(request, 4'h1, 6, "group hit as sixth probe, no source candidate");
-    offer(request);
+    offer_kept(request);
     request = make_request(LIMITS_VRF, group[5], source[7], 12'h444);
     require(request, 4'h1, 6, "group hit as sixth probe, source filter fails");
-    offer(request);
+    offer_kept(request);
     drain();
+
+    // the same cases back to back, twice round the slots
+    burst_kept(2 * SLOTS + 7);
 
     // RPF, and aging of (*,G) against (S,G) with different expected interfaces
     iif_a = 12'h6A1;
@@ -635,14 +781,15 @@ class mfib_tb_tests extends mfib_tb_env;
     flush_filters();
     request = matching_request(LIMITS_VRF, group[9], source[2]);
     require(request, 4'hB, 1, "parity error in the group bucket");
-    offer(request);
+    offer_kept(request);
     request = matching_request(LIMITS_VRF, group[10], source[1]);
     require(request, 4'hB, 2, "parity error in the (S,G) bucket");
-    offer(request);
+    offer_kept(request);
     request = matching_request(LIMITS_VRF, group[11], source[2]);
     require(request, 4'hB, 1, "parity error in an invalid entry");
-    offer(request);
+    offer_kept(request);
     drain();
+    burst_kept(2 * SLOTS + 1);
     wait_clocks(64);
     aging_check_entry(group_entry(LIMITS_VRF, group[10], 0, 8'h01, 12'h991, 20'h99991));
 
@@ -841,6 +988,32 @@ class mfib_tb_tests extends mfib_tb_env;
     model.table_entry[spare.bank][spare.bucket][spare.way] = seen;
     wait_clocks(400);
 
+    // presetn while a length write waits for credits, then a core read at the first allowed edge. The write
+    // leaves the lengths as they are, so its outcome does not matter, and the read waits behind it.
+    vif.receiver_hold = 1;
+    wait_clocks(300);
+    setups_before = apb_setups;
+    fork
+      apb_access(1, ADDR_GROUP_LEN_LO, traffic_group_lengths[3:0], rdata, error, aborted);
+      begin
+        wait (apb_setups > setups_before);
+        #(3 * PCLK_PERIOD + 3ns);
+        apb_reset_pulse(apb_reset_min);
+      end
+    join
+    if (!aborted) fail("length write not abandoned by presetn");
+    fork
+      read_register(ADDR_GROUP_LEN_LO, traffic_group_lengths[3:0]);
+      begin
+        wait_clocks(200);
+        vif.receiver_hold = 0;
+      end
+    join
+    if (apb_setup_time - apb_allowed_time > PCLK_PERIOD / 2 + 0.01ns)
+      fail("bench: core read after presetn set up later than the first allowed edge");
+    read_register(ADDR_SOURCE_LEN_LO, traffic_source_lengths[3:0]);
+    wait_clocks(200);
+
     // both together at their minimum lengths
     fork
       core_reset_pulse(core_reset_min);
@@ -884,6 +1057,9 @@ class mfib_tb_tests extends mfib_tb_env;
     write_register(ADDR_BIST_STATUS, 32'h0, 1);
     read_register(ADDR_COMMAND, 32'h0);
     read_register(ADDR_BIST_CTRL, 32'h0);
+
+    // length registers hold their reset value until the first write
+    for (int i = 0; i < 4; i++) read_register(ADDR_GROUP_LEN_LO + 16'(4 * i), 32'h0);
 
     // DATA registers, with the low address bits ignored
     for (int i = 0; i < 4; i++) begin
@@ -1103,6 +1279,57 @@ class mfib_tb_tests extends mfib_tb_env;
     build_traffic(2, 2, 0);
     for (int i = 0; i < flows.size(); i++) offer(flows[i].request);
     drain();
+
+    bist_reset();
+    if ($test$plusargs("memory_faults")) bist_faults();
+    else $display("INFO no memory faults without +memory_faults");
+  endtask
+
+  // rst_n stops a BIST in every controller, so words written after it keep their value
+  task automatic bist_reset();
+    // words that no step has written read zero after the last BIST
+    for (int b = 0; b < 4; b++) begin
+      table_check(b, 255 - b, b);
+      aging_check(b, 63 - b);
+    end
+    filter_check(15, 254);
+
+    write_register(ADDR_BIST_CTRL, 32'h1);
+    wait_clocks(1200);
+    core_reset_pulse(core_reset_min);
+    wait_core_ready();
+    read_register(ADDR_BIST_STATUS, 32'h0);
+    for (int b = 0; b < 4; b++) table_write(b, 61 * b + 7, 7 - b, {random32(), random32(), random32(), random32()});
+    for (int f = 0; f < 16; f += 5) filter_write(f, 17 * f + 3, {random32(), random32()});
+    wait_clocks(4000 - 1200);
+    for (int b = 0; b < 4; b++) table_check(b, 61 * b + 7, 7 - b);
+    for (int f = 0; f < 16; f += 5) filter_check(f, 17 * f + 3);
+    run_bist();
+  endtask
+
+  // MEMORY FAULTS
+  // The macro models take these patterns, under +memory_faults, as an order to leave bit 0 of the word
+  // stuck at 1 (arm) or to drop the fault (disarm). One faulty macro a controller group keeps the
+  // other macros of the group from hiding a compare path that does not report.
+  localparam logic [127:0] TABLE_FAULT_ARM = 128'hFA17_0A2B_3C4D_5E6F_7081_92A3_B4C5_D6E7;
+  localparam logic [63:0]  WORD_FAULT_ARM = 64'hFA17_5E6F_7081_92A3;
+  localparam logic [31:0]  STATUS_FAIL_ALL = 32'h0000_00FE;        // done, fail, head and four banks
+  localparam logic [31:0]  STATUS_FAIL_BANKS = 32'h0000_00F6;      // done, fail, four banks
+
+  task automatic bist_faults();
+    int way [4];
+    way = '{5, 0, 2, 7};
+
+    // one table way in each bank and one filter word
+    for (int b = 0; b < 4; b++) table_write(b, 40 * b + 17, way[b], TABLE_FAULT_ARM);
+    filter_write(9, 33, WORD_FAULT_ARM);
+    run_bist(1, STATUS_FAIL_ALL);
+
+    // then the aging memory of each bank alone
+    for (int b = 0; b < 4; b++) table_write(b, 40 * b + 17, way[b], ~TABLE_FAULT_ARM);
+    filter_write(9, 33, ~WORD_FAULT_ARM);
+    for (int b = 0; b < 4; b++) aging_clear(b, 13 * b + 5, WORD_FAULT_ARM);
+    run_bist(1, STATUS_FAIL_BANKS);
   endtask
 
   // ORDERING
