@@ -2,11 +2,13 @@ Throughput model
 ================
 
 The model in ``model/throughput.py`` follows the sequencer, the bank links
-and the bank queues clock by clock. One request is offered in every clock.
+and the bank queues clock by clock. The figures here are from the model with
+the return registers at the head end of the band for every bank and the
+9-clock result credit loop, as the RTL now has them. One request is offered in every clock.
 A lookup takes one of the 64 slots when it is accepted and frees it when it
 retires, so the five clocks of hash and filter stages count against the
-window. Slots retire in order, one a clock, against 8 result credits on a
-credit loop of 8 clocks. Each bank issue port grants at most one slot a
+window. Slots retire in order, one a clock, against 9 result credits on a
+credit loop of 9 clocks. Each bank issue port grants at most one slot a
 clock, the oldest one that is ready for its bank, and only while it holds a
 credit for that bank's queue. The bank takes one entry a clock from its
 queue of depth ``BANK_QUEUE_DEPTH``.
@@ -15,8 +17,8 @@ Timing
 ------
 
 The model takes its timing from the cycle budget in the specification. All
-offsets are in ``clk`` periods, and the relay term is 1 for banks 2 and 3
-and 0 for banks 0 and 1.
+offsets are in ``clk`` periods. The outbound relay term is 1 for banks 2
+and 3 and 0 for banks 0 and 1, and every bank has one return register.
 
 .. list-table::
    :header-rows: 1
@@ -29,18 +31,18 @@ and 0 for banks 0 and 1.
    * - any other grant
      - launch one clock later, after the key read
    * - probe in the bank input register, may be dequeued
-     - launch + 2 + relay
+     - launch + 2 + outbound relay
    * - credit back at the issue port
-     - dequeue + 2 + relay
+     - dequeue + 3
    * - decision at the head, next grant allowed
-     - dequeue + 4 + relay
+     - dequeue + 5
    * - result at the east port
      - retire + 4, retire no earlier than decision + 1
 
 A probe of a newly allocated slot uses the bypass only when the port did not
 launch in that clock already. Otherwise it takes the key read like any other
 probe. With no contention the model gives 27 clocks for two probes at bank 3
-(23 at bank 0) and 9 clocks for each added probe at bank 3, which are the
+(25 at bank 0) and 9 clocks for each added probe at bank 3, which are the
 figures of the cycle budget. The credit loop is 6 clocks for a bypassed
 probe to bank 3 and 7 clocks for any other.
 
@@ -113,27 +115,27 @@ the one a lookup would see if it never waited for older lookups to retire.
      - Peak credits in use
      - Clocks stalled on a credit
    * - 8
-     - 2.29
-     - 0.986
-     - 67.9
-     - 77
-     - 33.0
+     - 2.14
+     - 0.976
+     - 68.6
+     - 78
+     - 34.1
      - 8
      - 0
    * - 16
-     - 2.29
-     - 0.986
-     - 67.9
-     - 77
-     - 33.0
+     - 2.14
+     - 0.976
+     - 68.6
+     - 78
+     - 34.1
      - 8
      - 0
    * - 24
-     - 2.29
-     - 0.986
-     - 67.9
-     - 77
-     - 33.0
+     - 2.14
+     - 0.976
+     - 68.6
+     - 78
+     - 34.1
      - 8
      - 0
 
@@ -153,19 +155,19 @@ The same runs at depth 16 with one assumption changed:
      - Rate at 2.5
      - Peak credits in use
    * - binomial mix
-     - 2.70
-     - 0.999
+     - 2.61
+     - 0.998
      - 9
    * - no (\*,G) updates
-     - 2.70
-     - 0.998
+     - 2.54
+     - 0.996
      - 8
    * - (\*,G) update for every lookup
-     - 1.95
-     - 0.948
-     - 10
+     - 1.82
+     - 0.935
+     - 9
    * - 80 slots
-     - 2.93
+     - 2.88
      - 1.000
      - 9
 
@@ -173,8 +175,9 @@ Queue depth and the stated limit
 --------------------------------
 
 The requirements state that depth 8 holds full rate only up to about two
-probes per lookup. The model finds a limit of 2.29 probes, close to that
-figure, but it is the same at depth 8, 16 and 24. The queue cannot be the
+probes per lookup. The model finds a limit of 2.14 probes, close to that
+figure, but it is the same at depth 8, 16 and 24 (2.14 with the return
+registers, against 2.29 before them). The queue cannot be the
 cause because a bank issue port sends at most one entry a clock and the bank
 removes one a clock. An entry waits in the queue only while a command holds
 the bank, so the credits in use stay near the credit loop (6 or 7 at
@@ -192,8 +195,10 @@ add at the issue ports decide the limit. Depth can therefore be set on area
 alone, anywhere from 8 to 24.
 
 Note that with the geometric mix and half the lookups sending an aging
-update, the 64-slot sequencer misses full rate at 2.5 probes (0.986). The
-binomial mix, or a workload without (\*,G) updates, holds full rate to 2.70.
+update, the 64-slot sequencer misses full rate at 2.5 probes (0.976). The
+binomial mix holds full rate to 2.61, and a workload without (\*,G) updates
+to 2.54. The testbench's sustained workload, a fixed mix of 2.515 probes a
+lookup (see Verification), runs at one lookup a clock.
 The testbench workload must state its probe-count mix and its (\*,G) share,
 because the throughput target holds or fails on them.
 

@@ -22,12 +22,13 @@ PEAK_COMMAND_PCLK = CORE_ACCESS                   # COMMAND alone, DATA left as 
 # SEQUENCER AND BANKS
 SLOTS = 64
 BANKS = 4
-RELAY = (0, 0, 1, 1)
+RELAY = (0, 0, 1, 1)                              # outbound relay stages
+RETURN = (1, 1, 1, 1)                             # return registers at the head end of the band
 MAX_PROBES = 6
 ACCEPT_TO_ALLOCATE = 5
 RETIRE_TO_PORT = 4
-RESULT_CREDIT_LOOP = 8
-RESULT_BUFFERS = 8
+RESULT_CREDIT_LOOP = 9
+RESULT_BUFFERS = 9
 DEPTHS = (8, 16, 24)
 
 FIRST = 0
@@ -40,11 +41,11 @@ def launch_to_bank(bank):
 
 
 def dequeue_to_credit(bank):
-    return 2 + RELAY[bank]
+    return 2 + RETURN[bank]
 
 
 def dequeue_to_decision(bank):
-    return 4 + RELAY[bank]
+    return 4 + RETURN[bank]
 
 
 def binomial_weights(mean):

@@ -487,7 +487,7 @@ class mfib_tb_env;
     if (aborted || error) fail($sformatf("APB read %h: pslverr %b aborted %b", addr, error, aborted));
   endtask
 
-  // CORE ACCESS HELPERS
+  // CORE ACCESS TASKS
   function automatic logic [31:0] command_word(logic [3:0] op, int target, int index, int way);
     return {13'h0, 3'(way), 8'(index), 4'(target), op};
   endfunction
