@@ -51,3 +51,90 @@ proc report_corners {stage} {
     report_clock_skew -digits 1 > $report_dir/${stage}_skew.txt
     report_design_area > $report_dir/${stage}_area.txt
 }
+
+# HOLD REPAIR
+# The hold cells are the library's weakest buffers, and hold repair puts some of them at the start
+# of the long wires to the macro pins, where their edge breaks the slew limit at SS. Each hold cell
+# whose net is slower than the target gets a strong buffer beside it to drive the wire, and hold is
+# repaired again for the delay that the sharper edge takes away. New hold cells can land on long
+# wires too, so the last of four rounds buffers without a further repair, which keeps the delay.
+proc repair_hold {parasitics} {
+    global hold_cells hold_margin hold_slew_target hold_wire_buffer
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+
+    for {set round 1} {1} {incr round} {
+        estimate_parasitics -$parasitics
+        set slow {}
+        foreach master $hold_cells {
+            foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+                set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                set worst 0
+                foreach pin [get_pins -of_objects $net] {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+                if {$worst > $hold_slew_target} {
+                    lappend slow [list $cell $net]
+                }
+            }
+        }
+        puts "hold wires, round $round: [llength $slow] hold cells over $hold_slew_target ps"
+        if {![llength $slow]} break
+
+        foreach pair $slow {
+            lassign $pair cell net
+            set inst [sta::sta_to_db_inst $cell]
+            lassign [$inst getLocation] x y
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+            set buffer [insert_buffer -buffer_cell $hold_wire_buffer -net $net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name hold_drive -net_name hold_drive_net]
+            set_dont_touch $buffer
+        }
+        detailed_placement
+        if {$round == 4} break
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    set_dont_use $hold_cells
+}
+
+# PORT BUFFERS
+# A port that switches must meet a buffer before any logic, so that the outside sees one known
+# load or driver. Each port whose net reaches a gate or register directly gets a buffer beside its
+# pin, kept from later repair by dont_touch. The clock and ports under case analysis are left out.
+proc buffer_bare_ports {} {
+    global clock_port port_buffer
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set width [[[ord::get_db] findMaster $port_buffer] getWidth]
+    set added {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set net [get_nets -quiet -of_objects $port]
+        if {$name eq $clock_port || $net eq ""} continue
+        if {[sta::pin_case_logic_value [sta::find_pin $name]] ne "X"} continue
+        set direction [get_property $port direction]
+        set bare {}
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne [expr {$direction eq "input" ? "input" : "output"}]} continue
+            set cell [[$pin instance] liberty_cell]
+            if {$cell eq "NULL" || [$cell is_buffer] || [$cell is_inverter]} continue
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+            lappend bare $pin
+        }
+        if {![llength $bare]} continue
+        if {$direction ne "input"} {
+            set bare [list $port]
+        }
+
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+        set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $bare \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        lappend added $name
+    }
+    puts "[llength $added] ports buffered: $added"
+}

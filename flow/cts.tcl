@@ -127,9 +127,7 @@ report_corners 7_cts_tree
 # The hold cells are barred from every other step by the platform's pattern for weak cells.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold placement
 detailed_placement
 check_placement
 connect_supplies

@@ -11,11 +11,11 @@ report_corners 8_grt_routed
 
 # REPAIR ON ROUTES
 global_route -start_incremental
+buffer_bare_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold global_routing
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_grt_congestion_repaired.rpt
 check_placement

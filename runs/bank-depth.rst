@@ -29,4 +29,8 @@ added nothing to reach a size, so the partition stays at about half the
 estimate. The worst path of that synthesis met 840 ps with 6 ps to spare
 (SRAM output through the parity tree of way 3).
 
+At depth 16, 2,664 of the 2,669 flops (99.8%) were behind the bank's 48
+clock gates; the five others are the local reset, the wake, the two input
+valids and the BIST start, which must see every edge.
+
 Not run here: placement, hold, and any layout of the three variants.

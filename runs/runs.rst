@@ -100,6 +100,16 @@ sign-off.
      - 0
      - 0
      - 14,135 (56%)
+   * - `bank-route-2`_
+     - uncommitted
+     - mfib_bank
+     - final, sign-off
+     - +19
+     - 0
+     - +9
+     - 0
+     - 0
+     - 14,195 (56%)
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -112,3 +122,4 @@ partition's figures are sign-off's.
 .. _top-place-3: top-place-3.rst
 .. _top-synth-2: top-synth-2.rst
 .. _bank-route-1: bank-route-1.rst
+.. _bank-route-2: bank-route-2.rst

@@ -44,6 +44,9 @@ set clock_max_skew 20                   ;# ps
 set macro_gate_master ICGx4_ASAP7_75t_R
 set hold_margin 10                      ;# ps, at SS and FF
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_wire_buffer BUFx4_ASAP7_75t_R
+set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
+set port_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
 set layer_adjustment 0.25
