@@ -21,7 +21,7 @@ module mfib_bank_queue #(
   logic [POINTER_BITS:0] count;
   logic nonempty;                        // count != 0, kept as a flop for the issue path
   logic [DEPTH-1:0] entry_clk;
-  mfib_bank_pkg::probe_t entry [DEPTH];
+  mfib_bank_pkg::probe_t [DEPTH-1:0] entry;
 
   // POINTERS
   always_ff @(posedge clk) begin
