@@ -240,3 +240,96 @@ equiv-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
 		echo "the equivalence check gave exit $$code on a changed netlist, where 1 is due"; exit 1; \
 	fi
 
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each check reads what the flow has left in
+# build/ and builds nothing, so a missing file fails it.
+include tools/checks.mk
+.PHONY: own-checks own-checks-test $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) \
+	check-scan-$(level)) check-utilization check-channels check-x-reset check-flat-timing \
+	check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test check-x-reset-test
+
+CHECK_LEFS = $(GDS_LEFS)
+level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/6_scan_stitch.v)
+top_def = $(firstword $(wildcard $(BUILD)/mfib/final.def) $(BUILD)/mfib/6_scan_stitch.def)
+
+# Runs a check that must fail, and fails if it passes.
+# $(1) name, $(2) command
+define expect_failure
+	@if $(2) > $(BUILD)/tests/$(1).log 2>&1; then \
+		cat $(BUILD)/tests/$(1).log; echo "the $(1) check passed a bad input"; exit 1; \
+	else \
+		grep -E "^FAIL" $(BUILD)/tests/$(1).log; echo "the $(1) check failed the bad input, as it must"; \
+	fi
+endef
+
+own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) check-scan-$(level)) \
+	check-utilization check-channels check-x-reset check-flat-timing
+own-checks-test: check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
+	check-x-reset-test
+
+$(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
+	python3 scripts/vt_share.py $(call level_netlist,$*) --level $* --limit 35
+
+$(foreach level,$(LEVELS),check-gating-$(level)): check-gating-%:
+	python3 scripts/gated_flops.py $(call level_netlist,$*) --level $* --limit 92
+
+check-utilization:
+	python3 scripts/def_figures.py utilization --level mfib_bank --start 54 --lef $(CHECK_LEFS) \
+		--def start=$(BUILD)/mfib_bank/4_scan_swap.def placed=$(BUILD)/mfib_bank/6_scan_stitch.def \
+		final=$(BUILD)/mfib_bank/final.def
+
+check-channels:
+	python3 scripts/def_figures.py channels --level mfib --max-channel 12 \
+		--lef $(CHECK_LEFS) $(BANK_VIEWS)/mfib_bank.lef --def top=$(top_def)
+
+check-scan-mfib_bank:
+	$(SCAN_SHIFT_RUN) mfib_bank $(BUILD)/mfib_bank/scan $(call level_netlist,mfib_bank)
+
+# The top's chains pass through the partitions, which take their own netlist.
+check-scan-mfib:
+	$(SCAN_SHIFT_RUN) mfib $(BUILD)/mfib/scan $(call level_netlist,mfib) $(call level_netlist,mfib_bank)
+
+check-x-reset:
+	$(X_RESET_RUN) $(BUILD)/x_reset $(RTL)
+
+# Setup and hold of the routed top with the routed partitions inside, from their parasitics.
+check-flat-timing: THREADS = 3
+check-flat-timing:
+	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v TOP_SPEF=$(BUILD)/mfib/final.spef \
+		BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/mfib_bank/final.spef \
+		$(ROUTER_RUN) scripts/flat_timing.tcl
+
+# BAD INPUTS
+check-slvt-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/slvt_netlist.py $(call level_netlist,mfib_bank) $(BUILD)/tests/slvt_netlist.v
+	$(call expect_failure,slvt,python3 scripts/vt_share.py $(BUILD)/tests/slvt_netlist.v --level mfib_bank --limit 35)
+
+check-gating-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/ungated_netlist.py $(call level_netlist,mfib_bank) $(BUILD)/tests/ungated_netlist.v clk
+	$(call expect_failure,gating,python3 scripts/gated_flops.py $(BUILD)/tests/ungated_netlist.v --level mfib_bank --limit 92)
+
+check-utilization-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/bad_def.py crowded $(BUILD)/mfib_bank/4_scan_swap.def $(BUILD)/tests/crowded.def
+	$(call expect_failure,utilization,python3 scripts/def_figures.py utilization --level mfib_bank --start 54 \
+		--lef $(CHECK_LEFS) --def start=$(BUILD)/tests/crowded.def)
+
+check-channels-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/bad_def.py wide $(top_def) $(BUILD)/tests/wide_channel.def u_bank3 10
+	$(call expect_failure,channels,python3 scripts/def_figures.py channels --level mfib --max-channel 12 \
+		--lef $(CHECK_LEFS) $(BANK_VIEWS)/mfib_bank.lef --def top=$(BUILD)/tests/wide_channel.def)
+
+check-scan-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/scan_break.py $(call level_netlist,mfib_bank) $(BUILD)/tests/scan_break.v
+	$(call expect_failure,scan,$(SCAN_SHIFT_RUN) mfib_bank $(BUILD)/tests/scan_break $(BUILD)/tests/scan_break.v)
+
+check-x-reset-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/unreset_pslverr.py rtl/mfib_apb.sv $(BUILD)/tests/mfib_apb.sv
+	$(call expect_failure,x_reset,$(X_RESET_RUN) $(BUILD)/tests/x_reset \
+		$(patsubst rtl/mfib_apb.sv,$(BUILD)/tests/mfib_apb.sv,$(RTL)))
