@@ -333,3 +333,16 @@ check-x-reset-test:
 	python3 tests/cases/unreset_pslverr.py rtl/mfib_apb.sv $(BUILD)/tests/mfib_apb.sv
 	$(call expect_failure,x_reset,$(X_RESET_RUN) $(BUILD)/tests/x_reset \
 		$(patsubst rtl/mfib_apb.sv,$(BUILD)/tests/mfib_apb.sv,$(RTL)))
+
+# SIGN-OFF
+# Rebuilds both levels from their sources, partition first, runs the sign-off command on each and
+# then the project's own checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) mfib_bank || status=1; \
+	signoff run signoff/mfib_bank.toml -j $(THREADS) --out $(BUILD)/signoff/mfib_bank || status=1; \
+	$(MAKE) mfib || status=1; \
+	signoff run signoff/mfib.toml -j $(THREADS) -D bank_views=$(BUILD)/mfib_bank/views --out $(BUILD)/signoff/mfib || status=1; \
+	$(MAKE) -k own-checks own-checks-test || status=1; \
+	exit $$status

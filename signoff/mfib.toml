@@ -1,6 +1,10 @@
 include = "signoff/mfib.limits.toml"
 design = "design.json"
 
+# The partition's views: from its placement for the early runs, from its routed database for sign-off.
+[vars]
+bank_views = "build/mfib/bank_views"
+
 [files]
 synth = "build/mfib/1_synth.v"
 def = "build/mfib/final.def"
@@ -20,9 +24,9 @@ model = ["macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "mfib_bank"
-lef = "build/mfib/bank_views/mfib_bank.lef"
+lef = "$bank_views/mfib_bank.lef"
 gds = "build/mfib_bank/final.gds"
-lib = { slow = "build/mfib/bank_views/mfib_bank_slow.lib", typical = "build/mfib/bank_views/mfib_bank_typical.lib", fast = "build/mfib/bank_views/mfib_bank_fast.lib" }
+lib = { slow = "$bank_views/mfib_bank_slow.lib", typical = "$bank_views/mfib_bank_typical.lib", fast = "$bank_views/mfib_bank_fast.lib" }
 
 [[mode]]
 name = "func"
