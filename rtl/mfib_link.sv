@@ -199,12 +199,17 @@ module mfib_link (
   end
 
   // ASSERTION ENABLE
-  // The checks start after the first reset, because the state before it is arbitrary. The flag is read
-  // by assertions alone.
+  // The checks start after eight clocks of reset, because the state before a reset is arbitrary and a
+  // random start can give the reset synchronizers a few clocks of false reset. Assertions alone read these.
+  logic [2:0] reset_clocks = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_clocks <= '0;
+    end else if (reset_clocks != 3'd7) begin
+      reset_clocks <= reset_clocks + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end
