@@ -15,8 +15,9 @@ proc read_corner_views {} {
         foreach macro $macro_masters {
             read_liberty -corner $corner $liberty_dir/$macro.lib
         }
+        # A hardened block's views for the other corners stand beside its slow view.
         foreach view $hardened_libraries {
-            read_liberty -corner $corner $view
+            read_liberty -corner $corner [regsub {_slow\.lib$} $view [dict get {SS _slow.lib FF _fast.lib} $tag]]
         }
     }
 }
@@ -137,4 +138,38 @@ proc buffer_bare_ports {} {
         lappend added $name
     }
     puts "[llength $added] ports buffered: $added"
+}
+
+# An input that reaches no logic, such as the low APB address bits of word accesses, is listed as
+# an unconstrained endpoint once the tree is built. Only those are let pass.
+proc check_built_constrained {stage} {
+    global report_dir
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+        > $report_dir/${stage}_check_setup.txt
+    set block [ord::get_db_block]
+    set file [open $report_dir/${stage}_check_setup.txt]
+    set open {}
+    foreach line [split [read $file] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Warning* $name]} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] == 0} continue
+        lappend open $name
+    }
+    close $file
+    if {[llength $open]} {
+        error "[llength $open] unconstrained or unclocked pins at $stage, such as [lrange $open 0 2]"
+    }
+}
+
+# SCAN ENABLE
+# Functional mode holds scan_en at 0 by case analysis, so repair sees no slew on its net and
+# leaves the synthesized chain of inverters there, which sign-off times with the constant off.
+# Repair runs with the case lifted, and with a fifth of the limit kept for extraction, then the
+# case is set again.
+proc repair_scan_enable {} {
+    global scan_enable
+    unset_case_analysis [get_ports $scan_enable]
+    repair_design -slew_margin 20
+    set_case_analysis 0 [get_ports $scan_enable]
 }

@@ -12,6 +12,7 @@ report_corners 8_grt_routed
 # REPAIR ON ROUTES
 global_route -start_incremental
 buffer_bare_ports
+repair_scan_enable
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold global_routing

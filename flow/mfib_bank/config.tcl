@@ -17,7 +17,7 @@ set clock_port clk
 set grid_pin_layer M6
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}      ;# a stack from every rail each 2.7 um
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # PLACEMENT
