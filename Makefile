@@ -9,7 +9,7 @@ LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch
 ROUTED_STAGES := cts grt route final
 
 .PHONY: all FORCE $(LEVELS) $(foreach level,$(LEVELS),synth-$(level) $(addsuffix -$(level),$(LAYOUT_STAGES)) \
-	times-$(level) check-$(level) early-$(level)) check-floorplan-test versions
+	cts-$(level) grt-$(level) route-$(level) times-$(level) check-$(level) early-$(level)) check-floorplan-test versions
 .DELETE_ON_ERROR:
 
 all: mfib_bank
@@ -94,21 +94,29 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ROUTED STAGES
-# Clock tree, global route, detailed route and fill with the final views of a level.
+# Clock tree, global route and detailed route of a level, with the level's own script where it has one.
 # $(1) level
-define routed_rules
-$(BUILD)/$(1)/7_cts.odb: $(call stamps,$(BUILD)/$(1)/6_scan_stitch.odb flow/cts.tcl flow/corners.tcl \
+define routing_rules
+$(BUILD)/$(1)/7_cts.odb: $(call stamps,$(BUILD)/$(1)/6_scan_stitch.odb $(call stage_script,$(1),cts) flow/corners.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
-	$$(call run_stage,$(1),7_cts,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/cts.tcl)
+	$$(call run_stage,$(1),7_cts,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),cts))
 
-$(BUILD)/$(1)/8_grt.odb: $(call stamps,$(BUILD)/$(1)/7_cts.odb flow/global_route.tcl flow/corners.tcl \
+$(BUILD)/$(1)/8_grt.odb: $(call stamps,$(BUILD)/$(1)/7_cts.odb $(call stage_script,$(1),global_route) flow/corners.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
-	$$(call run_stage,$(1),8_grt,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/global_route.tcl)
+	$$(call run_stage,$(1),8_grt,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),global_route))
 
 $(BUILD)/$(1)/9_route.odb: $(call stamps,$(BUILD)/$(1)/8_grt.odb flow/route.tcl flow/corners.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),9_route,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/route.tcl)
 
+cts-$(1): $(BUILD)/$(1)/7_cts.odb
+grt-$(1): $(BUILD)/$(1)/8_grt.odb
+route-$(1): $(BUILD)/$(1)/9_route.odb
+endef
+
+# Fill, GDS and hand-off views of a routed level.
+# $(1) level
+define routed_rules
 $(BUILD)/$(1)/final.odb: $(call stamps,$(BUILD)/$(1)/9_route.odb flow/final.tcl flow/corners.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),10_final,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/final.tcl)
@@ -133,9 +141,6 @@ $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $
 	$$(call run_stage,$(1),11_views_typical,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,TT))
 	$$(call run_stage,$(1),11_views_fast,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,FF))
 
-cts-$(1): $(BUILD)/$(1)/7_cts.odb
-grt-$(1): $(BUILD)/$(1)/8_grt.odb
-route-$(1): $(BUILD)/$(1)/9_route.odb
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
 $(1): final-$(1) views-$(1)
@@ -159,6 +164,7 @@ GDS_CELLS = $(foreach kind,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(kind)_220
 # The kit's SRAM and register file stand-ins have no layout.
 GDS_ALLOW_EMPTY := fake.*
 
+$(foreach level,$(LEVELS),$(eval $(call routing_rules,$(level))))
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
 
 # The checker must fail on a partition that breaks its targets.
@@ -195,6 +201,10 @@ $(BUILD)/mfib/1_synth.v: export BANK_LIB = $(BANK_VIEWS)/mfib_bank_slow.lib
 $(BUILD)/mfib/1_synth.v: $(call stamps,$(BANK_VIEWS)/mfib_bank_slow.lib)
 $(BUILD)/mfib/2_floorplan.odb: $(call stamps,$(BANK_VIEWS)/mfib_bank.lef $(BANK_VIEWS)/mfib_bank_slow.lib \
 		flow/mfib/floorplan.tcl)
+
+# The top's tree is balanced to the partitions' insertion delay, which only their routed views carry,
+# so its clock tree and routing stages run with BANK_VIEW_STAGE=final.
+$(BUILD)/mfib/7_cts.odb: $(call stamps,$(BANK_VIEW_FILES))
 
 # Pictures of the placed top, drawn by OpenROAD from the stage's DEF: the layout, and the
 # estimated routing congestion over it.

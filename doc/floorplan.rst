@@ -97,11 +97,37 @@ supply pins are the M6 straps of the grid.
 Power grid
 ----------
 
-Rails run on M1 and M2 along the rows. Straps run on M5 (0.12 um wide) and M6
-(0.288 um wide), each a VDD and VSS pair every 5.4 um. The M5 straps pass over
-the macros and join their M4 supply bars by vias, so every macro is on the
-grid without a ring. The M6 straps are the partition's pins, which the top's
-M7 straps join. IR drop is not judged before routing.
+Rails run on M1 and M2 along the rows. Straps run on M5 (0.12 um wide) every
+2.7 um and on M6 (0.288 um wide) every 5.4 um, each a VDD and VSS pair. The M5
+straps pass over the macros and join their M4 supply bars by vias, so every
+macro is on the grid without a ring. The M6 straps are the partition's pins,
+which the top's M7 straps join. IR drop is not judged before routing.
+
+The bank's share of the drop is 0.4% (2.8 mV) at the workload's power, and we
+size the grid for 0.3% (2.1 mV). The macros draw most of the power (about
+10.2 mW at the specification's enable rates), but they are fed from M5 over
+their whole width and drop little. The drop is set by the cells, whose rails
+reach M5 only through a single-cut stack of V2, V3 and V4 at each strap. At
+the kit's resistances these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Resistance
+   * - Stack from an M2 rail to M5 (17.2 + 17.2 + 11.8 ohm)
+     - 46 ohm
+   * - M1 and M2 rails in parallel, 0.018 um wide
+     - 28 ohm/um
+
+The root of the clock tree is placed at the mouth of a channel, where seven
+buffers drew 37 uW (53 uA) within 2.6 um of one rail. The rows in a channel
+start at the 2 um halo, and no stack lies within it. With M5 straps every
+5.4 um, such a cluster could be up to 4 um from its only stack, which gives
+53 uA x (46 + 56) ohm, about 5 mV. With straps every 2.7 um the cluster is at
+most 2.7 um from a stack and shares its current between two, so that about
+27 uA x (46 + 28) ohm, or 2.0 mV, is the worst case. The M5 straps then take
+about 13% of the M5 tracks, against 7% before.
 
 Routing layers
 --------------
@@ -475,6 +501,53 @@ Routing layers
 Signals route on M2 to M7 and clocks on M4 to M7. Above the partitions only
 M7 is free for signals, and the top sends none there. M8 and M9 hold no
 signal.
+
+Clock trunk
+-----------
+
+``clk`` reaches the partitions over a trunk of BUFx16f on the band. A stage
+stands at each partition pin and halfway between two pins, so a stage is half
+the partition pitch (117.07 um) long. The trunk nets take M6 and M7 at twice
+the width and spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Branch
+     - Stages (x in um)
+     - Feeds
+   * - spine
+     - 186 (root), 252, 369, 486, 603, 720
+     - the band tap at the split
+   * - east
+     - 837, 954, 1,071, 1,175
+     - banks 2 and 3, band taps, output and credit registers
+   * - return
+     - 603, 486, 369, 252
+     - banks 1 and 0, band taps west of the split, the head's tree
+
+The spine splits halfway between banks 1 and 2. The east branch and the
+return branch then have four stages of nearly the same length each, so the
+east port registers and the head, which holds the west port registers, see
+the same buffers and wire from the split on. Wire delay on ASAP7 does not
+scale with the corner and buffer delay does, so two branches of equal
+make-up stay together at every corner where a branch of wire and one of cells
+would not. The port skew limit is 5% of the period (42 ps) from the mean of
+all registers.
+
+The head's tree is built by the stock tree builder on the return branch. A
+register or gate on the band east of bank 0's west edge plus 56 um hangs on a
+tap buffer at the nearest stage, on the return branch west of the split. The
+link ends west of that line stay on the head's tree, since most of their
+paths run into the sequencer. Each SRAM clock pin has a BUFx12 of its own
+beside it, to keep its edge within the clock slew limit of 60 ps at TT.
+
+The partitions' insertion delay is read from their routed timing views (the
+mean of the earliest and latest register, 331 ps at SS). Each partition pin
+and each tap is then delayed by BUFx16f until its registers meet the head's
+mean arrival at SS, and a register that a tap clocks directly gets buffers of
+its own. The resulting latency is about 1.1 ns at SS (see the run records).
 
 Scan
 ----

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something, newest last. Slacks are in ps at the SS
-corner with ideal clocks unless a record says otherwise. The placed figures
-come from the flow's own timing after global placement and repair, not from
-sign-off.
+corner with ideal clocks unless a record says otherwise. From the clock tree
+on, clocks are propagated, hold is the worse of SS and FF, and overflow is in
+tracks over the adjusted capacity. The placed figures come from the flow's
+own timing after global placement and repair, not from sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +111,36 @@ sign-off.
      - 0
      - 0
      - 14,195 (56%)
+   * - `bank-route-3`_
+     - uncommitted
+     - mfib_bank
+     - final, sign-off
+     - +4
+     - 0
+     - +10
+     - 0
+     - 0
+     - 14,118 (56%)
+   * - `top-cts-1`_
+     - uncommitted
+     - mfib
+     - clock tree
+     - -159
+     - -26,299
+     - +1
+     - not run
+     - not run
+     - 130,112 (77%)
+   * - `top-route-1`_
+     - uncommitted
+     - mfib
+     - global route, stopped
+     - -432
+     - -164,577
+     - -44
+     - 11,028
+     - not run
+     - 130,112 (77%)
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -122,4 +153,7 @@ partition's figures are sign-off's.
 .. _top-place-3: top-place-3.rst
 .. _top-synth-2: top-synth-2.rst
 .. _bank-route-1: bank-route-1.rst
+.. _top-cts-1: top-cts-1.rst
+.. _top-route-1: top-route-1.rst
 .. _bank-route-2: bank-route-2.rst
+.. _bank-route-3: bank-route-3.rst

@@ -77,3 +77,25 @@ set scan_chains {
 }
 set scan_band 5.4                       ;# height of one serpentine band
 set sync_first_stages {*stage1*}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 25                   ;# ps
+set macro_gate_master ICGx4_ASAP7_75t_R
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_layers M6-M7
+set trunk_start 186.0                   ;# east of the south filter row, at the clock pin's height
+set link_end_reach 56.0                 ;# east of bank 0's west edge, the link ends stay on the head's tree
+set port_skew_limit 42                  ;# ps, port registers from the mean of all registers
+set hold_margin 10                      ;# ps, at SS and FF
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_wire_buffer BUFx4_ASAP7_75t_R
+set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
+set port_buffer BUFx4_ASAP7_75t_R
+
+# ROUTING
+set layer_adjustment 0.25
+set congestion_iterations 100
+set route_iterations 64
