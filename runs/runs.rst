@@ -92,7 +92,7 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - see record
    * - `bank-route-1`_
-     - uncommitted
+     - e43801a
      - mfib_bank
      - final, sign-off
      - +53
@@ -102,7 +102,7 @@ own timing after global placement and repair, not from sign-off.
      - 0
      - 14,135 (56%)
    * - `bank-route-2`_
-     - uncommitted
+     - c252064
      - mfib_bank
      - final, sign-off
      - +19
@@ -112,7 +112,7 @@ own timing after global placement and repair, not from sign-off.
      - 0
      - 14,195 (56%)
    * - `bank-route-3`_
-     - uncommitted
+     - 89fcbfe
      - mfib_bank
      - final, sign-off
      - +4
@@ -122,7 +122,7 @@ own timing after global placement and repair, not from sign-off.
      - 0
      - 14,118 (56%)
    * - `top-cts-1`_
-     - uncommitted
+     - de6c60e
      - mfib
      - clock tree
      - -159
@@ -132,7 +132,7 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - 130,112 (77%)
    * - `top-route-1`_
-     - uncommitted
+     - de6c60e
      - mfib
      - global route, stopped
      - -432
