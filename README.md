@@ -62,15 +62,19 @@ Closed at this commit:
   notes, design review table (findings R1 to R15), floorplan, constraint and
   verification notes.
 - Full RTL of both levels with all 61 macros, the reference model, the
-  self-checking testbench (twelve runs, all passing in about 20 s) and the
+  self-checking testbench (twelve runs, all passing in about 25 s) and the
   cycle-level throughput model. The bank queue depth is 24.
 - Constraints by mode (`func`, `shift`) for both levels; synthesis,
   floorplan, power grid, scan swap, placement and scan stitch of both
   levels; clock tree, routing, fill, GDS and per-corner views of the
   partition.
-- Equivalence of the partition's stitched netlist with its RTL, and the
-  floorplan and scan check of the placed partition, each seen to fail on a
-  bad input.
+- The partition's full sign-off (SIGNOFF PASS), with its figures recorded
+  in `runs/signoff.csv`.
+- Equivalence of the partition's stitched netlist with its RTL, the
+  floorplan and scan check of the placed partition, and the project's own
+  checks (SLVT share, gated flops, utilization, channels, scan shift through
+  every chain, no unknown control output after reset), each seen to fail on
+  a bad input (`doc/checks.rst`).
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
@@ -103,8 +107,6 @@ Open (each with its figure in `signoff/pending` or in the table above):
 
 ## Building and testing
 
-## Building and testing
-
 The project needs the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge, GNU
@@ -114,6 +116,8 @@ make and Python 3.
     make mfib_bank         # the partition through routing, GDS and views
     make scan_stitch-mfib  # the top through scan stitch
     make equiv-mfib_bank   # partition RTL against its stitched netlist
+    make own-checks        # the project's own target checks
+    make signoff           # both levels from a clean checkout, sign-off, own checks
 
 `build/` holds every result and is rebuilt from committed files.
 
