@@ -20,8 +20,8 @@ and scan-stitched but not routed, so the design as a whole is not signed off.
 ## Targets and results
 
 Figures come from the runs named, whose records and commits are in `runs/`
-(`runs/runs.rst` is the table); the bench and mutation figures are from
-commit de6c60e. Layout figures of the top rest on the partition's views and
+(`runs/runs.rst` is the table); the bench and mutation figures are those of
+the landing checks (`make test`) at commit 570948a. Layout figures of the top rest on the partition's views and
 on typical-only SRAM models, so they are estimates until the top is routed.
 
 | Target | Limit | Measured | Run |
@@ -43,8 +43,8 @@ on typical-only SRAM models, so they are estimates until the top is routed.
 | Static IR drop, top share | 2.0% | not run | open |
 | Idle and quarter-load power against full load | at most 15% and 40% | not measured | open |
 | No SRAM enabled at idle, bank macros only with an access | RTL assertions | hold in every bench run | bench |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank-route-3` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `--only bench,mutants` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make test`, `bank-route-3` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make test` |
 | Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank-route-3` |
 | Sign-off | SIGNOFF PASS at every level | partition PASS, top not run in full | `bank-route-3`, open |
 
