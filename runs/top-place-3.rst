@@ -47,3 +47,16 @@ bits of ``u_config.held_wdata`` without a register, so they run about
 BIST compares every filter's read data in one clock (-14 ps). The scan
 stitch passes its constrained check. Clock tree, routing and hold were not
 run.
+
+The early sign-off on the stitched placement, with the scan ports' budgets
+as committed in e08164c and after:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 15 s
+   PASS  constrained  19 of 19 items passed, 166 s
+   PASS  exceptions   3 of 3 items passed, 166 s
+   PASS  sdc          21 of 21 items passed, 167 s
+   figures: timed_endpoints=45404 exceptions=18 excepted_endpoints=1348 max_delays_ns=0.84
+   SIGNOFF PARTIAL mfib (not signed off): 5 passed
