@@ -613,8 +613,9 @@ aim at 95%.
 
 .. note::
 
-   Pending. Flop counts and the gated share of each level are set from the
-   run record of the first synthesis.
+   The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
+   top 10,279 flops, 98.6% gated, by the project's own gating check on the
+   routed partition and the stitched top (see Checks).
 
 Clock tree
 ~~~~~~~~~~
@@ -722,8 +723,10 @@ Design for test
 
 .. note::
 
-   Pending. Chain lengths at each level are set from the run record of the
-   first scan insertion.
+   The partition's two chains hold 1,776 and 1,777 flops. At the top, the
+   three head chains of ``clk`` hold 3,356 or 3,357 flops and the ``pclk``
+   chain 210 (run record top-place-3); the eight partition chains pass
+   through the banks.
 
 Floorplan
 ---------
@@ -778,8 +781,8 @@ at 54%, between the macro row's minimum and the size above.
 
 .. note::
 
-   Pending. The partition size, the head width and the strip's final outline
-   are set from the run record of the first synthesis of both levels.
+   The partition is 229.99 x 113.13 um and the strip 1,186.43 x 144.18 um
+   with a head 250 um wide; the derivations are in the floorplan notes.
 
 Power grid and IR drop
 ----------------------
@@ -857,9 +860,9 @@ That is 21.4 mW of macros in the head and about 10.2 mW in each bank.
 
 .. note::
 
-   Pending. The enable rates used in the IR runs, and the drops found at both
-   levels, are set from the run records of the workload simulation and of the
-   IR runs.
+   The partition's static drop at the workload's power is 0.14% on VDD and
+   0.12% on VSS against its 0.4% share (run record bank-route-3). The top's
+   drop has not been run, because the top is not routed.
 
 Targets
 -------
@@ -894,6 +897,7 @@ load is the ``workload`` run with table writes at the APB's peak rate.
 
 .. note::
 
-   Pending. Cell counts of both levels are set from the run record of the
-   first synthesis. The plan estimates about 19,000 cells per partition and
-   20,000 at the top.
+   The partition synthesizes to 9,902 cells at queue depth 24 and the top to
+   55,452 (run records bank-place-1 and top-synth-2), against the plan's
+   estimates of about 19,000 and 20,000. The sequencer is about 38,000 of the
+   top's cells.
