@@ -262,15 +262,30 @@ um of width.
    * - Sixteen ``fakeram_256x64`` and nine ``fakeregfile_64x64`` with halos
      - 16,762
 
-That gives (18,573 + 16,762) / 142.02 + 1.08 = 250 um. The floorplan run
-reads 18,590 um² of rows in the head. Placement repairs then add about a
-third to the head's cells, which brings the head to about 69% after global
-placement.
+That gives (18,573 + 16,762) / 142.02 + 1.08 = 250 um, which is enough
+for the cells but not for their wires. The first global route at that width
+(``top-route-1``) overflowed by 11,028 tracks, all but 152 of them in the
+head and 96% of them horizontal. A vertical cut through both filter rows
+crosses 84 um of macros, above which only M6 runs east-west, and 58 um of
+channel with M2, M4 and M6. It offers about 3,400 adjusted tracks, against
+about 6,200 for a cut with no macros. At 250 um the sequencer, which holds
+6,671 of the head's 10,279 flops, had no room east of the filter rows and
+was spread over the channel from x = 40 um on, so its own nets and those to
+the key files crossed the filter columns.
+
+We size the head so that the sequencer fits east of the filter rows. It
+takes about 60% of the head's 11,100 um² of cells after the tree, 6,600 um²,
+or 13,200 um² of rows at 60% density with the padding of one site (about
+11%) that placement puts beside every cell. At 250 um about 6,000 um² of
+rows stand east of the filter rows and around the key files, so the head
+grows by (13,200 - 6,000) / 142.02 = 51 um, and we take 300 um. The head
+then has 25,691 um² of rows and stands at about 48% after the tree with the
+padding.
 
 The partitions' pitch is a whole number of M5 tracks and sites (0.432 um), so
-that their M5 pins stay on the top's tracks. Bank 0 starts at 254.016 um and
+that their M5 pins stay on the top's tracks. Bank 0 starts at 304.128 um and
 the pitch is 234.144 um, so the channels are 4.158 um wide. Bank 3 ends at
-1,186.434 um, the strip's length, which makes the strip 8.23 times as long as
+1,236.546 um, the strip's length, which makes the strip 8.58 times as long as
 it is tall.
 
 Head
@@ -285,7 +300,7 @@ Head
   east side, from 2 um above the band's top edge, one pair for each bank with
   banks 0 and 1 in the lower tier. Their channels are 8.1 um wide and line up
   from tier to tier. The tag file stands above them at the east end.
-* The sequencer fills the rest of the head's east half. The corner below the
+* The sequencer fills the head east of the filter rows, around the key files. The corner below the
   key files, where the band starts, holds the link ends.
 
 Band and relays
@@ -351,7 +366,9 @@ that the repair had buffered for timing (BUFx6f every 45 um) and 1.4 to
 1.7 ps/um where it had only mended slew. We take 0.7 ps/um, since the
 repair speeds up whichever segment fails. The capture select of the 64 slots
 took L = 470 ps from the edge of the head to the capture register, and the
-launch masking about 50 ps. The head's registers stand at about x = 225 um.
+launch masking about 50 ps. The head's registers stand about 29 um west of bank 0's west edge, and the
+positions below are given for the 250 um head. The wider head moves every
+figure in the x columns east by 50.112 um.
 The pins are at their centroids, 110 um (probe) and 125 um (response) from
 the partition's west edge, and 160 um for the outbound relays, whose 48
 configuration wires end near the partition's east edge.

@@ -781,8 +781,10 @@ at 54%, between the macro row's minimum and the size above.
 
 .. note::
 
-   The partition is 229.99 x 113.13 um and the strip 1,186.43 x 144.18 um
-   with a head 250 um wide; the derivations are in the floorplan notes.
+   The partition is 229.99 x 113.13 um and the strip 1,236.55 x 144.18 um
+   with a head 300 um wide, widened from 250 um because the first global
+   route of the head overflowed (run record top-route-2); the derivations are
+   in the floorplan notes.
 
 Power grid and IR drop
 ----------------------

@@ -141,6 +141,16 @@ own timing after global placement and repair, not from sign-off.
      - 11,028
      - not run
      - 130,112 (77%)
+   * - `top-route-2`_
+     - not committed
+     - mfib
+     - global route
+     - -231
+     - -53,925
+     - -36
+     - 2,944
+     - not run
+     - 130,327 (74%)
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -157,3 +167,4 @@ partition's figures are sign-off's.
 .. _top-route-1: top-route-1.rst
 .. _bank-route-2: bank-route-2.rst
 .. _bank-route-3: bank-route-3.rst
+.. _top-route-2: top-route-2.rst

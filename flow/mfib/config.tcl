@@ -8,7 +8,7 @@ set hardened_libraries [list $bank_views/mfib_bank_slow.lib]
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_margin 1.08                    ;# four rows
-set head_width 250.0                    ;# cells at about 55% of the head's free area
+set head_width 300.0                    ;# room for the sequencer east of the filter rows
 set band_height 30.0                    ;# bank links at the west end, 789 wires
 set bank_master mfib_bank
 set bank_gap 4.0                        ;# least channel between partitions
@@ -65,6 +65,7 @@ set bump_point_step 2.0                 ;# feed points along a strap under a pad
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+set place_padding 1                     ;# sites right of every cell, for pin access on M2
 set setup_margin 10                     ;# ps, kept for the clock tree and routing
 
 # SCAN

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -global -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The floorplan's regions and soft blockages hold each relay group on its stretch of the band and

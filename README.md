@@ -31,7 +31,7 @@ on typical-only SRAM models, so they are estimates until the top is routed.
 | Latency of a two-probe lookup | at most 32 clocks | 26 | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 | bench `latency` |
 | Setup at SS, partition, sign-off parasitics | 0.840 ns | +3.6 ps (hold +9.5 ps at FF) | `bank-route-3` |
-| Setup at SS, top, after placement | within 5% of 0.840 ns | -38.0 ps (TNS -1.5 ns) | `top-place-3` |
+| Setup at SS, top, after placement | within 5% of 0.840 ns | -10.5 ps with the 300 um head (-38.0 ps with 250 um) | `top-route-2`, `top-place-3` |
 | Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank-place-1` |
 | Cells, top (estimate 20,000) | size bar 60,000 | 55,452 | `top-synth-2` |
 | SLVT share | at most 35% per level | partition 3.4% (routed), top 18.1% (stitched) | own check `check-slvt` |
@@ -81,10 +81,12 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The top is not routed. Its clock trunk with matched branches (R11) is
   built, but setup after the tree is -158 ps at SS, because the 1.1 ns
   insertion delay costs about 55 ps of derate on every long path, and the
-  first global route overflows by about 11,000 tracks, nearly all
-  horizontal in the head (`top-cts-1`, `top-route-1`). A wider or less dense
-  head and shorter trunk stages are the next steps, then detailed routing,
-  GDS, views and the top's full sign-off in both modes.
+  first global route overflowed by about 11,000 tracks, nearly all
+  horizontal in the head (`top-cts-1`, `top-route-1`). A head widened from
+  250 to 300 um cut that to 2,944 tracks, with setup on the routes at -231 ps
+  (`top-route-2`). Shorter trunk stages, the remaining overflow at the
+  filter rows' east end and under the key files, then detailed routing, GDS,
+  views and the top's full sign-off in both modes are the next work.
 - The partition passes sign-off with only +3.6 ps of setup slack at SS; the
   denser M5 straps that brought its IR drop from 0.64% to 0.14% cost about
   24 ps, and an M5 pitch between the two has not been tried.
