@@ -1,0 +1,19 @@
+# Commands of the layout tool (laypnr) that OpenROAD does not have, behind procedures of the
+# project's own, so that the flow's scripts keep to OpenROAD's commands. flow/common.tcl sources
+# this file.
+
+# Moves the routing tracks onto the rows' and sites' grid after make_tracks.tcl.
+proc align_routing_tracks {} {
+    align_tracks
+}
+
+# Builds the clock trees with a bound on skew, in ps; other options are clock_tree_synthesis's.
+proc build_clock_tree {skew args} {
+    clock_tree_synthesis {*}$args -max_skew $skew
+}
+
+# Keeps nets on a range of routing layers, such as M6-M7, in global and detailed routing and in
+# the repairs, which hand the range on to the buffers that they insert.
+proc keep_nets_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
