@@ -7,6 +7,8 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 STAMPS := $(BUILD)/stamps
 LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch
 ROUTED_STAGES := cts grt route final
+# The partition's views as the top reads them.
+BANK_VIEWS := $(BUILD)/mfib/bank_views
 
 .PHONY: all FORCE $(LEVELS) $(foreach level,$(LEVELS),synth-$(level) $(addsuffix -$(level),$(LAYOUT_STAGES)) \
 	cts-$(level) grt-$(level) route-$(level) times-$(level) check-$(level) early-$(level)) check-floorplan-test versions
@@ -49,23 +51,23 @@ $(BUILD)/$(1)/1_synth.v: $(call stamps,$(RTL) constraints/$(1).func.sdc tools/sy
 	$$(call run_stage,$(1),1_synth,$(SYNTH_RUN) $(1) $$@ $(RTL))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(call stamps,$(BUILD)/$(1)/1_synth.v flow/$(1)/floorplan.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),2_floorplan,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/$(1)/floorplan.tcl)
 
 $(BUILD)/$(1)/3_pdn.odb: $(call stamps,$(BUILD)/$(1)/2_floorplan.odb $(call stage_script,$(1),pdn) \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),3_pdn,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),pdn))
 
 $(BUILD)/$(1)/4_scan_swap.odb: $(call stamps,$(BUILD)/$(1)/3_pdn.odb flow/scan_swap.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),4_scan_swap,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/scan_swap.tcl)
 
 $(BUILD)/$(1)/5_place.odb: $(call stamps,$(BUILD)/$(1)/4_scan_swap.odb $(call stage_script,$(1),place) \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),5_place,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),place))
 
 $(BUILD)/$(1)/6_scan_stitch.odb: $(call stamps,$(BUILD)/$(1)/5_place.odb flow/scan_stitch.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),6_scan_stitch,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/scan_stitch.tcl)
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
@@ -98,15 +100,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # $(1) level
 define routing_rules
 $(BUILD)/$(1)/7_cts.odb: $(call stamps,$(BUILD)/$(1)/6_scan_stitch.odb $(call stage_script,$(1),cts) flow/corners.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),7_cts,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),cts))
 
 $(BUILD)/$(1)/8_grt.odb: $(call stamps,$(BUILD)/$(1)/7_cts.odb $(call stage_script,$(1),global_route) flow/corners.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),8_grt,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),global_route))
 
 $(BUILD)/$(1)/9_route.odb: $(call stamps,$(BUILD)/$(1)/8_grt.odb flow/route.tcl flow/corners.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),9_route,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/route.tcl)
 
 cts-$(1): $(BUILD)/$(1)/7_cts.odb
@@ -118,54 +120,65 @@ endef
 # $(1) level
 define routed_rules
 $(BUILD)/$(1)/final.odb: $(call stamps,$(BUILD)/$(1)/9_route.odb flow/final.tcl flow/corners.tcl \
-		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk) $(TOOLS_STAMP)
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),10_final,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/final.tcl)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 
 # The technology file names the LEFs relative to the DEF's folder, as KLayout reads them from there.
-$(BUILD)/$(1)/final.gds: $(call stamps,$(BUILD)/$(1)/final.def)
+$(BUILD)/$(1)/final.gds: $(call stamps,$(BUILD)/$(1)/final.def $(GDS_INPUTS_$(1)))
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(BUILD)/$(1)/final.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/$(1)
+		--output $(BUILD)/$(1)/final.lyt --lef-files $(GDS_LEFS) $(GDS_LEFS_$(1)) --reference-dir $(BUILD)/$(1)
 	@echo "$(1): 10_final_gds"
 	@env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
-		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final.lyt \
+		-rd in_files="$(GDS_CELLS) $(GDS_CELLS_$(1))" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final.lyt \
 		-rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/10_final_gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/10_final_gds.log; rm -f $$@; exit 1; }
 
-# Hand-off views, each corner in a session of its own.
-$(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(call stamps,$(BUILD)/$(1)/final.odb \
-		flow/abstract.tcl flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk)
-	$$(call run_stage,$(1),11_views_slow,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,SS))
-	$$(call run_stage,$(1),11_views_typical,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,TT))
-	$$(call run_stage,$(1),11_views_fast,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,FF))
-
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
-views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
-$(1): final-$(1) views-$(1)
+$(1): final-$(1)
 
 picture-$(1): $(BUILD)/$(1)/final.odb
 	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final $(PICTURE_RUN) flow/picture.tcl \
 		> $(BUILD)/$(1)/logs/picture.log 2>&1
 endef
 
+# Hand-off views of a partition, each corner in a session of its own.
+# $(1) level
+define view_rules
+$(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(call stamps,$(BUILD)/$(1)/final.odb \
+		flow/abstract.tcl flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl)
+	$$(call run_stage,$(1),11_views_slow,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,SS))
+	$$(call run_stage,$(1),11_views_typical,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,TT))
+	$$(call run_stage,$(1),11_views_fast,$$(call level_view,$(1),final,$(BUILD)/$(1)/views,FF))
+
+views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
+$(1): views-$(1)
+endef
+
 # $(1) level, $(2) stage, $(3) folder, $(4) corner
 level_view = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_STAGE=$(2) VIEWS_DIR=$(3) VIEW_CORNER=$(4) \
 	$(ROUTER_RUN) flow/abstract.tcl
 
-ROUTED_LEVELS := mfib_bank
+ROUTED_LEVELS := mfib_bank mfib
+PARTITIONS := mfib_bank
 KLAYOUT ?= klayout
 PYTHON ?= python3
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach kind,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(foreach kind,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(kind)_220121a.gds)
+# The top merges the partition's own layout under the abstract that it was placed with.
+GDS_LEFS_mfib = $(BANK_VIEWS)/mfib_bank.lef
+GDS_CELLS_mfib = $(BUILD)/mfib_bank/final.gds
+GDS_INPUTS_mfib = $(BANK_VIEWS)/mfib_bank.lef $(BUILD)/mfib_bank/final.gds
 # The kit's SRAM and register file stand-ins have no layout.
 GDS_ALLOW_EMPTY := fake.*
 
 $(foreach level,$(LEVELS),$(eval $(call routing_rules,$(level))))
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 # The checker must fail on a partition that breaks its targets.
 check-floorplan-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
@@ -185,14 +198,13 @@ versions:
 # TOP LEVEL
 # The top takes the partition's abstract and slow timing view, written from its stitched
 # placement unless BANK_VIEW_STAGE=final names the routed database.
-BANK_VIEWS := $(BUILD)/mfib/bank_views
 BANK_VIEW_STAGE ?= 6_scan_stitch
 
 BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/mfib_bank,.lef _slow.lib _typical.lib _fast.lib)
 bank_view = $(call level_view,mfib_bank,$(BANK_VIEW_STAGE),$(BANK_VIEWS),$(1))
 
 $(BANK_VIEW_FILES) &: $(call stamps,$(BUILD)/mfib_bank/$(BANK_VIEW_STAGE).odb \
-		flow/abstract.tcl flow/common.tcl flow/mfib_bank/config.tcl constraints/mfib_bank.func.sdc tools/tools.mk)
+		flow/abstract.tcl flow/common.tcl flow/mfib_bank/config.tcl constraints/mfib_bank.func.sdc tools/tools.mk tools/layout.tcl)
 	$(call run_stage,mfib,0_bank_views_slow,$(call bank_view,SS))
 	$(call run_stage,mfib,0_bank_views_typical,$(call bank_view,TT))
 	$(call run_stage,mfib,0_bank_views_fast,$(call bank_view,FF))
@@ -210,8 +222,8 @@ $(BUILD)/mfib/7_cts.odb: $(call stamps,$(BANK_VIEW_FILES))
 # estimated routing congestion over it.
 PICTURE_RUN = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash
 
-.PHONY: picture-mfib
-picture-mfib: $(BUILD)/mfib/5_place.odb
+.PHONY: picture-place-mfib
+picture-place-mfib: $(BUILD)/mfib/5_place.odb
 	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PICTURE_STAGE=5_place $(PICTURE_RUN) flow/picture.tcl \
 		> $(BUILD)/mfib/logs/picture.log 2>&1
 	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PICTURE_STAGE=5_place HEATMAP="Estimated Congestion (RUDY)" \
@@ -352,7 +364,7 @@ signoff:
 	@status=0; \
 	$(MAKE) mfib_bank || status=1; \
 	signoff run signoff/mfib_bank.toml -j $(THREADS) --out $(BUILD)/signoff/mfib_bank || status=1; \
-	$(MAKE) mfib || status=1; \
+	$(MAKE) mfib BANK_VIEW_STAGE=final || status=1; \
 	signoff run signoff/mfib.toml -j $(THREADS) -D bank_views=$(BUILD)/mfib_bank/views --out $(BUILD)/signoff/mfib || status=1; \
 	$(MAKE) -k own-checks own-checks-test || status=1; \
 	exit $$status

@@ -3,6 +3,7 @@ set build_dir $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+source tools/layout.tcl
 
 # A level that holds hardened blocks names their views in its settings.
 set hardened_lefs {}

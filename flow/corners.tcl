@@ -151,7 +151,7 @@ proc check_built_constrained {stage} {
     set open {}
     foreach line [split [read $file] \n] {
         set name [string trim $line]
-        if {$name eq "" || [string match Warning* $name]} continue
+        if {$name eq "" || [string match Warning* $name] || [string match {\[INFO *} $name]} continue
         set bterm [$block findBTerm $name]
         if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] == 0} continue
         lappend open $name

@@ -81,7 +81,7 @@ foreach pair $macro_clocks {
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 foreach pair $macro_clocks {
     lassign $pair iterm net
     $iterm connect $net

@@ -18,5 +18,5 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
 # RESULTS
-check_constrained final
+check_built_constrained final
 report_corners final

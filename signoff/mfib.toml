@@ -1,4 +1,4 @@
-include = "signoff/mfib.limits.toml"
+include = ["signoff/mfib.limits.toml", "signoff/mfib.bumps.toml"]
 design = "design.json"
 
 # The partition's views: from its placement for the early runs, from its routed database for sign-off.
@@ -36,6 +36,12 @@ sdc = ["constraints/mfib.func.sdc"]
 name = "shift"
 sdc = ["constraints/mfib.shift.sdc"]
 
+# The registers are words, so the byte address's two low bits select nothing (Interface, APB).
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB byte address bits 1:0, which the specification ignores because every register is a 32-bit word"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -63,3 +69,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The bump file is written by the grid stage and committed for the power check.
+[[rebuilt]]
+committed = "signoff/mfib.bumps.toml"
+built = "build/mfib/mfib.bumps.toml"

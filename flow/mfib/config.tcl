@@ -100,3 +100,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 set layer_adjustment 0.25
 set congestion_iterations 100
 set route_iterations 64
+
+# FINAL
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}      ;# every flavour, for its own implant

@@ -125,7 +125,7 @@ foreach pair $macro_clocks {
 
 # HEAD TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 foreach pair $macro_clocks {
     lassign $pair iterm net
     $iterm connect $net
@@ -269,7 +269,7 @@ foreach inst [$block getInsts] {
 foreach name $trunk_cells {
     set_dont_touch [get_cells $name]
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [lmap net [concat [dict values $tap_nets] $tap_gates] {$net getName}]
 
 # The stages go on M6 and M7 at twice the width and spacing, which halves their resistance.
@@ -277,7 +277,7 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
+keep_nets_on_layers $trunk_layers [lmap net $trunk_nets {$net getName}]
 
 # Each partition pin takes the stage at its own x, on the return branch for banks 0 and 1 and on
 # the east branch for banks 2 and 3.

@@ -48,7 +48,7 @@ set sites [expr {int(ceil(($die_width - 2 * $core_margin) / $site_width - 1e-6))
 
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 set die [$block getDieArea]
 set core [$block getCoreArea]

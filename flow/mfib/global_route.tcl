@@ -6,7 +6,7 @@ load_built_stage 7_cts
 # The trunk's layers are set again, since the database does not hold them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set trunk_nets [get_nets -quiet clock_trunk_*_net]
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {get_full_name $net}]
+keep_nets_on_layers $trunk_layers [lmap net $trunk_nets {get_full_name $net}]
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/8_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

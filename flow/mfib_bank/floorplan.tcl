@@ -17,7 +17,7 @@ set rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
 set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
