@@ -17,3 +17,12 @@ proc build_clock_tree {skew args} {
 proc keep_nets_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# The router's repairs by default also buffer long wires, resets, block inputs and wires over
+# hardened blocks against crosstalk from their neighbours. Sign-off sets no limit on crosstalk, and
+# on the top's long links those cures tripled the delay of a wire (a buffer every 20 to 40 um in
+# place of about 140), so they are turned off. The setting is kept in the database; each stage sets
+# it again after reading one.
+proc skip_noise_repair {} {
+    set_signoff_parts -noise_cures 0
+}
