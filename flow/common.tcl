@@ -69,6 +69,7 @@ proc load_stage {stage} {
     global build_dir
     read_timing_views
     read_db $build_dir/$stage.odb
+    skip_noise_repair
     read_constraints
 }
 

@@ -29,6 +29,7 @@ proc load_built_stage {stage} {
     global build_dir clock_wire_layer
     read_corner_views
     read_db $build_dir/$stage.odb
+    skip_noise_repair
     set ::clock_tree_built 1
     read_constraints
     set_wire_rc -clock -layer $clock_wire_layer

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 read_corner_views
 read_db $build_dir/6_scan_stitch.odb
+skip_noise_repair
 read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers

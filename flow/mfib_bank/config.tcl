@@ -42,6 +42,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 20                   ;# ps
 set macro_gate_master ICGx4_ASAP7_75t_R
+set macro_feed_levels 2                 ;# tree levels above a macro gate's leaf that feed it
 set hold_margin 10                      ;# ps, at SS and FF
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_wire_buffer BUFx4_ASAP7_75t_R
