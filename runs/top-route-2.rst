@@ -103,11 +103,11 @@ routed figures come before the stage's repair.
 
 The build left in ``build/mfib`` is the 300 um run with density 0.60.
 
-.. code-block:: text
-
-   before  [INFO GRT-9011] Tightest area (177.8, 134.5) (180.1, 136.8) um: 130% of what detailed routing can fill; 4.5% of the die is above 100%.
-   after   [INFO GRT-9010] 2779 gcell edges exceed the adjusted capacity by 2944 tracks; all have free tracks.
-   after   [INFO GRT-9011] Tightest area (176.7, 91.2) (179.0, 93.5) um: 110% of what detailed routing can fill; 0.9% of the die is above 100%.
+The router's congestion summary read, before the change, 130% of what
+detailed routing can fill in the tightest gcell, at (177.8, 134.5) um, with
+4.5% of the die above 100%; after it, 2,779 gcell edges over the adjusted
+capacity by 2,944 tracks, all with free tracks, and 110% in the tightest
+gcell, at (176.7, 91.2) um, with 0.9% of the die above 100%.
 
 The remaining overflow is at the filter rows' east end (x = 160 to 200 um,
 1,543 tracks), which is the last cut through the filters, and under the key

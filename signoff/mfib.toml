@@ -42,6 +42,55 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB byte address bits 1:0, which the specification ignores because every register is a 32-bit word"
 
+# CROSSINGS
+# The APB bridge and the core meet in a four-phase handshake (Specification, Control): the request and the
+# acknowledge cross through two-stage synchronizers, and everything that they carry is held stable
+# until the far side has seen them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_req", "u_config.core_ack", "u_config.core_busy"]
+reason = "handshake request into the core and its acknowledge and busy flag into the APB side, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_in_reset"]
+reason = "the core's reset state, shown in the APB status register, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous APB reset, asserted at once and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_write", "u_apb.hold_wdata", "u_apb.core_reg", "u_apb.g_data[*].word"]
+to = ["u_config.held_write", "u_config.held_wdata", "u_config.held_reg", "u_config.held_data"]
+reason = "request fields held by the APB side while its request is high; the core loads them through a clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.core_error", "u_config.core_rdata", "u_config.g_result[*].word", "u_config.core_update"]
+to = ["u_apb.pslverr", "u_apb.prdata", "u_apb.g_data[*].word", "u_apb.g_data[*].u_data_icg.u_cell.ENA"]
+reason = "response fields held by the core while its acknowledge is high; the APB side loads them on the synchronized acknowledge"
+
+# The partitions' scan inputs run from the west edge straight to their first scan flop, which takes
+# them only with scan_en high; the functional mode holds scan_en low.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan data, which the partitions' first scan flops take only in the shift mode, where it is timed against the tester's clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
