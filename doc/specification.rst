@@ -604,9 +604,12 @@ edges during reset.
 * Each sequencer slot, pipeline stage and queue entry has a gate of its
   own, enabled by its load condition.
 * The flops left ungated are the bank input registers with their wake bit,
-  the valid bits of relays, the reset and clock-crossing synchronizers, and
-  the east credit register. The bank input register is 108 flops in each
-  bank.
+  the valid bits of relays, the reset and clock-crossing synchronizers, the
+  west request port register and the east credit register. The bank input
+  register is 108 flops in each bank. The request port register loads in
+  every clock: a gate there would take ``req_valid`` straight from the pin
+  one tree level ahead of the flops, which the port budget does not allow
+  (run record top-route-3).
 
 The target is at least 92% of flops behind a clock gate at each level, and we
 aim at 95%.

@@ -339,7 +339,6 @@ module mfib (
   mfib_ingress u_ingress (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
     .hold(hold),
     .slot_release(slot_release),
     .req_valid(req_valid),

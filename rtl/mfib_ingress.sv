@@ -2,7 +2,6 @@
 module mfib_ingress (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
   input  logic hold,                  // memory BIST waiting or running
   input  logic slot_release,
 
@@ -26,7 +25,6 @@ module mfib_ingress (
 
   logic port_valid;
   logic ready_seen;
-  logic port_clk;
   logic [6:0] credits;
   logic [6:0] credits_next;
   logic ready_next;
@@ -45,15 +43,10 @@ module mfib_ingress (
     end
   end
 
-  mfib_icg u_port_icg (
-    .clk(clk),
-    .enable(req_valid),
-    .rst(rst),
-    .scan_en(scan_en),
-    .gclk(port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  // The request fields load in every clock. A clock gate here would need req_valid from the pin
+  // ahead of its own clock, which stands a tree level before the flops', and the port budget
+  // leaves no room for that; the fields are read only behind in_valid.
+  always_ff @(posedge clk) begin
     in_vrf <= req_vrf;
     in_group <= req_group;
     in_source <= req_source;
