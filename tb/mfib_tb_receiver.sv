@@ -13,12 +13,14 @@ module mfib_tb_receiver (
   localparam int FIRST_CREDIT_EDGE = 16;
 
   int high_edges;
+  int reset_edges;             // rising edges seen with rst_n low, up to 5
   int pending;                 // freed buffers whose credit is still to be sent
   int occupied;
 
   initial begin
     res_credit = 1'b0;
     high_edges = 0;
+    reset_edges = 0;
     pending = 0;
     occupied = 0;
     granted = 0;
@@ -27,15 +29,18 @@ module mfib_tb_receiver (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) high_edges = 0;
+    if (rst_n !== 1'b1) high_edges = 0;
     else if (high_edges < 1_000_000) high_edges = high_edges + 1;
+    if (rst_n === 1'b0 && reset_edges < 5) reset_edges = reset_edges + 1;
   end
 
   // Everything moves at the falling edge. A result seen here was launched at the last rising
   // edge and is taken at the next one, and a credit driven here is sampled at the next one,
   // so high_edges of 16 puts the first credit 16 periods after the first edge out of reset.
+  // Outputs are judged only once a reset has acted: res_valid is specified low from the fifth rising
+  // edge after rst_n falls, and the state before the first reset is arbitrary.
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b1 || reset_edges < 5) begin
       res_credit = 1'b0;
       pending = buffers;
       occupied = 0;
