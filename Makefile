@@ -140,7 +140,7 @@ final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1): final-$(1)
 
 picture-$(1): $(BUILD)/$(1)/final.odb
-	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final $(PICTURE_RUN) flow/picture.tcl \
+	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final $$(PICTURE_RUN) flow/picture.tcl \
 		> $(BUILD)/$(1)/logs/picture.log 2>&1
 endef
 

@@ -35,6 +35,17 @@ foreach corner {slow fast} {
 }
 report_parasitic_annotation
 
+# The port budgets count from the registers' mean clock arrival, which the constraints find only
+# once they know that the tree is built, so they are read again with the wires in place.
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+foreach corner {slow fast} {
+    read_spef -corner $corner $top_spef
+    foreach bank $banks {
+        read_spef -corner $corner -path $bank $bank_spef
+    }
+}
+
 # SLACK
 set failed 0
 set results {}

@@ -67,7 +67,7 @@ def trace(module, port):
             net = pins["SI"]
         elif kind and kind.startswith(("BUF", "HB")):
             net = pins["A"]
-        elif kind and kind.startswith("INV"):
+        elif kind and kind.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"]
         else:
