@@ -137,20 +137,27 @@ scan-stitched netlist and DEF, as they stood in ``build/`` at the time.
      - RTL
      - PASS, no unknown value
    * - Flat timing
-     - none
-     - FAIL, not run, since the top is not routed yet
-       (``build/mfib/final.v`` is missing)
+     - routed top and partitions (commit 582b79f)
+     - FAIL, setup -80.8 ps at SS (TNS -6.5 ns), hold -24.7 ps at FF
+       (TNS -0.60 ns)
 
 The scan shift also passed on the partition's ``6_scan_stitch.v``. Each of
-the six bad inputs failed its check. The flat timing script has not been run
-on any input.
+the six bad inputs failed its check. The flat timing script has no bad input
+of its own: it fails on the routed top itself. Its first version read the
+constraints before the tree counted as built, so the port budgets counted
+from an ideal clock and it read -1,309 ps at the result outputs; it now reads
+them again with the parasitics in place. The scan shift on the routed top
+(commit 582b79f) passed through all 12 chains (24,491 flops, 18,205 bits
+compared) once the chain trace took the ``CKINVDC`` inverters that repair
+put on a chain; the SLVT share (14.6%), gated flops (97.6%) and channels
+(4.16 um) of the routed top pass as well.
 
 Power ratios
 ------------
 
 The ratios of standard-cell power at idle and at quarter load to full load
-need the routed top, which does not exist yet, so they are not measured. The
-method is as follows:
+are not measured: the routed top exists (commit 582b79f), but the gate-level
+activity runs below were not made. The method is as follows:
 
 * The testbench's ``workload``, ``quarter`` and ``idle`` runs are simulated
   on the routed netlist of the top with the partitions' routed netlists

@@ -617,8 +617,8 @@ aim at 95%.
 .. note::
 
    The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
-   top 10,279 flops, 98.6% gated, by the project's own gating check on the
-   routed partition and the stitched top (see Checks).
+   top 10,279 flops, 97.6% gated, by the project's own gating check on the
+   routed netlists of both levels at commit 582b79f (see Checks).
 
 Clock tree
 ~~~~~~~~~~
@@ -865,9 +865,10 @@ That is 21.4 mW of macros in the head and about 10.2 mW in each bank.
 
 .. note::
 
-   The partition's static drop at the workload's power is 0.14% on VDD and
-   0.12% on VSS against its 0.4% share (run record bank-route-3). The top's
-   drop has not been run, because the top is not routed.
+   The partition's static drop at the workload's power is 0.14% on VDD
+   and 0.12% on VSS against its 0.4% share (run record bank-route-3). The
+   top's drop from the bumps is 1.48% (10.4 mV) against its 2.0% share, at
+   91.98 mW in all (run record top-route-3, sign-off run top_full1).
 
 Targets
 -------

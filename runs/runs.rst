@@ -151,6 +151,36 @@ own timing after global placement and repair, not from sign-off.
      - 2,944
      - not run
      - 130,327 (74%)
+   * - `top-route-3`_ (``top_full1``)
+     - 77a9dce
+     - mfib
+     - GDS, full sign-off
+     - -179
+     - -32,920
+     - -22
+     - 2,944
+     - 0
+     - 178,285 die
+   * - `top-route-3`_ (``top_t2``)
+     - 888d670
+     - mfib
+     - GDS, sign-off timing
+     - -44
+     - -2,393
+     - -27
+     - not kept
+     - 0
+     - 178,285 die
+   * - `top-route-3`_ (this commit)
+     - 582b79f
+     - mfib
+     - GDS, sign-off timing
+     - -53
+     - -1,245
+     - -10
+     - 217
+     - 0
+     - 178,285 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -168,3 +198,4 @@ partition's figures are sign-off's.
 .. _bank-route-2: bank-route-2.rst
 .. _bank-route-3: bank-route-3.rst
 .. _top-route-2: top-route-2.rst
+.. _top-route-3: top-route-3.rst

@@ -10,19 +10,26 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all).
 
-![Top level after global placement](runs/mfib_place.png)
+![Top level routed, with fill (run top-route-3)](runs/mfib_final.png)
 
-**Status: not signed off.** The partition `mfib_bank` is routed to GDS and
-its full sign-off run gives SIGNOFF PASS (`bank-route-3`). The top is placed
-and scan-stitched but not routed, so the design as a whole is not signed off.
-`signoff/pending` lists the open items with their figures.
+**Status: not signed off.** Both levels are routed to GDS. The partition
+`mfib_bank` passes its full sign-off run on this commit (SIGNOFF PASS, run
+`bank_full6`, recorded in `runs/signoff.csv`). The top `mfib` has had one
+full sign-off run in both modes on commit 77a9dce (`top_full1`, SIGNOFF
+FAIL with 23 checks passed), and timing runs on the layout of commit 582b79f
+(`top_t4`); it misses setup by 52.5 ps at SS and hold by 10.3 ps at FF.
+RTL freeze is not declared. `signoff/pending` lists every open item with its
+figure.
 
 ## Targets and results
 
 Figures come from the runs named, whose records and commits are in `runs/`
-(`runs/runs.rst` is the table); the bench and mutation figures are those of
-the landing checks (`make test`) at commit 570948a. Layout figures of the top rest on the partition's views and
-on typical-only SRAM models, so they are estimates until the top is routed.
+(`runs/runs.rst` is the table). The top's timing figures are from the
+layout of commit 582b79f (`top_t4`, sign-off run with `--only
+slack,clocks,electrical`); its other sign-off figures are from the full run
+`top_full1` on commit 77a9dce, whose layout had the same floorplan, grid and
+RTL but for the request port register. The bench and mutation figures are
+those of the landing checks (`make test`) at commit 582b79f.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,23 +37,27 @@ on typical-only SRAM models, so they are estimates until the top is routed.
 | Probes per 1,000 lookups (workload) | at least 2500 | 2515 | bench `workload` |
 | Latency of a two-probe lookup | at most 32 clocks | 26 | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 | bench `latency` |
-| Setup at SS, partition, sign-off parasitics | 0.840 ns | +3.6 ps (hold +9.5 ps at FF) | `bank-route-3` |
-| Setup at SS, top, after placement | within 5% of 0.840 ns | -10.5 ps with the 300 um head (-38.0 ps with 250 um) | `top-route-2`, `top-place-3` |
-| Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank-place-1` |
-| Cells, top (estimate 20,000) | size bar 60,000 | 55,452 | `top-synth-2` |
-| SLVT share | at most 35% per level | partition 3.4% (routed), top 18.1% (stitched) | own check `check-slvt` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | within 13 ps at SS, TT and FF, before routing | `top-cts-1` |
-| Flops behind clock gates | at least 92% | partition 99.8%, top 98.6% | own check `check-gating` |
+| Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full6` |
+| Setup at SS, top | 0.840 ns | **-52.5 ps**, 133 endpoints; result outputs -49.5 ps | `top_t4` (top-route-3) |
+| Hold, top | 0 | **-10.3 ps** at FF, 30 request inputs | `top_t4` |
+| Flat timing, top with the routed partitions | 0 | **setup -80.8 ps** at SS, **hold -24.7 ps** at FF | own check `check-flat-timing` |
+| Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full6` |
+| Cells, top (estimate 20,000) | size bar 60,000 | 55,930 | `top_full1` |
+| SLVT share | at most 35% per level | partition 3.1%, top 14.6% (routed) | own check `check-slvt` |
+| Port registers from the mean clock arrival (R11) | within 42 ps | **46.8 ps** at FF at the east result registers | `top_full1` |
+| Flops behind clock gates | at least 92% | partition 99.8%, top 97.6% (routed) | own check `check-gating` |
 | Channels between partitions | at most 12 um | 4.16 um | own check `check-channels` |
-| Scan chains shift end to end | every chain | 12 of 12 at the top, 2 of 2 in the partition | own check `check-scan` |
-| Static IR drop, partition share | 0.4% | 0.14% at the workload's power | `bank-route-3` |
-| Static IR drop, top share | 2.0% | not run | open |
-| Idle and quarter-load power against full load | at most 15% and 40% | not measured | open |
-| No SRAM enabled at idle, bank macros only with an access | RTL assertions | hold in every bench run | bench |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make test`, `bank-route-3` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make test` |
-| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank-route-3` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top not run in full | `bank-route-3`, open |
+| Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
+| Static IR drop, partition share | 0.4% | 0.14% | `bank_full6` |
+| Static IR drop, top share | 2.0% | 1.48% (10.4 mV) from the bumps | `top_full1` |
+| Idle and quarter-load power against full load | at most 15% and 40% | **not measured** | open |
+| Router violations and design rules | none | 0 at both levels | `bank_full6`, `top_full1` |
+| Memory BIST in gate-level simulation | passes | partition's netlist passes (24 of 24 runs); top's runs failed on a bench fault, since fixed, not run again | `bank_full6`, `top_full1` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full6` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top_full1` |
+| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full6` |
+| Coverage, top | 90% lines and branches | 99.7% lines, 98.8% branches | `top_full1` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL | `bank_full6`, `top_full1` |
 
 The partition is about half its estimate and the top nearly three times its
 own. We neither padded the partition nor cut function from the head, and the
@@ -62,46 +73,52 @@ Closed at this commit:
   notes, design review table (findings R1 to R15), floorplan, constraint and
   verification notes.
 - Full RTL of both levels with all 61 macros, the reference model, the
-  self-checking testbench (twelve runs, all passing in about 25 s) and the
-  cycle-level throughput model. The bank queue depth is 24.
-- Constraints by mode (`func`, `shift`) for both levels; synthesis,
-  floorplan, power grid, scan swap, placement and scan stitch of both
-  levels; clock tree, routing, fill, GDS and per-corner views of the
-  partition.
-- The partition's full sign-off (SIGNOFF PASS), with its figures recorded
-  in `runs/signoff.csv`.
-- Equivalence of the partition's stitched netlist with its RTL, the
-  floorplan and scan check of the placed partition, and the project's own
-  checks (SLVT share, gated flops, utilization, channels, scan shift through
-  every chain, no unknown control output after reset), each seen to fail on
-  a bad input (`doc/checks.rst`).
+  self-checking testbench (twelve runs) and the cycle-level throughput model.
+- Constraints by mode (`func`, `shift`); synthesis, floorplan, power grid,
+  scan swap, placement, scan stitch, clock tree, routing, fill and GDS of
+  both levels under make; per-corner views of the partition, each corner
+  written in a session of its own.
+- The partition's full sign-off (SIGNOFF PASS on this commit, recorded).
+- The top's first full sign-off run in both modes (`top_full1`), with its
+  misses found and the largest fixed: the router's crosstalk repairs (setup
+  from -179 to -44 ps), the partition's SRAM clock feed (its minimum period
+  at the top from -12 to +31 ps), the request port clock gate, and the
+  bench receiver's check before reset (`runs/top-route-3.rst`). Clock
+  crossings are listed and pass; the top's IR drop passes from bumps on a
+  50 um grid.
+- The project's own checks on the routed top: SLVT share, gated flops,
+  channels, scan shift through every chain, four-state reset check, and the
+  flat timing script, which runs and fails (see below). Each check was seen
+  to fail on a bad input (`doc/checks.rst`); the flat timing check fails on
+  the design itself.
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
-- The top is not routed. Its clock trunk with matched branches (R11) is
-  built, but setup after the tree is -158 ps at SS, because the 1.1 ns
-  insertion delay costs about 55 ps of derate on every long path, and the
-  first global route overflowed by about 11,000 tracks, nearly all
-  horizontal in the head (`top-cts-1`, `top-route-1`). A head widened from
-  250 to 300 um cut that to 2,944 tracks, with setup on the routes at -231 ps
-  (`top-route-2`). Shorter trunk stages, the remaining overflow at the
-  filter rows' east end and under the key files, then detailed routing, GDS,
-  views and the top's full sign-off in both modes are the next work.
-- The partition passes sign-off with only +3.6 ps of setup slack at SS; the
-  denser M5 straps that brought its IR drop from 0.64% to 0.14% cost about
-  24 ps, and an M5 pitch between the two has not been tried.
-- The path from the configuration unit to bank 3's configuration relay
-  (about 830 um in one clock, -38 ps at placement) wants a register at the
-  head; it is the top's worst path.
+- Top setup at SS (-52.5 ps, 133 endpoints): the sequencer's key file read
+  addresses and capture registers, about 500 ps of logic each, and the
+  head's direct links to banks 0 and 1. Result outputs miss output setup by
+  49.5 ps. Flat timing reads -80.8 ps.
+- Top hold at FF at the request inputs (-10.3 ps; -24.7 ps flat). The port
+  budgets count from the mean clock arrival without credit for a shared
+  clock path, so the 5% derates on a 0.65 ns insertion delay take about
+  65 ps of each port's window; the flow's own port timing also differs from
+  sign-off's, which was not traced.
+- Port skew at the east result registers (46.8 ps against 42 ps in
+  `top_full1`); not run on this commit.
+- A full sign-off run of the top on this commit, its gate-level runs with
+  the fixed bench, and its record row.
+- Idle and quarter-load power ratios: the method is written
+  (`doc/checks.rst`), the gate-level activity runs of the routed top were
+  not made.
+- RTL freeze: the top's timing may still call for RTL changes (a register
+  stage at the key file read address, relays for banks 0 and 1), so freeze
+  is not declared.
+- The partition's hold at FF is only +4.7 ps after the SRAM feed change.
 - Throughput depends on the probe mix: the testbench's fixed mix of 2.515
   probes a lookup runs at 1000 lookups per 1000 clocks, but with a
   heavy-tailed mix and half the lookups sending an aging update the
   throughput model holds full rate only to 2.14 probes (2.61 with a binomial
   mix, 2.88 with 80 slots). See Throughput model.
-- Idle and quarter-load power ratios, the top's IR drop and flat timing need
-  a routed top. Their scripts are written (`doc/checks.rst`); flat timing is
-  unrun.
-- Coverage of the top's RTL, RTL freeze and the release run are not done.
 - Mutants that survive are listed with their reasons in `doc/verification.rst`.
 - The locked planned sizes (38,000 and 40,000 cells) are twice the
   requirements' estimates; they are kept as locked and listed in
@@ -116,7 +133,7 @@ make and Python 3.
 
     make test              # the landing checks that CI runs (.ci/run)
     make mfib_bank         # the partition through routing, GDS and views
-    make scan_stitch-mfib  # the top through scan stitch
+    make mfib BANK_VIEW_STAGE=final  # the top through routing and GDS, on the routed partition
     make equiv-mfib_bank   # partition RTL against its stitched netlist
     make own-checks        # the project's own target checks
     make signoff           # both levels from a clean checkout, sign-off, own checks
