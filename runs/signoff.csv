@@ -9,15 +9,15 @@ mfib_bank,bench_quarter_lookups_per_kclk,250
 mfib_bank,bench_round_trip,9
 mfib_bank,bench_window_end_ns,21582
 mfib_bank,bench_window_start_ns,14698
-mfib_bank,cell_area_um2,2647.74
+mfib_bank,cell_area_um2,2563.69
 mfib_bank,core_area_um2,25281.9
 mfib_bank,die_area_um2,26018.3
 mfib_bank,excepted_endpoints,0
 mfib_bank,exceptions,4
-mfib_bank,hold_slack_ns,0.009516
+mfib_bank,hold_slack_ns,0.004683
 mfib_bank,period_ns,0.84
-mfib_bank,power_mw,10.9656
-mfib_bank,setup_slack_ns,0.003645
+mfib_bank,power_mw,10.9588
+mfib_bank,setup_slack_ns,0.041147
 mfib_bank,synth_cells,9902
 mfib_bank,timed_endpoints,15350
-mfib_bank,wire_length_um,264974
+mfib_bank,wire_length_um,251539
