@@ -92,7 +92,9 @@ Result receiver
 ~~~~~~~~~~~~~~~
 
 The receiver follows the integration rules of the specification. Its input side is reset by
-``rst_n``. After its reset it grants one credit per clock for each buffer, the first in the
+``rst_n``, and it judges results only after five rising edges with ``rst_n`` low, since the
+block's outputs are specified only from the fifth edge of a reset. Before that change the
+gate-level runs of the top failed from an all-ones start, at time 0 (run record top-route-3). After its reset it grants one credit per clock for each buffer, the first in the
 16th clock after the first rising edge at which ``rst_n`` is high, which is the first clock
 the rule allows. It frees a buffer in the clock after a result arrives, so a result launched
 at edge *k* returns a credit that the block samples at edge *k* + 2. Every run uses 9 buffers,
