@@ -171,10 +171,10 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 178,285 die
-   * - `top-route-3`_ (this commit)
+   * - `top-route-3`_ (``top_full2``)
      - 582b79f
      - mfib
-     - GDS, sign-off timing
+     - GDS, full sign-off
      - -53
      - -1,245
      - -10

@@ -123,6 +123,26 @@ passes, while sign-off's hold misses at the request inputs (-29 ps at FF,
 session and sign-off one corner a session; the difference was not traced
 further.
 
+Full sign-off on the fixed layout (``top_full2``, commit 582b79f)
+------------------------------------------------------------------
+
+A second full run, with ``-j 8``, took about 50 minutes (design rules
+last, at 2,962 s). Its misses are the ones listed as open:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.052549 ns, u_sequencer.oldest[0]$_SDFF_PP0_/QN to u_sequencer.g_keys[0].u_key_high.u_macro/raddr_in[4]; 133 of 23625 endpoints miss, by 1.245 ns in all
+                 output_setup/func/SS: -0.049483 ns, u_egress.u_result_port.out_data[18]$_DFF_P_/QN to res_pointer[2]; 53 of 92 endpoints miss
+                 hold/func/FF: -0.010332 ns, req_vrf[7] to u_ingress.in_vrf[7]$_DFF_P_/D; 30 of 23499 endpoints miss
+   PASS  gatesim 24 of 24 runs, synthesized and final netlists, from three random starts and all ones
+   PASS  clocks  port_skew_ns 0.0274, clock_latency_ns 1.224, clock_slew_ps 33.0
+   PASS  ir      ir_drop_pct 1.455 (10.19 mV) at 89.20 mW
+   PASS  mutants 28 of 30, 18 of 20; coverage 99.656 % lines, 98.847 % branches; drc 0; router violations 0
+   SIGNOFF FAIL mfib (not signed off): 26 passed; failed: gatesim, clocks, levels; open: slack, record
+
+gatesim, clocks and levels failed only on their pending rows, under which
+nothing failed any longer; the rows are removed.
+
 Open after this run
 -------------------
 
@@ -131,8 +151,4 @@ Open after this run
 * Hold at FF on the request inputs: the port budget counts from the mean
   clock arrival with no credit for a shared clock path, so 5% derates each
   way on a 0.65 ns insertion delay take about 65 ps of the hold window.
-* Port skew at the east result registers, which track the head within
-  about 21 ps at SS and 22 ps at FF in the flow's estimate, but up to 47 ps
-  in ``top_full1``.
-* The gate-level runs, the partition's sign-off on this commit, and the
-  record row of the top.
+* The record row of the top.

@@ -12,24 +12,22 @@ on a credit link. Software fills the table and the filters over APB. The top
 
 ![Top level routed, with fill (run top-route-3)](runs/mfib_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The partition
-`mfib_bank` passes its full sign-off run on this commit (SIGNOFF PASS, run
-`bank_full6`, recorded in `runs/signoff.csv`). The top `mfib` has had one
-full sign-off run in both modes on commit 77a9dce (`top_full1`, SIGNOFF
-FAIL with 23 checks passed), and timing runs on the layout of commit 582b79f
-(`top_t4`); it misses setup by 52.5 ps at SS and hold by 10.3 ps at FF.
-RTL freeze is not declared. `signoff/pending` lists every open item with its
-figure.
+**Status: not signed off.** Both levels are routed to GDS and have had a
+full sign-off run in both modes. The partition `mfib_bank` passes
+(SIGNOFF PASS, run `bank_full6`, recorded in `runs/signoff.csv`). The top
+`mfib`, in its full run on the layout of commit 582b79f (`top_full2`),
+passes 26 checks and misses setup by 52.5 ps at SS and hold by 10.3 ps at
+FF; its record row is not written. RTL freeze is not declared.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs named, whose records and commits are in `runs/`
-(`runs/runs.rst` is the table). The top's timing figures are from the
-layout of commit 582b79f (`top_t4`, sign-off run with `--only
-slack,clocks,electrical`); its other sign-off figures are from the full run
-`top_full1` on commit 77a9dce, whose layout had the same floorplan, grid and
-RTL but for the request port register. The bench and mutation figures are
-those of the landing checks (`make test`) at commit 582b79f.
+(`runs/runs.rst` is the table). The top's sign-off figures are from the full
+run `top_full2` on the layout of commit 582b79f (the commits after it change
+only notes and the pending list); the first full run `top_full1` was on
+commit 77a9dce. The bench and mutation figures are those of the landing
+checks (`make test`) at commit a0d7cc7 and of the full runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,26 +36,26 @@ those of the landing checks (`make test`) at commit 582b79f.
 | Latency of a two-probe lookup | at most 32 clocks | 26 | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 | bench `latency` |
 | Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full6` |
-| Setup at SS, top | 0.840 ns | **-52.5 ps**, 133 endpoints; result outputs -49.5 ps | `top_t4` (top-route-3) |
-| Hold, top | 0 | **-10.3 ps** at FF, 30 request inputs | `top_t4` |
+| Setup at SS, top | 0.840 ns | **-52.5 ps**, 133 endpoints; result outputs -49.5 ps | `top_full2` (top-route-3) |
+| Hold, top | 0 | **-10.3 ps** at FF, 30 request inputs | `top_full2` |
 | Flat timing, top with the routed partitions | 0 | **setup -80.8 ps** at SS, **hold -24.7 ps** at FF | own check `check-flat-timing` |
 | Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full6` |
-| Cells, top (estimate 20,000) | size bar 60,000 | 55,930 | `top_full1` |
+| Cells, top (estimate 20,000) | size bar 60,000 | 54,666 (94,071 with the partitions) | `top_full2` |
 | SLVT share | at most 35% per level | partition 3.1%, top 14.6% (routed) | own check `check-slvt` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | **46.8 ps** at FF at the east result registers | `top_full1` |
+| Port registers from the mean clock arrival (R11) | within 42 ps | 27.4 ps (46.8 ps in `top_full1`) | `top_full2` |
 | Flops behind clock gates | at least 92% | partition 99.8%, top 97.6% (routed) | own check `check-gating` |
 | Channels between partitions | at most 12 um | 4.16 um | own check `check-channels` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
 | Static IR drop, partition share | 0.4% | 0.14% | `bank_full6` |
-| Static IR drop, top share | 2.0% | 1.48% (10.4 mV) from the bumps | `top_full1` |
+| Static IR drop, top share | 2.0% | 1.46% (10.2 mV) from the bumps, at 89.2 mW | `top_full2` |
 | Idle and quarter-load power against full load | at most 15% and 40% | **not measured** | open |
-| Router violations and design rules | none | 0 at both levels | `bank_full6`, `top_full1` |
-| Memory BIST in gate-level simulation | passes | partition's netlist passes (24 of 24 runs); top's runs failed on a bench fault, since fixed, not run again | `bank_full6`, `top_full1` |
+| Router violations and design rules | none | 0 at both levels | `bank_full6`, `top_full2` |
+| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full6`, `top_full2` |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full6` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top_full1` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top_full2` |
 | Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full6` |
-| Coverage, top | 90% lines and branches | 99.7% lines, 98.8% branches | `top_full1` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL | `bank_full6`, `top_full1` |
+| Coverage, top | 90% lines and branches | 99.7% lines, 98.8% branches | `top_full2` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top misses setup and hold | `bank_full6`, `top_full2` |
 
 The partition is about half its estimate and the top nearly three times its
 own. We neither padded the partition nor cut function from the head, and the
@@ -79,13 +77,14 @@ Closed at this commit:
   both levels under make; per-corner views of the partition, each corner
   written in a session of its own.
 - The partition's full sign-off (SIGNOFF PASS on this commit, recorded).
-- The top's first full sign-off run in both modes (`top_full1`), with its
-  misses found and the largest fixed: the router's crosstalk repairs (setup
-  from -179 to -44 ps), the partition's SRAM clock feed (its minimum period
-  at the top from -12 to +31 ps), the request port clock gate, and the
-  bench receiver's check before reset (`runs/top-route-3.rst`). Clock
-  crossings are listed and pass; the top's IR drop passes from bumps on a
-  50 um grid.
+- The top's full sign-off runs in both modes (`top_full1`, `top_full2`),
+  with the misses of the first found and the largest fixed: the router's
+  crosstalk repairs (setup from -179 to -44 ps), the partition's SRAM clock
+  feed (its minimum period at the top from -12 to +31 ps), the request port
+  clock gate, and the bench receiver's check before reset, after which the
+  gate-level runs pass (`runs/top-route-3.rst`). Clock crossings are listed
+  and pass; port skew (27.4 ps), IR drop from bumps on a 50 um grid, LVS
+  trace, equivalence, design rules, coverage and mutants pass.
 - The project's own checks on the routed top: SLVT share, gated flops,
   channels, scan shift through every chain, four-state reset check, and the
   flat timing script, which runs and fails (see below). Each check was seen
@@ -103,10 +102,8 @@ Open (each with its figure in `signoff/pending` or in the table above):
   clock path, so the 5% derates on a 0.65 ns insertion delay take about
   65 ps of each port's window; the flow's own port timing also differs from
   sign-off's, which was not traced.
-- Port skew at the east result registers (46.8 ps against 42 ps in
-  `top_full1`); not run on this commit.
-- A full sign-off run of the top on this commit, its gate-level runs with
-  the fixed bench, and its record row.
+- The top's record row in `runs/signoff.csv`, written once it passes its
+  timing.
 - Idle and quarter-load power ratios: the method is written
   (`doc/checks.rst`), the gate-level activity runs of the routed top were
   not made.
