@@ -26,3 +26,11 @@ proc keep_nets_on_layers {layers nets} {
 proc skip_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Repairs setup and hold on the extracted wires of a routed design, routes each change and extracts
+# again, in rounds, and takes back a round that left timing worse. The routing options are
+# detailed_route's.
+proc repair_routed_design {setup_margin hold_margin rules route_options} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args $route_options
+}
