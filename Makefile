@@ -79,7 +79,7 @@ scan_stitch-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
 $(1): scan_stitch-$(1)
 
 times-$(1):
-	@for stage in 1_synth 2_floorplan 3_pdn 4_scan_swap 5_place 6_scan_stitch 7_cts 8_grt 9_route 10_final; do \
+	@for stage in 1_synth 2_floorplan 3_pdn 4_scan_swap 5_place 6_scan_stitch 7_cts 8_grt 9_route 9_eco 10_final; do \
 		file=$(BUILD)/$(1)/logs/$$$$stage.seconds; \
 		[ -f $$$$file ] && printf "%-16s %8s s\n" $$$$stage "$$$$(tail -1 $$$$file)"; \
 	done; true
@@ -111,17 +111,28 @@ $(BUILD)/$(1)/9_route.odb: $(call stamps,$(BUILD)/$(1)/8_grt.odb flow/route.tcl 
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),9_route,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/route.tcl)
 
+# An ECO round on the extracted wires, for the levels that list it.
+$(BUILD)/$(1)/9_eco.odb: $(call stamps,$(BUILD)/$(1)/9_route.odb flow/eco.tcl flow/corners.tcl \
+		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
+	$$(call run_stage,$(1),9_eco,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/eco.tcl)
+
 cts-$(1): $(BUILD)/$(1)/7_cts.odb
 grt-$(1): $(BUILD)/$(1)/8_grt.odb
 route-$(1): $(BUILD)/$(1)/9_route.odb
+eco-$(1): $(BUILD)/$(1)/9_eco.odb
 endef
+
+# The last routed stage of each level, which fill and the final views start from.
+ECO_LEVELS := mfib
+routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),9_eco,9_route)
 
 # Fill, GDS and hand-off views of a routed level.
 # $(1) level
 define routed_rules
-$(BUILD)/$(1)/final.odb: $(call stamps,$(BUILD)/$(1)/9_route.odb flow/final.tcl flow/corners.tcl \
+$(BUILD)/$(1)/final.odb: $(call stamps,$(BUILD)/$(1)/$(call routed_stage,$(1)).odb flow/final.tcl flow/corners.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
-	$$(call run_stage,$(1),10_final,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/final.tcl)
+	$$(call run_stage,$(1),10_final,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTED_STAGE=$(call routed_stage,$(1)) \
+		$(ROUTER_RUN) flow/final.tcl)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 

@@ -8,6 +8,9 @@ source tools/layout.tcl
 # A level that holds hardened blocks names their views in its settings.
 set hardened_lefs {}
 set hardened_libraries {}
+set output_hold_repair 1
+set input_hold_margin 0
+set hold_barred_cells {}
 source flow/$level/config.tcl
 
 set threshold_kinds {R L SL}
@@ -50,7 +53,7 @@ proc read_timing_views {{corner SS}} {
 
 # The flow stops on a constraint that matches nothing, as a silent one would leave paths untimed.
 proc read_constraints {} {
-    global level platform
+    global level platform input_hold_margin margin_inputs
     utl::redirectStringBegin
     set failed [catch {read_sdc constraints/$level.func.sdc} message]
     set messages [utl::redirectStringEnd]
@@ -60,6 +63,12 @@ proc read_constraints {} {
     }
     if {[regexp {STA-0366|STA-0471|not found|does nothing} $messages]} {
         error "constraints/$level.func.sdc names objects that the design lacks"
+    }
+    # The router reads the hold of inputs timed from the registers' mean clock arrival up to about
+    # 11 ps better than sign-off, whose reference register and extraction differ, so where a level
+    # gives a margin the flow times them with that much less minimum input delay.
+    if {$input_hold_margin > 0} {
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports $margin_inputs]
     }
     source $platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}

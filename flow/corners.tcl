@@ -61,8 +61,10 @@ proc report_corners {stage} {
 # repaired again for the delay that the sharper edge takes away. New hold cells can land on long
 # wires too, so the last of four rounds buffers without a further repair, which keeps the delay.
 proc repair_hold {parasitics} {
-    global hold_cells hold_margin hold_slew_target hold_wire_buffer
+    global hold_cells hold_margin hold_slew_target hold_wire_buffer hold_barred_cells
     unset_dont_use $hold_cells
+    bar_cells $hold_barred_cells
+    skip_output_hold
     repair_timing -hold -hold_margin $hold_margin
 
     for {set round 1} {1} {incr round} {
@@ -97,7 +99,43 @@ proc repair_hold {parasitics} {
         if {$round == 4} break
         repair_timing -hold -hold_margin $hold_margin
     }
+    time_output_hold
     set_dont_use $hold_cells
+    free_cells $hold_barred_cells
+}
+
+# Cells barred from a step for a while, and freed again after it.
+proc bar_cells {cells} {
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+
+proc free_cells {cells} {
+    if {[llength $cells]} {
+        unset_dont_use $cells
+    }
+}
+
+# OUTPUT HOLD
+# Sign-off times an output's budget from the reference register's arrival on the same side as the
+# launching register's, so an output meets hold by its clock to output delay as long as its register
+# stays within the port skew limit of the mean. The router's timer takes the reference register's
+# other side, and its hold repair filled the top's result paths with about 90 ps of hold cells at
+# FF, which cost them their setup at SS. Where a level's settings say so, hold repair leaves the
+# outputs out, and the reports still time them.
+proc skip_output_hold {} {
+    global output_hold_repair
+    if {!$output_hold_repair} {
+        set_false_path -hold -to [all_outputs]
+    }
+}
+
+proc time_output_hold {} {
+    global output_hold_repair
+    if {!$output_hold_repair} {
+        unset_path_exceptions -hold -to [all_outputs]
+    }
 }
 
 # PORT BUFFERS

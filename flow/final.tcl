@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
-load_built_stage 9_route
+load_built_stage $::env(ROUTED_STAGE)
 
 # FILL
 filler_placement $filler_cells

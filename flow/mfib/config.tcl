@@ -91,8 +91,15 @@ set trunk_start 186.0                   ;# east of the south filter row, at the 
 set link_end_reach 56.0                 ;# east of bank 0's west edge, the link ends stay on the head's tree
 set port_skew_limit 42                  ;# ps, port registers from the mean of all registers
 set hold_margin 10                      ;# ps, at SS and FF
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set output_hold_repair 0                ;# outputs hold by clock to output delay, see corners.tcl
+set input_hold_margin 9                 ;# ps, below sign-off's reading of the request inputs' hold
+set margin_inputs {req_* res_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
+# The request inputs must meet hold at FF with cells whose delay at SS still fits their setup, and the
+# SLVT hold cells are slower at FF for their delay at SS (about 1.75 times, against 2.1 in RVT).
+set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set hold_wire_buffer BUFx4_ASAP7_75t_R
+set eco_setup_margin 25                 ;# ps, the router reads some head paths that much better than sign-off
 set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
 set port_buffer BUFx4_ASAP7_75t_R
 
