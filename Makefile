@@ -280,7 +280,8 @@ equiv-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
 include tools/checks.mk
 .PHONY: own-checks own-checks-test $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) \
 	check-scan-$(level)) check-utilization check-channels check-x-reset check-flat-timing \
-	check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test check-x-reset-test
+	check-power-ratios check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
+	check-x-reset-test check-power-ratios-test
 
 CHECK_LEFS = $(GDS_LEFS)
 level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/6_scan_stitch.v)
@@ -297,9 +298,9 @@ define expect_failure
 endef
 
 own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) check-scan-$(level)) \
-	check-utilization check-channels check-x-reset check-flat-timing
+	check-utilization check-channels check-x-reset check-flat-timing check-power-ratios
 own-checks-test: check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
-	check-x-reset-test
+	check-x-reset-test check-power-ratios-test
 
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 	python3 scripts/vt_share.py $(call level_netlist,$*) --level $* --limit 35
@@ -332,6 +333,24 @@ check-flat-timing:
 	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v TOP_SPEF=$(BUILD)/mfib/final.spef \
 		BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/mfib_bank/final.spef \
 		$(ROUTER_RUN) scripts/flat_timing.tcl
+
+# Standard-cell power at quarter load and idle against full load, at TT, from the testbench's activity on
+# the routed top with the routed partitions inside.
+POWER_NETLISTS = $(BUILD)/mfib/final.v $(BUILD)/mfib_bank/final.v
+POWER_SCOPE = mfib_power_tb/bench/dut
+
+# $(1) folder, $(2) the dumps in that folder for full load, quarter load and idle, $(3) scope
+power_ratios = env LEVEL=mfib BUILD_DIR=$(1) TOP_NETLIST=$(BUILD)/mfib/final.v TOP_SPEF=$(BUILD)/mfib/final.spef \
+	BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/mfib_bank/final.spef VCD_SCOPE=$(3) \
+	$(join FULL_VCD= QUARTER_VCD= IDLE_VCD=,$(addprefix $(1)/,$(addsuffix .vcd,$(2)))) \
+	$(ROUTER_RUN) scripts/power_ratios.tcl
+
+check-power-ratios: THREADS = 2
+check-power-ratios:
+	$(POWER_ACTIVITY_RUN) $(BUILD)/power/full.vcd +test=workload $(POWER_NETLISTS)
+	$(POWER_ACTIVITY_RUN) $(BUILD)/power/quarter.vcd +test=quarter $(POWER_NETLISTS)
+	$(POWER_ACTIVITY_RUN) $(BUILD)/power/idle.vcd +test=idle $(POWER_NETLISTS)
+	$(call power_ratios,$(BUILD)/power,full quarter idle,$(POWER_SCOPE))
 
 # BAD INPUTS
 check-slvt-test:
@@ -366,6 +385,15 @@ check-x-reset-test:
 	python3 tests/cases/unreset_pslverr.py rtl/mfib_apb.sv $(BUILD)/tests/mfib_apb.sv
 	$(call expect_failure,x_reset,$(X_RESET_RUN) $(BUILD)/tests/x_reset \
 		$(patsubst rtl/mfib_apb.sv,$(BUILD)/tests/mfib_apb.sv,$(RTL)))
+
+# The full-load dump stands in for the other two loads, and then is read one level above the design, where
+# it names no pin.
+check-power-ratios-test: THREADS = 2
+check-power-ratios-test:
+	@mkdir -p $(BUILD)/tests
+	$(POWER_ACTIVITY_RUN) $(BUILD)/tests/power/full.vcd +test=workload $(POWER_NETLISTS)
+	$(call expect_failure,power_ratios,$(call power_ratios,$(BUILD)/tests/power,full full full,$(POWER_SCOPE)))
+	$(call expect_failure,power_annotation,$(call power_ratios,$(BUILD)/tests/power,full full full,$(patsubst %/dut,%,$(POWER_SCOPE))))
 
 # SIGN-OFF
 # Rebuilds both levels from their sources, partition first, runs the sign-off command on each and
