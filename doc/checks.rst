@@ -9,7 +9,8 @@ A missing file, an unread line or a simulator that stops early is a failure.
 
 ``make own-checks`` runs them all, and ``make own-checks-test`` runs each
 one on a bad input that it must fail. The simulator's commands stand in
-``tools/checks.mk``, ``tools/scan_shift.sh`` and ``tools/xcheck.sh``.
+``tools/checks.mk``, ``tools/scan_shift.sh``, ``tools/xcheck.sh`` and
+``tools/power_activity.sh``.
 
 Checks
 ------
@@ -60,6 +61,11 @@ Checks
      - The routed top's netlist with each partition copy's netlist and
        parasitics (``read_spef -path u_bankN``), setup and hold at SS and
        FF in the mode of ``MODE`` (``func`` unless set).
+   * - ``check-power-ratios``
+     - ``scripts/power_ratios.tcl``, ``tb/mfib_power_tb.sv``
+     - Standard-cell power at TT of the routed top with the routed
+       partitions inside, from the testbench's activity. Quarter load
+       must be at most 40% of full load, and idle at most 15%.
 
 The netlist of a level is its ``final.v`` where one exists, else its
 ``6_scan_stitch.v``.
@@ -69,6 +75,8 @@ Bad inputs
 
 Each generator under ``tests/cases/`` writes a broken copy into
 ``build/tests/``, and the test target passes only if the check fails on it.
+The power check needs no generator, because its bad inputs are a dump of the
+wrong load and a scope that matches nothing.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +103,13 @@ Each generator under ``tests/cases/`` writes a broken copy into
    * - ``check-x-reset-test``
      - ``unreset_pslverr.py``
      - the APB bridge's reset of ``pslverr`` left out
+   * - ``check-power-ratios-test``
+     - no generator
+     - the full-load dump given for all three loads
+   * - ``check-power-ratios-test``
+     - no generator
+     - the full-load dump read one level above the design, where it
+       names no pin
 
 Results
 -------
@@ -140,6 +155,9 @@ scan-stitched netlist and DEF, as they stood in ``build/`` at the time.
      - routed top and partitions (commit 582b79f)
      - FAIL, setup -80.8 ps at SS (TNS -6.5 ns), hold -24.7 ps at FF
        (TNS -0.60 ns)
+   * - Power ratios
+     - routed top and partitions (commit e704b46)
+     - FAIL, quarter load 42.9% and idle 17.6% of full load
 
 The scan shift also passed on the partition's ``6_scan_stitch.v``. Each of
 the six bad inputs failed its check. The flat timing script has no bad input
@@ -155,15 +173,84 @@ put on a chain; the SLVT share (14.6%), gated flops (97.6%) and channels
 Power ratios
 ------------
 
-The ratios of standard-cell power at idle and at quarter load to full load
-are not measured: the routed top exists (commit 582b79f), but the gate-level
-activity runs below were not made. The method is as follows:
+The ratios compare the standard-cell power of the routed top, with the four
+routed partitions inside, at idle and at quarter load against full load.
+The activity comes from the testbench, run on the netlists, and the power
+from a timing session at TT.
 
-* The testbench's ``workload``, ``quarter`` and ``idle`` runs are simulated
-  on the routed netlist of the top with the partitions' routed netlists
-  inside, and each writes a VCD of a window after its warm-up.
-* Each VCD is read into a timing session at TT with the top's and the
-  partitions' parasitics (``read_vcd -scope``), and ``report_power`` gives
-  the power of the standard cells alone, with macros left out.
-* Idle over full load must be at most 15%, and quarter load over full load at
-  most 40%.
+* ``tb/mfib_power_tb.sv`` holds the testbench as an instance and runs one of
+  its tests (``workload``, ``quarter`` or ``idle``) on ``mfib/final.v`` and
+  ``mfib_bank/final.v``, with the kit's cell models, ``-nospecify`` and the
+  macro models of ``macros/``. The testbench itself is unchanged.
+* Once the test opens its measuring window, the wrapper waits 200 clocks
+  and dumps the design for the next 1,000 clocks (``+skip_clocks``,
+  ``+dump_clocks``). The run ends with the dump, so that the VCD spans
+  exactly the dumped clocks. The test's own checks at the end of its window
+  are not reached, so the wrapper fails the run on any testbench error seen
+  before then.
+* ``scripts/power_ratios.tcl`` reads the TT Liberty of the kit and of the
+  macros, both netlists linked flat, the top's SPEF and the partition's
+  SPEF for each copy (``read_spef -path u_bankN``), and the functional
+  constraints with propagated clocks and the tree counted as built.
+* Each dump is read with ``read_vcd -scope mfib_power_tb/bench/dut`` after
+  every pin's activity has been removed, so that a short dump cannot borrow
+  the pins of the load before it. At least 99.9% of the pins that
+  ``report_activity_annotation`` counts must take their activity from the
+  dump.
+* Standard-cell power is the total of ``report_power`` less its Macro group,
+  so the SRAMs and register files are left out.
+
+The simulation is zero-delay, so glitches in the logic are not counted. They
+would add mostly to full load, which leaves the measured ratios on the high
+side. At idle the testbench drives changing data on the request inputs while
+``req_valid`` is low, and the request port register loads in every clock,
+so that path counts at idle too.
+
+Results
+~~~~~~~
+
+Own check ``check-power-ratios`` on the routed netlists of commit e704b46.
+Every dump annotated all 564,902 pins, and no testbench error was seen
+before the end of any dump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Load
+     - Sequential (mW)
+     - Combinational (mW)
+     - Clock (mW)
+     - Standard cells (mW)
+     - Of full load
+   * - Full (``workload``)
+     - 12.79
+     - 18.77
+     - 15.06
+     - 46.62
+     -
+   * - Quarter (``quarter``)
+     - 3.92
+     - 6.06
+     - 10.00
+     - 19.98
+     - 42.9%
+   * - Idle (``idle``)
+     - 0.64
+     - 0.93
+     - 6.64
+     - 8.21
+     - 17.6%
+
+Both ratios fail. The clock group is 81% of the idle figure. A per-instance
+report of the same idle dump puts about 5.7 mW in the 569 buffers of the
+top's clock trunk and tree above the clock gates, which run in every clock,
+and 0.37 mW in the 657 clock gates themselves. Leakage of the standard cells
+is 0.29 mW, 3.5% of idle. To meet 15% the idle power would have to fall to
+7.0 mW, and the quarter-load power to 18.6 mW for 40%.
+
+A second run on the same netlists, with dumps of 2,000 clocks starting 500
+clocks into each window, gave the same ratios (42.9% and 17.6%). The three simulations took 43, 23 and
+9 seconds and the power session about 75 seconds. Both bad inputs failed the
+check, the first at 100% for both ratios and the second with no pin
+annotated.
