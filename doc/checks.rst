@@ -114,8 +114,8 @@ wrong load and a scope that matches nothing.
 Results
 -------
 
-We ran the checks on the partition's routed netlist and DEF and on the top's
-scan-stitched netlist and DEF, as they stood in ``build/`` at the time.
+We ran ``make own-checks`` on the routed partition and the routed top of
+commit f6fdf49 (the layout of the top's ECO run, ``runs/top-eco-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -126,49 +126,49 @@ scan-stitched netlist and DEF, as they stood in ``build/`` at the time.
      - Result
    * - SLVT share, partition
      - ``mfib_bank/final.v``
-     - PASS, 3.4% of 16,380 cells
+     - PASS, 3.1% of 15,983 cells
    * - SLVT share, top
-     - ``mfib/6_scan_stitch.v``
-     - PASS, 18.1% of 89,158 cells
+     - ``mfib/final.v``
+     - PASS, 15.5% of 76,666 cells
    * - Flops behind clock gates, partition
      - ``mfib_bank/final.v``
-     - PASS, 99.8% of 3,553 flops (6 on the ungated clock)
+     - PASS, 99.8% of 3,553 flops
    * - Flops behind clock gates, top
-     - ``mfib/6_scan_stitch.v``
-     - PASS, 98.6% of 10,279 flops (146 on a port clock)
+     - ``mfib/final.v``
+     - PASS, 97.6% of 10,279 flops
    * - Partition utilization
      - ``mfib_bank`` DEFs
-     - PASS, 54.0% after the scan swap, 54.6% placed, 56.0% routed
+     - PASS, 54.0% after the scan swap, 54.5% placed, 55.9% routed
    * - Channels between partitions
-     - ``mfib/6_scan_stitch.def``
-     - PASS, three channels of 4.158 um
+     - ``mfib`` DEF
+     - PASS, three channels, the widest 4.158 um
    * - Scan shift, partition
      - ``mfib_bank/final.v``
-     - PASS, chains of 1,776 and 1,777 flops, 403 bits compared
+     - PASS, 2 chains of 3,553 flops, 403 bits compared
    * - Scan shift, top
-     - ``mfib/6_scan_stitch.v`` with ``mfib_bank/final.v``
+     - ``mfib/final.v`` with ``mfib_bank/final.v``
      - PASS, 12 chains of 24,491 flops in all, 18,205 bits compared
    * - Control outputs after reset
      - RTL
      - PASS, no unknown value
    * - Flat timing
-     - routed top and partitions (commit 582b79f)
-     - FAIL, setup -80.8 ps at SS (TNS -6.5 ns), hold -24.7 ps at FF
-       (TNS -0.60 ns)
+     - routed top and partitions
+     - FAIL, setup +1.9 ps at SS, hold -17.8 ps at FF (TNS -0.415 ns) at
+       scan and request inputs
    * - Power ratios
-     - routed top and partitions (commit e704b46)
-     - FAIL, quarter load 42.9% and idle 17.6% of full load
+     - routed top and partitions
+     - FAIL, quarter load 43.4% and idle 18.2% of full load
 
-The scan shift also passed on the partition's ``6_scan_stitch.v``. Each of
-the six bad inputs failed its check. The flat timing script has no bad input
-of its own: it fails on the routed top itself. Its first version read the
-constraints before the tree counted as built, so the port budgets counted
-from an ideal clock and it read -1,309 ps at the result outputs; it now reads
-them again with the parasitics in place. The scan shift on the routed top
-(commit 582b79f) passed through all 12 chains (24,491 flops, 18,205 bits
-compared) once the chain trace took the ``CKINVDC`` inverters that repair
-put on a chain; the SLVT share (14.6%), gated flops (97.6%) and channels
-(4.16 um) of the routed top pass as well.
+Each of the bad inputs failed its check. The flat timing script has no bad
+input of its own: it fails on the routed top itself. Its hold misses are
+at the scan and request inputs that sign-off also reads closest to their
+limit (``scan_in[8]`` -17.8 ps, ``scan_in[9]`` -13.2 ps, ``req_iif[7]``
+-11.4 ps), where sign-off reads at least +1.7 ps. The flat session times the
+partitions from their netlists and reads the wires from the router's
+extraction, and the router reads these inputs' hold differently from
+sign-off (``runs/top-eco-1.rst``). On the layout of commit ec300fa it read
++5.2 ps of setup and -10.8 ps of hold. The earlier figures, setup -80.8 ps and hold
+-24.7 ps, were those of commit 582b79f before the ECO stage.
 
 Power ratios
 ------------
@@ -209,8 +209,8 @@ so that path counts at idle too.
 Results
 ~~~~~~~
 
-Own check ``check-power-ratios`` on the routed netlists of commit e704b46.
-Every dump annotated all 564,902 pins, and no testbench error was seen
+Own check ``check-power-ratios`` on the routed netlists of commit f6fdf49.
+Every dump annotated all 567,832 pins, and no testbench error was seen
 before the end of any dump.
 
 .. list-table::
@@ -224,32 +224,37 @@ before the end of any dump.
      - Standard cells (mW)
      - Of full load
    * - Full (``workload``)
-     - 12.79
-     - 18.77
-     - 15.06
-     - 46.62
+     - 12.80
+     - 19.07
+     - 15.10
+     - 46.97
      -
    * - Quarter (``quarter``)
-     - 3.92
-     - 6.06
-     - 10.00
-     - 19.98
-     - 42.9%
+     - 3.94
+     - 6.43
+     - 10.03
+     - 20.40
+     - 43.4%
    * - Idle (``idle``)
-     - 0.64
-     - 0.93
-     - 6.64
-     - 8.21
-     - 17.6%
+     - 0.67
+     - 1.22
+     - 6.67
+     - 8.56
+     - 18.2%
 
-Both ratios fail. The clock group is 81% of the idle figure. A per-instance
-report of the same idle dump puts about 5.7 mW in the 569 buffers of the
-top's clock trunk and tree above the clock gates, which run in every clock,
-and 0.37 mW in the 657 clock gates themselves. Leakage of the standard cells
-is 0.29 mW, 3.5% of idle. To meet 15% the idle power would have to fall to
-7.0 mW, and the quarter-load power to 18.6 mW for 40%.
+Both ratios fail. The clock group is 78% of the idle figure. On the routed
+netlists of commit e704b46, before the ECO stage, the check read 42.9% and
+17.6% (full load 46.62 mW), and a per-instance report of that idle dump put
+about 5.7 mW in the 569 buffers of the top's clock trunk and tree above the
+clock gates, which run in every clock, and 0.37 mW in the 657 clock gates
+themselves. Leakage of the standard cells was 0.29 mW, 3.5% of idle. To
+meet 15% the idle power would have to fall to about 7.0 mW. The trunk and
+the upper tree run in every clock by design, since the head's request port
+must take a lookup in any clock, so the misses call for a change of the
+clock structure (for example gating the partitions' and the sequencer's
+branches when no lookup is in flight), which was not made.
 
-A second run on the same netlists, with dumps of 2,000 clocks starting 500
+On commit e704b46 a second run, with dumps of 2,000 clocks starting 500
 clocks into each window, gave the same ratios (42.9% and 17.6%). The three simulations took 43, 23 and
 9 seconds and the power session about 75 seconds. Both bad inputs failed the
 check, the first at 100% for both ratios and the second with no pin

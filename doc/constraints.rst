@@ -82,6 +82,23 @@ Budgets count from the mean clock arrival at the port registers
 In ``shift`` the tester gives every port of the core domain 40% of the period
 each way.
 
+Sign-off takes the reference register's arrival on the same side as the
+data: late for setup and early for hold, with no credit for the clock path
+that it shares with the port register. An output therefore meets hold by its
+clock-to-output delay as long as its register stays within the port skew
+limit of the mean, and an input loses about 12% of the insertion delay from
+its window, about 100 ps at FF and 150 ps at SS. The router's timer reads
+the reference the other way round, which made the flow put about 90 ps of
+hold cells at FF on every result path. The top's flow therefore leaves the
+outputs out of hold repair (the reports still time them), and times the
+request and scan inputs with a minimum input delay of -9 ps, since it read
+their hold up to 11 ps better than sign-off. These settings live in the
+flow's settings of the top, not in the SDC, which sign-off reads as it is.
+The top's hold cells are the SLVT ones, whose delay at FF is a larger share
+of their delay at SS, so that hold costs less setup. Hold repair still takes
+plain buffers as well: of the 8,231 cells that it put in the ECO run, 133
+are SLVT hold cells and most of the rest are RVT buffers.
+
 Partition ports
 ---------------
 

@@ -566,6 +566,18 @@ and each tap is then delayed by BUFx16f until its registers meet the head's
 mean arrival at SS, and a register that a tap clocks directly gets buffers of
 its own. The resulting latency is about 1.1 ns at SS (see the run records).
 
+Repair after routing
+--------------------
+
+The top's routed layout gets one more stage (``9_eco``) before fill. It
+reads the extraction of the detailed routes and runs the router's repair
+rounds on them, each routed and extracted again and taken back if it left
+timing worse. The rounds aim at 25 ps of setup, since the router reads some
+paths into the partitions up to 40 ps better than sign-off does (its clock
+latencies come out 50 to 70 ps shorter). In the ECO run this took the
+flow's own setup from -51 to -6 ps, and sign-off's from -52.5 to -6.8 ps
+(``runs/top-eco-1.rst``). The partition needs no such stage.
+
 Scan
 ----
 

@@ -907,3 +907,15 @@ load is the ``workload`` run with table writes at the APB's peak rate.
    55,452 (run records bank-place-1 and top-synth-2), against the plan's
    estimates of about 19,000 and 20,000. The sequencer is about 38,000 of the
    top's cells.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at its state of commit cba5846 (the request
+port register without a clock gate). Both levels have reached GDS and full
+sign-off on it, the partition passes, and coverage is 100% of lines and
+branches in the partition and 99.7% and 98.8% at the top. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit message. The power ratios at quarter load and idle are the open
+item most likely to call for one, since they need a change of the clock
+structure.
