@@ -181,6 +181,36 @@ own timing after global placement and repair, not from sign-off.
      - 217
      - 0
      - 178,285 die
+   * - `top-eco-1`_ (``top_full3``)
+     - ec300fa
+     - mfib
+     - GDS, full sign-off
+     - -7
+     - -10
+     - -1.5
+     - 249
+     - 0
+     - 178,290 die
+   * - `top-eco-1`_ (``top_full4``)
+     - f6fdf49
+     - mfib
+     - GDS, full sign-off
+     - +2
+     - 0
+     - +1.7
+     - 249
+     - 0
+     - 178,290 die
+   * - ``bank_full7``
+     - f2c2cc6
+     - mfib_bank
+     - GDS, full sign-off
+     - +41
+     - 0
+     - +4.7
+     - not kept
+     - 0
+     - 26,018 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -199,3 +229,4 @@ partition's figures are sign-off's.
 .. _bank-route-3: bank-route-3.rst
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
+.. _top-eco-1: top-eco-1.rst

@@ -10,24 +10,25 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all).
 
-![Top level routed, with fill (run top-route-3)](runs/mfib_final.png)
+![Top level routed, with fill (run top-eco-1)](runs/mfib_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-full sign-off run in both modes. The partition `mfib_bank` passes
-(SIGNOFF PASS, run `bank_full6`, recorded in `runs/signoff.csv`). The top
-`mfib`, in its full run on the layout of commit 582b79f (`top_full2`),
-passes 26 checks and misses setup by 52.5 ps at SS and hold by 10.3 ps at
-FF; its record row is not written. RTL freeze is not declared.
+**Status: both levels pass sign-off.** Both levels are routed to GDS and
+have had full sign-off runs in both modes. The partition `mfib_bank` passes
+(SIGNOFF PASS, run `bank_full7`) and the top `mfib` passes (SIGNOFF PASS,
+run `top_full4` on the layout of commit f6fdf49, setup +2.3 ps at SS, hold
++1.7 ps at FF), both recorded in `runs/signoff.csv`. Two of the project's
+own target checks still fail and are open: the power ratios at quarter load
+and idle, and the hold of the flat timing check. RTL freeze is declared.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs named, whose records and commits are in `runs/`
 (`runs/runs.rst` is the table). The top's sign-off figures are from the full
-run `top_full2` on the layout of commit 582b79f (the commits after it change
-only notes and the pending list); the first full run `top_full1` was on
-commit 77a9dce. The bench and mutation figures are those of the landing
-checks (`make test`) at commit a0d7cc7 and of the full runs.
+run `top_full4` on the layout of commit f6fdf49 and the partition's from
+`bank_full7` (commit f2c2cc6, the same partition layout); the commits after
+f6fdf49 change only notes and records. The own checks ran on the layout of
+commit f6fdf49.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,27 +36,27 @@ checks (`make test`) at commit a0d7cc7 and of the full runs.
 | Probes per 1,000 lookups (workload) | at least 2500 | 2515 | bench `workload` |
 | Latency of a two-probe lookup | at most 32 clocks | 26 | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 | bench `latency` |
-| Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full6` |
-| Setup at SS, top | 0.840 ns | **-52.5 ps**, 133 endpoints; result outputs -49.5 ps | `top_full2` (top-route-3) |
-| Hold, top | 0 | **-10.3 ps** at FF, 30 request inputs | `top_full2` |
-| Flat timing, top with the routed partitions | 0 | **setup -80.8 ps** at SS, **hold -24.7 ps** at FF | own check `check-flat-timing` |
-| Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full6` |
-| Cells, top (estimate 20,000) | size bar 60,000 | 54,666 (94,071 with the partitions) | `top_full2` |
-| SLVT share | at most 35% per level | partition 3.1%, top 14.6% (routed) | own check `check-slvt` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | 27.4 ps (46.8 ps in `top_full1`) | `top_full2` |
+| Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full7` |
+| Setup at SS, top | 0.840 ns | +2.3 ps (was -52.5 ps in `top_full2`) | `top_full4` (top-eco-1) |
+| Hold, top | 0 | +1.7 ps at FF (was -10.3 ps) | `top_full4` |
+| Flat timing, top with the routed partitions | 0 | setup +1.9 ps at SS, **hold -17.8 ps** at FF (scan and request inputs) | own check `check-flat-timing` |
+| Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full7` |
+| Cells, top (estimate 20,000) | size bar 60,000 | 54,666 at synthesis (94,071 with the partitions) | `top_full4` |
+| SLVT share | at most 35% per level | partition 3.1%, top 15.5% (routed) | own check `check-slvt` |
+| Port registers from the mean clock arrival (R11) | within 42 ps | 22.3 ps at FF, 14.2 ps at SS | `top_full4` |
 | Flops behind clock gates | at least 92% | partition 99.8%, top 97.6% (routed) | own check `check-gating` |
 | Channels between partitions | at most 12 um | 4.16 um | own check `check-channels` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
-| Static IR drop, partition share | 0.4% | 0.14% | `bank_full6` |
-| Static IR drop, top share | 2.0% | 1.46% (10.2 mV) from the bumps, at 89.2 mW | `top_full2` |
-| Idle and quarter-load power against full load | at most 15% and 40% | **not measured** | open |
-| Router violations and design rules | none | 0 at both levels | `bank_full6`, `top_full2` |
-| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full6`, `top_full2` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full6` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top_full2` |
-| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full6` |
-| Coverage, top | 90% lines and branches | 99.7% lines, 98.8% branches | `top_full2` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; top misses setup and hold | `bank_full6`, `top_full2` |
+| Static IR drop, partition share | 0.4% | 0.14% | `bank_full7` |
+| Static IR drop, top share | 2.0% | 1.46% (10.2 mV) from the bumps, at 89.6 mW | `top_full4` |
+| Idle and quarter-load power against full load | at most 15% and 40% | **idle 18.2%, quarter 43.4%** of 46.97 mW | own check `check-power-ratios` |
+| Router violations and design rules | none | 0 at both levels | `bank_full7`, `top_full4` |
+| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full7`, `top_full4` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full7` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top_full4` |
+| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full7` |
+| Coverage, top | 90% lines and branches | 99.7% lines, 98.8% branches | `top_full4` |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `bank_full7`, `top_full4` |
 
 The partition is about half its estimate and the top nearly three times its
 own. We neither padded the partition nor cut function from the head, and the
@@ -76,41 +77,43 @@ Closed at this commit:
   scan swap, placement, scan stitch, clock tree, routing, fill and GDS of
   both levels under make; per-corner views of the partition, each corner
   written in a session of its own.
-- The partition's full sign-off (SIGNOFF PASS on this commit, recorded).
-- The top's full sign-off runs in both modes (`top_full1`, `top_full2`),
-  with the misses of the first found and the largest fixed: the router's
-  crosstalk repairs (setup from -179 to -44 ps), the partition's SRAM clock
-  feed (its minimum period at the top from -12 to +31 ps), the request port
-  clock gate, and the bench receiver's check before reset, after which the
-  gate-level runs pass (`runs/top-route-3.rst`). Clock crossings are listed
-  and pass; port skew (27.4 ps), IR drop from bumps on a 50 um grid, LVS
-  trace, equivalence, design rules, coverage and mutants pass.
-- The project's own checks on the routed top: SLVT share, gated flops,
-  channels, scan shift through every chain, four-state reset check, and the
-  flat timing script, which runs and fails (see below). Each check was seen
-  to fail on a bad input (`doc/checks.rst`); the flat timing check fails on
-  the design itself.
+- The partition's full sign-off (SIGNOFF PASS, `bank_full7`, recorded).
+- The top's full sign-off runs in both modes (`top_full1` to `top_full4`),
+  the last one SIGNOFF PASS.
+  The first three found and fixed the router's crosstalk repairs, the
+  partition's SRAM clock feed, the request port clock gate and the bench
+  receiver's check before reset (`runs/top-route-3.rst`). The last two
+  fixed the port timing and added an ECO stage on the routed, extracted
+  top: the outputs are left out of hold repair, since sign-off reads their
+  hold from the launch side, the hold cells are SLVT, the request inputs get
+  a hold margin in the flow, and three repair rounds on extracted wires
+  close setup and hold (`runs/top-eco-1.rst`). Sign-off's slack, clocks
+  (port skew), IR drop from bumps on a 50 um grid, power, LVS trace,
+  equivalence, design rules, crossings, coverage, mutants, gate-level runs
+  and record pass at the top, so the top is signed off.
+- The project's own checks on the routed levels: SLVT share, gated flops,
+  partition utilization, channels, scan shift through every chain, the
+  four-state reset check, flat timing and power ratios, each seen to fail
+  on a bad input (`doc/checks.rst`). Flat timing and the power ratios fail
+  on the design itself (below).
+- RTL freeze, declared in the specification (RTL freeze): the RTL is frozen
+  at its state of commit cba5846, and a later change needs a reason from a
+  report, a review or a failing test, named in its commit.
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
-- Top setup at SS (-52.5 ps, 133 endpoints): the sequencer's key file read
-  addresses and capture registers, about 500 ps of logic each, and the
-  head's direct links to banks 0 and 1. Result outputs miss output setup by
-  49.5 ps. Flat timing reads -80.8 ps.
-- Top hold at FF at the request inputs (-10.3 ps; -24.7 ps flat). The port
-  budgets count from the mean clock arrival without credit for a shared
-  clock path, so the 5% derates on a 0.65 ns insertion delay take about
-  65 ps of each port's window; the flow's own port timing also differs from
-  sign-off's, which was not traced.
-- The top's record row in `runs/signoff.csv`, written once it passes its
-  timing.
-- Idle and quarter-load power ratios: the method is written
-  (`doc/checks.rst`), the gate-level activity runs of the routed top were
-  not made.
-- RTL freeze: the top's timing may still call for RTL changes (a register
-  stage at the key file read address, relays for banks 0 and 1), so freeze
-  is not declared.
-- The partition's hold at FF is only +4.7 ps after the SRAM feed change.
+- Power ratios: standard-cell power at quarter load is 43.4% of full load
+  (limit 40%) and at idle 18.2% (limit 15%). Most of the idle figure is the
+  clock trunk and the tree above the clock gates, which run in every clock.
+  Meeting the limits needs a change of the clock structure, which was not
+  made.
+- Flat timing of the top with the routed partitions inside fails hold by
+  17.8 ps at scan and request inputs, where sign-off reads +1.7 ps or more.
+  The flat session and the router read these inputs differently from
+  sign-off; the difference was not traced.
+- The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
+  sign-off, resting on a correlation between the router and sign-off that
+  was read on a few paths. The partition's hold at FF is only +4.7 ps.
 - Throughput depends on the probe mix: the testbench's fixed mix of 2.515
   probes a lookup runs at 1000 lookups per 1000 clocks, but with a
   heavy-tailed mix and half the lookups sending an aging update the
