@@ -89,8 +89,8 @@ Closed at this commit:
   a hold margin in the flow, and three repair rounds on extracted wires
   close setup and hold (`runs/top-eco-1.rst`). Sign-off's slack, clocks
   (port skew), IR drop from bumps on a 50 um grid, power, LVS trace,
-  equivalence, design rules, crossings, coverage, mutants, gate-level runs
-  and record pass at the top, so the top is signed off.
+  equivalence, design rules, crossings, coverage, mutants and gate-level
+  runs pass at the top, and its figures are recorded in `runs/signoff.csv`.
 - The project's own checks on the routed levels: SLVT share, gated flops,
   partition utilization, channels, scan shift through every chain, the
   four-state reset check, flat timing and power ratios, each seen to fail
