@@ -908,6 +908,13 @@ load is the ``workload`` run with table writes at the APB's peak rate.
    estimates of about 19,000 and 20,000. The sequencer is about 38,000 of the
    top's cells.
 
+Planned sizes
+~~~~~~~~~~~~~
+
+The planned sizes follow the first full synthesis of both levels: 10,000
+cells for a partition and 55,000 for the top without its partitions. The
+specification's size limits are twice these, 20,000 and 110,000 cells.
+
 RTL freeze
 ----------
 

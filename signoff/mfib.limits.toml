@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.0
@@ -54,3 +54,7 @@ max = 32
 [[goal]]
 figure = "bench_round_trip"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 180000

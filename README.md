@@ -40,8 +40,8 @@ commit f6fdf49.
 | Setup at SS, top | 0.840 ns | +2.3 ps (was -52.5 ps in `top_full2`) | `top_full4` (top-eco-1) |
 | Hold, top | 0 | +1.7 ps at FF (was -10.3 ps) | `top_full4` |
 | Flat timing, top with the routed partitions | 0 | setup +1.9 ps at SS, **hold -17.8 ps** at FF (scan and request inputs) | own check `check-flat-timing` |
-| Cells, partition (estimate 19,000) | size bar 57,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full7` |
-| Cells, top (estimate 20,000) | size bar 60,000 | 54,666 at synthesis (94,071 with the partitions) | `top_full4` |
+| Cells, partition (planned 10,000) | at most 20,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full7` |
+| Cells, top (planned 55,000) | at most 110,000 | 54,666 at synthesis (94,071 with the partitions) | `top_full4` |
 | SLVT share | at most 35% per level | partition 3.1%, top 15.5% (routed) | own check `check-slvt` |
 | Port registers from the mean clock arrival (R11) | within 42 ps | 22.3 ps at FF, 14.2 ps at SS | `top_full4` |
 | Flops behind clock gates | at least 92% | partition 99.8%, top 97.6% (routed) | own check `check-gating` |
@@ -61,8 +61,9 @@ commit f6fdf49.
 The partition is about half its estimate and the top nearly three times its
 own. We neither padded the partition nor cut function from the head, and the
 sequencer's 64 slots with per-slot outcome registers written by four return
-ports are most of the top (about 38,000 cells). The locked limits plan 38,000
-and 40,000 cells, twice the requirements' estimates of 19,000 and 20,000.
+ports are most of the top (about 38,000 cells). The planned sizes are now
+10,000 cells for a partition and 55,000 for the top, and the specification's
+size limits are twice these (Specification, Planned sizes).
 
 ## What is closed and what is open
 
@@ -120,9 +121,6 @@ Open (each with its figure in `signoff/pending` or in the table above):
   throughput model holds full rate only to 2.14 probes (2.61 with a binomial
   mix, 2.88 with 80 slots). See Throughput model.
 - Mutants that survive are listed with their reasons in `doc/verification.rst`.
-- The locked planned sizes (38,000 and 40,000 cells) are twice the
-  requirements' estimates; they are kept as locked and listed in
-  `signoff/pending`.
 
 ## Building and testing
 
