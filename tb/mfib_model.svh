@@ -10,6 +10,7 @@ class mfib_model;
   logic [63:0]  aging_word [4][64];
   lengths_t     group_lengths;
   lengths_t     source_lengths;
+  int           last_bank_probes [4];   // probes of the latest lookup, by bank
 
   function new();
     clear_memories();
@@ -136,6 +137,7 @@ class mfib_model;
     outcome.result.tag = request.tag;
     outcome.result.status = {2'b00, CODE_NO_ROUTE};
     probes = 0;
+    for (int b = 0; b < 4; b++) last_bank_probes[b] = 0;
 
     for (int g = 0; g < 8; g++) begin
       if (!length_enabled(glen[g])) continue;
@@ -149,6 +151,7 @@ class mfib_model;
       end
       probes++;
       bank = int'(group_bank(request.vrf, gm, g));
+      last_bank_probes[bank]++;
       bucket = int'(bucket_hash(0, request.vrf, gm, g, 32'h0, 0));
       if (bucket_parity_error(bank, bucket)) begin
         outcome.probes = 4'(probes);
@@ -170,6 +173,7 @@ class mfib_model;
         end
         probes++;
         sg_bank = int'(2'(bank) ^ source_bank(request.vrf, sm, s));
+        last_bank_probes[sg_bank]++;
         sg_bucket = int'(bucket_hash(1, request.vrf, gm, g, sm, s));
         if (bucket_parity_error(sg_bank, sg_bucket)) begin
           outcome.probes = 4'(probes);

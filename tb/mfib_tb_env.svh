@@ -83,6 +83,10 @@ class mfib_tb_env;
   longint    window_end;
   longint    window_accepted;
   longint    window_probes;
+  longint    window_mix [MAX_PROBES + 1];     // lookups by probe count
+  longint    window_star_g;
+  longint    window_bank_probes [4];
+  longint    window_updates [4];              // (*,G) aging updates by bank
 
   // length writes
   bit          length_write_active;
@@ -167,6 +171,12 @@ class mfib_tb_env;
     if (window_open && accept_cycle >= window_start && accept_cycle < window_end) begin
       window_accepted++;
       window_probes += item.alternative[0].probes;
+      window_mix[item.alternative[0].probes]++;
+      for (int b = 0; b < 4; b++) window_bank_probes[b] += model.last_bank_probes[b];
+      if (item.alternative[0].result.status[1:0] == CODE_STAR_G) begin
+        window_star_g++;
+        window_updates[item.alternative[0].aging_bank]++;
+      end
     end
   endfunction
 
@@ -239,12 +249,16 @@ class mfib_tb_env;
 
   function automatic offer_t next_flow_offer();
     offer_t offer;
-    offer.request = flows[flow_cursor].request;
+    if (mix_block_size != 0) begin
+      offer.request = flows[next_mixed_flow()].request;
+    end else begin
+      offer.request = flows[flow_cursor].request;
+      flow_cursor = (flow_cursor + 1) % flows.size();
+    end
     offer.request.tag = next_tag++;
     // every seventh lookup arrives on the wrong interface
     rpf_cursor++;
     if (rpf_cursor % 7 == 0) offer.request.iif = offer.request.iif ^ 12'h5A5;
-    flow_cursor = (flow_cursor + 1) % flows.size();
     offer.not_before = last_accept_cycle + traffic_interval;
     return offer;
   endfunction
@@ -744,6 +758,7 @@ class mfib_tb_env;
     vif.receiver_buffers = buffers;
     vif.receiver_hold = 0;
     core_reset_model();
+    forget_data();
     #(core_reset_min + 20ns);
     vif.presetn = 1'b1;
     #7ns;
@@ -879,6 +894,7 @@ class mfib_tb_env;
     set_lengths(traffic_group_lengths, traffic_source_lengths);
     for (int b = 0; b < 4; b++) bank_load[b] = 0;
     flows.delete();
+    mix_block_size = 0;
 
     for (int g = 0; g < groups; g++) begin
       bank = lightest_bank();
@@ -923,6 +939,278 @@ class mfib_tb_env;
              bank_load[0], bank_load[1], bank_load[2], bank_load[3]);
     flow_cursor = 0;
   endtask
+
+  // ORDINARY TRAFFIC
+  // Probe counts follow the truncated geometric mix of 1 to 6 probes at 2.5 probes a lookup, the
+  // maximum-entropy mix for that mean, and half the lookups end as (*,G). Groups and sources are
+  // random, so every probe goes to the bank that its hash gives.
+  localparam logic [11:0] MIX_VRF = 12'h0A6;
+  localparam real MIX_MEAN = 2.5;
+  localparam int  MIX_BLOCK = 200;           // lookups in one shuffled block of the mix
+  localparam int  HIT_GROUPS = 24;           // group entry at /32
+  localparam int  LATE_GROUPS = 12;          // group entry at /24 behind a /32 that passes its filter
+  localparam int  MISS_GROUPS = 24;          // /32 passes its filter, no entry at all
+  localparam int  SOURCES_PER_DEPTH = 3;
+  localparam int  SG_PER_CLASS = 8;
+
+  real         mix_weight [MAX_PROBES + 1];            // exact weights by probe count
+  int          block_lookups [MAX_PROBES + 1][2];      // per block, [1] ending as (*,G)
+  int          mix_block_size;                         // 0: flows are sent in turn
+  int          mix_block [$];                          // class codes, 2 * probes + (*,G)
+  int          mix_cursor;
+  int          class_flows [$];                        // flow indexes, sorted by class code
+  int          class_start [2 * MAX_PROBES + 2];
+  int          class_count [2 * MAX_PROBES + 2];
+  int          flow_class [$];
+  logic [31:0] mix_groups [$];
+  logic [31:0] mix_sources [$];
+  int          source_depth [$];                       // source candidates that pass their filters
+
+  function automatic real geometric_mean(real ratio);
+    real weight, total, sum;
+    weight = 1.0;
+    total = 0.0;
+    sum = 0.0;
+    for (int n = 1; n <= MAX_PROBES; n++) begin
+      weight *= ratio;
+      total += weight;
+      sum += n * weight;
+    end
+    return sum / total;
+  endfunction
+
+  // Weights in proportion to ratio ** n, with the ratio found by bisection. A block takes
+  // MIX_BLOCK times each weight, rounded by largest remainder, and the (*,G) half of an odd
+  // count alternates between the larger and the smaller part.
+  function automatic void derive_mix();
+    real low, high, ratio, total, remainder [MAX_PROBES + 1];
+    int left, best, odd, block_probes;
+
+    low = 0.0;
+    high = 1.0;
+    for (int step = 0; step < 60; step++) begin
+      ratio = (low + high) / 2;
+      if (geometric_mean(ratio) < MIX_MEAN) low = ratio;
+      else high = ratio;
+    end
+    total = 0.0;
+    mix_weight[0] = 0.0;
+    for (int n = 1; n <= MAX_PROBES; n++) begin
+      mix_weight[n] = (n == 1) ? ratio : mix_weight[n - 1] * ratio;
+      total += mix_weight[n];
+    end
+    for (int n = 1; n <= MAX_PROBES; n++) mix_weight[n] /= total;
+
+    left = MIX_BLOCK;
+    for (int n = 0; n <= MAX_PROBES; n++) begin
+      block_lookups[n][0] = 0;
+      block_lookups[n][1] = 0;
+      remainder[n] = -1.0;
+    end
+    for (int n = 1; n <= MAX_PROBES; n++) begin
+      block_lookups[n][0] = int'($floor(mix_weight[n] * MIX_BLOCK));
+      remainder[n] = mix_weight[n] * MIX_BLOCK - block_lookups[n][0];
+      left -= block_lookups[n][0];
+    end
+    while (left > 0) begin
+      best = 1;
+      for (int n = 2; n <= MAX_PROBES; n++) if (remainder[n] > remainder[best]) best = n;
+      block_lookups[best][0]++;
+      remainder[best] = -1.0;
+      left--;
+    end
+
+    odd = 0;
+    block_probes = 0;
+    for (int n = 1; n <= MAX_PROBES; n++) begin
+      block_probes += n * block_lookups[n][0];
+      block_lookups[n][1] = block_lookups[n][0] / 2;
+      if (block_lookups[n][0] % 2 == 1) begin
+        if (odd % 2 == 0) block_lookups[n][1]++;
+        odd++;
+      end
+      block_lookups[n][0] -= block_lookups[n][1];
+    end
+    $display("INFO mix: ratio %0.6f, weights %0.4f %0.4f %0.4f %0.4f %0.4f %0.4f", ratio, mix_weight[1],
+             mix_weight[2], mix_weight[3], mix_weight[4], mix_weight[5], mix_weight[6]);
+    $display("INFO mix: block of %0d lookups, (*,G) %0d %0d %0d %0d %0d %0d, others %0d %0d %0d %0d %0d %0d, %0d probes",
+             MIX_BLOCK, block_lookups[1][1], block_lookups[2][1], block_lookups[3][1], block_lookups[4][1],
+             block_lookups[5][1], block_lookups[6][1], block_lookups[1][0], block_lookups[2][0],
+             block_lookups[3][0], block_lookups[4][0], block_lookups[5][0], block_lookups[6][0], block_probes);
+    if (real'(block_probes) < MIX_MEAN * MIX_BLOCK)
+      fail($sformatf("bench: a block of the mix has %0d probes, below the mean", block_probes));
+    mix_block_size = MIX_BLOCK;
+  endfunction
+
+  function automatic void shuffle_block();
+    int swap, k;
+    mix_block.delete();
+    for (int n = 1; n <= MAX_PROBES; n++) begin
+      for (int star = 0; star < 2; star++) begin
+        for (int i = 0; i < block_lookups[n][star]; i++) mix_block.push_back(2 * n + star);
+      end
+    end
+    for (int i = mix_block.size() - 1; i > 0; i--) begin
+      k = random_below(i + 1);
+      swap = mix_block[i];
+      mix_block[i] = mix_block[k];
+      mix_block[k] = swap;
+    end
+    mix_cursor = 0;
+  endfunction
+
+  function automatic int next_mixed_flow();
+    int code;
+    if (mix_cursor >= mix_block.size()) shuffle_block();
+    code = mix_block[mix_cursor];
+    mix_cursor++;
+    if (class_count[code] == 0) return 0;
+    return class_flows[class_start[code] + random_below(class_count[code])];
+  endfunction
+
+  // -1 for an outcome that the mix does not use
+  function automatic int class_code(outcome_t outcome);
+    int probes;
+    logic [1:0] code;
+    probes = int'(outcome.probes);
+    code = outcome.result.status[1:0];
+    if (probes < 1 || probes > MAX_PROBES || outcome.result.status[3]) return -1;
+    if (code == CODE_STAR_G) return 2 * probes + 1;
+    if ((probes == 1 && code == CODE_NO_ROUTE) || (probes > 1 && code == CODE_SG)) return 2 * probes;
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] mix_group_masked(int g);
+    return mix_groups[g] & prefix_mask(traffic_group_lengths[(g < HIT_GROUPS) ? 0 : 1]);
+  endfunction
+
+  // Every group and source pair is a flow. A source of depth q passes the filters of source candidates
+  // 0 to q - 1, so under a group entry whose smask names all five a (*,G) takes 1 + q probes after a
+  // /32 hit and 2 + q after a /24 hit. An (S,G) entry at candidate t ends the lookup at that probe.
+  task automatic build_mixed_traffic();
+    logic [31:0] group, source, gm;
+    int gidx, depth, pair_group, pair_source, target, installed_pairs, attempts, code, unused;
+    outcome_t outcome;
+    request_t request;
+
+    traffic_group_lengths = '0;
+    traffic_source_lengths = '0;
+    traffic_group_lengths[0] = 8'h80 | 8'd32;
+    traffic_group_lengths[1] = 8'h80 | 8'd24;
+    for (int s = 0; s < 5; s++) traffic_source_lengths[s] = 8'h80 | 8'(32 - 4 * s);
+    set_lengths(traffic_group_lengths, traffic_source_lengths);
+    flows.delete();
+    mix_groups.delete();
+    mix_sources.delete();
+    source_depth.delete();
+    flow_class.delete();
+    class_flows.delete();
+    derive_mix();
+
+    // groups
+    for (int g = 0; g < HIT_GROUPS + LATE_GROUPS + MISS_GROUPS; g++) begin
+      group = {4'hE, 28'(random32())};
+      mix_groups.push_back(group);
+      if (g >= HIT_GROUPS) model.filter_mark(0, 0, MIX_VRF, group);
+      if (g < HIT_GROUPS + LATE_GROUPS) begin
+        gidx = (g < HIT_GROUPS) ? 0 : 1;
+        gm = mix_group_masked(g);
+        install_entry(group_entry(MIX_VRF, gm, gidx, 8'h1F, 12'(random32()), 20'(random32())));
+        model.filter_mark(0, gidx, MIX_VRF, gm);
+      end
+    end
+
+    // sources
+    for (int q = 0; q <= 5; q++) begin
+      for (int i = 0; i < SOURCES_PER_DEPTH; i++) begin
+        source = random32();
+        for (int s = 0; s < q; s++) model.filter_mark(1, s, MIX_VRF, source & prefix_mask(traffic_source_lengths[s]));
+        mix_sources.push_back(source);
+        source_depth.push_back(q);
+      end
+    end
+
+    // (S,G) entries, each for one pair
+    for (int probes = 2; probes <= MAX_PROBES; probes++) begin
+      installed_pairs = 0;
+      attempts = 0;
+      while (installed_pairs < SG_PER_CLASS && attempts < 1000) begin
+        attempts++;
+        pair_group = random_below(HIT_GROUPS + LATE_GROUPS);
+        pair_source = random_below(mix_sources.size());
+        gidx = (pair_group < HIT_GROUPS) ? 0 : 1;
+        target = probes - 2 - gidx;
+        if (target < 0 || source_depth[pair_source] <= target) continue;
+        gm = mix_group_masked(pair_group);
+        request = make_request(MIX_VRF, mix_groups[pair_group], mix_sources[pair_source], 12'h0);
+        if (model.lookup(request).result.status[1:0] == CODE_SG) continue;
+        install_entry(sg_entry(MIX_VRF, gm, gidx, mix_sources[pair_source] & prefix_mask(traffic_source_lengths[target]),
+                               target, 12'(random32()), 20'(random32())));
+        installed_pairs++;
+      end
+      if (installed_pairs < SG_PER_CLASS) fail($sformatf("bench: only %0d (S,G) pairs of %0d probes", installed_pairs, probes));
+    end
+    flush_filters();
+
+    // flows by class, as the model sees them with every filter and entry in place
+    unused = 0;
+    for (int g = 0; g < mix_groups.size(); g++) begin
+      for (int k = 0; k < mix_sources.size(); k++) begin
+        request = matching_request(MIX_VRF, mix_groups[g], mix_sources[k]);
+        outcome = model.lookup(request);
+        code = class_code(outcome);
+        if (code < 0) begin
+          unused++;
+          continue;
+        end
+        flows.push_back(make_flow(request, int'(outcome.probes)));
+        flow_class.push_back(code);
+      end
+    end
+    for (int c = 0; c < 2 * MAX_PROBES + 2; c++) begin
+      class_start[c] = class_flows.size();
+      for (int f = 0; f < flows.size(); f++) if (flow_class[f] == c) class_flows.push_back(f);
+      class_count[c] = class_flows.size() - class_start[c];
+    end
+    for (int c = 2; c < 2 * MAX_PROBES + 2; c++) begin
+      if (block_lookups[c / 2][c % 2] != 0 && class_count[c] == 0)
+        fail($sformatf("bench: no flow of %0d probes ending as %s", c / 2, (c % 2) ? "(*,G)" : "(S,G) or no route"));
+    end
+    $display("INFO mixed traffic: %0d groups, %0d sources, %0d flows, %0d pairs unused, %0d table entries, %0d filter words",
+             mix_groups.size(), mix_sources.size(), flows.size(), unused, installed.size(), written_filters.size());
+    shuffle_block();
+  endtask
+
+  // The window's lookups must follow the mix, so that the rate is judged on it.
+  localparam real MIX_TOLERANCE = 0.005;     // of each share
+
+  function automatic void check_window_mix();
+    real share, mean, star_share;
+    string line;
+    if (window_accepted == 0) begin
+      fail("no lookup in the window");
+      return;
+    end
+    line = "";
+    for (int n = 1; n <= MAX_PROBES; n++) begin
+      share = real'(window_mix[n]) / real'(window_accepted);
+      line = {line, $sformatf(" %0.1f", 100.0 * share)};
+      if (share < mix_weight[n] - MIX_TOLERANCE || share > mix_weight[n] + MIX_TOLERANCE)
+        fail($sformatf("window: %0.2f%% of lookups take %0d probes, the mix gives %0.2f%%", 100.0 * share, n,
+                       100.0 * mix_weight[n]));
+    end
+    mean = real'(window_probes) / real'(window_accepted);
+    star_share = real'(window_star_g) / real'(window_accepted);
+    $display("INFO window mix: percent of lookups with 1 to 6 probes%s, mean %0.4f probes, (*,G) %0.1f%%", line, mean,
+             100.0 * star_share);
+    $display("INFO window banks: probes %0d %0d %0d %0d, (*,G) updates %0d %0d %0d %0d", window_bank_probes[0],
+             window_bank_probes[1], window_bank_probes[2], window_bank_probes[3], window_updates[0], window_updates[1],
+             window_updates[2], window_updates[3]);
+    if (window_probes * 10 < window_accepted * longint'(MIX_MEAN * 10))
+      fail($sformatf("window: mean of %0.4f probes a lookup, below %0.1f", mean, MIX_MEAN));
+    if (star_share < 0.5 - MIX_TOLERANCE || star_share > 0.5 + MIX_TOLERANCE)
+      fail($sformatf("window: %0.2f%% of lookups end as (*,G), planned 50%%", 100.0 * star_share));
+  endfunction
 
   // Rewrites installed entries and filter words with their own values, back to back, so that
   // the APB runs at its peak rate without changing any lookup.
@@ -969,6 +1257,12 @@ class mfib_tb_env;
     window_end = window_start + clocks;
     window_accepted = 0;
     window_probes = 0;
+    window_star_g = 0;
+    for (int n = 0; n <= MAX_PROBES; n++) window_mix[n] = 0;
+    for (int b = 0; b < 4; b++) begin
+      window_bank_probes[b] = 0;
+      window_updates[b] = 0;
+    end
     window_open = 1;
     $display("FIGURE window_start_ns %0d", longint'($realtime / 1ns));
     wait (cycle >= window_end + 1);
@@ -1012,6 +1306,7 @@ class mfib_tb_env;
     junk = 32'h1234_5678;
     flow_cursor = 0;
     rpf_cursor = 0;
+    mix_block_size = 0;
     apb_started = 0;
     apb_done = 0;
     apb_setups = 0;

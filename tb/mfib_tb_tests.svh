@@ -52,7 +52,29 @@ class mfib_tb_tests extends mfib_tb_env;
   endtask
 
   // WORKLOAD
+  // Ordinary traffic at one request a clock with the APB at its peak rate. The window starts a new
+  // block of the mix, so that it holds whole blocks but for the last.
   task automatic test_workload();
+    longint table_writes, filter_writes;
+    start_run(RESULT_BUFFERS);
+    build_mixed_traffic();
+    traffic_interval = 1;
+    if (!$test$plusargs("no_writes")) start_writer();
+    wait_clocks(1000);
+    table_writes = writer_table_writes;
+    filter_writes = writer_filter_writes;
+    shuffle_block();
+    open_window(8192);
+    $display("INFO window: %0d lookups, %0d table writes, %0d filter writes", window_accepted,
+             writer_table_writes - table_writes, writer_filter_writes - filter_writes);
+    $display("FIGURE lookups_per_kclk %0d", window_accepted * 1000 / 8192);
+    if (window_accepted != 0) $display("FIGURE probes_per_klookup %0d", window_probes * 1000 / window_accepted);
+    check_window_mix();
+    finish_workload();
+  endtask
+
+  // Fixed mix of two- and three-probe lookups, 2.515 probes a lookup, on banks chosen to share the load.
+  task automatic test_workload_fixed();
     longint table_writes, filter_writes;
     start_run(RESULT_BUFFERS);
     build_traffic(8, 4, 1);
@@ -64,13 +86,16 @@ class mfib_tb_tests extends mfib_tb_env;
     open_window(8192);
     $display("INFO window: %0d lookups, %0d table writes, %0d filter writes", window_accepted,
              writer_table_writes - table_writes, writer_filter_writes - filter_writes);
-    $display("FIGURE lookups_per_kclk %0d", window_accepted * 1000 / 8192);
-    if (window_accepted != 0) $display("FIGURE probes_per_klookup %0d", window_probes * 1000 / window_accepted);
+    $display("FIGURE fixed_lookups_per_kclk %0d", window_accepted * 1000 / 8192);
+    if (window_accepted != 0) $display("FIGURE fixed_probes_per_klookup %0d", window_probes * 1000 / window_accepted);
+    finish_workload();
+  endtask
+
+  // aging of the first entries after the traffic has drained
+  task automatic finish_workload();
     if (writer_on) stop_writer();
     stop_traffic();
     drain();
-
-    // aging after the run
     wait_clocks(64);
     for (int i = 0; i < 8; i++) aging_check(installed[i].bank, installed[i].bucket / 4);
   endtask
@@ -78,7 +103,7 @@ class mfib_tb_tests extends mfib_tb_env;
   // QUARTER LOAD
   task automatic test_quarter();
     start_run(RESULT_BUFFERS);
-    build_traffic(8, 4, 1);
+    build_mixed_traffic();
     traffic_interval = 4;
     wait_clocks(500);
     open_window(4096);
@@ -1578,8 +1603,31 @@ class mfib_tb_tests extends mfib_tb_env;
   endtask
 
   // RUN
+  // +test= takes one test or several joined by "+", run one after the other in one simulation.
+  // Each test starts with both resets and the BIST.
+  task automatic run_test(string name);
+    case (name)
+      "workload":       test_workload();
+      "workload_fixed": test_workload_fixed();
+      "latency":        test_latency();
+      "quarter":        test_quarter();
+      "idle":           test_idle();
+      "resets":         test_resets();
+      "apb":            test_apb();
+      "bist":           test_bist();
+      "limits":         test_limits();
+      "credits":        test_credits();
+      "banks":          test_banks();
+      "ordering":       test_ordering();
+      "random":         test_random();
+      default:          stop_run($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task run();
     int seed;
+    string names [$];
+    int start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     random_seed(64'd1);
     if ($value$plusargs("seed=%d", seed)) random_seed(64'(seed));
@@ -1591,21 +1639,21 @@ class mfib_tb_tests extends mfib_tb_env;
         stop_run("watchdog: run longer than 2 ms");
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "quarter":  test_quarter();
-      "idle":     test_idle();
-      "resets":   test_resets();
-      "apb":      test_apb();
-      "bist":     test_bist();
-      "limits":   test_limits();
-      "credits":  test_credits();
-      "banks":    test_banks();
-      "ordering": test_ordering();
-      "random":   test_random();
-      default:    stop_run($sformatf("unknown test %s", test_name));
-    endcase
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i != 0) begin
+        stop_traffic();
+        drain();
+        $display("INFO test %s", names[i]);
+      end
+      run_test(names[i]);
+    end
     finish_run();
   endtask
 
