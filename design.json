@@ -76,9 +76,9 @@
   "seconds": 30,
   "plusargs": [
    "+test=workload",
+   "+test=workload_fixed",
    "+test=latency",
-   "+test=quarter",
-   "+test=idle",
+   "+test=quarter+idle",
    "+test=resets",
    "+test=apb",
    "+test=bist +memory_faults",

@@ -28,6 +28,10 @@ lef = "$bank_views/mfib_bank.lef"
 gds = "build/mfib_bank/final.gds"
 lib = { slow = "$bank_views/mfib_bank_slow.lib", typical = "$bank_views/mfib_bank_typical.lib", fast = "$bank_views/mfib_bank_fast.lib" }
 
+# Two runs carry the name workload, and power takes the one with ordinary traffic.
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mfib.func.sdc"]

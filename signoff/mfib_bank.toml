@@ -19,6 +19,10 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# Two runs carry the name workload, and power takes the one with ordinary traffic.
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mfib_bank.func.sdc"]
