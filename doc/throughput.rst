@@ -197,8 +197,11 @@ alone, anywhere from 8 to 24.
 Note that with the geometric mix and half the lookups sending an aging
 update, the 64-slot sequencer misses full rate at 2.5 probes (0.976). The
 binomial mix holds full rate to 2.61, and a workload without (\*,G) updates
-to 2.54. The testbench's sustained workload, a fixed mix of 2.515 probes a
-lookup (see Verification), runs at one lookup a clock.
+to 2.54. The testbench's sustained workload now sends this traffic, the
+geometric mix with half the lookups ending as (\*,G) and random keys, and the
+RTL runs it at 0.971 lookups a clock (Verification, Workload results). The
+fixed mix of 2.515 probes a lookup on evenly loaded banks, kept as the run
+``workload_fixed``, runs at one lookup a clock.
 The testbench workload must state its probe-count mix and its (\*,G) share,
 because the throughput target holds or fails on them.
 

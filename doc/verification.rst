@@ -104,8 +104,59 @@ buffers, which stops the credits.
 Traffic
 ~~~~~~~
 
-The workload uses group candidates /32 and /24 and source candidates /32 and /24 in one VRF.
-Its mix has 33 flows, sent in turn in a shuffled order:
+The ``workload`` run sends ordinary traffic, on which the throughput target is
+judged. Each lookup takes its probe count from the truncated geometric mix of 1
+to 6 probes at a mean of 2.5, which is the maximum-entropy mix for that mean,
+and half the lookups end as (\*,G), so that each of those sends an aging update
+to its group entry's bank (Interface, Aging).
+
+- The bench derives the weights itself. They are in proportion to *r*\ :sup:`n`,
+  and bisection on the mean gives *r* = 0.690010 and 34.75, 23.98, 16.54, 11.42,
+  7.88 and 5.44 percent for 1 to 6 probes.
+- Lookups are drawn from shuffled blocks of 200. A block holds 200 times each
+  weight, rounded by largest remainder: 69, 48, 33, 23, 16 and 11 lookups
+  (34.5, 24.0, 16.5, 11.5, 8.0 and 5.5 percent), 502 probes, a mean of 2.51. No
+  share moves by more than 0.25 points, and the rounding goes toward the longer
+  lookups, so a block is never lighter than the exact mix.
+- Half of each count ends as (\*,G). Of the odd counts, every second one gives
+  the larger half to (\*,G), so a block holds exactly 100. The other lookups end
+  as (S,G), except those of one probe, which end as no route after a group probe
+  that misses, because one probe cannot reach an (S,G) entry. Over a block that
+  is 50% (\*,G), 33% (S,G) and 17% no route.
+- The window starts a new block, so it holds whole blocks but for the last,
+  and its mean stays near the block's 2.51 whatever rate the design reaches.
+
+Keys are random, and no address is chosen for its bank, so every probe goes to
+the bank that its hashes give. The run uses one VRF (``0x0A6``), group
+candidates /32 and /24 and source candidates /32, /28, /24, /20 and /16:
+
+- 60 random groups: 24 with a group entry at /32, 12 with one at /24 behind a
+  /32 that passes its filter without an entry, and 24 with only such a /32,
+  which end as no route. Every group entry names the five source candidates in
+  its ``smask``.
+- 18 random sources, three for each depth from 0 to 5. A source of depth *q*
+  passes the filters of source candidates 0 to *q* - 1, so under a /32 group
+  entry its (\*,G) takes 1 + *q* probes, and under a /24 one 2 + *q*.
+- For each count from 2 to 6, eight (S,G) entries, each for one random group
+  and source pair, at the source candidate that ends the lookup at that count.
+
+Every pair of group and source is a flow (1,046 flows). The model classifies
+each by its probe count and end with every entry and filter word in place, and
+the 34 pairs that the mix does not use (seven probes, which end in the slow
+path) are left out. Each lookup takes its class from the block and a random
+flow of that class. Every seventh lookup arrives on a wrong interface. The
+APB writer runs as in the fixed mix below.
+
+At the end of the window the bench prints the measured mix, its mean, the
+(\*,G) share and the probes and (\*,G) updates of each bank, and the run fails
+when a share is more than 0.5 points from its exact weight, when the (\*,G)
+share is more than 0.5 points from 50%, or when the mean is below 2.5. The check
+failed as it must on an early version of the bench whose class lists were
+wrong (86.4% (\*,G), a mean of 3.35).
+
+The ``workload_fixed`` run keeps the earlier fixed mix, which uses group
+candidates /32 and /24 and source candidates /32 and /24 in one VRF. It has 33
+flows, sent in turn in a shuffled order:
 
 - eight groups that hit at /32, each with four flows: two (S,G) hits at /32 (two probes
   each), an (S,G) hit at /24 behind a /32 source that passes its filter without an entry
@@ -116,7 +167,56 @@ That is 83 probes in 33 lookups, 2.515 a lookup, which the window reports as 251
 Addresses are chosen so that the planned probes are spread evenly over the banks. Every
 seventh lookup arrives on a wrong interface. While lookups run at one a clock, the APB
 rewrites installed entries and filter words with their own values, back to back, which keeps
-the bus at its peak rate without a race with any checked lookup.
+the bus at its peak rate without a race with any checked lookup. The ordinary traffic keeps
+its writer in the same way.
+
+Workload results
+~~~~~~~~~~~~~~~~
+
+At commit 1ea95fa the bench was built from the files of ``design.json``, the
+macro models and the kit's sequential cell models with
+``verilator --binary --timing --timescale 1ns/1ps -O2 --top-module mfib_tb``
+and run as ``Vmfib_tb +test=workload +period_ns=0.84`` (seed 1, as sign-off
+runs it). Seeds 2 and 3 show how much the figures move with another set of
+keys. The RTL misses full rate on ordinary traffic, as the throughput model
+predicts (0.976 lookups a clock with the banks drawn evenly).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 30 22
+
+   * - Run
+     - ``lookups_per_kclk``
+     - ``probes_per_klookup``
+     - Mix, percent for 1 to 6 probes, and (\*,G)
+     - Probes by bank
+   * - ``workload``
+     - **971**
+     - 2510
+     - 34.5 24.0 16.5 11.5 8.0 5.5, 50.0
+     - 5700 4889 4429 4957
+   * - ``workload +seed=2``
+     - **955**
+     - 2510
+     - 34.5 24.0 16.5 11.5 8.0 5.5, 50.0
+     - 5018 4935 5755 3955
+   * - ``workload +seed=3``
+     - **962**
+     - 2512
+     - 34.4 24.0 16.6 11.5 8.0 5.5, 50.0
+     - 4630 4937 4950 5297
+   * - ``workload_fixed``
+     - 1000
+     - 2515
+     - 2 and 3 probes only
+     - planned even
+
+In the ``workload`` window 7,955 of 8,192 clocks accepted a lookup. Because the
+keys are few (60 groups, 18 sources), the banks' shares of probes differ from a
+quarter by up to 3.5 points in seed 1 and 4.9 in seed 2, and the (\*,G) updates
+by more. We tried twice the groups (120), which gave 960 and 966 at seeds 1 and
+2 and added 2 s to the run, and did not keep it. The rate goal stays at 1,000
+lookups per 1,000 clocks and is open in ``signoff/pending``.
 
 Memory faults
 ~~~~~~~~~~~~~
@@ -150,7 +250,12 @@ A lookup never writes these values, and no other run uses them.
 Runs
 ----
 
-All twelve runs together take about 25 s in Verilator as the sign-off command builds them.
+Built as in Workload results and run one after another, the twelve runs took
+77 s at commit 1ea95fa (``workload`` 7.8 s, ``workload_fixed`` 6.0 s,
+``quarter+idle`` 8.2 s, ``limits`` 15.9 s), against 68 s for the runs before
+the ordinary traffic. ``+test=`` takes one test or several joined by ``+``,
+each starting with both resets and the BIST, and ``quarter+idle`` is one run
+so that the list stays within the twelve runs that sign-off allows.
 The ``bist`` run needs ``+memory_faults`` for its fault cases and skips them without it.
 The design review findings named below are those of the Design review table.
 
@@ -161,17 +266,21 @@ The design review findings named below are those of the Design review table.
    * - Run
      - Coverage
    * - ``workload``
-     - One request offered every clock for about 10,000 clocks, 9 receiver buffers (the
-       minimum of the specification), table and filter writes at the APB's peak rate. Measures
-       the rate over 8,192 clocks after 1,000 of warm-up. Covers R1 (result file write port)
-       at full rate and R6 (result credit counter position) with the minimum buffer count.
+     - Ordinary traffic (above), one request offered every clock for about 10,000 clocks,
+       9 receiver buffers (the minimum of the specification), table and filter writes at the
+       APB's peak rate. Measures the rate over 8,192 clocks after 1,000 of warm-up and checks
+       the window's mix. Covers R1 (result file write port) and R6 (result credit counter
+       position) with the minimum buffer count. Gives the full-load activity for power.
+   * - ``workload_fixed``
+     - The same run with the fixed mix of 2.515 probes a lookup on evenly loaded banks.
    * - ``latency``
      - Lone lookups of one and two probes to each bank, and of three probes all in bank 3,
        with the latency and round-trip limits (R7). Then one (S,G) lookup per bank on a wrong
        interface, a core reset at idle, and the aging words read back, every word of bank 0
        among them.
    * - ``quarter``
-     - The workload's flows at one lookup every fourth clock, for power.
+     - The workload's ordinary traffic at one lookup every fourth clock, for power. Runs
+       with ``idle`` as ``quarter+idle``.
    * - ``idle``
      - Clock running with no requests for 4,096 clocks, for power. Checks that nothing
        comes out and ``req_ready`` stays high.
@@ -303,6 +412,9 @@ Figures
    * - ``FIGURE probes_per_klookup N``
      - workload
      - Probes per 1,000 lookups from the model, over the lookups of the same window.
+   * - ``FIGURE fixed_lookups_per_kclk N``, ``fixed_probes_per_klookup N``
+     - workload_fixed
+     - The same two figures for the fixed mix.
    * - ``FIGURE latency_two_probes N``
      - latency
      - Clocks from acceptance to ``res_valid`` of a lone two-probe lookup, the largest over
@@ -321,7 +433,7 @@ Figures
      - quarter
      - Lookups per 1,000 clocks in the quarter-load window.
    * - ``FIGURE window_start_ns N``, ``window_end_ns N``
-     - workload, quarter, idle
+     - workload, workload_fixed, quarter, idle
      - The measurement window, for the power analysis.
    * - ``FIGURE cycles N``
      - every run
@@ -330,7 +442,8 @@ Figures
 Plusargs
 ~~~~~~~~
 
-- ``+test=NAME`` chooses the run (default ``workload``), ``+seed=N`` the bench's own random
+- ``+test=NAME`` chooses the test (default ``workload``), ``+test=NAME+NAME`` runs several
+  in turn, ``+seed=N`` the bench's own random
   sequence (gate-level runs reseed ``$urandom``, so the bench does not use it).
 - ``+buffers=N`` overrides the receiver's buffer count, ``+no_writes`` leaves out the
   workload's APB writes, ``+max_errors=N`` raises the error count that ends a run (20).

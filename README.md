@@ -18,7 +18,10 @@ have had full sign-off runs in both modes. The partition `mfib_bank` passes
 run `top_full4` on the layout of commit f6fdf49, setup +2.3 ps at SS, hold
 +1.7 ps at FF), both recorded in `runs/signoff.csv`. Two of the project's
 own target checks still fail and are open: the power ratios at quarter load
-and idle, and the hold of the flat timing check. RTL freeze is declared.
+and idle, and the hold of the flat timing check. Since those runs the
+testbench's workload sends ordinary traffic, on which the RTL misses the
+rate goal (971 lookups per 1000 clocks), so the top is open again on that
+goal. RTL freeze is declared.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -32,8 +35,8 @@ commit f6fdf49.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1,000 clocks (workload) | at least 1000 | 1000 | bench `workload` |
-| Probes per 1,000 lookups (workload) | at least 2500 | 2515 | bench `workload` |
+| Lookups per 1,000 clocks (workload) | at least 1000 | **971** on ordinary traffic (1000 on the fixed mix) | bench `workload` (`workload_fixed`), commit 1ea95fa |
+| Probes per 1,000 lookups (workload) | at least 2500 | 2510 (2515 on the fixed mix) | bench `workload` (`workload_fixed`), commit 1ea95fa |
 | Latency of a two-probe lookup | at most 32 clocks | 26 | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 | bench `latency` |
 | Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full7` |
@@ -115,11 +118,14 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
   sign-off, resting on a correlation between the router and sign-off that
   was read on a few paths. The partition's hold at FF is only +4.7 ps.
-- Throughput depends on the probe mix: the testbench's fixed mix of 2.515
-  probes a lookup runs at 1000 lookups per 1000 clocks, but with a
-  heavy-tailed mix and half the lookups sending an aging update the
-  throughput model holds full rate only to 2.14 probes (2.61 with a binomial
-  mix, 2.88 with 80 slots). See Throughput model.
+- Throughput on ordinary traffic: the testbench's workload now sends the
+  geometric mix at 2.5 probes a lookup with half the lookups ending as
+  (\*,G) and random keys, and the RTL runs it at 971 lookups per 1000 clocks
+  (limit 1000). The throughput model gives 0.976 for this traffic. The
+  earlier fixed mix of 2.515 probes, kept as `workload_fixed`, runs at 1000.
+  The sign-off runs above predate this workload, so the top's next run will
+  fail the rate goal until the sequencer is changed. See Verification,
+  Workload results, and Throughput model.
 - Mutants that survive are listed with their reasons in `doc/verification.rst`.
 
 ## Building and testing
