@@ -240,6 +240,14 @@ picture-place-mfib: $(BUILD)/mfib/5_place.odb
 	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PICTURE_STAGE=5_place HEATMAP="Estimated Congestion (RUDY)" \
 		$(PICTURE_RUN) flow/picture.tcl >> $(BUILD)/mfib/logs/picture.log 2>&1
 
+# TESTBENCH
+# One test of the testbench on the RTL in the simulator, such as make bench TEST=workload SEED=2, with its
+# log in build/bench. TEST may join several tests with "+", as the sign-off run list does.
+TEST ?= workload
+.PHONY: bench
+bench:
+	$(BENCH_RUN) $(BUILD)/bench/$(subst +,_,$(TEST))$(if $(SEED),_$(SEED)).log +test=$(TEST) $(if $(SEED),+seed=$(SEED)) $(RTL)
+
 # LANDING CHECKS
 .PHONY: test
 test:

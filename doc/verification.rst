@@ -177,8 +177,9 @@ At commit 1ea95fa the bench was built from the files of ``design.json``, the
 macro models and the kit's sequential cell models with
 ``verilator --binary --timing --timescale 1ns/1ps -O2 --top-module mfib_tb``
 and run as ``Vmfib_tb +test=workload +period_ns=0.84`` (seed 1, as sign-off
-runs it). Seeds 2 and 3 show how much the figures move with another set of
-keys. The RTL misses full rate on ordinary traffic, as the throughput model
+runs it). ``make bench TEST=workload``, which runs the test in the simulator,
+gives the same window and figures. Seeds 2 and 3 show how much the figures
+move with another set of keys. The RTL misses full rate on ordinary traffic, as the throughput model
 predicts (0.976 lookups a clock with the banks drawn evenly).
 
 .. list-table::
@@ -256,6 +257,9 @@ Built as in Workload results and run one after another, the twelve runs took
 the ordinary traffic. ``+test=`` takes one test or several joined by ``+``,
 each starting with both resets and the BIST, and ``quarter+idle`` is one run
 so that the list stays within the twelve runs that sign-off allows.
+``make bench TEST=NAME`` (with ``SEED=N`` for ``+seed=N``) runs one entry of the list
+on the RTL in the simulator and leaves its log in ``build/bench``. It took 19 s for
+``workload``, compilation included.
 The ``bist`` run needs ``+memory_faults`` for its fault cases and skips them without it.
 The design review findings named below are those of the Design review table.
 

@@ -136,6 +136,7 @@ synthesis, layout, simulation and equivalence tools named in
 make and Python 3.
 
     make test              # the landing checks that CI runs (.ci/run)
+    make bench TEST=workload  # one testbench test on the RTL, log in build/bench
     make mfib_bank         # the partition through routing, GDS and views
     make mfib BANK_VIEW_STAGE=final  # the top through routing and GDS, on the routed partition
     make equiv-mfib_bank   # partition RTL against its stitched netlist
