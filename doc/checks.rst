@@ -242,6 +242,12 @@ before the end of any dump.
      - 8.56
      - 18.2%
 
+With the workload's ordinary traffic of commit 1ea95fa, which the quarter load
+sends as well, the same check on the same netlists reads full load 49.01 mW
+(sequential 13.44, combinational 20.48, clock 15.09), quarter load 21.04 mW
+(42.9%) and idle 8.56 mW (17.5%). Every dump again took all 567,832 pins and
+saw no testbench error. The full-load simulation took 88 s.
+
 Both ratios fail. The clock group is 78% of the idle figure. On the routed
 netlists of commit e704b46, before the ECO stage, the check read 42.9% and
 17.6% (full load 46.62 mW), and a per-instance report of that idle dump put

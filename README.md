@@ -52,7 +52,7 @@ commit f6fdf49.
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
 | Static IR drop, partition share | 0.4% | 0.14% | `bank_full7` |
 | Static IR drop, top share | 2.0% | 1.46% (10.2 mV) from the bumps, at 89.6 mW | `top_full4` |
-| Idle and quarter-load power against full load | at most 15% and 40% | **idle 18.2%, quarter 43.4%** of 46.97 mW | own check `check-power-ratios` |
+| Idle and quarter-load power against full load | at most 15% and 40% | **idle 17.5%, quarter 42.9%** of 49.01 mW (ordinary traffic of commit 1ea95fa; 18.2% and 43.4% of 46.97 mW with the fixed mix) | own check `check-power-ratios` |
 | Router violations and design rules | none | 0 at both levels | `bank_full7`, `top_full4` |
 | Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full7`, `top_full4` |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full7` |
@@ -106,8 +106,9 @@ Closed at this commit:
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
-- Power ratios: standard-cell power at quarter load is 43.4% of full load
-  (limit 40%) and at idle 18.2% (limit 15%). Most of the idle figure is the
+- Power ratios: standard-cell power at quarter load is 42.9% of full load
+  (limit 40%) and at idle 17.5% (limit 15%), with the workload's ordinary
+  traffic. Most of the idle figure is the
   clock trunk and the tree above the clock gates, which run in every clock.
   Meeting the limits needs a change of the clock structure, which was not
   made.
