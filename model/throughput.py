@@ -29,9 +29,14 @@ ACCEPT_TO_ALLOCATE = 5
 RETIRE_TO_PORT = 4
 RESULT_CREDIT_LOOP = 9
 RESULT_BUFFERS = 9
+RELEASE_TO_ACCEPT = 2                             # slot_release register, then req_ready
+RETIRE_TO_AGING = 2                               # retire register, then the aging queue write
+AGING_DEPTH = 8
+LATE_PROBES = 3
+BENCH_WINDOW = 8192
+ALLOCATION_DEPTH = 8
 DEPTHS = (8, 16, 24)
 
-FIRST = 0
 PROBE = 1
 AGING = 2
 
@@ -86,7 +91,7 @@ def cumulative(weights):
 
 class Lookup:
     __slots__ = ("sequence", "accept", "banks", "next_probe", "aging_bank",
-                 "allocate", "resolve", "retire_ready")
+                 "allocate", "resolve", "retire_ready", "retire", "aging_launch")
 
     def __init__(self, sequence, accept, banks, aging_bank):
         self.sequence = sequence
@@ -97,6 +102,8 @@ class Lookup:
         self.allocate = None
         self.resolve = None
         self.retire_ready = None
+        self.retire = None
+        self.aging_launch = None
 
 
 MIXES = {"geometric": geometric_weights, "binomial": binomial_weights}
@@ -104,32 +111,55 @@ MIXES = {"geometric": geometric_weights, "binomial": binomial_weights}
 
 def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometric",
              star_fraction=0.5, command_pclk=PEAK_COMMAND_PCLK, command_bank=3,
+             aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, allocation_depth=0,
+             late_probes=None,
              seed=1, script=None):
     generator = random.Random(seed)
+
+    # Slots that have sent late_probes probes or more go ahead of younger and older
+    # slots alike; oldest first within each class.
+    def entry(lookup, kind):
+        late = late_probes is not None and lookup.next_probe >= late_probes
+        return (0 if late else 1, lookup.sequence, kind, lookup)
+
     probe_table = cumulative(MIXES[mix](mean_probes))
     command_interval = command_pclk * PCLK_NS / CLOCK_NS
+    release_to_credit = RELEASE_TO_ACCEPT
+    retire_to_release = 1 if aging == "slot" else 0
 
     # STATE
     credits = [depth] * BANKS
     last_launch = [-1] * BANKS
     ready = [[] for _ in range(BANKS)]
     queues = [deque() for _ in range(BANKS)]
+    aging_queues = [deque() for _ in range(BANKS)]
     commands_pending = [0] * BANKS
     credit_returns = defaultdict(list)
     decisions = defaultdict(list)
-    allocations = defaultdict(list)
+    arrivals = defaultdict(list)
+    late_requests = defaultdict(list)
+    slot_credit_returns = defaultdict(int)
     result_credit_returns = defaultdict(int)
     result_credits = RESULT_BUFFERS
     in_order = deque()
-    occupancy = 0
+    retired = deque()
+    waiting_allocation = deque()
+    ingress_credits = slots + allocation_depth
+    in_use = 0
     sequence = 0
     next_command = command_interval
 
     # MEASURES
     accepted = 0
+    stalls = 0
+    window_stalls = []
     latencies = []
     own_latencies = []
     queue_peak = [0] * BANKS
+    aging_peak = 0
+    aging_full_clocks = 0
+    aging_grants = 0
+    waiting_peak = 0
     credit_stalls = [0] * BANKS
     credits_peak = 0
     end = warmup + clocks
@@ -141,23 +171,26 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         for bank in credit_returns.pop(clock, ()):
             credits[bank] += 1
         result_credits += result_credit_returns.pop(clock, 0)
+        ingress_credits += slot_credit_returns.pop(clock, 0)
+        for bank, request in late_requests.pop(clock, ()):
+            heapq.heappush(ready[bank], request)
 
         for lookup in decisions.pop(clock, ()):
             if lookup.next_probe < len(lookup.banks):
                 bank = lookup.banks[lookup.next_probe]
-                heapq.heappush(ready[bank], (lookup.sequence, PROBE, lookup))
+                heapq.heappush(ready[bank], entry(lookup, PROBE))
                 continue
             lookup.resolve = clock
-            if lookup.aging_bank is not None:
-                heapq.heappush(ready[lookup.aging_bank], (lookup.sequence, AGING, lookup))
-            else:
-                lookup.retire_ready = clock + 1
+            lookup.retire_ready = clock + 1
+            if lookup.aging_bank is not None and aging == "slot":
+                heapq.heappush(ready[lookup.aging_bank], entry(lookup, AGING))
 
         # ingress
         offer = True
         if script is not None:
             offer = script.pop(0) if script else None
-        if offer and occupancy < slots:
+        ingress_blocked = ingress_credits == 0
+        if offer and not ingress_blocked:
             if script is not None:
                 banks, aging_bank = offer
             else:
@@ -168,41 +201,82 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                     aging_bank = generator.randrange(BANKS)
             lookup = Lookup(sequence, clock, banks, aging_bank)
             sequence += 1
-            occupancy += 1
-            in_order.append(lookup)
-            allocations[clock + ACCEPT_TO_ALLOCATE].append(lookup)
+            ingress_credits -= 1
+            arrivals[clock + ACCEPT_TO_ALLOCATE].append(lookup)
             if measuring:
                 accepted += 1
+        elif offer and measuring:
+            stalls += 1
+        if measuring and offer:
+            window = (clock - warmup) // BENCH_WINDOW
+            if window == len(window_stalls):
+                window_stalls.append(0)
+            window_stalls[window] += ingress_blocked
 
-        # allocation
-        for lookup in allocations.pop(clock, ()):
+        # allocation, one a clock, in order
+        waiting_allocation.extend(arrivals.pop(clock, ()))
+        waiting_peak = max(waiting_peak, len(waiting_allocation))
+        if waiting_allocation and in_use < slots:
+            lookup = waiting_allocation.popleft()
+            in_use += 1
+            in_order.append(lookup)
             lookup.allocate = clock
             bank = lookup.banks[0]
-            heapq.heappush(ready[bank], (lookup.sequence, FIRST, lookup))
+            # The first probe leaves from the lookup fields when the launch register is
+            # free in this clock and two credits are left; otherwise its slot asks the
+            # issue port from the next clock and takes the key read.
+            if last_launch[bank] < clock and credits[bank] >= 2:
+                credits[bank] -= 1
+                credits_peak = max(credits_peak, depth - credits[bank])
+                last_launch[bank] = clock
+                queues[bank].append((clock + launch_to_bank(bank), PROBE, lookup))
+                lookup.next_probe += 1
+            else:
+                late_requests[clock + 1].append((bank, entry(lookup, PROBE)))
+        elif allocation_depth == 0 and waiting_allocation:
+            raise RuntimeError(f"lookup without a slot at clock {clock}")
 
         # bank issue ports
         for bank in range(BANKS):
-            if not ready[bank]:
+            granted = False
+            # A full aging queue takes the grant ahead of the probes, so that a (*,G)
+            # retire never waits long for a clock without a probe.
+            full = aging_priority and len(aging_queues[bank]) >= aging_depth
+            if full and aging_queues[bank][0] <= clock and credits[bank] >= 1:
+                aging_queues[bank].popleft()
+                credits[bank] -= 1
+                credits_peak = max(credits_peak, depth - credits[bank])
+                queues[bank].append((clock + 1 + launch_to_bank(bank), AGING, None))
+                last_launch[bank] = clock + 1
+                aging_grants += measuring
                 continue
-            if credits[bank] == 0:
-                credit_stalls[bank] += measuring
-                continue
-            _, kind, lookup = heapq.heappop(ready[bank])
-            credits[bank] -= 1
-            credits_peak = max(credits_peak, depth - credits[bank])
+            if ready[bank]:
+                if credits[bank] == 0:
+                    credit_stalls[bank] += measuring
+                else:
+                    _, _, kind, lookup = heapq.heappop(ready[bank])
+                    credits[bank] -= 1
+                    credits_peak = max(credits_peak, depth - credits[bank])
+                    launch = clock + 1
+                    queues[bank].append((launch + launch_to_bank(bank), kind, lookup))
+                    if kind == AGING:
+                        lookup.aging_launch = launch
+                    else:
+                        lookup.next_probe += 1
+                    granted = True
 
-            # The first probe skips the key read only in its allocation
-            # clock and only when the launch register is free then.
-            if kind == FIRST and clock == lookup.allocate and last_launch[bank] < clock:
-                launch = clock
-            else:
-                launch = clock + 1
-            last_launch[bank] = launch
-            queues[bank].append((launch + launch_to_bank(bank), kind, lookup))
-            if kind == AGING:
-                lookup.retire_ready = launch + 1
-            else:
-                lookup.next_probe += 1
+            # An aging update from the queue takes the launch register only in a clock
+            # that carries no probe.
+            if (aging_queues[bank] and aging_queues[bank][0] <= clock
+                    and last_launch[bank] < clock and credits[bank] >= 1):
+                aging_queues[bank].popleft()
+                credits[bank] -= 1
+                credits_peak = max(credits_peak, depth - credits[bank])
+                last_launch[bank] = clock
+                queues[bank].append((clock + launch_to_bank(bank), AGING, None))
+            # A grant of this clock launches after the key read, in the next one.
+            if granted:
+                last_launch[bank] = clock + 1
 
         # banks
         for bank in range(BANKS):
@@ -228,14 +302,34 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         # in-order retire
         if in_order and result_credits:
             head = in_order[0]
-            if head.retire_ready is not None and head.retire_ready <= clock:
+            room = True
+            if aging == "queue" and head.aging_bank is not None:
+                room = len(aging_queues[head.aging_bank]) < aging_depth
+                if head.retire_ready is not None and head.retire_ready <= clock and not room:
+                    aging_full_clocks += measuring
+            if head.retire_ready is not None and head.retire_ready <= clock and room:
                 in_order.popleft()
-                occupancy -= 1
                 result_credits -= 1
                 result_credit_returns[clock + RESULT_CREDIT_LOOP] += 1
+                if aging == "queue" and head.aging_bank is not None:
+                    aging_queues[head.aging_bank].append(clock + RETIRE_TO_AGING)
+                    aging_peak = max(aging_peak, len(aging_queues[head.aging_bank]))
+                head.retire = clock
+                retired.append(head)
                 if head.accept >= warmup:
                     latencies.append(clock + RETIRE_TO_PORT - head.accept)
                     own_latencies.append(head.resolve + 1 + RETIRE_TO_PORT - head.accept)
+
+        # in-order release of retired slots
+        if retired:
+            oldest = retired[0]
+            released = oldest.retire + retire_to_release <= clock
+            if aging == "slot" and oldest.aging_bank is not None:
+                released = released and oldest.aging_launch is not None and oldest.aging_launch < clock
+            if released:
+                retired.popleft()
+                in_use -= 1
+                slot_credit_returns[clock + release_to_credit] += 1
 
         # table writes and aging clears
         if script is None and clock >= next_command:
@@ -245,11 +339,18 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     latencies.sort()
     return {
         "rate": accepted / clocks,
+        "stalls": stalls,
+        "bench_worst": min((BENCH_WINDOW - stalled) * 1000 // BENCH_WINDOW
+                           for stalled in window_stalls[:clocks // BENCH_WINDOW]) if clocks >= BENCH_WINDOW else None,
         "latency_mean": sum(latencies) / len(latencies) if latencies else float("nan"),
         "latency_p99": latencies[int(0.99 * (len(latencies) - 1))] if latencies else 0,
         "latency_max": latencies[-1] if latencies else 0,
         "own_latency_mean": sum(own_latencies) / len(own_latencies) if own_latencies else float("nan"),
         "queue_peak": max(queue_peak),
+        "aging_peak": aging_peak,
+        "aging_full_clocks": aging_full_clocks,
+        "aging_grants": aging_grants,
+        "waiting_peak": waiting_peak,
         "credit_stalls": sum(credit_stalls),
         "credits_peak": credits_peak,
     }
@@ -261,14 +362,15 @@ def unloaded_latency(banks):
     return result["latency_max"]
 
 
-def highest_full_rate(clocks, resolution, threshold=0.995, **settings):
-    # Bisect on the mean with one seed, so every point sees the same draws.
+def highest_full_rate(clocks, resolution, **settings):
+    # Bisect on the mean with one seed, so every point sees the same draws. Full rate
+    # means no clock in which ingress refuses the offered request.
     low, high = 1.0, 4.0
-    if simulate(mean_probes=high, clocks=clocks, **settings)["rate"] >= threshold:
+    if simulate(mean_probes=high, clocks=clocks, **settings)["stalls"] == 0:
         return high
     while high - low > resolution:
         middle = (low + high) / 2
-        if simulate(mean_probes=middle, clocks=clocks, **settings)["rate"] >= threshold:
+        if simulate(mean_probes=middle, clocks=clocks, **settings)["stalls"] == 0:
             low = middle
         else:
             high = middle
@@ -278,9 +380,9 @@ def highest_full_rate(clocks, resolution, threshold=0.995, **settings):
 def measure(case):
     label, clocks, resolution, settings = case
     limit = highest_full_rate(clocks, resolution, **settings)
-    at_limit = simulate(mean_probes=limit, clocks=clocks, **settings)
     nominal = simulate(mean_probes=2.5, clocks=clocks, **settings)
-    return label, limit, at_limit, nominal
+    above = simulate(mean_probes=2.6, clocks=clocks, **settings)
+    return label, limit, nominal, above
 
 
 def print_table(header, rows):
@@ -310,15 +412,25 @@ def main():
     added = unloaded_latency((3, 3, 3)) - two_far
     two_near = unloaded_latency((0, 0))
     print(f"unloaded, two probes: bank 3 {two_far} clk, bank 0 {two_near} clk, added probe at bank 3 {added} clk")
-    print(f"{clocks} clocks a point, threshold 0.995 lookups a clock")
+    print(f"{clocks} clocks a point, full rate is no stall clock")
     print()
 
+    queue = {"depth": 16, "aging": "queue", "aging_priority": True}
+    allocation = dict(queue, allocation_depth=ALLOCATION_DEPTH)
     cases = [(f"depth {depth}", clocks, resolution, {"depth": depth}) for depth in DEPTHS]
     cases += [
-        ("16, binomial mix", clocks, resolution, {"depth": 16, "mix": "binomial"}),
         ("16, no (*,G) update", clocks, resolution, {"depth": 16, "star_fraction": 0.0}),
-        ("16, all (*,G) update", clocks, resolution, {"depth": 16, "star_fraction": 1.0}),
         ("16, 80 slots", clocks, resolution, {"depth": 16, "slots": 80}),
+        ("aging queue 4", clocks, resolution, dict(queue, aging_depth=4)),
+        ("aging queue 8", clocks, resolution, dict(queue, aging_depth=8)),
+        ("aging queue 8, allocation queue", clocks, resolution, allocation),
+        ("aging queue 8, allocation queue, late class", clocks, resolution,
+         dict(allocation, late_probes=LATE_PROBES)),
+        ("aging queue 8, allocation queue, no (*,G)", clocks, resolution,
+         dict(allocation, star_fraction=0.0)),
+        ("aging queue 8, allocation queue, all (*,G)", clocks, resolution,
+         dict(allocation, star_fraction=1.0)),
+        ("aging queue 8, allocation queue, depth 8", clocks, resolution, dict(allocation, depth=8)),
     ]
     if options.jobs > 1:
         with Pool(options.jobs) as pool:
@@ -326,14 +438,17 @@ def main():
     else:
         results = [measure(case) for case in cases]
 
-    header = ("case", "max probes", "rate there", "rate 2.5", "latency 2.5",
-              "p99 2.5", "own 2.5", "queue peak", "credits peak", "credit stalls")
+    header = ("case", "max probes", "rate 2.5", "stalls 2.5", "bench 2.5", "bench 2.6",
+              "latency 2.5", "p99 2.5", "own 2.5", "queue peak", "credits peak",
+              "aging peak", "aging full", "waiting peak")
     rows = []
-    for label, limit, at_limit, nominal in results:
-        rows.append((label, f"{limit:.2f}", f"{at_limit['rate']:.4f}", f"{nominal['rate']:.4f}",
+    for label, limit, nominal, above in results:
+        rows.append((label, f"{limit:.2f}", f"{nominal['rate']:.4f}", nominal["stalls"],
+                     nominal["bench_worst"], above["bench_worst"],
                      f"{nominal['latency_mean']:.1f}", nominal["latency_p99"],
                      f"{nominal['own_latency_mean']:.1f}", nominal["queue_peak"],
-                     nominal["credits_peak"], nominal["credit_stalls"]))
+                     nominal["credits_peak"], nominal["aging_peak"],
+                     nominal["aging_full_clocks"], nominal["waiting_peak"]))
     print_table(header, rows)
     return 0
 
