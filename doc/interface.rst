@@ -194,9 +194,11 @@ A request is accepted in every clock where ``req_valid`` and ``req_ready``
 are high. ``req_valid`` may rise and fall freely, and the request fields
 need only be valid with ``req_valid``. ``req_ready`` comes straight from a
 register. It is low during reset, while the memory BIST runs, and when the
-block cannot take another lookup (64 lookups are in flight, or the results
-are held back for lack of credits). With enough result credits the block
-accepts one request in every clock at 2.5 probes per lookup on average.
+block cannot take another lookup (72 lookups are in flight, 64 in the
+sequencer and up to 8 waiting for a slot, or the results are held back for
+lack of credits). The throughput target, one request accepted in every clock
+at 2.5 probes per lookup on average, is judged on the workload that the
+specification gives (Targets, Throughput workload).
 
 Lookup
 ------
@@ -331,10 +333,17 @@ They are set when the entry decides a lookup's result:
   when the RPF check failed;
 * a (\*,G) result sets the bits of the group entry in the same way. The
   block sends the group entry's bank a separate aging update for this, after
-  the lookup has resolved. A group probe that leads to an (S,G) hit, to the
-  slow path or to a parity error sets no bit.
+  the lookup's result has left. A group probe that leads to an (S,G) hit, to
+  the slow path or to a parity error sets no bit.
 
 Bits are only set by lookups, and only cleared by software.
+
+An (S,G) hit sets its bits before the lookup's result leaves. The aging
+update of a (\*,G) result waits in a queue of the bank and is applied after
+the result has left. Under traffic it has no fixed bound. Once every
+accepted request has its result, every update is applied within 32 ``clk``
+periods of the last ``res_valid``. The update names the bucket and way that the group probe
+found, and it sets the bits of whatever entry is there when it arrives.
 
 Result interface
 ----------------
@@ -517,7 +526,8 @@ effect.
 Every access to a core register while ``STATUS.CORE_RESET`` is set, or
 that is waiting when it sets, ends with ``pslverr`` = 1 and no effect.
 A write to a length register drops ``req_ready``, waits until every
-lookup in flight has left the block and takes effect, so that no lookup
+lookup in flight has left the block and its aging update has been applied,
+and takes effect, so that no lookup
 mixes two settings. ``req_ready`` then rises again, and the APB access
 completes a few ``pclk`` periods later, once the acknowledge has crossed
 into ``pclk``. Like the BIST, the write waits for result credits while
@@ -582,7 +592,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 Writing ``BIST_CTRL`` bit 0 sets ``BIST_STATUS.busy`` and drops
-``req_ready``. Once no lookup is in flight, a March test runs on all 61
+``req_ready``. Once no lookup is in flight and every aging update has been
+applied, a March test runs on all 61
 SRAMs at once and ends by writing 0 to every word. Then busy clears, done
 sets, and the fail bits show which controllers found a fault. A lookup
 needs results credits to leave, so the BIST waits for them. Starting the
@@ -618,6 +629,18 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - Aging set and ``AGING_CLEAR`` of the same word
      - Applied in the order they reach the aging memory. When they meet in
        one clock the set is applied first, so the clear wins.
+   * - (\*,G) aging update and ``AGING_READ`` or ``AGING_CLEAR`` of its
+       word, with the command written after the lookup's result has left
+     - The command may act before or after the update. A read may return
+       the word without the update's bits, and a clear that acts first
+       leaves them set. A command written 32 ``clk`` periods or more after
+       the last result, once every accepted request has its result, sees
+       the update.
+   * - ``TABLE_WRITE`` to the way of a group entry whose (\*,G) update is
+       still waiting
+     - The update sets the bits of that bucket and way, which then belong
+       to the new entry. Software that reuses a way clears its aging bits
+       after the rule above allows.
    * - APB access while ``rst_n`` is low
      - Core registers: ``pslverr`` = 1, no effect. ``pclk`` registers:
        normal.

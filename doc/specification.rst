@@ -82,9 +82,10 @@ Ingress (top, west)
 ~~~~~~~~~~~~~~~~~~~
 
 * The request is registered at the port with no logic ahead of the flops.
-* ``req_ready`` comes straight from a flop. It is driven by a slot credit
-  counter that starts at 64, loses one at each accept and gains one for each
-  slot freed at retire. Reset and a running BIST hold it low.
+* ``req_ready`` comes straight from a flop. It is driven by a credit
+  counter that starts at 72, the 64 slots and the 8 entries of the
+  allocation queue, loses one at each accept and gains one for each slot
+  freed at retire. Reset and a running BIST hold it low.
 
 Mask and hash (top, 2 clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,10 +119,20 @@ Sequencer (top)
 The sequencer holds 64 lookups in slots that are allocated and retired in
 order. It is the hardest unit and sets the decision-clock timing.
 
+* A lookup from the filter stage is allocated the tail slot when that slot is
+  free. Otherwise it waits in the allocation queue, 8 entries of the lookup
+  fields (key 88 bits, tag 16, filter pass bits 16 and bank parts 32, 152
+  bits an entry), and lookups leave it in order, one a clock. While the
+  queue holds a lookup, allocation takes its oldest entry and the lookup
+  from the filters joins the queue. The first-probe bypass below works from
+  the queue's head as from the filter stage. The queue is empty whenever the
+  window has a free slot, so the latency of the cycle budget is unchanged.
+
 * Each bank has its own copy of the keys (VRF, group, source, iif, 88 bits)
   in two ``fakeregfile_64x64``, so the four issue ports can read keys in the
-  same clock. The ninth register file holds the tag, written at allocation
-  and read at retire, so it sees one write and one read a clock.
+  same clock. The ninth register file holds the tag with the lookup's VRF
+  and group address (60 bits of the word), written at allocation and read
+  at retire, so it sees one write and one read a clock.
 * Each slot keeps its outcome (pointer, expected iif and status, 36 bits) in
   registers, written by the four return ports. Outcomes can finish up
   to four a clock, which one write port could not take. Retire joins tag and
@@ -139,10 +150,30 @@ order. It is the hardest unit and sets the decision-clock timing.
   to that bank's issue port in the decision clock, so the key read address is
   registered at the end of that clock.
 * A lookup that resolves as (\*,G) sends an aging update to the group entry's
-  bank (see Interface, Aging). The update goes through that bank's issue port
-  and queue like a probe and takes a credit, but gets no response. The slot is
-  freed only after its update has been issued, because the update reads the
-  key from the slot's key copy.
+  bank (see Interface, Aging). The slot keeps that bank, the group index, the
+  entry's way and the RPF result. The lookup retires like any other, and its
+  update is written into the aging queue of that bank in the clock after
+  retire, from a register that holds the retired lookup's fields. An entry
+  holds the VRF (12 bits), the masked group (32), the group index (3), the
+  way (3) and the RPF result (1), 51 bits. The VRF and group come from the
+  tag register file's word that retire reads, and the group is masked with
+  the group length of that index as it is written.
+* Each bank has its own aging queue of 8 entries. Its oldest entry is sent
+  in a clock in which the bank's launch register carries no probe, neither a
+  keyed launch nor a first-probe bypass, and like the bypass it needs two
+  credits. When the queue is full it takes the issue port's grant instead:
+  the port grants no probe in that clock and the update launches in the next
+  one. The full flag is a register and enters the grant with the credit
+  check, so the decision clock gets no added logic. The retire of a (\*,G)
+  lookup waits while its bank's queue is full, counting the entry being
+  written.
+* The update goes through the bank's link and queue like a probe and takes
+  a credit, but gets no response. Its slot and interface fields are sent as
+  0. The slot is freed at retire, because the update no longer reads the key
+  copy.
+* The sequencer is idle when no lookup is in flight and the allocation
+  queue, the retire register and every aging queue are empty. Length writes
+  and the BIST wait for it.
 
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +271,7 @@ sampled at ``clk``.
    * - ``probe_slot``
      - in
      - 6
-     - Sequencer slot, returned with the response.
+     - Sequencer slot, returned with the response. 0 for aging updates.
    * - ``probe_vrf``
      - in
      - 12
@@ -264,7 +295,8 @@ sampled at ``clk``.
    * - ``probe_iif``
      - in
      - 12
-     - Request's incoming interface, for the RPF compare.
+     - Request's incoming interface, for the RPF compare. 0 for aging
+       updates.
    * - ``probe_way``
      - in
      - 3
@@ -377,7 +409,7 @@ Control (top, west)
 * On the core side the configuration unit holds the length registers, runs
   ``COMMAND`` on the filters and on the banks' configuration bus, and starts
   the BIST and collects its status. For the BIST it holds ingress and waits
-  until no lookup is in flight.
+  until the sequencer is idle, aging queues included.
 
 Cycle budget
 ------------
@@ -442,13 +474,41 @@ Sizes and margins
 Slots
 ~~~~~
 
-A slot credit is taken at accept and returned at retire. A lookup of six
-probes at bank 3 decides its sixth probe at edge 5 + 5 x 9 + 8 = 58 and
-retires about two clocks later, so it holds a slot credit for about 60 clocks,
-56 of them in the sequencer. At one lookup a clock, 64 slots leave about 4
-clocks for such a lookup to wait at the issue ports over its six grants before
-in-order retire stalls ingress. Without the six-probe limit (Design review,
-R4) a lookup could hold a slot for 128 clocks.
+A slot is taken at allocation and freed at retire, and the ingress credit
+comes back two clocks after retire (the ``slot_release`` register, then
+``req_ready``). A lookup reaches allocation 5 clocks after acceptance, so at
+one lookup a clock 7 credits are always in transit outside the slots. The 8
+extra credits of the allocation queue cover them with one to spare, so that
+all 64 slots can hold lookups. A deeper queue would not help: allocation
+takes at most one lookup a clock, as ingress does, so a lookup that has
+waited in the queue stays there until requests pause, and each extra entry
+only puts off a stall by one clock.
+
+A lookup of six probes at bank 3 decides its sixth probe at edge 5 + 5 x 9 +
+8 = 58 and retires in the next clock, 54 clocks after allocation. At one
+lookup a clock the 64 slots turn over in 64 clocks, which leaves about 9
+clocks for such a lookup to wait at the issue ports over its six grants
+before in-order retire stalls ingress. Without the six-probe limit (Design
+review, R4) a lookup could hold a slot for 128 clocks.
+
+Aging queue
+~~~~~~~~~~~
+
+At 2.5 probes a bank's launch register carries a probe in about 0.63 of its
+clocks, and the aging updates need about 0.13 of them at each bank. An
+update therefore waits only through bursts of probes. The throughput model
+finds up to 10 entries waiting in a queue with no depth limit. With 8
+entries the full queue takes the grant ahead of probes about once in 1,000
+clocks, and with 4 about 27 times as often (Throughput model, Attempts).
+We plan 8, which is 4 x 8 x 51 = 1,632 flops.
+
+Once no lookup is in flight, no probe takes the launch register and a queue
+drains one entry a clock. An update written in the clock after retire, behind
+at most 7 others, launches within 9 clocks of retire, reaches bank 3 three
+clocks later and its aging memory within 5 more, one of them for a command
+that holds the bank. That is about 17 clocks after retire and 14 after
+``res_valid``, inside the 32 clocks that the Interface specification gives
+(Aging).
 
 Bank queue and its credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -900,6 +960,35 @@ Targets
 
 Standard cells use RVT and LVT. SLVT goes only where timing needs it. Full
 load is the ``workload`` run with table writes at the APB's peak rate.
+
+Throughput workload
+~~~~~~~~~~~~~~~~~~~
+
+The throughput target is judged on the testbench's sustained workload, which
+must be the following:
+
+* One request is offered in every clock, with 9 receiver buffers and table
+  writes at the APB's peak rate.
+* The probe count of a lookup follows the truncated geometric mix from 1 to
+  6 probes at a mean of 2.5, which is the maximum-entropy mix for that mean:
+  34.7, 24.0, 16.5, 11.4, 7.9 and 5.4 percent of lookups take 1 to 6 probes.
+* Half the lookups end as (\*,G), so they send an aging update. The other
+  half end as (S,G) hits or no route. The (\*,G) share is the same for every
+  probe count that allows it.
+* Keys are drawn at random, so every probe goes to the bank that the hash
+  matrices give. No address is chosen to spread probes over the banks.
+
+The measure is the accepted lookups in an 8,192-clock window, times 1000 /
+8192 in integer division, which must be at least 1000, with the probes per
+1,000 lookups over the same window at least 2500. The window therefore
+allows no clock in which ingress refuses the request.
+
+.. note::
+
+   The throughput model does not hold this target with the sequencer
+   planned above. At 2.5 probes it refuses the request in about one clock in
+   1,100, and its worst 8,192-clock window reads 996 (Throughput model,
+   Results, from the run of commit d60e938).
 
 .. note::
 

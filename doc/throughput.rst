@@ -2,16 +2,20 @@ Throughput model
 ================
 
 The model in ``model/throughput.py`` follows the sequencer, the bank links
-and the bank queues clock by clock. The figures here are from the model with
-the return registers at the head end of the band for every bank and the
-9-clock result credit loop, as the RTL now has them. One request is offered in every clock.
-A lookup takes one of the 64 slots when it is accepted and frees it when it
-retires, so the five clocks of hash and filter stages count against the
-window. Slots retire in order, one a clock, against 9 result credits on a
-credit loop of 9 clocks. Each bank issue port grants at most one slot a
-clock, the oldest one that is ready for its bank, and only while it holds a
-credit for that bank's queue. The bank takes one entry a clock from its
-queue of depth ``BANK_QUEUE_DEPTH``.
+and the bank queues clock by clock. One request is offered in every clock.
+It runs the sequencer as built (the aging update takes a grant at the issue
+port and holds its slot) and with the changes described under Attempts,
+which the specification now plans.
+
+In the sequencer as built, a lookup takes an ingress credit when it is
+accepted and its slot at allocation, 5 clocks later. The slot is released
+in order one clock after retire, and only once its aging update has read
+its key. The credit is back at ingress two clocks after the release (the
+``slot_release`` register, then ``req_ready``). Slots retire in order, one a
+clock, against 9 result credits on a credit loop of 9 clocks. Each bank
+issue port grants at most one slot a clock, the oldest one that is ready for
+its bank, and only while it holds a credit for that bank's queue. The bank
+takes one entry a clock from its queue of depth ``BANK_QUEUE_DEPTH``.
 
 Timing
 ------
@@ -39,25 +43,28 @@ and 3 and 0 for banks 0 and 1, and every bank has one return register.
    * - result at the east port
      - retire + 4, retire no earlier than decision + 1
 
-A probe of a newly allocated slot uses the bypass only when the port did not
-launch in that clock already. Otherwise it takes the key read like any other
-probe. With no contention the model gives 27 clocks for two probes at bank 3
-(25 at bank 0) and 9 clocks for each added probe at bank 3, which are the
-figures of the cycle budget. The credit loop is 6 clocks for a bypassed
-probe to bank 3 and 7 clocks for any other.
+The first probe of a newly allocated slot leaves from the lookup fields
+when the bank's launch register is free in that clock and two credits are
+left. A keyed grant of the same clock still launches in the next one. A first
+probe that misses the bypass sets its slot's ready bit, so it asks the issue
+port from the next clock and takes the key read. With no contention the
+model gives 27 clocks for two probes at bank 3 (25 at bank 0) and 9 clocks
+for each added probe at bank 3, which are the figures of the cycle budget.
+The credit loop is 6 clocks for a bypassed probe to bank 3 and 7 clocks for
+any other.
 
 Workload
 --------
 
-* The probe count of a lookup is drawn from 1 to 6 with the given mean. The
-  main runs use a truncated geometric mix, which is the maximum-entropy mix
-  for the mean (at 2.5 probes: 34.7, 24.0, 16.5, 11.4, 7.9 and 5.4 percent
-  for 1 to 6). The binomial mix (1 plus a binomial count over 5 trials) has
-  a much lighter tail and is run for comparison.
-* Every probe goes to a uniformly random bank.
+The workload is the one on which the specification judges the throughput
+target (Specification, Throughput workload).
+
+* The probe count of a lookup is drawn from 1 to 6 from the truncated
+  geometric mix for the mean, which is the maximum-entropy mix (at 2.5
+  probes: 34.7, 24.0, 16.5, 11.4, 7.9 and 5.4 percent for 1 to 6).
+* Every probe goes to a uniformly random bank, which is what the hash
+  matrices give for random keys.
 * Half the lookups end as (\*,G) and send one aging update to a random bank.
-  The update needs a grant, a credit, a queue entry and a bank clock, and the
-  slot retires only after the update has read its key.
 * Commands come at the peak rate of the APB (below), all to bank 3. Each
   takes the bank for one clock, ahead of its queue.
 
@@ -93,116 +100,215 @@ The DATA registers keep their value, so a sweep of ``AGING_CLEAR`` with one
 mask needs only the ``COMMAND`` write. We use that rate, one command every
 95.2 clocks, as the bound for any mix. It takes about 1% of one bank.
 
+
 Results
 -------
 
-The figures below come from ``python3 model/throughput.py``, which runs
-400,000 clocks a point after 2,000 clocks of warm-up and bisects on the mean
-to 0.02 probes (a little over 2 minutes on two processes). ``--quick`` runs 20,000
-clocks a point in under 20 seconds. Full rate means at least 0.995 lookups a
-clock. Latency runs from acceptance to ``res_valid``. The own latency is
-the one a lookup would see if it never waited for older lookups to retire.
+The figures below come from ``python3 model/throughput.py`` at commit
+d60e938, which runs 400,000 clocks a point after 2,000 clocks of warm-up
+(about 5 minutes on two processes). ``--quick`` runs 20,000 clocks a point.
+Full rate means that ingress refuses the offered request in no clock of the
+run, and the highest mean at full rate is bisected to 0.02 probes with one
+seed. The bench figure is the testbench's measure, the accepted lookups of an
+8,192-clock window times 1000 / 8192 in integer division, taken over every
+window of the run, and the table gives the worst window. The target needs
+1000, so a single stall clock in the window misses it. Latency runs from
+acceptance to ``res_valid``. The own latency is the one a lookup would see if
+it never waited for older lookups to retire.
 
 .. list-table::
    :header-rows: 1
 
-   * - Depth
+   * - Case
      - Highest mean at full rate
      - Rate at 2.5
+     - Stall clocks at 2.5
+     - Worst bench window at 2.5
+     - Worst bench window at 2.6
      - Latency at 2.5, mean
-     - Latency at 2.5, p99
      - Own latency at 2.5
-     - Peak credits in use
-     - Clocks stalled on a credit
-   * - 8
-     - 2.14
-     - 0.976
-     - 68.6
-     - 78
+   * - As built, queue depth 8, 16 or 24
+     - 1.19
+     - 0.9700
+     - 11,993
+     - 962
+     - 953
+     - 67.0
+     - 33.7
+   * - As built, no (\*,G) update
+     - 1.36
+     - 0.9913
+     - 3,477
+     - 987
+     - 980
+     - 65.6
+     - 32.1
+   * - As built, 80 slots
+     - 2.27
+     - 0.9999
+     - 44
+     - 999
+     - 997
+     - 80.8
+     - 34.0
+   * - Attempt 1, aging queue of 4
+     - 1.19
+     - 0.9851
+     - 5,972
+     - 979
+     - 970
+     - 67.0
+     - 32.8
+   * - Attempt 1, aging queue of 8
+     - 1.19
+     - 0.9873
+     - 5,061
+     - 981
+     - 974
+     - 66.8
+     - 32.7
+   * - Attempts 1 and 2, aging queue of 8, allocation queue of 8
+     - 2.05
+     - 0.9991
+     - 369
+     - 996
+     - 994
+     - 74.1
+     - 34.8
+   * - Attempts 1 to 3, with the late class
+     - 2.05
+     - 0.9990
+     - 406
+     - 996
+     - 995
+     - 74.1
+     - 34.8
+   * - Attempts 1 and 2, no (\*,G) update
+     - 2.11
+     - 0.9998
+     - 100
+     - 998
+     - 997
+     - 73.9
      - 34.1
-     - 8
-     - 0
-   * - 16
-     - 2.14
-     - 0.976
-     - 68.6
-     - 78
-     - 34.1
-     - 8
-     - 0
-   * - 24
-     - 2.14
-     - 0.976
-     - 68.6
-     - 78
-     - 34.1
-     - 8
-     - 0
+   * - Attempts 1 and 2, (\*,G) update for every lookup
+     - 1.77
+     - 0.9885
+     - 4,585
+     - 981
+     - 972
+     - 74.8
+     - 36.1
+   * - Attempts 1 and 2, queue depth 8
+     - 2.05
+     - 0.9991
+     - 354
+     - 997
+     - 995
+     - 74.0
+     - 34.7
 
-The three depths give identical runs, clock for clock. No issue port ever
-waited for a credit, and no queue held more than 2 entries at 2.5 probes.
-The mean latency under full offered load is set by the window. Once the rate
-has dipped below one lookup a clock the 64 slots stay full, so every lookup
-spends about 64 clocks between acceptance and retire.
+The planned design is attempts 1 and 2. It misses the target. At 2.5 probes
+it refuses the request in about one clock in 1,100, and the worst bench
+window reads 996. Full rate with no stall clock at all over 400,000 clocks
+holds only up to 2.05 probes. The aim of full rate up to 2.6 probes is not
+reached by any of the three attempts.
 
-The same runs at depth 16 with one assumption changed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Highest mean at full rate
-     - Rate at 2.5
-     - Peak credits in use
-   * - binomial mix
-     - 2.61
-     - 0.998
-     - 9
-   * - no (\*,G) updates
-     - 2.54
-     - 0.996
-     - 8
-   * - (\*,G) update for every lookup
-     - 1.82
-     - 0.935
-     - 9
-   * - 80 slots
-     - 2.88
-     - 1.000
-     - 9
+The figures of the sequencer as built are lower than those that these notes
+gave before (2.14 probes at 0.995 lookups a clock, 0.976 at 2.5). Two things
+changed. The model now frees the ingress credit as the RTL does, three clocks
+after retire instead of one, and a first probe that misses the bypass waits a
+clock for the pick. Full rate is also judged as no stall clock, which the
+bench needs, instead of 0.995 lookups a clock. The testbench's present
+sustained workload, a fixed mix of 2.515 probes with addresses that spread
+the probes evenly over the banks, runs at 1000, but it is not the workload of
+the target.
 
 Queue depth and the stated limit
 --------------------------------
 
 The requirements state that depth 8 holds full rate only up to about two
-probes per lookup. The model finds a limit of 2.14 probes, close to that
-figure, but it is the same at depth 8, 16 and 24 (2.14 with the return
-registers, against 2.29 before them). The queue cannot be the
-cause because a bank issue port sends at most one entry a clock and the bank
-removes one a clock. An entry waits in the queue only while a command holds
-the bank, so the credits in use stay near the credit loop (6 or 7 at
-bank 3). The peak at 2.5 probes is 8 credits, so depth 8 is never short of
-one.
+probes per lookup. The model finds the same figures at depth 8, 16 and 24,
+with and without the attempts. A bank issue port sends at most one entry a
+clock and the bank removes one a clock, so an entry waits in the queue only
+while a command holds the bank. No issue port ever waited for a credit, no
+bank queue held more than 4 entries, and at most 10 credits were in use.
+Depth can therefore be set on area alone, anywhere from 8 to 24. The limit
+is set by the slot window and the probe-count mix, as below.
 
-Contention is absorbed in the sequencer instead. A slot that is ready for a
-busy bank waits for its issue port, and in-order retire turns a long wait of
-one lookup into a stall of the whole window. Full rate is lost whenever the
-oldest lookup has not retired 63 clocks after it was accepted. A six-probe
-lookup at banks 2 and 3 retires 59 clocks after acceptance with no
-contention, so four clocks of waiting over its six grants already stall the
-window. The tail of the probe-count mix and the load that the aging updates
-add at the issue ports decide the limit. Depth can therefore be set on area
-alone, anywhere from 8 to 24.
+Causes
+------
 
-Note that with the geometric mix and half the lookups sending an aging
-update, the 64-slot sequencer misses full rate at 2.5 probes (0.976). The
-binomial mix holds full rate to 2.61, and a workload without (\*,G) updates
-to 2.54. The testbench's sustained workload, a fixed mix of 2.515 probes a
-lookup (see Verification), runs at one lookup a clock.
-The testbench workload must state its probe-count mix and its (\*,G) share,
-because the throughput target holds or fails on them.
+With one lookup offered in every clock and at most one retire a clock, a
+clock in which the head cannot retire is never made up. The lookups behind
+it stay in the window, and once the window is full each such clock becomes a
+stall at ingress. A stall therefore follows whenever a lookup has not
+resolved by the time the window has turned over behind it.
+
+* In the sequencer as built the window is 64 ingress credits. The 5 clocks
+  from acceptance to allocation and the 3 clocks from retire until the
+  credit can take a request are counted against it, so a lookup has about
+  56 clocks from allocation to retire.
+* An aging update takes a grant at its issue port like a probe, which raises
+  the load on each port from 0.625 to 0.75 grants a clock at 2.5 probes, and
+  the slot is held until the update has read its key.
+* A lookup of five or six probes waits at busy issue ports behind older
+  lookups. A six-probe lookup at banks 2 and 3 takes 54 clocks from
+  allocation to retire with no contention, so a few clocks of waiting stall
+  the window.
+
+Attempts
+--------
+
+Attempt 1, aging queue per bank. A lookup that resolves as (\*,G) retires
+at once, and its aging update goes into a small queue for the group entry's
+bank. The update is sent in a clock in which that bank's launch register
+carries no probe, and when the queue is full it takes the issue port's grant
+ahead of the probes. The slot is freed at retire, since the update no longer
+reads the key file. The rate at 2.5 rises from 0.970 to 0.987, and the aging
+load leaves the issue ports. With the allocation queue of attempt 2 in place and
+a queue of 4, the full queue takes the grant ahead of probes about 1,100
+times in 40,000 clocks at 2.5, and with 8 about 40 times, which is why we
+plan 8. Without the priority the retire of a
+(\*,G) lookup waited for a full queue in about 2% of clocks. The highest mean
+at full rate stays at 1.19, because the window is still cut by the clocks
+before allocation.
+
+Attempt 2, allocation queue. The ingress credits become 72, and a lookup
+that reaches allocation while no slot is free waits in an 8-entry queue
+ahead of the slots. The clocks from acceptance to allocation and from retire
+to the next acceptance then no longer take slots, and a lookup has about 63
+clocks from allocation to retire. The highest mean at full rate rises to
+2.05 and the rate at 2.5 to 0.9991. A queue of 7 gives nearly the same figures
+in the quick runs. A deeper queue gives nothing over a long run: allocation takes
+at most one lookup a clock, like ingress, so the queue never drains while
+requests keep coming, and extra entries only put off the first stall by one
+clock each.
+
+Attempt 3, late class at the issue ports. A slot that has sent three probes
+or more goes ahead of every slot that has not, oldest first within each
+class, so that long lookups wait less. This gives no gain (2.05, 0.9990 at
+2.5, 406 stall clocks against 369), and the quick runs with thresholds of 2
+to 5 probes agree. Oldest first already serves the long lookups once they
+are old, and the waits that remain are behind lookups that are older still.
+The attempt is not planned.
+
+What is left
+------------
+
+The remaining stalls come from lookups of five or six probes whose waits at
+the issue ports carry them past the window. A window of 80 slots in the
+sequencer as built holds 0.9999 at 2.5, so a larger window would close most
+of the gap. The key copies are 64-word register files and the macro count is
+fixed, so that is not open to us. Note that a resolved lookup needs its key
+no longer, only its outcome and tag, so a result buffer that let a resolved
+lookup give up its slot before it retires would widen the window without new
+key storage. That change replaces the slot ring's order with a free list and
+was not modeled.
 
 The model leaves out filter writes, which only add a probe, as well as
 parity errors and the slow-path cases beyond the six-probe limit. It does
 not model APB timing, only the command rate. Bank numbers are drawn
-uniformly rather than from the hash matrices.
+uniformly rather than from the hash matrices, and the aging update's bank is
+drawn apart from the banks of the lookup's probes, where the RTL sends it to
+the bank of the group probe that hit.

@@ -115,11 +115,15 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
   sign-off, resting on a correlation between the router and sign-off that
   was read on a few paths. The partition's hold at FF is only +4.7 ps.
-- Throughput depends on the probe mix: the testbench's fixed mix of 2.515
-  probes a lookup runs at 1000 lookups per 1000 clocks, but with a
-  heavy-tailed mix and half the lookups sending an aging update the
-  throughput model holds full rate only to 2.14 probes (2.61 with a binomial
-  mix, 2.88 with 80 slots). See Throughput model.
+- Throughput: the specification now judges the target on a workload with
+  the geometric probe-count mix at 2.5 probes, half the lookups ending as
+  (\*,G) and banks as the hash gives them (Specification, Throughput
+  workload). The testbench's present fixed mix of 2.515 probes, spread evenly
+  over the banks, runs at 1000, but on that workload the throughput model
+  gives 0.970 lookups a clock for the RTL as built, and 0.999 (worst
+  8,192-clock window 996) with the aging queues and the allocation queue
+  that the specification now plans. Neither the RTL change nor the new
+  testbench workload is made yet. See Throughput model.
 - Mutants that survive are listed with their reasons in `doc/verification.rst`.
 
 ## Building and testing
