@@ -352,6 +352,17 @@ check-power-ratios:
 	$(POWER_ACTIVITY_RUN) $(BUILD)/power/idle.vcd +test=idle $(POWER_NETLISTS)
 	$(call power_ratios,$(BUILD)/power,full quarter idle,$(POWER_SCOPE))
 
+# Power of the clock tree by part, from the dumps that check-power-ratios leaves.
+.PHONY: report-clock-power
+report-clock-power: THREADS = 2
+report-clock-power:
+	env LEVEL=mfib BUILD_DIR=$(BUILD)/power/clock TOP_NETLIST=$(BUILD)/mfib/final.v \
+		TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v \
+		BANK_SPEF=$(BUILD)/mfib_bank/final.spef VCD_SCOPE=$(POWER_SCOPE) \
+		$(join FULL_VCD= QUARTER_VCD= IDLE_VCD=,$(addprefix $(BUILD)/power/,full.vcd quarter.vcd idle.vcd)) \
+		$(ROUTER_RUN) scripts/clock_power.tcl
+	python3 scripts/clock_power.py $(BUILD)/power/clock/reports | tee $(BUILD)/power/clock/reports/clock_power.txt
+
 # BAD INPUTS
 check-slvt-test:
 	@mkdir -p $(BUILD)/tests

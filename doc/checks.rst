@@ -254,6 +254,147 @@ must take a lookup in any clock, so the misses call for a change of the
 clock structure (for example gating the partitions' and the sequencer's
 branches when no lookup is in flight), which was not made.
 
+Clock power by part
+~~~~~~~~~~~~~~~~~~~
+
+``make report-clock-power`` reads the same three dumps and netlists as the
+check. ``scripts/clock_power.tcl`` follows the clock net from the port through
+buffers and clock gates, and writes the power of every instance at each load.
+``scripts/clock_power.py`` then sorts the standard cells into the parts below.
+A buffer is above the gates when no clock gate drives it, directly or through
+other buffers. On the routed netlists of commit f6fdf49, with dumps that gave
+the check's figures above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Part
+     - Cells
+     - Idle (mW)
+     - Quarter (mW)
+     - Full (mW)
+   * - Band taps with their delay buffers
+     - 198
+     - 1.925
+     - 1.925
+     - 1.925
+   * - Head tree above the slot gates only
+     - 197
+     - 1.542
+     - 1.542
+     - 1.542
+   * - Head tree above the other gates
+     - 211
+     - 1.376
+     - 1.376
+     - 1.376
+   * - Head tree shared by slot and other gates
+     - 31
+     - 0.438
+     - 0.438
+     - 0.438
+   * - Delay buffers in front of the partition pins
+     - 43
+     - 0.429
+     - 0.429
+     - 0.429
+   * - Trunk stages
+     - 14
+     - 0.331
+     - 0.331
+     - 0.331
+   * - Partitions, tree, gates and flops above their gates
+     - 80
+     - 0.296
+     - 0.322
+     - 0.362
+   * - Head ungated flops
+     - 241
+     - 0.511
+     - 0.578
+     - 0.523
+   * - Sequencer slot gates
+     - 320
+     - 0.244
+     - 0.280
+     - 0.396
+   * - Other head gates
+     - 107
+     - 0.100
+     - 0.280
+     - 0.644
+   * - Head, behind gates
+     - 10,584
+     - 0.114
+     - 2.713
+     - 10.193
+   * - Partitions, behind gates
+     - 16,016
+     - 0.015
+     - 3.743
+     - 9.711
+   * - Head logic
+     - 64,720
+     - 1.188
+     - 5.114
+     - 14.415
+   * - Partitions, logic
+     - 47,836
+     - 0.046
+     - 1.327
+     - 4.687
+   * - Standard cells
+     - 140,598
+     - 8.556
+     - 20.399
+     - 46.971
+
+The parts above the gates take 7.19 mW at idle, of which 6.29 mW is in
+buffers. The four partitions together take only 0.36 mW at idle, because their
+root gates stop them, but the 43 delay buffers in front of their pins take
+0.43 mW more. The band taps feed 34 registers and gates of the relays, the
+far banks' return registers and the east port, and 192 of their 198 cells
+are delay buffers of the trunk's type that bring those registers to the
+head's mean arrival. The head logic at idle was not split further.
+
+``python3 scripts/gate_activity.py build/power/quarter.vcd`` (and
+``full.vcd``) reads the
+enables of the slot gates and of the partitions' root gates from a dump and
+gives the share of clocks in which the gates of the specification (Clocking,
+Branch and group gates) would run. A slot counts as in use from its
+allocation to 3 clocks after its last gate enable, and a group also runs in
+the clock before an allocation. A branch runs from 1 clock before its root
+gate opens to the hold after the root gate closes, plus 3 clocks for the
+credit's way back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Dump
+     - Quarter (``quarter``)
+     - Full (``workload``)
+   * - Slots in use, mean
+     - 6.1
+     - 26.4
+   * - Clocks in which a group of eight runs
+     - 21.1%
+     - 58.0%
+   * - Clocks in which a root gate is open
+     - 61.8% to 68.8%
+     - 96.6% to 99.9%
+   * - Clocks in which a branch runs, hold of 8
+     - 95.1% to 100%
+     - 100%
+   * - Clocks in which a branch runs, no hold
+     - 84.7% to 88.5%
+     - 100%
+
+These shares are read from the present design's enables. No simulation
+with the new gates has been run. The script fails when the dump lacks the
+gate enables, which a dump cut after its header showed.
+
 On commit e704b46 a second run, with dumps of 2,000 clocks starting 500
 clocks into each window, gave the same ratios (42.9% and 17.6%). The three simulations took 43, 23 and
 9 seconds and the power session about 75 seconds. Both bad inputs failed the
