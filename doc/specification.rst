@@ -159,8 +159,9 @@ Bank links (top, band)
   The sequencer selects the responding slot's state right behind it, and
   the first placement showed that a bank's wire and that select do not fit
   in one clock (see the run records).
-* The wake bit runs one clock ahead of each probe or configuration access and
-  opens the bank's root clock gate (see `Clock gating`_).
+* The wake bit runs one clock ahead of each probe, configuration access and
+  BIST start. It opens the partition's branch gate on the trunk and the bank's
+  root clock gate (see `Clock gating`_).
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -169,7 +170,8 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 ``fakeram_256x128``, and the aging bits of its 2,048 entries in one
 ``fakeregfile_64x64`` (4 buckets x 8 ways x 2 bits a word).
 
-* The input register is always clocked and takes the wake bit with the probe.
+* The input register is clocked whenever the partition's branch of the trunk
+  runs, and takes the wake bit with the probe.
 * ``HB`` gives the bucket from the masked key. When the probe queue is empty,
   the input register addresses the macros directly. Otherwise the probe waits
   in the queue of depth ``BANK_QUEUE_DEPTH``.
@@ -227,8 +229,9 @@ sampled at ``clk``.
    * - ``wake``
      - in
      - 1
-     - High in the clock before any clock with ``probe_valid`` or
-       ``cfg_valid``.
+     - High in the clock before any clock with ``probe_valid``, ``cfg_valid``
+       or ``bist_start``. The partition's clock can be stopped in the clock
+       that carries the wake, so the wake bit itself may never be captured.
    * - ``probe_valid``
      - in
      - 1
@@ -603,6 +606,9 @@ edges during reset.
   R2).
 * Each sequencer slot, pipeline stage and queue entry has a gate of its
   own, enabled by its load condition.
+* The slot gates of each group of eight slots (slots 8g to 8g + 7) hang on a
+  group gate, and each partition's branch of the trunk has a branch gate at
+  the top. Both are described below.
 * The flops left ungated are the bank input registers with their wake bit,
   the valid bits of relays, the reset and clock-crossing synchronizers, the
   west request port register and the east credit register. The bank input
@@ -618,7 +624,172 @@ aim at 95%.
 
    The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
    top 10,279 flops, 97.6% gated, by the project's own gating check on the
-   routed netlists of both levels at commit 582b79f (see Checks).
+   routed netlists of both levels at commit 582b79f (see Checks). The branch
+   and group enables add about 26 ungated flops at the top, which gives
+   about 97.3%.
+
+Branch and group gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+At idle most of the clock power is in the tree above the gates, which runs in
+every clock. On the routed layout of commit f6fdf49 the buffers above the
+gates took 6.29 of the 8.56 mW of idle power (see Checks, Clock power by
+part). Two kinds of gate stop it where no
+work is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Gate
+     - Count
+     - What it stops
+   * - ``u_link.g_bank[b].u_branch_icg``
+     - 4
+     - The partition's clock pin with the delay buffers in front of it, so
+       the whole partition, its input register and its tree included.
+   * - ``u_sequencer.g_group[g].u_group_icg``
+     - 8
+     - The tree below it and the 40 slot gates of slots 8g to 8g + 7.
+
+Both are the ICG wrapper, so ``scan_en`` opens them and the reset of their
+domain is ORed into their enables. Each enable comes from a register of its
+own, clocked by the ungated tree, so that no gate enable is a logic path from
+the sequencer.
+
+Branch enable
+^^^^^^^^^^^^^
+
+The enable register ``branch_enable`` of partition ``b`` loads in every clock:
+
+* the wake bit as it reaches the partition's pins (after the outbound relay
+  for banks 2 and 3),
+* the branch hold of the bank, relayed like the wake,
+* the partition's reset copy (``bank_near_rst`` for banks 0 and 1,
+  ``bank_far_rst`` for banks 2 and 3).
+
+The branch hold is formed in the head and is high while the bank has work
+out, and for ``BRANCH_HOLD`` = 8 clocks after the last of these terms falls:
+
+* the sequencer's credit count for the bank is below the queue depth,
+* a configuration access to the bank waits for its ``cfg_ack``,
+* the bank's BIST busy, as the return register at the head holds it, or a
+  BIST start sent in the last 4 clocks.
+
+A credit comes back when a probe or aging update leaves the queue, and the
+bank then needs at most 5 more clocks for the macro read, compare, output
+register and aging write. The credit reaches the sequencer's count 2 clocks
+after it leaves the partition, and the hold needs 1 more clock (2 for banks 2
+and 3) to reach the enable register, so 8 clocks leave at least 1 clock to
+spare. The 4 clocks after a BIST start cover the time until the bank's own
+BIST busy is seen at the head.
+
+The wake bit and the transfer it announces reach the partition one clock
+apart, so ``branch_enable`` is high in the clock in which the transfer is at
+the partition's pins, and the gate passes the edge that captures it. The edge
+at the end of the wake clock is passed only if the branch was already
+running. The bank's root gate then opens from its busy term one clock after
+the capture, which is when the queue and the read stage first need it.
+
+The rule that verification checks:
+
+* A probe, configuration access or BIST start reaches partition ``b`` only in
+  a clock in which ``branch_enable`` of that partition is high, and that
+  clock follows a clock with the wake bit at the partition's pins.
+* Whenever the bank's root gate enable is high, ``branch_enable`` of that
+  partition is high in the same clock.
+* ``branch_enable`` is high in every clock of the partition's reset and in
+  the clock after it, so that the partition's local reset register sees
+  ``rst_n`` high once before the branch can stop.
+
+While a branch is stopped the partition's outputs hold. ``resp_valid``,
+``resp_credit``, ``cfg_ack`` and ``bist_busy`` are low, because the branch
+stops only after the hold, and ``bist_fail`` keeps its value. The return
+registers at the head stay on the head's tree, so the credit link sees
+constant zeros and loses nothing. A partition's flops keep their state while
+stopped, and no flop depends on the count of clocks between two transfers.
+In ``shift`` every branch runs, because ``scan_en`` opens the gates.
+
+Group enable
+^^^^^^^^^^^^
+
+The enable register of group ``g`` loads the OR of:
+
+* a lookup in the filter read stage, one clock before its allocation, whose
+  slot lies in group ``g``. That slot is the allocation pointer, or the one
+  after it when another lookup is allocated in the same clock.
+* any slot of group ``g`` from the oldest slot in use up to the slot before
+  the allocation pointer,
+* the head's reset.
+
+The gate's enable is that register ORed with its value one clock earlier, so
+the group runs one clock after each term falls. The extra clock covers the
+clock after an allocation, before the pointers show the new slot in use,
+and the registered release flag, which acts one clock after the release
+pointer has moved on.
+
+The terms read only the allocation pointer, the release pointer and the
+count of slots in use, and rely only on slots being allocated and released
+in order. A lookup stays in its slot from allocation to release, so every
+return, launch and aging issue of a slot falls in a clock in which its group
+runs. The rule that verification checks is that every slot gate enable
+(``allocate``, ``arrive``, ``launch`` and the group advance) is high only in a
+clock in which its group's enable register is high.
+
+Estimated effect
+^^^^^^^^^^^^^^^^
+
+The estimate takes the measured power of each part of the tree and the
+share of clocks in which each new gate would run, both from the dumps of the
+power check (Checks, Clock power by part). A group of eight slots runs in 21%
+of the clocks at quarter load and 58% at full load. A branch with its hold
+runs in 95% to 100% of the clocks at quarter load, so the branch gates save
+power at idle only, and cost the power of their enable logic (about 0.05 mW)
+at every load. The group gates are counted with 0.1 mW for their own tree,
+gates and enable registers, and the tree that slot and other gates share is
+counted as half saved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Change
+     - Idle (mW)
+     - Quarter (mW)
+     - Full (mW)
+   * - Measured on the layout of commit f6fdf49
+     - 8.56
+     - 20.40
+     - 46.97
+   * - Branch gates
+     - -0.74
+     - +0.04
+     - +0.05
+   * - Group gates
+     - -1.91
+     - -1.51
+     - -0.81
+   * - Estimate with both
+     - 5.91 (12.8%)
+     - 18.93 (41.0%)
+     - 46.21
+   * - Delay buffers in front of the partition pins and band registers of
+       the smallest clock buffer (see `Clock tree`_)
+     - -1.23
+     - -1.50
+     - -1.50
+   * - Estimate with all three
+     - 4.68 (10.5%)
+     - 17.43 (39.0%)
+     - 44.71
+
+The gates alone meet the idle limit, but quarter load stays over its limit
+because the branches and a fifth of the groups still run there, and the
+group gates also lower full load. With the smaller delay buffers, quarter
+load meets its limit by about 1%, short of the 37% that we aim at. The rest
+of the quarter-load power is logic and gated trees that run with the work.
+These figures are estimates from the measured parts, and no layout with the
+new gates has been simulated.
 
 Clock tree
 ~~~~~~~~~~
@@ -644,6 +815,43 @@ at the four partition clock pins, the relays and the east port registers.
   east is clocked later by the trunk's delay to it, which helps the outbound
   link paths and costs the return paths. Relays split the links of banks 2 and
   3 so that each segment sees only part of it.
+
+The branch and group gates change the trunk and the head's tree as follows:
+
+* Each branch gate stands on the band at the trunk stage that feeds its
+  partition's pin (return branch for banks 0 and 1, east branch for banks 2
+  and 3), within 10 um of that stage. The stage drives the gate's clock pin,
+  and the delay buffers that the balance step puts in front of the pin go
+  between the gate's output and the pin, so the gate sees the trunk's early
+  edge. The gate adds one gate delay, which we expect at 30 to 40 ps at SS,
+  to the partition's branch. The balance step takes it back with one delay
+  buffer fewer, so the skew to the head is unchanged.
+* The ``branch_enable`` register and, for banks 2 and 3, the hold bit of the
+  outbound relay hang on the band tap nearest to the gate, like the relays,
+  so they are clocked at the head's mean arrival and their inputs from the
+  head keep today's budget. The register stands beside its gate. Its clock
+  is later than the gate's by the delay buffers that the balance step puts
+  in front of the partition pin and the tap. On the current layout those are
+  8 to 13 stages in front of the pins and 14 to 21 at the taps, about 26 ps
+  a stage at SS, so the register can be about 0.55 ns late. That leaves about
+  0.15 ns for its clock to output, the wire and the gate's enable setup. The
+  flow must report this path at SS, and a shorter trunk insertion widens
+  it.
+* The enables of the gates near the root cross the strip's length only as
+  the wake and hold bits, which travel in the same registers and relays as
+  today's wake. No gate enable is a logic path over the band.
+* The group gates are placed by placement among their slots, and the tree
+  builder builds one tree below each. The slot flops are then one gate
+  later than the other sequencer flops, which the tree builder must balance
+  within the head's skew limit of 25 ps. The decision clock runs from the
+  slots into the issue ports, so this skew is reported on its own.
+* The delay buffers in front of the partition pins and of the band taps (43
+  and 192 on the current layout) are of the trunk's type. They only add delay
+  and will be made of the smallest clock buffer of the list. At idle a delay
+  buffer of the trunk's type takes 9.7 uW on average, and a running BUFx4 of
+  the head's tree, which drives flops, 3.8 uW. We estimate a BUFx4 chain at
+  about a third of the trunk type's power for the same delay, which has not
+  been measured.
 
 The APB tree is small and local to the west end of the head. Its port
 registers are allowed 5% of the ``pclk`` period, 500 ps.
