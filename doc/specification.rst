@@ -161,7 +161,9 @@ Bank links (top, band)
   in one clock (see the run records).
 * The wake bit runs one clock ahead of each probe, configuration access and
   BIST start. It opens the partition's branch gate on the trunk and the bank's
-  root clock gate (see `Clock gating`_).
+  root clock gate (see `Clock gating`_). A branch hold bit per bank runs
+  beside it, through the same relay, and keeps the branch gate open while the
+  bank has work out.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -511,6 +513,9 @@ path 54 (53 east and ``res_credit`` west). At the band's west end, where all
 four links pass, that is 4 x 171 + 51 + 54 = 789 wires. A private
 configuration bus per bank would raise it to 933, so the bus is shared.
 
+The branch gates add one wire a bank, the branch hold, which runs beside the
+wake. That makes 793 wires at the west end and needs no more band height.
+
 The band routes east and west on M2, M4 and M6. Taking a quarter of M2 (25.9
 tracks per um, also used by the relay cells) and 60% of M4 (20.8 per um) and
 M6 (15.6 per um) gives 28.4 wires per um, so 789 wires need 28 um. We plan
@@ -600,7 +605,9 @@ edges during reset.
   * reset.
 
 * The wake bit gives the root gate a clock of notice, because the gate sits
-  at the clock pin, ahead of the bank's insertion delay. A probe to an idle
+  at the clock pin, ahead of the bank's insertion delay. The wake is seen
+  only while the partition's branch runs. After a stopped branch the root
+  gate opens from the busy term instead (see `Branch enable`_). A probe to an idle
   bank must clock its way through all stages to the output register, which
   the busy term keeps open after the wake has passed (Design review,
   R2).
@@ -610,9 +617,10 @@ edges during reset.
   group gate, and each partition's branch of the trunk has a branch gate at
   the top. Both are described below.
 * The flops left ungated are the bank input registers with their wake bit,
-  the valid bits of relays, the reset and clock-crossing synchronizers, the
-  west request port register and the east credit register. The bank input
-  register is 108 flops in each bank. The request port register loads in
+  the valid bits of relays, the branch and group enable registers, the reset
+  and clock-crossing synchronizers, the west request port register and the
+  east credit register. The bank input register is 108 flops in each bank,
+  and it stops with the partition's branch. The request port register loads in
   every clock: a gate there would take ``req_valid`` straight from the pin
   one tree level ahead of the flops, which the port budget does not allow
   (run record top-route-3).
@@ -634,8 +642,7 @@ Branch and group gates
 At idle most of the clock power is in the tree above the gates, which runs in
 every clock. On the routed layout of commit f6fdf49 the buffers above the
 gates took 6.29 of the 8.56 mW of idle power (see Checks, Clock power by
-part). Two kinds of gate stop it where no
-work is.
+part). Two kinds of gate stop it where no work is.
 
 .. list-table::
    :header-rows: 1
@@ -676,13 +683,15 @@ out, and for ``BRANCH_HOLD`` = 8 clocks after the last of these terms falls:
 * the bank's BIST busy, as the return register at the head holds it, or a
   BIST start sent in the last 4 clocks.
 
-A credit comes back when a probe or aging update leaves the queue, and the
-bank then needs at most 5 more clocks for the macro read, compare, output
-register and aging write. The credit reaches the sequencer's count 2 clocks
-after it leaves the partition, and the hold needs 1 more clock (2 for banks 2
-and 3) to reach the enable register, so 8 clocks leave at least 1 clock to
-spare. The 4 clocks after a BIST start cover the time until the bank's own
-BIST busy is seen at the head.
+A credit comes back when a probe or aging update leaves the queue, and we
+expect the bank to need up to 6 more clocks for the macro read, compare,
+output register and aging write. The credit reaches the sequencer's count 2
+clocks after it leaves the partition, and the hold takes 1 more clock (2 for
+banks 2 and 3) to reach the enable register. Without a hold the branch could
+therefore stop about 3 clocks after the last credit, before the bank is done.
+The 8 clocks of hold leave about 5 clocks over the expected tail, and the
+second rule below checks it. The 4 clocks after a BIST start cover the time
+until the bank's own BIST busy is seen at the head.
 
 The wake bit and the transfer it announces reach the partition one clock
 apart, so ``branch_enable`` is high in the clock in which the transfer is at
