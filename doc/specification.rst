@@ -190,11 +190,8 @@ Bank links (top, band)
   The sequencer selects the responding slot's state right behind it, and
   the first placement showed that a bank's wire and that select do not fit
   in one clock (see the run records).
-* The wake bit runs one clock ahead of each probe, configuration access and
-  BIST start. It opens the partition's branch gate on the trunk and the bank's
-  root clock gate (see `Clock gating`_). A branch hold bit per bank runs
-  beside it, through the same relay, and keeps the branch gate open while the
-  bank has work out.
+* The wake bit runs one clock ahead of each probe or configuration access and
+  opens the bank's root clock gate (see `Clock gating`_).
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -203,8 +200,7 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 ``fakeram_256x128``, and the aging bits of its 2,048 entries in one
 ``fakeregfile_64x64`` (4 buckets x 8 ways x 2 bits a word).
 
-* The input register is clocked whenever the partition's branch of the trunk
-  runs, and takes the wake bit with the probe.
+* The input register is always clocked and takes the wake bit with the probe.
 * ``HB`` gives the bucket from the masked key. When the probe queue is empty,
   the input register addresses the macros directly. Otherwise the probe waits
   in the queue of depth ``BANK_QUEUE_DEPTH``.
@@ -262,9 +258,8 @@ sampled at ``clk``.
    * - ``wake``
      - in
      - 1
-     - High in the clock before any clock with ``probe_valid``, ``cfg_valid``
-       or ``bist_start``. The partition's clock can be stopped in the clock
-       that carries the wake, so the wake bit itself may never be captured.
+     - High in the clock before any clock with ``probe_valid`` or
+       ``cfg_valid``.
    * - ``probe_valid``
      - in
      - 1
@@ -573,9 +568,6 @@ path 54 (53 east and ``res_credit`` west). At the band's west end, where all
 four links pass, that is 4 x 171 + 51 + 54 = 789 wires. A private
 configuration bus per bank would raise it to 933, so the bus is shared.
 
-The branch gates add one wire a bank, the branch hold, which runs beside the
-wake. That makes 793 wires at the west end and needs no more band height.
-
 The band routes east and west on M2, M4 and M6. Taking a quarter of M2 (25.9
 tracks per um, also used by the relay cells) and 60% of M4 (20.8 per um) and
 M6 (15.6 per um) gives 28.4 wires per um, so 789 wires need 28 um. We plan
@@ -665,22 +657,18 @@ edges during reset.
   * reset.
 
 * The wake bit gives the root gate a clock of notice, because the gate sits
-  at the clock pin, ahead of the bank's insertion delay. The wake is seen
-  only while the partition's branch runs. After a stopped branch the root
-  gate opens from the busy term instead (see `Branch enable`_). A probe to an idle
+  at the clock pin, ahead of the bank's insertion delay. A probe to an idle
   bank must clock its way through all stages to the output register, which
   the busy term keeps open after the wake has passed (Design review,
   R2).
 * Each sequencer slot, pipeline stage and queue entry has a gate of its
   own, enabled by its load condition.
 * The slot gates of each group of eight slots (slots 8g to 8g + 7) hang on a
-  group gate, and each partition's branch of the trunk has a branch gate at
-  the top. Both are described below.
+  group gate (see `Group gates`_).
 * The flops left ungated are the bank input registers with their wake bit,
-  the valid bits of relays, the branch and group enable registers, the reset
+  the valid bits of relays, the group enable registers, the reset
   and clock-crossing synchronizers, the west request port register and the
-  east credit register. The bank input register is 108 flops in each bank,
-  and it stops with the partition's branch. The request port register loads in
+  east credit register. The bank input register is 108 flops in each bank. The request port register loads in
   every clock: a gate there would take ``req_valid`` straight from the pin
   one tree level ahead of the flops, which the port budget does not allow
   (run record top-route-3).
@@ -692,92 +680,34 @@ aim at 95%.
 
    The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
    top 10,279 flops, 97.6% gated, by the project's own gating check on the
-   routed netlists of both levels at commit 582b79f (see Checks). The branch
-   and group enables add about 26 ungated flops at the top, which gives
-   about 97.3%.
+   routed netlists of both levels at commit 582b79f (see Checks). The group
+   enables add 16 ungated flops at the top.
 
-Branch and group gates
-~~~~~~~~~~~~~~~~~~~~~~
+Group gates
+~~~~~~~~~~~
 
 At idle most of the clock power is in the tree above the gates, which runs in
 every clock. On the routed layout of commit f6fdf49 the buffers above the
 gates took 6.29 of the 8.56 mW of idle power (see Checks, Clock power by
-part). Two kinds of gate stop it where no work is.
+part), 1.54 mW of it in the head's tree above the slot gates alone. The slot
+gates of each group of eight slots therefore hang on a group gate,
+``u_sequencer.g_group[g].u_group_icg`` (eight in all), which stops the tree
+below it and the 40 slot gates of slots 8g to 8g + 7.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
+The group gate is the ICG wrapper, so ``scan_en`` opens it and the head's
+reset is ORed into its enable, and the gate opens in the clock in which reset
+is asserted. The rest of its enable comes from a register of its own, clocked
+by the ungated tree, so that no gate enable is a logic path from the
+sequencer.
 
-   * - Gate
-     - Count
-     - What it stops
-   * - ``u_link.g_bank[b].u_branch_icg``
-     - 4
-     - The partition's clock pin with the delay buffers in front of it, so
-       the whole partition, its input register and its tree included.
-   * - ``u_sequencer.g_group[g].u_group_icg``
-     - 8
-     - The tree below it and the 40 slot gates of slots 8g to 8g + 7.
-
-Both are the ICG wrapper, so ``scan_en`` opens them and the reset of their
-domain is ORed into their enables. Each enable comes from a register of its
-own, clocked by the ungated tree, so that no gate enable is a logic path from
-the sequencer.
-
-Branch enable
-^^^^^^^^^^^^^
-
-The enable register ``branch_enable`` of partition ``b`` loads in every clock:
-
-* the wake bit as it reaches the partition's pins (after the outbound relay
-  for banks 2 and 3),
-* the branch hold of the bank, relayed like the wake,
-* the partition's reset copy (``bank_near_rst`` for banks 0 and 1,
-  ``bank_far_rst`` for banks 2 and 3).
-
-The branch hold is formed in the head and is high while the bank has work
-out, and for ``BRANCH_HOLD`` = 8 clocks after the last of these terms falls:
-
-* the sequencer's credit count for the bank is below the queue depth,
-* a configuration access to the bank waits for its ``cfg_ack``,
-* the bank's BIST busy, as the return register at the head holds it, or a
-  BIST start sent in the last 4 clocks.
-
-A credit comes back when a probe or aging update leaves the queue, and we
-expect the bank to need up to 6 more clocks for the macro read, compare,
-output register and aging write. The credit reaches the sequencer's count 2
-clocks after it leaves the partition, and the hold takes 1 more clock (2 for
-banks 2 and 3) to reach the enable register. Without a hold the branch could
-therefore stop about 3 clocks after the last credit, before the bank is done.
-The 8 clocks of hold leave about 5 clocks over the expected tail, and the
-second rule below checks it. The 4 clocks after a BIST start cover the time
-until the bank's own BIST busy is seen at the head.
-
-The wake bit and the transfer it announces reach the partition one clock
-apart, so ``branch_enable`` is high in the clock in which the transfer is at
-the partition's pins, and the gate passes the edge that captures it. The edge
-at the end of the wake clock is passed only if the branch was already
-running. The bank's root gate then opens from its busy term one clock after
-the capture, which is when the queue and the read stage first need it.
-
-The rule that verification checks:
-
-* A probe, configuration access or BIST start reaches partition ``b`` only in
-  a clock in which ``branch_enable`` of that partition is high, and that
-  clock follows a clock with the wake bit at the partition's pins.
-* Whenever the bank's root gate enable is high, ``branch_enable`` of that
-  partition is high in the same clock.
-* ``branch_enable`` is high in every clock of the partition's reset and in
-  the clock after it, so that the partition's local reset register sees
-  ``rst_n`` high once before the branch can stop.
-
-While a branch is stopped the partition's outputs hold. ``resp_valid``,
-``resp_credit``, ``cfg_ack`` and ``bist_busy`` are low, because the branch
-stops only after the hold, and ``bist_fail`` keeps its value. The return
-registers at the head stay on the head's tree, so the credit link sees
-constant zeros and loses nothing. A partition's flops keep their state while
-stopped, and no flop depends on the count of clocks between two transfers.
-In ``shift`` every branch runs, because ``scan_en`` opens the gates.
+We considered gates on each partition's branch of the trunk and left them
+out. The partition's root gate already stops the partition's own tree, which
+took 0.36 mW for all four partitions at idle, and a gate at the partition's
+clock pin would need a clock of notice ahead of the wake, which neither a
+keyed nor a bypassed grant has, or the first transfer to a stopped branch
+would be lost or a clock late (Design review, R16 and R17). The branch gates
+would have saved about 0.74 mW at idle and nothing at quarter load, where a
+branch with its hold would run in 95% to 100% of the clocks.
 
 Group enable
 ^^^^^^^^^^^^
@@ -800,8 +730,9 @@ pointer has moved on.
 The terms read only the allocation pointer, the release pointer and the
 count of slots in use, and rely only on slots being allocated and released
 in order. A lookup stays in its slot from allocation to release, so every
-return, launch and aging issue of a slot falls in a clock in which its group
-runs. The rule that verification checks is that every slot gate enable
+return and launch of a slot falls in a clock in which its group runs. Aging
+updates leave from the aging queues, which are not behind the group gates.
+The rule that verification checks is that every slot gate enable
 (``allocate``, ``arrive``, ``launch`` and the group advance) is high only in a
 clock in which its group's enable register is high.
 
@@ -809,14 +740,12 @@ Estimated effect
 ^^^^^^^^^^^^^^^^
 
 The estimate takes the measured power of each part of the tree and the
-share of clocks in which each new gate would run, both from the dumps of the
-power check (Checks, Clock power by part). A group of eight slots runs in 21%
-of the clocks at quarter load and 58% at full load. A branch with its hold
-runs in 95% to 100% of the clocks at quarter load, so the branch gates save
-power at idle only, and cost the power of their enable logic (about 0.05 mW)
-at every load. The group gates are counted with 0.1 mW for their own tree,
-gates and enable registers, and the tree that slot and other gates share is
-counted as half saved.
+share of clocks in which each group would run, both from the dumps of the
+power check on the layout of commit f6fdf49 with the earlier fixed mix
+(Checks, Clock power by part). A group of eight slots ran in 21% of the
+clocks at quarter load and 58% at full load. The group gates are counted with
+0.1 mW for their own tree, gates and enable registers, and the tree that slot
+and other gates share is counted as half saved.
 
 .. list-table::
    :header-rows: 1
@@ -830,35 +759,28 @@ counted as half saved.
      - 8.56
      - 20.40
      - 46.97
-   * - Branch gates
-     - -0.74
-     - +0.04
-     - +0.05
    * - Group gates
      - -1.91
      - -1.51
      - -0.81
-   * - Estimate with both
-     - 5.91 (12.8%)
-     - 18.93 (41.0%)
-     - 46.21
    * - Delay buffers in front of the partition pins and band registers of
        the smallest clock buffer (see `Clock tree`_)
      - -1.23
      - -1.50
      - -1.50
-   * - Estimate with all three
-     - 4.68 (10.5%)
-     - 17.43 (39.0%)
-     - 44.71
+   * - Estimate with both
+     - 5.42 (12.1%)
+     - 17.39 (38.9%)
+     - 44.66
 
-The gates alone meet the idle limit, but quarter load stays over its limit
-because the branches and a fifth of the groups still run there, and the
-group gates also lower full load. With the smaller delay buffers, quarter
-load meets its limit by about 1%, short of the 37% that we aim at. The rest
-of the quarter-load power is logic and gated trees that run with the work.
-These figures are estimates from the measured parts, and no layout with the
-new gates has been simulated.
+The estimate rests on the old basis and is thin at quarter load. With the
+ordinary traffic of the workload and the aging and allocation queues the
+window stays nearly full at full load, so the groups run in nearly every
+clock and the full-load saving of 0.81 mW does not happen (quarter would then
+read 38.2% of 45.47 mW). Quarter load meets its limit only if the smaller
+delay buffers save at least 0.74 mW of the 1.50 mW counted, and the new
+queues' flops, which are gated, are in no column. The figures that count are
+those that the power check measures on the routed layout.
 
 Clock tree
 ~~~~~~~~~~
@@ -885,30 +807,8 @@ at the four partition clock pins, the relays and the east port registers.
   link paths and costs the return paths. Relays split the links of banks 2 and
   3 so that each segment sees only part of it.
 
-The branch and group gates change the trunk and the head's tree as follows:
+The group gates and the balance chains change the head's tree as follows:
 
-* Each branch gate stands on the band at the trunk stage that feeds its
-  partition's pin (return branch for banks 0 and 1, east branch for banks 2
-  and 3), within 10 um of that stage. The stage drives the gate's clock pin,
-  and the delay buffers that the balance step puts in front of the pin go
-  between the gate's output and the pin, so the gate sees the trunk's early
-  edge. The gate adds one gate delay, which we expect at 30 to 40 ps at SS,
-  to the partition's branch. The balance step takes it back with one delay
-  buffer fewer, so the skew to the head is unchanged.
-* The ``branch_enable`` register and, for banks 2 and 3, the hold bit of the
-  outbound relay hang on the band tap nearest to the gate, like the relays,
-  so they are clocked at the head's mean arrival and their inputs from the
-  head keep today's budget. The register stands beside its gate. Its clock
-  is later than the gate's by the delay buffers that the balance step puts
-  in front of the partition pin and the tap. On the current layout those are
-  8 to 13 stages in front of the pins and 14 to 21 at the taps, about 26 ps
-  a stage at SS, so the register can be about 0.55 ns late. That leaves about
-  0.15 ns for its clock to output, the wire and the gate's enable setup. The
-  flow must report this path at SS, and a shorter trunk insertion widens
-  it.
-* The enables of the gates near the root cross the strip's length only as
-  the wake and hold bits, which travel in the same registers and relays as
-  today's wake. No gate enable is a logic path over the band.
 * The group gates are placed by placement among their slots, and the tree
   builder builds one tree below each. The slot flops are then one gate
   later than the other sequencer flops, which the tree builder must balance

@@ -476,24 +476,14 @@ Choices where the specification is silent
 - The interface specification gives no latency. The limits of 32 clocks for two probes and 9
   for the round trip are those of the cycle budget in the design specification.
 
-Clock gates above the slots and partitions
-------------------------------------------
+Group gates
+-----------
 
-The branch and group gates of the specification (Clocking, Branch and group
-gates) need these tests, which are not written yet:
-
-- A probe, a configuration access and a BIST start to a bank whose branch is
-  stopped, each in the first clock that the specification allows, that is
-  the clock after the first wake bit following at least ``BRANCH_HOLD`` + 2
-  idle clocks. Each is run for a near bank (0) and a far bank (3).
-- A reset while a branch is stopped, and a probe in the first clock after it.
-- Assertions in the bench that every transfer at a partition's pins and every
-  high root gate enable fall in a clock with that partition's
-  ``branch_enable`` high, and that every slot gate enable falls in a clock
-  with its group's enable high. The idle and quarter runs and the workload
-  carry them.
-- The own gating check must still give 92% or more of the flops behind a
-  clock gate at each level.
+The group gates of the specification (Clocking, Group gates) are checked by
+an assertion in the RTL that every slot gate enable is high only in a clock in
+which its group's enable is high, carried by every run, and by the own gating
+check, which must still give 92% or more of the flops behind a clock gate at
+each level.
 
 Not covered
 -----------
