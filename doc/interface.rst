@@ -156,8 +156,8 @@ own domain, so assertion and release are seen a few clocks late.
    * - ``rst_n`` alone
      - 64 ``clk`` periods and 8 ``pclk`` periods
      - Clears every lookup in flight, the result credit count, the filter
-       hit and probe pipelines, the bank queues and the prefix length
-       registers. Lookups in flight are lost and their results are never
+       hit and probe pipelines, the bank queues, the queued (\*,G) aging
+       updates and the prefix length registers. Lookups in flight are lost and their results are never
        sent. ``req_ready`` and ``res_valid`` are low from the fifth
        ``clk`` edge after ``rst_n`` falls until the reset has ended.
        While the core is in reset, every APB access to a core register
@@ -193,10 +193,18 @@ Request interface
 A request is accepted in every clock where ``req_valid`` and ``req_ready``
 are high. ``req_valid`` may rise and fall freely, and the request fields
 need only be valid with ``req_valid``. ``req_ready`` comes straight from a
-register. It is low during reset, while the memory BIST runs, and when the
-block cannot take another lookup (72 lookups are in flight, 64 in the
-sequencer and up to 8 waiting for a slot, or the results are held back for
-lack of credits). The throughput target, one request accepted in every clock
+register. It is low during reset, while the memory BIST runs or waits to
+start, during a length register write, and when the block's request credits
+are used up.
+
+The block keeps a count of request credits, 72 after ``rst_n``. Each accepted
+request takes one, and each lookup gives its credit back two clocks after it
+retires, that is, after its result has been sent. A request credit thus stands
+for a lookup anywhere from the request port to retire, in the 5-clock
+pipeline ahead of the lookup slots, waiting for a slot or in one of the 64
+slots. ``req_ready`` is high only while a credit is left for the request of
+the next clock. Results that wait for result credits hold their request
+credits, so a receiver that withholds result credits stops requests too. The throughput target, one request accepted in every clock
 at 2.5 probes per lookup on average, is judged on the workload that the
 specification gives (Targets, Throughput workload).
 
@@ -340,10 +348,16 @@ Bits are only set by lookups, and only cleared by software.
 
 An (S,G) hit sets its bits before the lookup's result leaves. The aging
 update of a (\*,G) result waits in a queue of the bank and is applied after
-the result has left. Under traffic it has no fixed bound. Once every
-accepted request has its result, every update is applied within 32 ``clk``
-periods of the last ``res_valid``. The update names the bucket and way that the group probe
-found, and it sets the bits of whatever entry is there when it arrives.
+the result has left, within the bounds below (`Ordering`_):
+
+* under traffic, within 280 ``clk`` periods of the result's ``res_valid``,
+  not counting clocks in which the bank's own queue is full;
+* once every accepted request has its result, within 32 ``clk`` periods of
+  the last ``res_valid``. Software knows this point from its own count:
+  every request that ``req_ready`` accepted has returned a result.
+
+The update names the bucket and way that the group probe found, and it sets
+the bits of whatever entry is there when it arrives.
 
 Result interface
 ----------------
@@ -627,15 +641,21 @@ Where requests meet on one address or resource, the outcome is as follows.
        the table gives with some filter contents, and only the six-probe
        limit can tell the difference.
    * - Aging set and ``AGING_CLEAR`` of the same word
-     - Applied in the order they reach the aging memory. When they meet in
-       one clock the set is applied first, so the clear wins.
+     - Applied in the order they reach the aging memory, which never takes
+       both in one clock.
+   * - ``AGING_READ`` or ``AGING_CLEAR`` whose APB access completes before
+       a lookup's result leaves
+     - The command acts before that lookup's (\*,G) update. The bits of an
+       (S,G) hit may be set before or after it.
    * - (\*,G) aging update and ``AGING_READ`` or ``AGING_CLEAR`` of its
        word, with the command written after the lookup's result has left
      - The command may act before or after the update. A read may return
        the word without the update's bits, and a clear that acts first
        leaves them set. A command written 32 ``clk`` periods or more after
        the last result, once every accepted request has its result, sees
-       the update.
+       the update. Under traffic, a command written 280 ``clk`` periods or
+       more after the result sees the update unless the bank's queue was
+       full in between.
    * - ``TABLE_WRITE`` to the way of a group entry whose (\*,G) update is
        still waiting
      - The update sets the bits of that bucket and way, which then belong
@@ -652,6 +672,11 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - Result credits across ``rst_n``
      - The count is 0 after the reset. Results in flight at the reset are
        lost. See `Result interface`_ for the receiver's rules.
+   * - (\*,G) updates across ``rst_n``
+     - Queued updates are dropped. The bits of a (\*,G) result whose
+       ``res_valid`` came less than 280 ``clk`` periods before ``rst_n``
+       fell (32 when no request was accepted after it) may or may not be
+       set.
    * - Length register write and lookups in flight
      - Lookups accepted before ``req_ready`` drops use the old lengths, and
        lookups accepted after it rises again use the new ones.

@@ -83,9 +83,10 @@ Ingress (top, west)
 
 * The request is registered at the port with no logic ahead of the flops.
 * ``req_ready`` comes straight from a flop. It is driven by a credit
-  counter that starts at 72, the 64 slots and the 8 entries of the
-  allocation queue, loses one at each accept and gains one for each slot
-  freed at retire. Reset and a running BIST hold it low.
+  count that starts at 72, the 64 slots and the 8 entries of the
+  allocation queue. The count loses one in the clock after each accept and
+  gains one with each ``slot_release``, one clock after a retire. Reset and
+  a running BIST hold ``req_ready`` low.
 
 Mask and hash (top, 2 clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,8 +126,12 @@ order. It is the hardest unit and sets the decision-clock timing.
   bits an entry), and lookups leave it in order, one a clock. While the
   queue holds a lookup, allocation takes its oldest entry and the lookup
   from the filters joins the queue. The first-probe bypass below works from
-  the queue's head as from the filter stage. The queue is empty whenever the
-  window has a free slot, so the latency of the cycle budget is unchanged.
+  the queue's head as from the filter stage, and so does the wake.
+* A slot is free from the clock after its retire. The queue fills only when
+  no slot is free, and while it holds a lookup the window has at most one
+  free slot, which allocation takes in that clock. With two or more free
+  slots the queue is empty and a lookup is allocated straight from the
+  filter stage, so the latency of the cycle budget is unchanged.
 
 * Each bank has its own copy of the keys (VRF, group, source, iif, 88 bits)
   in two ``fakeregfile_64x64``, so the four issue ports can read keys in the
@@ -153,27 +158,60 @@ order. It is the hardest unit and sets the decision-clock timing.
   bank (see Interface, Aging). The slot keeps that bank, the group index, the
   entry's way and the RPF result. The lookup retires like any other, and its
   update is written into the aging queue of that bank in the clock after
-  retire, from a register that holds the retired lookup's fields. An entry
-  holds the VRF (12 bits), the masked group (32), the group index (3), the
-  way (3) and the RPF result (1), 51 bits. The VRF and group come from the
-  tag register file's word that retire reads, and the group is masked with
-  the group length of that index as it is written.
-* Each bank has its own aging queue of 8 entries. Its oldest entry is sent
-  in a clock in which the bank's launch register carries no probe, neither a
-  keyed launch nor a first-probe bypass, and like the bypass it needs two
-  credits. When the queue is full it takes the issue port's grant instead:
-  the port grants no probe in that clock and the update launches in the next
-  one. The full flag is a register and enters the grant with the credit
-  check, so the decision clock gets no added logic. The retire of a (\*,G)
-  lookup waits while its bank's queue is full, counting the entry being
-  written.
+  retire, from the retire register, which holds the retired lookup's
+  fields. An entry holds the VRF (12 bits), the masked group (32), the group
+  index (3), the way (3) and the RPF result (1), 51 bits. The VRF and group
+  come from the tag register file's word that retire reads, and the group is
+  masked with the group length of that index as it is written.
+* Each bank has its own aging queue of 8 entries. Its oldest entry (the
+  head) leaves on one of two paths:
+
+  * In a clock in which the bank's launch register takes no keyed launch
+    (a grant of the clock before) and no first-probe bypass, and no grant of
+    the queue is due, the head launches in that clock. Like the bypass it
+    needs two credits, because the issue port may grant a probe in the same
+    clock.
+  * When the queue's full flag or wait flag is set, the queue takes the
+    issue port's grant with one credit. The port grants no probe in that
+    clock, and the head launches in the next one, in which the bank has no
+    bypass and no launch on the first path. The queue takes no second grant
+    in the clock of that launch.
+
+* The full flag is a register. It is set when the queue's entries, with an
+  entry for that bank in the retire register, number 8, so it rises in the
+  clock after the retire that makes the eighth and falls in the clock after
+  the launch that frees one. The retire of a (\*,G) lookup waits while its
+  bank's full flag is set.
+* The wait flag is a register too. It is set once the head has waited 32
+  clocks, counted from the clock in which it became the head, and clears at
+  its launch. An update therefore launches within 34 clocks of becoming the
+  head, as long as its bank has a free queue entry (see `Aging queue`_ for
+  the bound).
+* Both flags enter the grant beside the credit check and both are
+  registers, so the decision clock gets no added logic.
 * The update goes through the bank's link and queue like a probe and takes
-  a credit, but gets no response. Its slot and interface fields are sent as
-  0. The slot is freed at retire, because the update no longer reads the key
-  copy.
-* The sequencer is idle when no lookup is in flight and the allocation
-  queue, the retire register and every aging queue are empty. Length writes
-  and the BIST wait for it.
+  a credit, but gets no response. It is sent as kind aging with slot,
+  source, source index and interface 0. The slot is freed at retire, because
+  the update no longer reads the key copy.
+* The wake of bank ``b`` is high in every clock in which one of the
+  following holds, each of which covers one source of the launch register:
+
+  * the launch stage of bank ``b`` holds a grant (keyed launch next clock),
+  * the lookup being allocated, from the filter stage or the allocation
+    queue's head, has a passing group candidate in bank ``b`` (a superset of
+    its bypass),
+  * the aging queue of bank ``b`` holds an entry (first path and grant),
+  * the retire register holds an update for bank ``b``.
+
+  Every transfer on a bank's link therefore follows a clock with that bank's
+  wake, as the partition's root gate needs (see `Clock gating`_). The head
+  checks the rule with an assertion at its launch registers.
+* The sequencer is idle when no lookup is in flight, the allocation queue,
+  the retire register and every aging queue are empty, every bank credit
+  count is back at the queue depth, and all of this has held for 4 clocks.
+  An update's credit is counted at the head after the update has written
+  its aging bits, and the 4 clocks are a margin over the bank's pipeline. Length writes and the
+  BIST wait for idle.
 
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -211,12 +249,20 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 * An (S,G) hit sets its entry's aging bits by a masked write, so a hit needs
   no read-modify-write. An aging update sets the bits of the group entry that
   it names. A group probe sets nothing, and a parity error sets nothing.
+* An aging update takes a queue entry, a credit and one issue clock like a
+  probe. Its bucket is hashed with ``HB``'s kind bit at 0, as for a group
+  probe. It enables no table way: the eight table macros are enabled only by
+  group and (S,G) probes and by table accesses, and an update enables only
+  the aging memory's write port, in the compare stage, two clocks after it
+  leaves the queue. Each stage carries one probe or one configuration
+  operation, so an update never meets an (S,G) set or an aging clear in one
+  clock on the single write port.
 * Table writes and reads, aging reads and aging clears come over the
   configuration bus. A table entry is loaded 32 bits at a time into a 128-bit
   staging register and written from it in one macro cycle. An aging clear is
   a masked write with its mask from the staging register. There is no read and
-  clear. When a set and a clear meet in one clock, they are merged into one
-  masked write in which the clear wins.
+  clear. A set and a clear reach the write port in different clocks and are
+  applied in that order.
 * A BIST controller in the bank tests its nine macros.
 
 The partition's ports are given below, in the order of the RTL. Inputs are
@@ -390,8 +436,9 @@ Egress (top)
 ~~~~~~~~~~~~
 
 * Retire is in order at the head of the slot ring. The result credit counter
-  sits beside it, so retire sends only with a credit. A credit pulse that
-  arrives in the retire clock counts in that clock.
+  sits beside it, so retire sends only with a credit. A credit pulse is
+  added to the count at the end of the clock in which it arrives, so retire
+  can spend it from the next clock.
 * Two relays carry the result along the band to the output register at the
   east edge. ``res_credit`` is registered at the east edge and two relays
   bring the pulses back west.
@@ -476,7 +523,9 @@ Slots
 
 A slot is taken at allocation and freed at retire, and the ingress credit
 comes back two clocks after retire (the ``slot_release`` register, then
-``req_ready``). A lookup reaches allocation 5 clocks after acceptance, so at
+``req_ready``). The ``slot_release`` flag only returns the credit and writes
+no slot state. A slot retired in clock *t* can be allocated in *t* + 1, and
+allocation then writes every field of the slot. A lookup reaches allocation 5 clocks after acceptance, so at
 one lookup a clock 7 credits are always in transit outside the slots. The 8
 extra credits of the allocation queue cover them with one to spare, so that
 all 64 slots can hold lookups. A deeper queue would not help: allocation
@@ -496,11 +545,12 @@ Aging queue
 
 At 2.5 probes a bank's launch register carries a probe in about 0.63 of its
 clocks, and the aging updates need about 0.13 of them at each bank. An
-update therefore waits only through bursts of probes. The throughput model
-finds up to 10 entries waiting in a queue with no depth limit. With 8
-entries the full queue takes the grant ahead of probes about once in 1,000
-clocks, and with 4 about 27 times as often (Throughput model, Attempts).
-We plan 8, which is 4 x 8 x 51 = 1,632 flops.
+update therefore waits only through bursts of probes. With the allocation
+queue in place and a queue of 8, the full queue takes the grant about 14
+times and the wait flag about 15 times in 20,000 clocks, and with a queue of
+4 the full queue takes it about 490 times (Throughput model, Attempts). We
+plan 8, which is 4 x 8 x 51 = 1,632 flops, with a wait bound of 32 clocks.
+Without the bound the model saw a head wait 65 clocks.
 
 Once no lookup is in flight, no probe takes the launch register and a queue
 drains one entry a clock. An update written in the clock after retire, behind
@@ -509,6 +559,14 @@ clocks later and its aging memory within 5 more, one of them for a command
 that holds the bank. That is about 17 clocks after retire and 14 after
 ``res_valid``, inside the 32 clocks that the Interface specification gives
 (Aging).
+
+Under traffic the wait flag bounds each head to 34 clocks (32 of waiting,
+the grant and the launch), given a free entry in the bank's queue. An update
+written behind 7 others launches within 8 x 34 = 272 clocks of its write,
+which is one clock after retire and two before ``res_valid``, and sets its
+bits at most 8 clocks later. The bound is therefore 280 clocks after
+``res_valid``, not counting clocks in which the bank's queue has no free
+entry (Interface, Ordering).
 
 Bank queue and its credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +594,7 @@ depth and the stated limit. It finds the three depths alike, and the limit set
 by the slot margin above and the workload's probe-count mix.
 
 The depth is then chosen within 8 to 24, nearest the planned cell count of
-the bank. We plan 16.
+the bank, which gives 24 (see the note below).
 
 .. note::
 
@@ -652,8 +710,10 @@ edges during reset.
   * the bank's busy term: input register valid, queue not empty, any
     pipeline stage valid, output register valid, a pending aging write or a
     pending credit,
-  * a configuration access,
-  * BIST busy,
+  * a configuration access in the input register (``cfg_valid`` as
+    registered) and ``cfg_ack``, which is high for one clock and clears at
+    the next edge,
+  * BIST busy or a BIST start waiting for the bank to drain,
   * reset.
 
 * The wake bit gives the root gate a clock of notice, because the gate sits
@@ -695,10 +755,11 @@ gates of each group of eight slots therefore hang on a group gate,
 below it and the 40 slot gates of slots 8g to 8g + 7.
 
 The group gate is the ICG wrapper, so ``scan_en`` opens it and the head's
-reset is ORed into its enable, and the gate opens in the clock in which reset
-is asserted. The rest of its enable comes from a register of its own, clocked
-by the ungated tree, so that no gate enable is a logic path from the
-sequencer.
+reset is ORed into the gate's own enable pin. The gate therefore opens in the
+first clock in which the head's reset is asserted, whatever its enable
+register holds, and the slot gates below it open in the same clock. The rest
+of its enable comes from a register of its own, clocked by the ungated tree,
+so that no gate enable is a logic path from the sequencer.
 
 We considered gates on each partition's branch of the trunk and left them
 out. The partition's root gate already stops the partition's own tree, which
@@ -714,24 +775,25 @@ Group enable
 
 The enable register of group ``g`` loads the OR of:
 
-* a lookup in the filter read stage, one clock before its allocation, whose
-  slot lies in group ``g``. That slot is the allocation pointer, or the one
-  after it when another lookup is allocated in the same clock.
-* any slot of group ``g`` from the oldest slot in use up to the slot before
-  the allocation pointer,
+* a lookup that can be allocated in the next clock, in the filter read stage
+  or in the allocation queue, when the allocation pointer lies in group
+  ``g``, or the slot after it does and a lookup is allocated in this clock,
+* any slot of group ``g`` from the head (the oldest slot in use) up to the
+  slot before the allocation pointer, all 64 when every slot is in use,
 * the head's reset.
 
 The gate's enable is that register ORed with its value one clock earlier, so
 the group runs one clock after each term falls. The extra clock covers the
-clock after an allocation, before the pointers show the new slot in use,
-and the registered release flag, which acts one clock after the release
-pointer has moved on.
+clock after an allocation, before the pointers show the new slot in use, and
+the clock of a retire, after which the head has moved on.
 
-The terms read only the allocation pointer, the release pointer and the
-count of slots in use, and rely only on slots being allocated and released
-in order. A lookup stays in its slot from allocation to release, so every
+The terms read only the allocation pointer, the head and the count of slots
+in use, and rely only on slots being allocated and retired in order. The
+first term covers a lookup from the allocation queue as well as one from the
+filters. A lookup stays in its slot from allocation to retire, so every
 return and launch of a slot falls in a clock in which its group runs. Aging
-updates leave from the aging queues, which are not behind the group gates.
+updates leave from the aging queues and the retire register, which are not
+behind the group gates.
 The rule that verification checks is that every slot gate enable
 (``allocate``, ``arrive``, ``launch`` and the group advance) is high only in a
 clock in which its group's enable register is high.
@@ -840,8 +902,10 @@ and the minimum lengths, are given in Interface, Clocks and resets.
   bank's reset ends at most 3 clocks after the head's, so no bank receives a
   probe while the bank's reset is still asserted.
 * ``rst_n`` alone reloads the bank credit counters to the queue depth, the
-  slot credit to 64 and the result credit count to 0, and drops the lookups
-  in flight. The ``pclk`` side sees it only through the core-in-reset flag.
+  slot credit to 72 and the result credit count to 0, and drops the lookups
+  in flight, the allocation queue, the retire register and every aging
+  queue. Updates that were queued are lost, and so is an update that was on
+  a bank link or in a bank queue. The ``pclk`` side sees it only through the core-in-reset flag.
 * ``presetn`` alone clears the bridge, the DATA registers and the ``pclk``
   side of the handshake. The core goes on with lookups, and a command already
   handed to it finishes there.
@@ -869,8 +933,10 @@ The figures in the Interface specification cover what each reset must clear:
 
 * ``rst_n`` in ``clk``: two synchronizer flops and the reset register, up to
   three distribution stages to the far banks and the east edge, and one edge
-  with reset at all flops. The gates open in the same clock because reset is
-  in their enables. That is 7 clocks, or 8 when the first flop resolves a
+  with reset at all flops. Every clock gate, the group gates included, has
+  the domain's reset ORed into its enable pin by the ICG wrapper, so the
+  gates open in the clock in which reset arrives and no registered enable
+  has to be cleared first. That is 7 clocks, or 8 when the first flop resolves a
   clock late, well inside the figure.
 * ``rst_n`` in ``pclk``: the core-in-reset flag needs up to 3 ``pclk``
   periods through its synchronizer, and the aborted request must then be seen
@@ -1085,20 +1151,32 @@ The throughput target is judged on the testbench's sustained workload, which
 must be the following:
 
 * One request is offered in every clock, with 9 receiver buffers and table
-  writes at the APB's peak rate.
-* The probe count of a lookup follows the truncated geometric mix from 1 to
-  6 probes at a mean of 2.5, which is the maximum-entropy mix for that mean:
-  34.7, 24.0, 16.5, 11.4, 7.9 and 5.4 percent of lookups take 1 to 6 probes.
-* Half the lookups end as (\*,G), so they send an aging update. The other
-  half end as (S,G) hits or no route. The (\*,G) share is the same for every
-  probe count that allows it.
-* Keys are drawn at random, so every probe goes to the bank that the hash
-  matrices give. No address is chosen to spread probes over the banks.
+  writes at the APB's peak rate. The writes rewrite installed entries and
+  filter words with their own values, so that no checked lookup races them.
+* Lookups come in shuffled blocks of 200, which hold exactly 69, 48, 33,
+  23, 16 and 11 lookups of 1 to 6 probes (502 probes, 2.51 a lookup). That
+  is the truncated geometric mix at a mean of 2.5 (34.75, 23.98, 16.54,
+  11.42, 7.88 and 5.44 percent), rounded by largest remainder toward the
+  longer lookups, so a block is never lighter than the exact mix.
+* Exactly 100 lookups of a block end as (\*,G), half of each count, the
+  larger half of every second odd count. Lookups of one probe that are not
+  (\*,G) end as no route, and the others as (S,G) hits.
+* Keys come from a pool of random groups and sources in one VRF, with
+  table entries and filter words that give each flow its probe count, as
+  listed in Verification, Traffic. No address is chosen for its bank, so
+  every probe goes to the bank that the hash matrices give.
 
 The measure is the accepted lookups in an 8,192-clock window, times 1000 /
 8192 in integer division, which must be at least 1000, with the probes per
-1,000 lookups over the same window at least 2500. The window therefore
-allows no clock in which ingress refuses the request.
+1,000 lookups over the same window at least 2500. The window starts a new
+block, and the window allows no clock in which ingress refuses the
+request. The probe count is the planned count of the lookups accepted in the
+window. Aging updates are not probes, and a probe that only a filter access
+caused is not counted.
+
+The quarter-load and idle runs of the power check use the same flows. At
+quarter load one request is offered every fourth clock with no table
+writes. At idle no request is offered and the APB is quiet.
 
 .. note::
 

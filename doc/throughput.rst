@@ -208,6 +208,15 @@ it never waited for older lookups to retire.
      - 74.0
      - 34.7
 
+The quick run (``python3 model/throughput.py --quick``, 20,000 clocks a
+point) of the model with the queue's wait bound and the two-credit rule of the
+free launch register path, on the design's queue depth of 24, gives for
+attempts 1 and 2 a highest mean of 2.36 at the quick run's coarser
+resolution, 0.9992 lookups a clock at 2.5, 16 stall clocks and a worst bench
+window of 999 at 2.5 and 996 at 2.6. The quick runs are too short to move
+the full figures above, which are from the run of commit d60e938 before
+these two rules.
+
 The planned design is attempts 1 and 2. It misses the target. At 2.5 probes
 it refuses the request in about one clock in 1,100, and the worst bench
 window reads 996. Full rate with no stall clock at all over 400,000 clocks
@@ -266,11 +275,18 @@ bank. The update is sent in a clock in which that bank's launch register
 carries no probe, and when the queue is full it takes the issue port's grant
 ahead of the probes. The slot is freed at retire, since the update no longer
 reads the key file. The rate at 2.5 rises from 0.970 to 0.987, and the aging
-load leaves the issue ports. With the allocation queue of attempt 2 in place and
-a queue of 4, the full queue takes the grant ahead of probes about 1,100
-times in 40,000 clocks at 2.5, and with 8 about 40 times, which is why we
-plan 8. Without the priority the retire of a
-(\*,G) lookup waited for a full queue in about 2% of clocks. The highest mean
+load leaves the issue ports. With the allocation queue of attempt 2 in place
+and a queue of 4, the full queue takes the grant ahead of probes about 490
+times in the 20,000 clocks of the quick run at 2.5, and with 8 about 14
+times, which is why we plan 8. Without the priority the retire of a
+(\*,G) lookup waited for a full queue in about 2% of clocks.
+
+The queue's head also takes the grant once it has waited 32 clocks, which
+bounds an update under traffic. In the quick run this happens about 15 times
+in 20,000 clocks at 2.5 and changes neither the rate nor the worst window.
+Without the bound a head waited up to 65 clocks. An update on the free
+launch register path needs two credits, as in the RTL, and one on the grant
+path. The highest mean
 at full rate stays at 1.19, because the window is still cut by the clocks
 before allocation.
 

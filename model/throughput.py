@@ -32,6 +32,7 @@ RESULT_BUFFERS = 9
 RELEASE_TO_ACCEPT = 2                             # slot_release register, then req_ready
 RETIRE_TO_AGING = 2                               # retire register, then the aging queue write
 AGING_DEPTH = 8
+AGING_WAIT = 32                                   # clocks at the queue head before it takes the grant
 LATE_PROBES = 3
 BENCH_WINDOW = 8192
 ALLOCATION_DEPTH = 8
@@ -111,8 +112,8 @@ MIXES = {"geometric": geometric_weights, "binomial": binomial_weights}
 
 def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometric",
              star_fraction=0.5, command_pclk=PEAK_COMMAND_PCLK, command_bank=3,
-             aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, allocation_depth=0,
-             late_probes=None,
+             aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, aging_wait=AGING_WAIT,
+             allocation_depth=0, late_probes=None,
              seed=1, script=None):
     generator = random.Random(seed)
 
@@ -133,6 +134,7 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     ready = [[] for _ in range(BANKS)]
     queues = [deque() for _ in range(BANKS)]
     aging_queues = [deque() for _ in range(BANKS)]
+    aging_head_since = [0] * BANKS
     commands_pending = [0] * BANKS
     credit_returns = defaultdict(list)
     decisions = defaultdict(list)
@@ -159,6 +161,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     aging_peak = 0
     aging_full_clocks = 0
     aging_grants = 0
+    aging_wait_grants = 0
+    aging_wait_peak = 0
     waiting_peak = 0
     credit_stalls = [0] * BANKS
     credits_peak = 0
@@ -239,16 +243,24 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         # bank issue ports
         for bank in range(BANKS):
             granted = False
-            # A full aging queue takes the grant ahead of the probes, so that a (*,G)
-            # retire never waits long for a clock without a probe.
-            full = aging_priority and len(aging_queues[bank]) >= aging_depth
-            if full and aging_queues[bank][0] <= clock and credits[bank] >= 1:
-                aging_queues[bank].popleft()
+            credits_before = credits[bank]
+            # A full aging queue, or a head that has waited aging_wait clocks, takes the
+            # grant ahead of the probes and launches in the next clock.
+            queue = aging_queues[bank]
+            head_wait = clock - max(aging_head_since[bank], queue[0]) if queue and queue[0] <= clock else -1
+            if head_wait > aging_wait_peak and measuring:
+                aging_wait_peak = head_wait
+            full = aging_priority and len(queue) >= aging_depth
+            waited = aging_priority and aging_wait is not None and head_wait >= aging_wait
+            if (full or waited) and head_wait >= 0 and credits[bank] >= 1:
+                queue.popleft()
+                aging_head_since[bank] = clock + 2
                 credits[bank] -= 1
                 credits_peak = max(credits_peak, depth - credits[bank])
                 queues[bank].append((clock + 1 + launch_to_bank(bank), AGING, None))
                 last_launch[bank] = clock + 1
-                aging_grants += measuring
+                aging_grants += measuring and full
+                aging_wait_grants += measuring and not full
                 continue
             if ready[bank]:
                 if credits[bank] == 0:
@@ -266,10 +278,12 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                     granted = True
 
             # An aging update from the queue takes the launch register only in a clock
-            # that carries no probe.
-            if (aging_queues[bank] and aging_queues[bank][0] <= clock
-                    and last_launch[bank] < clock and credits[bank] >= 1):
-                aging_queues[bank].popleft()
+            # that carries no probe. It needs two credits, because the grant of the same
+            # clock is not known when it is sent.
+            if (queue and queue[0] <= clock and last_launch[bank] < clock
+                    and credits_before >= 2 and credits[bank] >= 1):
+                queue.popleft()
+                aging_head_since[bank] = clock + 1
                 credits[bank] -= 1
                 credits_peak = max(credits_peak, depth - credits[bank])
                 last_launch[bank] = clock
@@ -350,6 +364,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         "aging_peak": aging_peak,
         "aging_full_clocks": aging_full_clocks,
         "aging_grants": aging_grants,
+        "aging_wait_grants": aging_wait_grants,
+        "aging_wait_peak": aging_wait_peak,
         "waiting_peak": waiting_peak,
         "credit_stalls": sum(credit_stalls),
         "credits_peak": credits_peak,
@@ -415,7 +431,7 @@ def main():
     print(f"{clocks} clocks a point, full rate is no stall clock")
     print()
 
-    queue = {"depth": 16, "aging": "queue", "aging_priority": True}
+    queue = {"depth": 24, "aging": "queue", "aging_priority": True}
     allocation = dict(queue, allocation_depth=ALLOCATION_DEPTH)
     cases = [(f"depth {depth}", clocks, resolution, {"depth": depth}) for depth in DEPTHS]
     cases += [
@@ -431,6 +447,9 @@ def main():
         ("aging queue 8, allocation queue, all (*,G)", clocks, resolution,
          dict(allocation, star_fraction=1.0)),
         ("aging queue 8, allocation queue, depth 8", clocks, resolution, dict(allocation, depth=8)),
+        ("aging queue 8, allocation queue, depth 16", clocks, resolution, dict(allocation, depth=16)),
+        ("aging queue 8, allocation queue, no wait bound", clocks, resolution,
+         dict(allocation, aging_wait=None)),
     ]
     if options.jobs > 1:
         with Pool(options.jobs) as pool:
@@ -440,7 +459,7 @@ def main():
 
     header = ("case", "max probes", "rate 2.5", "stalls 2.5", "bench 2.5", "bench 2.6",
               "latency 2.5", "p99 2.5", "own 2.5", "queue peak", "credits peak",
-              "aging peak", "aging full", "waiting peak")
+              "aging peak", "aging full", "full grants", "wait grants", "head wait", "waiting peak")
     rows = []
     for label, limit, nominal, above in results:
         rows.append((label, f"{limit:.2f}", f"{nominal['rate']:.4f}", nominal["stalls"],
@@ -448,7 +467,8 @@ def main():
                      f"{nominal['latency_mean']:.1f}", nominal["latency_p99"],
                      f"{nominal['own_latency_mean']:.1f}", nominal["queue_peak"],
                      nominal["credits_peak"], nominal["aging_peak"],
-                     nominal["aging_full_clocks"], nominal["waiting_peak"]))
+                     nominal["aging_full_clocks"], nominal["aging_grants"],
+                     nominal["aging_wait_grants"], nominal["aging_wait_peak"], nominal["waiting_peak"]))
     print_table(header, rows)
     return 0
 
