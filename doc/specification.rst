@@ -546,9 +546,9 @@ Aging queue
 At 2.5 probes a bank's launch register carries a probe in about 0.63 of its
 clocks, and the aging updates need about 0.13 of them at each bank. An
 update therefore waits only through bursts of probes. With the allocation
-queue in place and a queue of 8, the full queue takes the grant about 14
-times and the wait flag about 15 times in 20,000 clocks, and with a queue of
-4 the full queue takes it about 490 times (Throughput model, Attempts). We
+queue in place and a queue of 8, the full queue takes the grant about 420
+times and the wait flag about 190 times in 400,000 clocks, and with a queue
+of 4 the full queue takes it about 9,900 times (Throughput model, Attempts). We
 plan 8, which is 4 x 8 x 51 = 1,632 flops, with a wait bound of 32 clocks.
 Without the bound the model saw a head wait 65 clocks.
 
@@ -1182,8 +1182,8 @@ writes. At idle no request is offered and the APB is quiet.
 
    The throughput model does not hold this target with the sequencer
    planned above. At 2.5 probes it refuses the request in about one clock in
-   1,100, and its worst 8,192-clock window reads 996 (Throughput model,
-   Results, from the run of commit d60e938).
+   1,100, and its worst 8,192-clock window reads 997 (Throughput model,
+   Results).
 
 .. note::
 

@@ -104,9 +104,13 @@ mask needs only the ``COMMAND`` write. We use that rate, one command every
 Results
 -------
 
-The figures below come from ``python3 model/throughput.py`` at commit
-d60e938, which runs 400,000 clocks a point after 2,000 clocks of warm-up
-(about 5 minutes on two processes). ``--quick`` runs 20,000 clocks a point.
+The figures below come from ``python3 model/throughput.py``, which runs
+400,000 clocks a point after 2,000 clocks of warm-up (about 6 minutes on two
+processes). The rows of the sequencer as built are from the run of commit
+d60e938 and did not change. The rows of the attempts are from the run of the
+model of commit 861c21b, with the aging queue's wait bound and the two-credit
+rule of its free launch register path, at the design's queue depth of 24.
+``--quick`` runs 20,000 clocks a point.
 Full rate means that ingress refuses the offered request in no clock of the
 run, and the highest mean at full rate is bisected to 0.02 probes with one
 seed. The bench figure is the testbench's measure, the accepted lookups of an
@@ -153,34 +157,34 @@ it never waited for older lookups to retire.
      - 34.0
    * - Attempt 1, aging queue of 4
      - 1.19
-     - 0.9851
-     - 5,972
-     - 979
-     - 970
+     - 0.9849
+     - 6,038
+     - 980
+     - 971
      - 67.0
      - 32.8
    * - Attempt 1, aging queue of 8
      - 1.19
-     - 0.9873
-     - 5,061
+     - 0.9875
+     - 5,010
      - 981
-     - 974
+     - 973
      - 66.8
      - 32.7
    * - Attempts 1 and 2, aging queue of 8, allocation queue of 8
      - 2.05
      - 0.9991
      - 369
-     - 996
+     - 997
      - 994
      - 74.1
      - 34.8
    * - Attempts 1 to 3, with the late class
      - 2.05
      - 0.9990
-     - 406
+     - 385
      - 996
-     - 995
+     - 994
      - 74.1
      - 34.8
    * - Attempts 1 and 2, no (\*,G) update
@@ -192,34 +196,32 @@ it never waited for older lookups to retire.
      - 73.9
      - 34.1
    * - Attempts 1 and 2, (\*,G) update for every lookup
-     - 1.77
-     - 0.9885
-     - 4,585
-     - 981
+     - 1.48
+     - 0.9870
+     - 5,185
+     - 980
      - 972
-     - 74.8
-     - 36.1
+     - 74.9
+     - 36.0
    * - Attempts 1 and 2, queue depth 8
      - 2.05
      - 0.9991
-     - 354
+     - 356
      - 997
      - 995
-     - 74.0
-     - 34.7
+     - 74.1
+     - 34.8
 
-The quick run (``python3 model/throughput.py --quick``, 20,000 clocks a
-point) of the model with the queue's wait bound and the two-credit rule of the
-free launch register path, on the design's queue depth of 24, gives for
-attempts 1 and 2 a highest mean of 2.36 at the quick run's coarser
-resolution, 0.9992 lookups a clock at 2.5, 16 stall clocks and a worst bench
-window of 999 at 2.5 and 996 at 2.6. The quick runs are too short to move
-the full figures above, which are from the run of commit d60e938 before
-these two rules.
+Against the run of commit d60e938, the wait bound and the two-credit rule
+raised the worst window of attempts 1 and 2 from 996 to 997 with the same 369
+stall clocks, and lowered the highest mean with an update for every lookup
+from 1.77 to 1.48. In that run the full queue took the grant 423 times and the
+wait flag 189 times in 400,000 clocks. The quick run (``--quick``, 20,000
+clocks a point) gives 0.9992 and a worst window of 999 at 2.5.
 
 The planned design is attempts 1 and 2. It misses the target. At 2.5 probes
 it refuses the request in about one clock in 1,100, and the worst bench
-window reads 996. Full rate with no stall clock at all over 400,000 clocks
+window reads 997. Full rate with no stall clock at all over 400,000 clocks
 holds only up to 2.05 probes. The aim of full rate up to 2.6 probes is not
 reached by any of the three attempts.
 
@@ -276,15 +278,15 @@ carries no probe, and when the queue is full it takes the issue port's grant
 ahead of the probes. The slot is freed at retire, since the update no longer
 reads the key file. The rate at 2.5 rises from 0.970 to 0.987, and the aging
 load leaves the issue ports. With the allocation queue of attempt 2 in place
-and a queue of 4, the full queue takes the grant ahead of probes about 490
-times in the 20,000 clocks of the quick run at 2.5, and with 8 about 14
-times, which is why we plan 8. Without the priority the retire of a
+and a queue of 4, the full queue takes the grant ahead of probes about 9,900
+times in 400,000 clocks at 2.5, and with 8 about 420 times, which is why we
+plan 8. Without the priority the retire of a
 (\*,G) lookup waited for a full queue in about 2% of clocks.
 
 The queue's head also takes the grant once it has waited 32 clocks, which
-bounds an update under traffic. In the quick run this happens about 15 times
-in 20,000 clocks at 2.5 and changes neither the rate nor the worst window.
-Without the bound a head waited up to 65 clocks. An update on the free
+bounds an update under traffic. This happens about 190 times in 400,000
+clocks at 2.5 and changes neither the rate nor the worst window. Without the
+bound a head waited up to 65 clocks. An update on the free
 launch register path needs two credits, as in the RTL, and one on the grant
 path. The highest mean
 at full rate stays at 1.19, because the window is still cut by the clocks
