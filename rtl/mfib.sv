@@ -160,6 +160,13 @@ module mfib (
   logic [7:0][1:0] lk_gbank;
   logic [7:0][1:0] lk_sbank;
 
+  // ALLOCATION QUEUE
+  mfib_seq_pkg::lookup_t filtered_lookup;
+  mfib_seq_pkg::lookup_t alloc_lookup;
+  logic alloc_valid;
+  logic alloc_empty;
+  logic slot_free;
+
   // BANK ISSUE AND RESPONSE
   logic [3:0] bk_wake;
   logic [3:0] bk_valid;
@@ -428,21 +435,45 @@ module mfib (
     .bist_error(sp_error)
   );
 
+  assign filtered_lookup.vrf = lk_vrf;
+  assign filtered_lookup.group = lk_group;
+  assign filtered_lookup.source = lk_source;
+  assign filtered_lookup.iif = lk_iif;
+  assign filtered_lookup.tag = lk_tag;
+  assign filtered_lookup.gpass = lk_gpass;
+  assign filtered_lookup.spass = lk_spass;
+  assign filtered_lookup.gbank = lk_gbank;
+  assign filtered_lookup.sbank = lk_sbank;
+
+  mfib_seq_alloc_queue u_alloc_queue (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_valid(lk_valid),
+    .in_lookup(filtered_lookup),
+    .slot_free(slot_free),
+    .out_valid(alloc_valid),
+    .out_lookup(alloc_lookup),
+    .empty(alloc_empty)
+  );
+
   mfib_sequencer u_sequencer (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .lk_valid(lk_valid),
-    .lk_vrf(lk_vrf),
-    .lk_group(lk_group),
-    .lk_source(lk_source),
-    .lk_iif(lk_iif),
-    .lk_tag(lk_tag),
-    .lk_gpass(lk_gpass),
-    .lk_spass(lk_spass),
-    .lk_gbank(lk_gbank),
-    .lk_sbank(lk_sbank),
+    .lk_valid(alloc_valid),
+    .lk_vrf(alloc_lookup.vrf),
+    .lk_group(alloc_lookup.group),
+    .lk_source(alloc_lookup.source),
+    .lk_iif(alloc_lookup.iif),
+    .lk_tag(alloc_lookup.tag),
+    .lk_gpass(alloc_lookup.gpass),
+    .lk_spass(alloc_lookup.spass),
+    .lk_gbank(alloc_lookup.gbank),
+    .lk_sbank(alloc_lookup.sbank),
+    .alloc_empty(alloc_empty),
+    .slot_free(slot_free),
     .glen(glen),
     .slen(slen),
     .slot_release(slot_release),

@@ -21,7 +21,7 @@ module mfib_ingress (
   output logic [15:0] in_tag
 );
 
-  localparam logic [6:0] ALL_SLOTS = 7'd64;
+  localparam logic [6:0] ALL_SLOTS = 7'd72;           // 64 slots and 8 in the allocation queue
 
   logic port_valid;
   logic ready_seen;

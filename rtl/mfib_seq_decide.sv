@@ -49,7 +49,6 @@ module mfib_seq_decide
     end else if (hit) begin
       decision.record = 1'b1;
       if (!more_sources) begin
-        decision.ready[PORT] = 1'b1;
         decision.resolve = 1'b1;
         decision.code = CODE_STAR_G;
       end else if (!context_in.more_probes) begin
@@ -62,7 +61,6 @@ module mfib_seq_decide
     end else if (context_in.exhausted) begin
       decision.resolve = 1'b1;
       if (context_in.source_phase) begin
-        decision.ready[context_in.next_bank] = 1'b1;
         decision.code = CODE_STAR_G;
       end
     end else if (!context_in.more_probes) begin

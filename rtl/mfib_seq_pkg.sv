@@ -46,9 +46,39 @@ package mfib_seq_pkg;
   typedef struct packed {
     logic [1:0] kind;
     logic [2:0] gidx;
-    logic [2:0] sidx_way;            // sidx of an (S,G) probe, way of an aging update
-    logic rpf_fail;                  // aging update
+    logic [2:0] sidx;
   } issue_t;
+
+  // Fields of a retiring slot for its aging update
+  typedef struct packed {
+    logic star;                      // resolved as (*,G)
+    logic [1:0] bank;                // bank of the group entry
+    logic [2:0] gidx;
+    logic [2:0] way;
+    logic rpf_fail;
+  } aging_t;
+
+  // Aging update as it waits in its bank's queue
+  typedef struct packed {
+    logic [11:0] vrf;
+    logic [31:0] group;              // masked with the group length of gidx
+    logic [2:0] gidx;
+    logic [2:0] way;
+    logic rpf_fail;
+  } update_t;
+
+  // Lookup fields from the filter stage, as they wait for a slot
+  typedef struct packed {
+    logic [11:0] vrf;
+    logic [31:0] group;
+    logic [31:0] source;
+    logic [11:0] iif;
+    logic [15:0] tag;
+    logic [7:0] gpass;
+    logic [7:0] spass;
+    logic [7:0][1:0] gbank;
+    logic [7:0][1:0] sbank;
+  } lookup_t;
 
   // Result of a slot, read at retire
   typedef struct packed {

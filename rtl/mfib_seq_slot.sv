@@ -15,11 +15,11 @@ module mfib_seq_slot
   input  logic [3:0][1:0] following_bank,   // bank of the group candidate after the one on stage b
   output logic [3:0] ready,
   output logic resolved,
-  output logic aging_pending,               // next issue is the aging update
   output logic outstanding,
   output response_context_t context_out,
   output issue_t issue,
-  output outcome_t outcome
+  output outcome_t outcome,
+  output aging_t aging
 );
 
   // RESPONSE SELECT
@@ -55,6 +55,7 @@ module mfib_seq_slot
   logic [11:0] iif;
   logic [2:0] way;
   logic rpf_fail;
+  logic [1:0] aging_bank;                   // group entry's bank of a (*,G) result
 
   // NEXT CANDIDATE
   // The next probe is always the lowest remaining candidate of the phase, so the step
@@ -64,8 +65,6 @@ module mfib_seq_slot
   logic [1:0] source_bank;
   logic [1:0] hit_bank;
   logic more_probes;
-  logic launch_probe;
-  logic launch_aging;
   logic group_advance;
 
   assign next_one_hot = lowest_one(remaining);
@@ -73,9 +72,6 @@ module mfib_seq_slot
   assign source_bank = group_bank ^ select_part(next_one_hot, sbank);
   assign hit_bank = {arrive[2] | arrive[3], arrive[1] | arrive[3]};
   assign more_probes = probes < 3'(MAX_PROBES);
-
-  assign launch_aging = launch & aging_pending;
-  assign launch_probe = launch & ~aging_pending;
 
   // A group miss that goes on to the next group candidate
   assign group_advance = arrived & ~source_phase & ~selected.resolve & ~selected.load;
@@ -93,7 +89,7 @@ module mfib_seq_slot
 
   assign control_enable = allocate | arrived | launch;
   assign record_enable = arrived & selected.record;
-  assign progress_enable = allocate | (arrived & selected.load) | launch_probe;
+  assign progress_enable = allocate | (arrived & selected.load) | launch;
   assign group_enable = allocate | group_advance;
 
   mfib_icg u_static_icg (
@@ -184,12 +180,10 @@ module mfib_seq_slot
     if (rst) begin
       outstanding <= 1'b0;
       resolved <= 1'b0;
-      aging_pending <= 1'b0;
       ready <= '0;
     end else if (allocate) begin
       outstanding <= allocation.launch;
       resolved <= allocation.no_candidate;
-      aging_pending <= 1'b0;
       ready <= allocation.ready;
     end else begin
       if (arrived) begin
@@ -198,19 +192,10 @@ module mfib_seq_slot
         if (selected.resolve) begin
           resolved <= 1'b1;
         end
-        // A (*,G) result always leaves an aging update to send.
-        if (selected.code == CODE_STAR_G) begin
-          aging_pending <= 1'b1;
-        end
       end
       if (launch) begin
         ready <= '0;
-      end
-      if (launch_probe) begin
         outstanding <= 1'b1;
-      end
-      if (launch_aging) begin
-        aging_pending <= 1'b0;
       end
     end
   end
@@ -227,6 +212,14 @@ module mfib_seq_slot
     end
   end
 
+  // In the source phase group_bank already holds the group entry's bank, and a group
+  // phase (*,G) result comes from the entry's own bank.
+  always_ff @(posedge control_clk) begin
+    if (arrived) begin
+      aging_bank <= source_phase ? group_bank : hit_bank;
+    end
+  end
+
   // OUTPUTS
   assign context_out.source_phase = source_phase;
   assign context_out.exhausted = remaining == '0;
@@ -235,22 +228,18 @@ module mfib_seq_slot
   assign context_out.spass = spass;
   assign context_out.sbank = sbank;
 
-  always_comb begin
-    if (aging_pending) begin
-      issue.kind = KIND_AGING;
-    end else if (source_phase) begin
-      issue.kind = KIND_SOURCE_GROUP;
-    end else begin
-      issue.kind = KIND_GROUP;
-    end
-  end
-
+  assign issue.kind = source_phase ? KIND_SOURCE_GROUP : KIND_GROUP;
   assign issue.gidx = group_index;
-  assign issue.sidx_way = aging_pending ? way : next_index;
-  assign issue.rpf_fail = rpf_fail;
+  assign issue.sidx = next_index;
 
   assign outcome.pointer = pointer;
   assign outcome.iif = iif;
   assign outcome.status = {parity_error, rpf_fail & (code[1] ^ code[0]), code};
+
+  assign aging.star = code == CODE_STAR_G;
+  assign aging.bank = aging_bank;
+  assign aging.gidx = group_index;
+  assign aging.way = way;
+  assign aging.rpf_fail = rpf_fail;
 
 endmodule

@@ -17,6 +17,8 @@ module mfib_sequencer
   input  logic [7:0] lk_spass,
   input  logic [7:0][1:0] lk_gbank,
   input  logic [7:0][1:0] lk_sbank,
+  input  logic alloc_empty,                 // no lookup waits in the allocation queue
+  output logic slot_free,
   input  logic [7:0][5:0] glen,
   input  logic [7:0][5:0] slen,
   output logic slot_release,
@@ -74,7 +76,7 @@ module mfib_sequencer
   // SLOT SIGNALS
   logic [63:0][3:0] slot_ready;
   logic [63:0] slot_resolved;
-  logic [63:0] slot_aging;
+  aging_t [63:0] slot_aging;
   logic [63:0] slot_outstanding;
   response_context_t [63:0] slot_context;
   issue_t [63:0] slot_issue;
@@ -87,14 +89,10 @@ module mfib_sequencer
   logic [5:0] tail;
   logic [5:0] head;
   logic [63:0] head_one_hot;
-  logic [5:0] oldest;
-  logic [63:0] oldest_one_hot;
-  logic [63:0] from_oldest;                 // slots at or above the oldest slot in use
+  logic [63:0] from_oldest;                 // slots at or above the head, the oldest slot in use
   logic [6:0] in_use;
-  logic [6:0] retired_count;                // retired slots not yet released
   logic head_busy;
   logic retire;
-  logic release_oldest;
 
   // ALLOCATION
   logic [7:0] first_group;
@@ -106,7 +104,28 @@ module mfib_sequencer
   logic [3:0] stage_valid;
   logic [3:0] credit_one;
   logic [3:0] credit_two;
+  logic [3:0] aging_stage;                  // a granted aging update launches in this clock
   allocation_t allocation;
+
+  // AGING UPDATES
+  logic [3:0] aging_reserve;
+  logic [3:0] aging_write;
+  logic [3:0] aging_nonempty;
+  logic [3:0] aging_full;
+  logic [3:0] aging_waited;
+  logic [3:0] aging_grant;
+  logic [3:0] aging_free;
+  logic [3:0] aging_launch;
+  update_t [3:0] aging_head;
+  update_t retire_update;
+  aging_t head_aging;
+  logic retire_aging;                       // the retire register holds an update
+  logic [1:0] retire_bank;
+  logic [11:0] retire_vrf;
+  logic [31:0] retire_group;
+  logic [2:0] retire_gidx;
+  logic [2:0] retire_way;
+  logic retire_rpf_fail;
 
   assign first_group = lowest_one(lk_gpass);
   assign has_group = |lk_gpass;
@@ -117,7 +136,7 @@ module mfib_sequencer
   // in progress. Two credits are required because a pick in the same clock may take one.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bypass[b] = lk_valid & has_group & (first_bank == 2'(b)) & ~stage_valid[b] & credit_two[b];
+      bypass[b] = lk_valid & has_group & (first_bank == 2'(b)) & ~stage_valid[b] & ~aging_stage[b] & credit_two[b];
     end
   end
 
@@ -258,12 +277,12 @@ module mfib_sequencer
       for (int s = 0; s < SLOTS; s++) begin
         below_return[p][s] = 6'(s) < capture_slot[p];
       end
-      if (oldest <= capture_slot[p]) begin
+      if (head <= capture_slot[p]) begin
         older_than_return[p] = from_oldest & below_return[p];
       end else begin
         older_than_return[p] = from_oldest | below_return[p];
       end
-      return_age[p] = capture_slot[p] - oldest;
+      return_age[p] = capture_slot[p] - head;
     end
   end
 
@@ -288,6 +307,8 @@ module mfib_sequencer
   logic [3:0] issue;
   logic [3:0][5:0] issue_slot;
   logic [3:0] return_issued;                // the returning slot on port p takes an issue
+  logic [3:0] aging_due;                    // the aging queue takes the port's grant
+  logic [3:0] port_open;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -323,7 +344,7 @@ module mfib_sequencer
         end
       end
       issue_return[b] = |eligible[b];
-      issue[b] = (issue_return[b] | pick_any[b]) & credit_one[b];
+      issue[b] = (issue_return[b] | pick_any[b]) & port_open[b];
     end
   end
 
@@ -481,8 +502,8 @@ module mfib_sequencer
     .rdata(tag_word),
     .wen(lk_valid),
     .waddr(tail),
-    .wdata({48'd0, lk_tag}),
-    .wmask({{48{1'b0}}, {16{1'b1}}}),
+    .wdata({4'd0, lk_vrf, lk_group, lk_tag}),
+    .wmask({{4{1'b0}}, {60{1'b1}}}),
     .bist_sel(bist_sel),
     .bist_ren(bist_ren),
     .bist_raddr(bist_raddr),
@@ -527,7 +548,7 @@ module mfib_sequencer
         stage_issue[b] = stage_issue[b] | ({$bits(issue_t){stage_one_hot[b][s]}} & slot_issue[s]);
       end
       stage_group_mask[b] = prefix_mask(glen[stage_issue[b].gidx]);
-      stage_source_mask[b] = prefix_mask(slen[stage_issue[b].sidx_way]);
+      stage_source_mask[b] = prefix_mask(slen[stage_issue[b].sidx]);
     end
   end
 
@@ -535,7 +556,7 @@ module mfib_sequencer
     if (rst) begin
       bk_valid <= '0;
     end else begin
-      bk_valid <= stage_valid | bypass;
+      bk_valid <= stage_valid | bypass | aging_launch;
     end
   end
 
@@ -554,7 +575,7 @@ module mfib_sequencer
 
     mfib_icg u_launch_icg (
       .clk(clk),
-      .enable(stage_valid[b] | bypass[b]),
+      .enable(stage_valid[b] | bypass[b] | aging_launch[b]),
       .rst(rst),
       .scan_en(scan_en),
       .gclk(launch_clk)
@@ -569,9 +590,20 @@ module mfib_sequencer
         group_q <= key_low[b][63:32] & stage_group_mask[b];
         source_q <= key_low[b][31:0] & stage_source_mask[b] & {32{stage_issue[b].kind == KIND_SOURCE_GROUP}};
         gidx_q <= stage_issue[b].gidx;
-        sidx_q <= (stage_issue[b].kind == KIND_SOURCE_GROUP) ? stage_issue[b].sidx_way : 3'd0;
-        way_q <= (stage_issue[b].kind == KIND_AGING) ? stage_issue[b].sidx_way : 3'd0;
-        rpf_fail_q <= (stage_issue[b].kind == KIND_AGING) & stage_issue[b].rpf_fail;
+        sidx_q <= (stage_issue[b].kind == KIND_SOURCE_GROUP) ? stage_issue[b].sidx : 3'd0;
+        way_q <= '0;
+        rpf_fail_q <= 1'b0;
+      end else if (aging_launch[b]) begin
+        kind_q <= KIND_AGING;
+        slot_q <= '0;
+        vrf_q <= aging_head[b].vrf;
+        iif_q <= '0;
+        group_q <= aging_head[b].group;
+        source_q <= '0;
+        gidx_q <= aging_head[b].gidx;
+        sidx_q <= '0;
+        way_q <= aging_head[b].way;
+        rpf_fail_q <= aging_head[b].rpf_fail;
       end else begin
         kind_q <= KIND_GROUP;
         slot_q <= tail;
@@ -598,10 +630,11 @@ module mfib_sequencer
     assign bk_rpf_fail[b] = rpf_fail_q;
   end
 
-  // Wake covers every bank that the lookup in this clock could bypass to, a superset.
+  // Wake covers every bank that the lookup in this clock could bypass to, a superset, and
+  // every bank with an aging update queued or in the retire register.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bk_wake[b] = stage_valid[b];
+      bk_wake[b] = stage_valid[b] | aging_nonempty[b] | (retire_aging & (retire_bank == 2'(b)));
       for (int i = 0; i < CANDIDATES; i++) begin
         bk_wake[b] = bk_wake[b] | (lk_valid & lk_gpass[i] & (lk_gbank[i] == 2'(b)));
       end
@@ -630,9 +663,77 @@ module mfib_sequencer
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         bank_credits[b] <= bank_available[b] + BANK_CREDIT_BITS'(capture_credit[b]);
-        bank_taken[b] <= 2'(issue[b]) + 2'(bypass[b]);
+        bank_taken[b] <= 2'(issue[b]) + 2'(bypass[b]) + 2'(aging_free[b]) + 2'(aging_grant[b]);
       end
     end
+  end
+
+  // AGING QUEUES
+  // An update launches on a free launch register with two credits, since the port may grant
+  // in the same clock. A full queue, or a head that has waited too long, takes the grant
+  // instead and launches in the next clock, whose bypass it blocks.
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      aging_due[b] = (aging_full[b] | aging_waited[b]) & ~aging_stage[b];
+      port_open[b] = credit_one[b] & ~aging_due[b];
+      aging_grant[b] = aging_due[b] & credit_one[b];
+      aging_free[b] = aging_nonempty[b] & ~aging_due[b] & ~aging_stage[b] & ~stage_valid[b] & ~bypass[b] & credit_two[b];
+      aging_launch[b] = aging_stage[b] | aging_free[b];
+      aging_reserve[b] = retire & head_aging.star & (head_aging.bank == 2'(b));
+      aging_write[b] = retire_aging & (retire_bank == 2'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aging_stage <= '0;
+      retire_aging <= 1'b0;
+    end else begin
+      aging_stage <= aging_grant;
+      retire_aging <= retire & head_aging.star;
+    end
+  end
+
+  logic retire_aging_clk;
+
+  mfib_icg u_retire_aging_icg (
+    .clk(clk),
+    .enable(retire & head_aging.star),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(retire_aging_clk)
+  );
+
+  always_ff @(posedge retire_aging_clk) begin
+    retire_bank <= head_aging.bank;
+    retire_vrf <= tag_word[59:48];
+    retire_group <= tag_word[47:16];
+    retire_gidx <= head_aging.gidx;
+    retire_way <= head_aging.way;
+    retire_rpf_fail <= head_aging.rpf_fail;
+  end
+
+  assign retire_update.vrf = retire_vrf;
+  assign retire_update.group = retire_group & prefix_mask(glen[retire_gidx]);
+  assign retire_update.gidx = retire_gidx;
+  assign retire_update.way = retire_way;
+  assign retire_update.rpf_fail = retire_rpf_fail;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_aging
+    mfib_seq_aging_queue u_queue (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .reserve(aging_reserve[b]),
+      .write(aging_write[b]),
+      .write_update(retire_update),
+      .pop(aging_launch[b]),
+      .nonempty(aging_nonempty[b]),
+      .full(aging_full[b]),
+      .waited(aging_waited[b]),
+      .head_update(aging_head[b])
+    );
   end
 
   // RETIRE
@@ -646,16 +747,18 @@ module mfib_sequencer
   always_comb begin
     head_resolved = 1'b0;
     head_outcome = '0;
+    head_aging = '0;
     for (int s = 0; s < SLOTS; s++) begin
       head_resolved = head_resolved | (head_one_hot[s] & slot_resolved[s]);
       head_outcome = head_outcome | ({$bits(outcome_t){head_one_hot[s]}} & slot_outcome[s]);
+      head_aging = head_aging | ({$bits(aging_t){head_one_hot[s]}} & slot_aging[s]);
     end
   end
 
-  // The head slot is retired already only when all 64 slots wait for release.
-  assign head_done = head_busy & head_resolved & ~retired_count[6];
+  assign head_done = head_busy & head_resolved;
 
-  assign retire = head_done & tag_loaded & (result_credits != '0);
+  // A (*,G) lookup waits while its bank's queue, with the retire register, is full.
+  assign retire = head_done & tag_loaded & (result_credits != '0) & ~(head_aging.star & aging_full[head_aging.bank]);
   assign hit_code = head_outcome.status[1] ^ head_outcome.status[0];
 
   always_ff @(posedge clk) begin
@@ -721,25 +824,9 @@ module mfib_sequencer
     end
   end
 
-  // RELEASE
-  // Slots from the oldest up to the head are retired. The oldest is released once its
-  // aging update has left.
-  logic oldest_aging;
-
-  assign oldest_aging = |(oldest_one_hot & slot_aging);
-  assign release_oldest = (retired_count != '0) & ~oldest_aging;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      retired_count <= '0;
-    end else begin
-      retired_count <= retired_count + 7'(retire) - 7'(release_oldest);
-    end
-  end
-
   // POINTER UPDATE
+  // A slot is released at its retire. The release flag only returns the ingress credit.
   logic head_clk;
-  logic oldest_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -750,8 +837,8 @@ module mfib_sequencer
       if (lk_valid) begin
         tail <= tail + 6'd1;
       end
-      in_use <= in_use + 7'(lk_valid) - 7'(release_oldest);
-      slot_release <= release_oldest;
+      in_use <= in_use + 7'(lk_valid) - 7'(retire);
+      slot_release <= retire;
     end
   end
 
@@ -767,37 +854,54 @@ module mfib_sequencer
     if (rst) begin
       head <= '0;
       head_one_hot <= 64'd1;
+      from_oldest <= '1;
     end else begin
       head <= head + 6'd1;
       head_one_hot <= next_one_hot;
-    end
-  end
-
-  mfib_icg u_oldest_icg (
-    .clk(clk),
-    .enable(release_oldest),
-    .rst(rst),
-    .scan_en(scan_en),
-    .gclk(oldest_clk)
-  );
-
-  always_ff @(posedge oldest_clk) begin
-    if (rst) begin
-      oldest <= '0;
-      oldest_one_hot <= 64'd1;
-      from_oldest <= '1;
-    end else begin
-      oldest <= oldest + 6'd1;
-      oldest_one_hot <= {oldest_one_hot[62:0], oldest_one_hot[63]};
-      if (oldest == 6'd63) begin
+      if (head == 6'd63) begin
         from_oldest <= '1;
       end else begin
-        from_oldest <= from_oldest & ~oldest_one_hot;
+        from_oldest <= from_oldest & ~head_one_hot;
       end
     end
   end
 
-  assign idle = in_use == '0;
+  assign slot_free = ~in_use[6];
+
+  // IDLE
+  // Idle also waits for every bank credit, so that an aging update has written its bits,
+  // and then for DRAIN_CLOCKS more.
+  localparam logic [2:0] DRAIN_CLOCKS = 3'd4;
+  logic settled;
+  logic [2:0] drain_count;
+  logic drain_clk;
+  logic [3:0] credits_home;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credits_home[b] = (bank_credits[b] == BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH)) & (bank_taken[b] == '0);
+    end
+  end
+
+  assign settled = (in_use == '0) & ~lk_valid & alloc_empty & ~retire_aging & ~|aging_nonempty & (&credits_home);
+
+  mfib_icg u_drain_icg (
+    .clk(clk),
+    .enable(settled ? (drain_count != DRAIN_CLOCKS) : (drain_count != '0)),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    if (rst || !settled) begin
+      drain_count <= '0;
+    end else begin
+      drain_count <= drain_count + 3'd1;
+    end
+  end
+
+  assign idle = drain_count == DRAIN_CLOCKS;
 
   // SLOTS
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -814,11 +918,11 @@ module mfib_sequencer
       .following_bank(following_bank),
       .ready(slot_ready[s]),
       .resolved(slot_resolved[s]),
-      .aging_pending(slot_aging[s]),
       .outstanding(slot_outstanding[s]),
       .context_out(slot_context[s]),
       .issue(slot_issue[s]),
-      .outcome(slot_outcome[s])
+      .outcome(slot_outcome[s]),
+      .aging(slot_aging[s])
     );
   end
 
@@ -871,6 +975,14 @@ module mfib_sequencer
       else $error("bank credits above the queue depth");
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) bk_valid[b] |-> $past(bk_wake[b]))
       else $error("probe without wake in the clock before");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+                     $onehot0({stage_valid[b], bypass[b], aging_launch[b]}))
+      else $error("two launches on one launch register");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+                     (3'(issue[b]) + 3'(bypass[b]) + 3'(aging_free[b]) + 3'(aging_grant[b])) <= 3'd2)
+      else $error("more than two bank credits taken in one clock");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) aging_stage[b] |-> aging_nonempty[b])
+      else $error("granted aging update without a queue entry");
   end
 
 endmodule
