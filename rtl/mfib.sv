@@ -149,6 +149,7 @@ module mfib (
   logic [7:0][25:0] hash_sfilter;
   logic [7:0][1:0] hash_gbank;
   logic [7:0][1:0] hash_sbank;
+  logic lk_next_valid;
   logic lk_valid;
   logic [11:0] lk_vrf;
   logic [31:0] lk_group;
@@ -408,6 +409,7 @@ module mfib (
     .hash_sfilter(hash_sfilter),
     .hash_gbank(hash_gbank),
     .hash_sbank(hash_sbank),
+    .next_valid(lk_next_valid),
     .lk_valid(lk_valid),
     .lk_vrf(lk_vrf),
     .lk_group(lk_group),
@@ -472,6 +474,7 @@ module mfib (
     .lk_spass(alloc_lookup.spass),
     .lk_gbank(alloc_lookup.gbank),
     .lk_sbank(alloc_lookup.sbank),
+    .lk_next(lk_next_valid | lk_valid | ~alloc_empty),
     .alloc_empty(alloc_empty),
     .slot_free(slot_free),
     .glen(glen),

@@ -18,6 +18,7 @@ module mfib_filters (
   input  logic [7:0][1:0] hash_gbank,
   input  logic [7:0][1:0] hash_sbank,
 
+  output logic next_valid,                  // a lookup in the filter read stage, lk_valid in the next clock
   output logic lk_valid,
   output logic [11:0] lk_vrf,
   output logic [31:0] lk_group,
@@ -220,6 +221,8 @@ module mfib_filters (
 
   // LOOKUP OUTPUT
   logic lookup_clk;
+
+  assign next_valid = test_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

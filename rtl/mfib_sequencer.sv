@@ -17,6 +17,7 @@ module mfib_sequencer
   input  logic [7:0] lk_spass,
   input  logic [7:0][1:0] lk_gbank,
   input  logic [7:0][1:0] lk_sbank,
+  input  logic lk_next,                     // a lookup may be allocated in the next clock
   input  logic alloc_empty,                 // no lookup waits in the allocation queue
   output logic slot_free,
   input  logic [7:0][5:0] glen,
@@ -903,10 +904,49 @@ module mfib_sequencer
 
   assign idle = drain_count == DRAIN_CLOCKS;
 
+  // GROUP GATES
+  // The slot gates of each group of eight slots hang on a group gate. Its enable comes from a
+  // register on the ungated clock, held one clock longer, so that it is no logic path from the slots.
+  logic [7:0] group_on;
+  logic [7:0] group_was_on;
+  logic [7:0] group_next;
+  logic [7:0] group_in_use;
+  logic [7:0] group_clk;
+  logic [5:0] tail_next;
+
+  assign tail_next = tail + 6'(lk_valid);
+
+  always_comb begin
+    for (int g = 0; g < SLOTS / 8; g++) begin
+      group_in_use[g] = (in_use != '0) & ((head[5:3] == 3'(g)) | ({1'b0, 6'(8 * g) - head} < in_use));
+      group_next[g] = (lk_next & (tail_next[5:3] == 3'(g))) | group_in_use[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_on <= '1;
+      group_was_on <= '1;
+    end else begin
+      group_on <= group_next;
+      group_was_on <= group_on;
+    end
+  end
+
+  for (genvar g = 0; g < SLOTS / 8; g++) begin : g_group
+    mfib_icg u_group_icg (
+      .clk(clk),
+      .enable(group_on[g] | group_was_on[g]),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gclk(group_clk[g])
+    );
+  end
+
   // SLOTS
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     mfib_seq_slot u_slot (
-      .clk(clk),
+      .clk(group_clk[s / 8]),
       .rst(rst),
       .scan_en(scan_en),
       .allocate(slot_allocate[s]),
@@ -964,6 +1004,12 @@ module mfib_sequencer
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) lk_valid |-> ~in_use[6])
     else $error("lookup allocated to a busy slot");
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_group_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+                     (slot_allocate[s] | (|slot_arrive[s]) | staged[s]) |-> group_on[s / 8])
+      else $error("slot gate enabled while its group gate is off");
+  end
 
   for (genvar p = 0; p < BANKS; p++) begin : g_response_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) capture_valid[p] |-> slot_outstanding[capture_slot[p]])
