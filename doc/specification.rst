@@ -126,7 +126,7 @@ order. It is the hardest unit and sets the decision-clock timing.
   bits an entry), and lookups leave it in order, one a clock. While the
   queue holds a lookup, allocation takes its oldest entry and the lookup
   from the filters joins the queue. The first-probe bypass below works from
-  the queue's head as from the filter stage, and so does the wake.
+  the queue's head as from the filter stage.
 * A slot is free from the clock after its retire. The queue fills only when
   no slot is free, and while it holds a lookup the window has at most one
   free slot, which allocation takes in that clock. With two or more free
@@ -197,9 +197,10 @@ order. It is the hardest unit and sets the decision-clock timing.
   following holds, each of which covers one source of the launch register:
 
   * the launch stage of bank ``b`` holds a grant (keyed launch next clock),
-  * the lookup being allocated, from the filter stage or the allocation
-    queue's head, has a passing group candidate in bank ``b`` (a superset of
-    its bypass),
+  * the lookup of the filter stage has a passing group candidate in bank
+    ``b``, or the allocation queue holds a lookup (every bank), which
+    covers a bypass from either and keeps the queue's read select off the
+    wake wires,
   * the aging queue of bank ``b`` holds an entry (first path and grant),
   * the retire register holds an update for bank ``b``.
 
