@@ -167,6 +167,7 @@ module mfib (
   logic alloc_valid;
   logic alloc_empty;
   logic slot_free;
+  logic [3:0] alloc_wake;
 
   // BANK ISSUE AND RESPONSE
   logic [3:0] bk_wake;
@@ -456,7 +457,8 @@ module mfib (
     .slot_free(slot_free),
     .out_valid(alloc_valid),
     .out_lookup(alloc_lookup),
-    .empty(alloc_empty)
+    .empty(alloc_empty),
+    .wake(alloc_wake)
   );
 
   mfib_sequencer u_sequencer (
@@ -476,6 +478,7 @@ module mfib (
     .lk_sbank(alloc_lookup.sbank),
     .lk_next(lk_next_valid | lk_valid | ~alloc_empty),
     .alloc_empty(alloc_empty),
+    .alloc_wake(alloc_wake),
     .slot_free(slot_free),
     .glen(glen),
     .slen(slen),

@@ -10,7 +10,8 @@ module mfib_seq_alloc_queue
   input  logic slot_free,                   // the tail slot can be allocated in this clock
   output logic out_valid,                   // a lookup is allocated in this clock
   output lookup_t out_lookup,
-  output logic empty
+  output logic empty,
+  output logic [3:0] wake                   // banks that this clock's allocation could bypass to
 );
 
   localparam int DEPTH = 8;
@@ -30,6 +31,18 @@ module mfib_seq_alloc_queue
   assign out_valid = slot_free & (holding | in_valid);
   assign out_lookup = holding ? entries[read_pointer] : in_lookup;
   assign empty = ~holding;
+
+  // WAKE
+  // Taken from the lookup of the filter stage and the count alone, every bank while the queue
+  // holds a lookup, so that the head's read select stays off the long wake wires.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      wake[b] = holding;
+      for (int i = 0; i < 8; i++) begin
+        wake[b] = wake[b] | (in_valid & in_lookup.gpass[i] & (in_lookup.gbank[i] == 2'(b)));
+      end
+    end
+  end
 
   // ENTRIES
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry

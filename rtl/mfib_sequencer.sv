@@ -19,6 +19,7 @@ module mfib_sequencer
   input  logic [7:0][1:0] lk_sbank,
   input  logic lk_next,                     // a lookup may be allocated in the next clock
   input  logic alloc_empty,                 // no lookup waits in the allocation queue
+  input  logic [3:0] alloc_wake,            // banks that a lookup allocated in this clock could bypass to
   output logic slot_free,
   input  logic [7:0][5:0] glen,
   input  logic [7:0][5:0] slen,
@@ -635,10 +636,7 @@ module mfib_sequencer
   // every bank with an aging update queued or in the retire register.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bk_wake[b] = stage_valid[b] | aging_nonempty[b] | (retire_aging & (retire_bank == 2'(b)));
-      for (int i = 0; i < CANDIDATES; i++) begin
-        bk_wake[b] = bk_wake[b] | (lk_valid & lk_gpass[i] & (lk_gbank[i] == 2'(b)));
-      end
+      bk_wake[b] = stage_valid[b] | alloc_wake[b] | aging_nonempty[b] | (retire_aging & (retire_bank == 2'(b)));
     end
   end
 
