@@ -776,9 +776,10 @@ Group enable
 
 The enable register of group ``g`` loads the OR of:
 
-* a lookup that can be allocated in the next clock, in the filter read stage
-  or in the allocation queue, when the allocation pointer lies in group
-  ``g``, or the slot after it does and a lookup is allocated in this clock,
+* a lookup that can be allocated in the next clock (one in the filter read
+  stage, at the filter output or in the allocation queue), when the
+  allocation pointer lies in group ``g``, or the slot after it does and a
+  lookup is allocated in this clock,
 * any slot of group ``g`` from the head (the oldest slot in use) up to the
   slot before the allocation pointer, all 64 when every slot is in use,
 * the head's reset.
