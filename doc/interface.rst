@@ -157,8 +157,8 @@ own domain, so assertion and release are seen a few clocks late.
      - 64 ``clk`` periods and 8 ``pclk`` periods
      - Clears every lookup in flight, the result credit count, the filter
        hit and probe pipelines, the bank queues, the queued (\*,G) aging
-       updates and the prefix length registers. Lookups in flight are lost and their results are never
-       sent. ``req_ready`` and ``res_valid`` are low from the fifth
+       updates and the prefix length registers. Lookups in flight are lost
+       and their results are never sent. ``req_ready`` and ``res_valid`` are low from the fifth
        ``clk`` edge after ``rst_n`` falls until the reset has ended.
        While the core is in reset, every APB access to a core register
        completes at once with ``pslverr`` = 1 and no effect, and an
@@ -198,15 +198,17 @@ start, during a length register write, and when the block's request credits
 are used up.
 
 The block keeps a count of request credits, 72 after ``rst_n``. Each accepted
-request takes one, and each lookup gives its credit back two clocks after it
-retires, that is, after its result has been sent. A request credit thus stands
-for a lookup anywhere from the request port to retire, in the 5-clock
-pipeline ahead of the lookup slots, waiting for a slot or in one of the 64
-slots. ``req_ready`` is high only while a credit is left for the request of
-the next clock. Results that wait for result credits hold their request
-credits, so a receiver that withholds result credits stops requests too. The throughput target, one request accepted in every clock
-at 2.5 probes per lookup on average, is judged on the workload that the
-specification gives (Targets, Throughput workload).
+request takes one, and each lookup gives its credit back when its result is
+sent, one clock before its ``res_valid``. A request credit thus stands for a
+lookup anywhere from the request port to its result, in the 5-clock pipeline
+ahead of the lookup slots, waiting for a slot or in one of the 64 slots.
+``req_ready`` is high only while a credit is left for the request of the
+next clock. Results that wait for result credits hold their request credits,
+so a receiver that withholds result credits stops requests too.
+
+The throughput target, one request accepted in every clock at 2.5 probes
+per lookup on average, is judged on the workload that the specification
+gives (Targets, Throughput workload).
 
 Lookup
 ------
@@ -351,7 +353,7 @@ update of a (\*,G) result waits in a queue of the bank and is applied after
 the result has left, within the bounds below (`Ordering`_):
 
 * under traffic, within 280 ``clk`` periods of the result's ``res_valid``,
-  not counting clocks in which the bank's own queue is full;
+  not counting clocks in which the bank's probe queue has no free entry;
 * once every accepted request has its result, within 32 ``clk`` periods of
   the last ``res_valid``. Software knows this point from its own count:
   every request that ``req_ready`` accepted has returned a result.
@@ -654,8 +656,8 @@ Where requests meet on one address or resource, the outcome is as follows.
        leaves them set. A command written 32 ``clk`` periods or more after
        the last result, once every accepted request has its result, sees
        the update. Under traffic, a command written 280 ``clk`` periods or
-       more after the result sees the update unless the bank's queue was
-       full in between.
+       more after the result sees the update unless the bank's probe queue
+       was full in between.
    * - ``TABLE_WRITE`` to the way of a group entry whose (\*,G) update is
        still waiting
      - The update sets the bits of that bucket and way, which then belong

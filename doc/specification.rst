@@ -566,8 +566,8 @@ the grant and the launch), given a free entry in the bank's queue. An update
 written behind 7 others launches within 8 x 34 = 272 clocks of its write,
 which is one clock after retire and two before ``res_valid``, and sets its
 bits at most 8 clocks later. The bound is therefore 280 clocks after
-``res_valid``, not counting clocks in which the bank's queue has no free
-entry (Interface, Ordering).
+``res_valid``, not counting clocks in which the bank's probe queue has no
+free entry (Interface, Ordering).
 
 Bank queue and its credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
