@@ -98,7 +98,8 @@ module mfib_seq_aging_queue
     end
   end
 
-  assign waited = head_wait == 6'(WAIT_CLOCKS);
+  // The count stops at WAIT_CLOCKS, a power of two, so its top bit is the flag.
+  assign waited = head_wait[5];
 
   // ASSERTION ENABLE
   // The checks start after eight clocks of reset, because the state before a reset is arbitrary and a
@@ -125,6 +126,9 @@ module mfib_seq_aging_queue
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) pop |-> nonempty)
     else $error("aging queue popped while empty");
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) head_wait <= 6'(WAIT_CLOCKS))
+    else $error("aging queue head wait beyond its bound");
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) reserve |-> !full)
     else $error("aging update reserved in a full queue");
