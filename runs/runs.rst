@@ -211,6 +211,16 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 26,018 die
+   * - `top-place-4`_
+     - b781fea
+     - mfib
+     - scan stitch
+     - +42
+     - 0
+     - not run
+     - not run
+     - not run
+     - 128,864 design
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -230,3 +240,4 @@ partition's figures are sign-off's.
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
+.. _top-place-4: top-place-4.rst
