@@ -742,7 +742,9 @@ aim at 95%.
    The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
    top 10,279 flops, 97.6% gated, by the project's own gating check on the
    routed netlists of both levels at commit 582b79f (see Checks). The group
-   enables add 16 ungated flops at the top.
+   enables add 16 ungated flops at the top. With the new queues and the
+   group gates the stitched top has 13,281 flops, 98.0% gated (run record
+   top-place-4).
 
 Group gates
 ~~~~~~~~~~~
@@ -1192,7 +1194,9 @@ writes. At idle no request is offered and the APB is quiet.
    The partition synthesizes to 9,902 cells at queue depth 24 and the top to
    55,452 (run records bank-place-1 and top-synth-2), against the plan's
    estimates of about 19,000 and 20,000. The sequencer is about 38,000 of the
-   top's cells.
+   top's cells. With the aging queues, the allocation queue and the group
+   gates the top synthesizes to 61,916 cells (run record top-place-4),
+   within the size limit but above the planned 55,000.
 
 Planned sizes
 ~~~~~~~~~~~~~
