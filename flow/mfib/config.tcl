@@ -86,6 +86,7 @@ set clock_wire_layer M5
 set clock_max_skew 25                   ;# ps
 set macro_gate_master ICGx4_ASAP7_75t_R
 set trunk_buffer BUFx16f_ASAP7_75t_R
+set balance_buffer BUFx4_ASAP7_75t_R      ;# delay stages behind a chain's driver
 set trunk_layers M6-M7
 set trunk_start 186.0                   ;# east of the south filter row, at the clock pin's height
 set link_end_reach 56.0                 ;# east of bank 0's west edge, the link ends stay on the head's tree

@@ -290,8 +290,8 @@ foreach pair $banks {
 # BALANCE
 # The partitions' registers and those of every tap are brought to the head's mean arrival at SS,
 # for which the ingress registers stand. When a partition lands later than the head, the head's
-# root is delayed, and a partition or tap that lands early gets buffers of the trunk's kind in
-# front of its pins. The reported FF figures are early arrivals, with the early derate.
+# root is delayed, and a partition or tap that lands early gets a delay chain in front of its pins.
+# The reported FF figures are early arrivals, with the early derate.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
@@ -367,42 +367,59 @@ proc registers_below {net} {
 }
 set head_roots [loads $head_net]
 
-# Puts one buffer of the trunk's kind in front of the given pins, beside the first pin, so that a
-# chain grows from the pins back toward the trunk.
-proc pad_pins {iterms name} {
-    global trunk_buffer trunk_cells
-    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+# Puts one buffer in front of the given pins, beside the first pin, and returns its input pin.
+proc pad_pins {iterms name master} {
+    global trunk_cells
+    set buffer [insert_buffer -buffer_cell $master -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
         -location [pin_location [lindex $iterms 0]] -buffer_name $name -net_name ${name}_net]
-    lappend trunk_cells [[sta::sta_to_db_inst $buffer] getName]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend trunk_cells [$inst getName]
+    return [$inst findITerm A]
+}
+
+# A delay chain grows from the pins back toward the trunk. Its first buffer drives the pins, and
+# every later one is of the balance kind and goes in front of it. The later ones only add delay,
+# and a small buffer spends far less power a stage on its own pins.
+proc pad_chain {front iterms name driver} {
+    global balance_buffer
+    if {$front eq ""} {
+        return [pad_pins $iterms $name $driver]
+    }
+    pad_pins [list $front] $name $balance_buffer
+    return $front
 }
 
 report_arrivals trunk
 
+set front ""
 for {set pads 0} {1} {incr pads} {
     estimate_parasitics -placement
     set head [mean_arrival $west_registers max]
     set late [tcl::mathfunc::max {*}[lmap pair $banks {expr {[bank_arrival [lindex $pair 1] max slow] - $head}}]]
     if {$late < 10.0} break
-    pad_pins $head_roots clock_head_pad
+    set front [pad_chain $front $head_roots clock_head_pad $trunk_buffer]
 }
 puts "head root delayed by $pads stages"
 
 foreach pair $banks {
     set pin [lindex $pair 1]
+    set front ""
     for {set pads 0} {1} {incr pads} {
         estimate_parasitics -placement
         if {[mean_arrival $west_registers max] - [bank_arrival $pin max slow] < 10.0} break
-        pad_pins [list $pin] clock_bank_pad
+        set front [pad_chain $front [list $pin] clock_bank_pad $trunk_buffer]
     }
     puts "[[$pin getInst] getName] delayed by $pads stages"
 }
 
 dict for {x net} $tap_nets {
     set registers [registers_below $net]
+    set tap_loads [loads $net]
+    set front ""
     for {set pads 0} {1} {incr pads} {
         estimate_parasitics -placement
         if {[mean_arrival $west_registers max] - [mean_arrival $registers max] < 10.0} break
-        pad_pins [loads $net] clock_tap_pad
+        set front [pad_chain $front $tap_loads clock_tap_pad $trunk_buffer]
     }
     puts [format "tap at %.1f um, %d registers, delayed by %d stages" $x [llength $registers] $pads]
 
@@ -414,8 +431,9 @@ dict for {x net} $tap_nets {
     set padded 0
     foreach pin $registers {
         set iterm [sta::sta_to_db_pin $pin]
+        set front ""
         while {$mean - [get_property $pin arrival_max_rise] > $port_skew_limit / 2.0} {
-            pad_pins [list $iterm] clock_register_pad
+            set front [pad_chain $front [list $iterm] clock_register_pad $balance_buffer]
             estimate_parasitics -placement
             incr padded
         }
