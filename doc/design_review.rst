@@ -5,7 +5,11 @@ Before design work the plan was given, with the requirements, to reviewers who
 had no part in it. They worked concrete cases through it, recomputed its
 budgets and reported only faults that they could show with a failing case.
 The plan was changed for each finding, and no target was eased. A second
-review of the changed plan found two more faults (R12 and R13).
+review of the changed plan found two more faults (R12 and R13). The
+sequencer's aging and allocation queues and the power plan's new clock
+gates changed the architecture after RTL freeze, and a reviewer with no part
+in them read only the requirements and the changed specification (R16 to
+R26).
 
 In the last column, ``workload``, ``latency``, ``quarter``, ``idle``,
 ``resets``, ``apb``, ``bist``, ``limits``, ``credits`` and ``banks`` are runs
@@ -160,3 +164,90 @@ checks.
      - A length write holds ingress, waits until every lookup in flight has
        left, takes effect and then completes.
      - ``ordering``
+   * - R16. BIST start to a stopped branch
+     - With a gate on the partition's branch of the trunk, the wake at a
+       stopped branch is not captured, the root gate's enable stays low in the
+       next clock and the one-clock ``bist_start`` pulse reaches no flop, so
+       the bank's BIST never runs.
+     - serious
+     - The branch gates were left out. The partitions' root gates already stop
+       their trees, and the branch gates would have saved about 0.74 mW at idle
+       only. The balance chains of small buffers and the group gates carry
+       the power plan instead.
+     - ``bist``, own check ``check-power-ratios``
+   * - R17. First probe to a stopped branch
+     - The hold term reaches the branch enable register a clock after the
+       capture, so the macro read of the first probe to a stopped bank 3 waits
+       a clock and its round trip is 10 clocks against 9.
+     - serious
+     - As R16, the branch gates were left out.
+     - ``latency`` with the first probe to an idle bank
+   * - R18. Rate on the specification's workload
+     - With the aging and allocation queues the model still refuses a
+       request about once in 1,100 clocks at 2.5 probes, and a single stall
+       fails the 8,192-clock window (worst window 996 to 997).
+     - serious
+     - None in this design. Lookups of five or six probes that wait at busy
+       issue ports outlive the 64-slot window. A result buffer with a free list
+       would widen it and was not made. The miss is listed with its figure.
+     - ``workload`` (goal ``bench_lookups_per_kclk``, open)
+   * - R19. Wake for queued transfers
+     - No rule said when an aging update from its queue, or a bypass from the
+       allocation queue's head, raises the wake, so a transfer could reach a
+       bank whose root gate was closed.
+     - serious
+     - The wake rule names every launch source (Interface, Bank links), and
+       an RTL assertion checks that each transfer follows a clock with its
+       wake.
+     - RTL assertion in every run, ``workload``, ``banks``
+   * - R20. BIST after queued updates
+     - The sequencer counted as idle one clock after the last update's launch,
+       while its aging write could land up to 7 clocks later, so a BIST start
+       raced the masked set on the aging file.
+     - serious
+     - Idle also needs every queue empty and every bank credit back, held for
+       4 clocks, before a BIST start or a length write.
+     - ``bist`` after a burst of (\*,G) lookups, ``ordering``
+   * - R21. No bound on a queued update
+     - With a probe in the bank's launch register in every clock, an update
+       that never fills its queue is never sent, so software cannot tell when
+       the aging bits are current.
+     - minor
+     - The queue head takes the grant after waiting 32 clocks, which bounds
+       an update at 280 clocks after its result (Interface, Ordering).
+     - ``limits`` aging bound under traffic
+   * - R22. Release and reallocation of one slot
+     - At full load a slot retired in one clock is allocated again in the
+       next, the clock in which the registered release flag acts.
+     - minor
+     - The release flag returns only the ingress credit and writes no slot
+       state, and the allocation writes the whole slot.
+     - ``credits`` window test with a full window turning over
+   * - R23. Reset with queued updates
+     - ``rst_n`` with updates waiting in the aging queues or the retire
+       register left the aging bits undefined for the testbench.
+     - minor
+     - ``rst_n`` drops queued updates, and the bits of (\*,G) results sent
+       shortly before the reset may or may not be set (Interface, Ordering).
+     - ``resets`` aging bound across ``rst_n``
+   * - R24. Slot credit count
+     - The ingress section counted 72 credits and the reset section reloaded
+       64.
+     - minor
+     - 72 in both, and ``req_ready`` is described as a credit count.
+     - ``credits`` window test (exactly 72 lookups held)
+   * - R25. Workload mix below its mean
+     - The stated percentages gave 2.497 probes a lookup, and random draws
+       would fail the probe figure in about half of the windows.
+     - minor
+     - The workload draws exact counts in shuffled blocks of 200 lookups
+       (69, 48, 33, 23, 16 and 11 of 1 to 6 probes, 2.51 probes a lookup),
+       stated in the specification.
+     - ``workload`` mix self-check
+   * - R26. Power estimate on an old basis
+     - The estimate used the full load of the earlier fixed mix, counted a
+       full-load saving from the group gates that a full window does not
+       give, and left the new queues out.
+     - minor
+     - The ratios are taken from the power check on the routed layout only.
+     - own check ``check-power-ratios``
