@@ -395,6 +395,81 @@ check-power-ratios-test:
 	$(call expect_failure,power_ratios,$(call power_ratios,$(BUILD)/tests/power,full full full,$(POWER_SCOPE)))
 	$(call expect_failure,power_annotation,$(call power_ratios,$(BUILD)/tests/power,full full full,$(patsubst %/dut,%,$(POWER_SCOPE))))
 
+# HAND-OFF
+# Views of both routed levels for chip integration, under build/handoff/LEVEL, with a manifest. They are
+# made from the final databases that the flow has left in build/ and build nothing else, so that a hand-off
+# can never start the top's routing again from the partition's placement views. A missing input fails.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_COMMIT = $$(git rev-parse HEAD)
+HANDOFF_CHANGES = $$(git status --porcelain --untracked-files=no | wc -l)
+.PHONY: handoff handoff-compare handoff-compare-test $(addprefix handoff-,$(LEVELS))
+
+# The top reads the partition's views as they are handed off.
+handoff_libraries_mfib_bank =
+handoff_libraries_mfib = $(HANDOFF)/mfib_bank/mfib_bank_slow.lib
+
+# $(1) level, $(2) corner
+handoff_view = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_STAGE=final VIEWS_DIR=$(HANDOFF)/$(1) VIEW_CORNER=$(2) \
+	HARDENED_LIBRARIES='$(handoff_libraries_$(1))' $(ROUTER_RUN) flow/abstract.tcl
+
+# $(1) level, $(2) mode
+handoff_sdc = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_MODE=$(2) SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+	HARDENED_LIBRARIES='$(handoff_libraries_$(1))' $(ROUTER_RUN) flow/mode_sdc.tcl
+
+handoff-mfib: handoff-mfib_bank
+$(addprefix handoff-,$(LEVELS)): handoff-%:
+	@for file in final.odb final.def final.gds final.v final.spef; do \
+		[ -s $(BUILD)/$*/$$file ] || { echo "FAIL handoff $*: $(BUILD)/$*/$$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/final.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*.spef
+	$(call run_stage,$*,12_handoff_slow,$(call handoff_view,$*,SS))
+	$(call run_stage,$*,12_handoff_typical,$(call handoff_view,$*,TT))
+	$(call run_stage,$*,12_handoff_fast,$(call handoff_view,$*,FF))
+	@rm -f $(addprefix $(HANDOFF)/$*/$*.,slow.sdc typical.sdc fast.sdc)
+	$(call run_stage,$*,12_handoff_func_sdc,$(call handoff_sdc,$*,func))
+	$(call run_stage,$*,12_handoff_shift_sdc,$(call handoff_sdc,$*,shift))
+
+# The top's abstract against the routed top, on a few port paths at SS and FF.
+HANDOFF_PORTS := req_valid req_iif[0] req_group[31] res_credit req_ready res_valid res_pointer[0] psel pwdata[0] \
+	prdata[0] pready scan_in[8] scan_in[0] scan_out[0]
+PORT_REPORTS := $(HANDOFF)/mfib/ports
+
+# $(1) model (routed or abstract), $(2) corner
+port_paths = env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PORT_MODEL=$(1) VIEW_CORNER=$(2) ABSTRACT_DIR=$(HANDOFF)/mfib \
+	HARDENED_LIBRARIES='$(handoff_libraries_mfib)' PORT_LIST='$(HANDOFF_PORTS)' PORT_REPORT=$(PORT_REPORTS)/$(1)_$(2).txt \
+	$(ROUTER_RUN) scripts/abstract_ports.tcl
+compare_abstract = python3 scripts/compare_abstract.py --reports $(1) --corners SS FF \
+	--ports $(HANDOFF_PORTS) --out $(2)
+
+handoff-compare: handoff-mfib
+	$(call run_stage,mfib,12_ports_routed_SS,$(call port_paths,routed,SS))
+	$(call run_stage,mfib,12_ports_abstract_SS,$(call port_paths,abstract,SS))
+	$(call run_stage,mfib,12_ports_routed_FF,$(call port_paths,routed,FF))
+	$(call run_stage,mfib,12_ports_abstract_FF,$(call port_paths,abstract,FF))
+	$(call compare_abstract,$(PORT_REPORTS),$(HANDOFF)/mfib/abstract_ports.txt)
+
+# The comparison must fail on a report that has lost a slack line.
+handoff-compare-test:
+	@rm -rf $(BUILD)/tests/ports && mkdir -p $(BUILD)/tests && cp -r $(PORT_REPORTS) $(BUILD)/tests/ports
+	sed -i '0,/slack (MET)/{/slack (MET)/d}' $(BUILD)/tests/ports/abstract_SS.txt
+	$(call expect_failure,abstract_ports,$(call compare_abstract,$(BUILD)/tests/ports,$(BUILD)/tests/abstract_ports.txt))
+
+# $(1) level
+handoff_entries = $(1)/$(1).gds=10_final_gds=$(BUILD)/$(1)/final.def \
+	$(1)/$(1).v=10_final=$(BUILD)/$(1)/$(call routed_stage,$(1)).odb \
+	$(1)/$(1).spef=10_final=$(BUILD)/$(1)/final.odb \
+	$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(1)/$(1)$(view)=12_handoff_views=$(BUILD)/$(1)/final.odb) \
+	$(foreach mode,func shift,$(1)/$(1).$(mode).sdc=12_handoff_$(mode)_sdc=$(BUILD)/$(1)/final.odb)
+
+handoff: handoff-mfib_bank handoff-mfib handoff-compare
+	$(MAKE) handoff-compare-test
+	python3 scripts/handoff_manifest.py --root $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --changes "$(HANDOFF_CHANGES)" \
+		--out $(HANDOFF)/manifest.tsv $(foreach level,$(LEVELS),$(call handoff_entries,$(level))) \
+		mfib/abstract_ports.txt=12_ports=$(BUILD)/mfib/final.odb
+
 # SIGN-OFF
 # Rebuilds both levels from their sources, partition first, runs the sign-off command on each and
 # then the project's own checks. Every step runs, and the target fails if any of them failed.
@@ -406,4 +481,5 @@ signoff:
 	$(MAKE) mfib BANK_VIEW_STAGE=final || status=1; \
 	signoff run signoff/mfib.toml -j $(THREADS) -D bank_views=$(BUILD)/mfib_bank/views --out $(BUILD)/signoff/mfib || status=1; \
 	$(MAKE) -k own-checks own-checks-test || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

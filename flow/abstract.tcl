@@ -9,6 +9,12 @@ file mkdir $views_dir
 # DESIGN
 # One corner a session, since a view written with several corners loaded takes the slow corner's
 # clock to output delays.
+# A hardened block inside is read at the view's own corner. Hand-off names the partition's routed
+# views, which the top's settings leave to the stage that the top was built from.
+if {[info exists ::env(HARDENED_LIBRARIES)]} {
+    set hardened_libraries $::env(HARDENED_LIBRARIES)
+}
+set hardened_libraries [lmap view $hardened_libraries {regsub {_slow\.lib$} $view _$view_name.lib}]
 read_timing_views $corner
 read_db $build_dir/$stage.odb
 
@@ -35,6 +41,36 @@ foreach line [split $sdc_text \n] {
 close $sdc_copy
 read_sdc $views_dir/$level.$view_name.sdc
 source $platform/setRC.tcl
+
+# SUPPLY PINS
+# A level fed by bumps has no supply pins of its own. Its straps on the highest supply layer become
+# the pins of its abstract, in this session only, so the LEF shows where the bumps must land and
+# leaves out the grid below them.
+set block [ord::get_db_block]
+foreach {name type} {VDD POWER VSS GROUND} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set top_layer ""
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && ($top_layer eq "" || [[$box getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel])} {
+                set top_layer [$box getTechLayer]
+            }
+        }
+    }
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $bpin setPlacementStatus FIRM
+        }
+    }
+    puts "$name: [llength [$bterm getBPins]] supply pins on [$top_layer getName]"
+}
 
 # VIEWS
 # Every layer that the level uses is closed over its whole outline, so the parent routes over it
