@@ -429,6 +429,7 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 	$(call run_stage,$*,12_handoff_typical,$(call handoff_view,$*,TT))
 	$(call run_stage,$*,12_handoff_fast,$(call handoff_view,$*,FF))
 	@rm -f $(addprefix $(HANDOFF)/$*/$*.,slow.sdc typical.sdc fast.sdc)
+	python3 scripts/lef_pins.py $(HANDOFF)/$*/$*.lef --macro $* --out $(HANDOFF)/$*/pins.txt
 	$(call run_stage,$*,12_handoff_func_sdc,$(call handoff_sdc,$*,func))
 	$(call run_stage,$*,12_handoff_shift_sdc,$(call handoff_sdc,$*,shift))
 
@@ -444,7 +445,7 @@ port_paths = env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PORT_MODEL=$(1) VIEW_CORNER=
 compare_abstract = python3 scripts/compare_abstract.py --reports $(1) --corners SS FF \
 	--ports $(HANDOFF_PORTS) --out $(2)
 
-handoff-compare: handoff-mfib
+handoff-compare:
 	$(call run_stage,mfib,12_ports_routed_SS,$(call port_paths,routed,SS))
 	$(call run_stage,mfib,12_ports_abstract_SS,$(call port_paths,abstract,SS))
 	$(call run_stage,mfib,12_ports_routed_FF,$(call port_paths,routed,FF))
@@ -457,6 +458,70 @@ handoff-compare-test:
 	sed -i '0,/slack (MET)/{/slack (MET)/d}' $(BUILD)/tests/ports/abstract_SS.txt
 	$(call expect_failure,abstract_ports,$(call compare_abstract,$(BUILD)/tests/ports,$(BUILD)/tests/abstract_ports.txt))
 
+# POWER AND IR
+# Each level's power by group at TT on the three loads of the power check, the macros' enable rates in
+# them, and the static drop at full load with the macros at the specification's figures. The dumps
+# are those that check-power-ratios leaves in build/power.
+HANDOFF_POWER := $(HANDOFF)/power
+POWER_DUMPS := $(addprefix $(BUILD)/power/,full.vcd quarter.vcd idle.vcd)
+.PHONY: handoff-power handoff-ir handoff-ir-test picture-ir-mfib
+
+# $(1) level, $(2) netlist, $(3) SPEF
+power_levels = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) POWER_LEVEL=$(1) POWER_NETLIST=$(2) POWER_SPEF=$(3) \
+	HARDENED_LIBRARIES='$(HANDOFF)/mfib_bank/mfib_bank_typical.lib' VCD_SCOPE=$(POWER_SCOPE) \
+	POWER_REPORT=$(HANDOFF_POWER)/$(1).tsv $(join FULL_VCD= QUARTER_VCD= IDLE_VCD=,$(POWER_DUMPS)) \
+	$(ROUTER_RUN) scripts/power_levels.tcl
+
+handoff-power:
+	@for file in $(POWER_DUMPS); do \
+		[ -s $$file ] || { echo "FAIL handoff power: $$file is missing, see check-power-ratios"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_POWER)/enables $(HANDOFF_POWER)/instances
+	for load in full quarter idle; do \
+		python3 scripts/macro_enables.py $(BUILD)/power/$$load.vcd --scope $(subst /,.,$(POWER_SCOPE)) \
+			--out $(HANDOFF_POWER)/enables/$$load.tsv || exit 1; \
+	done
+	$(call run_stage,mfib_bank,12_power,$(call power_levels,mfib_bank,$(BUILD)/mfib_bank/final.v,$(BUILD)/mfib_bank/final.spef))
+	$(call run_stage,mfib,12_power,$(call power_levels,mfib,$(BUILD)/mfib/final.v,$(BUILD)/mfib/final.spef))
+	python3 scripts/power_table.py --top $(HANDOFF_POWER)/mfib.tsv --partition $(HANDOFF_POWER)/mfib_bank.tsv \
+		--enables $(HANDOFF_POWER)/enables --instance-power $(HANDOFF_POWER)/instances --out $(HANDOFF_POWER)/power.txt
+
+# The partition is fed over its M6 pins and takes the activity of the copy with the most power at full
+# load, which power_table.py names, and the top is fed at its bumps' feed points. Sign-off's own drop is shown beside it where a run of its ir
+# check is named (IR_SIGNOFF_LEVEL, a folder under build/signoff).
+IR_SIGNOFF_mfib_bank ?= $(BUILD)/signoff/mfib_bank
+IR_SIGNOFF_mfib ?= $(BUILD)/signoff/mfib
+IR_POWER := $(HANDOFF_POWER)/instances
+IR_VOLTAGES := $(HANDOFF_POWER)/ir
+
+# $(1) level, $(2) rail, $(3) instance power, $(4) voltage file
+ir_drop = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) IR_NET=$(2) FULL_VCD=$(BUILD)/power/full.vcd \
+	VCD_SCOPE=$(POWER_SCOPE)$(if $(filter mfib_bank,$(1)),/$$(cat $(IR_POWER)/mfib_bank.copy)) INSTANCE_POWER=$(3) VOLTAGE_FILE=$(4) \
+	HARDENED_LIBRARIES='$(HANDOFF)/mfib_bank/mfib_bank_typical.lib' $(if $(filter mfib,$(1)),BUMPS=$(BUILD)/mfib/mfib.bumps.toml) \
+	$(ROUTER_RUN) scripts/ir_drop.tcl
+ir_table = python3 scripts/ir_table.py --voltages $(IR_VOLTAGES) --levels mfib_bank=0.4 mfib=2.0 \
+	--signoff $(foreach level,$(LEVELS),$(if $(wildcard $(IR_SIGNOFF_$(level))/report.json),$(level)=$(IR_SIGNOFF_$(level))/report.json)) \
+	--out $(HANDOFF_POWER)/ir.txt
+
+handoff-ir:
+	$(call run_stage,mfib_bank,12_ir_VDD,$(call ir_drop,mfib_bank,VDD,$(IR_POWER)/mfib_bank.tsv,$(IR_VOLTAGES)/mfib_bank.VDD.csv))
+	$(call run_stage,mfib_bank,12_ir_VSS,$(call ir_drop,mfib_bank,VSS,$(IR_POWER)/mfib_bank.tsv,$(IR_VOLTAGES)/mfib_bank.VSS.csv))
+	$(call run_stage,mfib,12_ir_VDD,$(call ir_drop,mfib,VDD,$(IR_POWER)/mfib.tsv,$(IR_VOLTAGES)/mfib.VDD.csv))
+	$(call run_stage,mfib,12_ir_VSS,$(call ir_drop,mfib,VSS,$(IR_POWER)/mfib.tsv,$(IR_VOLTAGES)/mfib.VSS.csv))
+	$(ir_table)
+
+# The drop must fail to run on an instance power that names no instance of the level.
+handoff-ir-test:
+	@mkdir -p $(BUILD)/tests
+	printf 'instance\tmw\nu_table.g_way[9].u_way.u_sram.u_macro\t1.0\n' > $(BUILD)/tests/bad_instance_power.tsv
+	$(call expect_failure,ir_drop,$(call ir_drop,mfib_bank,VDD,$(BUILD)/tests/bad_instance_power.tsv,$(BUILD)/tests/ir/bad.csv))
+
+# The top's drop map at full load, both rails, drawn from the voltage files of handoff-ir.
+picture-ir-mfib:
+	python3 scripts/ir_map.py --vdd $(HANDOFF_POWER)/ir/mfib.VDD.csv --vss $(HANDOFF_POWER)/ir/mfib.VSS.csv \
+		--width $$(awk '/SIZE/ {print $$2; exit}' $(HANDOFF)/mfib/mfib.lef) \
+		--height $$(awk '/SIZE/ {print $$4; exit}' $(HANDOFF)/mfib/mfib.lef) --out $(HANDOFF_POWER)/mfib_ir.png
+
 # $(1) level
 handoff_entries = $(1)/$(1).gds=10_final_gds=$(BUILD)/$(1)/final.def \
 	$(1)/$(1).v=10_final=$(BUILD)/$(1)/$(call routed_stage,$(1)).odb \
@@ -464,11 +529,15 @@ handoff_entries = $(1)/$(1).gds=10_final_gds=$(BUILD)/$(1)/final.def \
 	$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(1)/$(1)$(view)=12_handoff_views=$(BUILD)/$(1)/final.odb) \
 	$(foreach mode,func shift,$(1)/$(1).$(mode).sdc=12_handoff_$(mode)_sdc=$(BUILD)/$(1)/final.odb)
 
-handoff: handoff-mfib_bank handoff-mfib handoff-compare
-	$(MAKE) handoff-compare-test
+handoff:
+	$(MAKE) handoff-mfib
+	$(MAKE) handoff-compare handoff-compare-test
+	$(MAKE) handoff-power handoff-ir handoff-ir-test picture-ir-mfib
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --changes "$(HANDOFF_CHANGES)" \
 		--out $(HANDOFF)/manifest.tsv $(foreach level,$(LEVELS),$(call handoff_entries,$(level))) \
-		mfib/abstract_ports.txt=12_ports=$(BUILD)/mfib/final.odb
+		mfib/abstract_ports.txt=12_ports=$(BUILD)/mfib/final.odb mfib/pins.txt=12_handoff_views=$(BUILD)/mfib/final.odb \
+		mfib_bank/pins.txt=12_handoff_views=$(BUILD)/mfib_bank/final.odb power/power.txt=12_power=$(BUILD)/power/full.vcd \
+		power/ir.txt=12_ir=$(BUILD)/power/full.vcd power/mfib_ir.png=12_ir=$(BUILD)/power/full.vcd
 
 # SIGN-OFF
 # Rebuilds both levels from their sources, partition first, runs the sign-off command on each and
