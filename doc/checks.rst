@@ -75,6 +75,9 @@ Bad inputs
 
 Each generator under ``tests/cases/`` writes a broken copy into
 ``build/tests/``, and the test target passes only if the check fails on it.
+The two scripts of the hand-off that judge their inputs (the abstract
+comparison and the drop session) have tests of the same kind, which
+``make handoff`` runs.
 The power check needs no generator, because its bad inputs are a dump of the
 wrong load and a scope that matches nothing.
 
@@ -110,6 +113,12 @@ wrong load and a scope that matches nothing.
      - no generator
      - the full-load dump read one level above the design, where it
        names no pin
+   * - ``handoff-compare-test``
+     - in the Makefile
+     - the first slack line of the abstract's report at SS deleted
+   * - ``handoff-ir-test``
+     - in the Makefile
+     - a macro power given for a way that the partition lacks
 
 Results
 -------

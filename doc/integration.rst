@@ -1,29 +1,94 @@
 Heiferix-MFIB integration notes
 ===============================
 
-Each pipe gets its own copy of Heiferix-MFIB, a hardened block that holds four
-copies of the bank partition. It sits as a strip of about 1,160 x 145 um
+Each pipe gets its own copy of Heiferix-MFIB, a hardened block that holds the
+head and four copies of the bank partition ``mfib_bank``. It sits as a strip
 between the pipe's unicast FIB and its flow counters. Requests, APB, clocks,
 resets and test enter on the west edge, and results leave on the east edge
 toward the replication engine. The long edges have no pins.
 
-The ports and registers are specified in the Interface specification. The
-block's design, and the derivation of the figures below, are in the
-Specification.
+The ports and registers are specified in the Interface specification, and
+the block's design and the derivation of its sizes in the Specification.
+
+These notes are kept for a layout that will still change. The outline will
+become an 8:1 strip of about 1,196 x 149.5 um with partitions of about
+220 x 118 um, and the clock structure will gain gates at the partitions'
+branches. Every figure of the layout below is therefore either read from a
+file that ``make handoff`` writes, named in the table or paragraph, or marked
+with the run that gave it. The figures given here are from ``make handoff``
+on the routed baseline of commit 16e80ff, whose layout is that of commit
+f6fdf49 (sign-off runs ``bank_full7`` and ``top_full4``).
+
+Outline and pins
+----------------
+
+The baseline strip is 1,236.546 x 144.18 um and the partition 229.986 x
+113.13 um (``SIZE`` of each level's LEF). ``build/handoff/LEVEL/pins.txt``
+lists every pin group with its edge, count, span and layers, from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 25 25
+
+   * - Pins
+     - Edge
+     - Count
+     - Span on the baseline (um)
+     - Layers
+   * - Request (``req_*`` but ``req_ready``) and ``req_ready``
+     - west
+     - 106
+     - y = 52.7 to 95.2
+     - M4, M6
+   * - APB (``p*`` but ``pclk`` and ``presetn``)
+     - west
+     - 85
+     - y = 46.1 to 97.9
+     - M4, M6
+   * - ``pclk``, ``presetn``, ``rst_n``
+     - west
+     - 3
+     - y = 50.2 to 50.3
+     - M4, M6
+   * - ``clk``
+     - west
+     - 1
+     - y = 16.1, the band's height
+     - M6
+   * - Test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - west
+     - 26
+     - y = 46.3 to 97.8
+     - M4, M6
+   * - Result (``res_*``) and ``res_credit``
+     - east
+     - 54
+     - y = 25.6 to 29.1
+     - M4, M6
+   * - ``VDD``, ``VSS``
+     - face
+     - 114 and 115
+     - M9 straps over the whole strip
+     - M9
+
+That is 221 signal pins on the west edge and 54 on the east edge. No pin
+stands on the north or south edge. The ``clk`` pin is at the band's height
+because the clock trunk starts there, and its wire crosses the south filter
+row on M6.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 15 15 70
 
    * - Clock
      - Frequency
      - Notes
    * - ``clk``
      - 1.190 GHz
-     - Core clock. Enters on the west edge at the height of the band.
+     - Core clock, 0.840 ns. Uncertainty 25 ps for setup and 8 ps for hold.
    * - ``pclk``
      - 100 MHz
      - APB clock, asynchronous to ``clk``.
@@ -31,21 +96,81 @@ Clocks
 * Both clocks must run while either reset is asserted, because every flop
   has a synchronous reset and every clock gate opens during reset.
 * In scan shift both clocks run at 100 MHz.
-* Port budgets are given in Specification, Port budgets. The SDC of each
-  mode carries them.
+* The block's tree is built inside it, from its clock pin to every register,
+  and the partitions' trees are balanced into it. The chip drives each clock
+  pin as a plain input.
+* The insertion delay of ``clk``, from the pin to the mean arrival at the
+  registers, is 1,204.9 ps at SS and 738.9 ps at FF. That of ``pclk`` is
+  253.1 ps at SS and 142.7 ps at FF. The chip's tree must allow for it at the
+  ports of the core domain, because the block's budgets count from the mean
+  arrival (see `Port budgets`_). These figures are the last lines of
+  ``build/handoff/mfib/abstract_ports.txt``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers, as the
+SDC of each mode writes them against a reference register. The backward
+signal of each link takes its direction's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - Request inputs and ``res_credit``
+     - ``clk``
+     - 340 ps before the edge, hold 0
+   * - Result outputs and ``req_ready``
+     - ``clk``
+     - 420 ps after the edge, hold 0
+   * - APB inputs and outputs
+     - ``pclk``
+     - 5 ns each way
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``, ``scan_en``, ``test_mode`` (``func``)
+     - ``clk``
+     - as the request and result ports
+   * - ``scan_in[11]``, ``scan_out[11]`` (``func``)
+     - ``pclk``
+     - as the APB ports
+
+Every input and output of the core domain is registered at the port, and
+the registers on port paths stand within 42 ps of the mean arrival at every
+corner (22.3 ps at FF and 14.2 ps at SS in ``top_full4``). The partition
+chains' ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in
+``func``, since they are timed in ``shift`` (see Constraints).
 
 Resets
 ------
 
-* ``rst_n`` resets the core and ``presetn`` the APB bridge. Both are active
-  low and may be asserted and released at any time, because the block takes
-  each through its own synchronizer.
-* The minimum low times, and what each reset does alone, are in Interface,
-  Clocks and resets.
-* After ``rst_n`` rises, software waits until ``STATUS.CORE_RESET`` reads 0
-  before it accesses a core register.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum low time
+     - Notes
+   * - ``rst_n``
+     - 64 ``clk`` periods and 8 ``pclk`` periods
+     - Core reset, active low. ``req_ready`` rises no earlier than 4
+       ``clk`` edges after ``rst_n`` is sampled high, and
+       ``STATUS.CORE_RESET`` reads 0 at most 4 ``pclk`` periods after it
+       rises.
+   * - ``presetn``
+     - 4 ``pclk`` periods
+     - APB reset, active low. The first access (``psel`` rising) comes no
+       earlier than the fourth rising edge of ``pclk`` at which
+       ``presetn`` is high.
+
+* Both resets may be asserted and released at any time, because the block
+  takes each through its own synchronizer. What each reset does alone is in
+  Interface, Clocks and resets.
 * ``rst_n`` is also the reset of the result link, so it must reset the
   receiver's input side too.
+* After ``rst_n`` rises, software waits until ``STATUS.CORE_RESET`` reads 0
+  before it accesses a core register.
 
 Request link
 ------------
@@ -62,16 +187,21 @@ The block sends results in request order and only against credits it has
 received (see Interface, Result interface). The receiver must keep three
 rules:
 
-* its input side is reset by ``rst_n``;
-* it sends no ``res_credit`` pulse earlier than 16 ``clk`` periods after the
-  first ``clk`` edge at which ``rst_n`` is sampled high, and then one pulse for
-  each free buffer;
+* its input side is reset by ``rst_n``,
+* it sends its first ``res_credit`` pulse no earlier than 16 ``clk``
+  periods after the first ``clk`` edge at which ``rst_n`` is sampled high,
+  and then one pulse for each free buffer,
 * it has at least 9 result buffers for one result a clock, which assumes that
   it returns each buffer's credit in the clock after the result arrives.
 
 Credits pulsed while ``rst_n`` is low, or earlier than the second rule
 allows, can be lost, and the link then runs with fewer buffers than the
 receiver has. With fewer than 9 buffers the link is correct but slower.
+
+Latency at ``clk`` is 27 clocks by the plan for a lookup of two probes at the
+farthest bank with no contention, from the accepting edge to the edge that
+loads the result register (Specification, Cycle budget). The bench's
+``latency`` run measures 26 and a probe round trip of 9 clocks.
 
 Software
 --------
@@ -115,7 +245,7 @@ Table entries
 Install in the order in which a lookup needs things, and remove in the
 reverse order, to avoid transient misses:
 
-* a new group: its group entry, then its group filter bits;
+* a new group: its group entry, then its group filter bits,
 * a new (S,G) under a group: the (S,G) entry, then its source filter bits,
   then the group entry again with the candidate's bit set in ``smask``.
 
@@ -138,87 +268,321 @@ Software must not age out a group entry while (S,G) entries under it are in
 use. The RPF-fail bit reports that at least one such lookup failed its RPF
 check.
 
-Pins
+Test
 ----
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop on one of 12 chains, with all scan pins on the west
+edge. Chain lengths are those that ``scripts/scan_chains.py`` traces in the
+final netlists (``make check-scan-mfib`` prints them).
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 15 50
+   :widths: 25 20 20 35
 
-   * - Group
-     - Edge
-     - Pins
-   * - Request
-     - west
-     - 106
-   * - APB
-     - west
-     - 85
-   * - Clocks and resets
-     - west
-     - 4
-   * - Test
-     - west
-     - 26
-   * - Result and ``res_credit``
-     - east
-     - 54
+   * - Chain
+     - Clock
+     - Flops
+     - Path
+   * - ``scan_in[2b+c]`` to ``scan_out[2b+c]``, b = 0 to 3, c = 0 and 1
+     - ``clk``
+     - 1,776 (c = 0) and 1,777 (c = 1)
+     - along the band to bank b's ``scan_in[c]`` and back from its
+       ``scan_out[c]``
+   * - ``scan_in[8]`` to ``scan_out[8]``, and 9 and 10
+     - ``clk``
+     - 3,356, 3,356 and 3,357
+     - head, split by x
+   * - ``scan_in[11]`` to ``scan_out[11]``
+     - ``pclk``
+     - 210
+     - APB bridge
 
-Signal pins are on M4 and M6. The north and south edges have no pins.
+The longest chain takes 3,357 shift clocks, 33.6 us at 100 MHz. The scan flop
+has only an inverted output, so every chain holds inversions. The trace
+prints each chain's count, from which the tester takes the polarity of its
+patterns.
+
+Shift mode
+~~~~~~~~~~
+
+* Set ``test_mode`` = 1 and ``scan_en`` = 1, and run both clocks at 100 MHz
+  (10 ns). ``scan_en`` opens every clock gate, and ``test_mode`` holds every
+  SRAM enable low, so scan does not disturb the memories and does not test
+  them.
+* The tester's budget is 40% of the shift period at every port each way
+  (4 ns before and after the edge), counted from the mean clock arrival as
+  in ``func``, with hold at 0. ``scan_in[11]`` and ``scan_out[11]`` are timed
+  on ``pclk``, the rest on ``clk``. The shift SDC of the hand-off holds these
+  figures.
+* Hold ``scan_en`` and ``test_mode`` low in functional operation.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memories are tested by a March BIST in the head and one in each
+partition, covering all 61 macros, started over APB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 10 55
+
+   * - Address
+     - Register
+     - Access
+     - Bits
+   * - 0x054
+     - ``BIST_CTRL``
+     - WO
+     - bit 0: 1 starts the BIST. Reads as 0.
+   * - 0x058
+     - ``BIST_STATUS``
+     - RO
+     - bit 0 busy, bit 1 done, bit 2 fail, bits 7:3 fail of the head,
+       bank 0, bank 1, bank 2 and bank 3. Reset 0.
+
+* A start drops ``req_ready``, waits until no lookup is in flight, tests
+  every macro and writes 0 to every word. Then busy clears and done sets.
+* The run time from the last result leaving to done is under 4,000 ``clk``
+  periods by the Interface specification. The bench measures 2,618 clocks
+  with its polling (``FIGURE bist_clocks`` of the ``bist`` run, run
+  ``top_full4``).
+* The BIST passed in simulation of the final netlists of both levels in
+  sign-off's gate-level runs (24 of 24 at each level, ``bank_full7`` and
+  ``top_full4``). Those runs were not repeated on the baseline for these
+  notes.
 
 Power
 -----
 
 * One supply, VDD and VSS, with no power domains or switches.
-* The block expects bumps on a 50 um grid over its whole area, VDD and VSS
-  alternating in a checkerboard, landing on its M9 straps. M9 and M8 carry
-  power only. The chip places the block so that its bump grid falls on the
-  block's straps of the right net.
-* The IR budget inside the block assumes that feed. Drops outside the block,
-  in the bumps and above, are the chip's.
+* The block's supply pins are its M9 straps, 1.6 um wide at a pitch of
+  10.8 um for a VDD and VSS pair, over the whole strip. M9 and M8 carry
+  power only.
+* The block expects bumps on a 50 um grid, VDD and VSS alternating in a
+  checkerboard, each a 16 um square pad that lands on M9 straps of its own
+  net. On the baseline that is 24 columns by 3 rows, 36 bumps a rail
+  centred on the strip, which the grid stage writes to
+  ``build/mfib/mfib.bumps.toml`` as the IR check's feed points.
+* The block's IR budget assumes that feed. Drops outside the block, in the
+  bumps and above, are the chip's.
+* Power at each load, the macros' enable rates and the static drop of each
+  rail are in the Power and IR notes. At full load the block draws 97.2 mW
+  at TT with the macros at the specification's figures, an estimate.
+
+Partitions
+----------
+
+The four partitions are placed by ``flow/mfib/floorplan.tcl`` from the
+partition's abstract, so they follow its size.
+
+* All four stand at R0 in a row along the north edge, flush with it, on top
+  of the band. None is mirrored, so every copy has the same clock tree and
+  pin order.
+* Their pitch is a whole number of M5 tracks and sites (0.432 um), so that
+  their M5 pins stay on the top's tracks. On the baseline ``u_bank0`` is at
+  x = 304.128 um, the pitch is 234.144 um and y = 31.05 um, which leaves
+  channels of 4.158 um.
+* A channel holds no logic and is at most 12 um wide.
+* The partition routes to M6. Its LEF closes every layer up to M6 over its
+  outline, and the top sends no signal over it, though M7 stays free there.
+  Its supply pins are its M6 straps, which the top's M7 straps join.
+* Its 223 signal pins are on its south edge on M5, placed over the band
+  wires that they connect to.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Views are given for the
-top and for the bank, so the top can also be timed flat.
+``make handoff`` writes the views of both levels under
+``build/handoff/LEVEL/`` from the final databases that the flow left in
+``build/``. It builds nothing else, and a missing database fails it, so it
+never starts the top's routing again. ``make signoff`` runs it last.
+``build/handoff/manifest.tsv`` names each file with the stage that wrote it,
+the database it was read from, its size and its SHA-256, and the commit (with
+a count of local changes, if any). None of these files is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - View
-     - Contents
-   * - GDS
-     - Layout with the macros merged in.
-   * - LEF
-     - Outline, signal pins, routing obstructions up to M7, supply pins on M9.
-   * - Liberty
-     - Timing abstract for each corner: SS 0.63 V 100 C, TT 0.70 V 25 C and FF
-       0.77 V 0 C.
-   * - Netlist
-     - Verilog netlist after routing, with scan chains stitched.
-   * - SPEF
-     - Parasitics extracted from the routed layout.
-   * - SDC
-     - One for each mode, ``func`` and ``shift``.
-   * - Power and IR
-     - Power at the workload, idle and quarter load, and the static IR drop
-       of each rail.
+     - How it is made
+   * - ``LEVEL.gds``
+     - The final DEF merged with the kit's cell GDS by KLayout. The top
+       merges the partition's own GDS under its abstract. The kit's SRAM
+       stand-ins have no layout, so their cells are empty.
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       in the slow view's session. The top's supply pins are its M9 straps,
+       made pins in that session only.
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` at SS, TT and FF, each corner in a session of
+       its own with the final SPEF and a copy of the functional constraints
+       without the driving cells. The top reads the partition's handed-off
+       view of the same corner.
+   * - ``LEVEL.v``
+     - The final netlist with scan stitched, without taps and fill, written
+       before extraction.
+   * - ``LEVEL.spef``
+     - Parasitics extracted from the final database.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The committed constraints of each mode, read on the final database with
+       the tree built at SS and FF and written out again, so that each
+       budget names its reference register and the file needs no helper.
+   * - ``pins.txt``
+     - Pin groups by edge, from the LEF.
 
-The macros' timing views are typical only, so the Liberty figures through them
-are estimates.
+The views of the partition are the same as those the top was built with
+(equal checksums on the baseline). The macros' Liberty views are typical
+only, so every figure that the Liberty abstracts give through a macro is an
+estimate.
 
-Test
-----
+Abstract against the routed top
+-------------------------------
 
-* ``scan_en``, ``test_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are on
-  the west edge. Hold ``scan_en`` and ``test_mode`` low in functional
-  operation.
-* To shift, set ``test_mode`` = 1 and ``scan_en`` = 1 and run both clocks at
-  100 MHz. Every flop is on one of the 12 chains, which are formed by clock
-  domain. One chain holds the ``pclk`` flops.
-* ``test_mode`` holds every SRAM enable low, so scan does not disturb the
-  memories and scan does not test them. The memories are tested by the BIST
-  over APB.
-* Chain lengths are given in Specification, Design for test.
+``make handoff-compare`` times 14 port paths, setup and hold, in the routed
+top (final netlist, SPEF, partition views) and in its abstract alone, at SS
+and FF, with the committed constraints. Both take their budgets from the
+clock pins, since the abstract has no registers whose mean arrival could
+stand in, so the slacks below include the insertion delay and are far from
+those that sign-off reads. Only the difference matters here. The script
+fails on a report that it cannot read, and ``make handoff-compare-test``
+sees it fail on a report that has lost a slack line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 14 14 14
+
+   * - Port
+     - Corner
+     - Setup, routed (ps)
+     - Setup, abstract less routed
+     - Hold, routed (ps)
+     - Hold, abstract less routed
+   * - ``req_valid``
+     - SS
+     - 1,298.0
+     - +5.3
+     - -1,049.1
+     - -7.8
+   * - ``req_group[31]``
+     - SS
+     - 1,296.2
+     - +9.5
+     - -1,040.5
+     - -11.2
+   * - ``res_credit``
+     - SS
+     - 1,303.2
+     - +9.2
+     - -1,060.7
+     - -10.9
+   * - ``res_valid``
+     - SS
+     - -1,049.3
+     - -12.4
+     - 1,250.6
+     - +9.2
+   * - ``psel``
+     - SS
+     - 4,448.7
+     - -4.3
+     - -57.9
+     - +2.7
+   * - ``prdata[0]``
+     - SS
+     - 4,361.2
+     - -0.5
+     - 501.1
+     - -0.1
+   * - ``scan_in[8]``
+     - SS
+     - 1,296.1
+     - +4.6
+     - -1,073.9
+     - -6.1
+   * - ``req_valid``
+     - FF
+     - 1,016.3
+     - +2.1
+     - -670.5
+     - -3.4
+   * - ``res_valid``
+     - FF
+     - -446.7
+     - -7.2
+     - 728.3
+     - +5.1
+   * - ``psel``
+     - FF
+     - 4,741.5
+     - -3.2
+     - -54.7
+     - +2.5
+   * - ``scan_in[8]``
+     - FF
+     - 1,022.1
+     - +1.2
+     - -684.3
+     - -2.6
+
+The full table of 56 paths is ``build/handoff/mfib/abstract_ports.txt``.
+The largest difference is 12.4 ps, on the result outputs' setup at SS, where
+the abstract is pessimistic. On the request inputs the abstract reads setup
+up to 9.5 ps better and hold up to 11.2 ps worse than the routed top. The
+partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
+in both models, so their setup false paths hold in the abstract too.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Limit
+     - Figure
+     - Source
+   * - Setup and hold margins of the top in sign-off
+     - +2.3 ps at SS, +1.7 ps at FF
+     - ``top_full4``
+   * - Flat timing with the routed partitions inside
+     - hold -17.8 ps at FF on scan and request inputs
+     - own check ``check-flat-timing``, layout of f6fdf49
+   * - Standard-cell power at quarter load and idle against full load
+     - 43.4% and 18.2% (limits 40% and 15%)
+     - own check ``check-power-ratios``, baseline
+   * - Static drop of the partition at full load, macros at the
+       specification's figures
+     - 0.44% against its 0.4% share (both levels at 1.25 times full load:
+       1.94% on VDD, 2.21% on VSS, limit 3%)
+     - ``make handoff-ir``, baseline, estimate
+   * - Abstract against the routed top
+     - up to 12.4 ps on the port paths timed
+     - ``make handoff-compare``, baseline
+   * - Full rate with a heavy-tailed probe mix
+     - up to 2.14 probes a lookup
+     - Throughput model
+   * - Macro timing and power
+     - typical-only views, 10% derate each way
+     - kit
+
+Refreshing the figures
+----------------------
+
+On a new layout, after ``make mfib_bank`` and
+``make mfib BANK_VIEW_STAGE=final``:
+
+* ``make check-power-ratios`` writes the three dumps that the power notes
+  read, and ``make check-scan-mfib`` prints the chain lengths.
+* ``make handoff`` rewrites the views, the manifest, ``pins.txt``,
+  ``abstract_ports.txt`` (insertion delays and the abstract table), and
+  ``build/handoff/power/power.txt`` and ``ir.txt``. It takes about 10
+  minutes.
+* ``make picture-ir-mfib`` redraws the drop map, which is committed as
+  ``runs/mfib_ir.png``.
+* Sign-off's own drop joins the IR table where ``IR_SIGNOFF_mfib_bank`` and
+  ``IR_SIGNOFF_mfib`` name runs of its ir check (by default the folders of
+  ``make signoff``).

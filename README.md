@@ -49,6 +49,7 @@ commit f6fdf49.
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
 | Static IR drop, partition share | 0.4% | 0.14% | `bank_full7` |
 | Static IR drop, top share | 2.0% | 1.46% (10.2 mV) from the bumps, at 89.6 mW | `top_full4` |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.94% VDD, 2.21% VSS; **partition 0.44% at full load** against its 0.4% share | `make handoff-ir`, baseline of 16e80ff |
 | Idle and quarter-load power against full load | at most 15% and 40% | **idle 18.2%, quarter 43.4%** of 46.97 mW | own check `check-power-ratios` |
 | Router violations and design rules | none | 0 at both levels | `bank_full7`, `top_full4` |
 | Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full7`, `top_full4` |
@@ -121,6 +122,12 @@ Open (each with its figure in `signoff/pending` or in the table above):
   throughput model holds full rate only to 2.14 probes (2.61 with a binomial
   mix, 2.88 with 80 slots). See Throughput model.
 - Mutants that survive are listed with their reasons in `doc/verification.rst`.
+- IR drop at full load: with the macros at the specification's figures our
+  own estimate puts the partition's drop at 0.44% against its 0.4% share,
+  while the sum of both levels at 1.25 times full load stays under 3%.
+  Sign-off's IR check reads the whole workload run's average power with the
+  macros' Liberty power, about half the standard-cell power of full load
+  (`doc/power.rst`).
 
 ## Building and testing
 
@@ -134,9 +141,12 @@ make and Python 3.
     make mfib BANK_VIEW_STAGE=final  # the top through routing and GDS, on the routed partition
     make equiv-mfib_bank   # partition RTL against its stitched netlist
     make own-checks        # the project's own target checks
+    make handoff           # views of both routed levels, power and IR notes, under build/handoff
     make signoff           # both levels from a clean checkout, sign-off, own checks
 
-`build/` holds every result and is rebuilt from committed files.
+`build/` holds every result and is rebuilt from committed files. The hand-off
+views and their manifest are described in `doc/integration.rst`, the power
+and IR figures in `doc/power.rst`.
 
 ## Layout of the repository
 
