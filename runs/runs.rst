@@ -211,6 +211,16 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 26,018 die
+   * - `handoff-1`_
+     - 16e80ff
+     - both
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 178,285 (die of the top)
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -230,3 +240,4 @@ partition's figures are sign-off's.
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
+.. _handoff-1: handoff-1.rst
