@@ -100,7 +100,8 @@ Clocks
   and the partitions' trees are balanced into it. The chip drives each clock
   pin as a plain input.
 * The insertion delay of ``clk``, from the pin to the mean arrival at the
-  registers, is 1,204.9 ps at SS and 738.9 ps at FF. That of ``pclk`` is
+  registers with the SDC's BUFx4 driving the pin, is 1,204.9 ps at SS and
+  738.9 ps at FF. That of ``pclk`` is
   253.1 ps at SS and 142.7 ps at FF. The chip's tree must allow for it at the
   ports of the core domain, because the block's budgets count from the mean
   arrival (see `Port budgets`_). These figures are the last lines of
@@ -109,9 +110,11 @@ Clocks
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the block's registers, as the
-SDC of each mode writes them against a reference register. The backward
-signal of each link takes its direction's figure.
+Budgets are the time that the outside takes of the period, counted from the
+mean clock arrival at the block's registers, as the SDC of each mode writes
+them against a reference register. An input budget of 340 ps thus leaves the
+block 500 ps less the uncertainty. The backward signal of each link takes its
+direction's figure.
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +125,10 @@ signal of each link takes its direction's figure.
      - Budget outside the block
    * - Request inputs and ``res_credit``
      - ``clk``
-     - 340 ps before the edge, hold 0
+     - 340 ps, hold 0
    * - Result outputs and ``req_ready``
      - ``clk``
-     - 420 ps after the edge, hold 0
+     - 420 ps, hold 0
    * - APB inputs and outputs
      - ``pclk``
      - 5 ns each way
@@ -447,7 +450,9 @@ top (final netlist, SPEF, partition views) and in its abstract alone, at SS
 and FF, with the committed constraints. Both take their budgets from the
 clock pins, since the abstract has no registers whose mean arrival could
 stand in, so the slacks below include the insertion delay and are far from
-those that sign-off reads. Only the difference matters here. The script
+those that sign-off reads. Only the difference matters here. The routed top
+times its partitions by their abstracts too, so the comparison covers the
+top's own paths. The script
 fails on a report that it cannot read, and ``make handoff-compare-test``
 sees it fail on a report that has lost a slack line.
 
