@@ -487,8 +487,8 @@ handoff-power:
 		--enables $(HANDOFF_POWER)/enables --instance-power $(HANDOFF_POWER)/instances --out $(HANDOFF_POWER)/power.txt
 
 # The partition is fed over its M6 pins and takes the activity of the copy with the most power at full
-# load, which power_table.py names, and the top is fed at its bumps' feed points. Sign-off's own drop is shown beside it where a run of its ir
-# check is named (IR_SIGNOFF_LEVEL, a folder under build/signoff).
+# load, which power_table.py names. The top is fed at its bumps' feed points. Sign-off's own drop is
+# shown beside ours where IR_SIGNOFF_LEVEL names a run of its ir check under build/signoff.
 IR_SIGNOFF_mfib_bank ?= $(BUILD)/signoff/mfib_bank
 IR_SIGNOFF_mfib ?= $(BUILD)/signoff/mfib
 IR_POWER := $(HANDOFF_POWER)/instances
@@ -536,7 +536,7 @@ handoff:
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --changes "$(HANDOFF_CHANGES)" \
 		--out $(HANDOFF)/manifest.tsv $(foreach level,$(LEVELS),$(call handoff_entries,$(level))) \
 		mfib/abstract_ports.txt=12_ports=$(BUILD)/mfib/final.odb mfib/pins.txt=12_handoff_views=$(BUILD)/mfib/final.odb \
-		mfib_bank/pins.txt=12_handoff_views=$(BUILD)/mfib_bank/final.odb power/power.txt=12_power=$(BUILD)/power/full.vcd \
+		mfib_bank/pins.txt=12_handoff_views=$(BUILD)/mfib_bank/final.odb power/power.txt=12_power=$(BUILD)/power \
 		power/ir.txt=12_ir=$(BUILD)/power/full.vcd power/mfib_ir.png=12_ir=$(BUILD)/power/full.vcd
 
 # SIGN-OFF
