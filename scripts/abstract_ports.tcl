@@ -57,7 +57,9 @@ set ::clock_tree_built 0
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
-# PORT PATHS
+# INSERTION DELAY
+# The mean clock arrival at the registers, as the constraints' helper reads it once the tree
+# counts as built, goes first in the routed report.
 set report [open $report_file w]
 if {$model eq "routed"} {
     set ::clock_tree_built 1
@@ -66,6 +68,8 @@ if {$model eq "routed"} {
     }
     set ::clock_tree_built 0
 }
+
+# PORT PATHS
 foreach port $ports {
     set direction [get_property [get_ports $port] direction]
     set side [expr {$direction eq "input" ? "-from" : "-to"}]

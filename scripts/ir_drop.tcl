@@ -6,6 +6,7 @@ set scope $::env(VCD_SCOPE)
 set instance_power $::env(INSTANCE_POWER)
 set voltage_file $::env(VOLTAGE_FILE)
 set source_step 2.0                     ;# um between feed points along a strap
+set supply [expr {$net_name eq "VDD" ? 0.70 : 0.0}]     ;# V at TT
 set least_annotated 99.9                ;# percent of the pins that report_activity_annotation counts
 file mkdir [file dirname $voltage_file]
 
@@ -84,7 +85,7 @@ if {[info exists ::env(BUMPS)]} {
     foreach line [split [read $bumps] \n] {
         if {[regexp {^sources\.(\w+)} $line -> rail]} continue
         if {$rail eq $net_name && [regexp {\["\w+",\s*([\d.]+),\s*([\d.]+)\]} $line -> x y]} {
-            puts $out "$x, $y, $source_step, [expr {$net_name eq "VDD" ? 0.7 : 0.0}]"
+            puts $out "$x, $y, $source_step, $supply"
         }
     }
     close $bumps
@@ -100,8 +101,7 @@ if {[info exists ::env(BUMPS)]} {
                 for {set along [expr {$start + $source_step / 2}]} {$along < $end} {set along [expr {$along + $source_step}]} {
                     set x [expr {$upright ? ($x0 + $x1) / 2 : $along}]
                     set y [expr {$upright ? $along : ($y0 + $y1) / 2}]
-                    puts $out [format "%.3f, %.3f, %.3f, %s" $x $y [expr {min($x1 - $x0, $y1 - $y0)}] \
-                        [expr {$net_name eq "VDD" ? 0.7 : 0.0}]]
+                    puts $out [format "%.3f, %.3f, %.3f, %s" $x $y [expr {min($x1 - $x0, $y1 - $y0)}] $supply]
                 }
             }
         }
