@@ -354,8 +354,8 @@ partition, covering all 61 macros, started over APB.
   ``top_full4``).
 * The BIST passed in simulation of the final netlists of both levels in
   sign-off's gate-level runs (24 of 24 at each level, ``bank_full7`` and
-  ``top_full4``). Those runs were not repeated on the baseline for these
-  notes.
+  ``top_full4``). The partition's whole sign-off run on the baseline passed
+  them again (run record handoff-1), and the top's were not repeated.
 
 Power
 -----

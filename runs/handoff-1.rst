@@ -63,6 +63,11 @@ Open and unchecked
 * Our drop session was not correlated with sign-off's at equal power.
 * Sign-off's top run with ``--only`` counted the partitions at 0 mW, so the
   top's sign-off figure is taken from the whole run ``top_full4``.
-* The memory BIST on the final netlists and the scan shift were not run
+* A dry run of ``make signoff`` (``make -n``) carries out its recipe, since
+  the recipe calls make, and so started whole sign-off runs by mistake. The
+  partition's run (``mfib_bank``, on the baseline) gave SIGNOFF PASS with the
+  figures of ``bank_full7``, its gate-level runs and memory BIST included.
+  The top's run that followed was cut off and left no report.
+* The memory BIST on the top's final netlist and the scan shift were not run
   again. Their figures are those of ``top_full4`` and of the own checks on
   the layout of commit f6fdf49.
