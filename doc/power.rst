@@ -173,8 +173,8 @@ at idle.
 * The table ways are enabled at 0.63, against the plan's 0.625 at 2.5
   probes a lookup, and each partition's macros draw 10.2 mW, as planned.
 * The kit's Liberty puts the macros at about 1.8 times the specification's
-  figures in the partition and about 6.8 times at the top, mostly as
-  internal power of the register files and filters.
+  figures in the partition and about 6.8 times at the top, in both mostly
+  as internal power.
 
 Sign-off's power
 ----------------
@@ -190,7 +190,8 @@ the figures above:
   ``power.macro_mw``, and sign-off notes that power and IR drop are
   estimates for this reason.
 * At the top each partition copy counts with the power of the partition's
-  own sign-off run, which must stand under ``build/signoff``.
+  own sign-off run under ``build/signoff``. A top run limited with
+  ``--only power,ir`` counted them at 0 mW (see `IR drop`_).
 * The sources are the partition's M6 supply pins, and at the top the bumps'
   feed points of ``signoff/mfib.bumps.toml``, which the grid stage writes.
 
