@@ -221,6 +221,16 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - not run
      - 128,864 design
+   * - `handoff-1`_
+     - 16e80ff
+     - both
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 178,285 (die of the top)
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -241,3 +251,4 @@ partition's figures are sign-off's.
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
 .. _top-place-4: top-place-4.rst
+.. _handoff-1: handoff-1.rst
