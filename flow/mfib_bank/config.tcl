@@ -1,6 +1,6 @@
 # FLOORPLAN
-set die_width 230.0                     ;# 4219 sites
-set die_height 113.2                    ;# 411 rows, cells and macros at 54%
+set die_width 220.0                     ;# 4034 sites, four strips of it and the head make the 8:1 outline
+set die_height 118.3                    ;# 430 rows, cells and macros at 54%
 set site_name asap7sc7p5t
 set core_margin 1.08                    ;# four rows
 set table_master fakeram_256x128
