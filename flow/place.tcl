@@ -15,9 +15,24 @@ detailed_placement
 check_placement
 connect_supplies
 
+# REGIONS LIFTED
+# A region keeps out every cell that is not its member. Left in place, the partition's channel
+# regions pushed the tree buffers of the macro gates, which stand at the top of the channels, into
+# the register file's channel at the east end, up to 180 um from their gates. The compare
+# registers stand in their channels by now, so the regions are lifted before the tree is built.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # RESULTS
 set counts [dict create R 0 L 0 SL 0 tap 0]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match TAPCELL* $master]} {
         dict incr counts tap
