@@ -26,25 +26,29 @@ set west_pin_layers {M4 M6}
 
 # BAND
 # Register groups by instance name prefix, each held to a stretch of the band of the given width.
-# A stretch is centred at a share of the way from the head's east side to the east edge, or at an
-# offset from a partition's west edge. An instance joins the first group that names it, so each
-# far bank's outbound relay comes before its return registers, and both before the link ends,
-# which take those of banks 0 and 1.
-# The far banks' registers stand where the slack of the wire to the partition's pins equals that
-# of the wire and logic to the head, which puts the return registers well west of the relays.
+# A stretch is centred at a share of the way from the head's east side to the east edge, or where
+# a far bank's relay leaves the same slack on the wire to the partition's pins as on the wire and
+# logic to the head, for the given logic on the head side in ps. An instance joins the first group
+# that names it, so each far bank's outbound relay comes before its return registers, and both
+# before the link ends, which take those of banks 0 and 1.
 set relay_groups {
     bank2_outbound {u_link.g_bank[2].g_outbound_relay. u_link.g_bank[2].wake u_link.g_bank[2].start
-                    bank_far_rst$}                                     {bank u_bank2 25.0}    24.0
+                    bank_far_rst$}                                     {relay u_bank2 outbound 50}  24.0
     bank3_outbound {u_link.g_bank[3].g_outbound_relay. u_link.g_bank[3].wake
-                    u_link.g_bank[3].start}                            {bank u_bank3 -92.0}   24.0
-    bank2_return   {u_link.g_bank[2].}                                 {bank u_bank2 -285.0}  24.0
-    bank3_return   {u_link.g_bank[3].}                                 {bank u_bank3 -402.0}  24.0
+                    u_link.g_bank[3].start}                            {relay u_bank3 outbound 50}  24.0
+    bank2_return   {u_link.g_bank[2].}                                 {relay u_bank2 return 470}   24.0
+    bank3_return   {u_link.g_bank[3].}                                 {relay u_bank3 return 470}   24.0
     link_ends      {u_link.g_bank[ u_sequencer.g_launch[ u_sequencer.bk_valid u_sequencer.g_capture[
                     u_sequencer.capture_ u_config.g_result[ u_config.cfg_}  {share 0.0}   100.0
     result_near    {u_egress.u_result_relay0. u_egress.credit_pulse$}    {share 0.333}  24.0
     result_far     {u_egress.u_result_relay1. u_egress.credit_relay$}    {share 0.667}  24.0
     result_port    {u_egress.u_result_port. u_egress.credit_port$}       {share 1.0}    24.0
 }
+set relay_free_pins {clk scan_en scan_in* scan_out* test_mode}     ;# partition pins that no relay carries
+set link_register_offset 29.0           ;# um west of bank 0, the head's launch and capture registers as placed
+set band_wire_delay 0.7                 ;# ps/um, band wires as the repair buffers them
+set bank_side_budget 390                ;# ps of wire from a partition pin to a top register
+set head_side_budget 725                ;# ps of wire and logic between two top registers
 
 # POWER GRID
 set rail_width 0.018

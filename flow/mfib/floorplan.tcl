@@ -220,21 +220,51 @@ proc hold_group {name prefixes lx ly ux uy} {
     puts [format "placement group %s: %d instances in %.1f %.1f %.1f %.1f" $name $members $lx $ly $ux $uy]
 }
 
+# A far bank's relay stands d west of the centroid of the partition pins that it serves, where
+# the two segments leave the same slack: bank_side_budget - v d = head_side_budget - v (D - d) - L,
+# with D the distance from those pins to the head's link registers and L the logic on the head side.
+proc relay_pin_x {bank direction} {
+    global relay_free_pins
+    set io_type [expr {$direction eq "outbound" ? "INPUT" : "OUTPUT"}]
+    set sum 0.0
+    set count 0
+    foreach mterm [[$bank getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne $io_type} continue
+        set free 0
+        foreach pattern $relay_free_pins {
+            if {[string match $pattern [$mterm getName]]} {
+                set free 1
+            }
+        }
+        if {$free} continue
+        set box [$mterm getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "[$bank getName] has no $direction pins for a relay"
+    }
+    return [expr {[um [[$bank getBBox] xMin]] + [um [expr {$sum / $count}]]}]
+}
+
 # BAND
 # Each register group of the band is held to its stretch. Soft blockages close the rest of the
 # band to global placement, which would otherwise spread the sequencer along it. The placement
 # stage lifts both once the cells stand, so that the links get repeaters all along.
 set band_lx $head_width
 set band_ux $core_ux
+set link_register_x [expr {[um [[[lindex $banks 0] getBBox] xMin]] - $link_register_offset}]
 set stretches {}
 foreach {name prefixes anchor width} $relay_groups {
     lassign $anchor kind value
-    if {$kind eq "edge"} {
-        set bank [$block findInst $value]
-        set centre [expr {[um [[$bank getBBox] xMax]] + $bank_gap / 2.0}]
-    } elseif {$kind eq "bank"} {
-        set bank [$block findInst $value]
-        set centre [expr {[um [[$bank getBBox] xMin]] + [lindex $anchor 2]}]
+    if {$kind eq "relay"} {
+        lassign $anchor kind bank_name direction logic
+        set pins_x [relay_pin_x [$block findInst $bank_name] $direction]
+        set distance [expr {$pins_x - $link_register_x}]
+        set reach [expr {$distance / 2.0 + ($logic - $head_side_budget + $bank_side_budget) / (2.0 * $band_wire_delay)}]
+        set centre [expr {$pins_x - $reach}]
+        puts [format "relay %s: pins at x %.1f, D %.1f um, L %d ps, d %.1f um, centre at x %.1f" \
+            $name $pins_x $distance $logic $reach $centre]
     } else {
         set centre [expr {$band_lx + $value * ($band_ux - $band_lx)}]
     }
