@@ -44,6 +44,11 @@ define run_stage
 		|| { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# The partition's floorplan targets are judged on its stitched placement, the top's outline and pins
+# on its floorplan.
+CHECK_STAGE_mfib_bank := 6_scan_stitch
+CHECK_STAGE_mfib := 2_floorplan
+
 # STAGES
 # $(1) level
 define level_rules
@@ -84,9 +89,9 @@ times-$(1):
 		[ -f $$$$file ] && printf "%-16s %8s s\n" $$$$stage "$$$$(tail -1 $$$$file)"; \
 	done; true
 
-# Floorplan and scan targets of the placed and stitched partition.
-check-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
-	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_DB=$(BUILD)/$(1)/6_scan_stitch.odb \
+# Floorplan and scan targets of a level, at the stage that CHECK_STAGE_LEVEL names.
+check-$(1): $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
+	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_DB=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl
 
 early-$(1): $(BUILD)/$(1)/6_scan_stitch.odb
@@ -191,8 +196,9 @@ $(foreach level,$(LEVELS),$(eval $(call routing_rules,$(level))))
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
-# The checker must fail on a partition that breaks its targets.
-check-floorplan-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
+# The checker must fail on a partition that breaks its targets, and on a top whose die is stretched
+# past the outline's ratio.
+check-floorplan-test: $(BUILD)/mfib_bank/6_scan_stitch.odb $(BUILD)/mfib/2_floorplan.odb
 	@mkdir -p $(BUILD)/tests
 	env LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank BAD_DB=$(BUILD)/tests/bad_floorplan.odb \
 		$(ROUTER_RUN) tests/cases/bad_floorplan.tcl > $(BUILD)/tests/bad_floorplan.log 2>&1
@@ -201,6 +207,16 @@ check-floorplan-test: $(BUILD)/mfib_bank/6_scan_stitch.odb
 		echo "the floorplan check passed a bad floorplan"; exit 1; \
 	else \
 		grep FAIL $(BUILD)/tests/check_bad_floorplan.log; echo "the floorplan check failed the bad floorplan, as it must"; \
+	fi
+	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib BAD_DB=$(BUILD)/tests/stretched_die.odb \
+		$(ROUTER_RUN) tests/cases/stretched_die.tcl > $(BUILD)/tests/stretched_die.log 2>&1
+	@if env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib CHECK_DB=$(BUILD)/tests/stretched_die.odb \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(BUILD)/tests/check_stretched_die.log 2>&1; then \
+		echo "the floorplan check passed a stretched die"; exit 1; \
+	elif grep "^FAIL aspect" $(BUILD)/tests/check_stretched_die.log; then \
+		echo "the floorplan check failed the stretched die, as it must"; \
+	else \
+		cat $(BUILD)/tests/check_stretched_die.log; echo "the floorplan check failed the stretched die, but not on its aspect"; exit 1; \
 	fi
 
 versions:
