@@ -50,6 +50,7 @@ step equivalence-fails-bad-input make equiv-test
 # EARLY SIGN-OFF
 signoff_step signoff-bank-early signoff/mfib_bank.toml --early build/mfib_bank/6_scan_stitch.def --out build/signoff/ci_bank_early
 step top-synthesis make synth-mfib
+step top-floorplan-targets make check-mfib
 signoff_step signoff-top-early signoff/mfib.toml --early build/mfib/1_synth.v --out build/signoff/ci_top_early
 
 echo
