@@ -91,9 +91,13 @@ its window, about 100 ps at FF and 150 ps at SS. The router's timer reads
 the reference the other way round, which made the flow put about 90 ps of
 hold cells at FF on every result path. The top's flow therefore leaves the
 outputs out of hold repair (the reports still time them), and times the
-request and scan inputs with a minimum input delay of -9 ps, since it read
-their hold up to 11 ps better than sign-off. These settings live in the
-flow's settings of the top, not in the SDC, which sign-off reads as it is.
+request and scan inputs with a minimum input delay of -6 ps, since it read
+their hold better than sign-off. On the first outline the difference was up
+to 11 ps and the margin 9 ps. On the 8:1 outline a margin of 9 ps left the
+request inputs at +4.2 ps of hold and -5.3 ps of setup in sign-off, and 6 ps
+leaves them at +1.9 ps and +10.3 ps (run record outline-1). These settings
+live in the flow's settings of the top, not in the SDC, which sign-off reads
+as it is.
 The top's hold cells are the SLVT ones, whose delay at FF is a larger share
 of their delay at SS, so that hold costs less setup. Hold repair still takes
 plain buffers as well: of the 8,231 cells that it put in the ECO run, 133

@@ -24,8 +24,9 @@ Outline
 -------
 
 We size the core so that cells, taps and macros fill 54% of it, as the
-placement check counts utilization. The width is set by the macro row and
-its channels (below), so the height follows from the area.
+placement check counts utilization. The top's 8:1 outline sets the width
+(Top floorplan, Outline), the macro row and its channels set the least
+width, and the height follows from the area.
 
 .. list-table::
    :header-rows: 1
@@ -37,24 +38,25 @@ its channels (below), so the height follows from the area.
      - 1,805
    * - Scan swap: 3,553 flops from DFFHQNx1 (0.2916) to SDFHx1 (0.3645)
      - 259
-   * - Taps and end caps, 3,800 of 0.0292
-     - 111
+   * - Taps and end caps, 3,868 of 0.0292
+     - 113
    * - Eight ``fakeram_256x128`` (16.72 x 84) and one ``fakeregfile_64x64`` (8.36 x 28)
      - 11,470
    * - Total
-     - 13,645
+     - 13,647
    * - Core at 54%
-     - 25,269
+     - 25,272
 
-The core is 4,219 sites (227.8 um) wide, so it needs 25,269 / 227.8 =
-110.9 um, which is 411 rows of 0.27 um. With a margin of four rows to the die
-edge on each side, the die is 229.99 x 113.13 um, within the 230 x 115 um
-that the plan starts from.
+The core is 4,034 sites (217.84 um) wide, so it needs 25,272 / 217.84 =
+116.0 um, which is 430 rows of 0.27 um. With a margin of four rows to the die
+edge on each side, the die is 220.00 x 118.26 um (26,017 um², against the
+specification's 26,500). The scan-swapped partition fills 54.0% of its core
+(``make check-utilization``).
 
 The macros take 45% of the core, so the standard cells fill only about a
-sixth of the area outside the macros and their halos. The height cannot come
-down much further, because the band must hold the queue and the 223 pins, and
-the width is held by the channels.
+sixth of the area outside the macros and their halos. The partition cannot
+get much narrower, because the channels must stay at least 15 um wide
+(below), which puts the least die width at 213.5 um.
 
 Macro row
 ---------
@@ -68,13 +70,16 @@ Macro row
   6 um channel between its pins and the back of the last pair.
 * All macros are flush with the north edge of the core, on the row grid.
 
-The channel width is what the row leaves: 227.8 um less eight macros
-(133.8), three back gaps (3.2), the register file and its channel (14.4),
-shared by four channels, 19.1 um each. That agrees with the routing demand.
-A channel carries the 128-bit write data, the 96 bits of the probe key, the
-address and enables of both macros, their 86 compare results and up to 256
-bits of configuration read data, about 350 to 580 vertical wires. M3 and M5
-offer about 48 tracks per um, of which we count on half, so 15 to 24 um.
+The channel width is what the row leaves: 217.84 um less eight macros
+(133.76), three back gaps (3.24), the register file and its channel (14.36),
+shared by four channels, 16.62 um each, which the site grid takes down to
+16.58 um. A channel carries the 128-bit write data, the 96 bits of the probe
+key, the address and enables of both macros, their 86 compare results and up
+to 256 bits of configuration read data, about 350 to 580 vertical wires. M3
+and M5 offer about 48 tracks per um, of which we count on half, so a channel
+needs 15 to 24 um. The channels are therefore near the low end of that
+range. The partition's first global route leaves 8 tracks of overflow, all in
+the band below the macro row and none in a pin channel (``outline-1``).
 
 Halos and keep-outs
 -------------------
@@ -85,7 +90,11 @@ Halos and keep-outs
 * The lowest 8 um of each channel, its mouth, has a partial blockage of 50%.
   All wires between a pair and the band pass there.
 * The compare registers of each pair (``u_table.g_way[N].u_way``) are held in
-  their channel by a region, and their logic follows them.
+  their channel by a region during placement, and their logic follows them.
+  The placement stage lifts the regions at its end. A region keeps out every
+  cell that is not its member, and on this outline the clock tree's buffers
+  for the macro gates at the top of the channels were pushed into the
+  register file's channel, up to 180 um from their gates.
 
 Pins
 ----
@@ -230,19 +239,34 @@ partition, pin and relay group by query.
 Outline
 -------
 
-The partitions fix the strip's height and most of its length. Their size is
-read from the partition's abstract, 229.99 x 113.13 um, which is written from
-its placed database until its routed views exist. The band is 111 rows
-(29.97 um), the height that its 789 wires at the west end need on M2, M4 and
-M6 by the specification's count. The partitions stand flush with the north
-edge on top of the band, so the strip is 1.08 + 29.97 + 113.13 = 144.18 um
-tall.
+The strip must be 8:1 to fit its slot between the pipe's unicast FIB and its
+flow counters, and the partitions fix its height and most of its length. The
+band is 111 rows (29.97 um), the height that its 789 wires at the west end
+need on M2, M4 and M6 by the specification's count. The partitions stand
+flush with the north edge on top of the band. With the head's width W, a
+partition's width w and the channels c, the strip is
+
+.. code-block:: text
+
+    length = W + c + 4 w + 3 c
+    height = 1.08 + 29.97 + 2.16 + 25,272 / (w - 2.16)
+
+where the last term is the partition's core height at 54% (Outline above)
+and 1.08 um is the margin below the band. With W = 300 um and c = 4.2 um,
+8 x height = length gives w = 219.6 um. We take 4,034 sites, so that the
+partition is 220.00 x 118.26 um, and the strip is 1.08 + 29.97 + 118.26 =
+149.31 um tall. The first outline, with partitions of 229.99 x 113.13 um
+sized by their channels alone, was 1,236.55 x 144.18 um, 8.58:1 and 7% too
+long for the slot.
+
+The partitions' size is read from the partition's abstract, which is written
+from its placed database until its routed views exist.
 
 The head's width is set from the first synthesis, so that the head's own cells
 fill about 55% of the rows left between its macros once the flops are scan
-flops. The head's core is 142.02 um tall, and its 25 macros with their 2 um
-halos and gaps take 16,762 um² of it, so its rows grow by 142.02 um² for each
-um of width.
+flops. On the first outline the head's core was 142.02 um tall, and its 25
+macros with their 2 um halos and gaps take 16,762 um² of it, so its rows grew
+by 142.02 um² for each um of width.
 
 .. list-table::
    :header-rows: 1
@@ -279,14 +303,16 @@ or 13,200 um² of rows at 60% density with the padding of one site (about
 11%) that placement puts beside every cell. At 250 um about 6,000 um² of
 rows stand east of the filter rows and around the key files, so the head
 grows by (13,200 - 6,000) / 142.02 = 51 um, and we take 300 um. The head
-then has 25,691 um² of rows and stands at about 48% after the tree with the
+then had 25,691 um² of rows and stood at about 48% after the tree with the
 padding.
 
 The partitions' pitch is a whole number of M5 tracks and sites (0.432 um), so
 that their M5 pins stay on the top's tracks. Bank 0 starts at 304.128 um and
-the pitch is 234.144 um, so the channels are 4.158 um wide. Bank 3 ends at
-1,236.546 um, the strip's length, which makes the strip 8.58 times as long as
-it is tall.
+the pitch is 224.208 um, so the channels are 4.212 um wide. Bank 3 ends at
+1,196.748 um, the strip's length, which makes the strip 8.015 times as long
+as it is tall (0.19% over 8:1) and 178,687 um² in area, against the
+specification's 180,000 um². The head's core is now 147.15 um tall and has
+27,225 um² of rows.
 
 Head
 ----
@@ -322,16 +348,18 @@ time, so that the head's logic does not spread under the partitions.
    * - bank 2 outbound
      - probe and configuration relays, wake and BIST start of bank 2, and
        the far banks' reset copy
-     - 24 um centred 25 um east of bank 2's west edge
+     - 24 um centred where the two segments of bank 2's outbound link leave
+       the same slack (below)
    * - bank 3 outbound
      - the same for bank 3
-     - 24 um centred 92 um west of bank 3's west edge
+     - 24 um, as for bank 2
    * - bank 2 return
      - response, credit, acknowledge and BIST status registers of bank 2
-     - 24 um centred 285 um west of bank 2's west edge
+     - 24 um centred where the two segments of bank 2's return link leave
+       the same slack
    * - bank 3 return
      - the same for bank 3
-     - 24 um centred 402 um west of bank 3's west edge
+     - 24 um, as for bank 2
    * - link ends
      - return registers of banks 0 and 1, launch and capture registers of the
        four bank ports, the result words and configuration bus registers of
@@ -366,12 +394,14 @@ that the repair had buffered for timing (BUFx6f every 45 um) and 1.4 to
 1.7 ps/um where it had only mended slew. We take 0.7 ps/um, since the
 repair speeds up whichever segment fails. The capture select of the 64 slots
 took L = 470 ps from the edge of the head to the capture register, and the
-launch masking about 50 ps. The head's registers stand about 29 um west of bank 0's west edge, and the
-positions below are given for the 250 um head. The wider head moves every
-figure in the x columns east by 50.112 um.
-The pins are at their centroids, 110 um (probe) and 125 um (response) from
-the partition's west edge, and 160 um for the outbound relays, whose 48
-configuration wires end near the partition's east edge.
+launch masking about 50 ps. The head's registers stand about 29 um west of
+bank 0's west edge, at x = 275.1 um.
+
+The floorplan reads the pins from the partition's abstract, at the centroid
+of the pins that each group serves: the inputs for the outbound relays and
+the outputs for the return registers, less the clock and test pins. It then
+places each stretch by the rule above and logs the figures. On the 220 um
+partition they are:
 
 .. list-table::
    :header-rows: 1
@@ -384,36 +414,39 @@ configuration wires end near the partition's east edge.
      - d (um)
      - x (um)
    * - bank 2 outbound
-     - 861
-     - 636
+     - 887.5
+     - 612.3
      - 50
-     - 114
-     - 747
+     - 102.6
+     - 784.9
    * - bank 3 outbound
-     - 1,095
-     - 870
+     - 1,111.7
+     - 836.5
      - 50
-     - 231
-     - 864
+     - 214.7
+     - 897.0
    * - bank 2 return
-     - 847
-     - 622
+     - 869.9
+     - 594.8
      - 470
-     - 409
-     - 437
+     - 393.8
+     - 476.1
    * - bank 3 return
-     - 1,081
-     - 856
+     - 1,094.1
+     - 819.0
      - 470
-     - 526
-     - 554
+     - 505.9
+     - 588.2
+
+The same rule on the first outline's abstract puts each stretch within 2 um
+of the offsets that its runs used.
 
 The outbound relays stand near their banks, because the head side has
 little logic, and the return registers stand near the head, because the
-select takes more than half of the period. Bank 3's return has about 20 ps
+select takes more than half of the period. Bank 3's return has about 36 ps
 to spare each way at 0.7 ps/um, so it needs a select of no more than about
-510 ps. The return registers of banks 0 and 1 stay at the head end, next to
-the capture logic. Their pins are at most 390 um away, which fits the bank
+540 ps. The return registers of banks 0 and 1 stay at the head end, next to
+the capture logic. Their pins are at most 371 um away, which fits the bank
 side's 390 ps at 1.0 ps/um, and the head side then keeps the whole period
 for the select. The partition's placed view now drives its outputs at
 about 150 ps rather than the budget's 378 ps, so the bank sides have more
@@ -449,7 +482,7 @@ Pins
      - Layers
    * - request, APB, resets, ``pclk``, test
      - west
-     - between the filter rows, y = 46.1 to 98.0 um
+     - between the filter rows, y = 46.1 to 103.1 um
      - M4 and M6
    * - ``clk``
      - west
@@ -524,7 +557,7 @@ Clock trunk
 
 ``clk`` reaches the partitions over a trunk of BUFx16f on the band. A stage
 stands at each partition pin and halfway between two pins, so a stage is half
-the partition pitch (117.07 um) long. The trunk nets take M6 and M7 at twice
+the partition pitch (112.10 um) long. The trunk nets take M6 and M7 at twice
 the width and spacing.
 
 .. list-table::
@@ -535,13 +568,13 @@ the width and spacing.
      - Stages (x in um)
      - Feeds
    * - spine
-     - 186 (root), 252, 369, 486, 603, 720
+     - 186 (root), 302.0, 414.1, 526.2, 638.3, 750.4
      - the band tap at the split
    * - east
-     - 837, 954, 1,071, 1,175
+     - 862.5, 974.6, 1,086.7, 1,185.7
      - banks 2 and 3, band taps, output and credit registers
    * - return
-     - 603, 486, 369, 252
+     - 638.3, 526.2, 414.1, 302.0
      - banks 1 and 0, band taps west of the split, the head's tree
 
 The spine splits halfway between banks 1 and 2. The east branch and the
@@ -561,7 +594,8 @@ paths run into the sequencer. Each SRAM clock pin has a BUFx12 of its own
 beside it, to keep its edge within the clock slew limit of 60 ps at TT.
 
 The partitions' insertion delay is read from their routed timing views (the
-mean of the earliest and latest register, 331 ps at SS). Each partition pin
+mean of the earliest and latest register, 274 ps at SS on the 220 um
+partition). Each partition pin
 and each tap is then delayed by BUFx16f until its registers meet the head's
 mean arrival at SS, and a register that a tap clocks directly gets buffers of
 its own. The resulting latency is about 1.1 ns at SS (see the run records).
@@ -587,3 +621,13 @@ split into equal groups by x, and one for the ``pclk`` flops. All scan ports
 are on the west edge. The partitions' chains stay as they are at their pins,
 and the top connects bank ``b``'s chain ``c`` to ``scan_in[2b+c]`` and
 ``scan_out[2b+c]`` as the RTL does.
+
+Checks
+------
+
+``make check-mfib`` holds the top's floorplan to its outline and pins: the
+die's length over its height within 1% of 8, every signal pin on the west or
+east edge, and the routing layers and pin layers up to M7. The floorplan of
+this outline reads 8.015:1. ``make check-floorplan-test`` also stretches a
+copy of the top's floorplan 7% to the east, as long as the first outline, and
+passes only if the check fails it on the ratio.

@@ -2,7 +2,7 @@ Heiferix-MFIB integration notes
 ===============================
 
 Each pipe gets its own copy of Heiferix-MFIB, a hardened block that holds four
-copies of the bank partition. It sits as a strip of about 1,160 x 145 um
+copies of the bank partition. It sits as a strip of 1,196.75 x 149.31 um (8:1)
 between the pipe's unicast FIB and its flow counters. Requests, APB, clocks,
 resets and test enter on the west edge, and results leave on the east edge
 toward the replication engine. The long edges have no pins.

@@ -518,11 +518,11 @@ to 276 past bank 2.
 Pins
 ~~~~
 
-* Bank: 223 signal pins on its south edge, 230 um long. On M5, at 0.048 um
-  pitch, the edge has about 4,800 tracks, so pins are placed over the band
+* Bank: 223 signal pins on its south edge, 220 um long. On M5, at 0.048 um
+  pitch, the edge has about 4,600 tracks, so pins are placed over the band
   wires they connect to, not packed.
 * Top, west edge: request 106, APB 85, clocks and resets 4, test 26, in all
-  221 on 145 um. Top, east edge: 54. The long edges have no pins.
+  221 on 149 um. Top, east edge: 54. The long edges have no pins.
 
 Memories
 --------
@@ -734,9 +734,9 @@ Design for test
 Floorplan
 ---------
 
-The block is an 8:1 strip of about 1,160 x 145 um between the pipe's unicast
-FIB and its flow counters. Requests, APB and test enter on the west edge and
-results leave on the east edge toward the replication engine.
+The block is an 8:1 strip of about 1,197 x 149.3 um between the pipe's
+unicast FIB and its flow counters. Requests, APB and test enter on the west
+edge and results leave on the east edge toward the replication engine.
 
 .. code-block:: text
 
@@ -750,11 +750,11 @@ results leave on the east edge toward the replication engine.
     |            | band: links, relays, wake bits, clock trunk, results      |-->
     +------------+-----------------------------------------------------------+
 
-* The head is about 230 um wide and full height. The filters stand in two rows
+* The head is 300 um wide and full height. The filters stand in two rows
   of eight, north and south, in mirrored pairs that share a pin channel, with
   ingress, mask and hash between the rows. The sequencer and its nine register
   files sit at the head's east side, nearest the band.
-* Four partitions of about 230 x 115 um stand in a row along the north edge,
+* Four partitions of about 220 x 118 um stand in a row along the north edge,
   4 to 12 um apart, all at R0, so bank 3 is the farthest. Inside, the eight
   table macros stand in a row along the north edge in mirrored pairs around a
   pin channel that holds that pair's compares. The queue and control sit
@@ -765,36 +765,46 @@ results leave on the east edge toward the replication engine.
   registers of banks 2 and 3 near the head, each where its two segments
   leave equal slack (see the floorplan notes, Band and relays). The return
   registers of banks 0 and 1 stand at the head end of the band, next to the
-  sequencer. The result and credit relays divide the 930 um from the head
-  to the east edge into three segments of about 310 um.
+  sequencer. The result and credit relays divide the 896 um from the head
+  to the east edge into three segments of about 300 um.
 * Partitions route to M6 and the top to M7. M8 and M9 carry power only.
 * Channels between partitions hold no logic and are at most 12 um wide.
 
-The strip's length follows from its parts: 230 + 4 x 230 um with four gaps of
-4 um is 1,166 um. The gaps therefore stay near their 4 um minimum unless the
-partitions come out narrower. A partition is at least as wide as its macro
-row, 8 x 16.72 = 134 um plus four pin channels, about 190 um in all.
+The outline follows from the ratio. The strip's height is the partition's
+height plus the 30 um band and a margin, and its length is the head, four
+partitions and four gaps of about 4 um. A partition must hold its cells and
+macros at 54% utilization, so a narrower partition is taller, and the strip
+is 8:1 with partitions about 220 um wide. The strip is then 300 + 4 x 220 +
+4 x 4 = 1,196 um long and 149.3 um tall.
 
-Partitions start at 54% utilization. A 230 x 115 um partition has about
-13,200 um² outside its macros and their halos, which at 54% would hold about
-7,100 um² of cells. A bank of about 19,000 cells, at ASAP7 sizes (0.36 um²
+A partition is at least as wide as its macro row: eight macros of 16.72 um,
+three gaps of 1.08 um between the backs of the pairs and the aging file with
+its 6 um channel, 151.4 um in all, plus four pin channels. Each pin channel
+carries 350 to 580 vertical wires, which need 15 to 24 um, so the least width
+is about 214 um. At 220 um the channels are 16.6 um wide.
+
+Partitions start at 54% utilization. A 220 x 118 um partition has about
+12,800 um² outside its macros and their halos, which at 54% would hold about
+6,900 um² of cells. A bank of about 19,000 cells, at ASAP7 sizes (0.36 um²
 for a scan flop and far less for most gates), is expected to need well under
-half of that. The partition's size is therefore set from the first synthesis
-at 54%, between the macro row's minimum and the size above.
+half of that. The partition's height is therefore set from the first
+synthesis at 54%, once its width is fixed by the ratio.
 
 .. note::
 
-   The partition is 229.99 x 113.13 um and the strip 1,236.55 x 144.18 um
-   with a head 300 um wide, widened from 250 um because the first global
-   route of the head overflowed (run record top-route-2); the derivations are
-   in the floorplan notes.
+   The partition is 220.00 x 118.26 um and the strip 1,196.75 x 149.31 um
+   (8.015:1) with a head 300 um wide, widened from 250 um because the first
+   global route of the head overflowed (run record top-route-2). The first
+   outline, with partitions of 229.99 x 113.13 um, was 1,236.55 x 144.18 um
+   (8.58:1) and did not fit the slot. The derivations are in the floorplan
+   notes.
 
 Power grid and IR drop
 ----------------------
 
 * Bumps on a 50 um grid cover the strip, with VDD and VSS alternating in a
-  checkerboard. That is about 23 columns and 3 rows, so about 35 bumps per
-  rail, depending on where the chip's grid falls.
+  checkerboard. On the 1,196.75 x 149.31 um strip that is 24 columns and
+  3 rows, 36 bumps per rail, and the chip's grid may shift them.
 * The bumps feed M9, and M9 feeds M8. Each bump is modelled as its pad
   footprint on the M9 straps of its own net, never as one point.
 * M7 straps run over the partitions down to their M6 straps, which are the
