@@ -211,6 +211,36 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 26,018 die
+   * - `outline-1`_ (``bank_slack_floor``)
+     - 3220539
+     - mfib_bank
+     - GDS, sign-off timing
+     - +54
+     - 0
+     - +2.6
+     - 8
+     - 0
+     - 26,017 die
+   * - `outline-1`_ (``top_slack_floor``)
+     - c56fca3
+     - mfib
+     - GDS, sign-off timing
+     - -5
+     - -16
+     - +4.2
+     - 61
+     - 0
+     - 178,687 die
+   * - `outline-1`_ (``top_slack_floor2``)
+     - 984864c
+     - mfib
+     - GDS, sign-off timing
+     - +5
+     - 0
+     - +1.6
+     - 159
+     - 0
+     - 178,687 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -230,3 +260,4 @@ partition's figures are sign-off's.
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
+.. _outline-1: outline-1.rst

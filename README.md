@@ -10,10 +10,10 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all).
 
-![Top level routed, with fill (run top-eco-1)](runs/mfib_final.png)
+![Top level routed, with fill (run outline-1)](runs/mfib_outline_final.png)
 
-**Status: both levels pass sign-off.** Both levels are routed to GDS and
-have had full sign-off runs in both modes. The partition `mfib_bank` passes
+**Status: both levels passed sign-off on the first outline.** Both levels
+are routed to GDS and have had full sign-off runs in both modes. The partition `mfib_bank` passes
 (SIGNOFF PASS, run `bank_full7`) and the top `mfib` passes (SIGNOFF PASS,
 run `top_full4` on the layout of commit f6fdf49, setup +2.3 ps at SS, hold
 +1.7 ps at FF), both recorded in `runs/signoff.csv`. Two of the project's
@@ -21,14 +21,22 @@ own target checks still fail and are open: the power ratios at quarter load
 and idle, and the hold of the flat timing check. RTL freeze is declared.
 `signoff/pending` lists every open item with its figure.
 
+The outline was redrawn after those runs to the 8:1 slot, 1,196.75 x
+149.31 um, with partitions of 220.00 x 118.26 um (run record
+`runs/outline-1.rst`). On it both levels are routed and pass sign-off's
+slack check (partition setup +53.7 ps and hold +2.6 ps, top setup +5.3 ps
+and hold +1.6 ps). The full sign-off and the project's own checks have not
+yet run on this outline, so the other figures below are those of the first
+outline.
+
 ## Targets and results
 
 Figures come from the runs named, whose records and commits are in `runs/`
 (`runs/runs.rst` is the table). The top's sign-off figures are from the full
 run `top_full4` on the layout of commit f6fdf49 and the partition's from
 `bank_full7` (commit f2c2cc6, the same partition layout); the commits after
-f6fdf49 change only notes and records. The own checks ran on the layout of
-commit f6fdf49.
+f6fdf49 and before the new outline change only notes and records. The own
+checks ran on the layout of commit f6fdf49.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,6 +53,7 @@ commit f6fdf49.
 | SLVT share | at most 35% per level | partition 3.1%, top 15.5% (routed) | own check `check-slvt` |
 | Port registers from the mean clock arrival (R11) | within 42 ps | 22.3 ps at FF, 14.2 ps at SS | `top_full4` |
 | Flops behind clock gates | at least 92% | partition 99.8%, top 97.6% (routed) | own check `check-gating` |
+| Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | floorplan check `check-mfib` (outline-1) |
 | Channels between partitions | at most 12 um | 4.16 um | own check `check-channels` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
 | Static IR drop, partition share | 0.4% | 0.14% | `bank_full7` |
