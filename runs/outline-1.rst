@@ -142,13 +142,39 @@ shorter with its buffers in the channels, so its insertion delay at SS fell
 from 334.6 to 274.0 ps, and the top's partition pins got two or three more
 delay buffers each (11, 15, 16 and 12 stages against 8, 13, 13 and 9).
 
-What was not run
-----------------
+The partition's power and IR drop passed in sign-off (``bank_ir_floor``,
+``--only power,ir``), with the worst point now at a tree buffer in a channel:
 
+.. code-block:: text
+
+   power total 10.84 mW on the run test=workload, mode func, corner TT
+   ir drop/VDD 0.108 % (at most 0.4), 0.756 mV at clkbuf_leaf_18__04669_ (173.664, 50.49)
+   ir drop/VSS 0.098857 % (at most 0.4), 0.692 mV at clkbuf_leaf_18__04669_ (173.664, 50.22)
+
+against 10.96 mW and 0.14% in ``bank_full7``.
+
+The same groups at the top (``top_ir_floor``) passed at 46.19 mW, with
+drops of 1.25% on VDD (8.73 mV) and 1.43% on VSS (10.0 mV, at
+``u_sequencer.g_keys[3].u_key_high.u_macro``) from the 72 bumps. In that
+run the four partitions drew no power (0 W each in its instance list, since
+their abstract carries none), where ``top_full4`` read 89.6 mW and 1.46%.
+The top's figure therefore leaves out the partitions' current through its
+M7 straps and is not a verdict on the new grid.
+
+Of the landing checks, ``make check-mfib_bank`` (10 passed),
+``check-mfib`` (4 passed), ``check-floorplan-test`` (both bad inputs fail),
+``equiv-mfib_bank`` (equivalent) and ``equiv-test`` (the changed gate found)
+ran on this run's databases.
+
+Not run, and open
+-----------------
+
+* The function, bench and mutant sign-off steps and the early sign-off runs
+  of the landing checks. The RTL is unchanged.
 * The full sign-off of either level, and the project's own target checks
   other than ``check-utilization`` and ``check-channels`` (both pass: 54.0%
-  after the scan swap, channels of 4.212 um). The power, IR drop, clock skew,
-  electrical and design rule checks have not run on this outline.
+  after the scan swap, channels of 4.212 um). The clock skew, electrical and
+  design rule checks have not run on this outline.
 * The partition's hold at FF is thinner than before (+2.6 ps, at
   ``cfg_word[1]``), and the top's margins stay a few ps, as on the first
   outline.
