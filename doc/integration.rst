@@ -3,9 +3,9 @@ Heiferix-MFIB integration notes
 
 Each pipe gets its own copy of Heiferix-MFIB, a hardened block that holds the
 head and four copies of the bank partition ``mfib_bank``. It sits as a strip
-between the pipe's unicast FIB and its flow counters. Requests, APB, clocks,
-resets and test enter on the west edge, and results leave on the east edge
-toward the replication engine. The long edges have no pins.
+of 1,196.75 x 149.31 um (8:1) between the pipe's unicast FIB and its flow
+counters. Requests, APB, clocks, resets and test enter on the west edge, and
+results leave on the east edge toward the replication engine. The long edges have no pins.
 
 The ports and registers are specified in the Interface specification, and
 the block's design and the derivation of its sizes in the Specification.

@@ -231,6 +231,36 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - not run
      - 178,285 (die of the top)
+   * - `outline-1`_ (``bank_slack_floor``)
+     - 3220539
+     - mfib_bank
+     - GDS, sign-off timing
+     - +54
+     - 0
+     - +2.6
+     - 8
+     - 0
+     - 26,017 die
+   * - `outline-1`_ (``top_slack_floor``)
+     - c56fca3
+     - mfib
+     - GDS, sign-off timing
+     - -5
+     - -16
+     - +4.2
+     - 61
+     - 0
+     - 178,687 die
+   * - `outline-1`_ (``top_slack_floor2``)
+     - 984864c
+     - mfib
+     - GDS, sign-off timing
+     - +5
+     - 0
+     - +1.6
+     - 159
+     - 0
+     - 178,687 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -252,3 +282,4 @@ partition's figures are sign-off's.
 .. _top-eco-1: top-eco-1.rst
 .. _top-place-4: top-place-4.rst
 .. _handoff-1: handoff-1.rst
+.. _outline-1: outline-1.rst
