@@ -327,12 +327,15 @@ check-scan-mfib:
 check-x-reset:
 	$(X_RESET_RUN) $(BUILD)/x_reset $(RTL)
 
-# Setup and hold of the routed top with the routed partitions inside, from their parasitics.
+# Setup and hold of the routed top with the routed partitions inside, from their parasitics, one
+# session a corner. Both corners run, and either one fails the check.
 check-flat-timing: THREADS = 3
 check-flat-timing:
-	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v TOP_SPEF=$(BUILD)/mfib/final.spef \
-		BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/mfib_bank/final.spef \
-		$(ROUTER_RUN) scripts/flat_timing.tcl
+	@status=0; for corner in slow fast; do \
+		env CORNER=$$corner LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v \
+			TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v \
+			BANK_SPEF=$(BUILD)/mfib_bank/final.spef $(ROUTER_RUN) scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
 
 # Standard-cell power at quarter load and idle against full load, at TT, from the testbench's activity on
 # the routed top with the routed partitions inside.

@@ -1,10 +1,10 @@
 source flow/common.tcl
-source flow/corners.tcl
 
 # INPUTS
 # The partitions are read as their routed netlists, so their timing views stay out.
 set hardened_libraries {}
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner $::env(CORNER)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set bank_netlist $::env(BANK_NETLIST)
@@ -13,13 +13,19 @@ set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
 foreach file [list $top_netlist $top_spef $bank_netlist $bank_spef constraints/$level.$mode.sdc] {
     if {![file exists $file]} {
-        puts "FAIL flat-timing $level $mode: $file is missing"
+        puts "FAIL flat-timing $level $mode $corner: $file is missing"
         exit 1
     }
 }
+if {![dict exists {slow SS fast FF} $corner]} {
+    puts "FAIL flat-timing $level $mode: no corner named $corner"
+    exit 1
+}
 
 # DESIGN
-read_corner_views
+# Each corner is timed in a session of its own, as sign-off times it, so that every port budget
+# takes the register nearest the mean arrival of this corner alone.
+read_timing_views [dict get {slow SS fast FF} $corner]
 read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design $level
@@ -27,41 +33,57 @@ read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-foreach corner {slow fast} {
-    read_spef -corner $corner $top_spef
+proc read_parasitics {} {
+    global top_spef bank_spef banks
+    read_spef $top_spef
     foreach bank $banks {
-        read_spef -corner $corner -path $bank $bank_spef
+        read_spef -path $bank $bank_spef
     }
 }
+read_parasitics
 report_parasitic_annotation
 
-# The port budgets count from the registers' mean clock arrival, which the constraints find only
-# once they know that the tree is built, so they are read again with the wires in place.
-set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $top_spef
-    foreach bank $banks {
-        read_spef -corner $corner -path $bank $bank_spef
+# PORT BUDGETS
+# Sign-off times the top with the partitions as blocks, so the mean clock arrival that the port
+# budgets count from is that of the top's own registers. Here the partitions' registers would
+# outnumber them and put the reference register inside a partition, 83 ps early at FF. The cells
+# that take the clock into each partition are cut off while the constraints are read with the
+# tree built, and joined again before timing.
+set entry_cells {}
+foreach bank $banks {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $bank/clk]] {
+        if {[get_property $pin direction] eq "input" && [get_full_name [$pin instance]] ne $bank} {
+            lappend entry_cells [$pin instance]
+        }
     }
 }
+if {[llength $entry_cells] < [llength $banks]} {
+    puts "FAIL flat-timing $level $mode $corner: the clock entry of the partitions was not found"
+    exit 1
+}
+set_disable_timing $entry_cells
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set reference [get_full_name [lindex [at_mean_arrival clk] 3]]
+unset_disable_timing $entry_cells
+if {[lsearch -glob $banks [lindex [split $reference /] 0]] >= 0} {
+    puts "FAIL flat-timing $level $mode $corner: the port budgets count from $reference, inside a partition"
+    exit 1
+}
+read_parasitics
 
 # SLACK
 set failed 0
 set results {}
-foreach corner {slow fast} {
-    foreach side {max min} {
-        set scene [sta::find_corner $corner]
-        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-        set check [dict get {max setup min hold} $side]
-        lappend results [format "%s %s %.1f ps (TNS %.1f)" $corner $check $worst $total]
-        if {$worst < 0} {
-            set failed 1
-        }
-        report_checks -path_delay $side -corner $corner -group_path_count 3 -digits 1 \
-            > $report_dir/flat_${mode}_${corner}_${check}.txt
+foreach side {max min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    set check [dict get {max setup min hold} $side]
+    lappend results [format "%s %.1f ps (TNS %.1f)" $check $worst $total]
+    if {$worst < 0} {
+        set failed 1
     }
+    report_checks -path_delay $side -group_path_count 3 -digits 1 > $report_dir/flat_${mode}_${corner}_${check}.txt
 }
-puts "[expr {$failed ? "FAIL" : "PASS"}] flat-timing $level $mode: [join $results {, }]"
+puts "[expr {$failed ? "FAIL" : "PASS"}] flat-timing $level $mode $corner: [join $results {, }], budgets from $reference"
 exit $failed
