@@ -153,22 +153,24 @@ commit f6fdf49 (the layout of the top's ECO run, ``runs/top-eco-1.rst``).
      - PASS, no unknown value
    * - Flat timing
      - routed top and partitions
-     - FAIL, setup +1.9 ps at SS, hold -17.8 ps at FF (TNS -0.415 ns) at
-       scan and request inputs
+     - FAIL, setup +7.5 ps at SS, hold +25.7 ps at SS and -22.9 ps at FF
+       (TNS -0.807 ns) at the result outputs
    * - Power ratios
      - routed top and partitions
      - FAIL, quarter load 43.4% and idle 18.2% of full load
 
 Each of the bad inputs failed its check. The flat timing script has no bad
-input of its own: it fails on the routed top itself. Its hold misses are
-at the scan and request inputs that sign-off also reads closest to their
-limit (``scan_in[8]`` -17.8 ps, ``scan_in[9]`` -13.2 ps, ``req_iif[7]``
--11.4 ps), where sign-off reads at least +1.7 ps. The flat session times the
-partitions from their netlists and reads the wires from the router's
-extraction, and the router reads these inputs' hold differently from
-sign-off (``runs/top-eco-1.rst``). On the layout of commit ec300fa it read
-+5.2 ps of setup and -10.8 ps of hold. The earlier figures, setup -80.8 ps and hold
--24.7 ps, were those of commit 582b79f before the ECO stage.
+input of its own: it fails on the routed top itself. It times each corner
+in a session of its own, as sign-off does. While it reads the constraints
+with the tree built, the first cell on each partition's clock pin is cut
+off, so that the port budgets count from the top's own registers, as they
+do in sign-off, where the partitions are blocks. Before this the
+partitions' registers joined the mean, the reference register was a queue
+register in bank 3, and the inputs read up to 19.5 ps worse than sign-off
+(``scan_in[8]`` -17.8 ps against +1.7 ps). They now read +6.8 ps there (run
+record top-trace-1). Its remaining misses are at the result outputs, whose
+hold the router's timer reads against the late arrival of their reference
+register. Sign-off reads the early one, and +30.9 ps, on the same layout.
 
 Power ratios
 ------------

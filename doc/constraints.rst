@@ -92,7 +92,11 @@ the reference the other way round, which made the flow put about 90 ps of
 hold cells at FF on every result path. The top's flow therefore leaves the
 outputs out of hold repair (the reports still time them), and times the
 request and scan inputs with a minimum input delay of -9 ps, since it read
-their hold up to 11 ps better than sign-off. These settings live in the
+their hold up to 11 ps better than sign-off. Most of that gap is the
+extraction. Sign-off's own gives each routed segment between two vias one
+resistor with its coupling capacitance at the far node, and so reads the
+trunk's stages slower and every clock latency about 60 ps longer at FF.
+That leaves more derate without CRPR credit on an input. These settings live in the
 flow's settings of the top, not in the SDC, which sign-off reads as it is.
 The top's hold cells are the SLVT ones, whose delay at FF is a larger share
 of their delay at SS, so that hold costs less setup. Hold repair still takes

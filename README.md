@@ -39,7 +39,7 @@ commit f6fdf49.
 | Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full7` |
 | Setup at SS, top | 0.840 ns | +2.3 ps (was -52.5 ps in `top_full2`) | `top_full4` (top-eco-1) |
 | Hold, top | 0 | +1.7 ps at FF (was -10.3 ps) | `top_full4` |
-| Flat timing, top with the routed partitions | 0 | setup +1.9 ps at SS, **hold -17.8 ps** at FF (scan and request inputs) | own check `check-flat-timing` |
+| Flat timing, top with the routed partitions | 0 | setup +7.5 ps at SS, inputs' hold +6.8 ps, **hold -22.9 ps** at FF (result outputs, in the router's reading) | own check `check-flat-timing` (top-trace-1) |
 | Cells, partition (planned 10,000) | at most 20,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full7` |
 | Cells, top (planned 55,000) | at most 110,000 | 54,666 at synthesis (94,071 with the partitions) | `top_full4` |
 | SLVT share | at most 35% per level | partition 3.1%, top 15.5% (routed) | own check `check-slvt` |
@@ -108,13 +108,17 @@ Open (each with its figure in `signoff/pending` or in the table above):
   clock trunk and the tree above the clock gates, which run in every clock.
   Meeting the limits needs a change of the clock structure, which was not
   made.
-- Flat timing of the top with the routed partitions inside fails hold by
-  17.8 ps at scan and request inputs, where sign-off reads +1.7 ps or more.
-  The flat session and the router read these inputs differently from
-  sign-off; the difference was not traced.
+- Flat timing of the top with the routed partitions inside fails hold at
+  FF by 22.9 ps at the result outputs, whose hold the router's timer reads
+  against the late side of their reference register, where sign-off reads
+  +30.9 ps. The inputs' hold, which the check read 17.8 ps short while its
+  port budgets counted from a register inside a partition, now reads
+  +6.8 ps (run record top-trace-1).
 - The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
-  sign-off, resting on a correlation between the router and sign-off that
-  was read on a few paths. The partition's hold at FF is only +4.7 ps.
+  sign-off. The router reads the clock latencies about 60 ps shorter than
+  sign-off at FF because the two extractions place the trunk's coupling
+  capacitance differently, and the flow's input margin of 9 ps stands for
+  that (run record top-trace-1). The partition's hold at FF is only +4.7 ps.
 - Throughput depends on the probe mix: the testbench's fixed mix of 2.515
   probes a lookup runs at 1000 lookups per 1000 clocks, but with a
   heavy-tailed mix and half the lookups sending an aging update the
