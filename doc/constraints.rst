@@ -91,9 +91,10 @@ its window, about 100 ps at FF and 150 ps at SS. The router's timer reads
 the reference the other way round, which made the flow put about 90 ps of
 hold cells at FF on every result path. The top's flow therefore leaves the
 outputs out of hold repair (the reports still time them), and times the
-request and scan inputs with a minimum input delay of -9 ps, since it read
-their hold up to 11 ps better than sign-off. Most of that gap is the
-extraction. Sign-off's own gives each routed segment between two vias one
+request and scan inputs with a minimum input delay of -4 ps, since it read
+their hold better than sign-off. The margin was 9 ps while the latency was
+1.27 ns at SS, and came down with the latency (run record top-trace-1).
+Most of that gap is the extraction. Sign-off's own gives each routed segment between two vias one
 resistor with its coupling capacitance at the far node, and so reads the
 trunk's stages slower and every clock latency about 60 ps longer at FF.
 That leaves more derate without CRPR credit on an input. These settings live in the

@@ -524,8 +524,10 @@ Clock trunk
 
 ``clk`` reaches the partitions over a trunk of BUFx16f on the band. A stage
 stands at each partition pin and halfway between two pins, so a stage is half
-the partition pitch (117.07 um) long. The trunk nets take M6 and M7 at twice
-the width and spacing.
+the partition pitch (117.07 um) long. The trunk nets stay on M6 and M7 at the
+layers' own width. A wider rule is kept at the least width by the router on
+these layers of ASAP7, so the trunk has none, and a stage of 117 um has about
+1.8 kohm.
 
 .. list-table::
    :header-rows: 1
@@ -535,23 +537,24 @@ the width and spacing.
      - Stages (x in um)
      - Feeds
    * - spine
-     - 186 (root), 252, 369, 486, 603, 720
-     - the band tap at the split
+     - 186 (root), 302, 419, 536, 653
+     - bank 1 and the band tap at the split
    * - east
-     - 837, 954, 1,071, 1,175
+     - 770, 887, 1,004, 1,122, 1,225
      - banks 2 and 3, band taps, output and credit registers
    * - return
-     - 603, 486, 369, 252
-     - banks 1 and 0, band taps west of the split, the head's tree
+     - 536, 419, 302, 185, 68
+     - bank 0, band taps west of the split, the head's tree
 
-The spine splits halfway between banks 1 and 2. The east branch and the
-return branch then have four stages of nearly the same length each, so the
-east port registers and the head, which holds the west port registers, see
-the same buffers and wire from the split on. Wire delay on ASAP7 does not
-scale with the corner and buffer delay does, so two branches of equal
-make-up stay together at every corner where a branch of wire and one of cells
-would not. The port skew limit is 5% of the period (42 ps) from the mean of
-all registers.
+The spine splits at bank 1's pin. The east branch and the return branch
+then have five stages of nearly the same length each, so the east port
+registers and the head, which holds the west port registers, see the same
+buffers and wire from the split on. The return branch ends beside the root
+of the head's tree, so that no long wire is left between the trunk and that
+root. Wire delay on ASAP7 does not scale with the corner and buffer delay
+does, so two branches of equal make-up stay together at every corner where
+a branch of wire and one of cells would not. The port skew limit is 5% of
+the period (42 ps) from the mean of all registers.
 
 The head's tree is built by the stock tree builder on the return branch. A
 register or gate on the band east of bank 0's west edge plus 56 um hangs on a
@@ -564,7 +567,8 @@ The partitions' insertion delay is read from their routed timing views (the
 mean of the earliest and latest register, 331 ps at SS). Each partition pin
 and each tap is then delayed by BUFx16f until its registers meet the head's
 mean arrival at SS, and a register that a tap clocks directly gets buffers of
-its own. The resulting latency is about 1.1 ns at SS (see the run records).
+its own. The resulting latency is about 1.17 ns at SS (run record
+top-trace-1).
 
 Repair after routing
 --------------------

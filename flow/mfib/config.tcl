@@ -92,7 +92,7 @@ set link_end_reach 56.0                 ;# east of bank 0's west edge, the link 
 set port_skew_limit 42                  ;# ps, port registers from the mean of all registers
 set hold_margin 10                      ;# ps, at SS and FF
 set output_hold_repair 0                ;# outputs hold by clock to output delay, see corners.tcl
-set input_hold_margin 9                 ;# ps, below sign-off's reading of the request inputs' hold
+set input_hold_margin 4                 ;# ps, below sign-off's reading of the request inputs' hold
 set margin_inputs {req_* res_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
 # The request inputs must meet hold at FF with cells whose delay at SS still fits their setup, and the

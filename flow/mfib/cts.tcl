@@ -168,13 +168,13 @@ foreach pair $macro_clocks {
 
 # TRUNK
 # Buffers on the band, one at each partition pin and one halfway between two pins. The spine
-# runs from the west end of the band to the point halfway between banks 1 and 2, and splits there.
-# The east branch passes banks 2 and 3 and ends at the output register. The return branch runs
-# back west over as many stages of the same length, passes banks 1 and 0 and feeds the head's
-# tree. Both ends of the strip then see the same buffers and wire, so their port registers keep
-# together at every corner, as wire delay does not scale with the corner. West of the split the
-# partitions and the band hang on the return branch, which shares more of its path with the head
-# and needs fewer delay buffers than the spine.
+# runs from the west end of the band to bank 1's pin, and splits there. The east branch passes
+# banks 2 and 3 and ends at the output register. The return branch runs back west over as many
+# stages of the same length, passes bank 0 and ends beside the root of the head's tree, so that
+# no long wire is left between the trunk and that root. Both ends of the strip then see the same
+# buffers and wire, so their port registers keep together at every corner, as wire delay does not
+# scale with the corner. West of the split the partitions and the band hang on the return branch,
+# which shares more of its path with the head and needs fewer delay buffers than the spine.
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
@@ -207,7 +207,7 @@ set net [trunk_stage clock_trunk_root $trunk_start $port_y $clock_net]
 set taps [dict create]
 set tap_y [dict create]
 set index 0
-foreach x [list [expr {$pin0 - $half}] $pin0 [expr {$pin0 + $half}] $pin1 [expr {$pin1 + $half}]] {
+foreach x [list [expr {$pin0 - $half}] $pin0 [expr {$pin0 + $half}] $pin1] {
     set net [trunk_stage clock_trunk_spine$index $x $spine_y $net]
     dict set taps $x $net
     dict set tap_y $x $spine_y
@@ -216,7 +216,8 @@ foreach x [list [expr {$pin0 - $half}] $pin0 [expr {$pin0 + $half}] $pin1 [expr 
 set split $net
 
 set index 0
-foreach x [list $pin2 [expr {$pin2 + $half}] $pin3 $east_end] {
+set east_x [list [expr {$pin1 + $half}] $pin2 [expr {$pin2 + $half}] $pin3 $east_end]
+foreach x $east_x {
     set net [trunk_stage clock_trunk_east$index $x $spine_y $net]
     dict set taps $x $net
     dict set tap_y $x $spine_y
@@ -225,7 +226,11 @@ foreach x [list $pin2 [expr {$pin2 + $half}] $pin3 $east_end] {
 
 set net $split
 set index 0
-set return_x [list $pin1 [expr {$pin0 + $half}] $pin0 [expr {$pin0 - $half}]]
+set return_x [list [expr {$pin0 + $half}] $pin0 [expr {$pin0 - $half}] [expr {$pin0 - 2 * $half}] \
+    [expr {$pin0 - 3 * $half}]]
+if {[lindex $return_x end] < [um [$core xMin]] || [llength $return_x] != [llength $east_x]} {
+    error "the return branch does not match the east branch inside the core"
+}
 foreach x $return_x {
     set net [trunk_stage clock_trunk_return$index $x $return_y $net]
     if {$x != [lindex $return_x end]} {
@@ -273,15 +278,12 @@ foreach name $trunk_cells {
 build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [lmap net [concat [dict values $tap_nets] $tap_gates] {$net getName}]
 
-# The stages go on M6 and M7 at twice the width and spacing, which halves their resistance.
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The stages stay on M6 and M7 at the layers' own width. The router keeps a wider rule on M2 to M7
+# of this kit at the least width and drops its spacing, so a rule there changes nothing.
 keep_nets_on_layers $trunk_layers [lmap net $trunk_nets {$net getName}]
 
-# Each partition pin takes the stage at its own x, on the return branch for banks 0 and 1 and on
-# the east branch for banks 2 and 3.
+# Each partition pin takes the stage at its own x, on the return branch for bank 0, at the split
+# for bank 1 and on the east branch for banks 2 and 3.
 foreach pair $banks {
     lassign $pair x pin
     $pin connect [dict get $taps $x]

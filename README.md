@@ -20,6 +20,10 @@ run `top_full4` on the layout of commit f6fdf49, setup +2.3 ps at SS, hold
 own target checks still fail and are open: the power ratios at quarter load
 and idle, and the hold of the flat timing check. RTL freeze is declared.
 `signoff/pending` lists every open item with its figure.
+The current commit builds a new top layout with a shorter clock trunk
+(latency 1.17 ns at SS, was 1.27 ns), which has passed sign-off's slack
+check (setup +3.5 ps, hold +7.6 ps, run record top-trace-1) but no full
+sign-off run yet.
 
 ## Targets and results
 
@@ -117,7 +121,7 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
   sign-off. The router reads the clock latencies about 60 ps shorter than
   sign-off at FF because the two extractions place the trunk's coupling
-  capacitance differently, and the flow's input margin of 9 ps stands for
+  capacitance differently, and the flow's input margin of 4 ps stands for
   that (run record top-trace-1). The partition's hold at FF is only +4.7 ps.
 - Throughput depends on the probe mix: the testbench's fixed mix of 2.515
   probes a lookup runs at 1000 lookups per 1000 clocks, but with a
