@@ -281,7 +281,7 @@ include tools/checks.mk
 .PHONY: own-checks own-checks-test $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) \
 	check-scan-$(level)) check-utilization check-channels check-x-reset check-flat-timing \
 	check-power-ratios check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
-	check-x-reset-test check-power-ratios-test
+	check-x-reset-test check-flat-timing-test check-power-ratios-test
 
 CHECK_LEFS = $(GDS_LEFS)
 level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/6_scan_stitch.v)
@@ -300,7 +300,7 @@ endef
 own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) check-scan-$(level)) \
 	check-utilization check-channels check-x-reset check-flat-timing check-power-ratios
 own-checks-test: check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
-	check-x-reset-test check-power-ratios-test
+	check-x-reset-test check-flat-timing-test check-power-ratios-test
 
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 	python3 scripts/vt_share.py $(call level_netlist,$*) --level $* --limit 35
@@ -336,6 +336,14 @@ check-flat-timing:
 			TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v \
 			BANK_SPEF=$(BUILD)/mfib_bank/final.spef $(ROUTER_RUN) scripts/flat_timing.tcl || status=1; \
 	done; exit $$status
+
+check-flat-timing-test: THREADS = 3
+check-flat-timing-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/heavy_spef.py $(BUILD)/mfib_bank/final.spef $(BUILD)/tests/heavy_bank.spef 3
+	$(call expect_failure,flat_timing,env CORNER=slow LEVEL=mfib BUILD_DIR=$(BUILD)/tests TOP_NETLIST=$(BUILD)/mfib/final.v \
+		TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/tests/heavy_bank.spef \
+		$(ROUTER_RUN) scripts/flat_timing.tcl)
 
 # Standard-cell power at quarter load and idle against full load, at TT, from the testbench's activity on
 # the routed top with the routed partitions inside.
