@@ -153,24 +153,27 @@ commit f6fdf49 (the layout of the top's ECO run, ``runs/top-eco-1.rst``).
      - PASS, no unknown value
    * - Flat timing
      - routed top and partitions
-     - FAIL, setup +7.5 ps at SS, hold +25.7 ps at SS and -22.9 ps at FF
-       (TNS -0.807 ns) at the result outputs
+     - PASS, setup +6.5 ps at SS, hold +25.7 ps at SS and +9.1 ps at FF
    * - Power ratios
      - routed top and partitions
      - FAIL, quarter load 43.4% and idle 18.2% of full load
 
-Each of the bad inputs failed its check. The flat timing script has no bad
-input of its own: it fails on the routed top itself. It times each corner
-in a session of its own, as sign-off does. While it reads the constraints
-with the tree built, the first cell on each partition's clock pin is cut
-off, so that the port budgets count from the top's own registers, as they
-do in sign-off, where the partitions are blocks. Before this the
-partitions' registers joined the mean, the reference register was a queue
-register in bank 3, and the inputs read up to 19.5 ps worse than sign-off
-(``scan_in[8]`` -17.8 ps against +1.7 ps). They now read +6.8 ps there (run
-record top-trace-1). Its remaining misses are at the result outputs, whose
-hold the router's timer reads against the late arrival of their reference
-register. Sign-off reads the early one, and +30.9 ps, on the same layout.
+Each of the bad inputs failed its check. The flat timing script's bad input
+is the partition's SPEF with every capacitance three times larger
+(``tests/cases/heavy_spef.py``), on which it failed setup at SS by 512 ps.
+It times each corner in a session of its own, as sign-off does. While it
+reads the constraints with the tree built, the first cell on each
+partition's clock pin is cut off, so that the port budgets count from the
+top's own registers, as they do in sign-off, where the partitions are
+blocks. Before this the partitions' registers joined the mean, the
+reference register was a queue register in bank 3, and the inputs read up
+to 19.5 ps worse than sign-off (``scan_in[8]`` -17.8 ps against +1.7 ps on
+the layout of commit f6fdf49). On that layout the fixed check read +6.8 ps
+there and failed only at the result outputs (-22.9 ps), whose hold the
+router's timer reads against the late arrival of their reference register
+where sign-off reads the early one (+30.9 ps). The figures in the table are
+those of the layout of commit c415227, whose shorter clock tree left the
+outputs with hold to spare in both readings (run record top-trace-1).
 
 Power ratios
 ------------

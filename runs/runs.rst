@@ -212,6 +212,27 @@ own timing after global placement and repair, not from sign-off.
      - 0
      - 26,018 die
 
+   * - `top-trace-1`_ (``trace_slack``)
+     - f6fdf49
+     - mfib
+     - flat timing traced
+     - +2
+     - 0
+     - +1.7
+     - not kept
+     - not run
+     - 178,290 die
+   * - `top-trace-1`_ (``trace_margin``)
+     - c415227
+     - mfib
+     - GDS, sign-off slack
+     - +3.5
+     - 0
+     - +7.6
+     - not kept
+     - not run
+     - 178,290 die
+
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
 
@@ -230,3 +251,4 @@ partition's figures are sign-off's.
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-eco-1: top-eco-1.rst
+.. _top-trace-1: top-trace-1.rst

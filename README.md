@@ -16,9 +16,9 @@ on a credit link. Software fills the table and the filters over APB. The top
 have had full sign-off runs in both modes. The partition `mfib_bank` passes
 (SIGNOFF PASS, run `bank_full7`) and the top `mfib` passes (SIGNOFF PASS,
 run `top_full4` on the layout of commit f6fdf49, setup +2.3 ps at SS, hold
-+1.7 ps at FF), both recorded in `runs/signoff.csv`. Two of the project's
-own target checks still fail and are open: the power ratios at quarter load
-and idle, and the hold of the flat timing check. RTL freeze is declared.
++1.7 ps at FF), both recorded in `runs/signoff.csv`. One of the project's
+own target checks still fails and is open: the power ratios at quarter load
+and idle. RTL freeze is declared.
 `signoff/pending` lists every open item with its figure.
 The current commit builds a new top layout with a shorter clock trunk
 (latency 1.17 ns at SS, was 1.27 ns), which has passed sign-off's slack
@@ -43,7 +43,7 @@ commit f6fdf49.
 | Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full7` |
 | Setup at SS, top | 0.840 ns | +2.3 ps (was -52.5 ps in `top_full2`) | `top_full4` (top-eco-1) |
 | Hold, top | 0 | +1.7 ps at FF (was -10.3 ps) | `top_full4` |
-| Flat timing, top with the routed partitions | 0 | setup +7.5 ps at SS, inputs' hold +6.8 ps, **hold -22.9 ps** at FF (result outputs, in the router's reading) | own check `check-flat-timing` (top-trace-1) |
+| Flat timing, top with the routed partitions | 0 | setup +6.5 ps at SS, hold +9.1 ps at FF (layout of c415227) | own check `check-flat-timing` (top-trace-1) |
 | Cells, partition (planned 10,000) | at most 20,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full7` |
 | Cells, top (planned 55,000) | at most 110,000 | 54,666 at synthesis (94,071 with the partitions) | `top_full4` |
 | SLVT share | at most 35% per level | partition 3.1%, top 15.5% (routed) | own check `check-slvt` |
@@ -99,8 +99,9 @@ Closed at this commit:
 - The project's own checks on the routed levels: SLVT share, gated flops,
   partition utilization, channels, scan shift through every chain, the
   four-state reset check, flat timing and power ratios, each seen to fail
-  on a bad input (`doc/checks.rst`). Flat timing and the power ratios fail
-  on the design itself (below).
+  on a bad input (`doc/checks.rst`). The power ratios fail on the design
+  itself (below). Flat timing passes on the layout of commit c415227; the
+  other own checks were last run on that of f6fdf49.
 - RTL freeze, declared in the specification (RTL freeze): the RTL is frozen
   at its state of commit cba5846, and a later change needs a reason from a
   report, a review or a failing test, named in its commit.
@@ -112,12 +113,11 @@ Open (each with its figure in `signoff/pending` or in the table above):
   clock trunk and the tree above the clock gates, which run in every clock.
   Meeting the limits needs a change of the clock structure, which was not
   made.
-- Flat timing of the top with the routed partitions inside fails hold at
-  FF by 22.9 ps at the result outputs, whose hold the router's timer reads
-  against the late side of their reference register, where sign-off reads
-  +30.9 ps. The inputs' hold, which the check read 17.8 ps short while its
-  port budgets counted from a register inside a partition, now reads
-  +6.8 ps (run record top-trace-1).
+- Flat timing passes on the new layout. The router's timer still reads an
+  output's hold against the late side of its reference register, where
+  sign-off reads the early one, so on the old layout the check failed the
+  result outputs by 22.9 ps that sign-off passed by 30.9 ps (run record
+  top-trace-1).
 - The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
   sign-off. The router reads the clock latencies about 60 ps shorter than
   sign-off at FF because the two extractions place the trunk's coupling
