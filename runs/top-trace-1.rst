@@ -36,8 +36,8 @@ count from (``at_mean_arrival``).
      - SS and FF
      - FF alone
    * - Registers in the mean
-     - top and partitions (24,491)
-     - top (10,279)
+     - top and partitions
+     - top only
      - top (10,069 sinks)
    * - Mean clock arrival
      - 718.2
@@ -92,7 +92,7 @@ Causes
 ------
 
 * **Reference register inside a partition (flat session).** The flat
-  session links the partitions' netlists, so their 14,212 registers join
+  session links the partitions' netlists, so their 14,212 flops join
   the mean clock arrival of the port budgets and outnumber the top's own.
   At FF they arrive earlier than the head, and the register nearest the
   mean at both corners is a queue register in bank 3, 83 ps earlier than
