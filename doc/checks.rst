@@ -60,7 +60,9 @@ Checks
      - ``scripts/flat_timing.tcl``
      - The routed top's netlist with each partition copy's netlist and
        parasitics (``read_spef -path u_bankN``), setup and hold at SS and
-       FF in the mode of ``MODE`` (``func`` unless set).
+       FF, each corner in a session of its own, in the mode of ``MODE``
+       (``func`` unless set). The port budgets count from the top's own
+       registers, as in sign-off.
    * - ``check-power-ratios``
      - ``scripts/power_ratios.tcl``, ``tb/mfib_power_tb.sv``
      - Standard-cell power at TT of the routed top with the routed
@@ -103,6 +105,9 @@ wrong load and a scope that matches nothing.
    * - ``check-x-reset-test``
      - ``unreset_pslverr.py``
      - the APB bridge's reset of ``pslverr`` left out
+   * - ``check-flat-timing-test``
+     - ``heavy_spef.py``
+     - every capacitance of the partition's SPEF three times larger, at SS
    * - ``check-power-ratios-test``
      - no generator
      - the full-load dump given for all three loads
