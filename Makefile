@@ -305,7 +305,7 @@ include tools/checks.mk
 .PHONY: own-checks own-checks-test $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) \
 	check-scan-$(level)) check-utilization check-channels check-x-reset check-flat-timing \
 	check-power-ratios check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
-	check-x-reset-test check-power-ratios-test
+	check-x-reset-test check-flat-timing-test check-power-ratios-test
 
 CHECK_LEFS = $(GDS_LEFS)
 level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/6_scan_stitch.v)
@@ -324,7 +324,7 @@ endef
 own-checks: $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) check-scan-$(level)) \
 	check-utilization check-channels check-x-reset check-flat-timing check-power-ratios
 own-checks-test: check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
-	check-x-reset-test check-power-ratios-test
+	check-x-reset-test check-flat-timing-test check-power-ratios-test
 
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 	python3 scripts/vt_share.py $(call level_netlist,$*) --level $* --limit 35
@@ -351,12 +351,23 @@ check-scan-mfib:
 check-x-reset:
 	$(X_RESET_RUN) $(BUILD)/x_reset $(RTL)
 
-# Setup and hold of the routed top with the routed partitions inside, from their parasitics.
+# Setup and hold of the routed top with the routed partitions inside, from their parasitics, one
+# session a corner. Both corners run, and either one fails the check.
 check-flat-timing: THREADS = 3
 check-flat-timing:
-	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v TOP_SPEF=$(BUILD)/mfib/final.spef \
-		BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/mfib_bank/final.spef \
-		$(ROUTER_RUN) scripts/flat_timing.tcl
+	@status=0; for corner in slow fast; do \
+		env CORNER=$$corner LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v \
+			TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v \
+			BANK_SPEF=$(BUILD)/mfib_bank/final.spef $(ROUTER_RUN) scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+check-flat-timing-test: THREADS = 3
+check-flat-timing-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/heavy_spef.py $(BUILD)/mfib_bank/final.spef $(BUILD)/tests/heavy_bank.spef 3
+	$(call expect_failure,flat_timing,env CORNER=slow LEVEL=mfib BUILD_DIR=$(BUILD)/tests TOP_NETLIST=$(BUILD)/mfib/final.v \
+		TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/tests/heavy_bank.spef \
+		$(ROUTER_RUN) scripts/flat_timing.tcl)
 
 # Standard-cell power at quarter load and idle against full load, at TT, from the testbench's activity on
 # the routed top with the routed partitions inside.

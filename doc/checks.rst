@@ -60,7 +60,9 @@ Checks
      - ``scripts/flat_timing.tcl``
      - The routed top's netlist with each partition copy's netlist and
        parasitics (``read_spef -path u_bankN``), setup and hold at SS and
-       FF in the mode of ``MODE`` (``func`` unless set).
+       FF, each corner in a session of its own, in the mode of ``MODE``
+       (``func`` unless set). The port budgets count from the top's own
+       registers, as in sign-off.
    * - ``check-power-ratios``
      - ``scripts/power_ratios.tcl``, ``tb/mfib_power_tb.sv``
      - Standard-cell power at TT of the routed top with the routed
@@ -106,6 +108,9 @@ wrong load and a scope that matches nothing.
    * - ``check-x-reset-test``
      - ``unreset_pslverr.py``
      - the APB bridge's reset of ``pslverr`` left out
+   * - ``check-flat-timing-test``
+     - ``heavy_spef.py``
+     - every capacitance of the partition's SPEF three times larger, at SS
    * - ``check-power-ratios-test``
      - no generator
      - the full-load dump given for all three loads
@@ -162,22 +167,27 @@ commit f6fdf49 (the layout of the top's ECO run, ``runs/top-eco-1.rst``).
      - PASS, no unknown value
    * - Flat timing
      - routed top and partitions
-     - FAIL, setup +1.9 ps at SS, hold -17.8 ps at FF (TNS -0.415 ns) at
-       scan and request inputs
+     - PASS, setup +6.5 ps at SS, hold +25.7 ps at SS and +9.1 ps at FF
    * - Power ratios
      - routed top and partitions
      - FAIL, quarter load 43.4% and idle 18.2% of full load
 
-Each of the bad inputs failed its check. The flat timing script has no bad
-input of its own: it fails on the routed top itself. Its hold misses are
-at the scan and request inputs that sign-off also reads closest to their
-limit (``scan_in[8]`` -17.8 ps, ``scan_in[9]`` -13.2 ps, ``req_iif[7]``
--11.4 ps), where sign-off reads at least +1.7 ps. The flat session times the
-partitions from their netlists and reads the wires from the router's
-extraction, and the router reads these inputs' hold differently from
-sign-off (``runs/top-eco-1.rst``). On the layout of commit ec300fa it read
-+5.2 ps of setup and -10.8 ps of hold. The earlier figures, setup -80.8 ps and hold
--24.7 ps, were those of commit 582b79f before the ECO stage.
+Each of the bad inputs failed its check. The flat timing script's bad input
+is the partition's SPEF with every capacitance three times larger
+(``tests/cases/heavy_spef.py``), on which it failed setup at SS by 512 ps.
+It times each corner in a session of its own, as sign-off does. While it
+reads the constraints with the tree built, the first cell on each
+partition's clock pin is cut off, so that the port budgets count from the
+top's own registers, as they do in sign-off, where the partitions are
+blocks. Before this the partitions' registers joined the mean, the
+reference register was a queue register in bank 3, and the inputs read up
+to 19.5 ps worse than sign-off (``scan_in[8]`` -17.8 ps against +1.7 ps on
+the layout of commit f6fdf49). On that layout the fixed check read +6.8 ps
+there and failed only at the result outputs (-22.9 ps), whose hold the
+router's timer reads against the late arrival of their reference register
+where sign-off reads the early one (+30.9 ps). The figures in the table are
+those of the layout of commit c415227, whose shorter clock tree left the
+outputs with hold to spare in both readings (run record top-trace-1).
 
 Power ratios
 ------------

@@ -262,6 +262,27 @@ own timing after global placement and repair, not from sign-off.
      - 0
      - 178,687 die
 
+   * - `top-trace-1`_ (``trace_slack``)
+     - f6fdf49
+     - mfib
+     - flat timing traced
+     - +2
+     - 0
+     - +1.7
+     - not kept
+     - not run
+     - 178,290 die
+   * - `top-trace-1`_ (``trace_margin``)
+     - c415227
+     - mfib
+     - GDS, sign-off slack
+     - +3.5
+     - 0
+     - +7.6
+     - not kept
+     - not run
+     - 178,290 die
+
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
 
@@ -283,3 +304,4 @@ partition's figures are sign-off's.
 .. _top-place-4: top-place-4.rst
 .. _handoff-1: handoff-1.rst
 .. _outline-1: outline-1.rst
+.. _top-trace-1: top-trace-1.rst
