@@ -121,6 +121,16 @@ class mfib_tb_env;
   int        race_filter;
   longint    ambiguous_results;
 
+  // outcomes kept for the aging bounds around a core reset in traffic
+  bit        keep_outcomes;
+  outcome_t  kept_outcomes [$];
+  longint    kept_cycles [$];
+  outcome_t  lost_outcomes [$];
+
+  // one request whose acceptance and result a test waits for
+  logic [15:0] watched_tag;
+  longint      watched_index;       // accepted requests before it, -1 until it is accepted
+
   function automatic void add_alternative(ref expected_t item, input outcome_t outcome);
     for (int i = 0; i < item.count; i++) begin
       if (item.alternative[i] == outcome) return;
@@ -165,6 +175,7 @@ class mfib_tb_env;
       add_alternative(item, model.lookup(request));
     end
 
+    if (request.tag == watched_tag && watched_index < 0) watched_index = accepted_total;
     if (expected.size() == 0) last_progress_cycle = cycle;
     expected.push_back(item);
     accepted_total++;
@@ -207,6 +218,10 @@ class mfib_tb_env;
         matched = 1;
         model.apply_aging(item.alternative[i]);
         last_outcome = item.alternative[i];
+        if (keep_outcomes) begin
+          kept_outcomes.push_back(item.alternative[i]);
+          kept_cycles.push_back(cycle);
+        end
       end
     end
     if (item.count > 1) ambiguous_results++;
@@ -297,6 +312,7 @@ class mfib_tb_env;
 
       // results
       if (vif.rst_n !== 1'b1) begin
+        if (keep_outcomes) foreach (expected[i]) lost_outcomes.push_back(expected[i].alternative[0]);
         lost_lookups += expected.size();
         expected.delete();
       end else if (checking) begin
@@ -366,6 +382,17 @@ class mfib_tb_env;
     latency = last_latency;
     outcome = last_outcome;
     wait_clocks(40);
+  endtask
+
+  // queues a request and makes it the watched one
+  task automatic offer_watched(request_t request);
+    watched_tag = next_tag;
+    watched_index = -1;
+    offer(request);
+  endtask
+
+  task automatic wait_watched_result();
+    wait (watched_index >= 0 && results_total > watched_index);
   endtask
 
   // APB MASTER
@@ -723,11 +750,17 @@ class mfib_tb_env;
   // BIST
   longint bist_clocks;
 
-  task automatic run_bist(bit check_ready = 1, logic [31:0] expected_status = 32'h2);
+  // With stop_offers the traffic is stopped once the start has been written, so that the lookups still in
+  // flight are the only ones that the BIST waits for.
+  task automatic run_bist(bit check_ready = 1, logic [31:0] expected_status = 32'h2, bit stop_offers = 0);
     logic [31:0] status;
     longint ready_before, ready_at_start, start_cycle;
     int polls;
     write_register(ADDR_BIST_CTRL, 32'h1);
+    if (stop_offers) begin
+      traffic_interval = 0;
+      offers.delete();
+    end
     start_cycle = cycle;
     wait_clocks(4);
     ready_before = ready_high_count;
@@ -1299,6 +1332,9 @@ class mfib_tb_env;
     core_resets = 0;
     table_race = 0;
     filter_race = 0;
+    keep_outcomes = 0;
+    watched_tag = '0;
+    watched_index = -1;
     traffic_interval = 0;
     last_accept_cycle = 0;
     last_progress_cycle = 0;

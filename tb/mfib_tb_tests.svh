@@ -1516,6 +1516,295 @@ class mfib_tb_tests extends mfib_tb_env;
     aging_check(outcome.aging_bank, outcome.aging_index);
   endtask
 
+  // AGING QUEUE
+  // Group entries with an empty smask give (*,G) in one probe, and groups that pass their filter with no
+  // entry give no route in one probe and set no aging bit. A stream of the second kind at bank 3 keeps
+  // that bank's launch register busy, so that a (*,G) update to it waits in its queue.
+  localparam logic [11:0] AGING_VRF = 12'h3C9;
+  localparam int AGING_BANK = 3;
+  localparam int AGING_SETTLE = 32;          // last result to a command that must see every update
+
+  lengths_t aging_group_lengths;
+  request_t star [$];                        // (*,G) at AGING_BANK
+  request_t star_near [$];                   // (*,G) at banks 0 to 2
+  request_t filler [$];                      // no route at AGING_BANK
+  request_t filler_near;                     // no route at bank 0
+  int       aging_words [$];                 // 64 * bank + word of every star entry
+
+  task automatic build_aging_set();
+    logic [31:0] group;
+    outcome_t outcome;
+    int word;
+    bit seen;
+
+    aging_group_lengths = '0;
+    aging_group_lengths[0] = 8'h80 | 8'd32;
+    set_lengths(aging_group_lengths, '0);
+    mix_block_size = 0;
+    star.delete();
+    star_near.delete();
+    filler.delete();
+    aging_words.delete();
+
+    for (int i = 0; i < 24; i++) begin
+      group = pick_address(0, 8'd235, AGING_VRF, aging_group_lengths[0], 0, AGING_BANK);
+      install_entry(group_entry(AGING_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, AGING_VRF, group);
+      star.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    for (int i = 0; i < 18; i++) begin
+      group = pick_address(0, 8'd236, AGING_VRF, aging_group_lengths[0], 0, i % 3);
+      install_entry(group_entry(AGING_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, AGING_VRF, group);
+      star_near.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    for (int i = 0; i < 16; i++) begin
+      group = pick_address(0, 8'd237, AGING_VRF, aging_group_lengths[0], 0, AGING_BANK);
+      model.filter_mark(0, 0, AGING_VRF, group);
+      filler.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    group = pick_address(0, 8'd237, AGING_VRF, aging_group_lengths[0], 0, 0);
+    model.filter_mark(0, 0, AGING_VRF, group);
+    filler_near = make_request(AGING_VRF, group, 32'h0, 12'h0);
+    flush_filters();
+
+    foreach (star[i]) star[i] = matching_request(AGING_VRF, star[i].group, 32'h0);
+    foreach (star_near[i]) star_near[i] = matching_request(AGING_VRF, star_near[i].group, 32'h0);
+    foreach (star[i]) require(star[i], 4'h1, 1, "aging (*,G)");
+    foreach (star_near[i]) require(star_near[i], 4'h1, 1, "aging (*,G) near");
+    foreach (filler[i]) require(filler[i], 4'h0, 1, "aging filler");
+    require(filler_near, 4'h0, 1, "aging filler near");
+
+    for (int i = 0; i < star.size() + star_near.size(); i++) begin
+      outcome = model.lookup(i < star.size() ? star[i] : star_near[i - star.size()]);
+      word = 64 * int'(outcome.aging_bank) + int'(outcome.aging_index);
+      seen = 0;
+      foreach (aging_words[k]) if (aging_words[k] == word) seen = 1;
+      if (!seen) aging_words.push_back(word);
+    end
+  endtask
+
+  task automatic aging_flows(int star_count, int near_count, int filler_count);
+    flows.delete();
+    for (int i = 0; i < 24; i++) begin
+      if (i < star_count) flows.push_back(make_flow(star[i % star.size()], 1));
+      if (i < near_count) flows.push_back(make_flow(star_near[i % star_near.size()], 1));
+      for (int k = 0; k < filler_count; k++) flows.push_back(make_flow(filler[(i * filler_count + k) % filler.size()], 1));
+    end
+    flow_cursor = 0;
+  endtask
+
+  task automatic clear_aging_words();
+    foreach (aging_words[k]) aging_clear(aging_words[k] / 64, aging_words[k] % 64, '1);
+  endtask
+
+  // The first read goes out AGING_SETTLE clocks after the last result, the earliest that must see every
+  // update.
+  task automatic check_settled_aging();
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
+  endtask
+
+  // A length write is started only while req_ready is steady, since a low for lack of slots would read as
+  // the write's drop.
+  task automatic wait_ready_steady();
+    int run;
+    run = 0;
+    while (run < 32) begin
+      wait_clocks(1);
+      run = (vif.req_ready === 1'b1) ? run + 1 : 0;
+    end
+  endtask
+
+  function automatic table_location_t group_location(logic [31:0] group);
+    logic [127:0] entry;
+    foreach (installed[i]) begin
+      entry = model.table_entry[installed[i].bank][installed[i].bucket][installed[i].way];
+      if (!entry[125] && entry[123:112] == AGING_VRF && entry[111:80] == group) return installed[i];
+    end
+    fail("bench: no group entry for the aging case");
+    return installed[0];
+  endfunction
+
+  function automatic logic [63:0] outcome_bits(outcome_t outcome, int word);
+    if (!outcome.aging_valid || 64 * int'(outcome.aging_bank) + int'(outcome.aging_index) != word) return '0;
+    return outcome.aging_bits;
+  endfunction
+
+  task automatic test_aging_queue();
+    longint latency, star_latency, filler_latency, accepted_before, start_cycle, reset_cycle;
+    outcome_t outcome;
+    table_location_t location;
+    logic [127:0] old_entry;
+    logic [63:0] seen, possible, sure, update_bits;
+    logic [63:0] base [4][64];
+    logic [31:0] word;
+    lengths_t glen;
+    int bank, index;
+
+    start_run(RESULT_BUFFERS);
+    build_aging_set();
+
+    // a (*,G) result leaves as soon as a no-route result of the same bank
+    lone_lookup(star[0], star_latency, outcome);
+    lone_lookup(filler[0], filler_latency, outcome);
+    $display("INFO aging: one probe at bank %0d, (*,G) %0d clocks, no route %0d clocks", AGING_BANK, star_latency,
+             filler_latency);
+    if (star_latency != filler_latency) fail("(*,G) result waits for its aging update at bank 3");
+    lone_lookup(star_near[0], star_latency, outcome);
+    lone_lookup(filler_near, filler_latency, outcome);
+    $display("INFO aging: one probe at bank 0, (*,G) %0d clocks, no route %0d clocks", star_latency, filler_latency);
+    if (star_latency != filler_latency) fail("(*,G) result waits for its aging update at bank 0");
+    check_settled_aging();
+
+    // (*,G) results to one bank in a row fill its aging queue
+    clear_aging_words();
+    aging_flows(24, 0, 0);
+    accepted_before = accepted_total;
+    start_cycle = cycle;
+    traffic_interval = 1;
+    wait (accepted_total - accepted_before >= 600);
+    $display("INFO aging: 600 (*,G) lookups in a row to bank %0d accepted in %0d clocks", AGING_BANK,
+             cycle - start_cycle);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+
+    // an update that waits behind a busy launch register is applied once the traffic stops
+    clear_aging_words();
+    aging_flows(0, 0, 1);
+    traffic_interval = 1;
+    wait_clocks(100);
+    offer_watched(star[1]);
+    wait_watched_result();
+    wait_clocks(300);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+
+    // TABLE_WRITE to the way whose update waits: the bits are set at that way
+    clear_aging_words();
+    traffic_interval = 1;
+    wait_clocks(100);
+    offer_watched(star[2]);
+    wait_watched_result();
+    location = group_location(star[2].group);
+    old_entry = model.table_entry[location.bank][location.bucket][location.way];
+    table_write(location.bank, location.bucket, location.way,
+                group_entry(AGING_VRF, 32'hEE00_0001, 0, 8'h00, 12'h321, 20'h54321));
+    wait_clocks(200);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+    table_write(location.bank, location.bucket, location.way, old_entry);
+
+    // AGING_CLEAR of the word whose update waits: before or after the update, and a clear written once
+    // the last result has settled sees it
+    clear_aging_words();
+    outcome = model.lookup(star[3]);
+    bank = int'(outcome.aging_bank);
+    index = int'(outcome.aging_index);
+    update_bits = outcome.aging_bits;
+    traffic_interval = 1;
+    wait_clocks(100);
+    offer_watched(star[3]);
+    wait_watched_result();
+    aging_clear(bank, index, '1);
+    wait_clocks(200);
+    stop_traffic();
+    drain();
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    command(OP_AGING_READ, bank, index);
+    read_value(ADDR_DATA0, word);
+    seen[31:0] = word;
+    read_value(ADDR_DATA1, word);
+    seen[63:32] = word;
+    $display("INFO aging: clear against a waiting update left %h (update bits %h)", seen, update_bits);
+    if (seen !== 64'h0 && seen !== update_bits)
+      fail($sformatf("aging word %0d of bank %0d reads %h after a clear against its update, allowed 0 or %h", index,
+                     bank, seen, update_bits));
+    model.aging_word[bank][index] = seen;
+    aging_clear(bank, index, '1);
+    aging_check(bank, index);
+
+    // length write right after (*,G) results in every bank: their updates keep the lengths of their lookups
+    clear_aging_words();
+    aging_flows(6, 18, 0);
+    traffic_interval = 1;
+    wait_clocks(200);
+    wait_ready_steady();
+    glen = aging_group_lengths;
+    glen[0] = 8'h80 | 8'd31;
+    length_write_under_traffic(ADDR_GROUP_LEN_LO, glen[3:0]);
+    wait_clocks(100);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+    set_lengths(aging_group_lengths, '0);
+
+    // rst_n while updates wait, traffic again in the first clock that req_ready allows
+    aging_reset();
+
+    // BIST right after (*,G) results: it waits for every update and passes, and no update lands after it
+    aging_flows(6, 18, 0);
+    traffic_interval = 1;
+    wait_clocks(300);
+    run_bist(1, 32'h2, 1);
+    for (int k = 0; k < 64; k++) aging_check(AGING_BANK, k);
+    foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
+  endtask
+
+  // A reset drops the lookups in flight and the updates still queued, so a bit that a result before the
+  // reset would set may be missing, and a lost lookup may have set its bits. Nothing else may change.
+  task automatic aging_reset();
+    logic [63:0] base [4][64];
+    logic [63:0] seen, possible, sure;
+    logic [31:0] word;
+    int bank, index;
+
+    clear_aging_words();
+    base = model.aging_word;
+    aging_flows(8, 4, 3);
+    kept_outcomes.delete();
+    kept_cycles.delete();
+    lost_outcomes.delete();
+    keep_outcomes = 1;
+    traffic_interval = 1;
+    wait_clocks(400);
+    core_reset_pulse(core_reset_min);
+    keep_outcomes = 0;
+    wait_core_ready();
+
+    // the first core access after the reset is an aging read; no lookup probes until the lengths are set
+    foreach (aging_words[k]) begin
+      bank = aging_words[k] / 64;
+      index = aging_words[k] % 64;
+      possible = base[bank][index];
+      sure = base[bank][index];
+      foreach (kept_outcomes[i]) begin
+        possible |= outcome_bits(kept_outcomes[i], aging_words[k]);
+        if (kept_outcomes[i].result.status[1:0] == CODE_SG) sure |= outcome_bits(kept_outcomes[i], aging_words[k]);
+      end
+      foreach (lost_outcomes[i]) possible |= outcome_bits(lost_outcomes[i], aging_words[k]);
+      command(OP_AGING_READ, bank, index);
+      read_value(ADDR_DATA0, word);
+      seen[31:0] = word;
+      read_value(ADDR_DATA1, word);
+      seen[63:32] = word;
+      if ((seen & ~possible) != 0 || (sure & ~seen) != 0)
+        fail($sformatf("aging word %0d of bank %0d reads %h after rst_n in traffic, allowed between %h and %h", index,
+                       bank, seen, sure, possible));
+      model.aging_word[bank][index] = seen;
+    end
+    $display("INFO aging: rst_n with %0d results kept and %0d lookups lost", kept_outcomes.size(), lost_outcomes.size());
+
+    set_lengths(aging_group_lengths, '0);
+    wait_clocks(300);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+  endtask
+
   // RANDOM
   task automatic test_random();
     lengths_t glen, slen;
@@ -1620,6 +1909,7 @@ class mfib_tb_tests extends mfib_tb_env;
       "banks":          test_banks();
       "ordering":       test_ordering();
       "random":         test_random();
+      "aging_queue":    test_aging_queue();
       default:          stop_run($sformatf("unknown test %s", name));
     endcase
   endtask
