@@ -83,9 +83,10 @@ Ingress (top, west)
 
 * The request is registered at the port with no logic ahead of the flops.
 * ``req_ready`` comes straight from a flop. It is driven by a credit
-  counter that starts at 72, the 64 slots and the 8 entries of the
-  allocation queue, loses one at each accept and gains one for each slot
-  freed at retire. Reset and a running BIST hold it low.
+  count that starts at 72, the 64 slots and the 8 entries of the
+  allocation queue. The count loses one in the clock after each accept and
+  gains one with each ``slot_release``, one clock after a retire. Reset and
+  a running BIST hold ``req_ready`` low.
 
 Mask and hash (top, 2 clocks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,8 +126,12 @@ order. It is the hardest unit and sets the decision-clock timing.
   bits an entry), and lookups leave it in order, one a clock. While the
   queue holds a lookup, allocation takes its oldest entry and the lookup
   from the filters joins the queue. The first-probe bypass below works from
-  the queue's head as from the filter stage. The queue is empty whenever the
-  window has a free slot, so the latency of the cycle budget is unchanged.
+  the queue's head as from the filter stage, and so does the wake.
+* A slot is free from the clock after its retire. The queue fills only when
+  no slot is free, and while it holds a lookup the window has at most one
+  free slot, which allocation takes in that clock. With two or more free
+  slots the queue is empty and a lookup is allocated straight from the
+  filter stage, so the latency of the cycle budget is unchanged.
 
 * Each bank has its own copy of the keys (VRF, group, source, iif, 88 bits)
   in two ``fakeregfile_64x64``, so the four issue ports can read keys in the
@@ -153,27 +158,60 @@ order. It is the hardest unit and sets the decision-clock timing.
   bank (see Interface, Aging). The slot keeps that bank, the group index, the
   entry's way and the RPF result. The lookup retires like any other, and its
   update is written into the aging queue of that bank in the clock after
-  retire, from a register that holds the retired lookup's fields. An entry
-  holds the VRF (12 bits), the masked group (32), the group index (3), the
-  way (3) and the RPF result (1), 51 bits. The VRF and group come from the
-  tag register file's word that retire reads, and the group is masked with
-  the group length of that index as it is written.
-* Each bank has its own aging queue of 8 entries. Its oldest entry is sent
-  in a clock in which the bank's launch register carries no probe, neither a
-  keyed launch nor a first-probe bypass, and like the bypass it needs two
-  credits. When the queue is full it takes the issue port's grant instead:
-  the port grants no probe in that clock and the update launches in the next
-  one. The full flag is a register and enters the grant with the credit
-  check, so the decision clock gets no added logic. The retire of a (\*,G)
-  lookup waits while its bank's queue is full, counting the entry being
-  written.
+  retire, from the retire register, which holds the retired lookup's
+  fields. An entry holds the VRF (12 bits), the masked group (32), the group
+  index (3), the way (3) and the RPF result (1), 51 bits. The VRF and group
+  come from the tag register file's word that retire reads, and the group is
+  masked with the group length of that index as it is written.
+* Each bank has its own aging queue of 8 entries. Its oldest entry (the
+  head) leaves on one of two paths:
+
+  * In a clock in which the bank's launch register takes no keyed launch
+    (a grant of the clock before) and no first-probe bypass, and no grant of
+    the queue is due, the head launches in that clock. Like the bypass it
+    needs two credits, because the issue port may grant a probe in the same
+    clock.
+  * When the queue's full flag or wait flag is set, the queue takes the
+    issue port's grant with one credit. The port grants no probe in that
+    clock, and the head launches in the next one, in which the bank has no
+    bypass and no launch on the first path. The queue takes no second grant
+    in the clock of that launch.
+
+* The full flag is a register. It is set when the queue's entries, with an
+  entry for that bank in the retire register, number 8, so it rises in the
+  clock after the retire that makes the eighth and falls in the clock after
+  the launch that frees one. The retire of a (\*,G) lookup waits while its
+  bank's full flag is set.
+* The wait flag is a register too. It is set once the head has waited 32
+  clocks, counted from the clock in which it became the head, and clears at
+  its launch. An update therefore launches within 34 clocks of becoming the
+  head, as long as its bank has a free queue entry (see `Aging queue`_ for
+  the bound).
+* Both flags enter the grant beside the credit check and both are
+  registers, so the decision clock gets no added logic.
 * The update goes through the bank's link and queue like a probe and takes
-  a credit, but gets no response. Its slot and interface fields are sent as
-  0. The slot is freed at retire, because the update no longer reads the key
-  copy.
-* The sequencer is idle when no lookup is in flight and the allocation
-  queue, the retire register and every aging queue are empty. Length writes
-  and the BIST wait for it.
+  a credit, but gets no response. It is sent as kind aging with slot,
+  source, source index and interface 0. The slot is freed at retire, because
+  the update no longer reads the key copy.
+* The wake of bank ``b`` is high in every clock in which one of the
+  following holds, each of which covers one source of the launch register:
+
+  * the launch stage of bank ``b`` holds a grant (keyed launch next clock),
+  * the lookup being allocated, from the filter stage or the allocation
+    queue's head, has a passing group candidate in bank ``b`` (a superset of
+    its bypass),
+  * the aging queue of bank ``b`` holds an entry (first path and grant),
+  * the retire register holds an update for bank ``b``.
+
+  Every transfer on a bank's link therefore follows a clock with that bank's
+  wake, as the partition's root gate needs (see `Clock gating`_). The head
+  checks the rule with an assertion at its launch registers.
+* The sequencer is idle when no lookup is in flight, the allocation queue,
+  the retire register and every aging queue are empty, every bank credit
+  count is back at the queue depth, and all of this has held for 4 clocks.
+  An update's credit is counted at the head after the update has written
+  its aging bits, and the 4 clocks are a margin over the bank's pipeline. Length writes and the
+  BIST wait for idle.
 
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -190,11 +228,8 @@ Bank links (top, band)
   The sequencer selects the responding slot's state right behind it, and
   the first placement showed that a bank's wire and that select do not fit
   in one clock (see the run records).
-* The wake bit runs one clock ahead of each probe, configuration access and
-  BIST start. It opens the partition's branch gate on the trunk and the bank's
-  root clock gate (see `Clock gating`_). A branch hold bit per bank runs
-  beside it, through the same relay, and keeps the branch gate open while the
-  bank has work out.
+* The wake bit runs one clock ahead of each probe or configuration access and
+  opens the bank's root clock gate (see `Clock gating`_).
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -203,8 +238,7 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 ``fakeram_256x128``, and the aging bits of its 2,048 entries in one
 ``fakeregfile_64x64`` (4 buckets x 8 ways x 2 bits a word).
 
-* The input register is clocked whenever the partition's branch of the trunk
-  runs, and takes the wake bit with the probe.
+* The input register is always clocked and takes the wake bit with the probe.
 * ``HB`` gives the bucket from the masked key. When the probe queue is empty,
   the input register addresses the macros directly. Otherwise the probe waits
   in the queue of depth ``BANK_QUEUE_DEPTH``.
@@ -215,12 +249,20 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 * An (S,G) hit sets its entry's aging bits by a masked write, so a hit needs
   no read-modify-write. An aging update sets the bits of the group entry that
   it names. A group probe sets nothing, and a parity error sets nothing.
+* An aging update takes a queue entry, a credit and one issue clock like a
+  probe. Its bucket is hashed with ``HB``'s kind bit at 0, as for a group
+  probe. It enables no table way: the eight table macros are enabled only by
+  group and (S,G) probes and by table accesses, and an update enables only
+  the aging memory's write port, in the compare stage, two clocks after it
+  leaves the queue. Each stage carries one probe or one configuration
+  operation, so an update never meets an (S,G) set or an aging clear in one
+  clock on the single write port.
 * Table writes and reads, aging reads and aging clears come over the
   configuration bus. A table entry is loaded 32 bits at a time into a 128-bit
   staging register and written from it in one macro cycle. An aging clear is
   a masked write with its mask from the staging register. There is no read and
-  clear. When a set and a clear meet in one clock, they are merged into one
-  masked write in which the clear wins.
+  clear. A set and a clear reach the write port in different clocks and are
+  applied in that order.
 * A BIST controller in the bank tests its nine macros.
 
 The partition's ports are given below, in the order of the RTL. Inputs are
@@ -262,9 +304,8 @@ sampled at ``clk``.
    * - ``wake``
      - in
      - 1
-     - High in the clock before any clock with ``probe_valid``, ``cfg_valid``
-       or ``bist_start``. The partition's clock can be stopped in the clock
-       that carries the wake, so the wake bit itself may never be captured.
+     - High in the clock before any clock with ``probe_valid`` or
+       ``cfg_valid``.
    * - ``probe_valid``
      - in
      - 1
@@ -395,8 +436,9 @@ Egress (top)
 ~~~~~~~~~~~~
 
 * Retire is in order at the head of the slot ring. The result credit counter
-  sits beside it, so retire sends only with a credit. A credit pulse that
-  arrives in the retire clock counts in that clock.
+  sits beside it, so retire sends only with a credit. A credit pulse is
+  added to the count at the end of the clock in which it arrives, so retire
+  can spend it from the next clock.
 * Two relays carry the result along the band to the output register at the
   east edge. ``res_credit`` is registered at the east edge and two relays
   bring the pulses back west.
@@ -481,7 +523,9 @@ Slots
 
 A slot is taken at allocation and freed at retire, and the ingress credit
 comes back two clocks after retire (the ``slot_release`` register, then
-``req_ready``). A lookup reaches allocation 5 clocks after acceptance, so at
+``req_ready``). The ``slot_release`` flag only returns the credit and writes
+no slot state. A slot retired in clock *t* can be allocated in *t* + 1, and
+allocation then writes every field of the slot. A lookup reaches allocation 5 clocks after acceptance, so at
 one lookup a clock 7 credits are always in transit outside the slots. The 8
 extra credits of the allocation queue cover them with one to spare, so that
 all 64 slots can hold lookups. A deeper queue would not help: allocation
@@ -501,11 +545,12 @@ Aging queue
 
 At 2.5 probes a bank's launch register carries a probe in about 0.63 of its
 clocks, and the aging updates need about 0.13 of them at each bank. An
-update therefore waits only through bursts of probes. The throughput model
-finds up to 10 entries waiting in a queue with no depth limit. With 8
-entries the full queue takes the grant ahead of probes about once in 1,000
-clocks, and with 4 about 27 times as often (Throughput model, Attempts).
-We plan 8, which is 4 x 8 x 51 = 1,632 flops.
+update therefore waits only through bursts of probes. With the allocation
+queue in place and a queue of 8, the full queue takes the grant about 14
+times and the wait flag about 15 times in 20,000 clocks, and with a queue of
+4 the full queue takes it about 490 times (Throughput model, Attempts). We
+plan 8, which is 4 x 8 x 51 = 1,632 flops, with a wait bound of 32 clocks.
+Without the bound the model saw a head wait 65 clocks.
 
 Once no lookup is in flight, no probe takes the launch register and a queue
 drains one entry a clock. An update written in the clock after retire, behind
@@ -514,6 +559,14 @@ clocks later and its aging memory within 5 more, one of them for a command
 that holds the bank. That is about 17 clocks after retire and 14 after
 ``res_valid``, inside the 32 clocks that the Interface specification gives
 (Aging).
+
+Under traffic the wait flag bounds each head to 34 clocks (32 of waiting,
+the grant and the launch), given a free entry in the bank's queue. An update
+written behind 7 others launches within 8 x 34 = 272 clocks of its write,
+which is one clock after retire and two before ``res_valid``, and sets its
+bits at most 8 clocks later. The bound is therefore 280 clocks after
+``res_valid``, not counting clocks in which the bank's queue has no free
+entry (Interface, Ordering).
 
 Bank queue and its credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +594,7 @@ depth and the stated limit. It finds the three depths alike, and the limit set
 by the slot margin above and the workload's probe-count mix.
 
 The depth is then chosen within 8 to 24, nearest the planned cell count of
-the bank. We plan 16.
+the bank, which gives 24 (see the note below).
 
 .. note::
 
@@ -572,9 +625,6 @@ The shared configuration bus and test and BIST signals add 51, and the result
 path 54 (53 east and ``res_credit`` west). At the band's west end, where all
 four links pass, that is 4 x 171 + 51 + 54 = 789 wires. A private
 configuration bus per bank would raise it to 933, so the bus is shared.
-
-The branch gates add one wire a bank, the branch hold, which runs beside the
-wake. That makes 793 wires at the west end and needs no more band height.
 
 The band routes east and west on M2, M4 and M6. Taking a quarter of M2 (25.9
 tracks per um, also used by the relay cells) and 60% of M4 (20.8 per um) and
@@ -660,27 +710,25 @@ edges during reset.
   * the bank's busy term: input register valid, queue not empty, any
     pipeline stage valid, output register valid, a pending aging write or a
     pending credit,
-  * a configuration access,
-  * BIST busy,
+  * a configuration access in the input register (``cfg_valid`` as
+    registered) and ``cfg_ack``, which is high for one clock and clears at
+    the next edge,
+  * BIST busy or a BIST start waiting for the bank to drain,
   * reset.
 
 * The wake bit gives the root gate a clock of notice, because the gate sits
-  at the clock pin, ahead of the bank's insertion delay. The wake is seen
-  only while the partition's branch runs. After a stopped branch the root
-  gate opens from the busy term instead (see `Branch enable`_). A probe to an idle
+  at the clock pin, ahead of the bank's insertion delay. A probe to an idle
   bank must clock its way through all stages to the output register, which
   the busy term keeps open after the wake has passed (Design review,
   R2).
 * Each sequencer slot, pipeline stage and queue entry has a gate of its
   own, enabled by its load condition.
 * The slot gates of each group of eight slots (slots 8g to 8g + 7) hang on a
-  group gate, and each partition's branch of the trunk has a branch gate at
-  the top. Both are described below.
+  group gate (see `Group gates`_).
 * The flops left ungated are the bank input registers with their wake bit,
-  the valid bits of relays, the branch and group enable registers, the reset
+  the valid bits of relays, the group enable registers, the reset
   and clock-crossing synchronizers, the west request port register and the
-  east credit register. The bank input register is 108 flops in each bank,
-  and it stops with the partition's branch. The request port register loads in
+  east credit register. The bank input register is 108 flops in each bank. The request port register loads in
   every clock: a gate there would take ``req_valid`` straight from the pin
   one tree level ahead of the flops, which the port budget does not allow
   (run record top-route-3).
@@ -692,116 +740,61 @@ aim at 95%.
 
    The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
    top 10,279 flops, 97.6% gated, by the project's own gating check on the
-   routed netlists of both levels at commit 582b79f (see Checks). The branch
-   and group enables add about 26 ungated flops at the top, which gives
-   about 97.3%.
+   routed netlists of both levels at commit 582b79f (see Checks). The group
+   enables add 16 ungated flops at the top.
 
-Branch and group gates
-~~~~~~~~~~~~~~~~~~~~~~
+Group gates
+~~~~~~~~~~~
 
 At idle most of the clock power is in the tree above the gates, which runs in
 every clock. On the routed layout of commit f6fdf49 the buffers above the
 gates took 6.29 of the 8.56 mW of idle power (see Checks, Clock power by
-part). Two kinds of gate stop it where no work is.
+part), 1.54 mW of it in the head's tree above the slot gates alone. The slot
+gates of each group of eight slots therefore hang on a group gate,
+``u_sequencer.g_group[g].u_group_icg`` (eight in all), which stops the tree
+below it and the 40 slot gates of slots 8g to 8g + 7.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
+The group gate is the ICG wrapper, so ``scan_en`` opens it and the head's
+reset is ORed into the gate's own enable pin. The gate therefore opens in the
+first clock in which the head's reset is asserted, whatever its enable
+register holds, and the slot gates below it open in the same clock. The rest
+of its enable comes from a register of its own, clocked by the ungated tree,
+so that no gate enable is a logic path from the sequencer.
 
-   * - Gate
-     - Count
-     - What it stops
-   * - ``u_link.g_bank[b].u_branch_icg``
-     - 4
-     - The partition's clock pin with the delay buffers in front of it, so
-       the whole partition, its input register and its tree included.
-   * - ``u_sequencer.g_group[g].u_group_icg``
-     - 8
-     - The tree below it and the 40 slot gates of slots 8g to 8g + 7.
-
-Both are the ICG wrapper, so ``scan_en`` opens them and the reset of their
-domain is ORed into their enables. Each enable comes from a register of its
-own, clocked by the ungated tree, so that no gate enable is a logic path from
-the sequencer.
-
-Branch enable
-^^^^^^^^^^^^^
-
-The enable register ``branch_enable`` of partition ``b`` loads in every clock:
-
-* the wake bit as it reaches the partition's pins (after the outbound relay
-  for banks 2 and 3),
-* the branch hold of the bank, relayed like the wake,
-* the partition's reset copy (``bank_near_rst`` for banks 0 and 1,
-  ``bank_far_rst`` for banks 2 and 3).
-
-The branch hold is formed in the head and is high while the bank has work
-out, and for ``BRANCH_HOLD`` = 8 clocks after the last of these terms falls:
-
-* the sequencer's credit count for the bank is below the queue depth,
-* a configuration access to the bank waits for its ``cfg_ack``,
-* the bank's BIST busy, as the return register at the head holds it, or a
-  BIST start sent in the last 4 clocks.
-
-A credit comes back when a probe or aging update leaves the queue, and we
-expect the bank to need up to 6 more clocks for the macro read, compare,
-output register and aging write. The credit reaches the sequencer's count 2
-clocks after it leaves the partition, and the hold takes 1 more clock (2 for
-banks 2 and 3) to reach the enable register. Without a hold the branch could
-therefore stop about 3 clocks after the last credit, before the bank is done.
-The 8 clocks of hold leave about 5 clocks over the expected tail, and the
-second rule below checks it. The 4 clocks after a BIST start cover the time
-until the bank's own BIST busy is seen at the head.
-
-The wake bit and the transfer it announces reach the partition one clock
-apart, so ``branch_enable`` is high in the clock in which the transfer is at
-the partition's pins, and the gate passes the edge that captures it. The edge
-at the end of the wake clock is passed only if the branch was already
-running. The bank's root gate then opens from its busy term one clock after
-the capture, which is when the queue and the read stage first need it.
-
-The rule that verification checks:
-
-* A probe, configuration access or BIST start reaches partition ``b`` only in
-  a clock in which ``branch_enable`` of that partition is high, and that
-  clock follows a clock with the wake bit at the partition's pins.
-* Whenever the bank's root gate enable is high, ``branch_enable`` of that
-  partition is high in the same clock.
-* ``branch_enable`` is high in every clock of the partition's reset and in
-  the clock after it, so that the partition's local reset register sees
-  ``rst_n`` high once before the branch can stop.
-
-While a branch is stopped the partition's outputs hold. ``resp_valid``,
-``resp_credit``, ``cfg_ack`` and ``bist_busy`` are low, because the branch
-stops only after the hold, and ``bist_fail`` keeps its value. The return
-registers at the head stay on the head's tree, so the credit link sees
-constant zeros and loses nothing. A partition's flops keep their state while
-stopped, and no flop depends on the count of clocks between two transfers.
-In ``shift`` every branch runs, because ``scan_en`` opens the gates.
+We considered gates on each partition's branch of the trunk and left them
+out. The partition's root gate already stops the partition's own tree, which
+took 0.36 mW for all four partitions at idle, and a gate at the partition's
+clock pin would need a clock of notice ahead of the wake, which neither a
+keyed nor a bypassed grant has, or the first transfer to a stopped branch
+would be lost or a clock late (Design review, R16 and R17). The branch gates
+would have saved about 0.74 mW at idle and nothing at quarter load, where a
+branch with its hold would run in 95% to 100% of the clocks.
 
 Group enable
 ^^^^^^^^^^^^
 
 The enable register of group ``g`` loads the OR of:
 
-* a lookup in the filter read stage, one clock before its allocation, whose
-  slot lies in group ``g``. That slot is the allocation pointer, or the one
-  after it when another lookup is allocated in the same clock.
-* any slot of group ``g`` from the oldest slot in use up to the slot before
-  the allocation pointer,
+* a lookup that can be allocated in the next clock, in the filter read stage
+  or in the allocation queue, when the allocation pointer lies in group
+  ``g``, or the slot after it does and a lookup is allocated in this clock,
+* any slot of group ``g`` from the head (the oldest slot in use) up to the
+  slot before the allocation pointer, all 64 when every slot is in use,
 * the head's reset.
 
 The gate's enable is that register ORed with its value one clock earlier, so
 the group runs one clock after each term falls. The extra clock covers the
-clock after an allocation, before the pointers show the new slot in use,
-and the registered release flag, which acts one clock after the release
-pointer has moved on.
+clock after an allocation, before the pointers show the new slot in use, and
+the clock of a retire, after which the head has moved on.
 
-The terms read only the allocation pointer, the release pointer and the
-count of slots in use, and rely only on slots being allocated and released
-in order. A lookup stays in its slot from allocation to release, so every
-return, launch and aging issue of a slot falls in a clock in which its group
-runs. The rule that verification checks is that every slot gate enable
+The terms read only the allocation pointer, the head and the count of slots
+in use, and rely only on slots being allocated and retired in order. The
+first term covers a lookup from the allocation queue as well as one from the
+filters. A lookup stays in its slot from allocation to retire, so every
+return and launch of a slot falls in a clock in which its group runs. Aging
+updates leave from the aging queues and the retire register, which are not
+behind the group gates.
+The rule that verification checks is that every slot gate enable
 (``allocate``, ``arrive``, ``launch`` and the group advance) is high only in a
 clock in which its group's enable register is high.
 
@@ -809,14 +802,12 @@ Estimated effect
 ^^^^^^^^^^^^^^^^
 
 The estimate takes the measured power of each part of the tree and the
-share of clocks in which each new gate would run, both from the dumps of the
-power check (Checks, Clock power by part). A group of eight slots runs in 21%
-of the clocks at quarter load and 58% at full load. A branch with its hold
-runs in 95% to 100% of the clocks at quarter load, so the branch gates save
-power at idle only, and cost the power of their enable logic (about 0.05 mW)
-at every load. The group gates are counted with 0.1 mW for their own tree,
-gates and enable registers, and the tree that slot and other gates share is
-counted as half saved.
+share of clocks in which each group would run, both from the dumps of the
+power check on the layout of commit f6fdf49 with the earlier fixed mix
+(Checks, Clock power by part). A group of eight slots ran in 21% of the
+clocks at quarter load and 58% at full load. The group gates are counted with
+0.1 mW for their own tree, gates and enable registers, and the tree that slot
+and other gates share is counted as half saved.
 
 .. list-table::
    :header-rows: 1
@@ -830,35 +821,28 @@ counted as half saved.
      - 8.56
      - 20.40
      - 46.97
-   * - Branch gates
-     - -0.74
-     - +0.04
-     - +0.05
    * - Group gates
      - -1.91
      - -1.51
      - -0.81
-   * - Estimate with both
-     - 5.91 (12.8%)
-     - 18.93 (41.0%)
-     - 46.21
    * - Delay buffers in front of the partition pins and band registers of
        the smallest clock buffer (see `Clock tree`_)
      - -1.23
      - -1.50
      - -1.50
-   * - Estimate with all three
-     - 4.68 (10.5%)
-     - 17.43 (39.0%)
-     - 44.71
+   * - Estimate with both
+     - 5.42 (12.1%)
+     - 17.39 (38.9%)
+     - 44.66
 
-The gates alone meet the idle limit, but quarter load stays over its limit
-because the branches and a fifth of the groups still run there, and the
-group gates also lower full load. With the smaller delay buffers, quarter
-load meets its limit by about 1%, short of the 37% that we aim at. The rest
-of the quarter-load power is logic and gated trees that run with the work.
-These figures are estimates from the measured parts, and no layout with the
-new gates has been simulated.
+The estimate rests on the old basis and is thin at quarter load. With the
+ordinary traffic of the workload and the aging and allocation queues the
+window stays nearly full at full load, so the groups run in nearly every
+clock and the full-load saving of 0.81 mW does not happen (quarter would then
+read 38.2% of 45.47 mW). Quarter load meets its limit only if the smaller
+delay buffers save at least 0.74 mW of the 1.50 mW counted, and the new
+queues' flops, which are gated, are in no column. The figures that count are
+those that the power check measures on the routed layout.
 
 Clock tree
 ~~~~~~~~~~
@@ -885,30 +869,8 @@ at the four partition clock pins, the relays and the east port registers.
   link paths and costs the return paths. Relays split the links of banks 2 and
   3 so that each segment sees only part of it.
 
-The branch and group gates change the trunk and the head's tree as follows:
+The group gates and the balance chains change the head's tree as follows:
 
-* Each branch gate stands on the band at the trunk stage that feeds its
-  partition's pin (return branch for banks 0 and 1, east branch for banks 2
-  and 3), within 10 um of that stage. The stage drives the gate's clock pin,
-  and the delay buffers that the balance step puts in front of the pin go
-  between the gate's output and the pin, so the gate sees the trunk's early
-  edge. The gate adds one gate delay, which we expect at 30 to 40 ps at SS,
-  to the partition's branch. The balance step takes it back with one delay
-  buffer fewer, so the skew to the head is unchanged.
-* The ``branch_enable`` register and, for banks 2 and 3, the hold bit of the
-  outbound relay hang on the band tap nearest to the gate, like the relays,
-  so they are clocked at the head's mean arrival and their inputs from the
-  head keep today's budget. The register stands beside its gate. Its clock
-  is later than the gate's by the delay buffers that the balance step puts
-  in front of the partition pin and the tap. On the current layout those are
-  8 to 13 stages in front of the pins and 14 to 21 at the taps, about 26 ps
-  a stage at SS, so the register can be about 0.55 ns late. That leaves about
-  0.15 ns for its clock to output, the wire and the gate's enable setup. The
-  flow must report this path at SS, and a shorter trunk insertion widens
-  it.
-* The enables of the gates near the root cross the strip's length only as
-  the wake and hold bits, which travel in the same registers and relays as
-  today's wake. No gate enable is a logic path over the band.
 * The group gates are placed by placement among their slots, and the tree
   builder builds one tree below each. The slot flops are then one gate
   later than the other sequencer flops, which the tree builder must balance
@@ -940,8 +902,10 @@ and the minimum lengths, are given in Interface, Clocks and resets.
   bank's reset ends at most 3 clocks after the head's, so no bank receives a
   probe while the bank's reset is still asserted.
 * ``rst_n`` alone reloads the bank credit counters to the queue depth, the
-  slot credit to 64 and the result credit count to 0, and drops the lookups
-  in flight. The ``pclk`` side sees it only through the core-in-reset flag.
+  slot credit to 72 and the result credit count to 0, and drops the lookups
+  in flight, the allocation queue, the retire register and every aging
+  queue. Updates that were queued are lost, and so is an update that was on
+  a bank link or in a bank queue. The ``pclk`` side sees it only through the core-in-reset flag.
 * ``presetn`` alone clears the bridge, the DATA registers and the ``pclk``
   side of the handshake. The core goes on with lookups, and a command already
   handed to it finishes there.
@@ -969,8 +933,10 @@ The figures in the Interface specification cover what each reset must clear:
 
 * ``rst_n`` in ``clk``: two synchronizer flops and the reset register, up to
   three distribution stages to the far banks and the east edge, and one edge
-  with reset at all flops. The gates open in the same clock because reset is
-  in their enables. That is 7 clocks, or 8 when the first flop resolves a
+  with reset at all flops. Every clock gate, the group gates included, has
+  the domain's reset ORed into its enable pin by the ICG wrapper, so the
+  gates open in the clock in which reset arrives and no registered enable
+  has to be cleared first. That is 7 clocks, or 8 when the first flop resolves a
   clock late, well inside the figure.
 * ``rst_n`` in ``pclk``: the core-in-reset flag needs up to 3 ``pclk``
   periods through its synchronizer, and the aborted request must then be seen
@@ -1185,20 +1151,32 @@ The throughput target is judged on the testbench's sustained workload, which
 must be the following:
 
 * One request is offered in every clock, with 9 receiver buffers and table
-  writes at the APB's peak rate.
-* The probe count of a lookup follows the truncated geometric mix from 1 to
-  6 probes at a mean of 2.5, which is the maximum-entropy mix for that mean:
-  34.7, 24.0, 16.5, 11.4, 7.9 and 5.4 percent of lookups take 1 to 6 probes.
-* Half the lookups end as (\*,G), so they send an aging update. The other
-  half end as (S,G) hits or no route. The (\*,G) share is the same for every
-  probe count that allows it.
-* Keys are drawn at random, so every probe goes to the bank that the hash
-  matrices give. No address is chosen to spread probes over the banks.
+  writes at the APB's peak rate. The writes rewrite installed entries and
+  filter words with their own values, so that no checked lookup races them.
+* Lookups come in shuffled blocks of 200, which hold exactly 69, 48, 33,
+  23, 16 and 11 lookups of 1 to 6 probes (502 probes, 2.51 a lookup). That
+  is the truncated geometric mix at a mean of 2.5 (34.75, 23.98, 16.54,
+  11.42, 7.88 and 5.44 percent), rounded by largest remainder toward the
+  longer lookups, so a block is never lighter than the exact mix.
+* Exactly 100 lookups of a block end as (\*,G), half of each count, the
+  larger half of every second odd count. Lookups of one probe that are not
+  (\*,G) end as no route, and the others as (S,G) hits.
+* Keys come from a pool of random groups and sources in one VRF, with
+  table entries and filter words that give each flow its probe count, as
+  listed in Verification, Traffic. No address is chosen for its bank, so
+  every probe goes to the bank that the hash matrices give.
 
 The measure is the accepted lookups in an 8,192-clock window, times 1000 /
 8192 in integer division, which must be at least 1000, with the probes per
-1,000 lookups over the same window at least 2500. The window therefore
-allows no clock in which ingress refuses the request.
+1,000 lookups over the same window at least 2500. The window starts a new
+block, and the window allows no clock in which ingress refuses the
+request. The probe count is the planned count of the lookups accepted in the
+window. Aging updates are not probes, and a probe that only a filter access
+caused is not counted.
+
+The quarter-load and idle runs of the power check use the same flows. At
+quarter load one request is offered every fourth clock with no table
+writes. At idle no request is offered and the APB is quiet.
 
 .. note::
 
