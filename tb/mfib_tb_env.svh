@@ -130,6 +130,7 @@ class mfib_tb_env;
   // one request whose acceptance and result a test waits for
   logic [15:0] watched_tag;
   longint      watched_index;       // accepted requests before it, -1 until it is accepted
+  longint      watched_result_cycle;
 
   function automatic void add_alternative(ref expected_t item, input outcome_t outcome);
     for (int i = 0; i < item.count; i++) begin
@@ -204,6 +205,7 @@ class mfib_tb_env;
     seen.pointer = vif.res_pointer;
     seen.iif = vif.res_iif;
     seen.status = vif.res_status;
+    if (watched_index >= 0 && results_total == watched_index) watched_result_cycle = cycle;
     results_total++;
     last_progress_cycle = cycle;
     last_result_cycle = cycle;

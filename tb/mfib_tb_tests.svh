@@ -131,6 +131,7 @@ class mfib_tb_tests extends mfib_tb_env;
 
   task automatic test_latency();
     longint latency, one [4], two [4], three, worst_two, step_one, step_two;
+    longint one_cold [4], two_cold [4], three_cold, first_trip;
     outcome_t outcome;
     request_t request;
     start_run(RESULT_BUFFERS);
@@ -162,6 +163,32 @@ class mfib_tb_tests extends mfib_tb_env;
     if (worst_two > LATENCY_LIMIT) fail($sformatf("two-probe latency %0d clocks, limit %0d", worst_two, LATENCY_LIMIT));
     if (step_one > ROUND_TRIP_LIMIT || step_two > ROUND_TRIP_LIMIT)
       fail($sformatf("probe round trip %0d and %0d clocks, limit %0d", step_one, step_two, ROUND_TRIP_LIMIT));
+
+    // the same after 300 idle clocks, so that every probe of a lookup meets an idle bank; the first probe's
+    // round trip is the warm one plus what the cold lookup of one probe loses
+    for (int b = 0; b < 4; b++) begin
+      wait_clocks(300);
+      lone_lookup(one_probe[b], one_cold[b], outcome);
+      wait_clocks(300);
+      lone_lookup(two_probe[b], two_cold[b], outcome);
+      $display("INFO bank %0d after idle: one probe %0d clocks, two probes %0d clocks", b, one_cold[b], two_cold[b]);
+    end
+    wait_clocks(300);
+    lone_lookup(three_probe, three_cold, outcome);
+    worst_two = 0;
+    for (int b = 0; b < 4; b++) if (two_cold[b] > worst_two) worst_two = two_cold[b];
+    first_trip = ((step_one > step_two) ? step_one : step_two) + one_cold[3] - one[3];
+    step_one = two_cold[3] - one_cold[3];
+    step_two = three_cold - two_cold[3];
+    $display("INFO bank 3 after idle: three probes %0d clocks, probe steps %0d and %0d clocks", three_cold, step_one,
+             step_two);
+    $display("FIGURE cold_latency_two_probes %0d", worst_two);
+    $display("FIGURE cold_round_trip %0d", first_trip);
+    if (worst_two > LATENCY_LIMIT)
+      fail($sformatf("two-probe latency %0d clocks after idle, limit %0d", worst_two, LATENCY_LIMIT));
+    if (first_trip > ROUND_TRIP_LIMIT || step_one > ROUND_TRIP_LIMIT || step_two > ROUND_TRIP_LIMIT)
+      fail($sformatf("probe round trip after idle %0d (first probe), %0d and %0d clocks, limit %0d", first_trip,
+                     step_one, step_two, ROUND_TRIP_LIMIT));
 
     // a core reset at idle leaves the aging bits alone; all of bank 0 is read back after it
     for (int b = 0; b < 4; b++) begin
@@ -552,6 +579,54 @@ class mfib_tb_tests extends mfib_tb_env;
     if (vif.results_received - results_before > 1) fail("more than one result on a single credit");
     vif.receiver_hold = 0;
     wait_clocks(400);
+    stop_traffic();
+    drain();
+  endtask
+
+  // REQUEST CREDITS
+  // With result credits withheld the lookups held past the results sent are exactly the request credits.
+  // Each release lets the full window turn over, a retired slot being allocated again at once.
+  localparam int REQUEST_CREDITS = 72;
+
+  task automatic test_window();
+    longint in_flight;
+    logic [31:0] group;
+    int hold_clocks;
+
+    start_run(RESULT_BUFFERS);
+    build_traffic(4, 4, 0);
+    for (int i = 0; i < 8; i++) begin
+      group = pick_address(0, 8'd239, TRAFFIC_VRF, traffic_group_lengths[0], 0, i % 4);
+      install_entry(group_entry(TRAFFIC_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, TRAFFIC_VRF, group);
+      flows.push_back(make_flow(make_request(TRAFFIC_VRF, group, 32'h0A00_0001, 12'h0), 1));
+    end
+    flush_filters();
+    foreach (flows[i]) flows[i].request = matching_request(TRAFFIC_VRF, flows[i].request.group, flows[i].request.source);
+    traffic_interval = 1;
+
+    for (int round = 0; round < 6; round++) begin
+      wait_clocks(150 + 37 * round);
+      vif.receiver_hold = 1;
+      wait_clocks(400);
+      in_flight = accepted_total - results_total;
+      $display("INFO window: %0d lookups held, req_ready %b, %0d result credits granted and used", in_flight,
+               vif.req_ready, vif.credits_granted);
+      if (vif.results_received != vif.credits_granted) fail("bench: result credits left with the receiver held");
+      if (in_flight != REQUEST_CREDITS)
+        fail($sformatf("%0d lookups accepted past the results sent, the request credits are %0d", in_flight,
+                       REQUEST_CREDITS));
+      if (vif.req_ready !== 1'b0) fail("req_ready high with every request credit taken");
+      vif.receiver_hold = 0;
+    end
+
+    // credits come back at random, so that retire and allocation meet at every offset
+    for (int i = 0; i < 3000; i += hold_clocks) begin
+      hold_clocks = 1 + random_below(12);
+      vif.receiver_hold = random_below(2);
+      wait_clocks(hold_clocks);
+    end
+    vif.receiver_hold = 0;
     stop_traffic();
     drain();
   endtask
@@ -1523,6 +1598,7 @@ class mfib_tb_tests extends mfib_tb_env;
   localparam logic [11:0] AGING_VRF = 12'h3C9;
   localparam int AGING_BANK = 3;
   localparam int AGING_SETTLE = 32;          // last result to a command that must see every update
+  localparam int AGING_BOUND = 280;          // the same for one result under traffic, its bank's queue not full
 
   lengths_t aging_group_lengths;
   request_t star [$];                        // (*,G) at AGING_BANK
@@ -1670,14 +1746,16 @@ class mfib_tb_tests extends mfib_tb_env;
     drain();
     check_settled_aging();
 
-    // an update that waits behind a busy launch register is applied once the traffic stops
+    // an update behind a busy launch register: a read written AGING_BOUND clocks after its result sees it
     clear_aging_words();
     aging_flows(0, 0, 1);
     traffic_interval = 1;
     wait_clocks(100);
     offer_watched(star[1]);
     wait_watched_result();
-    wait_clocks(300);
+    wait (cycle >= watched_result_cycle + AGING_BOUND);
+    outcome = model.lookup(star[1]);
+    aging_check(int'(outcome.aging_bank), int'(outcome.aging_index));
     stop_traffic();
     drain();
     check_settled_aging();
@@ -1727,6 +1805,23 @@ class mfib_tb_tests extends mfib_tb_env;
     aging_clear(bank, index, '1);
     aging_check(bank, index);
 
+    // AGING_READ and AGING_CLEAR that complete while the (*,G) result waits for a credit act before the update
+    clear_aging_words();
+    outcome = model.lookup(star[4]);
+    bank = int'(outcome.aging_bank);
+    index = int'(outcome.aging_index);
+    vif.receiver_hold = 1;
+    for (int i = 0; i < 2 * RESULT_BUFFERS; i++) offer(filler[i % filler.size()]);
+    offer_watched(star[4]);
+    wait (watched_index >= 0);
+    wait_clocks(60);
+    aging_check(bank, index);
+    aging_clear(bank, index, '1);
+    if (results_total > watched_index) fail("bench: the (*,G) result left before the commands");
+    vif.receiver_hold = 0;
+    drain();
+    check_settled_aging();
+
     // length write right after (*,G) results in every bank: their updates keep the lengths of their lookups
     clear_aging_words();
     aging_flows(6, 18, 0);
@@ -1754,13 +1849,14 @@ class mfib_tb_tests extends mfib_tb_env;
     foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
   endtask
 
-  // A reset drops the lookups in flight and the updates still queued, so a bit that a result before the
-  // reset would set may be missing, and a lost lookup may have set its bits. Nothing else may change.
+  // A reset drops the lookups in flight and the queued updates. A (*,G) result less than AGING_BOUND clocks
+  // before it may lack its bits, and a lost lookup may have set its bits. Nothing else may change.
   task automatic aging_reset();
     logic [63:0] base [4][64];
     logic [63:0] seen, possible, sure;
     logic [31:0] word;
     int bank, index;
+    longint reset_cycle;
 
     clear_aging_words();
     base = model.aging_word;
@@ -1770,7 +1866,8 @@ class mfib_tb_tests extends mfib_tb_env;
     lost_outcomes.delete();
     keep_outcomes = 1;
     traffic_interval = 1;
-    wait_clocks(400);
+    wait_clocks(600);
+    reset_cycle = cycle;
     core_reset_pulse(core_reset_min);
     keep_outcomes = 0;
     wait_core_ready();
@@ -1783,7 +1880,8 @@ class mfib_tb_tests extends mfib_tb_env;
       sure = base[bank][index];
       foreach (kept_outcomes[i]) begin
         possible |= outcome_bits(kept_outcomes[i], aging_words[k]);
-        if (kept_outcomes[i].result.status[1:0] == CODE_SG) sure |= outcome_bits(kept_outcomes[i], aging_words[k]);
+        if (kept_outcomes[i].result.status[1:0] == CODE_SG || kept_cycles[i] + AGING_BOUND <= reset_cycle)
+          sure |= outcome_bits(kept_outcomes[i], aging_words[k]);
       end
       foreach (lost_outcomes[i]) possible |= outcome_bits(lost_outcomes[i], aging_words[k]);
       command(OP_AGING_READ, bank, index);
@@ -1910,6 +2008,7 @@ class mfib_tb_tests extends mfib_tb_env;
       "ordering":       test_ordering();
       "random":         test_random();
       "aging_queue":    test_aging_queue();
+      "window":         test_window();
       default:          stop_run($sformatf("unknown test %s", name));
     endcase
   endtask
