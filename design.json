@@ -85,9 +85,9 @@
    "+test=apb",
    "+test=bist +memory_faults",
    "+test=limits",
-   "+test=credits",
+   "+test=credits+window",
    "+test=banks",
-   "+test=ordering",
+   "+test=ordering+aging_queue",
    "+test=random"
   ],
   "timescale": "1ns/1ps"

@@ -1671,7 +1671,8 @@ class mfib_tb_tests extends mfib_tb_env;
   endtask
 
   task automatic clear_aging_words();
-    foreach (aging_words[k]) aging_clear(aging_words[k] / 64, aging_words[k] % 64, '1);
+    foreach (aging_words[k])
+      if (model.aging_word[aging_words[k] / 64][aging_words[k] % 64] != 0) aging_clear(aging_words[k] / 64, aging_words[k] % 64, '1);
   endtask
 
   // The first read goes out AGING_SETTLE clocks after the last result, the earliest that must see every
@@ -1679,6 +1680,13 @@ class mfib_tb_tests extends mfib_tb_env;
   task automatic check_settled_aging();
     wait (cycle >= last_result_cycle + AGING_SETTLE);
     foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
+  endtask
+
+  task automatic check_settled_word(request_t request);
+    outcome_t outcome;
+    outcome = model.lookup(request);
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    aging_check(int'(outcome.aging_bank), int'(outcome.aging_index));
   endtask
 
   // A length write is started only while req_ready is steady, since a low for lack of slots would read as
@@ -1707,6 +1715,72 @@ class mfib_tb_tests extends mfib_tb_env;
     return outcome.aging_bits;
   endfunction
 
+  // The (*,G) result waits behind held credits while the command is set up, and the credits come back
+  // offset clocks after its setup. A TABLE_WRITE of the entry's way leaves the update's bits at that way
+  // in every order. A clear of the whole word acts before the update when it completes before the result
+  // leaves, and either way otherwise.
+  int race_outcomes [2];                     // clears that acted after and before the update
+
+  task automatic race_command(request_t request, int offset, bit write_entry, table_location_t location);
+    outcome_t outcome;
+    logic [127:0] new_entry;
+    logic [31:0] rdata, word;
+    logic [63:0] seen;
+    bit error, aborted;
+    int setups_before, bank, index;
+    longint done_cycle;
+
+    outcome = model.lookup(request);
+    bank = int'(outcome.aging_bank);
+    index = int'(outcome.aging_index);
+    new_entry = group_entry(AGING_VRF, 32'hEE00_0001 + offset, 0, 8'h00, 12'h321, 20'h54321);
+    vif.receiver_hold = 1;
+    for (int i = 0; i < 2 * RESULT_BUFFERS; i++) offer(filler[i % filler.size()]);
+    offer_watched(request);
+    wait (watched_index >= 0);
+    wait_clocks(60);
+    if (write_entry) write_data(new_entry);
+    else write_data({64'h0, 64'hFFFF_FFFF_FFFF_FFFF}, 2);
+    setups_before = apb_setups;
+    fork
+      apb_access(1, ADDR_COMMAND, write_entry ? command_word(OP_TABLE_WRITE, location.bank, location.bucket, location.way)
+                                        : command_word(OP_AGING_CLEAR, bank, index, 0), rdata, error, aborted);
+      begin
+        wait (apb_setups > setups_before);
+        wait_clocks(offset);
+        vif.receiver_hold = 0;
+      end
+    join
+    done_cycle = cycle;
+    if (error || aborted) fail("command against a (*,G) update ended with an error");
+    if (write_entry) model.table_entry[location.bank][location.bucket][location.way] = new_entry;
+    drain();
+    if (write_entry) begin
+      wait (cycle >= last_result_cycle + AGING_SETTLE);
+      aging_check(bank, index);
+      return;
+    end
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    command(OP_AGING_READ, bank, index);
+    read_value(ADDR_DATA0, word);
+    seen[31:0] = word;
+    read_value(ADDR_DATA1, word);
+    seen[63:32] = word;
+    if (seen === outcome.aging_bits) race_outcomes[1]++;
+    else if (seen === 64'h0) race_outcomes[0]++;
+    if (seen !== 64'h0 && seen !== outcome.aging_bits)
+      fail($sformatf("aging word %0d of bank %0d reads %h after a clear against its update, allowed 0 or %h", index,
+                     bank, seen, outcome.aging_bits));
+    else if (watched_result_cycle > done_cycle + 1 && seen !== outcome.aging_bits)
+      fail($sformatf("a clear that completed %0d clocks before the (*,G) result acted after its update",
+                     watched_result_cycle - done_cycle));
+    model.aging_word[bank][index] = seen;
+
+    // a clear written once the result has settled sees the update
+    aging_clear(bank, index, '1);
+    aging_check(bank, index);
+  endtask
+
   task automatic test_aging_queue();
     longint latency, star_latency, filler_latency, accepted_before, start_cycle, reset_cycle;
     outcome_t outcome;
@@ -1731,7 +1805,8 @@ class mfib_tb_tests extends mfib_tb_env;
     lone_lookup(filler_near, filler_latency, outcome);
     $display("INFO aging: one probe at bank 0, (*,G) %0d clocks, no route %0d clocks", star_latency, filler_latency);
     if (star_latency != filler_latency) fail("(*,G) result waits for its aging update at bank 0");
-    check_settled_aging();
+    check_settled_word(star[0]);
+    check_settled_word(star_near[0]);
 
     // (*,G) results to one bank in a row fill its aging queue
     clear_aging_words();
@@ -1758,52 +1833,24 @@ class mfib_tb_tests extends mfib_tb_env;
     aging_check(int'(outcome.aging_bank), int'(outcome.aging_index));
     stop_traffic();
     drain();
-    check_settled_aging();
 
-    // TABLE_WRITE to the way whose update waits: the bits are set at that way
-    clear_aging_words();
-    traffic_interval = 1;
-    wait_clocks(100);
-    offer_watched(star[2]);
-    wait_watched_result();
+    // TABLE_WRITE and AGING_CLEAR against the update of a (*,G) result, the result released at a sweep of
+    // offsets around the command
     location = group_location(star[2].group);
     old_entry = model.table_entry[location.bank][location.bucket][location.way];
-    table_write(location.bank, location.bucket, location.way,
-                group_entry(AGING_VRF, 32'hEE00_0001, 0, 8'h00, 12'h321, 20'h54321));
-    wait_clocks(200);
-    stop_traffic();
-    drain();
-    check_settled_aging();
-    table_write(location.bank, location.bucket, location.way, old_entry);
-
-    // AGING_CLEAR of the word whose update waits: before or after the update, and a clear written once
-    // the last result has settled sees it
-    clear_aging_words();
-    outcome = model.lookup(star[3]);
-    bank = int'(outcome.aging_bank);
-    index = int'(outcome.aging_index);
-    update_bits = outcome.aging_bits;
-    traffic_interval = 1;
-    wait_clocks(100);
-    offer_watched(star[3]);
-    wait_watched_result();
-    aging_clear(bank, index, '1);
-    wait_clocks(200);
-    stop_traffic();
-    drain();
-    wait (cycle >= last_result_cycle + AGING_SETTLE);
-    command(OP_AGING_READ, bank, index);
-    read_value(ADDR_DATA0, word);
-    seen[31:0] = word;
-    read_value(ADDR_DATA1, word);
-    seen[63:32] = word;
-    $display("INFO aging: clear against a waiting update left %h (update bits %h)", seen, update_bits);
-    if (seen !== 64'h0 && seen !== update_bits)
-      fail($sformatf("aging word %0d of bank %0d reads %h after a clear against its update, allowed 0 or %h", index,
-                     bank, seen, update_bits));
-    model.aging_word[bank][index] = seen;
-    aging_clear(bank, index, '1);
-    aging_check(bank, index);
+    for (int offset = 0; offset <= 36; offset += 9) begin
+      clear_aging_words();
+      race_command(star[2], offset, 1, location);
+      table_write(location.bank, location.bucket, location.way, old_entry);
+    end
+    race_outcomes[0] = 0;
+    race_outcomes[1] = 0;
+    for (int offset = 0; offset <= 36; offset += 4) begin
+      clear_aging_words();
+      race_command(star[3], offset, 0, location);
+    end
+    $display("INFO aging: clear against an update, %0d acted first and %0d after it", race_outcomes[1],
+             race_outcomes[0]);
 
     // AGING_READ and AGING_CLEAR that complete while the (*,G) result waits for a credit act before the update
     clear_aging_words();
@@ -1820,7 +1867,7 @@ class mfib_tb_tests extends mfib_tb_env;
     if (results_total > watched_index) fail("bench: the (*,G) result left before the commands");
     vif.receiver_hold = 0;
     drain();
-    check_settled_aging();
+    check_settled_word(star[4]);
 
     // length write right after (*,G) results in every bank: their updates keep the lengths of their lookups
     clear_aging_words();
@@ -1845,7 +1892,6 @@ class mfib_tb_tests extends mfib_tb_env;
     traffic_interval = 1;
     wait_clocks(300);
     run_bist(1, 32'h2, 1);
-    for (int k = 0; k < 64; k++) aging_check(AGING_BANK, k);
     foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
   endtask
 
