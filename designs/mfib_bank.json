@@ -73,9 +73,9 @@
    "+test=apb",
    "+test=bist +memory_faults",
    "+test=limits",
-   "+test=credits",
+   "+test=credits+window",
    "+test=banks",
-   "+test=ordering",
+   "+test=ordering+aging_queue",
    "+test=random"
   ],
   "instance": "dut.u_bank0",

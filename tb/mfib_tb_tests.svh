@@ -1821,6 +1821,18 @@ class mfib_tb_tests extends mfib_tb_env;
     drain();
     check_settled_aging();
 
+    // the same at bank 0, the nearest, whose entries are every third of star_near
+    clear_aging_words();
+    flows.delete();
+    for (int i = 0; i < star_near.size(); i += 3) flows.push_back(make_flow(star_near[i], 1));
+    flow_cursor = 0;
+    accepted_before = accepted_total;
+    traffic_interval = 1;
+    wait (accepted_total - accepted_before >= 300);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+
     // an update behind a busy launch register: a read written AGING_BOUND clocks after its result sees it
     clear_aging_words();
     aging_flows(0, 0, 1);
