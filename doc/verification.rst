@@ -65,6 +65,13 @@ Checks
 - Aging words are read back after the lookups that set them have drained, and compared with
   the model, which applies an outcome's aging bits when its result is checked. A core reset
   at idle must leave every aging bit as it was.
+- In ``aging_queue`` the first read goes out 32 clocks after the last result, the earliest
+  command that must see every (\*,G) update, and under traffic 280 clocks after the result
+  of one (\*,G) lookup whose bank's queue cannot fill. Where the ordering table leaves the
+  order free the word must equal one of the allowed values, and after a core reset in
+  traffic every bit must lie between a lower bound (the bits of earlier runs, of (S,G) hits
+  whose results were seen and of (\*,G) results seen 280 clocks or more before ``rst_n``
+  fell) and an upper bound (those and the bits of every result seen or lookup lost).
 - Latency: a lone two-probe lookup at bank 3 must take at most 32 clocks, and each added probe
   at bank 3 at most 9, the round trip.
 - Every APB read is compared, and ``pslverr`` is checked on every access. Registers of the
@@ -252,11 +259,16 @@ Runs
 ----
 
 Built as in Workload results and run one after another, the twelve runs took
-77 s at commit 1ea95fa (``workload`` 7.8 s, ``workload_fixed`` 6.0 s,
-``quarter+idle`` 8.2 s, ``limits`` 15.9 s), against 68 s for the runs before
-the ordinary traffic. ``+test=`` takes one test or several joined by ``+``,
-each starting with both resets and the BIST, and ``quarter+idle`` is one run
-so that the list stays within the twelve runs that sign-off allows.
+101 s at commit 1be5bb2, on the RTL with the aging and allocation queues, and
+all passed. The longest were ``limits`` (18.5 s), ``ordering+aging_queue``
+(15.6 s), ``workload`` (9.8 s) and ``quarter+idle`` (8.4 s). At commit 1ea95fa,
+before those queues and the ``window`` and ``aging_queue`` tests, they took
+77 s. On this RTL ``workload`` gives 997 lookups per 1,000 clocks at 2509
+probes per 1,000 lookups (seed 1), still short of the goal of 1,000, and
+``workload_fixed`` gives 1000. ``+test=`` takes one test or several joined by
+``+``, each starting with both resets and the BIST. ``quarter+idle``,
+``credits+window`` and ``ordering+aging_queue`` are single runs so that the
+list stays within the twelve runs that sign-off allows.
 ``make bench TEST=NAME`` (with ``SEED=N`` for ``+seed=N``) runs one entry of the list
 on the RTL in the simulator and leaves its log in ``build/bench``. It took 19 s for
 ``workload``, compilation included.
@@ -279,7 +291,8 @@ The design review findings named below are those of the Design review table.
      - The same run with the fixed mix of 2.515 probes a lookup on evenly loaded banks.
    * - ``latency``
      - Lone lookups of one and two probes to each bank, and of three probes all in bank 3,
-       with the latency and round-trip limits (R7). Then one (S,G) lookup per bank on a wrong
+       with the latency and round-trip limits (R7). The same lookups again, each after 300
+       idle clocks, so that the first probe meets an idle bank, with the same limits. Then one (S,G) lookup per bank on a wrong
        interface, a core reset at idle, and the aging words read back, every word of bank 0
        among them.
    * - ``quarter``
@@ -334,7 +347,16 @@ The design review findings named below are those of the Design review table.
        each, so that every one of the 64 lookup slots takes them.
    * - ``credits``
      - A receiver with one buffer at full offered load, then credits withheld until
-       ``req_ready`` drops, then released. Covers R6.
+       ``req_ready`` drops, then released. Covers R6. Runs with ``window`` as
+       ``credits+window``.
+   * - ``window``
+     - Two- and three-probe lookups and one-probe (\*,G) lookups in every bank at full offered
+       load, with 9 receiver buffers. Six times the receiver holds its credits for 400 clocks,
+       after which the lookups accepted past the results sent must be exactly the 72 request
+       credits, with ``req_ready`` low and every result credit used. Each release lets the full
+       window turn over with every retired slot allocated again at once, and 3,000 clocks
+       of credits held and released at random lengths of 1 to 12 clocks make retire and
+       allocation meet at every offset. Every result is checked in order.
    * - ``banks``
      - Single probes to each bank in turn at quarter load and alone after 300 idle clocks
        (R2), four lookups timed from the measured latencies to finish in four banks in the
@@ -353,6 +375,20 @@ The design review findings named below are those of the Design review table.
        credits return. Lookups accepted before ``req_ready`` drops must use the old lengths
        and those from its rise on the new, and the write must complete within the bound
        given under Checks.
+   * - ``aging_queue``
+     - One-probe (\*,G) lookups and one-probe no-route lookups at bank 3 and bank 0. The
+       (\*,G) result must take as long as the no-route one at the same bank, since it does not
+       wait for its update. 600 (\*,G) lookups in a row to bank 3, and 300 to bank 0, fill the
+       bank's aging queue. One (\*,G) update behind a stream of no-route probes to its bank is
+       read 280 clocks after its result with the traffic still running. ``TABLE_WRITE`` of the
+       entry's way and ``AGING_CLEAR`` of its word are set up while the (\*,G) result waits for
+       credits, and the credits come back 0 to 36 clocks after the setup, so that both orders of
+       command and update occur. An ``AGING_READ`` and an ``AGING_CLEAR`` that complete while the
+       result is held must act before the update. A length write, ``rst_n`` and a BIST start
+       follow bursts of (\*,G) lookups in every bank, with traffic offered in the first
+       clock that ``req_ready`` allows after the reset and an ``AGING_READ`` as the first core
+       access. The BIST must pass and leave every aging word zero. Runs with ``ordering`` as
+       ``ordering+aging_queue``.
    * - ``random``
      - Random descending lengths, groups, sources, false filter passes, lookups at random
        gaps, entries and a filter word removed between rounds.
@@ -427,6 +463,10 @@ Figures
      - latency
      - Extra clocks per added probe in bank 3: the larger of the steps from one to two and
        from two to three probes.
+   * - ``FIGURE cold_latency_two_probes N``, ``cold_round_trip N``
+     - latency
+     - The same after 300 idle clocks. The first probe's round trip is the warm round trip plus
+       the clocks that a one-probe lookup at bank 3 loses after idle.
    * - ``FIGURE credit_loop_clocks N``
      - credits
      - Clocks between results with a single credit.
@@ -457,8 +497,8 @@ Plusargs
 Choices where the specification is silent
 -----------------------------------------
 
-- Aging words are read 64 clocks after the last result, since the specification does not
-  bound how long the aging update of a (\*,G) result may take.
+- Runs other than ``aging_queue`` read aging words 64 clocks after the last result, more than
+  the 32 clocks that the specification gives.
 - ``FILTER_READ`` and ``AGING_READ`` must leave ``DATA2`` and ``DATA3`` unchanged, and a
   failing command must leave every DATA register unchanged.
 - Reads of ``COMMAND`` and ``BIST_CTRL`` return 0 without an error.
@@ -485,6 +525,76 @@ which its group's enable is high, carried by every run, and by the own gating
 check, which must still give 92% or more of the flops behind a clock gate at
 each level.
 
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and a
+survivor is a mutant under which every run passes. Each survivor is listed with its change and
+with the reason why no test at the top's ports can see it, or with the test that now kills it.
+
+Partition
+~~~~~~~~~
+
+The partition's mutants sit in ``dut.u_bank0``. The check ran as
+``signoff run signoff/mfib_bank.toml --only mutants -j 2 --out build/signoff/tb2_mut_1`` on
+commit 1be5bb2, with the RTL of the aging and allocation queues, and caught 29 of 30 and 18 of
+20 in control logic, as ``bank_full7`` did on the earlier RTL. The same three survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 7
+     - ``rtl/mfib_bank_aging.sv`` line 56, ``~rst`` stuck at 1 in the aging write enable
+       (``u_aging.u_rf.wen``)
+     - Equivalent at the ports. The mutant also makes the aging write that stands in the
+       compare stage in the first clock of the bank's reset, where all later clocks of the
+       reset have no write to make. That write belongs to a lookup that the reset drops, to a
+       queued (\*,G) update or to an ``AGING_CLEAR`` cut by the reset. The specification lets
+       each of these set or clear its bits or not (Interface, Ordering, and Clocks and
+       resets), and SRAM contents after power-up are unknown until the BIST. The
+       ``aging_queue`` run checks the bounds after a reset in traffic, and the mutant stays
+       inside them.
+   * - 101
+     - ``rtl/mfib_bist.sv`` line 82, ``rf_we`` stuck at 1 in ``rf_ce & rf_we``
+       (``u_bist.rf_wen``)
+     - Equivalent with the macro models. The BIST then also writes the register file in the
+       read clock of each read and write pair, with the value that the pair writes one clock
+       later, and in the last element the 0 that the word already holds. The register file
+       returns the old word when one address is read and written in one clock, so every read
+       and the final contents are the same, and the stuck-at fault of the model is found as
+       before. Only a fault that depends on a read and a write of one word in one clock could
+       show the mutant, and the models have no such fault.
+   * - 104
+     - ``rtl/mfib_bank_issue.sv`` line 98, reset value of ``read_aging_read`` set to 1
+     - Equivalent at the top's ports. The register enables the capture of configuration read
+       data, which its clock gate already makes in every clock of reset because reset is in
+       the gate's enable. The mutant adds one capture of the same aging read data in the first
+       clock after reset. Every ``TABLE_READ`` and ``AGING_READ`` captures its own data before
+       its acknowledge, and the head takes read data only for reads. The ``aging_queue`` run
+       makes an ``AGING_READ`` the first core access after ``rst_n``, which does not see it.
+
+Top
+~~~
+
+The top's list comes from the next sign-off run of the top's mutant check on this RTL.
+``top_full4`` caught 28 of 30 and 18 of 20 on the RTL before the aging and allocation queues,
+and its record gives the counts without the survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - (none yet)
+     - Not run on this RTL.
+     -
+
 Not covered
 -----------
 
@@ -499,6 +609,6 @@ Not covered
 - Credit pulses sent before the allowed clock or while ``rst_n`` is low, and a receiver that
   leaves reset early, which the integration rules exclude.
 - Throughput above 2.5 probes a lookup, and other bank queue depths.
-- Aging bits of lookups in flight at ``rst_n``. The specification lets a reset drop those
-  lookups and clear the bank queues, so the aging words are not compared after a reset in
-  traffic.
+- The order of a (\*,G) update against a command that the ordering table leaves free is
+  accepted either way. That an update waited in the queue, or that the queue was full, is not
+  seen at the ports, so the full-queue case is checked by its results and aging bits alone.
