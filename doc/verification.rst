@@ -393,6 +393,14 @@ The design review findings named below are those of the Design review table.
      - Random descending lengths, groups, sources, false filter passes, lookups at random
        gaps, entries and a filter word removed between rounds.
 
+The new checks were seen to fail on bad inputs. On the RTL before the aging and allocation
+queues (commit cfee3ba) ``window`` found 64 lookups held instead of 72, and ``aging_queue``
+found the bits of a held (\*,G) result already set by an ``AGING_READ`` that completed before
+the result left. On a copy of the current RTL in which the bank never writes an aging update,
+``aging_queue`` stopped at 20 errors in its read-backs, and on a copy whose aging queue never
+sets its wait flag the read 280 clocks after a result under traffic missed the update. The
+copies were made in ``build/`` and are not kept.
+
 Way sweep
 ~~~~~~~~~
 

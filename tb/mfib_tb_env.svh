@@ -129,7 +129,7 @@ class mfib_tb_env;
 
   // one request whose acceptance and result a test waits for
   logic [15:0] watched_tag;
-  longint      watched_index;       // accepted requests before it, -1 until it is accepted
+  longint      watched_index;       // results due before its own, -1 until it is accepted
   longint      watched_result_cycle;
 
   function automatic void add_alternative(ref expected_t item, input outcome_t outcome);
@@ -176,7 +176,7 @@ class mfib_tb_env;
       add_alternative(item, model.lookup(request));
     end
 
-    if (request.tag == watched_tag && watched_index < 0) watched_index = accepted_total;
+    if (request.tag == watched_tag && watched_index < 0) watched_index = accepted_total - lost_lookups;
     if (expected.size() == 0) last_progress_cycle = cycle;
     expected.push_back(item);
     accepted_total++;

@@ -602,14 +602,15 @@ class mfib_tb_tests extends mfib_tb_env;
       flows.push_back(make_flow(make_request(TRAFFIC_VRF, group, 32'h0A00_0001, 12'h0), 1));
     end
     flush_filters();
-    foreach (flows[i]) flows[i].request = matching_request(TRAFFIC_VRF, flows[i].request.group, flows[i].request.source);
+    foreach (flows[i])
+      flows[i].request = matching_request(TRAFFIC_VRF, flows[i].request.group, flows[i].request.source);
     traffic_interval = 1;
 
     for (int round = 0; round < 6; round++) begin
       wait_clocks(150 + 37 * round);
       vif.receiver_hold = 1;
       wait_clocks(400);
-      in_flight = accepted_total - results_total;
+      in_flight = accepted_total - lost_lookups - results_total;
       $display("INFO window: %0d lookups held, req_ready %b, %0d result credits granted and used", in_flight,
                vif.req_ready, vif.credits_granted);
       if (vif.results_received != vif.credits_granted) fail("bench: result credits left with the receiver held");
@@ -1665,14 +1666,16 @@ class mfib_tb_tests extends mfib_tb_env;
     for (int i = 0; i < 24; i++) begin
       if (i < star_count) flows.push_back(make_flow(star[i % star.size()], 1));
       if (i < near_count) flows.push_back(make_flow(star_near[i % star_near.size()], 1));
-      for (int k = 0; k < filler_count; k++) flows.push_back(make_flow(filler[(i * filler_count + k) % filler.size()], 1));
+      for (int k = 0; k < filler_count; k++)
+        flows.push_back(make_flow(filler[(i * filler_count + k) % filler.size()], 1));
     end
     flow_cursor = 0;
   endtask
 
   task automatic clear_aging_words();
     foreach (aging_words[k])
-      if (model.aging_word[aging_words[k] / 64][aging_words[k] % 64] != 0) aging_clear(aging_words[k] / 64, aging_words[k] % 64, '1);
+      if (model.aging_word[aging_words[k] / 64][aging_words[k] % 64] != 0)
+        aging_clear(aging_words[k] / 64, aging_words[k] % 64, '1);
   endtask
 
   // The first read goes out AGING_SETTLE clocks after the last result, the earliest that must see every
@@ -1724,7 +1727,7 @@ class mfib_tb_tests extends mfib_tb_env;
   task automatic race_command(request_t request, int offset, bit write_entry, table_location_t location);
     outcome_t outcome;
     logic [127:0] new_entry;
-    logic [31:0] rdata, word;
+    logic [31:0] rdata, word, command_value;
     logic [63:0] seen;
     bit error, aborted;
     int setups_before, bank, index;
@@ -1742,9 +1745,10 @@ class mfib_tb_tests extends mfib_tb_env;
     if (write_entry) write_data(new_entry);
     else write_data({64'h0, 64'hFFFF_FFFF_FFFF_FFFF}, 2);
     setups_before = apb_setups;
+    command_value = write_entry ? command_word(OP_TABLE_WRITE, location.bank, location.bucket, location.way)
+                                : command_word(OP_AGING_CLEAR, bank, index, 0);
     fork
-      apb_access(1, ADDR_COMMAND, write_entry ? command_word(OP_TABLE_WRITE, location.bank, location.bucket, location.way)
-                                        : command_word(OP_AGING_CLEAR, bank, index, 0), rdata, error, aborted);
+      apb_access(1, ADDR_COMMAND, command_value, rdata, error, aborted);
       begin
         wait (apb_setups > setups_before);
         wait_clocks(offset);
@@ -1782,13 +1786,10 @@ class mfib_tb_tests extends mfib_tb_env;
   endtask
 
   task automatic test_aging_queue();
-    longint latency, star_latency, filler_latency, accepted_before, start_cycle, reset_cycle;
+    longint star_latency, filler_latency, accepted_before, start_cycle;
     outcome_t outcome;
     table_location_t location;
     logic [127:0] old_entry;
-    logic [63:0] seen, possible, sure, update_bits;
-    logic [63:0] base [4][64];
-    logic [31:0] word;
     lengths_t glen;
     int bank, index;
 
@@ -1952,7 +1953,8 @@ class mfib_tb_tests extends mfib_tb_env;
                        bank, seen, sure, possible));
       model.aging_word[bank][index] = seen;
     end
-    $display("INFO aging: rst_n with %0d results kept and %0d lookups lost", kept_outcomes.size(), lost_outcomes.size());
+    $display("INFO aging: rst_n with %0d results kept and %0d lookups lost", kept_outcomes.size(),
+             lost_outcomes.size());
 
     set_lengths(aging_group_lengths, '0);
     wait_clocks(300);
