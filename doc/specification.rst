@@ -126,7 +126,7 @@ order. It is the hardest unit and sets the decision-clock timing.
   bits an entry), and lookups leave it in order, one a clock. While the
   queue holds a lookup, allocation takes its oldest entry and the lookup
   from the filters joins the queue. The first-probe bypass below works from
-  the queue's head as from the filter stage, and so does the wake.
+  the queue's head as from the filter stage.
 * A slot is free from the clock after its retire. The queue fills only when
   no slot is free, and while it holds a lookup the window has at most one
   free slot, which allocation takes in that clock. With two or more free
@@ -197,9 +197,10 @@ order. It is the hardest unit and sets the decision-clock timing.
   following holds, each of which covers one source of the launch register:
 
   * the launch stage of bank ``b`` holds a grant (keyed launch next clock),
-  * the lookup being allocated, from the filter stage or the allocation
-    queue's head, has a passing group candidate in bank ``b`` (a superset of
-    its bypass),
+  * the lookup of the filter stage has a passing group candidate in bank
+    ``b``, or the allocation queue holds a lookup (every bank), which
+    covers a bypass from either and keeps the queue's read select off the
+    wake wires,
   * the aging queue of bank ``b`` holds an entry (first path and grant),
   * the retire register holds an update for bank ``b``.
 
@@ -565,8 +566,8 @@ the grant and the launch), given a free entry in the bank's queue. An update
 written behind 7 others launches within 8 x 34 = 272 clocks of its write,
 which is one clock after retire and two before ``res_valid``, and sets its
 bits at most 8 clocks later. The bound is therefore 280 clocks after
-``res_valid``, not counting clocks in which the bank's queue has no free
-entry (Interface, Ordering).
+``res_valid``, not counting clocks in which the bank's probe queue has no
+free entry (Interface, Ordering).
 
 Bank queue and its credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,7 +742,9 @@ aim at 95%.
    The partition has 3,553 flops, 99.8% of them behind a clock gate, and the
    top 10,279 flops, 97.6% gated, by the project's own gating check on the
    routed netlists of both levels at commit 582b79f (see Checks). The group
-   enables add 16 ungated flops at the top.
+   enables add 16 ungated flops at the top. With the new queues and the
+   group gates the stitched top has 13,281 flops, 98.0% gated (run record
+   top-place-4).
 
 Group gates
 ~~~~~~~~~~~
@@ -775,9 +778,10 @@ Group enable
 
 The enable register of group ``g`` loads the OR of:
 
-* a lookup that can be allocated in the next clock, in the filter read stage
-  or in the allocation queue, when the allocation pointer lies in group
-  ``g``, or the slot after it does and a lookup is allocated in this clock,
+* a lookup that can be allocated in the next clock (one in the filter read
+  stage, at the filter output or in the allocation queue), when the
+  allocation pointer lies in group ``g``, or the slot after it does and a
+  lookup is allocated in this clock,
 * any slot of group ``g`` from the head (the oldest slot in use) up to the
   slot before the allocation pointer, all 64 when every slot is in use,
 * the head's reset.
@@ -1190,7 +1194,9 @@ writes. At idle no request is offered and the APB is quiet.
    The partition synthesizes to 9,902 cells at queue depth 24 and the top to
    55,452 (run records bank-place-1 and top-synth-2), against the plan's
    estimates of about 19,000 and 20,000. The sequencer is about 38,000 of the
-   top's cells.
+   top's cells. With the aging queues, the allocation queue and the group
+   gates the top synthesizes to 61,916 cells (run record top-place-4),
+   within the size limit but above the planned 55,000.
 
 Planned sizes
 ~~~~~~~~~~~~~

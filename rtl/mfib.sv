@@ -149,6 +149,7 @@ module mfib (
   logic [7:0][25:0] hash_sfilter;
   logic [7:0][1:0] hash_gbank;
   logic [7:0][1:0] hash_sbank;
+  logic lk_next_valid;
   logic lk_valid;
   logic [11:0] lk_vrf;
   logic [31:0] lk_group;
@@ -166,6 +167,7 @@ module mfib (
   logic alloc_valid;
   logic alloc_empty;
   logic slot_free;
+  logic [3:0] alloc_wake;
 
   // BANK ISSUE AND RESPONSE
   logic [3:0] bk_wake;
@@ -408,6 +410,7 @@ module mfib (
     .hash_sfilter(hash_sfilter),
     .hash_gbank(hash_gbank),
     .hash_sbank(hash_sbank),
+    .next_valid(lk_next_valid),
     .lk_valid(lk_valid),
     .lk_vrf(lk_vrf),
     .lk_group(lk_group),
@@ -454,7 +457,8 @@ module mfib (
     .slot_free(slot_free),
     .out_valid(alloc_valid),
     .out_lookup(alloc_lookup),
-    .empty(alloc_empty)
+    .empty(alloc_empty),
+    .wake(alloc_wake)
   );
 
   mfib_sequencer u_sequencer (
@@ -472,7 +476,9 @@ module mfib (
     .lk_spass(alloc_lookup.spass),
     .lk_gbank(alloc_lookup.gbank),
     .lk_sbank(alloc_lookup.sbank),
+    .lk_next(lk_next_valid | lk_valid | ~alloc_empty),
     .alloc_empty(alloc_empty),
+    .alloc_wake(alloc_wake),
     .slot_free(slot_free),
     .glen(glen),
     .slen(slen),
