@@ -1401,10 +1401,10 @@ class mfib_tb_tests extends mfib_tb_env;
     wait_core_ready();
     read_register(ADDR_BIST_STATUS, 32'h0);
     for (int b = 0; b < 4; b++) table_write(b, 61 * b + 7, 7 - b, {random32(), random32(), random32(), random32()});
-    for (int f = 0; f < 16; f += 5) filter_write(f, 17 * f + 3, {random32(), random32()});
+    for (int f = 0; f < 16; f += 5) filter_write(f, (17 * f + 3) % 256, {random32(), random32()});
     wait_clocks(4000 - 1200);
     for (int b = 0; b < 4; b++) table_check(b, 61 * b + 7, 7 - b);
-    for (int f = 0; f < 16; f += 5) filter_check(f, 17 * f + 3);
+    for (int f = 0; f < 16; f += 5) filter_check(f, (17 * f + 3) % 256);
     run_bist();
   endtask
 
