@@ -67,7 +67,7 @@ Checks
   at idle must leave every aging bit as it was.
 - In ``aging_queue`` the first read goes out 32 clocks after the last result, the earliest
   command that must see every (\*,G) update, and under traffic 280 clocks after the result
-  of one (\*,G) lookup whose bank's queue cannot fill. Where the ordering table leaves the
+  of one (\*,G) lookup whose bank's probe queue does not fill. Where the ordering table leaves the
   order free the word must equal one of the allowed values, and after a core reset in
   traffic every bit must lie between a lower bound (the bits of earlier runs, of (S,G) hits
   whose results were seen and of (\*,G) results seen 280 clocks or more before ``rst_n``
@@ -259,9 +259,11 @@ Runs
 ----
 
 Built as in Workload results and run one after another, the twelve runs took
-101 s at commit 1be5bb2, on the RTL with the aging and allocation queues, and
-all passed. The longest were ``limits`` (18.5 s), ``ordering+aging_queue``
-(15.6 s), ``workload`` (9.8 s) and ``quarter+idle`` (8.4 s). At commit 1ea95fa,
+101 s at commit b6d9ba7, on the RTL with the aging and allocation queues and
+the group gates, and all passed. The longest were ``ordering+aging_queue``
+(16.4 s), ``limits`` (16.3 s), ``quarter+idle`` (10.0 s) and ``workload``
+(8.8 s). ``make bench`` passed every entry of the list at that commit too
+(``bist`` without ``+memory_faults``). At commit 1ea95fa,
 before those queues and the ``window`` and ``aging_queue`` tests, they took
 77 s. On this RTL ``workload`` gives 997 lookups per 1,000 clocks at 2509
 probes per 1,000 lookups (seed 1), still short of the goal of 1,000, and
@@ -292,9 +294,9 @@ The design review findings named below are those of the Design review table.
    * - ``latency``
      - Lone lookups of one and two probes to each bank, and of three probes all in bank 3,
        with the latency and round-trip limits (R7). The same lookups again, each after 300
-       idle clocks, so that the first probe meets an idle bank, with the same limits. Then one (S,G) lookup per bank on a wrong
-       interface, a core reset at idle, and the aging words read back, every word of bank 0
-       among them.
+       idle clocks, so that the first probe meets an idle bank, with the same limits. Then one
+       (S,G) lookup per bank on a wrong interface, a core reset at idle, and the aging words
+       read back, every word of bank 0 among them.
    * - ``quarter``
      - The workload's ordinary traffic at one lookup every fourth clock, for power. Runs
        with ``idle`` as ``quarter+idle``.
@@ -544,9 +546,10 @@ Partition
 ~~~~~~~~~
 
 The partition's mutants sit in ``dut.u_bank0``. The check ran as
-``signoff run signoff/mfib_bank.toml --only mutants -j 2 --out build/signoff/tb2_mut_1`` on
-commit 1be5bb2, with the RTL of the aging and allocation queues, and caught 29 of 30 and 18 of
-20 in control logic, as ``bank_full7`` did on the earlier RTL. The same three survive.
+``signoff run signoff/mfib_bank.toml --only mutants -j 2 --out build/signoff/tb2_mut_2`` on
+commit b6d9ba7, with the RTL of the aging and allocation queues, and caught 29 of 30 and 18 of
+20 in control logic, as ``bank_full7`` did on the earlier RTL (and ``tb2_mut_1`` on commit
+1be5bb2). The same three survive.
 
 .. list-table::
    :header-rows: 1
@@ -558,14 +561,14 @@ commit 1be5bb2, with the RTL of the aging and allocation queues, and caught 29 o
    * - 7
      - ``rtl/mfib_bank_aging.sv`` line 56, ``~rst`` stuck at 1 in the aging write enable
        (``u_aging.u_rf.wen``)
-     - Equivalent at the ports. The mutant also makes the aging write that stands in the
-       compare stage in the first clock of the bank's reset, where all later clocks of the
-       reset have no write to make. That write belongs to a lookup that the reset drops, to a
-       queued (\*,G) update or to an ``AGING_CLEAR`` cut by the reset. The specification lets
-       each of these set or clear its bits or not (Interface, Ordering, and Clocks and
-       resets), and SRAM contents after power-up are unknown until the BIST. The
-       ``aging_queue`` run checks the bounds after a reset in traffic, and the mutant stays
-       inside them.
+     - Equivalent at the ports. The mutant adds one aging write, the one that stands in the
+       compare stage in the first clock of the bank's reset. That write belongs to a lookup
+       that the reset drops, to a queued (\*,G) update or to an ``AGING_CLEAR`` cut by the
+       reset. The specification fixes no outcome for the bits of a dropped lookup, lets the
+       bits of a (\*,G) result less than 280 clocks before the reset be set or not, and lets a
+       command cut by the reset take effect or not (Interface, Ordering, and Clocks and
+       resets). SRAM contents after power-up are unknown until the BIST. The ``aging_queue``
+       run checks the bounds after a reset in traffic, and the mutant stays inside them.
    * - 101
      - ``rtl/mfib_bist.sv`` line 82, ``rf_we`` stuck at 1 in ``rf_ce & rf_we``
        (``u_bist.rf_wen``)
