@@ -164,8 +164,8 @@ class mfib_tb_tests extends mfib_tb_env;
     if (step_one > ROUND_TRIP_LIMIT || step_two > ROUND_TRIP_LIMIT)
       fail($sformatf("probe round trip %0d and %0d clocks, limit %0d", step_one, step_two, ROUND_TRIP_LIMIT));
 
-    // the same after 300 idle clocks, so that every probe of a lookup meets an idle bank; the first probe's
-    // round trip is the warm one plus what the cold lookup of one probe loses
+    // the same after 300 idle clocks, so that the first probe of each lookup meets an idle bank; its round
+    // trip is the warm one plus what the cold lookup of one probe loses
     for (int b = 0; b < 4; b++) begin
       wait_clocks(300);
       lone_lookup(one_probe[b], one_cold[b], outcome);
@@ -1599,7 +1599,7 @@ class mfib_tb_tests extends mfib_tb_env;
   localparam logic [11:0] AGING_VRF = 12'h3C9;
   localparam int AGING_BANK = 3;
   localparam int AGING_SETTLE = 32;          // last result to a command that must see every update
-  localparam int AGING_BOUND = 280;          // the same for one result under traffic, its bank's queue not full
+  localparam int AGING_BOUND = 280;          // the same under traffic, while the bank's probe queue has room
 
   lengths_t aging_group_lengths;
   request_t star [$];                        // (*,G) at AGING_BANK
