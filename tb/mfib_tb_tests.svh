@@ -668,8 +668,12 @@ class mfib_tb_tests extends mfib_tb_env;
     kept.push_back(request);
   endtask
 
+  // Slots are taken in ring order, so a list whose length shares a factor with SLOTS would put each case
+  // in some slots only. The list is therefore shifted by one case after every SLOTS lookups, and the burst
+  // is long enough for every case to reach every slot.
   task automatic burst_kept(int count);
-    for (int i = 0; i < count; i++) offer(kept[i % kept.size()]);
+    if (count < SLOTS * kept.size()) count = SLOTS * kept.size();
+    for (int i = 0; i < count; i++) offer(kept[(i + i / SLOTS) % kept.size()]);
     drain();
     kept.delete();
   endtask
@@ -1833,6 +1837,20 @@ class mfib_tb_tests extends mfib_tb_env;
     stop_traffic();
     drain();
     check_settled_aging();
+
+    // and at banks 1 and 2, so that every aging queue fills
+    for (int target = 1; target < 3; target++) begin
+      clear_aging_words();
+      flows.delete();
+      for (int i = target; i < star_near.size(); i += 3) flows.push_back(make_flow(star_near[i], 1));
+      flow_cursor = 0;
+      accepted_before = accepted_total;
+      traffic_interval = 1;
+      wait (accepted_total - accepted_before >= 300);
+      stop_traffic();
+      drain();
+      check_settled_aging();
+    end
 
     // an update behind a busy launch register: a read written AGING_BOUND clocks after its result sees it
     clear_aging_words();
