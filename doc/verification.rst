@@ -263,7 +263,9 @@ Built as in Workload results and run one after another, the twelve runs took
 the group gates, and all passed. The longest were ``ordering+aging_queue``
 (16.4 s), ``limits`` (16.3 s), ``quarter+idle`` (10.0 s) and ``workload``
 (8.8 s). ``make bench`` passed every entry of the list at that commit too
-(``bist`` without ``+memory_faults``). At commit 1ea95fa,
+(``bist`` without ``+memory_faults``). The longer bursts and queues of commit 08ace18 bring
+``limits`` to 18.9 s and ``ordering+aging_queue`` to 19.6 s, about 107 s for the list; the
+other runs were not timed again. At commit 1ea95fa,
 before those queues and the ``window`` and ``aging_queue`` tests, they took
 77 s. On this RTL ``workload`` gives 997 lookups per 1,000 clocks at 2509
 probes per 1,000 lookups (seed 1), still short of the goal of 1,000, and
@@ -345,8 +347,9 @@ The design review findings named below are those of the Design review table.
        looked up (R9, shared hash matrix). Last, source candidate 7 (/0) with an (S,G) entry
        and a passing filter, under a group whose ``smask`` leaves it out, which must give
        (\*,G), and under one whose ``smask`` names only it, which must give (S,G). The six-
-       and seven-probe cases and the parity cases are also sent back to back, more than 128
-       each, so that every one of the 64 lookup slots takes them.
+       and seven-probe cases and the parity cases are also sent back to back, at least 64
+       lookups for each case and shifted by one case every 64 lookups, so that every case
+       reaches every one of the 64 lookup slots.
    * - ``credits``
      - A receiver with one buffer at full offered load, then credits withheld until
        ``req_ready`` drops, then released. Covers R6. Runs with ``window`` as
@@ -380,8 +383,8 @@ The design review findings named below are those of the Design review table.
    * - ``aging_queue``
      - One-probe (\*,G) lookups and one-probe no-route lookups at bank 3 and bank 0. The
        (\*,G) result must take as long as the no-route one at the same bank, since it does not
-       wait for its update. 600 (\*,G) lookups in a row to bank 3, and 300 to bank 0, fill the
-       bank's aging queue. One (\*,G) update behind a stream of no-route probes to its bank is
+       wait for its update. 600 (\*,G) lookups in a row to bank 3, and 300 to each of banks 0, 1
+       and 2, fill the bank's aging queue. One (\*,G) update behind a stream of no-route probes to its bank is
        read 280 clocks after its result with the traffic still running. ``TABLE_WRITE`` of the
        entry's way and ``AGING_CLEAR`` of its word are set up while the (\*,G) result waits for
        credits, and the credits come back 0 to 36 clocks after the setup, so that both orders of
@@ -591,9 +594,13 @@ commit b6d9ba7, with the RTL of the aging and allocation queues, and caught 29 o
 Top
 ~~~
 
-The top's list comes from the next sign-off run of the top's mutant check on this RTL.
-``top_full4`` caught 28 of 30 and 18 of 20 on the RTL before the aging and allocation queues,
-and its record gives the counts without the survivors.
+The top's check ran as ``signoff run signoff/mfib.toml --only mutants -j 2 --out
+build/signoff/tb2_top_mut_1`` on commit 79c57b2 and caught 27 of 30 and 17 of 20 in control
+logic (``top_full4`` caught 28 and 18 on the RTL before the aging and allocation queues).
+Commit 08ace18 then made the kept bursts of ``limits`` shift by one case every 64 lookups, so
+that every case reaches every slot, and made ``aging_queue`` fill the aging queues of banks 1
+and 2 as well. The check ran again on that commit (``tb2_top_mut_2``) with the same result,
+and all six survive, so survivors 1 and 92 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -602,9 +609,43 @@ and its record gives the counts without the survivors.
    * - Mutant
      - Change
      - Reason
-   * - (none yet)
-     - Not run on this RTL.
-     -
+   * - 1
+     - ``rtl/mfib_seq_slot.sv`` line 209, ``parity_error`` of slot 50 stuck at 0 at arrival
+     - Open. A parity error in slot 50 must give the slow path with the parity bit, so a test
+       can see it. The shifted bursts of commit 08ace18, which put every kept parity case in
+       every slot by ring order, did not kill it, and why is not traced yet.
+   * - 11
+     - ``rtl/mfib_seq_alloc_queue.sv`` line 42, ``in_valid & in_lookup.gpass[i]`` stuck at 1 in
+       the allocation queue's wake
+     - Equivalent at the ports. The wake of a bank is then raised for every candidate bank of
+       the filter stage's lookup, passing or not. An extra wake only opens the bank's root
+       clock gate, and no transfer, result or register changes.
+   * - 22
+     - ``rtl/mfib_link.sv`` line 171, BIST busy of bank 0 at the head end of the band stuck
+       at 0
+     - Equivalent at the ports. The head's BIST status then follows the other controllers,
+       which start in the same clock and run the same March over the same depth, so
+       ``BIST_STATUS`` changes in the same clock. Only a bank BIST that ends later than the
+       others could show it (see Not covered).
+   * - 91
+     - ``rtl/mfib_sram_256x64.sv`` line 25, ``~test_mode`` stuck at 1 in the enable of filter 9
+     - Open. It shows only with ``test_mode`` high, which the bench holds low, although the
+       specification says that every SRAM enable is held low then (Interface, Ports). A test
+       that writes a filter word with ``test_mode`` high and reads it back afterwards is not
+       written.
+   * - 92
+     - ``rtl/mfib_seq_aging_queue.sv`` line 34, ``write_pointer == 3'(e)`` stuck at 1 in the
+       clock gate enable of entry 5 of bank 2's aging queue
+     - Open. Entry 5 is then written by every push, which a queue holding six entries and
+       then taking another should show in the aging bits. The full queues at banks 1 and 2
+       of commit 08ace18 did not kill it, and why is not traced yet.
+   * - 106
+     - ``rtl/mfib_bist.sv`` line 101, ``tail[1] & ~tail[0]`` inverted in ``finish`` of bank 2's
+       BIST
+     - Equivalent with the macro models. The BIST of bank 2 then finishes before its last
+       two compares arrive. The stuck-at faults of the models are found by the first read
+       element, and the fail bit holds, so only a fault that the last reads alone find could
+       show it (see Not covered).
 
 Not covered
 -----------
