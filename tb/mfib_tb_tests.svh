@@ -131,6 +131,7 @@ class mfib_tb_tests extends mfib_tb_env;
 
   task automatic test_latency();
     longint latency, one [4], two [4], three, worst_two, step_one, step_two;
+    longint one_cold [4], two_cold [4], three_cold, first_trip;
     outcome_t outcome;
     request_t request;
     start_run(RESULT_BUFFERS);
@@ -162,6 +163,32 @@ class mfib_tb_tests extends mfib_tb_env;
     if (worst_two > LATENCY_LIMIT) fail($sformatf("two-probe latency %0d clocks, limit %0d", worst_two, LATENCY_LIMIT));
     if (step_one > ROUND_TRIP_LIMIT || step_two > ROUND_TRIP_LIMIT)
       fail($sformatf("probe round trip %0d and %0d clocks, limit %0d", step_one, step_two, ROUND_TRIP_LIMIT));
+
+    // the same after 300 idle clocks, so that the first probe of each lookup meets an idle bank; its round
+    // trip is the warm one plus what the cold lookup of one probe loses
+    for (int b = 0; b < 4; b++) begin
+      wait_clocks(300);
+      lone_lookup(one_probe[b], one_cold[b], outcome);
+      wait_clocks(300);
+      lone_lookup(two_probe[b], two_cold[b], outcome);
+      $display("INFO bank %0d after idle: one probe %0d clocks, two probes %0d clocks", b, one_cold[b], two_cold[b]);
+    end
+    wait_clocks(300);
+    lone_lookup(three_probe, three_cold, outcome);
+    worst_two = 0;
+    for (int b = 0; b < 4; b++) if (two_cold[b] > worst_two) worst_two = two_cold[b];
+    first_trip = ((step_one > step_two) ? step_one : step_two) + one_cold[3] - one[3];
+    step_one = two_cold[3] - one_cold[3];
+    step_two = three_cold - two_cold[3];
+    $display("INFO bank 3 after idle: three probes %0d clocks, probe steps %0d and %0d clocks", three_cold, step_one,
+             step_two);
+    $display("FIGURE cold_latency_two_probes %0d", worst_two);
+    $display("FIGURE cold_round_trip %0d", first_trip);
+    if (worst_two > LATENCY_LIMIT)
+      fail($sformatf("two-probe latency %0d clocks after idle, limit %0d", worst_two, LATENCY_LIMIT));
+    if (first_trip > ROUND_TRIP_LIMIT || step_one > ROUND_TRIP_LIMIT || step_two > ROUND_TRIP_LIMIT)
+      fail($sformatf("probe round trip after idle %0d (first probe), %0d and %0d clocks, limit %0d", first_trip,
+                     step_one, step_two, ROUND_TRIP_LIMIT));
 
     // a core reset at idle leaves the aging bits alone; all of bank 0 is read back after it
     for (int b = 0; b < 4; b++) begin
@@ -556,6 +583,55 @@ class mfib_tb_tests extends mfib_tb_env;
     drain();
   endtask
 
+  // REQUEST CREDITS
+  // With result credits withheld the lookups held past the results sent are exactly the request credits.
+  // Each release lets the full window turn over, a retired slot being allocated again at once.
+  localparam int REQUEST_CREDITS = 72;
+
+  task automatic test_window();
+    longint in_flight;
+    logic [31:0] group;
+    int hold_clocks;
+
+    start_run(RESULT_BUFFERS);
+    build_traffic(4, 4, 0);
+    for (int i = 0; i < 8; i++) begin
+      group = pick_address(0, 8'd239, TRAFFIC_VRF, traffic_group_lengths[0], 0, i % 4);
+      install_entry(group_entry(TRAFFIC_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, TRAFFIC_VRF, group);
+      flows.push_back(make_flow(make_request(TRAFFIC_VRF, group, 32'h0A00_0001, 12'h0), 1));
+    end
+    flush_filters();
+    foreach (flows[i])
+      flows[i].request = matching_request(TRAFFIC_VRF, flows[i].request.group, flows[i].request.source);
+    traffic_interval = 1;
+
+    for (int round = 0; round < 6; round++) begin
+      wait_clocks(150 + 37 * round);
+      vif.receiver_hold = 1;
+      wait_clocks(400);
+      in_flight = accepted_total - lost_lookups - results_total;
+      $display("INFO window: %0d lookups held, req_ready %b, %0d result credits granted and used", in_flight,
+               vif.req_ready, vif.credits_granted);
+      if (vif.results_received != vif.credits_granted) fail("bench: result credits left with the receiver held");
+      if (in_flight != REQUEST_CREDITS)
+        fail($sformatf("%0d lookups accepted past the results sent, the request credits are %0d", in_flight,
+                       REQUEST_CREDITS));
+      if (vif.req_ready !== 1'b0) fail("req_ready high with every request credit taken");
+      vif.receiver_hold = 0;
+    end
+
+    // credits come back at random, so that retire and allocation meet at every offset
+    for (int i = 0; i < 3000; i += hold_clocks) begin
+      hold_clocks = 1 + random_below(12);
+      vif.receiver_hold = random_below(2);
+      wait_clocks(hold_clocks);
+    end
+    vif.receiver_hold = 0;
+    stop_traffic();
+    drain();
+  endtask
+
   // LIMITS
   localparam logic [11:0] LIMITS_VRF = 12'h123;
   localparam logic [11:0] SMASK_VRF = 12'h124;
@@ -592,8 +668,12 @@ class mfib_tb_tests extends mfib_tb_env;
     kept.push_back(request);
   endtask
 
+  // Slots are taken in ring order, so a list whose length shares a factor with SLOTS would put each case
+  // in some slots only. The list is therefore shifted by one case after every SLOTS lookups, and the burst
+  // is long enough for every case to reach every slot.
   task automatic burst_kept(int count);
-    for (int i = 0; i < count; i++) offer(kept[i % kept.size()]);
+    if (count < SLOTS * kept.size()) count = SLOTS * kept.size();
+    for (int i = 0; i < count; i++) offer(kept[(i + i / SLOTS) % kept.size()]);
     drain();
     kept.delete();
   endtask
@@ -1325,10 +1405,10 @@ class mfib_tb_tests extends mfib_tb_env;
     wait_core_ready();
     read_register(ADDR_BIST_STATUS, 32'h0);
     for (int b = 0; b < 4; b++) table_write(b, 61 * b + 7, 7 - b, {random32(), random32(), random32(), random32()});
-    for (int f = 0; f < 16; f += 5) filter_write(f, 17 * f + 3, {random32(), random32()});
+    for (int f = 0; f < 16; f += 5) filter_write(f, (17 * f + 3) % 256, {random32(), random32()});
     wait_clocks(4000 - 1200);
     for (int b = 0; b < 4; b++) table_check(b, 61 * b + 7, 7 - b);
-    for (int f = 0; f < 16; f += 5) filter_check(f, 17 * f + 3);
+    for (int f = 0; f < 16; f += 5) filter_check(f, (17 * f + 3) % 256);
     run_bist();
   endtask
 
@@ -1516,6 +1596,391 @@ class mfib_tb_tests extends mfib_tb_env;
     aging_check(outcome.aging_bank, outcome.aging_index);
   endtask
 
+  // AGING QUEUE
+  // Group entries with an empty smask give (*,G) in one probe, and groups that pass their filter with no
+  // entry give no route in one probe and set no aging bit. A stream of the second kind at bank 3 keeps
+  // that bank's launch register busy, so that a (*,G) update to it waits in its queue.
+  localparam logic [11:0] AGING_VRF = 12'h3C9;
+  localparam int AGING_BANK = 3;
+  localparam int AGING_SETTLE = 32;          // last result to a command that must see every update
+  localparam int AGING_BOUND = 280;          // the same under traffic, while the bank's probe queue has room
+
+  lengths_t aging_group_lengths;
+  request_t star [$];                        // (*,G) at AGING_BANK
+  request_t star_near [$];                   // (*,G) at banks 0 to 2
+  request_t filler [$];                      // no route at AGING_BANK
+  request_t filler_near;                     // no route at bank 0
+  int       aging_words [$];                 // 64 * bank + word of every star entry
+
+  task automatic build_aging_set();
+    logic [31:0] group;
+    outcome_t outcome;
+    int word;
+    bit seen;
+
+    aging_group_lengths = '0;
+    aging_group_lengths[0] = 8'h80 | 8'd32;
+    set_lengths(aging_group_lengths, '0);
+    mix_block_size = 0;
+    star.delete();
+    star_near.delete();
+    filler.delete();
+    aging_words.delete();
+
+    for (int i = 0; i < 24; i++) begin
+      group = pick_address(0, 8'd235, AGING_VRF, aging_group_lengths[0], 0, AGING_BANK);
+      install_entry(group_entry(AGING_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, AGING_VRF, group);
+      star.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    for (int i = 0; i < 18; i++) begin
+      group = pick_address(0, 8'd236, AGING_VRF, aging_group_lengths[0], 0, i % 3);
+      install_entry(group_entry(AGING_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, AGING_VRF, group);
+      star_near.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    for (int i = 0; i < 16; i++) begin
+      group = pick_address(0, 8'd237, AGING_VRF, aging_group_lengths[0], 0, AGING_BANK);
+      model.filter_mark(0, 0, AGING_VRF, group);
+      filler.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    group = pick_address(0, 8'd237, AGING_VRF, aging_group_lengths[0], 0, 0);
+    model.filter_mark(0, 0, AGING_VRF, group);
+    filler_near = make_request(AGING_VRF, group, 32'h0, 12'h0);
+    flush_filters();
+
+    foreach (star[i]) star[i] = matching_request(AGING_VRF, star[i].group, 32'h0);
+    foreach (star_near[i]) star_near[i] = matching_request(AGING_VRF, star_near[i].group, 32'h0);
+    foreach (star[i]) require(star[i], 4'h1, 1, "aging (*,G)");
+    foreach (star_near[i]) require(star_near[i], 4'h1, 1, "aging (*,G) near");
+    foreach (filler[i]) require(filler[i], 4'h0, 1, "aging filler");
+    require(filler_near, 4'h0, 1, "aging filler near");
+
+    for (int i = 0; i < star.size() + star_near.size(); i++) begin
+      outcome = model.lookup(i < star.size() ? star[i] : star_near[i - star.size()]);
+      word = 64 * int'(outcome.aging_bank) + int'(outcome.aging_index);
+      seen = 0;
+      foreach (aging_words[k]) if (aging_words[k] == word) seen = 1;
+      if (!seen) aging_words.push_back(word);
+    end
+  endtask
+
+  task automatic aging_flows(int star_count, int near_count, int filler_count);
+    flows.delete();
+    for (int i = 0; i < 24; i++) begin
+      if (i < star_count) flows.push_back(make_flow(star[i % star.size()], 1));
+      if (i < near_count) flows.push_back(make_flow(star_near[i % star_near.size()], 1));
+      for (int k = 0; k < filler_count; k++)
+        flows.push_back(make_flow(filler[(i * filler_count + k) % filler.size()], 1));
+    end
+    flow_cursor = 0;
+  endtask
+
+  task automatic clear_aging_words();
+    foreach (aging_words[k])
+      if (model.aging_word[aging_words[k] / 64][aging_words[k] % 64] != 0)
+        aging_clear(aging_words[k] / 64, aging_words[k] % 64, '1);
+  endtask
+
+  // The first read goes out AGING_SETTLE clocks after the last result, the earliest that must see every
+  // update.
+  task automatic check_settled_aging();
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
+  endtask
+
+  task automatic check_settled_word(request_t request);
+    outcome_t outcome;
+    outcome = model.lookup(request);
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    aging_check(int'(outcome.aging_bank), int'(outcome.aging_index));
+  endtask
+
+  // A length write is started only while req_ready is steady, since a low for lack of slots would read as
+  // the write's drop.
+  task automatic wait_ready_steady();
+    int run;
+    run = 0;
+    while (run < 32) begin
+      wait_clocks(1);
+      run = (vif.req_ready === 1'b1) ? run + 1 : 0;
+    end
+  endtask
+
+  function automatic table_location_t group_location(logic [31:0] group);
+    logic [127:0] entry;
+    foreach (installed[i]) begin
+      entry = model.table_entry[installed[i].bank][installed[i].bucket][installed[i].way];
+      if (!entry[125] && entry[123:112] == AGING_VRF && entry[111:80] == group) return installed[i];
+    end
+    fail("bench: no group entry for the aging case");
+    return installed[0];
+  endfunction
+
+  function automatic logic [63:0] outcome_bits(outcome_t outcome, int word);
+    if (!outcome.aging_valid || 64 * int'(outcome.aging_bank) + int'(outcome.aging_index) != word) return '0;
+    return outcome.aging_bits;
+  endfunction
+
+  // The (*,G) result waits behind held credits while the command is set up, and the credits come back
+  // offset clocks after its setup. A TABLE_WRITE of the entry's way leaves the update's bits at that way
+  // in every order. A clear of the whole word acts before the update when it completes before the result
+  // leaves, and either way otherwise.
+  int race_outcomes [2];                     // clears that acted after and before the update
+
+  task automatic race_command(request_t request, int offset, bit write_entry, table_location_t location);
+    outcome_t outcome;
+    logic [127:0] new_entry;
+    logic [31:0] rdata, word, command_value;
+    logic [63:0] seen;
+    bit error, aborted;
+    int setups_before, bank, index;
+    longint done_cycle;
+
+    outcome = model.lookup(request);
+    bank = int'(outcome.aging_bank);
+    index = int'(outcome.aging_index);
+    new_entry = group_entry(AGING_VRF, 32'hEE00_0001 + offset, 0, 8'h00, 12'h321, 20'h54321);
+    vif.receiver_hold = 1;
+    for (int i = 0; i < 2 * RESULT_BUFFERS; i++) offer(filler[i % filler.size()]);
+    offer_watched(request);
+    wait (watched_index >= 0);
+    wait_clocks(60);
+    if (write_entry) write_data(new_entry);
+    else write_data({64'h0, 64'hFFFF_FFFF_FFFF_FFFF}, 2);
+    setups_before = apb_setups;
+    command_value = write_entry ? command_word(OP_TABLE_WRITE, location.bank, location.bucket, location.way)
+                                : command_word(OP_AGING_CLEAR, bank, index, 0);
+    fork
+      apb_access(1, ADDR_COMMAND, command_value, rdata, error, aborted);
+      begin
+        wait (apb_setups > setups_before);
+        wait_clocks(offset);
+        vif.receiver_hold = 0;
+      end
+    join
+    done_cycle = cycle;
+    if (error || aborted) fail("command against a (*,G) update ended with an error");
+    if (write_entry) model.table_entry[location.bank][location.bucket][location.way] = new_entry;
+    drain();
+    if (write_entry) begin
+      wait (cycle >= last_result_cycle + AGING_SETTLE);
+      aging_check(bank, index);
+      return;
+    end
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    command(OP_AGING_READ, bank, index);
+    read_value(ADDR_DATA0, word);
+    seen[31:0] = word;
+    read_value(ADDR_DATA1, word);
+    seen[63:32] = word;
+    if (seen === outcome.aging_bits) race_outcomes[1]++;
+    else if (seen === 64'h0) race_outcomes[0]++;
+    if (seen !== 64'h0 && seen !== outcome.aging_bits)
+      fail($sformatf("aging word %0d of bank %0d reads %h after a clear against its update, allowed 0 or %h", index,
+                     bank, seen, outcome.aging_bits));
+    else if (watched_result_cycle > done_cycle + 1 && seen !== outcome.aging_bits)
+      fail($sformatf("a clear that completed %0d clocks before the (*,G) result acted after its update",
+                     watched_result_cycle - done_cycle));
+    model.aging_word[bank][index] = seen;
+
+    // a clear written once the result has settled sees the update
+    aging_clear(bank, index, '1);
+    aging_check(bank, index);
+  endtask
+
+  task automatic test_aging_queue();
+    longint star_latency, filler_latency, accepted_before, start_cycle;
+    outcome_t outcome;
+    table_location_t location;
+    logic [127:0] old_entry;
+    lengths_t glen;
+    int bank, index;
+
+    start_run(RESULT_BUFFERS);
+    build_aging_set();
+
+    // a (*,G) result leaves as soon as a no-route result of the same bank
+    lone_lookup(star[0], star_latency, outcome);
+    lone_lookup(filler[0], filler_latency, outcome);
+    $display("INFO aging: one probe at bank %0d, (*,G) %0d clocks, no route %0d clocks", AGING_BANK, star_latency,
+             filler_latency);
+    if (star_latency != filler_latency) fail("(*,G) result waits for its aging update at bank 3");
+    lone_lookup(star_near[0], star_latency, outcome);
+    lone_lookup(filler_near, filler_latency, outcome);
+    $display("INFO aging: one probe at bank 0, (*,G) %0d clocks, no route %0d clocks", star_latency, filler_latency);
+    if (star_latency != filler_latency) fail("(*,G) result waits for its aging update at bank 0");
+    check_settled_word(star[0]);
+    check_settled_word(star_near[0]);
+
+    // (*,G) results to one bank in a row fill its aging queue
+    clear_aging_words();
+    aging_flows(24, 0, 0);
+    accepted_before = accepted_total;
+    start_cycle = cycle;
+    traffic_interval = 1;
+    wait (accepted_total - accepted_before >= 600);
+    $display("INFO aging: 600 (*,G) lookups in a row to bank %0d accepted in %0d clocks", AGING_BANK,
+             cycle - start_cycle);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+
+    // the same at bank 0, the nearest, whose entries are every third of star_near
+    clear_aging_words();
+    flows.delete();
+    for (int i = 0; i < star_near.size(); i += 3) flows.push_back(make_flow(star_near[i], 1));
+    flow_cursor = 0;
+    accepted_before = accepted_total;
+    traffic_interval = 1;
+    wait (accepted_total - accepted_before >= 300);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+
+    // and at banks 1 and 2, so that every aging queue fills
+    for (int target = 1; target < 3; target++) begin
+      clear_aging_words();
+      flows.delete();
+      for (int i = target; i < star_near.size(); i += 3) flows.push_back(make_flow(star_near[i], 1));
+      flow_cursor = 0;
+      accepted_before = accepted_total;
+      traffic_interval = 1;
+      wait (accepted_total - accepted_before >= 300);
+      stop_traffic();
+      drain();
+      check_settled_aging();
+    end
+
+    // an update behind a busy launch register: a read written AGING_BOUND clocks after its result sees it
+    clear_aging_words();
+    aging_flows(0, 0, 1);
+    traffic_interval = 1;
+    wait_clocks(100);
+    offer_watched(star[1]);
+    wait_watched_result();
+    wait (cycle >= watched_result_cycle + AGING_BOUND);
+    outcome = model.lookup(star[1]);
+    aging_check(int'(outcome.aging_bank), int'(outcome.aging_index));
+    stop_traffic();
+    drain();
+
+    // TABLE_WRITE and AGING_CLEAR against the update of a (*,G) result, the result released at a sweep of
+    // offsets around the command
+    location = group_location(star[2].group);
+    old_entry = model.table_entry[location.bank][location.bucket][location.way];
+    for (int offset = 0; offset <= 36; offset += 9) begin
+      clear_aging_words();
+      race_command(star[2], offset, 1, location);
+      table_write(location.bank, location.bucket, location.way, old_entry);
+    end
+    race_outcomes[0] = 0;
+    race_outcomes[1] = 0;
+    for (int offset = 0; offset <= 36; offset += 4) begin
+      clear_aging_words();
+      race_command(star[3], offset, 0, location);
+    end
+    $display("INFO aging: clear against an update, %0d acted first and %0d after it", race_outcomes[1],
+             race_outcomes[0]);
+
+    // AGING_READ and AGING_CLEAR that complete while the (*,G) result waits for a credit act before the update
+    clear_aging_words();
+    outcome = model.lookup(star[4]);
+    bank = int'(outcome.aging_bank);
+    index = int'(outcome.aging_index);
+    vif.receiver_hold = 1;
+    for (int i = 0; i < 2 * RESULT_BUFFERS; i++) offer(filler[i % filler.size()]);
+    offer_watched(star[4]);
+    wait (watched_index >= 0);
+    wait_clocks(60);
+    aging_check(bank, index);
+    aging_clear(bank, index, '1);
+    if (results_total > watched_index) fail("bench: the (*,G) result left before the commands");
+    vif.receiver_hold = 0;
+    drain();
+    check_settled_word(star[4]);
+
+    // length write right after (*,G) results in every bank: their updates keep the lengths of their lookups
+    clear_aging_words();
+    aging_flows(6, 18, 0);
+    traffic_interval = 1;
+    wait_clocks(200);
+    wait_ready_steady();
+    glen = aging_group_lengths;
+    glen[0] = 8'h80 | 8'd31;
+    length_write_under_traffic(ADDR_GROUP_LEN_LO, glen[3:0]);
+    wait_clocks(100);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+    set_lengths(aging_group_lengths, '0);
+
+    // rst_n while updates wait, traffic again in the first clock that req_ready allows
+    aging_reset();
+
+    // BIST right after (*,G) results: it waits for every update and passes, and no update lands after it
+    aging_flows(6, 18, 0);
+    traffic_interval = 1;
+    wait_clocks(300);
+    run_bist(1, 32'h2, 1);
+    foreach (aging_words[k]) aging_check(aging_words[k] / 64, aging_words[k] % 64);
+  endtask
+
+  // A reset drops the lookups in flight and the queued updates. A (*,G) result less than AGING_BOUND clocks
+  // before it may lack its bits, and a lost lookup may have set its bits. Nothing else may change.
+  task automatic aging_reset();
+    logic [63:0] base [4][64];
+    logic [63:0] seen, possible, sure;
+    logic [31:0] word;
+    int bank, index;
+    longint reset_cycle;
+
+    clear_aging_words();
+    base = model.aging_word;
+    aging_flows(8, 4, 3);
+    kept_outcomes.delete();
+    kept_cycles.delete();
+    lost_outcomes.delete();
+    keep_outcomes = 1;
+    traffic_interval = 1;
+    wait_clocks(600);
+    reset_cycle = cycle;
+    core_reset_pulse(core_reset_min);
+    keep_outcomes = 0;
+    wait_core_ready();
+
+    // the first core access after the reset is an aging read; no lookup probes until the lengths are set
+    foreach (aging_words[k]) begin
+      bank = aging_words[k] / 64;
+      index = aging_words[k] % 64;
+      possible = base[bank][index];
+      sure = base[bank][index];
+      foreach (kept_outcomes[i]) begin
+        possible |= outcome_bits(kept_outcomes[i], aging_words[k]);
+        if (kept_outcomes[i].result.status[1:0] == CODE_SG || kept_cycles[i] + AGING_BOUND <= reset_cycle)
+          sure |= outcome_bits(kept_outcomes[i], aging_words[k]);
+      end
+      foreach (lost_outcomes[i]) possible |= outcome_bits(lost_outcomes[i], aging_words[k]);
+      command(OP_AGING_READ, bank, index);
+      read_value(ADDR_DATA0, word);
+      seen[31:0] = word;
+      read_value(ADDR_DATA1, word);
+      seen[63:32] = word;
+      if ((seen & ~possible) != 0 || (sure & ~seen) != 0)
+        fail($sformatf("aging word %0d of bank %0d reads %h after rst_n in traffic, allowed between %h and %h", index,
+                       bank, seen, sure, possible));
+      model.aging_word[bank][index] = seen;
+    end
+    $display("INFO aging: rst_n with %0d results kept and %0d lookups lost", kept_outcomes.size(),
+             lost_outcomes.size());
+
+    set_lengths(aging_group_lengths, '0);
+    wait_clocks(300);
+    stop_traffic();
+    drain();
+    check_settled_aging();
+  endtask
+
   // RANDOM
   task automatic test_random();
     lengths_t glen, slen;
@@ -1620,6 +2085,8 @@ class mfib_tb_tests extends mfib_tb_env;
       "banks":          test_banks();
       "ordering":       test_ordering();
       "random":         test_random();
+      "aging_queue":    test_aging_queue();
+      "window":         test_window();
       default:          stop_run($sformatf("unknown test %s", name));
     endcase
   endtask
