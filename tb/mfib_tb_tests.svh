@@ -1604,6 +1604,7 @@ class mfib_tb_tests extends mfib_tb_env;
   localparam int AGING_BANK = 3;
   localparam int AGING_SETTLE = 32;          // last result to a command that must see every update
   localparam int AGING_BOUND = 280;          // the same under traffic, while the bank's probe queue has room
+  localparam int ONCE_ENTRIES = 24;          // (*,G) entries per bank in a burst of single lookups
 
   lengths_t aging_group_lengths;
   request_t star [$];                        // (*,G) at AGING_BANK
@@ -1663,6 +1664,39 @@ class mfib_tb_tests extends mfib_tb_env;
       foreach (aging_words[k]) if (aging_words[k] == word) seen = 1;
       if (!seen) aging_words.push_back(word);
     end
+  endtask
+
+  // The flows above repeat a few entries, so a later update can stand in for a lost one. Here every entry is
+  // looked up exactly once, back to back, which fills the bank's aging queue with distinct updates.
+  task automatic aging_burst_once(int bank);
+    request_t once [$];
+    logic [31:0] group;
+    outcome_t outcome;
+    int words [$];
+    int word;
+
+    for (int i = 0; i < ONCE_ENTRIES; i++) begin
+      group = pick_address(0, 8'd239, AGING_VRF, aging_group_lengths[0], 0, bank);
+      install_entry(group_entry(AGING_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
+      model.filter_mark(0, 0, AGING_VRF, group);
+      once.push_back(make_request(AGING_VRF, group, 32'h0, 12'h0));
+    end
+    flush_filters();
+
+    foreach (once[i]) begin
+      once[i] = matching_request(AGING_VRF, once[i].group, 32'h0);
+      require(once[i], 4'h1, 1, "aging (*,G) looked up once");
+      outcome = model.lookup(once[i]);
+      word = 64 * int'(outcome.aging_bank) + int'(outcome.aging_index);
+      if (!(word inside {words})) words.push_back(word);
+    end
+    foreach (words[k])
+      if (model.aging_word[words[k] / 64][words[k] % 64] != 0) aging_clear(words[k] / 64, words[k] % 64, '1);
+
+    foreach (once[i]) offer(once[i]);
+    drain();
+    wait (cycle >= last_result_cycle + AGING_SETTLE);
+    foreach (words[k]) aging_check(words[k] / 64, words[k] % 64);
   endtask
 
   task automatic aging_flows(int star_count, int near_count, int filler_count);
@@ -1851,6 +1885,9 @@ class mfib_tb_tests extends mfib_tb_env;
       drain();
       check_settled_aging();
     end
+
+    // a distinct (*,G) entry per lookup at each bank, so that an update lost in a full queue leaves its bits clear
+    for (int target = 0; target < 4; target++) aging_burst_once(target);
 
     // an update behind a busy launch register: a read written AGING_BOUND clocks after its result sees it
     clear_aging_words();
