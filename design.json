@@ -82,7 +82,7 @@
    "+test=latency",
    "+test=quarter+idle",
    "+test=resets",
-   "+test=apb",
+   "+test=apb+test_mode",
    "+test=bist +memory_faults",
    "+test=limits",
    "+test=credits+window",

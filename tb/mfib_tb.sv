@@ -41,11 +41,15 @@ module mfib_tb;
   logic        pwrite;
   logic [15:0] paddr;
   logic [31:0] pwdata;
+  logic        test_mode = 1'b0;
+
+  initial bus.test_mode = 1'b0;
 
   always @(negedge bus.clk) begin
     #(clk_period / 8);
     rst_n = bus.rst_n;
     presetn = bus.presetn;
+    test_mode = bus.test_mode;
     req_valid = bus.req_valid;
     req_vrf = bus.req_vrf;
     req_group = bus.req_group;
@@ -96,7 +100,7 @@ module mfib_tb;
     .pready      (bus.pready),
     .pslverr     (bus.pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (12'h0),
     .scan_out    (scan_out)
   );

@@ -35,6 +35,9 @@ interface mfib_tb_if;
   logic        pready;
   logic        pslverr;
 
+  // TEST
+  logic test_mode;
+
   // RECEIVER CONTROL
   int receiver_buffers;
   bit receiver_hold;

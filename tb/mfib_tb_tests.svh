@@ -2104,6 +2104,63 @@ class mfib_tb_tests extends mfib_tb_env;
     for (int i = 0; i < installed.size(); i += 5) aging_check(installed[i].bank, installed[i].bucket / 4);
   endtask
 
+  // TEST MODE
+  // test_mode holds every macro enable low, so commands given while it is high must leave the filters, the
+  // table and the aging words as they were. Only the words written before are read back afterwards.
+  task automatic test_test_mode();
+    int index [16];
+    lengths_t glen;
+    logic [31:0] group;
+    logic [127:0] entry;
+    table_location_t location;
+    request_t request;
+    outcome_t outcome;
+    int aging_bank, aging_index;
+
+    start_run(RESULT_BUFFERS);
+
+    // known words in every filter, a table entry and its aging bits
+    for (int f = 0; f < 16; f++) begin
+      index[f] = random_below(256);
+      filter_write(f, index[f], {random32(), random32()});
+    end
+    glen = '0;
+    glen[0] = 8'h80 | 8'd32;
+    set_lengths(glen, '0);
+    group = {8'd240, 24'(random32())};
+    entry = group_entry(AGING_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32()));
+    install(entry, location);
+    model.filter_mark(0, 0, AGING_VRF, group);
+    flush_filters();
+    request = matching_request(AGING_VRF, group, 32'h0);
+    require(request, 4'h1, 1, "(*,G) before test mode");
+    offer(request);
+    drain();
+    outcome = model.lookup(request);
+    aging_bank = int'(outcome.aging_bank);
+    aging_index = int'(outcome.aging_index);
+    check_settled_word(request);
+
+    // the same locations written with test_mode high
+    vif.test_mode = 1'b1;
+    wait_clocks(4);
+    for (int f = 0; f < 16; f++) begin
+      write_data({64'h0, ~model.filter_word[f][index[f]]}, 2);
+      command(OP_FILTER_WRITE, f, index[f]);
+    end
+    write_data(with_parity(~entry));
+    command(OP_TABLE_WRITE, location.bank, location.bucket, location.way);
+    write_data({64'h0, 64'hFFFF_FFFF_FFFF_FFFF}, 2);
+    command(OP_AGING_CLEAR, aging_bank, aging_index);
+    wait_clocks(4);
+    vif.test_mode = 1'b0;
+    wait_clocks(4);
+
+    for (int f = 0; f < 16; f++) filter_check(f, index[f]);
+    table_check(location.bank, location.bucket, location.way);
+    aging_check(aging_bank, aging_index);
+  endtask
+
   // RUN
   // +test= takes one test or several joined by "+", run one after the other in one simulation.
   // Each test starts with both resets and the BIST.
@@ -2124,6 +2181,7 @@ class mfib_tb_tests extends mfib_tb_env;
       "random":         test_random();
       "aging_queue":    test_aging_queue();
       "window":         test_window();
+      "test_mode":      test_test_mode();
       default:          stop_run($sformatf("unknown test %s", name));
     endcase
   endtask
