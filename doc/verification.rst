@@ -267,9 +267,15 @@ the group gates, and all passed. The longest were ``ordering+aging_queue``
 ``limits`` to 18.9 s and ``ordering+aging_queue`` to 19.6 s, about 107 s for the list; the
 other runs were not timed again. At commit 1ea95fa,
 before those queues and the ``window`` and ``aging_queue`` tests, they took
-77 s. On this RTL ``workload`` gives 997 lookups per 1,000 clocks at 2509
-probes per 1,000 lookups (seed 1), still short of the goal of 1,000, and
-``workload_fixed`` gives 1000. ``+test=`` takes one test or several joined by
+77 s.
+At commit 398d8e1 the ``apb`` run became ``apb+test_mode``, and
+``signoff run signoff/mfib.toml --only bench -j 2 --out build/signoff/tb3_bench`` passed all
+16 items in 56 s. There the longest runs were ``ordering+aging_queue`` (8.1 s, and 116 us
+simulated against 81 us before the bursts of single lookups) and ``limits`` (5.7 s).
+``make bench`` passed every entry of the list at that commit too (``bist`` without
+``+memory_faults``), two at a time in 85 s, with ``ordering+aging_queue`` the longest (30 s).
+On this RTL ``workload`` gives 997 lookups per 1,000 clocks at 2509 probes per 1,000
+lookups (seed 1), still short of the goal of 1,000, and ``workload_fixed`` gives 1000. ``+test=`` takes one test or several joined by
 ``+``, each starting with both resets and the BIST. ``quarter+idle``,
 ``credits+window`` and ``ordering+aging_queue`` are single runs so that the
 list stays within the twelve runs that sign-off allows.
@@ -324,7 +330,14 @@ The design review findings named below are those of the Design review table.
        addresses (with aliases of listed ones), writes to read-only registers, every command
        and its errors (unknown ops, bank above 3, aging index above 63), DATA registers left
        alone by failing commands and by filter and aging reads, aging read and partial clear,
-       and core accesses during ``rst_n`` and right after it. Covers R3.
+       and core accesses during ``rst_n`` and right after it. Covers R3. Runs with
+       ``test_mode`` as ``apb+test_mode``.
+   * - ``test_mode``
+     - A known word in each of the 16 filters, a (\*,G) entry and its aging bits, then a
+       ``FILTER_WRITE`` to every one of those words, a ``TABLE_WRITE`` of the entry and an
+       ``AGING_CLEAR`` of its word, all with ``test_mode`` high and ``scan_en`` low. Once
+       ``test_mode`` is low again every word must read as before, since ``test_mode`` holds
+       every macro enable low.
    * - ``bist``
      - BIST started with lookups waiting for credits (it must wait, ``req_ready`` low), every
        command failing while busy, a second start ignored, length registers usable once the
@@ -384,7 +397,9 @@ The design review findings named below are those of the Design review table.
      - One-probe (\*,G) lookups and one-probe no-route lookups at bank 3 and bank 0. The
        (\*,G) result must take as long as the no-route one at the same bank, since it does not
        wait for its update. 600 (\*,G) lookups in a row to bank 3, and 300 to each of banks 0, 1
-       and 2, fill the bank's aging queue. One (\*,G) update behind a stream of no-route probes to its bank is
+       and 2, fill the bank's aging queue. Then 24 distinct (\*,G) entries per bank are each
+       looked up once in a burst, so that an update lost in a full queue leaves its bits
+       clear. One (\*,G) update behind a stream of no-route probes to its bank is
        read 280 clocks after its result with the traffic still running. ``TABLE_WRITE`` of the
        entry's way and ``AGING_CLEAR`` of its word are set up while the (\*,G) result waits for
        credits, and the credits come back 0 to 36 clocks after the setup, so that both orders of
@@ -600,7 +615,33 @@ logic (``top_full4`` caught 28 and 18 on the RTL before the aging and allocation
 Commit 08ace18 then made the kept bursts of ``limits`` shift by one case every 64 lookups, so
 that every case reaches every slot, and made ``aging_queue`` fill the aging queues of banks 1
 and 2 as well. The check ran again on that commit (``tb2_top_mut_2``) with the same result,
-and all six survive, so survivors 1 and 92 are still open.
+and all six survived.
+
+We then traced the three open survivors in the simulator, each on a copy of the RTL outside
+the repository with the mutant applied by hand. Survivor 1 is equivalent at the ports, and
+new tests kill 91 and 92 (commits 9d917d1 and 398d8e1). The copies are not kept.
+
+The check then ran on commit 398d8e1 as ``signoff run signoff/mfib.toml --only mutants -j 2
+--out build/signoff/tb3_top_mut`` (1,346 s) and caught 27 of 30 and 19 of 20 in control logic.
+``apb+test_mode`` caught 91 and ``ordering+aging_queue`` caught 92, and the four that survive
+(1, 11, 22 and 106) are equivalent at the ports or with the macro models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - ``tb2_top_mut_2`` (commit 08ace18)
+     - 27 of 30
+     - 17 of 20
+     - 1, 11, 22, 91, 92, 106
+   * - ``tb3_top_mut`` (commit 398d8e1)
+     - 27 of 30
+     - 19 of 20
+     - 1, 11, 22, 106
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +651,17 @@ and all six survive, so survivors 1 and 92 are still open.
      - Change
      - Reason
    * - 1
-     - ``rtl/mfib_seq_slot.sv`` line 209, ``parity_error`` of slot 50 stuck at 0 at arrival
-     - Open. A parity error in slot 50 must give the slow path with the parity bit, so a test
-       can see it. The shifted bursts of commit 08ace18, which put every kept parity case in
-       every slot by ring order, did not kill it, and why is not traced yet.
+     - ``rtl/mfib_seq_slot.sv`` line 209, ``parity_error`` of slot 50 cleared in the clocks of
+       its gated clock that carry no arrival
+     - Equivalent at the ports. The mutant sits in the hold branch of ``if (arrived)``, not in
+       the arrival itself. The flop is clocked by the slot's control gate, which opens only for
+       an allocation, an arrival, a launch or a reset, so the mutant acts only in a launch or
+       reset clock. A launch comes only before the slot resolves, while the bit still holds
+       the 0 of its allocation, because a parity error resolves the slot and a resolved slot
+       is never staged again. After a reset every slot is allocated, which clears the bit,
+       before the head reads its outcome. In a simulation of a copy with the arrival itself
+       stuck at 0, ``limits`` failed on three parity results in slot 50 (status 3 instead of
+       B). With the hold branch cleared as the mutant does, ``limits`` passed.
    * - 11
      - ``rtl/mfib_seq_alloc_queue.sv`` line 42, ``in_valid & in_lookup.gpass[i]`` stuck at 1 in
        the allocation queue's wake
@@ -629,16 +677,20 @@ and all six survive, so survivors 1 and 92 are still open.
        others could show it (see Not covered).
    * - 91
      - ``rtl/mfib_sram_256x64.sv`` line 25, ``~test_mode`` stuck at 1 in the enable of filter 9
-     - Open. It shows only with ``test_mode`` high, which the bench holds low, although the
-       specification says that every SRAM enable is held low then (Interface, Ports). A test
-       that writes a filter word with ``test_mode`` high and reads it back afterwards is not
-       written.
+     - Killed by ``test_mode`` in the ``apb+test_mode`` run. The test gives a
+       ``FILTER_WRITE`` to a known word of each of the 16 filters, a ``TABLE_WRITE`` and an
+       ``AGING_CLEAR`` with ``test_mode`` high and ``scan_en`` low, and reads the old words
+       back once ``test_mode`` is low again. On a copy with the mutant, the read of filter 9
+       returned the new word (two errors in ``DATA0`` and ``DATA1``).
    * - 92
      - ``rtl/mfib_seq_aging_queue.sv`` line 34, ``write_pointer == 3'(e)`` stuck at 1 in the
        clock gate enable of entry 5 of bank 2's aging queue
-     - Open. Entry 5 is then written by every push, which a queue holding six entries and
-       then taking another should show in the aging bits. The full queues at banks 1 and 2
-       of commit 08ace18 did not kill it, and why is not traced yet.
+     - Killed by ``aging_queue``. Entry 5 is then written by every push, so the update that
+       it held is replaced by the latest one before it leaves. The earlier bursts cycled over
+       six (\*,G) entries per bank, so every lost update was repeated by a later lookup of
+       the same entry and the bits ended the same. The test now ends with a burst of 24
+       distinct (\*,G) entries per bank, each looked up exactly once. On a copy with the
+       mutant, three aging reads of bank 2 came back with a bit missing.
    * - 106
      - ``rtl/mfib_bist.sv`` line 101, ``tail[1] & ~tail[0]`` inverted in ``finish`` of bank 2's
        BIST
@@ -650,7 +702,8 @@ and all six survive, so survivors 1 and 92 are still open.
 Not covered
 -----------
 
-- Scan shift and ``test_mode`` (held low here), which the scan simulation covers.
+- Scan shift, which the scan simulation covers. ``test_mode`` is raised only by the
+  ``test_mode`` test, with ``scan_en`` low and no lookups.
 - A bank BIST that ends later than the others. Every controller runs the same March C-
   over the same depth and starts once its bank is idle, so the ports cannot make one run
   longer.
