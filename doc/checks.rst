@@ -128,8 +128,9 @@ wrong load and a scope that matches nothing.
 Results
 -------
 
-We ran ``make own-checks`` on the routed partition and the routed top of
-commit f6fdf49 (the layout of the top's ECO run, ``runs/top-eco-1.rst``).
+We ran ``make -k own-checks own-checks-test`` on the routed partition and the
+routed top of commit c93d92a, both built with ``THREADS=8`` (the layout of the
+full sign-off runs ``bank_full8`` and ``top_full5``).
 
 .. list-table::
    :header-rows: 1
@@ -138,39 +139,60 @@ commit f6fdf49 (the layout of the top's ECO run, ``runs/top-eco-1.rst``).
    * - Check
      - Input
      - Result
+   * - Floorplan targets, partition
+     - ``mfib_bank`` stitched placement
+     - PASS, all ten
+   * - Floorplan targets, top
+     - ``mfib`` floorplan
+     - PASS, 1,196.748 x 149.310 um, 8.015:1, pins on the short edges only
    * - SLVT share, partition
      - ``mfib_bank/final.v``
-     - PASS, 3.1% of 15,983 cells
+     - PASS, 2.5% of 14,900 cells
    * - SLVT share, top
      - ``mfib/final.v``
-     - PASS, 15.5% of 76,666 cells
+     - PASS, 14.7% of 90,739 cells
    * - Flops behind clock gates, partition
      - ``mfib_bank/final.v``
      - PASS, 99.8% of 3,553 flops
    * - Flops behind clock gates, top
      - ``mfib/final.v``
-     - PASS, 97.6% of 10,279 flops
+     - PASS, 98.0% of 13,281 flops
    * - Partition utilization
      - ``mfib_bank`` DEFs
-     - PASS, 54.0% after the scan swap, 54.5% placed, 55.9% routed
+     - PASS, 54.0% after the scan swap, 54.6% placed, 55.5% routed
    * - Channels between partitions
      - ``mfib`` DEF
-     - PASS, three channels, the widest 4.158 um
+     - PASS, three channels, the widest 4.212 um
    * - Scan shift, partition
      - ``mfib_bank/final.v``
      - PASS, 2 chains of 3,553 flops, 403 bits compared
    * - Scan shift, top
      - ``mfib/final.v`` with ``mfib_bank/final.v``
-     - PASS, 12 chains of 24,491 flops in all, 18,205 bits compared
+     - PASS, 12 chains of 27,493 flops in all, 27,203 bits compared
    * - Control outputs after reset
      - RTL
      - PASS, no unknown value
    * - Flat timing
      - routed top and partitions
-     - PASS, setup +6.5 ps at SS, hold +25.7 ps at SS and +9.1 ps at FF
+     - **FAIL**, setup +7.4 ps and hold +11.2 ps at SS, hold -27.8 ps at FF
+       at ``res_valid`` and the other result outputs
    * - Power ratios
      - routed top and partitions
-     - FAIL, quarter load 43.4% and idle 18.2% of full load
+     - PASS, quarter load 37.0% and idle 10.9% of 49.62 mW
+
+The flat timing check fails only at the result outputs, whose hold the
+router's timer reads against the late arrival of their reference register,
+where sign-off reads the early one. Sign-off's full run on the same layout
+passes the output hold at FF with +31.0 ps (``res_valid``). The partitions'
+internal and link paths, which the flat check is for, pass at both corners.
+The two readings of the output reference are described below, and the
+failure is listed in ``signoff/pending``.
+
+The layout of commit f6fdf49 gave these earlier results: SLVT 3.1% and 15.5%,
+gated flops 99.8% and 97.6%, utilization 54.0, 54.5 and 55.9%, channels
+4.158 um, scan 12 chains of 24,491 flops, power ratios 43.4% and 18.2%
+(FAIL), and flat timing on the layout of commit c415227 +6.5 ps of setup
+and +9.1 ps of hold.
 
 Each of the bad inputs failed its check. The flat timing script's bad input
 is the partition's SPEF with every capacitance three times larger
@@ -228,9 +250,42 @@ so that path counts at idle too.
 Results
 ~~~~~~~
 
-Own check ``check-power-ratios`` on the routed netlists of commit f6fdf49.
-Every dump annotated all 567,832 pins, and no testbench error was seen
-before the end of any dump.
+Own check ``check-power-ratios`` on the routed netlists of commit c93d92a,
+with the group gates, the balance chains of small buffers and the workload's
+ordinary traffic. Every dump annotated all 607,258 pins, and no testbench
+error was seen before the end of any dump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Load
+     - Sequential (mW)
+     - Combinational (mW)
+     - Clock (mW)
+     - Standard cells (mW)
+     - Of full load
+   * - Full (``workload``)
+     - 14.22
+     - 21.93
+     - 13.46
+     - 49.62
+     -
+   * - Quarter (``quarter``)
+     - 4.26
+     - 7.17
+     - 6.95
+     - 18.38
+     - 37.0%
+   * - Idle (``idle``)
+     - 0.68
+     - 1.42
+     - 3.33
+     - 5.43
+     - 10.9%
+
+Both ratios pass. The steps from the failing figures below are in run record
+power-1. The earlier results, on the routed netlists of commit f6fdf49, were:
 
 .. list-table::
    :header-rows: 1

@@ -557,26 +557,26 @@ Clock trunk
 
 ``clk`` reaches the partitions over a trunk of BUFx16f on the band. A stage
 stands at each partition pin and halfway between two pins, so a stage is half
-the partition pitch (117.07 um) long. The trunk nets stay on M6 and M7 at the
-layers' own width. A wider rule is kept at the least width by the router on
-these layers of ASAP7, so the trunk has none, and a stage of 117 um has about
-1.8 kohm.
+the partition pitch (112.10 um on the 8:1 outline) long. The trunk nets stay
+on M6 and M7 at the layers' own width. A wider rule is kept at the least
+width by the router on these layers of ASAP7, so the trunk has none, and a
+stage of 112 um has about 1.7 kohm.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 45 35
 
    * - Branch
-     - Stages (x in um)
+     - Stages (x in um, 8:1 outline)
      - Feeds
    * - spine
-     - 186 (root), 302, 419, 536, 653
+     - 186 (root), 302.0, 414.1, 526.2, 638.3
      - bank 1 and the band tap at the split
    * - east
-     - 770, 887, 1,004, 1,122, 1,225
+     - 750.4, 862.5, 974.6, 1,086.7, 1,185.7
      - banks 2 and 3, band taps, output and credit registers
    * - return
-     - 536, 419, 302, 185, 68
+     - 526.2, 414.1, 302.0, 189.9, 77.8
      - bank 0, band taps west of the split, the head's tree
 
 The spine splits at bank 1's pin. The east branch and the return branch
@@ -598,11 +598,14 @@ beside it, to keep its edge within the clock slew limit of 60 ps at TT.
 
 The partitions' insertion delay is read from their routed timing views (the
 mean of the earliest and latest register, 274 ps at SS on the 220 um
-partition). Each partition pin
-and each tap is then delayed by BUFx16f until its registers meet the head's
-mean arrival at SS, and a register that a tap clocks directly gets buffers of
-its own. The resulting latency is about 1.17 ns at SS (run record
-top-trace-1).
+partition). Each partition pin and each tap is then delayed until its
+registers meet the head's mean arrival at SS, and a register that a tap
+clocks directly gets buffers of its own. A delay chain has one BUFx16f that
+drives the pins and BUFx4 stages in front of it, which only add delay and
+take far less power than stages of the trunk's kind (run record power-1).
+The latency was about 1.17 ns at SS with the shorter trunk (run record
+top-trace-1), and is about 1.27 ns with the group gates, which add a level
+to the head's tree (run record top-close-1).
 
 Repair after routing
 --------------------

@@ -324,9 +324,11 @@ lookup give up its slot before it retires would widen the window without new
 key storage. That change replaces the slot ring's order with a free list and
 was not modeled.
 
-The testbench's ``workload`` run sends this traffic to the RTL as built and
-runs at 971 lookups per 1,000 clocks (seed 1; 955 and 962 with seeds 2 and 3),
-close to the model's 0.970 (Verification, Workload results).
+The testbench's ``workload`` run sends this traffic. The RTL before the
+queues ran it at 971 lookups per 1,000 clocks (seed 1; 955 and 962 with seeds
+2 and 3), close to the model's 0.970, and the RTL with the aging and
+allocation queues at 997, 989 and 997, against the model's worst window of
+997 (Verification, Workload results; run record throughput-1).
 
 The model leaves out filter writes, which only add a probe, as well as
 parity errors and the slow-path cases beyond the six-probe limit. It does

@@ -219,7 +219,12 @@ predicts (0.976 lookups a clock with the banks drawn evenly).
      - 2 and 3 probes only
      - planned even
 
-In the ``workload`` window 7,955 of 8,192 clocks accepted a lookup. Because the
+The table above is the RTL before the aging and allocation queues (commit
+1ea95fa). With them (commit b781fea and later) the same runs give 997, 989 and
+997 lookups per 1,000 clocks for seeds 1 to 3 and 2509 probes per 1,000
+lookups, and sign-off's bench run on the closing layout's RTL reads 997
+(``top_full5``). In the ``workload`` window of commit 1ea95fa 7,955 of 8,192
+clocks accepted a lookup. Because the
 keys are few (60 groups, 18 sources), the banks' shares of probes differ from a
 quarter by up to 3.5 points in seed 1 and 4.9 in seed 2, and the (\*,G) updates
 by more. We tried twice the groups (120), which gave 960 and 966 at seeds 1 and
