@@ -282,6 +282,86 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - not run
      - 178,290 die
+   * - `throughput-1`_
+     - b781fea
+     - mfib
+     - model and testbench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+   * - `power-1`_
+     - 93902ee
+     - both
+     - GDS, power check
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - first outline
+   * - `top-close-1`_ (``bank_slack_m6``)
+     - c93d92a
+     - mfib_bank
+     - GDS, sign-off slack
+     - +49.7
+     - 0
+     - +9.2
+     - not kept
+     - not run
+     - 26,017 die
+   * - `top-close-1`_ (``integ_slack1``)
+     - 7464b7f
+     - mfib
+     - GDS, sign-off slack
+     - +8.5
+     - 0
+     - +11.7
+     - not kept
+     - not run
+     - 178,687 die
+   * - `top-close-1`_ (``integ_slack2``)
+     - c93d92a
+     - mfib
+     - GDS, sign-off slack
+     - +2.5
+     - 0
+     - +12.0
+     - not kept
+     - not run
+     - 178,687 die
+   * - `top-close-1`_ (``integ_slack3``)
+     - c93d92a, input margin 0
+     - mfib
+     - GDS, sign-off slack
+     - -0.8
+     - -0.001
+     - +4.5
+     - not kept
+     - not run
+     - 178,687 die
+   * - ``bank_full8``
+     - c93d92a
+     - mfib_bank
+     - GDS, full sign-off
+     - +49.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 26,017 die
+   * - ``top_full5``
+     - c93d92a
+     - mfib
+     - GDS, full sign-off
+     - TOPSETUP
+     - 0
+     - TOPHOLD
+     - not kept
+     - 0
+     - 178,687 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -305,3 +385,6 @@ partition's figures are sign-off's.
 .. _handoff-1: handoff-1.rst
 .. _outline-1: outline-1.rst
 .. _top-trace-1: top-trace-1.rst
+.. _throughput-1: throughput-1.rst
+.. _power-1: power-1.rst
+.. _top-close-1: top-close-1.rst

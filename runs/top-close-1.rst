@@ -58,5 +58,16 @@ and back to the head's root before the head's tree starts, because the east
 port registers must stay within 42 ps of the mean, so the insertion can
 only come down in the head's own tree.
 
+The partition came to the 8:1 outline with +2.6 ps of hold at FF in
+sign-off, at the input ``cfg_word[1]`` (run record outline-1). Its flow now
+repairs its inputs with 6 ps of hold margin below sign-off's reading, as the
+top's flow does for the request inputs, and sign-off reads +49.7 ps of setup
+and +9.2 ps of hold (``bank_slack_m6``, commit c93d92a):
+
+.. code-block:: text
+
+   bank_slack_floor  hold/func/FF  0.002637 ns  cfg_word[1] to in_cfg_word[1]$_DFF_P_/D
+   bank_slack_m6     figures: setup_slack_ns=0.049722 hold_slack_ns=0.009242
+
 What was not run on these builds: the other sign-off checks, which the full
 run covers (``top_full5``).
