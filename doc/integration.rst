@@ -10,20 +10,18 @@ results leave on the east edge toward the replication engine. The long edges hav
 The ports and registers are specified in the Interface specification, and
 the block's design and the derivation of its sizes in the Specification.
 
-These notes are kept for a layout that will still change. The outline will
-become an 8:1 strip of about 1,196 x 149.5 um with partitions of about
-220 x 118 um, and the clock structure will gain gates at the partitions'
-branches. Every figure of the layout below is therefore either read from a
-file that ``make handoff`` writes, named in the table or paragraph, or marked
-with the run that gave it. The figures given here are from ``make handoff``
-on the routed baseline of commit 16e80ff, whose layout is that of commit
-f6fdf49 (sign-off runs ``bank_full7`` and ``top_full4``).
+Every figure of the layout below is read from a file that ``make handoff``
+writes, named in the table or paragraph, or marked with the run that gave
+it. The figures are from the hand-off run on the closing layout, that of
+commit c93d92a, with the group gates over the sequencer's slot gates and the
+balance chains of small buffers in the clock tree. Its sign-off runs are
+``bank_full8`` and ``top_full5``.
 
 Outline and pins
 ----------------
 
-The baseline strip is 1,236.546 x 144.18 um and the partition 229.986 x
-113.13 um (``SIZE`` of each level's LEF). ``build/handoff/LEVEL/pins.txt``
+The strip is 1,196.748 x 149.31 um and the partition 219.996 x 118.26 um
+(``SIZE`` of each level's LEF). ``build/handoff/LEVEL/pins.txt``
 lists every pin group with its edge, count, span and layers, from the LEF.
 
 .. list-table::
@@ -33,41 +31,41 @@ lists every pin group with its edge, count, span and layers, from the LEF.
    * - Pins
      - Edge
      - Count
-     - Span on the baseline (um)
+     - Span (um)
      - Layers
    * - Request (``req_*`` but ``req_ready``) and ``req_ready``
      - west
      - 106
-     - y = 52.7 to 95.2
+     - y = 59.05 to 98.58
      - M4, M6
    * - APB (``p*`` but ``pclk`` and ``presetn``)
      - west
      - 85
-     - y = 46.1 to 97.9
+     - y = 46.09 to 101.65
      - M4, M6
    * - ``pclk``, ``presetn``, ``rst_n``
      - west
      - 3
-     - y = 50.2 to 50.3
-     - M4, M6
+     - y = 48.78 to 50.96
+     - M6
    * - ``clk``
      - west
      - 1
-     - y = 16.1, the band's height
+     - y = 16.08, the band's height
      - M6
    * - Test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
      - west
      - 26
-     - y = 46.3 to 97.8
+     - y = 46.61 to 101.52
      - M4, M6
    * - Result (``res_*``) and ``res_credit``
      - east
      - 54
-     - y = 25.6 to 29.1
+     - y = 25.64 to 29.00
      - M4, M6
    * - ``VDD``, ``VSS``
      - face
-     - 114 and 115
+     - 111 and 112
      - M9 straps over the whole strip
      - M9
 
@@ -100,11 +98,11 @@ Clocks
   and the partitions' trees are balanced into it. The chip drives each clock
   pin as a plain input.
 * The insertion delay of ``clk``, from the pin to the mean arrival at the
-  registers with the SDC's BUFx4 driving the pin, is 1,204.9 ps at SS and
-  738.9 ps at FF. That of ``pclk`` is
-  253.1 ps at SS and 142.7 ps at FF. The chip's tree must allow for it at the
-  ports of the core domain, because the block's budgets count from the mean
-  arrival (see `Port budgets`_). These figures are the last lines of
+  registers with the SDC's BUFx4 driving the pin, is 1,139.4 ps at SS and
+  688.9 ps at FF. That of ``pclk`` is 261.5 ps at SS and 144.1 ps at FF.
+  The chip's tree must allow for it at the ports of the core domain,
+  because the block's budgets count from the mean arrival (see `Port
+  budgets`_). These figures are the last lines of
   ``build/handoff/mfib/abstract_ports.txt``.
 
 Port budgets
@@ -141,9 +139,9 @@ direction's figure.
 
 Every input and output of the core domain is registered at the port, and
 the registers on port paths stand within 42 ps of the mean arrival at every
-corner (22.3 ps at FF and 14.2 ps at SS in ``top_full4``). The partition
-chains' ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in
-``func``, since they are timed in ``shift`` (see Constraints).
+corner (sign-off's clock check, run ``top_full5``). The partition chains'
+``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in ``func``,
+since they are timed in ``shift`` (see Constraints).
 
 Resets
 ------
@@ -296,17 +294,17 @@ final netlists (``make check-scan-mfib`` prints them).
        ``scan_out[c]``
    * - ``scan_in[8]`` to ``scan_out[8]``, and 9 and 10
      - ``clk``
-     - 3,356, 3,356 and 3,357
+     - 4,357 each
      - head, split by x
    * - ``scan_in[11]`` to ``scan_out[11]``
      - ``pclk``
      - 210
      - APB bridge
 
-The longest chain takes 3,357 shift clocks, 33.6 us at 100 MHz. The scan flop
-has only an inverted output, so every chain holds inversions. The trace
-prints each chain's count, from which the tester takes the polarity of its
-patterns.
+Together the chains hold 27,493 flops. The longest takes 4,357 shift
+clocks, 43.6 us at 100 MHz. The scan flop has only an inverted output, so
+every chain holds inversions. The trace prints each chain's count, from
+which the tester takes the polarity of its patterns.
 
 Shift mode
 ~~~~~~~~~~
@@ -349,13 +347,12 @@ partition, covering all 61 macros, started over APB.
 * A start drops ``req_ready``, waits until no lookup is in flight, tests
   every macro and writes 0 to every word. Then busy clears and done sets.
 * The run time from the last result leaving to done is under 4,000 ``clk``
-  periods by the Interface specification. The bench measures 2,618 clocks
+  periods by the Interface specification. The bench measures 2,622 clocks
   with its polling (``FIGURE bist_clocks`` of the ``bist`` run, run
-  ``top_full4``).
-* The BIST passed in simulation of the final netlists of both levels in
-  sign-off's gate-level runs (24 of 24 at each level, ``bank_full7`` and
-  ``top_full4``). The partition's whole sign-off run on the baseline passed
-  them again (run record handoff-1), and the top's were not repeated.
+  ``bank_full8``).
+* The BIST passed in sign-off's gate-level runs of the partition, 24 of 24
+  on its synthesized and final netlists in ``bank_full8``. The top's
+  gate-level runs on the closing layout are those of ``top_full5``.
 
 Power
 -----
@@ -366,13 +363,13 @@ Power
   power only.
 * The block expects bumps on a 50 um grid, VDD and VSS alternating in a
   checkerboard, each a 16 um square pad that lands on M9 straps of its own
-  net. On the baseline that is 24 columns by 3 rows, 36 bumps a rail
+  net. On the closing layout that is 24 columns by 3 rows, 36 bumps a rail
   centred on the strip, which the grid stage writes to
   ``build/mfib/mfib.bumps.toml`` as the IR check's feed points.
 * The block's IR budget assumes that feed. Drops outside the block, in the
   bumps and above, are the chip's.
 * Power at each load, the macros' enable rates and the static drop of each
-  rail are in the Power and IR notes. At full load the block draws 97.2 mW
+  rail are in the Power and IR notes. At full load the block draws 102.2 mW
   at TT with the macros at the specification's figures, an estimate.
 
 Partitions
@@ -385,9 +382,9 @@ partition's abstract, so they follow its size.
   of the band. None is mirrored, so every copy has the same clock tree and
   pin order.
 * Their pitch is a whole number of M5 tracks and sites (0.432 um), so that
-  their M5 pins stay on the top's tracks. On the baseline ``u_bank0`` is at
-  x = 304.128 um, the pitch is 234.144 um and y = 31.05 um, which leaves
-  channels of 4.158 um.
+  their M5 pins stay on the top's tracks. ``u_bank0`` is at x = 304.128 um,
+  the pitch is 224.208 um and y = 31.05 um, which leaves channels of
+  4.212 um.
 * A channel holds no logic and is at most 12 um wide.
 * The partition routes to M6. Its LEF closes every layer up to M6 over its
   outline, and the top sends no signal over it, though M7 stays free there.
@@ -438,7 +435,8 @@ a count of local changes, if any). None of these files is committed.
      - Pin groups by edge, from the LEF.
 
 The views of the partition are the same as those the top was built with
-(equal checksums on the baseline). The macros' Liberty views are typical
+(equal checksums of the LEF and the three Liberty views on the closing
+layout). The macros' Liberty views are typical
 only, so every figure that the Liberty abstracts give through a macro is an
 estimate.
 
@@ -468,75 +466,81 @@ sees it fail on a report that has lost a slack line.
      - Hold, abstract less routed
    * - ``req_valid``
      - SS
-     - 1,298.0
-     - +5.3
-     - -1,049.1
-     - -7.8
+     - 1,229.7
+     - +9.7
+     - -976.4
+     - -11.3
    * - ``req_group[31]``
      - SS
-     - 1,296.2
-     - +9.5
-     - -1,040.5
-     - -11.2
+     - 1,233.0
+     - +10.2
+     - -978.4
+     - -11.8
    * - ``res_credit``
      - SS
-     - 1,303.2
-     - +9.2
-     - -1,060.7
-     - -10.9
+     - 1,246.7
+     - +10.0
+     - -989.1
+     - -11.7
    * - ``res_valid``
      - SS
-     - -1,049.3
-     - -12.4
-     - 1,250.6
-     - +9.2
+     - -965.4
+     - -12.7
+     - 1,175.8
+     - +9.5
+   * - ``res_pointer[0]``
+     - SS
+     - -992.8
+     - -13.9
+     - 1,199.3
+     - +9.5
    * - ``psel``
      - SS
-     - 4,448.7
-     - -4.3
-     - -57.9
-     - +2.7
+     - 4,233.1
+     - -2.9
+     - -90.3
+     - +1.2
    * - ``prdata[0]``
      - SS
-     - 4,361.2
-     - -0.5
-     - 501.1
-     - -0.1
+     - 4,390.9
+     - -2.0
+     - 479.5
+     - +1.5
    * - ``scan_in[8]``
      - SS
-     - 1,296.1
+     - 1,229.0
      - +4.6
-     - -1,073.9
-     - -6.1
+     - -977.4
+     - -7.3
    * - ``req_valid``
      - FF
-     - 1,016.3
-     - +2.1
-     - -670.5
-     - -3.4
+     - 958.4
+     - +5.7
+     - -613.2
+     - -6.8
    * - ``res_valid``
      - FF
-     - -446.7
-     - -7.2
-     - 728.3
-     - +5.1
+     - -382.3
+     - -7.5
+     - 675.8
+     - +5.4
    * - ``psel``
      - FF
-     - 4,741.5
-     - -3.2
-     - -54.7
-     - +2.5
+     - 4,639.3
+     - -2.3
+     - -70.1
+     - +1.4
    * - ``scan_in[8]``
      - FF
-     - 1,022.1
-     - +1.2
-     - -684.3
-     - -2.6
+     - 965.1
+     - +1.5
+     - -620.7
+     - -2.9
 
 The full table of 56 paths is ``build/handoff/mfib/abstract_ports.txt``.
-The largest difference is 12.4 ps, on the result outputs' setup at SS, where
+The largest difference is 13.9 ps, on the result outputs' setup at SS, where
 the abstract is pessimistic. On the request inputs the abstract reads setup
-up to 9.5 ps better and hold up to 11.2 ps worse than the routed top. The
+up to 10.2 ps better and hold up to 11.8 ps worse than the routed top. The
 partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
 in both models, so their setup false paths hold in the abstract too.
 
@@ -551,22 +555,18 @@ Known limits
      - Figure
      - Source
    * - Setup and hold margins of the top in sign-off
-     - +2.3 ps at SS, +1.7 ps at FF
-     - ``top_full4``
+     - +2.5 ps at SS (``req_source[30]``), +12.0 ps at FF
+     - ``integ_slack4``, slack check of the closing layout
    * - Flat timing with the routed partitions inside
-     - hold -17.8 ps at FF on scan and request inputs
-     - own check ``check-flat-timing``, layout of f6fdf49
-   * - Standard-cell power at quarter load and idle against full load
-     - 43.4% and 18.2% (limits 40% and 15%)
-     - own check ``check-power-ratios``, baseline
-   * - Static drop of the partition at full load, macros at the
-       specification's figures
-     - 0.44% against its 0.4% share (both levels at 1.25 times full load:
-       1.94% on VDD, 2.21% on VSS, limit 3%)
-     - ``make handoff-ir``, baseline, estimate
+     - hold -27.8 ps at FF at the result outputs, where sign-off reads
+       +31.0 ps
+     - own check ``check-flat-timing``, closing layout
    * - Abstract against the routed top
-     - up to 12.4 ps on the port paths timed
-     - ``make handoff-compare``, baseline
+     - up to 13.9 ps on the port paths timed
+     - ``make handoff-compare``, closing layout
+   * - Static drop, macros at the specification's figures
+     - within the 3% limit at 1.25 times full load, an estimate
+     - Power and IR notes, IR drop
    * - Full rate with a heavy-tailed probe mix
      - up to 2.14 probes a lookup
      - Throughput model

@@ -2,13 +2,16 @@ Heiferix-MFIB power and IR notes
 ================================
 
 The block runs from one supply, VDD and VSS, at 0.70 V in the typical
-corner. Its power is mostly the 61 SRAM macros and the clock network. The
-head draws from the bumps through the M9 to M5 grid, and each partition
-draws through its own M6 supply pins from the top's M7 straps.
+corner. At full load, with the macros at the specification's figures, about
+half of its power is in the 61 SRAM macros. The head draws from the bumps
+through the M9 to M5 grid, and each partition draws through its own M6
+supply pins from the top's M7 straps.
 
-The figures below are from ``make handoff`` on the routed baseline of
-commit 16e80ff (the layout of commit f6fdf49), with the dumps that
-``make check-power-ratios`` left in ``build/power``. The power tables are
+The figures below are from ``make handoff`` on the closing layout, that of
+commit c93d92a. The hand-off ran at commit 4046568, whose changes since
+c93d92a are only tests and notes, and its manifest counts one local change,
+the sign-off record. It read the dumps that ``make check-power-ratios``
+left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
 ``build/handoff/power/ir.txt`` (target ``handoff-ir``). The macros' timing
 and power views are typical only and the partition is read at the top as
@@ -28,8 +31,8 @@ Loads and activity
   of each copy (``u_bank0`` to ``u_bank3``) in turn. The top is read with the
   partitions as their Liberty abstract, which carries no power, so each level
   counts only its own cells.
-* The two levels add up to 46.98 mW of standard cells at full load, against
-  46.97 mW in the flat session of the power ratio check.
+* The two levels add up to 49.625 mW of standard cells at full load, against
+  49.620 mW in the flat session of the power ratio check.
 * A macro's enable rate is the share of ``clk`` edges at which its enable is
   high (``ce_in``, or either of ``ren_in`` and ``wen_in`` of a register file).
 
@@ -56,66 +59,67 @@ the mean of the four copies, in mW.
      - Macros, specification
    * - top
      - full
-     - 9.94
-     - 7.89
-     - 14.39
-     - 32.21
+     - 9.00
+     - 9.04
+     - 17.14
+     - 35.18
      - 100%
-     - 63.58
-     - 9.40
+     - 70.66
+     - 12.35
    * - top
      - quarter
-     - 7.34
-     - 2.57
-     - 5.10
-     - 15.01
-     - 46.6%
-     - 17.51
-     - 2.78
+     - 4.61
+     - 2.81
+     - 5.82
+     - 13.24
+     - 37.6%
+     - 19.62
+     - 3.51
    * - top
      - idle
-     - 6.40
-     - 0.63
-     - 1.17
-     - 8.20
-     - 25.5%
+     - 3.08
+     - 0.64
+     - 1.39
+     - 5.11
+     - 14.5%
      - 3.22
      - 0
    * - partition
      - full
-     - 1.29
-     - 1.23
-     - 1.18
-     - 3.69
+     - 1.12
+     - 1.30
+     - 1.20
+     - 3.61
      - 100%
-     - 18.24
-     - 10.21
+     - 17.89
+     - 10.06
    * - partition
      - quarter
-     - 0.67
+     - 0.59
+     - 0.36
      - 0.34
-     - 0.33
-     - 1.35
-     - 36.5%
-     - 5.46
-     - 2.56
+     - 1.29
+     - 35.6%
+     - 5.41
+     - 2.54
    * - partition
      - idle
-     - 0.07
+     - 0.06
      - 0.01
      - 0.01
-     - 0.09
-     - 2.4%
+     - 0.08
+     - 2.2%
      - 1.16
      - 0
 
-With its four partitions the block draws 46.98 mW of standard cells at full
-load, 20.40 mW (43.4%) at quarter load and 8.56 mW (18.2%) at idle, so both
-of the specification's ratios are missed at the block level (limits 40% and
-15%). The partitions stop their clocks at the root gate when idle. The miss
-comes from the top, whose clock trunk and tree above the gates run in every
-clock and make 6.40 of its 8.20 mW at idle. The Liberty macro power at idle
-is the macros' leakage.
+With its four partitions the block's standard cells draw 18.38 mW (37.0%)
+at quarter load and 5.43 mW (10.9%) at idle, within the specification's
+limits of 40% and 15%. The partitions stop their clocks at the root gate
+when idle. At the top the trunk and the tree above the gates still run in
+every clock and make 3.08 of its 5.11 mW at idle. The balance chains of
+small buffers and the group gates over the slot gates brought this down
+from 6.40 mW on the layout of commit f6fdf49 (run record power-1). The
+Liberty macro power at idle is the macros' leakage.
 
 Macro enable rates
 ------------------
@@ -134,46 +138,49 @@ Macro enable rates
    * - ``fakeram_256x64`` (filters)
      - top
      - 16
-     - 1.0 for 4, 0 for 12
-     - 0.25 for 4, 0 for 12
+     - 0.995 for 7, 0 for 9
+     - 0.25 for 7, 0 for 9
      - 1.0
-     - 4.0
+     - 6.97
    * - ``fakeregfile_64x64`` (keys, tag)
      - top
      - 9
-     - 1.0
-     - 0.26 to 0.46
+     - 0.996 to 1.0
+     - 0.30 to 0.44
      - 0.6
-     - 5.4
+     - 5.39
    * - ``fakeram_256x128`` (ways)
      - partition
      - 8
-     - 0.605 to 0.638
-     - 0.155 to 0.161
+     - 0.556 to 0.717
+     - 0.136 to 0.172
      - 2.0
-     - 10.06
+     - 9.93
    * - ``fakeregfile_64x64`` (aging)
      - partition
      - 1
-     - 0.18 to 0.30
-     - 0.05 to 0.08
+     - 0.159 to 0.266
+     - 0.049 to 0.059
      - 0.6
-     - 0.15
+     - 0.12
 
 The rates of the partition's macros range over the four copies, and the
 last column of a partition row is the mean of one copy. No macro is enabled
 at idle.
 
-* Only the filters of the first two group and the first two source
-  candidates (filters 0, 1, 8 and 9) are enabled, because the workload
-  programs two prefix lengths of each kind. The plan's 16 mW of filters,
-  one read of every filter a lookup, assumed eight of each (see
-  Specification, Power grid and IR drop), so the head's macros draw 9.4 mW
-  in place of the planned 21.4 mW.
-* The table ways are enabled at 0.63, against the plan's 0.625 at 2.5
-  probes a lookup, and each partition's macros draw 10.2 mW, as planned.
+* Seven filters are enabled, those of the group candidates /32 and /24
+  (filters 0 and 1) and of the source candidates /32 to /16 (filters 8 to
+  12), because the workload programs those lengths. The plan's 16 mW of
+  filters, one read of every filter a lookup, assumed eight of each (see
+  Specification, Power grid and IR drop), so the head's macros draw
+  12.35 mW in place of the planned 21.4 mW.
+* The table ways are enabled at 0.621 on average, against the plan's 0.625
+  at 2.5 probes a lookup, and each partition's macros draw 10.06 mW on
+  average, as planned. The copies differ because every probe goes to the
+  bank that its hashes give. Bank 0 took the most probes in the dump, and
+  its ways are enabled at 0.717.
 * The kit's Liberty puts the macros at about 1.8 times the specification's
-  figures in the partition and about 6.8 times at the top, in both mostly
+  figures in the partition and about 5.7 times at the top, in both mostly
   as internal power.
 
 Sign-off's power
@@ -183,7 +190,7 @@ Sign-off's IR check takes the power of its own power check, and neither of
 the figures above:
 
 * The power check runs the bench's ``workload`` run on the final netlist at
-  TT and averages over the whole run, 22.6 us, because the sign-off
+  TT and averages over the whole run, 35.2 us, because the sign-off
   configurations set no power window. The run starts with resets, the BIST
   and the table fill, so its standard-cell power is well under full load.
 * The macros take their Liberty power, since the configurations set no
@@ -191,7 +198,7 @@ the figures above:
   estimates for this reason.
 * At the top each partition copy counts with the power of the partition's
   own sign-off run under ``build/signoff``. A top run limited with
-  ``--only power,ir`` counted them at 0 mW (see `IR drop`_).
+  ``--only power,ir`` counts them at 0 mW.
 * The sources are the partition's M6 supply pins, and at the top the bumps'
   feed points of ``signoff/mfib.bumps.toml``, which the grid stage writes.
 
@@ -204,22 +211,20 @@ the figures above:
      - Full load, Liberty
      - Full load, specification
    * - Partition, standard cells
-     - 1.45
-     - 3.69
-     - 3.69
+     - 1.05
+     - 3.61
+     - 3.61
    * - Partition, macros
-     - 9.51
-     - 18.24
-     - 10.21
+     - 7.09
+     - 17.89
+     - 10.06
    * - Top with its four partitions
-     - 89.56
-     - 183.5
-     - 97.21
+     - see run ``top_full5``
+     - 191.9
+     - 102.2
 
-The sign-off figures are from the run ``mfib_bank`` (``signoff run --only
-power,ir`` on the baseline) and from the whole run ``top_full4``. The
-standard cells of the top alone read 16.4 mW in sign-off against 32.2 mW at
-full load.
+The sign-off figures are from the whole runs on the closing layout,
+``bank_full8`` for the partition and ``top_full5`` for the top.
 
 IR drop
 -------
@@ -228,11 +233,11 @@ We estimate the static drop at full load in the specification's terms with
 our own session (``scripts/ir_drop.tcl``): standard cells at TT from the
 full-load dump, every macro at the specification's figure times its enable
 rate, and at the top each partition copy at its own full load (cells and
-macros, 13.9 mW). The partition takes the activity of its copy of most power
-at full load (``u_bank2``), with each macro at its highest rate of the four
-copies. The feed points are those of sign-off. Static drop scales with
-current, so the figures at 1.25 times full load are the full-load figures
-times 1.25.
+macros, 54.68 mW for the four). The partition takes the activity of its
+copy of most standard-cell power at full load (``u_bank0``), with each
+macro at its highest rate of the four copies, 15.65 mW in all. The feed
+points are those of sign-off. Static drop scales with current, so the
+figures at 1.25 times full load are the full-load figures times 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -248,67 +253,61 @@ times 1.25.
      - Worst point at full load
    * - partition
      - VDD
-     - 3.08
-     - 0.441%
-     - 0.551%
+     - 2.12
+     - 0.303%
+     - 0.379%
      - 0.4%
-     - 0.159%
-     - clock feed of way 6, (87.6, 27.3) um
+     - 0.073%
+     - leaf buffer of the ways' clock tree, (173.7, 50.5) um
    * - partition
      - VSS
-     - 3.06
-     - 0.437%
-     - 0.546%
+     - 2.03
+     - 0.290%
+     - 0.362%
      - 0.4%
-     - 0.171%
-     - end cap beside it, (88.5, 27.0) um
+     - 0.072%
+     - the same buffer, (173.7, 50.2) um
    * - top
      - VDD
-     - 7.78
-     - 1.111%
-     - 1.389%
+     - 8.67
+     - 1.238%
+     - 1.548%
      - 2.0%
-     - 1.399%
-     - clock buffer of the key files, (286.1, 59.1) um
+     - see run ``top_full5``
+     - write clock buffer of ``g_keys[2].u_key_low``, (263.1, 88.3) um
    * - top
      - VSS
-     - 9.32
-     - 1.331%
-     - 1.664%
+     - 9.52
+     - 1.360%
+     - 1.700%
      - 2.0%
-     - 1.453%
-     - clock buffer of the key files, (263.1, 88.0) um
+     - see run ``top_full5``
+     - write clock buffer of ``g_keys[0].u_key_low``, (263.1, 58.9) um
 
-The two levels' drops add. At 1.25 times full load their sum is 1.94% on
-VDD and 2.21% on VSS, against the specification's 3% a rail.
+The two levels' drops add. At 1.25 times full load their sum is 1.927% on
+VDD and 2.063% on VSS, against the specification's 3% a rail, and each
+level stays within its own share.
 
-The sign-off column is from the runs named above. The partition's run
-(``mfib_bank``) read 10.96 mW. The top's run (``handoff_top_ir2``), with
-``--only power,ir``, counted the partitions at 0 mW and read 45.73 mW, since
-the partitions' power joins the top only in a whole run. The whole run
-``top_full4`` on the same layout read 89.56 mW and 1.458% (10.2 mV) on VSS,
-so the partitions' current hardly moves the top's worst point.
+The sign-off column is from the same runs. The partition's run read 0.51 mV
+on VDD. The top's figure must come from a whole run, since the partitions'
+power joins the top only there.
 
 .. figure:: ../runs/mfib_ir.png
 
    Static drop of the top at full load, VDD above VSS, from no drop (blue) to
-   the largest, 9.32 mV (red), 2 um a pixel. The partitions are white, since
+   the largest, 9.52 mV (red), 2 um a pixel. The partitions are white, since
    the top has no cell pins there. Drawn by ``make picture-ir-mfib``
    (``scripts/ir_map.py``) from the voltage files of ``handoff-ir`` on the
-   baseline.
+   closing layout of commit c93d92a.
 
-* The top's worst point is by the key files next to the band, as in
-  sign-off, where the worst pins are the key files' own. It stays inside the
-  top's share at 1.25 times full load.
-* The partition's worst point is the clock feed of the table ways, the
-  same point as in sign-off. At full load the clock feed buffer of way 6
-  draws 19.4 uW against 8.4 uW in sign-off's whole-run average, and the drop
-  reads 0.44% against the partition's share of 0.4%. The sum of the levels
-  still meets 3%, so the specification's limit holds by this estimate, while
-  the partition's share does not.
-* Our session was not correlated with sign-off's at equal power. Its
-  difference from sign-off was traced only as far as the power of the
-  instances at the partition's worst point.
+* The top's worst points are the write clock buffers of the low key files
+  at the head's east side, next to the band.
+* The partition's worst point on VDD is the same buffer as in sign-off,
+  whose worst point on VSS is the tree's root buffer (``clkbuf_0_clk``).
+  Our estimate reads about four times sign-off's drop at about twice its
+  power.
+* Our session was not correlated with sign-off's at equal power, and the
+  difference at the partition's worst point was not traced on this layout.
 
 Open items
 ----------
@@ -319,7 +318,3 @@ Open items
   "window_end_ns"``, which the bench prints) would move it to full load, and
   its Liberty macro power would then count too, because ``power.macro_mw``
   is added to Liberty's power and cannot replace it. This was not changed.
-* The partition's share of the drop is exceeded at full load by our
-  estimate (``signoff/pending``, ``ir-full-load``).
-* The power ratios miss their limits at the block level, as recorded in
-  Checks, Power ratios.
