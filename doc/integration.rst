@@ -350,9 +350,9 @@ partition, covering all 61 macros, started over APB.
   periods by the Interface specification. The bench measures 2,622 clocks
   with its polling (``FIGURE bist_clocks`` of the ``bist`` run, run
   ``bank_full8``).
-* The BIST passed in sign-off's gate-level runs of the partition, 24 of 24
-  on its synthesized and final netlists in ``bank_full8``. The top's
-  gate-level runs on the closing layout are those of ``top_full5``.
+* The BIST passed in sign-off's gate-level runs on the synthesized and
+  final netlists of both levels (24 of 24 at each level, ``bank_full8`` and
+  ``top_full5``).
 
 Power
 -----
