@@ -139,7 +139,7 @@ direction's figure.
 
 Every input and output of the core domain is registered at the port, and
 the registers on port paths stand within 42 ps of the mean arrival at every
-corner (sign-off's clock check, run ``top_full5``). The partition chains'
+corner, 25.3 ps at the worst (sign-off's clock check, run ``top_full5``). The partition chains'
 ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in ``func``,
 since they are timed in ``shift`` (see Constraints).
 

@@ -219,7 +219,7 @@ the figures above:
      - 17.89
      - 10.06
    * - Top with its four partitions
-     - see run ``top_full5``
+     - 66.03
      - 191.9
      - 102.2
 
@@ -273,7 +273,7 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - 1.238%
      - 1.548%
      - 2.0%
-     - see run ``top_full5``
+     - 0.821%
      - write clock buffer of ``g_keys[2].u_key_low``, (263.1, 88.3) um
    * - top
      - VSS
@@ -281,7 +281,7 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - 1.360%
      - 1.700%
      - 2.0%
-     - see run ``top_full5``
+     - 0.938%
      - write clock buffer of ``g_keys[0].u_key_low``, (263.1, 58.9) um
 
 The two levels' drops add. At 1.25 times full load their sum is 1.927% on

@@ -356,9 +356,9 @@ own timing after global placement and repair, not from sign-off.
      - c93d92a
      - mfib
      - GDS, full sign-off
-     - TOPSETUP
+     - +2.5
      - 0
-     - TOPHOLD
+     - +12.0
      - not kept
      - 0
      - 178,687 die

@@ -69,5 +69,25 @@ and +9.2 ps of hold (``bank_slack_m6``, commit c93d92a):
    bank_slack_floor  hold/func/FF  0.002637 ns  cfg_word[1] to in_cfg_word[1]$_DFF_P_/D
    bank_slack_m6     figures: setup_slack_ns=0.049722 hold_slack_ns=0.009242
 
-What was not run on these builds: the other sign-off checks, which the full
-run covers (``top_full5``).
+Full runs
+---------
+
+Both levels then had a full sign-off run on this layout, each recorded in
+``runs/signoff.csv`` (``signoff run signoff/NAME.toml -j 8 --record``; the
+partition's at commit ca833bc, the top's at commit 4046568, whose later
+testbench tests the partition's run ``bank_bench9`` repeated with bench,
+coverage, mutants and gate-level runs passing):
+
+.. code-block:: text
+
+   bank_full8  SIGNOFF PASS mfib_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+               setup_slack_ns=0.049722 hold_slack_ns=0.009242 ir_drop_pct=0.0729 mutants 29 of 30, 18 of 20
+   top_full5   PASS  slack   setup/func/SS 0.002451 ns, req_source[30] to u_ingress.in_source[30]$_DFF_P_/D
+               PASS  clocks  port_skew/func/SS/clk 0.01246 ns (at most 0.042), mean 1.189
+               PASS  ir      drop/VSS 0.93786 % (at most 2), 6.56 mV
+               PASS  mutants 27 of 30 caught, 19 of 20 in control logic
+               OPEN  goals   bench_lookups_per_kclk 997 (at least 1000)
+               SIGNOFF OPEN mfib (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, faults, record
+
+The top is open only on the throughput goal (run record throughput-1). The
+release runs (``--release``) were not made at either level.

@@ -8,150 +8,126 @@ first from a 64-lookup sequencer, checks the incoming interface against the
 route's expected RPF interface and returns a 52-bit result in request order
 on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
-(61 SRAM macros in all).
+(61 SRAM macros in all), in an 8:1 strip of 1,196.75 x 149.31 um.
 
-![Top level routed, with fill (run outline-1)](runs/mfib_outline_final.png)
+![Top level routed, with fill (run top_full5, layout of commit c93d92a)](runs/mfib_final.png)
 
-**Status: both levels passed sign-off on the first outline.** Both levels
-are routed to GDS and have had full sign-off runs in both modes. The partition `mfib_bank` passes
-(SIGNOFF PASS, run `bank_full7`) and the top `mfib` passes (SIGNOFF PASS,
-run `top_full4` on the layout of commit f6fdf49, setup +2.3 ps at SS, hold
-+1.7 ps at FF), both recorded in `runs/signoff.csv`. Two of the project's
-own target checks still fail and are open: the power ratios at quarter load
-and idle, and the hold of the flat timing check. Since those runs the
-testbench's workload sends ordinary traffic, on which the RTL misses the
-rate goal (971 lookups per 1000 clocks), so the top is open again on that
-goal. RTL freeze is declared.
-`signoff/pending` lists every open item with its figure.
-The current commit builds a new top layout with a shorter clock trunk
-(latency 1.17 ns at SS, was 1.27 ns), which has passed sign-off's slack
-check (setup +3.5 ps, hold +7.6 ps, run record top-trace-1) but no full
-sign-off run yet.
-
-The outline was redrawn after those runs to the 8:1 slot, 1,196.75 x
-149.31 um, with partitions of 220.00 x 118.26 um (run record
-`runs/outline-1.rst`). On it both levels are routed and pass sign-off's
-slack check (partition setup +53.7 ps and hold +2.6 ps, top setup +5.3 ps
-and hold +1.6 ps). The full sign-off and the project's own checks have not
-yet run on this outline, so the other figures below are those of the first
-outline.
+**Status: the partition is signed off; the top is not.** Both levels are
+routed to GDS on the 8:1 outline from the RTL with the sequencer's aging and
+allocation queues and the slot group clock gates, and have had full sign-off
+runs on the layout of commit c93d92a. The partition `mfib_bank` passes
+(SIGNOFF PASS, run `bank_full8`). The top `mfib` reads SIGNOFF OPEN in run
+`top_full5`: every check passes but the throughput goal, which the listed
+item `mfib:goals:bench_lookups_per_kclk` holds open (997 lookups per 1,000
+clocks on ordinary traffic, limit 1000). Of the project's own checks, flat
+timing fails at the result outputs' hold, which sign-off passes. Both runs
+are recorded in `runs/signoff.csv`, and `signoff/pending` lists every open
+item with its figure and cause.
 
 ## Targets and results
 
 Figures come from the runs named, whose records and commits are in `runs/`
-(`runs/runs.rst` is the table). The top's sign-off figures are from the full
-run `top_full4` on the layout of commit f6fdf49 and the partition's from
-`bank_full7` (commit f2c2cc6, the same partition layout); the commits after
-f6fdf49 and before the new outline change only notes and records. The own
-checks ran on the layout of commit f6fdf49.
+(`runs/runs.rst` is the table). Sign-off figures are those of the full runs
+`bank_full8` and `top_full5` on the layout of commit c93d92a, built with
+`THREADS=8`. The partition's run used the testbench of commit ca833bc and
+the top's that of commit 4046568, whose added tests for surviving mutants the
+partition's run `bank_bench9` repeated (bench, coverage, mutants and
+gate-level runs pass). Later commits change only notes and records.
+The own checks ran on the same layout (Checks, Results).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1,000 clocks (workload) | at least 1000 | **971** on ordinary traffic (1000 on the fixed mix) | bench `workload` (`workload_fixed`), commit 1ea95fa |
-| Probes per 1,000 lookups (workload) | at least 2500 | 2510 (2515 on the fixed mix) | bench `workload` (`workload_fixed`), commit 1ea95fa |
-| Latency of a two-probe lookup | at most 32 clocks | 26 | bench `latency` |
-| Probe round trip at the farthest bank | at most 9 clocks | 9 | bench `latency` |
-| Setup at SS, partition | 0.840 ns | +41.1 ps (hold +4.7 ps at FF) | `bank_full7` |
-| Setup at SS, top | 0.840 ns | +2.3 ps (was -52.5 ps in `top_full2`) | `top_full4` (top-eco-1) |
-| Hold, top | 0 | +1.7 ps at FF (was -10.3 ps) | `top_full4` |
-| Flat timing, top with the routed partitions | 0 | setup +6.5 ps at SS, hold +9.1 ps at FF (layout of c415227) | own check `check-flat-timing` (top-trace-1) |
-| Cells, partition (planned 10,000) | at most 20,000 | 9,902 at queue depth 24 | `bank-depth`, `bank_full7` |
-| Cells, top (planned 55,000) | at most 110,000 | 54,666 at synthesis (94,071 with the partitions) | `top_full4` |
-| SLVT share | at most 35% per level | partition 3.1%, top 15.5% (routed) | own check `check-slvt` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | 22.3 ps at FF, 14.2 ps at SS | `top_full4` |
-| Flops behind clock gates | at least 92% | partition 99.8%, top 97.6% (routed) | own check `check-gating` |
-| Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | floorplan check `check-mfib` (outline-1) |
-| Channels between partitions | at most 12 um | 4.16 um | own check `check-channels` |
+| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **997** (989 and 997 with seeds 2 and 3) | bench `workload`, `top_full5` |
+| Lookups per 1,000 clocks, earlier fixed mix | at least 1000 | 1000 | bench `workload_fixed` |
+| Probes per 1,000 lookups (workload) | at least 2500 | 2509 | bench `workload` |
+| Latency of a two-probe lookup | at most 32 clocks | 26 (26 at an idle bank) | bench `latency` |
+| Probe round trip at the farthest bank | at most 9 clocks | 9 (9 at an idle bank) | bench `latency` |
+| Setup at SS, partition | 0.840 ns | +49.7 ps (aim +8 ps) | `bank_full8` |
+| Hold at FF, partition | 0 | +9.2 ps (aim +5 ps) | `bank_full8` |
+| Setup at SS, top | 0.840 ns | +2.5 ps at `req_source[30]` (**aim +8 ps missed**) | `top_full5` (top-close-1) |
+| Hold at FF, top | 0 | +12.0 ps (aim +5 ps) | `top_full5` |
+| Flat timing, top with the routed partitions | 0 | setup +7.4 ps at SS, hold +11.2 ps at SS; **hold -27.8 ps at FF at the result outputs** in the router's reading of the output reference | own check `check-flat-timing` |
+| Cells, partition (planned 10,000) | at most 20,000 | 9,902 at synthesis (queue depth 24) | `bank_full8` |
+| Cells, top (planned 55,000) | at most 110,000 | 62,580 at synthesis (101,657 with the partitions) | `top_full5` |
+| Die area | at most 26,500 and 180,000 um² | 26,017 and 178,687 um² | `bank_full8`, `top_full5` |
+| Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | own check `check-mfib` |
+| SLVT share | at most 35% per level | partition 2.5%, top 14.7% (routed) | own check `check-slvt` |
+| Port registers from the mean clock arrival (R11) | within 42 ps | 25.3 ps worst of all corners (12.5 ps at SS) | `top_full5` |
+| Flops behind clock gates | at least 92% | partition 99.8%, top 98.0% (routed) | own check `check-gating` |
+| Channels between partitions | at most 12 um | 4.21 um | own check `check-channels` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
-| Static IR drop, partition share | 0.4% | 0.14% | `bank_full7` |
-| Static IR drop, top share | 2.0% | 1.46% (10.2 mV) from the bumps, at 89.6 mW | `top_full4` |
-| Idle and quarter-load power against full load | at most 15% and 40% | **idle 17.5%, quarter 42.9%** of 49.01 mW (ordinary traffic of commit 1ea95fa; 18.2% and 43.4% of 46.97 mW with the fixed mix) | own check `check-power-ratios` |
-| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.94% VDD, 2.21% VSS; **partition 0.44% at full load** against its 0.4% share | `make handoff-ir`, baseline of 16e80ff |
-| Router violations and design rules | none | 0 at both levels | `bank_full7`, `top_full4` |
-| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full7`, `top_full4` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full7` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top_full4` |
-| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full7` |
-| Coverage, top | 90% lines and branches | 99.7% lines, 98.8% branches | `top_full4` |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `bank_full7`, `top_full4` |
+| Idle and quarter-load power against full load | at most 15% and 40% | idle 10.9%, quarter 37.0% of 49.62 mW | own check `check-power-ratios` |
+| Static IR drop, partition share | 0.4% | 0.073% at sign-off's power | `bank_full8` |
+| Static IR drop, top share | 2.0% | 0.94% (6.6 mV) from the bumps at sign-off's power of 66.0 mW | `top_full5` |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.93% VDD, 2.06% VSS; partition 0.30% at full load and 0.38% at 1.25 times (share 0.4%), top 1.36% | `make handoff-ir` on commit c93d92a's layout |
+| Router violations and design rules | none | 0 at both levels | `bank_full8`, `top_full5` |
+| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full8`, `top_full5` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full8` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `top_full5` |
+| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full8` |
+| Coverage, top | 90% lines and branches | 99.7% lines, 98.9% branches | `top_full5` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, top **OPEN** on the rate goal | `bank_full8`, `top_full5` |
 
-The partition is about half its estimate and the top nearly three times its
-own. We neither padded the partition nor cut function from the head, and the
-sequencer's 64 slots with per-slot outcome registers written by four return
-ports are most of the top (about 38,000 cells). The planned sizes are now
-10,000 cells for a partition and 55,000 for the top, and the specification's
-size limits are twice these (Specification, Planned sizes).
+The partition is about half its first estimate and the top about three times
+its own. We neither padded the partition nor cut function from the head, and
+the sequencer's 64 slots with per-slot outcome registers written by four
+return ports are most of the top. The planned sizes are 10,000 cells for a
+partition and 55,000 for the top, and the specification's size limits are
+twice these (Specification, Planned sizes). The aging and allocation queues
+took the top from 54,666 to about 62,000 cells.
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, design review table (findings R1 to R15), floorplan, constraint and
-  verification notes.
-- Full RTL of both levels with all 61 macros, the reference model, the
-  self-checking testbench (twelve runs) and the cycle-level throughput model.
+  notes, power notes, design review table (findings R1 to R26, R16 to R26
+  from the review of the sequencer's queues and the clock gates), floorplan,
+  constraint and verification notes, throughput model and its notes.
+- Full RTL of both levels with all 61 macros; the sequencer retires a
+  (\*,G) lookup at once and sends its aging update from a queue per bank,
+  an allocation queue of 8 sits ahead of the 64 slots, and the slot gates
+  hang on eight group gates. The reference model and the self-checking
+  testbench (twelve runs) with the workload of ordinary traffic.
 - Constraints by mode (`func`, `shift`); synthesis, floorplan, power grid,
-  scan swap, placement, scan stitch, clock tree, routing, fill and GDS of
-  both levels under make; per-corner views of the partition, each corner
-  written in a session of its own.
-- The partition's full sign-off (SIGNOFF PASS, `bank_full7`, recorded).
-- The top's full sign-off runs in both modes (`top_full1` to `top_full4`),
-  the last one SIGNOFF PASS.
-  The first three found and fixed the router's crosstalk repairs, the
-  partition's SRAM clock feed, the request port clock gate and the bench
-  receiver's check before reset (`runs/top-route-3.rst`). The last two
-  fixed the port timing and added an ECO stage on the routed, extracted
-  top: the outputs are left out of hold repair, since sign-off reads their
-  hold from the launch side, the hold cells are SLVT, the request inputs get
-  a hold margin in the flow, and three repair rounds on extracted wires
-  close setup and hold (`runs/top-eco-1.rst`). Sign-off's slack, clocks
-  (port skew), IR drop from bumps on a 50 um grid, power, LVS trace,
-  equivalence, design rules, crossings, coverage, mutants and gate-level
-  runs pass at the top, and its figures are recorded in `runs/signoff.csv`.
-- The project's own checks on the routed levels: SLVT share, gated flops,
-  partition utilization, channels, scan shift through every chain, the
-  four-state reset check, flat timing and power ratios, each seen to fail
-  on a bad input (`doc/checks.rst`). The power ratios fail on the design
-  itself (below). Flat timing passes on the layout of commit c415227; the
-  other own checks were last run on that of f6fdf49.
-- RTL freeze, declared in the specification (RTL freeze): the RTL is frozen
-  at its state of commit cba5846, and a later change needs a reason from a
-  report, a review or a failing test, named in its commit.
+  scan swap, placement, scan stitch, clock tree, routing, the ECO stage on
+  the routed top, fill and GDS of both levels under make; per-corner views
+  of the partition, each corner written in a session of its own; hand-off
+  views of both levels (`make handoff`).
+- The 8:1 outline (run record outline-1) with its own check and a stretched
+  bad input.
+- The power ratios, by balance chains of small buffers in the trunk's delay
+  chains and the group gates (run record power-1), and the static drop of
+  both levels at 1.25 times full load with the macros at the specification's
+  figures (`make handoff-ir`, `doc/power.rst`).
+- The partition's full sign-off (SIGNOFF PASS, `bank_full8`, recorded), with
+  +49.7 ps of setup and +9.2 ps of hold.
+- The trace of the inputs' hold in the flat session, the router and sign-off
+  (run record top-trace-1), and the shorter clock trunk.
+- RTL freeze, declared in the specification (RTL freeze): later RTL changes
+  name their reason (the throughput model, the power check, the design
+  review).
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
-- Power ratios: standard-cell power at quarter load is 42.9% of full load
-  (limit 40%) and at idle 17.5% (limit 15%), with the workload's ordinary
-  traffic. Most of the idle figure is the
-  clock trunk and the tree above the clock gates, which run in every clock.
-  Meeting the limits needs a change of the clock structure, which was not
-  made.
-- Flat timing passes on the new layout. The router's timer still reads an
-  output's hold against the late side of its reference register, where
-  sign-off reads the early one, so on the old layout the check failed the
-  result outputs by 22.9 ps that sign-off passed by 30.9 ps (run record
-  top-trace-1).
-- The top's margins are thin: +2.3 ps of setup and +1.7 ps of hold in
-  sign-off, resting on a correlation between the router and sign-off that
-  was read on a few paths. The partition's hold at FF is only +4.7 ps.
-- Throughput on ordinary traffic: the specification now judges the target
-  on the geometric probe-count mix at 2.5 probes, half the lookups ending as
-  (\*,G) and banks as the hash gives them (Specification, Throughput
-  workload), and the testbench's `workload` run now sends that traffic. The
-  RTL runs it at 971 lookups per 1000 clocks (limit 1000). The throughput
-  model gives 0.970 lookups a clock for the RTL as built and 0.999 (worst
-  8,192-clock window 996) with the aging queues and the allocation queue
-  that the specification now plans. The earlier fixed mix of 2.515 probes,
-  kept as `workload_fixed`, runs at 1000. See Verification, Workload
-  results, and Throughput model.
-- Mutants that survive are listed with their reasons in `doc/verification.rst`.
-- IR drop at full load: with the macros at the specification's figures our
-  own estimate puts the partition's drop at 0.44% against its 0.4% share,
-  while the sum of both levels at 1.25 times full load stays under 3%.
-  Sign-off's IR check reads the whole workload run's average power with the
-  macros' Liberty power, about half the standard-cell power of full load
-  (`doc/power.rst`).
+- Throughput on ordinary traffic: 997 lookups per 1,000 clocks (limit 1000)
+  after three attempts (run record throughput-1). Lookups of five or six
+  probes that wait at busy issue ports outlive the 64-slot window. A result
+  buffer with a free list would widen the window and was not made. The top's
+  sign-off is OPEN on this goal alone.
+- Flat timing fails the result outputs' hold at FF by 27.8 ps. The router's
+  timer, which the check uses, reads an output's hold against the late
+  arrival of its reference register, sign-off against the early one, which
+  passes with +31.0 ps. The outputs were not given hold delay to meet the
+  stricter reading.
+- The top's setup margin is +2.5 ps against an aim of 8 ps. The request and
+  scan inputs have a window of about 15 ps between setup at SS and hold at
+  FF, since sign-off gives an input's reference and capture clocks no common
+  path credit on about 1.27 ns of insertion (run record top-close-1).
+- Surviving mutants are listed with their reasons in the verification notes
+  (Surviving mutants); every open survivor now has a test that kills it, and
+  the rest are equivalent at the ports.
+- Release 1.0 has not been cut, since the top is not signed off.
 
 ## Building and testing
 
