@@ -362,6 +362,16 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 178,687 die
+   * - `top-close-1`_ (``bank_release1``)
+     - 3d2ab9a
+     - mfib_bank
+     - GDS, release sign-off
+     - +49.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 26,017 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.

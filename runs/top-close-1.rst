@@ -90,4 +90,14 @@ coverage, mutants and gate-level runs passing):
                SIGNOFF OPEN mfib (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, faults, record
 
 The top is open only on the throughput goal (run record throughput-1). The
-release runs (``--release``) were not made at either level.
+partition's release run (``signoff run signoff/mfib_bank.toml -j 6 --release``,
+``bank_release1``, commit 3d2ab9a) passes the release bars, and its record
+check compares all 28 figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mfib_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made, since its open rate goal cannot pass
+the release bars, where nothing may be open.

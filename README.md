@@ -127,7 +127,10 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - Surviving mutants are listed with their reasons in the verification notes
   (Surviving mutants); every open survivor now has a test that kills it, and
   the rest are equivalent at the ports.
-- Release 1.0 has not been cut, since the top is not signed off.
+- Release 1.0 has not been cut, since the top is not signed off. The
+  partition's release run passes (`bank_release1`, commit 3d2ab9a, the
+  record of `bank_full8` compared figure by figure). The top's release run
+  was not made, because its open rate goal cannot pass the release bars.
 
 ## Building and testing
 
