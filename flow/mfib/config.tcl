@@ -104,6 +104,10 @@ set margin_inputs {req_* res_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] 
 # SLVT hold cells are slower at FF for their delay at SS (about 1.75 times, against 2.1 in RVT).
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set hold_wire_buffer BUFx4_ASAP7_75t_R
+set port_chain_inputs {req_* res_credit}    ;# inputs whose hold chains are taken to SLVT in the ECO
+set port_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}   ;# kept out of the ECO's port round
+set result_outputs {res_*}
+set output_hold_margin 3                ;# ps, the result outputs' hold at FF against the late reference
 set eco_setup_margin 25                 ;# ps, the router reads some head paths that much better than sign-off
 set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
 set port_buffer BUFx4_ASAP7_75t_R
