@@ -588,13 +588,16 @@ handoff:
 # SIGN-OFF
 # Rebuilds both levels from their sources, partition first, runs the sign-off command on each and
 # then the project's own checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) mfib_bank || status=1; \
-	signoff run signoff/mfib_bank.toml -j $(THREADS) --out $(BUILD)/signoff/mfib_bank || status=1; \
+	signoff run signoff/mfib_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mfib_bank || status=1; \
 	$(MAKE) mfib BANK_VIEW_STAGE=final || status=1; \
-	signoff run signoff/mfib.toml -j $(THREADS) -D bank_views=$(BUILD)/mfib_bank/views --out $(BUILD)/signoff/mfib || status=1; \
+	signoff run signoff/mfib.toml -j $(THREADS) $(SIGNOFF_FLAGS) -D bank_views=$(BUILD)/mfib_bank/views \
+		--out $(BUILD)/signoff/mfib || status=1; \
 	$(MAKE) -k own-checks own-checks-test || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
