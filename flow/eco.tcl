@@ -50,40 +50,12 @@ set_dont_use $hold_cells
 free_cells $hold_barred_cells
 
 # PORT PATHS
-# An input's hold delay at FF has to be paid again at SS, as the clock's is, since sign-off gives the
-# port's reference register and the capture register no common-path credit. The RVT buffers of the
-# hold chains take 2.0 to 2.5 times their FF delay at SS, against 1.7 for the clock tree's and for
-# the SLVT buffers, so each chain on a request input is taken to SLVT (same footprint and pins, no
-# new wires) and the hold that the faster cells give up is made up with SLVT cells alone.
 # The result outputs' hold is judged against the reference register's late arrival, as flat timing
-# reads it, with a margin of its own: their setup at SS pays about 1.8 times what their hold gains at FF.
-if {[llength $port_chain_inputs]} {
-    set swapped 0
-    foreach port [get_ports $port_chain_inputs] {
-        set net [get_nets -of_objects $port]
-        while {1} {
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-            if {[llength $loads] != 1} break
-            set inst [[lindex $loads 0] instance]
-            set cell [$inst liberty_cell]
-            if {$cell eq "NULL" || ![$cell is_buffer] || ![string match hold* [get_full_name $inst]]} break
-            set master [$cell name]
-            set twin [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]
-            if {$twin ne $master} {
-                replace_cell $inst $twin
-                incr swapped
-            }
-            set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-        }
-    }
-    puts "port chains: $swapped hold buffers of the request inputs taken to SLVT"
-
+# reads it, with a margin of its own, since their setup at SS pays about twice what their hold gains
+# at FF. The hold cells are SLVT alone, whose delay at SS is the smallest multiple of that at FF.
+if {[llength $result_outputs]} {
     bar_cells $port_barred_buffers
     unset_dont_use $hold_cells
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin - 3}] [get_ports $margin_inputs]
-    repair_routed_design $setup_margin $hold_margin $platform/rcx_patterns.rules $route_options
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports $margin_inputs]
-
     time_output_hold
     set result_names [lmap port [get_ports $result_outputs] {get_full_name $port}]
     set other_outputs [lmap port [all_outputs] {
@@ -95,6 +67,45 @@ if {[llength $port_chain_inputs]} {
     skip_output_hold
     set_dont_use $hold_cells
     free_cells $port_barred_buffers
+}
+
+# An input's hold delay at FF is paid again at SS, as the clock's is, since sign-off gives the port's
+# reference register and the capture register no common-path credit. The RVT and LVT buffers of the
+# hold chains take two to two and a half times their FF delay at SS, where their SLVT twins (same
+# footprint and pins) take far less at SS for a little less at FF. Each chain on a request input is
+# walked from the port through buffers and inverters, and each hold buffer is taken to SLVT while the
+# input's hold at either corner stays at the flow's margin, so that the window goes to setup. No cell
+# or wire is added.
+if {[llength $port_chain_inputs]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin - 3}] [get_ports $margin_inputs]
+    set swapped 0
+    set kept 0
+    foreach port [get_ports $port_chain_inputs] {
+        set net [get_nets -of_objects $port]
+        while {1} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] instance]
+            set cell [$inst liberty_cell]
+            if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} break
+            set master [$cell name]
+            set twin [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]
+            if {$twin ne $master && [$cell is_buffer] && [string match hold* [get_full_name $inst]]} {
+                replace_cell $inst $twin
+                set hold [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]
+                if {$hold < $hold_margin} {
+                    replace_cell $inst $master
+                    incr kept
+                } else {
+                    incr swapped
+                }
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports $margin_inputs]
+    puts "port chains: $swapped hold buffers of the inputs taken to SLVT, $kept kept for hold"
 }
 time_output_hold
 check_placement

@@ -104,7 +104,7 @@ set margin_inputs {req_* res_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] 
 # SLVT hold cells are slower at FF for their delay at SS (about 1.75 times, against 2.1 in RVT).
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set hold_wire_buffer BUFx4_ASAP7_75t_R
-set port_chain_inputs {req_* res_credit}    ;# inputs whose hold chains are taken to SLVT in the ECO
+set port_chain_inputs $margin_inputs     ;# inputs whose hold chains go to SLVT in the ECO while hold allows
 set port_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}   ;# kept out of the ECO's port round
 set result_outputs {res_*}
 set output_hold_margin 3                ;# ps, the result outputs' hold at FF against the late reference
