@@ -90,7 +90,9 @@ limit of the mean, and an input loses about 12% of the insertion delay from
 its window, about 100 ps at FF and 150 ps at SS. The router's timer reads
 the reference the other way round, which made the flow put about 90 ps of
 hold cells at FF on every result path. The top's flow therefore leaves the
-outputs out of hold repair (the reports still time them), and times the
+outputs out of hold repair up to routing (the reports still time them), and
+its ECO stage gives the result outputs hold for the router's reading with a
+3 ps margin, which flat timing shares (run record top-eco-2). It times the
 request and scan inputs with a minimum input delay of -5 ps, since it read
 their hold better than sign-off. The margin was 9 ps while the latency was
 1.27 ns at SS on the first outline, and came down with the shorter trunk
@@ -104,7 +106,11 @@ sign-off reads as it is.
 The top's hold cells are the SLVT ones, whose delay at FF is a larger share
 of their delay at SS, so that hold costs less setup. Hold repair still takes
 plain buffers as well: of the 8,231 cells that it put in the ECO run, 133
-are SLVT hold cells and most of the rest are RVT buffers.
+are SLVT hold cells and most of the rest are RVT buffers. The ECO stage's
+round for the port paths takes the hold buffers of the request and scan
+inputs to SLVT while their hold allows, and gives the result outputs hold
+against the late reference with SLVT hold cells (Floorplan, Repair after
+routing; run record top-eco-2).
 
 Partition ports
 ---------------

@@ -619,6 +619,20 @@ latencies come out 50 to 70 ps shorter). In the ECO run this took the
 flow's own setup from -51 to -6 ps, and sign-off's from -52.5 to -6.8 ps
 (``runs/top-eco-1.rst``). The partition needs no such stage.
 
+A last round of the stage works on the port paths (run record top-eco-2).
+It first repairs the result outputs' hold against the late arrival of their
+reference register, which is how flat timing reads it, with a margin of
+3 ps and SLVT hold cells alone. It then walks each input's hold chain from
+the port through buffers and inverters and takes each hold buffer to its
+SLVT twin, which has the same footprint and pins, as long as the input's
+hold at both corners keeps the flow's margin. An SLVT buffer takes far less
+time at SS for a little less at FF than the RVT and LVT buffers that hold
+repair put there, and sign-off pays an input's hold delay at both corners,
+so the swap gives the inputs' window to setup without a new cell or wire.
+On the layout of commit 1617ca6 the round took sign-off's setup from +2.5
+to +17.3 ps, with +11.8 ps of hold, and flat timing from a hold miss of
+27.8 ps at the result outputs to a pass at both corners.
+
 Scan
 ----
 

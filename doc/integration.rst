@@ -555,12 +555,13 @@ Known limits
      - Figure
      - Source
    * - Setup and hold margins of the top in sign-off
-     - +2.5 ps at SS (``req_source[30]``), +12.0 ps at FF
-     - ``integ_slack4``, slack check of the closing layout
+     - +17.3 ps at SS (``scan_in[9]``), +11.8 ps at FF (``req_vrf[11]``)
+     - ``ports_slack5``, slack check of the layout of commit 1617ca6
    * - Flat timing with the routed partitions inside
-     - hold -27.8 ps at FF at the result outputs, where sign-off reads
-       +31.0 ps
-     - own check ``check-flat-timing``, closing layout
+     - setup +9.8 ps at SS, hold +9.6 ps at FF; the result outputs' hold
+       +13.0 ps at FF against the late reference, where sign-off reads
+       +69.6 ps against the early one
+     - own check ``check-flat-timing``, layout of commit 1617ca6
    * - Abstract against the routed top
      - up to 13.9 ps on the port paths timed
      - ``make handoff-compare``, closing layout

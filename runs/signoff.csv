@@ -13,19 +13,19 @@ mfib,bench_quarter_lookups_per_kclk,250
 mfib,bench_round_trip,9
 mfib,bench_window_end_ns,34241
 mfib,bench_window_start_ns,27358
-mfib,cell_area_um2,12954.3
+mfib,cell_area_um2,12964.2
 mfib,core_area_um2,175784
 mfib,die_area_um2,178686
 mfib,excepted_endpoints,1348
 mfib,exceptions,18
-mfib,hold_slack_ns,0.012025
+mfib,hold_slack_ns,0.011797
 mfib,max_delays_ns,0.84
 mfib,period_ns,0.84
 mfib,power_mw,66.0304
-mfib,setup_slack_ns,0.002451
+mfib,setup_slack_ns,0.01729
 mfib,synth_cells,62580
 mfib,timed_endpoints,57438
-mfib,wire_length_um,1.4772e+06
+mfib,wire_length_um,1.47726e+06
 mfib_bank,bench_bist_clocks,2622
 mfib_bank,bench_cold_latency_two_probes,26
 mfib_bank,bench_cold_round_trip,9
