@@ -322,7 +322,9 @@ fixed, so that is not open to us. Note that a resolved lookup needs its key
 no longer, only its outcome and tag, so a result buffer that let a resolved
 lookup give up its slot before it retires would widen the window without new
 key storage. That change replaces the slot ring's order with a free list and
-was not modeled.
+was not modeled. It would also hold more lookups in flight than the 64 that
+the requirements give the sequencer, whose tags and aging fields have one
+word each in the ninth 64-word register file, so it is outside the plan.
 
 The testbench's ``workload`` run sends this traffic. The RTL before the
 queues ran it at 971 lookups per 1,000 clocks (seed 1; 955 and 962 with seeds

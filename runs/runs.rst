@@ -372,6 +372,46 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 26,017 die
+   * - `top-eco-2`_ (``ports_slack1``)
+     - 8409a9d
+     - mfib
+     - GDS, sign-off slack
+     - +8.1
+     - 0
+     - +12.0
+     - not kept
+     - not run
+     - 178,687 die
+   * - `top-eco-2`_ (``ports_slack3``)
+     - working tree after 8409a9d
+     - mfib
+     - GDS, sign-off slack
+     - +9.9
+     - 0
+     - +11.8
+     - not kept
+     - not run
+     - 178,687 die
+   * - `top-eco-2`_ (``ports_slack4``)
+     - working tree after 8409a9d
+     - mfib
+     - GDS, sign-off slack
+     - +10.9
+     - 0
+     - +11.8
+     - not kept
+     - not run
+     - 178,687 die
+   * - `top-eco-2`_ (``ports_slack5``)
+     - 1617ca6
+     - mfib
+     - GDS, sign-off slack
+     - +17.3
+     - 0
+     - +11.8
+     - not kept
+     - not run
+     - 178,687 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -398,3 +438,4 @@ partition's figures are sign-off's.
 .. _throughput-1: throughput-1.rst
 .. _power-1: power-1.rst
 .. _top-close-1: top-close-1.rst
+.. _top-eco-2: top-eco-2.rst
