@@ -128,9 +128,10 @@ wrong load and a scope that matches nothing.
 Results
 -------
 
-We ran ``make -k own-checks own-checks-test`` on the routed partition and the
-routed top of commit c93d92a, both built with ``THREADS=8`` (the layout of the
-full sign-off runs ``bank_full8`` and ``top_full5``).
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran ``make -k own-checks
+own-checks-test`` on the routed partition and the routed top of release 1.0,
+commit 4710770, rebuilt from a clean checkout (the layout of the release
+runs).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +151,7 @@ full sign-off runs ``bank_full8`` and ``top_full5``).
      - PASS, 2.5% of 14,900 cells
    * - SLVT share, top
      - ``mfib/final.v``
-     - PASS, 14.7% of 90,739 cells
+     - PASS, 15.3% of 90,870 cells
    * - Flops behind clock gates, partition
      - ``mfib_bank/final.v``
      - PASS, 99.8% of 3,553 flops
@@ -174,19 +175,20 @@ full sign-off runs ``bank_full8`` and ``top_full5``).
      - PASS, no unknown value
    * - Flat timing
      - routed top and partitions
-     - **FAIL**, setup +7.4 ps and hold +11.2 ps at SS, hold -27.8 ps at FF
-       at ``res_valid`` and the other result outputs
+     - PASS, setup +9.8 ps and hold +26.7 ps at SS, setup +188.2 ps and hold
+       +9.6 ps at FF
    * - Power ratios
      - routed top and partitions
-     - PASS, quarter load 37.0% and idle 10.9% of 49.62 mW
+     - PASS, quarter load 37.1% and idle 11.0% of 49.67 mW
 
-The flat timing check fails only at the result outputs, whose hold the
-router's timer reads against the late arrival of their reference register,
-where sign-off reads the early one. Sign-off's full run on the same layout
-passes the output hold at FF with +31.0 ps (``res_valid``). The partitions'
-internal and link paths, which the flat check is for, pass at both corners.
-The two readings of the output reference are described below, and the
-failure is listed in ``signoff/pending``.
+The router's timer, which the flat check uses, reads an output's hold
+against the late arrival of its reference register, where sign-off reads the
+early one. The ECO's port round gives the result outputs hold for the
+stricter reading (run record top-eco-2), and they read +13.0 ps at FF there
+against +66.2 ps or more in sign-off's release run. On the layout of commit
+c93d92a, before that round, the check failed them by 27.8 ps at FF, with
+setup +7.4 ps and hold +11.2 ps at SS, SLVT 14.7% at the top, and power
+ratios of 37.0% and 10.9% of 49.62 mW; the other figures were those above.
 
 The layout of commit f6fdf49 gave these earlier results: SLVT 3.1% and 15.5%,
 gated flops 99.8% and 97.6%, utilization 54.0, 54.5 and 55.9%, channels
@@ -250,10 +252,12 @@ so that path counts at idle too.
 Results
 ~~~~~~~
 
-Own check ``check-power-ratios`` on the routed netlists of commit c93d92a,
-with the group gates, the balance chains of small buffers and the workload's
-ordinary traffic. Every dump annotated all 607,258 pins, and no testbench
-error was seen before the end of any dump.
+Own check ``check-power-ratios`` on the routed netlists of release 1.0,
+commit 4710770, with the group gates, the balance chains of small buffers and
+the workload's ordinary traffic. Every dump annotated all 607,520 pins, and no
+testbench error was seen before the end of any dump. On the layout of commit
+c93d92a, before the ECO's port round, the same check read 49.62, 18.38 and
+5.43 mW (37.0% and 10.9%).
 
 .. list-table::
    :header-rows: 1
@@ -266,23 +270,23 @@ error was seen before the end of any dump.
      - Standard cells (mW)
      - Of full load
    * - Full (``workload``)
-     - 14.22
-     - 21.93
+     - 14.23
+     - 21.98
      - 13.46
-     - 49.62
+     - 49.67
      -
    * - Quarter (``quarter``)
      - 4.26
-     - 7.17
+     - 7.22
      - 6.95
-     - 18.38
-     - 37.0%
+     - 18.43
+     - 37.1%
    * - Idle (``idle``)
      - 0.68
-     - 1.42
+     - 1.47
      - 3.33
-     - 5.43
-     - 10.9%
+     - 5.48
+     - 11.0%
 
 Both ratios pass. The steps from the failing figures below are in run record
 power-1. The earlier results, on the routed netlists of commit f6fdf49, were:

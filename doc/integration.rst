@@ -12,10 +12,12 @@ the block's design and the derivation of its sizes in the Specification.
 
 Every figure of the layout below is read from a file that ``make handoff``
 writes, named in the table or paragraph, or marked with the run that gave
-it. The figures are from the hand-off run on the closing layout, that of
-commit c93d92a, with the group gates over the sequencer's slot gates and the
-balance chains of small buffers in the clock tree. Its sign-off runs are
-``bank_full8`` and ``top_full5``.
+it. The figures are from the hand-off run of release 1.0, commit 4710770,
+with the group gates over the sequencer's slot gates, the balance chains of
+small buffers in the clock tree and the ECO's round for the port paths. Its
+sign-off runs are the release runs of that build; where a figure names
+``bank_full8`` or ``top_full5``, the runs on the layout of commit c93d92a,
+the release runs read the same.
 
 Outline and pins
 ----------------
@@ -139,7 +141,7 @@ direction's figure.
 
 Every input and output of the core domain is registered at the port, and
 the registers on port paths stand within 42 ps of the mean arrival at every
-corner, 25.3 ps at the worst (sign-off's clock check, run ``top_full5``). The partition chains'
+corner, 25.3 ps at the worst (sign-off's clock check, release run). The partition chains'
 ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in ``func``,
 since they are timed in ``shift`` (see Constraints).
 
@@ -466,34 +468,34 @@ sees it fail on a report that has lost a slack line.
      - Hold, abstract less routed
    * - ``req_valid``
      - SS
-     - 1,229.7
-     - +9.7
-     - -976.4
-     - -11.3
+     - 1,276.2
+     - +9.9
+     - -1,012.6
+     - -11.6
    * - ``req_group[31]``
      - SS
-     - 1,233.0
+     - 1,274.8
      - +10.2
-     - -978.4
+     - -1,007.7
      - -11.8
    * - ``res_credit``
      - SS
-     - 1,246.7
+     - 1,300.6
      - +10.0
-     - -989.1
-     - -11.7
+     - -1,028.5
+     - -11.6
    * - ``res_valid``
      - SS
-     - -965.4
-     - -12.7
-     - 1,175.8
-     - +9.5
+     - -1,085.2
+     - -13.2
+     - 1,287.9
+     - +10.1
    * - ``res_pointer[0]``
      - SS
-     - -992.8
-     - -13.9
-     - 1,199.3
-     - +9.5
+     - -1,098.6
+     - -13.4
+     - 1,299.5
+     - +10.2
    * - ``psel``
      - SS
      - 4,233.1
@@ -508,22 +510,22 @@ sees it fail on a report that has lost a slack line.
      - +1.5
    * - ``scan_in[8]``
      - SS
-     - 1,229.0
+     - 1,240.7
      - +4.6
-     - -977.4
+     - -986.1
      - -7.3
    * - ``req_valid``
      - FF
-     - 958.4
-     - +5.7
-     - -613.2
-     - -6.8
+     - 972.3
+     - +6.1
+     - -625.6
+     - -6.9
    * - ``res_valid``
      - FF
-     - -382.3
-     - -7.5
-     - 675.8
-     - +5.4
+     - -449.9
+     - -8.0
+     - 737.6
+     - +5.9
    * - ``psel``
      - FF
      - 4,639.3
@@ -532,13 +534,13 @@ sees it fail on a report that has lost a slack line.
      - +1.4
    * - ``scan_in[8]``
      - FF
-     - 965.1
+     - 968.7
      - +1.5
-     - -620.7
-     - -2.9
+     - -623.8
+     - -3.0
 
 The full table of 56 paths is ``build/handoff/mfib/abstract_ports.txt``.
-The largest difference is 13.9 ps, on the result outputs' setup at SS, where
+The largest difference is 13.4 ps, on the result outputs' setup at SS, where
 the abstract is pessimistic. On the request inputs the abstract reads setup
 up to 10.2 ps better and hold up to 11.8 ps worse than the routed top. The
 partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
@@ -563,7 +565,7 @@ Known limits
        +69.6 ps against the early one
      - own check ``check-flat-timing``, layout of commit 1617ca6
    * - Abstract against the routed top
-     - up to 13.9 ps on the port paths timed
+     - up to 13.4 ps on the port paths timed
      - ``make handoff-compare``, closing layout
    * - Static drop, macros at the specification's figures
      - within the 3% limit at 1.25 times full load, an estimate

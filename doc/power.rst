@@ -7,10 +7,9 @@ half of its power is in the 61 SRAM macros. The head draws from the bumps
 through the M9 to M5 grid, and each partition draws through its own M6
 supply pins from the top's M7 straps.
 
-The figures below are from ``make handoff`` on the closing layout, that of
-commit c93d92a. The hand-off ran at commit 4046568, whose changes since
-c93d92a are only tests and notes, and its manifest counts one local change,
-the sign-off record. It read the dumps that ``make check-power-ratios``
+The figures below are from ``make handoff`` on the layout of release 1.0,
+commit 4710770, in the release build (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout). It read the dumps that ``make check-power-ratios``
 left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
 ``build/handoff/power/ir.txt`` (target ``handoff-ir``). The macros' timing
@@ -31,8 +30,8 @@ Loads and activity
   of each copy (``u_bank0`` to ``u_bank3``) in turn. The top is read with the
   partitions as their Liberty abstract, which carries no power, so each level
   counts only its own cells.
-* The two levels add up to 49.625 mW of standard cells at full load, against
-  49.620 mW in the flat session of the power ratio check.
+* The two levels add up to 49.679 mW of standard cells at full load, against
+  49.670 mW in the flat session of the power ratio check.
 * A macro's enable rate is the share of ``clk`` edges at which its enable is
   high (``ce_in``, or either of ``ren_in`` and ``wen_in`` of a register file).
 
@@ -61,8 +60,8 @@ the mean of the four copies, in mW.
      - full
      - 9.00
      - 9.04
-     - 17.14
-     - 35.18
+     - 17.19
+     - 35.23
      - 100%
      - 70.66
      - 12.35
@@ -70,18 +69,18 @@ the mean of the four copies, in mW.
      - quarter
      - 4.61
      - 2.81
-     - 5.82
-     - 13.24
-     - 37.6%
+     - 5.87
+     - 13.29
+     - 37.7%
      - 19.62
      - 3.51
    * - top
      - idle
      - 3.08
      - 0.64
-     - 1.39
-     - 5.11
-     - 14.5%
+     - 1.44
+     - 5.15
+     - 14.6%
      - 3.22
      - 0
    * - partition
@@ -112,11 +111,11 @@ the mean of the four copies, in mW.
      - 1.16
      - 0
 
-With its four partitions the block's standard cells draw 18.38 mW (37.0%)
-at quarter load and 5.43 mW (10.9%) at idle, within the specification's
+With its four partitions the block's standard cells draw 18.43 mW (37.1%)
+at quarter load and 5.48 mW (11.0%) at idle, within the specification's
 limits of 40% and 15%. The partitions stop their clocks at the root gate
 when idle. At the top the trunk and the tree above the gates still run in
-every clock and make 3.08 of its 5.11 mW at idle. The balance chains of
+every clock and make 3.08 of its 5.15 mW at idle. The balance chains of
 small buffers and the group gates over the slot gates brought this down
 from 6.40 mW on the layout of commit f6fdf49 (run record power-1). The
 Liberty macro power at idle is the macros' leakage.
@@ -219,12 +218,12 @@ the figures above:
      - 17.89
      - 10.06
    * - Top with its four partitions
-     - 66.03
+     - 66.08
      - 191.9
-     - 102.2
+     - 102.3
 
-The sign-off figures are from the whole runs on the closing layout,
-``bank_full8`` for the partition and ``top_full5`` for the top.
+The sign-off figures are from the release runs of commit 4710770 (the
+partition's read the same as ``bank_full8``).
 
 IR drop
 -------
@@ -279,7 +278,7 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - VSS
      - 9.52
      - 1.360%
-     - 1.700%
+     - 1.701%
      - 2.0%
      - 0.938%
      - write clock buffer of ``g_keys[0].u_key_low``, (263.1, 58.9) um
@@ -298,7 +297,8 @@ power joins the top only there.
    the largest, 9.52 mV (red), 2 um a pixel. The partitions are white, since
    the top has no cell pins there. Drawn by ``make picture-ir-mfib``
    (``scripts/ir_map.py``) from the voltage files of ``handoff-ir`` on the
-   closing layout of commit c93d92a.
+   layout of commit c93d92a; the release layout reads the same 8.67 and
+   9.52 mV at the same points.
 
 * The top's worst points are the write clock buffers of the low key files
   at the head's east side, next to the band.

@@ -413,6 +413,27 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - 178,687 die
 
+   * - `release-1`_ (``mfib_bank``)
+     - 4710770
+     - mfib_bank
+     - GDS, release sign-off
+     - +49.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 26,017 die
+   * - `release-1`_ (``mfib``)
+     - 4710770
+     - mfib
+     - GDS, release sign-off
+     - +17.3
+     - 0
+     - +11.8
+     - not kept
+     - 0
+     - 178,686 die
+
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
 
@@ -439,3 +460,4 @@ partition's figures are sign-off's.
 .. _power-1: power-1.rst
 .. _top-close-1: top-close-1.rst
 .. _top-eco-2: top-eco-2.rst
+.. _release-1: release-1.rst

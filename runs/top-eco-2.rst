@@ -1,5 +1,5 @@
 top-eco-2: the port paths of the routed top
-==========================================
+===========================================
 
 The closing layout of commit c93d92a left the top with +2.5 ps of setup in
 sign-off (``req_source[30]``, aim 8 ps) and failed flat timing at the result

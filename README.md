@@ -10,63 +10,73 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all), in an 8:1 strip of 1,196.75 x 149.31 um.
 
-![Top level routed, with fill (run top_full5, layout of commit c93d92a)](runs/mfib_final.png)
+![Top level routed, with fill (release 1.0, commit 4710770)](runs/mfib_final.png)
 
-**Status: the partition is signed off; the top is not.** Both levels are
-routed to GDS on the 8:1 outline from the RTL with the sequencer's aging and
-allocation queues and the slot group clock gates, and have had full sign-off
-runs on the layout of commit c93d92a. The partition `mfib_bank` passes
-(SIGNOFF PASS, run `bank_full8`). The top `mfib` reads SIGNOFF OPEN in run
-`top_full5`: every check passes but the throughput goal, which the listed
-item `mfib:goals:bench_lookups_per_kclk` holds open (997 lookups per 1,000
-clocks on ordinary traffic, limit 1000). Of the project's own checks, flat
-timing fails at the result outputs' hold, which sign-off passes. Both runs
-are recorded in `runs/signoff.csv`, and `signoff/pending` lists every open
-item with its figure and cause.
+**Status: release 1.0, commit 4710770. The partition is signed off; the top
+is not.** Release 1.0 is the layout that `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` rebuilt from a clean checkout of commit 4710770: both
+levels to GDS, the sign-off command at both levels with the release bars,
+the project's own checks and the hand-off views. The partition `mfib_bank`
+passes (SIGNOFF PASS, release run `mfib_bank`). The top `mfib` fails the
+release bars on one item alone, the throughput goal (997 lookups per 1,000
+clocks on ordinary traffic, limit 1000), which `signoff/pending` lists with
+its cause after three attempts; every other check of the top passes, and
+every recorded figure was within the record check's tolerance of
+`runs/signoff.csv`. The design is therefore not
+signed off, and the release goes on from this routed database. Later commits
+change only notes and records.
+
+## Release 1.0
+
+- Signed off: the partition `mfib_bank` (SIGNOFF PASS with the release
+  bars, 29 checks, every recorded figure compared).
+- Not signed off: the top `mfib`, SIGNOFF FAIL with the release bars on the
+  goal `bench_lookups_per_kclk` alone: 997 against 1000. Lookups of five or
+  six probes that wait at busy issue ports outlive the 64-lookup window that
+  the requirements give the sequencer (run record throughput-1). Without the
+  release bars this item reads OPEN.
+- Own checks: all pass, flat timing included (Checks, Results).
+- Figures: the table below, from the release runs of commit 4710770 at
+  `THREADS=8`; excerpts of both reports are in run record release-1.
 
 ## Targets and results
 
-Figures come from the runs named, whose records and commits are in `runs/`
-(`runs/runs.rst` is the table). Sign-off figures are those of the full runs
-`bank_full8` and `top_full5` on the layout of commit c93d92a, built with
-`THREADS=8`. The partition's run used the testbench of commit ca833bc and
-the top's that of commit 4046568, whose added tests for surviving mutants the
-partition's run `bank_bench9` repeated (bench, coverage, mutants and
-gate-level runs pass). Later commits change only notes and records.
-The own checks ran on the same layout (Checks, Results).
+Sign-off figures are those of the release runs on the layout of commit
+4710770 (`build/signoff/mfib_bank`, `build/signoff/mfib` of the release
+build). The own checks ran in the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **997** (989 and 997 with seeds 2 and 3) | bench `workload`, `top_full5` |
+| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **997** (seeds 2 and 3: 989 and 997, run record throughput-1) | bench `workload`, release run |
 | Lookups per 1,000 clocks, earlier fixed mix | at least 1000 | 1000 | bench `workload_fixed` |
 | Probes per 1,000 lookups (workload) | at least 2500 | 2509 | bench `workload` |
 | Latency of a two-probe lookup | at most 32 clocks | 26 (26 at an idle bank) | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 (9 at an idle bank) | bench `latency` |
-| Setup at SS, partition | 0.840 ns | +49.7 ps (aim +8 ps) | `bank_full8` |
-| Hold at FF, partition | 0 | +9.2 ps (aim +5 ps) | `bank_full8` |
-| Setup at SS, top | 0.840 ns | +2.5 ps at `req_source[30]` (**aim +8 ps missed**) | `top_full5` (top-close-1) |
-| Hold at FF, top | 0 | +12.0 ps (aim +5 ps) | `top_full5` |
-| Flat timing, top with the routed partitions | 0 | setup +7.4 ps at SS, hold +11.2 ps at SS; **hold -27.8 ps at FF at the result outputs** in the router's reading of the output reference | own check `check-flat-timing` |
-| Cells, partition (planned 10,000) | at most 20,000 | 9,902 at synthesis (queue depth 24) | `bank_full8` |
-| Cells, top (planned 55,000) | at most 110,000 | 62,580 at synthesis (101,657 with the partitions) | `top_full5` |
-| Die area | at most 26,500 and 180,000 um² | 26,017 and 178,687 um² | `bank_full8`, `top_full5` |
+| Setup at SS, partition | 0.840 ns | +49.7 ps (aim +8 ps) | release run |
+| Hold at FF, partition | 0 | +9.2 ps (aim +5 ps) | release run |
+| Setup at SS, top | 0.840 ns | +17.3 ps at `scan_in[9]` (aim +8 ps) | release run (top-eco-2) |
+| Hold at FF, top | 0 | +11.8 ps at `req_vrf[11]` (aim +5 ps) | release run |
+| Flat timing, top with the routed partitions | 0 | setup +9.8 ps at SS, hold +9.6 ps at FF (+26.7 ps at SS) | own check `check-flat-timing` |
+| Cells, partition (planned 10,000) | at most 20,000 | 9,902 at synthesis (queue depth 24) | release run |
+| Cells, top (planned 55,000) | at most 110,000 | 62,580 at synthesis (101,657 with the partitions) | release run |
+| Die area | at most 26,500 and 180,000 um² | 26,017 and 178,686 um² | release run |
 | Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | own check `check-mfib` |
-| SLVT share | at most 35% per level | partition 2.5%, top 14.7% (routed) | own check `check-slvt` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | 25.3 ps worst of all corners (12.5 ps at SS) | `top_full5` |
+| Port registers from the mean clock arrival (R11) | within 42 ps | 25.3 ps worst of all corners (12.5 ps at SS) | release run |
+| Static IR drop, partition share | 0.4% | 0.073% at sign-off's power | release run |
+| Static IR drop, top share | 2.0% | 0.94% VSS, 0.82% VDD from the bumps at sign-off's power of 66.1 mW | release run |
+| SLVT share | at most 35% per level | partition 2.5%, top 15.3% (routed) | own check `check-slvt` |
 | Flops behind clock gates | at least 92% | partition 99.8%, top 98.0% (routed) | own check `check-gating` |
 | Channels between partitions | at most 12 um | 4.21 um | own check `check-channels` |
-| Scan chains shift end to end | every chain | 12 of 12 at the routed top, 2 of 2 in the partition | own check `check-scan` |
-| Idle and quarter-load power against full load | at most 15% and 40% | idle 10.9%, quarter 37.0% of 49.62 mW | own check `check-power-ratios` |
-| Static IR drop, partition share | 0.4% | 0.073% at sign-off's power | `bank_full8` |
-| Static IR drop, top share | 2.0% | 0.94% (6.6 mV) from the bumps at sign-off's power of 66.0 mW | `top_full5` |
-| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.93% VDD, 2.06% VSS; partition 0.30% at full load and 0.38% at 1.25 times (share 0.4%), top 1.36% | `make handoff-ir` on commit c93d92a's layout |
-| Router violations and design rules | none | 0 at both levels | `bank_full8`, `top_full5` |
-| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | `bank_full8`, `top_full5` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `bank_full8` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `top_full5` |
-| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | `bank_full8` |
-| Coverage, top | 90% lines and branches | 99.7% lines, 98.9% branches | `top_full5` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top **OPEN** on the rate goal | `bank_full8`, `top_full5` |
+| Scan chains shift end to end | every chain | 12 of 12 at the routed top (27,493 flops), 2 of 2 in the partition | own check `check-scan` |
+| Idle and quarter-load power against full load | at most 15% and 40% | idle 11.0%, quarter 37.1% of 49.67 mW | own check `check-power-ratios` |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.93% VDD, 2.06% VSS; partition 0.30% at full load and 0.38% at 1.25 times (share 0.4%), top 1.36% | `make handoff` in the release build |
+| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 31,035 and 290,791 markers in the 11 and 15 rules that stock blocks break too | release run |
+| Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists, from three random starts and all ones | release run |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | release run |
+| Coverage, partition | 90% lines and branches | 100% lines, 100% branches | release run |
+| Coverage, top | 90% lines and branches | 99.7% lines, 98.9% branches | release run |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top **FAIL** on the rate goal alone (OPEN without the release bars, as in `top_full5`) | release run |
 
 The partition is about half its first estimate and the top about three times
 its own. We neither padded the partition nor cut function from the head, and
@@ -81,8 +91,7 @@ took the top from 54,666 to about 62,000 cells.
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, power notes, design review table (findings R1 to R26, R16 to R26
-  from the review of the sequencer's queues and the clock gates), floorplan,
+  notes, power notes, design review table (findings R1 to R26), floorplan,
   constraint and verification notes, throughput model and its notes.
 - Full RTL of both levels with all 61 macros; the sequencer retires a
   (\*,G) lookup at once and sends its aging update from a queue per bank,
@@ -91,46 +100,39 @@ Closed at this commit:
   testbench (twelve runs) with the workload of ordinary traffic.
 - Constraints by mode (`func`, `shift`); synthesis, floorplan, power grid,
   scan swap, placement, scan stitch, clock tree, routing, the ECO stage on
-  the routed top, fill and GDS of both levels under make; per-corner views
-  of the partition, each corner written in a session of its own; hand-off
-  views of both levels (`make handoff`).
-- The 8:1 outline (run record outline-1) with its own check and a stretched
-  bad input.
-- The power ratios, by balance chains of small buffers in the trunk's delay
-  chains and the group gates (run record power-1), and the static drop of
-  both levels at 1.25 times full load with the macros at the specification's
-  figures (`make handoff-ir`, `doc/power.rst`).
-- The partition's full sign-off (SIGNOFF PASS, `bank_full8`, recorded), with
-  +49.7 ps of setup and +9.2 ps of hold.
-- The trace of the inputs' hold in the flat session, the router and sign-off
-  (run record top-trace-1), and the shorter clock trunk.
-- RTL freeze, declared in the specification (RTL freeze): later RTL changes
-  name their reason (the throughput model, the power check, the design
-  review).
+  the routed top with its round for the port paths, fill and GDS of both
+  levels under make; per-corner views of the partition, each corner written
+  in a session of its own; hand-off views of both levels (`make handoff`).
+- The 8:1 outline (run record outline-1), the power ratios (run record
+  power-1), and the static drop of both levels at 1.25 times full load
+  (`doc/power.rst`).
+- Timing margins at both levels in sign-off and in flat timing: the ECO's
+  port round gives the result outputs hold against the late reference and
+  takes the inputs' hold chains to SLVT while their hold allows (run record
+  top-eco-2). Top setup went from +2.5 to +17.3 ps, and flat timing passes.
+- The partition's full sign-off with the release bars (SIGNOFF PASS).
+- The release run of both levels from a clean checkout (release 1.0 above).
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
 - Throughput on ordinary traffic: 997 lookups per 1,000 clocks (limit 1000)
-  after three attempts (run record throughput-1). Lookups of five or six
-  probes that wait at busy issue ports outlive the 64-slot window. A result
-  buffer with a free list would widen the window and was not made. The top's
-  sign-off is OPEN on this goal alone.
-- Flat timing fails the result outputs' hold at FF by 27.8 ps. The router's
-  timer, which the check uses, reads an output's hold against the late
-  arrival of its reference register, sign-off against the early one, which
-  passes with +31.0 ps. The outputs were not given hold delay to meet the
-  stricter reading.
-- The top's setup margin is +2.5 ps against an aim of 8 ps. The request and
-  scan inputs have a window of about 15 ps between setup at SS and hold at
-  FF, since sign-off gives an input's reference and capture clocks no common
-  path credit on about 1.27 ns of insertion (run record top-close-1).
+  after three attempts (run record throughput-1). A result buffer with a
+  free list would widen the window, but it would hold more lookups in flight
+  than the 64 that the requirements give the sequencer, and was not made.
+  The top is not signed off on this goal alone.
+
+Weak points, listed:
+
+- Flat timing's setup at SS (+9.8 ps) is inside the sequencer, and its hold
+  at FF (+9.6 ps) inside a partition, both near the aims of 8 and 5 ps.
+- The result outputs' setup at SS in flat timing is +10.9 ps, since their
+  hold is met against the late reference (run record top-eco-2).
+- The partition's pin channels are 16.6 um wide, near their 15 um floor
+  (run record outline-1).
+- The testbench's small key set gives uneven bank shares in some runs.
 - Surviving mutants are listed with their reasons in the verification notes
-  (Surviving mutants); every open survivor now has a test that kills it, and
-  the rest are equivalent at the ports.
-- Release 1.0 has not been cut, since the top is not signed off. The
-  partition's release run passes (`bank_release1`, commit 3d2ab9a, the
-  record of `bank_full8` compared figure by figure). The top's release run
-  was not made, because its open rate goal cannot pass the release bars.
+  (Surviving mutants); every open survivor has a test that kills it, and the
+  rest are equivalent at the ports.
 
 ## Building and testing
 
@@ -146,7 +148,8 @@ make and Python 3.
     make equiv-mfib_bank   # partition RTL against its stitched netlist
     make own-checks        # the project's own target checks
     make handoff           # views of both routed levels, power and IR notes, under build/handoff
-    make signoff           # both levels from a clean checkout, sign-off, own checks
+    make signoff           # both levels from a clean checkout, sign-off, own checks, hand-off
+    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (release 1.0)
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 views and their manifest are described in `doc/integration.rst`, the power
