@@ -41,6 +41,13 @@ DEPTHS = (8, 16, 24)
 PROBE = 1
 AGING = 2
 
+# Probe kinds of the source phase
+NORMAL = 1                                        # lowest undecided candidate, sets aging bits
+AHEAD = 2                                         # sent ahead, sets none, decides only a miss
+GROUP_INDEX = -10                                 # queue index of group candidate 0
+LATE_SHARE = 1 / 3                                # bench flows behind a /32 that misses
+NEAR_SLOTS = 24                                   # oldest slots that send ahead
+
 
 def launch_to_bank(bank):
     return 2 + RELAY[bank]
@@ -92,7 +99,10 @@ def cumulative(weights):
 
 class Lookup:
     __slots__ = ("sequence", "accept", "banks", "next_probe", "aging_bank",
-                 "allocate", "resolve", "retire_ready", "retire", "aging_launch")
+                 "allocate", "resolve", "retire_ready", "retire", "aging_launch",
+                 "groups", "sources", "lowest", "sent", "answer", "kinds", "out",
+                 "probes_sent", "serial_probes", "near", "source_phase",
+                 "group_lowest", "group_sent", "group_answer")
 
     def __init__(self, sequence, accept, banks, aging_bank):
         self.sequence = sequence
@@ -105,6 +115,42 @@ class Lookup:
         self.retire_ready = None
         self.retire = None
         self.aging_launch = None
+        self.groups = None
+        self.sources = None
+        self.lowest = 0
+        self.sent = None
+        self.answer = None
+        self.kinds = None
+        self.out = 0
+        self.probes_sent = 0
+        self.serial_probes = len(banks)
+        self.near = False
+        self.source_phase = False
+        self.group_lowest = 0
+        self.group_sent = [False, False]
+        self.group_answer = [None, None]
+
+
+def structured_lookup(generator, count, star, late_share=LATE_SHARE):
+    # Group candidates and source candidates as the bench's flows have them, each with a
+    # uniformly drawn bank. An (S,G) lookup keeps missing candidates after its hit up to
+    # the sixth probe, the worst case for probes sent past the deciding one.
+    late = generator.random() < late_share
+    if star:
+        late = late and count >= 2
+        groups = [False, True] if late else [True]
+        sources = [False] * (count - len(groups))
+    elif count == 1:
+        groups = [False]
+        sources = []
+    else:
+        late = late and count >= 3
+        groups = [False, True] if late else [True]
+        misses = count - len(groups) - 1
+        sources = [False] * misses + [True] + [False] * (MAX_PROBES - count)
+    groups = [(generator.randrange(BANKS), hit) for hit in groups]
+    sources = [(generator.randrange(BANKS), hit) for hit in sources]
+    return groups, sources
 
 
 MIXES = {"geometric": geometric_weights, "binomial": binomial_weights}
@@ -113,15 +159,133 @@ MIXES = {"geometric": geometric_weights, "binomial": binomial_weights}
 def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometric",
              star_fraction=0.5, command_pclk=PEAK_COMMAND_PCLK, command_bank=3,
              aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, aging_wait=AGING_WAIT,
-             allocation_depth=0, late_probes=None,
+             allocation_depth=0, late_probes=None, ahead=None,
              seed=1, script=None):
     generator = random.Random(seed)
 
+    # ahead: None for the sequencer without probes sent ahead, else a dict with
+    # "limit" (probes past the lowest undecided candidate that may be out) and
+    # "gate" ("all", ("near", K) for the K oldest slots, ("count", X) once the
+    # serial count reaches X, or ("age", T) clocks after allocation).
+    ahead_limit = ahead["limit"] if ahead else 0
+    gate = ahead["gate"] if ahead else None
+    retire_waits = ahead.get("retire_waits", False) if ahead else False
+    ahead_last = ahead.get("last", False) if ahead else False
+    group_ahead = ahead.get("groups", False) if ahead else False
+    ahead_room = ahead.get("room") if ahead else None
+    burst = ahead.get("burst", False) if ahead else False
+
     # Slots that have sent late_probes probes or more go ahead of younger and older
     # slots alike; oldest first within each class.
-    def entry(lookup, kind):
+    def entry(lookup, kind, index=0):
         late = late_probes is not None and lookup.next_probe >= late_probes
-        return (0 if late else 1, lookup.sequence, kind, lookup)
+        priority = 0 if late else 1
+        if ahead_last and index >= 0 and lookup.source_phase and index != lookup.lowest:
+            priority = 2
+        return (priority, lookup.sequence, index, kind, lookup)
+
+    def gate_open(lookup, clock):
+        if gate == "all":
+            return True
+        if gate[0] == "near":
+            return lookup.near
+        if gate[0] == "count":
+            return len(lookup.groups) + lookup.lowest >= gate[1] if lookup.source_phase else False
+        if gate[0] == "age":
+            return clock - lookup.allocate >= gate[1]
+        if gate[0] == "slack":
+            # sends ahead once its remaining candidates, one round trip each, would
+            # outlast the retires ahead of it
+            position = lookup.sequence - in_order[0].sequence
+            remaining = sum(1 for answer in lookup.answer[lookup.lowest:] if answer != "miss")
+            return position < gate[1] + gate[2] * remaining
+        raise ValueError(gate)
+
+    def pending(lookup, index):
+        return not lookup.sent[index] and lookup.answer[index] is None
+
+    def may_send(lookup, index, clock):
+        if lookup.resolve is not None or not pending(lookup, index):
+            return False
+        if index == lookup.lowest:
+            return True
+        ahead_out = lookup.out - (1 if lookup.sent[lookup.lowest] else 0)
+        return ahead_out < ahead_limit and gate_open(lookup, clock)
+
+    def may_send_group(lookup, number, clock):
+        if lookup.resolve is not None or lookup.source_phase or lookup.group_sent[number]:
+            return False
+        return number == lookup.group_lowest or (group_ahead and gate_open(lookup, clock))
+
+    def offer_groups(lookup, clock):
+        for number in range(lookup.group_lowest, len(lookup.groups)):
+            if may_send_group(lookup, number, clock):
+                heapq.heappush(ready[lookup.groups[number][0]], entry(lookup, PROBE, GROUP_INDEX + number))
+
+    def offer_sources(lookup, clock):
+        if not lookup.source_phase or lookup.resolve is not None:
+            return
+        for index in range(lookup.lowest, len(lookup.sources)):
+            if may_send(lookup, index, clock):
+                heapq.heappush(ready[lookup.sources[index][0]], entry(lookup, PROBE, index))
+
+    def resolve(lookup, clock):
+        lookup.resolve = clock
+        if lookup.out == 0 or not retire_waits:
+            lookup.retire_ready = clock + 1
+        if lookup.aging_bank is not None and aging == "slot":
+            heapq.heappush(ready[lookup.aging_bank], entry(lookup, AGING))
+
+    def decide(lookup, index, clock):
+        # a response in its decision clock
+        if index < 0:
+            number = index - GROUP_INDEX
+            lookup.out -= 1
+            if lookup.resolve is not None or lookup.source_phase:
+                return
+            lookup.group_answer[number] = lookup.groups[number][1]
+            while lookup.group_answer[lookup.group_lowest] is False:
+                lookup.group_lowest += 1
+                if lookup.group_lowest == len(lookup.groups):
+                    resolve(lookup, clock)
+                    return
+            if lookup.group_answer[lookup.group_lowest] is None:
+                offer_groups(lookup, clock)
+                return
+            if not lookup.sources:
+                resolve(lookup, clock)
+                return
+            lookup.source_phase = True
+            lookup.sent = [False] * len(lookup.sources)
+            lookup.answer = [None] * len(lookup.sources)
+            lookup.kinds = [None] * len(lookup.sources)
+            offer_sources(lookup, clock)
+            return
+        lookup.out -= 1
+        if lookup.resolve is not None:
+            if lookup.out == 0 and retire_waits:
+                lookup.retire_ready = clock + 1
+            return
+        hit = lookup.sources[index][1]
+        if not hit:
+            lookup.answer[index] = "miss"
+        elif lookup.kinds[index] == NORMAL:
+            lookup.answer[index] = "hit"
+        else:
+            lookup.answer[index] = "held"
+        if burst and lookup.out > 0 and any(kind == AHEAD for kind in lookup.kinds):
+            # once probes are sent ahead, the lookup decides when all of them are back
+            return
+        while lookup.lowest < len(lookup.sources) and lookup.answer[lookup.lowest] == "miss":
+            lookup.lowest += 1
+        if lookup.lowest == len(lookup.sources) or lookup.answer[lookup.lowest] == "hit":
+            resolve(lookup, clock)
+            return
+        if lookup.answer[lookup.lowest] == "held":
+            # an early hit decides only through a probe of its own that sets the aging bits
+            lookup.answer[lookup.lowest] = None
+            lookup.sent[lookup.lowest] = False
+        offer_sources(lookup, clock)
 
     probe_table = cumulative(MIXES[mix](mean_probes))
     command_interval = command_pclk * PCLK_NS / CLOCK_NS
@@ -166,6 +330,11 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     waiting_peak = 0
     credit_stalls = [0] * BANKS
     credits_peak = 0
+    bank_grants = [0] * BANKS
+    aged = defaultdict(list)
+    skipped = []
+    added_probes = 0
+    measured_lookups = 0
     end = warmup + clocks
 
     for clock in range(end):
@@ -179,7 +348,10 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         for bank, request in late_requests.pop(clock, ()):
             heapq.heappush(ready[bank], request)
 
-        for lookup in decisions.pop(clock, ()):
+        for lookup, index in decisions.pop(clock, ()):
+            if ahead is not None:
+                decide(lookup, index, clock)
+                continue
             if lookup.next_probe < len(lookup.banks):
                 bank = lookup.banks[lookup.next_probe]
                 heapq.heappush(ready[bank], entry(lookup, PROBE))
@@ -203,7 +375,16 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 aging_bank = None
                 if generator.random() < star_fraction:
                     aging_bank = generator.randrange(BANKS)
+            if ahead is not None and script is None:
+                groups, sources = structured_lookup(generator, count, aging_bank is not None)
+                if aging_bank is not None:
+                    aging_bank = groups[-1][0]
+                banks = [groups[0][0]]
             lookup = Lookup(sequence, clock, banks, aging_bank)
+            if ahead is not None and script is None:
+                lookup.groups = groups
+                lookup.sources = sources
+                lookup.serial_probes = count
             sequence += 1
             ingress_credits -= 1
             arrivals[clock + ACCEPT_TO_ALLOCATE].append(lookup)
@@ -225,6 +406,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
             in_use += 1
             in_order.append(lookup)
             lookup.allocate = clock
+            if ahead is not None and gate != "all" and gate[0] == "age":
+                aged[clock + gate[1]].append(lookup)
             bank = lookup.banks[0]
             # The first probe leaves from the lookup fields when the launch register is
             # free in this clock and two credits are left; otherwise its slot asks the
@@ -233,12 +416,36 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 credits[bank] -= 1
                 credits_peak = max(credits_peak, depth - credits[bank])
                 last_launch[bank] = clock
-                queues[bank].append((clock + launch_to_bank(bank), PROBE, lookup))
+                queues[bank].append((clock + launch_to_bank(bank), PROBE, lookup, GROUP_INDEX))
                 lookup.next_probe += 1
+                lookup.out += 1
+                lookup.probes_sent += 1
+                lookup.group_sent[0] = True
+                bank_grants[bank] += measuring
             else:
-                late_requests[clock + 1].append((bank, entry(lookup, PROBE)))
+                late_requests[clock + 1].append((bank, entry(lookup, PROBE, GROUP_INDEX)))
         elif allocation_depth == 0 and waiting_allocation:
             raise RuntimeError(f"lookup without a slot at clock {clock}")
+
+        # the oldest slots and old lookups may send ahead
+        if ahead is not None and gate != "all" and gate[0] == "near":
+            for position, lookup in enumerate(in_order):
+                if position >= gate[1]:
+                    break
+                if not lookup.near:
+                    lookup.near = True
+                    offer_groups(lookup, clock)
+                    offer_sources(lookup, clock)
+        if ahead is not None and gate != "all" and gate[0] == "slack":
+            for position, lookup in enumerate(in_order):
+                if position >= gate[1] + gate[2] * MAX_PROBES:
+                    break
+                if lookup.source_phase and lookup.resolve is None:
+                    offer_sources(lookup, clock)
+        if ahead is not None and gate != "all" and gate[0] == "age":
+            for lookup in aged.pop(clock, ()):
+                offer_groups(lookup, clock)
+                offer_sources(lookup, clock)
 
         # bank issue ports
         for bank in range(BANKS):
@@ -257,25 +464,56 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 aging_head_since[bank] = clock + 2
                 credits[bank] -= 1
                 credits_peak = max(credits_peak, depth - credits[bank])
-                queues[bank].append((clock + 1 + launch_to_bank(bank), AGING, None))
+                queues[bank].append((clock + 1 + launch_to_bank(bank), AGING, None, 0))
                 last_launch[bank] = clock + 1
+                bank_grants[bank] += measuring
                 aging_grants += measuring and full
                 aging_wait_grants += measuring and not full
                 continue
+            # entries of probes that may no longer be sent are dropped here, and offered
+            # again when they may
+            while ahead is not None and ready[bank]:
+                _, _, index, kind, lookup = ready[bank][0]
+                if kind == PROBE and index >= 0 and not may_send(lookup, index, clock):
+                    heapq.heappop(ready[bank])
+                    continue
+                if (kind == PROBE and index >= 0 and ahead_room is not None and index != lookup.lowest
+                        and credits[bank] < depth - ahead_room):
+                    # an ahead probe waits for a nearly empty bank; look past it
+                    skipped.append(heapq.heappop(ready[bank]))
+                    continue
+                if kind == PROBE and index < 0 and not may_send_group(lookup, index - GROUP_INDEX, clock):
+                    heapq.heappop(ready[bank])
+                    continue
+                break
             if ready[bank]:
                 if credits[bank] == 0:
                     credit_stalls[bank] += measuring
                 else:
-                    _, _, kind, lookup = heapq.heappop(ready[bank])
+                    _, _, index, kind, lookup = heapq.heappop(ready[bank])
                     credits[bank] -= 1
                     credits_peak = max(credits_peak, depth - credits[bank])
                     launch = clock + 1
-                    queues[bank].append((launch + launch_to_bank(bank), kind, lookup))
+                    queues[bank].append((launch + launch_to_bank(bank), kind, lookup, index))
+                    bank_grants[bank] += measuring
                     if kind == AGING:
                         lookup.aging_launch = launch
                     else:
                         lookup.next_probe += 1
+                        lookup.out += 1
+                        lookup.probes_sent += 1
+                        if ahead is not None and index < 0:
+                            lookup.group_sent[index - GROUP_INDEX] = True
+                            offer_groups(lookup, clock)
+                        if ahead is not None and index >= 0:
+                            lookup.sent[index] = True
+                            lookup.kinds[index] = NORMAL if index == lookup.lowest else AHEAD
+                            offer_sources(lookup, clock)
                     granted = True
+
+            for item in skipped:
+                heapq.heappush(ready[bank], item)
+            skipped.clear()
 
             # An aging update from the queue takes the launch register only in a clock
             # that carries no probe. It needs two credits, because the grant of the same
@@ -287,7 +525,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 credits[bank] -= 1
                 credits_peak = max(credits_peak, depth - credits[bank])
                 last_launch[bank] = clock
-                queues[bank].append((clock + launch_to_bank(bank), AGING, None))
+                queues[bank].append((clock + launch_to_bank(bank), AGING, None, 0))
+                bank_grants[bank] += measuring
             # A grant of this clock launches after the key read, in the next one.
             if granted:
                 last_launch[bank] = clock + 1
@@ -296,7 +535,7 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         for bank in range(BANKS):
             queue = queues[bank]
             waiting = 0
-            for arrival, _, _ in queue:
+            for arrival, _, _, _ in queue:
                 if arrival > clock:
                     break
                 waiting += 1
@@ -308,10 +547,10 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 commands_pending[bank] -= 1
                 continue
             if waiting:
-                _, kind, lookup = queue.popleft()
+                _, kind, lookup, index = queue.popleft()
                 credit_returns[clock + dequeue_to_credit(bank)].append(bank)
                 if kind != AGING:
-                    decisions[clock + dequeue_to_decision(bank)].append(lookup)
+                    decisions[clock + dequeue_to_decision(bank)].append((lookup, index))
 
         # in-order retire
         if in_order and result_credits:
@@ -330,6 +569,9 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                     aging_peak = max(aging_peak, len(aging_queues[head.aging_bank]))
                 head.retire = clock
                 retired.append(head)
+                if head.accept >= warmup:
+                    added_probes += head.probes_sent - head.serial_probes
+                    measured_lookups += 1
                 if head.accept >= warmup:
                     latencies.append(clock + RETIRE_TO_PORT - head.accept)
                     own_latencies.append(head.resolve + 1 + RETIRE_TO_PORT - head.accept)
@@ -369,6 +611,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         "waiting_peak": waiting_peak,
         "credit_stalls": sum(credit_stalls),
         "credits_peak": credits_peak,
+        "added_probes": added_probes / measured_lookups if measured_lookups else 0.0,
+        "port_load": [grants / clocks for grants in bank_grants],
     }
 
 
@@ -411,7 +655,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true")
     parser.add_argument("--clocks", type=int)
-    parser.add_argument("--jobs", type=int, default=2, choices=(1, 2))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--ahead-only", action="store_true")
     options = parser.parse_args()
 
     clocks, resolution = (20000, 0.08) if options.quick else (400000, 0.02)
@@ -451,11 +696,32 @@ def main():
         ("aging queue 8, allocation queue, no wait bound", clocks, resolution,
          dict(allocation, aging_wait=None)),
     ]
-    if options.jobs > 1:
-        with Pool(options.jobs) as pool:
-            results = pool.map(measure, cases)
-    else:
-        results = [measure(case) for case in cases]
+    # probes sent ahead, on the bench's flows: every case has the queues of attempts 1 and 2
+    near = {"limit": MAX_PROBES - 1, "gate": ("near", NEAR_SLOTS), "burst": True}
+    ahead_cases = [
+        ("serial", clocks, resolution, dict(allocation, ahead={"limit": 0, "gate": "all"})),
+        ("every lookup", clocks, resolution, dict(allocation, ahead={"limit": MAX_PROBES - 1, "gate": "all"})),
+        ("every lookup, one ahead", clocks, resolution, dict(allocation, ahead={"limit": 1, "gate": "all"})),
+        ("after a source miss", clocks, resolution,
+         dict(allocation, ahead={"limit": MAX_PROBES - 1, "gate": ("count", 3)})),
+        ("30 clocks after allocation, ahead last", clocks, resolution,
+         dict(allocation, ahead={"limit": MAX_PROBES - 1, "gate": ("age", 30), "last": True})),
+        ("oldest 16 slots", clocks, resolution, dict(allocation, ahead=dict(near, gate=("near", 16)))),
+        (f"oldest {NEAR_SLOTS} slots", clocks, resolution, dict(allocation, ahead=near)),
+        ("oldest 32 slots", clocks, resolution, dict(allocation, ahead=dict(near, gate=("near", 32)))),
+        (f"oldest {NEAR_SLOTS}, one ahead", clocks, resolution, dict(allocation, ahead=dict(near, limit=1))),
+        (f"oldest {NEAR_SLOTS}, decided at the lowest candidate", clocks, resolution,
+         dict(allocation, ahead=dict(near, burst=False))),
+        (f"oldest {NEAR_SLOTS}, group candidates too", clocks, resolution,
+         dict(allocation, ahead=dict(near, groups=True))),
+        (f"oldest {NEAR_SLOTS}, queue depth 8", clocks, resolution, dict(allocation, depth=8, ahead=near)),
+    ]
+    if options.ahead_only:
+        cases = []
+    with Pool(max(options.jobs, 1)) as pool:
+        results = pool.map(measure, cases + ahead_cases)
+    ahead_results = results[len(cases):]
+    results = results[:len(cases)]
 
     header = ("case", "max probes", "rate 2.5", "stalls 2.5", "bench 2.5", "bench 2.6",
               "latency 2.5", "p99 2.5", "own 2.5", "queue peak", "credits peak",
@@ -469,6 +735,21 @@ def main():
                      nominal["credits_peak"], nominal["aging_peak"],
                      nominal["aging_full_clocks"], nominal["aging_grants"],
                      nominal["aging_wait_grants"], nominal["aging_wait_peak"], nominal["waiting_peak"]))
+    if rows:
+        print_table(header, rows)
+        print()
+
+    header = ("sending ahead", "max probes", "rate 2.5", "stalls 2.5", "bench 2.5", "rate 2.6",
+              "stalls 2.6", "bench 2.6", "added 2.5", "added 2.6", "port load 2.5", "port load 2.6",
+              "latency 2.5", "own 2.5")
+    rows = []
+    for label, limit, nominal, above in ahead_results:
+        rows.append((label, f"{limit:.2f}", f"{nominal['rate']:.4f}", nominal["stalls"],
+                     nominal["bench_worst"], f"{above['rate']:.4f}", above["stalls"], above["bench_worst"],
+                     f"{nominal['added_probes']:.3f}", f"{above['added_probes']:.3f}",
+                     "/".join(f"{load:.3f}" for load in nominal["port_load"]),
+                     "/".join(f"{load:.3f}" for load in above["port_load"]),
+                     f"{nominal['latency_mean']:.1f}", f"{nominal['own_latency_mean']:.1f}"))
     print_table(header, rows)
     return 0
 
