@@ -1,6 +1,12 @@
 include = ["signoff/mfib.limits.toml", "signoff/mfib.bumps.toml"]
 design = "design.json"
 
+# The constraint audit of func at SS walks the paths of each of the top's 57,438 timed endpoints in one
+# thread. On the layout of release 1.0 it took 36 minutes alone (signoff --only sdc,exceptions,clocks,constrained
+# -j 4) and 38 minutes inside a whole run at -j 8, against the 60-minute time-out that every tool gets. A
+# machine of the same kind under load did not finish it in 60, so every time-out is tripled.
+patience = 3
+
 # The partition's views: from its placement for the early runs, from its routed database for sign-off.
 [vars]
 bank_views = "build/mfib/bank_views"
