@@ -9,7 +9,11 @@ review of the changed plan found two more faults (R12 and R13). The
 sequencer's aging and allocation queues and the power plan's new clock
 gates changed the architecture after RTL freeze, and a reviewer with no part
 in them read only the requirements and the changed specification (R16 to
-R26).
+R26). The fourth attempt at the rate goal, probes sent ahead, was reviewed
+the same way from its specification (R27 to R37). It was built on the branch
+of tag ``attempt-probes-ahead`` with the fixes below and was not adopted,
+because the testbench's rate did not rise (run record throughput-2), so the
+design of this commit has none of these rows' hazards.
 
 In the last column, ``workload``, ``latency``, ``quarter``, ``idle``,
 ``resets``, ``apb``, ``bist``, ``limits``, ``credits`` and ``banks`` are runs
@@ -251,3 +255,58 @@ checks.
      - minor
      - The ratios are taken from the power check on the routed layout only.
      - own check ``check-power-ratios``
+   * - R27. Make-before-break across probes sent ahead
+     - Group hit at probe 1, budget s1 (bank 0, no credit) and s2 (bank 1). The ahead probe of s2 misses, software adds E2 for s2 and then removes E1 for s1, and the (S,G) probe of s1 misses after both. The slot resolves (\*,G) although serial probing returns E1 or E2.
+     - major
+     - A table write that reaches its bank (its acknowledge) turns every miss seen ahead above the lowest undecided candidate into a held candidate, and marks ahead probes that are out, so each is probed again in candidate order.
+     - attempt only, no test in this design
+   * - R28. Decision with a candidate not probed
+     - s0's (S,G) probe misses while s1 waits for a credit, and no probe is out. Deciding at the lowest candidate that did not miss would resolve (\*,G) without probing s1.
+     - minor
+     - The slot decides only at an undecided candidate whose (S,G) probe has answered, or when every budget candidate has missed.
+     - attempt only
+   * - R29. Probe launched after the decision
+     - s0's (S,G) hit decides while bank 2 has just granted s2. s2 leaves after the decision and its response reaches the slot's next lookup.
+     - major
+     - Requests stop once the lookup is decisive. The slot resolves only with no probe out and no grant in a launch stage, and a granted stage still sends its candidate.
+     - attempt only, assertion on responses for slots without a probe out
+   * - R30. Probe kind not kept
+     - s1 goes ahead while s0 is out, s0 misses and s1's hit returns. Classed by the slot's present state, s1's hit would decide with no (S,G) probe, and its aging bits would never be set.
+     - minor
+     - The slot keeps the index of its one (S,G) probe out, and every other response is one of an ahead probe.
+     - attempt only
+   * - R31. Two-probe latency at the limit
+     - With no other traffic every slot is near. A group hit and an (S,G) hit at s0 with s1 to s4 also at bank 3 decide after the last ahead response and leave at edge 32.
+     - minor
+     - Probes go ahead only while at least 40 slots are in use, so a lookup without contention keeps the cycle budget.
+     - attempt only, ``latency``
+   * - R32. Round trip read from a held candidate
+     - The bench's third probe at bank 3 would be held and probed again, which reads as an 11-clock round trip.
+     - minor
+     - Covered by the 40-slot rule of R31, since the latency runs have no contention.
+     - attempt only, ``latency``
+   * - R33. Cost of a held candidate
+     - A hit found ahead costs a full round trip more, so a hit at the second budget candidate decides two clocks later than in serial probing.
+     - minor
+     - The throughput model counts the second probe, and the attempt's specification gives the cost.
+     - throughput model
+   * - R34. Ahead probes before needed probes
+     - A near slot with s1 to s4 at bank 2 takes four grants in a row ahead of a younger slot's only probe.
+     - minor
+     - Kept oldest first. Ranking ahead probes last lowered the model's rate with the 24-slot rule (run record throughput-2).
+     - throughput model
+   * - R35. Pin and wire counts
+     - The response grows by ``resp_sidx``, 3 bits a bank, and the band and pin counts were not updated.
+     - minor
+     - Counted in the attempt's specification (62 partition outputs).
+     - attempt only
+   * - R36. Power of ahead probes
+     - Ahead probes enable more macros, and at quarter load every slot is near.
+     - minor
+     - The 40-slot rule keeps ahead probes off at quarter load.
+     - attempt only
+   * - R37. Budget wording
+     - "p probes counted after the group hit" can be read as probes made after it, and the serial group phase was only implied.
+     - minor
+     - p is the number of group probes, hit included, and the group phase is serial.
+     - attempt only
