@@ -311,6 +311,153 @@ to 5 probes agree. Oldest first already serves the long lookups once they
 are old, and the waits that remain are behind lookups that are older still.
 The attempt is not planned.
 
+Attempt 4, probes sent ahead. A lookup often knows several of its next
+candidates before its earlier probe has decided, so a long lookup could send
+them together and decide in candidate order. The rules and their review are in
+run record throughput-2 and Design review, R27 to R37. In brief, a
+source-phase lookup sends every candidate of its six-probe budget, the lowest
+undecided one as an (S,G) probe and the others as ahead probes that set no
+aging bits. An ahead probe that hits only holds its candidate, which is
+probed again as an (S,G) probe once every lower candidate has missed,
+because only the probe that decides may set the entry's aging bits.
+
+For this attempt the model draws lookups with the bench's structure: one or
+two group probes (a third of the multi-probe lookups miss at /32 first), then
+source candidates, each at a uniformly drawn bank. An (S,G) lookup keeps
+missing candidates after its hit up to its sixth probe, the worst case for
+probes sent past the deciding one. The (\*,G) update goes to the group
+entry's bank. The serial row of this table is therefore a little below the
+rows above (476 stall clocks against 369). The figures are from
+``python3 model/throughput.py --ahead-only --jobs 12`` at commit be4641e,
+400,000 clocks a point. Every case has the queues of attempts 1 and 2. "Added"
+is the probes per lookup beyond the serial count, and the port load is the
+grants a clock at the busiest bank, (\*,G) updates included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookups that send ahead
+     - Highest mean at full rate
+     - Stall clocks at 2.5
+     - Worst window at 2.5
+     - Stall clocks at 2.6
+     - Worst window at 2.6
+     - Added at 2.5
+     - Port load at 2.5
+   * - none (serial)
+     - 1.93
+     - 476
+     - 995
+     - 872
+     - 994
+     - 0
+     - 0.751
+   * - every lookup
+     - 1.66
+     - 20,565
+     - 936
+     - 29,067
+     - 912
+     - 1.020
+     - 0.955
+   * - every lookup, one probe ahead
+     - 1.86
+     - 3,030
+     - 987
+     - 7,188
+     - 971
+     - 0.617
+     - 0.929
+   * - after a source miss
+     - 2.09
+     - 416
+     - 995
+     - 1,191
+     - 993
+     - 0.220
+     - 0.806
+   * - 30 clocks after allocation, ahead probes granted last
+     - 2.05
+     - 156
+     - 998
+     - 337
+     - 997
+     - 0.215
+     - 0.806
+   * - oldest 16 slots
+     - 1.62
+     - 3,182
+     - 987
+     - 4,573
+     - 983
+     - 0.006
+     - 0.748
+   * - oldest 24 slots (built)
+     - 2.24
+     - 81
+     - 999
+     - 250
+     - 997
+     - 0.082
+     - 0.773
+   * - oldest 32 slots
+     - 1.87
+     - 875
+     - 991
+     - 3,840
+     - 981
+     - 0.284
+     - 0.822
+   * - oldest 24, one probe ahead
+     - 1.64
+     - 1,498
+     - 994
+     - 2,492
+     - 989
+     - 0.071
+     - 0.766
+   * - oldest 24, decided at the lowest candidate
+     - 2.24
+     - 79
+     - 999
+     - 170
+     - 997
+     - 0.081
+     - 0.772
+   * - oldest 24, group candidates ahead too
+     - 2.21
+     - 78
+     - 998
+     - 206
+     - 997
+     - 0.081
+     - 0.772
+   * - oldest 24, queue depth 8
+     - 2.23
+     - 56
+     - 999
+     - 161
+     - 997
+     - 0.082
+     - 0.773
+
+Sending ahead for every lookup wastes bank clocks on candidates past the
+deciding one and saturates the ports. Sending only from the slots nearest
+the head spends probes on the lookups that hold the window. With 16 slots they
+start too late to gain and their bursts delay younger lookups, and with 32 the
+waste outweighs the gain. The 24 oldest slots gave the fewest stalls, but the
+worst window stays at 999 at 2.5 and 997 at 2.6, short of the aim of 1000. The
+lookups that still stall are (S,G) lookups whose hit is their last
+candidate: the hit is found ahead, and its second probe costs the round trip
+that the burst saved.
+
+In the testbench the attempt gave no gain. With the 24 oldest slots and at
+least 40 slots in use, the ``workload`` run read 997, 985, 994, 982 and 997
+with seeds 1 to 5, against 997, 989, 997, 997 and 1000 for the sequencer as
+built, and 994, 976, 994, 986 and 993 with the 32 oldest slots (run record
+throughput-2). The attempt was not adopted, and this design probes
+serially.
+
 What is left
 ------------
 
@@ -337,4 +484,5 @@ parity errors and the slow-path cases beyond the six-probe limit. It does
 not model APB timing, only the command rate. Bank numbers are drawn
 uniformly rather than from the hash matrices, and the aging update's bank is
 drawn apart from the banks of the lookup's probes, where the RTL sends it to
-the bank of the group probe that hit.
+the bank of the group probe that hit. The rows of attempt 4 leave out the table-write rule
+of R27 and the 40-slot condition, which a full window meets.
