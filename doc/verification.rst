@@ -231,6 +231,12 @@ by more. We tried twice the groups (120), which gave 960 and 966 at seeds 1 and
 2 and added 2 s to the run, and did not keep it. The rate goal stays at 1,000
 lookups per 1,000 clocks and is open in ``signoff/pending``.
 
+Seeds 4 and 5 on the RTL of release 1.0 give 997 and 1000. The fourth attempt
+at the rate goal, probes sent ahead, ran the locked bench on its own RTL and
+read 997, 985, 994, 982 and 997 for seeds 1 to 5 (run record throughput-2).
+It was not adopted, and its tests stay with it on the branch of tag
+``attempt-probes-ahead``.
+
 Memory faults
 ~~~~~~~~~~~~~
 
@@ -703,6 +709,22 @@ The check then ran on commit 398d8e1 as ``signoff run signoff/mfib.toml --only m
        two compares arrive. The stuck-at faults of the models are found by the first read
        element, and the fail bit holds, so only a fault that the last reads alone find could
        show it (see Not covered).
+
+Equivalence
+-----------
+
+Sign-off's ``rtl`` check compares each level's netlist with its RTL, with scan
+held off. It passes at both levels in the release runs of 1.0 and 1.1, but it
+is not a full proof: at the top 137 of 43,117 compare points (filter words of
+the hash units) rest on 20,000 random cycles instead of a proof, and in the
+partition 243 of 11,983 (among them the address inputs of way 7's macro).
+Sign-off's ``equiv`` check, final netlist against synthesized netlist, proves
+every compare point at both levels. The project's own run of the partition
+(``make equiv-mfib_bank``, part of ``make test``) proves all 1,481 compare
+points of the stitched netlist against the RTL, with scan held off and the
+macros compared at their pins, so it leaves no point unproven. The project's
+own run of the top (``make equiv-mfib``) is not part of CI and was not made
+for release 1.1.
 
 Not covered
 -----------
