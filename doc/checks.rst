@@ -129,9 +129,10 @@ Results
 -------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran ``make -k own-checks
-own-checks-test`` on the routed partition and the routed top of release 1.0,
-commit 4710770, rebuilt from a clean checkout (the layout of the release
-runs).
+own-checks-test`` on the routed partition and the routed top of release 1.1,
+commit 348bfe4, rebuilt from a clean checkout (the layout of the release
+runs). Every line below read the same in the release build of 1.0, commit
+4710770, whose routed DEF is the same file.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +253,8 @@ so that path counts at idle too.
 Results
 ~~~~~~~
 
-Own check ``check-power-ratios`` on the routed netlists of release 1.0,
-commit 4710770, with the group gates, the balance chains of small buffers and
+Own check ``check-power-ratios`` on the routed netlists of release 1.1,
+commit 348bfe4 (the same figures as release 1.0, commit 4710770), with the group gates, the balance chains of small buffers and
 the workload's ordinary traffic. Every dump annotated all 607,520 pins, and no
 testbench error was seen before the end of any dump. On the layout of commit
 c93d92a, before the ECO's port round, the same check read 49.62, 18.38 and

@@ -7,8 +7,8 @@ half of its power is in the 61 SRAM macros. The head draws from the bumps
 through the M9 to M5 grid, and each partition draws through its own M6
 supply pins from the top's M7 straps.
 
-The figures below are from ``make handoff`` on the layout of release 1.0,
-commit 4710770, in the release build (``make signoff THREADS=8
+The figures below are from ``make handoff`` on the layout of release 1.1,
+commit 348bfe4, in the release build (``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` from a clean checkout). It read the dumps that ``make check-power-ratios``
 left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
@@ -222,8 +222,9 @@ the figures above:
      - 191.9
      - 102.3
 
-The sign-off figures are from the release runs of commit 4710770 (the
-partition's read the same as ``bank_full8``).
+The sign-off figures are from the release runs of commit 348bfe4, which read
+the same as those of release 1.0, commit 4710770 (the partition's read the
+same as ``bank_full8``).
 
 IR drop
 -------

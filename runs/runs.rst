@@ -433,6 +433,46 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 178,686 die
+   * - `throughput-2`_ (24 oldest slots)
+     - f0ce2ef
+     - mfib
+     - model and testbench, not adopted
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+   * - `throughput-2`_ (32 oldest slots)
+     - f0ce2ef, edited
+     - mfib
+     - testbench, not adopted
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+   * - `release-1.1`_ (``mfib_bank``)
+     - 348bfe4
+     - mfib_bank
+     - GDS, release sign-off
+     - +49.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 26,017 die
+   * - `release-1.1`_ (``mfib``)
+     - 348bfe4
+     - mfib
+     - GDS, release sign-off
+     - +17.3
+     - 0
+     - +11.8
+     - not kept
+     - 0
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -461,3 +501,5 @@ partition's figures are sign-off's.
 .. _top-close-1: top-close-1.rst
 .. _top-eco-2: top-eco-2.rst
 .. _release-1: release-1.rst
+.. _throughput-2: throughput-2.rst
+.. _release-1.1: release-1.1.rst

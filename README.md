@@ -10,44 +10,54 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all), in an 8:1 strip of 1,196.75 x 149.31 um.
 
-![Top level routed, with fill (release 1.0, commit 4710770)](runs/mfib_final.png)
+![Top level routed, with fill (release 1.1, commit 348bfe4)](runs/mfib_final.png)
 
-**Status: release 1.0, commit 4710770. The partition is signed off; the top
-is not.** Release 1.0 is the layout that `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` rebuilt from a clean checkout of commit 4710770: both
-levels to GDS, the sign-off command at both levels with the release bars,
-the project's own checks and the hand-off views. The partition `mfib_bank`
-passes (SIGNOFF PASS, release run `mfib_bank`). The top `mfib` fails the
-release bars on one item alone, the throughput goal (997 lookups per 1,000
-clocks on ordinary traffic, limit 1000), which `signoff/pending` lists with
-its cause after three attempts; every other check of the top passes, and
-every recorded figure was within the record check's tolerance of
-`runs/signoff.csv`. The design is therefore not
-signed off, and the release goes on from this routed database. Later commits
-change only notes and records.
+**Status: release 1.1, commit 348bfe4 (tag `release-1.1`). The partition is
+signed off; the top is not.** Release 1.1 is the layout that `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` rebuilt from a clean checkout of commit
+348bfe4: both levels to GDS, the sign-off command at both levels with the
+release bars, the project's own checks and the hand-off views. The partition
+`mfib_bank` passes (SIGNOFF PASS). The top `mfib` fails the release bars on
+one item alone, the throughput goal (997 lookups per 1,000 clocks on ordinary
+traffic, limit 1000), which `signoff/pending` lists with its cause after four
+attempts; every other check of the top passes, and every recorded figure was
+within the record check's tolerance of `runs/signoff.csv`. The design is
+therefore not signed off, and the release goes on from this routed database.
+Later commits change only notes and records.
 
-## Release 1.0
+## Release 1.1
 
+- The design of release 1.0 (commit 4710770): the same RTL and flow, and the
+  same routed DEF at both levels, byte for byte.
+- The top's sign-off triples every tool's time-out (`patience = 3` in
+  `signoff/mfib.toml`), because its constraint audit takes 36 to 38 minutes
+  here and ran past the 60-minute time-out on a loaded machine. In this run
+  it took 37 minutes and passed.
+- The fourth attempt at the rate goal, probes sent ahead, was specified,
+  modeled, reviewed (Design review, R27 to R37) and built, and gave no gain
+  in the testbench, so it was not adopted. It stays on the branch of tag
+  `attempt-probes-ahead` (run record throughput-2).
 - Signed off: the partition `mfib_bank` (SIGNOFF PASS with the release
   bars, 29 checks, every recorded figure compared).
 - Not signed off: the top `mfib`, SIGNOFF FAIL with the release bars on the
   goal `bench_lookups_per_kclk` alone: 997 against 1000. Lookups of five or
-  six probes that wait at busy issue ports outlive the 64-lookup window that
-  the requirements give the sequencer (run record throughput-1). Without the
+  six probes outlive the 64-lookup window that the requirements give the
+  sequencer (run records throughput-1 and throughput-2). Without the
   release bars this item reads OPEN.
 - Own checks: all pass, flat timing included (Checks, Results).
-- Figures: the table below, from the release runs of commit 4710770 at
-  `THREADS=8`; excerpts of both reports are in run record release-1.
+- Figures: the table below, from the release runs of commit 348bfe4 at
+  `THREADS=8`; excerpts of both reports are in run record release-1.1.
+  They equal release 1.0's (run record release-1).
 
 ## Targets and results
 
 Sign-off figures are those of the release runs on the layout of commit
-4710770 (`build/signoff/mfib_bank`, `build/signoff/mfib` of the release
+348bfe4 (`build/signoff/mfib_bank`, `build/signoff/mfib` of the release
 build). The own checks ran in the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **997** (seeds 2 and 3: 989 and 997, run record throughput-1) | bench `workload`, release run |
+| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **997** (seeds 2 to 5: 989, 997, 997 and 1000, run record throughput-2) | bench `workload`, release run |
 | Lookups per 1,000 clocks, earlier fixed mix | at least 1000 | 1000 | bench `workload_fixed` |
 | Probes per 1,000 lookups (workload) | at least 2500 | 2509 | bench `workload` |
 | Latency of a two-probe lookup | at most 32 clocks | 26 (26 at an idle bank) | bench `latency` |
@@ -76,6 +86,7 @@ build). The own checks ran in the same build.
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | release run |
 | Coverage, partition | 90% lines and branches | 100% lines, 100% branches | release run |
 | Coverage, top | 90% lines and branches | 99.7% lines, 98.9% branches | release run |
+| Equivalence of netlist and RTL | proved | passes at both levels; 137 of 43,117 compare points of the top and 243 of 11,983 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
 | Sign-off | SIGNOFF PASS at every level | partition PASS; top **FAIL** on the rate goal alone (OPEN without the release bars, as in `top_full5`) | release run |
 
 The partition is about half its first estimate and the top about three times
@@ -91,7 +102,7 @@ took the top from 54,666 to about 62,000 cells.
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, power notes, design review table (findings R1 to R26), floorplan,
+  notes, power notes, design review table (findings R1 to R37), floorplan,
   constraint and verification notes, throughput model and its notes.
 - Full RTL of both levels with all 61 macros; the sequencer retires a
   (\*,G) lookup at once and sends its aging update from a queue per bank,
@@ -111,15 +122,21 @@ Closed at this commit:
   takes the inputs' hold chains to SLVT while their hold allows (run record
   top-eco-2). Top setup went from +2.5 to +17.3 ps, and flat timing passes.
 - The partition's full sign-off with the release bars (SIGNOFF PASS).
-- The release run of both levels from a clean checkout (release 1.0 above).
+- The release run of both levels from a clean checkout (release 1.1 above,
+  and release 1.0 before it), with the top's sign-off time-outs set from the
+  measured time of its constraint audit.
 
 Open (each with its figure in `signoff/pending` or in the table above):
 
 - Throughput on ordinary traffic: 997 lookups per 1,000 clocks (limit 1000)
-  after three attempts (run record throughput-1). A result buffer with a
-  free list would widen the window, but it would hold more lookups in flight
-  than the 64 that the requirements give the sequencer, and was not made.
-  The top is not signed off on this goal alone.
+  after four attempts (run records throughput-1 and throughput-2). Probes
+  sent ahead from the 24 oldest slots reached a worst window of 999 in the
+  model and no gain in the testbench (997, 985, 994, 982 and 997 with seeds 1
+  to 5): a long (S,G) lookup whose hit is found ahead needs a second probe
+  for that hit, since only the deciding probe may set its aging bits. A
+  result buffer with a free list would widen the window, but it would hold
+  more lookups in flight than the 64 that the requirements give the
+  sequencer, and was not made. The top is not signed off on this goal alone.
 
 Weak points, listed:
 
@@ -129,7 +146,12 @@ Weak points, listed:
   hold is met against the late reference (run record top-eco-2).
 - The partition's pin channels are 16.6 um wide, near their 15 um floor
   (run record outline-1).
-- The testbench's small key set gives uneven bank shares in some runs.
+- The testbench's small key set gives uneven bank shares in some runs
+  (seed 2 reads 989).
+- Sign-off's netlist-to-RTL comparison leaves 137 compare points of the top
+  and 243 of the partition to random simulation rather than proof; the
+  project's own proof of the partition covers every point, and its own run
+  of the top was not made (Verification, Equivalence).
 - Surviving mutants are listed with their reasons in the verification notes
   (Surviving mutants); every open survivor has a test that kills it, and the
   rest are equivalent at the ports.
@@ -149,7 +171,7 @@ make and Python 3.
     make own-checks        # the project's own target checks
     make handoff           # views of both routed levels, power and IR notes, under build/handoff
     make signoff           # both levels from a clean checkout, sign-off, own checks, hand-off
-    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (release 1.0)
+    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (releases 1.0 and 1.1)
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 views and their manifest are described in `doc/integration.rst`, the power
