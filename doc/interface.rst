@@ -307,6 +307,12 @@ is enabled and passes its filter:
 When several entries of one bucket match, the lowest way wins. Software
 should not install duplicates.
 
+The block may probe later source candidates of a long lookup before an
+earlier one has decided (Specification, Probes sent ahead). The result, the
+probe count of the rules above and the aging bits are then exactly those of
+probing one candidate at a time. A probe past the deciding one is dropped
+with its hit and its parity error.
+
 RPF check
 ~~~~~~~~~
 
@@ -344,7 +350,8 @@ They are set when the entry decides a lookup's result:
 * a (\*,G) result sets the bits of the group entry in the same way. The
   block sends the group entry's bank a separate aging update for this, after
   the lookup's result has left. A group probe that leads to an (S,G) hit, to
-  the slow path or to a parity error sets no bit.
+  the slow path or to a parity error sets no bit, and neither does a probe
+  past the one that decides the result.
 
 Bits are only set by lookups, and only cleared by software.
 
@@ -631,6 +638,14 @@ Where requests meet on one address or resource, the outcome is as follows.
      - The probe sees either the whole old entry or the whole new entry.
        A probe whose lookup is accepted after the ``COMMAND`` write
        completes sees the new entry.
+   * - Table write between two probes of one lookup's source candidates,
+       including a candidate probed ahead of an earlier one
+     - Each probe sees the whole old or the whole new entry, and the
+       candidates may be probed in any order in time. A candidate probed
+       ahead that hits, or reads a parity error, is probed again after every
+       lower candidate has missed, and that probe decides. A lookup accepted
+       after the ``COMMAND`` write completes sees the new entry in every
+       probe.
    * - Group entry changed between the group probe and an (S,G) probe
        of one lookup
      - The lookup uses the group entry as its group probe read it (its

@@ -214,6 +214,65 @@ order. It is the hardest unit and sets the decision-clock timing.
   its aging bits, and the 4 clocks are a margin over the bank's pipeline. Length writes and the
   BIST wait for idle.
 
+Probes sent ahead
+~~~~~~~~~~~~~~~~~
+
+A lookup that is still in its source phase when its slot is among the 24
+oldest slots in use sends its remaining source candidates ahead, so that a
+long lookup does not hold the window for one round trip per candidate. The
+outcome, the probe count and every bit that software can read are those of
+serial probing (Interface, Probe order). Run record throughput-2 gives the
+figures behind the rule.
+
+* The slot keeps a ``near`` bit, set while the slot is fewer than 24 places
+  from the head. It is a register, like the head's own masks, so no logic is
+  added to the decision clock.
+* The budget of a lookup is the source candidates that serial probing can
+  still reach: with *p* probes counted after the group hit (the group probes,
+  the hit included), the first 6 - *p* candidates that ``smask`` and the
+  filters leave. Candidates past the budget are never probed. They only
+  matter when the whole budget misses, and then the lookup resolves as slow
+  path, exactly as at a seventh probe.
+* A slot in its source phase with ``near`` set asks each bank's issue port
+  for its lowest budget candidate at that bank that has not been probed.
+  It may therefore hold a grant at several banks in one clock and has at most
+  one probe out for each candidate, so at most 5 source probes are out for
+  one lookup. A slot without ``near`` probes serially as before.
+* The probe of the lowest undecided candidate (every lower budget candidate
+  has missed) is sent as an (S,G) probe, and its hit sets the entry's aging
+  bits in the bank. Every other probe is sent as an ahead probe
+  (``probe_kind`` 3). The bank compares it as an (S,G) probe and sets no
+  aging bits for it.
+* Every response carries the candidate index (``resp_sidx``). While any
+  probe of the lookup is out after it has sent ahead, the slot only records
+  each response: a miss, the hit or parity error of an (S,G) probe, or a
+  held candidate, which is an ahead probe that hit or read a bucket with a
+  parity error.
+* Once the last response is back, the slot decides in candidate order at
+  the lowest budget candidate that did not miss. The (S,G) probe's hit
+  resolves the lookup as an (S,G) hit, and its parity error as slow path with
+  the parity bit. A held candidate is probed again as an (S,G) probe, and that
+  response decides as a response does in serial probing; the held response
+  is dropped. With no such candidate the lookup resolves as a (\*,G) hit, or
+  as slow path when the group hit left candidates past the budget.
+* Responses past the deciding candidate are dropped with their hits and
+  parity errors. Being ahead probes, they set no aging bits.
+* Every probe of a lookup is back before its slot decides, so no probe is
+  out at retire and a slot is never allocated again with a response still
+  on its way.
+* Each probe sees the table at its own time, as every probe of serial
+  probing does (Interface, Ordering). A probe that went ahead can therefore
+  miss an entry that software wrote before the lookup decided, or hit an
+  entry that software removed, in which case the second (S,G) probe sees the
+  table again. Ahead probes set no aging bits, so aging updates and
+  ``AGING_CLEAR`` meet only (S,G) probes, as before.
+* A core reset clears the slots, the links' valid bits and the banks' queues
+  and pipelines, so responses of probes sent before the reset never arrive
+  after it.
+* The decision after the last response is made from the slot's own
+  registers and adds one clock to such a lookup. Lookups that do not send
+  ahead keep the decision clock and the cycle budget of serial probing.
+
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -249,11 +308,12 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 * A dequeue returns a credit.
 * An (S,G) hit sets its entry's aging bits by a masked write, so a hit needs
   no read-modify-write. An aging update sets the bits of the group entry that
-  it names. A group probe sets nothing, and a parity error sets nothing.
+  it names. A group probe sets nothing, an ahead probe sets nothing, and a
+  parity error sets nothing.
 * An aging update takes a queue entry, a credit and one issue clock like a
   probe. Its bucket is hashed with ``HB``'s kind bit at 0, as for a group
   probe. It enables no table way: the eight table macros are enabled only by
-  group and (S,G) probes and by table accesses, and an update enables only
+  probes and by table accesses, and an update enables only
   the aging memory's write port, in the compare stage, two clocks after it
   leaves the queue. Each stage carries one probe or one configuration
   operation, so an update never meets an (S,G) set or an aging clear in one
@@ -314,7 +374,8 @@ sampled at ``clk``.
    * - ``probe_kind``
      - in
      - 2
-     - Group probe, (S,G) probe or aging update.
+     - Group probe (0), (S,G) probe (1), aging update (2) or ahead probe (3),
+       which is compared as an (S,G) probe and sets no aging bits.
    * - ``probe_slot``
      - in
      - 6
@@ -360,6 +421,10 @@ sampled at ``clk``.
      - out
      - 6
      - Slot of the probe.
+   * - ``resp_sidx``
+     - out
+     - 3
+     - ``probe_sidx`` of the probe.
    * - ``resp_hit``
      - out
      - 1
@@ -431,7 +496,7 @@ sampled at ``clk``.
      - 1
      - A fault was found, held until the next start.
 
-That is 164 input and 59 output pins, all on the south edge.
+That is 164 input and 62 output pins, all on the south edge.
 
 Egress (top)
 ~~~~~~~~~~~~
