@@ -11,8 +11,8 @@ module mfib_bank_bucket (
 
   logic [82:0] key;
 
-  // Group probes and aging updates hash as group entries (kind 0).
-  assign key = {kind == mfib_pkg::KIND_SOURCE_GROUP, vrf, group, gidx, source, sidx};
+  // Group probes and aging updates hash as group entries (kind 0), (S,G) and ahead probes as (S,G).
+  assign key = {kind[0], vrf, group, gidx, source, sidx};
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin

@@ -31,6 +31,7 @@ module mfib_bank_result (
   // RESPONSE
   output logic resp_valid,
   output logic [5:0] resp_slot,
+  output logic [2:0] resp_sidx,
   output logic resp_hit,
   output logic resp_rpf_fail,
   output logic resp_parity_error,
@@ -45,6 +46,7 @@ module mfib_bank_result (
   logic compare_cfg;
   logic compare_source_group;
   logic [5:0] compare_slot;
+  logic [2:0] compare_sidx;
   logic [7:0] compare_bucket;
   logic [3:0] compare_info;
   logic [31:0] compare_data;
@@ -89,6 +91,7 @@ module mfib_bank_result (
   always_ff @(posedge compare_clk) begin
     compare_source_group <= read_probe.kind == mfib_pkg::KIND_SOURCE_GROUP;
     compare_slot <= read_probe.slot;
+    compare_sidx <= read_probe.sidx;
     compare_bucket <= read_probe.bucket;
     compare_info <= read_probe.iif[3:0];
   end
@@ -135,7 +138,7 @@ module mfib_bank_result (
   assign any_parity_error = |parity_error;
 
   // AGING SET
-  // An (S,G) hit marks its entry unless the bucket failed parity. An aging
+  // An (S,G) hit marks its entry unless the bucket failed parity, and an ahead probe marks nothing. An aging
   // update carries its way and RPF result in the low iif bits.
   assign set_valid = (compare_lookup & compare_source_group & hit & ~any_parity_error) | compare_update;
   assign set_bucket = compare_bucket;
@@ -164,12 +167,14 @@ module mfib_bank_result (
   always_ff @(posedge output_clk) begin
     if (rst) begin
       resp_slot <= '0;
+      resp_sidx <= '0;
       resp_hit <= 1'b0;
       resp_rpf_fail <= 1'b0;
       resp_parity_error <= 1'b0;
       resp_way <= '0;
     end else begin
       resp_slot <= compare_slot;
+      resp_sidx <= compare_sidx;
       resp_hit <= hit;
       resp_rpf_fail <= rpf_fail;
       resp_parity_error <= any_parity_error;

@@ -38,7 +38,7 @@ module mfib_bank_table (
   logic [7:0] bist_mismatch;
   logic source_group;
 
-  assign source_group = probe.kind == mfib_pkg::KIND_SOURCE_GROUP;
+  assign source_group = probe.kind[0];
 
   // WAYS
   for (genvar w = 0; w < 8; w++) begin : g_way

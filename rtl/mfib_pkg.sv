@@ -9,6 +9,8 @@ package mfib_pkg;
   localparam int WAYS = 8;
   localparam int MAX_PROBES = 6;
   localparam int BANK_QUEUE_DEPTH = 24;
+  localparam int NEAR_SLOTS = 24;          // oldest slots that send probes ahead
+  localparam int BUSY_SLOTS = 40;          // slots in use before any probe is sent ahead
   localparam int SCAN_CHAINS = 12;
   localparam int BANK_SCAN_CHAINS = 2;
 
@@ -16,6 +18,7 @@ package mfib_pkg;
   localparam logic [1:0] KIND_GROUP = 2'd0;
   localparam logic [1:0] KIND_SOURCE_GROUP = 2'd1;
   localparam logic [1:0] KIND_AGING = 2'd2;
+  localparam logic [1:0] KIND_AHEAD = 2'd3;          // (S,G) probe sent ahead, sets no aging bits
 
   // RESULT CODES
   localparam logic [1:0] CODE_NO_ROUTE = 2'd0;
