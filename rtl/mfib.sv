@@ -94,6 +94,7 @@ module mfib (
   logic [1:0] cfg_word;
   logic [31:0] cfg_wdata;
   logic [3:0] cfg_ack;
+  logic table_written;
   logic filt_valid;
   logic filt_write;
   logic [3:0] filt_num;
@@ -184,6 +185,7 @@ module mfib (
   logic [3:0] bk_rpf_fail;
   logic [3:0] rs_valid;
   logic [3:0][5:0] rs_slot;
+  logic [3:0][2:0] rs_sidx;
   logic [3:0] rs_hit;
   logic [3:0] rs_rpf_fail;
   logic [3:0] rs_parity_error;
@@ -216,6 +218,7 @@ module mfib (
   logic [3:0] bank_probe_rpf_fail;
   logic [3:0] bank_resp_valid;
   logic [3:0][5:0] bank_resp_slot;
+  logic [3:0][2:0] bank_resp_sidx;
   logic [3:0] bank_resp_hit;
   logic [3:0] bank_resp_rpf_fail;
   logic [3:0] bank_resp_parity_error;
@@ -297,6 +300,7 @@ module mfib (
     .cfg_word(cfg_word),
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
+    .table_written(table_written),
     .resp_data(rs_data),
     .filt_valid(filt_valid),
     .filt_write(filt_write),
@@ -498,6 +502,7 @@ module mfib (
     .bk_rpf_fail(bk_rpf_fail),
     .rs_valid(rs_valid),
     .rs_slot(rs_slot),
+    .rs_sidx(rs_sidx),
     .rs_hit(rs_hit),
     .rs_rpf_fail(rs_rpf_fail),
     .rs_parity_error(rs_parity_error),
@@ -511,6 +516,7 @@ module mfib (
     .ret_iif(ret_iif),
     .ret_status(ret_status),
     .credit_pulse(credit_pulse),
+    .table_written(table_written),
     .bist_sel(rf_sel),
     .bist_ren(rf_ren),
     .bist_raddr(rf_raddr),
@@ -559,6 +565,7 @@ module mfib (
     .bk_rpf_fail(bk_rpf_fail),
     .rs_valid(rs_valid),
     .rs_slot(rs_slot),
+    .rs_sidx(rs_sidx),
     .rs_hit(rs_hit),
     .rs_rpf_fail(rs_rpf_fail),
     .rs_parity_error(rs_parity_error),
@@ -591,6 +598,7 @@ module mfib (
     .bank_probe_rpf_fail(bank_probe_rpf_fail),
     .bank_resp_valid(bank_resp_valid),
     .bank_resp_slot(bank_resp_slot),
+    .bank_resp_sidx(bank_resp_sidx),
     .bank_resp_hit(bank_resp_hit),
     .bank_resp_rpf_fail(bank_resp_rpf_fail),
     .bank_resp_parity_error(bank_resp_parity_error),
@@ -632,6 +640,7 @@ module mfib (
     .probe_rpf_fail(bank_probe_rpf_fail[0]),
     .resp_valid(bank_resp_valid[0]),
     .resp_slot(bank_resp_slot[0]),
+    .resp_sidx(bank_resp_sidx[0]),
     .resp_hit(bank_resp_hit[0]),
     .resp_rpf_fail(bank_resp_rpf_fail[0]),
     .resp_parity_error(bank_resp_parity_error[0]),
@@ -672,6 +681,7 @@ module mfib (
     .probe_rpf_fail(bank_probe_rpf_fail[1]),
     .resp_valid(bank_resp_valid[1]),
     .resp_slot(bank_resp_slot[1]),
+    .resp_sidx(bank_resp_sidx[1]),
     .resp_hit(bank_resp_hit[1]),
     .resp_rpf_fail(bank_resp_rpf_fail[1]),
     .resp_parity_error(bank_resp_parity_error[1]),
@@ -712,6 +722,7 @@ module mfib (
     .probe_rpf_fail(bank_probe_rpf_fail[2]),
     .resp_valid(bank_resp_valid[2]),
     .resp_slot(bank_resp_slot[2]),
+    .resp_sidx(bank_resp_sidx[2]),
     .resp_hit(bank_resp_hit[2]),
     .resp_rpf_fail(bank_resp_rpf_fail[2]),
     .resp_parity_error(bank_resp_parity_error[2]),
@@ -752,6 +763,7 @@ module mfib (
     .probe_rpf_fail(bank_probe_rpf_fail[3]),
     .resp_valid(bank_resp_valid[3]),
     .resp_slot(bank_resp_slot[3]),
+    .resp_sidx(bank_resp_sidx[3]),
     .resp_hit(bank_resp_hit[3]),
     .resp_rpf_fail(bank_resp_rpf_fail[3]),
     .resp_parity_error(bank_resp_parity_error[3]),

@@ -27,6 +27,7 @@ module mfib_config (
   output logic [1:0] cfg_word,
   output logic [31:0] cfg_wdata,
   input  logic [3:0] cfg_ack,
+  output logic table_written,             // a table write has reached its bank
   input  logic [3:0][31:0] resp_data,
   output logic filt_valid,
   output logic filt_write,
@@ -289,6 +290,7 @@ module mfib_config (
   end
 
   assign finish_bank = (state == S_BANK_WAIT) & bank_acked & (step == last_step);
+  assign table_written = finish_bank & (op == OP_TABLE_WRITE);
   assign finish_filter = (state == S_FILTER_WAIT) & filt_ack;
   assign respond = (decode & respond_now) | finish_bank | finish_filter | finish_length;
 

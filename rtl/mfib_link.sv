@@ -21,6 +21,7 @@ module mfib_link (
   // sequencer response ports
   output logic [3:0] rs_valid,
   output logic [3:0][5:0] rs_slot,
+  output logic [3:0][2:0] rs_sidx,
   output logic [3:0] rs_hit,
   output logic [3:0] rs_rpf_fail,
   output logic [3:0] rs_parity_error,
@@ -59,6 +60,7 @@ module mfib_link (
   output logic [3:0] bank_probe_rpf_fail,
   input  logic [3:0] bank_resp_valid,
   input  logic [3:0][5:0] bank_resp_slot,
+  input  logic [3:0][2:0] bank_resp_sidx,
   input  logic [3:0] bank_resp_hit,
   input  logic [3:0] bank_resp_rpf_fail,
   input  logic [3:0] bank_resp_parity_error,
@@ -80,7 +82,7 @@ module mfib_link (
 
   localparam int PROBE_BITS = 106;
   localparam int CONFIG_BITS = 48;
-  localparam int RESPONSE_BITS = 52;
+  localparam int RESPONSE_BITS = 55;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic wake;
@@ -102,7 +104,7 @@ module mfib_link (
     // BUS PACKING
     assign probe_head = {bk_kind[b], bk_slot[b], bk_vrf[b], bk_group[b], bk_source[b], bk_gidx[b], bk_sidx[b], bk_iif[b], bk_way[b], bk_rpf_fail[b]};
     assign config_head = {cfg_op, cfg_index, cfg_way, cfg_word, cfg_wdata};
-    assign response_bank = {bank_resp_slot[b], bank_resp_hit[b], bank_resp_rpf_fail[b], bank_resp_parity_error[b], bank_resp_way[b], bank_resp_smask[b], bank_resp_data[b]};
+    assign response_bank = {bank_resp_slot[b], bank_resp_sidx[b], bank_resp_hit[b], bank_resp_rpf_fail[b], bank_resp_parity_error[b], bank_resp_way[b], bank_resp_smask[b], bank_resp_data[b]};
 
     assign bank_wake[b] = wake;
     assign bank_probe_valid[b] = probe_valid;
@@ -112,7 +114,7 @@ module mfib_link (
     assign bank_bist_start[b] = start;
 
     assign rs_valid[b] = response_valid;
-    assign {rs_slot[b], rs_hit[b], rs_rpf_fail[b], rs_parity_error[b], rs_way[b], rs_smask[b], rs_data[b]} = response_head;
+    assign {rs_slot[b], rs_sidx[b], rs_hit[b], rs_rpf_fail[b], rs_parity_error[b], rs_way[b], rs_smask[b], rs_data[b]} = response_head;
     assign rs_credit[b] = response_credit;
     assign cfg_ack[b] = ack;
     assign bist_busy[b] = busy;

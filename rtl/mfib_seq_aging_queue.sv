@@ -11,6 +11,7 @@ module mfib_seq_aging_queue
   input  logic pop,                         // the head launches
   output logic nonempty,
   output logic full,                        // entries and the reserved one make eight
+  output logic nearly_full,                 // two entries or fewer are left
   output logic waited,                      // the head has waited WAIT_CLOCKS
   output update_t head_update
 );
@@ -77,6 +78,7 @@ module mfib_seq_aging_queue
 
   assign nonempty = count != '0;
   assign full = reserved[3];
+  assign nearly_full = reserved >= 4'(DEPTH - 2);
 
   // HEAD WAIT
   // Counted from the clock in which the entry became the head, and held at WAIT_CLOCKS.

@@ -38,7 +38,10 @@ module mfib_seq_decide
     decision.code = CODE_NO_ROUTE;
     decision.candidates = candidates;
 
-    if (parity_error) begin
+    // A slot that sends ahead only records its responses and decides from its own state.
+    if (context_in.ahead) begin
+      decision.record = hit & ~parity_error;
+    end else if (parity_error) begin
       decision.resolve = 1'b1;
       decision.code = CODE_SLOW_PATH;
       decision.parity_error = 1'b1;

@@ -4,6 +4,7 @@ package mfib_seq_pkg;
   // Slot state needed to decide on a response
   typedef struct packed {
     logic source_phase;              // outstanding probe is an (S,G) probe
+    logic ahead;                     // the slot sends ahead and decides on its own
     logic exhausted;                 // no candidate of the phase left
     logic more_probes;               // another probe is allowed
     logic [1:0] next_bank;           // bank of the next candidate
@@ -95,6 +96,15 @@ package mfib_seq_pkg;
       below[i] = below[i - 1] | bits[i - 1];
     end
     return bits & ~below;
+  endfunction
+
+  function automatic logic [7:0] highest_one(input logic [7:0] bits);
+    logic [7:0] above;
+    above[7] = 1'b0;
+    for (int i = 6; i >= 0; i--) begin
+      above[i] = above[i + 1] | bits[i + 1];
+    end
+    return bits & ~above;
   endfunction
 
   function automatic logic [2:0] encode_one_hot(input logic [7:0] one_hot);

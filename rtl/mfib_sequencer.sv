@@ -39,6 +39,7 @@ module mfib_sequencer
   output logic [3:0] bk_rpf_fail,
   input  logic [3:0] rs_valid,
   input  logic [3:0][5:0] rs_slot,
+  input  logic [3:0][2:0] rs_sidx,
   input  logic [3:0] rs_hit,
   input  logic [3:0] rs_rpf_fail,
   input  logic [3:0] rs_parity_error,
@@ -52,6 +53,7 @@ module mfib_sequencer
   output logic [11:0] ret_iif,
   output logic [3:0] ret_status,
   input  logic credit_pulse,
+  input  logic table_written,               // a table write has reached its bank
   input  logic bist_sel,
   input  logic bist_ren,
   input  logic [5:0] bist_raddr,
@@ -81,11 +83,11 @@ module mfib_sequencer
   aging_t [63:0] slot_aging;
   logic [63:0] slot_outstanding;
   response_context_t [63:0] slot_context;
-  issue_t [63:0] slot_issue;
+  issue_t [63:0][3:0] slot_issue;
   outcome_t [63:0] slot_outcome;
   logic [63:0] slot_allocate;
   logic [63:0][3:0] slot_arrive;
-  logic [63:0] staged;                      // slot held by the launch stage of its ready bank
+  logic [63:0][3:0] staged;                 // slot held by the launch stage of bank b
 
   // POINTERS
   logic [5:0] tail;
@@ -93,6 +95,9 @@ module mfib_sequencer
   logic [63:0] head_one_hot;
   logic [63:0] from_oldest;                 // slots at or above the head, the oldest slot in use
   logic [6:0] in_use;
+  logic [63:0] near;                        // the oldest NEAR_SLOTS slots from the head
+  logic window_busy;                        // at least BUSY_SLOTS slots in use
+  logic table_written_q;
   logic head_busy;
   logic retire;
 
@@ -114,6 +119,7 @@ module mfib_sequencer
   logic [3:0] aging_write;
   logic [3:0] aging_nonempty;
   logic [3:0] aging_full;
+  logic [3:0] aging_nearly_full;
   logic [3:0] aging_waited;
   logic [3:0] aging_grant;
   logic [3:0] aging_free;
@@ -163,6 +169,7 @@ module mfib_sequencer
   logic [3:0] capture_valid;
   logic [3:0] capture_credit;
   logic [3:0][5:0] capture_slot;
+  logic [3:0][2:0] capture_sidx;
   logic [3:0] capture_hit;
   logic [3:0] capture_parity_error;
   logic [3:0][7:0] capture_smask;
@@ -170,6 +177,19 @@ module mfib_sequencer
   response_context_t [3:0] context_select;
   record_t [3:0] capture_entry;
   logic [3:0][63:0] capture_decode;
+
+  // A slot whose response is at a return register does not start sending ahead in this clock,
+  // because the context selected for that response is its serial one.
+  logic [63:0] responding;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      responding[s] = 1'b0;
+      for (int p = 0; p < BANKS; p++) begin
+        responding[s] = responding[s] | (rs_valid[p] & (rs_slot[p] == 6'(s)));
+      end
+    end
+  end
 
   // The slot state needed for the decision is selected here, ahead of the capture
   // register, so that the decision clock starts from registered context.
@@ -195,6 +215,7 @@ module mfib_sequencer
   for (genvar p = 0; p < BANKS; p++) begin : g_capture
     logic capture_clk;
     logic [5:0] slot_q;
+    logic [2:0] sidx_q;
     logic hit_q;
     logic parity_error_q;
     logic [7:0] smask_q;
@@ -211,6 +232,7 @@ module mfib_sequencer
 
     always_ff @(posedge capture_clk) begin
       slot_q <= rs_slot[p];
+      sidx_q <= rs_sidx[p];
       hit_q <= rs_hit[p];
       parity_error_q <= rs_parity_error[p];
       smask_q <= rs_smask[p];
@@ -222,6 +244,7 @@ module mfib_sequencer
     end
 
     assign capture_slot[p] = slot_q;
+    assign capture_sidx[p] = sidx_q;
     assign capture_hit[p] = hit_q;
     assign capture_parity_error[p] = parity_error_q;
     assign capture_smask[p] = smask_q;
@@ -315,7 +338,7 @@ module mfib_sequencer
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        request[b][s] = slot_ready[s][b] & ~staged[s];
+        request[b][s] = slot_ready[s][b] & ~staged[s][b];
       end
     end
   end
@@ -399,18 +422,19 @@ module mfib_sequencer
     assign stage_slot[b] = slot_q;
   end
 
-  // A slot waits for one bank at a time and keeps that ready bit until it launches, so a
-  // staged bit for each slot, with its ready bits, tells each stage which slot it holds.
+  // A staged bit for each slot and bank tells each stage which slot it holds. A slot that
+  // sends ahead can be staged at several banks in one clock.
   logic staged_clk;
-  logic [63:0] staged_next;
+  logic [63:0][3:0] staged_next;
 
   always_comb begin
-    staged_next = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      staged_next = staged_next | ({64{issue[b] & ~issue_return[b]}} & pick_grant[b]);
-    end
-    for (int p = 0; p < BANKS; p++) begin
-      staged_next = staged_next | ({64{return_issued[p]}} & capture_decode[p]);
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        staged_next[s][b] = issue[b] & ~issue_return[b] & pick_grant[b][s];
+        for (int p = 0; p < BANKS; p++) begin
+          staged_next[s][b] = staged_next[s][b] | (winner[b][p] & issue[b] & capture_decode[p][s]);
+        end
+      end
     end
   end
 
@@ -434,7 +458,7 @@ module mfib_sequencer
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        stage_one_hot[b][s] = staged[s] & slot_ready[s][b];
+        stage_one_hot[b][s] = staged[s][b];
       end
     end
   end
@@ -547,7 +571,7 @@ module mfib_sequencer
     for (int b = 0; b < BANKS; b++) begin
       stage_issue[b] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        stage_issue[b] = stage_issue[b] | ({$bits(issue_t){stage_one_hot[b][s]}} & slot_issue[s]);
+        stage_issue[b] = stage_issue[b] | ({$bits(issue_t){stage_one_hot[b][s]}} & slot_issue[s][b]);
       end
       stage_group_mask[b] = prefix_mask(glen[stage_issue[b].gidx]);
       stage_source_mask[b] = prefix_mask(slen[stage_issue[b].sidx]);
@@ -590,9 +614,9 @@ module mfib_sequencer
         vrf_q <= key_high[b][23:12];
         iif_q <= key_high[b][11:0];
         group_q <= key_low[b][63:32] & stage_group_mask[b];
-        source_q <= key_low[b][31:0] & stage_source_mask[b] & {32{stage_issue[b].kind == KIND_SOURCE_GROUP}};
+        source_q <= key_low[b][31:0] & stage_source_mask[b] & {32{stage_issue[b].kind[0]}};
         gidx_q <= stage_issue[b].gidx;
-        sidx_q <= (stage_issue[b].kind == KIND_SOURCE_GROUP) ? stage_issue[b].sidx : 3'd0;
+        sidx_q <= stage_issue[b].kind[0] ? stage_issue[b].sidx : 3'd0;
         way_q <= '0;
         rpf_fail_q <= 1'b0;
       end else if (aging_launch[b]) begin
@@ -674,7 +698,7 @@ module mfib_sequencer
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      aging_due[b] = (aging_full[b] | aging_waited[b]) & ~aging_stage[b];
+      aging_due[b] = (aging_nearly_full[b] | aging_waited[b]) & ~aging_stage[b];
       port_open[b] = credit_one[b] & ~aging_due[b];
       aging_grant[b] = aging_due[b] & credit_one[b];
       aging_free[b] = aging_nonempty[b] & ~aging_due[b] & ~aging_stage[b] & ~stage_valid[b] & ~bypass[b] & credit_two[b];
@@ -730,6 +754,7 @@ module mfib_sequencer
       .pop(aging_launch[b]),
       .nonempty(aging_nonempty[b]),
       .full(aging_full[b]),
+      .nearly_full(aging_nearly_full[b]),
       .waited(aging_waited[b]),
       .head_update(aging_head[b])
     );
@@ -854,9 +879,11 @@ module mfib_sequencer
       head <= '0;
       head_one_hot <= 64'd1;
       from_oldest <= '1;
+      near <= {{(SLOTS - NEAR_SLOTS){1'b0}}, {NEAR_SLOTS{1'b1}}};
     end else begin
       head <= head + 6'd1;
       head_one_hot <= next_one_hot;
+      near <= {near[62:0], near[63]};
       if (head == 6'd63) begin
         from_oldest <= '1;
       end else begin
@@ -866,6 +893,19 @@ module mfib_sequencer
   end
 
   assign slot_free = ~in_use[6];
+
+  // SENDING AHEAD
+  // Probes go ahead only while the window is busy, so that a lookup without contention keeps
+  // the cycle budget of serial probing and quarter load sends none.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_busy <= 1'b0;
+      table_written_q <= 1'b0;
+    end else begin
+      window_busy <= in_use >= 7'(BUSY_SLOTS);
+      table_written_q <= table_written;
+    end
+  end
 
   // IDLE
   // Idle also waits for every bank credit, so that an aging update has written its bits,
@@ -949,9 +989,15 @@ module mfib_sequencer
       .scan_en(scan_en),
       .allocate(slot_allocate[s]),
       .allocation(allocation),
+      .near(near[s] & window_busy),
+      .table_written(table_written_q),
+      .responding(responding[s]),
       .arrive(slot_arrive[s]),
       .decision(decision),
       .entry(capture_entry),
+      .arrive_sidx(capture_sidx),
+      .arrive_hit(capture_hit),
+      .arrive_parity_error(capture_parity_error),
       .launch(staged[s]),
       .following_bank(following_bank),
       .ready(slot_ready[s]),
@@ -1005,7 +1051,7 @@ module mfib_sequencer
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_group_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-                     (slot_allocate[s] | (|slot_arrive[s]) | staged[s]) |-> group_on[s / 8])
+                     (slot_allocate[s] | (|slot_arrive[s]) | (|staged[s])) |-> group_on[s / 8])
       else $error("slot gate enabled while its group gate is off");
   end
 
