@@ -270,8 +270,32 @@ figures behind the rule.
   and pipelines, so responses of probes sent before the reset never arrive
   after it.
 * The decision after the last response is made from the slot's own
-  registers and adds one clock to such a lookup. Lookups that do not send
+  registers and adds one clock to such a lookup. A hit found ahead costs a
+  full round trip more, for its second probe. Lookups that do not send
   ahead keep the decision clock and the cycle budget of serial probing.
+* The group phase is always serial, and *p* above is the number of group
+  probes, the hit included.
+* Probes go ahead only while at least 40 slots are in use (``BUSY_SLOTS``),
+  so a lookup without contention keeps the cycle budget and quarter load
+  sends none.
+* A slot starts sending ahead when its next source probe is waiting or out,
+  and not in a clock in which a response of it is at a return register or
+  being decided. Its serial probe then becomes the (S,G) probe of the lowest
+  undecided candidate. The slot keeps the index of that one probe, and every
+  other response is one of an ahead probe.
+* The slot decides only at an undecided candidate whose (S,G) probe has
+  answered, or once every budget candidate has missed, and only with no
+  probe out and no grant in a launch stage. Requests stop once the lookup is
+  decisive, and a launch stage still sends the candidate that it was granted.
+* A table write that has reached its bank (the configuration acknowledge of
+  the write) turns every miss seen ahead above the lowest undecided
+  candidate into a held candidate, and marks the ahead probes that are out so
+  that their misses are held too. Each is probed again in candidate order, so
+  a lookup never combines a miss seen before the write with a probe of a
+  lower candidate after it.
+* The aging queue of a bank takes the issue port's grant two entries before
+  it is full, so that the retire of a (\*,G) lookup rarely waits for it.
+* Each response adds ``resp_sidx``, 3 wires a bank on the return path.
 
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
