@@ -264,6 +264,16 @@ TEST ?= workload
 bench:
 	$(BENCH_RUN) $(BUILD)/bench/$(subst +,_,$(TEST))$(if $(SEED),_$(SEED)).log +test=$(TEST) $(if $(SEED),+seed=$(SEED)) $(RTL)
 
+# Tests of probes sent ahead, in a bench of their own: make bench-ahead TEST=ahead_six runs one, and
+# without TEST every one runs in one simulation.
+AHEAD_TESTS := ahead_early_hit+ahead_six+ahead_write+ahead_reset+ahead_star_full
+AHEAD_TEST = $(if $(filter command line environment,$(origin TEST)),$(TEST),$(AHEAD_TESTS))
+.PHONY: bench-ahead
+bench-ahead:
+	env BENCH_TOP=mfib_ahead_tb BENCH_EXTRA="tb/mfib_ahead_if.sv tb/mfib_ahead_pkg.sv" \
+		$(BENCH_RUN) $(BUILD)/bench/$(subst +,_,$(AHEAD_TEST))$(if $(SEED),_$(SEED)).log +test=$(AHEAD_TEST) \
+		$(if $(SEED),+seed=$(SEED)) $(RTL)
+
 # LANDING CHECKS
 .PHONY: test
 test:
