@@ -39,6 +39,7 @@ mkdir -p build/ci
 # FUNCTION
 signoff_step signoff-bank-function signoff/mfib_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank_function
 signoff_step signoff-top-function signoff/mfib.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step ahead-bench make bench-ahead
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step bank-flow make scan_stitch-mfib_bank

@@ -28,6 +28,15 @@ lef = "$bank_views/mfib_bank.lef"
 gds = "build/mfib_bank/final.gds"
 lib = { slow = "$bank_views/mfib_bank_slow.lib", typical = "$bank_views/mfib_bank_typical.lib", fast = "$bank_views/mfib_bank_fast.lib" }
 
+# The tests of probes sent ahead have a bench top of their own, which reads the partitions' link ports.
+[[extra_bench]]
+top = "mfib_ahead_tb"
+files = ["tb/mfib_model_pkg.sv", "tb/mfib_tb_if.sv", "tb/mfib_tb_pkg.sv", "tb/mfib_tb_receiver.sv",
+         "tb/mfib_ahead_if.sv", "tb/mfib_ahead_pkg.sv", "tb/mfib_ahead_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ahead_early_hit+ahead_six", "+test=ahead_write+ahead_reset+ahead_star_full"]
+
 # Two runs carry the name workload, and power takes the one with ordinary traffic.
 [power]
 workload = "test=workload"
