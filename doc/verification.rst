@@ -558,6 +558,80 @@ which its group's enable is high, carried by every run, and by the own gating
 check, which must still give 92% or more of the flops behind a clock gate at
 each level.
 
+Probes sent ahead
+-----------------
+
+The tests of probes sent ahead (Specification, Probes sent ahead) run in a bench top of their own,
+``mfib_ahead_tb`` (``tb/mfib_ahead_tb.sv``, ``tb/mfib_ahead_tests.svh``), on the environment,
+model and receiver of ``mfib_tb``. Every result is checked against the serial model as in the main
+bench, so the outcome, the probe count and the aging bits must be those of serial probing. The bench
+also reads the partitions' link ports (``probe_valid``, ``probe_kind``, ``probe_slot``,
+``probe_sidx``, ``resp_valid``, ``resp_slot``) at each falling edge:
+
+- It counts ahead probes (kind 3), and every test fails when it saw none, so that no test passes with
+  the mechanism switched off.
+- It fails a slot with more than 5 probes out, and a response for a slot with no probe out, which
+  after a core reset is a stale response.
+- For a lookup sent alone it fails a probe of a candidate outside the budget, an (S,G) probe (kind 1)
+  of a candidate past the deciding one, and a deciding candidate that never got an (S,G) probe, which
+  for a held candidate is its second probe.
+
+Each test prints ``PASS NAME`` or ``FAIL NAME`` with its error count and its count of ahead probes.
+``make bench-ahead TEST=NAME`` runs one test in the simulator and ``make bench-ahead`` all five in
+one simulation. Sign-off counts the bench for coverage and mutants as an extra bench, and CI runs
+``make bench-ahead``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Test
+     - What it checks
+     - Mutation it was seen to fail on
+   * - ``ahead_early_hit``
+     - Nine shapes, each alone and then back to back through every slot: the lowest candidate hits
+       while later candidates that hit or hold a bad entry are out, a held hit and a held parity error
+       decide after the lower candidates miss, filter and mask gaps, an RPF fail. Aging words of every
+       entry are read back, so a later candidate's entry must keep its bits clear.
+     - not run yet
+   * - ``ahead_six``
+     - Group hit at probes 1 to 6. The candidate after the budget holds an entry, nothing or a bad
+       entry and the result stays slow path without the parity bit. A hit at the last place of the
+       budget gives an (S,G) hit at the sixth probe. Filter and mask gaps do not use the budget.
+     - not run yet
+   * - ``ahead_write``
+     - One flow at one lookup a clock while an (S,G) entry at candidate 0 or 2, or a bad entry at
+       candidate 3, is added and removed. Each result must be that of the old or of the new table
+       (Interface, Ordering), ahead probes must be out in the 20 clocks before the write, and the aging
+       bits must follow the results.
+     - not run yet
+   * - ``ahead_reset``
+     - ``rst_n`` at its minimum length four times in traffic of long lookups, each while an ahead
+       probe is on a link. A request is taken in the first clock that ``req_ready`` allows and an
+       ``AGING_READ`` is the first core access. No response may arrive after the reset, and the aging
+       words must lie between the bounds of the ``aging_queue`` run, so that later candidates of lost
+       lookups set nothing.
+     - not run yet
+   * - ``ahead_star_full``
+     - In each bank, 300 (\*,G) lookups of four and six probes with (S,G) lookups among them, then
+       24 distinct (\*,G) entries each looked up once. The bank must take exactly one aging update
+       (kind 2) for each (\*,G) result, every entry looked up once must have its bits, and a clear
+       after the results have settled must stay clear.
+     - not run yet
+
+``ahead_star_full`` counts the queue as full when the (\*,G) results retired and not yet launched
+reach 8, with each result taken to retire 3 clocks before its ``res_valid`` and each update to leave
+its queue one clock before it reaches the bank. The estimate is never above the queue's entries with
+the retire register.
+
+The RTL of the change has not landed, so the mutation column is still empty. On the current RTL,
+which probes serially, the five tests ran as ``make bench-ahead TEST=NAME`` and the two sign-off runs
+in a Verilator build of the bench. Every check passed except those of ahead probes: each test found
+no kind 3 on the links, ``ahead_write`` no ahead probe before each of its eight writes and
+``ahead_reset`` none in 1,000 clocks before each reset. ``ahead_star_full`` saw 274 (\*,G) results
+and 274 aging updates in each bank and held 8 updates in each queue. The runs took 11,143
+(``ahead_write``) to 130,333 (``ahead_star_full``) clocks.
+
 Surviving mutants
 -----------------
 
