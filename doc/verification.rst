@@ -632,6 +632,14 @@ no kind 3 on the links, ``ahead_write`` no ahead probe before each of its eight 
 and 274 aging updates in each bank and held 8 updates in each queue. The runs took 11,143
 (``ahead_write``) to 130,333 (``ahead_star_full``) clocks.
 
+On the attempt's own RTL (commit f0ce2ef) ``ahead_early_hit``, ``ahead_six`` and ``ahead_reset``
+pass, with 1,605, 3,361 and 1,735 ahead probes and at most 5 probes of one slot out.
+``ahead_write`` fails 3 of its 8 races on its own precondition: no ahead probe was out in the 20
+clocks before the write. ``ahead_star_full`` fails because the aging queues of banks 0 and 1 were
+never seen full, since the attempt's queue takes the issue port's grant two entries before full.
+Both misses stay in. The attempt was not adopted (run record throughput-2), and the mutation runs
+were not made.
+
 Surviving mutants
 -----------------
 
