@@ -10,8 +10,9 @@ sequencer's aging and allocation queues and the power plan's new clock
 gates changed the architecture after RTL freeze, and a reviewer with no part
 in them read only the requirements and the changed specification (R16 to
 R26). The fourth attempt at the rate goal, probes sent ahead, was reviewed
-the same way from its specification (R27 to R37). It was built on the branch
-of tag ``attempt-probes-ahead`` with the fixes below and was not adopted,
+the same way from its specification (R27 to R37). It was built in the commits
+of tag ``attempt-probes-ahead`` (second parent of merge commit 16a0377) with
+the fixes below and was not adopted,
 because the testbench's rate did not rise (run record throughput-2), so the
 design of this commit has none of these rows' hazards.
 

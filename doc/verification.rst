@@ -234,8 +234,8 @@ lookups per 1,000 clocks and is open in ``signoff/pending``.
 Seeds 4 and 5 on the RTL of release 1.0 give 997 and 1000. The fourth attempt
 at the rate goal, probes sent ahead, ran the locked bench on its own RTL and
 read 997, 985, 994, 982 and 997 for seeds 1 to 5 (run record throughput-2).
-It was not adopted, and its tests stay with it on the branch of tag
-``attempt-probes-ahead``.
+It was not adopted, and its tests stay with it in the attempt's commits
+(tag ``attempt-probes-ahead``, the second parent of merge commit 16a0377).
 
 Memory faults
 ~~~~~~~~~~~~~

@@ -42,8 +42,10 @@ launch stage, and probes go ahead only while at least 40 slots are in use.
 Results
 -------
 
-The attempt is on the branch of tag ``attempt-probes-ahead``: the partition
-change (commit eca2a89) and the sequencer (commit f0ce2ef). The locked
+The attempt is the second parent of merge commit 16a0377 (tag
+``attempt-probes-ahead``): the partition change (commit eca2a89), the
+sequencer (commit f0ce2ef) and the specification with the review's fixes
+(commits ba1c16d and 89edc26). The locked
 testbench passes every run on it, with the two-probe latency at 26 and the
 round trip at 9. The ``workload`` figure, lookups per 1,000 clocks:
 
@@ -106,7 +108,11 @@ remaining cause is the one of throughput-1: a long (S,G) lookup whose hit is
 its last candidate needs a second probe for that hit, which costs the round
 trip that sending ahead saved, and a larger window would need more than the
 64 lookups in flight that the requirements give the sequencer. The tests of
-the attempt (tests of an early hit with later probes out, the six-probe
-boundary, a table write between an ahead probe and the decision, a reset with
-probes out and (\*,G) lookups with full aging queues) are on the branch with
-it. Mutation runs and layout were not done for the attempt.
+the attempt were written from its specification in a bench of their own
+(``mfib_ahead_tb``, in the attempt's commits). On its RTL ``ahead_early_hit``,
+``ahead_six`` and ``ahead_reset`` pass, ``ahead_write`` misses its own
+precondition in 3 of 8 races (no ahead probe out in the 20 clocks before the
+table write), and ``ahead_star_full`` fails because the queues of banks 0
+and 1 were never seen full, since the attempt's aging queue takes the grant
+two entries early. Mutation runs, coverage and layout were not done for the
+attempt.

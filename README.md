@@ -35,8 +35,9 @@ Later commits change only notes and records.
   it took 37 minutes and passed.
 - The fourth attempt at the rate goal, probes sent ahead, was specified,
   modeled, reviewed (Design review, R27 to R37) and built, and gave no gain
-  in the testbench, so it was not adopted. It stays on the branch of tag
-  `attempt-probes-ahead` (run record throughput-2).
+  in the testbench, so it was not adopted. Its commits are the second parent
+  of merge commit 16a0377, tag `attempt-probes-ahead` (run record
+  throughput-2).
 - Signed off: the partition `mfib_bank` (SIGNOFF PASS with the release
   bars, 29 checks, every recorded figure compared).
 - Not signed off: the top `mfib`, SIGNOFF FAIL with the release bars on the
