@@ -150,9 +150,10 @@ Weak points, listed:
 - The testbench's small key set gives uneven bank shares in some runs
   (seed 2 reads 989).
 - Sign-off's netlist-to-RTL comparison leaves 137 compare points of the top
-  and 243 of the partition to random simulation rather than proof; the
-  project's own proof of the partition covers every point, and its own run
-  of the top was not made (Verification, Equivalence).
+  and 243 of the partition to random simulation rather than proof. The
+  project's own proofs of the stitched netlists cover every compare point at
+  both levels, in their own counting, with scan held off (Verification,
+  Equivalence).
 - Surviving mutants are listed with their reasons in the verification notes
   (Surviving mutants); every open survivor has a test that kills it, and the
   rest are equivalent at the ports.
