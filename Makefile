@@ -264,6 +264,24 @@ TEST ?= workload
 bench:
 	$(BENCH_RUN) $(BUILD)/bench/$(subst +,_,$(TEST))$(if $(SEED),_$(SEED)).log +test=$(TEST) $(if $(SEED),+seed=$(SEED)) $(RTL)
 
+# TRACES
+# The workload test at seeds 1 to 5 with the trace monitor bound into the top, which writes each seed's
+# lookups and events as CSV in build/traces. Runs go side by side with make -j.
+TRACE_SEEDS := 1 2 3 4 5
+TRACES := $(foreach seed,$(TRACE_SEEDS),$(BUILD)/traces/workload_seed$(seed))
+.PHONY: traces $(TRACES)
+traces: $(TRACES)
+	@cat $(addsuffix .figure,$(TRACES))
+
+$(TRACES):
+	@mkdir -p $(BUILD)/traces
+	rm -f $@.lookups.csv $@.events.csv $@.figure
+	$(BENCH_RUN) $@.log +test=workload +seed=$(subst $(BUILD)/traces/workload_seed,,$@) +trace=$@ $(RTL) tb/mfib_trace_tb.sv
+	@test -s $@.lookups.csv || { echo "FAIL traces: $@.lookups.csv is missing or empty"; exit 1; }
+	@test -s $@.events.csv || { echo "FAIL traces: $@.events.csv is missing or empty"; exit 1; }
+	@grep "^FIGURE lookups_per_kclk" $@.log | sed 's|^|$(notdir $@) |' > $@.figure
+	@test -s $@.figure || { echo "FAIL traces: no figure in $@.log"; exit 1; }
+
 # LANDING CHECKS
 .PHONY: test
 test:
