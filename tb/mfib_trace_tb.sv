@@ -24,7 +24,8 @@
 //   aging_launch                    an update on the link (detail: sequence number and free or grant path)
 //   aging_grant                     the aging queue takes the issue port's grant
 //   no_credit                       a slot is ready for the bank but its port has no credit (detail: ready slots)
-//   retire_wait                     the head is resolved but not retired (detail: result_credit, aging_full or tag)
+//   retire_wait                     the head is resolved but not retired (detail: result_credit, aging_full or tag,
+//                                   bank: the full aging queue's)
 //   window_full                     all 64 slots are in use (detail: oldest sequence number)
 
 module mfib_trace_monitor
@@ -210,7 +211,7 @@ module mfib_trace_monitor
     end else if (mfib.u_sequencer.head_done) begin
       if (!mfib.u_sequencer.tag_loaded) add_event(edge_number, "retire_wait", -1, "tag");
       else if (mfib.u_sequencer.result_credits == '0) add_event(edge_number, "retire_wait", -1, "result_credit");
-      else add_event(edge_number, "retire_wait", -1, "aging_full");
+      else add_event(edge_number, "retire_wait", mfib.u_sequencer.head_aging.bank, "aging_full");
     end
     if (mfib.u_sequencer.in_use[6]) add_event(edge_number, "window_full", -1, $sformatf("%0d", slot_seq[mfib.u_sequencer.head]));
 
