@@ -170,7 +170,20 @@ def summarize(prefix):
             print(f"allocation to last capture, {n} probes: mean {sum(times) / len(times):.1f}, max {max(times)}")
 
     # OLDEST LOOKUP AT EACH STALL
-    print("stall clock, oldest lookup in flight: seq, probes, banks, age from acceptance, clocks to its retire, "
+    # A retire returns its ingress credit two clocks before the acceptance that it allows, so the
+    # cause of a stall is read two clocks earlier.
+    retires = {l["retire"] for l in lookups if l["retire"] is not None}
+    held = {e["clock"]: e["detail"] + (f" bank {e['bank']}" if e["bank"] >= 0 else "")
+            for e in events if e["event"] == "retire_wait"}
+
+    def cause(clock):
+        if clock - 2 in retires:
+            return "retired"
+        return held.get(clock - 2, "unresolved")
+
+    causes = Counter(cause(c) for c in stalls)
+    print("stall causes two clocks before: " + (", ".join(f"{k} {n}" for k, n in sorted(causes.items())) or "none"))
+    print("stall clock, cause, oldest lookup in flight: seq, probes, banks, age from acceptance, clocks to its retire, "
           "allocation to last capture, extra clocks in bank queues and at issue")
     for clock in stalls:
         flight = [l for l in lookups if l["alloc"] is not None and l["alloc"] <= clock
@@ -181,7 +194,7 @@ def summarize(prefix):
         oldest = min(flight, key=lambda l: l["seq"])
         to_retire = "" if oldest["retire"] is None else oldest["retire"] - clock
         queue, issue = extra(oldest) if oldest["phase"] == "window" else ("", "")
-        print(f"  {clock}: {oldest['seq']}, {oldest['probes']}, {' '.join(map(str, oldest['banks']))}, "
+        print(f"  {clock}: {cause(clock)}, {oldest['seq']}, {oldest['probes']}, {' '.join(map(str, oldest['banks']))}, "
               f"{clock - oldest['accept']}, {to_retire}, {resolve(oldest)}, {queue}, {issue} ({len(flight)} in flight)")
 
 
