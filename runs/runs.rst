@@ -473,6 +473,16 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 178,686 die
+   * - `throughput-3`_
+     - 240eb46
+     - mfib
+     - testbench trace, RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -503,3 +513,4 @@ partition's figures are sign-off's.
 .. _release-1: release-1.rst
 .. _throughput-2: throughput-2.rst
 .. _release-1.1: release-1.1.rst
+.. _throughput-3: throughput-3.rst
