@@ -36,6 +36,7 @@ AGING_WAIT = 32                                   # clocks at the queue head bef
 LATE_PROBES = 3
 BENCH_WINDOW = 8192
 ALLOCATION_DEPTH = 8
+UPDATE_DEPTH = 8                                  # update queue at a bank's aging write port
 DEPTHS = (8, 16, 24)
 
 PROBE = 1
@@ -160,8 +161,20 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
              star_fraction=0.5, command_pclk=PEAK_COMMAND_PCLK, command_bank=3,
              aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, aging_wait=AGING_WAIT,
              allocation_depth=0, late_probes=None, ahead=None,
-             seed=1, script=None):
+             loop_shorter=(0, 0, 0, 0), credit_shorter=(0, 0, 0, 0), update_depth=UPDATE_DEPTH,
+             commands=None, seed=1, script=None):
     generator = random.Random(seed)
+
+    # loop_shorter takes clocks out of the probe loop between dequeue and decision at
+    # each bank, and credit_shorter those of them that lie on the bank queue's credit
+    # loop too. aging = "side" sends each (*,G) update on its own wires into a queue of
+    # update_depth at the bank's aging write port, with a credit per entry, and takes
+    # no issue port, launch register or bank queue entry.
+    def to_decision(bank):
+        return dequeue_to_decision(bank) - loop_shorter[bank]
+
+    def to_credit(bank):
+        return dequeue_to_credit(bank) - credit_shorter[bank]
 
     # ahead: None for the sequencer without probes sent ahead, else a dict with
     # "limit" (probes past the lowest undecided candidate that may be out) and
@@ -300,6 +313,12 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     aging_queues = [deque() for _ in range(BANKS)]
     aging_head_since = [0] * BANKS
     commands_pending = [0] * BANKS
+    port_busy = [set() for _ in range(BANKS)]
+    update_arrivals = [deque() for _ in range(BANKS)]
+    update_queues = [deque() for _ in range(BANKS)]
+    update_credits = [update_depth] * BANKS
+    update_credit_returns = defaultdict(list)
+    update_peak = 0
     credit_returns = defaultdict(list)
     decisions = defaultdict(list)
     arrivals = defaultdict(list)
@@ -343,6 +362,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         # credit and decision returns
         for bank in credit_returns.pop(clock, ()):
             credits[bank] += 1
+        for bank in update_credit_returns.pop(clock, ()):
+            update_credits[bank] += 1
         result_credits += result_credit_returns.pop(clock, 0)
         ingress_credits += slot_credit_returns.pop(clock, 0)
         for bank, request in late_requests.pop(clock, ()):
@@ -364,11 +385,14 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         # ingress
         offer = True
         if script is not None:
-            offer = script.pop(0) if script else None
+            offer = script[0] if script else None
+            if offer is None and script:
+                script.popleft() if isinstance(script, deque) else script.pop(0)
         ingress_blocked = ingress_credits == 0
         if offer and not ingress_blocked:
             if script is not None:
                 banks, aging_bank = offer
+                script.popleft() if isinstance(script, deque) else script.pop(0)
             else:
                 count = bisect.bisect_left(probe_table, generator.random()) + 1
                 banks = [generator.randrange(BANKS) for _ in range(count)]
@@ -545,12 +569,33 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 raise RuntimeError(f"bank {bank} queue overflow at clock {clock}")
             if commands_pending[bank]:
                 commands_pending[bank] -= 1
+                port_busy[bank].add(clock + 1)
                 continue
             if waiting:
                 _, kind, lookup, index = queue.popleft()
-                credit_returns[clock + dequeue_to_credit(bank)].append(bank)
+                credit_returns[clock + to_credit(bank)].append(bank)
                 if kind != AGING:
-                    decisions[clock + dequeue_to_decision(bank)].append((lookup, index))
+                    decisions[clock + to_decision(bank)].append((lookup, index))
+                    # the deciding probe of an (S,G) lookup may set aging bits in the
+                    # compare stage; counted for every last probe of a lookup without
+                    # a (*,G) update
+                    if lookup.aging_bank is None and lookup.next_probe >= len(lookup.banks):
+                        port_busy[bank].add(clock + 1)
+
+        # update queues at the aging write ports
+        if aging == "side":
+            for bank in range(BANKS):
+                busy = clock in port_busy[bank]
+                port_busy[bank].discard(clock)
+                while update_arrivals[bank] and update_arrivals[bank][0] <= clock:
+                    update_queues[bank].append(update_arrivals[bank].popleft())
+                update_peak = max(update_peak, len(update_queues[bank]))
+                if update_queues[bank] and not busy:
+                    update_queues[bank].popleft()
+                    update_credit_returns[clock + 1 + RETURN[bank] + RELAY[bank]].append(bank)
+        else:
+            for bank in range(BANKS):
+                port_busy[bank].discard(clock)
 
         # in-order retire
         if in_order and result_credits:
@@ -560,6 +605,10 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 room = len(aging_queues[head.aging_bank]) < aging_depth
                 if head.retire_ready is not None and head.retire_ready <= clock and not room:
                     aging_full_clocks += measuring
+            if aging == "side" and head.aging_bank is not None:
+                room = update_credits[head.aging_bank] > 0
+                if head.retire_ready is not None and head.retire_ready <= clock and not room:
+                    aging_full_clocks += measuring
             if head.retire_ready is not None and head.retire_ready <= clock and room:
                 in_order.popleft()
                 result_credits -= 1
@@ -567,6 +616,11 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 if aging == "queue" and head.aging_bank is not None:
                     aging_queues[head.aging_bank].append(clock + RETIRE_TO_AGING)
                     aging_peak = max(aging_peak, len(aging_queues[head.aging_bank]))
+                if aging == "side" and head.aging_bank is not None:
+                    # retire register, then the update wires with the bank's relay
+                    update_credits[head.aging_bank] -= 1
+                    update_arrivals[head.aging_bank].append(
+                        clock + RETIRE_TO_AGING + RELAY[head.aging_bank])
                 head.retire = clock
                 retired.append(head)
                 if head.accept >= warmup:
@@ -588,7 +642,10 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 slot_credit_returns[clock + release_to_credit] += 1
 
         # table writes and aging clears
-        if script is None and clock >= next_command:
+        if commands is not None:
+            for bank in commands.get(clock, ()):
+                commands_pending[bank] += 1
+        elif script is None and clock >= next_command:
             commands_pending[command_bank] += 1
             next_command += command_interval
 
@@ -609,6 +666,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         "aging_wait_grants": aging_wait_grants,
         "aging_wait_peak": aging_wait_peak,
         "waiting_peak": waiting_peak,
+        "update_peak": update_peak,
+        "window_stalls": window_stalls,
         "credit_stalls": sum(credit_stalls),
         "credits_peak": credits_peak,
         "added_probes": added_probes / measured_lookups if measured_lookups else 0.0,
@@ -616,9 +675,10 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     }
 
 
-def unloaded_latency(banks):
+def unloaded_latency(banks, **settings):
     script = [(list(banks), None)]
-    result = simulate(16, 2.0, 200, warmup=0, script=script)
+    settings = {key: value for key, value in settings.items() if key not in ("depth", "seed")}
+    result = simulate(16, 2.0, 200, warmup=0, script=script, **settings)
     return result["latency_max"]
 
 
@@ -657,11 +717,16 @@ def main():
     parser.add_argument("--clocks", type=int)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--ahead-only", action="store_true")
+    parser.add_argument("--plans", action="store_true", help="only the shorter loop and update path plans")
+    parser.add_argument("--seeds", type=int, default=4)
+    parser.add_argument("--traces", nargs="*", help="bench traces to replay, as PREFIX of PREFIX.lookups.csv")
     options = parser.parse_args()
 
     clocks, resolution = (20000, 0.08) if options.quick else (400000, 0.02)
     if options.clocks:
         clocks = options.clocks
+    if options.plans or options.traces:
+        return plan_tables(clocks, resolution, options)
 
     # APB command rate
     for name, pclk in (("TABLE_WRITE", TABLE_WRITE_PCLK), ("AGING_CLEAR", AGING_CLEAR_PCLK),
@@ -751,6 +816,109 @@ def main():
                      "/".join(f"{load:.3f}" for load in above["port_load"]),
                      f"{nominal['latency_mean']:.1f}", f"{nominal['own_latency_mean']:.1f}"))
     print_table(header, rows)
+    return 0
+
+
+# BENCH TRACES
+# A trace of the bench's workload test gives every accepted lookup in order with the banks
+# of its probes and its (*,G) update's bank, and the configuration accesses that hold a
+# bank. The bench offers a request in every clock from the start of its warm-up, and its
+# window is the 8,192 clocks from bench clock 0.
+def load_trace(prefix):
+    import csv
+    import os
+    lookups = []
+    with open(prefix + ".lookups.csv", newline="") as handle:
+        for row in csv.DictReader(handle):
+            banks = [int(bank) for bank in row["banks"].split()]
+            if not banks or len(banks) != int(row["probes"]):
+                raise ValueError(f"{prefix}: lookup {row['seq']} has no probe list")
+            update = int(row["update_bank"])
+            lookups.append((int(row["accept"]), banks, None if update < 0 else update))
+    if not lookups:
+        raise ValueError(f"{prefix}: no lookups")
+    start = lookups[0][0]
+    commands = defaultdict(list)
+    with open(prefix + ".events.csv", newline="") as handle:
+        for row in csv.DictReader(handle):
+            if row["event"].startswith("cfg_"):
+                commands[int(row["clock"]) - start].append(int(row["bank"]))
+    return {"name": os.path.basename(prefix), "warmup": -start,
+            "script": [(banks, update) for _, banks, update in lookups], "commands": dict(commands)}
+
+
+def replay(case):
+    label, settings, trace = case
+    result = simulate(mean_probes=2.5, clocks=BENCH_WINDOW, warmup=trace["warmup"],
+                      script=deque(trace["script"]), commands=trace["commands"], **settings)
+    stalled = result["window_stalls"][0] if result["window_stalls"] else 0
+    result["window_stalls"] = stalled
+    result["window"] = (BENCH_WINDOW - stalled) * 1000 // BENCH_WINDOW
+    return label, trace["name"], result
+
+
+# PLANS OF THE FIFTH ATTEMPT
+# Clocks out of the probe loop at every bank, and (*,G) updates on wires of their own.
+BUILT = {"depth": 24, "aging": "queue", "aging_priority": True, "allocation_depth": ALLOCATION_DEPTH}
+SIDE = dict(BUILT, aging="side")
+PLANS = [
+    ("as built", BUILT),
+    ("loop 1 shorter", dict(BUILT, loop_shorter=(1,) * BANKS, credit_shorter=(1,) * BANKS)),
+    ("loop 2 shorter", dict(BUILT, loop_shorter=(2,) * BANKS, credit_shorter=(1,) * BANKS)),
+    ("updates aside", SIDE),
+    ("updates aside, loop 1 shorter", dict(SIDE, loop_shorter=(1,) * BANKS, credit_shorter=(1,) * BANKS)),
+    ("updates aside, loop 2 shorter", dict(SIDE, loop_shorter=(2,) * BANKS, credit_shorter=(1,) * BANKS)),
+]
+
+
+def plan_point(case):
+    label, settings, mean, clocks, seed = case
+    return label, mean, seed, simulate(mean_probes=mean, clocks=clocks, seed=seed, **settings)
+
+
+def plan_limit(case):
+    label, settings, clocks, resolution = case
+    return label, highest_full_rate(clocks, resolution, **settings)
+
+
+def plan_tables(clocks, resolution, options):
+    seeds = range(1, options.seeds + 1)
+    with Pool(max(options.jobs, 1)) as pool:
+        if options.plans:
+            points = pool.map(plan_point, [(label, settings, mean, clocks, seed) for label, settings in PLANS
+                                           for mean in (2.5, 2.6) for seed in seeds])
+            limits = dict(pool.map(plan_limit, [(label, settings, clocks, resolution) for label, settings in PLANS]))
+            print(f"random draws, geometric mix, {clocks} clocks a point, seeds 1 to {options.seeds}")
+            header = ("plan", "max probes", "rate 2.5", "stalls 2.5", "stalls 2.6", "bench 2.5", "bench 2.6",
+                      "latency 2.5", "two probes", "round trip", "update peak", "retire waits")
+            rows = []
+            for label, settings in PLANS:
+                mine = {(mean, seed): result for name, mean, seed, result in points if name == label}
+                low = [mine[2.5, seed] for seed in seeds]
+                high = [mine[2.6, seed] for seed in seeds]
+                rows.append((label, f"{limits[label]:.2f}", f"{min(r['rate'] for r in low):.4f}",
+                             ",".join(str(r["stalls"]) for r in low), ",".join(str(r["stalls"]) for r in high),
+                             min(r["bench_worst"] for r in low), min(r["bench_worst"] for r in high),
+                             f"{sum(r['latency_mean'] for r in low) / len(low):.1f}",
+                             unloaded_latency((3, 3), **settings),
+                             unloaded_latency((3, 3, 3), **settings) - unloaded_latency((3, 3), **settings),
+                             max(r["update_peak"] for r in low) if settings.get("aging") == "side" else "-",
+                             ",".join(str(r["aging_full_clocks"]) for r in low)))
+            print_table(header, rows)
+            print()
+        if options.traces:
+            traces = [load_trace(prefix) for prefix in options.traces]
+            runs = pool.map(replay, [(label, settings, trace) for label, settings in PLANS for trace in traces])
+            print("bench traces replayed, window of the bench")
+            header = ("plan",) + tuple(trace["name"] for trace in traces)
+            rows = []
+            for label, _ in PLANS:
+                row = [label]
+                for trace in traces:
+                    result = next(r for name, t, r in runs if name == label and t == trace["name"])
+                    row.append(f"{result['window']} ({result['window_stalls']})")
+                rows.append(tuple(row))
+            print_table(header, rows)
     return 0
 
 
