@@ -369,6 +369,17 @@ check-flat-timing-test:
 		TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/tests/heavy_bank.spef \
 		$(ROUTER_RUN) scripts/flat_timing.tcl)
 
+# Worst setup path into each register stage of the probe loop at SS, in the partition alone, in the
+# top with the partition's view and flat, as tables under each level's reports.
+.PHONY: report-loop-stages
+report-loop-stages: THREADS = 2
+report-loop-stages:
+	env LOOP_VIEW=partition LEVEL=mfib_bank BUILD_DIR=$(BUILD)/mfib_bank $(ROUTER_RUN) scripts/loop_stages.tcl
+	env LOOP_VIEW=top LEVEL=mfib BUILD_DIR=$(BUILD)/mfib $(ROUTER_RUN) scripts/loop_stages.tcl
+	env LOOP_VIEW=flat LEVEL=mfib BUILD_DIR=$(BUILD)/mfib TOP_NETLIST=$(BUILD)/mfib/final.v \
+		TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v \
+		BANK_SPEF=$(BUILD)/mfib_bank/final.spef $(ROUTER_RUN) scripts/loop_stages.tcl
+
 # Standard-cell power at quarter load and idle against full load, at TT, from the testbench's activity on
 # the routed top with the routed partitions inside.
 POWER_NETLISTS = $(BUILD)/mfib/final.v $(BUILD)/mfib_bank/final.v
