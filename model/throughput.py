@@ -868,6 +868,10 @@ PLANS = [
     ("updates aside", SIDE),
     ("updates aside, loop 1 shorter", dict(SIDE, loop_shorter=(1,) * BANKS, credit_shorter=(1,) * BANKS)),
     ("updates aside, loop 2 shorter", dict(SIDE, loop_shorter=(2,) * BANKS, credit_shorter=(1,) * BANKS)),
+    ("updates aside, loop 1 shorter, late class", dict(SIDE, loop_shorter=(1,) * BANKS,
+                                                       credit_shorter=(1,) * BANKS, late_probes=LATE_PROBES)),
+    ("updates aside, loop 1 shorter at banks 2 and 3", dict(SIDE, loop_shorter=(0, 0, 1, 1),
+                                                            credit_shorter=(0, 0, 1, 1))),
 ]
 
 
