@@ -458,6 +458,105 @@ built, and 994, 976, 994, 986 and 993 with the 32 oldest slots (run record
 throughput-2). The attempt was not adopted, and this design probes
 serially.
 
+Attempt 5, a shorter probe loop and (\*,G) updates aside. The sum that
+decides whether a long lookup outlives the window has two terms that the
+design sets: the clocks of one serial probe (9 at banks 2 and 3, 8 at banks 0
+and 1) and the issue port, launch and bank clocks that the (\*,G) updates
+take from the probes. The model gained both as settings. ``loop_shorter``
+takes clocks out between dequeue and decision at each bank, and
+``credit_shorter`` those of them that also lie on the bank queue's credit
+loop. With ``aging="side"`` each update leaves the retire register on wires
+of its own into a queue of 8 at the bank's aging write port, which takes it
+in a clock with no (S,G) set and no aging clear, and it takes a credit of
+that queue instead of a grant, a launch clock and a bank queue entry.
+
+We first drove the model with the testbench's own traffic. The trace
+monitor records every lookup of the ``workload`` window with the banks of
+its probes and its update's bank, and the configuration accesses by bank
+(``make traces``, seeds 1 to 5), and ``--traces`` replays them. As built, the
+model finds the bench's clusters of stall clocks with 21, 71, 19, 28 and 7
+stall clocks against the bench's 22, 90, 19, 19 and 0. The bench is harsher
+than the random draws because of its key set's bank shares: one bank takes
+26% to 29% of the probes and 26% to 32% of the updates, and its aging queue
+fills. That queue holds retire before 95 of the bench's 150 stall clocks at
+seeds 1 to 4, and unresolved six-probe lookups the other 55.
+
+The figures below are from ``python3 model/throughput.py --plans --jobs 12
+--seeds 4`` (random draws, 400,000 clocks a point, worst of seeds 1 to 4) and
+``--traces`` on the five traces, at commit 8c90db2. Every case has the
+queues of attempts 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Highest mean at full rate
+     - Stall clocks at 2.5, most of 4 seeds
+     - Worst window at 2.6
+     - Bench traces, seeds 1 to 5
+     - Two-probe latency
+   * - as built
+     - 2.05
+     - 381
+     - 993
+     - 997, 991, 997, 996, 999
+     - 27
+   * - loop 1 shorter
+     - 2.25
+     - 29
+     - 998
+     - 999, 994, 1000, 999, 1000
+     - 25
+   * - loop 2 shorter
+     - 2.54
+     - 7
+     - 999
+     - 1000, 996, 1000, 1000, 1000
+     - 23
+   * - updates aside
+     - 2.14
+     - 101
+     - 996
+     - 1000, 999, 999, 999, 1000
+     - 27
+   * - updates aside, loop 1 shorter
+     - 2.57
+     - 2
+     - 999
+     - 1000 at every seed
+     - 25
+   * - updates aside, loop 2 shorter
+     - 2.92
+     - 0
+     - 1000
+     - 1000 at every seed
+     - 23
+   * - updates aside, loop 1 shorter, late class
+     - 2.54
+     - 2
+     - 999
+     - 1000 at every seed
+     - 25
+   * - updates aside, loop 1 shorter at banks 2 and 3
+     - 2.45
+     - 7
+     - 999
+     - 1000 at every seed
+     - 25
+
+Only updates aside with two clocks out of the loop at every bank gives 1000
+on the traces, no stall clock at 2.5 and 1000 at 2.6. The loop's register
+stages on the release 1.1 layouts leave no room for that (run records
+loop-stages and throughput-3). Every stage holds a path of 500 to 830 ps
+against 815 ps, and each merge of two stages is 240 to 715 ps short at banks
+0 and 3 with the clock arrivals as built. The two that moving logic might
+close are estimates of +15 ps (the bank's
+input register with its dequeue, once the 390 ps bucket hash leaves the
+partition's input path, which no head stage has room for) and -20 to -40 ps
+(the key read overlapping the decision, which needs a second read port on
+the key copies). With one clock out the random draws still stall. The
+attempt therefore stopped before the RTL.
+
 What is left
 ------------
 
@@ -485,4 +584,8 @@ not model APB timing, only the command rate. Bank numbers are drawn
 uniformly rather than from the hash matrices, and the aging update's bank is
 drawn apart from the banks of the lookup's probes, where the RTL sends it to
 the bank of the group probe that hit. The rows of attempt 4 leave out the table-write rule
-of R27 and the 40-slot condition, which a full window meets.
+of R27 and the 40-slot condition, which a full window meets. In the rows of
+attempt 5 an (S,G) set takes the aging write port in the compare clock of
+every last probe of a lookup without an update, hit or not, which
+overstates the port's load. A trace replay keeps the bench's banks and
+configuration accesses, but not the APB timing behind them.

@@ -237,6 +237,21 @@ read 997, 985, 994, 982 and 997 for seeds 1 to 5 (run record throughput-2).
 It was not adopted, and its tests stay with it in the attempt's commits
 (tag ``attempt-probes-ahead``, the second parent of merge commit 16a0377).
 
+For the fifth attempt a trace monitor (``tb/mfib_trace_tb.sv``) is bound
+into the top beside the locked bench and reads the DUT only. ``make traces``
+runs ``workload`` at seeds 1 to 5 with it and writes each accepted lookup
+(acceptance, allocation, probes with their banks, launch and capture clocks,
+retire, aging update) and the clock events of the ingress, issue ports,
+aging queues and configuration accesses as CSV. At commit 240eb46 every
+figure, window and bank line of the five logs equals that of the locked
+bench run without the monitor, line by line. ``scripts/trace_summary.py``
+prints the stall clocks with the cause read two clocks before each, and
+exits 1 on a cut-off or malformed trace (shown on a cut copy, on a copy
+with a word for a number and on a missing prefix). The monitor has not been
+compiled by sign-off's simulator. ``make traces`` stops with the run's
+failure when a run fails, shown with a missing RTL file
+(``make build/traces/workload_seed1 RTL=rtl/missing.sv`` exits 2).
+
 Memory faults
 ~~~~~~~~~~~~~
 

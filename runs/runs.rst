@@ -473,7 +473,7 @@ own timing after global placement and repair, not from sign-off.
      - not kept
      - 0
      - 178,686 die
-   * - `throughput-3`_
+   * - `throughput-3`_ (traces)
      - 240eb46
      - mfib
      - testbench trace, RTL
@@ -483,6 +483,26 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - not run
      - RTL only
+   * - `loop-stages`_
+     - 348bfe4 layouts
+     - both
+     - stage table on routed databases
+     - +10.7 (capture, bank 3)
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 1.1
+   * - `throughput-3`_ (plans)
+     - 8c90db2
+     - mfib
+     - model and traces, stopped at the gate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - model only
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -514,3 +534,4 @@ partition's figures are sign-off's.
 .. _throughput-2: throughput-2.rst
 .. _release-1.1: release-1.1.rst
 .. _throughput-3: throughput-3.rst
+.. _loop-stages: loop-stages.rst

@@ -143,8 +143,8 @@ def summarize(prefix):
             f"{b}:{n}" for b, n in sorted(counts.items(), key=str))))
 
     # PROBE TIMING
-    # Extra clocks are those above the fastest round trip at each bank and the fastest step from a
-    # capture to the next launch, so they count the bank queueing and the issue waits of a lookup.
+    # Extra clocks are those above the fastest launch to response at each bank and the fastest step
+    # from a capture to the next launch, so they count the bank queueing and the issue waits of a lookup.
     round_trip = defaultdict(list)
     steps = []
     for l in window:
@@ -153,7 +153,7 @@ def summarize(prefix):
         steps += [l["launch"][p + 1] - l["capture"][p] for p in range(l["probes"] - 1)]
     fastest = {b: min(v) for b, v in round_trip.items()}
     fastest_step = min(steps) if steps else 0
-    print("round trip by bank, fastest and mean: " + ", ".join(
+    print("launch to response at the head by bank, fastest and mean: " + ", ".join(
         f"{b}: {fastest[b]} {sum(v) / len(v):.2f}" for b, v in sorted(round_trip.items())))
 
     def resolve(l):

@@ -19,11 +19,14 @@ THREADS=8 SIGNOFF_FLAGS=--release` rebuilt from a clean checkout of commit
 release bars, the project's own checks and the hand-off views. The partition
 `mfib_bank` passes (SIGNOFF PASS). The top `mfib` fails the release bars on
 one item alone, the throughput goal (997 lookups per 1,000 clocks on ordinary
-traffic, limit 1000), which `signoff/pending` lists with its cause after four
+traffic, limit 1000), which `signoff/pending` lists with its cause after five
 attempts; every other check of the top passes, and every recorded figure was
 within the record check's tolerance of `runs/signoff.csv`. The design is
 therefore not signed off, and the release goes on from this routed database.
-Later commits change only notes and records.
+Later commits add the fifth attempt's trace monitor, model settings and
+stage table, and change no RTL, constraint or layout script. The tags
+`release-1.0`, `release-1.1` and `attempt-probes-ahead` name commits 4710770,
+348bfe4 and 0119f6e; a clone without them can set them again from these.
 
 ## Release 1.1
 
@@ -49,6 +52,17 @@ Later commits change only notes and records.
 - Figures: the table below, from the release runs of commit 348bfe4 at
   `THREADS=8`; excerpts of both reports are in run record release-1.1.
   They equal release 1.0's (run record release-1).
+
+## After release 1.1
+
+- The fifth attempt at the rate goal, a shorter probe loop with (\*,G)
+  updates off the probe path, was modeled and stopped at its gate, before
+  any RTL (run record throughput-3, Throughput model, Attempts). Its work
+  stays in the repository: a trace monitor in a bench file of its own
+  (`make traces`), a trace summary, the model's loop and update settings
+  with replay of the traces (`--plans`, `--traces`), and the stage table of
+  the probe loop on the release 1.1 layouts (`make report-loop-stages`, run
+  record loop-stages). The locked testbench files are unchanged.
 
 ## Targets and results
 
@@ -130,12 +144,20 @@ Closed at this commit:
 Open (each with its figure in `signoff/pending` or in the table above):
 
 - Throughput on ordinary traffic: 997 lookups per 1,000 clocks (limit 1000)
-  after four attempts (run records throughput-1 and throughput-2). Probes
-  sent ahead from the 24 oldest slots reached a worst window of 999 in the
-  model and no gain in the testbench (997, 985, 994, 982 and 997 with seeds 1
-  to 5): a long (S,G) lookup whose hit is found ahead needs a second probe
-  for that hit, since only the deciding probe may set its aging bits. A
-  result buffer with a free list would widen the window, but it would hold
+  after five attempts (run records throughput-1, throughput-2 and
+  throughput-3). Probes sent ahead from the 24 oldest slots reached a worst
+  window of 999 in the model and no gain in the testbench (997, 985, 994, 982
+  and 997 with seeds 1 to 5): a long (S,G) lookup whose hit is found ahead
+  needs a second probe for that hit, since only the deciding probe may set
+  its aging bits. The fifth attempt traced the testbench's own traffic. Its
+  stalls follow retires held by the full aging queue of the bank that the
+  key set loads most (95 of 150 stall clocks at seeds 1 to 4) and six-probe
+  lookups that outlive the window. In the model, the bench's traces and
+  random draws reach the goal only with (\*,G) updates on wires of their own
+  and two clocks out of the probe loop at every bank. No register stage of
+  the loop can be merged with its neighbour at 840 ps on the release 1.1
+  layouts (run record loop-stages), so the attempt stopped before the RTL.
+  A result buffer with a free list would widen the window, but it would hold
   more lookups in flight than the 64 that the requirements give the
   sequencer, and was not made. The top is not signed off on this goal alone.
 
@@ -147,8 +169,12 @@ Weak points, listed:
   hold is met against the late reference (run record top-eco-2).
 - The partition's pin channels are 16.6 um wide, near their 15 um floor
   (run record outline-1).
-- The testbench's small key set gives uneven bank shares in some runs
-  (seed 2 reads 989).
+- The testbench's small key set gives uneven bank shares: one bank takes
+  26% to 29% of the probes and 26% to 32% of the updates (seed 2 reads 989;
+  run record throughput-3).
+- The throughput model, replaying the testbench's traces of the design as
+  built, counts 21, 71, 19, 28 and 7 stall clocks at seeds 1 to 5 against
+  the testbench's 22, 90, 19, 19 and 0 (run record throughput-3).
 - Sign-off's netlist-to-RTL comparison leaves 137 compare points of the top
   and 243 of the partition to random simulation rather than proof. The
   project's own proofs of the stitched netlists cover every compare point at
@@ -167,6 +193,8 @@ make and Python 3.
 
     make test              # the landing checks that CI runs (.ci/run)
     make bench TEST=workload  # one testbench test on the RTL, log in build/bench
+    make traces            # the workload test at seeds 1 to 5 with the trace monitor, CSV in build/traces
+    make report-loop-stages  # worst setup path into each probe loop stage, on routed databases in build/
     make mfib_bank         # the partition through routing, GDS and views
     make mfib BANK_VIEW_STAGE=final  # the top through routing and GDS, on the routed partition
     make equiv-mfib_bank   # partition RTL against its stitched netlist
