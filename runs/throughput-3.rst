@@ -399,7 +399,12 @@ random draws and a worst window of 1000 at 2.6.
   clock has no merge that fits as the RTL stands. Its best candidate is the
   input register with the dequeue, which is limited by the bucket hash.
 * The late class, or a clock out at banks 2 and 3 alone, does not close
-  the gap either.
+  the gap either. The outbound relay is the one register that only banks 2
+  and 3 have. Removing it leaves a path of about 1,070 ps by the same
+  estimate (573 ps from the launch register to the relay and 544 ps from
+  the relay to the bank's input register, less the relay's clock to
+  output), and even a clock taken there stalls the random draws (5, 7, 0
+  and 3 stall clocks at 2.5).
 
 The plan therefore falls short of the gate, and we stopped before the RTL.
 The specification is unchanged, so there was nothing for a review to read.
