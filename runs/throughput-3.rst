@@ -129,7 +129,14 @@ around clocks 3,110, 4,400 to 4,550 and 5,300), but not the same counts:
 
 The model's aging queue and its free launch clocks are an approximation of
 the sequencer's, and the difference of up to 19 clocks a window comes from
-there. It is small against the effect of the plans below.
+there. The queue takes the issue port's grant about as often in the model
+as in the bench (36, 159, 22, 60 and 18 times against 32, 131, 24, 53 and
+18, the model counting the window and the clocks after it), but the model's
+full queue holds retire in far fewer clocks (2, 4, 0, 0 and 0 against 15,
+63, 11, 17 and 4). A copy of the model in which retire reads the queue's
+count from the start of the clock, as the registered full flag does, gave
+24, 85, 22, 42 and 8 stall clocks, no closer overall, and was not kept. The
+difference is small against the effect of the plans below.
 
 The bench is harsher than the model's random draws because of the key
 set's bank shares. A random draw spreads probes and updates evenly over the
