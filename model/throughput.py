@@ -162,7 +162,7 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
              aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, aging_wait=AGING_WAIT,
              allocation_depth=0, late_probes=None, ahead=None,
              loop_shorter=(0, 0, 0, 0), credit_shorter=(0, 0, 0, 0), update_depth=UPDATE_DEPTH,
-             commands=None, seed=1, script=None):
+             commands=None, release_to_accept=RELEASE_TO_ACCEPT, seed=1, script=None):
     generator = random.Random(seed)
 
     # loop_shorter takes clocks out of the probe loop between dequeue and decision at
@@ -302,7 +302,7 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
 
     probe_table = cumulative(MIXES[mix](mean_probes))
     command_interval = command_pclk * PCLK_NS / CLOCK_NS
-    release_to_credit = RELEASE_TO_ACCEPT
+    release_to_credit = release_to_accept
     retire_to_release = 1 if aging == "slot" else 0
 
     # STATE
@@ -872,6 +872,7 @@ PLANS = [
                                                        credit_shorter=(1,) * BANKS, late_probes=LATE_PROBES)),
     ("updates aside, loop 1 shorter at banks 2 and 3", dict(SIDE, loop_shorter=(0, 0, 1, 1),
                                                             credit_shorter=(0, 0, 1, 1))),
+    ("updates aside, ingress credit a clock sooner", dict(SIDE, release_to_accept=RELEASE_TO_ACCEPT - 1)),
 ]
 
 
