@@ -483,7 +483,7 @@ seeds 1 to 4, and unresolved six-probe lookups the other 55.
 
 The figures below are from ``python3 model/throughput.py --plans --jobs 12
 --seeds 4`` (random draws, 400,000 clocks a point, worst of seeds 1 to 4) and
-``--traces`` on the five traces, at commit 8c90db2. Every case has the
+``--traces`` on the five traces, at commit 3b1031c. Every case has the
 queues of attempts 1 and 2.
 
 .. list-table::
@@ -543,6 +543,12 @@ queues of attempts 1 and 2.
      - 999
      - 1000 at every seed
      - 25
+   * - updates aside, ingress credit a clock sooner
+     - 2.14
+     - 100
+     - 996
+     - 1000, 999, 999, 999, 1000
+     - 27
 
 Only updates aside with two clocks out of the loop at every bank gives 1000
 on the traces, no stall clock at 2.5 and 1000 at 2.6. The loop's register

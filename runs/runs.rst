@@ -494,7 +494,7 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - release 1.1
    * - `throughput-3`_ (plans)
-     - 8c90db2
+     - 3b1031c
      - mfib
      - model and traces, stopped at the gate
      - not run

@@ -252,7 +252,7 @@ Plans
 Random draws, geometric mix, 400,000 clocks a point, seeds 1 to 4, with
 the aging queue of 8, the allocation queue and a bank queue of 24 as built
 (``python3 model/throughput.py --plans --jobs 12 --seeds 4``, commit
-8c90db2). "Updates aside" sends each (\*,G) update on wires of its own into
+3b1031c). "Updates aside" sends each (\*,G) update on wires of its own into
 a queue of 8 at the bank's aging write port, which takes it in a clock with
 no (S,G) set and no aging clear, and takes no issue port grant, launch
 register clock or bank queue entry. "Loop N shorter" takes N clocks out
@@ -334,6 +334,14 @@ between dequeue and decision at every bank, one of them on the credit loop.
      - 999
      - 25
      - 8
+   * - Updates aside, ingress credit a clock sooner
+     - 2.14
+     - 97, 100, 77, 80
+     - 210, 242, 206, 226
+     - 998
+     - 996
+     - 27
+     - 9
 
 The bench's traces replayed (``python3 model/throughput.py --traces
 build/traces/workload_seed1 ... workload_seed5``), lookups per 1,000 clocks
@@ -385,6 +393,12 @@ with the stall clocks in parentheses:
      - 1000 (0)
      - 1000 (0)
      - 1000 (0)
+   * - Updates aside, ingress credit a clock sooner
+     - 1000 (0)
+     - 999 (2)
+     - 999 (3)
+     - 999 (2)
+     - 1000 (0)
 
 The update queue at a bank never held more than 5 entries, and no retire
 waited for an update credit, in any random run.
@@ -405,6 +419,9 @@ random draws and a worst window of 1000 at 2.6.
   draws stall 2 clocks at 2.5 (seed 3) and give 999 at 2.6. Even that one
   clock has no merge that fits as the RTL stands. Its best candidate is the
   input register with the dequeue, which is limited by the bucket hash.
+* The smallest change that leaves the loop alone, the ingress credit back
+  a clock sooner, gains one stall clock in a hundred: the slots run out,
+  not the credits.
 * The late class, or a clock out at banks 2 and 3 alone, does not close
   the gap either. The outbound relay is the one register that only banks 2
   and 3 have. Removing it leaves a path of about 1,070 ps by the same
