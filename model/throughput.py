@@ -37,6 +37,15 @@ LATE_PROBES = 3
 BENCH_WINDOW = 8192
 ALLOCATION_DEPTH = 8
 UPDATE_DEPTH = 8                                  # update queue at a bank's aging write port
+# The update path as specified (Specification, Aging update path): retire register,
+# update register with the bucket hash, the relay of banks 2 and 3, the bank's update
+# input register and its queue, so the head may write 4 clocks after retire plus the
+# relay. Its credit is back at the retire decision 3 clocks after the write (the bank's
+# credit register, the return register, the counter). A head that has waited 16 clocks
+# has the bank leave one pipeline clock empty.
+UPDATE_ARRIVE = 4
+UPDATE_CREDIT_LOOP = 3
+UPDATE_WAIT = 16
 DEPTHS = (8, 16, 24)
 
 PROBE = 1
@@ -162,14 +171,21 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
              aging="slot", aging_depth=AGING_DEPTH, aging_priority=False, aging_wait=AGING_WAIT,
              allocation_depth=0, late_probes=None, ahead=None,
              loop_shorter=(0, 0, 0, 0), credit_shorter=(0, 0, 0, 0), update_depth=UPDATE_DEPTH,
-             commands=None, release_to_accept=RELEASE_TO_ACCEPT, seed=1, script=None):
+             commands=None, release_to_accept=RELEASE_TO_ACCEPT, seed=1, script=None,
+             update_arrive=None, update_credit_loop=None, update_wait=None, update_port="set"):
     generator = random.Random(seed)
 
     # loop_shorter takes clocks out of the probe loop between dequeue and decision at
     # each bank, and credit_shorter those of them that lie on the bank queue's credit
     # loop too. aging = "side" sends each (*,G) update on its own wires into a queue of
     # update_depth at the bank's aging write port, with a credit per entry, and takes
-    # no issue port, launch register or bank queue entry.
+    # no issue port, launch register or bank queue entry. update_arrive is the clocks from
+    # retire to the first clock in which the update may write, not counting the relay
+    # (None: RETIRE_TO_AGING), update_credit_loop the clocks from the write to the credit
+    # at retire (None: 1 + RETURN + RELAY), and update_wait the head's wait after which
+    # the bank leaves a pipeline clock empty (None: never). update_port "set" lets an
+    # update write in any clock without an aging set, "kind" only in clocks whose compare
+    # stage holds no probe that may be an (S,G) probe.
     def to_decision(bank):
         return dequeue_to_decision(bank) - loop_shorter[bank]
 
@@ -319,6 +335,10 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     update_credits = [update_depth] * BANKS
     update_credit_returns = defaultdict(list)
     update_peak = 0
+    update_head_since = [0] * BANKS
+    update_bubbled = [False] * BANKS
+    update_bubbles = 0
+    update_wait_peak = 0
     credit_returns = defaultdict(list)
     decisions = defaultdict(list)
     arrivals = defaultdict(list)
@@ -567,6 +587,13 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 queue_peak[bank] = waiting
             if waiting > depth:
                 raise RuntimeError(f"bank {bank} queue overflow at clock {clock}")
+            if aging == "side" and update_wait is not None and update_queues[bank] and not update_bubbled[bank]:
+                since = max(update_head_since[bank], update_queues[bank][0])
+                if clock - since >= update_wait:
+                    # the update head's bubble: no probe or command leaves the queue
+                    update_bubbled[bank] = True
+                    update_bubbles += measuring
+                    continue
             if commands_pending[bank]:
                 commands_pending[bank] -= 1
                 port_busy[bank].add(clock + 1)
@@ -579,7 +606,12 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                     # the deciding probe of an (S,G) lookup may set aging bits in the
                     # compare stage; counted for every last probe of a lookup without
                     # a (*,G) update
-                    if lookup.aging_bank is None and lookup.next_probe >= len(lookup.banks):
+                    if update_port == "kind":
+                        # the port is taken by every probe that may be an (S,G) probe:
+                        # all but the first of a lookup
+                        if lookup.next_probe >= 2:
+                            port_busy[bank].add(clock + 1)
+                    elif lookup.aging_bank is None and lookup.next_probe >= len(lookup.banks):
                         port_busy[bank].add(clock + 1)
 
         # update queues at the aging write ports
@@ -591,8 +623,15 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                     update_queues[bank].append(update_arrivals[bank].popleft())
                 update_peak = max(update_peak, len(update_queues[bank]))
                 if update_queues[bank] and not busy:
-                    update_queues[bank].popleft()
-                    update_credit_returns[clock + 1 + RETURN[bank] + RELAY[bank]].append(bank)
+                    written = update_queues[bank].popleft()
+                    if measuring:
+                        update_wait_peak = max(update_wait_peak,
+                                               clock - max(update_head_since[bank], written))
+                    update_head_since[bank] = clock + 1
+                    update_bubbled[bank] = False
+                    loop = (1 + RETURN[bank] + RELAY[bank] if update_credit_loop is None
+                            else update_credit_loop)
+                    update_credit_returns[clock + loop].append(bank)
         else:
             for bank in range(BANKS):
                 port_busy[bank].discard(clock)
@@ -620,7 +659,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                     # retire register, then the update wires with the bank's relay
                     update_credits[head.aging_bank] -= 1
                     update_arrivals[head.aging_bank].append(
-                        clock + RETIRE_TO_AGING + RELAY[head.aging_bank])
+                        clock + (RETIRE_TO_AGING if update_arrive is None else update_arrive)
+                        + RELAY[head.aging_bank])
                 head.retire = clock
                 retired.append(head)
                 if head.accept >= warmup:
@@ -667,6 +707,8 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         "aging_wait_peak": aging_wait_peak,
         "waiting_peak": waiting_peak,
         "update_peak": update_peak,
+        "update_bubbles": update_bubbles,
+        "update_wait_peak": update_wait_peak,
         "window_stalls": window_stalls,
         "credit_stalls": sum(credit_stalls),
         "credits_peak": credits_peak,
@@ -861,6 +903,9 @@ def replay(case):
 # Clocks out of the probe loop at every bank, and (*,G) updates on wires of their own.
 BUILT = {"depth": 24, "aging": "queue", "aging_priority": True, "allocation_depth": ALLOCATION_DEPTH}
 SIDE = dict(BUILT, aging="side")
+# The update path of the sixth attempt, with the timing of its specification.
+SPECIFIED = dict(SIDE, update_arrive=UPDATE_ARRIVE, update_credit_loop=UPDATE_CREDIT_LOOP, update_wait=UPDATE_WAIT,
+                 update_port="kind")
 PLANS = [
     ("as built", BUILT),
     ("loop 1 shorter", dict(BUILT, loop_shorter=(1,) * BANKS, credit_shorter=(1,) * BANKS)),
@@ -873,6 +918,9 @@ PLANS = [
     ("updates aside, loop 1 shorter at banks 2 and 3", dict(SIDE, loop_shorter=(0, 0, 1, 1),
                                                             credit_shorter=(0, 0, 1, 1))),
     ("updates aside, ingress credit a clock sooner", dict(SIDE, release_to_accept=RELEASE_TO_ACCEPT - 1)),
+    ("update path as specified", SPECIFIED),
+    ("update path as specified, queue 4", dict(SPECIFIED, update_depth=4)),
+    ("update path as specified, port free without a set", dict(SPECIFIED, update_port="set")),
 ]
 
 
@@ -895,7 +943,8 @@ def plan_tables(clocks, resolution, options):
             limits = dict(pool.map(plan_limit, [(label, settings, clocks, resolution) for label, settings in PLANS]))
             print(f"random draws, geometric mix, {clocks} clocks a point, seeds 1 to {options.seeds}")
             header = ("plan", "max probes", "rate 2.5", "stalls 2.5", "stalls 2.6", "bench 2.5", "bench 2.6",
-                      "latency 2.5", "two probes", "round trip", "update peak", "retire waits")
+                      "latency 2.5", "two probes", "round trip", "update peak", "retire waits", "bubbles",
+                      "head wait")
             rows = []
             for label, settings in PLANS:
                 mine = {(mean, seed): result for name, mean, seed, result in points if name == label}
@@ -908,7 +957,9 @@ def plan_tables(clocks, resolution, options):
                              unloaded_latency((3, 3), **settings),
                              unloaded_latency((3, 3, 3), **settings) - unloaded_latency((3, 3), **settings),
                              max(r["update_peak"] for r in low) if settings.get("aging") == "side" else "-",
-                             ",".join(str(r["aging_full_clocks"]) for r in low)))
+                             ",".join(str(r["aging_full_clocks"]) for r in low),
+                             ",".join(str(r["update_bubbles"]) for r in low),
+                             max(r["update_wait_peak"] for r in low)))
             print_table(header, rows)
             print()
         if options.traces:
