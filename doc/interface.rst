@@ -352,8 +352,7 @@ An (S,G) hit sets its bits before the lookup's result leaves. The aging
 update of a (\*,G) result waits in a queue of the bank and is applied after
 the result has left, within the bounds below (`Ordering`_):
 
-* under traffic, within 280 ``clk`` periods of the result's ``res_valid``,
-  not counting clocks in which the bank's probe queue has no free entry;
+* under traffic, within 280 ``clk`` periods of the result's ``res_valid``;
 * once every accepted request has its result, within 32 ``clk`` periods of
   the last ``res_valid``. Software knows this point from its own count:
   every request that ``req_ready`` accepted has returned a result.
@@ -656,8 +655,7 @@ Where requests meet on one address or resource, the outcome is as follows.
        leaves them set. A command written 32 ``clk`` periods or more after
        the last result, once every accepted request has its result, sees
        the update. Under traffic, a command written 280 ``clk`` periods or
-       more after the result sees the update unless the bank's probe queue
-       was full in between.
+       more after the result sees the update.
    * - ``TABLE_WRITE`` to the way of a group entry whose (\*,G) update is
        still waiting
      - The update sets the bits of that bucket and way, which then belong

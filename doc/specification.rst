@@ -155,44 +155,13 @@ order. It is the hardest unit and sets the decision-clock timing.
   to that bank's issue port in the decision clock, so the key read address is
   registered at the end of that clock.
 * A lookup that resolves as (\*,G) sends an aging update to the group entry's
-  bank (see Interface, Aging). The slot keeps that bank, the group index, the
-  entry's way and the RPF result. The lookup retires like any other, and its
-  update is written into the aging queue of that bank in the clock after
-  retire, from the retire register, which holds the retired lookup's
-  fields. An entry holds the VRF (12 bits), the masked group (32), the group
-  index (3), the way (3) and the RPF result (1), 51 bits. The VRF and group
-  come from the tag register file's word that retire reads, and the group is
-  masked with the group length of that index as it is written.
-* Each bank has its own aging queue of 8 entries. Its oldest entry (the
-  head) leaves on one of two paths:
-
-  * In a clock in which the bank's launch register takes no keyed launch
-    (a grant of the clock before) and no first-probe bypass, and no grant of
-    the queue is due, the head launches in that clock. Like the bypass it
-    needs two credits, because the issue port may grant a probe in the same
-    clock.
-  * When the queue's full flag or wait flag is set, the queue takes the
-    issue port's grant with one credit. The port grants no probe in that
-    clock, and the head launches in the next one, in which the bank has no
-    bypass and no launch on the first path. The queue takes no second grant
-    in the clock of that launch.
-
-* The full flag is a register. It is set when the queue's entries, with an
-  entry for that bank in the retire register, number 8, so it rises in the
-  clock after the retire that makes the eighth and falls in the clock after
-  the launch that frees one. The retire of a (\*,G) lookup waits while its
-  bank's full flag is set.
-* The wait flag is a register too. It is set once the head has waited 32
-  clocks, counted from the clock in which it became the head, and clears at
-  its launch. An update therefore launches within 34 clocks of becoming the
-  head, as long as its bank has a free queue entry (see `Aging queue`_ for
-  the bound).
-* Both flags enter the grant beside the credit check and both are
-  registers, so the decision clock gets no added logic.
-* The update goes through the bank's link and queue like a probe and takes
-  a credit, but gets no response. It is sent as kind aging with slot,
-  source, source index and interface 0. The slot is freed at retire, because
-  the update no longer reads the key copy.
+  bank (see Interface, Aging) on the bank's update path, which is apart from
+  the probe path (see `Aging update path`_). The slot keeps that bank, the
+  group index, the entry's way and the RPF result. The lookup retires like
+  any other, and the retire register holds the retired lookup's fields,
+  with the VRF and group from the tag register file's word that retire
+  reads. The retire of a (\*,G) lookup waits while its bank has no update
+  credit. The slot is freed at retire.
 * The wake of bank ``b`` is high in every clock in which one of the
   following holds, each of which covers one source of the launch register:
 
@@ -200,31 +169,129 @@ order. It is the hardest unit and sets the decision-clock timing.
   * the lookup of the filter stage has a passing group candidate in bank
     ``b``, or the allocation queue holds a lookup (every bank), which
     covers a bypass from either and keeps the queue's read select off the
-    wake wires,
-  * the aging queue of bank ``b`` holds an entry (first path and grant),
-  * the retire register holds an update for bank ``b``.
+    wake wires.
 
-  Every transfer on a bank's link therefore follows a clock with that bank's
-  wake, as the partition's root gate needs (see `Clock gating`_). The head
-  checks the rule with an assertion at its launch registers.
+  Every transfer on a bank's probe link therefore follows a clock with that
+  bank's wake, as the partition's root gate needs (see `Clock gating`_). The
+  head checks the rule with an assertion at its launch registers. Updates
+  need no wake: they enter the partition through a valid flop on the
+  ungated clock.
 * The sequencer is idle when no lookup is in flight, the allocation queue,
-  the retire register and every aging queue are empty, every bank credit
-  count is back at the queue depth, and all of this has held for 4 clocks.
-  An update's credit is counted at the head after the update has written
-  its aging bits, and the 4 clocks are a margin over the bank's pipeline. Length writes and the
-  BIST wait for idle.
+  the retire register and the update register are empty, every bank credit
+  count and every update credit count is back at its queue's depth, and all
+  of this has held for 4 clocks. An update's credit comes back after the
+  update has written its aging bits, and the 4 clocks are a margin over the
+  bank's pipeline. Length writes and the BIST wait for idle.
+
+Aging update path
+~~~~~~~~~~~~~~~~~
+
+A (\*,G) update travels on wires of its own to a queue at the bank's aging
+write port. It takes no issue-port grant, no launch-register clock, no bank
+queue entry, no credit of the probe link and no clock of the bank's probe
+pipeline, except for the one empty clock of the wait rule below.
+
+* **What it carries.** The bucket (8 bits), the way (3) and the RPF result
+  (1) of the group entry, 12 bits, with a valid bit for each bank. The
+  macro has a bit write mask, so the update is a masked write and needs no
+  read.
+* **Where the bucket comes from.** From a hash at the head, after retire and
+  off the probe path: the retire register's VRF and group, with the group
+  masked by the group length of its index, and the group index go through
+  ``HB`` with the kind bit at 0, as for a group probe. The length registers
+  change only at idle, so the mask is that of the lookup. The hash, about
+  390 ps, has the clock between the retire register and the update register
+  to itself.
+* **Registers.** The path is off the probe loop, so its registers stand where
+  the layout needs them: the retire register and the update register in the
+  head, at the link end of the band; one relay stage for banks 2 and 3 in
+  the band, in the outbound relay groups; and the partition's update input
+  register. The update register drives one bus of 12 bits for all four
+  banks, since retire gives at most one update a clock, and a valid bit per
+  bank. Banks 2 and 3 each take a relayed copy of the bus, as they do of the
+  configuration bus.
+* **Wires.** Along the strip, per bank: the valid bit, and ``upd_credit``
+  back. Shared: the 12-bit bus, with a relayed copy for each of banks 2 and
+  3. The probe link loses ``probe_way`` and ``probe_rpf_fail`` (4 wires a
+  bank), which only aging updates used, and one bit of ``probe_kind``. At
+  the band's west end that is 16 wires out and 4 back in place of 20, the
+  same count.
+* **Timing.** Counted from the retire clock *R*: the retire register loads at
+  the end of *R*, the update register at the end of *R* + 1, the relay of
+  banks 2 and 3 at the end of *R* + 2, the bank's update input register one
+  clock later, and the queue one clock after that. The head may write in the
+  next clock: *R* + 4 at banks 0 and 1 and *R* + 5 at banks 2 and 3. The
+  bank's ``upd_credit`` register is high in the clock after the write, the
+  return register at the head end of the band takes it one clock later, and
+  the count has it one clock after that, so retire can spend it 3 clocks
+  after the write. The credit loop is therefore 7 clocks at banks 0 and 1
+  and 8 at banks 2 and 3.
+* **Queue and credit.** Each bank has an update queue of 8 entries of 12
+  bits, written from the update input register. The head's sequencer keeps
+  a credit count per bank that starts at 8, loses one at each retire of a
+  (\*,G) lookup of that bank and gains one with each ``upd_credit`` pulse. A
+  flag register, set when the count's next value is 0, holds the retire of a
+  (\*,G) lookup of that bank, so the retire decision gets only a registered
+  term, as it had with the full flag of the earlier aging queue. A queue of
+  8 covers the 8-clock loop, so a bank can take an update in every clock in
+  which its port is free. With a queue of 4 the replayed bench traces stall
+  30 to 112 clocks (Throughput model, Attempt 6).
+* **Write-port priority.** The aging memory has one write port. In each
+  clock it takes, in this order: the BIST, while it runs; the compare
+  stage's aging clear or (S,G) probe, whether or not the probe hits; and
+  otherwise the head of the update queue. The update's select therefore
+  reads only registers of the compare stage (its valid, kind and clear
+  bits), never the hit, which arrives late in the clock.
+* **Wait rule.** The head counts the clocks since it became the head. When
+  it has waited 16 clocks, the bank takes no probe and no configuration
+  operation from its input register or queue in the next clock, so the
+  compare stage is empty two clocks later and the head writes then at the
+  latest. An update therefore writes within 19 clocks of becoming the head,
+  and an update written into the queue behind 7 others writes within
+  8 x 19 = 152 clocks. With the 5 clocks from retire to the queue, the bound
+  is 157 clocks after retire, which is 154 after ``res_valid``: within the
+  280 of the Interface specification (Aging), whatever the state of the
+  bank's probe queue. The empty clock delays the bank's probes by one clock;
+  their credits cover it.
+* **Ordering.** An update reaches the aging memory after its lookup's
+  result has been retired, and its entry's bits are set by one masked write.
+  Against an (S,G) set, an aging clear or another update of the same word,
+  the port takes one of them a clock, and they are applied in the order in
+  which they reach it: a clear in the same clock as a waiting update goes
+  first, so the update's bits are set after it. An ``AGING_READ`` reads the
+  word as the write port has left it in the clock before, so a read of an
+  entry whose update is still in the queue returns the word without the
+  update's bits. A ``TABLE_WRITE`` that replaces the group entry between the
+  lookup's decision and its update's write does not stop the update: it sets
+  the bits of the bucket and way that it names, which then belong to the new
+  entry (Interface, Ordering).
+* **Idle.** The update queues are empty, and their bits written, whenever
+  the sequencer is idle, since every update credit is then back at its
+  count. Length writes and the BIST wait for idle, and the bank's BIST start
+  also waits for its update queue, as for its probe queue.
+* **Reset.** ``rst_n`` clears the update register, the relays' valid bits,
+  the bank's update input register and queue, and reloads the credit
+  counts to 8. Updates in flight are lost. The update input valid flop takes
+  ``rst_n`` itself, like the probe valid flop, so that a transfer in the first
+  clock after the reset is kept.
+* **SRAM enables.** The rules of `Memories`_ stand: no macro is enabled at
+  idle, and a bank's aging memory is write-enabled only in a clock that
+  carries an (S,G) set, an aging clear, an update's write or the BIST for
+  that bank. An update enables no table way.
 
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Outbound per bank: the probe or aging update (107 bits), a wake bit, the
+* Outbound per bank: the probe (103 bits), a wake bit, the update valid, the
   configuration valid, reset and two scan inputs. The configuration bus (48
-  bits), BIST start, ``scan_en`` and ``test_mode`` are shared by the four
-  banks.
-* Return per bank: the response with its credit (54 bits), configuration
-  acknowledge, BIST busy and fail, and two scan outputs.
+  bits), the update bus (12 bits), BIST start, ``scan_en`` and ``test_mode``
+  are shared by the four banks.
+* Return per bank: the response with its credit (54 bits), the update
+  credit, configuration acknowledge, BIST busy and fail, and two scan
+  outputs.
 * Banks 2 and 3 have one outbound relay stage, placed in the band. The wake
-  bit is relayed with the same delay. Banks 0 and 1 have none.
+  bit is relayed with the same delay, and so are the update valid and each
+  bank's copy of the update bus. Banks 0 and 1 have none.
 * Every bank's return path ends in a register at the head end of the band.
   The sequencer selects the responding slot's state right behind it, and
   the first placement showed that a bank's wire and that select do not fit
@@ -250,14 +317,12 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 * An (S,G) hit sets its entry's aging bits by a masked write, so a hit needs
   no read-modify-write. An aging update sets the bits of the group entry that
   it names. A group probe sets nothing, and a parity error sets nothing.
-* An aging update takes a queue entry, a credit and one issue clock like a
-  probe. Its bucket is hashed with ``HB``'s kind bit at 0, as for a group
-  probe. It enables no table way: the eight table macros are enabled only by
+* Aging updates arrive on the update inputs, apart from probes, into the
+  update queue at the aging memory's write port (see `Aging update path`_).
+  An update enables no table way: the eight table macros are enabled only by
   group and (S,G) probes and by table accesses, and an update enables only
-  the aging memory's write port, in the compare stage, two clocks after it
-  leaves the queue. Each stage carries one probe or one configuration
-  operation, so an update never meets an (S,G) set or an aging clear in one
-  clock on the single write port.
+  the aging memory's write port, in a clock whose compare stage holds no
+  (S,G) probe and no aging clear.
 * Table writes and reads, aging reads and aging clears come over the
   configuration bus. A table entry is loaded 32 bits at a time into a 128-bit
   staging register and written from it in one macro cycle. An aging clear is
@@ -310,15 +375,15 @@ sampled at ``clk``.
    * - ``probe_valid``
      - in
      - 1
-     - A probe or aging update in this clock. Sent only with a credit.
+     - A probe in this clock. Sent only with a credit.
    * - ``probe_kind``
      - in
-     - 2
-     - Group probe, (S,G) probe or aging update.
+     - 1
+     - 0 for a group probe, 1 for an (S,G) probe.
    * - ``probe_slot``
      - in
      - 6
-     - Sequencer slot, returned with the response. 0 for aging updates.
+     - Sequencer slot, returned with the response.
    * - ``probe_vrf``
      - in
      - 12
@@ -330,7 +395,7 @@ sampled at ``clk``.
    * - ``probe_source``
      - in
      - 32
-     - Masked source address, 0 for group probes and aging updates.
+     - Masked source address, 0 for group probes.
    * - ``probe_gidx``
      - in
      - 3
@@ -338,24 +403,35 @@ sampled at ``clk``.
    * - ``probe_sidx``
      - in
      - 3
-     - Source candidate index, 0 for group probes and aging updates.
+     - Source candidate index, 0 for group probes.
    * - ``probe_iif``
      - in
      - 12
-     - Request's incoming interface, for the RPF compare. 0 for aging
-       updates.
-   * - ``probe_way``
-     - in
-     - 3
-     - Way of the group entry (aging updates only).
-   * - ``probe_rpf_fail``
+     - Request's incoming interface, for the RPF compare.
+   * - ``upd_valid``
      - in
      - 1
-     - RPF result of the (\*,G) lookup (aging updates only).
+     - An aging update in this clock. Sent only with an update credit.
+   * - ``upd_bucket``
+     - in
+     - 8
+     - Bucket of the group entry.
+   * - ``upd_way``
+     - in
+     - 3
+     - Way of the group entry.
+   * - ``upd_rpf_fail``
+     - in
+     - 1
+     - RPF result of the (\*,G) lookup.
+   * - ``upd_credit``
+     - out
+     - 1
+     - One update queue entry freed: an update has written its bits.
    * - ``resp_valid``
      - out
      - 1
-     - Probe response. None for aging updates.
+     - Probe response.
    * - ``resp_slot``
      - out
      - 6
@@ -431,7 +507,7 @@ sampled at ``clk``.
      - 1
      - A fault was found, held until the next start.
 
-That is 164 input and 59 output pins, all on the south edge.
+That is 172 input and 60 output pins, all on the south edge.
 
 Egress (top)
 ~~~~~~~~~~~~
@@ -457,7 +533,7 @@ Control (top, west)
 * On the core side the configuration unit holds the length registers, runs
   ``COMMAND`` on the filters and on the banks' configuration bus, and starts
   the BIST and collects its status. For the BIST it holds ingress and waits
-  until the sequencer is idle, aging queues included.
+  until the sequencer is idle, update queues included.
 
 Cycle budget
 ------------
@@ -541,33 +617,31 @@ clocks for such a lookup to wait at the issue ports over its six grants
 before in-order retire stalls ingress. Without the six-probe limit (Design
 review, R4) a lookup could hold a slot for 128 clocks.
 
-Aging queue
-~~~~~~~~~~~
+Update queue
+~~~~~~~~~~~~
 
-At 2.5 probes a bank's launch register carries a probe in about 0.63 of its
-clocks, and the aging updates need about 0.13 of them at each bank. An
-update therefore waits only through bursts of probes. With the allocation
-queue in place and a queue of 8, the full queue takes the grant about 420
-times and the wait flag about 190 times in 400,000 clocks, and with a queue
-of 4 the full queue takes it about 9,900 times (Throughput model, Attempts). We
-plan 8, which is 4 x 8 x 51 = 1,632 flops, with a wait bound of 32 clocks.
-Without the bound the model saw a head wait 65 clocks.
+The aging queues of release 1.1 stood in the sequencer, 8 entries of 51 bits
+a bank, and sent each update over the probe link, where it took the issue
+port's grant or a free launch register, a bank queue entry and a pipeline
+clock. On the bench's traces one bank takes 26% to 32% of the updates, and
+its full queue held retire in 95 of the 150 stall clocks of seeds 1 to 4
+(run record throughput-3). The update path of `Aging update path`_ replaces
+them. Its queues stand in the partitions, 8 entries of 12 bits, 4 x 8 x 12 =
+384 flops in all, and the head keeps a 4-bit credit count and a flag per
+bank.
 
-Once no lookup is in flight, no probe takes the launch register and a queue
-drains one entry a clock. An update written in the clock after retire, behind
-at most 7 others, launches within 9 clocks of retire, reaches bank 3 three
-clocks later and its aging memory within 5 more, one of them for a command
-that holds the bank. That is about 17 clocks after retire and 14 after
-``res_valid``, inside the 32 clocks that the Interface specification gives
-(Aging).
+The aging memory's write port is free in every clock whose compare stage
+holds no (S,G) probe and no aging clear. At 2.5 probes a bank's compare stage
+holds an (S,G) probe in about 0.2 to 0.4 of its clocks, and the updates need
+about 0.13 of them, so an update waits only through bursts of (S,G) probes.
+The wait rule bounds a head at 19 clocks.
 
-Under traffic the wait flag bounds each head to 34 clocks (32 of waiting,
-the grant and the launch), given a free entry in the bank's queue. An update
-written behind 7 others launches within 8 x 34 = 272 clocks of its write,
-which is one clock after retire and two before ``res_valid``, and sets its
-bits at most 8 clocks later. The bound is therefore 280 clocks after
-``res_valid``, not counting clocks in which the bank's probe queue has no
-free entry (Interface, Ordering).
+Once no lookup is in flight, no probe takes the write port and a queue
+drains one entry a clock. The last update of a burst, behind at most 7
+others, writes within 5 + 8 = 13 clocks of its retire at bank 3, which is 10
+after ``res_valid``, inside the 32 clocks that the Interface specification
+gives (Aging). Under traffic the bound is 154 clocks after ``res_valid``
+(`Aging update path`_), inside the 280 that it gives.
 
 Bank queue and its credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,24 +694,25 @@ interface.
 Band wires
 ~~~~~~~~~~
 
-From the partition's ports, each bank needs 171 private wires in the band
-(probe 107, wake, configuration valid, reset, two scan inputs, and 59 back).
-The shared configuration bus and test and BIST signals add 51, and the result
-path 54 (53 east and ``res_credit`` west). At the band's west end, where all
-four links pass, that is 4 x 171 + 51 + 54 = 789 wires. A private
-configuration bus per bank would raise it to 933, so the bus is shared.
+From the partition's ports, each bank needs 169 private wires in the band
+(probe 103, wake, update valid, configuration valid, reset, two scan inputs,
+and 60 back). The shared configuration bus, the update bus and test and BIST
+signals add 63, and the result path 54 (53 east and ``res_credit`` west). At
+the band's west end, where all four links pass, that is 4 x 169 + 63 + 54 =
+793 wires. A private configuration bus per bank would raise it to 937, so the
+bus is shared. Release 1.1, whose updates went over the probe link, had 789.
 
 The band routes east and west on M2, M4 and M6. Taking a quarter of M2 (25.9
 tracks per um, also used by the relay cells) and 60% of M4 (20.8 per um) and
-M6 (15.6 per um) gives 28.4 wires per um, so 789 wires need 28 um. We plan
-the band 30 um tall. The count falls eastward, to 495 past the relays at
-bank 1's east end, where banks 2 and 3 each get a relayed copy of the bus, and
-to 276 past bank 2.
+M6 (15.6 per um) gives 28.4 wires per um, so 793 wires need 28 um. We plan
+the band 30 um tall. The count falls eastward, to 515 past the relays at
+bank 1's east end, where banks 2 and 3 each get a relayed copy of the two
+buses, and to 286 past bank 2.
 
 Pins
 ~~~~
 
-* Bank: 223 signal pins on its south edge, 220 um long. On M5, at 0.048 um
+* Bank: 232 signal pins on its south edge, 220 um long. On M5, at 0.048 um
   pitch, the edge has about 4,600 tracks, so pins are placed over the band
   wires they connect to, not packed.
 * Top, west edge: request 106, APB 85, clocks and resets 4, test 26, in all
@@ -709,8 +784,9 @@ edges during reset.
 
   * the wake bit in the input register,
   * the bank's busy term: input register valid, queue not empty, any
-    pipeline stage valid, output register valid, a pending aging write or a
-    pending credit,
+    pipeline stage valid, output register valid, a pending credit, the
+    update input register valid, the update queue not empty or a pending
+    update credit,
   * a configuration access in the input register (``cfg_valid`` as
     registered) and ``cfg_ack``, which is high for one clock and clears at
     the next edge,
@@ -722,11 +798,16 @@ edges during reset.
   bank must clock its way through all stages to the output register, which
   the busy term keeps open after the wake has passed (Design review,
   R2).
+* An update needs no wake. Its valid flop runs on the ungated clock and its
+  fields load through a gate of their own enabled by ``upd_valid``, as the
+  probe fields do by ``probe_valid``. The busy term then opens the root gate
+  for the clock in which the update queue takes it.
 * Each sequencer slot, pipeline stage and queue entry has a gate of its
   own, enabled by its load condition.
 * The slot gates of each group of eight slots (slots 8g to 8g + 7) hang on a
   group gate (see `Group gates`_).
-* The flops left ungated are the bank input registers with their wake bit,
+* The flops left ungated are the bank input registers with their wake bit
+  and update valid bit,
   the valid bits of relays, the group enable registers, the reset
   and clock-crossing synchronizers, the west request port register and the
   east credit register. The bank input register is 108 flops in each bank. The request port register loads in
@@ -796,8 +877,8 @@ in use, and rely only on slots being allocated and retired in order. The
 first term covers a lookup from the allocation queue as well as one from the
 filters. A lookup stays in its slot from allocation to retire, so every
 return and launch of a slot falls in a clock in which its group runs. Aging
-updates leave from the aging queues and the retire register, which are not
-behind the group gates.
+updates leave from the retire register and the update register, which are
+not behind the group gates.
 The rule that verification checks is that every slot gate enable
 (``allocate``, ``arrive``, ``launch`` and the group advance) is high only in a
 clock in which its group's enable register is high.
@@ -907,9 +988,10 @@ and the minimum lengths, are given in Interface, Clocks and resets.
   probe while the bank's reset is still asserted.
 * ``rst_n`` alone reloads the bank credit counters to the queue depth, the
   slot credit to 72 and the result credit count to 0, and drops the lookups
-  in flight, the allocation queue, the retire register and every aging
-  queue. Updates that were queued are lost, and so is an update that was on
-  a bank link or in a bank queue. The ``pclk`` side sees it only through the core-in-reset flag.
+  in flight, the allocation queue, the retire register, the update register
+  and the update credit counts, which reload to 8. The partitions' update
+  input registers and update queues are cleared by their reset. Updates in
+  flight are lost. The ``pclk`` side sees it only through the core-in-reset flag.
 * ``presetn`` alone clears the bridge, the DATA registers and the ``pclk``
   side of the handshake. The core goes on with lookups, and a command already
   handed to it finishes there.
