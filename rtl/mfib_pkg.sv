@@ -13,9 +13,8 @@ package mfib_pkg;
   localparam int BANK_SCAN_CHAINS = 2;
 
   // PROBE KINDS
-  localparam logic [1:0] KIND_GROUP = 2'd0;
-  localparam logic [1:0] KIND_SOURCE_GROUP = 2'd1;
-  localparam logic [1:0] KIND_AGING = 2'd2;
+  localparam logic KIND_GROUP = 1'b0;
+  localparam logic KIND_SOURCE_GROUP = 1'b1;
 
   // RESULT CODES
   localparam logic [1:0] CODE_NO_ROUTE = 2'd0;
