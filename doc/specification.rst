@@ -631,10 +631,14 @@ them. Its queues stand in the partitions, 8 entries of 12 bits, 4 x 8 x 12 =
 bank.
 
 The aging memory's write port is free in every clock whose compare stage
-holds no (S,G) probe and no aging clear. At 2.5 probes a bank's compare stage
-holds an (S,G) probe in about 0.2 to 0.4 of its clocks, and the updates need
-about 0.13 of them, so an update waits only through bursts of (S,G) probes.
-The wait rule bounds a head at 19 clocks.
+holds no (S,G) probe and no aging clear. At 2.5 probes, every probe but a
+lookup's first may be an (S,G) probe, which at an even share takes a bank's
+port in (2.5 - 1) / 4 = 0.375 of its clocks, and the updates need 0.125 of
+them, so an update waits only through bursts of (S,G) probes. The wait rule
+bounds a head at 19 clocks. In the throughput model (Throughput model,
+Attempt 6) the queue of a bank reached 8 entries, held the retire of a
+(\*,G) lookup in 0 to 9 clocks and took an empty pipeline clock 5 to 7 times
+in 400,000 clocks at 2.5 probes, and no head waited more than 17 clocks.
 
 Once no lookup is in flight, no probe takes the write port and a queue
 drains one entry a clock. The last update of a burst, behind at most 7

@@ -563,6 +563,88 @@ partition's input path, which no head stage has room for) and -20 to -40 ps
 the key copies). With one clock out the random draws still stall. The
 attempt therefore stopped before the RTL.
 
+Attempt 6, the update path as specified. The plan of attempt 5 that needs
+no change to the loop is updates aside. The specification now gives that
+path its registers, so the model's settings follow them (Specification,
+Aging update path): the head may write 4 clocks after retire at banks 0 and
+1 and 5 at banks 2 and 3 (``update_arrive``), the credit is back at retire 3
+clocks after the write (``update_credit_loop``), a head that has waited 16
+clocks has the bank leave a pipeline clock empty (``update_wait``), and the
+write port is taken by every probe that may be an (S,G) probe, hit or not,
+since the update's select reads no hit (``update_port="kind"``).
+
+The figures below are from ``python3 model/throughput.py --plans --jobs 8
+--seeds 4`` and ``--traces`` on the five traces of release 1.1, at commit
+f89bef5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Stall clocks at 2.5, seeds 1 to 4
+     - Worst window at 2.6
+     - Bench traces, seeds 1 to 5 (stall clocks)
+     - Update queue peak
+     - Retires held, seeds 1 to 4
+     - Empty clocks, seeds 1 to 4
+   * - updates aside (attempt 5)
+     - 98, 101, 78, 81
+     - 996
+     - 1000 (0), 999 (3), 999 (4), 999 (3), 1000 (0)
+     - 4
+     - 0, 0, 0, 0
+     - none
+   * - update path as specified
+     - 109, 101, 78, 81
+     - 997
+     - 1000 (0), 999 (3), 999 (4), 999 (3), 1000 (0)
+     - 8
+     - 9, 4, 0, 0
+     - 6, 5, 7, 6
+   * - as specified, port free in every clock without a set
+     - 98, 101, 78, 81
+     - 996
+     - the same as above
+     - 4
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - as specified, queue of 4
+     - 3,193 to 3,490
+     - 982
+     - 989 (82), 991 (69), 988 (97), 986 (112), 993 (54)
+     - 4
+     - 3,132 to 3,423
+     - 3 to 9
+
+The replay gives 1000 at seed 1, the sign-off seed, which is the gate for
+the RTL. The longest head wait is 17 clocks, inside the 19 of the wait rule.
+Taking the port with every (S,G) probe costs 11 stall clocks at seed 1 of
+the random draws and none on the traces. A queue of 4 does not cover the
+8-clock credit loop.
+
+At seeds 2 to 4 the replay still stalls 3, 4 and 3 clocks. The model now
+names the oldest lookup in flight at each stall clock. With the updates off
+the probe path no update holds retire in any of them, and the oldest lookup
+is a six-probe lookup in 6 of the 10 clocks (five times just decided, once
+still waiting for its sixth probe). In the other 4 it is a lookup of one to
+three probes, just decided, whose probes waited at the issue ports, so the
+ingress credits of the window had not come back yet. This is the cause that
+attempt 5 found under the other 55 stall clocks, and only a shorter loop or a
+wider window removes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trace
+     - Oldest lookup at the stall clocks
+   * - seed 2
+     - 2-probe, 3-probe and 6-probe lookups, just decided, one clock each
+   * - seed 3
+     - a 1-probe lookup just decided, two 6-probe lookups just decided, and
+       a 6-probe lookup still waiting
+   * - seed 4
+     - a 2-probe lookup and two 6-probe lookups, just decided
+
 What is left
 ------------
 

@@ -339,6 +339,7 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
     update_bubbled = [False] * BANKS
     update_bubbles = 0
     update_wait_peak = 0
+    stall_heads = defaultdict(int)
     credit_returns = defaultdict(list)
     decisions = defaultdict(list)
     arrivals = defaultdict(list)
@@ -436,6 +437,13 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
                 accepted += 1
         elif offer and measuring:
             stalls += 1
+            # what the oldest lookup in flight waits for
+            if in_order:
+                head = in_order[0]
+                state = "unresolved" if head.resolve is None else "resolved"
+                stall_heads[f"{state} {len(head.banks)}-probe"] += 1
+            else:
+                stall_heads["retired, slot not yet released"] += 1
         if measuring and offer:
             window = (clock - warmup) // BENCH_WINDOW
             if window == len(window_stalls):
@@ -708,6 +716,7 @@ def simulate(depth, mean_probes, clocks, warmup=2000, slots=SLOTS, mix="geometri
         "waiting_peak": waiting_peak,
         "update_peak": update_peak,
         "update_bubbles": update_bubbles,
+        "stall_heads": dict(stall_heads),
         "update_wait_peak": update_wait_peak,
         "window_stalls": window_stalls,
         "credit_stalls": sum(credit_stalls),
@@ -975,6 +984,12 @@ def plan_tables(clocks, resolution, options):
                     row.append(f"{result['window']} ({result['window_stalls']})")
                 rows.append(tuple(row))
             print_table(header, rows)
+            print()
+            print("oldest lookup at each stall clock of the window, update path as specified")
+            for trace in traces:
+                result = next(r for name, t, r in runs if name == "update path as specified" and t == trace["name"])
+                heads = ", ".join(f"{key} {count}" for key, count in sorted(result["stall_heads"].items()))
+                print(f"  {trace['name']}: {heads or 'no stall clock'}")
     return 0
 
 
