@@ -11,6 +11,7 @@
   "rtl/mfib_bank_queue.sv",
   "rtl/mfib_bank_result.sv",
   "rtl/mfib_bank_table.sv",
+  "rtl/mfib_bank_update.sv",
   "rtl/mfib_bank_way.sv",
   "rtl/mfib_bist.sv",
   "rtl/mfib_bist_march.sv",

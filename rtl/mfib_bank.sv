@@ -1,4 +1,4 @@
-// Route table bank: probe queue, eight-way bucket read and compare, RPF check, aging memory and memory BIST.
+// Route table bank: probe queue, eight-way bucket read and compare, RPF check, aging memory with its update queue and memory BIST.
 module mfib_bank (
   input  logic clk,
   input  logic rst_n,
@@ -8,7 +8,7 @@ module mfib_bank (
   output logic [1:0] scan_out,
   input  logic wake,
   input  logic probe_valid,
-  input  logic [1:0] probe_kind,
+  input  logic probe_kind,
   input  logic [5:0] probe_slot,
   input  logic [11:0] probe_vrf,
   input  logic [31:0] probe_group,
@@ -16,8 +16,11 @@ module mfib_bank (
   input  logic [2:0] probe_gidx,
   input  logic [2:0] probe_sidx,
   input  logic [11:0] probe_iif,
-  input  logic [2:0] probe_way,
-  input  logic probe_rpf_fail,
+  input  logic upd_valid,
+  input  logic [7:0] upd_bucket,
+  input  logic [2:0] upd_way,
+  input  logic upd_rpf_fail,
+  output logic upd_credit,
   output logic resp_valid,
   output logic [5:0] resp_slot,
   output logic resp_hit,
@@ -55,9 +58,11 @@ module mfib_bank (
   logic in_probe_valid;
   logic in_cfg_valid;
   logic in_bist_start;
+  logic in_upd_valid;
   logic probe_clk;
   logic cfg_clk;
-  logic [1:0] in_kind;
+  logic upd_clk;
+  logic in_kind;
   logic [5:0] in_slot;
   logic [11:0] in_vrf;
   logic [31:0] in_group;
@@ -65,8 +70,9 @@ module mfib_bank (
   logic [2:0] in_gidx;
   logic [2:0] in_sidx;
   logic [11:0] in_iif;
-  logic [2:0] in_way;
-  logic in_rpf_fail;
+  logic [7:0] in_upd_bucket;
+  logic [2:0] in_upd_way;
+  logic in_upd_rpf_fail;
   logic [2:0] in_cfg_op;
   logic [7:0] in_cfg_index;
   logic [2:0] in_cfg_way;
@@ -82,11 +88,13 @@ module mfib_bank (
       in_probe_valid <= 1'b0;
       in_cfg_valid <= 1'b0;
       in_bist_start <= 1'b0;
+      in_upd_valid <= 1'b0;
     end else begin
       in_wake <= wake;
       in_probe_valid <= probe_valid;
       in_cfg_valid <= cfg_valid;
       in_bist_start <= bist_start;
+      in_upd_valid <= upd_valid;
     end
   end
 
@@ -107,8 +115,20 @@ module mfib_bank (
     in_gidx <= probe_gidx;
     in_sidx <= probe_sidx;
     in_iif <= probe_iif;
-    in_way <= probe_way;
-    in_rpf_fail <= probe_rpf_fail;
+  end
+
+  mfib_icg u_update_icg (
+    .clk(clk),
+    .enable(upd_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(upd_clk)
+  );
+
+  always_ff @(posedge upd_clk) begin
+    in_upd_bucket <= upd_bucket;
+    in_upd_way <= upd_way;
+    in_upd_rpf_fail <= upd_rpf_fail;
   end
 
   // The configuration fields stay in this register until cfg_ack, because
@@ -151,7 +171,7 @@ module mfib_bank (
     in_probe.gidx = in_gidx;
     in_probe.source = in_source;
     in_probe.sidx = in_sidx;
-    in_probe.iif = (in_kind == KIND_AGING) ? {8'd0, in_rpf_fail, in_way} : in_iif;
+    in_probe.iif = in_iif;
     in_probe.bucket = in_bucket;
   end
 
@@ -164,6 +184,7 @@ module mfib_bank (
   logic read_valid;
   logic compare_valid;
   logic bist_running;
+  logic update_valid;
 
   assign busy = in_probe_valid
               | in_cfg_valid
@@ -172,11 +193,14 @@ module mfib_bank (
               | compare_valid
               | resp_valid
               | cfg_ack
-              | resp_credit;
+              | resp_credit
+              | in_upd_valid
+              | update_valid
+              | upd_credit;
 
   // BIST START
-  // A start waits for the queue and the read pipeline to drain, so that aging updates sent just before the
-  // start reach the aging memory ahead of the BIST.
+  // A start waits for both queues and the read pipeline to drain, so that aging updates sent just before
+  // the start reach the aging memory ahead of the BIST.
   assign bist_go = bist_pending & ~busy;
 
   always_ff @(posedge clk) begin
@@ -223,17 +247,18 @@ module mfib_bank (
   logic aging_ren;
   logic [5:0] aging_raddr;
   logic read_lookup;
-  logic read_update;
   logic read_cfg;
   logic read_table_read;
   logic read_aging_read;
   logic read_aging_clear;
   mfib_bank_pkg::probe_t read_probe;
+  logic update_hold;
 
   mfib_bank_issue u_issue (
     .clk(bank_clk),
     .rst(rst),
     .scan_en(scan_en),
+    .hold(update_hold),
     .in_probe_valid(in_probe_valid),
     .in_probe(in_probe),
     .in_cfg_valid(in_cfg_valid),
@@ -254,7 +279,6 @@ module mfib_bank (
     .aging_raddr(aging_raddr),
     .read_valid(read_valid),
     .read_lookup(read_lookup),
-    .read_update(read_update),
     .read_cfg(read_cfg),
     .read_table_read(read_table_read),
     .read_aging_read(read_aging_read),
@@ -361,6 +385,36 @@ module mfib_bank (
   logic [2:0] set_way;
   logic set_rpf_fail;
   logic clear_valid;
+  logic set_claim;
+  logic update_write;
+  logic update_full;
+  logic [7:0] update_bucket;
+  logic [2:0] update_way;
+  logic update_rpf_fail;
+  logic aging_wen;
+
+  // UPDATE QUEUE
+  // The update takes the write port only when the compare stage holds no
+  // aging clear and no (S,G) probe, hit or not, because the hit is too late
+  // in the clock for the select.
+  mfib_bank_update u_update (
+    .clk(bank_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .push(in_upd_valid),
+    .push_bucket(in_upd_bucket),
+    .push_way(in_upd_way),
+    .push_rpf_fail(in_upd_rpf_fail),
+    .port_taken(rf_sel | clear_valid | set_claim),
+    .write(update_write),
+    .head_bucket(update_bucket),
+    .head_way(update_way),
+    .head_rpf_fail(update_rpf_fail),
+    .head_valid(update_valid),
+    .full(update_full),
+    .hold_issue(update_hold),
+    .credit(upd_credit)
+  );
 
   mfib_bank_aging u_aging (
     .clk(bank_clk),
@@ -375,9 +429,15 @@ module mfib_bank (
     .set_bucket(set_bucket),
     .set_way(set_way),
     .set_rpf_fail(set_rpf_fail),
+    .set_claim(set_claim),
     .clear_valid(clear_valid),
     .clear_word(in_cfg_index[5:0]),
     .clear_mask(staging[63:0]),
+    .update_write(update_write),
+    .update_bucket(update_bucket),
+    .update_way(update_way),
+    .update_rpf_fail(update_rpf_fail),
+    .write_enable(aging_wen),
     .bist_sel(rf_sel),
     .bist_ren(rf_ren),
     .bist_raddr(rf_raddr),
@@ -396,7 +456,6 @@ module mfib_bank (
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_lookup(read_lookup),
-    .read_update(read_update),
     .read_cfg(read_cfg),
     .read_table_read(read_table_read),
     .read_aging_read(read_aging_read),
@@ -415,6 +474,7 @@ module mfib_bank (
     .set_bucket(set_bucket),
     .set_way(set_way),
     .set_rpf_fail(set_rpf_fail),
+    .set_claim(set_claim),
     .clear_valid(clear_valid),
     .resp_valid(resp_valid),
     .resp_slot(resp_slot),
@@ -438,7 +498,7 @@ module mfib_bank (
 
   assign table_enable = sp_sel ? {8{sp_ce}} : table_ce;
   assign aging_read_enable = rf_sel ? rf_ren : aging_ren;
-  assign aging_write_enable = rf_sel ? rf_wen : (set_valid | clear_valid);
+  assign aging_write_enable = rf_sel ? rf_wen : aging_wen;
   assign any_macro_enable = (|table_enable) | aging_read_enable | aging_write_enable;
 
   // ASSERTION ENABLE
@@ -469,8 +529,13 @@ module mfib_bank (
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (set_valid || clear_valid) |-> compare_valid);
 
+  // one aging write source a clock
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    !(set_valid && clear_valid));
+    $onehot0({rf_sel, set_valid, clear_valid, update_write}));
+
+  // aging writes only with a set, clear, update or BIST
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    aging_write_enable |-> set_valid || clear_valid || update_write || (rf_sel && rf_wen));
 
   // BIST enables while running
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
@@ -489,6 +554,31 @@ module mfib_bank (
 
   // no requests during BIST
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    bist_running |-> !in_probe_valid && !in_cfg_valid);
+    bist_running |-> !in_probe_valid && !in_cfg_valid && !in_upd_valid);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    update_write |-> !bist_running);
+
+  // nothing issues in a hold clock
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    update_hold |-> table_ce == '0 && !aging_ren);
+
+  // update queue never overflows
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    !(in_upd_valid && update_full));
+
+  // update head writes by its 19th clock
+  logic [4:0] update_head_clocks;
+
+  always_ff @(posedge clk) begin
+    if (rst || !update_valid || update_write) begin
+      update_head_clocks <= '0;
+    end else if (update_head_clocks != 5'd31) begin
+      update_head_clocks <= update_head_clocks + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    update_valid && update_head_clocks == 5'd19 |-> update_write);
 
 endmodule

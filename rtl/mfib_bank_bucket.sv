@@ -1,6 +1,6 @@
 // Bucket of a probe key within its bank.
 module mfib_bank_bucket (
-  input  logic [1:0] kind,
+  input  logic kind,
   input  logic [11:0] vrf,
   input  logic [31:0] group,
   input  logic [2:0] gidx,
@@ -11,8 +11,7 @@ module mfib_bank_bucket (
 
   logic [82:0] key;
 
-  // Group probes and aging updates hash as group entries (kind 0).
-  assign key = {kind == mfib_pkg::KIND_SOURCE_GROUP, vrf, group, gidx, source, sidx};
+  assign key = {kind, vrf, group, gidx, source, sidx};
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin

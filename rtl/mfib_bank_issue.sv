@@ -3,6 +3,7 @@ module mfib_bank_issue (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic hold,                    // empty clock for a waiting aging update
   // INPUT REGISTER
   input  logic in_probe_valid,
   input  mfib_bank_pkg::probe_t in_probe,
@@ -27,7 +28,6 @@ module mfib_bank_issue (
   // READ STAGE
   output logic read_valid,
   output logic read_lookup,            // all ways were read for a group or (S,G) probe
-  output logic read_update,            // aging update
   output logic read_cfg,
   output logic read_table_read,
   output logic read_aging_read,
@@ -42,7 +42,6 @@ module mfib_bank_issue (
   logic issue_head;
   logic issue_bypass;
   logic issue_probe;
-  logic issue_lookup;
   logic issue_table;
   mfib_bank_pkg::probe_t issue_record;
   logic read_clk;
@@ -50,15 +49,15 @@ module mfib_bank_issue (
 
   // ARBITRATION
   // A configuration operation goes first and the queue waits, so it never
-  // shares a pipeline slot with a probe.
-  assign issue_cfg = in_cfg_valid;
+  // shares a pipeline slot with a probe. In a hold clock nothing issues and
+  // a probe in the input register goes into the queue.
+  assign issue_cfg = in_cfg_valid & ~hold;
   // The local reset lags rst_n by a clock, so the queue may still hold
   // entries in the first clock of a reset. They must not reach the macros.
-  assign issue_head = ~in_cfg_valid & head_valid & ~rst;
-  assign issue_bypass = ~in_cfg_valid & ~head_valid & in_probe_valid;
+  assign issue_head = ~in_cfg_valid & ~hold & head_valid & ~rst;
+  assign issue_bypass = ~in_cfg_valid & ~hold & ~head_valid & in_probe_valid;
   assign issue_probe = issue_head | issue_bypass;
   assign issue_record = head_valid ? head_probe : in_probe;
-  assign issue_lookup = issue_probe & (issue_record.kind != KIND_AGING);
   assign issue_table = issue_cfg & (cfg_op == CFG_TABLE_WRITE || cfg_op == CFG_TABLE_READ);
 
   assign push = in_probe_valid & ~issue_bypass;
@@ -67,7 +66,7 @@ module mfib_bank_issue (
   // TABLE ACCESS
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      table_ce[w] = issue_lookup | (issue_table & (cfg_way == 3'(w)));
+      table_ce[w] = issue_probe | (issue_table & (cfg_way == 3'(w)));
     end
   end
 
@@ -98,7 +97,6 @@ module mfib_bank_issue (
     if (rst) begin
       read_valid <= 1'b0;
       read_lookup <= 1'b0;
-      read_update <= 1'b0;
       read_cfg <= 1'b0;
       read_table_read <= 1'b0;
       read_aging_read <= 1'b0;
@@ -106,8 +104,7 @@ module mfib_bank_issue (
       credit <= 1'b0;
     end else begin
       read_valid <= issue_cfg | issue_probe;
-      read_lookup <= issue_lookup;
-      read_update <= issue_probe & (issue_record.kind == KIND_AGING);
+      read_lookup <= issue_probe;
       read_cfg <= issue_cfg;
       read_table_read <= issue_cfg & (cfg_op == CFG_TABLE_READ);
       read_aging_read <= aging_ren;

@@ -6,7 +6,6 @@ module mfib_bank_result (
   // READ STAGE
   input  logic read_valid,
   input  logic read_lookup,
-  input  logic read_update,
   input  logic read_cfg,
   input  logic read_table_read,
   input  logic read_aging_read,
@@ -27,6 +26,7 @@ module mfib_bank_result (
   output logic [7:0] set_bucket,
   output logic [2:0] set_way,
   output logic set_rpf_fail,
+  output logic set_claim,                // (S,G) probe in the compare stage, hit or not
   output logic clear_valid,
   // RESPONSE
   output logic resp_valid,
@@ -41,12 +41,10 @@ module mfib_bank_result (
 );
 
   logic compare_lookup;
-  logic compare_update;
   logic compare_cfg;
   logic compare_source_group;
   logic [5:0] compare_slot;
   logic [7:0] compare_bucket;
-  logic [3:0] compare_info;
   logic [31:0] compare_data;
   logic compare_clk;
   logic data_clk;
@@ -66,13 +64,11 @@ module mfib_bank_result (
     if (rst) begin
       compare_valid <= 1'b0;
       compare_lookup <= 1'b0;
-      compare_update <= 1'b0;
       compare_cfg <= 1'b0;
       clear_valid <= 1'b0;
     end else begin
       compare_valid <= read_valid;
       compare_lookup <= read_lookup;
-      compare_update <= read_update;
       compare_cfg <= read_cfg;
       clear_valid <= read_aging_clear;
     end
@@ -80,7 +76,7 @@ module mfib_bank_result (
 
   mfib_icg u_compare_icg (
     .clk(clk),
-    .enable(read_lookup | read_update),
+    .enable(read_lookup),
     .rst(rst),
     .scan_en(scan_en),
     .gclk(compare_clk)
@@ -90,7 +86,6 @@ module mfib_bank_result (
     compare_source_group <= read_probe.kind == mfib_pkg::KIND_SOURCE_GROUP;
     compare_slot <= read_probe.slot;
     compare_bucket <= read_probe.bucket;
-    compare_info <= read_probe.iif[3:0];
   end
 
   // CONFIGURATION READ DATA
@@ -135,12 +130,12 @@ module mfib_bank_result (
   assign any_parity_error = |parity_error;
 
   // AGING SET
-  // An (S,G) hit marks its entry unless the bucket failed parity. An aging
-  // update carries its way and RPF result in the low iif bits.
-  assign set_valid = (compare_lookup & compare_source_group & hit & ~any_parity_error) | compare_update;
+  // An (S,G) hit marks its entry unless the bucket failed parity.
+  assign set_claim = compare_lookup & compare_source_group;
+  assign set_valid = set_claim & hit & ~any_parity_error;
   assign set_bucket = compare_bucket;
-  assign set_way = compare_update ? compare_info[2:0] : way;
-  assign set_rpf_fail = compare_update ? compare_info[3] : rpf_fail;
+  assign set_way = way;
+  assign set_rpf_fail = rpf_fail;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
