@@ -27,7 +27,6 @@
   "rtl/mfib_relay.sv",
   "rtl/mfib_reset_sync.sv",
   "rtl/mfib_rf_64x64.sv",
-  "rtl/mfib_seq_aging_queue.sv",
   "rtl/mfib_seq_alloc_queue.sv",
   "rtl/mfib_seq_decide.sv",
   "rtl/mfib_seq_pick.sv",

@@ -45,7 +45,6 @@
    "rtl/mfib_link.sv",
    "rtl/mfib_relay.sv",
    "rtl/mfib_reset_sync.sv",
-   "rtl/mfib_seq_aging_queue.sv",
    "rtl/mfib_seq_alloc_queue.sv",
    "rtl/mfib_seq_decide.sv",
    "rtl/mfib_seq_pick.sv",

@@ -172,7 +172,7 @@ module mfib (
   // BANK ISSUE AND RESPONSE
   logic [3:0] bk_wake;
   logic [3:0] bk_valid;
-  logic [3:0][1:0] bk_kind;
+  logic [3:0] bk_kind;
   logic [3:0][5:0] bk_slot;
   logic [3:0][11:0] bk_vrf;
   logic [3:0][31:0] bk_group;
@@ -180,8 +180,6 @@ module mfib (
   logic [3:0][2:0] bk_gidx;
   logic [3:0][2:0] bk_sidx;
   logic [3:0][11:0] bk_iif;
-  logic [3:0][2:0] bk_way;
-  logic [3:0] bk_rpf_fail;
   logic [3:0] rs_valid;
   logic [3:0][5:0] rs_slot;
   logic [3:0] rs_hit;
@@ -191,6 +189,13 @@ module mfib (
   logic [3:0][7:0] rs_smask;
   logic [3:0][31:0] rs_data;
   logic [3:0] rs_credit;
+
+  // AGING UPDATES
+  logic [3:0] upd_valid;
+  logic [7:0] upd_bucket;
+  logic [2:0] upd_way;
+  logic upd_rpf_fail;
+  logic [3:0] upd_credit;
 
   // RETIRE
   logic ret_valid;
@@ -204,7 +209,7 @@ module mfib (
   logic [3:0] bank_rst_n;
   logic [3:0] bank_wake;
   logic [3:0] bank_probe_valid;
-  logic [3:0][1:0] bank_probe_kind;
+  logic [3:0] bank_probe_kind;
   logic [3:0][5:0] bank_probe_slot;
   logic [3:0][11:0] bank_probe_vrf;
   logic [3:0][31:0] bank_probe_group;
@@ -212,8 +217,11 @@ module mfib (
   logic [3:0][2:0] bank_probe_gidx;
   logic [3:0][2:0] bank_probe_sidx;
   logic [3:0][11:0] bank_probe_iif;
-  logic [3:0][2:0] bank_probe_way;
-  logic [3:0] bank_probe_rpf_fail;
+  logic [3:0] bank_upd_valid;
+  logic [3:0][7:0] bank_upd_bucket;
+  logic [3:0][2:0] bank_upd_way;
+  logic [3:0] bank_upd_rpf_fail;
+  logic [3:0] bank_upd_credit;
   logic [3:0] bank_resp_valid;
   logic [3:0][5:0] bank_resp_slot;
   logic [3:0] bank_resp_hit;
@@ -494,8 +502,6 @@ module mfib (
     .bk_gidx(bk_gidx),
     .bk_sidx(bk_sidx),
     .bk_iif(bk_iif),
-    .bk_way(bk_way),
-    .bk_rpf_fail(bk_rpf_fail),
     .rs_valid(rs_valid),
     .rs_slot(rs_slot),
     .rs_hit(rs_hit),
@@ -505,6 +511,11 @@ module mfib (
     .rs_smask(rs_smask),
     .rs_data(rs_data),
     .rs_credit(rs_credit),
+    .upd_valid(upd_valid),
+    .upd_bucket(upd_bucket),
+    .upd_way(upd_way),
+    .upd_rpf_fail(upd_rpf_fail),
+    .upd_credit(upd_credit),
     .ret_valid(ret_valid),
     .ret_tag(ret_tag),
     .ret_pointer(ret_pointer),
@@ -555,8 +566,6 @@ module mfib (
     .bk_gidx(bk_gidx),
     .bk_sidx(bk_sidx),
     .bk_iif(bk_iif),
-    .bk_way(bk_way),
-    .bk_rpf_fail(bk_rpf_fail),
     .rs_valid(rs_valid),
     .rs_slot(rs_slot),
     .rs_hit(rs_hit),
@@ -566,6 +575,11 @@ module mfib (
     .rs_smask(rs_smask),
     .rs_data(rs_data),
     .rs_credit(rs_credit),
+    .upd_valid(upd_valid),
+    .upd_bucket(upd_bucket),
+    .upd_way(upd_way),
+    .upd_rpf_fail(upd_rpf_fail),
+    .upd_credit(upd_credit),
     .cfg_wake(cfg_wake),
     .cfg_valid(cfg_valid),
     .cfg_op(cfg_op),
@@ -587,8 +601,11 @@ module mfib (
     .bank_probe_gidx(bank_probe_gidx),
     .bank_probe_sidx(bank_probe_sidx),
     .bank_probe_iif(bank_probe_iif),
-    .bank_probe_way(bank_probe_way),
-    .bank_probe_rpf_fail(bank_probe_rpf_fail),
+    .bank_upd_valid(bank_upd_valid),
+    .bank_upd_bucket(bank_upd_bucket),
+    .bank_upd_way(bank_upd_way),
+    .bank_upd_rpf_fail(bank_upd_rpf_fail),
+    .bank_upd_credit(bank_upd_credit),
     .bank_resp_valid(bank_resp_valid),
     .bank_resp_slot(bank_resp_slot),
     .bank_resp_hit(bank_resp_hit),
@@ -628,8 +645,11 @@ module mfib (
     .probe_gidx(bank_probe_gidx[0]),
     .probe_sidx(bank_probe_sidx[0]),
     .probe_iif(bank_probe_iif[0]),
-    .probe_way(bank_probe_way[0]),
-    .probe_rpf_fail(bank_probe_rpf_fail[0]),
+    .upd_valid(bank_upd_valid[0]),
+    .upd_bucket(bank_upd_bucket[0]),
+    .upd_way(bank_upd_way[0]),
+    .upd_rpf_fail(bank_upd_rpf_fail[0]),
+    .upd_credit(bank_upd_credit[0]),
     .resp_valid(bank_resp_valid[0]),
     .resp_slot(bank_resp_slot[0]),
     .resp_hit(bank_resp_hit[0]),
@@ -668,8 +688,11 @@ module mfib (
     .probe_gidx(bank_probe_gidx[1]),
     .probe_sidx(bank_probe_sidx[1]),
     .probe_iif(bank_probe_iif[1]),
-    .probe_way(bank_probe_way[1]),
-    .probe_rpf_fail(bank_probe_rpf_fail[1]),
+    .upd_valid(bank_upd_valid[1]),
+    .upd_bucket(bank_upd_bucket[1]),
+    .upd_way(bank_upd_way[1]),
+    .upd_rpf_fail(bank_upd_rpf_fail[1]),
+    .upd_credit(bank_upd_credit[1]),
     .resp_valid(bank_resp_valid[1]),
     .resp_slot(bank_resp_slot[1]),
     .resp_hit(bank_resp_hit[1]),
@@ -708,8 +731,11 @@ module mfib (
     .probe_gidx(bank_probe_gidx[2]),
     .probe_sidx(bank_probe_sidx[2]),
     .probe_iif(bank_probe_iif[2]),
-    .probe_way(bank_probe_way[2]),
-    .probe_rpf_fail(bank_probe_rpf_fail[2]),
+    .upd_valid(bank_upd_valid[2]),
+    .upd_bucket(bank_upd_bucket[2]),
+    .upd_way(bank_upd_way[2]),
+    .upd_rpf_fail(bank_upd_rpf_fail[2]),
+    .upd_credit(bank_upd_credit[2]),
     .resp_valid(bank_resp_valid[2]),
     .resp_slot(bank_resp_slot[2]),
     .resp_hit(bank_resp_hit[2]),
@@ -748,8 +774,11 @@ module mfib (
     .probe_gidx(bank_probe_gidx[3]),
     .probe_sidx(bank_probe_sidx[3]),
     .probe_iif(bank_probe_iif[3]),
-    .probe_way(bank_probe_way[3]),
-    .probe_rpf_fail(bank_probe_rpf_fail[3]),
+    .upd_valid(bank_upd_valid[3]),
+    .upd_bucket(bank_upd_bucket[3]),
+    .upd_way(bank_upd_way[3]),
+    .upd_rpf_fail(bank_upd_rpf_fail[3]),
+    .upd_credit(bank_upd_credit[3]),
     .resp_valid(bank_resp_valid[3]),
     .resp_slot(bank_resp_slot[3]),
     .resp_hit(bank_resp_hit[3]),

@@ -7,7 +7,7 @@ module mfib_link (
   // sequencer issue ports
   input  logic [3:0] bk_wake,
   input  logic [3:0] bk_valid,
-  input  logic [3:0][1:0] bk_kind,
+  input  logic [3:0] bk_kind,
   input  logic [3:0][5:0] bk_slot,
   input  logic [3:0][11:0] bk_vrf,
   input  logic [3:0][31:0] bk_group,
@@ -15,8 +15,6 @@ module mfib_link (
   input  logic [3:0][2:0] bk_gidx,
   input  logic [3:0][2:0] bk_sidx,
   input  logic [3:0][11:0] bk_iif,
-  input  logic [3:0][2:0] bk_way,
-  input  logic [3:0] bk_rpf_fail,
 
   // sequencer response ports
   output logic [3:0] rs_valid,
@@ -28,6 +26,13 @@ module mfib_link (
   output logic [3:0][7:0] rs_smask,
   output logic [3:0][31:0] rs_data,
   output logic [3:0] rs_credit,
+
+  // aging update bus
+  input  logic [3:0] upd_valid,
+  input  logic [7:0] upd_bucket,
+  input  logic [2:0] upd_way,
+  input  logic upd_rpf_fail,
+  output logic [3:0] upd_credit,
 
   // configuration bus
   input  logic [3:0] cfg_wake,            // a clock ahead of cfg_valid
@@ -47,7 +52,7 @@ module mfib_link (
   // bank side
   output logic [3:0] bank_wake,
   output logic [3:0] bank_probe_valid,
-  output logic [3:0][1:0] bank_probe_kind,
+  output logic [3:0] bank_probe_kind,
   output logic [3:0][5:0] bank_probe_slot,
   output logic [3:0][11:0] bank_probe_vrf,
   output logic [3:0][31:0] bank_probe_group,
@@ -55,8 +60,11 @@ module mfib_link (
   output logic [3:0][2:0] bank_probe_gidx,
   output logic [3:0][2:0] bank_probe_sidx,
   output logic [3:0][11:0] bank_probe_iif,
-  output logic [3:0][2:0] bank_probe_way,
-  output logic [3:0] bank_probe_rpf_fail,
+  output logic [3:0] bank_upd_valid,
+  output logic [3:0][7:0] bank_upd_bucket,
+  output logic [3:0][2:0] bank_upd_way,
+  output logic [3:0] bank_upd_rpf_fail,
+  input  logic [3:0] bank_upd_credit,
   input  logic [3:0] bank_resp_valid,
   input  logic [3:0][5:0] bank_resp_slot,
   input  logic [3:0] bank_resp_hit,
@@ -78,35 +86,43 @@ module mfib_link (
   input  logic [3:0] bank_bist_fail
 );
 
-  localparam int PROBE_BITS = 106;
+  localparam int PROBE_BITS = 101;
+  localparam int UPDATE_BITS = 12;
   localparam int CONFIG_BITS = 48;
   localparam int RESPONSE_BITS = 52;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic wake;
     logic probe_valid;
+    logic update_valid;
     logic config_valid;
     logic start;
     logic response_valid;
     logic response_credit;
+    logic update_credit;
     logic ack;
     logic busy;
     logic fail;
     logic [PROBE_BITS-1:0] probe_head;
     logic [PROBE_BITS-1:0] probe_bank;
+    logic [UPDATE_BITS-1:0] update_head;
+    logic [UPDATE_BITS-1:0] update_bank;
     logic [CONFIG_BITS-1:0] config_head;
     logic [CONFIG_BITS-1:0] config_bank;
     logic [RESPONSE_BITS-1:0] response_bank;
     logic [RESPONSE_BITS-1:0] response_head;
 
     // BUS PACKING
-    assign probe_head = {bk_kind[b], bk_slot[b], bk_vrf[b], bk_group[b], bk_source[b], bk_gidx[b], bk_sidx[b], bk_iif[b], bk_way[b], bk_rpf_fail[b]};
+    assign probe_head = {bk_kind[b], bk_slot[b], bk_vrf[b], bk_group[b], bk_source[b], bk_gidx[b], bk_sidx[b], bk_iif[b]};
+    assign update_head = {upd_bucket, upd_way, upd_rpf_fail};
     assign config_head = {cfg_op, cfg_index, cfg_way, cfg_word, cfg_wdata};
     assign response_bank = {bank_resp_slot[b], bank_resp_hit[b], bank_resp_rpf_fail[b], bank_resp_parity_error[b], bank_resp_way[b], bank_resp_smask[b], bank_resp_data[b]};
 
     assign bank_wake[b] = wake;
     assign bank_probe_valid[b] = probe_valid;
-    assign {bank_probe_kind[b], bank_probe_slot[b], bank_probe_vrf[b], bank_probe_group[b], bank_probe_source[b], bank_probe_gidx[b], bank_probe_sidx[b], bank_probe_iif[b], bank_probe_way[b], bank_probe_rpf_fail[b]} = probe_bank;
+    assign {bank_probe_kind[b], bank_probe_slot[b], bank_probe_vrf[b], bank_probe_group[b], bank_probe_source[b], bank_probe_gidx[b], bank_probe_sidx[b], bank_probe_iif[b]} = probe_bank;
+    assign bank_upd_valid[b] = update_valid;
+    assign {bank_upd_bucket[b], bank_upd_way[b], bank_upd_rpf_fail[b]} = update_bank;
     assign bank_cfg_valid[b] = config_valid;
     assign {bank_cfg_op[b], bank_cfg_index[b], bank_cfg_way[b], bank_cfg_word[b], bank_cfg_wdata[b]} = config_bank;
     assign bank_bist_start[b] = start;
@@ -114,6 +130,7 @@ module mfib_link (
     assign rs_valid[b] = response_valid;
     assign {rs_slot[b], rs_hit[b], rs_rpf_fail[b], rs_parity_error[b], rs_way[b], rs_smask[b], rs_data[b]} = response_head;
     assign rs_credit[b] = response_credit;
+    assign upd_credit[b] = update_credit;
     assign cfg_ack[b] = ack;
     assign bist_busy[b] = busy;
     assign bist_fail[b] = fail;
@@ -143,6 +160,19 @@ module mfib_link (
         .out_data(probe_bank)
       );
 
+      // Each far bank has a copy of the update bus of its own, loaded only for its own updates.
+      mfib_relay #(
+        .WIDTH(UPDATE_BITS)
+      ) u_update_relay (
+        .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .in_valid(upd_valid[b]),
+        .in_data(update_head),
+        .out_valid(update_valid),
+        .out_data(update_bank)
+      );
+
       mfib_relay #(
         .WIDTH(CONFIG_BITS)
       ) u_config_relay (
@@ -159,6 +189,8 @@ module mfib_link (
       assign start = bist_start;
       assign probe_valid = bk_valid[b];
       assign probe_bank = probe_head;
+      assign update_valid = upd_valid[b];
+      assign update_bank = update_head;
       assign config_valid = cfg_valid[b];
       assign config_bank = config_head;
     end
@@ -172,12 +204,14 @@ module mfib_link (
       if (rst) begin
         response_valid <= 1'b0;
         response_credit <= 1'b0;
+        update_credit <= 1'b0;
         ack <= 1'b0;
         busy <= 1'b0;
         fail <= 1'b0;
       end else begin
         response_valid <= bank_resp_valid[b];
         response_credit <= bank_resp_credit[b];
+        update_credit <= bank_upd_credit[b];
         ack <= bank_cfg_ack[b];
         busy <= bank_bist_busy[b];
         fail <= bank_bist_fail[b];

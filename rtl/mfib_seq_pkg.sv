@@ -44,7 +44,7 @@ package mfib_seq_pkg;
 
   // Fields of the next issue of a slot, read in the launch stage
   typedef struct packed {
-    logic [1:0] kind;
+    logic kind;
     logic [2:0] gidx;
     logic [2:0] sidx;
   } issue_t;
@@ -57,15 +57,6 @@ package mfib_seq_pkg;
     logic [2:0] way;
     logic rpf_fail;
   } aging_t;
-
-  // Aging update as it waits in its bank's queue
-  typedef struct packed {
-    logic [11:0] vrf;
-    logic [31:0] group;              // masked with the group length of gidx
-    logic [2:0] gidx;
-    logic [2:0] way;
-    logic rpf_fail;
-  } update_t;
 
   // Lookup fields from the filter stage, as they wait for a slot
   typedef struct packed {

@@ -27,7 +27,7 @@ module mfib_sequencer
   output logic idle,
   output logic [3:0] bk_wake,
   output logic [3:0] bk_valid,
-  output logic [3:0][1:0] bk_kind,
+  output logic [3:0] bk_kind,
   output logic [3:0][5:0] bk_slot,
   output logic [3:0][11:0] bk_vrf,
   output logic [3:0][31:0] bk_group,
@@ -35,8 +35,6 @@ module mfib_sequencer
   output logic [3:0][2:0] bk_gidx,
   output logic [3:0][2:0] bk_sidx,
   output logic [3:0][11:0] bk_iif,
-  output logic [3:0][2:0] bk_way,
-  output logic [3:0] bk_rpf_fail,
   input  logic [3:0] rs_valid,
   input  logic [3:0][5:0] rs_slot,
   input  logic [3:0] rs_hit,
@@ -46,6 +44,11 @@ module mfib_sequencer
   input  logic [3:0][7:0] rs_smask,
   input  logic [3:0][31:0] rs_data,
   input  logic [3:0] rs_credit,
+  output logic [3:0] upd_valid,
+  output logic [7:0] upd_bucket,
+  output logic [2:0] upd_way,
+  output logic upd_rpf_fail,
+  input  logic [3:0] upd_credit,
   output logic ret_valid,
   output logic [15:0] ret_tag,
   output logic [19:0] ret_pointer,
@@ -65,6 +68,8 @@ module mfib_sequencer
 
   localparam int RESULT_CREDIT_BITS = 7;
   localparam int BANK_CREDIT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
+  localparam int UPDATE_QUEUE_DEPTH = 8;
+  localparam int UPDATE_CREDIT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
 
   // PREFIX MASKS
   function automatic logic [31:0] prefix_mask(input logic [5:0] length);
@@ -106,21 +111,11 @@ module mfib_sequencer
   logic [3:0] stage_valid;
   logic [3:0] credit_one;
   logic [3:0] credit_two;
-  logic [3:0] aging_stage;                  // a granted aging update launches in this clock
   allocation_t allocation;
 
   // AGING UPDATES
-  logic [3:0] aging_reserve;
-  logic [3:0] aging_write;
-  logic [3:0] aging_nonempty;
-  logic [3:0] aging_full;
-  logic [3:0] aging_waited;
-  logic [3:0] aging_grant;
-  logic [3:0] aging_free;
-  logic [3:0] aging_launch;
-  update_t [3:0] aging_head;
-  update_t retire_update;
   aging_t head_aging;
+  logic head_star;                          // the head resolved as (*,G)
   logic retire_aging;                       // the retire register holds an update
   logic [1:0] retire_bank;
   logic [11:0] retire_vrf;
@@ -138,7 +133,7 @@ module mfib_sequencer
   // in progress. Two credits are required because a pick in the same clock may take one.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bypass[b] = lk_valid & has_group & (first_bank == 2'(b)) & ~stage_valid[b] & ~aging_stage[b] & credit_two[b];
+      bypass[b] = lk_valid & has_group & (first_bank == 2'(b)) & ~stage_valid[b] & credit_two[b];
     end
   end
 
@@ -309,8 +304,6 @@ module mfib_sequencer
   logic [3:0] issue;
   logic [3:0][5:0] issue_slot;
   logic [3:0] return_issued;                // the returning slot on port p takes an issue
-  logic [3:0] aging_due;                    // the aging queue takes the port's grant
-  logic [3:0] port_open;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -346,7 +339,7 @@ module mfib_sequencer
         end
       end
       issue_return[b] = |eligible[b];
-      issue[b] = (issue_return[b] | pick_any[b]) & port_open[b];
+      issue[b] = (issue_return[b] | pick_any[b]) & credit_one[b];
     end
   end
 
@@ -558,13 +551,13 @@ module mfib_sequencer
     if (rst) begin
       bk_valid <= '0;
     end else begin
-      bk_valid <= stage_valid | bypass | aging_launch;
+      bk_valid <= stage_valid | bypass;
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_launch
     logic launch_clk;
-    logic [1:0] kind_q;
+    logic kind_q;
     logic [5:0] slot_q;
     logic [11:0] vrf_q;
     logic [11:0] iif_q;
@@ -572,12 +565,10 @@ module mfib_sequencer
     logic [31:0] source_q;
     logic [2:0] gidx_q;
     logic [2:0] sidx_q;
-    logic [2:0] way_q;
-    logic rpf_fail_q;
 
     mfib_icg u_launch_icg (
       .clk(clk),
-      .enable(stage_valid[b] | bypass[b] | aging_launch[b]),
+      .enable(stage_valid[b] | bypass[b]),
       .rst(rst),
       .scan_en(scan_en),
       .gclk(launch_clk)
@@ -593,19 +584,6 @@ module mfib_sequencer
         source_q <= key_low[b][31:0] & stage_source_mask[b] & {32{stage_issue[b].kind == KIND_SOURCE_GROUP}};
         gidx_q <= stage_issue[b].gidx;
         sidx_q <= (stage_issue[b].kind == KIND_SOURCE_GROUP) ? stage_issue[b].sidx : 3'd0;
-        way_q <= '0;
-        rpf_fail_q <= 1'b0;
-      end else if (aging_launch[b]) begin
-        kind_q <= KIND_AGING;
-        slot_q <= '0;
-        vrf_q <= aging_head[b].vrf;
-        iif_q <= '0;
-        group_q <= aging_head[b].group;
-        source_q <= '0;
-        gidx_q <= aging_head[b].gidx;
-        sidx_q <= '0;
-        way_q <= aging_head[b].way;
-        rpf_fail_q <= aging_head[b].rpf_fail;
       end else begin
         kind_q <= KIND_GROUP;
         slot_q <= tail;
@@ -615,8 +593,6 @@ module mfib_sequencer
         source_q <= '0;
         gidx_q <= first_gidx;
         sidx_q <= '0;
-        way_q <= '0;
-        rpf_fail_q <= 1'b0;
       end
     end
 
@@ -628,15 +604,12 @@ module mfib_sequencer
     assign bk_source[b] = source_q;
     assign bk_gidx[b] = gidx_q;
     assign bk_sidx[b] = sidx_q;
-    assign bk_way[b] = way_q;
-    assign bk_rpf_fail[b] = rpf_fail_q;
   end
 
-  // Wake covers every bank that the lookup in this clock could bypass to, a superset, and
-  // every bank with an aging update queued or in the retire register.
+  // Wake covers every bank that the lookup in this clock could bypass to, a superset.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bk_wake[b] = stage_valid[b] | alloc_wake[b] | aging_nonempty[b] | (retire_aging & (retire_bank == 2'(b)));
+      bk_wake[b] = stage_valid[b] | alloc_wake[b];
     end
   end
 
@@ -662,43 +635,25 @@ module mfib_sequencer
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         bank_credits[b] <= bank_available[b] + BANK_CREDIT_BITS'(capture_credit[b]);
-        bank_taken[b] <= 2'(issue[b]) + 2'(bypass[b]) + 2'(aging_free[b]) + 2'(aging_grant[b]);
+        bank_taken[b] <= 2'(issue[b]) + 2'(bypass[b]);
       end
     end
   end
 
-  // AGING QUEUES
-  // An update launches on a free launch register with two credits, since the port may grant
-  // in the same clock. A full queue, or a head that has waited too long, takes the grant
-  // instead and launches in the next clock, whose bypass it blocks.
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      aging_due[b] = (aging_full[b] | aging_waited[b]) & ~aging_stage[b];
-      port_open[b] = credit_one[b] & ~aging_due[b];
-      aging_grant[b] = aging_due[b] & credit_one[b];
-      aging_free[b] = aging_nonempty[b] & ~aging_due[b] & ~aging_stage[b] & ~stage_valid[b] & ~bypass[b] & credit_two[b];
-      aging_launch[b] = aging_stage[b] | aging_free[b];
-      aging_reserve[b] = retire & head_aging.star & (head_aging.bank == 2'(b));
-      aging_write[b] = retire_aging & (retire_bank == 2'(b));
-    end
-  end
+  // RETIRE REGISTER
+  logic retire_aging_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      aging_stage <= '0;
       retire_aging <= 1'b0;
     end else begin
-      aging_stage <= aging_grant;
-      retire_aging <= retire & head_aging.star;
+      retire_aging <= retire & head_star;
     end
   end
 
-  logic retire_aging_clk;
-
   mfib_icg u_retire_aging_icg (
     .clk(clk),
-    .enable(retire & head_aging.star),
+    .enable(retire & head_star),
     .rst(rst),
     .scan_en(scan_en),
     .gclk(retire_aging_clk)
@@ -713,26 +668,91 @@ module mfib_sequencer
     retire_rpf_fail <= head_aging.rpf_fail;
   end
 
-  assign retire_update.vrf = retire_vrf;
-  assign retire_update.group = retire_group & prefix_mask(glen[retire_gidx]);
-  assign retire_update.gidx = retire_gidx;
-  assign retire_update.way = retire_way;
-  assign retire_update.rpf_fail = retire_rpf_fail;
+  // UPDATE BUCKET
+  // The lengths change only at idle, so the mask read here is the one that the lookup used.
+  logic [31:0] retire_masked_group;
+  logic [7:0] retire_bucket;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_aging
-    mfib_seq_aging_queue u_queue (
-      .clk(clk),
-      .rst(rst),
-      .scan_en(scan_en),
-      .reserve(aging_reserve[b]),
-      .write(aging_write[b]),
-      .write_update(retire_update),
-      .pop(aging_launch[b]),
-      .nonempty(aging_nonempty[b]),
-      .full(aging_full[b]),
-      .waited(aging_waited[b]),
-      .head_update(aging_head[b])
-    );
+  assign retire_masked_group = retire_group & prefix_mask(glen[retire_gidx]);
+
+  mfib_bank_bucket u_update_bucket (
+    .kind(KIND_GROUP),
+    .vrf(retire_vrf),
+    .group(retire_masked_group),
+    .gidx(retire_gidx),
+    .source(32'd0),
+    .sidx(3'd0),
+    .bucket(retire_bucket)
+  );
+
+  // UPDATE REGISTER
+  // One bus serves all four banks, since retire gives at most one update a clock.
+  logic [3:0] update_valid;
+  logic update_clk;
+  logic [7:0] update_bucket;
+  logic [2:0] update_way;
+  logic update_rpf_fail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= '0;
+    end else begin
+      update_valid <= {BANKS{retire_aging}} & (4'(1) << retire_bank);
+    end
+  end
+
+  mfib_icg u_update_icg (
+    .clk(clk),
+    .enable(retire_aging),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_bucket <= retire_bucket;
+    update_way <= retire_way;
+    update_rpf_fail <= retire_rpf_fail;
+  end
+
+  assign upd_valid = update_valid;
+  assign upd_bucket = update_bucket;
+  assign upd_way = update_way;
+  assign upd_rpf_fail = update_rpf_fail;
+
+  // UPDATE CREDITS
+  // The stop flag is the registered test of the count's next value, so retire reads a flop.
+  logic [3:0][UPDATE_CREDIT_BITS-1:0] aging_credits;
+  logic [3:0][UPDATE_CREDIT_BITS-1:0] aging_credits_next;
+  logic [3:0] aging_spend;
+  logic [3:0] aging_stop;
+  logic aging_credit_clk;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      aging_spend[b] = retire & head_star & (head_aging.bank == 2'(b));
+      aging_credits_next[b] = aging_credits[b] - UPDATE_CREDIT_BITS'(aging_spend[b]) + UPDATE_CREDIT_BITS'(upd_credit[b]);
+    end
+  end
+
+  mfib_icg u_aging_credit_icg (
+    .clk(clk),
+    .enable((retire & head_star) | (|upd_credit)),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(aging_credit_clk)
+  );
+
+  always_ff @(posedge aging_credit_clk) begin
+    if (rst) begin
+      aging_credits <= {BANKS{UPDATE_CREDIT_BITS'(UPDATE_QUEUE_DEPTH)}};
+      aging_stop <= '0;
+    end else begin
+      aging_credits <= aging_credits_next;
+      for (int b = 0; b < BANKS; b++) begin
+        aging_stop[b] <= aging_credits_next[b] == '0;
+      end
+    end
   end
 
   // RETIRE
@@ -755,9 +775,10 @@ module mfib_sequencer
   end
 
   assign head_done = head_busy & head_resolved;
+  assign head_star = head_aging.star;
 
-  // A (*,G) lookup waits while its bank's queue, with the retire register, is full.
-  assign retire = head_done & tag_loaded & (result_credits != '0) & ~(head_aging.star & aging_full[head_aging.bank]);
+  // A (*,G) lookup waits while its bank has no update credit.
+  assign retire = head_done & tag_loaded & (result_credits != '0) & ~(head_star & aging_stop[head_aging.bank]);
   assign hit_code = head_outcome.status[1] ^ head_outcome.status[0];
 
   always_ff @(posedge clk) begin
@@ -868,21 +889,23 @@ module mfib_sequencer
   assign slot_free = ~in_use[6];
 
   // IDLE
-  // Idle also waits for every bank credit, so that an aging update has written its bits,
-  // and then for DRAIN_CLOCKS more.
+  // Idle also waits for every bank credit and every update credit, so that each update has
+  // written its bits, and then for DRAIN_CLOCKS more.
   localparam logic [2:0] DRAIN_CLOCKS = 3'd4;
   logic settled;
   logic [2:0] drain_count;
   logic drain_clk;
   logic [3:0] credits_home;
+  logic [3:0] aging_credits_home;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       credits_home[b] = (bank_credits[b] == BANK_CREDIT_BITS'(BANK_QUEUE_DEPTH)) & (bank_taken[b] == '0);
+      aging_credits_home[b] = aging_credits[b] == UPDATE_CREDIT_BITS'(UPDATE_QUEUE_DEPTH);
     end
   end
 
-  assign settled = (in_use == '0) & ~lk_valid & alloc_empty & ~retire_aging & ~|aging_nonempty & (&credits_home);
+  assign settled = (in_use == '0) & ~lk_valid & alloc_empty & ~retire_aging & ~|update_valid & (&credits_home) & (&aging_credits_home);
 
   mfib_icg u_drain_icg (
     .clk(clk),
@@ -1019,14 +1042,17 @@ module mfib_sequencer
       else $error("bank credits above the queue depth");
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) bk_valid[b] |-> $past(bk_wake[b]))
       else $error("probe without wake in the clock before");
-    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-                     $onehot0({stage_valid[b], bypass[b], aging_launch[b]}))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(stage_valid[b] & bypass[b]))
       else $error("two launches on one launch register");
-    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-                     (3'(issue[b]) + 3'(bypass[b]) + 3'(aging_free[b]) + 3'(aging_grant[b])) <= 3'd2)
-      else $error("more than two bank credits taken in one clock");
-    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) aging_stage[b] |-> aging_nonempty[b])
-      else $error("granted aging update without a queue entry");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) aging_credits[b] <= UPDATE_CREDIT_BITS'(UPDATE_QUEUE_DEPTH))
+      else $error("update credits above the queue depth");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) aging_spend[b] |-> (aging_credits[b] != '0))
+      else $error("(*,G) lookup retired without an update credit");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) aging_stop[b] == (aging_credits[b] == '0))
+      else $error("update stop flag differs from its count");
   end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) $onehot0(update_valid))
+    else $error("more than one update in one clock");
 
 endmodule
