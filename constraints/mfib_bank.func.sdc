@@ -34,8 +34,8 @@ set input_arrival [expr {$port_share * $clk_period}]
 set output_budget [expr {(1.0 - $port_share) * $clk_period}]
 set core [at_mean_arrival clk]
 
-set link_inputs [get_ports {rst_n wake probe_* cfg_valid cfg_op* cfg_index* cfg_way* cfg_word* cfg_wdata* bist_start}]
-set link_outputs [get_ports {resp_* cfg_ack bist_busy bist_fail}]
+set link_inputs [get_ports {rst_n wake probe_* upd_valid upd_bucket* upd_way* upd_rpf_fail cfg_valid cfg_op* cfg_index* cfg_way* cfg_word* cfg_wdata* bist_start}]
+set link_outputs [get_ports {resp_* upd_credit cfg_ack bist_busy bist_fail}]
 set_input_delay {*}$core -max $input_arrival $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max $output_budget $link_outputs

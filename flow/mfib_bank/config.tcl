@@ -45,7 +45,7 @@ set macro_gate_master ICGx4_ASAP7_75t_R
 set macro_feed_levels 2                 ;# tree levels above a macro gate's leaf that feed it
 set hold_margin 10                      ;# ps, at SS and FF
 set input_hold_margin 6                 ;# ps, below sign-off's reading of the input registers' hold
-set margin_inputs {rst_n wake probe_* cfg_* bist_start scan_in*}
+set margin_inputs {rst_n wake probe_* upd_valid upd_bucket* upd_way* upd_rpf_fail cfg_* bist_start scan_in*}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_wire_buffer BUFx4_ASAP7_75t_R
 set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
