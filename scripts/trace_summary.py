@@ -137,7 +137,7 @@ def summarize(prefix):
             config[e["bank"]][e["event"][4:]] += 1
     print("configuration accesses: " + "; ".join(
         f"bank {b} " + (", ".join(f"{n} {k}" for k, n in sorted(config[b].items())) or "none") for b in range(BANKS)))
-    for name in ("no_credit", "aging_grant", "retire_wait", "hold"):
+    for name in ("no_credit", "aging_hold", "retire_wait", "hold"):
         counts = Counter(e["bank"] if e["bank"] >= 0 else e["detail"] for e in inside if e["event"] == name)
         print(f"{name}: {sum(counts.values())} clocks" + ("" if not counts else ", by bank or cause " + ", ".join(
             f"{b}:{n}" for b, n in sorted(counts.items(), key=str))))

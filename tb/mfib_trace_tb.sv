@@ -10,7 +10,7 @@
 //   retire   the sequencer retires the head slot (retire), one edge before ret_valid
 //   launch   the bank's launch register holds the probe (bk_valid), as the link samples it
 //   capture  the response reaches the sequencer's capture register (rs_valid)
-//   update   the bank of a (*,G) lookup's aging update, and its launch (bk_valid, kind aging)
+//   update   the bank of a (*,G) lookup's aging update, and the edge at which the update register holds it
 // Aging updates carry no slot, so each bank's updates are matched to the lookups in retire order.
 //
 // Events, one line each:
@@ -21,11 +21,12 @@
 //   filter_write, filter_read       the head's filter access (detail: filter/index)
 //   length_write                    the length registers load (bank -1)
 //   hold                            the ingress is held for a length write or the BIST (detail: length or bist)
-//   aging_launch                    an update on the link (detail: sequence number and free or grant path)
-//   aging_grant                     the aging queue takes the issue port's grant
+//   aging_launch                    an update in the update register (detail: sequence number)
+//   aging_write                     a bank's update queue writes its head into the aging memory (detail: bucket/way)
+//   aging_hold                      a bank leaves an issue clock empty for a waiting update
 //   no_credit                       a slot is ready for the bank but its port has no credit (detail: ready slots)
 //   retire_wait                     the head is resolved but not retired (detail: result_credit, aging_full or tag,
-//                                   bank: the full aging queue's)
+//                                   bank: the bank whose update credits are spent)
 //   window_full                     all 64 slots are in use (detail: oldest sequence number)
 
 module mfib_trace_monitor
@@ -67,7 +68,6 @@ module mfib_trace_monitor
   int      tag_seq [int][$];           // sequence numbers by tag, in acceptance order
   int      slot_seq [SLOTS];
   int      update_seq [BANKS][$];      // retired (*,G) lookups whose update has not launched
-  bit      update_granted [BANKS];
 
   initial enabled = $value$plusargs("trace=%s", prefix);
 
@@ -95,9 +95,13 @@ module mfib_trace_monitor
     case (kind)
       KIND_GROUP: return "group";
       KIND_SOURCE_GROUP: return "source_group";
-      KIND_AGING: return "aging";
       default: return "unknown";
     endcase
+  endfunction
+
+  function automatic void bank_update(int bank, logic write, logic hold, logic [7:0] bucket, logic [2:0] way);
+    if (write) add_event(edge_number, "aging_write", bank, $sformatf("%0d/%0d", bucket, way));
+    if (hold) add_event(edge_number, "aging_hold", bank);
   endfunction
 
   function automatic string result_name(int status);
@@ -162,12 +166,13 @@ module mfib_trace_monitor
 
     // LAUNCHES AND CAPTURES
     for (int b = 0; b < BANKS; b++) begin
-      if (mfib.bk_valid[b] && mfib.bk_kind[b] == KIND_AGING) begin
+      if (mfib.u_sequencer.update_valid[b]) begin
         seq = update_seq[b].size() != 0 ? update_seq[b].pop_front() : -1;
         if (seq < 0) $error("trace: aging update at bank %0d with no (*,G) retire before it", b);
         else lookups[seq].update_launch = edge_number;
-        add_event(edge_number, "aging_launch", b, $sformatf("%0d %s", seq, update_granted[b] ? "grant" : "free"));
-      end else if (mfib.bk_valid[b]) begin
+        add_event(edge_number, "aging_launch", b, $sformatf("%0d", seq));
+      end
+      if (mfib.bk_valid[b]) begin
         seq = slot_seq[mfib.bk_slot[b]];
         if (seq < 0 || lookups[seq].probes == MAX_PROBES) begin
           $error("trace: probe of slot %0d at bank %0d has no lookup", mfib.bk_slot[b], b);
@@ -219,9 +224,17 @@ module mfib_trace_monitor
     for (int b = 0; b < BANKS; b++) begin
       if ((mfib.u_sequencer.pick_any[b] || mfib.u_sequencer.issue_return[b]) && !mfib.u_sequencer.credit_one[b])
         add_event(edge_number, "no_credit", b, $sformatf("%0d", $countones(mfib.u_sequencer.request[b])));
-      if (mfib.u_sequencer.aging_grant[b]) add_event(edge_number, "aging_grant", b);
-      update_granted[b] = mfib.u_sequencer.aging_stage[b];
     end
+
+    // UPDATE WRITES
+    bank_update(0, mfib.u_bank0.update_write, mfib.u_bank0.u_update.hold_issue, mfib.u_bank0.u_update.head_bucket,
+                mfib.u_bank0.u_update.head_way);
+    bank_update(1, mfib.u_bank1.update_write, mfib.u_bank1.u_update.hold_issue, mfib.u_bank1.u_update.head_bucket,
+                mfib.u_bank1.u_update.head_way);
+    bank_update(2, mfib.u_bank2.update_write, mfib.u_bank2.u_update.hold_issue, mfib.u_bank2.u_update.head_bucket,
+                mfib.u_bank2.u_update.head_way);
+    bank_update(3, mfib.u_bank3.update_write, mfib.u_bank3.u_update.hold_issue, mfib.u_bank3.u_update.head_bucket,
+                mfib.u_bank3.u_update.head_way);
 
     // CONFIGURATION
     for (int b = 0; b < BANKS; b++) begin
