@@ -281,6 +281,9 @@ $(TRACES):
 	@test -s $@.events.csv || { echo "FAIL traces: $@.events.csv is missing or empty"; exit 1; }
 	@grep "^FIGURE lookups_per_kclk" $@.log | sed 's|^|$(notdir $@) |' > $@.figure
 	@test -s $@.figure || { echo "FAIL traces: no figure in $@.log"; exit 1; }
+	@! grep "^ERROR trace" $@.log || { echo "FAIL traces: the monitor found errors in $@.log"; exit 1; }
+	@grep -Eq "^INFO trace: [1-9][0-9]* updates checked against their group probes, 0 wrong" $@.log \
+		|| { echo "FAIL traces: no update check in $@.log"; exit 1; }
 
 # LANDING CHECKS
 .PHONY: test

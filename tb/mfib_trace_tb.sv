@@ -50,6 +50,10 @@ module mfib_trace_monitor
     longint capture [MAX_PROBES];
     int     update_bank;
     longint update_launch;
+    int     group_probe;               // the last group probe: its bank, bucket and the way of its response
+    int     group_bank;
+    logic [7:0] group_bucket;
+    int     group_way;
   } lookup_t;
 
   typedef struct {
@@ -68,6 +72,8 @@ module mfib_trace_monitor
   int      tag_seq [int][$];           // sequence numbers by tag, in acceptance order
   int      slot_seq [SLOTS];
   int      update_seq [BANKS][$];      // retired (*,G) lookups whose update has not launched
+  int      update_checks;
+  int      update_misses;
 
   initial enabled = $value$plusargs("trace=%s", prefix);
 
@@ -97,6 +103,20 @@ module mfib_trace_monitor
       KIND_SOURCE_GROUP: return "source_group";
       default: return "unknown";
     endcase
+  endfunction
+
+  // An update must name the bank, bucket and way that the lookup's last group probe found; the bucket is
+  // hashed here from the probe's key on the link with the reference model's matrix.
+  function automatic void check_update(int seq, int bank);
+    update_checks++;
+    if (lookups[seq].group_probe < 0 || lookups[seq].group_bank != bank
+        || mfib.u_sequencer.update_bucket != lookups[seq].group_bucket
+        || int'(mfib.u_sequencer.update_way) != lookups[seq].group_way) begin
+      update_misses++;
+      $display("ERROR trace: update of lookup %0d at bank %0d names bucket %0d way %0d, its group probe bank %0d bucket %0d way %0d",
+               seq, bank, mfib.u_sequencer.update_bucket, mfib.u_sequencer.update_way, lookups[seq].group_bank,
+               lookups[seq].group_bucket, lookups[seq].group_way);
+    end
   endfunction
 
   function automatic void bank_update(int bank, logic write, logic hold, logic [7:0] bucket, logic [2:0] way);
@@ -145,6 +165,7 @@ module mfib_trace_monitor
       item.retire = NONE;
       item.update_bank = -1;
       item.update_launch = NONE;
+      item.group_probe = -1;
       tag_seq[int'(mfib.req_tag)].push_back(lookups.size());
       lookups.push_back(item);
       add_event(edge_number, "ingress_accept", -1);
@@ -169,7 +190,10 @@ module mfib_trace_monitor
       if (mfib.u_sequencer.update_valid[b]) begin
         seq = update_seq[b].size() != 0 ? update_seq[b].pop_front() : -1;
         if (seq < 0) $error("trace: aging update at bank %0d with no (*,G) retire before it", b);
-        else lookups[seq].update_launch = edge_number;
+        else begin
+          lookups[seq].update_launch = edge_number;
+          check_update(seq, b);
+        end
         add_event(edge_number, "aging_launch", b, $sformatf("%0d", seq));
       end
       if (mfib.bk_valid[b]) begin
@@ -179,6 +203,12 @@ module mfib_trace_monitor
         end else begin
           lookups[seq].bank[lookups[seq].probes] = b;
           lookups[seq].kind[lookups[seq].probes] = mfib.bk_kind[b];
+          if (mfib.bk_kind[b] == KIND_GROUP) begin
+            lookups[seq].group_probe = lookups[seq].probes;
+            lookups[seq].group_bank = b;
+            lookups[seq].group_bucket = mfib_model_pkg::bucket_hash(0, mfib.bk_vrf[b], mfib.bk_group[b],
+                                                                    int'(mfib.bk_gidx[b]), 32'h0, 0);
+          end
           lookups[seq].launch[lookups[seq].probes] = edge_number;
           lookups[seq].capture[lookups[seq].probes] = NONE;
           lookups[seq].probes++;
@@ -191,6 +221,7 @@ module mfib_trace_monitor
           for (int p = 0; p < lookups[seq].probes; p++) begin
             if (lookups[seq].bank[p] == b && lookups[seq].capture[p] == NONE && !ready) begin
               lookups[seq].capture[p] = edge_number;
+              if (p == lookups[seq].group_probe) lookups[seq].group_way = int'(mfib.rs_way[b]);
               ready = 1;
             end
           end
@@ -260,6 +291,8 @@ module mfib_trace_monitor
   endfunction
 
   final begin
+    if (enabled) $display("INFO trace: %0d updates checked against their group probes, %0d wrong", update_checks,
+                          update_misses);
     int fd;
     longint start;
     longint clocks;
