@@ -14,7 +14,11 @@ the same way from its specification (R27 to R37). It was built in the commits
 of tag ``attempt-probes-ahead`` (second parent of merge commit 16a0377) with
 the fixes below and was not adopted,
 because the testbench's rate did not rise (run record throughput-2), so the
-design of this commit has none of these rows' hazards.
+design of this commit has none of these rows' hazards. The sixth attempt,
+(\*,G) updates on a path of their own, was reviewed from its specification
+alone by a reviewer with no part in it while the RTL was written (R38 to
+R48). The review ran no simulation, and the last column names what covers
+each row now.
 
 In the last column, ``workload``, ``latency``, ``quarter``, ``idle``,
 ``resets``, ``apb``, ``bist``, ``limits``, ``credits`` and ``banks`` are runs
@@ -311,3 +315,58 @@ checks.
      - minor
      - p is the number of group probes, hit included, and the group phase is serial.
      - attempt only
+   * - R38. Update to a stopped bank
+     - A single (\*,G) lookup to a bank that has been idle for 100 clocks. If the root gate needed a clock of notice for every term, as the wake's text reads, the update queue would miss the entry, its credit would never come back, and after eight such updates retire would stop.
+     - serious
+     - No change to the design. The update valid flop is on the ungated clock and in the busy term, as the probe valid flop is, so the gate passes the edge at which the queue takes the entry. Its enable path to the gate is a clock-gating check that sign-off times. The text now says so.
+     - ``aging_queue`` lone (\*,G) lookups to idle banks 0 and 3, then a read 32 clocks after the result; the update-path tests; sign-off ``slack`` at the partition
+   * - R39. Update field gate
+     - The text said both that the input register is always clocked and that the update fields load through a gate, without saying which clock the gate is on. On the gated clock an idle bank would queue the previous update's fields.
+     - minor
+     - The fields' gate is on the ungated clock, enabled by ``upd_valid`` at the pin, like the probe fields' gate. The partition text says so.
+     - the update-path tests, trace monitor's update check
+   * - R40. Update credit return flag
+     - A return flag at the head that is gated by its own input would hold its 1, and the count would climb past 8.
+     - minor
+     - The return flag is on the ungated clock with the other return flags, and the count never exceeds 8 (assertion at the head).
+     - head assertions in every bench run
+   * - R41. Two bucket hashes
+     - The head hashes the update's bucket again from the tag word and the lengths. A difference from the bank's hash (a mask, a field order) misplaces aging bits while every result stays right.
+     - serious
+     - The head uses the partition's own hash module and the sequencer's mask function. The trace monitor checks every update against the bucket hashed from its group probe's key on the link with the reference model's matrix.
+     - ``make traces``, 4,600 updates a seed, 0 wrong; seen failing on a hash with the kind bit set
+   * - R42. Late hit into a three-way write mux
+     - The (S,G) set's mask now passes a mux with the update's fields before the aging memory.
+     - minor
+     - The mux's select is registered. The path from the match registers to the aging memory's write pins is reported on its own.
+     - partition timing (run record throughput-4)
+   * - R43. Compare stage undefined
+     - The wait rule's 19 clocks holds only if the set writes in the clock after the compare register.
+     - minor
+     - The compare stage is defined as that clock, two clocks after the queue.
+     - update-path tests
+   * - R44. Band wire counts
+     - The probe was counted as 103 bits, so the band's counts were 4 to 5 wires high.
+     - minor
+     - 102 bits, 168 private wires a bank, 789 at the west end, 513 and 285 further east.
+     - text
+   * - R45. Stale text
+     - The input register's flop count and the bank queue's note still described updates on the probe link.
+     - minor
+     - Both updated.
+     - text
+   * - R46. Reset of the hold and stop flags
+     - A stop flag left at 1 by a random start with its count at 8 would block the bank's (\*,G) retires for good.
+     - serious
+     - ``rst_n`` reloads the counts to 8, clears every stop flag and every bank's hold register. The text says so.
+     - ``resets`` from a random start, the update-path reset test
+   * - R47. Path behind the retire decision
+     - The next count and the stop flag hang off the retire decision's output.
+     - minor
+     - Reported with the retire paths.
+     - top timing (run record throughput-4)
+   * - R48. "The head" used twice
+     - The text used "the head" for the top level and for the queue's oldest entry.
+     - minor
+     - The queue's entry is "the oldest entry".
+     - text

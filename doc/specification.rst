@@ -174,8 +174,7 @@ order. It is the hardest unit and sets the decision-clock timing.
   Every transfer on a bank's probe link therefore follows a clock with that
   bank's wake, as the partition's root gate needs (see `Clock gating`_). The
   head checks the rule with an assertion at its launch registers. Updates
-  need no wake: they enter the partition through a valid flop on the
-  ungated clock.
+  need no wake (see `Clock gating`_).
 * The sequencer is idle when no lookup is in flight, the allocation queue,
   the retire register and the update register are empty, every bank credit
   count and every update credit count is back at its queue's depth, and all
@@ -219,12 +218,13 @@ pipeline, except for the one empty clock of the wait rule below.
 * **Timing.** Counted from the retire clock *R*: the retire register loads at
   the end of *R*, the update register at the end of *R* + 1, the relay of
   banks 2 and 3 at the end of *R* + 2, the bank's update input register one
-  clock later, and the queue one clock after that. The head may write in the
-  next clock: *R* + 4 at banks 0 and 1 and *R* + 5 at banks 2 and 3. The
+  clock later, and the queue one clock after that. The queue's oldest entry
+  may write in the next clock: *R* + 4 at banks 0 and 1 and *R* + 5 at banks
+  2 and 3, both after ``res_valid``, which rises at the end of *R* + 3. The
   bank's ``upd_credit`` register is high in the clock after the write, the
-  return register at the head end of the band takes it one clock later, and
-  the count has it one clock after that, so retire can spend it 3 clocks
-  after the write. The credit loop is therefore 7 clocks at banks 0 and 1
+  return register at the head end of the band, on the ungated clock like the
+  other return flags, takes it one clock later, and the count has it one
+  clock after that, so retire can spend it 3 clocks after the write. The credit loop is therefore 7 clocks at banks 0 and 1
   and 8 at banks 2 and 3.
 * **Queue and credit.** Each bank has an update queue of 8 entries of 12
   bits, written from the update input register. The head's sequencer keeps
@@ -232,24 +232,35 @@ pipeline, except for the one empty clock of the wait rule below.
   (\*,G) lookup of that bank and gains one with each ``upd_credit`` pulse. A
   flag register, set when the count's next value is 0, holds the retire of a
   (\*,G) lookup of that bank, so the retire decision gets only a registered
-  term, as it had with the full flag of the earlier aging queue. A queue of
+  term, as it had with the full flag of the earlier aging queue. The count
+  never exceeds 8, and ``rst_n`` reloads it and clears the flag. The path
+  from the retire decision through the count to the flag is reported with
+  the retire paths. A queue of
   8 covers the 8-clock loop, so a bank can take an update in every clock in
   which its port is free. With a queue of 4 the replayed bench traces stall
   30 to 112 clocks (Throughput model, Attempt 6).
-* **Write-port priority.** The aging memory has one write port. In each
-  clock it takes, in this order: the BIST, while it runs; the compare
-  stage's aging clear or (S,G) probe, whether or not the probe hits; and
-  otherwise the head of the update queue. The update's select therefore
-  reads only registers of the compare stage (its valid, kind and clear
-  bits), never the hit, which arrives late in the clock.
-* **Wait rule.** The head counts the clocks since it became the head. When
-  it has waited 16 clocks, the bank takes no probe and no configuration
-  operation from its input register or queue in the next clock, so the
-  compare stage is empty two clocks later and the head writes then at the
-  latest. An update therefore writes within 19 clocks of becoming the head,
+* **Write-port priority.** The aging memory has one write port. The compare
+  stage is the clock after the compare register loads, two clocks after the
+  probe or operation leaves the queue, and its aging set or clear writes in
+  that clock. In each clock the port takes, in this order: the BIST, while
+  it runs; the compare stage's aging clear or (S,G) probe, whether or not the
+  probe hits; and otherwise the queue's oldest entry. The update's select
+  therefore reads only registers of the compare stage (its valid, kind and
+  clear bits). The hit, an OR of the registered way matches, then only
+  enables the write and picks the way's mask bits, as in release 1.1. The
+  path from the match registers to the aging memory's write pins is
+  reported on its own.
+* **Wait rule.** The queue's oldest entry counts the clocks since it became
+  the oldest, from 0. When it has waited 16 clocks, a hold register takes
+  the bank's issue for the next clock (clock 17): the bank takes no probe
+  and no configuration operation from its input register or queue, so the
+  compare stage is empty two clocks later and the entry writes then at the
+  latest. Each entry gets one hold, and ``rst_n`` clears the hold register.
+  An update therefore writes within 19 clocks of becoming the oldest entry,
   and an update written into the queue behind 7 others writes within
   8 x 19 = 152 clocks. With the 5 clocks from retire to the queue, the bound
-  is 157 clocks after retire, which is 154 after ``res_valid``: within the
+  is at most 157 clocks after retire, which is 154 after ``res_valid``
+  (counted exactly, 156 and 153): within the
   280 of the Interface specification (Aging), whatever the state of the
   bank's probe queue. The empty clock delays the bank's probes by one clock;
   their credits cover it.
@@ -282,7 +293,7 @@ pipeline, except for the one empty clock of the wait rule below.
 Bank links (top, band)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Outbound per bank: the probe (103 bits), a wake bit, the update valid, the
+* Outbound per bank: the probe (102 bits), a wake bit, the update valid, the
   configuration valid, reset and two scan inputs. The configuration bus (48
   bits), the update bus (12 bits), BIST start, ``scan_en`` and ``test_mode``
   are shared by the four banks.
@@ -306,7 +317,9 @@ Each ``mfib_bank`` holds 256 buckets of eight 128-bit entries, one way per
 ``fakeram_256x128``, and the aging bits of its 2,048 entries in one
 ``fakeregfile_64x64`` (4 buckets x 8 ways x 2 bits a word).
 
-* The input register is always clocked and takes the wake bit with the probe.
+* The input register's valid flops and the wake bit are always clocked. Its
+  probe, configuration and update fields load through gates of their own
+  on the ungated clock, enabled by the valid at the pin.
 * ``HB`` gives the bucket from the masked key. When the probe queue is empty,
   the input register addresses the macros directly. Otherwise the probe waits
   in the queue of depth ``BANK_QUEUE_DEPTH``.
@@ -660,8 +673,10 @@ beyond the loop only while other accesses take the bank's macros.
 Those accesses are few. Each command needs at least one core register write,
 which crosses into ``clk`` and back, and takes the bank for one clock, so at
 the APB's peak rate a bank loses about 1% of its clocks (see Throughput model,
-APB command rate). Aging updates, at most one per lookup, travel as bank
-messages too. By this pipeline the queue does not limit throughput from a
+APB command rate). Aging updates no longer use the probe link, apart from
+the rare empty clock of the update path's wait rule. The depth was chosen on
+a model that still sent them as bank messages, so the choice is on the safe
+side. By this pipeline the queue does not limit throughput from a
 depth of 8 up, which differs from the architects' statement that depth 8
 holds full rate only to about 2.0 probes per lookup.
 
@@ -698,20 +713,21 @@ interface.
 Band wires
 ~~~~~~~~~~
 
-From the partition's ports, each bank needs 169 private wires in the band
-(probe 103, wake, update valid, configuration valid, reset, two scan inputs,
+From the partition's ports, each bank needs 168 private wires in the band
+(probe 102, wake, update valid, configuration valid, reset, two scan inputs,
 and 60 back). The shared configuration bus, the update bus and test and BIST
 signals add 63, and the result path 54 (53 east and ``res_credit`` west). At
-the band's west end, where all four links pass, that is 4 x 169 + 63 + 54 =
-793 wires. A private configuration bus per bank would raise it to 937, so the
-bus is shared. Release 1.1, whose updates went over the probe link, had 789.
+the band's west end, where all four links pass, that is 4 x 168 + 63 + 54 =
+789 wires, as in release 1.1, whose updates went over the probe link. A
+private configuration bus per bank would raise it to 933, so the bus is
+shared.
 
 The band routes east and west on M2, M4 and M6. Taking a quarter of M2 (25.9
 tracks per um, also used by the relay cells) and 60% of M4 (20.8 per um) and
-M6 (15.6 per um) gives 28.4 wires per um, so 793 wires need 28 um. We plan
-the band 30 um tall. The count falls eastward, to 515 past the relays at
+M6 (15.6 per um) gives 28.4 wires per um, so 789 wires need 28 um. We plan
+the band 30 um tall. The count falls eastward, to 513 past the relays at
 bank 1's east end, where banks 2 and 3 each get a relayed copy of the two
-buses, and to 286 past bank 2.
+buses, and to 285 past bank 2.
 
 Pins
 ~~~~
@@ -802,10 +818,14 @@ edges during reset.
   bank must clock its way through all stages to the output register, which
   the busy term keeps open after the wake has passed (Design review,
   R2).
-* An update needs no wake. Its valid flop runs on the ungated clock and its
-  fields load through a gate of their own enabled by ``upd_valid``, as the
-  probe fields do by ``probe_valid``. The busy term then opens the root gate
-  for the clock in which the update queue takes it.
+* An update needs no wake. Its valid flop runs on the ungated clock, and the
+  busy term reads it as it reads the probe valid flop, so the root gate
+  passes the edge at the end of the clock in which the flop holds the
+  update, at which the update queue takes it. The path from the valid flop
+  to the root gate's enable is a clock-gating check at the clock pin, timed
+  by sign-off like the probe valid flop's. The update fields load through a
+  gate of their own on the ungated clock, enabled by ``upd_valid`` at the
+  pin, as the probe fields do by ``probe_valid``.
 * Each sequencer slot, pipeline stage and queue entry has a gate of its
   own, enabled by its load condition.
 * The slot gates of each group of eight slots (slots 8g to 8g + 7) hang on a
@@ -814,7 +834,9 @@ edges during reset.
   and update valid bit,
   the valid bits of relays, the group enable registers, the reset
   and clock-crossing synchronizers, the west request port register and the
-  east credit register. The bank input register is 108 flops in each bank. The request port register loads in
+  east credit register. In each bank the always-clocked flops are the
+  wake, the probe, configuration and update valid flops and the BIST start.
+  The request port register loads in
   every clock: a gate there would take ``req_valid`` straight from the pin
   one tree level ahead of the flops, which the port budget does not allow
   (run record top-route-3).
