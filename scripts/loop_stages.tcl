@@ -198,11 +198,15 @@ proc stage_path {stage bank from to {through {}}} {
 
 # PARTITION STAGES
 # Names inside a partition, with the prefix of its instance in the flat view
-set probe_inputs {in_(?!cfg|bist|wake).*}
+set probe_inputs {in_(?!cfg|bist|wake|upd).*}
 set table_macros {u_table\.g_way\[\d\]\.u_way\.u_sram\.u_macro}
 set queue_entries {u_queue\..*}
 set compare_registers {u_table\.g_way\[\d\]\.u_way\.[a-z_]+(\[\d+\])?\$_DFF_P_|u_result\.compare_.*|u_result\..*icg\.u_cell}
 set output_registers {u_result\.resp_.*}
+set update_inputs {in_upd_.*|u_update_icg\.u_cell}
+set update_queue {u_update\..*}
+set aging_macro {u_aging\.u_rf\.u_macro}
+set match_registers {u_table\.g_way\[\d\]\.u_way\.(match|rpf_mismatch)\$_DFF_P_|u_result\.compare_.*}
 
 proc partition_stages {bank prefix} {
     global view probe_inputs queue_entries table_macros compare_registers output_registers
@@ -219,8 +223,25 @@ proc partition_stages {bank prefix} {
     }
 }
 
+# Update path of a partition: its queue and the aging memory's write port, off the probe loop
+proc update_stages {bank prefix} {
+    global view update_inputs update_queue aging_macro match_registers
+    if {$view eq "partition"} {
+        stage_path "update: input register" - [ports_matching {upd_valid upd_bucket* upd_way* upd_rpf_fail}] \
+            [cells_matching $update_inputs]
+    }
+    stage_path "update: queue" $bank [cells_matching $prefix$update_inputs] [cells_matching $prefix$update_queue]
+    stage_path "update: root gate" $bank [cells_matching ${prefix}in_upd_valid.*] [cells_matching ${prefix}u_root_icg\.u_cell]
+    stage_path "update: aging write" $bank [cells_matching $prefix$update_queue] [cells_matching $prefix$aging_macro]
+    stage_path "aging set" $bank [cells_matching $prefix$match_registers] [cells_matching $prefix$aging_macro]
+    if {$view eq "partition"} {
+        stage_path "update: credit port" - [cells_matching $update_queue] [ports_matching upd_credit]
+    }
+}
+
 if {$view eq "partition"} {
     partition_stages - ""
+    update_stages - ""
     close $results
     exit 0
 }
@@ -257,6 +278,32 @@ foreach bank $banks {
     stage_path "decision" $bank [cells_matching $capture_registers] [cells_matching $decision_registers]
     stage_path "decision (key read address)" $bank [cells_matching $capture_registers] \
         [cells_matching {u_sequencer\.g_keys\[\d\]\.u_key_(low|high)\.u_macro}]
+
+    # UPDATE PATH
+    set update_register {u_sequencer\.update_.*|u_sequencer\.u_update_icg\.u_cell}
+    set update_relay "u_link\\.g_bank\\\[$bank\\\]\\.g_outbound_relay\\.u_update_relay\\..*"
+    set credit_return "u_link\\.g_bank\\\[$bank\\\]\\.update_credit.*"
+    set sender [cells_matching $update_register]
+    if {$bank >= 2} {
+        stage_path "update: relay" $bank $sender [cells_matching $update_relay]
+        set sender [cells_matching $update_relay]
+    }
+    if {$view eq "top"} {
+        stage_path "update: bank input register" $bank $sender [block_pins u_bank$bank upd_*]
+        stage_path "update: credit return" $bank [get_cells u_bank$bank] [cells_matching $credit_return] \
+            [block_pins u_bank$bank upd_credit]
+    } else {
+        stage_path "update: bank input register" $bank $sender [cells_matching u_bank$bank/$update_inputs]
+        update_stages $bank u_bank$bank/
+        stage_path "update: credit return" $bank [cells_matching u_bank$bank/u_update\\.credit.*] \
+            [cells_matching $credit_return]
+    }
+    stage_path "update: stop flag" $bank [cells_matching $credit_return] \
+        [cells_matching {u_sequencer\.aging_(stop|credits).*}]
 }
+stage_path "update: update register" - [cells_matching {u_sequencer\.retire_.*|u_config\..*}] \
+    [cells_matching {u_sequencer\.update_.*}]
+stage_path "update: retire to stop flag" - [cells_matching {u_sequencer\..*}] \
+    [cells_matching {u_sequencer\.aging_(stop|credits).*}]
 close $results
 exit 0
