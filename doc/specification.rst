@@ -251,12 +251,13 @@ pipeline, except for the one empty clock of the wait rule below.
   path from the match registers to the aging memory's write pins is
   reported on its own.
 * **Wait rule.** The queue's oldest entry counts the clocks since it became
-  the oldest, from 0. When it has waited 16 clocks, a hold register takes
-  the bank's issue for the next clock (clock 17): the bank takes no probe
-  and no configuration operation from its input register or queue, so the
-  compare stage is empty two clocks later and the entry writes then at the
-  latest. Each entry gets one hold, and ``rst_n`` clears the hold register.
-  An update therefore writes within 19 clocks of becoming the oldest entry,
+  the oldest, from 0. When it has waited 16 clocks (0 to 15), a hold
+  register takes the bank's issue in clock 16: the bank takes no probe and
+  no configuration operation from its input register or queue, so the
+  compare stage is empty in clock 18 and the entry writes then at the
+  latest, and its ``upd_credit`` is high in clock 19. Each entry gets one
+  hold, and ``rst_n`` clears the hold register. An update therefore writes
+  within 19 clocks of becoming the oldest entry (clocks 0 to 18),
   and an update written into the queue behind 7 others writes within
   8 x 19 = 152 clocks. With the 5 clocks from retire to the queue, the bound
   is at most 157 clocks after retire, which is 154 after ``res_valid``

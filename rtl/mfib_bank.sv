@@ -567,7 +567,7 @@ module mfib_bank (
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(in_upd_valid && update_full));
 
-  // update head writes by its 19th clock
+  // update head writes by its 19th clock (clock 18)
   logic [4:0] update_head_clocks;
 
   always_ff @(posedge clk) begin
@@ -579,6 +579,6 @@ module mfib_bank (
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    update_valid && update_head_clocks == 5'd19 |-> update_write);
+    update_valid && update_head_clocks == 5'd18 |-> update_write);
 
 endmodule

@@ -72,8 +72,8 @@ module mfib_bank_update (
   assign full = count == 4'(DEPTH);
 
   // WAIT RULE
-  // A head that has waited 16 clocks stops the issue for one clock, which
-  // leaves the compare stage empty two clocks later. The count passes 16
+  // A head that has waited 16 clocks (0 to 15) stops the issue in clock 16,
+  // which leaves the compare stage empty in clock 18. The count passes 15
   // once per head and saturates, so each head gets exactly one hold.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,7 +85,7 @@ module mfib_bank_update (
       end else if (head_clocks != 5'd31) begin
         head_clocks <= head_clocks + 5'd1;
       end
-      hold_issue <= nonempty & ~write & (head_clocks == WAIT_LIMIT);
+      hold_issue <= nonempty & ~write & (head_clocks == WAIT_LIMIT - 5'd1);
     end
   end
 
