@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Usage: bench.sh LOG +test=NAME [+PLUSARG..] RTL..
+# BENCH_TOP names another bench top module, and BENCH_EXTRA the files that it needs beyond the main bench's
+# package, its own file included.
 set -uo pipefail
 log=$1
 shift
@@ -12,6 +14,8 @@ for argument in "$@"; do
     esac
 done
 simulator=${SIMULATOR:-poppy}
+top=${BENCH_TOP:-mfib_tb}
+read -r -a extra <<< "${BENCH_EXTRA:-tb/mfib_tb.sv}"
 platform=${PLATFORM_DIR:?}
 mkdir -p "$(dirname "$log")"
 
@@ -20,7 +24,7 @@ fail() {
     exit 1
 }
 
-for file in "${sources[@]}"; do
+for file in "${sources[@]}" "${extra[@]}"; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -33,7 +37,7 @@ tools/gate_cells.sh "$platform/verilog/stdcell" "$cells" || fail "no cell models
 timeout "${BENCH_TIMEOUT:-900}" "$simulator" sim --threads "${SIM_THREADS:-1}" --timescale 1ns/1ps --seed 1 -I tb \
     "${sources[@]}" macros/fakeram_256x128.sv macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv \
     -f "$cells/cells.f" tb/mfib_model_pkg.sv tb/mfib_tb_if.sv tb/mfib_tb_pkg.sv tb/mfib_tb_receiver.sv \
-    tb/mfib_tb.sv --top mfib_tb "${plusargs[@]}" +period_ns=0.84 > "$log" 2>&1
+    "${extra[@]}" --top "$top" "${plusargs[@]}" +period_ns=0.84 > "$log" 2>&1
 code=$?
 
 grep -E "^(FIGURE|ERROR|BENCH)|^INFO (window|mix)" "$log"
