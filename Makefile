@@ -282,6 +282,26 @@ $(TRACES):
 	@grep "^FIGURE lookups_per_kclk" $@.log | sed 's|^|$(notdir $@) |' > $@.figure
 	@test -s $@.figure || { echo "FAIL traces: no figure in $@.log"; exit 1; }
 
+# UPDATE PATH TESTS
+# Each test of the (*,G) update path runs alone in the update bench, with its log and the bench's verdict
+# in build/update, side by side with make -j. The target fails when any test fails or gives no verdict.
+UPDATE_TESTS := update_same_clock update_clear update_read update_full update_table_write update_reset update_idle
+UPDATE_LOGS := $(patsubst %,$(BUILD)/update/%.log,$(UPDATE_TESTS))
+UPDATE_BENCH := tb/mfib_update_if.sv tb/mfib_update_pkg.sv tb/mfib_update_tb.sv
+.PHONY: update-tests $(UPDATE_LOGS)
+update-tests: $(UPDATE_LOGS)
+	@failed=0; for test in $(UPDATE_TESTS); do \
+		if grep -q "^PASS bench" $(BUILD)/update/$$test.verdict 2>/dev/null; then echo "PASS $$test"; \
+		else echo "FAIL $$test, see $(BUILD)/update/$$test.log"; failed=1; fi; \
+	done; exit $$failed
+
+$(UPDATE_LOGS):
+	@mkdir -p $(@D)
+	@rm -f $@ $(@:.log=.verdict)
+	-env BENCH_TOP=mfib_update_tb BENCH_EXTRA="$(UPDATE_BENCH)" $(BENCH_RUN) $@ +test=$(basename $(@F)) \
+		$(if $(SEED),+seed=$(SEED)) $(RTL) > $(@:.log=.verdict) 2>&1
+	@cat $(@:.log=.verdict)
+
 # LANDING CHECKS
 .PHONY: test
 test:
