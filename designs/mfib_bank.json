@@ -11,6 +11,7 @@
   "rtl/mfib_bank_queue.sv",
   "rtl/mfib_bank_result.sv",
   "rtl/mfib_bank_table.sv",
+  "rtl/mfib_bank_update.sv",
   "rtl/mfib_bank_way.sv",
   "rtl/mfib_bist.sv",
   "rtl/mfib_bist_march.sv",
@@ -45,7 +46,6 @@
    "rtl/mfib_link.sv",
    "rtl/mfib_relay.sv",
    "rtl/mfib_reset_sync.sv",
-   "rtl/mfib_seq_aging_queue.sv",
    "rtl/mfib_seq_alloc_queue.sv",
    "rtl/mfib_seq_decide.sv",
    "rtl/mfib_seq_pick.sv",
