@@ -18,6 +18,7 @@ interface mfib_update_if;
   logic [3:0]       cfg_valid;
   logic [3:0][2:0]  cfg_op;
   logic [3:0][7:0]  cfg_index;
+  logic [3:0][1:0]  cfg_word;
   logic [3:0]       cfg_ack;
   logic [3:0]       bist_start;
   logic [3:0]       bist_busy;

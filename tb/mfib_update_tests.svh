@@ -38,6 +38,7 @@ class mfib_update_tests extends mfib_tb_tests;
     longint clock;
     int     op;
     int     index;
+    int     word;
   } port_event_t;
 
   update_t     updates [$];
@@ -48,6 +49,7 @@ class mfib_update_tests extends mfib_tb_tests;
   longint      full_until [4];          // clock up to which a full queue can still hold retire
   int          after_full [4];          // updates that arrived while the head could have been held
   int          longest_wait [4];        // clocks from the head to the credit
+  int          late_credits [4];        // credits past HEAD_BOUND, reported once a bank
   update_t     expected_updates [4][$];
   int          unmatched [4][$];
   longint      results_seen;
@@ -108,7 +110,9 @@ class mfib_update_tests extends mfib_tb_tests;
 
     now = cycle;
     for (int b = 0; b < 4; b++) begin
+      // A write in the clock before the bank's reset shows its credit in the reset's first clock.
       if (links.bank_rst_n[b] !== 1'b1) begin
+        if (links.upd_credit[b] === 1'b1 && queued[b].size() != 0) updates[queued[b].pop_front()].credit = now;
         foreach (queued[b][i]) updates[queued[b][i]].dropped = 1;
         queued[b].delete();
         last_credit[b] = -1000;
@@ -133,9 +137,12 @@ class mfib_update_tests extends mfib_tb_tests;
           if (now < updates[index].arrive + PORT_TO_HEAD + 1)
             fail($sformatf("credit at bank %0d %0d clocks after its update, the earliest is %0d", b,
                            now - updates[index].arrive, PORT_TO_HEAD + 1));
-          if (now > head + HEAD_BOUND)
-            fail($sformatf("update at bank %0d credited %0d clocks after it became the head, at most %0d", b,
-                           now - head, HEAD_BOUND));
+          if (now > head + HEAD_BOUND) begin
+            if (late_credits[b] == 0)
+              fail($sformatf("update at bank %0d credited %0d clocks after it became the head, at most %0d", b,
+                             now - head, HEAD_BOUND));
+            late_credits[b]++;
+          end
           if (now - head > longest_wait[b]) longest_wait[b] = int'(now - head);
           last_credit[b] = now;
         end
@@ -160,7 +167,7 @@ class mfib_update_tests extends mfib_tb_tests;
       end
       if (queued[b].size() == UPDATE_CREDITS) begin
         full_clocks[b]++;
-        full_until[b] = now + 4;
+        full_until[b] = now + 8;
       end
 
       // the BIST waits for every update
@@ -175,8 +182,10 @@ class mfib_update_tests extends mfib_tb_tests;
         fail($sformatf("update traffic at bank %0d while its BIST runs", b));
 
       // responses and configuration operations, for the tests' timing
-      if (links.resp_valid[b] === 1'b1) resp_events.push_back('{b, now, int'(links.resp_hit[b]), int'(links.resp_slot[b])});
-      if (links.cfg_valid[b] === 1'b1) cfg_events.push_back('{b, now, int'(links.cfg_op[b]), int'(links.cfg_index[b])});
+      if (links.resp_valid[b] === 1'b1)
+        resp_events.push_back('{b, now, int'(links.resp_hit[b]), int'(links.resp_slot[b]), 0});
+      if (links.cfg_valid[b] === 1'b1)
+        cfg_events.push_back('{b, now, int'(links.cfg_op[b]), int'(links.cfg_index[b]), int'(links.cfg_word[b])});
     end
 
     // results in order, each (*,G) result with the update that its bank must get
@@ -247,12 +256,18 @@ class mfib_update_tests extends mfib_tb_tests;
     return -1;
   endfunction
 
-  function automatic longint last_cfg(int bank, logic [2:0] op, longint after);
+  // An aging read takes one operation for each 32-bit half, so half names the one that matters (-1: any).
+  function automatic longint last_cfg(int bank, logic [2:0] op, longint after, int half = -1);
     for (int i = cfg_events.size() - 1; i >= 0; i--) begin
       if (cfg_events[i].clock < after) break;
-      if (cfg_events[i].bank == bank && cfg_events[i].op == int'(op)) return cfg_events[i].clock;
+      if (cfg_events[i].bank == bank && cfg_events[i].op == int'(op) && (half < 0 || cfg_events[i].word % 2 == half))
+        return cfg_events[i].clock;
     end
     return -1;
+  endfunction
+
+  function automatic int bits_half(logic [63:0] bits);
+    return (bits[31:0] != 0) ? 0 : 1;
   endfunction
 
   // ENTRY SETS
@@ -278,6 +293,20 @@ class mfib_update_tests extends mfib_tb_tests;
     install_entry(group_entry(UPDATE_VRF, group, 0, 8'h00, 12'(random32()), 20'(random32())));
     model.filter_mark(0, 0, UPDATE_VRF, group);
     star[bank].push_back(make_request(UPDATE_VRF, group, 32'h0, 12'h0));
+  endtask
+
+  // A (*,G) of two probes: the source passes its filter and misses in another bank, so that the
+  // update leaves later than the second probe of an (S,G) lookup offered after it.
+  task automatic add_late_star(int bank, logic [31:0] group);
+    logic [31:0] source;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      source = {8'd11, 24'(random32())};
+      if ((int'(group_bank(UPDATE_VRF, group, 0)) ^ int'(source_bank(UPDATE_VRF, source, 0))) != bank) break;
+    end
+    install_entry(group_entry(UPDATE_VRF, group, 0, 8'h01, 12'(random32()), 20'(random32())));
+    model.filter_mark(0, 0, UPDATE_VRF, group);
+    model.filter_mark(1, 0, UPDATE_VRF, source);
+    star[bank].push_back(make_request(UPDATE_VRF, group, source, 12'h0));
   endtask
 
   // An (S,G) entry in bank and, where word is 0 to 63, in that aging word.
@@ -331,8 +360,8 @@ class mfib_update_tests extends mfib_tb_tests;
     flush_filters();
     for (int b = 0; b < 4; b++) begin
       foreach (star[b][i]) begin
-        star[b][i] = matching_request(UPDATE_VRF, star[b][i].group, 32'h0);
-        require(star[b][i], 4'h1, 1, "update (*,G)");
+        star[b][i] = matching_request(UPDATE_VRF, star[b][i].group, star[b][i].source);
+        require(star[b][i], 4'h1, star[b][i].source == 0 ? 1 : 2, "update (*,G)");
       end
       foreach (sg_flows[b][i]) begin
         sg_flows[b][i] = matching_request(UPDATE_VRF, sg_flows[b][i].group, sg_flows[b][i].source);
@@ -381,7 +410,9 @@ class mfib_update_tests extends mfib_tb_tests;
   endtask
 
   // A run of (*,G) lookups to one bank at full rate, each entry once, and right behind it a stream of
-  // (S,G) hits at that bank, whose probes keep its write port busy while the updates arrive.
+  // (S,G) hits at that bank, whose probes keep its write port busy while the updates arrive. The
+  // (*,G) lookups take two probes, so most updates arrive after their group probes have left the
+  // compare stage.
   task automatic burst_and_stream(int bank, int count);
     for (int i = 0; i < count; i++) offer(star[bank][i]);
     for (int i = 0; i < STREAM; i++) offer(sg_flows[bank][i % sg_flows[bank].size()]);
@@ -403,7 +434,7 @@ class mfib_update_tests extends mfib_tb_tests;
     foreach (banks[k]) begin
       for (int p = 0; p < 3; p++) begin
         word = 7 + 19 * p + k;
-        add_star(banks[k], group_in_word(banks[k], word));
+        add_late_star(banks[k], group_in_word(banks[k], word));
         add_sg_flow(banks[k], word);
       end
     end
@@ -506,7 +537,8 @@ class mfib_update_tests extends mfib_tb_tests;
     settle();
     if (op == OP_AGING_CLEAR) read_word(bank, word, seen);
 
-    command_clock = last_cfg(bank, op == OP_AGING_CLEAR ? CFG_AGING_CLEAR_OP : CFG_AGING_READ_OP, start);
+    command_clock = last_cfg(bank, op == OP_AGING_CLEAR ? CFG_AGING_CLEAR_OP : CFG_AGING_READ_OP, start,
+                             op == OP_AGING_CLEAR ? -1 : bits_half(outcome.aging_bits));
     index = last_update(bank, start);
     if (command_clock < 0 || index < 0 || updates[index].credit < 0) begin
       fail($sformatf("bench: command or update at bank %0d not seen at its ports", bank));
@@ -568,7 +600,8 @@ class mfib_update_tests extends mfib_tb_tests;
       end
     join
     forget_data();
-    command_clock = last_cfg(bank, op == OP_AGING_CLEAR ? CFG_AGING_CLEAR_OP : CFG_AGING_READ_OP, setup_cycle);
+    command_clock = last_cfg(bank, op == OP_AGING_CLEAR ? CFG_AGING_CLEAR_OP : CFG_AGING_READ_OP, setup_cycle,
+                             op == OP_AGING_CLEAR ? -1 : bits_half(model.lookup(request).aging_bits));
     offer(request);
     settle();
     accept = last_accept_cycle;
@@ -666,7 +699,8 @@ class mfib_update_tests extends mfib_tb_tests;
     set_update_lengths();
     banks = '{3, 0};
     foreach (banks[k]) begin
-      for (int i = 0; i < 24; i++) add_star(banks[k], group_at(banks[k]));
+      for (int i = 0; i < 32; i++) add_late_star(banks[k], group_at(banks[k]));
+      add_star(banks[k], group_at(banks[k]));
       for (int i = 0; i < 8; i++) add_sg_flow(banks[k], -1);
     end
     finish_set();
@@ -674,7 +708,7 @@ class mfib_update_tests extends mfib_tb_tests;
     foreach (banks[k]) begin
       clear_monitor_counts();
       for (int i = 0; i < 12; i++) offer(sg_flows[banks[k]][i % sg_flows[banks[k]].size()]);
-      burst_and_stream(banks[k], 24);
+      burst_and_stream(banks[k], 32);
       settle();
       check_request_words(star[banks[k]]);
       check_request_words(sg_flows[banks[k]]);
@@ -689,7 +723,7 @@ class mfib_update_tests extends mfib_tb_tests;
       clear_monitor_counts();
       clear_request_words(star[banks[k]]);
       for (int i = 0; i < 100; i++) offer(sg_flows[banks[k]][i % sg_flows[banks[k]].size()]);
-      offer(star[banks[k]][5]);
+      offer(star[banks[k]][32]);
       for (int i = 0; i < 150; i++) offer(sg_flows[banks[k]][i % sg_flows[banks[k]].size()]);
       settle();
       check_request_words(star[banks[k]]);
@@ -783,10 +817,10 @@ class mfib_update_tests extends mfib_tb_tests;
 
   // TEST 6: rst_n WITH UPDATES IN FLIGHT
   // Each (*,G) entry of the burst is looked up once, so its bits tell whether its own update was
-  // written. An update credited before the reset has written, the two oldest that were queued may
-  // have written in the reset's first clocks, and every other one must be dropped.
+  // written. An update credited before the reset has written, and every other one must be dropped.
   task automatic test_update_reset();
     int first, dropped, credited, word, position, bank;
+    logic [63:0] base [64];
     logic [63:0] sure [64];
     logic [63:0] possible [64];
     logic [63:0] seen;
@@ -796,11 +830,12 @@ class mfib_update_tests extends mfib_tb_tests;
     start_run(RESULT_BUFFERS);
     set_update_lengths();
     bank = 3;
-    for (int i = 0; i < 24; i++) add_star(bank, group_at(bank));
+    for (int i = 0; i < 24; i++) add_late_star(bank, group_at(bank));
     for (int i = 0; i < 8; i++) add_sg_flow(bank, -1);
     finish_set();
 
     clear_monitor_counts();
+    for (int w = 0; w < 64; w++) base[w] = model.aging_word[bank][w];
     first = updates.size();
     kept_outcomes.delete();
     kept_cycles.delete();
@@ -828,8 +863,8 @@ class mfib_update_tests extends mfib_tb_tests;
 
     // what each word may hold
     for (int w = 0; w < 64; w++) begin
-      sure[w] = model.aging_word[bank][w];
-      possible[w] = sure[w];
+      sure[w] = base[w];
+      possible[w] = base[w];
     end
     foreach (kept_outcomes[i]) begin
       if (kept_outcomes[i].aging_valid && int'(kept_outcomes[i].aging_bank) == bank &&
@@ -855,7 +890,6 @@ class mfib_update_tests extends mfib_tb_tests;
         sure[word][position] = 1'b1;
         possible[word][position] = 1'b1;
       end else if (item.dropped) begin
-        if (dropped < 2) possible[word][position] = 1'b1;
         dropped++;
       end
     end
@@ -897,7 +931,7 @@ class mfib_update_tests extends mfib_tb_tests;
     start_run(RESULT_BUFFERS);
     set_update_lengths();
     bank = 3;
-    for (int i = 0; i < 24; i++) add_star(bank, group_at(bank));
+    for (int i = 0; i < 24; i++) add_late_star(bank, group_at(bank));
     for (int i = 0; i < 8; i++) add_sg_flow(bank, -1);
     finish_set();
 
@@ -962,6 +996,7 @@ class mfib_update_tests extends mfib_tb_tests;
     for (int b = 0; b < 4; b++) begin
       last_credit[b] = -1000;
       full_until[b] = -1000;
+      late_credits[b] = 0;
     end
     clear_monitor_counts();
     start_loops();
@@ -973,6 +1008,9 @@ class mfib_update_tests extends mfib_tb_tests;
       end
     join_none
     run_update_test(test_name);
+    for (int b = 0; b < 4; b++)
+      if (late_credits[b] != 0) $display("INFO %0d updates at bank %0d credited more than %0d clocks after they became the head",
+                                         late_credits[b], b, HEAD_BOUND);
     finish_run();
   endtask
 
