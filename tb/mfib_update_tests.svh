@@ -409,6 +409,15 @@ class mfib_update_tests extends mfib_tb_tests;
     if (queued[bank].size() < count) fail($sformatf("bench: never %0d updates queued at bank %0d", count, bank));
   endtask
 
+  task automatic check_word(int bank, int word, string name);
+    logic [63:0] seen;
+    read_word(bank, word, seen);
+    if (seen !== model.aging_word[bank][word])
+      fail($sformatf("aging word %0d of bank %0d reads %h after %s, expected %h", word, bank, seen, name,
+                     model.aging_word[bank][word]));
+    model.aging_word[bank][word] = seen;
+  endtask
+
   // A run of (*,G) lookups to one bank at full rate, each entry once, and right behind it a stream of
   // (S,G) hits at that bank, whose probes keep its write port busy while the updates arrive. The
   // (*,G) lookups take two probes, so most updates arrive after their group probes have left the
@@ -475,7 +484,7 @@ class mfib_update_tests extends mfib_tb_tests;
           index = last_update(bank, cycle - 400);
           if (index >= 0 && updates[index].credit - 1 > updates[index].head) held++;
           cases++;
-          aging_check(bank, word);
+          check_word(bank, word, $sformatf("a (*,G) update and an (S,G) hit offered %0d clocks apart", shift));
         end
       end
       $display("INFO same clock, bank %0d: %0d of %0d updates held a clock behind an (S,G) probe", bank, held, cases);
@@ -793,7 +802,7 @@ class mfib_update_tests extends mfib_tb_tests;
                bank, decided - start, written - start, updates[index].credit - 1 - start, release_offset);
       if (written > decided && written < updates[index].credit - 1) replaced_between++;
     end
-    aging_check(bank, word);
+    check_word(bank, word, "a TABLE_WRITE between the (*,G) decision and its update");
     table_check(bank, location.bucket, location.way);
     table_write(bank, location.bucket, location.way, old_entry);
   endtask
