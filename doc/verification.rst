@@ -548,6 +548,225 @@ Plusargs
 - ``+memory_faults`` allows the fault patterns of the memory models (``bist`` run).
 - ``+period_ns=T`` sets the ``clk`` period.
 
+Update path tests
+-----------------
+
+The (\*,G) update path of release 1.2 (Specification, Aging update path) is
+tested by a bench of its own, ``mfib_update_tb``, built on the main bench's
+environment in the way of the fourth attempt's bench. The locked files are
+unchanged. The tests were written from the specification and the partition's
+port table, before the RTL of the path was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/mfib_update_tb.sv``
+     - Top module: the main bench's top with the ports of ``dut.u_bank0`` to
+       ``dut.u_bank3`` copied into an interface.
+   * - ``tb/mfib_update_if.sv``
+     - Bank ports that the tests read: ``upd_*``, ``probe_valid`` and
+       ``probe_kind``, ``resp_*``, ``cfg_*``, ``bist_start`` and ``bist_busy``.
+   * - ``tb/mfib_update_tests.svh``
+     - The port monitor and the seven tests, in a class derived from the main
+       bench's tests.
+   * - ``tb/mfib_update_pkg.sv``
+     - Package that holds the class.
+
+``make update-tests`` runs each test in a simulation of its own, with its log
+and the runner's verdict in ``build/update``, and fails when a test fails or
+gives no verdict. Tests run side by side with ``make -j``. ``tools/bench.sh``
+takes ``BENCH_TOP`` and ``BENCH_EXTRA`` for this.
+
+Port monitor
+~~~~~~~~~~~~
+
+The monitor samples every bank's ports once a clock and applies these rules in
+every test:
+
+- A bank never has more than 8 updates outstanding (sent on ``upd_valid`` and
+  not yet answered on ``upd_credit``), and never gets a credit with none
+  outstanding. Both counts restart with the bank's ``rst_n``.
+- Credits come back in update order. Taking an update as head of the queue
+  two clocks after its ``upd_valid``, or in the clock of the previous credit
+  if that is later, its credit comes at least 1 and at most 19 clocks after
+  that (the wait rule's write within 19 clocks of becoming the head, and the
+  credit in the clock after the write).
+- Each (\*,G) result is matched in order to an update at its bank, with the
+  bucket, way and RPF bit that the model gives. Once every result has left,
+  no update and no result is left unmatched and no update is outstanding 32
+  clocks after the last ``res_valid``.
+- At a ``bist_start`` pulse, and when ``req_ready`` rises at the end of a
+  length write, no update is outstanding at any bank, and no update or credit
+  moves while a bank's ``bist_busy`` is high.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it checks
+   * - ``update_same_clock``
+     - A (\*,G) entry and an (S,G) entry share an aging word, at bank 3 and at
+       bank 0. The (S,G) lookup is offered at 13 offsets around the clock at
+       which its probe reaches the compare stage as the update becomes the
+       head. Both entries' bits must be set in every case, and at least one
+       update must have been held a clock by the (S,G) probe.
+   * - ``update_clear``
+     - ``AGING_CLEAR`` of the word and the update, at 16 offsets so that the
+       update's write falls in each clock from 6 before to 9 after the clear's
+       arrival at the bank's ``cfg`` port. The word must end as 0 or with the
+       update's bits, the outcomes must split at one threshold of that
+       distance, and an update held a clock by the clear must end set.
+   * - ``update_read``
+     - ``AGING_READ`` against the update in the same sweep, with the word
+       already holding another entry's bits. The read must return the word
+       with or without the update's bits, split at one threshold, and a read
+       written 32 clocks after the last result must see them.
+   * - ``update_full``
+     - 32 (\*,G) lookups of bank 3, then of bank 0, at full rate into a stream
+       of 300 (S,G) hits at that bank. The queue must fill, at least one
+       (\*,G) update must be sent just after a credit freed a full queue, and
+       every bit must be set. One update inside a stream of (S,G) hits must
+       wait at least 17 clocks at the head, so that the empty clock of the
+       wait rule is used.
+   * - ``update_table_write``
+     - Result credits are held after the group probe has decided, and a
+       ``TABLE_WRITE`` replaces the group entry before the update is sent, at
+       banks 3 and 0, and then with the credits released at 11 offsets during
+       the command. The update must name the bucket and way that the probe
+       found and set their bits, and at least two cases must have the table
+       written between the decision and the update's write at the bank.
+   * - ``update_reset``
+     - ``rst_n`` while at least 6 updates wait at bank 3, with a request
+       queued for the first clock that ``req_ready`` allows and an
+       ``AGING_READ`` as the first core access. Every credited update must
+       have its bits set, every queued one must not, and no other bit of the
+       bank's 64 words may change. After the reset the queue must fill to 8
+       again and never beyond.
+   * - ``update_idle``
+     - A length write and then the BIST, each issued while at least 4 updates
+       wait at bank 3. The monitor's rules above and the aging bits of every
+       entry before and after decide.
+
+Results
+~~~~~~~
+
+``make update-tests -j4 SIM_THREADS=1`` at commit 80711a6, which holds the
+joined RTL of both levels (merge commit 4313834) and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Test
+     - Result
+     - Notes
+   * - ``update_same_clock``
+     - pass
+     - 2 of 39 updates at bank 3 and 3 of 39 at bank 0 were held by an (S,G)
+       probe.
+   * - ``update_clear``
+     - pass
+     - At both banks the write came first up to a distance of 2 clocks and
+       the clear from 4. The update held by the clear was at 4.
+   * - ``update_read``
+     - pass
+     - The read saw the update up to a distance of 0 at bank 3 and of -1 at
+       bank 0, where no case fell at 0.
+   * - ``update_full``
+     - miss
+     - ``update at bank 3 credited 20 clocks after it became the head, at most
+       19``, and the same at bank 0. Every other check passed: 38 and 43
+       clocks full, 5 and 7 updates sent just after full.
+   * - ``update_table_write``
+     - pass
+     - 9 cases had the table written between decision and update.
+   * - ``update_reset``
+     - miss
+     - The same line at bank 3. Every other check passed, with 15 updates
+       written before the reset and 5 dropped.
+   * - ``update_idle``
+     - miss
+     - The same line at bank 3. Every other check passed, with 8 updates
+       queued when ``req_ready`` dropped and 4 when ``BIST_CTRL`` was written.
+
+The three misses are one: under the wait rule the head writes in its 20th
+clock, one clock after the specification's 19, and the credit follows a clock
+later. The partition registers the hold of the issue from a count of 16, so
+the hold falls in the head's 18th clock instead of its 17th. The bound of 157
+clocks after retire becomes 165, still inside the 280 clocks of the Interface
+specification (Aging). Either the partition holds the issue a clock sooner or
+the specification's 19 becomes 20.
+
+Mutations
+~~~~~~~~~
+
+Each test was run once on a copy of the joined RTL outside the repository
+with one rule broken. An RTL assertion that names the same rule was removed in
+the copy, so that the bench had to find the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Test
+     - Mutation
+     - First failing line
+   * - ``update_same_clock``
+     - The update's port select ignores the (S,G) probe in the compare stage.
+     - ``aging word 7 of bank 3 reads 0000000000000001 after a (*,G) update and
+       an (S,G) hit offered 10 clocks apart, expected 0000000100000001``
+   * - ``update_clear``
+     - The update's port select ignores the clear, so a clear of the same
+       clock clears the waiting update's bits.
+     - ``bench: clear against update, bank 0, no update met the clear at the
+       write port``
+   * - ``update_read``
+     - A read that meets a write of its word returns 0.
+     - ``aging word 20 of bank 0 reads 0000000000000000 with a command against
+       its update, allowed 0000000000040000 or 0000000000050000``
+   * - ``update_full``
+     - Retire of a (\*,G) lookup no longer waits for an update credit.
+     - ``update at bank 3 with 8 outstanding, sent without a credit``
+   * - ``update_table_write``
+     - An update to the bucket of the bank's last ``TABLE_WRITE`` is dropped
+       at the write port, its credit kept.
+     - ``aging word 41 of bank 3 reads 0000000000000000 after a TABLE_WRITE
+       between the (*,G) decision and its update, expected
+       0000000100000000``
+   * - ``update_reset``
+     - The update queue keeps its entries through every reset after the
+       first.
+     - ``upd_credit at bank 3 with no update outstanding``
+   * - ``update_idle``
+     - A length write takes effect without waiting for idle.
+     - ``req_ready rose after a length write with 7 updates not written``
+   * - ``update_idle``
+     - The BIST starts without waiting for idle.
+     - ``BIST start at bank 0 with 7 updates of bank 3 not written``
+
+The failing line of ``update_clear`` is the bench's own coverage line: with
+the mutation no update is ever held by the clear, since the clear's mask
+takes the clock instead. A mutation that drops only the update credits from
+the head's idle term survived ``update_idle``. Once no lookup is in flight no
+probe takes the write port, so the queue drains faster than the 4 clocks of
+the idle margin, and the ports cannot show a queued update at idle.
+
+Not covered by these tests:
+
+- The Interface rule that a read completing before the result acts before
+  the update. The sweeps put no read there, and the locked ``aging_queue``
+  test covers it with held credits.
+- Whether a read sees a write of its own clock. The threshold of each sweep
+  is only required to be single, not placed at a given clock.
+- The bench has not been compiled by sign-off's simulator.
+
 Choices where the specification is silent
 -----------------------------------------
 
