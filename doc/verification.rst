@@ -602,6 +602,9 @@ every test:
   length write, no update is outstanding at any bank, and no update or credit
   moves while a bank's ``bist_busy`` is high.
 
+An RTL assertion that fires ends the simulation with an error, which the
+runner counts as a failed test.
+
 Tests
 ~~~~~
 
@@ -618,19 +621,21 @@ Tests
        head. Both entries' bits must be set in every case, and at least one
        update must have been held a clock by the (S,G) probe.
    * - ``update_clear``
-     - ``AGING_CLEAR`` of the word and the update, at 16 offsets so that the
-       update's write falls in each clock from 6 before to 9 after the clear's
-       arrival at the bank's ``cfg`` port. The word must end as 0 or with the
-       update's bits, the outcomes must split at one threshold of that
-       distance, and an update held a clock by the clear must end set.
+     - ``AGING_CLEAR`` of the word against the update, with the lookup offered
+       at 16 offsets, so that the update's write falls from about 6 clocks
+       before to 9 after the clear's arrival at the bank's ``cfg`` port. The
+       word must end as 0 or with the update's bits, the outcomes must split
+       at one threshold of that distance, and an update held a clock by the
+       clear must end set.
    * - ``update_read``
      - ``AGING_READ`` against the update in the same sweep, with the word
        already holding another entry's bits. The read must return the word
        with or without the update's bits, split at one threshold, and a read
        written 32 clocks after the last result must see them.
    * - ``update_full``
-     - 32 (\*,G) lookups of bank 3, then of bank 0, at full rate into a stream
-       of 300 (S,G) hits at that bank. The queue must fill, at least one
+     - 32 two-probe (\*,G) lookups of bank 3, then of bank 0, at full rate,
+       behind 12 and ahead of 300 (S,G) hits at that bank. The queue must
+       fill, at least one
        (\*,G) update must be sent just after a credit freed a full queue, and
        every bit must be set. One update inside a stream of (S,G) hits must
        wait at least 17 clocks at the head, so that the empty clock of the
@@ -751,7 +756,9 @@ the copy, so that the bench had to find the fault.
      - The BIST starts without waiting for idle.
      - ``BIST start at bank 0 with 7 updates of bank 3 not written``
 
-The failing line of ``update_clear`` is the bench's own coverage line: with
+In the ``update_reset`` run the sequencer's assertion on the update credit
+count fired too, after the bench's line. The failing line of
+``update_clear`` is the bench's own coverage line: with
 the mutation no update is ever held by the clear, since the clear's mask
 takes the clock instead. A mutation that drops only the update credits from
 the head's idle term survived ``update_idle``. Once no lookup is in flight no
