@@ -40,6 +40,10 @@ mkdir -p build/ci
 signoff_step signoff-bank-function signoff/mfib_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank_function
 signoff_step signoff-top-function signoff/mfib.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
+# UPDATE PATH TESTS AND TRACES
+step update-tests make -j4 update-tests
+step bench-traces make -j5 traces
+
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step bank-flow make scan_stitch-mfib_bank
 step bank-floorplan-targets make check-mfib_bank
