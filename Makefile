@@ -181,6 +181,7 @@ ROUTED_LEVELS := mfib_bank mfib
 PARTITIONS := mfib_bank
 KLAYOUT ?= klayout
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach kind,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -255,6 +256,11 @@ picture-place-mfib: $(BUILD)/mfib/5_place.odb
 		> $(BUILD)/mfib/logs/picture.log 2>&1
 	env LEVEL=mfib BUILD_DIR=$(BUILD)/mfib PICTURE_STAGE=5_place HEATMAP="Estimated Congestion (RUDY)" \
 		$(PICTURE_RUN) flow/picture.tcl >> $(BUILD)/mfib/logs/picture.log 2>&1
+
+# The routed top with the update wires in red and their credit returns in blue.
+picture-update-wires: $(BUILD)/mfib/final.def $(BUILD)/mfib/final.gds
+	$(PYTHON_EXE) scripts/update_wires.py --def $(BUILD)/mfib/final.def --gds $(BUILD)/mfib/final.gds \
+		--out $(BUILD)/mfib/final_update_wires.png
 
 # TESTBENCH
 # One test of the testbench on the RTL in the simulator, such as make bench TEST=workload SEED=2, with its
