@@ -82,7 +82,15 @@ foreach pair $macro_clocks {
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer
-build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+# Leaf clusters where a level's config sets them
+set cluster_options {}
+if {[info exists clock_cluster_size]} {
+    lappend cluster_options -sink_clustering_size $clock_cluster_size
+}
+if {[info exists clock_cluster_diameter]} {
+    lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cluster_options
 foreach pair $macro_clocks {
     lassign $pair iterm net
     $iterm connect $net

@@ -41,6 +41,8 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 20                   ;# ps
+set clock_cluster_size 40               ;# sinks a leaf buffer takes
+set clock_cluster_diameter 80           ;# um, with 3,654 sinks the default clusters gave a tree one level deeper
 set macro_gate_master ICGx4_ASAP7_75t_R
 set macro_feed_levels 2                 ;# tree levels above a macro gate's leaf that feed it
 set hold_margin 10                      ;# ps, at SS and FF
