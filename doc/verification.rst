@@ -706,8 +706,12 @@ clock, one clock after the specification's 19, and the credit follows a clock
 later. The partition registers the hold of the issue from a count of 16, so
 the hold falls in the head's 18th clock instead of its 17th. The bound of 157
 clocks after retire becomes 165, still inside the 280 clocks of the Interface
-specification (Aging). Either the partition holds the issue a clock sooner or
-the specification's 19 becomes 20.
+specification (Aging). The partition was changed to hold the issue a clock
+sooner, in clock 16 after 16 clocks of waiting (commit a988a88), and the
+specification now counts the clocks of the rule from 0. On commit dc43d42,
+which holds that change and the tests, ``make -j7 update-tests`` passes all
+seven. The longest wait at the head was then 19 clocks from its first clock
+to its credit, at banks 3 and 0, in ``update_full``.
 
 Mutations
 ~~~~~~~~~
