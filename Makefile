@@ -311,6 +311,20 @@ $(UPDATE_LOGS):
 		$(if $(SEED),+seed=$(SEED)) $(RTL) > $(@:.log=.verdict) 2>&1
 	@cat $(@:.log=.verdict)
 
+# WORKLOAD ON THE NETLISTS
+# The workload test at seeds 1 to 5 on the routed netlists of both levels, each seed in a simulation of
+# its own, with its figure in build/netlist_workload.
+NETLIST_WORKLOADS := $(foreach seed,$(TRACE_SEEDS),$(BUILD)/netlist_workload/workload_seed$(seed))
+.PHONY: netlist-workloads $(NETLIST_WORKLOADS)
+netlist-workloads: $(NETLIST_WORKLOADS)
+	@cat $(addsuffix .figure,$(NETLIST_WORKLOADS))
+
+$(NETLIST_WORKLOADS): $(BUILD)/mfib/final.v $(BUILD)/mfib_bank/final.v
+	@mkdir -p $(@D)
+	$(BENCH_RUN) $@.log +test=workload +seed=$(subst $(BUILD)/netlist_workload/workload_seed,,$@) $^
+	@grep "^FIGURE lookups_per_kclk" $@.log | sed 's|^|$(notdir $@) |' > $@.figure
+	@test -s $@.figure || { echo "FAIL netlist-workloads: no figure in $@.log"; exit 1; }
+
 # LANDING CHECKS
 .PHONY: test
 test:
