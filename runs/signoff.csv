@@ -7,25 +7,25 @@ mfib,bench_cycles,41952
 mfib,bench_fixed_lookups_per_kclk,1000
 mfib,bench_fixed_probes_per_klookup,2515
 mfib,bench_latency_two_probes,26
-mfib,bench_lookups_per_kclk,997
-mfib,bench_probes_per_klookup,2509
+mfib,bench_lookups_per_kclk,1000
+mfib,bench_probes_per_klookup,2510
 mfib,bench_quarter_lookups_per_kclk,250
 mfib,bench_round_trip,9
 mfib,bench_window_end_ns,34241
 mfib,bench_window_start_ns,27358
-mfib,cell_area_um2,12964.2
+mfib,cell_area_um2,11886.9
 mfib,core_area_um2,175784
 mfib,die_area_um2,178686
 mfib,excepted_endpoints,1348
 mfib,exceptions,18
-mfib,hold_slack_ns,0.011797
+mfib,hold_slack_ns,0.010286
 mfib,max_delays_ns,0.84
 mfib,period_ns,0.84
-mfib,power_mw,66.0304
-mfib,setup_slack_ns,0.01729
-mfib,synth_cells,62580
-mfib,timed_endpoints,57438
-mfib,wire_length_um,1.47726e+06
+mfib,power_mw,32.623
+mfib,setup_slack_ns,0.018725
+mfib,synth_cells,59680
+mfib,timed_endpoints,50710
+mfib,wire_length_um,1.38141e+06
 mfib_bank,bench_bist_clocks,2622
 mfib_bank,bench_cold_latency_two_probes,26
 mfib_bank,bench_cold_round_trip,9
