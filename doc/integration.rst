@@ -392,7 +392,7 @@ partition's abstract, so they follow its size.
 * The partition routes to M6. Its LEF closes every layer up to M6 over its
   outline, and the top sends no signal over it, though M7 stays free there.
   Its supply pins are its M6 straps, which the top's M7 straps join.
-* Its 223 signal pins are on its south edge on M5, placed over the band
+* Its 232 signal pins are on its south edge on M5, placed over the band
   wires that they connect to.
 
 Hand-off views

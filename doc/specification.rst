@@ -852,7 +852,9 @@ aim at 95%.
    routed netlists of both levels at commit 582b79f (see Checks). The group
    enables add 16 ungated flops at the top. With the new queues and the
    group gates the stitched top has 13,281 flops, 98.0% gated (run record
-   top-place-4).
+   top-place-4). With the update path of release 1.2 the routed partition
+   has 3,644 flops, 99.8% gated, and the routed top 11,601, 97.7% gated
+   (own gating check, commit 4313834).
 
 Group gates
 ~~~~~~~~~~~
@@ -1303,10 +1305,12 @@ writes. At idle no request is offered and the APB is quiet.
 
 .. note::
 
-   The throughput model does not hold this target with the sequencer
-   planned above. At 2.5 probes it refuses the request in about one clock in
-   1,100, and its worst 8,192-clock window reads 997 (Throughput model,
-   Results).
+   The testbench's ``workload`` run reads 1000 at its sign-off seed with
+   the update path (run record throughput-4), and 999 at seeds 2 to 4. On
+   random draws the throughput model still refuses the request in about
+   one clock in 4,000 at 2.5 probes, because of six-probe lookups at the
+   head of the window, and its worst 8,192-clock window reads 998
+   (Throughput model, Attempt 6).
 
 .. note::
 
@@ -1315,7 +1319,10 @@ writes. At idle no request is offered and the APB is quiet.
    estimates of about 19,000 and 20,000. The sequencer is about 38,000 of the
    top's cells. With the aging queues, the allocation queue and the group
    gates the top synthesizes to 61,916 cells (run record top-place-4),
-   within the size limit but above the planned 55,000.
+   within the size limit but above the planned 55,000. The update path of
+   release 1.2 moves the aging queues into the partitions as 12-bit update
+   queues: the partition synthesizes to 10,006 cells and the top to 59,680
+   (sign-off run top_full8).
 
 Planned sizes
 ~~~~~~~~~~~~~
@@ -1334,4 +1341,6 @@ branches in the partition and 99.7% and 98.8% at the top. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
 its commit message. The power ratios at quarter load and idle are the open
 item most likely to call for one, since they need a change of the clock
-structure.
+structure. The update path of release 1.2 is such a change, made for the
+rate goal (run records throughput-3 and throughput-4) after its
+specification, model and review.

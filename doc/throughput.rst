@@ -632,6 +632,11 @@ ingress credits of the window had not come back yet. This is the cause that
 attempt 5 found under the other 55 stall clocks, and only a shorter loop or a
 wider window removes it.
 
+The attempt was built. On its RTL the testbench's ``workload`` run reads
+1000, 999, 999, 999 and 1000 for seeds 1 to 5, on the RTL and on the routed
+netlists, as the replay predicted, and the rate goal passes at the sign-off
+seed (run record throughput-4).
+
 .. list-table::
    :header-rows: 1
 

@@ -252,6 +252,22 @@ compiled by sign-off's simulator. ``make traces`` stops with the run's
 failure when a run fails, shown with a missing RTL file
 (``make build/traces/workload_seed1 RTL=rtl/missing.sv`` exits 2).
 
+With the update path of release 1.2 the monitor takes each update at the
+update register, logs its write at the bank and the bank's empty issue
+clocks, and checks every update against its lookup's last group probe: the
+bank, the way of the probe's response and the bucket, which it hashes from
+the probe's key on the link with the reference model's ``HB`` matrix
+(Design review, R41). ``make traces`` fails on a wrong update and on a log
+without the monitor's count line. On commit dc43d42 it checked 4,600 to
+4,602 updates a seed and found none wrong. On a copy of the RTL whose update
+hash had its kind bit set, all 4,602 updates of seed 1 were wrong and the
+target failed; the locked bench failed that run too. ``make test`` runs the
+traces.
+
+``make netlist-workloads`` runs ``workload`` at seeds 1 to 5 on the routed
+netlists of both levels. On the layout of commit 9060c59 it read 1000, 999,
+999, 999 and 1000, the same as on the RTL.
+
 Memory faults
 ~~~~~~~~~~~~~
 
@@ -823,7 +839,12 @@ The partition's mutants sit in ``dut.u_bank0``. The check ran as
 ``signoff run signoff/mfib_bank.toml --only mutants -j 2 --out build/signoff/tb2_mut_2`` on
 commit b6d9ba7, with the RTL of the aging and allocation queues, and caught 29 of 30 and 18 of
 20 in control logic, as ``bank_full7`` did on the earlier RTL (and ``tb2_mut_1`` on commit
-1be5bb2). The same three survive.
+1be5bb2). The same three survive. On the RTL of release 1.2 the run ``bank_function6``
+(``signoff run signoff/mfib_bank.toml --only lock,design,bench,mutants -j 4``, merge commit
+4313834) again caught 29 of 30 and 18 of 20, and the same three survive as 25, 100 and 103
+(``mfib_bank_aging.sv`` line 67, ``mfib_bist.sv`` line 82, ``mfib_bank_issue.sv`` line 97).
+In the aging write enable the mutant now also lets a queued update write in the first clock
+of the bank's reset, which the specification allows as it does a queued update's loss.
 
 .. list-table::
    :header-rows: 1
@@ -881,6 +902,14 @@ The check then ran on commit 398d8e1 as ``signoff run signoff/mfib.toml --only m
 --out build/signoff/tb3_top_mut`` (1,346 s) and caught 27 of 30 and 19 of 20 in control logic.
 ``apb+test_mode`` caught 91 and ``ordering+aging_queue`` caught 92, and the four that survive
 (1, 11, 22 and 106) are equivalent at the ports or with the macro models.
+
+On the RTL of release 1.2, with the update path, the whole sign-off run
+``top_full8`` (commit 9060c59) caught 27 of 30 and 19 of 20 in control
+logic. The four that survive are the same mutants as 1, 11, 22 and 106 below,
+drawn now as 1, 10, 22 and 107 (``rtl/mfib_link.sv`` line 203 for 22). Of the
+mutants on the new logic, the partition's run ``bank_function6`` caught all
+four that it drew in ``mfib_bank_update.sv`` and the new write-port term of
+``mfib_bank_aging.sv``.
 
 .. list-table::
    :header-rows: 1
