@@ -503,6 +503,96 @@ own timing after global placement and repair, not from sign-off.
      - not run
      - not run
      - model only
+   * - `throughput-4`_ (model)
+     - f89bef5
+     - mfib
+     - model and traces, gate met
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - model only
+   * - `throughput-4`_ (RTL)
+     - 4313834
+     - mfib
+     - testbench and traces, RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+   * - `throughput-4`_ (first layout)
+     - 4313834
+     - mfib
+     - GDS, flow's timing
+     - +10.2
+     - 0
+     - +12.1
+     - not kept
+     - 0
+     - 178,686 die
+   * - `throughput-4`_ (wait rule fixed)
+     - a988a88
+     - mfib
+     - GDS, sign-off slack
+     - +2.3
+     - 0
+     - +3.4
+     - 158 (0 short)
+     - 0
+     - 178,686 die
+   * - `throughput-4`_ (leaf clusters)
+     - ac4eeaa
+     - mfib_bank
+     - GDS, flow's timing
+     - +66.0
+     - 0
+     - +9.5
+     - 55 (0 short)
+     - 0
+     - 26,017 die
+   * - `throughput-4`_ (leaf clusters)
+     - ac4eeaa
+     - mfib
+     - GDS, sign-off slack
+     - +18.7
+     - 0
+     - +10.3
+     - 158 (0 short)
+     - 0
+     - 178,686 die
+   * - `throughput-4`_ (queue box 24 um)
+     - ac4eeaa, trial
+     - mfib_bank
+     - GDS, flow's timing
+     - -7.8
+     - -17.2
+     - +6.1
+     - not kept
+     - not kept
+     - 26,017 die
+   * - `throughput-4`_ (queue box 40 um)
+     - ac4eeaa, trial
+     - mfib
+     - GDS, sign-off slack
+     - +6.8
+     - 0
+     - +11.5
+     - not kept
+     - not kept
+     - 178,686 die
+   * - `throughput-4`_ (``top_full8``)
+     - 9060c59
+     - mfib
+     - GDS, whole sign-off
+     - +18.7
+     - 0
+     - +10.3
+     - 158 (0 short)
+     - 0
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -535,3 +625,4 @@ partition's figures are sign-off's.
 .. _release-1.1: release-1.1.rst
 .. _throughput-3: throughput-3.rst
 .. _loop-stages: loop-stages.rst
+.. _throughput-4: throughput-4.rst
