@@ -21,7 +21,7 @@ mfib,exceptions,18
 mfib,hold_slack_ns,0.010286
 mfib,max_delays_ns,0.84
 mfib,period_ns,0.84
-mfib,power_mw,32.623
+mfib,power_mw,65.0499
 mfib,setup_slack_ns,0.018725
 mfib,synth_cells,59680
 mfib,timed_endpoints,50710
