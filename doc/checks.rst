@@ -129,10 +129,9 @@ Results
 -------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran ``make -k own-checks
-own-checks-test`` on the routed partition and the routed top of release 1.1,
-commit 348bfe4, rebuilt from a clean checkout (the layout of the release
-runs). Every line below read the same in the release build of 1.0, commit
-4710770, whose routed DEF is the same file.
+own-checks-test`` on the routed partition and the routed top of release 1.2,
+commit 69ddbc8, rebuilt from a clean checkout (the layout of the release
+runs). Release 1.1 (commit 348bfe4) read the figures given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -149,38 +148,45 @@ runs). Every line below read the same in the release build of 1.0, commit
      - PASS, 1,196.748 x 149.310 um, 8.015:1, pins on the short edges only
    * - SLVT share, partition
      - ``mfib_bank/final.v``
-     - PASS, 2.5% of 14,900 cells
+     - PASS, 3.4% of 14,635 cells
    * - SLVT share, top
      - ``mfib/final.v``
-     - PASS, 15.3% of 90,870 cells
+     - PASS, 14.0% of 85,527 cells
    * - Flops behind clock gates, partition
      - ``mfib_bank/final.v``
-     - PASS, 99.8% of 3,553 flops
+     - PASS, 99.8% of 3,644 flops
    * - Flops behind clock gates, top
      - ``mfib/final.v``
-     - PASS, 98.0% of 13,281 flops
+     - PASS, 97.7% of 11,601 flops
    * - Partition utilization
      - ``mfib_bank`` DEFs
-     - PASS, 54.0% after the scan swap, 54.6% placed, 55.5% routed
+     - PASS, 54.1% after the scan swap, 54.7% placed, 55.6% routed
    * - Channels between partitions
      - ``mfib`` DEF
      - PASS, three channels, the widest 4.212 um
    * - Scan shift, partition
      - ``mfib_bank/final.v``
-     - PASS, 2 chains of 3,553 flops, 403 bits compared
+     - PASS, 2 chains of 3,644 flops, 402 bits compared
    * - Scan shift, top
      - ``mfib/final.v`` with ``mfib_bank/final.v``
-     - PASS, 12 chains of 27,493 flops in all, 27,203 bits compared
+     - PASS, 12 chains of 26,177 flops in all, 21,799 bits compared
    * - Control outputs after reset
      - RTL
      - PASS, no unknown value
    * - Flat timing
      - routed top and partitions
-     - PASS, setup +9.8 ps and hold +26.7 ps at SS, setup +188.2 ps and hold
-       +9.6 ps at FF
+     - PASS, setup +8.6 ps and hold +26.2 ps at SS, setup +192.2 ps and hold
+       +9.5 ps at FF
    * - Power ratios
      - routed top and partitions
-     - PASS, quarter load 37.1% and idle 11.0% of 49.67 mW
+     - PASS, quarter load 37.5% and idle 11.0% of 45.72 mW
+
+Release 1.1 read SLVT 2.5% and 15.3%, gated flops 99.8% of 3,553 and 98.0%
+of 13,281, utilization 54.0, 54.6 and 55.5%, scan 27,493 flops at the top,
+flat timing +9.8 ps of setup at SS and +9.6 ps of hold at FF, and power
+ratios of 37.1% and 11.0% of 49.67 mW. The flat setup of release 1.2 is at
+the request inputs, whose window follows the partition's clock insertion
+(run record throughput-4).
 
 The router's timer, which the flat check uses, reads an output's hold
 against the late arrival of its reference register, where sign-off reads the
@@ -253,9 +259,10 @@ so that path counts at idle too.
 Results
 ~~~~~~~
 
-Own check ``check-power-ratios`` on the routed netlists of release 1.1,
-commit 348bfe4 (the same figures as release 1.0, commit 4710770), with the group gates, the balance chains of small buffers and
-the workload's ordinary traffic. Every dump annotated all 607,520 pins, and no
+Own check ``check-power-ratios`` on the routed netlists of release 1.2,
+commit 69ddbc8, with the group gates, the balance chains of small buffers,
+the update path and the workload's ordinary traffic. Every dump annotated all
+587,163 pins, and no
 testbench error was seen before the end of any dump. On the layout of commit
 c93d92a, before the ECO's port round, the same check read 49.62, 18.38 and
 5.43 mW (37.0% and 10.9%).
@@ -271,23 +278,25 @@ c93d92a, before the ECO's port round, the same check read 49.62, 18.38 and
      - Standard cells (mW)
      - Of full load
    * - Full (``workload``)
-     - 14.23
-     - 21.98
-     - 13.46
-     - 49.67
+     - 13.05
+     - 19.99
+     - 12.68
+     - 45.72
      -
    * - Quarter (``quarter``)
-     - 4.26
-     - 7.22
-     - 6.95
-     - 18.43
-     - 37.1%
+     - 4.04
+     - 6.54
+     - 6.58
+     - 17.16
+     - 37.5%
    * - Idle (``idle``)
      - 0.68
-     - 1.47
-     - 3.33
-     - 5.48
+     - 1.23
+     - 3.13
+     - 5.05
      - 11.0%
+
+Release 1.1 read 49.67, 18.43 (37.1%) and 5.48 mW (11.0%).
 
 Both ratios pass. The steps from the failing figures below are in run record
 power-1. The earlier results, on the routed netlists of commit f6fdf49, were:

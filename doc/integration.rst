@@ -12,13 +12,12 @@ the block's design and the derivation of its sizes in the Specification.
 
 Every figure of the layout below is read from a file that ``make handoff``
 writes, named in the table or paragraph, or marked with the run that gave
-it. The figures are from the hand-off run of release 1.1, commit 348bfe4, whose
-layout is that of release 1.0 (commit 4710770) and which gave the same figures,
-with the group gates over the sequencer's slot gates, the balance chains of
-small buffers in the clock tree and the ECO's round for the port paths. Its
-sign-off runs are the release runs of that build; where a figure names
-``bank_full8`` or ``top_full5``, the runs on the layout of commit c93d92a,
-the release runs read the same.
+it. The figures are from the hand-off run of release 1.2, commit 69ddbc8, the
+layout with the update path of (\*,G) updates, the group gates over the
+sequencer's slot gates, the balance chains of small buffers in the clock
+tree and the ECO's round for the port paths. Its sign-off runs are the
+release runs of that build. A figure that names ``bank_full8`` or
+``top_full5`` is from the layout of commit c93d92a and was not read again.
 
 Outline and pins
 ----------------

@@ -7,8 +7,8 @@ half of its power is in the 61 SRAM macros. The head draws from the bumps
 through the M9 to M5 grid, and each partition draws through its own M6
 supply pins from the top's M7 straps.
 
-The figures below are from ``make handoff`` on the layout of release 1.1,
-commit 348bfe4, in the release build (``make signoff THREADS=8
+The figures below are from ``make handoff`` on the layout of release 1.2,
+commit 69ddbc8, in the release build (``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` from a clean checkout). It read the dumps that ``make check-power-ratios``
 left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
@@ -30,8 +30,8 @@ Loads and activity
   of each copy (``u_bank0`` to ``u_bank3``) in turn. The top is read with the
   partitions as their Liberty abstract, which carries no power, so each level
   counts only its own cells.
-* The two levels add up to 49.679 mW of standard cells at full load, against
-  49.670 mW in the flat session of the power ratio check.
+* The two levels add up to 45.723 mW of standard cells at full load, the
+  figure of the flat session of the power ratio check.
 * A macro's enable rate is the share of ``clk`` edges at which its enable is
   high (``ce_in``, or either of ``ren_in`` and ``wen_in`` of a register file).
 
@@ -58,47 +58,47 @@ the mean of the four copies, in mW.
      - Macros, specification
    * - top
      - full
-     - 9.00
-     - 9.04
-     - 17.19
-     - 35.23
+     - 8.45
+     - 8.24
+     - 15.49
+     - 32.18
      - 100%
-     - 70.66
-     - 12.35
+     - 71.00
+     - 12.40
    * - top
      - quarter
-     - 4.61
-     - 2.81
-     - 5.87
-     - 13.29
-     - 37.7%
-     - 19.62
+     - 4.36
+     - 2.67
+     - 5.28
+     - 12.30
+     - 38.2%
+     - 19.63
      - 3.51
    * - top
      - idle
-     - 3.08
-     - 0.64
-     - 1.44
-     - 5.15
+     - 2.88
+     - 0.63
+     - 1.20
+     - 4.71
      - 14.6%
      - 3.22
      - 0
    * - partition
      - full
-     - 1.12
-     - 1.30
+     - 1.06
      - 1.20
-     - 3.61
+     - 1.13
+     - 3.39
      - 100%
-     - 17.89
-     - 10.06
+     - 17.97
+     - 10.11
    * - partition
      - quarter
-     - 0.59
-     - 0.36
+     - 0.55
      - 0.34
-     - 1.29
-     - 35.6%
+     - 0.32
+     - 1.21
+     - 35.9%
      - 5.41
      - 2.54
    * - partition
@@ -106,16 +106,16 @@ the mean of the four copies, in mW.
      - 0.06
      - 0.01
      - 0.01
-     - 0.08
-     - 2.2%
+     - 0.09
+     - 2.5%
      - 1.16
      - 0
 
-With its four partitions the block's standard cells draw 18.43 mW (37.1%)
-at quarter load and 5.48 mW (11.0%) at idle, within the specification's
+With its four partitions the block's standard cells draw 17.16 mW (37.5%)
+at quarter load and 5.05 mW (11.0%) at idle, within the specification's
 limits of 40% and 15%. The partitions stop their clocks at the root gate
 when idle. At the top the trunk and the tree above the gates still run in
-every clock and make 3.08 of its 5.15 mW at idle. The balance chains of
+every clock and make 2.88 of its 4.71 mW at idle. The balance chains of
 small buffers and the group gates over the slot gates brought this down
 from 6.40 mW on the layout of commit f6fdf49 (run record power-1). The
 Liberty macro power at idle is the macros' leakage.
@@ -151,15 +151,15 @@ Macro enable rates
    * - ``fakeram_256x128`` (ways)
      - partition
      - 8
-     - 0.556 to 0.717
-     - 0.136 to 0.172
+     - 0.56 to 0.72
+     - 0.14 to 0.17
      - 2.0
-     - 9.93
+     - 9.98
    * - ``fakeregfile_64x64`` (aging)
      - partition
      - 1
-     - 0.159 to 0.266
-     - 0.049 to 0.059
+     - 0.16 to 0.26
+     - 0.05 to 0.06
      - 0.6
      - 0.12
 
@@ -172,12 +172,13 @@ at idle.
   12), because the workload programs those lengths. The plan's 16 mW of
   filters, one read of every filter a lookup, assumed eight of each (see
   Specification, Power grid and IR drop), so the head's macros draw
-  12.35 mW in place of the planned 21.4 mW.
-* The table ways are enabled at 0.621 on average, against the plan's 0.625
-  at 2.5 probes a lookup, and each partition's macros draw 10.06 mW on
+  12.40 mW in place of the planned 21.4 mW.
+* The table ways are enabled at 0.624 on average, against the plan's 0.625
+  at 2.5 probes a lookup, and each partition's macros draw 10.11 mW on
   average, as planned. The copies differ because every probe goes to the
-  bank that its hashes give. Bank 0 took the most probes in the dump, and
-  its ways are enabled at 0.717.
+  bank that its hashes give, and the busiest copy's ways are enabled at up
+  to 0.72. The aging memories are written by (S,G) sets and by the update
+  path's writes, at 0.16 to 0.26.
 * The kit's Liberty puts the macros at about 1.8 times the specification's
   figures in the partition and about 5.7 times at the top, in both mostly
   as internal power.
@@ -210,21 +211,21 @@ the figures above:
      - Full load, Liberty
      - Full load, specification
    * - Partition, standard cells
-     - 1.05
-     - 3.61
-     - 3.61
+     - 1.01
+     - 3.39
+     - 3.39
    * - Partition, macros
-     - 7.09
-     - 17.89
-     - 10.06
+     - 7.10
+     - 17.97
+     - 10.11
    * - Top with its four partitions
-     - 66.08
-     - 191.9
-     - 102.3
+     - 65.05
+     - 188.6
+     - 98.6
 
-The sign-off figures are from the release runs of commit 348bfe4, which read
-the same as those of release 1.0, commit 4710770 (the partition's read the
-same as ``bank_full8``).
+The sign-off figures are from the release runs of release 1.2 (the
+partition's at commit 69ddbc8, 8.11 mW, and the top's at commit 04edf5f).
+The full-load columns add the tables above.
 
 IR drop
 -------
@@ -233,9 +234,9 @@ We estimate the static drop at full load in the specification's terms with
 our own session (``scripts/ir_drop.tcl``): standard cells at TT from the
 full-load dump, every macro at the specification's figure times its enable
 rate, and at the top each partition copy at its own full load (cells and
-macros, 54.68 mW for the four). The partition takes the activity of its
+macros, 53.98 mW for the four). The partition takes the activity of its
 copy of most standard-cell power at full load (``u_bank0``), with each
-macro at its highest rate of the four copies, 15.65 mW in all. The feed
+macro at its highest rate of the four copies, 15.43 mW in all. The feed
 points are those of sign-off. Static drop scales with current, so the
 figures at 1.25 times full load are the full-load figures times 1.25.
 
@@ -253,60 +254,56 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - Worst point at full load
    * - partition
      - VDD
-     - 2.12
-     - 0.303%
-     - 0.379%
+     - 1.47
+     - 0.211%
+     - 0.263%
      - 0.4%
-     - 0.073%
-     - leaf buffer of the ways' clock tree, (173.7, 50.5) um
+     - 0.057%
+     - clock gate of way 0's compare registers, (29.6, 42.4) um
    * - partition
      - VSS
-     - 2.03
-     - 0.290%
-     - 0.362%
+     - 1.92
+     - 0.275%
+     - 0.344%
      - 0.4%
-     - 0.072%
-     - the same buffer, (173.7, 50.2) um
+     - 0.067%
+     - a leaf buffer of the clock tree, (108.3, 9.2) um
    * - top
      - VDD
-     - 8.67
-     - 1.238%
-     - 1.548%
+     - 9.16
+     - 1.309%
+     - 1.636%
      - 2.0%
-     - 0.821%
-     - write clock buffer of ``g_keys[2].u_key_low``, (263.1, 88.3) um
+     - 0.816%
+     - a macro clock driver at the head's east side, (263.1, 59.1) um
    * - top
      - VSS
-     - 9.52
-     - 1.360%
-     - 1.701%
+     - 8.25
+     - 1.178%
+     - 1.473%
      - 2.0%
-     - 0.938%
-     - write clock buffer of ``g_keys[0].u_key_low``, (263.1, 58.9) um
+     - 0.934%
+     - the same driver, (263.1, 58.9) um
 
-The two levels' drops add. At 1.25 times full load their sum is 1.927% on
-VDD and 2.063% on VSS, against the specification's 3% a rail, and each
+The two levels' drops add. At 1.25 times full load their sum is 1.900% on
+VDD and 1.816% on VSS, against the specification's 3% a rail, and each
 level stays within its own share.
 
-The sign-off column is from the same runs. The partition's run read 0.51 mV
-on VDD. The top's figure must come from a whole run, since the partitions'
+The sign-off column is from the release runs of release 1.2. The top's figure must come from a whole run, since the partitions'
 power joins the top only there.
 
 .. figure:: ../runs/mfib_ir.png
 
    Static drop of the top at full load, VDD above VSS, from no drop (blue) to
-   the largest, 9.52 mV (red), 2 um a pixel. The partitions are white, since
-   the top has no cell pins there. Drawn by ``make picture-ir-mfib``
-   (``scripts/ir_map.py``) from the voltage files of ``handoff-ir`` on the
-   layout of commit c93d92a; the release layout reads the same 8.67 and
-   9.52 mV at the same points.
+   the largest (red), 2 um a pixel. The partitions are white, since the top
+   has no cell pins there. Drawn by ``make picture-ir-mfib``
+   (``scripts/ir_map.py``) from the voltage files of ``handoff-ir`` in the
+   release build of release 1.2.
 
-* The top's worst points are the write clock buffers of the low key files
-  at the head's east side, next to the band.
-* The partition's worst point on VDD is the same buffer as in sign-off,
-  whose worst point on VSS is the tree's root buffer (``clkbuf_0_clk``).
-  Our estimate reads about four times sign-off's drop at about twice its
-  power.
+* The top's worst points are at the key files' clock drivers at the
+  head's east side, next to the band.
+* Our estimate of the partition reads about four times sign-off's drop at
+  about twice its power.
 * Our session was not correlated with sign-off's at equal power, and the
   difference at the partition's worst point was not traced on this layout.
 
