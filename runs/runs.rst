@@ -593,6 +593,36 @@ own timing after global placement and repair, not from sign-off.
      - 158 (0 short)
      - 0
      - 178,686 die
+   * - `release-1.2`_ (``mfib_bank``)
+     - 69ddbc8
+     - mfib_bank
+     - GDS, release sign-off
+     - +70.3
+     - 0
+     - +9.2
+     - 55 (0 short)
+     - 0
+     - 26,017 die
+   * - `release-1.2`_ (``mfib``, first)
+     - 69ddbc8
+     - mfib
+     - GDS, release sign-off, record FAIL
+     - +18.7
+     - 0
+     - +10.3
+     - 158 (0 short)
+     - 0
+     - 178,686 die
+   * - `release-1.2`_ (``mfib``)
+     - 04edf5f
+     - mfib
+     - GDS, release sign-off
+     - +18.7
+     - 0
+     - +10.3
+     - 158 (0 short)
+     - 0
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -626,3 +656,4 @@ partition's figures are sign-off's.
 .. _throughput-3: throughput-3.rst
 .. _loop-stages: loop-stages.rst
 .. _throughput-4: throughput-4.rst
+.. _release-1.2: release-1.2.rst

@@ -1,5 +1,5 @@
-throughput-4: (*,G) updates on a path of their own
-===================================================
+throughput-4: (\*,G) updates on a path of their own
+====================================================
 
 The sixth attempt at the rate goal builds the part of the fifth attempt's
 plan that needs no change to the probe loop. A (\*,G) update no longer takes
