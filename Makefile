@@ -67,7 +67,7 @@ $(BUILD)/$(1)/4_scan_swap.odb: $(call stamps,$(BUILD)/$(1)/3_pdn.odb flow/scan_s
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),4_scan_swap,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) flow/scan_swap.tcl)
 
-$(BUILD)/$(1)/5_place.odb: $(call stamps,$(BUILD)/$(1)/4_scan_swap.odb $(call stage_script,$(1),place) \
+$(BUILD)/$(1)/5_place.odb: $(call stamps,$(BUILD)/$(1)/4_scan_swap.odb $(call stage_script,$(1),place) flow/spares.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),5_place,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),place))
 
@@ -104,7 +104,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Clock tree, global route and detailed route of a level, with the level's own script where it has one.
 # $(1) level
 define routing_rules
-$(BUILD)/$(1)/7_cts.odb: $(call stamps,$(BUILD)/$(1)/6_scan_stitch.odb $(call stage_script,$(1),cts) flow/corners.tcl \
+$(BUILD)/$(1)/7_cts.odb: $(call stamps,$(BUILD)/$(1)/6_scan_stitch.odb $(call stage_script,$(1),cts) flow/corners.tcl flow/spares.tcl \
 		flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
 	$$(call run_stage,$(1),7_cts,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(ROUTER_RUN) $(call stage_script,$(1),cts))
 
@@ -512,6 +512,69 @@ check-power-ratios-test:
 	$(POWER_ACTIVITY_RUN) $(BUILD)/tests/power/full.vcd +test=workload $(POWER_NETLISTS)
 	$(call expect_failure,power_ratios,$(call power_ratios,$(BUILD)/tests/power,full full full,$(POWER_SCOPE)))
 	$(call expect_failure,power_annotation,$(call power_ratios,$(BUILD)/tests/power,full full full,$(patsubst %/dut,%,$(POWER_SCOPE))))
+
+# SPARE CELLS
+# The groups that the placement stage inserted, judged on the final layout: each spare as inserted,
+# where it was put, tied and open, and every logic cell within the reach of a complete group.
+SPARE_REACH_mfib_bank := 45
+SPARE_REACH_mfib := 45
+.PHONY: $(foreach level,$(LEVELS),check-spares-$(level)) check-spares-test
+# $(1) level, $(2) DEF to judge, $(3) report, $(4) spares that an ECO took
+check_spares = python3 scripts/check_spares.py --placed $(BUILD)/$(1)/5_place.def --final $(2) \
+	--groups $(BUILD)/$(1)/reports/5_place_spares.txt --reach $(SPARE_REACH_$(1)) --report $(3) $(if $(4),--used $(4))
+
+$(foreach level,$(LEVELS),check-spares-$(level)): check-spares-%:
+	$(call check_spares,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/reports/spares.txt)
+
+# A spare moved by a site and another one wired to a logic net must both be found.
+check-spares-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/bad_spares.py $(BUILD)/mfib_bank/final.def $(BUILD)/tests/bad_spares.def
+	$(call expect_failure,spares,$(call check_spares,mfib_bank,$(BUILD)/tests/bad_spares.def,$(BUILD)/tests/bad_spares.txt))
+
+# METAL-ONLY ECO TRIALS
+# A trial's fix is synthesized from its own RTL, which the equivalence check of its sign-off takes,
+# and wired from the spares of the level's routed database by its ECO script. The release's layout
+# is rebuilt first where its sources changed.
+ECO := $(BUILD)/eco
+TRIAL_LEVELS := mfib_bank mfib
+trial_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/$(1)/design.json)
+
+# $(1) level
+define eco_rules
+$(ECO)/$(1)/1_synth.v: $(call stamps,eco/$(1)/design.json $(call trial_rtl,$(1)) constraints/$(1).func.sdc \
+		tools/synth.tcl tools/tools.mk) $(TOOLS_STAMP)
+	$$(call run_stage,eco/$(1),1_synth,$(SYNTH_RUN) $(1) $$@ $(call trial_rtl,$(1)))
+
+$(ECO)/$(1)/final.odb: $(call stamps,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef eco/$(1)/trial.tcl \
+		flow/eco_spares.tcl flow/corners.tcl flow/common.tcl flow/$(1)/config.tcl constraints/$(1).func.sdc \
+		tools/tools.mk tools/layout.tcl) $(TOOLS_STAMP)
+	$$(call run_stage,eco/$(1),eco,env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ECO_DIR=$(ECO)/$(1) \
+		ECO_SCRIPT=eco/$(1)/trial.tcl $(ROUTER_RUN) flow/eco_spares.tcl)
+	@cat $(ECO)/$(1)/eco_cells.txt $(ECO)/$(1)/eco_timing.txt
+
+$(ECO)/$(1)/final.def $(ECO)/$(1)/final.v $(ECO)/$(1)/final.spef: $(ECO)/$(1)/final.odb
+
+$(ECO)/$(1)/final.gds: $(call stamps,$(ECO)/$(1)/final.def $(GDS_INPUTS_$(1)))
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(ECO)/$(1)/final.lyt --lef-files $(GDS_LEFS) $(GDS_LEFS_$(1)) --reference-dir $(ECO)/$(1)
+	@echo "eco/$(1): final_gds"
+	@env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(ECO)/$(1)/final.def \
+		-rd in_files="$(GDS_CELLS) $(GDS_CELLS_$(1))" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO)/$(1)/final.lyt \
+		-rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/$(1)/logs/final_gds.log 2>&1 \
+		|| { tail -20 $(ECO)/$(1)/logs/final_gds.log; rm -f $$@; exit 1; }
+
+.PHONY: eco-trial-$(1) signoff-eco-$(1)
+eco-trial-$(1): $(ECO)/$(1)/1_synth.v $(ECO)/$(1)/final.gds $(ECO)/$(1)/final.v
+	$(call check_spares,$(1),$(ECO)/$(1)/final.def,$(ECO)/$(1)/spares.txt,$(ECO)/$(1)/spares_used.txt)
+
+signoff-eco-$(1): eco-trial-$(1)
+	signoff run signoff/$(1)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)_eco
+endef
+
+$(ECO)/mfib/1_synth.v: export BANK_LIB = $(BANK_VIEWS)/mfib_bank_slow.lib
+$(ECO)/mfib/1_synth.v: $(call stamps,$(BANK_VIEWS)/mfib_bank_slow.lib)
+$(foreach level,$(TRIAL_LEVELS),$(if $(wildcard eco/$(level)/design.json),$(eval $(call eco_rules,$(level)))))
 
 # HAND-OFF
 # Views of both routed levels for chip integration, under build/handoff/LEVEL, with a manifest. They are

@@ -90,7 +90,10 @@ if {[info exists clock_cluster_size]} {
 if {[info exists clock_cluster_diameter]} {
     lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter
 }
+source flow/spares.tcl
+set spare_clock_pins [detach_spare_flops]
 build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cluster_options
+hang_spare_flops $spare_clock_pins
 foreach pair $macro_clocks {
     lassign $pair iterm net
     $iterm connect $net

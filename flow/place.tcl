@@ -30,6 +30,14 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+insert_spares $spare_pitch $macro_halo $report_dir/5_place_spares.txt
+detailed_placement
+check_placement
+connect_supplies
+fix_spares
+
 # RESULTS
 set counts [dict create R 0 L 0 SL 0 tap 0]
 foreach inst [$block getInsts] {

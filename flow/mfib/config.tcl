@@ -71,6 +71,7 @@ set clock_layers M4-M7
 set place_density 0.60
 set place_padding 1                     ;# sites right of every cell, for pin access on M2
 set setup_margin 10                     ;# ps, kept for the clock tree and routing
+set spare_pitch 30                      ;# um, grid of the spare groups
 
 # SCAN
 set scan_enable scan_en

@@ -73,6 +73,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus $status
 }
 
+# SPARE FLOPS
+source flow/spares.tcl
+set spare_clock_pins [detach_spare_flops]
+
 # PARTITION AND BAND CLOCK PINS
 # The partitions and every register and gate on the band east of the link ends hang on the trunk,
 # so the head's tree is built without them. The link ends stand within about 50 um of the head's
@@ -277,6 +281,7 @@ foreach name $trunk_cells {
 }
 build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [lmap net [concat [dict values $tap_nets] $tap_gates] {$net getName}]
+hang_spare_flops $spare_clock_pins
 
 # The stages stay on M6 and M7 at the layers' own width. The router keeps a wider rule on M2 to M7
 # of this kit at the least width and drops its spacing, so a rule there changes nothing.

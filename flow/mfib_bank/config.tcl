@@ -25,6 +25,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
 set setup_margin 10                     ;# ps, kept for the clock tree and routing
+set spare_pitch 30                      ;# um, grid of the spare groups
+set spare_clock_gate u_root_icg.u_cell  ;# spare flops clocked like the partition's registers
 
 # SCAN
 set scan_enable scan_en

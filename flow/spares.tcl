@@ -1,0 +1,200 @@
+# SPARE CELLS
+# Groups of spare cells on a grid over the rows, for metal-only fixes (Specification, Spare cells and
+# metal-only ECOs). Each group's inputs hang on a tie cell of its own and its outputs stay open. The
+# flops take the clock and the scan enable, and the stitch puts them into the chains. A grid
+# cell whose free rows lie under a macro is served from the nearest free point, and a cell with less
+# than a fifth of its area free of macros is left to its neighbours. A level that names a clock gate
+# for its spares clocks their flops behind it, as it does its own registers.
+set spare_mix {
+    inv2_0  INVx2_ASAP7_75t_L   inv2_1  INVx2_ASAP7_75t_L   inv4    INVx4_ASAP7_75t_L
+    buf2    BUFx2_ASAP7_75t_L   buf4    BUFx4_ASAP7_75t_L
+    nand2_0 NAND2x1_ASAP7_75t_L nand2_1 NAND2x1_ASAP7_75t_L
+    nor2_0  NOR2x1_ASAP7_75t_L  nor2_1  NOR2x1_ASAP7_75t_L
+    aoi21   AOI21x1_ASAP7_75t_L oai21   OAI21x1_ASAP7_75t_L ao22    AO22x1_ASAP7_75t_L
+    xor2    XOR2x1_ASAP7_75t_L  flop_0  SDFHx1_ASAP7_75t_R  flop_1  SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
+proc spare_obstacles {block halo} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc spare_free {x y obstacles} {
+    foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc insert_spares {pitch halo_um report} {
+    global spare_mix spare_tie scan_enable clock_port
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set obstacles [spare_obstacles $block $halo]
+    set core [$block getCoreArea]
+    set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($dbu) / $pitch))}]
+    set lines [expr {int(ceil(([$core yMax] - [$core yMin]) / double($dbu) / $pitch))}]
+    set step_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+    set step_y [expr {([$core yMax] - [$core yMin]) / double($lines)}]
+    set probe $dbu
+
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    if {[info exists ::spare_clock_gate]} {
+        set clock_net [[[$block findInst $::spare_clock_gate] findITerm GCLK] getNet]
+    }
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set out [open $report w]
+    puts $out [format "%-10s %10s %10s %8s" group x_um y_um free_pct]
+    set groups 0
+    for {set line 0} {$line < $lines} {incr line} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x0 [expr {[$core xMin] + $column * $step_x}]
+            set y0 [expr {[$core yMin] + $line * $step_y}]
+
+            # Free share of the cell, on a lattice of a micron
+            set free 0
+            set total 0
+            set best ""
+            set centre_x [expr {$x0 + $step_x / 2}]
+            set centre_y [expr {$y0 + $step_y / 2}]
+            for {set y [expr {$y0 + $probe / 2}]} {$y < $y0 + $step_y} {set y [expr {$y + $probe}]} {
+                for {set x [expr {$x0 + $probe / 2}]} {$x < $x0 + $step_x} {set x [expr {$x + $probe}]} {
+                    incr total
+                    if {[spare_free $x $y $obstacles]} {
+                        incr free
+                        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                        if {$best eq "" || $distance < [lindex $best 0]} {
+                            set best [list $distance $x $y]
+                        }
+                    }
+                }
+            }
+            if {$free < 0.2 * $total} continue
+
+            # One group, two rows of cells from the chosen point
+            set name [format "spare_g%03d" $groups]
+            lassign $best -> x y
+            set x [expr {round($x)}]
+            set y [expr {round($y)}]
+            set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tie]
+            set tie_net [odb::dbNet_create $block ${name}_tie_low]
+            [$tie findITerm L] connect $tie_net
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            set offset [[$tie getMaster] getWidth]
+            set index 0
+            foreach {kind master_name} $spare_mix {
+                set master [$db findMaster $master_name]
+                set inst [odb::dbInst_create $block $master ${name}_$kind]
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                    set pin [$mterm getName]
+                    set iterm [$inst findITerm $pin]
+                    switch -- $pin {
+                        CLK { $iterm connect $clock_net }
+                        SE { $iterm connect $enable_net }
+                        SI {}
+                        default { $iterm connect $tie_net }
+                    }
+                }
+                if {[$inst findITerm QN] ne "NULL"} {
+                    [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_${kind}_qn]
+                }
+                set row_offset [expr {($index % 2) * 270}]
+                $inst setLocation [expr {$x + $offset}] [expr {$y + $row_offset}]
+                $inst setPlacementStatus PLACED
+                if {$index % 2} {
+                    set offset [expr {$offset + [$master getWidth]}]
+                }
+                incr index
+            }
+            puts $out [format "%-10s %10.2f %10.2f %8.1f" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {100.0 * $free / $total}]]
+            incr groups
+        }
+    }
+    close $out
+    puts "spares: $groups groups of [expr {[llength $spare_mix] / 2}] cells on a grid of $columns by $lines"
+    return $groups
+}
+
+# Spare gates and ties are kept from repair. The flops stay free of that mark, since the tree builder
+# stops on a clock sink that is, and are held by their placement status alone.
+proc fix_spares {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+        incr count
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match spare_*_tie_low [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    return $count
+}
+
+# SPARE FLOPS ON THE TREE
+# The spare flops are taken off the clock while the tree is built, since a hundred or so sinks
+# spread over the level's rows on the root net gave the head's tree three more levels. Each then
+# hangs on the leaf net of the register nearest to it, whose clock it shares.
+proc detach_spare_flops {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_g*_flop_* [$inst getName]]} {
+            set pin [$inst findITerm CLK]
+            if {[$pin getNet] ne "NULL"} {
+                $pin disconnect
+            }
+            lappend pins $pin
+        }
+    }
+    puts "[llength $pins] spare flops off the clock"
+    return $pins
+}
+
+proc hang_spare_flops {pins} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        lappend registers [list {*}[$inst getLocation] $net]
+    }
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        set best ""
+        foreach register $registers {
+            lassign $register rx ry net
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+        $pin connect [lindex $best 1]
+    }
+    puts "[llength $pins] spare flops hung on the leaves of their nearest registers"
+}
