@@ -294,7 +294,8 @@ $(TRACES):
 # UPDATE PATH TESTS
 # Each test of the (*,G) update path runs alone in the update bench, with its log and the bench's verdict
 # in build/update, side by side with make -j. The target fails when any test fails or gives no verdict.
-UPDATE_TESTS := update_same_clock update_clear update_read update_full update_table_write update_reset update_idle
+UPDATE_TESTS := update_same_clock update_clear update_read update_full update_table_write update_reset update_idle \
+	update_idle_margin
 UPDATE_LOGS := $(patsubst %,$(BUILD)/update/%.log,$(UPDATE_TESTS))
 UPDATE_BENCH := tb/mfib_update_if.sv tb/mfib_update_pkg.sv tb/mfib_update_tb.sv
 .PHONY: update-tests $(UPDATE_LOGS)
@@ -310,6 +311,25 @@ $(UPDATE_LOGS):
 	-env BENCH_TOP=mfib_update_tb BENCH_EXTRA="$(UPDATE_BENCH)" $(BENCH_RUN) $@ +test=$(basename $(@F)) \
 		$(if $(SEED),+seed=$(SEED)) $(RTL) > $(@:.log=.verdict) 2>&1
 	@cat $(@:.log=.verdict)
+
+# UPDATE PATH MUTANTS
+# A mutant is a patch of the RTL in tests/cases, applied to a copy in build/update_mutants, with the test
+# that must kill it. The target passes only when that test ends with its own failing check there, so a
+# patch that no longer applies or a copy that does not compile fails it.
+UPDATE_MUTANT := $(BUILD)/update_mutants/idle_without_update_credits
+.PHONY: update-mutants
+update-mutants:
+	rm -rf $(UPDATE_MUTANT)
+	mkdir -p $(UPDATE_MUTANT)
+	cp -r rtl $(UPDATE_MUTANT)/rtl
+	patch -d $(UPDATE_MUTANT) -p1 --forward < tests/cases/idle_without_update_credits.patch
+	-env BENCH_TOP=mfib_update_tb BENCH_EXTRA="$(UPDATE_BENCH)" $(BENCH_RUN) $(UPDATE_MUTANT)/update_idle_margin.log \
+		+test=update_idle_margin $(addprefix $(UPDATE_MUTANT)/,$(RTL)) > $(UPDATE_MUTANT)/update_idle_margin.verdict 2>&1
+	@cat $(UPDATE_MUTANT)/update_idle_margin.verdict
+	@if grep -q "^BENCH FAIL" $(UPDATE_MUTANT)/update_idle_margin.log && \
+		grep -Eq "^ERROR .* clocks after the last update credit at bank [0-3], at least" $(UPDATE_MUTANT)/update_idle_margin.log; \
+	then echo "PASS update_idle_margin kills idle_without_update_credits"; \
+	else echo "FAIL update_idle_margin did not kill idle_without_update_credits, see $(UPDATE_MUTANT)"; exit 1; fi
 
 # WORKLOAD ON THE NETLISTS
 # The workload test at seeds 1 to 5 on the routed netlists of both levels, each seed in a simulation of

@@ -42,6 +42,7 @@ signoff_step signoff-top-function signoff/mfib.toml --only lock,design,bench,mut
 
 # UPDATE PATH TESTS AND TRACES
 step update-tests make -j4 update-tests
+step update-mutants make update-mutants
 step bench-traces make -j5 traces
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT

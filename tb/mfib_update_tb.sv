@@ -202,7 +202,7 @@ module mfib_update_tb;
   );
 
   // RUN
-  mfib_update_tests env;
+  mfib_update_idle_tests env;
 
   initial begin
     wait (clk_period > 0);

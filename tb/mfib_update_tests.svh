@@ -977,7 +977,7 @@ class mfib_update_tests extends mfib_tb_tests;
   endtask
 
   // RUN
-  task automatic run_update_test(string name);
+  virtual task automatic run_update_test(string name);
     case (name)
       "update_same_clock":  test_update_same_clock();
       "update_clear":       test_update_clear();
