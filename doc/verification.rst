@@ -588,6 +588,9 @@ port table, before the RTL of the path was read.
    * - ``tb/mfib_update_tests.svh``
      - The port monitor and the seven tests, in a class derived from the main
        bench's tests.
+   * - ``tb/mfib_update_idle_tests.svh``
+     - ``update_idle_margin`` and its monitor, in a class derived from the
+       seven tests' class, which the top module runs.
    * - ``tb/mfib_update_pkg.sv``
      - Package that holds the class.
 
@@ -674,6 +677,24 @@ Tests
      - A length write and then the BIST, each issued while at least 4 updates
        wait at bank 3. The monitor's rules above and the aging bits of every
        entry before and after decide.
+   * - ``update_idle_margin``
+     - Eight one-probe (\*,G) lookups of one bank wait for result credits
+       behind nine results held by the receiver, while a length write (of the
+       value already set) or a BIST start reaches the core. Forty clocks after
+       ``req_ready`` drops the credits come back, so the (\*,G) lookups retire
+       last and their updates are the last thing that idle waits for. The rise
+       of ``req_ready`` that ends the length write, and the first
+       ``bist_start`` at any bank's port, must come at least 7 clocks after
+       the last ``upd_credit`` pulse, and at most 16 clocks after it so that
+       the case did wait for the update. Length write and BIST at banks 3 and
+       0, four cases. The length cases then check the aging bits.
+
+The bound of 7 clocks in ``update_idle_margin`` comes from the
+specification. The count has a credit two clocks after its ``upd_credit``
+pulse at the bank's port (Specification, Aging update path), idle needs every
+count at its depth for 4 clocks (Specification, Sequencer), so idle is high
+at the earliest in the sixth clock after the last pulse, and both the BIST
+start and the end of the length hold are registered after it.
 
 Results
 ~~~~~~~
@@ -729,6 +750,10 @@ which holds that change and the tests, ``make -j7 update-tests`` passes all
 seven. The longest wait at the head was then 19 clocks from its first clock
 to its credit, at banks 3 and 0, in ``update_full``.
 
+``make -j2 update-tests SIM_THREADS=1`` at commit d121893 passes all eight
+tests. In all four cases of ``update_idle_margin`` the event came 8 clocks
+after the last update credit, and seeds 2 and 3 of the test gave the same.
+
 Mutations
 ~~~~~~~~~
 
@@ -775,15 +800,40 @@ the copy, so that the bench had to find the fault.
    * - ``update_idle``
      - The BIST starts without waiting for idle.
      - ``BIST start at bank 0 with 7 updates of bank 3 not written``
+   * - ``update_idle_margin``
+     - The head's idle term leaves out the update credit counts
+       (``tests/cases/idle_without_update_credits.patch``).
+     - ``length write 3 clocks after the last update credit at bank 3, at
+       least 7``
 
 In the ``update_reset`` run the sequencer's assertion on the update credit
 count fired too, after the bench's line. The failing line of
 ``update_clear`` is the bench's own coverage line: with
 the mutation no update is ever held by the clear, since the clear's mask
-takes the clock instead. A mutation that drops only the update credits from
-the head's idle term survived ``update_idle``. Once no lookup is in flight no
-probe takes the write port, so the queue drains faster than the 4 clocks of
-the idle margin, and the ports cannot show a queued update at idle.
+takes the clock instead.
+
+The mutation that drops the update credits from the head's idle term
+survived the first seven tests. Once no lookup is in flight no probe takes
+the write port, so the queue drains within the 4 clocks of the idle margin,
+and in ``update_idle`` the last lookups, not the updates, ended the wait (a
+probe of the head's idle, not kept, saw it rise 24 clocks after the last
+update credit in both of its cases).
+The mutant still wrote every update before its idle in all our runs, and the
+bank's own BIST start waits for its update queue, so no aging bit and no
+rule of the port monitor differs. What it changes is the time of idle: in
+``update_idle_margin`` the length write ended and the BIST started 3 clocks
+after the last update credit at bank 3 and 4 at bank 0, against 8 on the
+RTL, and the test failed all four cases with no other error.
+``make update-mutants`` applies the patch to a copy of the RTL in
+``build/update_mutants`` and passes only when ``update_idle_margin`` fails
+there on this check. It is part of ``make test``.
+
+The kill rests on the specification's timing of idle at the partition's
+ports. At the top's ports alone the mutant shows only as an earlier rise of
+``req_ready`` and an earlier end of the APB access, which the Interface
+specification does not fix. That no input sequence can make the mutant lose
+or misplace an update has not been proved, and a change of the credit
+return path must change the bound of the test with it.
 
 Not covered by these tests:
 
@@ -831,6 +881,9 @@ Surviving mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and a
 survivor is a mutant under which every run passes. Each survivor is listed with its change and
 with the reason why no test at the top's ports can see it, or with the test that now kills it.
+The hand mutant of the head's idle term without the update credit counts, which passed the
+first seven update path tests, is killed by ``update_idle_margin`` (Update path tests,
+Mutations).
 
 Partition
 ~~~~~~~~~

@@ -116,7 +116,7 @@ Closed at this commit:
   queue at the partition's aging write port, an allocation queue of 8 sits
   ahead of the 64 slots, and the slot gates hang on eight group gates. The
   reference model, the self-checking testbench (twelve runs) with the
-  workload of ordinary traffic, the update path's bench (seven tests) and
+  workload of ordinary traffic, the update path's bench (eight tests) and
   the trace monitor.
 - Constraints by mode (`func`, `shift`); synthesis, floorplan, power grid,
   scan swap, placement, scan stitch, clock tree, routing, the ECO stage on
@@ -161,9 +161,12 @@ Weak points, listed:
   not equal (run records throughput-3 and throughput-4).
 - Sign-off's netlist-to-RTL comparison leaves compare points of both levels
   to random simulation rather than proof (Verification, Equivalence).
-- A hand-mutated idle condition without the update credits passes the
-  update-path tests, since the queues drain inside the idle's 4-clock
-  margin (Verification, Update path tests).
+- A hand-mutated idle condition without the update credits lost no update
+  and changed no aging bit in our runs, since the queues drain inside the
+  idle's 4-clock margin. Only `update_idle_margin` kills it (`make
+  update-mutants`), by the time of idle after the last update credit at the
+  partition's ports, which the top's ports alone do not fix (Verification,
+  Update path tests).
 - DRC runs on sampled windows and does not judge markers in the rules that
   stock blocks break too.
 - Surviving mutants are listed with their reasons in the verification notes
@@ -179,7 +182,8 @@ make and Python 3.
     make test              # the landing checks that CI runs (.ci/run)
     make bench TEST=workload  # one testbench test on the RTL, log in build/bench
     make traces            # the workload test at seeds 1 to 5 with the trace monitor, CSV in build/traces
-    make update-tests      # the update path's seven tests, logs in build/update
+    make update-tests      # the update path's eight tests, logs in build/update
+    make update-mutants    # the update path's hand mutant, which update_idle_margin must kill
     make netlist-workloads # the workload test at seeds 1 to 5 on the routed netlists
     make picture-update-wires  # the routed top with the update wires marked
     make report-loop-stages  # worst setup path into each probe loop stage, on routed databases in build/
