@@ -311,6 +311,27 @@ $(UPDATE_LOGS):
 		$(if $(SEED),+seed=$(SEED)) $(RTL) > $(@:.log=.verdict) 2>&1
 	@cat $(@:.log=.verdict)
 
+# ECO TRIAL OF THE TOP
+# The trial's credit test runs on the trial RTL, where it must pass, and on the release RTL, where it
+# must fail.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ECO_TOP_BENCH = env BENCH_TOP=mfib_eco_top_tb BENCH_EXTRA=tb/mfib_eco_top_tb.sv $(BENCH_RUN)
+.PHONY: eco-test-mfib eco-test-mfib-release
+
+eco-test-mfib:
+	$(ECO_TOP_BENCH) $(BUILD)/eco/mfib/trial.log $(call design_files,eco/mfib/design.json)
+
+eco-test-mfib-release:
+	@mkdir -p $(BUILD)/eco/mfib
+	@if $(ECO_TOP_BENCH) $(BUILD)/eco/mfib/release.log $(call design_files,design.json) \
+		> $(BUILD)/eco/mfib/release.verdict 2>&1; then \
+		cat $(BUILD)/eco/mfib/release.verdict; echo "FAIL eco-test-mfib-release: the test passes on the release RTL"; exit 1; \
+	fi
+	@cat $(BUILD)/eco/mfib/release.verdict
+	@grep -q "^BENCH FAIL" $(BUILD)/eco/mfib/release.log \
+		|| { echo "FAIL eco-test-mfib-release: no verdict in $(BUILD)/eco/mfib/release.log"; exit 1; }
+	@echo "PASS eco-test-mfib-release: the test failed on the release RTL, as it must"
+
 # WORKLOAD ON THE NETLISTS
 # The workload test at seeds 1 to 5 on the routed netlists of both levels, each seed in a simulation of
 # its own, with its figure in build/netlist_workload.
