@@ -313,10 +313,13 @@ $(UPDATE_LOGS):
 
 # ECO TRIAL OF THE TOP
 # The trial's credit test runs on the trial RTL, where it must pass, and on the release RTL, where it
-# must fail.
+# must fail. The gate check builds a model of the ECO script's spare cells, after checking its registers
+# against the routed netlist, and runs it beside the trial RTL in the same test.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 ECO_TOP_BENCH = env BENCH_TOP=mfib_eco_top_tb BENCH_EXTRA=tb/mfib_eco_top_tb.sv $(BENCH_RUN)
-.PHONY: eco-test-mfib eco-test-mfib-release
+ECO_TOP_NETLIST ?= $(BUILD)/mfib/final.v
+ECO_TOP_MODEL := $(BUILD)/eco/mfib/mfib_eco_top_gates.sv
+.PHONY: eco-test-mfib eco-test-mfib-release eco-gates-mfib eco-gates-mfib-test
 
 eco-test-mfib:
 	$(ECO_TOP_BENCH) $(BUILD)/eco/mfib/trial.log $(call design_files,eco/mfib/design.json)
@@ -331,6 +334,25 @@ eco-test-mfib-release:
 	@grep -q "^BENCH FAIL" $(BUILD)/eco/mfib/release.log \
 		|| { echo "FAIL eco-test-mfib-release: no verdict in $(BUILD)/eco/mfib/release.log"; exit 1; }
 	@echo "PASS eco-test-mfib-release: the test failed on the release RTL, as it must"
+
+eco-gates-mfib:
+	@mkdir -p $(BUILD)/eco/mfib
+	tclsh scripts/eco_model.tcl eco/mfib/trial.tcl $(ECO_TOP_NETLIST) mfib_eco_top_gates $(ECO_TOP_MODEL)
+	env BENCH_TOP=mfib_eco_top_gates_tb BENCH_EXTRA="tb/mfib_eco_top_tb.sv $(ECO_TOP_MODEL) tb/mfib_eco_top_gates_tb.sv" \
+		$(BENCH_RUN) $(BUILD)/eco/mfib/gates.log $(call design_files,eco/mfib/design.json)
+
+# The model must refuse a register that the netlist lacks, and the gate check must find a script whose
+# count test reads bit 1 in place of the pair of low bits.
+eco-gates-mfib-test:
+	@mkdir -p $(BUILD)/tests
+	$(call expect_failure,eco_model,tclsh scripts/eco_model.tcl tests/cases/eco_missing_register.tcl $(ECO_TOP_NETLIST) \
+		mfib_eco_top_gates $(BUILD)/tests/eco_missing_register.sv)
+	sed 's/B2 net:low/B2 net:n1/' eco/mfib/trial.tcl > $(BUILD)/tests/eco_wrong_gate.tcl
+	tclsh scripts/eco_model.tcl $(BUILD)/tests/eco_wrong_gate.tcl $(ECO_TOP_NETLIST) mfib_eco_top_gates \
+		$(BUILD)/tests/eco_wrong_gate.sv
+	$(call expect_failure,eco_gates,env BENCH_TOP=mfib_eco_top_gates_tb \
+		BENCH_EXTRA="tb/mfib_eco_top_tb.sv $(BUILD)/tests/eco_wrong_gate.sv tb/mfib_eco_top_gates_tb.sv" \
+		$(BENCH_RUN) $(BUILD)/tests/eco_wrong_gate.log $(call design_files,eco/mfib/design.json))
 
 # WORKLOAD ON THE NETLISTS
 # The workload test at seeds 1 to 5 on the routed netlists of both levels, each seed in a simulation of
