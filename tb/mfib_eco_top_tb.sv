@@ -5,6 +5,8 @@ module mfib_eco_top_tb;
   localparam int RESET_CLOCKS = 120;          // 64 clk and 8 pclk periods, with margin
   localparam int FIRST_CREDIT_CLOCK = 16;
   localparam int COUNT_LIMIT = 127;
+  localparam int DROP_FROM = 125;
+  localparam int CREDIT_DELAY = 3;             // edges from sampling res_credit to the count
   localparam int LOOKUPS = 160;
   localparam int QUIET_CLOCKS = 400;
 
@@ -100,6 +102,20 @@ module mfib_eco_top_tb;
     end
   end
 
+  // CREDIT MODEL
+  // A credit sampled at edge n is added at edge n + 3 unless the count after edge n was 125 or more.
+  // The model runs only while credits are granted at idle, when no result leaves.
+  int model_count = 0;
+  bit [CREDIT_DELAY-1:0] model_pending = '0;
+  bit modeling = 1'b0;
+
+  always @(posedge clk) begin
+    if (modeling) begin
+      model_count += int'(model_pending[CREDIT_DELAY-1]);
+      model_pending = {model_pending[CREDIT_DELAY-2:0], res_credit === 1'b1 && model_count < DROP_FROM};
+    end
+  end
+
   // STEPS
   task automatic reset_block();
     checking = 1'b0;
@@ -114,6 +130,8 @@ module mfib_eco_top_tb;
     accepted = 0;
     results = 0;
     quiet = 0;
+    model_count = 0;
+    model_pending = '0;
     checking = 1'b1;
     repeat (FIRST_CREDIT_CLOCK) @(negedge clk);
   endtask
@@ -152,17 +170,27 @@ module mfib_eco_top_tb;
   endtask
 
   // A run grants credits at idle, sends more lookups than the count can hold, and counts the results
-  // that leave before any further credit. The rest must follow once more credits are granted.
+  // that leave before any further credit. The rest must follow once more credits are granted. A spacing
+  // of 0 draws each gap from 1 to 4 clocks.
   task automatic run_case(input string name, input int credits, input int spacing, input int expected);
+    int gap;
     reset_block();
-    grant(credits, spacing);
+    modeling = 1'b1;
+    for (int i = 0; i < credits; i++) begin
+      gap = spacing > 0 ? spacing : $urandom_range(4, 1);
+      grant(1, gap);
+    end
     repeat (8) @(negedge clk);
+    modeling = 1'b0;
+    if (expected >= 0 && model_count != expected) begin
+      error($sformatf("bench: %s: the model holds %0d credits, where %0d are due", name, model_count, expected));
+    end
     send(LOOKUPS);
     settle();
-    $display("FIGURE eco_credit_results_%s %0d", name, results);
-    if (results != expected) begin
-      error($sformatf("%s: %0d results on %0d credits granted every %0d clocks, expected %0d",
-                      name, results, credits, spacing, expected));
+    $display("FIGURE eco_credit_results_%s %0d of %0d", name, results, model_count);
+    if (results != model_count || results > COUNT_LIMIT) begin
+      error($sformatf("%s: %0d results on %0d credits granted, where the count holds %0d", name, results,
+                      credits, model_count));
     end
     grant(LOOKUPS - results, 1);
     send(LOOKUPS);
@@ -176,9 +204,11 @@ module mfib_eco_top_tb;
   // RUN
   initial begin
     run_case("back_to_back", 200, 1, COUNT_LIMIT);
-    run_case("spaced", 200, 3, COUNT_LIMIT - 1);
+    run_case("every_second", 200, 2, 126);
+    run_case("every_third", 200, 3, 125);
     run_case("one_over", COUNT_LIMIT + 1, 1, COUNT_LIMIT);
     run_case("at_limit", COUNT_LIMIT, 1, COUNT_LIMIT);
+    run_case("random_gaps", 300, 0, -1);
     run_case("small", 20, 1, 20);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

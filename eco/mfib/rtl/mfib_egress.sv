@@ -10,7 +10,7 @@ module mfib_egress (
   input  logic [11:0] ret_iif,
   input  logic [3:0] ret_status,
   output logic credit_pulse,
-  input  logic credit_full,                // the result credit count holds 126 or more
+  input  logic credit_full,                // the result credit count held 125 or more
 
   output logic res_valid,
   output logic [15:0] res_tag,

@@ -55,7 +55,7 @@ module mfib_sequencer
   output logic [11:0] ret_iif,
   output logic [3:0] ret_status,
   input  logic credit_pulse,
-  output logic credit_full,                // the egress drops the next result credit pulse
+  output logic credit_full,                // the last credit relay drops its pulse
   input  logic bist_sel,
   input  logic bist_ren,
   input  logic [5:0] bist_raddr,
@@ -782,29 +782,22 @@ module mfib_sequencer
   assign retire = head_done & tag_loaded & (result_credits != '0) & ~(head_star & aging_stop[head_aging.bank]);
   assign hit_code = head_outcome.status[1] ^ head_outcome.status[0];
 
-  logic [RESULT_CREDIT_BITS-1:0] result_credits_next;
-
-  assign result_credits_next = result_credits + RESULT_CREDIT_BITS'(credit_pulse) - RESULT_CREDIT_BITS'(retire);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       result_credits <= '0;
       ret_valid <= 1'b0;
     end else begin
-      result_credits <= result_credits_next;
+      result_credits <= result_credits + RESULT_CREDIT_BITS'(credit_pulse) - RESULT_CREDIT_BITS'(retire);
       ret_valid <= retire;
     end
   end
 
   // RESULT CREDIT LIMIT
-  // A receiver may grant more credits than the count holds. The egress decides on a pulse one clock
-  // before it is counted, while the pulse ahead of it can still raise the count, so it stops at 126.
+  // A receiver may grant more credits than the count holds. The last relay takes a pulse two edges
+  // before the count adds it, from a flag that follows the count a clock late, so the flag sets at 125
+  // and the count stops at 127. The flag needs no reset of its own, since reset clears the count.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_full <= 1'b0;
-    end else begin
-      credit_full <= result_credits_next >= RESULT_CREDIT_BITS'(126);
-    end
+    credit_full <= result_credits >= RESULT_CREDIT_BITS'(125);
   end
 
   logic retire_clk;
