@@ -342,12 +342,12 @@ eco-gates-mfib:
 		$(BENCH_RUN) $(BUILD)/eco/mfib/gates.log $(call design_files,eco/mfib/design.json)
 
 # The model must refuse a register that the netlist lacks, and the gate check must find a script whose
-# count test reads bit 1 in place of the pair of low bits.
+# count test leaves out bit 2.
 eco-gates-mfib-test:
 	@mkdir -p $(BUILD)/tests
 	$(call expect_failure,eco_model,tclsh scripts/eco_model.tcl tests/cases/eco_missing_register.tcl $(ECO_TOP_NETLIST) \
 		mfib_eco_top_gates $(BUILD)/tests/eco_missing_register.sv)
-	sed 's/B2 net:low/B2 net:n1/' eco/mfib/trial.tcl > $(BUILD)/tests/eco_wrong_gate.tcl
+	sed 's/B net:n62/B net:n63/' eco/mfib/trial.tcl > $(BUILD)/tests/eco_wrong_gate.tcl
 	tclsh scripts/eco_model.tcl $(BUILD)/tests/eco_wrong_gate.tcl $(ECO_TOP_NETLIST) mfib_eco_top_gates \
 		$(BUILD)/tests/eco_wrong_gate.sv
 	$(call expect_failure,eco_gates,env BENCH_TOP=mfib_eco_top_gates_tb \

@@ -1,38 +1,30 @@
 module mfib_eco_top_gates_tb;
 
   // The credit test drives the trial RTL, and the spare cells of the ECO script run beside it on the
-  // same D nets. The new flop must follow credit_full and the gated pulse must be what the last
+  // same register nets. The new flop must follow credit_full and the gated pulse must be what the last
   // relay of the trial RTL takes.
   mfib_eco_top_tb bench ();
 
-  logic [6:0] count_d;
+  logic [6:0] count_qn;
   logic pulse_d;
   logic gated_pulse;
   logic room;
 
-  assign count_d = bench.dut.u_sequencer.rst ? 7'd0 : bench.dut.u_sequencer.result_credits_next;
+  assign count_qn = ~bench.dut.u_sequencer.result_credits;
   assign pulse_d = bench.dut.u_egress.rst ? 1'b0 : bench.dut.u_egress.credit_relay;
 
   mfib_eco_top_gates spares (
-    .clk                              (bench.clk),
-    .d_u_sequencer_result_credits_6_DFF_P (count_d[6]),
-    .d_u_sequencer_result_credits_5_DFF_P (count_d[5]),
-    .d_u_sequencer_result_credits_4_DFF_P (count_d[4]),
-    .d_u_sequencer_result_credits_3_DFF_P (count_d[3]),
-    .d_u_sequencer_result_credits_2_DFF_P (count_d[2]),
-    .d_u_sequencer_result_credits_1_DFF_P (count_d[1]),
-    .d_u_egress_credit_pulse_DFF_P    (pulse_d),
-    .to_D_u_egress_credit_pulse_DFF_P (gated_pulse),
-    .probe_n65                        (),
-    .probe_n43                        (),
-    .probe_top                        (),
-    .probe_n2                         (),
-    .probe_n1                         (),
-    .probe_low                        (),
-    .probe_full_next                  (),
-    .probe_room                       (room),
-    .probe_pulse_n                    (),
-    .probe_pulse_next                 ()
+    .clk                                   (bench.clk),
+    .qn_u_sequencer_result_credits_6_DFF_P (count_qn[6]),
+    .qn_u_sequencer_result_credits_5_DFF_P (count_qn[5]),
+    .qn_u_sequencer_result_credits_4_DFF_P (count_qn[4]),
+    .qn_u_sequencer_result_credits_3_DFF_P (count_qn[3]),
+    .qn_u_sequencer_result_credits_2_DFF_P (count_qn[2]),
+    .qn_u_sequencer_result_credits_1_DFF_P (count_qn[1]),
+    .qn_u_sequencer_result_credits_0_DFF_P (count_qn[0]),
+    .d_u_egress_credit_pulse_DFF_P         (pulse_d),
+    .to_D_u_egress_credit_pulse_DFF_P      (gated_pulse),
+    .probe_room                            (room)
   );
 
   // COMPARE

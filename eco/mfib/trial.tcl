@@ -1,51 +1,51 @@
 # EQUATIONS
-# c[i] is the D net of u_sequencer.result_credits[i], the count's next value. p is the D net of
-# u_egress.credit_pulse before the edit, the last credit relay with its reset.
+# q[i] is the QN net of u_sequencer.result_credits[i], so the count's bit c[i] is !q[i]. p is the D
+# net of u_egress.credit_pulse before the edit, the last credit relay with its reset.
 #
 #   cell          kind    computes
-#   credit_top    NAND2   n65 = !(c[6] & c[5])
-#   credit_mid    NAND2   n43 = !(c[4] & c[3])
-#   credit_upper  NOR2    top = c[6] & c[5] & c[4] & c[3]
-#   credit_two    INV     n2 = !c[2]
-#   credit_one    INV     n1 = !c[1]
-#   credit_lower  NOR2    low = c[2] & c[1]
-#   credit_test   AO22    full_next = top & low, that is c >= 126
+#   credit_six    NOR2    c65 = c[6] & c[5]
+#   credit_four   NOR2    c43 = c[4] & c[3]
+#   credit_upper  NAND2   n63 = !(c[6] & c[5] & c[4] & c[3])
+#   credit_and    INV     c63 = c[6] & c[5] & c[4] & c[3]
+#   credit_two    INV     c2 = c[2]
+#   credit_lower  NAND2   n62 = !(c[6] & ... & c[2]), low when the count is 124 or more
+#   credit_test   AOI21   full_next = (c[1] | c[0]) & !n62, that is c >= 125
 #   credit_full   FLOP    credit_full, QN gives room = !credit_full
-#   pulse_gate    OAI21   pulse_n = !(p & room)
-#   pulse_drive   INV4    pulse_next = p & room, into the D of u_egress.credit_pulse
+#   credit_drive  BUF4    room_far = room, for the run to the relay
+#   pulse_gate    AO22    pulse_next = p & room_far, into the D of u_egress.credit_pulse
 #
-# The AO22 and the OAI21 take each signal on two pins, as an AND and a NAND. The flop is
-# u_sequencer.credit_full of the trial RTL, on clk with no clear of its own, since the count's D net
-# is zero in reset.
+# The flop is u_sequencer.credit_full of the trial RTL, on clk with no reset. The AO22 takes each
+# signal on two pins, as an AND.
 
 # COUNT TEST
 eco_anchor {u_sequencer.result_credits[6]$_DFF_P_}
 
-eco_net n65
-eco_net n43
-eco_net top
-eco_net n2
-eco_net n1
-eco_net low
+eco_net c65
+eco_net c43
+eco_net n63
+eco_net c63
+eco_net c2
+eco_net n62
 eco_net full_next
 eco_net room
+eco_net room_far
 
-eco_cell credit_top NAND2 {A {d:u_sequencer.result_credits[6]$_DFF_P_} B {d:u_sequencer.result_credits[5]$_DFF_P_} Y net:n65}
-eco_cell credit_mid NAND2 {A {d:u_sequencer.result_credits[4]$_DFF_P_} B {d:u_sequencer.result_credits[3]$_DFF_P_} Y net:n43}
-eco_cell credit_upper NOR2 {A net:n65 B net:n43 Y net:top}
-eco_cell credit_two INV {A {d:u_sequencer.result_credits[2]$_DFF_P_} Y net:n2}
-eco_cell credit_one INV {A {d:u_sequencer.result_credits[1]$_DFF_P_} Y net:n1}
-eco_cell credit_lower NOR2 {A net:n2 B net:n1 Y net:low}
-eco_cell credit_test AO22 {A1 net:top A2 net:low B1 net:top B2 net:low Y net:full_next}
+eco_cell credit_six NOR2 {A {qn:u_sequencer.result_credits[6]$_DFF_P_} B {qn:u_sequencer.result_credits[5]$_DFF_P_} Y net:c65}
+eco_cell credit_four NOR2 {A {qn:u_sequencer.result_credits[4]$_DFF_P_} B {qn:u_sequencer.result_credits[3]$_DFF_P_} Y net:c43}
+eco_cell credit_upper NAND2 {A net:c65 B net:c43 Y net:n63}
+eco_cell credit_and INV {A net:n63 Y net:c63}
+eco_cell credit_two INV {A {qn:u_sequencer.result_credits[2]$_DFF_P_} Y net:c2}
+eco_cell credit_lower NAND2 {A net:c63 B net:c2 Y net:n62}
+eco_cell credit_test AOI21 {A1 {qn:u_sequencer.result_credits[1]$_DFF_P_} A2 {qn:u_sequencer.result_credits[0]$_DFF_P_} B net:n62 Y net:full_next}
 eco_cell credit_full FLOP {D net:full_next QN net:room}
 
+# The relay is about 320 um east of the count, and only this buffered net makes the run.
+eco_cell credit_drive BUF4 {A net:room Y net:room_far}
+
 # PULSE GATE
-# Only the flop's QN crosses to the last relay, about 320 um east of the count.
 eco_anchor {u_egress.credit_pulse$_DFF_P_}
 
-eco_net pulse_n
 eco_net pulse_next
 
-eco_cell pulse_gate OAI21 {A1 {d:u_egress.credit_pulse$_DFF_P_} A2 {d:u_egress.credit_pulse$_DFF_P_} B net:room Y net:pulse_n}
-eco_cell pulse_drive INV4 {A net:pulse_n Y net:pulse_next}
+eco_cell pulse_gate AO22 {A1 {d:u_egress.credit_pulse$_DFF_P_} A2 net:room_far B1 {d:u_egress.credit_pulse$_DFF_P_} B2 net:room_far Y net:pulse_next}
 eco_connect {u_egress.credit_pulse$_DFF_P_} D net:pulse_next
