@@ -12,6 +12,12 @@ proc fail {message} {
     exit 1
 }
 
+foreach file [list $script $netlist] {
+    if {![file readable $file]} {
+        fail "$file is missing"
+    }
+}
+
 # SPARE GROUP
 # Kind, cell, input pins, output pin and the count that one group holds.
 set kinds {
