@@ -88,6 +88,7 @@ set spare_kinds {
     AO22 ao22 XOR2 xor2 FLOP flop_
 }
 set taken {}
+set flops [dict create]
 set touched [dict create]
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -111,6 +112,26 @@ proc resolve {ref} {
     return [dict get $references $ref]
 }
 
+proc take_spare {kind x y} {
+    global spare_kinds block taken
+    set suffix [dict get $spare_kinds $kind]
+    set best ""
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_g*_$suffix* $name] || $name in $taken} continue
+        lassign [centre $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $name < [lindex $best 1])} {
+            set best [list $distance $name $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare of kind $kind"
+    }
+    lappend taken [lindex $best 1]
+    return $best
+}
+
 set log [open $eco_dir/eco_cells.txt w]
 puts $log [format "%-14s %-6s %-28s %-22s %8s" label kind spare master from_um]
 foreach edit $edits {
@@ -126,21 +147,8 @@ foreach edit $edits {
             if {![dict exists $spare_kinds $kind]} {
                 error "unknown spare kind $kind"
             }
-            set suffix [dict get $spare_kinds $kind]
-            set best ""
-            foreach inst [$block getInsts] {
-                set name [$inst getName]
-                if {![string match spare_g*_$suffix* $name] || $name in $taken} continue
-                set distance [expr {abs([lindex [centre $inst] 0] - $anchor_x) + abs([lindex [centre $inst] 1] - $anchor_y)}]
-                if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $name < [lindex $best 1])} {
-                    set best [list $distance $name $inst]
-                }
-            }
-            if {$best eq ""} {
-                error "no free spare of kind $kind"
-            }
+            set best [take_spare $kind $anchor_x $anchor_y]
             lassign $best distance name inst
-            lappend taken $name
             set held [$inst isDoNotTouch]
             $inst setDoNotTouch 0
             foreach {pin ref} $pins {
@@ -170,6 +178,7 @@ foreach edit $edits {
                 touch $net
             }
             $inst setDoNotTouch $held
+            dict set flops $label $name
             puts $log [format "%-14s %-6s %-28s %-22s %8.1f" $label $kind $name [[$inst getMaster] getName] \
                 [expr {$distance / double($dbu)}]]
         }
@@ -184,6 +193,40 @@ foreach edit $edits {
             touch $net
             puts $log [format "%-14s %-6s %-28s %-22s %8s" move $pin $inst_name [expr {$old eq "NULL" ? "-" : [$old getName]}] -]
         }
+    }
+}
+
+# SCAN CHAINS
+# A spare flop whose clock moves to another leaf shifts into the next flop of its chain across
+# the skew between the two leaves. Its chain net therefore takes a spare buffer beside the next
+# flop, as hold repair would, and the shift path keeps its hold.
+foreach edit $edits {
+    if {[lindex $edit 0] ne "cell" || [lindex $edit 2] ne "FLOP" || ![dict exists [lindex $edit 3] CLK]} continue
+    set flop [find_inst [dict get $flops [lindex $edit 1]]]
+    set chain [[$flop findITerm QN] getNet]
+    foreach iterm [$chain getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SI" || [$iterm getInst] eq $flop} continue
+        lassign [centre [$iterm getInst]] next_x next_y
+        lassign [take_spare BUF $next_x $next_y] distance name buffer
+        $buffer setDoNotTouch 0
+        set chain_net [odb::dbNet_create $block eco_[lindex $edit 1]_chain]
+        foreach pin {A Y} net [list $chain $chain_net] {
+            set pin_term [$buffer findITerm $pin]
+            set old [$pin_term getNet]
+            touch $old
+            if {$old ne "NULL"} {
+                $old setDoNotTouch 0
+            }
+            $pin_term disconnect
+            $pin_term connect $net
+        }
+        $buffer setDoNotTouch 1
+        $iterm disconnect
+        $iterm connect $chain_net
+        touch $chain
+        touch $chain_net
+        puts $log [format "%-14s %-6s %-28s %-22s %8.1f" [lindex $edit 1]_chain BUF $name [[$buffer getMaster] getName] \
+            [expr {$distance / double($dbu)}]]
     }
 }
 close $log

@@ -105,7 +105,7 @@ proc eco_net {name} {
 }
 
 proc eco_cell {name kind pins} {
-    global kinds cells used drivers anchored
+    global kinds cells used drivers anchored registers
     if {!$anchored} {
         fail "cell $name comes before any eco_anchor"
     }
@@ -113,6 +113,14 @@ proc eco_cell {name kind pins} {
         fail "cell $name has an unknown kind $kind"
     }
     lassign [dict get $kinds $kind] cell inputs output
+    # A spare flop's clock pin moves to the leaf of a register of the clock it needs. The model's
+    # flops all run on the level's clock, so the pin only names a register that must exist.
+    if {[dict exists $pins CLK]} {
+        if {![regexp {^clk:(.+)$} [dict get $pins CLK] -> clock_register] || ![dict exists $registers $clock_register]} {
+            fail "cell $name takes its clock from [dict get $pins CLK], which is not clk: of a register of the netlist"
+        }
+        set pins [dict remove $pins CLK]
+    }
     set wanted [lsort [concat $inputs $output]]
     if {[lsort [dict keys $pins]] ne $wanted} {
         fail "cell $name lists pins [dict keys $pins], where $kind has $wanted"

@@ -14,7 +14,8 @@
 #   credit_drive  BUF4    room_far = room, for the run to the relay
 #   pulse_gate    AO22    pulse_next = p & room_far, into the D of u_egress.credit_pulse
 #
-# The flop is u_sequencer.credit_full of the trial RTL, on clk with no reset. The AO22 takes each
+# The flop is u_sequencer.credit_full of the trial RTL, with no reset. It takes the count's own leaf of
+# the ungated clock, whatever leaf it hung on. The AO22 takes each
 # signal on two pins, as an AND.
 
 # COUNT TEST
@@ -37,7 +38,7 @@ eco_cell credit_and INV {A net:n63 Y net:c63}
 eco_cell credit_two INV {A {qn:u_sequencer.result_credits[2]$_DFF_P_} Y net:c2}
 eco_cell credit_lower NAND2 {A net:c63 B net:c2 Y net:n62}
 eco_cell credit_test AOI21 {A1 {qn:u_sequencer.result_credits[1]$_DFF_P_} A2 {qn:u_sequencer.result_credits[0]$_DFF_P_} B net:n62 Y net:full_next}
-eco_cell credit_full FLOP {D net:full_next QN net:room}
+eco_cell credit_full FLOP {CLK {clk:u_sequencer.result_credits[6]$_DFF_P_} D net:full_next QN net:room}
 
 # The relay is about 320 um east of the count, and only this buffered net makes the run.
 eco_cell credit_drive BUF4 {A net:room Y net:room_far}
