@@ -325,6 +325,32 @@ $(NETLIST_WORKLOADS): $(BUILD)/mfib/final.v $(BUILD)/mfib_bank/final.v
 	@grep "^FIGURE lookups_per_kclk" $@.log | sed 's|^|$(notdir $@) |' > $@.figure
 	@test -s $@.figure || { echo "FAIL netlist-workloads: no figure in $@.log"; exit 1; }
 
+# ECO TRIAL OF THE PARTITION
+# The trial's test of the parity status read runs on the trial RTL, where it must pass, and on the
+# release RTL, where it must fail. The trial's copies in eco/mfib_bank/rtl stand in for the release files
+# of the same name.
+ECO_BANK_FILES := $(sort $(wildcard eco/mfib_bank/rtl/*.sv))
+ECO_BANK_RTL := $(filter-out $(patsubst eco/mfib_bank/rtl/%,rtl/%,$(ECO_BANK_FILES)),$(RTL)) $(ECO_BANK_FILES)
+ECO_BANK_BENCH = env BENCH_TOP=mfib_eco_bank_tb BENCH_EXTRA=tb/mfib_eco_bank_tb.sv $(BENCH_RUN)
+.PHONY: eco-test-mfib_bank eco-test-mfib_bank-release
+
+eco-test-mfib_bank:
+	$(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/trial.log +test=parity_status $(ECO_BANK_RTL)
+
+# A compile error or a crash must not pass for the expected failure, so the test's own error line is
+# required.
+eco-test-mfib_bank-release:
+	@mkdir -p $(BUILD)/eco/mfib_bank
+	@if $(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/release.log +test=parity_status $(RTL) \
+			> $(BUILD)/eco/mfib_bank/release.verdict 2>&1; then \
+		cat $(BUILD)/eco/mfib_bank/release.verdict; \
+		echo "FAIL eco-test-mfib_bank-release: the test passed on the release RTL"; exit 1; \
+	fi
+	@cat $(BUILD)/eco/mfib_bank/release.verdict
+	@grep -q "^ERROR eco_bank: status read after a parity error gave" $(BUILD)/eco/mfib_bank/release.log \
+		|| { echo "FAIL eco-test-mfib_bank-release: the test did not fail on the status read, see $(BUILD)/eco/mfib_bank/release.log"; exit 1; }
+	@echo "PASS eco-test-mfib_bank-release: the test failed on the release RTL, as it must"
+
 # LANDING CHECKS
 .PHONY: test
 test:
