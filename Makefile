@@ -332,7 +332,9 @@ $(NETLIST_WORKLOADS): $(BUILD)/mfib/final.v $(BUILD)/mfib_bank/final.v
 ECO_BANK_FILES := $(sort $(wildcard eco/mfib_bank/rtl/*.sv))
 ECO_BANK_RTL := $(filter-out $(patsubst eco/mfib_bank/rtl/%,rtl/%,$(ECO_BANK_FILES)),$(RTL)) $(ECO_BANK_FILES)
 ECO_BANK_BENCH = env BENCH_TOP=mfib_eco_bank_tb BENCH_EXTRA=tb/mfib_eco_bank_tb.sv $(BENCH_RUN)
-.PHONY: eco-test-mfib_bank eco-test-mfib_bank-release
+ECO_BANK_NETLIST ?= $(BUILD)/mfib_bank/final.v
+.PHONY: eco-test-mfib_bank eco-test-mfib_bank-release eco-netlist-test-mfib_bank eco-compare-mfib_bank \
+	eco-netlist-test-mfib_bank-bad
 
 eco-test-mfib_bank:
 	$(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/trial.log +test=parity_status $(ECO_BANK_RTL)
@@ -350,6 +352,32 @@ eco-test-mfib_bank-release:
 	@grep -q "^ERROR eco_bank: status read after a parity error gave" $(BUILD)/eco/mfib_bank/release.log \
 		|| { echo "FAIL eco-test-mfib_bank-release: the test did not fail on the status read, see $(BUILD)/eco/mfib_bank/release.log"; exit 1; }
 	@echo "PASS eco-test-mfib_bank-release: the test failed on the release RTL, as it must"
+
+# The same test on a copy of the routed netlist with the ECO script's cells added as plain instances.
+# The copy stands in for the ECO stage in simulation only.
+eco-netlist-test-mfib_bank:
+	@test -f $(ECO_BANK_NETLIST) || { echo "FAIL eco-netlist-test-mfib_bank: $(ECO_BANK_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(BUILD)/eco/mfib_bank
+	tclsh scripts/eco_model.tcl $(ECO_BANK_NETLIST) eco/mfib_bank/trial.tcl $(BUILD)/eco/mfib_bank/final_trial.v \
+		'rst$$_DFF_P_'
+	$(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/netlist_trial.log +test=parity_status $(BUILD)/eco/mfib_bank/final_trial.v
+
+# The trial RTL and the netlist copy side by side on random traffic with resets, outputs compared every
+# clock.
+eco-compare-mfib_bank: eco-netlist-test-mfib_bank
+	sed 's/^module mfib_bank (/module mfib_bank_netlist (/' $(BUILD)/eco/mfib_bank/final_trial.v \
+		> $(BUILD)/eco/mfib_bank/final_trial_renamed.v
+	env BENCH_TOP=mfib_eco_bank_compare_tb BENCH_EXTRA=tb/mfib_eco_bank_compare_tb.sv $(BENCH_RUN) \
+		$(BUILD)/eco/mfib_bank/compare.log +test=compare $(ECO_BANK_RTL) $(BUILD)/eco/mfib_bank/final_trial_renamed.v
+
+# The netlist test must fail on a script that decodes the status read from the wrong register.
+eco-netlist-test-mfib_bank-bad:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/eco_wrong_register.py eco/mfib_bank/trial.tcl $(BUILD)/tests/eco_wrong_register.tcl
+	tclsh scripts/eco_model.tcl $(ECO_BANK_NETLIST) $(BUILD)/tests/eco_wrong_register.tcl \
+		$(BUILD)/tests/eco_wrong_register.v 'rst$$_DFF_P_'
+	$(call expect_failure,eco_netlist,$(ECO_BANK_BENCH) $(BUILD)/tests/eco_wrong_register.log +test=parity_status \
+		$(BUILD)/tests/eco_wrong_register.v)
 
 # LANDING CHECKS
 .PHONY: test
