@@ -1,4 +1,7 @@
-eco_anchor {u_result.resp_valid$_DFF_P_}
+# The group is taken beside the data bit's register, about 65 um west of the compare stage's control
+# registers, so that the response data's path into it gains two gates and no long wire. That path had
+# 192 ps of setup at SS before the change, the least of the script's endpoints.
+eco_anchor {u_result.resp_data[0]$_DFF_P_}
 
 # EQUATIONS
 # Spares of one group: FLOP 1, NOR2 2, NAND2 2, AOI21 1, OAI21 1, AO22 1, INV 1.
