@@ -388,6 +388,60 @@ $(NETLIST_WORKLOADS): $(BUILD)/mfib/final.v $(BUILD)/mfib_bank/final.v
 	@grep "^FIGURE lookups_per_kclk" $@.log | sed 's|^|$(notdir $@) |' > $@.figure
 	@test -s $@.figure || { echo "FAIL netlist-workloads: no figure in $@.log"; exit 1; }
 
+# ECO TRIAL OF THE PARTITION
+# The trial's test of the parity status read runs on the trial RTL, where it must pass, and on the
+# release RTL, where it must fail. The trial's copies in eco/mfib_bank/rtl stand in for the release files
+# of the same name.
+ECO_BANK_FILES := $(sort $(wildcard eco/mfib_bank/rtl/*.sv))
+ECO_BANK_RTL := $(filter-out $(patsubst eco/mfib_bank/rtl/%,rtl/%,$(ECO_BANK_FILES)),$(RTL)) $(ECO_BANK_FILES)
+ECO_BANK_BENCH = env BENCH_TOP=mfib_eco_bank_tb BENCH_EXTRA=tb/mfib_eco_bank_tb.sv $(BENCH_RUN)
+ECO_BANK_NETLIST ?= $(BUILD)/mfib_bank/final.v
+.PHONY: eco-test-mfib_bank eco-test-mfib_bank-release eco-netlist-test-mfib_bank eco-compare-mfib_bank \
+	eco-netlist-test-mfib_bank-bad
+
+eco-test-mfib_bank:
+	$(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/trial.log +test=parity_status $(ECO_BANK_RTL)
+
+# A compile error or a crash must not pass for the expected failure, so the test's own error line is
+# required.
+eco-test-mfib_bank-release:
+	@mkdir -p $(BUILD)/eco/mfib_bank
+	@if $(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/release.log +test=parity_status $(RTL) \
+			> $(BUILD)/eco/mfib_bank/release.verdict 2>&1; then \
+		cat $(BUILD)/eco/mfib_bank/release.verdict; \
+		echo "FAIL eco-test-mfib_bank-release: the test passed on the release RTL"; exit 1; \
+	fi
+	@cat $(BUILD)/eco/mfib_bank/release.verdict
+	@grep -q "^ERROR eco_bank: status read after a parity error gave" $(BUILD)/eco/mfib_bank/release.log \
+		|| { echo "FAIL eco-test-mfib_bank-release: the test did not fail on the status read, see $(BUILD)/eco/mfib_bank/release.log"; exit 1; }
+	@echo "PASS eco-test-mfib_bank-release: the test failed on the release RTL, as it must"
+
+# The same test on a copy of the routed netlist with the ECO script's cells added as plain instances.
+# The copy stands in for the ECO stage in simulation only.
+eco-netlist-test-mfib_bank:
+	@test -f $(ECO_BANK_NETLIST) || { echo "FAIL eco-netlist-test-mfib_bank: $(ECO_BANK_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(BUILD)/eco/mfib_bank
+	tclsh scripts/eco_netlist.tcl $(ECO_BANK_NETLIST) eco/mfib_bank/trial.tcl $(BUILD)/eco/mfib_bank/final_trial.v \
+		'rst$$_DFF_P_'
+	$(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/netlist_trial.log +test=parity_status $(BUILD)/eco/mfib_bank/final_trial.v
+
+# The trial RTL and the netlist copy side by side on random traffic with resets, outputs compared every
+# clock.
+eco-compare-mfib_bank: eco-netlist-test-mfib_bank
+	sed 's/^module mfib_bank (/module mfib_bank_netlist (/' $(BUILD)/eco/mfib_bank/final_trial.v \
+		> $(BUILD)/eco/mfib_bank/final_trial_renamed.v
+	env BENCH_TOP=mfib_eco_bank_compare_tb BENCH_EXTRA=tb/mfib_eco_bank_compare_tb.sv $(BENCH_RUN) \
+		$(BUILD)/eco/mfib_bank/compare.log +test=compare $(ECO_BANK_RTL) $(BUILD)/eco/mfib_bank/final_trial_renamed.v
+
+# The netlist test must fail on a script that decodes the status read from the wrong register.
+eco-netlist-test-mfib_bank-bad:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/eco_wrong_register.py eco/mfib_bank/trial.tcl $(BUILD)/tests/eco_wrong_register.tcl
+	tclsh scripts/eco_netlist.tcl $(ECO_BANK_NETLIST) $(BUILD)/tests/eco_wrong_register.tcl \
+		$(BUILD)/tests/eco_wrong_register.v 'rst$$_DFF_P_'
+	$(call expect_failure,eco_netlist,$(ECO_BANK_BENCH) $(BUILD)/tests/eco_wrong_register.log +test=parity_status \
+		$(BUILD)/tests/eco_wrong_register.v)
+
 # LANDING CHECKS
 .PHONY: test
 test:
