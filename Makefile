@@ -640,13 +640,15 @@ SPARE_REACH_mfib := 45
 check_spares = python3 scripts/check_spares.py --placed $(BUILD)/$(1)/5_place.def --final $(2) \
 	--groups $(BUILD)/$(1)/reports/5_place_spares.txt --reach $(SPARE_REACH_$(1)) --report $(3) $(if $(4),--used $(4))
 
+# SPARES_STAGE=6_scan_stitch judges the stitched placement, as the landing checks do.
+SPARES_STAGE ?= final
 $(foreach level,$(LEVELS),check-spares-$(level)): check-spares-%:
-	$(call check_spares,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/reports/spares.txt)
+	$(call check_spares,$*,$(BUILD)/$*/$(SPARES_STAGE).def,$(BUILD)/$*/reports/spares.txt)
 
 # A spare moved by a site and another one wired to a logic net must both be found.
 check-spares-test:
 	@mkdir -p $(BUILD)/tests
-	python3 tests/cases/bad_spares.py $(BUILD)/mfib_bank/final.def $(BUILD)/tests/bad_spares.def
+	python3 tests/cases/bad_spares.py $(BUILD)/mfib_bank/$(SPARES_STAGE).def $(BUILD)/tests/bad_spares.def
 	$(call expect_failure,spares,$(call check_spares,mfib_bank,$(BUILD)/tests/bad_spares.def,$(BUILD)/tests/bad_spares.txt))
 
 # METAL-ONLY ECO TRIALS

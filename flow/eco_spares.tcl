@@ -161,8 +161,22 @@ foreach edit $edits {
                 # becomes that net and the chain goes on.
                 if {$pin eq "QN" && $old ne "NULL"} {
                     lassign [split $ref :] ref_kind ref_name
-                    if {$ref_kind ne "net" || [dict get $new_nets $ref_name] ne ""} {
-                        error "$label: a flop's QN can only name a new net"
+                    if {$ref_kind ne "net" || ![dict exists $new_nets $ref_name]} {
+                        error "$label: a flop's QN can only name a declared net"
+                    }
+                    # Pins that the script put on the net before the flop came move onto the chain.
+                    set early [dict get $new_nets $ref_name]
+                    if {$early ne ""} {
+                        foreach early_pin [$early getITerms] {
+                            set early_inst [$early_pin getInst]
+                            set early_held [$early_inst isDoNotTouch]
+                            $early_inst setDoNotTouch 0
+                            $early_pin disconnect
+                            $early_pin connect $old
+                            $early_inst setDoNotTouch $early_held
+                        }
+                        dict unset touched [$early getName]
+                        odb::dbNet_destroy $early
                     }
                     dict set new_nets $ref_name $old
                     touch $old

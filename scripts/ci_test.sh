@@ -45,9 +45,18 @@ step update-tests make -j4 update-tests
 step update-mutants make update-mutants
 step bench-traces make -j5 traces
 
+# TRIAL FIXES
+# Each trial's test passes on its own RTL and fails on the release's.
+step eco-test-bank make eco-test-mfib_bank
+step eco-test-bank-fails-on-release make eco-test-mfib_bank-release
+step eco-test-top make eco-test-mfib
+step eco-test-top-fails-on-release make eco-test-mfib-release
+
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step bank-flow make scan_stitch-mfib_bank
 step bank-floorplan-targets make check-mfib_bank
+step bank-spares make check-spares-mfib_bank SPARES_STAGE=6_scan_stitch
+step spares-check-fails-bad-input make check-spares-test SPARES_STAGE=6_scan_stitch
 step floorplan-check-fails-bad-input make check-floorplan-test
 step bank-equivalence make equiv-mfib_bank
 step equivalence-fails-bad-input make equiv-test
