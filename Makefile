@@ -262,6 +262,17 @@ picture-update-wires: $(BUILD)/mfib/final.def $(BUILD)/mfib/final.gds
 	$(PYTHON_EXE) scripts/update_wires.py --def $(BUILD)/mfib/final.def --gds $(BUILD)/mfib/final.gds \
 		--out $(BUILD)/mfib/final_update_wires.png
 
+# The routed level with its spare cells in green, and after a trial ECO the spares that it took in
+# magenta.
+.PHONY: $(foreach level,$(LEVELS),picture-spares-$(level) picture-eco-$(level))
+$(foreach level,$(LEVELS),picture-spares-$(level)): picture-spares-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	$(PYTHON_EXE) scripts/spares_picture.py --def $(BUILD)/$*/final.def --gds $(BUILD)/$*/final.gds \
+		--out $(BUILD)/$*/final_spares.png
+
+$(foreach level,$(LEVELS),picture-eco-$(level)): picture-eco-%: $(BUILD)/eco/%/final.def $(BUILD)/eco/%/final.gds
+	$(PYTHON_EXE) scripts/spares_picture.py --def $(BUILD)/eco/$*/final.def --gds $(BUILD)/eco/$*/final.gds \
+		--used $(BUILD)/eco/$*/spares_used.txt --out $(BUILD)/eco/$*/final_spares.png
+
 # TESTBENCH
 # One test of the testbench on the RTL in the simulator, such as make bench TEST=workload SEED=2, with its
 # log in build/bench. TEST may join several tests with "+", as the sign-off run list does.
