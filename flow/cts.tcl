@@ -103,7 +103,13 @@ foreach pair $macro_clocks {
 # With one level the macros were clocked about 90 ps after the registers that launch their inputs
 # at SS, and the hold cells at the write data pins cost the setup of those pins; two levels took
 # the partition from -12 to +34 ps of setup in the flow's own timing after routing.
+#
+# The tree builder often gives a macro gate a leaf of its own, which the move to the feed leaves
+# driving nothing. Such a leaf is removed as its last gate moves, and so is every buffer above it
+# that it leaves without a load, since each would still switch in every clock that the root gate
+# passes.
 set feed_master [[ord::get_db] findMaster $clock_root_buffer]
+set emptied 0
 foreach gate $macro_gates {
     set clock_pin [$gate findITerm CLK]
     set leaf_net [$clock_pin getNet]
@@ -114,6 +120,7 @@ foreach gate $macro_gates {
         }
     }
     if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} continue
+    set leaf $leaf_driver
     # Climb further up the tree, a level a step, while the level above is a buffer.
     for {set climbed 1} {$climbed < $macro_feed_levels} {incr climbed} {
         set upper ""
@@ -135,7 +142,23 @@ foreach gate $macro_gates {
     [$feed findITerm Y] connect $feed_net
     $clock_pin disconnect
     $clock_pin connect $feed_net
+
+    while {[string match BUF* [[$leaf getMaster] getName]]} {
+        set net [[$leaf findITerm Y] getNet]
+        set sinks [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            incr sinks [$iterm isInputSignal]
+        }
+        if {$sinks} break
+        set upper [[[$leaf findITerm A] getNet] getFirstOutput]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        incr emptied
+        if {$upper eq "NULL"} break
+        set leaf [$upper getInst]
+    }
 }
+puts "[llength $macro_gates] macro gates on feeds, $emptied clock buffers left without a sink removed"
 detailed_placement
 connect_supplies
 
@@ -157,6 +180,26 @@ connect_supplies
 
 # RESULTS
 check_constrained 7_cts
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            set sinks [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+                incr sinks [$load isInputSignal]
+            }
+        }
+    }
+    if {$sinks == 0} {
+        lappend unloaded [$inst getName]
+    }
+}
+if {[llength $unloaded]} {
+    error "[llength $unloaded] buffers or clock gates drive no sink, such as [lrange $unloaded 0 3]"
+}
 estimate_parasitics -placement
 report_corners 7_cts
 save_stage 7_cts
