@@ -135,7 +135,11 @@ foreach pair $macro_clocks {
 # SRAM CLOCK FEEDS
 # Each SRAM gate gets a buffer of its own next to the driver of the leaf that it was put on, fed
 # from one level higher, so the leaf's delay is taken back for the long wire into the channel.
+# Most SRAM gates sit alone on their leaf, which the move leaves driving nothing on the ungated
+# clock. Such a leaf is removed as its last gate moves, with every buffer above it that it leaves
+# without a load.
 set feed_master [[ord::get_db] findMaster $clock_root_buffer]
+set emptied 0
 foreach gate $macro_gates {
     set clock_pin [$gate findITerm CLK]
     set leaf_driver ""
@@ -155,7 +159,24 @@ foreach gate $macro_gates {
     [$feed findITerm Y] connect $feed_net
     $clock_pin disconnect
     $clock_pin connect $feed_net
+
+    set leaf $leaf_driver
+    while {[string match BUF* [[$leaf getMaster] getName]]} {
+        set net [[$leaf findITerm Y] getNet]
+        set sinks [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            incr sinks [$iterm isInputSignal]
+        }
+        if {$sinks} break
+        set upper [[[$leaf findITerm A] getNet] getFirstOutput]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        incr emptied
+        if {$upper eq "NULL"} break
+        set leaf [$upper getInst]
+    }
 }
+puts "[llength $macro_gates] SRAM gates on feeds, $emptied clock buffers left without a sink removed"
 
 # The gate stands where placement put it, often a channel's length from the SRAM, so each SRAM
 # clock pin gets a buffer of its own beside it to keep the edge within the clock slew limit.
@@ -467,6 +488,26 @@ connect_supplies
 
 # RESULTS
 check_built_constrained 7_cts
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            set sinks [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+                incr sinks [$load isInputSignal]
+            }
+        }
+    }
+    if {$sinks == 0} {
+        lappend unloaded [$inst getName]
+    }
+}
+if {[llength $unloaded]} {
+    error "[llength $unloaded] buffers or clock gates drive no sink, such as [lrange $unloaded 0 3]"
+}
 estimate_parasitics -placement
 report_corners 7_cts
 report_arrivals repaired
