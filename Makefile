@@ -366,7 +366,7 @@ include tools/checks.mk
 .PHONY: own-checks own-checks-test $(foreach level,$(LEVELS),check-slvt-$(level) check-gating-$(level) \
 	check-scan-$(level)) check-utilization check-channels check-x-reset check-flat-timing \
 	check-power-ratios check-slvt-test check-gating-test check-utilization-test check-channels-test check-scan-test \
-	check-x-reset-test check-flat-timing-test check-power-ratios-test
+	check-x-reset-test check-flat-timing-test check-flat-annotation-test check-power-ratios-test
 
 CHECK_LEFS = $(GDS_LEFS)
 level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/6_scan_stitch.v)
@@ -385,7 +385,7 @@ endef
 own-checks: $(foreach level,$(LEVELS),check-$(level) check-slvt-$(level) check-gating-$(level) check-scan-$(level)) \
 	check-utilization check-channels check-x-reset check-flat-timing check-power-ratios
 own-checks-test: check-floorplan-test check-slvt-test check-gating-test check-utilization-test check-channels-test \
-	check-scan-test check-x-reset-test check-flat-timing-test check-power-ratios-test
+	check-scan-test check-x-reset-test check-flat-timing-test check-flat-annotation-test check-power-ratios-test
 
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 	python3 scripts/vt_share.py $(call level_netlist,$*) --level $* --limit 35
@@ -429,6 +429,18 @@ check-flat-timing-test:
 	$(call expect_failure,flat_timing,env CORNER=slow LEVEL=mfib BUILD_DIR=$(BUILD)/tests TOP_NETLIST=$(BUILD)/mfib/final.v \
 		TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v BANK_SPEF=$(BUILD)/tests/heavy_bank.spef \
 		$(ROUTER_RUN) scripts/flat_timing.tcl)
+
+# The partition's SPEF without one net that has a load, which the check must fail for its missing
+# parasitics and not for its slack.
+check-flat-annotation-test: THREADS = 3
+check-flat-annotation-test:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/drop_spef_net.py $(BUILD)/mfib_bank/final.spef $(BUILD)/tests/dropped_net_bank.spef
+	$(call expect_failure,flat_annotation,env CORNER=slow LEVEL=mfib BUILD_DIR=$(BUILD)/tests/flat_annotation \
+		TOP_NETLIST=$(BUILD)/mfib/final.v TOP_SPEF=$(BUILD)/mfib/final.spef BANK_NETLIST=$(BUILD)/mfib_bank/final.v \
+		BANK_SPEF=$(BUILD)/tests/dropped_net_bank.spef $(ROUTER_RUN) scripts/flat_timing.tcl)
+	@grep -Eq "^FAIL flat-timing .* [1-9][0-9]* loaded drivers without parasitics" $(BUILD)/tests/flat_annotation.log \
+		|| { echo "the flat timing check failed the dropped net, but not for its parasitics"; exit 1; }
 
 # Worst setup path into each register stage of the probe loop at SS, in the partition alone, in the
 # top with the partition's view and flat, as tables under each level's reports.

@@ -62,7 +62,10 @@ Checks
        parasitics (``read_spef -path u_bankN``), setup and hold at SS and
        FF, each corner in a session of its own, in the mode of ``MODE``
        (``func`` unless set). The port budgets count from the top's own
-       registers, as in sign-off.
+       registers, as in sign-off. Every driver whose net has a load must
+       have parasitics. Drivers without a load (such as the open carry
+       outputs of full adders) are allowed, counted by cell and pin, and
+       listed in ``reports/flat_MODE_CORNER_unannotated.txt``.
    * - ``check-power-ratios``
      - ``scripts/power_ratios.tcl``, ``tb/mfib_power_tb.sv``
      - Standard-cell power at TT of the routed top with the routed
@@ -111,6 +114,10 @@ wrong load and a scope that matches nothing.
    * - ``check-flat-timing-test``
      - ``heavy_spef.py``
      - every capacitance of the partition's SPEF three times larger, at SS
+   * - ``check-flat-annotation-test``
+     - ``drop_spef_net.py``
+     - the first net of the partition's SPEF with a driver and a load left
+       out, at SS
    * - ``check-power-ratios-test``
      - no generator
      - the full-load dump given for all three loads

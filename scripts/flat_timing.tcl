@@ -43,6 +43,78 @@ proc read_parasitics {} {
 read_parasitics
 report_parasitic_annotation
 
+# UNANNOTATED DRIVERS
+# A driver may lack parasitics only when its net has no load, as an open carry output of a full
+# adder does. A driver with a load and no parasitics, or with some of them, would be timed with
+# its pin capacitance alone, so it fails the check.
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::redirectStringEnd]
+set listed [dict create]
+set found [dict create]
+set kind ""
+foreach line [split [string trim $annotation] \n] {
+    if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+        dict set found $kind $count
+        dict set listed $kind {}
+    } elseif {$kind ne "" && [regexp {^ +(\S+)$} $line -> name]} {
+        dict lappend listed $kind $name
+    } elseif {[string trim $line] ne ""} {
+        puts "FAIL flat-timing $level $mode $corner: unread line in the annotation report: $line"
+        exit 1
+    }
+}
+foreach kind {unannotated {partially unannotated}} {
+    if {![dict exists $found $kind] || [dict get $found $kind] != [llength [dict get $listed $kind]]} {
+        puts "FAIL flat-timing $level $mode $corner: the annotation report does not list its $kind drivers"
+        exit 1
+    }
+}
+
+proc load_count {pin} {
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        incr loads [[$iterator next] is_load]
+    }
+    $iterator finish
+    return $loads
+}
+
+set loaded {}
+set unloaded [dict create]
+dict for {kind names} $listed {
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            puts "FAIL flat-timing $level $mode $corner: the annotation report names $name, which is not a pin"
+            exit 1
+        }
+        set cell_pin [get_property [$pin instance] ref_name]/[$pin port_name]
+        if {$kind eq "unannotated" && [load_count $pin] == 0} {
+            dict lappend unloaded $cell_pin $name
+        } else {
+            lappend loaded "$name ($cell_pin, $kind, [load_count $pin] loads)"
+        }
+    }
+}
+set allowed 0
+set file [open $report_dir/flat_${mode}_${corner}_unannotated.txt w]
+dict for {cell_pin names} $unloaded {
+    incr allowed [llength $names]
+    puts [format "no load, allowed: %5d %s, such as %s" [llength $names] $cell_pin [lindex $names 0]]
+    foreach name $names {
+        puts $file "no load, allowed: $name ($cell_pin)"
+    }
+}
+foreach line $loaded {
+    puts "loaded, no parasitics: $line"
+    puts $file "loaded, no parasitics: $line"
+}
+close $file
+puts "[expr {$allowed + [llength $loaded]}] drivers without full parasitics, $allowed without a load,\
+    [llength $loaded] with loads"
+
 # PORT BUDGETS
 # Sign-off times the top with the partitions as blocks, so the mean clock arrival that the port
 # budgets count from is that of the top's own registers. Here the partitions' registers would
@@ -84,6 +156,10 @@ foreach side {max min} {
         set failed 1
     }
     report_checks -path_delay $side -group_path_count 3 -digits 1 > $report_dir/flat_${mode}_${corner}_${check}.txt
+}
+if {[llength $loaded]} {
+    set failed 1
+    lappend results "[llength $loaded] loaded drivers without parasitics"
 }
 puts "[expr {$failed ? "FAIL" : "PASS"}] flat-timing $level $mode $corner: [join $results {, }], budgets from $reference"
 exit $failed
