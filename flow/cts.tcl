@@ -185,7 +185,7 @@ connect_supplies
 check_constrained 7_cts
 set unloaded {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set sinks 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
