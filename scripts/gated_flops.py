@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--level", required=True)
 parser.add_argument("--limit", type=float, default=92.0)
+parser.add_argument("--without-spares", action="store_true", help="leave out instances named spare_*")
 arguments = parser.parse_args()
 
 try:
@@ -48,6 +49,8 @@ for name, (cell, pins) in top.instances.items():
     kind, _flavour = netlist.family(cell)
     if kind is None or not kind.startswith(FLOPS):
         continue
+    if arguments.without_spares and name.startswith("spare_"):
+        continue
     flops += 1
     source = clock_source(pins.get("CLK", ""))
     if source == "gate":
@@ -64,5 +67,7 @@ if flops == 0:
 
 share = 100.0 * gated / flops
 verdict = "PASS" if share >= arguments.limit else "FAIL"
-print(f"{verdict} gated-flops {arguments.level}: {share:.1f}% of {flops} flops behind clock gates (at least {arguments.limit:.0f}%)")
+scope = " without spares" if arguments.without_spares else ""
+print(f"{verdict} gated-flops {arguments.level}{scope}: {share:.1f}% of {flops} flops behind clock gates "
+      f"(at least {arguments.limit:.0f}%)")
 sys.exit(0 if verdict == "PASS" else 1)
