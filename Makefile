@@ -546,6 +546,14 @@ check_spares = python3 scripts/check_spares.py --placed $(BUILD)/$(1)/5_place.de
 $(foreach level,$(LEVELS),check-spares-$(level)): check-spares-%:
 	$(call check_spares,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/reports/spares.txt)
 
+# Slack that the reach costs at SS: a register, a spare NAND2 and a register, with the reach of
+# signal wire after the register, after the spare, or both.
+SPARE_WIRE_REACH ?= 45
+.PHONY: report-spare-wire
+report-spare-wire:
+	env PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(BUILD)/spares/wire_$(SPARE_WIRE_REACH) REACH=$(SPARE_WIRE_REACH) \
+		sta -no_splash -exit scripts/spare_wire.tcl
+
 # A spare moved by a site and another one wired to a logic net must both be found.
 check-spares-test:
 	@mkdir -p $(BUILD)/tests
