@@ -1089,6 +1089,428 @@ Design for test
    chain 210 (run record top-place-3); the eight partition chains pass
    through the banks.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry groups of unused cells on a grid over their rows, so that a
+fault found after tape-out can be fixed by a change of the metal layers
+alone. A fix is written as a short script that says which spare becomes
+which gate and which pins move to which nets, and the ECO stage wires it on
+the routed database of the release.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+We size the spares from the fixes that a block of this kind needs after
+tape-out. Three are typical:
+
+* A changed condition. A term is missing from a bank's busy term, so the
+  root gate stays shut in a clock that carries an update, or a wait rule
+  issues a clock late, as the partition's wait rule did before release 1.2.
+  The missing term is one more OR into the enable: a NOR2 and an inverter,
+  or one OAI21 where the term meets an existing NAND. The late issue is a
+  changed decode of a count, two NAND2 or NOR2 and an XOR2 at most. Neither
+  needs a flop.
+* A new status or error bit. A sticky bit records an event, such as a
+  parity error seen in a bank, and is read through a free bit of an existing
+  read word. It takes one flop, an AOI21 that sets it and clears it through
+  D, an inverter, and an AO22 with an inverter where it joins the read
+  multiplexer. A bit that is read in the other clock domain takes two more
+  flops for its synchronizer.
+* A count that saturates wrongly. The top's 7-bit result credit count wraps
+  when a receiver grants 128 credits or more before results use them.
+  Holding it below the top takes a decode of the count against 125 (two
+  NOR2, two NAND2, two inverters and an AOI21), a flop that registers the
+  decode, because the count's next value arrives late in the clock, a BUFx4
+  for the run of about 320 um to the last credit relay, and an AO22 used as
+  an AND at that relay. That is nine gates and a flop, from two groups.
+
+Such fixes take two to ten gates and up to three flops. Most of the gates
+are NAND2, NOR2, AOI21, OAI21 and inverters, with an XOR2 for a compare, an
+AO22 for a multiplexer and buffers for a long run. A group below holds the
+gates and flop of any one of these fixes near its logic, except where a fix
+also reaches far away, as the credit fix does.
+
+The mix
+~~~~~~~
+
+Every group holds the same 15 spares and one tie cell. Instances are named
+``spare_gNNN_KIND``, where ``NNN`` numbers the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 12 22
+
+   * - Kind in a name
+     - Cell
+     - Flavour
+     - Count
+     - Function
+   * - ``inv2_0``, ``inv2_1``
+     - ``INVx2_ASAP7_75t_L``
+     - LVT
+     - 2
+     - inverter
+   * - ``inv4``
+     - ``INVx4_ASAP7_75t_L``
+     - LVT
+     - 1
+     - inverter
+   * - ``buf2``
+     - ``BUFx2_ASAP7_75t_L``
+     - LVT
+     - 1
+     - buffer
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_L``
+     - LVT
+     - 1
+     - buffer
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - LVT
+     - 2
+     - NAND2
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - LVT
+     - 2
+     - NOR2
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - !((A1 & A2) | B)
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - !((A1 | A2) & B)
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - (A1 & A2) | (B1 & B2)
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - XOR2
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - RVT
+     - 2
+     - scan flop, QN only
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - drives ``spare_gNNN_tie_low``
+
+* The gates are LVT. A fix lands on a path that is already timed, often
+  with little slack (the top's worst setup path has +18.7 ps in sign-off),
+  and its wires are longer than the placer would have made them. Into
+  45 um of wire at SS an LVT ``NAND2x1`` rises in 57.8 ps against the RVT
+  cell's 72.1 ps (the kit's SS Liberty, 20 ps input slew). The LVT cell
+  leaks about nine times as much as the RVT one at TT, but at this count
+  that is a few microwatts (see `How each check counts them`_). SLVT is not
+  used, because it counts against the SLVT ceiling and leaks more again.
+* The flops are RVT ``SDFHx1``, the cell that synthesis gives every
+  register, so a new register has the clock to output and the hold of most
+  of its neighbours.
+* The kit has no two-input multiplexer. The AO22 with an inverter on its
+  select serves.
+* There is no spare clock gate. A gate added after the tree is built would
+  be a new branch whose insertion delay a metal-only change cannot balance,
+  and its enable would need a clock-gating check at that delay. A new
+  register that loads only on a condition takes the clock of a neighbouring
+  register, gated or not, and holds its value through D with the AO22.
+
+The count
+~~~~~~~~~
+
+A level gets one group in each cell of a 30 um grid over its core that has
+room for it, so the count follows from the spread below and not from a share
+of the cells. Both levels come out within the usual 1.5% to 5% of their
+synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 14 10 18 16
+
+   * - Level
+     - Grid
+     - Groups
+     - Spares
+     - Ties
+     - Cells at synthesis (release 1.2)
+     - Spares of synthesis
+   * - ``mfib_bank``
+     - 8 x 4
+     - 22
+     - 330
+     - 22
+     - 10,006
+     - 3.3%
+   * - ``mfib``
+     - 40 x 5
+     - 74
+     - 1,110
+     - 74
+     - 59,680
+     - 1.9%
+
+* In the partition the south row of the grid, under the macros, gets 8
+  groups. The three rows beside the macros get 14, of which 12 stand in
+  the four pin channels between the macro pairs and 2 between way 7 and the
+  aging file. Their 10 other cells have less than a fifth of their area
+  free.
+* The top counts its own cells only, since the partitions carry their own
+  groups. The head gets 44 groups and the band east of it 30, and the 126
+  grid cells over the partitions get none.
+* The top is below 2% because the head is dense: its 44 groups serve about
+  80,000 placed cells, against 15,000 for the partition's 22. A logic cell
+  of the head has a median of 4 complete groups within the reach, as many
+  as elsewhere, but more fixes can compete for them.
+
+The spread
+~~~~~~~~~~
+
+The core is cut into ceil(width / 30 um) by ceil(height / 30 um) cells. A
+group is placed at the free point nearest each cell's centre, where free
+means outside every macro or partition with its 2 um halo and outside every
+hard blockage. A cell with less than a fifth of its area free is left to its
+neighbours. The rule covers the head's dense region around the sequencer and
+the hash trees, which has no macro and so gets a group at every cell centre,
+and the partition's compare region under the macros, whose free points lie
+in the pin channels where the compares stand.
+
+The reach is the spares check's rule: every logic cell must lie within
+45 um (Manhattan) of the centre of a complete group. We take it from the
+wire delay at SS. The platform's signal wire is 32.3 ohm/um and 0.173 fF/um,
+so 45 um is 1.45 kohm and 7.8 fF. An LVT ``NAND2x1`` driving it into a
+register's D input rises in 57.6 ps against 18.8 ps with no wire, the wire
+adds 6.3 ps, and the slow edge at D adds 21 ps to the register's setup time.
+On a path from a register through one spare gate to a register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Wire of 45 um
+     - Arrival (ps)
+     - Setup (ps)
+     - Slack lost (ps)
+   * - none
+     - 91.3
+     - 42.3
+     - 0
+   * - after the register
+     - 163.6
+     - 43.1
+     - 73.2
+   * - after the spare
+     - 136.5
+     - 63.3
+     - 66.2
+   * - on both sides
+     - 221.6
+     - 64.8
+     - 152.8
+
+One hop at the full reach thus costs about 70 ps, 8% of the 840 ps period,
+and a spare gate with the full reach on both sides costs 153 ps, 18%. At
+twice the reach the same path loses 298 ps, over a third of the period,
+which few paths of the design have to spare. A fix on a path with less
+slack than the table gives takes the spares nearest its ends or a spare
+buffer. The table is from ``make report-spare-wire`` (the kit's SS Liberty,
+20 ps input slew, the wire in ten sections), and the figure at 90 um from
+the same target with ``SPARE_WIRE_REACH=90``.
+
+How a spare sits
+~~~~~~~~~~~~~~~~
+
+* Every input of a spare gate, and the D input of a spare flop, is tied low
+  by its group's tie cell on the net ``spare_gNNN_tie_low``, which carries
+  nothing else. Gate outputs are open.
+* A spare flop's SE pin is on ``scan_en``, and its SI and QN pins are
+  stitched into the level's chains by location, like every other scan flop.
+* A spare flop has no reset, because no ASAP7 scan flop has one. A fix that
+  needs a cleared register clears it through D, from the level's
+  synchronized reset.
+* Clock. The spares are inserted with their flops behind the partition's
+  root gate (``u_root_icg.u_cell``) and on ``clk`` at the top. While the
+  tree is built the flops are taken off the clock, because on the root net
+  about a hundred sinks spread over the head gave its tree three more
+  levels. After the tree each spare flop hangs on the leaf net of the
+  register nearest to it and shares that register's clock, gated or not. A
+  fix that needs another clock moves the flop's clock pin onto the leaf of
+  a register of that clock.
+* The spares are inserted in the placement stage after the timing repairs,
+  legalized with the rest and then locked, before the scan stitch and the
+  clock tree. Gates, ties and tie nets are marked don't-touch, so that no
+  repair or resizing changes them. The flops are locked but not marked,
+  since the tree builder stops on a marked clock sink. No stage may move or
+  resize a spare or take one for its own use, and the spares check fails on
+  any spare that is moved, changed, rewired or missing.
+* Every spare instance starts with ``spare_``, so that the checks, the
+  power reports and the pictures can tell the spares apart.
+
+Near the APB bridge the register nearest a spare flop can be a ``pclk``
+register. At the top 5 of the 148 spare flops hang on ``pclk`` leaves,
+though the stitch put them into ``clk`` chains. Those chains then cross
+between the clocks, where the shift constraints time no hold, so their
+shift rests on the two clocks' skew in ``shift``. A fix that takes one of
+these flops for ``clk`` logic must move its clock pin first.
+
+How each check counts them
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Spares
+   * - Sign-off's structure check
+     - Accepts the tied inputs and open outputs as they are. The
+       configurations need no ``[[allow]]`` row for the spares.
+   * - Sign-off's equiv and rtl checks
+     - The spares drive nothing that reaches an output or a compared
+       register with scan held off, so both checks pass with them present.
+   * - Scan shift check and full scan
+     - Spare flops are in the chains. Full scan covers every flop, and a
+       spare flop taken by a fix is then already scanned, which a metal-only
+       change could not arrange afterwards. They add 44 flops to the
+       partition's chains and 148 to the top's own.
+   * - Flops behind clock gates
+     - The spare flops count with the flops of their leaf. The gating check
+       gives the figure with and without them (``--without-spares``).
+   * - SLVT share
+     - The spares hold no SLVT cell, so they lower the share slightly.
+   * - Leakage and idle power
+     - Counted in full. The spare gates do not switch. A spare flop clocks
+       at idle where its leaf is ungated.
+   * - Utilization
+     - Counted in the placed and routed figures. The starting figure is
+       taken after the scan swap, before the spares.
+   * - Cell ceilings
+     - Count the synthesized netlist, which holds no spare.
+
+.. note::
+
+   Figures of the layout with spares at commit a0f9ca2 (the final DEF and
+   netlist of both levels). The gating and SLVT figures are from
+   ``scripts/gated_flops.py`` and ``scripts/vt_share.py`` on the final
+   netlists, the reach from ``scripts/check_spares.py`` on the final DEFs,
+   the areas from the final DEFs with the kit's LEF sizes, and
+   the leakage from the unconditioned ``leakage_power`` of each spare
+   master in the kit's TT Liberty (0.70 V, 25 C), times its count.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 34 33 33
+
+      * - Figure
+        - ``mfib_bank``
+        - ``mfib``
+      * - Flops behind clock gates, with spares
+        - 99.8% of 3,688
+        - 97.5% of 11,749
+      * - Flops behind clock gates, without spares
+        - 99.8% of 3,644
+        - 97.7% of 11,601
+      * - Spare flops on ungated leaves
+        - 0 of 44
+        - 19 of 148 (15 on ``clk``, 4 on ``pclk``)
+      * - SLVT share, with spares
+        - 2.1% of 15,445
+        - 25.4% of 88,395
+      * - SLVT share, without spares
+        - 2.2% of 15,093
+        - 25.8% of 87,211
+      * - Spare area (2.041 um² a group)
+        - 44.9 um²
+        - 151.1 um²
+      * - Spare share of the standard-cell area (taps and fill left out)
+        - 1.77% of 2,537.8 um²
+        - 1.21% of 12,486.2 um²
+      * - Spare share of the core
+        - 0.18% of 25,291 um²
+        - 0.086% of 175,784 um²
+      * - Utilization by sign-off's placement check (release 1.2)
+        - 55.8% (55.6%)
+        - 74.0% (73.7%)
+      * - Spare leakage at TT (17.46 nW a group)
+        - 0.38 uW a copy, 1.54 uW for four
+        - 1.29 uW
+      * - Largest distance from a logic cell to a complete group
+        - 42.5 um (45 allowed)
+        - 42.4 um (45 allowed)
+      * - Complete groups within 45 um of a logic cell
+        - 1 to 6, median 3
+        - 1 to 8, median 4 (head 4, band 2)
+
+   The block's spares leak 2.83 uW, 0.056% of its 5.05 mW of standard-cell
+   power at idle in release 1.2 (Power and IR notes). The 15 spare flops
+   on ungated ``clk`` leaves at the top add their clock pins at idle, about
+   1 uW each by the kit's clock-pin power, an estimate. The power check has
+   not been run on this layout. The top's SLVT share was 14.0% in release
+   1.2. Its rise comes after placement (8,719 SLVT cells placed, 22,461 in
+   the final netlist), in stages that change no spare (spares check), and
+   its cause has not been traced.
+
+   Sign-off's ``placement``, ``structure``, ``equiv``, ``rtl`` and
+   ``gatesim`` checks passed on the partition's layout with spares
+   (``signoff run signoff/mfib_bank.toml --only
+   structure,equiv,placement`` and ``--only rtl,gatesim``), whose
+   configuration has no ``[[allow]]`` row. At the top ``placement``,
+   ``structure`` and ``equiv`` passed (``signoff run signoff/mfib.toml
+   --only structure,equiv,placement``) with the one row that the top had
+   before, for ``paddr[1:0]``. Its ``rtl`` and ``gatesim`` checks were not
+   run on this layout. Every comparison held ``scan_en`` and
+   ``test_mode`` at 0. The partition's ``rtl`` check leaves 252 of 12,280
+   compare points to random cycles, against 254 of 12,257 in release 1.2
+   (Verification, Equivalence), and its ``gatesim`` passed 24 of 24 runs. The scan shift
+   check passed on both levels (``make check-scan-LEVEL``): 2 chains of
+   1,844 flops in the partition, and 12 chains of 26,501 flops at the top
+   with head chains of 3,846 and 3,847. Its simulation has no delays, so
+   it does not see the hold between the clocks where a ``pclk`` spare flop
+   sits in a ``clk`` chain.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+* Input. A fix is a short Tcl script of four commands. ``eco_anchor`` names
+  a register near the fix, ``eco_net`` declares a new net, ``eco_cell``
+  takes the free spare of a kind nearest the anchor and connects every one
+  of its pins, and ``eco_connect`` moves an input pin of an existing cell to
+  another net. Nets are named by the register whose QN, D or clock pin they
+  reach, by a port, or by a declared net. A register's D net is the one it
+  had before any edit of the script.
+* Database. The stage runs on the level's routed final database of the
+  release, with its filler and decap cells.
+* Routing. Only the changed nets lose their wires. An incremental global
+  route gives them guides, and the detailed router routes them again.
+  Nothing else is rerouted.
+* Cells. The stage adds, moves and removes no cell, fillers and taps
+  included, and runs no repair. A fix that misses timing takes a spare
+  buffer or inverter in its own script. Nothing is resized.
+* Fill. The flow draws no metal fill, only filler and decap cells, which
+  stay where they are, so there is no fill to put back. The GDS is written
+  from the new DEF as in the flow.
+* Layers. A fix uses the level's signal layers, M2 to M6 in the partition
+  and M2 to M7 at the top, with pin access on M1. M8 and M9 carry power and
+  take no fix.
+* Results. The stage writes the database, DEF, netlist, SPEF and GDS, the
+  spares that it took, the rerouted nets and the worst slacks before and
+  after. The spares check then runs on the new DEF with the taken spares
+  excused.
+* Sign-off. A fix has its own sign-off configuration with the level's
+  limits, a ``[frozen]`` table against the release's database and its own
+  targets. A flop that moves its clock pin changes the sinks of the clock
+  tree, which the frozen check sees, so the table's exceptions name it.
+
 Floorplan
 ---------
 
