@@ -546,6 +546,239 @@ up to 10.2 ps better and hold up to 11.8 ps worse than the routed top. The
 partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
 in both models, so their setup false paths hold in the abstract too.
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry groups of spare cells for metal-only fixes after
+tape-out, on a 30 um grid over their rows (Specification, Spare cells and
+metal-only ECOs). A group holds 15 spares and a tie cell, 2.041 um² in all,
+and its instances are named ``spare_gNNN_KIND``. The placement stage writes
+the list of groups with their positions to
+``build/LEVEL/reports/5_place_spares.txt``, and ``make check-spares-LEVEL``
+judges them on the final layout.
+
+Inventory
+~~~~~~~~~
+
+Counts of the layout with spares at commit a0f9ca2, from its final DEFs.
+The block's column takes four copies of the partition and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 14 14 20
+
+   * - Cell
+     - Flavour
+     - A group
+     - ``mfib_bank``
+     - ``mfib``
+     - Block
+   * - ``INVx2_ASAP7_75t_L``
+     - LVT
+     - 2
+     - 44
+     - 148
+     - 324
+   * - ``INVx4_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``BUFx2_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``BUFx4_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``NAND2x1_ASAP7_75t_L``
+     - LVT
+     - 2
+     - 44
+     - 148
+     - 324
+   * - ``NOR2x1_ASAP7_75t_L``
+     - LVT
+     - 2
+     - 44
+     - 148
+     - 324
+   * - ``AOI21x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``OAI21x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``AO22x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``XOR2x1_ASAP7_75t_L``
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - ``SDFHx1_ASAP7_75t_R``
+     - RVT
+     - 2
+     - 44
+     - 148
+     - 324
+   * - ``TIELOx1_ASAP7_75t_L`` (tie)
+     - LVT
+     - 1
+     - 22
+     - 74
+     - 162
+   * - Groups
+     -
+     -
+     - 22
+     - 74
+     - 162
+   * - Spares, ties not counted
+     -
+     - 15
+     - 330
+     - 1,110
+     - 2,430
+   * - Area (um²)
+     -
+     - 2.041
+     - 44.9
+     - 151.1
+     - 330.7
+
+The spare flops are in the scan chains. The partition's two chains take 20
+and 24 of them and hold 1,844 flops each, and the top's head chains on
+``scan_in[8]`` to ``scan_in[10]`` take 46, 76 and 26 and hold 3,846, 3,847
+and 3,846 (``make check-scan-LEVEL`` on the layout with spares). The chain
+table above is that of release 1.2. Each spare flop shares the clock of the register nearest to it.
+Five of the top's spare flops stand near the APB bridge on ``pclk`` leaves,
+although they are stitched into ``clk`` chains.
+
+Running the ECO stage
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix of a level stands in ``eco/LEVEL/``: ``design.json`` with the list of
+its RTL files, the fixed RTL, and the ECO script ``trial.tcl``. The make
+targets of a level exist only where ``eco/LEVEL/design.json`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make eco-trial-LEVEL``
+     - Synthesizes the fixed RTL (``build/eco/LEVEL/1_synth.v``, the
+       reference of the fix's equivalence check), runs the ECO stage on
+       ``build/LEVEL/final.odb`` and its SPEF, writes the GDS and runs the
+       spares check on the new DEF with the taken spares excused. The
+       release's layout is rebuilt first where its sources changed.
+   * - ``make signoff-eco-LEVEL``
+     - The above, then ``signoff run signoff/LEVEL_eco.toml`` into
+       ``build/signoff/LEVEL_eco``.
+   * - ``make check-spares-LEVEL``
+     - The spares check on the release's final DEF.
+
+The script is Tcl with four commands of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Command
+     - Effect
+   * - ``eco_anchor REGISTER``
+     - Spares are taken nearest to this register, until the next anchor.
+   * - ``eco_net NAME``
+     - Declares a new net, to be driven by the output of a spare.
+   * - ``eco_cell LABEL KIND {PIN NETREF ...}``
+     - Takes the free spare of ``KIND`` nearest the anchor and connects
+       every pin listed, its output included (``Y``, or ``QN`` for a flop).
+   * - ``eco_connect INSTANCE PIN NETREF``
+     - Moves an input pin of an existing cell to another net.
+
+``KIND`` is one of ``INV``, ``INV4``, ``BUF``, ``BUF4``, ``NAND2``,
+``NOR2``, ``AOI21``, ``OAI21``, ``AO22``, ``XOR2`` and ``FLOP``. A
+``NETREF`` names a net in one of these forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Form
+     - Net
+   * - ``qn:REGISTER``
+     - on the register's QN pin, the inverse of its value
+   * - ``d:REGISTER``
+     - on the register's D pin before any edit of the script
+   * - ``clk:REGISTER``
+     - on the register's clock pin, the leaf that a spare flop moves to
+       when it needs that register's clock
+   * - ``port:NAME``
+     - on a port of the level
+   * - ``net:NAME``
+     - a net that the script declared
+
+Registers are named as in the final netlist, for example
+``{u_egress.credit_pulse$_DFF_P_}`` at the top, in braces because of the
+dollar sign. Combinational nets have no lasting names, so a fix takes its
+inputs from register outputs or ports and drives register D inputs. A spare
+flop's QN already carries its scan chain, so its QN may only name a new net,
+which then becomes the chain's net, and the chain goes on through it. The
+stage stops with an error on a script without an anchor, an unknown kind,
+instance, pin, port or reference, no free spare of a kind, and a declared
+net that nothing drives.
+
+The stage writes into ``build/eco/LEVEL/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``eco_cells.txt``
+     - each ``eco_cell`` with the spare that took it, its master and its
+       distance from the anchor, and each ``eco_connect`` with the net it
+       left
+   * - ``eco_timing.txt``
+     - worst setup and hold slack at SS and FF, before and after the fix
+   * - ``spares_used.txt``
+     - the spare instances taken, which the spares check then excuses
+   * - ``eco_nets.txt``
+     - the nets whose wires were removed and routed again
+   * - ``eco_setup_paths.txt``, ``eco_hold_paths.txt``
+     - the worst paths through the taken spares at SS and FF
+   * - ``route_drc.rpt``
+     - the detailed router's violations on the changed nets
+   * - ``spares.txt``
+     - the spares check on the new DEF
+   * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
+       ``final.gds``
+     - the fixed layout and its views
+
+A fix's sign-off configuration, ``signoff/LEVEL_eco.toml``, is written
+with the fix. These notes follow the stage's script and make targets, and
+the stage was not run for them.
+
 Known limits
 ------------
 
