@@ -1492,7 +1492,9 @@ The ECO stage
   release, with its filler and decap cells.
 * Routing. Only the changed nets lose their wires. An incremental global
   route gives them guides, and the detailed router routes them again.
-  Nothing else is rerouted.
+  Nothing else is rerouted. Note that a changed net is routed again whole,
+  so a spare flop that moves its clock pin reroutes both leaf nets and
+  changes the clock arrival at their other sinks.
 * Cells. The stage adds, moves and removes no cell, fillers and taps
   included, and runs no repair. A fix that misses timing takes a spare
   buffer or inverter in its own script. Nothing is resized.
