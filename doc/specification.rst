@@ -1280,10 +1280,15 @@ The core is cut into ceil(width / 30 um) by ceil(height / 30 um) cells. A
 group is placed at the free point nearest each cell's centre, where free
 means outside every macro or partition with its 2 um halo and outside every
 hard blockage. A cell with less than a fifth of its area free is left to its
-neighbours. The rule covers the head's dense region around the sequencer and
-the hash trees, which has no macro and so gets a group at every cell centre,
-and the partition's compare region under the macros, whose free points lie
-in the pin channels where the compares stand.
+neighbours. The rule covers the dense regions too:
+
+* In the head, the grid cells between the filter rows, over the hash trees
+  and the sequencer, are mostly free and get their group at or near the
+  centre. In the filter rows the groups stand in the channels between the
+  filter pairs, and 4 cells there and 2 beside the sequencer's register
+  files are left to their neighbours.
+* In the partition's compare region beside the macros, the free points lie
+  in the pin channels where the compares stand.
 
 The reach is the spares check's rule: every logic cell must lie within
 45 um (Manhattan) of the centre of a complete group. We take it from the
