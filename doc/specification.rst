@@ -1217,7 +1217,9 @@ Every group holds the same 15 spares and one tie cell. Instances are named
   used, because it counts against the SLVT ceiling and leaks more again.
 * The flops are RVT ``SDFHx1``, the cell that synthesis gives every
   register, so a new register has the clock to output and the hold of most
-  of its neighbours.
+  of its neighbours. After the repairs 94% of the partition's registers
+  and 77% of the top's are still that cell (final netlists of the layout
+  with spares).
 * The kit has no two-input multiplexer. The AO22 with an inverter on its
   select serves.
 * There is no spare clock gate. A gate added after the tree is built would
