@@ -4,7 +4,8 @@
 # flops take the clock and the scan enable, and the stitch puts them into the chains. A grid
 # cell whose free rows lie under a macro is served from the nearest free point, and a cell with less
 # than a fifth of its area free of macros is left to its neighbours. A level that names a clock gate
-# for its spares clocks their flops behind it, as it does its own registers.
+# for its spares puts their flops behind it until the tree is built, so that the stitch finds them
+# on that gate's clock.
 set spare_mix {
     inv2_0  INVx2_ASAP7_75t_L   inv2_1  INVx2_ASAP7_75t_L   inv4    INVx4_ASAP7_75t_L
     buf2    BUFx2_ASAP7_75t_L   buf4    BUFx4_ASAP7_75t_L
@@ -160,16 +161,52 @@ proc fix_spares {} {
 # SPARE FLOPS ON THE TREE
 # The spare flops are taken off the clock while the tree is built, since a hundred or so sinks
 # spread over the level's rows on the root net gave the head's tree three more levels. Each then
-# hangs on the leaf net of the register nearest to it, whose clock it shares.
+# hangs on the leaf net of the nearest register of the same clock, which is the clock that its scan
+# chain was stitched for, and shares that register's gate, if any.
+proc clock_port_of {net} {
+    global clock_port_cache
+    set seen {}
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[info exists clock_port_cache($name)]} {
+            set port $clock_port_cache($name)
+            break
+        }
+        lappend seen $name
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            set port [[lindex $bterms 0] getName]
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set port ""
+            break
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {$net eq "NULL"} {
+        set port ""
+    }
+    foreach name $seen {
+        set clock_port_cache($name) $port
+    }
+    return $port
+}
+
 proc detach_spare_flops {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match spare_g*_flop_* [$inst getName]]} {
             set pin [$inst findITerm CLK]
-            if {[$pin getNet] ne "NULL"} {
-                $pin disconnect
+            set port [clock_port_of [$pin getNet]]
+            if {$port eq ""} {
+                error "[$inst getName] has no clock before the tree"
             }
-            lappend pins $pin
+            $pin disconnect
+            lappend pins [list $pin $port]
         }
     }
     puts "[llength $pins] spare flops off the clock"
@@ -177,24 +214,30 @@ proc detach_spare_flops {} {
 }
 
 proc hang_spare_flops {pins} {
+    array unset ::clock_port_cache
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm CLK] getNet]
         if {$net eq "NULL"} continue
-        lappend registers [list {*}[$inst getLocation] $net]
+        lappend registers [list {*}[$inst getLocation] $net [clock_port_of $net]]
     }
-    foreach pin $pins {
+    foreach entry $pins {
+        lassign $entry pin port
         lassign [[$pin getInst] getLocation] x y
         set best ""
         foreach register $registers {
-            lassign $register rx ry net
+            lassign $register rx ry net register_port
+            if {$register_port ne $port} continue
             set distance [expr {abs($rx - $x) + abs($ry - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
                 set best [list $distance $net]
             }
         }
+        if {$best eq ""} {
+            error "no register on $port for [[$pin getInst] getName]"
+        }
         $pin connect [lindex $best 1]
     }
-    puts "[llength $pins] spare flops hung on the leaves of their nearest registers"
+    puts "[llength $pins] spare flops hung on the leaves of their nearest registers of the same clock"
 }
