@@ -510,9 +510,9 @@ define expect_failure
 	fi
 endef
 
-own-checks: $(foreach level,$(LEVELS),check-$(level) check-slvt-$(level) check-gating-$(level) check-scan-$(level)) \
-	check-utilization check-channels check-x-reset check-flat-timing check-power-ratios
-own-checks-test: check-floorplan-test check-slvt-test check-gating-test check-utilization-test check-channels-test \
+own-checks: $(foreach level,$(LEVELS),check-$(level) check-slvt-$(level) check-gating-$(level) check-scan-$(level) \
+	check-spares-$(level)) check-utilization check-channels check-x-reset check-flat-timing check-power-ratios
+own-checks-test: check-floorplan-test check-spares-test check-slvt-test check-gating-test check-utilization-test check-channels-test \
 	check-scan-test check-x-reset-test check-flat-timing-test check-flat-annotation-test check-power-ratios-test
 
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:

@@ -112,13 +112,27 @@ proc resolve {ref} {
     return [dict get $references $ref]
 }
 
+# A spare is free while every input but a flop's clock, scan enable and scan input hangs on its
+# group's tie, so that a second fix on a changed database never takes one that a first fix used.
+proc spare_free {inst} {
+    regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "${group}_tie_low"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc take_spare {kind x y} {
     global spare_kinds block taken
     set suffix [dict get $spare_kinds $kind]
     set best ""
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![string match spare_g*_$suffix* $name] || $name in $taken} continue
+        if {![string match spare_g*_$suffix* $name] || $name in $taken || ![spare_free $inst]} continue
         lassign [centre $inst] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $name < [lindex $best 1])} {
@@ -199,6 +213,9 @@ foreach edit $edits {
         connect {
             lassign $edit -> inst_name pin ref
             set iterm [[find_inst $inst_name] findITerm $pin]
+            if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+                error "$inst_name/$pin is not an input"
+            }
             set old [$iterm getNet]
             set net [resolve $ref]
             touch $old
@@ -246,7 +263,14 @@ foreach edit $edits {
 close $log
 foreach {name net} $new_nets {
     if {$net eq ""} {
-        error "net $name is declared and never driven"
+        error "net $name is declared and never used"
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        incr drivers [$iterm isOutputSignal]
+    }
+    if {$drivers != 1} {
+        error "net $name has $drivers drivers"
     }
 }
 
