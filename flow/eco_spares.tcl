@@ -27,7 +27,7 @@ set before [worst_slacks]
 # qn: reference names the net as it was before any edit.
 set edits {}
 set anchor ""
-proc eco_anchor {register} { set ::anchor $register; lappend ::edits [list anchor $register] }
+proc eco_anchor {args} { set ::anchor $args; lappend ::edits [list anchor $args] }
 proc eco_net {name} { lappend ::edits [list net $name] }
 proc eco_cell {name kind pins} { lappend ::edits [list cell $name $kind $pins] }
 proc eco_connect {inst pin ref} { lappend ::edits [list connect $inst $pin $ref] }
@@ -151,7 +151,13 @@ puts $log [format "%-14s %-6s %-28s %-22s %8s" label kind spare master from_um]
 foreach edit $edits {
     switch [lindex $edit 0] {
         anchor {
-            lassign [centre [find_inst [lindex $edit 1]]] anchor_x anchor_y
+            # An anchor is a register, or a point in microns where a long run needs a repeater.
+            set where [lindex $edit 1]
+            if {[llength $where] == 2} {
+                lassign [lmap value $where {expr {round($value * $dbu)}}] anchor_x anchor_y
+            } else {
+                lassign [centre [find_inst [lindex $where 0]]] anchor_x anchor_y
+            }
         }
         net {
             dict set new_nets [lindex $edit 1] ""

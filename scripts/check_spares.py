@@ -120,6 +120,9 @@ def main():
             for pin in ("CLK", "SE", "SI", "QN", "D"):
                 if pin not in pins_of[name]:
                     failures.append(f"{name}/{pin} is open")
+            for pin in ("CLK", "SE", "SI"):
+                if pins_of[name].get(pin, "").endswith("_tie_low"):
+                    failures.append(f"{name}/{pin} is on a tie, not on its clock or scan net")
         elif kind != "tie":
             inputs = [pin for pin in pins_of[name] if pin not in OUTPUTS]
             if not inputs:

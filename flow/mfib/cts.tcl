@@ -302,7 +302,6 @@ foreach name $trunk_cells {
 }
 build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [lmap net [concat [dict values $tap_nets] $tap_gates] {$net getName}]
-hang_spare_flops $spare_clock_pins
 
 # The stages stay on M6 and M7 at the layers' own width. The router keeps a wider rule on M2 to M7
 # of this kit at the least width and drops its spacing, so a rule there changes nothing.
@@ -475,6 +474,10 @@ foreach name $trunk_cells {
 }
 connect_supplies
 report_arrivals balanced
+
+# The spare flops join the leaves once the registers are balanced, so that no delay chain is
+# built for a spare alone.
+hang_spare_flops $spare_clock_pins
 
 # CONSTRAINTS AFTER THE TREE
 read_constraints
