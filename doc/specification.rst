@@ -1121,11 +1121,18 @@ tape-out. Three are typical:
   when a receiver grants 128 credits or more before results use them.
   Holding it below the top takes a decode of the count against 125 (two
   NOR2, two NAND2, two inverters and an AOI21), a flop that registers the
-  decode, because the count's next value arrives late in the clock, a BUFx4
-  for the run of about 320 um to the last credit relay, and an AO22 used as
-  an AND at that relay. That is nine gates and a flop, from two groups.
+  decode, because the count's next value arrives late in the clock, a
+  buffered run to the last credit relay, and an AO22 used as an AND at that
+  relay. The count's registers stand at about (266, 99) um and the relay at
+  (587, 27) um, about 390 um apart. One BUFx4 cannot drive that run. Into
+  320 um of the platform's signal wire it gives a 737 ps edge at the AO22
+  (341 ps if the whole run is on M6), against the kit's 320 ps limit. These
+  are estimates from a single timing of the kit's SS Liberty with the wire
+  model of ``make report-spare-wire``, which has no buffer case yet. The
+  run takes a BUFx4 at the count and two more from band groups, so that no
+  stretch exceeds 160 um. That is eleven gates and a flop, from four groups.
 
-Such fixes take two to ten gates and up to three flops. Most of the gates
+Such fixes take two to eleven gates and up to three flops. Most of the gates
 are NAND2, NOR2, AOI21, OAI21 and inverters, with an XOR2 for a compare, an
 AO22 for a multiplexer and buffers for a long run. A group below holds the
 gates and flop of any one of these fixes near its logic, except where a fix
@@ -1268,8 +1275,9 @@ synthesized cells.
   aging file. Their 10 other cells have less than a fifth of their area
   free.
 * The top counts its own cells only, since the partitions carry their own
-  groups. The head gets 44 groups and the band east of it 30, and the 126
-  grid cells over the partitions get none.
+  groups. The head gets 44 groups and the band east of it 30. The 120 grid
+  cells over the partitions get none, and 6 of the head's 50 are left to
+  their neighbours (see `The spread`_).
 * The top is below 2% because the head is dense: its 44 groups serve about
   80,000 placed cells, against 15,000 for the partition's 22. A logic cell
   of the head has a median of 4 complete groups within the reach, as many
@@ -1344,7 +1352,13 @@ How a spare sits
   stitched into the level's chains by location, like every other scan flop.
 * A spare flop has no reset, because no ASAP7 scan flop has one. A fix that
   needs a cleared register clears it through D, from the level's
-  synchronized reset.
+  synchronized reset. The ECO script can name that reset only at the QN of
+  its register (``rst`` in either level), because it names nets at register
+  pins, ports and its own nets alone. The top's ``rst`` register stands at
+  about (244, 40) um in the head, so a cleared register at the east end of
+  the band takes a run of about 950 um with buffers from the band's groups.
+  A reference to any existing net, such as a leaf of the reset's buffer
+  tree, is not supported yet.
 * Clock. The spares are inserted with their flops behind the partition's
   root gate (``u_root_icg.u_cell``) and on ``clk`` at the top. While the
   tree is built the flops are taken off the clock, because on the root net
@@ -1353,22 +1367,44 @@ How a spare sits
   register nearest to it and shares that register's clock, gated or not. A
   fix that needs another clock moves the flop's clock pin onto the leaf of
   a register of that clock.
+* At the top the flops are hung before the tree is balanced, and the
+  balance gives every register that a band tap clocks directly buffers of
+  its own, spare flops included. Five band spare flops
+  (``spare_g028_flop_0`` to ``spare_g032_flop_0``) thus sit alone behind
+  one or two ``BUFx4`` each, seven buffers on the ungated clock that switch
+  at idle. A fix that moves the clock pin of one of them leaves its buffers
+  driving nothing, since the ECO stage removes no cell. The spare flops must
+  be hung after the balance, which the flow does not do yet.
 * The spares are inserted in the placement stage after the timing repairs,
   legalized with the rest and then locked, before the scan stitch and the
   clock tree. Gates, ties and tie nets are marked don't-touch, so that no
   repair or resizing changes them. The flops are locked but not marked,
   since the tree builder stops on a marked clock sink. No stage may move or
-  resize a spare or take one for its own use, and the spares check fails on
-  any spare that is moved, changed, rewired or missing.
+  resize a spare or take one for its own use. The spares check fails on any
+  spare that is moved, changed or missing, on a gate input or flop D input
+  off its tie net, and on a gate output that drives a net. Of a spare
+  flop's CLK, SE, SI and QN pins it checks only that they are connected, so
+  a flop with its clock or scan enable on its own tie net passes, and only
+  the scan shift check finds it.
 * Every spare instance starts with ``spare_``, so that the checks, the
   power reports and the pictures can tell the spares apart.
 
 Near the APB bridge the register nearest a spare flop can be a ``pclk``
-register. At the top 5 of the 148 spare flops hang on ``pclk`` leaves,
-though the stitch put them into ``clk`` chains. Those chains then cross
-between the clocks, where the shift constraints time no hold, so their
-shift rests on the two clocks' skew in ``shift``. A fix that takes one of
-these flops for ``clk`` logic must move its clock pin first.
+register, while the stitch puts every spare flop into a ``clk`` chain. A
+spare flop must therefore hang on the nearest register of its chain's
+clock. In ``shift`` the tester drives ``clk`` and ``pclk`` from separate
+pins, and the shift constraints time no hold between them. At FF the
+``pclk`` leaves of those spare flops are reached at 136 to 159 ps and the
+ingress registers on ``clk`` at 602 to 688 ps (final hold report of the
+layout with spares), so a ``pclk`` flop that shifts into a ``clk`` flop
+misses hold by several hundred picoseconds and its chain does not shift. The flow does not
+keep this rule yet. At the top 5 of the 148 spare flops hang on ``pclk``
+leaves and make six hops between the clocks, three of them from ``pclk``
+into ``clk`` (after ``spare_g000_flop_1``, ``spare_g038_flop_1`` and
+``spare_g041_flop_0``). These hops are also paths between the clocks for
+sign-off's clock-domain crossing check, which has not been run on this
+layout. A fix that takes one of these flops for ``clk`` logic must move its
+clock pin first.
 
 How each check counts them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1388,8 +1424,13 @@ How each check counts them
    * - Scan shift check and full scan
      - Spare flops are in the chains. Full scan covers every flop, and a
        spare flop taken by a fix is then already scanned, which a metal-only
-       change could not arrange afterwards. They add 44 flops to the
-       partition's chains and 148 to the top's own.
+       change could not arrange afterwards. A flop that a fix moves onto the
+       other clock leaves its chain (see `The ECO stage`_). They add 44
+       flops to the partition's chains and 148 to the top's own.
+   * - Sign-off's clock-domain crossing check
+     - A spare flop belongs to the clock of its leaf. One on a ``pclk`` leaf
+       inside a ``clk`` chain makes paths between the clocks through SI
+       pins, which this check has not judged on the layout with spares.
    * - Flops behind clock gates
      - The spare flops count with the flops of their leaf. The gating check
        gives the figure with and without them (``--without-spares``).
@@ -1461,7 +1502,8 @@ How each check counts them
    The block's spares leak 2.83 uW, 0.056% of its 5.05 mW of standard-cell
    power at idle in release 1.2 (Power and IR notes). The 15 spare flops
    on ungated ``clk`` leaves at the top add their clock pins at idle, about
-   1 uW each by the kit's clock-pin power, an estimate. The power check has
+   1 uW each by the kit's clock-pin power, an estimate that leaves out the
+   seven balance buffers in front of five of them. The power check has
    not been run on this layout. The top's SLVT share was 14.0% in release
    1.2. Its rise comes after placement (8,719 SLVT cells placed, 22,461 in
    the final netlist), in stages that change no spare (spares check), and
@@ -1498,13 +1540,28 @@ The ECO stage
 * Database. The stage runs on the level's routed final database of the
   release, with its filler and decap cells.
 * Routing. Only the changed nets lose their wires. An incremental global
-  route gives them guides, and the detailed router routes them again.
-  Nothing else is rerouted. Note that a changed net is routed again whole,
-  so a spare flop that moves its clock pin reroutes both leaf nets and
-  changes the clock arrival at their other sinks.
+  route gives them guides, and the detailed router routes them again. Note
+  that a changed net is routed again whole, so a spare flop that moves its
+  clock pin reroutes both leaf nets and changes the clock arrival at their
+  other sinks. The detailed router can also rip up a neighbouring net to
+  clear a violation. The top's trial rerouted ``_019272_``, bank 0's
+  ``probe_group[21]`` input, which the stage's list of rerouted nets leaves
+  out. The list and the timing after the fix must cover every net whose
+  wires differ from the release, which the stage does not do yet.
 * Cells. The stage adds, moves and removes no cell, fillers and taps
   included, and runs no repair. A fix that misses timing takes a spare
   buffer or inverter in its own script. Nothing is resized.
+* Scan chains. A spare flop whose clock pin moves gets a spare ``BUFx2`` on
+  its chain net beside the next flop of its chain. That covers the skew
+  between two leaves of one clock into the next flop, but the hop from the
+  previous flop gets no buffer, although a later leaf fails it the same
+  way. The buffer does not cover a move onto a leaf of the other clock
+  either, such as the synchronizer of a status bit that is read in
+  ``pclk``, where the leaves differ by several hundred picoseconds (see
+  `How a spare sits`_). Such a flop must leave its chain, its neighbours
+  joined in metal, and is then not scanned. The stage times only the
+  functional mode, so neither hop is reported. It does not handle these
+  cases yet.
 * Fill. The flow draws no metal fill, only filler and decap cells, which
   stay where they are, so there is no fill to put back. The GDS is written
   from the new DEF as in the flow.
@@ -1514,11 +1571,18 @@ The ECO stage
 * Results. The stage writes the database, DEF, netlist, SPEF and GDS, the
   spares that it took, the rerouted nets and the worst slacks before and
   after. The spares check then runs on the new DEF with the taken spares
-  excused.
+  excused. Its reach counts only groups with no taken spare, so a fix that
+  takes one spare from a group that is the only one within 45 um of some
+  cell fails it, although 14 spares are left there. On the layout with
+  spares that holds for 5 groups of the partition (54 cells) and 11 at the
+  top (694 cells). After an ECO the reach must be judged per kind, from the
+  free spares, which the check does not do yet.
 * Sign-off. A fix has its own sign-off configuration with the level's
   limits, a ``[frozen]`` table against the release's database and its own
-  targets. A flop that moves its clock pin changes the sinks of the clock
-  tree, which the frozen check sees, so the table's exceptions name it.
+  targets. The table keeps the base layers, pins and outline, which makes
+  the fix metal-only. It does not keep the clock tree, because a flop that
+  moves its clock pin changes the tree's sinks, so that move is judged by
+  the timing checks alone.
 
 Floorplan
 ---------
