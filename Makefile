@@ -719,7 +719,8 @@ eco-trial-$(1): $(ECO)/$(1)/1_synth.v $(ECO)/$(1)/final.gds $(ECO)/$(1)/final.v
 	$(call check_spares,$(1),$(ECO)/$(1)/final.def,$(ECO)/$(1)/spares.txt,$(ECO)/$(1)/spares_used.txt)
 
 signoff-eco-$(1): eco-trial-$(1)
-	signoff run signoff/$(1)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)_eco
+	signoff run signoff/$(1)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+		$(if $(filter mfib,$(1)),-D bank_views=$(BUILD)/mfib_bank/views) --out $(BUILD)/signoff/$(1)_eco
 endef
 
 $(ECO)/mfib/1_synth.v: export BANK_LIB = $(BANK_VIEWS)/mfib_bank_slow.lib

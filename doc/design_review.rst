@@ -376,8 +376,8 @@ checks.
    * - R49. Spare flops on ``pclk`` leaves in ``clk`` chains
      - At the top ``spare_g000_flop_1``, ``spare_g038_flop_1`` and ``spare_g041_flop_0`` hang on ``pclk`` leaves, reached at 136 to 159 ps at FF, and shift into ``clk`` flops, while the head's ``clk`` registers are reached at about 600 to 690 ps (the ingress registers). The tester drives the two clocks from separate pins and the shift constraints time no hold between them, so these hops miss hold by several hundred picoseconds and the chains through them do not shift. The hops are also paths between the clocks that the crossing check has not judged.
      - serious
-     - Open. The flow must hang each spare flop on the nearest register of its chain's clock, and the top is then rebuilt from the clock tree stage. The text states the rule and that the layout breaks it, and the check table lists the crossing check.
-     - none yet (the scan shift check simulates no delays, and sign-off's ``clocks`` check has not been run on the layout with spares)
+     - Fixed in the flow: each spare flop keeps the clock port that its chain was stitched for and hangs on the nearest register of that clock, and the stage fails if none is left. The top was rebuilt from the clock tree stage. The text states the rule.
+     - sign-off's ``slack`` and ``crossings`` checks in the release run (run record release-1.3); the layout before the fix read -720 ps on a max-delay path between the clocks (run record spares-1)
    * - R50. Chain buffer of a moved flop
      - A status bit read in ``pclk`` moves two ``clk`` spare flops onto ``pclk`` leaves for its synchronizer. The stage puts one ``BUFx2`` before the next flop of each chain, a single buffer's delay against a hold miss of several hundred picoseconds, and nothing before the flop itself, where a later leaf of the same clock fails hold too. The stage times only the functional mode, so neither hop is reported.
      - serious
@@ -386,8 +386,8 @@ checks.
    * - R51. Balance buffers in front of spare flops
      - The top hangs its spare flops before the tree is balanced, and the balance gives every register that a band tap clocks directly buffers of its own. ``spare_g028_flop_0`` to ``spare_g032_flop_0`` each sit alone behind one or two ``BUFx4``, seven buffers on the ungated clock that switch at idle. A fix that moves one of these clock pins leaves its buffers driving nothing, because the ECO stage removes no cell.
      - minor
-     - Open. The flow must hang the spare flops after the balance, and the top is then rebuilt from the clock tree stage. The text no longer says that these flops share their register's clock, and the idle power note names the buffers.
-     - none yet
+     - Fixed in the flow: the top hangs its spare flops after the balance, so no delay chain is built for a spare alone. The text says so.
+     - the clock tree stage's log of the release build (run record spares-1)
    * - R52. Reach after an ECO
      - The ECO's spares check counts only groups with no taken spare. A fix that takes one inverter from ``spare_g020`` of the partition leaves 23 cells with no complete group within 45 um, and the check fails with 14 spares left in that group. 54 cells of the partition (5 groups) and 694 of the top (11 groups) have a single group within the reach.
      - major
@@ -396,13 +396,13 @@ checks.
    * - R53. Credit fix with one buffer
      - The count's registers stand at about (266, 99) um and the last credit relay at (587, 27) um. A ``BUFx4`` driving 320 um of the platform's signal wire gives a 737 ps edge at the AO22 (341 ps all on M6), and the top's trial routed its run on about 330 um of M6 and 90 um of M7 (420 um of M6 gives 536 ps), against the kit's 320 ps limit. Setup still holds.
      - major
-     - The run takes two more buffers from band groups, no stretch over 160 um (215 ps at the AO22 by the same model). The fix is eleven gates and a flop from four groups, and the text says so. Open: the top's trial script must add the two buffers, with registers in the band near 340 and 460 um as anchors, and ``make report-spare-wire`` needs a buffer case that reproduces these figures.
-     - none yet (figures from a small timing script on the kit's SS Liberty, outside the repository; sign-off's ``electrical`` check has not been run on the trial)
+     - The trial's script takes three more ``BUFx4`` from band groups, anchored at points near 300, 420 and 530 um along the run, so that no stretch is much over 120 um. The ECO script takes an anchor at a point for such repeaters. ``make report-spare-wire`` has no buffer case yet.
+     - sign-off's ``electrical`` check in the trial's own run (run record eco-trial-1)
    * - R54. Spare flop pins unchecked
      - A partition DEF with ``spare_g000_flop_1/CLK`` and ``spare_g000_flop_0/SE`` moved onto ``spare_g000_tie_low`` passes the spares check, which checks only that a flop's CLK, SE, SI and QN are connected.
      - minor
-     - The text says what the check covers and that the scan shift check finds such a flop. Open: the spares check should also require SE on the scan enable and CLK on a leaf of the chain's clock.
-     - the scan shift check, whose chain would break (not run on such a DEF)
+     - The spares check now fails a spare flop whose CLK, SE or SI pin sits on its tie net. That the clock is a leaf of the chain's clock is left to the scan shift check and sign-off's timing. The text says so.
+     - the spares check (``make check-spares-LEVEL``); its bad input moves a spare and rewires another, not a flop pin
    * - R55. Reset out of reach
      - A fix that needs a cleared register at the east end of the top can name the synchronized reset only at the QN of ``rst``, at about (244, 40) um in the head, because the script names nets only at register pins, ports and its own nets. That is a run of about 950 um.
      - minor

@@ -1360,21 +1360,16 @@ How a spare sits
   A reference to any existing net, such as a leaf of the reset's buffer
   tree, is not supported yet.
 * Clock. The spares are inserted with their flops behind the partition's
-  root gate (``u_root_icg.u_cell``) and on ``clk`` at the top. While the
-  tree is built the flops are taken off the clock, because on the root net
-  about a hundred sinks spread over the head gave its tree three more
-  levels. After the tree each spare flop hangs on the leaf net of the
-  register nearest to it and shares that register's clock, gated or not. A
-  fix that needs another clock moves the flop's clock pin onto the leaf of
-  a register of that clock.
-* At the top the flops are hung before the tree is balanced, and the
-  balance gives every register that a band tap clocks directly buffers of
-  its own, spare flops included. Five band spare flops
-  (``spare_g028_flop_0`` to ``spare_g032_flop_0``) thus sit alone behind
-  one or two ``BUFx4`` each, seven buffers on the ungated clock that switch
-  at idle. A fix that moves the clock pin of one of them leaves its buffers
-  driving nothing, since the ECO stage removes no cell. The spare flops must
-  be hung after the balance, which the flow does not do yet.
+  root gate (``u_root_icg.u_cell``) and on ``clk`` at the top, so that the
+  stitch puts them into chains of that clock. While the tree is built the
+  flops are taken off the clock, because on the root net about a hundred
+  sinks spread over the head gave its tree three more levels. Once the tree
+  is built, and at the top once it is balanced, each spare flop hangs on the
+  leaf net of the nearest register of the same clock port and shares that
+  register's gate, if any. The stage fails if a spare flop has no clock
+  before the tree or no register of its clock is left. A fix that needs
+  another leaf moves the flop's clock pin onto the leaf of a register of
+  that clock (``clk:REGISTER`` in the script).
 * The spares are inserted in the placement stage after the timing repairs,
   legalized with the rest and then locked, before the scan stitch and the
   clock tree. Gates, ties and tie nets are marked don't-touch, so that no
@@ -1382,29 +1377,22 @@ How a spare sits
   since the tree builder stops on a marked clock sink. No stage may move or
   resize a spare or take one for its own use. The spares check fails on any
   spare that is moved, changed or missing, on a gate input or flop D input
-  off its tie net, and on a gate output that drives a net. Of a spare
-  flop's CLK, SE, SI and QN pins it checks only that they are connected, so
-  a flop with its clock or scan enable on its own tie net passes, and only
-  the scan shift check finds it.
+  off its tie net, on a gate output that drives a net, and on a spare
+  flop whose CLK, SE, SI or QN pin is open or whose CLK, SE or SI pin sits
+  on its tie net. That a flop's clock is a leaf of its chain's clock is left
+  to the scan shift check and to sign-off's timing checks.
 * Every spare instance starts with ``spare_``, so that the checks, the
   power reports and the pictures can tell the spares apart.
 
 Near the APB bridge the register nearest a spare flop can be a ``pclk``
-register, while the stitch puts every spare flop into a ``clk`` chain. A
-spare flop must therefore hang on the nearest register of its chain's
-clock. In ``shift`` the tester drives ``clk`` and ``pclk`` from separate
-pins, and the shift constraints time no hold between them. At FF the
-``pclk`` leaves of those spare flops are reached at 136 to 159 ps and the
-ingress registers on ``clk`` at 602 to 688 ps (final hold report of the
-layout with spares), so a ``pclk`` flop that shifts into a ``clk`` flop
-misses hold by several hundred picoseconds and its chain does not shift. The flow does not
-keep this rule yet. At the top 5 of the 148 spare flops hang on ``pclk``
-leaves and make six hops between the clocks, three of them from ``pclk``
-into ``clk`` (after ``spare_g000_flop_1``, ``spare_g038_flop_1`` and
-``spare_g041_flop_0``). These hops are also paths between the clocks for
-sign-off's clock-domain crossing check, which has not been run on this
-layout. A fix that takes one of these flops for ``clk`` logic must move its
-clock pin first.
+register, while the stitch puts every spare flop into a ``clk`` chain. In
+``shift`` the tester drives ``clk`` and ``pclk`` from separate pins and the
+shift constraints time no hold between them, so a ``pclk`` leaf inside a
+``clk`` chain would miss hold by several hundred picoseconds. A layout that
+hung the spare flops on the nearest register of any clock put five of the
+top's on ``pclk`` leaves, and its first chain flop after ``scan_in[8]`` read
+-720 ps on a max-delay path between the clocks (run record spares-1). The
+flow therefore keeps each spare flop on its chain's clock, as stated above.
 
 How each check counts them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
