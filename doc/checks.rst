@@ -227,6 +227,17 @@ where sign-off reads the early one (+30.9 ps). The figures in the table are
 those of the layout of commit c415227, whose shorter clock tree left the
 outputs with hold to spare in both readings (run record top-trace-1).
 
+The rule on parasitics was added after release 1.2. On the release layout
+the router's timer listed 2,010 drivers without parasitics, and every one of
+them had no load: 1,971 open carry outputs of full adders and 39 clock
+buffers that drove nothing (23 leaves at the top and four in each partition
+copy, left by the clock tree stages' macro feeds, run record clock-leaves-1).
+On the layout rebuilt with those buffers removed it lists 1,984 drivers, all
+carry outputs without a load, and passes with setup +9.1 ps at SS and hold
++9.3 ps at FF. With one loaded net left out of the partition's SPEF
+(``check-flat-annotation-test``) it fails on four drivers with loads and no
+parasitics, one in each partition copy, at unchanged slack.
+
 Power ratios
 ------------
 

@@ -623,6 +623,46 @@ own timing after global placement and repair, not from sign-off.
      - 158 (0 short)
      - 0
      - 178,686 die
+   * - `clock-leaves-1`_ (``mfib_bank``)
+     - 8d7fd76
+     - mfib_bank
+     - GDS, sign-off slack
+     - +82.7
+     - 0
+     - +9.1
+     - 35 (0 short)
+     - 0
+     - 26,017 die
+   * - `clock-leaves-1`_ (``mfib``, margin 5)
+     - 9cedf24
+     - mfib
+     - GDS, sign-off slack
+     - +16.3
+     - 0
+     - +0.8
+     - 86 (0 short)
+     - 0
+     - 178,686 die
+   * - `clock-leaves-1`_ (``mfib``, margin 10)
+     - working tree
+     - mfib
+     - GDS, sign-off slack
+     - +4.8
+     - 0
+     - +8.1
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `clock-leaves-1`_ (``mfib``, margin 8)
+     - 065f412
+     - mfib
+     - GDS, sign-off slack
+     - +7.8
+     - 0
+     - +7.5
+     - 66 (0 short)
+     - 0
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -657,3 +697,4 @@ partition's figures are sign-off's.
 .. _loop-stages: loop-stages.rst
 .. _throughput-4: throughput-4.rst
 .. _release-1.2: release-1.2.rst
+.. _clock-leaves-1: clock-leaves-1.rst
