@@ -177,12 +177,16 @@ judged by sign-off's slack check:
      - +7.5 ps, ``req_source[5]``
      - ``cts_flat_top_slack4``
 
-We keep 8 ps. It leaves the top's setup 0.2 ps short of its 8 ps aim and
-its hold 2.5 ps over its 5 ps aim, and flat timing reads +9.1 ps of setup at
-SS and +9.3 ps of hold at FF. On this placement the tightest request inputs
-have 17 to 18 ps between setup at SS and hold at FF (``req_valid`` and
-``req_iif[10]`` in the build with 10 ps), against the 13 ps that the two
-aims take together, so a finer margin has little left to win.
+Of these we would keep 8 ps on this placement. It leaves the top's setup
+0.2 ps short of its 8 ps aim and its hold 2.5 ps over its 5 ps aim, and flat
+timing reads +9.1 ps of setup at SS and +9.3 ps of hold at FF. On this
+placement the tightest request inputs have 17 to 18 ps between setup at SS
+and hold at FF (``req_valid`` and ``req_iif[10]`` in the build with 10 ps),
+against the 13 ps that the two aims take together, so a finer margin has
+little left to win. These builds had no spare cells. The layout of release
+1.3, with the spares and this fix, placed the top afresh and closed the
+request inputs with the margin of 5 ps (run record spares-1), so the
+setting of 8 ps was not taken.
 
 Not run: the rest of sign-off, the power ratios on the kept build, the other
 own checks and the hand-off views.
