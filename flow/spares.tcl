@@ -213,13 +213,31 @@ proc detach_spare_flops {} {
     return $pins
 }
 
+# A leaf that a level's balance chain drives was timed for the registers on it, which are often
+# port registers with narrow windows, so no spare flop joins it.
+proc balanced_leaf {net} {
+    if {![info exists ::spare_clock_skip]} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    foreach pattern $::spare_clock_skip {
+        if {[string match $pattern [[$driver getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc hang_spare_flops {pins} {
     array unset ::clock_port_cache
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm CLK] getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [balanced_leaf $net]} continue
         lappend registers [list {*}[$inst getLocation] $net [clock_port_of $net]]
     }
     foreach entry $pins {

@@ -72,6 +72,7 @@ set place_density 0.60
 set place_padding 1                     ;# sites right of every cell, for pin access on M2
 set setup_margin 10                     ;# ps, kept for the clock tree and routing
 set spare_pitch 30                      ;# um, grid of the spare groups
+set spare_clock_skip {clock_*_pad*}     ;# balance chains, whose leaves no spare flop joins
 
 # SCAN
 set scan_enable scan_en
