@@ -51,6 +51,8 @@ step eco-test-bank make eco-test-mfib_bank
 step eco-test-bank-fails-on-release make eco-test-mfib_bank-release
 step eco-test-top make eco-test-mfib
 step eco-test-top-fails-on-release make eco-test-mfib-release
+signoff_step signoff-bank-trial-design signoff/mfib_bank_eco.toml --only lock,design --out build/signoff/ci_bank_trial_design
+signoff_step signoff-top-trial-design signoff/mfib_eco.toml --only lock,design --out build/signoff/ci_top_trial_design
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step bank-flow make scan_stitch-mfib_bank
