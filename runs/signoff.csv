@@ -40,15 +40,15 @@ mfib_bank,bench_quarter_lookups_per_kclk,250
 mfib_bank,bench_round_trip,9
 mfib_bank,bench_window_end_ns,34241
 mfib_bank,bench_window_start_ns,27358
-mfib_bank,cell_area_um2,2475.29
+mfib_bank,cell_area_um2,2517.75
 mfib_bank,core_area_um2,25290.8
 mfib_bank,die_area_um2,26016.7
 mfib_bank,excepted_endpoints,0
 mfib_bank,exceptions,4
-mfib_bank,hold_slack_ns,0.009208
+mfib_bank,hold_slack_ns,0.009648
 mfib_bank,period_ns,0.84
-mfib_bank,power_mw,8.10671
-mfib_bank,setup_slack_ns,0.070297
+mfib_bank,power_mw,8.09893
+mfib_bank,setup_slack_ns,0.055104
 mfib_bank,synth_cells,10006
-mfib_bank,timed_endpoints,15734
-mfib_bank,wire_length_um,247660
+mfib_bank,timed_endpoints,15822
+mfib_bank,wire_length_um,230684
