@@ -385,6 +385,16 @@ eco-gates-mfib-test:
 		BENCH_EXTRA="tb/mfib_eco_top_tb.sv $(BUILD)/tests/eco_wrong_gate.sv tb/mfib_eco_top_gates_tb.sv" \
 		$(BENCH_RUN) $(BUILD)/tests/eco_wrong_gate.log $(call design_files,eco/mfib/design.json))
 
+# TRIALS ON THE ECO'D NETLISTS
+# Each trial's own test in gate-level simulation of the routed netlist that its ECO stage wrote, the top
+# with the release's routed partitions inside.
+.PHONY: eco-gatesim-mfib_bank eco-gatesim-mfib
+eco-gatesim-mfib_bank: $(BUILD)/eco/mfib_bank/final.v
+	$(ECO_BANK_BENCH) $(BUILD)/eco/mfib_bank/gatesim.log +test=parity_status $<
+
+eco-gatesim-mfib: $(BUILD)/eco/mfib/final.v $(BUILD)/mfib_bank/final.v
+	$(ECO_TOP_BENCH) $(BUILD)/eco/mfib/gatesim.log $^
+
 # WORKLOAD ON THE NETLISTS
 # The workload test at seeds 1 to 5 on the routed netlists of both levels, each seed in a simulation of
 # its own, with its figure in build/netlist_workload.
