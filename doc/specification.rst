@@ -1129,10 +1129,12 @@ tape-out. Three are typical:
   (341 ps if the whole run is on M6), against the kit's 320 ps limit. These
   are estimates from a single timing of the kit's SS Liberty with the wire
   model of ``make report-spare-wire``, which has no buffer case yet. The
-  run takes a BUFx4 at the count and two more from band groups, so that no
-  stretch exceeds 160 um. That is eleven gates and a flop, from four groups.
+  run takes a BUFx4 at the count and three more from band groups, so that
+  no stretch is much over 120 um. With the buffer that the ECO stage puts
+  on the moved flop's scan chain, that is thirteen gates and a flop, from
+  five groups (the top's trial, run record eco-trial-1).
 
-Such fixes take two to eleven gates and up to three flops. Most of the gates
+Such fixes take two to thirteen gates and up to three flops. Most of the gates
 are NAND2, NOR2, AOI21, OAI21 and inverters, with an XOR2 for a compare, an
 AO22 for a multiplexer and buffers for a long run. A group below holds the
 gates and flop of any one of these fixes near its logic, except where a fix
@@ -1452,50 +1454,50 @@ How each check counts them
         - ``mfib``
       * - Flops behind clock gates, with spares
         - 99.8% of 3,688
-        - 97.5% of 11,749
+        - 97.6% of 11,749
       * - Flops behind clock gates, without spares
         - 99.8% of 3,644
         - 97.7% of 11,601
       * - Spare flops on ungated leaves
         - 0 of 44
-        - 19 of 148 (15 on ``clk``, 4 on ``pclk``)
+        - 16 of 148, all on ``clk``
       * - SLVT share, with spares
-        - 2.1% of 15,445
-        - 25.4% of 88,395
+        - 2.5% of 15,062
+        - 15.1% of 84,249
       * - SLVT share, without spares
-        - 2.2% of 15,093
-        - 25.8% of 87,211
+        - 2.5% of 14,710
+        - 15.3% of 83,065
       * - Spare area (2.041 um² a group)
         - 44.9 um²
         - 151.1 um²
-      * - Spare share of the standard-cell area (taps and fill left out)
-        - 1.77% of 2,537.8 um²
-        - 1.21% of 12,486.2 um²
+      * - Spare share of sign-off's cell area
+        - 1.78% of 2,517.7 um²
+        - 1.28% of 11,761.5 um²
       * - Spare share of the core
         - 0.18% of 25,291 um²
         - 0.086% of 175,784 um²
-      * - Utilization by sign-off's placement check (release 1.2)
-        - 55.8% (55.6%)
-        - 74.0% (73.7%)
+      * - Utilization in the router's final report (release 1.2)
+        - 56% (56%)
+        - 74% (74%)
       * - Spare leakage at TT (17.46 nW a group)
         - 0.38 uW a copy, 1.54 uW for four
         - 1.29 uW
       * - Largest distance from a logic cell to a complete group
         - 42.5 um (45 allowed)
-        - 42.4 um (45 allowed)
-      * - Complete groups within 45 um of a logic cell
-        - 1 to 6, median 3
-        - 1 to 8, median 4 (head 4, band 2)
+        - 41.1 um (45 allowed)
 
+   The figures are those of the release 1.3 layout (run record spares-1):
+   the own gating, SLVT and spares checks on the final netlists and DEFs,
+   sign-off's cell area from the whole partition run and the top's run
+   ``top_rec3``, and a trace of each spare flop's clock through the tree.
    The block's spares leak 2.83 uW, 0.056% of its 5.05 mW of standard-cell
-   power at idle in release 1.2 (Power and IR notes). The 15 spare flops
-   on ungated ``clk`` leaves at the top add their clock pins at idle, about
-   1 uW each by the kit's clock-pin power, an estimate that leaves out the
-   seven balance buffers in front of five of them. The power check has
-   not been run on this layout. The top's SLVT share was 14.0% in release
-   1.2. Its rise comes after placement (8,719 SLVT cells placed, 22,461 in
-   the final netlist), in stages that change no spare (spares check), and
-   its cause has not been traced.
+   power at idle in release 1.2 (Power and IR notes). The 16 spare flops on
+   ungated ``clk`` leaves at the top add their clock pins at idle, about
+   1 uW each by the kit's clock-pin power. No spare flop hangs on a leaf of
+   the balance chains, so none has a delay chain of its own. An earlier
+   layout with spares read an SLVT share of 25.4% at the top, from its
+   repairs after placement, against 15.1% in the release layout and 14.0%
+   in release 1.2.
 
    Sign-off's ``placement``, ``structure``, ``equiv``, ``rtl`` and
    ``gatesim`` checks passed on the partition's layout with spares
@@ -1519,7 +1521,8 @@ The ECO stage
 ~~~~~~~~~~~~~
 
 * Input. A fix is a short Tcl script of four commands. ``eco_anchor`` names
-  a register near the fix, ``eco_net`` declares a new net, ``eco_cell``
+  a register near the fix, or a point in microns for a repeater on a long
+  run, ``eco_net`` declares a new net, ``eco_cell``
   takes the free spare of a kind nearest the anchor and connects every one
   of its pins, and ``eco_connect`` moves an input pin of an existing cell to
   another net. Nets are named by the register whose QN, D or clock pin they
