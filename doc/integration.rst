@@ -560,7 +560,7 @@ judges them on the final layout.
 Inventory
 ~~~~~~~~~
 
-Counts of the layout with spares at commit a0f9ca2, from its final DEFs.
+Counts of the release 1.3 layout, from its final DEFs.
 The block's column takes four copies of the partition and the top.
 
 .. list-table::
@@ -664,13 +664,13 @@ The block's column takes four copies of the partition and the top.
      - 151.1
      - 330.7
 
-The spare flops are in the scan chains. The partition's two chains take 20
-and 24 of them and hold 1,844 flops each, and the top's head chains on
-``scan_in[8]`` to ``scan_in[10]`` take 46, 76 and 26 and hold 3,846, 3,847
-and 3,846 (``make check-scan-LEVEL`` on the layout with spares). The chain
-table above is that of release 1.2. Each spare flop shares the clock of the register nearest to it.
-Five of the top's spare flops stand near the APB bridge on ``pclk`` leaves,
-although they are stitched into ``clk`` chains.
+The spare flops are in the scan chains, stitched by location with the
+other flops of their clock (the partition's flops behind its root gate, the
+top's on ``clk``). While the clock tree is built they are off the clock;
+afterwards each hangs on the leaf of the nearest register of the same clock,
+at the top once the tree is balanced and never on a leaf of a balance chain.
+All 44 of the partition's spare flops sit behind gates, and 16 of the top's
+148 on ungated ``clk`` leaves.
 
 Running the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~
