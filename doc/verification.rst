@@ -1037,6 +1037,54 @@ four that it drew in ``mfib_bank_update.sv`` and the new write-port term of
        element, and the fail bit holds, so only a fault that the last reads alone find could
        show it (see Not covered).
 
+Trial ECO tests
+---------------
+
+Each trial fix of release 1.3 (Specification, Spare cells and metal-only
+ECOs) has a test of its own, written from the trial's changed paragraph
+(``eco/LEVEL/specification.rst``), in a bench top of its own so that the
+locked testbench is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Test
+     - What it checks
+     - Runs
+   * - ``tb/mfib_eco_bank_tb.sv`` (``+test=parity_status``)
+     - The partition alone with its macro models: table entries with bad
+       parity, probes that hit them, status reads (operation 5) before and
+       after, in the clock before ``cfg_ack`` and after a reset. The flag
+       must read 1 once a response carried a parity error, and 0 after a
+       read or a reset.
+     - ``make eco-test-mfib_bank`` on the trial RTL (passes),
+       ``make eco-test-mfib_bank-release`` on the release RTL (passes only
+       when the test fails on its status read, as it does with 6 errors),
+       ``make eco-gatesim-mfib_bank`` on the ECO'd routed netlist
+   * - ``tb/mfib_eco_top_tb.sv``
+     - The top with a receiver that grants 200 credits one a clock, one every
+       second clock and one every third clock, then 128, 127, 300 with
+       random gaps and 20, and in each case sends
+       lookups and counts the results that leave before further credit. The
+       count must stop at 127, 126 or 125 by the trial's rule and never wrap.
+     - ``make eco-test-mfib`` on the trial RTL (passes),
+       ``make eco-test-mfib-release`` on the release RTL (passes only when
+       the test fails, as it does: 72, 72, 72, 0, 127, 44 and 20 results),
+       ``make eco-gatesim-mfib`` on the ECO'd routed top with the release's
+       routed partitions
+
+The locked testbench runs on each trial's RTL and, in gate-level
+simulation, on the ECO'd netlist in the trial's own sign-off run
+(``bench`` and ``gatesim`` of ``signoff/LEVEL_eco.toml``). Before the ECO
+stage existed, each script was also checked against its trial RTL on a model:
+``make eco-gates-mfib`` runs the top's script, turned into spare-cell
+instances, beside the trial RTL, and ``make eco-netlist-test-mfib_bank``
+and ``make eco-compare-mfib_bank`` run the partition's test on a copy of the
+release netlist with the script's cells added, and compare it with the trial
+RTL on random traffic with resets. Each of these was seen to fail on a wrong
+script (``eco-gates-mfib-test``, ``eco-netlist-test-mfib_bank-bad``).
+
 Equivalence
 -----------
 
