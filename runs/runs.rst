@@ -663,6 +663,96 @@ own timing after global placement and repair, not from sign-off.
      - 66 (0 short)
      - 0
      - 178,686 die
+   * - `spares-1`_ (``mfib_bank``, flops on ``clk``)
+     - working tree before 820ff65
+     - mfib_bank
+     - GDS, sign-off slack
+     - +64.2
+     - 0
+     - +6.4
+     - not recorded
+     - not recorded
+     - 26,017 die
+   * - `spares-1`_ (``mfib``, flops on the root net)
+     - working tree before 820ff65
+     - mfib
+     - GDS, sign-off slack
+     - +2.9
+     - 0
+     - +2.7
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `spares-1`_ (``mfib``, flops hung after the tree)
+     - 820ff65
+     - mfib
+     - GDS, sign-off slack
+     - +24.4
+     - 0
+     - +10.9
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `spares-1`_ (``mfib``, result outputs' hold at 8 ps)
+     - bdcac65
+     - mfib
+     - GDS, sign-off slack
+     - +24.4
+     - 0
+     - +11.2
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `spares-1`_ (``mfib``, flops hung on any clock)
+     - ad1f091
+     - mfib
+     - GDS, router's timing
+     - -720.3
+     - -720.3
+     - +7.6
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `spares-1`_ (``mfib_bank``, whole run)
+     - c2f9795
+     - mfib_bank
+     - GDS, whole sign-off, recorded
+     - +55.1
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - 26,017 die
+   * - `spares-1`_ (``mfib``, hung after the balance)
+     - abc8e66
+     - mfib
+     - GDS, sign-off slack, FAIL
+     - not recorded
+     - 0
+     - -4.7
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `spares-1`_ (``mfib``, off the balance chains, ``top_rec3``)
+     - 598b5f2
+     - mfib
+     - GDS, sign-off, recorded
+     - +20.3
+     - 0
+     - +8.4
+     - not recorded
+     - not recorded
+     - 178,686 die
+   * - `spares-1`_ (update queue box, not kept)
+     - branch queue-box, cba9370
+     - mfib
+     - GDS, sign-off slack
+     - +5.7
+     - 0
+     - +7.9
+     - not recorded
+     - not recorded
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -698,3 +788,6 @@ partition's figures are sign-off's.
 .. _throughput-4: throughput-4.rst
 .. _release-1.2: release-1.2.rst
 .. _clock-leaves-1: clock-leaves-1.rst
+.. _spares-1: spares-1.rst
+.. _eco-trial-1: eco-trial-1.rst
+.. _release-1.3: release-1.3.rst

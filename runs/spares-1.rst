@@ -151,3 +151,21 @@ timing read +8.3 ps there.
 Before the fixes of the clock tree stage's empty leaves (run record
 clock-leaves-1) the partition's sign-off slack was +64.2 and +6.4 ps
 (``bank_slack1``).
+
+The update queue by the aging memory
+------------------------------------
+
+With the spares in, we tried again to hold the partition's update queue by
+the aging register file: a 40 x 40 um region below its pins, holding the
+122 cells of ``u_update``, lifted before the clock tree like the partition's
+other regions. The queue came from a median of 99 um (90 to 120) to 58 um
+(27 to 73) from the memory's pins, and the partition kept 7 tree levels
+(283.6 to 299.2 ps) and read +61.8 ps of setup and +8.8 ps of hold in
+sign-off. The top read +5.7 ps of setup on the request inputs
+(``req_group[10]``), under the 8 ps aim, and +7.9 ps of hold, and flat
+timing +8.5 ps of setup at SS and +9.3 ps of hold at FF (``signoff run ...
+--only slack`` of both levels and ``make check-flat-timing``, THREADS=3, on
+a layout of commit c2f9795 with the region added). The box made the
+partition's tree 4 to 6 ps earlier, and the head's tree, balanced to it, left
+the request inputs' window narrower; that reading of the cause was not tested
+further. The region was not kept, and its code is not in the flow.
