@@ -280,6 +280,34 @@ foreach {name net} $new_nets {
     }
 }
 
+# REACH
+# Each taken spare's distance to the pins of the design's own cells on its nets, the nearest and the
+# farthest, in microns.
+set file [open $eco_dir/eco_reach.txt w]
+puts $file [format "%-28s %10s %10s" spare nearest_um farthest_um]
+foreach name $taken {
+    set inst [$block findInst $name]
+    lassign [centre $inst] x y
+    set distances {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {[string match spare_* [$peer getName]]} continue
+            lassign [centre $peer] px py
+            lappend distances [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+        }
+    }
+    if {[llength $distances]} {
+        set distances [lsort -real $distances]
+        puts $file [format "%-28s %10.1f %10.1f" $name [lindex $distances 0] [lindex $distances end]]
+    } else {
+        puts $file [format "%-28s %10s %10s" $name - -]
+    }
+}
+close $file
+
 # ROUTING
 # Only the changed nets lose their wires. The incremental global route gives them guides, and the
 # detailed router reroutes them.
