@@ -52,3 +52,29 @@ mfib_bank,setup_slack_ns,0.055104
 mfib_bank,synth_cells,10006
 mfib_bank,timed_endpoints,15822
 mfib_bank,wire_length_um,230684
+mfib_bank_eco,bench_bist_clocks,2622
+mfib_bank_eco,bench_cold_latency_two_probes,26
+mfib_bank_eco,bench_cold_round_trip,9
+mfib_bank_eco,bench_credit_loop_clocks,9
+mfib_bank_eco,bench_cycles,41952
+mfib_bank_eco,bench_fixed_lookups_per_kclk,1000
+mfib_bank_eco,bench_fixed_probes_per_klookup,2515
+mfib_bank_eco,bench_latency_two_probes,26
+mfib_bank_eco,bench_lookups_per_kclk,1000
+mfib_bank_eco,bench_probes_per_klookup,2510
+mfib_bank_eco,bench_quarter_lookups_per_kclk,250
+mfib_bank_eco,bench_round_trip,9
+mfib_bank_eco,bench_window_end_ns,34241
+mfib_bank_eco,bench_window_start_ns,27358
+mfib_bank_eco,cell_area_um2,2517.75
+mfib_bank_eco,core_area_um2,25290.8
+mfib_bank_eco,die_area_um2,26016.7
+mfib_bank_eco,excepted_endpoints,0
+mfib_bank_eco,exceptions,4
+mfib_bank_eco,hold_slack_ns,0.003642
+mfib_bank_eco,period_ns,0.84
+mfib_bank_eco,power_mw,8.10865
+mfib_bank_eco,setup_slack_ns,0.055104
+mfib_bank_eco,synth_cells,10077
+mfib_bank_eco,timed_endpoints,15824
+mfib_bank_eco,wire_length_um,231219
