@@ -214,7 +214,9 @@ proc detach_spare_flops {} {
 }
 
 # A leaf that a level's balance chain drives was timed for the registers on it, which are often
-# port registers with narrow windows, so no spare flop joins it.
+# port registers with narrow windows, so no spare flop joins it. A spare flop farther than the reach
+# from its register would put a long wire on that register's leaf and slow its edge, so where a level
+# gives a reach its group takes a clock buffer of its own beside the register, which drives the run.
 proc balanced_leaf {net} {
     if {![info exists ::spare_clock_skip]} {
         return 0
@@ -222,6 +224,11 @@ proc balanced_leaf {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         return 0
+    }
+    foreach pattern [concat $::spare_clock_skip $::spare_clock_skip_masters] {
+        if {[string match $pattern [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
     }
     foreach pattern $::spare_clock_skip {
         if {[string match $pattern [[$driver getInst] getName]]} {
@@ -240,6 +247,9 @@ proc hang_spare_flops {pins} {
         if {$net eq "NULL" || [balanced_leaf $net]} continue
         lappend registers [list {*}[$inst getLocation] $net [clock_port_of $net]]
     }
+    set block [ord::get_db_block]
+    set reach [expr {[info exists ::spare_clock_reach] ? round($::spare_clock_reach * [$block getDbUnitsPerMicron]) : -1}]
+    set feeds [dict create]
     foreach entry $pins {
         lassign $entry pin port
         lassign [[$pin getInst] getLocation] x y
@@ -249,13 +259,29 @@ proc hang_spare_flops {pins} {
             if {$register_port ne $port} continue
             set distance [expr {abs($rx - $x) + abs($ry - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net]
+                set best [list $distance $net $rx $ry]
             }
         }
         if {$best eq ""} {
             error "no register on $port for [[$pin getInst] getName]"
         }
-        $pin connect [lindex $best 1]
+        lassign $best distance net rx ry
+        if {$reach >= 0 && $distance > $reach} {
+            regexp {^spare_(g[0-9]+)_} [[$pin getInst] getName] -> group
+            if {![dict exists $feeds $group]} {
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_clock_buffer] clock_spare_$group]
+                set feed [odb::dbNet_create $block clock_spare_${group}_net]
+                $feed setSigType CLOCK
+                $buffer setLocation $rx $ry
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $feed
+                dict set feeds $group $feed
+            }
+            set net [dict get $feeds $group]
+        }
+        $pin connect $net
     }
-    puts "[llength $pins] spare flops hung on the leaves of their nearest registers of the same clock"
+    puts "[llength $pins] spare flops hung on the leaves of their nearest registers of the same clock,\
+        [dict size $feeds] groups through a buffer beside that register"
 }

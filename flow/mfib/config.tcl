@@ -73,6 +73,9 @@ set place_padding 1                     ;# sites right of every cell, for pin ac
 set setup_margin 10                     ;# ps, kept for the clock tree and routing
 set spare_pitch 30                      ;# um, grid of the spare groups
 set spare_clock_skip {clock_*_pad*}     ;# balance chains, whose leaves no spare flop joins
+set spare_clock_skip_masters {ICG*}    ;# gates that drive their registers with no buffer, sized for them alone
+set spare_clock_reach 25                ;# um, farther spare flops take a buffer beside their register
+set spare_clock_buffer BUFx12_ASAP7_75t_R
 
 # SCAN
 set scan_enable scan_en
