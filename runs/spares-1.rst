@@ -169,3 +169,49 @@ a layout of commit c2f9795 with the region added). The box made the
 partition's tree 4 to 6 ps earlier, and the head's tree, balanced to it, left
 the request inputs' window narrower; that reading of the cause was not tested
 further. The region was not kept, and its code is not in the flow.
+
+After the release run
+---------------------
+
+The release run of commit 6387f12 (run record release-1.3) failed the top's
+``clocks`` check: six band spare flops at 72.5 ps of clock slew at TT (limit
+60), on leaves whose wires ran out 50 to 100 um to them, and two port
+registers 42.9 ps from the mean clock arrival (limit 42). We judged the next
+layouts in the main build by the router's timing and by the clock slew and
+arrival of every register at SS from a session of our own (slowest pin, and
+the port registers' farthest from their mean). That session read 77.7 ps and
+26.5 ps on the failing layout, where sign-off read 72.5 ps at TT and
+42.9 ps, so its port figure is a relative one only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare flops of a far group (over 25 um from a register)
+     - Setup, hold at FF (router)
+     - Slowest clock pin at SS
+     - Port registers from their mean
+   * - On the nearest leaf (release run)
+     - +13.4, +8.8 ps
+     - 77.7 ps, ``spare_g032_flop_1``
+     - 26.5 ps
+   * - Buffer beside the group on the nearest leaf, port registers' leaves
+       left out
+     - +13.1, +7.1 ps
+     - 80.7 ps, the leaf's own far end
+     - 35.3 ps
+   * - Buffer beside the group on the nearest band tap
+     - -51.7 ps, +11.5 ps
+     - 83.2 ps
+     - 43.7 ps
+   * - Hung before the balance (as at commit c2f9795)
+     - +22.6, +7.7 ps
+     - 75.4 ps
+     - 47.9 ps
+   * - BUFx12 beside the register for each of 26 groups, and no leaf that
+       a clock gate drives directly (commit c2e3f6c)
+     - +23.8, +7.7 ps
+     - 58.3 ps, a sequencer register
+     - 49.7 ps
+
+The last layout went to a second release run of the top (run record
+release-1.3).

@@ -12,20 +12,48 @@ on a credit link. Software fills the table and the filters over APB. The top
 
 ![Top level routed, with fill (release 1.2, commit 69ddbc8)](runs/mfib_final.png)
 
-**Status: release 1.2, commit 04edf5f. Both levels are signed off.**
-Release 1.2 is the layout that `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` rebuilt from a clean checkout of commit 69ddbc8:
-both levels to GDS, the sign-off command at both levels with the release
-bars, the project's own checks and the hand-off views. The partition
-`mfib_bank` passed (SIGNOFF PASS). The top's first run failed only its
-record check, on a power figure that an earlier run had recorded without
-the partitions. The figure was recorded again in the release build (commit
-04edf5f, which changes nothing else), and the top's release sign-off then
-passed on the same build (SIGNOFF PASS, run record release-1.2). Every own
-check passes. Later commits change records and notes only. The tags
-`release-1.0`, `release-1.1` and `attempt-probes-ahead` name commits
-4710770, 348bfe4 and 0119f6e; a clone without them can set them again from
-these. Release 1.1 stays buildable from its commit.
+**Status: release 1.2, commit 04edf5f, is the signed-off release. Release
+1.3 (spare cells and a metal-only ECO stage) is not finished.** Release 1.2
+is the layout that `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
+from a clean checkout of commit 69ddbc8, with the top's release sign-off run
+again at 04edf5f (SIGNOFF PASS at both levels, run record release-1.2); it
+stays buildable from that commit. The tags `release-1.0`, `release-1.1`,
+`release-1.2` and `attempt-probes-ahead` name commits 4710770, 348bfe4,
+04edf5f and 0119f6e, and `attempt-spares-1` names the release 1.3 run's
+commit 6387f12; a clone without them can set them again from these.
+
+## Release 1.3, in progress
+
+Release 1.3 adds spare cells to both levels and a scripted ECO stage that
+wires a fix from them in metal alone (Specification, Spare cells and
+metal-only ECOs; Integration, Spare cells and ECOs). Its release run ran in a
+clean clone of commit 8f10bab, brought to 6387f12 (which records the top's
+figures and changes nothing else) before the top's sign-off, at
+`THREADS=8` (run record release-1.3):
+
+- The partition with 22 spare groups: **SIGNOFF PASS** with the release bars,
+  setup +55.1 ps, hold +9.6 ps at FF, 26,017 um².
+- The partition's trial fix (a parity status read) wired from 10 spares by
+  `make eco-trial-mfib_bank`: **SIGNOFF PASS** in its own whole run, with the
+  frozen check of base layers, pins and outline against the release layout
+  (0 cells added, removed, resized or moved, 22 nets rerouted; run record
+  eco-trial-1). Its hold falls to +3.6 ps at FF, under the 5 ps aim.
+- The top with 74 spare groups: **SIGNOFF FAIL** on the `clocks` check alone,
+  30 of 31 checks passing: port registers up to 42.9 ps from the mean clock
+  arrival at SS (limit 42) and six spare flops' clock pins at 72.5 ps of slew
+  at TT (limit 60). Setup +20.3 ps and hold +8.4 ps passed. The spare flops
+  hang on clock leaves after the tree is built; the band's groups stand far
+  from any register, and the wires to them slow their leaves' edges (run
+  record spares-1). The flow at this commit is that layout's.
+- The top's trial fix (the result credit count stopping at 127) is written,
+  tested on its RTL and on the ECO'd netlist of an earlier layout, and passed
+  sign-off's `frozen`, `equiv`, `rtl`, `structure` and `placement` checks
+  there; its whole sign-off run on a signed-off top has not been run.
+- Also in this release: the clock tree stages no longer leave clock buffers
+  that drive nothing (39 in release 1.2, run record clock-leaves-1); flat
+  timing fails on a loaded net without parasitics; the idle mutant without
+  update credits is killed by a new test (`make update-mutants`); a design
+  review of the new section (R49 to R58).
 
 ## Release 1.2
 
@@ -109,7 +137,7 @@ to 59,680 cells and the partition from 9,902 to 10,006.
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, power notes, design review table (findings R1 to R48), floorplan,
+  notes, power notes, design review table (findings R1 to R58), floorplan,
   constraint and verification notes, throughput model and its notes.
 - Full RTL of both levels with all 61 macros; the sequencer retires a
   (\*,G) lookup at once and sends its aging update on the update path to a
@@ -130,15 +158,33 @@ Closed at this commit:
   from a clean checkout with the release bars (release 1.2 above, releases
   1.1 and 1.0 before it).
 
-Open: nothing in `signoff/pending`. Items of the plan that were not met:
+Open for release 1.3 (nothing in `signoff/pending`, since these are
+failures and work to do, not waived items):
+
+- The top fails sign-off's `clocks` check with the spares in (above). The
+  spare flops must reach their clock without slowing a leaf: four ways of
+  hanging them were built and judged (run record spares-1), and none has yet
+  passed both this check and the timing margins.
+- The top's trial ECO has not had its whole sign-off run on a signed-off top.
+- Findings of the design review left open: R50 (a fix that moves a spare
+  flop onto the other clock), R52 (the spares check's reach after an ECO),
+  R55 (no reference to an arbitrary net, such as a leaf of the reset tree)
+  and R56 (the ECO stage does not list every net that the router changed;
+  sign-off's frozen check counts them).
+- The partition's trial leaves +3.6 ps of hold at FF, under the 5 ps aim of
+  the release.
+
+Items of the plan that were not met:
 
 - The update queue is not held by the aging memory. The placer puts it
   between the partition's pins and the aging register file, 28 to 50 um west
   and 60 to 100 um south of its pins. Boxes of 24 and 40 um that held it
   beside the memory deepened the partition's clock tree, and the top then
   read +6.8 ps of setup in sign-off against the 8 ps aim, so neither was
-  kept (run record throughput-4). The update wires run along the band with
-  the bank links (`make picture-update-wires`, `runs/mfib_update_wires.png`).
+  kept (run record throughput-4). With the spares in, a 40 um box was tried
+  again: the top read +5.7 ps of setup, and it was not kept (run record
+  spares-1). The update wires run along the band with the bank links (`make
+  picture-update-wires`, `runs/mfib_update_wires.png`).
 
 Weak points, listed:
 
@@ -161,6 +207,9 @@ Weak points, listed:
   not equal (run records throughput-3 and throughput-4).
 - Sign-off's netlist-to-RTL comparison leaves compare points of both levels
   to random simulation rather than proof (Verification, Equivalence).
+- The spare flops' clock pins are the slowest of the partition (52.4 ps at
+  TT, limit 60) and, with the trial's flop on the reset register's leaf,
+  55.5 ps.
 - A hand-mutated idle condition without the update credits lost no update
   and changed no aging bit in our runs, since the queues drain inside the
   idle's 4-clock margin. Only `update_idle_margin` kills it (`make
@@ -194,6 +243,12 @@ make and Python 3.
     make handoff           # views of both routed levels, power and IR notes, under build/handoff
     make signoff           # both levels from a clean checkout, sign-off, own checks, hand-off
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (releases 1.0 to 1.2)
+    make check-spares-mfib_bank  # the spares check on a level's final DEF (also check-spares-mfib)
+    make picture-spares-mfib  # a routed level with its spare cells marked
+    make eco-trial-mfib_bank  # a level's trial fix wired from its spares, under build/eco (also eco-trial-mfib)
+    make signoff-eco-mfib_bank  # the same, then its own sign-off run (also signoff-eco-mfib)
+    make eco-test-mfib_bank   # a trial's test on its RTL; eco-test-LEVEL-release on the release RTL must fail
+    make eco-gatesim-mfib_bank  # a trial's test on its ECO'd routed netlist
 
 `build/` holds every result and is rebuilt from committed files. The hand-off
 views and their manifest are described in `doc/integration.rst`, the power
