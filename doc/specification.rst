@@ -1368,8 +1368,12 @@ How a spare sits
   sinks spread over the head gave its tree three more levels. Once the tree
   is built, and at the top once it is balanced, each spare flop hangs on the
   leaf net of the nearest register of the same clock port and shares that
-  register's gate, if any. The stage fails if a spare flop has no clock
-  before the tree or no register of its clock is left. A fix that needs
+  register's gate, if any. At the top no spare flop joins a leaf that a
+  balance chain or a clock gate drives directly, since those were sized for
+  their own registers, and a group farther than 25 um from its register
+  takes a ``BUFx12`` of its own beside that register, which drives the run
+  to the group. The stage fails if a spare flop has no clock before the tree
+  or no register of its clock is left. A fix that needs
   another leaf moves the flop's clock pin onto the leaf of a register of
   that clock (``clk:REGISTER`` in the script).
 * The spares are inserted in the placement stage after the timing repairs,
@@ -1499,23 +1503,17 @@ How each check counts them
    repairs after placement, against 15.1% in the release layout and 14.0%
    in release 1.2.
 
-   Sign-off's ``placement``, ``structure``, ``equiv``, ``rtl`` and
-   ``gatesim`` checks passed on the partition's layout with spares
-   (``signoff run signoff/mfib_bank.toml --only
-   structure,equiv,placement`` and ``--only rtl,gatesim``), whose
-   configuration has no ``[[allow]]`` row. At the top ``placement``,
-   ``structure`` and ``equiv`` passed (``signoff run signoff/mfib.toml
-   --only structure,equiv,placement``) with the one row that the top had
-   before, for ``paddr[1:0]``. Its ``rtl`` and ``gatesim`` checks were not
-   run on this layout. Every comparison held ``scan_en`` and
-   ``test_mode`` at 0. The partition's ``rtl`` check leaves 252 of 12,280
-   compare points to random cycles, against 254 of 12,257 in release 1.2
-   (Verification, Equivalence), and its ``gatesim`` passed 24 of 24 runs. The scan shift
-   check passed on both levels (``make check-scan-LEVEL``): 2 chains of
-   1,844 flops in the partition, and 12 chains of 26,501 flops at the top
-   with head chains of 3,846 and 3,847. Its simulation has no delays, so
-   it does not see the hold between the clocks where a ``pclk`` spare flop
-   sits in a ``clk`` chain.
+   In the release run of commit 6387f12 (run record release-1.3) the
+   partition passed every sign-off check with the spares in, with no
+   ``[[allow]]`` row for them, and the top passed every check but
+   ``clocks``: six band spare flops read 72.5 ps of clock slew at TT,
+   over the 60 ps limit, and two port registers stood 42.9 ps from the
+   mean arrival, over 42 ps. The flow's rule for far groups above came
+   after that run (run record spares-1). The ``rtl`` check leaves 252 of
+   12,280 compare points of the partition and 130 of 38,166 of the top to
+   random cycles (Verification, Equivalence). The scan shift check passes
+   on both levels (``make check-scan-LEVEL``): 2 chains of 1,844 flops in
+   the partition, and 12 chains of 26,501 flops at the top.
 
 The ECO stage
 ~~~~~~~~~~~~~
