@@ -109,3 +109,13 @@ SS (run record spares-1): a buffer beside each far group on the nearest
 leaf, a buffer on the nearest band tap, and a buffer beside the nearest
 register. None kept both the slew under the limit and the margins. The
 flow at the commits that follow is that of this run.
+
+Second run of the top
+---------------------
+
+The layout of commit c2e3f6c (spare flops of far groups on a clock buffer of
+their own, run record spares-1) was rebuilt in the clone, whose partition
+stages gave the same DEF, byte for byte, and its top's release sign-off was
+started at 05:54. It was killed by the kernel for lack of memory at about
+06:03, while a local run of the landing checks and a partial sign-off of the
+top's trial shared the machine, and gave no verdict.

@@ -44,7 +44,12 @@ figures and changes nothing else) before the top's sign-off, at
   at TT (limit 60). Setup +20.3 ps and hold +8.4 ps passed. The spare flops
   hang on clock leaves after the tree is built; the band's groups stand far
   from any register, and the wires to them slow their leaves' edges (run
-  record spares-1). The flow at this commit is that layout's.
+  record spares-1). Commit c2e3f6c gives such groups a clock buffer of
+  their own beside their register (slowest clock pin 58.3 ps at SS in the
+  router's timing, setup +23.8 ps and hold +7.7 ps); a second release run of
+  the top on it was killed by the kernel for lack of memory, while other runs
+  shared the machine, and gave no verdict. The flow at this commit builds
+  that layout, which sign-off has not yet passed.
 - The top's trial fix (the result credit count stopping at 127) is written,
   tested on its RTL and on the ECO'd netlist of an earlier layout, and passed
   sign-off's `frozen`, `equiv`, `rtl`, `structure` and `placement` checks
