@@ -26,6 +26,16 @@ Checks
      - ``scripts/vt_share.py``
      - SLVT cells as a share of the level's own standard cells, at most 35%.
        Macros and partitions have no flavour and are left out.
+   * - ``check-spares-LEVEL``
+     - ``scripts/check_spares.py``
+     - Every spare group as the placement stage inserted it
+       (``reports/5_place_spares.txt``): each spare present with its cell,
+       fixed and where it was placed, gate inputs and flop D on the group's
+       tie, gate outputs open, a flop's clock, scan enable, scan input and
+       output connected and off the tie, no other net on a tie, and every
+       logic cell within 45 um of the centre of a complete group. After an
+       ECO it excuses the spares that the fix took. ``SPARES_STAGE`` names
+       the DEF (``final`` by default).
    * - ``check-gating-LEVEL``
      - ``scripts/gated_flops.py``
      - Flops whose clock pin is driven from an ICG cell through buffers and
@@ -93,6 +103,9 @@ wrong load and a scope that matches nothing.
    * - Target
      - Case
      - Fault
+   * - ``check-spares-test``
+     - ``bad_spares.py``
+     - one spare moved by a site, and another's input put on a logic net
    * - ``check-slvt-test``
      - ``slvt_netlist.py``
      - every cell of the partition turned to SLVT
