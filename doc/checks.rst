@@ -148,6 +148,16 @@ wrong load and a scope that matches nothing.
 Results
 -------
 
+On the layout of the release 1.3 run with spares (commit 6387f12, the main
+build, whose final DEFs equal the clone's) ``make -k own-checks`` passed
+every check: partition floorplan 10 of 10, SLVT 2.5% and 15.1%, flops behind
+clock gates 99.8% of 3,688 and 97.6% of 11,749, scan shift of 2 chains of
+1,844 flops and 12 chains of 26,501, spares within 42.5 and 41.1 um of a
+complete group, channels 4.212 um, outline 8.015:1, flat timing setup
++20.4 ps at SS and hold +7.0 ps at FF, power ratios 37.2% and 10.7% of
+44.94 mW. ``own-checks-test`` was not run on that layout. The table below is
+that of release 1.2.
+
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran ``make -k own-checks
 own-checks-test`` on the routed partition and the routed top of release 1.2,
 commit 69ddbc8, rebuilt from a clean checkout (the layout of the release
