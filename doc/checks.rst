@@ -155,8 +155,10 @@ clock gates 99.8% of 3,688 and 97.6% of 11,749, scan shift of 2 chains of
 1,844 flops and 12 chains of 26,501, spares within 42.5 and 41.1 um of a
 complete group, channels 4.212 um, outline 8.015:1, flat timing setup
 +20.4 ps at SS and hold +7.0 ps at FF, power ratios 37.2% and 10.7% of
-44.94 mW. ``own-checks-test`` was not run on that layout. The table below is
-that of release 1.2.
+44.94 mW. ``make -k own-checks-test`` ran on the main build at commit
+c2e3f6c (the same partition, the top with its far spare groups on clock
+buffers of their own), and every check failed its bad input, as it must.
+The table below is that of release 1.2.
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran ``make -k own-checks
 own-checks-test`` on the routed partition and the routed top of release 1.2,
