@@ -50,10 +50,13 @@ figures and changes nothing else) before the top's sign-off, at
   the top on it was killed by the kernel for lack of memory, while other runs
   shared the machine, and gave no verdict. The flow at this commit builds
   that layout, which sign-off has not yet passed.
-- The top's trial fix (the result credit count stopping at 127) is written,
-  tested on its RTL and on the ECO'd netlist of an earlier layout, and passed
-  sign-off's `frozen`, `equiv`, `rtl`, `structure` and `placement` checks
-  there; its whole sign-off run on a signed-off top has not been run.
+- The top's trial fix (the result credit count stopping at 127), wired from
+  14 spares of five groups, passes its test on its RTL and on the ECO'd
+  netlist of commit c2e3f6c's layout (`make eco-gatesim-mfib`). Sign-off's
+  `frozen`, `structure` and `placement` checks passed on that layout, and
+  `equiv` and `rtl` on an earlier layout with spares (partial runs
+  `top_eco2` and `top_eco1`). Its whole sign-off run has not been run, since
+  the top beneath it is not signed off.
 - Also in this release: the clock tree stages no longer leave clock buffers
   that drive nothing (39 in release 1.2, run record clock-leaves-1); flat
   timing fails on a loaded net without parasitics; the idle mutant without
@@ -89,7 +92,9 @@ figures and changes nothing else) before the top's sign-off, at
 
 ## Targets and results
 
-Sign-off figures are those of the release runs of commits 69ddbc8 and
+The table is that of release 1.2, the signed-off release; the figures of
+the release 1.3 run are in run record release-1.3. Sign-off figures are
+those of the release runs of commits 69ddbc8 and
 04edf5f (`build/signoff/mfib_bank`, `build/signoff/mfib` of the release
 build). The
 own checks ran in the same build.
