@@ -142,3 +142,33 @@ last credit relay (one beside the count and three from band groups at
 points near 300, 420 and 530 um), an AO22 at ``u_egress.credit_pulse``, and
 the ECO stage adds a ``BUFx2`` on the moved flop's scan chain. That is
 thirteen gates and a flop from five groups.
+
+The ECO stage ran in the main build on the top of commit c2e3f6c at
+``THREADS=4``, since the top of the release run had failed sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Labels
+     - Spares
+   * - decode, flop and first repeater (``credit_six`` to ``credit_drive``)
+     - ``spare_g064``: both NOR2, both NAND2, both INVx2, AOI21, ``flop_1``,
+       BUFx4; 13 to 19 um from the pins they join
+   * - repeaters along the band (``credit_repeat_1`` to ``_3``)
+     - ``spare_g007_buf4``, ``spare_g012_buf4``, ``spare_g015_buf4``
+   * - ``pulse_gate``
+     - ``spare_g017_ao22``, 11.5 to 12.0 um from ``credit_pulse``
+   * - the moved flop's scan chain
+     - ``spare_g064_buf2``, 7.2 um from the next chain flop
+
+The router's timing of the whole top read the same before and after the
+fix (setup +23.8 ps at SS, hold +8.7 ps at SS and +7.7 ps at FF), and the
+trial's test passes on the ECO'd netlist with the release's routed
+partitions (``make eco-gatesim-mfib``). A partial sign-off run
+(``--only frozen,equiv,rtl,structure,placement,slack,electrical``,
+``top_eco2``) passed ``structure``, ``placement`` and ``frozen`` (base
+layers, pins and outline unchanged) before it was stopped to free memory for
+the release run. On an earlier layout with spares (commit bdcac65, run
+``top_eco1``), ``frozen``, ``equiv``, ``rtl``, ``structure`` and
+``placement`` had passed. The trial's whole sign-off run is still to come,
+on a top that passes sign-off.
