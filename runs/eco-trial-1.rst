@@ -153,7 +153,7 @@ The ECO stage ran in the main build on the top of commit c2e3f6c at
      - Spares
    * - decode, flop and first repeater (``credit_six`` to ``credit_drive``)
      - ``spare_g064``: both NOR2, both NAND2, both INVx2, AOI21, ``flop_1``,
-       BUFx4; 13 to 19 um from the pins they join
+       BUFx4; 0.7 to 19.4 um from the design's pins they join, where they join any
    * - repeaters along the band (``credit_repeat_1`` to ``_3``)
      - ``spare_g007_buf4``, ``spare_g012_buf4``, ``spare_g015_buf4``
    * - ``pulse_gate``
