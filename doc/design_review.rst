@@ -426,5 +426,5 @@ checks.
    * - R59. Spare flops slow their leaves (found by the release run, not the review)
      - The release run of commit 6387f12 failed the top's ``clocks`` check: six band spare flops at 72.5 ps of clock slew at TT (limit 60), each on the leaf of a register 50 to 100 um away, and two result port registers 42.9 ps from the mean clock arrival (limit 42).
      - serious
-     - Open. Commit c2e3f6c gives a group farther than 25 um from its register a ``BUFx12`` beside that register and keeps spare flops off leaves that a clock gate drives directly; the slowest clock pin then reads 58.3 ps at SS in the router's timing. Its port registers' spread has not been judged by sign-off.
+     - Open. Commit c2e3f6c gives a group farther than 25 um from its register a ``BUFx12`` beside that register and keeps spare flops off leaves that a clock gate drives directly; the slowest clock pin then reads 58.3 ps at SS in the router's timing, but sign-off's ``clocks`` check on that layout reads 60.7 ps of slew and port registers up to 77.7 ps from the mean (run ``top_clk2``).
      - sign-off's ``clocks`` check (run record release-1.3); not yet passed

@@ -119,3 +119,19 @@ stages gave the same DEF, byte for byte, and its top's release sign-off was
 started at 05:54. It was killed by the kernel for lack of memory at about
 06:03, while a local run of the landing checks and a partial sign-off of the
 top's trial shared the machine, and gave no verdict.
+
+Its ``clocks`` check then ran alone on the main build's identical layout
+(``signoff run signoff/mfib.toml --only clocks -j 2``, ``top_clk2``, 76
+minutes) and failed worse than the first run::
+
+    fail port_skew/func/SS/clk: 0.077708 ns (at most 0.042), u_egress.u_result_port.out_data[41]$_DFF_P_/CLK at 1.189, mean 1.111; 54 of 166 port registers over
+    fail slew/func/TT: 60.715 ps (at most 60), spare_g032_flop_1/CLK; 2 of 11749 pins over
+    fail port_skew/func/TT/clk: 0.048678 ns (at most 0.042), u_egress.u_result_port.out_data[41]$_DFF_P_/CLK at 0.8929, mean 0.8442; 52 of 166 port registers over
+
+The slow pins are nearly mended, but the port registers' mean arrival at SS
+fell from 1.155 to 1.111 ns while the east result port stayed at about
+1.19 ns. The head's port registers, whose leaves take spare flops, were
+timed earlier relative to the balance, which the top's tree set before the
+spares were hung. Keeping the spare flops off the port registers' leaves,
+or hanging them before the balance with their own chains (as R51 warned
+against), are the next candidates; neither has been judged by sign-off.
