@@ -130,8 +130,8 @@ minutes) and failed worse than the first run::
 
 The slow pins are nearly mended, but the port registers' mean arrival at SS
 fell from 1.155 to 1.111 ns while the east result port stayed at about
-1.19 ns. The head's port registers, whose leaves take spare flops, were
-timed earlier relative to the balance, which the top's tree set before the
-spares were hung. Keeping the spare flops off the port registers' leaves,
+1.19 ns. Our reading, not tested, is that the head's port registers moved
+against the balance, which the top's tree sets before the spares are hung.
+Keeping the spare flops off the port registers' leaves,
 or hanging them before the balance with their own chains (as R51 warned
 against), are the next candidates; neither has been judged by sign-off.

@@ -50,10 +50,9 @@ figures and changes nothing else) before the top's sign-off, at
   the top on it was killed by the kernel for lack of memory, while other runs
   shared the machine, and gave no verdict. Its `clocks` check, run alone
   (`top_clk2`), fails worse: 60.7 ps of slew at two spare flops and port
-  registers up to 77.7 ps from the mean at SS (54 of 166 over 42 ps), since
-  the spares' loads on the head's leaves moved the mean of the port
-  registers 44 ps earlier than the east ones. The flow at this commit builds
-  that layout.
+  registers up to 77.7 ps from the mean at SS (54 of 166 over 42 ps): the
+  mean came 44 ps earlier while the east result port stayed, for a cause
+  not yet traced. The flow at this commit builds that layout.
 - The top's trial fix (the result credit count stopping at 127), wired from
   14 spares of five groups, passes its test on its RTL and on the ECO'd
   netlist of commit c2e3f6c's layout (`make eco-gatesim-mfib`). Sign-off's
