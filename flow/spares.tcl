@@ -216,7 +216,9 @@ proc detach_spare_flops {} {
 # A leaf that a level's balance chain drives was timed for the registers on it, which are often
 # port registers with narrow windows, so no spare flop joins it. A spare flop farther than the reach
 # from its register would put a long wire on that register's leaf and slow its edge, so where a level
-# gives a reach its group takes a clock buffer of its own beside the register, which drives the run.
+# gives a reach its group takes a clock buffer of its own halfway between the register and the group.
+# The leaf then carries half the run, and the buffer's half is short enough for a sharp edge at the
+# spare flops; with the buffer beside the register, the farthest ones read 60.7 ps at TT.
 proc balanced_leaf {net} {
     if {![info exists ::spare_clock_skip]} {
         return 0
@@ -272,7 +274,7 @@ proc hang_spare_flops {pins} {
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_clock_buffer] clock_spare_$group]
                 set feed [odb::dbNet_create $block clock_spare_${group}_net]
                 $feed setSigType CLOCK
-                $buffer setLocation $rx $ry
+                $buffer setLocation [expr {($rx + $x) / 2}] [expr {($ry + $y) / 2}]
                 $buffer setPlacementStatus PLACED
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm Y] connect $feed
@@ -283,5 +285,5 @@ proc hang_spare_flops {pins} {
         $pin connect $net
     }
     puts "[llength $pins] spare flops hung on the leaves of their nearest registers of the same clock,\
-        [dict size $feeds] groups through a buffer beside that register"
+        [dict size $feeds] groups through a buffer halfway to that register"
 }

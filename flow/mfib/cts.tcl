@@ -205,7 +205,10 @@ set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set port_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set band_top [um [[[[lindex $banks 0 1] getInst] getBBox] yMin]]
-set spine_y [expr {$band_top - 6.0}]
+# Both branches run in the band's south rows. The band's wires crowd its north rows under the
+# partitions' pins, where the spine's stages read half as much capacitance again once routed as
+# the tree builder's estimate, and its east port registers came out 40 ps later than estimated.
+set spine_y [expr {[um [$core yMin]] + $spine_height}]
 set return_y [expr {[um [$core yMin]] + 6.0}]
 set pin_x [lmap pair $banks {lindex $pair 0}]
 set half [expr {([lindex $pin_x 1] - [lindex $pin_x 0]) / 2.0}]
@@ -418,12 +421,21 @@ proc pad_chain {front iterms name driver} {
 
 report_arrivals trunk
 
+# The head's own tree, estimated on the clock wire layer, reads faster once routed on the clock
+# layers, so the partitions and taps are brought to the head's mean less that offset. A chain
+# stops within half a balance stage of that target.
+proc balance_target {} {
+    global west_registers head_route_offset
+    expr {[mean_arrival $west_registers max] - $head_route_offset}
+}
+set window [expr {$balance_stage / 2.0}]
+
 set front ""
 for {set pads 0} {1} {incr pads} {
     estimate_parasitics -placement
-    set head [mean_arrival $west_registers max]
+    set head [balance_target]
     set late [tcl::mathfunc::max {*}[lmap pair $banks {expr {[bank_arrival [lindex $pair 1] max slow] - $head}}]]
-    if {$late < 10.0} break
+    if {$late < $window} break
     set front [pad_chain $front $head_roots clock_head_pad $trunk_buffer]
 }
 puts "head root delayed by $pads stages"
@@ -433,7 +445,7 @@ foreach pair $banks {
     set front ""
     for {set pads 0} {1} {incr pads} {
         estimate_parasitics -placement
-        if {[mean_arrival $west_registers max] - [bank_arrival $pin max slow] < 10.0} break
+        if {[balance_target] - [bank_arrival $pin max slow] < $window} break
         set front [pad_chain $front [list $pin] clock_bank_pad $trunk_buffer]
     }
     puts "[[$pin getInst] getName] delayed by $pads stages"
@@ -445,7 +457,7 @@ dict for {x net} $tap_nets {
     set front ""
     for {set pads 0} {1} {incr pads} {
         estimate_parasitics -placement
-        if {[mean_arrival $west_registers max] - [mean_arrival $registers max] < 10.0} break
+        if {[balance_target] - [mean_arrival $registers max] < $window} break
         set front [pad_chain $front $tap_loads clock_tap_pad $trunk_buffer]
     }
     puts [format "tap at %.1f um, %d registers, delayed by %d stages" $x [llength $registers] $pads]
