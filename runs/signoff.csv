@@ -13,19 +13,19 @@ mfib,bench_quarter_lookups_per_kclk,250
 mfib,bench_round_trip,9
 mfib,bench_window_end_ns,34241
 mfib,bench_window_start_ns,27358
-mfib,cell_area_um2,11761.5
+mfib,cell_area_um2,11744.1
 mfib,core_area_um2,175784
 mfib,die_area_um2,178686
 mfib,excepted_endpoints,1348
 mfib,exceptions,18
-mfib,hold_slack_ns,0.008367
+mfib,hold_slack_ns,0.011937
 mfib,max_delays_ns,0.84
 mfib,period_ns,0.84
-mfib,power_mw,64.6805
-mfib,setup_slack_ns,0.020316
+mfib,power_mw,64.704
+mfib,setup_slack_ns,0.019339
 mfib,synth_cells,58468
 mfib,timed_endpoints,50710
-mfib,wire_length_um,1.36157e+06
+mfib,wire_length_um,1.37204e+06
 mfib_bank,bench_bist_clocks,2622
 mfib_bank,bench_cold_latency_two_probes,26
 mfib_bank,bench_cold_round_trip,9
