@@ -579,6 +579,14 @@ stage of 112 um has about 1.7 kohm.
      - 526.2, 414.1, 302.0, 189.9, 77.8
      - bank 0, band taps west of the split, the head's tree
 
+The spine and the east branch run 3 um above the core's south edge, and
+the return branch 6 um above it, all in the band's south rows. The band's
+wires crowd its north rows under the partitions' pins. With the spine 6 um
+under the partitions, as up to commit c2e3f6c, its routed stages read up to
+52 fF against 20 to 29 fF in the tree builder's estimate, and the east port
+registers came out 41 ps later than estimated at SS (run record
+release-1.3).
+
 The spine splits at bank 1's pin. The east branch and the return branch
 then have five stages of nearly the same length each, so the east port
 registers and the head, which holds the west port registers, see the same
@@ -599,8 +607,11 @@ beside it, to keep its edge within the clock slew limit of 60 ps at TT.
 The partitions' insertion delay is read from their routed timing views (the
 mean of the earliest and latest register, 274 ps at SS on the 220 um
 partition). Each partition pin and each tap is then delayed until its
-registers meet the head's mean arrival at SS, and a register that a tap
-clocks directly gets buffers of its own. A delay chain has one BUFx16f that
+registers come within half a balance stage (16.5 ps) of the ingress
+registers' mean arrival at SS less 25 ps, and a register that a tap clocks
+directly gets buffers of its own. The 25 ps stand for the head's own tree,
+which the tree builder estimates on M5 and which read 31 ps faster at SS
+once routed on M4 to M7 (run record release-1.3). A delay chain has one BUFx16f that
 drives the pins and BUFx4 stages in front of it, which only add delay and
 take far less power than stages of the trunk's kind (run record power-1).
 The latency was about 1.17 ns at SS with the shorter trunk (run record

@@ -670,8 +670,9 @@ top's on ``clk``). While the clock tree is built they are off the clock;
 afterwards each hangs on the leaf of the nearest register of the same clock,
 at the top once the tree is balanced and never on a leaf of a balance chain
 or on a clock gate's own output net. At the top a group farther than 25 um
-from that register takes a clock buffer of its own beside the register
-(``clock_spare_gNNN``, 26 of them at commit c2e3f6c). In the layout of the
+from that register takes a clock buffer of its own halfway between the
+register and the group (``clock_spare_gNNN``, 26 of them from commit
+18b0580). In the layout of the
 release run all 44 of the partition's spare flops sit behind gates, and 16
 of the top's 148 on ungated ``clk`` leaves.
 

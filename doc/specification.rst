@@ -1371,8 +1371,10 @@ How a spare sits
   register's gate, if any. At the top no spare flop joins a leaf that a
   balance chain or a clock gate drives directly, since those were sized for
   their own registers, and a group farther than 25 um from its register
-  takes a ``BUFx12`` of its own beside that register, which drives the run
-  to the group. The stage fails if a spare flop has no clock before the tree
+  takes a ``BUFx12`` of its own halfway between that register and the
+  group, so that the leaf carries half the run and the buffer the other
+  half. With the buffer beside the register, driving the whole run, two
+  spare flops read 60.7 ps of clock slew at TT, over the 60 ps limit. The stage fails if a spare flop has no clock before the tree
   or no register of its clock is left. A fix that needs
   another leaf moves the flop's clock pin onto the leaf of a register of
   that clock (``clk:REGISTER`` in the script).
