@@ -135,3 +135,81 @@ against the balance, which the top's tree sets before the spares are hung.
 Keeping the spare flops off the port registers' leaves,
 or hanging them before the balance with their own chains (as R51 warned
 against), are the next candidates; neither has been judged by sign-off.
+
+Cause of the port spread, traced
+--------------------------------
+
+The reading above was wrong. The register clock arrivals that sign-off
+wrote for its timing sessions (``timing/func/SS/sta.tsv`` of runs
+``top_rec3``, on commit 598b5f2's layout, which is that of the first release
+run, and ``top_clk2``, on commit c2e3f6c's) give each module's mean at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - 598b5f2 (ns)
+     - c2e3f6c (ns)
+   * - all 11,539 of the top (the mean)
+     - 1.155
+     - 1.111
+   * - ``u_hash``, ``u_alloc_queue``, ``u_config``, ``u_filters``, ``u_ingress``, the sequencer's slots
+     - 1.148 to 1.159
+     - 1.102 to 1.110
+   * - result and credit port registers (east end)
+     - 1.190
+     - 1.185
+   * - release 1.2 (run ``top_full8``): the mean, the east port registers
+     - 1.110, 1.145
+     -
+
+The whole head moved 47 ps earlier at once, so the change lies above the
+head's own tree. Our reading, not tested, is that the partitions' insertion
+delay, which changed with the partition's spares and decides whether the
+head's root is delayed, is that change; the spare flops' buffers of commit
+c2e3f6c do not reach that far.
+Either way, the east port registers stand 35 to 83 ps after the ingress
+registers once routed, against 1 to 15 ps in the tree stage's estimate. The
+clock paths of two registers, timed on sign-off's parasitics of
+``top_clk2`` in an STA session of our own against the tree builder's
+estimate on M5:
+
+- the spine's stages, 6 um under the partitions' pins, read 11 to 24 ps each
+  slower routed than estimated: their nets carry 31 to 52 fF against 20 to
+  29 fF, with little detour (the first stage's net 15% over its pins' span,
+  the others within 3%), since the band's wires fill M6 in its north rows
+  (21 to 43 horizontal M6 wires in the 3 um around the spine at six cuts
+  across the band, against 0 to 13 in each 3 um of its three southmost
+  bins).
+  An east register landed 41 ps later than estimated;
+- the return branch, 6 um above the core's south edge, read as estimated or
+  a little faster;
+- the head's own tree read 31 ps faster at SS than its estimate on M5.
+
+The project's own final parasitics leave out via resistance, and timed on
+them the same layout read 55 ps of port spread instead of sign-off's 77.7,
+so the measurements here use a fresh extraction with the kit's via
+resistances (in a scratch session), which gave sign-off's 77.5 ps and 54
+registers over on ``top_clk2``'s layout.
+
+Trunk in the south rows (commit 18b0580)
+----------------------------------------
+
+- The spine and the east branch run 3 um above the core's south edge.
+- Partitions and taps are balanced to the ingress registers' mean at SS less
+  25 ps, and each chain stops within half a balance stage (16.5 ps) of that
+  target.
+- A far spare group's clock buffer stands halfway between the register and
+  the group, so that neither wire carries the whole run.
+
+Built in a scratch build at 8 threads (``exp6``) and in the main build,
+whose final DEF was the same file. Our own session on a fresh extraction:
+port registers at most 31.7, 30.6 and 33.4 ps from the mean at SS, TT and
+FF, none over 42; clock slew at most 47.2 ps at TT. Sign-off's slack check
+(run ``top_slack9``): setup +19.3 ps, hold +11.9 ps. Its timing sessions'
+clock arrivals, with the port registers of ``top_clk2``'s audit: at most
+36.1 ps (SS, ``spare_g000_flop_0``, a chain's last flop), 36.0 ps (TT) and
+38.5 ps (FF, ``u_egress.credit_port``) from the mean, and 47.7 ps of clock
+slew at TT. The figures were recorded by run ``top_rec4`` (setup +19.3 ps,
+hold +11.9 ps, 64.70 mW). The router's final timing reads setup +10.1 ps at
+SS on the result outputs and hold +9.8 ps at FF.

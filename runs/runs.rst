@@ -753,6 +753,56 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - not recorded
      - 178,686 die
+   * - `release-1.3`_ (release run, ``mfib_bank``)
+     - 6387f12
+     - mfib_bank
+     - GDS, sign-off PASS
+     - +55.1
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - not recorded
+   * - `release-1.3`_ (release run, ``mfib``, fails ``clocks``)
+     - 6387f12
+     - mfib
+     - GDS, sign-off FAIL
+     - +20.3
+     - 0
+     - +8.4
+     - not recorded
+     - 0
+     - 178,686 die
+   * - `eco-trial-1`_ (``mfib_bank``, parity status read)
+     - 6387f12
+     - mfib_bank
+     - metal ECO, sign-off PASS
+     - +55.1
+     - 0
+     - +3.6
+     - not recorded
+     - 0
+     - not recorded
+   * - `release-1.3`_ (far spares' buffer beside the register, ``top_clk2``, fails ``clocks``)
+     - c2e3f6c
+     - mfib
+     - GDS, sign-off clocks
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `release-1.3`_ (trunk in the south rows, ``top_slack9``, ``top_rec4``)
+     - 18b0580
+     - mfib
+     - GDS, sign-off slack, recorded
+     - +19.3
+     - 0
+     - +11.9
+     - not recorded
+     - not run
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
