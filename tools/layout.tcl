@@ -34,3 +34,10 @@ proc repair_routed_design {setup_margin hold_margin rules route_options} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -route_args $route_options
 }
+
+# Mends slew and capacitance limits alone on the extracted wires of a routed design, in one round
+# that repairs no hold and aims setup far below any path, so that only the limits decide it.
+proc repair_routed_limits {rules route_options} {
+    repair_routed_timing -rounds 1 -skip_hold -setup_margin -1000 \
+        -extract_args [list -ext_model_file $rules] -route_args $route_options
+}
