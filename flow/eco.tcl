@@ -12,11 +12,26 @@ if {[info exists trunk_layers]} {
     keep_nets_on_layers $trunk_layers [lmap net [get_nets -quiet clock_trunk_*_net] {get_full_name $net}]
 }
 lassign [split $signal_layers -] bottom_layer top_layer
+
+# SLEW ON EXTRACTED WIRES
+# The repair rounds mend slew only where a limit is broken, so this session holds the design to a
+# share of the library's limit. The constraints that sign-off reads are not changed.
+if {[info exists eco_slew_limit]} {
+    set_max_transition $eco_slew_limit [current_design]
+}
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter $route_iterations]
+
+# Functional mode holds the scan enable at 0, so no round sees slew on its tree, while sign-off
+# judges its slew in both modes. The global route stage buffered it for its estimate, and on the
+# layout of commit 2bbe817 one of its band nets read 325 ps at SS in sign-off's timing (limit 320).
+# A round with the case lifted mends the limits alone.
+unset_case_analysis [get_ports $scan_enable]
+repair_routed_limits $platform/rcx_patterns.rules $route_options
+set_case_analysis 0 [get_ports $scan_enable]
 skip_output_hold
 unset_dont_use $hold_cells
 bar_cells $hold_barred_cells
 set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter $route_iterations]
 repair_routed_design $eco_margin $hold_margin $platform/rcx_patterns.rules $route_options
 
 # PARTITION INPUTS

@@ -116,6 +116,7 @@ set port_chain_inputs $margin_inputs     ;# inputs whose hold chains go to SLVT 
 set port_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}   ;# kept out of the ECO's port round
 set result_outputs {res_*}
 set output_hold_margin 8                ;# ps, the result outputs' hold at FF against the late reference
+set eco_slew_limit 288                  ;# ps, nine tenths of the library's 320 at SS, in the ECO stage alone
 set eco_setup_margin 25                 ;# ps, the router reads some head paths that much better than sign-off
 set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
 set port_buffer BUFx4_ASAP7_75t_R
