@@ -20,7 +20,8 @@ alone by a reviewer with no part in it while the RTL was written (R38 to
 R48). The review ran no simulation, and the last column names what covers
 each row now. The specification's section on spare cells and metal-only
 ECOs was reviewed the same way, against the flow's scripts, the layout with
-spares and the top's trial ECO (R49 to R58). Rows marked open need a flow
+spares and the top's trial ECO (R49 to R58). R59 and R60 were found by
+release runs of release 1.3, not by a review. Rows marked open need a flow
 change.
 
 In the last column, ``workload``, ``latency``, ``quarter``, ``idle``,
@@ -426,5 +427,10 @@ checks.
    * - R59. Spare flops slow their leaves (found by the release run, not the review)
      - The release run of commit 6387f12 failed the top's ``clocks`` check: six band spare flops at 72.5 ps of clock slew at TT (limit 60), each on the leaf of a register 50 to 100 um away, and two result port registers 42.9 ps from the mean clock arrival (limit 42).
      - serious
-     - Open. Commit c2e3f6c gives a group farther than 25 um from its register a ``BUFx12`` beside that register and keeps spare flops off leaves that a clock gate drives directly; the slowest clock pin then reads 58.3 ps at SS in the router's timing, but sign-off's ``clocks`` check on that layout reads 60.7 ps of slew and port registers up to 77.7 ps from the mean (run ``top_clk2``).
-     - sign-off's ``clocks`` check (run record release-1.3); not yet passed
+     - Fixed in commit 18b0580. A far group's buffer stands halfway between the group and its register, and the port spread's cause was elsewhere: the trunk's spine ran under the partitions' pins, where the band's wires fill M6, and read up to 41 ps slower than the tree builder's estimate, while the head's own tree read 31 ps faster. The spine and east branch now run in the band's south rows, and the partitions and taps are balanced to the ingress registers' mean less 25 ps.
+     - sign-off's ``clocks`` check passed in the release run of commit 2bbe817 (16 of 16: port registers at most 38.5 ps from the mean, 47.7 ps of clock slew at TT in its timing sessions; run record release-1.3)
+   * - R60. Scan enable's slew after routing (found by the release run, not the review)
+     - The release run of commit 2bbe817 failed the top's ``electrical`` check on one pin, ``load_slew33839/A`` at 325.3 ps at SS (limit 320), on a band net of the scan enable's tree. Functional mode holds the scan enable at 0, so no repair after global route saw that tree's slew.
+     - serious
+     - Fixed in commit 0604042: the top's ECO stage runs a round for the slew and capacitance limits alone with the scan enable's case lifted, and holds its session to 288 ps of slew.
+     - sign-off's ``electrical`` check on the main build of that commit passed (run ``top_elec11``, with ``slack``: setup +20.0 ps, hold +12.2 ps)
