@@ -213,3 +213,47 @@ clock arrivals, with the port registers of ``top_clk2``'s audit: at most
 slew at TT. The figures were recorded by run ``top_rec4`` (setup +19.3 ps,
 hold +11.9 ps, 64.70 mW). The router's final timing reads setup +10.1 ps at
 SS on the result outputs and hold +9.8 ps at FF.
+
+Second release run (commit 2bbe817)
+-----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of
+commit 2bbe817, started at 08:48. The partition passed (SIGNOFF PASS, 29
+checks). The top's sign-off was stopped at 09:50, after 27 of its checks
+had run, since one had failed and the fix was ready::
+
+    FAIL  electrical   11 of 13 items passed, 489 s
+            fail slew/func/SS: 1 pins over; worst load_slew33839/A 0.3253 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst load_slew33839/A 0.3253 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 502 s
+    PASS  power        4 of 4 items passed, 1078 s
+    PASS  ir           2 of 2 items passed, 1530 s
+    PASS  gatesim      24 of 24 items passed, 1940 s
+    PASS  routing      6 of 6 items passed, 2112 s
+    PASS  clocks       16 of 16 items passed, 2516 s
+    PASS  sdc          21 of 21 items passed, 2516 s
+
+Every other check that ran passed (lock, rebuilt, size, placement,
+structure, design, grid, crossings, bench, equiv, coverage, parasitics,
+corners, rtl, macros, lvs, constrained, exceptions); drc, mutants and the
+rest did not run. The clocks check passed with, in its timing sessions,
+port registers at most 36.1, 36.0 and 38.5 ps from the mean at SS, TT and
+FF (``spare_g000_flop_0`` at SS, ``u_egress.credit_port`` at TT and FF) and
+47.7 ps of clock slew at TT (``spare_g008_flop_1``).
+
+The slow pin is on a band net of the scan enable's tree, a 177 um run from
+``load_slew33838``. Functional mode holds the scan enable at 0, so none of
+the flow's repairs after global route saw that tree's slew, and the router's
+timing has no path through it. Commit 0604042 gives the top's ECO stage a
+round for the slew and capacitance limits alone with the case lifted, and
+holds the stage's session to 288 ps (design review R60). On the main build
+that round found and mended 9 pins, and sign-off's ``electrical`` and
+``slack`` checks then passed (run ``top_elec11``: setup +20.0 ps, hold
++12.2 ps).
+
+The partition's trial ECO ran in that clone too (``make THREADS=4
+signoff-eco-mfib_bank``): SIGNOFF PASS, 30 checks, with the same figures as
+in the first release clone (0 cells added, removed, resized or moved, 22
+nets rerouted, setup +55.1 ps, hold +3.6 ps at FF). The partition's final
+DEF of this clone is the same file as that of the main build of commit
+0604042.

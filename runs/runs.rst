@@ -803,6 +803,46 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - not run
      - 178,686 die
+   * - `release-1.3`_ (second release run, ``mfib_bank``)
+     - 2bbe817
+     - mfib_bank
+     - GDS, sign-off PASS
+     - +55.1
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - not recorded
+   * - `release-1.3`_ (second release run, ``mfib``, stopped after ``electrical`` failed)
+     - 2bbe817
+     - mfib
+     - GDS, sign-off FAIL
+     - +19.3
+     - 0
+     - +11.9
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `release-1.3`_ (ECO stage's slew at 288 ps alone, ``top_elec10``, fails ``electrical``)
+     - uncommitted
+     - mfib
+     - GDS, sign-off electrical
+     - +19.7
+     - 0
+     - +11.9
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `release-1.3`_ (scan enable's limits round, ``top_elec11``)
+     - 0604042
+     - mfib
+     - GDS, sign-off electrical
+     - +20.0
+     - 0
+     - +12.2
+     - not recorded
+     - not run
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
