@@ -148,16 +148,17 @@ wrong load and a scope that matches nothing.
 Results
 -------
 
-On the layout of the release 1.3 run with spares (commit 6387f12, the main
-build, whose final DEFs equal the clone's) ``make -k own-checks`` passed
-every check: partition floorplan 10 of 10, SLVT 2.5% and 15.1%, flops behind
-clock gates 99.8% of 3,688 and 97.6% of 11,749, scan shift of 2 chains of
-1,844 flops and 12 chains of 26,501, spares within 42.5 and 41.1 um of a
-complete group, channels 4.212 um, outline 8.015:1, flat timing setup
-+20.4 ps at SS and hold +7.0 ps at FF, power ratios 37.2% and 10.7% of
-44.94 mW. ``make -k own-checks-test`` ran on the main build at commit
-c2e3f6c (the same partition, the top with its far spare groups on clock
-buffers of their own), and every check failed its bad input, as it must.
+In the release run of release 1.3 (commit 0604042, a clean clone at
+``THREADS=8``) ``make -k own-checks`` passed every check: partition
+floorplan 10 of 10, SLVT 2.5% and 14.4%, flops behind clock gates 99.8% of
+3,688 and 97.5% of 11,749, scan shift of 2 chains with 3,688 flops in all
+and 12 chains with 26,501, spares within 42.5 and 41.1 um of a complete
+group, channels 4.212 um, outline 8.015:1, flat timing setup +10.5 ps at SS
+and hold +10.5 ps at FF, power ratios 37.2% and 10.7% of 45.23 mW, and
+``make -k own-checks-test`` saw every check fail its bad input, as it must.
+The first release run of 1.3 (commit 6387f12) had read SLVT 15.1%, gating
+97.6%, flat timing +20.4 and +7.0 ps and power ratios of 44.94 mW, with the
+same spares' reach.
 The table below is that of release 1.2.
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran ``make -k own-checks

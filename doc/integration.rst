@@ -673,7 +673,7 @@ or on a clock gate's own output net. At the top a group farther than 25 um
 from that register takes a clock buffer of its own halfway between the
 register and the group (``clock_spare_gNNN``, 26 of them from commit
 18b0580). In the layout of the
-release run all 44 of the partition's spare flops sit behind gates, and 16
+release 1.3 run all 44 of the partition's spare flops sit behind gates, and 20
 of the top's 148 on ungated ``clk`` leaves.
 
 Running the ECO stage

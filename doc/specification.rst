@@ -1443,8 +1443,8 @@ How each check counts them
 
 .. note::
 
-   Figures of the layout with spares at commit a0f9ca2 (the final DEF and
-   netlist of both levels). The gating and SLVT figures are from
+   Figures of the release 1.3 layout (commit 0604042, the final DEF and
+   netlist of both levels in the release clone). The gating and SLVT figures are from
    ``scripts/gated_flops.py`` and ``scripts/vt_share.py`` on the final
    netlists, the reach from ``scripts/check_spares.py`` on the final DEFs,
    the areas from the final DEFs with the kit's LEF sizes, and
@@ -1460,25 +1460,25 @@ How each check counts them
         - ``mfib``
       * - Flops behind clock gates, with spares
         - 99.8% of 3,688
-        - 97.6% of 11,749
+        - 97.5% of 11,749
       * - Flops behind clock gates, without spares
         - 99.8% of 3,644
         - 97.7% of 11,601
       * - Spare flops on ungated leaves
         - 0 of 44
-        - 16 of 148, all on ``clk``
+        - 20 of 148, all on ``clk``
       * - SLVT share, with spares
         - 2.5% of 15,062
-        - 15.1% of 84,249
+        - 14.4% of 83,794
       * - SLVT share, without spares
         - 2.5% of 14,710
-        - 15.3% of 83,065
+        - 14.6% of 82,610
       * - Spare area (2.041 um² a group)
         - 44.9 um²
         - 151.1 um²
       * - Spare share of sign-off's cell area
         - 1.78% of 2,517.7 um²
-        - 1.28% of 11,761.5 um²
+        - 1.28% of 11,795.1 um²
       * - Spare share of the core
         - 0.18% of 25,291 um²
         - 0.086% of 175,784 um²
@@ -1492,30 +1492,31 @@ How each check counts them
         - 42.5 um (45 allowed)
         - 41.1 um (45 allowed)
 
-   The figures are those of the release 1.3 layout (run record spares-1):
-   the own gating, SLVT and spares checks on the final netlists and DEFs,
-   sign-off's cell area from the whole partition run and the top's run
-   ``top_rec3``, and a trace of each spare flop's clock through the tree.
-   The block's spares leak 2.83 uW, 0.056% of its 5.05 mW of standard-cell
-   power at idle in release 1.2 (Power and IR notes). The 16 spare flops on
+   The figures are those of the release 1.3 layout (run record
+   release-1.3): the own gating, SLVT and spares checks on the final
+   netlists and DEFs, and sign-off's cell area from the release run. The
+   block's spares leak 2.83 uW, 0.056% of its 5.05 mW of standard-cell power
+   at idle in release 1.2 (Power and IR notes). The 20 spare flops on
    ungated ``clk`` leaves at the top add their clock pins at idle, about
    1 uW each by the kit's clock-pin power. No spare flop hangs on a leaf of
    the balance chains, so none has a delay chain of its own. An earlier
    layout with spares read an SLVT share of 25.4% at the top, from its
-   repairs after placement, against 15.1% in the release layout and 14.0%
+   repairs after placement, against 14.4% in the release layout and 14.0%
    in release 1.2.
 
-   In the release run of commit 6387f12 (run record release-1.3) the
-   partition passed every sign-off check with the spares in, with no
-   ``[[allow]]`` row for them, and the top passed every check but
-   ``clocks``: six band spare flops read 72.5 ps of clock slew at TT,
-   over the 60 ps limit, and two port registers stood 42.9 ps from the
-   mean arrival, over 42 ps. The flow's rule for far groups above came
-   after that run (run record spares-1). The ``rtl`` check leaves 252 of
-   12,280 compare points of the partition and 130 of 38,166 of the top to
-   random cycles (Verification, Equivalence). The scan shift check passes
-   on both levels (``make check-scan-LEVEL``): 2 chains of 1,844 flops in
-   the partition, and 12 chains of 26,501 flops at the top.
+   In the first release run of release 1.3 (commit 6387f12) the partition
+   passed every sign-off check with the spares in, with no ``[[allow]]``
+   row for them, and the top passed every check but ``clocks``: six band
+   spare flops read 72.5 ps of clock slew at TT and two port registers
+   stood 42.9 ps from the mean arrival. The rule for far groups above and
+   the trunk in the band's south rows came after that run (design review
+   R59). In the release run of commit 0604042 both levels pass every
+   check with the release bars, again with no ``[[allow]]`` row for the
+   spares. The ``rtl`` check leaves 252 of 12,280 compare points of the
+   partition and 145 of 38,166 of the top to random cycles (Verification,
+   Equivalence). The scan shift check passes on both levels (``make
+   check-scan-LEVEL``): 2 chains with 3,688 flops in all in the partition, and 12
+   chains with 26,501 at the top.
 
 The ECO stage
 ~~~~~~~~~~~~~

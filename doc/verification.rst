@@ -1093,6 +1093,8 @@ held off. It passes at both levels in the release runs of 1.0 and 1.1, but it
 is not a full proof: at the top 137 of 43,117 compare points (filter words of
 the hash units) rest on 20,000 random cycles instead of a proof, and in the
 partition 243 of 11,983 (among them the address inputs of way 7's macro).
+In the release run of release 1.3 (commit 0604042) the figures are 145 of
+38,166 at the top and 252 of 12,280 in the partition, with the spares in.
 Sign-off's ``equiv`` check, final netlist against synthesized netlist, proves
 every compare point at both levels. The project's own run of the partition
 (``make equiv-mfib_bank``, part of ``make test``) proves all 1,481 compare

@@ -257,3 +257,115 @@ in the first release clone (0 cells added, removed, resized or moved, 22
 nets rerouted, setup +55.1 ps, hold +3.6 ps at FF). The partition's final
 DEF of this clone is the same file as that of the main build of commit
 0604042.
+
+Third release run (commit 0604042): release 1.3
+-----------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of
+commit 0604042, started at 09:51, with both trials in the same clone
+(``make THREADS=4 signoff-eco-mfib_bank``, ``make THREADS=4 eco-trial-mfib``
+and ``make THREADS=6 signoff-eco-mfib``; run record eco-trial-1). Both
+levels pass with the release bars, so release 1.3 is this commit.
+
+Partition (``build/signoff/mfib_bank`` of the clone)::
+
+    PASS  slack        33 of 33 items passed, 72 s
+    PASS  clocks       10 of 10 items passed, 156 s
+    PASS  gatesim      24 of 24 items passed, 440 s
+    PASS  drc          3 of 3 items passed, 462 s
+    PASS  mutants      2 of 2 items passed, 580 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS mfib_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (``build/signoff/mfib`` of the clone)::
+
+    PASS  electrical   13 of 13 items passed, 464 s
+    PASS  slack        36 of 36 items passed, 471 s
+    PASS  power        4 of 4 items passed, 1220 s
+    PASS  ir           2 of 2 items passed, 1849 s
+    PASS  gatesim      24 of 24 items passed, 1944 s
+    PASS  clocks       16 of 16 items passed, 2545 s
+    PASS  sdc          21 of 21 items passed, 2546 s
+    PASS  mutants      2 of 2 items passed, 3334 s
+    PASS  drc          3 of 3 items passed, 4027 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS mfib: 31 passed; not applicable: frozen, antenna, faults
+
+Its clocks items at ``func``::
+
+    port_skew/func/SS/clk pass 0.035874 ns (at most 0.042), spare_g000_flop_0/CLK at 1.064, mean 1.029; 0 of 166 port registers over
+    slew/func/TT pass 47.446 ps (at most 60), spare_g008_flop_1/CLK; 0 of 11749 pins over
+    port_skew/func/TT/clk pass 0.035832 ns (at most 0.042), u_egress.credit_port$_DFF_P_/CLK at 0.7414, mean 0.7772; 0 of 166 port registers over
+    port_skew/func/FF/clk pass 0.038331 ns (at most 0.042), u_egress.credit_port$_DFF_P_/CLK at 0.5883, mean 0.6266; 0 of 166 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - First run (6387f12)
+     - Release 1.3 (0604042)
+   * - Partition setup, hold (sign-off)
+     - +70.3, +9.2 ps
+     - +55.1, +9.6 ps
+     - +55.1, +9.6 ps
+   * - Top setup, hold (sign-off)
+     - +18.7, +10.3 ps
+     - +20.3, +8.4 ps
+     - +20.0 ps (a filter SRAM's read into ``u_filters.bist_error``), +12.2 ps at FF
+   * - Flat timing, setup at SS, hold at FF
+     - +8.6, +9.5 ps
+     - +20.4, +7.0 ps
+     - +10.5, +10.5 ps
+   * - Synthesized cells, partition and top
+     - 10,006 and 59,680
+     - 10,006 and 58,468
+     - 10,006 and 58,468 (98,147 with the partitions)
+   * - Top cell area (sign-off)
+     - not recorded here
+     - 11,761.5 um²
+     - 11,795.1 um²
+   * - Top power (sign-off, TT)
+     - 65.05 mW
+     - 64.68 mW
+     - 64.75 mW
+   * - Power ratios, quarter and idle
+     - 37.5%, 11.0% of 45.72 mW
+     - 37.2%, 10.7% of 44.94 mW
+     - 37.2%, 10.7% of 45.23 mW
+   * - SLVT share, partition and top
+     - 3.4%, 14.0%
+     - 2.5%, 15.1%
+     - 2.5%, 14.4%
+   * - Flops behind clock gates, partition and top (with the spare flops)
+     - 99.8%, 97.7%
+     - 99.8%, 97.6%
+     - 99.8% of 3,688, 97.5% of 11,749
+   * - IR drop of the top at sign-off's power
+     - 0.93% VSS
+     - 0.93% VSS
+     - 0.93% VSS, 0.81% VDD
+   * - Port registers from the mean clock arrival
+     - 35.6 ps
+     - 42.9 ps, over the 42 ps limit
+     - 38.3 ps (FF)
+   * - Clock slew at a register, top, TT
+     - 32.7 ps
+     - 72.5 ps at a spare flop, over the 60 ps limit
+     - 47.4 ps at a spare flop
+   * - Mutants, top
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Spares' reach, partition and top
+     - no spares
+     - 42.5, 41.1 um
+     - 42.5, 41.1 um
+
+The own checks (``make -k own-checks`` in the release make) all passed:
+partition floorplan, SLVT 2.5% and 14.4%, gating 99.8% and 97.5%, scan
+shift (2 chains with 3,688 flops in all in the partition, 12 chains with 26,501 at the
+top), spares within 42.5 and 41.1 um, channels 4.212 um, outline 8.015:1,
+utilization, reset, flat timing (setup +10.5 ps at SS, hold +10.5 ps at
+FF), power ratios (37.2% and 10.7% of 45.23 mW). ``make -k
+own-checks-test`` saw every check fail its bad input.
