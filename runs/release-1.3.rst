@@ -369,3 +369,14 @@ top), spares within 42.5 and 41.1 um, channels 4.212 um, outline 8.015:1,
 utilization, reset, flat timing (setup +10.5 ps at SS, hold +10.5 ps at
 FF), power ratios (37.2% and 10.7% of 45.23 mW). ``make -k
 own-checks-test`` saw every check fail its bad input.
+
+Pictures
+--------
+
+Drawn again from the release clone's layout of commit 0604042:
+``runs/mfib_final.png`` and ``runs/mfib_bank_final.png`` (``make
+picture-LEVEL``), ``runs/mfib_spares.png`` and ``runs/mfib_bank_spares.png``
+with the spare groups marked (``make picture-spares-LEVEL``), and
+``runs/mfib_bank_eco_spares.png`` and ``runs/mfib_eco_spares.png`` with each
+trial's taken spares marked (``make picture-eco-LEVEL``). The partition's
+pictures are the same files as before, since its layout did not change.

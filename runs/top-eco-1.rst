@@ -131,8 +131,10 @@ figures as before:
    figures: setup_slack_ns=0.041147 hold_slack_ns=0.004683 synth_cells=9902 power_mw=10.959
    SIGNOFF PASS mfib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The layout pictures are ``runs/mfib_final.png`` (top) and
-``runs/mfib_bank_final.png`` (partition), both of these layouts.
+The layout pictures of these layouts were ``runs/mfib_final.png`` (top) and
+``runs/mfib_bank_final.png`` (partition). Those files have since been drawn
+again from each release's layout, last from release 1.3 (run record
+release-1.3); this run's pictures are in the history of those files.
 
 Tried and dropped
 -----------------
