@@ -379,4 +379,5 @@ picture-LEVEL``), ``runs/mfib_spares.png`` and ``runs/mfib_bank_spares.png``
 with the spare groups marked (``make picture-spares-LEVEL``), and
 ``runs/mfib_bank_eco_spares.png`` and ``runs/mfib_eco_spares.png`` with each
 trial's taken spares marked (``make picture-eco-LEVEL``). The partition's
-pictures are the same files as before, since its layout did not change.
+two spare pictures are the same files as before, since its layout did not
+change since the first release run of 1.3.

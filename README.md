@@ -10,61 +10,51 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all), in an 8:1 strip of 1,196.75 x 149.31 um.
 
-![Top level routed, with fill (release 1.2, commit 69ddbc8)](runs/mfib_final.png)
+![Top level routed, with fill and its spare groups marked (release 1.3, commit 0604042)](runs/mfib_spares.png)
 
-**Status: release 1.2, commit 04edf5f, is the signed-off release. Release
-1.3 (spare cells and a metal-only ECO stage) is not finished.** Release 1.2
-is the layout that `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
-from a clean checkout of commit 69ddbc8, with the top's release sign-off run
-again at 04edf5f (SIGNOFF PASS at both levels, run record release-1.2); it
-stays buildable from that commit. The tags `release-1.0`, `release-1.1`,
-`release-1.2` and `attempt-probes-ahead` name commits 4710770, 348bfe4,
-04edf5f and 0119f6e, and `attempt-spares-1` names the release 1.3 run's
-commit 6387f12; a clone without them can set them again from these.
+**Status: release 1.3, commit 0604042, is the signed-off release.** It is
+the layout that `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
+from a clean checkout of that commit: SIGNOFF PASS at both levels with the
+release bars (run record release-1.3). Later commits change documents only.
+Releases 1.0 to 1.2 stay buildable from their commits. The tags
+`release-1.0`, `release-1.1`, `release-1.2`, `release-1.3`,
+`attempt-probes-ahead` and `attempt-spares-1` name commits 4710770, 348bfe4,
+04edf5f, 0604042, 0119f6e and 6387f12 (the first release run of 1.3, which
+failed the top's clocks check); a clone without them can set them again from
+these.
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 adds spare cells to both levels and a scripted ECO stage that
-wires a fix from them in metal alone (Specification, Spare cells and
-metal-only ECOs; Integration, Spare cells and ECOs). Its release run ran in a
-clean clone of commit 8f10bab, brought to 6387f12 (which records the top's
-figures and changes nothing else) before the top's sign-off, at
-`THREADS=8` (run record release-1.3):
-
-- The partition with 22 spare groups: **SIGNOFF PASS** with the release bars,
-  setup +55.1 ps, hold +9.6 ps at FF, 26,017 um².
-- The partition's trial fix (a parity status read) wired from 10 spares by
-  `make eco-trial-mfib_bank`: **SIGNOFF PASS** in its own whole run, with the
-  frozen check of base layers, pins and outline against the release layout
-  (0 cells added, removed, resized or moved, 22 nets rerouted; run record
-  eco-trial-1). Its hold falls to +3.6 ps at FF, under the 5 ps aim.
-- The top with 74 spare groups: **SIGNOFF FAIL** on the `clocks` check alone,
-  30 of 31 checks passing: port registers up to 42.9 ps from the mean clock
-  arrival at SS (limit 42) and six spare flops' clock pins at 72.5 ps of slew
-  at TT (limit 60). Setup +20.3 ps and hold +8.4 ps passed. The spare flops
-  hang on clock leaves after the tree is built; the band's groups stand far
-  from any register, and the wires to them slow their leaves' edges (run
-  record spares-1). Commit c2e3f6c gives such groups a clock buffer of
-  their own beside their register (slowest clock pin 58.3 ps at SS in the
-  router's timing, setup +23.8 ps and hold +7.7 ps); a second release run of
-  the top on it was killed by the kernel for lack of memory, while other runs
-  shared the machine, and gave no verdict. Its `clocks` check, run alone
-  (`top_clk2`), fails worse: 60.7 ps of slew at two spare flops and port
-  registers up to 77.7 ps from the mean at SS (54 of 166 over 42 ps): the
-  mean came 44 ps earlier while the east result port stayed, for a cause
-  not yet traced. The flow at this commit builds that layout.
-- The top's trial fix (the result credit count stopping at 127), wired from
-  14 spares of five groups, passes its test on its RTL and on the ECO'd
-  netlist of commit c2e3f6c's layout (`make eco-gatesim-mfib`). Sign-off's
-  `frozen`, `structure` and `placement` checks passed on that layout, and
-  `equiv` and `rtl` on an earlier layout with spares (partial runs
-  `top_eco2` and `top_eco1`). Its whole sign-off run has not been run, since
-  the top beneath it is not signed off.
-- Also in this release: the clock tree stages no longer leave clock buffers
-  that drive nothing (39 in release 1.2, run record clock-leaves-1); flat
-  timing fails on a loaded net without parasitics; the idle mutant without
-  update credits is killed by a new test (`make update-mutants`); a design
-  review of the new section (R49 to R58).
+- Spare cells at both levels: 22 groups of 15 spares and a tie in the
+  partition (330 spares, 3.3% of its 10,006 synthesized cells) and 74 at the
+  top (1,110, 1.9% of the release 1.2 top's 59,680), on a 30 um grid,
+  every logic cell within 45 um of a complete group (Specification, Spare
+  cells and metal-only ECOs; Integration, Spare cells and ECOs). The spare
+  flops are in the scan chains and hang on the clock leaf of their nearest
+  register once the tree is built.
+- A scripted metal-only ECO stage (`flow/eco_spares.tcl`): a short script
+  names the fix, the stage takes the nearest free spares, reroutes only the
+  changed nets, and writes the database, DEF, netlist, SPEF and GDS. It adds,
+  removes, moves and resizes no cell.
+- Each level is shown with a trial fix, judged by sign-off as a metal-only
+  change with its frozen check against the release layout (run record
+  eco-trial-1): the partition's parity status read (10 spares) and the top's
+  result credit count that stops at 127 (14 spares from five groups).
+- The top's clock trunk runs in the band's south rows, and the partitions
+  and taps are balanced to the head's routed mean: the first release run
+  failed the clocks check with the spares in (port registers 42.9 ps from
+  the mean, spare flops at 72.5 ps of slew), and the cause was the spine's
+  crowded rows, not the spares alone (design review R59, run record
+  release-1.3).
+- The top's ECO stage mends slew on the scan enable's tree after routing,
+  which functional timing does not see (design review R60).
+- Also: the clock tree stages no longer leave clock buffers that drive
+  nothing (39 in release 1.2, run record clock-leaves-1); flat timing fails
+  on a loaded net without parasitics; the idle mutant without update
+  credits is killed by a new test (`make update-mutants`); a design review
+  of the new section (R49 to R58).
+- Figures: the table below, from the release run of commit 0604042 at
+  `THREADS=8` and the trials' runs in the same clone.
 
 ## Release 1.2
 
@@ -95,46 +85,50 @@ figures and changes nothing else) before the top's sign-off, at
 
 ## Targets and results
 
-The table is that of release 1.2, the signed-off release; the figures of
-the release 1.3 run are in run record release-1.3. Sign-off figures are
-those of the release runs of commits 69ddbc8 and
-04edf5f (`build/signoff/mfib_bank`, `build/signoff/mfib` of the release
-build). The
-own checks ran in the same build.
+Sign-off figures are those of the release run of commit 0604042
+(`build/signoff/mfib_bank`, `build/signoff/mfib` of the release clone), and
+the trials' figures those of their runs in the same clone
+(`build/signoff/mfib_bank_eco`, `build/signoff/mfib_eco`). The own checks and
+the hand-off ran in the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **1000** (seeds 2 to 5: 999, 999, 999 and 1000, on the RTL and on the routed netlists; run record throughput-4) | bench `workload`, release run |
+| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **1000** at the sign-off seed; seeds 2 to 5 read 999, 999, 999 and 1000 on the routed netlists of commit 6387f12 (`make netlist-workloads`, not run again on this layout) | bench `workload`, release run |
 | Lookups per 1,000 clocks, earlier fixed mix | at least 1000 | 1000 | bench `workload_fixed` |
 | Probes per 1,000 lookups (workload) | at least 2500 | 2510 | bench `workload` |
 | Latency of a two-probe lookup | at most 32 clocks | 26 (26 at an idle bank) | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 (9 at an idle bank) | bench `latency` |
-| Setup at SS, partition | 0.840 ns | +70.3 ps (aim +8 ps) | release run |
-| Hold at FF, partition | 0 | +9.2 ps (aim +5 ps) | release run |
-| Setup at SS, top | 0.840 ns | +18.7 ps from the key file of bank 1 (aim +8 ps) | release run |
-| Hold at FF, top | 0 | +10.3 ps (+11.0 ps at `req_group[10]` at FF) (aim +5 ps) | release run |
-| Flat timing, top with the routed partitions | 0 | setup +8.6 ps at SS at the request inputs, hold +9.5 ps at FF (+26.2 ps at SS) | own check `check-flat-timing` |
+| Setup at SS, partition | 0.840 ns | +55.1 ps (aim +8 ps) | release run |
+| Hold at FF, partition | 0 | +9.6 ps (aim +5 ps) | release run |
+| Setup at SS, top | 0.840 ns | +20.0 ps, a filter SRAM's read into the BIST error flag (aim +8 ps) | release run |
+| Hold at FF, top | 0 | +12.2 ps (aim +5 ps) | release run |
+| Flat timing, top with the routed partitions | 0 | setup +10.5 ps at SS, hold +10.5 ps at FF (+30.7 ps at SS) | own check `check-flat-timing` |
 | Cells, partition (planned 10,000) | at most 20,000 | 10,006 at synthesis | release run |
-| Cells, top (planned 55,000) | at most 110,000 | 59,680 at synthesis (99,173 with the partitions) | release run |
+| Cells, top (planned 55,000) | at most 110,000 | 58,468 at synthesis (98,147 with the partitions) | release run |
 | Die area | at most 26,500 and 180,000 um² | 26,017 and 178,686 um² | release run |
 | Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | own check `check-mfib` |
 | Channels between partitions | at most 12 um | 4.21 um | own check `check-channels` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | 35.6 ps worst of all corners | release run |
-| Static IR drop, partition share | 0.4% | 0.067% at sign-off's power | release run |
-| Static IR drop, top share | 2.0% | 0.93% VSS, 0.82% VDD from the bumps at sign-off's power of 65.05 mW | release run |
-| SLVT share | at most 35% per level | partition 3.4%, top 14.0% (routed) | own check `check-slvt` |
-| Flops behind clock gates | at least 92% | partition 99.8% of 3,644, top 97.7% of 11,601 (routed) | own check `check-gating` |
-| Scan chains shift end to end | every chain | 12 of 12 at the routed top (26,177 flops), 2 of 2 in the partition | own check `check-scan` |
-| Idle and quarter-load power against full load | at most 15% and 40% | idle 11.0%, quarter 37.5% of 45.72 mW | own check `check-power-ratios` |
-| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.900% VDD, 1.816% VSS; partition 0.263% and 0.344% (share 0.4%), top 1.64% and 1.47% | `make handoff` in the release build |
-| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,513 and 280,247 markers in the 11 and 15 rules that stock blocks break too | release run |
+| Port registers from the mean clock arrival (R11) | within 42 ps | 38.3 ps worst of all corners (`u_egress.credit_port` at FF); partition 7.3 ps | release run |
+| Clock slew at a register pin, TT | at most 60 ps | top 47.4 ps, partition 52.4 ps (both at spare flops) | release run |
+| Static IR drop, partition share | 0.4% | 0.072% at sign-off's power | release run |
+| Static IR drop, top share | 2.0% | 0.93% VSS, 0.81% VDD from the bumps at sign-off's power of 64.75 mW | release run |
+| SLVT share | at most 35% per level | partition 2.5%, top 14.4% (routed, spares counted) | own check `check-slvt` |
+| Flops behind clock gates | at least 92% | partition 99.8% of 3,688, top 97.5% of 11,749 (routed, spares counted; without them 99.8% of 3,644 and 97.7% of 11,601) | own check `check-gating` |
+| Scan chains shift end to end | every chain | 12 of 12 at the routed top (26,501 flops), 2 of 2 in the partition (3,688) | own check `check-scan` |
+| Idle and quarter-load power against full load | at most 15% and 40% | idle 10.7%, quarter 37.2% of 45.23 mW | own check `check-power-ratios` |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | HANDOFF_IR | `make handoff` in the release build |
+| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,137 and 277,194 markers in the 12 and 15 rules that stock blocks break too | release run |
 | Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists | release run |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | release run |
 | Coverage, partition | 90% lines and branches | 100% lines, 98.2% branches | release run |
 | Coverage, top | 90% lines and branches | 99.7% lines, 98.4% branches | release run |
-| Equivalence of netlist and RTL | proved | passes at both levels; 130 of 38,109 compare points of the top and 254 of 12,257 of the partition rest on 20,000 random cycles, not a proof; the project's own proof of the stitched top passes (Verification, Equivalence) | release run |
-| Sign-off | SIGNOFF PASS at every level | partition PASS (commit 69ddbc8), top PASS (commit 04edf5f; the first run at 69ddbc8 failed only its record check on a stale power figure, run record release-1.2) | release run |
+| Equivalence of netlist and RTL | proved | passes at both levels; 145 of 38,166 compare points of the top and 252 of 12,280 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
+| Spare cells, partition | 1.5 to 5% of the cells, every logic cell within 45 um of a complete group | 22 groups, 330 spares and 22 ties (3.3% of the synthesized cells); every logic cell within 42.5 um | own check `check-spares-mfib_bank` |
+| Spare cells, top | as above | 74 groups, 1,110 spares and 74 ties (1.9%); every logic cell within 41.1 um; 20 of the 148 spare flops on ungated leaves | own check `check-spares-mfib` |
+| Trial ECO, partition (parity status read) | SIGNOFF PASS with the frozen check | PASS: 0 cells added, removed, resized or moved, 22 nets rerouted, 10 spares; setup +55.1 ps, hold +3.6 ps at FF (+9.6 ps before) | `make signoff-eco-mfib_bank` |
+| Trial ECO, top (credit count stops at 127) | SIGNOFF PASS with the frozen check | TOP_TRIAL | `make signoff-eco-mfib` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, top PASS (commit 0604042, release bars) | release run |
 
 The partition is about its first estimate and the top about three times
 its own. We neither padded the partition nor cut function from the head, and
@@ -143,14 +137,17 @@ return ports are most of the top. The planned sizes are 10,000 cells for a
 partition and 55,000 for the top, and the specification's size limits are
 twice these (Specification, Planned sizes). The update path moved the aging
 queues into the partitions as 12-bit queues, which took the top from 62,580
-to 59,680 cells and the partition from 9,902 to 10,006.
+to 59,680 cells and the partition from 9,902 to 10,006. The top's
+synthesis reads the partition's timing view, so the partition of release
+1.3, whose clock tree changed, gives the same RTL 58,468 cells at the top
+(run record clock-leaves-1).
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, power notes, design review table (findings R1 to R58), floorplan,
+  notes, power notes, design review table (findings R1 to R60), floorplan,
   constraint and verification notes, throughput model and its notes.
 - Full RTL of both levels with all 61 macros; the sequencer retires a
   (\*,G) lookup at once and sends its aging update on the update path to a
@@ -160,25 +157,23 @@ Closed at this commit:
   workload of ordinary traffic, the update path's bench (eight tests) and
   the trace monitor.
 - Constraints by mode (`func`, `shift`); synthesis, floorplan, power grid,
-  scan swap, placement, scan stitch, clock tree, routing, the ECO stage on
-  the routed top with its round for the port paths, fill and GDS of both
-  levels under make; per-corner views of the partition, each corner written
-  in a session of its own; hand-off views of both levels (`make handoff`).
+  scan swap, placement with spare cells, scan stitch, clock tree, routing,
+  the ECO stage on the routed top with its round for the port paths, fill
+  and GDS of both levels under make; per-corner views of the partition, each
+  corner written in a session of its own; hand-off views of both levels
+  (`make handoff`).
+- Spare cells at both levels, the metal-only ECO stage, and a trial fix at
+  each level with its specification paragraph, RTL, test and sign-off run
+  (release 1.3 above).
 - The 8:1 outline, the power ratios and the static drop of both levels at
   1.25 times full load (`doc/power.rst`).
 - Timing margins at both levels in sign-off and in flat timing.
-- The rate goal at the sign-off seed, and the release run of both levels
-  from a clean checkout with the release bars (release 1.2 above, releases
-  1.1 and 1.0 before it).
+- The release run of both levels from a clean checkout with the release
+  bars (release 1.3 above, releases 1.2, 1.1 and 1.0 before it).
 
-Open for release 1.3 (nothing in `signoff/pending`, since these are
-failures and work to do, not waived items):
+Open (nothing in `signoff/pending`, since these are work to do, not waived
+items):
 
-- The top fails sign-off's `clocks` check with the spares in (above). The
-  spare flops must reach their clock without slowing a leaf: four ways of
-  hanging them were built and judged (run record spares-1), and none has yet
-  passed both this check and the timing margins.
-- The top's trial ECO has not had its whole sign-off run on a signed-off top.
 - Findings of the design review left open: R50 (a fix that moves a spare
   flop onto the other clock), R52 (the spares check's reach after an ECO),
   R55 (no reference to an arbitrary net, such as a leaf of the reset tree)
@@ -210,9 +205,22 @@ Weak points, listed:
   records throughput-3 and throughput-4).
 - The testbench's small key set gives uneven bank shares: one bank takes up
   to 29% of the probes and 32% of the updates (run record throughput-3).
-- Flat timing's margins are near the aims: setup +8.6 ps at SS at the
-  request inputs, hold +9.5 ps at FF. The request inputs' window pays 5% of
-  the clock insertion twice, so it follows the partition's clock tree.
+- Flat timing's margins are near the aims: setup +10.5 ps at SS, hold
+  +10.5 ps at FF. The request inputs' window pays 5% of the clock insertion
+  twice, so it follows the partition's clock tree.
+- The top's port registers stand up to 38.3 ps from the mean clock arrival
+  (limit 42), the credit port register early at FF. The balance aims the
+  partitions and taps 25 ps below the ingress registers' estimated mean, a
+  figure read from the routed layout of one run (run record release-1.3);
+  a chain's stages are 33 ps each, so a layout change can move a tap by up
+  to half a stage.
+- The flow's own parasitics leave out via resistance, which sign-off's
+  extraction counts. On one layout they read 55 ps of port spread where
+  sign-off read 77.7 ps (run record release-1.3), so the flow's timing of
+  clock arrivals is not a stand-in for sign-off's.
+- Functional timing does not see the scan enable's tree, which sign-off
+  judges for slew in both modes; only the ECO stage's round with the case
+  lifted mends it after routing (design review R60).
 - The update register's path from the length registers at the west end of
   the head has +15.5 ps in flat timing.
 - The partition's pin channels are 16.6 um wide, near their 15 um floor.
@@ -220,9 +228,9 @@ Weak points, listed:
   not equal (run records throughput-3 and throughput-4).
 - Sign-off's netlist-to-RTL comparison leaves compare points of both levels
   to random simulation rather than proof (Verification, Equivalence).
-- The spare flops' clock pins are the slowest of the partition (52.4 ps at
-  TT, limit 60) and, with the trial's flop on the reset register's leaf,
-  55.5 ps.
+- The spare flops' clock pins are the slowest of both levels (52.4 ps at
+  TT in the partition and 47.4 ps at the top, limit 60) and, with the
+  partition trial's flop on the reset register's leaf, 55.5 ps.
 - A hand-mutated idle condition without the update credits lost no update
   and changed no aging bit in our runs, since the queues drain inside the
   idle's 4-clock margin. Only `update_idle_margin` kills it (`make
@@ -255,7 +263,7 @@ make and Python 3.
     make own-checks        # the project's own target checks
     make handoff           # views of both routed levels, power and IR notes, under build/handoff
     make signoff           # both levels from a clean checkout, sign-off, own checks, hand-off
-    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (releases 1.0 to 1.2)
+    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (releases 1.0 to 1.3)
     make check-spares-mfib_bank  # the spares check on a level's final DEF (also check-spares-mfib)
     make picture-spares-mfib  # a routed level with its spare cells marked
     make eco-trial-mfib_bank  # a level's trial fix wired from its spares, under build/eco (also eco-trial-mfib)
