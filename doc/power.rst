@@ -7,8 +7,8 @@ half of its power is in the 61 SRAM macros. The head draws from the bumps
 through the M9 to M5 grid, and each partition draws through its own M6
 supply pins from the top's M7 straps.
 
-The figures below are from ``make handoff`` on the layout of release 1.2,
-commit 69ddbc8, in the release build (``make signoff THREADS=8
+The figures below are from ``make handoff`` on the layout of release 1.3,
+commit 0604042, in the release build (``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` from a clean checkout). It read the dumps that ``make check-power-ratios``
 left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
@@ -30,7 +30,7 @@ Loads and activity
   of each copy (``u_bank0`` to ``u_bank3``) in turn. The top is read with the
   partitions as their Liberty abstract, which carries no power, so each level
   counts only its own cells.
-* The two levels add up to 45.723 mW of standard cells at full load, the
+* The two levels add up to 45.225 mW of standard cells at full load, the
   figure of the flat session of the power ratio check.
 * A macro's enable rate is the share of ``clk`` edges at which its enable is
   high (``ce_in``, or either of ``ren_in`` and ``wen_in`` of a register file).
@@ -58,64 +58,64 @@ the mean of the four copies, in mW.
      - Macros, specification
    * - top
      - full
-     - 8.45
-     - 8.24
-     - 15.49
-     - 32.18
+     - 8.03
+     - 8.47
+     - 15.36
+     - 31.85
      - 100%
-     - 71.00
+     - 70.99
      - 12.40
    * - top
      - quarter
-     - 4.36
-     - 2.67
-     - 5.28
-     - 12.30
-     - 38.2%
-     - 19.63
+     - 4.04
+     - 2.76
+     - 5.26
+     - 12.06
+     - 37.9%
+     - 19.62
      - 3.51
    * - top
      - idle
-     - 2.88
-     - 0.63
-     - 1.20
-     - 4.71
-     - 14.6%
+     - 2.60
+     - 0.67
+     - 1.22
+     - 4.48
+     - 14.1%
      - 3.22
      - 0
    * - partition
      - full
-     - 1.06
-     - 1.20
-     - 1.13
-     - 3.39
+     - 1.05
+     - 1.23
+     - 1.07
+     - 3.34
      - 100%
      - 17.97
      - 10.11
    * - partition
      - quarter
-     - 0.55
-     - 0.34
-     - 0.32
-     - 1.21
-     - 35.9%
+     - 0.54
+     - 0.35
+     - 0.30
+     - 1.19
+     - 35.7%
      - 5.41
      - 2.54
    * - partition
      - idle
-     - 0.06
+     - 0.07
      - 0.01
      - 0.01
      - 0.09
-     - 2.5%
+     - 2.7%
      - 1.16
      - 0
 
-With its four partitions the block's standard cells draw 17.16 mW (37.5%)
-at quarter load and 5.05 mW (11.0%) at idle, within the specification's
+With its four partitions the block's standard cells draw 16.83 mW (37.2%)
+at quarter load and 4.85 mW (10.7%) at idle, within the specification's
 limits of 40% and 15%. The partitions stop their clocks at the root gate
 when idle. At the top the trunk and the tree above the gates still run in
-every clock and make 2.88 of its 4.71 mW at idle. The balance chains of
+every clock and make 2.60 of its 4.48 mW at idle. The balance chains of
 small buffers and the group gates over the slot gates brought this down
 from 6.40 mW on the layout of commit f6fdf49 (run record power-1). The
 Liberty macro power at idle is the macros' leakage.
@@ -211,20 +211,20 @@ the figures above:
      - Full load, Liberty
      - Full load, specification
    * - Partition, standard cells
-     - 1.01
-     - 3.39
-     - 3.39
+     - 1.00
+     - 3.34
+     - 3.34
    * - Partition, macros
      - 7.10
      - 17.97
      - 10.11
    * - Top with its four partitions
-     - 65.05
-     - 188.6
-     - 98.6
+     - 64.75
+     - 188.1
+     - 98.1
 
-The sign-off figures are from the release runs of release 1.2 (the
-partition's at commit 69ddbc8, 8.11 mW, and the top's at commit 04edf5f).
+The sign-off figures are from the release run of release 1.3 (commit
+0604042: the partition 8.10 mW, the top 64.75 mW).
 The full-load columns add the tables above.
 
 IR drop
@@ -234,9 +234,9 @@ We estimate the static drop at full load in the specification's terms with
 our own session (``scripts/ir_drop.tcl``): standard cells at TT from the
 full-load dump, every macro at the specification's figure times its enable
 rate, and at the top each partition copy at its own full load (cells and
-macros, 53.98 mW for the four). The partition takes the activity of its
+macros, 53.81 mW for the four). The partition takes the activity of its
 copy of most standard-cell power at full load (``u_bank0``), with each
-macro at its highest rate of the four copies, 15.43 mW in all. The feed
+macro at its highest rate of the four copies, 15.39 mW in all. The feed
 points are those of sign-off. Static drop scales with current, so the
 figures at 1.25 times full load are the full-load figures times 1.25.
 
@@ -254,42 +254,42 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - Worst point at full load
    * - partition
      - VDD
-     - 1.47
-     - 0.211%
-     - 0.263%
+     - 1.64
+     - 0.234%
+     - 0.292%
      - 0.4%
-     - 0.057%
+     - 0.072%
      - clock gate of way 0's compare registers, (29.6, 42.4) um
    * - partition
      - VSS
-     - 1.92
-     - 0.275%
-     - 0.344%
+     - 1.62
+     - 0.232%
+     - 0.289%
      - 0.4%
-     - 0.067%
-     - a leaf buffer of the clock tree, (108.3, 9.2) um
+     - 0.061%
+     - a buffer of the clock tree, (134.0, 30.8) um
    * - top
      - VDD
-     - 9.16
-     - 1.309%
-     - 1.636%
+     - 8.52
+     - 1.217%
+     - 1.521%
      - 2.0%
-     - 0.816%
+     - 0.814%
      - a macro clock driver at the head's east side, (263.1, 59.1) um
    * - top
      - VSS
-     - 8.25
-     - 1.178%
-     - 1.473%
+     - 8.75
+     - 1.250%
+     - 1.562%
      - 2.0%
-     - 0.934%
-     - the same driver, (263.1, 58.9) um
+     - 0.928%
+     - another macro clock driver there, (263.1, 88.0) um
 
-The two levels' drops add. At 1.25 times full load their sum is 1.900% on
-VDD and 1.816% on VSS, against the specification's 3% a rail, and each
+The two levels' drops add. At 1.25 times full load their sum is 1.813% on
+VDD and 1.852% on VSS, against the specification's 3% a rail, and each
 level stays within its own share.
 
-The sign-off column is from the release runs of release 1.2. The top's figure must come from a whole run, since the partitions'
+The sign-off column is from the release run of release 1.3. The top's figure must come from a whole run, since the partitions'
 power joins the top only there.
 
 .. figure:: ../runs/mfib_ir.png
@@ -298,11 +298,11 @@ power joins the top only there.
    the largest (red), 2 um a pixel. The partitions are white, since the top
    has no cell pins there. Drawn by ``make picture-ir-mfib``
    (``scripts/ir_map.py``) from the voltage files of ``handoff-ir`` in the
-   release build of release 1.2.
+   release build of release 1.3.
 
 * The top's worst points are at the key files' clock drivers at the
   head's east side, next to the band.
-* Our estimate of the partition reads about four times sign-off's drop at
+* Our estimate of the partition reads about three times sign-off's drop at
   about twice its power.
 * Our session was not correlated with sign-off's at equal power, and the
   difference at the partition's worst point was not traced on this layout.

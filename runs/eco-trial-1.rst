@@ -22,7 +22,11 @@ A sticky parity-error flag per bank, set by a response with
 ``resp_data`` bit 0 (``eco/mfib_bank/specification.rst``; the script's
 design is in run record eco-trial-bank-1). The ECO stage ran in the release
 clone on the partition of commit 6387f12 at ``THREADS=8``, with the script of
-commit fe80e05.
+commit fe80e05, and again in the clean clones of commits 2bbe817 and
+0604042 (release 1.3) at ``THREADS=4`` (``make THREADS=4
+signoff-eco-mfib_bank``), whose partition is the same layout: the same
+spares, distances and figures, and an ECO'd DEF that is the same file in
+both clones. The figures below hold for all three runs.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +84,12 @@ buffer beside its register: taken straight from its QN, the two new loads
 had cut the root gate enable's setup from +53 to +8.8 ps at SS in the
 router's timing.
 
-Its whole sign-off run (``signoff run signoff/mfib_bank_eco.toml -j 8
---record``, ``build/signoff/mfib_bank_eco`` of the release clone, the first
-run of this configuration, which records its figures)::
+Its whole sign-off run in the release clone of release 1.3 (``make
+THREADS=4 signoff-eco-mfib_bank``, ``build/signoff/mfib_bank_eco``) gave
+SIGNOFF PASS with 30 checks passing (``record`` compared 28 figures with
+those recorded by the first run). The first run (``signoff run
+signoff/mfib_bank_eco.toml -j 8 --record`` in the first release clone,
+which recorded the figures)::
 
     PASS  frozen       3 of 3 items passed, 59 s
     PASS  electrical   13 of 13 items passed, 65 s

@@ -116,7 +116,7 @@ the hand-off ran in the same build.
 | Flops behind clock gates | at least 92% | partition 99.8% of 3,688, top 97.5% of 11,749 (routed, spares counted; without them 99.8% of 3,644 and 97.7% of 11,601) | own check `check-gating` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top (26,501 flops), 2 of 2 in the partition (3,688) | own check `check-scan` |
 | Idle and quarter-load power against full load | at most 15% and 40% | idle 10.7%, quarter 37.2% of 45.23 mW | own check `check-power-ratios` |
-| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | HANDOFF_IR | `make handoff` in the release build |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.813% VDD, 1.852% VSS; partition 0.292% and 0.289% (share 0.4%), top 1.521% and 1.562% (share 2.0%) | `make handoff` in the release build |
 | Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,137 and 277,194 markers in the 12 and 15 rules that stock blocks break too | release run |
 | Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists | release run |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
