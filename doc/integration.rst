@@ -12,11 +12,13 @@ the block's design and the derivation of its sizes in the Specification.
 
 Every figure of the layout below is read from a file that ``make handoff``
 writes, named in the table or paragraph, or marked with the run that gave
-it. The figures are from the hand-off run of release 1.2, commit 69ddbc8, the
-layout with the update path of (\*,G) updates, the group gates over the
-sequencer's slot gates, the balance chains of small buffers in the clock
-tree and the ECO's round for the port paths. Its sign-off runs are the
-release runs of that build. A figure that names ``bank_full8`` or
+it. The figures are from the hand-off run of release 1.3, commit 0604042,
+the layout of release 1.2 with spare cells, the clock trunk in the band's
+south rows and the ECO stage's round for the scan enable's slew. Its
+sign-off runs are the release runs of that build. Release 1.3 keeps release
+1.2's outline, pins and budgets; the figures that its changes move (clock
+insertion, port skew, scan chains, the abstract's port paths, power and the
+spares) were read again from that run. A figure that names ``bank_full8`` or
 ``top_full5`` is from the layout of commit c93d92a and was not read again.
 
 Outline and pins
@@ -100,8 +102,8 @@ Clocks
   and the partitions' trees are balanced into it. The chip drives each clock
   pin as a plain input.
 * The insertion delay of ``clk``, from the pin to the mean arrival at the
-  registers with the SDC's BUFx4 driving the pin, is 1,139.4 ps at SS and
-  688.9 ps at FF. That of ``pclk`` is 261.5 ps at SS and 144.1 ps at FF.
+  registers with the SDC's BUFx4 driving the pin, is 992.1 ps at SS and
+  594.1 ps at FF. That of ``pclk`` is 290.6 ps at SS and 163.6 ps at FF.
   The chip's tree must allow for it at the ports of the core domain,
   because the block's budgets count from the mean arrival (see `Port
   budgets`_). These figures are the last lines of
@@ -141,7 +143,8 @@ direction's figure.
 
 Every input and output of the core domain is registered at the port, and
 the registers on port paths stand within 42 ps of the mean arrival at every
-corner, 25.3 ps at the worst (sign-off's clock check, release run). The partition chains'
+corner, 38.3 ps at the worst (sign-off's clock check, release run of
+release 1.3). The partition chains'
 ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in ``func``,
 since they are timed in ``shift`` (see Constraints).
 
@@ -291,20 +294,20 @@ final netlists (``make check-scan-mfib`` prints them).
      - Path
    * - ``scan_in[2b+c]`` to ``scan_out[2b+c]``, b = 0 to 3, c = 0 and 1
      - ``clk``
-     - 1,776 (c = 0) and 1,777 (c = 1)
+     - 1,844 each
      - along the band to bank b's ``scan_in[c]`` and back from its
        ``scan_out[c]``
    * - ``scan_in[8]`` to ``scan_out[8]``, and 9 and 10
      - ``clk``
-     - 4,357 each
+     - 3,846, 3,846 and 3,847
      - head, split by x
    * - ``scan_in[11]`` to ``scan_out[11]``
      - ``pclk``
      - 210
      - APB bridge
 
-Together the chains hold 27,493 flops. The longest takes 4,357 shift
-clocks, 43.6 us at 100 MHz. The scan flop has only an inverted output, so
+Together the chains hold 26,501 flops, the spare flops among them. The
+longest takes 3,847 shift clocks, 38.5 us at 100 MHz. The scan flop has only an inverted output, so
 every chain holds inversions. The trace prints each chain's count, from
 which the tester takes the polarity of its patterns.
 
@@ -371,7 +374,7 @@ Power
 * The block's IR budget assumes that feed. Drops outside the block, in the
   bumps and above, are the chip's.
 * Power at each load, the macros' enable rates and the static drop of each
-  rail are in the Power and IR notes. At full load the block draws 102.2 mW
+  rail are in the Power and IR notes. At full load the block draws 98.1 mW
   at TT with the macros at the specification's figures, an estimate.
 
 Partitions
@@ -468,81 +471,81 @@ sees it fail on a report that has lost a slack line.
      - Hold, abstract less routed
    * - ``req_valid``
      - SS
-     - 1,276.2
-     - +9.9
-     - -1,012.6
-     - -11.6
+     - 1,133.9
+     - +7.9
+     - -861.6
+     - -10.2
    * - ``req_group[31]``
      - SS
-     - 1,274.8
-     - +10.2
-     - -1,007.7
-     - -11.8
+     - 1,142.7
+     - +9.7
+     - -868.1
+     - -11.2
    * - ``res_credit``
      - SS
-     - 1,300.6
-     - +10.0
-     - -1,028.5
-     - -11.6
+     - 1,157.0
+     - +9.4
+     - -865.9
+     - -10.9
    * - ``res_valid``
      - SS
-     - -1,085.2
-     - -13.2
-     - 1,287.9
-     - +10.1
+     - -944.2
+     - -12.4
+     - 1,136.2
+     - +9.1
    * - ``res_pointer[0]``
      - SS
-     - -1,098.6
-     - -13.4
-     - 1,299.5
-     - +10.2
+     - -947.6
+     - -12.3
+     - 1,138.7
+     - +9.6
    * - ``psel``
      - SS
-     - 4,233.1
-     - -2.9
-     - -90.3
-     - +1.2
+     - 4,411.5
+     - -8.8
+     - -116.1
+     - +4.9
    * - ``prdata[0]``
      - SS
-     - 4,390.9
-     - -2.0
-     - 479.5
-     - +1.5
+     - 4,327.3
+     - -3.5
+     - 527.3
+     - +2.8
    * - ``scan_in[8]``
      - SS
-     - 1,240.7
-     - +4.6
-     - -986.1
-     - -7.3
+     - 1,112.6
+     - +8.8
+     - -860.3
+     - -10.8
    * - ``req_valid``
      - FF
-     - 972.3
-     - +6.1
-     - -625.6
-     - -6.9
+     - 889.9
+     - +4.6
+     - -534.9
+     - -5.1
    * - ``res_valid``
      - FF
-     - -449.9
-     - -8.0
-     - 737.6
-     - +5.9
+     - -347.0
+     - -7.2
+     - 636.3
+     - +5.1
    * - ``psel``
      - FF
-     - 4,639.3
-     - -2.3
-     - -70.1
-     - +1.4
+     - 4,711.1
+     - -5.1
+     - -86.3
+     - +3.0
    * - ``scan_in[8]``
      - FF
-     - 968.7
-     - +1.5
-     - -623.8
-     - -3.0
+     - 887.8
+     - +5.1
+     - -534.3
+     - -6.2
 
 The full table of 56 paths is ``build/handoff/mfib/abstract_ports.txt``.
-The largest difference is 13.4 ps, on the result outputs' setup at SS, where
+The largest difference is 12.4 ps, on the result outputs' setup at SS, where
 the abstract is pessimistic. On the request inputs the abstract reads setup
-up to 10.2 ps better and hold up to 11.8 ps worse than the routed top. The
+up to 9.7 ps better and hold up to 11.2 ps worse than the routed top. The
 partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
 in both models, so their setup false paths hold in the abstract too.
 
