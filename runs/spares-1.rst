@@ -215,3 +215,38 @@ the port registers' farthest from their mean). That session read 77.7 ps and
 
 The last layout went to a second release run of the top (run record
 release-1.3).
+
+The layout of commit c2e3f6c failed the clocks check worse (port registers
+up to 77.7 ps from the mean, run ``top_clk2``). The session above read the
+flow's own parasitics, which leave out via resistance, and took its mean
+over the port registers alone, so it could not see that: sign-off's mean
+is over every register of the clock. With a fresh extraction that counts
+the kit's via resistances and sign-off's mean, the same kind of session
+read 77.5 ps on that layout, as sign-off did. The cause lay in the trunk,
+not in the spares (run record release-1.3, design review R59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, hold (sign-off)
+     - Slowest clock pin at TT (sign-off)
+     - Port registers from the mean, worst corner (sign-off)
+   * - Commit c2e3f6c (``top_clk2``)
+     - not run
+     - 60.7 ps, ``spare_g032_flop_1``
+     - 77.7 ps at SS
+   * - Commit 18b0580: trunk in the south rows, balance 25 ps below the
+       ingress mean, far groups' buffer halfway (second release run)
+     - +19.3, +11.9 ps
+     - 47.7 ps, ``spare_g008_flop_1``
+     - 38.5 ps at FF
+   * - Commit 0604042: the same, with the ECO stage's limits round
+       (release 1.3)
+     - +20.0, +12.2 ps
+     - 47.4 ps, ``spare_g008_flop_1``
+     - 38.3 ps at FF
+
+Figures of both levels with the spares in, as released: run record
+release-1.3 and the Specification's note on how each check counts the
+spares.
