@@ -78,3 +78,30 @@ mfib_bank_eco,setup_slack_ns,0.055104
 mfib_bank_eco,synth_cells,10077
 mfib_bank_eco,timed_endpoints,15824
 mfib_bank_eco,wire_length_um,231219
+mfib_eco,bench_bist_clocks,2622
+mfib_eco,bench_cold_latency_two_probes,26
+mfib_eco,bench_cold_round_trip,9
+mfib_eco,bench_credit_loop_clocks,9
+mfib_eco,bench_cycles,41952
+mfib_eco,bench_fixed_lookups_per_kclk,1000
+mfib_eco,bench_fixed_probes_per_klookup,2515
+mfib_eco,bench_latency_two_probes,26
+mfib_eco,bench_lookups_per_kclk,1000
+mfib_eco,bench_probes_per_klookup,2510
+mfib_eco,bench_quarter_lookups_per_kclk,250
+mfib_eco,bench_round_trip,9
+mfib_eco,bench_window_end_ns,34241
+mfib_eco,bench_window_start_ns,27358
+mfib_eco,cell_area_um2,11795.1
+mfib_eco,core_area_um2,175784
+mfib_eco,die_area_um2,178686
+mfib_eco,excepted_endpoints,1348
+mfib_eco,exceptions,18
+mfib_eco,hold_slack_ns,0.011562
+mfib_eco,max_delays_ns,0.84
+mfib_eco,period_ns,0.84
+mfib_eco,power_mw,64.7531
+mfib_eco,setup_slack_ns,0.01997
+mfib_eco,synth_cells,58118
+mfib_eco,timed_endpoints,51008
+mfib_eco,wire_length_um,1.3743e+06
