@@ -150,32 +150,107 @@ points near 300, 420 and 530 um), an AO22 at ``u_egress.credit_pulse``, and
 the ECO stage adds a ``BUFx2`` on the moved flop's scan chain. That is
 thirteen gates and a flop from five groups.
 
-The ECO stage ran in the main build on the top of commit c2e3f6c at
-``THREADS=4``, since the top of the release run had failed sign-off:
+The ECO stage ran in the release clone of release 1.3 (commit 0604042) at
+``THREADS=4`` (``make THREADS=4 eco-trial-mfib``), on the release's routed
+top:
 
 .. list-table::
    :header-rows: 1
 
-   * - Labels
-     - Spares
-   * - decode, flop and first repeater (``credit_six`` to ``credit_drive``)
-     - ``spare_g064``: both NOR2, both NAND2, both INVx2, AOI21, ``flop_1``,
-       BUFx4; 0.7 to 19.4 um from the design's pins they join, where they join any
-   * - repeaters along the band (``credit_repeat_1`` to ``_3``)
-     - ``spare_g007_buf4``, ``spare_g012_buf4``, ``spare_g015_buf4``
+   * - Label
+     - Kind
+     - Spare
+     - Nearest and farthest pin it joins (um)
+   * - ``credit_six``, ``credit_four``
+     - NOR2
+     - ``spare_g064_nor2_1``, ``spare_g064_nor2_0``
+     - 14.2, 17.0; 13.6, 18.0
+   * - ``credit_upper``, ``credit_lower``
+     - NAND2
+     - ``spare_g064_nand2_1``, ``spare_g064_nand2_0``
+     - spares only
+   * - ``credit_and``, ``credit_two``
+     - INV
+     - ``spare_g064_inv2_0``, ``spare_g064_inv2_1``
+     - spares only; 15.7, 19.4
+   * - ``credit_test``
+     - AOI21
+     - ``spare_g064_aoi21``
+     - 13.6, 16.5
+   * - ``credit_full``
+     - FLOP
+     - ``spare_g064_flop_1``
+     - 0.8, 15.9
+   * - ``credit_drive``, ``credit_repeat_1`` to ``_3``
+     - BUFx4
+     - ``spare_g064_buf4``, ``spare_g007_buf4``, ``spare_g012_buf4``,
+       ``spare_g015_buf4``
+     - spares only (the run along the band)
    * - ``pulse_gate``
-     - ``spare_g017_ao22``, 11.5 to 12.0 um from ``credit_pulse``
+     - AO22
+     - ``spare_g017_ao22``
+     - 11.5, 12.0
    * - the moved flop's scan chain
-     - ``spare_g064_buf2``, 7.2 um from the next chain flop
+     - BUFx2
+     - ``spare_g064_buf2``
+     - 7.3, 7.3
 
-The router's timing of the whole top read the same before and after the
-fix (setup +23.8 ps at SS, hold +8.7 ps at SS and +7.7 ps at FF), and the
-trial's test passes on the ECO'd netlist with the release's routed
-partitions (``make eco-gatesim-mfib``). A partial sign-off run
-(``--only frozen,equiv,rtl,structure,placement,slack,electrical``,
-``top_eco2``) passed ``structure``, ``placement`` and ``frozen`` (base
-layers, pins and outline unchanged) before it was stopped to free memory for
-the release run. On an earlier layout with spares (commit bdcac65, run
-``top_eco1``), ``frozen``, ``equiv``, ``rtl``, ``structure`` and
-``placement`` had passed. The trial's whole sign-off run is still to come,
-on a top that passes sign-off.
+"Spares only" marks a spare whose nets join only other spares. The flop's
+clock is the leaf of ``u_sequencer.result_credits``. The router's timing of
+the whole top read the same before and after the fix: setup +8.3 ps at SS,
+hold +30.7 ps at SS and +9.7 ps at FF (``eco_timing.txt``).
+
+Its whole sign-off run (``signoff run signoff/mfib_eco.toml -j 6 -D
+bank_views=build/mfib_bank/views --record``, ``build/signoff/mfib_eco`` of
+the release clone, the first whole run of this configuration, which
+records its figures)::
+
+    PASS  frozen       3 of 3 items passed, 358 s
+    PASS  equiv        6 of 6 items passed, 539 s
+    PASS  electrical   13 of 13 items passed, 674 s
+    PASS  slack        36 of 36 items passed, 682 s
+    PASS  rtl          7 of 7 items passed, 1260 s
+    PASS  gatesim      24 of 24 items passed, 2923 s
+    PASS  clocks       16 of 16 items passed, 3317 s
+    PASS  mutants      2 of 2 items passed, 4375 s
+    PASS  drc          3 of 3 items passed, 5116 s
+    N/A   record       27 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mfib_eco: 31 passed; not applicable: antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Trial ECO
+   * - Cells added, removed, resized, moved
+     - none
+     - 0, 0, 0, 0 (frozen check)
+   * - Nets rerouted
+     - none
+     - 30 (frozen check)
+   * - Setup at SS, sign-off
+     - +20.0 ps
+     - +20.0 ps (the same path)
+   * - Hold at FF, sign-off
+     - +12.2 ps
+     - +11.6 ps, ``req_group[31]`` into the ingress register
+   * - Port registers from the mean, clock slew at TT
+     - 38.3 ps, 47.4 ps
+     - 38.3 ps, 47.4 ps
+   * - Synthesized cells
+     - 58,468
+     - 58,118 (the trial RTL)
+
+The trial's own test passes on the ECO'd netlist with the release's routed
+partitions (``make eco-gatesim-mfib`` in the release clone), and the locked
+testbench on it in the run's ``gatesim``.
+
+Earlier runs of this trial: on the layout of commit c2e3f6c the ECO stage
+took the same spares, and a partial sign-off run (``top_eco2``) passed
+``structure``, ``placement`` and ``frozen`` before it was stopped; on an
+earlier layout with spares (commit bdcac65, ``top_eco1``), ``frozen``,
+``equiv``, ``rtl``, ``structure`` and ``placement`` had passed. A first whole
+run in the release clone of commit 0604042 without ``--record`` was stopped
+after 15 minutes, since ``runs/signoff.csv`` held no row for this
+configuration and its ``record`` check would have failed.

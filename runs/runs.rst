@@ -843,6 +843,46 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - not run
      - 178,686 die
+   * - `release-1.3`_ (release run, ``mfib_bank``, release 1.3)
+     - 0604042
+     - mfib_bank
+     - GDS, sign-off PASS
+     - +55.1
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - 26,017 die
+   * - `release-1.3`_ (release run, ``mfib``, release 1.3)
+     - 0604042
+     - mfib
+     - GDS, sign-off PASS
+     - +20.0
+     - 0
+     - +12.2
+     - not recorded
+     - 0
+     - 178,686 die
+   * - `eco-trial-1`_ (``mfib_bank``, release 1.3 clone)
+     - 0604042
+     - mfib_bank
+     - metal ECO, sign-off PASS
+     - +55.1
+     - 0
+     - +3.6
+     - not recorded
+     - 0
+     - 26,017 die
+   * - `eco-trial-1`_ (``mfib``, credit count, release 1.3 clone, recorded)
+     - 0604042
+     - mfib
+     - metal ECO, sign-off PASS
+     - +20.0
+     - 0
+     - +11.6
+     - not recorded
+     - 0
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.

@@ -126,8 +126,8 @@ the hand-off ran in the same build.
 | Equivalence of netlist and RTL | proved | passes at both levels; 145 of 38,166 compare points of the top and 252 of 12,280 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
 | Spare cells, partition | 1.5 to 5% of the cells, every logic cell within 45 um of a complete group | 22 groups, 330 spares and 22 ties (3.3% of the synthesized cells); every logic cell within 42.5 um | own check `check-spares-mfib_bank` |
 | Spare cells, top | as above | 74 groups, 1,110 spares and 74 ties (1.9%); every logic cell within 41.1 um; 20 of the 148 spare flops on ungated leaves | own check `check-spares-mfib` |
-| Trial ECO, partition (parity status read) | SIGNOFF PASS with the frozen check | PASS: 0 cells added, removed, resized or moved, 22 nets rerouted, 10 spares; setup +55.1 ps, hold +3.6 ps at FF (+9.6 ps before) | `make signoff-eco-mfib_bank` |
-| Trial ECO, top (credit count stops at 127) | SIGNOFF PASS with the frozen check | TOP_TRIAL | `make signoff-eco-mfib` |
+| Trial ECO, partition (parity status read) | SIGNOFF PASS with the frozen check | PASS: 0 cells added, removed, resized or moved, 22 nets rerouted, 10 spares; setup +55.1 ps, hold +3.6 ps at FF (+9.6 ps before); its test passes on the ECO'd netlist | `make signoff-eco-mfib_bank` |
+| Trial ECO, top (credit count stops at 127) | SIGNOFF PASS with the frozen check | PASS: 0 cells added, removed, resized or moved, 30 nets rerouted, 14 spares from five groups; setup +20.0 ps, hold +11.6 ps at FF (+12.2 ps before); its test passes on the ECO'd netlist | `signoff run signoff/mfib_eco.toml --record`, the configuration's first whole run |
 | Sign-off | SIGNOFF PASS at every level | partition PASS, top PASS (commit 0604042, release bars) | release run |
 
 The partition is about its first estimate and the top about three times
