@@ -1074,6 +1074,10 @@ locked testbench is unchanged.
        ``make eco-gatesim-mfib`` on the ECO'd routed top with the release's
        routed partitions
 
+In the release clone of release 1.3 (commit 0604042) both ``make
+eco-gatesim-LEVEL`` runs passed on the ECO'd routed netlists (run record
+eco-trial-1).
+
 The locked testbench runs on each trial's RTL and, in gate-level
 simulation, on the ECO'd netlist in the trial's own sign-off run
 (``bench`` and ``gatesim`` of ``signoff/LEVEL_eco.toml``). Before the ECO
