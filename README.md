@@ -15,7 +15,8 @@ on a credit link. Software fills the table and the filters over APB. The top
 **Status: release 1.3, commit 0604042, is the signed-off release.** It is
 the layout that `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
 from a clean checkout of that commit: SIGNOFF PASS at both levels with the
-release bars (run record release-1.3). Later commits change documents only.
+release bars (run record release-1.3). Later commits change documents,
+recorded figures and pictures only.
 Releases 1.0 to 1.2 stay buildable from their commits. The tags
 `release-1.0`, `release-1.1`, `release-1.2`, `release-1.3`,
 `attempt-probes-ahead` and `attempt-spares-1` name commits 4710770, 348bfe4,
@@ -43,9 +44,9 @@ these.
 - The top's clock trunk runs in the band's south rows, and the partitions
   and taps are balanced to the head's routed mean: the first release run
   failed the clocks check with the spares in (port registers 42.9 ps from
-  the mean, spare flops at 72.5 ps of slew), and the cause was the spine's
-  crowded rows, not the spares alone (design review R59, run record
-  release-1.3).
+  the mean, spare flops at 72.5 ps of slew), and the causes were the
+  spine's crowded rows and the head tree's estimate, besides the far spare
+  flops' wires (design review R59, run record release-1.3).
 - The top's ECO stage mends slew on the scan enable's tree after routing,
   which functional timing does not see (design review R60).
 - Also: the clock tree stages no longer leave clock buffers that drive
