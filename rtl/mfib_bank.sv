@@ -59,6 +59,7 @@ module mfib_bank (
   logic in_cfg_valid;
   logic in_bist_start;
   logic in_upd_valid;
+  logic update_hold;
   logic probe_clk;
   logic cfg_clk;
   logic upd_clk;
@@ -81,7 +82,9 @@ module mfib_bank (
 
   // The valid flops take rst_n itself, so that a transfer in the first clock
   // after the reset is kept. The rest of the bank leaves reset one clock
-  // later, when that transfer is first seen.
+  // later, when that transfer is first seen. A configuration operation that
+  // meets the update hold clock stays for the next clock, since the
+  // configuration unit sends nothing more until its cfg_ack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_wake <= 1'b0;
@@ -92,7 +95,7 @@ module mfib_bank (
     end else begin
       in_wake <= wake;
       in_probe_valid <= probe_valid;
-      in_cfg_valid <= cfg_valid;
+      in_cfg_valid <= cfg_valid | (in_cfg_valid & update_hold);
       in_bist_start <= bist_start;
       in_upd_valid <= upd_valid;
     end
@@ -252,7 +255,6 @@ module mfib_bank (
   logic read_aging_read;
   logic read_aging_clear;
   mfib_bank_pkg::probe_t read_probe;
-  logic update_hold;
 
   mfib_bank_issue u_issue (
     .clk(bank_clk),
@@ -562,6 +564,10 @@ module mfib_bank (
   // nothing issues in a hold clock
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     update_hold |-> table_ce == '0 && !aging_ren);
+
+  // a configuration operation outlasts a hold clock
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    in_cfg_valid && update_hold |=> in_cfg_valid && !update_hold);
 
   // update queue never overflows
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)

@@ -49,8 +49,9 @@ module mfib_bank_issue (
 
   // ARBITRATION
   // A configuration operation goes first and the queue waits, so it never
-  // shares a pipeline slot with a probe. In a hold clock nothing issues and
-  // a probe in the input register goes into the queue.
+  // shares a pipeline slot with a probe. In a hold clock nothing issues, a
+  // probe in the input register goes into the queue and a configuration
+  // operation stays in the input register for the next clock.
   assign issue_cfg = in_cfg_valid & ~hold;
   // The local reset lags rst_n by a clock, so the queue may still hold
   // entries in the first clock of a reset. They must not reach the macros.
