@@ -93,6 +93,7 @@ module mfib_config (
   logic request_clk;
   logic bank_bus_clk;
   logic response_clk;
+  logic answer_clk;
   logic bist_clk;
   logic [3:0] length_clk;
   logic [3:0] result_clk;
@@ -427,30 +428,46 @@ module mfib_config (
   always_ff @(posedge response_clk) begin
     if (rst) begin
       core_ack <= 1'b0;
+    end
+    else begin
+      core_ack <= respond;
+    end
+  end
+
+  // The bridge may still take an acknowledge that a core reset clears, so
+  // the fields that it captures with it keep their value through the reset.
+  // Only a read command finishing loads DATA words.
+  mfib_icg u_answer_icg (
+    .clk(clk),
+    .enable(respond),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gclk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (rst) begin
       core_rdata <= '0;
       core_error <= 1'b0;
       core_update <= '0;
     end
-    else if (respond) begin
-      core_ack <= 1'b1;
-      core_rdata <= decode ? respond_rdata : 32'd0;
-      core_error <= decode & respond_error;
-      if (decode || op == OP_TABLE_WRITE || op == OP_AGING_CLEAR || op == OP_FILTER_WRITE) begin
-        core_update <= 4'b0000;
-      end
-      else if (op == OP_TABLE_READ) begin
-        core_update <= 4'b1111;
-      end
-      else begin
-        core_update <= 4'b0011;
-      end
+    else begin
+    core_rdata <= decode ? respond_rdata : 32'd0;
+    core_error <= decode & respond_error;
+    if (finish_bank && op == OP_TABLE_READ) begin
+      core_update <= 4'b1111;
+    end
+    else if ((finish_bank && op == OP_AGING_READ) || (finish_filter && !filt_write)) begin
+      core_update <= 4'b0011;
     end
     else begin
-      core_ack <= 1'b0;
+      core_update <= 4'b0000;
+    end
     end
   end
 
   // READ RESULT
+  // The words hold through a core reset for the same reason.
   for (genvar w = 0; w < 4; w++) begin : g_result
     assign result_load[w] = ((state == S_BANK_WAIT) & bank_acked & read_command & (step[1:0] == w)) |
                             ((state == S_FILTER_WAIT) & filt_ack & ~filt_write & (w < 2));
