@@ -439,19 +439,13 @@ module mfib_config (
   // Only a read command finishing loads DATA words.
   mfib_icg u_answer_icg (
     .clk(clk),
-    .enable(respond),
-    .rst(rst),
+    .enable(respond & ~rst),
+    .rst(1'b0),
     .scan_en(scan_en),
     .gclk(answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    if (rst) begin
-      core_rdata <= '0;
-      core_error <= 1'b0;
-      core_update <= '0;
-    end
-    else begin
     core_rdata <= decode ? respond_rdata : 32'd0;
     core_error <= decode & respond_error;
     if (finish_bank && op == OP_TABLE_READ) begin
@@ -462,7 +456,6 @@ module mfib_config (
     end
     else begin
       core_update <= 4'b0000;
-    end
     end
   end
 
@@ -475,8 +468,8 @@ module mfib_config (
 
     mfib_icg u_result_icg (
       .clk(clk),
-      .enable(result_load[w]),
-      .rst(rst),
+      .enable(result_load[w] & ~rst),
+      .rst(1'b0),
       .scan_en(scan_en),
       .gclk(result_clk[w])
     );
