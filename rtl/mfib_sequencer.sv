@@ -760,6 +760,7 @@ module mfib_sequencer
   logic head_done;
   outcome_t head_outcome;
   logic [RESULT_CREDIT_BITS-1:0] result_credits;
+  logic result_credits_top;
   logic tag_loaded;
   logic hit_code;
 
@@ -777,6 +778,10 @@ module mfib_sequencer
   assign head_done = head_busy & head_resolved;
   assign head_star = head_aging.star;
 
+  // A receiver may grant more credits than the count holds. The count stops
+  // at its top and drops the rest, which still covers every slot.
+  assign result_credits_top = result_credits == '1;
+
   // A (*,G) lookup waits while its bank has no update credit.
   assign retire = head_done & tag_loaded & (result_credits != '0) & ~(head_star & aging_stop[head_aging.bank]);
   assign hit_code = head_outcome.status[1] ^ head_outcome.status[0];
@@ -786,7 +791,7 @@ module mfib_sequencer
       result_credits <= '0;
       ret_valid <= 1'b0;
     end else begin
-      result_credits <= result_credits + RESULT_CREDIT_BITS'(credit_pulse) - RESULT_CREDIT_BITS'(retire);
+      result_credits <= result_credits + RESULT_CREDIT_BITS'(credit_pulse & ~result_credits_top) - RESULT_CREDIT_BITS'(retire);
       ret_valid <= retire;
     end
   end
@@ -1020,8 +1025,8 @@ module mfib_sequencer
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) retire |-> (result_credits != '0))
     else $error("result retired without a credit");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) credit_pulse |-> (result_credits != '1))
-    else $error("result credit count overflow");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) result_credits_top & ~retire |=> result_credits_top)
+    else $error("result credit count wrapped");
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) lk_valid |-> ~in_use[6])
     else $error("lookup allocated to a busy slot");
