@@ -255,16 +255,19 @@ pipeline, except for the one empty clock of the wait rule below.
   register takes the bank's issue in clock 16: the bank takes no probe and
   no configuration operation from its input register or queue, so the
   compare stage is empty in clock 18 and the entry writes then at the
-  latest, and its ``upd_credit`` is high in clock 19. Each entry gets one
-  hold, and ``rst_n`` clears the hold register. An update therefore writes
+  latest, and its ``upd_credit`` is high in clock 19. A probe in the input
+  register goes into the queue in the hold clock, and a configuration
+  operation stays in the input register and issues in clock 17. Each entry
+  gets one hold, and ``rst_n`` clears the hold register. An update therefore writes
   within 19 clocks of becoming the oldest entry (clocks 0 to 18),
   and an update written into the queue behind 7 others writes within
   8 x 19 = 152 clocks. With the 5 clocks from retire to the queue, the bound
   is at most 157 clocks after retire, which is 154 after ``res_valid``
   (counted exactly, 156 and 153): within the
   280 of the Interface specification (Aging), whatever the state of the
-  bank's probe queue. The empty clock delays the bank's probes by one clock;
-  their credits cover it.
+  bank's probe queue. The empty clock delays the bank's probes and its
+  configuration operation by one clock. The probes' credits cover it, and the
+  configuration unit waits for ``cfg_ack`` in any case.
 * **Ordering.** An update reaches the aging memory after its lookup's
   result has been retired, and its entry's bits are set by one masked write.
   Against an (S,G) set, an aging clear or another update of the same word,
@@ -529,7 +532,8 @@ Egress (top)
 * Retire is in order at the head of the slot ring. The result credit counter
   sits beside it, so retire sends only with a credit. A credit pulse is
   added to the count at the end of the clock in which it arrives, so retire
-  can spend it from the next clock.
+  can spend it from the next clock. The count is 7 bits and stops at 127,
+  dropping a pulse that would take it past (Interface, Result interface).
 * Two relays carry the result along the band to the output register at the
   east edge. ``res_credit`` is registered at the east edge and two relays
   bring the pulses back west.
@@ -1117,9 +1121,10 @@ tape-out. Three are typical:
   D, an inverter, and an AO22 with an inverter where it joins the read
   multiplexer. A bit that is read in the other clock domain takes two more
   flops for its synchronizer.
-* A count that saturates wrongly. The top's 7-bit result credit count wraps
-  when a receiver grants 128 credits or more before results use them.
-  Holding it below the top takes a decode of the count against 125 (two
+* A count that saturates wrongly, such as a credit count that wraps when
+  the far end grants more credits than it holds. Done from spares on the
+  top's 7-bit result credit count of release 1.3, which wrapped at 128
+  credits, holding it below the top takes a decode of the count against 125 (two
   NOR2, two NAND2, two inverters and an AOI21), a flop that registers the
   decode, because the count's next value arrives late in the clock, a
   buffered run to the last credit relay, and an AO22 used as an AND at that
