@@ -153,7 +153,8 @@ Exceptions
      - top
      - The APB handshake synchronizes its request and acknowledge and holds
        address, data and error stable while they cross.
-   * - ``set_false_path`` from ``scan_in`` and to ``scan_out`` in ``func``
+   * - ``set_false_path -setup`` from ``scan_in[7:0]`` and to
+       ``scan_out[7:0]`` in ``func``, hold still checked
      - top
      - The scan ports carry data only while ``scan_en`` is high, and the
        ``shift`` mode times them. The chains run through the partitions and

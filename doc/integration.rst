@@ -181,9 +181,10 @@ Resets
 Request link
 ------------
 
-A plain valid and ready link. The sender holds the request fields with
-``req_valid``, and a request is taken in each clock in which ``req_valid`` and
-``req_ready`` are high. ``req_ready`` comes from a flop and is low during
+A plain valid and ready link. ``req_valid`` may fall before the request is
+taken, and the request fields need only be valid in a clock in which
+``req_valid`` is high. A request is taken in each clock in which ``req_valid``
+and ``req_ready`` are high. ``req_ready`` comes from a flop and is low during
 reset and while the memory BIST runs.
 
 Result link

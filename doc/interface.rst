@@ -35,7 +35,7 @@ output of the core clock domain is registered at the port.
    * - ``pclk``
      - in
      - 1
-     - APB clock, 100 MHz, asynchronous to ``clk``.
+     - APB clock, at most 100 MHz, asynchronous to ``clk``.
    * - ``presetn``
      - in
      - 1
@@ -143,7 +143,8 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous to each other. Both must run while
-either reset is asserted. Each reset is taken through a synchronizer in its
+either reset is asserted. ``pclk`` may stop while neither reset is asserted
+and no APB access is in progress. Each reset is taken through a synchronizer in its
 own domain, so assertion and release are seen a few clocks late.
 
 .. list-table::
@@ -168,7 +169,10 @@ own domain, so assertion and release are seen a few clocks late.
      - 4 ``pclk`` periods
      - Clears the APB bridge and the DATA registers. An APB access in
        progress is abandoned. A core command that had already been handed
-       to the core may or may not take effect. Lookups go on. The master
+       to the core may or may not take effect. A read command abandoned
+       this way leaves the DATA registers at 0. Lookups go on. The bridge
+       may still take its inputs up to the fourth rising edge of ``pclk``
+       after ``presetn`` falls, and ignores them from the fifth. The master
        starts its first access (``psel`` rising) no earlier than the fourth
        rising edge of ``pclk`` at which ``presetn`` is high.
    * - both
@@ -181,8 +185,8 @@ by running the memory BIST (see `Memory BIST`_), which leaves every word
 zero.
 
 The link partner on the result port is reset by ``rst_n`` too (see
-`Result interface`_). ``req_ready`` rises no earlier than 4 ``clk`` edges
-after ``rst_n`` is sampled high.
+`Result interface`_). ``req_ready`` rises 4 or 5 ``clk`` edges after the
+first edge at which ``rst_n`` is sampled high.
 
 The core is out of reset, for APB purposes, once the ``STATUS.CORE_RESET``
 bit reads 0. That happens at most 4 ``pclk`` periods after ``rst_n`` rises.
@@ -198,12 +202,14 @@ start, during a length register write, and when the block's request credits
 are used up.
 
 The block keeps a count of request credits, 72 after ``rst_n``. Each accepted
-request takes one, and each lookup gives its credit back when its result is
-sent, one clock before its ``res_valid``. A request credit thus stands for a
-lookup anywhere from the request port to its result, in the 5-clock pipeline
-ahead of the lookup slots, waiting for a slot or in one of the 64 slots.
-``req_ready`` is high only while a credit is left for the request of the
-next clock. Results that wait for result credits hold their request credits,
+request takes one, and each lookup gives its credit back two clocks after it
+retires (takes its result credit), so a new request can be accepted at the
+clock edge before the one that loads the old result into the output
+register. Counted at one clock edge, up to 74 accepted requests can be
+waiting for their results. ``req_ready`` is high only while a credit is
+left for the request of the next clock. It is high in every clock in which
+two or more credits are left and nothing above holds it low. With one
+credit left it may be low for a clock. Results that wait for result credits hold their request credits,
 so a receiver that withholds result credits stops requests too.
 
 The throughput target, one request accepted in every clock at 2.5 probes
@@ -379,7 +385,11 @@ reset, and one more each time it frees a buffer. Integration rules:
 * for one result per clock the receiver needs at least 9 buffers, the length
   of the credit loop, when it frees a buffer in the clock after the result
   arrives. The loop is the retire clock, two relays, the output register,
-  the receiver's clock, the input register, two relays and the counter.
+  the receiver's clock, the input register, two relays and the counter;
+* a receiver may have any number of result buffers. The block's count
+  holds at most 127 credits and drops any pulse that would take it past
+  127. Buffers beyond 127 then stay unused, which costs no rate, since no
+  more than 74 results can be waiting.
 
 Credit pulses that arrive while ``rst_n`` is low, or earlier than the rule
 above allows, may be lost.
@@ -458,7 +468,7 @@ Every register is 32 bits wide and sits at a word address. Registers of the
 the core domain are reached through a handshake into ``clk`` and insert wait
 states. An access to an address that is not listed, a write to a read-only
 register, and the cases named below end with ``pslverr`` = 1 and have no
-effect.
+effect. Bits that a register does not name read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +556,8 @@ and takes effect, so that no lookup
 mixes two settings. ``req_ready`` then rises again, and the APB access
 completes a few ``pclk`` periods later, once the acknowledge has crossed
 into ``pclk``. Like the BIST, the write waits for result credits while
-lookups are in flight.
+lookups are in flight. A length write while the BIST is busy takes effect
+without waiting for it, and ``req_ready`` stays low until the BIST ends.
 
 Commands
 ~~~~~~~~
@@ -567,7 +578,9 @@ A write to ``COMMAND`` names an operation, a target and an index:
    * - 15:8
      - index: bucket, filter word or aging word
    * - 18:16
-     - way (table operations)
+     - way (table operations, ignored by the others)
+   * - 31:19
+     - ignored
 
 .. list-table::
    :header-rows: 1
@@ -587,10 +600,12 @@ A write to ``COMMAND`` names an operation, a target and an index:
      - Writes DATA1..DATA0 (64 bits) as word ``index`` of the filter.
    * - 4
      - ``FILTER_READ``
-     - Reads word ``index`` of the filter into DATA1..DATA0.
+     - Reads word ``index`` of the filter into DATA1..DATA0. DATA3 and DATA2
+       keep their value.
    * - 5
      - ``AGING_READ``
      - Reads aging word ``index`` (0 to 63) of the bank into DATA1..DATA0.
+       DATA3 and DATA2 keep their value.
    * - 6
      - ``AGING_CLEAR``
      - Clears the bits of aging word ``index`` of the bank that are set in
@@ -599,7 +614,8 @@ A write to ``COMMAND`` names an operation, a target and an index:
 Any other op, a bank target above 3, an aging index above 63, and any
 command while the BIST is busy end with ``pslverr`` = 1 and no effect. A
 command reads the DATA registers when it starts and writes them, for reads,
-before the access completes. Reading and clearing aging bits are separate
+before the access completes. Only the read commands write the DATA
+registers. Reading and clearing aging bits are separate
 commands: a bit set by a lookup between the read and the clear is cleared
 too if the clear's mask names it.
 

@@ -71,14 +71,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through the reset synchronizer"
+reason = "asynchronous core reset into a two-flop synchronizer and a register: assertion and release both reach the domain a few clock edges late, with its clock running"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous APB reset, asserted at once and released through the reset synchronizer"
+reason = "asynchronous APB reset into a two-flop synchronizer and a register: assertion and release both reach the domain a few clock edges late, with its clock running"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +90,7 @@ reason = "request fields held by the APB side while its request is high; the cor
 scheme = "qualified"
 from = ["u_config.core_error", "u_config.core_rdata", "u_config.g_result[*].word", "u_config.core_update"]
 to = ["u_apb.pslverr", "u_apb.prdata", "u_apb.g_data[*].word", "u_apb.g_data[*].u_data_icg.u_cell.ENA"]
-reason = "response fields held by the core while its acknowledge is high; the APB side loads them on the synchronized acknowledge"
+reason = "response fields held by the core while its acknowledge is high and through a core reset; the APB side loads them on the synchronized acknowledge"
 
 # The partitions' scan inputs run from the west edge straight to their first scan flop, which takes
 # them only with scan_en high; the functional mode holds scan_en low.
