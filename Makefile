@@ -302,6 +302,36 @@ $(TRACES):
 	@grep -Eq "^INFO trace: [1-9][0-9]* updates checked against their group probes, 0 wrong" $@.log \
 		|| { echo "FAIL traces: no update check in $@.log"; exit 1; }
 
+# PROBE MIX
+# The mix bench at seeds 1 to 5 side by side, each lookup drawn with six probes at MIX_SIX_PROBES per
+# 1,000 and with one probe otherwise (228 gives 2.14 probes a lookup, 300 gives 2.5), with logs in
+# build/mix. Each seed prints the rate of every window after the warm-up, its lowest and highest.
+MIX_SEEDS := 1 2 3 4 5
+MIX_SIX_PROBES ?= 228
+MIX_WINDOWS ?= 12
+MIX_TIMEOUT ?= 900
+MIX_RUNS := $(foreach seed,$(MIX_SEEDS),$(BUILD)/mix/six$(MIX_SIX_PROBES)_seed$(seed))
+.PHONY: bench-mix $(MIX_RUNS)
+bench-mix:
+	@$(MAKE) --no-print-directory -j5 $(MIX_RUNS)
+	@cat $(addsuffix .figure,$(MIX_RUNS))
+
+$(MIX_RUNS):
+	@mkdir -p $(@D)
+	@rm -f $@.log $@.verdict $@.figure
+	@env BENCH_TOP=mfib_mix_tb BENCH_EXTRA=tb/mfib_mix_tb.sv BENCH_TIMEOUT=$(MIX_TIMEOUT) $(BENCH_RUN) $@.log +test=mix \
+		+seed=$(subst $(BUILD)/mix/six$(MIX_SIX_PROBES)_seed,,$@) +six_probe_share=$(MIX_SIX_PROBES) +windows=$(MIX_WINDOWS) \
+		$(RTL) > $@.verdict 2>&1 || { cat $@.verdict; echo "FAIL bench-mix: $(notdir $@), see $@.log"; exit 1; }
+	@awk -v run=$(notdir $@) -v due=$(MIX_WINDOWS) '/^FIGURE mix_window / { \
+			if ($$5 !~ /^[0-9]+$$/ || $$7 !~ /^[0-9]+$$/) bad++; \
+			n++; rates = rates " " $$5; probes = probes " " $$7; \
+			if (n == 1 || $$5 + 0 < low) low = $$5 + 0; \
+			if (n == 1 || $$5 + 0 > high) high = $$5 + 0; } \
+		END { if (bad || n < 6 || n != due) { \
+				printf "FAIL bench-mix: %s has %d window figures, %d of them unparsed, %d due\n", run, n, bad, due; exit 1; } \
+			printf "%s lookups per 1,000 clocks:%s (lowest %d, highest %d); probes per 1,000 lookups:%s\n", \
+				run, rates, low, high, probes; }' $@.log > $@.figure || { cat $@.figure; rm -f $@.figure; exit 1; }
+
 # UPDATE PATH TESTS
 # Each test of the (*,G) update path runs alone in the update bench, with its log and the bench's verdict
 # in build/update, side by side with make -j. The target fails when any test fails or gives no verdict.
