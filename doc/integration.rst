@@ -812,8 +812,15 @@ Known limits
      - within the 3% limit at 1.25 times full load, an estimate
      - Power and IR notes, IR drop
    * - Full rate with a heavy-tailed probe mix
-     - up to 2.14 probes a lookup
-     - Throughput model
+     - the truncated geometric mix of the throughput model: up to 2.14
+       probes a lookup
+     - Throughput model, Attempt 5
+   * - Rate with many six-probe lookups
+     - one- and six-probe lookups at 2.14 (22.8% six-probe, half of each
+       kind ending as (\*,G), table writes at the APB's peak rate): 998 to
+       1000 lookups per 1,000 clocks in 8,192-clock windows; at 2.5, 993 to
+       999
+     - ``make bench-mix``, seeds 1 to 5 on the RTL of commit e6618b4
    * - Macro timing and power
      - typical-only views, 10% derate each way
      - kit
