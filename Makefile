@@ -372,6 +372,58 @@ update-mutants:
 	then echo "PASS update_idle_margin kills idle_without_update_credits"; \
 	else echo "FAIL update_idle_margin did not kill idle_without_update_credits, see $(UPDATE_MUTANT)"; exit 1; fi
 
+# INTERFACE FAULT TESTS
+# Each test of a rule at the ports that the RTL of release 1.3 broke runs alone in the fault bench,
+# with its log and the runner's verdict in build/fault, side by side with make -j. The target fails when
+# any test fails or gives no verdict.
+FAULT_TESTS := command_in_hold length_write_data reset_after_answer receiver_sizes
+FAULT_LOGS := $(patsubst %,$(BUILD)/fault/%.log,$(FAULT_TESTS))
+FAULT_BENCH := tb/mfib_update_if.sv tb/mfib_update_pkg.sv tb/mfib_fault_pkg.sv tb/mfib_fault_tb.sv
+.PHONY: fault-tests $(FAULT_LOGS)
+fault-tests: $(FAULT_LOGS)
+	@failed=0; for test in $(FAULT_TESTS); do \
+		if grep -q "^PASS bench" $(BUILD)/fault/$$test.verdict 2>/dev/null; then echo "PASS $$test"; \
+		else echo "FAIL $$test, see $(BUILD)/fault/$$test.log"; failed=1; fi; \
+	done; exit $$failed
+
+$(FAULT_LOGS):
+	@mkdir -p $(@D)
+	@rm -f $@ $(@:.log=.verdict)
+	-env BENCH_TOP=mfib_fault_tb BENCH_EXTRA="$(FAULT_BENCH)" $(BENCH_RUN) $@ +test=$(basename $(@F)) \
+		$(if $(SEED),+seed=$(SEED)) $(RTL) > $(@:.log=.verdict) 2>&1
+	@cat $(@:.log=.verdict)
+
+# Each patch in tests/cases puts the faulty code of release 1.3 back for one fault, in a copy of the RTL
+# in build/fault_mutants/PATCH. A kill needs BENCH FAIL and an ERROR line of the fault's own test that
+# is not one of the bench's set-up checks, so a patch that no longer applies, a compile error or a
+# crash fails the target.
+FAULT_MUTANTS := cfg_lost_in_hold:command_in_hold length_write_loads_data:length_write_data \
+	answer_cleared_by_reset:reset_after_answer result_credits_wrap:receiver_sizes
+FAULT_MUTANT_DIRS := $(foreach pair,$(FAULT_MUTANTS),$(BUILD)/fault_mutants/$(firstword $(subst :, ,$(pair))))
+fault_test = $(lastword $(subst :, ,$(filter $(1):%,$(FAULT_MUTANTS))))
+.PHONY: fault-mutants $(FAULT_MUTANT_DIRS)
+fault-mutants: $(FAULT_MUTANT_DIRS)
+	@failed=0; for dir in $(FAULT_MUTANT_DIRS); do \
+		grep -s "^[A-Z]" $$dir.kill || { echo "FAIL $$dir: no result"; failed=1; }; \
+		grep -qs "^PASS" $$dir.kill || failed=1; \
+	done; exit $$failed
+
+$(FAULT_MUTANT_DIRS): $(BUILD)/fault_mutants/%:
+	@rm -rf $@ $@.kill
+	@mkdir -p $@
+	cp -r rtl $@/rtl
+	@test=$(call fault_test,$*); \
+	if ! patch -d $@ -p1 --forward -i $(CURDIR)/tests/cases/$*.patch > $@/patch.log 2>&1; then \
+		cat $@/patch.log; echo "FAIL $*: the patch does not apply" > $@.kill; \
+	else \
+		env BENCH_TOP=mfib_fault_tb BENCH_EXTRA="$(FAULT_BENCH)" $(BENCH_RUN) $@/$$test.log +test=$$test \
+			$(addprefix $@/,$(RTL)) > $@/$$test.verdict 2>&1; \
+		cat $@/$$test.verdict; \
+		if grep -q "^BENCH FAIL" $@/$$test.log && grep "^ERROR $$test: " $@/$$test.log | grep -qv "^ERROR $$test: bench:"; \
+		then echo "PASS $$test kills $*" > $@.kill; \
+		else echo "FAIL $$test did not kill $*, see $@" > $@.kill; fi; \
+	fi
+
 # ECO TRIAL OF THE TOP
 # The trial's credit test runs on the trial RTL, where it must pass, and on the release RTL, where it
 # must fail. The gate check builds a model of the ECO script's spare cells, after checking its registers

@@ -844,6 +844,176 @@ Not covered by these tests:
   is only required to be single, not placed at a given clock.
 - The bench has not been compiled by sign-off's simulator.
 
+Interface fault tests
+---------------------
+
+Four tests hold the RTL to rules of the Interface specification that legal
+input at the ports once broke: a configuration operation that meets the
+update wait rule's hold clock, DATA across a length write, an answer across
+a core reset, and receivers of 128 buffers or more. They run in the bench
+``mfib_fault_tb``, whose class derives from the update path tests' class and
+so keeps their port monitor. The tests were written from the Interface
+specification, the wait rule of the specification (Aging update path) and the
+fault reports, and read the RTL only for port names. The locked files are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/mfib_fault_tb.sv``
+     - Top module: the update bench's top with the class below.
+   * - ``tb/mfib_fault_tests.svh``
+     - The four tests.
+   * - ``tb/mfib_fault_pkg.sv``
+     - Package that holds the class.
+
+Each failing check prints ``ERROR`` with the test's name. Each test runs
+against a budget of clocks, and a ``COMMAND`` write that has not completed
+2,000 clocks after it was issued ends the run, since the first fault is a
+hang.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 34 14
+
+   * - Test
+     - What it drives
+     - What it checks
+     - Length
+   * - ``command_in_hold``
+     - At bank 3 and then bank 0, one request a clock: (S,G) lookups whose
+       group entry lies in another bank and whose /32 miss and /24 hit lie
+       in the bank, with a burst of 16 one-probe (\*,G) lookups of the bank
+       ahead of every 112. An (S,G) probe reaches the bank's port in 87% of
+       the clocks, so most updates wait for their hold clock. Meanwhile 80
+       ``TABLE_WRITE``, ``TABLE_READ``, ``AGING_READ`` and ``AGING_CLEAR``
+       commands to the bank run back to back, on spare buckets that no
+       lookup reads and on the aging words of six entries that no later
+       lookup sets.
+     - Every command completes, every read returns the model's entry or
+       word, and after the traffic every spare entry and every aging word of
+       the bank's entries reads as the model. At least 100 updates must have
+       been held and at least 5 operations must have been in the bank's
+       input register in a hold clock, at each bank.
+     - 86,000 clocks, 49 s
+   * - ``length_write_data``
+     - Each length register is written with every value of bits 3:0, 64
+       writes with 0x80808080 and 0x82828282 among them. Before each,
+       DATA0 to DATA3 get new words while the core holds a read result
+       unlike them.
+     - The length register reads back with bit 6 of each byte 0, the DATA
+       words read as written, and a ``TABLE_WRITE`` issued with DATA as it
+       stands writes those words, read back with ``TABLE_READ``.
+     - 51,000 clocks, 15 s
+   * - ``reset_after_answer``
+     - A read of ``GROUP_LEN_LO`` holding 0x989088A0, ``TABLE_READ``,
+       ``FILTER_READ`` and ``AGING_READ`` of known words, and ``COMMAND``
+       with op 7. In each case ``rst_n`` falls at every ``clk`` period from
+       the set-up to the end of the same access without a reset (66 to 90
+       trials a case) and stays low for its minimum. The register or DATA is
+       restored after each trial.
+     - The access ends with ``pslverr`` = 1, or completes with the register's
+       value, and a read command with its words in DATA and the other DATA
+       words unchanged. After ``pslverr`` DATA holds the old words or the
+       new ones. Op 7 always ends with ``pslverr``. Each read case must reach
+       both outcomes.
+     - 116,000 clocks, 51 s
+   * - ``receiver_sizes``
+     - Receivers of 9, 127, 128, 129, 200, 255 and 256 buffers and one that
+       grants in every clock, each after ``rst_n``. Lookups of 2.5 probes on
+       average over all banks are offered in every clock, once the receiver
+       has granted every buffer.
+     - In a window of 2,048 clocks after 200 of warm-up every clock carries a
+       result and accepts a request, every result matches the model, the
+       receiver never holds more results than credits or buffers, and no
+       lookup is left 600 clocks after the last request.
+     - 39,000 clocks, 26 s
+
+The hold clock is found at the bank's ports. Following the port monitor, an
+update becomes the head 2 clocks after its ``upd_valid``, or in the clock of
+the previous credit, and one whose credit comes 17 or more clocks later
+waited 16 clocks, so its hold clock is the head's clock 16. A ``cfg_valid``
+at the port is in the input register one clock later. To reach the hold
+clock often, most commands are aimed. The test counts the clocks from a
+command's issue at a rising edge of ``pclk`` to its first operation at the
+bank's port (29 or 30), and a command waits up to 12 edges of ``pclk`` for
+one that puts that operation on a predicted hold clock, which falls 19
+clocks after the last one while the head keeps waiting. In the passing run
+21 operations at bank 3 and 20 at bank 0 were in the input register in a
+hold clock, of 372 at each bank.
+
+Results
+~~~~~~~
+
+On the RTL of commit 2064ba0 with these files, ``make -j4 fault-tests``
+passes all four tests in 58 s. The lengths in the table are from that run
+and the wall times from a second run of the four tests side by side on four
+cores.
+
+``make fault-mutants`` copies the RTL to ``build/fault_mutants/PATCH`` for
+each of four patches in ``tests/cases``, each of which puts back the faulty
+code of release 1.3 for one fault, and runs the fault's test there. It passes
+only when the test ends with ``BENCH FAIL`` and one of its own ``ERROR``
+lines that is not a set-up check of the bench, so a patch that no longer
+applies, a compile error or a crash fails it. Two of the patches also remove
+the RTL assertion that the fix added. With ``-j4`` it passed in 57 s, each
+test failing as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Patch
+     - Test
+     - First failing line
+   * - ``cfg_lost_in_hold``
+     - ``command_in_hold``
+     - ``TABLE_READ to bank 3 index 141, command 2 of the phase, still
+       without pready 2000 clocks after it was issued, the last operation at
+       the bank's cfg port (op 2, 1971 clocks before the deadline) is 0
+       clocks from a hold clock``
+   * - ``length_write_loads_data``
+     - ``length_write_data``
+     - ``DATA0 reads f00f63d0 after a write of 80808080 to GROUP_LEN_LO, it
+       was written e6ef0e2d``. 52 of the 64 writes failed, all but those
+       whose bits 3:0 are 1, 3 or 6.
+   * - ``answer_cleared_by_reset``
+     - ``reset_after_answer``
+     - ``GROUP_LEN_LO read with rst_n falling 21.84 ns after the set-up
+       completed without pslverr and read 00000000, the register held
+       989088a0``. Every case failed, in 23 to 24 trials each.
+   * - ``result_credits_wrap``
+     - ``receiver_sizes``
+     - ``128 buffers: 0 results and 0 lookups accepted in 2048 clocks``.
+       129 buffers gave 227 results and 256 gave none. 200, 255 and the
+       receiver that keeps granting passed, since their count wraps to a
+       value of 9 or more.
+
+The four tests were also run by hand on the RTL of release 1.3 (commit
+0604042), taken with ``git archive``. Each failed with the same lines as on
+its patch, and in ``receiver_sizes`` the sequencer's assertion on the credit
+count fired 9 times as well.
+
+Not covered by these tests:
+
+- Write commands and length writes against ``rst_n``. The sweep of
+  ``reset_after_answer`` covers answers only, so the rule that a write never
+  takes effect after the reset is not checked here.
+- Finer phases of ``rst_n``. The bench drives it a fixed time after a falling
+  edge of ``clk``, so its phase against ``pclk`` moves in steps of one
+  ``clk`` period.
+- Commands of ``command_in_hold`` that race a lookup's own bits. The update
+  path tests drive such races; this test does not.
+- Receivers of more than 256 buffers other than the one that keeps
+  granting.
+- The aim rests on the timing at the ports of the current RTL. A change that
+  moves the hold clock against ``upd_valid`` or ``cfg_valid`` shows as a
+  failed coverage line, not as a pass.
+- The bench has not been compiled by sign-off's simulator.
+
 Choices where the specification is silent
 -----------------------------------------
 
