@@ -53,6 +53,39 @@ set_timing_derate -late 1.15 -cell_delay $link_cells
 repair_routed_design $eco_margin $hold_margin $platform/rcx_patterns.rules $route_options
 set_timing_derate -late 1.05 -cell_delay $link_cells
 
+# BAND RUNS
+# A net that runs along the band between repeaters pays a via stack at each end, which the router's
+# extraction leaves out. On the layout of commit 30473be sign-off read the reset's 900 um run to the
+# result port's gate 31 ps later than the router (+1.2 ps against +32.5 ps). A round times the drivers
+# of every net that spans more than band_run_span (14,352 of them there) 10% later, so that such runs
+# are repaired with that much in hand.
+set band_run_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    if {$driver eq "" || [llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$span > $band_run_span} {
+        lappend band_run_cells {*}[get_cells -quiet $driver]
+    }
+}
+puts "band runs: [llength $band_run_cells] drivers of nets over $band_run_span um"
+set_timing_derate -late 1.10 -cell_delay $band_run_cells
+repair_routed_design $eco_margin $hold_margin $platform/rcx_patterns.rules $route_options
+set_timing_derate -late 1.0 -cell_delay $band_run_cells
+set_timing_derate -late 1.05 -cell_delay $link_cells
+
 # REQUEST INPUTS
 # A last round gives the inputs timed from the mean clock arrival a few ps more hold margin, and
 # aims setup at the flow's plain margin, since their window between hold at FF and setup at SS is
@@ -89,14 +122,23 @@ if {[llength $result_outputs]} {
 # hold chains take two to two and a half times their FF delay at SS, where their SLVT twins (same
 # footprint and pins) take far less at SS for a little less at FF. Each chain on a request input is
 # walked from the port through buffers and inverters, and each hold buffer is taken to SLVT while the
-# input's hold at either corner stays at the flow's margin, so that the window goes to setup. No cell
-# or wire is added.
+# input's hold at either corner stays at the flow's margin, so that the window goes to setup. An input
+# whose setup is under port_chain_setup_floor needs its window more on the setup side: its buffers are
+# taken while its hold stays at zero or more, read with the margin of the stricter input delay alone,
+# until its setup is back at the floor. No cell or wire is added.
+# Setup of the partitions' scan inputs is left to the shift mode, so they have no path here.
+proc port_setup_slack {port} {
+    set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+    expr {$path eq "" ? 1e30 : [get_property $path slack]}
+}
+
 if {[llength $port_chain_inputs]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin - 3}] [get_ports $margin_inputs]
     set swapped 0
     set kept 0
     foreach port [get_ports $port_chain_inputs] {
+        set setup [port_setup_slack $port]
         set net [get_nets -of_objects $port]
         while {1} {
             set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -109,11 +151,13 @@ if {[llength $port_chain_inputs]} {
             if {$twin ne $master && [$cell is_buffer] && [string match hold* [get_full_name $inst]]} {
                 replace_cell $inst $twin
                 set hold [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]
-                if {$hold < $hold_margin} {
+                set hold_floor [expr {$setup < $port_chain_setup_floor ? 0 : $hold_margin}]
+                if {$hold < $hold_floor} {
                     replace_cell $inst $master
                     incr kept
                 } else {
                     incr swapped
+                    set setup [port_setup_slack $port]
                 }
             }
             set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]

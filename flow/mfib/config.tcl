@@ -113,11 +113,13 @@ set margin_inputs {req_* res_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] 
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set hold_wire_buffer BUFx4_ASAP7_75t_R
 set port_chain_inputs $margin_inputs     ;# inputs whose hold chains go to SLVT in the ECO while hold allows
+set port_chain_setup_floor 5            ;# ps, an input under it trades hold down to the stricter reading's zero
 set port_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}   ;# kept out of the ECO's port round
 set result_outputs {res_*}
 set output_hold_margin 8                ;# ps, the result outputs' hold at FF against the late reference
 set eco_slew_limit 288                  ;# ps, nine tenths of the library's 320 at SS, in the ECO stage alone
 set eco_setup_margin 25                 ;# ps, the router reads some head paths that much better than sign-off
+set band_run_span 35                    ;# um, nets longer than a repeater hop of the band, timed later in the ECO
 set hold_slew_target 256                ;# ps, a fifth under the library's 320 at SS
 set port_buffer BUFx4_ASAP7_75t_R
 
