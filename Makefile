@@ -888,7 +888,7 @@ handoff-compare-test:
 # are those that check-power-ratios leaves in build/power.
 HANDOFF_POWER := $(HANDOFF)/power
 POWER_DUMPS := $(addprefix $(BUILD)/power/,full.vcd quarter.vcd idle.vcd)
-.PHONY: handoff-power handoff-ir handoff-ir-test picture-ir-mfib
+.PHONY: handoff-power handoff-ir handoff-ir-test ir-table-test picture-ir-mfib
 
 # $(1) level, $(2) netlist, $(3) SPEF
 power_levels = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) POWER_LEVEL=$(1) POWER_NETLIST=$(2) POWER_SPEF=$(3) \
@@ -917,13 +917,14 @@ IR_SIGNOFF_mfib_bank ?= $(BUILD)/signoff/mfib_bank
 IR_SIGNOFF_mfib ?= $(BUILD)/signoff/mfib
 IR_POWER := $(HANDOFF_POWER)/instances
 IR_VOLTAGES := $(HANDOFF_POWER)/ir
+IR_SHARES := mfib_bank=0.4 mfib=2.0
 
 # $(1) level, $(2) rail, $(3) instance power, $(4) voltage file
 ir_drop = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) IR_NET=$(2) FULL_VCD=$(BUILD)/power/full.vcd \
 	VCD_SCOPE=$(POWER_SCOPE)$(if $(filter mfib_bank,$(1)),/$$(cat $(IR_POWER)/mfib_bank.copy)) INSTANCE_POWER=$(3) VOLTAGE_FILE=$(4) \
 	HARDENED_LIBRARIES='$(HANDOFF)/mfib_bank/mfib_bank_typical.lib' $(if $(filter mfib,$(1)),BUMPS=$(BUILD)/mfib/mfib.bumps.toml) \
 	$(ROUTER_RUN) scripts/ir_drop.tcl
-ir_table = python3 scripts/ir_table.py --voltages $(IR_VOLTAGES) --levels mfib_bank=0.4 mfib=2.0 \
+ir_table = python3 scripts/ir_table.py --voltages $(IR_VOLTAGES) --levels $(IR_SHARES) \
 	--signoff $(foreach level,$(LEVELS),$(if $(wildcard $(IR_SIGNOFF_$(level))/report.json),$(level)=$(IR_SIGNOFF_$(level))/report.json)) \
 	--out $(HANDOFF_POWER)/ir.txt
 
@@ -935,10 +936,37 @@ handoff-ir:
 	$(ir_table)
 
 # The drop must fail to run on an instance power that names no instance of the level.
-handoff-ir-test:
+handoff-ir-test: ir-table-test
 	@mkdir -p $(BUILD)/tests
 	printf 'instance\tmw\nu_table.g_way[9].u_way.u_sram.u_macro\t1.0\n' > $(BUILD)/tests/bad_instance_power.tsv
 	$(call expect_failure,ir_drop,$(call ir_drop,mfib_bank,VDD,$(BUILD)/tests/bad_instance_power.tsv,$(BUILD)/tests/ir/bad.csv))
+
+# IR TABLE
+# The table passes the release's drops and fails each bad case with exactly one FAIL line of its own,
+# so that a crash cannot stand in for the expected failure. The project's shares add up to 2.4%,
+# under the limit, so the case of a sum over 3% takes shares of 1.0% and 2.5%.
+IR_TABLE_TESTS := $(BUILD)/tests/ir_table
+
+# $(1) case, $(2) shares
+ir_table_case = python3 scripts/ir_table.py --voltages $(IR_TABLE_TESTS)/$(1) --levels $(2) --out $(IR_TABLE_TESTS)/$(1).txt
+
+# $(1) case, $(2) shares, $(3) the FAIL line after its prefix, as a pattern
+define ir_table_fails
+	$(call expect_failure,ir_table_$(1),$(call ir_table_case,$(1),$(2)))
+	@[ "$$(grep -c '^FAIL' $(BUILD)/tests/ir_table_$(1).log)" = 1 ] \
+		&& grep -q '^FAIL ir-table: $(3)$$' $(BUILD)/tests/ir_table_$(1).log \
+		|| { echo "the ir table failed the $(1) case, but not with its own FAIL line"; exit 1; }
+endef
+
+ir-table-test:
+	@rm -rf $(IR_TABLE_TESTS) && mkdir -p $(IR_TABLE_TESTS)
+	python3 tests/cases/ir_voltages.py $(IR_TABLE_TESTS)
+	$(call ir_table_case,good,$(IR_SHARES))
+	$(call ir_table_fails,share,$(IR_SHARES),mfib_bank VDD drops 0.450% .* over its share of 0.4%)
+	$(call ir_table_fails,sum,mfib_bank=1.0 mfib=2.5,VSS of mfib_bank and mfib together drops 3.350% .* over the limit of 3.0%)
+	$(call ir_table_fails,empty,$(IR_SHARES),.*/empty/mfib.VSS.csv has no pin)
+	$(call ir_table_fails,short_line,$(IR_SHARES),.*/short_line/mfib_bank.VDD.csv line 4 has 5 fields in place of 6)
+	$(call ir_table_fails,no_rail,$(IR_SHARES),.*/no_rail/mfib_bank.VSS.csv could not be read: .*)
 
 # The top's drop map at full load, both rails, drawn from the voltage files of handoff-ir.
 picture-ir-mfib:

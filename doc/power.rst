@@ -287,7 +287,17 @@ figures at 1.25 times full load are the full-load figures times 1.25.
 
 The two levels' drops add. At 1.25 times full load their sum is 1.813% on
 VDD and 1.852% on VSS, against the specification's 3% a rail, and each
-level stays within its own share.
+level stays within its own share. The table script (``scripts/ir_table.py``)
+judges both. ``handoff-ir`` fails with a ``FAIL ir-table`` line when a
+level's drop at 1.25 times full load is over its share or a rail's sum is
+over 3%, and on a voltage file that is missing, empty or has a line that
+cannot be read. Because the shares add up to 2.4%, the sum can break 3%
+only after a share has broken. ``make ir-table-test``, which
+``handoff-ir-test`` runs first, needs no layout. It writes small voltage
+files (``tests/cases/ir_voltages.py``) and requires the table to pass the
+drops above and to fail, each with its own ``FAIL`` line, on the partition
+at 0.450% on VDD, on a VSS sum of 3.350% with shares of 1.0% and 2.5%, and
+on an empty file, a short line and a missing rail.
 
 The sign-off column is from the release run of release 1.3. The top's figure must come from a whole run, since the partitions'
 power joins the top only there.

@@ -1,6 +1,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 
@@ -17,12 +18,25 @@ def worst_drop(path, rail, supply):
     worst = None
     try:
         with open(path) as file:
-            for row in csv.DictReader(file):
-                voltage = float(row["Voltage"])
+            reader = csv.reader(file)
+            header = next(reader, [])
+            for fields in reader:
+                if not fields:
+                    continue
+                if len(fields) != len(header):
+                    fail(f"{path} line {reader.line_num} has {len(fields)} fields in place of {len(header)}")
+                row = dict(zip(header, fields))
+                try:
+                    voltage = float(row["Voltage"])
+                    x, y = float(row["X location"]), float(row["Y location"])
+                except ValueError as error:
+                    fail(f"{path} line {reader.line_num} could not be read: {error}")
+                if not math.isfinite(voltage):
+                    fail(f"{path} line {reader.line_num} has a voltage of {row['Voltage']}")
                 drop = 1e3 * (supply - voltage if rail == "VDD" else voltage)
                 if worst is None or drop > worst[0]:
-                    worst = (drop, f"{row['Instance']} ({float(row['X location']):.1f}, {float(row['Y location']):.1f})")
-    except (OSError, KeyError, ValueError) as error:
+                    worst = (drop, f"{row['Instance']} ({x:.1f}, {y:.1f})")
+    except (OSError, UnicodeDecodeError, csv.Error, KeyError) as error:
         fail(f"{path} could not be read: {error}")
     if worst is None:
         fail(f"{path} has no pin")
@@ -58,12 +72,27 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    shares = dict(entry.split("=") for entry in args.levels)
-    reports = dict(entry.split("=") for entry in args.signoff)
+    shares = {}
+    for entry in args.levels:
+        level, _, share = entry.partition("=")
+        try:
+            share = float(share)
+        except ValueError:
+            share = math.nan
+        if not level or level in shares or not math.isfinite(share) or share < 0:
+            fail(f"--levels {entry} gives no level with its own share in percent")
+        shares[level] = share
+    reports = {}
+    for entry in args.signoff:
+        level, _, report = entry.partition("=")
+        if level not in shares or not report:
+            fail(f"--signoff {entry} names no report of a level in --levels")
+        reports[level] = report
     lines = [f"Static drop at full load with the specification's macro power, and at {args.scale} times that",
              f"{'level':<10} {'rail':<4} {'mV':>6} {'%':>6} {'x' + str(args.scale) + ' %':>8} {'share':>6} "
              f"{'sign-off %':>10} {'at mW':>7}  worst at"]
     totals = {rail: 0.0 for rail in RAILS}
+    failures = []
     for level, share in shares.items():
         signoff = signoff_drops(reports[level]) if level in reports else None
         for rail in RAILS:
@@ -71,14 +100,23 @@ def main():
             percent = 100.0 * drop / (1e3 * args.supply)
             scaled = args.scale * percent
             totals[rail] += scaled
+            if scaled > share:
+                failures.append(f"FAIL ir-table: {level} {rail} drops {scaled:.3f}% at {args.scale} times full load, "
+                                f"over its share of {share}%")
             signoff_text = f"{signoff[0][rail]:10.3f} {signoff[1]:7.2f}" if signoff else f"{'not run':>10} {'':>7}"
-            lines.append(f"{level:<10} {rail:<4} {drop:6.2f} {percent:6.3f} {scaled:8.3f} {float(share):6.1f} "
+            lines.append(f"{level:<10} {rail:<4} {drop:6.2f} {percent:6.3f} {scaled:8.3f} {share:6.1f} "
                          f"{signoff_text}  {where}")
     for rail in RAILS:
         lines.append(f"both levels, {rail}: {totals[rail]:.3f}% at {args.scale} times full load (limit {args.limit}%)")
+        if totals[rail] > args.limit:
+            failures.append(f"FAIL ir-table: {rail} of {' and '.join(shares)} together drops {totals[rail]:.3f}% "
+                            f"at {args.scale} times full load, over the limit of {args.limit}%")
+    lines += failures
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
