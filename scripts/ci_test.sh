@@ -37,22 +37,17 @@ signoff_step() {
 mkdir -p build/ci
 
 # FUNCTION
-signoff_step signoff-bank-function signoff/mfib_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank_function
-signoff_step signoff-top-function signoff/mfib.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+signoff_step signoff-bank-function signoff/mfib_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bank_function
+signoff_step signoff-top-function signoff/mfib.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 
 # UPDATE PATH TESTS AND TRACES
 step update-tests make -j4 update-tests
 step update-mutants make update-mutants
 step bench-traces make -j5 traces
 
-# TRIAL FIXES
-# Each trial's test passes on its own RTL and fails on the release's.
-step eco-test-bank make eco-test-mfib_bank
-step eco-test-bank-fails-on-release make eco-test-mfib_bank-release
-step eco-test-top make eco-test-mfib
-step eco-test-top-fails-on-release make eco-test-mfib-release
-signoff_step signoff-bank-trial-design signoff/mfib_bank_eco.toml --only lock,design --out build/signoff/ci_bank_trial_design
-signoff_step signoff-top-trial-design signoff/mfib_eco.toml --only lock,design --out build/signoff/ci_top_trial_design
+# INTERFACE FAULT TESTS
+step fault-tests make -j4 fault-tests
+step fault-mutants make -j4 fault-mutants
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step bank-flow make scan_stitch-mfib_bank
@@ -60,6 +55,7 @@ step bank-floorplan-targets make check-mfib_bank
 step bank-spares make check-spares-mfib_bank SPARES_STAGE=6_scan_stitch
 step spares-check-fails-bad-input make check-spares-test SPARES_STAGE=6_scan_stitch
 step floorplan-check-fails-bad-input make check-floorplan-test
+step ir-table-check-fails-bad-input make ir-table-test
 step bank-equivalence make equiv-mfib_bank
 step equivalence-fails-bad-input make equiv-test
 
