@@ -13,19 +13,19 @@ mfib,bench_quarter_lookups_per_kclk,250
 mfib,bench_round_trip,9
 mfib,bench_window_end_ns,34241
 mfib,bench_window_start_ns,27358
-mfib,cell_area_um2,11744.1
+mfib,cell_area_um2,12060.8
 mfib,core_area_um2,175784
 mfib,die_area_um2,178686
 mfib,excepted_endpoints,1348
 mfib,exceptions,18
-mfib,hold_slack_ns,0.011937
+mfib,hold_slack_ns,0.007212
 mfib,max_delays_ns,0.84
 mfib,period_ns,0.84
 mfib,power_mw,64.704
-mfib,setup_slack_ns,0.019339
-mfib,synth_cells,58468
+mfib,setup_slack_ns,0.007241
+mfib,synth_cells,59162
 mfib,timed_endpoints,50710
-mfib,wire_length_um,1.37204e+06
+mfib,wire_length_um,1.39002e+06
 mfib_bank,bench_bist_clocks,2622
 mfib_bank,bench_cold_latency_two_probes,26
 mfib_bank,bench_cold_round_trip,9
@@ -45,10 +45,10 @@ mfib_bank,core_area_um2,25290.8
 mfib_bank,die_area_um2,26016.7
 mfib_bank,excepted_endpoints,0
 mfib_bank,exceptions,4
-mfib_bank,hold_slack_ns,0.009648
+mfib_bank,hold_slack_ns,0.008498
 mfib_bank,period_ns,0.84
 mfib_bank,power_mw,8.09893
-mfib_bank,setup_slack_ns,0.055104
+mfib_bank,setup_slack_ns,0.074786
 mfib_bank,synth_cells,10006
 mfib_bank,timed_endpoints,15822
 mfib_bank,wire_length_um,230684
