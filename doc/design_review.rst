@@ -21,8 +21,10 @@ R48). The review ran no simulation, and the last column names what covers
 each row now. The specification's section on spare cells and metal-only
 ECOs was reviewed the same way, against the flow's scripts, the layout with
 spares and the top's trial ECO (R49 to R58). R59 and R60 were found by
-release runs of release 1.3, not by a review. Rows marked open need a flow
-change.
+release runs of release 1.3, not by a review. R61 to R64 are faults of
+release 1.3's RTL seen at the ports with legal input after its release, and
+R65 was found by the first release run of release 1.4. Rows marked open
+need a flow change.
 
 In the last column, ``workload``, ``latency``, ``quarter``, ``idle``,
 ``resets``, ``apb``, ``bist``, ``limits``, ``credits`` and ``banks`` are runs
@@ -434,3 +436,28 @@ checks.
      - serious
      - Fixed in commit 0604042: the top's ECO stage runs a round for the slew and capacitance limits alone with the scan enable's case lifted, and holds its session to 288 ps of slew.
      - sign-off's ``electrical`` check on the main build of that commit passed (run ``top_elec11``, with ``slack``: setup +20.0 ps, hold +12.2 ps)
+   * - R61. Configuration operation in the update hold clock (found after release 1.3)
+     - A bank command's configuration operation that reaches the bank's input register in the wait rule's hold clock is never issued, no ``cfg_ack`` comes and the ``COMMAND`` access keeps ``pready`` low until ``rst_n``. The input register reloaded its valid bit from the pin every clock, and the specification said only that the bank takes no operation in that clock.
+     - serious
+     - Fixed in commit 33c9608: the valid bit holds through the hold clock and the operation issues in clock 17 (Specification, Aging update path). An RTL assertion checks it.
+     - ``command_in_hold`` (``make fault-tests``), killing the fault's patch in ``make fault-mutants``
+   * - R62. A length write loads DATA (found after release 1.3)
+     - A write to a length register overwrites DATA0 and DATA1, or all four words when its bits 3:0 are 2, with the last read's result: the configuration unit decoded the DATA load mask from the written data whatever the access.
+     - serious
+     - Fixed in commit b549491: only a finishing read command sets the mask.
+     - ``length_write_data``
+   * - R63. An answer cleared by a core reset (found after release 1.3)
+     - A core reset 3.5 to 23.5 ns after the core's acknowledge let a read complete with ``pslverr`` = 0 and cleared data, a read command without its DATA words and an unlisted op without its error, since reset cleared the answer's fields while the bridge could still take the acknowledge.
+     - serious
+     - Fixed in commit 927f8c6: the answer's fields and the result words hold through the reset.
+     - ``reset_after_answer``
+   * - R64. Result credit count wraps (found after release 1.3)
+     - A receiver with 128 or more result buffers wraps the 7-bit count to 0, and no result leaves.
+     - serious
+     - Fixed in commit 30473be: the count stops at 127 and drops further pulses (Interface, Result interface).
+     - ``receiver_sizes``
+   * - R65. Input hold chains and long runs in the top's ECO stage (found by the release run)
+     - The first release run of release 1.4 (commit 30473be) read -1.4 ps of setup from ``scan_in[8]``, whose hold chain the ECO stage had kept in RVT for hold, and +1.2 ps on the reset's 900 um run to the result port's gate, which the router read 31 ps better.
+     - serious
+     - Fixed in commit ac6a88a: an input under 5 ps of setup takes SLVT hold buffers while its hold stays at zero on the stricter reading, and a round repairs nets over 35 um with their drivers timed 10% later (run record top-eco-3).
+     - sign-off's ``slack`` check on the layout of that commit: setup +7.2 ps, hold +7.2 ps
