@@ -425,6 +425,9 @@ $(FAULT_MUTANT_DIRS): $(BUILD)/fault_mutants/%:
 	fi
 
 # ECO TRIAL OF THE TOP
+# The trials of this section and the three below belong to the layout of release 1.3 (commit 0604042):
+# their scripts name its nets, and the RTL now stops the credit count as the top's trial does. They run
+# at that commit and stay out of make signoff and the landing checks.
 # The trial's credit test runs on the trial RTL, where it must pass, and on the release RTL, where it
 # must fail. The gate check builds a model of the ECO script's spare cells, after checking its registers
 # against the routed netlist, and runs it beside the trial RTL in the same test.
