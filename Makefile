@@ -424,6 +424,29 @@ $(FAULT_MUTANT_DIRS): $(BUILD)/fault_mutants/%:
 		else echo "FAIL $$test did not kill $*, see $@" > $@.kill; fi; \
 	fi
 
+# RESET MUTANTS
+# The test of core resets at the banks runs on the RTL, where it must pass, and on a copy of the RTL in
+# build/reset_mutants with bank 3 left out of the core reset, where it must fail on an ERROR line of its
+# own. A patch that no longer applies, a compile error or a crash fails the target.
+RESET_BENCH := tb/mfib_update_if.sv tb/mfib_update_pkg.sv tb/mfib_reset_pkg.sv tb/mfib_reset_tb.sv
+RESET_MUTANT := $(BUILD)/reset_mutants/bank3_reset_stuck
+RESET_MUTANT_PATCH := tests/cases/bank3_reset_stuck.patch
+.PHONY: reset-mutants
+reset-mutants:
+	rm -rf $(BUILD)/reset_mutants
+	mkdir -p $(RESET_MUTANT)
+	env BENCH_TOP=mfib_reset_tb BENCH_EXTRA="$(RESET_BENCH)" $(BENCH_RUN) $(BUILD)/reset_mutants/reset_banks.log \
+		+test=reset_banks $(RTL)
+	cp -r rtl $(RESET_MUTANT)/rtl
+	patch -d $(RESET_MUTANT) -p1 --forward -i $(abspath $(RESET_MUTANT_PATCH))
+	-env BENCH_TOP=mfib_reset_tb BENCH_EXTRA="$(RESET_BENCH)" $(BENCH_RUN) $(RESET_MUTANT)/reset_banks.log \
+		+test=reset_banks $(addprefix $(RESET_MUTANT)/,$(RTL)) > $(RESET_MUTANT)/reset_banks.verdict 2>&1
+	@cat $(RESET_MUTANT)/reset_banks.verdict
+	@if grep -q "^BENCH FAIL" $(RESET_MUTANT)/reset_banks.log && \
+		grep "^ERROR reset_banks: " $(RESET_MUTANT)/reset_banks.log | grep -qv "^ERROR reset_banks: bench:"; \
+	then echo "PASS reset_banks kills $(notdir $(RESET_MUTANT_PATCH))"; \
+	else echo "FAIL reset_banks did not kill $(notdir $(RESET_MUTANT_PATCH)), see $(RESET_MUTANT)"; exit 1; fi
+
 # ECO TRIAL OF THE TOP
 # The trials of this section and the three below belong to the layout of release 1.3 (commit 0604042):
 # their scripts name its nets, and the RTL now stops the credit count as the top's trial does. They run

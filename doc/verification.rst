@@ -1109,30 +1109,14 @@ of the bank's reset, which the specification allows as it does a queued update's
 Top
 ~~~
 
-The top's check ran as ``signoff run signoff/mfib.toml --only mutants -j 2 --out
-build/signoff/tb2_top_mut_1`` on commit 79c57b2 and caught 27 of 30 and 17 of 20 in control
-logic (``top_full4`` caught 28 and 18 on the RTL before the aging and allocation queues).
-Commit 08ace18 then made the kept bursts of ``limits`` shift by one case every 64 lookups, so
-that every case reaches every slot, and made ``aging_queue`` fill the aging queues of banks 1
-and 2 as well. The check ran again on that commit (``tb2_top_mut_2``) with the same result,
-and all six survived.
-
-We then traced the three open survivors in the simulator, each on a copy of the RTL outside
-the repository with the mutant applied by hand. Survivor 1 is equivalent at the ports, and
-new tests kill 91 and 92 (commits 9d917d1 and 398d8e1). The copies are not kept.
-
-The check then ran on commit 398d8e1 as ``signoff run signoff/mfib.toml --only mutants -j 2
---out build/signoff/tb3_top_mut`` (1,346 s) and caught 27 of 30 and 19 of 20 in control logic.
-``apb+test_mode`` caught 91 and ``ordering+aging_queue`` caught 92, and the four that survive
-(1, 11, 22 and 106) are equivalent at the ports or with the macro models.
-
-On the RTL of release 1.2, with the update path, the whole sign-off run
-``top_full8`` (commit 9060c59) caught 27 of 30 and 19 of 20 in control
-logic. The four that survive are the same mutants as 1, 11, 22 and 106 below,
-drawn now as 1, 10, 22 and 107 (``rtl/mfib_link.sv`` line 203 for 22). Of the
-mutants on the new logic, the partition's run ``bank_function6`` caught all
-four that it drew in ``mfib_bank_update.sv`` and the new write-port term of
-``mfib_bank_aging.sv``.
+On the current RTL (commit aca6368) the top's check ran as ``signoff run signoff/mfib.toml
+--only lock,design,bench,mutants,coverage -j 4`` (run ``h_ci_top_2``, 827 s for the mutants).
+It caught 26 of 30 (86.7%, the bar is 85%) and 19 of 20 in control logic (95%, the bar is
+70%), with one mutant set aside by rule and redrawn. The four RTL mends since release 1.3
+changed the draw, and five mutants survive. Four of them are the survivors of the earlier runs
+(1, 11, 22 and 106 there), with the same line and change in files that have not changed since
+release 1.2, and their reasons still hold. Survivor 24 is new. The tests that killed the earlier
+survivors 91 and 92 (``test_mode`` and ``aging_queue``) are still in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -1150,6 +1134,14 @@ four that it drew in ``mfib_bank_update.sv`` and the new write-port term of
      - 27 of 30
      - 19 of 20
      - 1, 11, 22, 106
+   * - ``top_full8`` (release 1.2, commit 9060c59)
+     - 27 of 30
+     - 19 of 20
+     - 1, 10, 22, 107
+   * - ``h_ci_top_2`` (commit aca6368)
+     - 26 of 30
+     - 19 of 20
+     - 1, 10, 22, 24, 107
 
 .. list-table::
    :header-rows: 1
@@ -1161,51 +1153,94 @@ four that it drew in ``mfib_bank_update.sv`` and the new write-port term of
    * - 1
      - ``rtl/mfib_seq_slot.sv`` line 209, ``parity_error`` of slot 50 cleared in the clocks of
        its gated clock that carry no arrival
-     - Equivalent at the ports. The mutant sits in the hold branch of ``if (arrived)``, not in
-       the arrival itself. The flop is clocked by the slot's control gate, which opens only for
-       an allocation, an arrival, a launch or a reset, so the mutant acts only in a launch or
-       reset clock. A launch comes only before the slot resolves, while the bit still holds
-       the 0 of its allocation, because a parity error resolves the slot and a resolved slot
-       is never staged again. After a reset every slot is allocated, which clears the bit,
-       before the head reads its outcome. In a simulation of a copy with the arrival itself
-       stuck at 0, ``limits`` failed on three parity results in slot 50 (status 3 instead of
-       B). With the hold branch cleared as the mutant does, ``limits`` passed.
-   * - 11
+     - Equivalent at the ports. The mutant sits in the hold branch of ``if (arrived)``. The
+       flop is clocked by the slot's control gate, which opens only for an allocation, an
+       arrival, a launch or a reset, so the mutant acts only in a launch or reset clock. A
+       launch comes only before the slot resolves, while the bit still holds the 0 of its
+       allocation, and after a reset every slot is allocated before the head reads its
+       outcome. In the earlier trace a copy with the arrival itself stuck at 0 failed
+       ``limits`` on three parity results in slot 50, and the mutant passed.
+   * - 10
      - ``rtl/mfib_seq_alloc_queue.sv`` line 42, ``in_valid & in_lookup.gpass[i]`` stuck at 1 in
        the allocation queue's wake
      - Equivalent at the ports. The wake of a bank is then raised for every candidate bank of
        the filter stage's lookup, passing or not. An extra wake only opens the bank's root
        clock gate, and no transfer, result or register changes.
    * - 22
-     - ``rtl/mfib_link.sv`` line 171, BIST busy of bank 0 at the head end of the band stuck
+     - ``rtl/mfib_link.sv`` line 203, BIST busy of bank 0 at the head end of the band stuck
        at 0
-     - Equivalent at the ports. The head's BIST status then follows the other controllers,
-       which start in the same clock and run the same March over the same depth, so
-       ``BIST_STATUS`` changes in the same clock. Only a bank BIST that ends later than the
-       others could show it (see Not covered).
-   * - 91
-     - ``rtl/mfib_sram_256x64.sv`` line 25, ``~test_mode`` stuck at 1 in the enable of filter 9
-     - Killed by ``test_mode`` in the ``apb+test_mode`` run. The test gives a
-       ``FILTER_WRITE`` to a known word of each of the 16 filters, a ``TABLE_WRITE`` and an
-       ``AGING_CLEAR`` with ``test_mode`` high and ``scan_en`` low, and reads the old words
-       back once ``test_mode`` is low again. On a copy with the mutant, the read of filter 9
-       returned the new word (two errors in ``DATA0`` and ``DATA1``).
-   * - 92
-     - ``rtl/mfib_seq_aging_queue.sv`` line 34, ``write_pointer == 3'(e)`` stuck at 1 in the
-       clock gate enable of entry 5 of bank 2's aging queue
-     - Killed by ``aging_queue``. Entry 5 is then written by every push, so the update that
-       it held is replaced by the latest one before it leaves. The earlier bursts cycled over
-       six (\*,G) entries per bank, so every lost update was repeated by a later lookup of
-       the same entry and the bits ended the same. The test now ends with a burst of 24
-       distinct (\*,G) entries per bank, each looked up exactly once. On a copy with the
-       mutant, three aging reads of bank 2 came back with a bit missing.
-   * - 106
+     - Equivalent at the ports. Bank 0 starts with bank 1, a clock before the far banks,
+       whose start passes the outbound relay, and every controller runs the same March over
+       the same depth. Bank 0 never ends last, so ``BIST_STATUS`` changes in the same clock.
+       Only a bank BIST that ends later than the others could show it (see Not covered).
+   * - 24
+     - ``rtl/mfib.sv`` line 248, ``bank_rst_n[3]`` stuck at 1
+     - Equivalent at the ports, as drawn. See below.
+   * - 107
      - ``rtl/mfib_bist.sv`` line 101, ``tail[1] & ~tail[0]`` inverted in ``finish`` of bank 2's
        BIST
-     - Equivalent with the macro models. The BIST of bank 2 then finishes before its last
-       two compares arrive. The stuck-at faults of the models are found by the first read
-       element, and the fail bit holds, so only a fault that the last reads alone find could
-       show it (see Not covered).
+     - Equivalent with the macro models. The BIST of bank 2 then finishes two clocks early,
+       before its last two compares arrive, while bank 3 still runs. The stuck-at faults of
+       the models are found by the first read element, and the fail bit holds, so only a
+       fault that the last reads alone find could show it (see Not covered).
+
+Survivor 24
+^^^^^^^^^^^
+
+The check draws its mutants on the RTL as read into one flattened netlist. There the bank's
+local reset register (``rst <= ~rst_n``) of ``u_bank3`` takes ``bank_far_rst`` directly,
+because the double inversion is folded away, and the inverter of ``mfib.sv`` line 248 drives
+only the reset term of the five valid flops of the bank's input register (``mfib_bank.sv``
+lines 89 to 95). So the mutant as drawn leaves those five flops alone without ``rst_n``, and the
+rest of bank 3 is reset as before. We traced it in the simulator on copies of the RTL outside the
+repository, which are not kept:
+
+- The valid flops load their inputs in every clock, and the far banks' relays are already
+  cleared when the bank's ``rst_n`` falls. Only a configuration operation that waits in the
+  input register for an update hold clock in that clock behaves differently. It stays one
+  more clock and issues in the first clock of the bank's own reset, whose next edge clears
+  the read stage.
+- Only the first operation of a command can meet a hold clock, because every later one comes
+  8 clocks after an operation that left the aging write port free. In ``command_in_hold``
+  all 21 operations that met a hold clock at bank 3 were first operations. A first operation
+  loads staging word 0, which every command loads again before it uses it, or is a
+  ``TABLE_READ`` or ``AGING_READ``, whose data the reset discards.
+- A test aimed the first operation of 40 commands to bank 3 at a hold clock with the bank's
+  ``rst_n`` falling in it. With the mutant the operation issued in the bank's reset in 21 of
+  them (3 loads, 8 table reads and 10 aging reads), and every command ended with the same
+  ``pslverr``, table entry and aging word as on the RTL.
+- With the mutant, ``reset_banks``, ``resets``, ``bist`` with ``memory_faults``,
+  ``ordering`` with ``aging_queue``, ``update_reset`` and ``command_in_hold`` all pass.
+
+The wider fault, bank 3 without the core reset at all (``bank_rst_n[3]`` tied to 1 in
+``tests/cases/bank3_reset_stuck.patch``), is killed by ``reset_banks``. ``make reset-mutants``
+(about 20 s) runs the test on the RTL, where it passes, and on a patched copy. In the
+four-state simulator bank 3 then never leaves X, and the test fails at power-up on its
+own BIST bound (BIST still busy 4,072 clocks after ``BIST_CTRL``). With registers started at
+0, in a run by hand outside make, it fails where the reset cuts the BIST 150 clocks after its
+start. The controller of bank 3 runs on and ends by writing 0, so the route written to bank 3
+after the reset reads 0 and its lookups find no route. The target was also seen to fail on a
+patch that does not apply, on one that does not compile and on the mutant as drawn.
+
+``reset_banks`` stands in a bench top of its own (``tb/mfib_reset_tb.sv``, from the update
+bench) and judges only at the ports, by the rules of the Interface sections Clocks and resets,
+Ordering and Memory BIST. The bank ports are read only to confirm the set-up. It checks that:
+
+- ``req_ready`` rises at the fifth or sixth edge after ``rst_n``, at power-up and after every
+  reset, and the BIST passes within 4,000 clocks.
+- After a core reset that cuts the BIST while it waits for held results, or 150, 1,300 or
+  2,450 clocks after ``BIST_CTRL``, ``BIST_STATUS`` reads 0 as the first core access. A route
+  written to each bank then reads back and is found at once and again after 4,000 idle
+  clocks, with ``req_ready`` high throughout. After the BIST runs again the routes read 0
+  and find nothing.
+- After a core reset with probes, (\*,G) updates and a ``TABLE_WRITE`` open at bank 3 (5, 7
+  and 1 at seed 1), the first request is accepted in the first clock of ``req_ready`` and the
+  written way holds the old or the new entry. The aging words of bank 3 stay within the
+  bounds of a reset in traffic, and a burst afterwards sets every bit within 32 clocks of its
+  last result.
+
+The new test is not in sign-off's run list, so the figures of the mutant check stay as above.
+The check was not run again.
 
 Trial ECO tests
 ---------------
