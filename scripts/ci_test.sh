@@ -48,6 +48,7 @@ step bench-traces make -j5 traces
 # INTERFACE FAULT TESTS
 step fault-tests make -j4 fault-tests
 step fault-mutants make -j4 fault-mutants
+step reset-mutants make reset-mutants
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step bank-flow make scan_stitch-mfib_bank
