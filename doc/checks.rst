@@ -90,9 +90,9 @@ Bad inputs
 
 Each generator under ``tests/cases/`` writes a broken copy into
 ``build/tests/``, and the test target passes only if the check fails on it.
-The two scripts of the hand-off that judge their inputs (the abstract
-comparison and the drop session) have tests of the same kind, which
-``make handoff`` runs.
+The three scripts of the hand-off that judge their inputs (the abstract
+comparison, the drop session and the IR table) have tests of the same kind,
+which ``make handoff`` runs.
 The power check needs no generator, because its bad inputs are a dump of the
 wrong load and a scope that matches nothing.
 
@@ -144,6 +144,18 @@ wrong load and a scope that matches nothing.
    * - ``handoff-ir-test``
      - in the Makefile
      - a macro power given for a way that the partition lacks
+   * - ``ir-table-test``
+     - ``ir_voltages.py share``
+     - the partition's VDD drop at 0.450% at 1.25 times full load, over its
+       0.4% share
+   * - ``ir-table-test``
+     - ``ir_voltages.py sum``
+     - a VSS sum of 3.350% at 1.25 times full load, with shares of 1.0% and
+       2.5% that each hold
+   * - ``ir-table-test``
+     - ``ir_voltages.py empty``, ``short_line``, ``no_rail``
+     - a voltage file with no pin, a line with a field missing, and a rail's
+       file missing
 
 Results
 -------
