@@ -145,15 +145,15 @@ wrong load and a scope that matches nothing.
      - in the Makefile
      - a macro power given for a way that the partition lacks
    * - ``ir-table-test``
-     - ``ir_voltages.py share``
+     - ``ir_voltages.py``, case ``share``
      - the partition's VDD drop at 0.450% at 1.25 times full load, over its
        0.4% share
    * - ``ir-table-test``
-     - ``ir_voltages.py sum``
+     - ``ir_voltages.py``, case ``sum``
      - a VSS sum of 3.350% at 1.25 times full load, with shares of 1.0% and
        2.5% that each hold
    * - ``ir-table-test``
-     - ``ir_voltages.py empty``, ``short_line``, ``no_rail``
+     - ``ir_voltages.py``, cases ``empty``, ``short_line`` and ``no_rail``
      - a voltage file with no pin, a line with a field missing, and a rail's
        file missing
 

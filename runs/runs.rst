@@ -883,6 +883,46 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - 0
      - 178,686 die
+   * - `release-1.4`_ (first run, clone ``rel14``)
+     - 30473be
+     - mfib_bank
+     - sign-off FAIL on ``record`` alone
+     - +74.8
+     - 0
+     - +8.5
+     - not recorded
+     - 0
+     - 26,017 die
+   * - `top-eco-3`_ (``rel14``, recording run)
+     - 30473be
+     - mfib
+     - GDS, sign-off slack
+     - -1.4
+     - -0.0014
+     - +10.5
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `top-eco-3`_ (``devA``)
+     - working tree after dc8cfd3
+     - mfib
+     - GDS, sign-off slack
+     - +1.2
+     - 0
+     - +6.9
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `top-eco-3`_ (``devAB``, kept)
+     - ac6a88a
+     - mfib
+     - GDS, sign-off slack
+     - +7.2
+     - 0
+     - +7.2
+     - not recorded
+     - not run
+     - 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -921,3 +961,6 @@ partition's figures are sign-off's.
 .. _spares-1: spares-1.rst
 .. _eco-trial-1: eco-trial-1.rst
 .. _release-1.3: release-1.3.rst
+.. _top-eco-3: top-eco-3.rst
+.. _ci-coverage-1: ci-coverage-1.rst
+.. _release-1.4: release-1.4.rst
