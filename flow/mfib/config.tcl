@@ -101,6 +101,7 @@ set trunk_start 186.0                   ;# east of the south filter row, at the 
 set link_end_reach 56.0                 ;# east of bank 0's west edge, the link ends stay on the head's tree
 set spine_height 3.0                    ;# um above the core's south edge, the spine and east branch
 set head_route_offset 25                ;# ps at SS, the head's tree routed against its estimate
+set east_tap_offset 0                   ;# ps at SS, the east port registers' tap against the head's mean
 set balance_stage 33                    ;# ps at SS, one balance buffer in a chain
 set port_skew_limit 42                  ;# ps, port registers from the mean of all registers
 set hold_margin 10                      ;# ps, at SS and FF

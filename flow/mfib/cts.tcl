@@ -423,10 +423,15 @@ report_arrivals trunk
 
 # The head's own tree, estimated on the clock wire layer, reads faster once routed on the clock
 # layers, so the partitions and taps are brought to the head's mean less that offset. A chain
-# stops within half a balance stage of that target.
-proc balance_target {} {
+# stops within half a balance stage of that target. The east tap's port registers are aimed at
+# the mean less east_tap_offset instead, since sign-off reads them further ahead of the mean of
+# all registers than the estimate does.
+proc balance_target {{offset ""}} {
     global west_registers head_route_offset
-    expr {[mean_arrival $west_registers max] - $head_route_offset}
+    if {$offset eq ""} {
+        set offset $head_route_offset
+    }
+    expr {[mean_arrival $west_registers max] - $offset}
 }
 set window [expr {$balance_stage / 2.0}]
 
@@ -454,10 +459,17 @@ foreach pair $banks {
 dict for {x net} $tap_nets {
     set registers [registers_below $net]
     set tap_loads [loads $net]
+    set offset $head_route_offset
+    foreach pin $east_registers {
+        if {$pin in $registers} {
+            set offset $east_tap_offset
+            break
+        }
+    }
     set front ""
     for {set pads 0} {1} {incr pads} {
         estimate_parasitics -placement
-        if {[balance_target] - [mean_arrival $registers max] < $window} break
+        if {[balance_target $offset] - [mean_arrival $registers max] < $window} break
         set front [pad_chain $front $tap_loads clock_tap_pad $trunk_buffer]
     }
     puts [format "tap at %.1f um, %d registers, delayed by %d stages" $x [llength $registers] $pads]
