@@ -98,9 +98,18 @@ Open and unchecked
 ------------------
 
 * The landing checks run sign-off at ``SIGNOFF_JOBS`` jobs, 12 by default,
-  and the last whole run took 831 s. The function steps were not timed at
-  12 jobs, nor was the time of the trial steps that left or of the fault
-  steps that joined, so the new total is not known.
+  and the last whole run before this change took 831 s. The function steps
+  were not timed at 12 jobs.
 * The top's mutants stand at 26 of 30 over all modules (86.7%, bar 85%),
   so one more survivor fails the step.
-* ``scripts/ci_test.sh`` and ``.ci/run`` were not run as a whole.
+
+Whole run
+---------
+
+``.ci/run`` ran as CI runs it, with an empty ``HOME``, in a clean clone of
+commit 537c79d, at ``SIGNOFF_JOBS=3`` and under ``nice``, beside a release
+sign-off run of 8 jobs. It passed 19 of 19 steps in 32 minutes. The top's
+function step took 1,121 s of that and the partition's 355 s; the fault
+tests took 51 s and their patches 49 s. ``make reset-mutants``, added to
+the steps after that run, passed alone in 21 s in a clean clone of commit
+77e9f36.
