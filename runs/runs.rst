@@ -923,6 +923,36 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - not run
      - 178,686 die
+   * - `release-1.4`_ (second run, clone ``rel14b``)
+     - 2cc7263
+     - both
+     - sign-off: partition PASS, top FAIL on ``clocks`` (port skew 55.2 ps)
+     - +74.8 / +7.2
+     - 0
+     - +8.5 / +7.2
+     - not recorded
+     - 0
+     - 26,017 and 178,686 die
+   * - `release-1.4`_ (``devC``, east tap)
+     - working tree after 66cb0dc
+     - mfib
+     - GDS, sign-off slack
+     - +16.0
+     - 0
+     - +9.7
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `release-1.4`_ (third run, clone ``rel14c``)
+     - cbeb144
+     - both
+     - sign-off: partition PASS, top FAIL on ``clocks`` (port skew 48.9 ps at SS, pending)
+     - +74.8 / +16.0
+     - 0
+     - +8.5 / +9.7
+     - not recorded
+     - 0
+     - 26,017 and 178,686 die
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
