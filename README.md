@@ -10,126 +10,125 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all), in an 8:1 strip of 1,196.75 x 149.31 um.
 
-![Top level routed, with fill and its spare groups marked (release 1.3, commit 0604042)](runs/mfib_spares.png)
+![Top level routed, with fill and its spare groups marked (release 1.4 candidate, commit cbeb144)](runs/mfib_spares.png)
 
-**Status: release 1.3, commit 0604042, is the signed-off release.** It is
-the layout that `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
-from a clean checkout of that commit: SIGNOFF PASS at both levels with the
-release bars (run record release-1.3). Later commits change documents,
-recorded figures and pictures only.
-Releases 1.0 to 1.2 stay buildable from their commits. The tags
+**Status: release 1.3, commit 0604042, stays the signed-off release.**
+Release 1.4 mends four RTL faults of release 1.3 and was laid out again.
+Its release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a
+clean checkout of commit cbeb144, gave SIGNOFF PASS for the partition and
+SIGNOFF FAIL for the top on one item of the `clocks` check: a spare flop at
+the head of a top scan chain stands 48.9 ps from the mean clock arrival at
+SS (limit 42). That item is listed in `signoff/pending`, every other check
+of both levels passes, and the own checks and the hand-off pass (run record
+release-1.4). The table below gives that run's figures. Later commits
+change documents, `signoff/pending`, run records and pictures only.
+Releases 1.0 to 1.3 stay buildable from their commits. The tags
 `release-1.0`, `release-1.1`, `release-1.2`, `release-1.3`,
 `attempt-probes-ahead` and `attempt-spares-1` name commits 4710770, 348bfe4,
 04edf5f, 0604042, 0119f6e and 6387f12 (the first release run of 1.3, which
-failed the top's clocks check); a clone without them can set them again from
-these.
+failed the top's clocks check), and `candidate-1.4` names cbeb144; a clone
+without them can set them again from these.
 
-## Release 1.3
+## Release 1.4
 
-- Spare cells at both levels: 22 groups of 15 spares and a tie in the
-  partition (330 spares, 3.3% of its 10,006 synthesized cells) and 74 at the
-  top (1,110, 1.9% of the release 1.2 top's 59,680), on a 30 um grid,
-  every logic cell within 45 um of a complete group (Specification, Spare
-  cells and metal-only ECOs; Integration, Spare cells and ECOs). The spare
-  flops are in the scan chains and hang on the clock leaf of their nearest
-  register once the tree is built.
-- A scripted metal-only ECO stage (`flow/eco_spares.tcl`): a short script
-  names the fix, the stage takes the nearest free spares, reroutes only the
-  changed nets, and writes the database, DEF, netlist, SPEF and GDS. It adds,
-  removes, moves and resizes no cell.
-- Each level is shown with a trial fix, judged by sign-off as a metal-only
-  change with its frozen check against the release layout (run record
-  eco-trial-1): the partition's parity status read (10 spares) and the top's
-  result credit count that stops at 127 (14 spares from five groups).
-- The top's clock trunk runs in the band's south rows, and the partitions
-  and taps are balanced to the head's routed mean: the first release run
-  failed the clocks check with the spares in (port registers 42.9 ps from
-  the mean, spare flops at 72.5 ps of slew), and the causes were the
-  spine's crowded rows and the head tree's estimate, besides the far spare
-  flops' wires (design review R59, run record release-1.3).
-- The top's ECO stage mends slew on the scan enable's tree after routing,
-  which functional timing does not see (design review R60).
-- Also: the clock tree stages no longer leave clock buffers that drive
-  nothing (39 in release 1.2, run record clock-leaves-1); flat timing fails
-  on a loaded net without parasitics; the idle mutant without update
-  credits is killed by a new test (`make update-mutants`); a design review
-  of the new section (R49 to R58).
-- Figures: the table below, from the release run of commit 0604042 at
-  `THREADS=8` and the trials' runs in the same clone.
+- Four RTL faults of release 1.3 broke rules of the Interface specification
+  with legal input at the ports (design review R61 to R64), and are mended:
+  - a bank's configuration operation that met the update wait rule's hold
+    clock was dropped, and its `COMMAND` access never completed. It now
+    waits in the bank's input register and issues in the next clock
+    (Specification, Aging update path);
+  - a write to a length register loaded DATA0 and DATA1, or all four DATA
+    words for some values, from the last read's result. Only a finishing
+    read command loads DATA now;
+  - a core reset just after the core answered let the access complete with
+    `pslverr` = 0 and cleared data. The answer's fields and the result words
+    hold through the reset;
+  - a receiver with 128 or more result buffers wrapped the 7-bit result
+    credit count, and no result left. The count stops at 127 and drops
+    further credits (Interface, Result interface).
+- Each mend has a test in a bench of its own (`make fault-tests`) and a
+  patch in `tests/cases` that puts the fault back, which its test must fail
+  on (`make fault-mutants`). Each test also failed on the RTL of release 1.3.
+- Both levels were laid out again from the RTL. The partition's clock tree
+  came out two levels deeper (9 levels, 343 buffers, against 7 and 249) and
+  the top's about 84 ps later than in release 1.3. Two flow changes followed
+  from the release runs: the top's ECO stage takes setup-starved inputs'
+  hold buffers to SLVT and repairs nets longer than 35 um with their
+  drivers timed 10% later (run record top-eco-3), and the east tap of the
+  port registers is balanced to the ingress registers' mean without the
+  head's routing offset (run record release-1.4).
+- The static drop table at 1.25 times full load now fails on a broken share
+  or sum (`make ir-table-test`), and the landing checks run coverage at both
+  levels (run record ci-coverage-1).
+- The Interface specification and the integration notes correct a false
+  request credit timing and settle twelve open questions at the ports and
+  registers. The known limits name the throughput model's probe mix and give
+  the measured rate of one- and six-probe mixes (`make bench-mix`).
+- A test of core resets at the banks (`make reset-mutants`), and the top's
+  surviving mutants on the mended RTL (Verification, Surviving mutants).
+- The trial ECOs of release 1.3 (`eco/`, `signoff/*_eco.toml` and the
+  `eco-*` targets) belong to the layout of commit 0604042 and run there.
+  Their scripts name that layout's nets, and the top's trial test now passes
+  on the release RTL, so they are outside `make signoff` and the landing
+  checks.
 
-## Release 1.2
+## Earlier releases
 
-- (\*,G) aging updates travel on a path of their own: from the retire
-  register through a bucket hash into an update register, on a 12-bit bus
-  with a valid bit per bank (relayed for banks 2 and 3), into a queue of 8
-  at each partition's aging write port, with a credit per entry
-  (Specification, Aging update path). They take no issue-port grant, launch
-  register, bank queue entry or credit of the probe link, and the
-  sequencer's aging queues are gone. The probe loop is as built.
-- The rate goal is met at the sign-off seed: 1000 lookups per 1,000 clocks
-  on ordinary traffic (997 in release 1.1). Seeds 2 to 5 read 999, 999, 999
-  and 1000, on the RTL and on the routed netlists (run record
-  throughput-4).
-- Specified and modeled before the RTL (Throughput model, Attempt 6), and
-  reviewed from the specification alone (Design review, R38 to R48).
-- Seven new tests of the update path (`make update-tests`) and an update
-  check in the trace monitor (`make traces`), each seen to fail on a
-  hand-mutated copy of the RTL (Verification, Update path tests). The locked
-  testbench files are unchanged and pass every run.
-- The partition's clock tree takes leaf clusters of 40 sinks, which keeps
-  its insertion at 209 to 302 ps at SS; with the default clusters the new
-  queue's sinks added a tree level and the top's request inputs were left
-  with +2.3 ps (run record throughput-4).
-- Figures: the table below, from the release runs of commits 69ddbc8 and
-  04edf5f at `THREADS=8`; excerpts of both reports are in run record
-  release-1.2.
+- Release 1.3 (commit 0604042): spare cells at both levels (22 groups of 15
+  spares and a tie in the partition, 74 at the top, on a 30 um grid with
+  every logic cell within 45 um of a complete group) and a scripted
+  metal-only ECO stage (`flow/eco_spares.tcl`), with a trial fix at each
+  level that sign-off passed as a metal-only change with its frozen check
+  (run records eco-trial-1 and release-1.3). SIGNOFF PASS at both levels.
+- Release 1.2 (commit 04edf5f): (\*,G) aging updates on a path of their own
+  into a queue of 8 at each partition's aging write port, which met the rate
+  goal (run record throughput-4).
+- Releases 1.0 and 1.1 (commits 4710770 and 348bfe4): the first layouts,
+  whose top missed the rate goal at 997 lookups per 1,000 clocks (run
+  records release-1 and release-1.1).
 
 ## Targets and results
 
-Sign-off figures are those of the release run of commit 0604042
-(`build/signoff/mfib_bank`, `build/signoff/mfib` of the release clone), and
-the trials' figures those of their runs in the same clone
-(`build/signoff/mfib_bank_eco`, `build/signoff/mfib_eco`). The own checks and
-the hand-off ran in the same build.
+Sign-off figures are those of the release run of commit cbeb144
+(`build/signoff/mfib_bank`, `build/signoff/mfib` of the release clone). The
+own checks and the hand-off ran in the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **1000** at the sign-off seed; seeds 2 to 5 read 999, 999, 999 and 1000 on the routed netlists of commit 6387f12 (`make netlist-workloads`, not run again on this layout) | bench `workload`, release run |
+| Lookups per 1,000 clocks, ordinary traffic | at least 1000 | **1000** at the sign-off seed; seeds 2 to 5 read 999, 999, 999 and 1000 on the RTL and on the routed netlists of this layout (`make traces`, `make netlist-workloads`) | bench `workload`, release run |
 | Lookups per 1,000 clocks, earlier fixed mix | at least 1000 | 1000 | bench `workload_fixed` |
 | Probes per 1,000 lookups (workload) | at least 2500 | 2510 | bench `workload` |
 | Latency of a two-probe lookup | at most 32 clocks | 26 (26 at an idle bank) | bench `latency` |
 | Probe round trip at the farthest bank | at most 9 clocks | 9 (9 at an idle bank) | bench `latency` |
-| Setup at SS, partition | 0.840 ns | +55.1 ps (aim +8 ps) | release run |
-| Hold at FF, partition | 0 | +9.6 ps (aim +5 ps) | release run |
-| Setup at SS, top | 0.840 ns | +20.0 ps, a filter SRAM's read into the BIST error flag (aim +8 ps) | release run |
-| Hold at FF, top | 0 | +12.2 ps (aim +5 ps) | release run |
-| Flat timing, top with the routed partitions | 0 | setup +10.5 ps at SS, hold +10.5 ps at FF (+30.7 ps at SS) | own check `check-flat-timing` |
-| Cells, partition (planned 10,000) | at most 20,000 | 10,006 at synthesis | release run |
-| Cells, top (planned 55,000) | at most 110,000 | 58,468 at synthesis (98,147 with the partitions) | release run |
+| Setup at SS, partition | 0.840 ns | +74.8 ps (aim +8 ps) | release run |
+| Hold at FF, partition | 0 | +8.5 ps (aim +5 ps) | release run |
+| Setup at SS, top | 0.840 ns | +16.0 ps, `scan_in[8]` into the first flop of its chain (aim +8 ps) | release run |
+| Hold at FF, top | 0 | +9.7 ps, `scan_in[8]` at FF (aim +5 ps) | release run |
+| Flat timing, top with the routed partitions | 0 | setup +12.0 ps at SS, hold +9.4 ps at FF (+19.7 ps at SS) | own check `check-flat-timing` |
+| Cells, partition (planned 10,000) | at most 20,000 | 10,032 at synthesis | release run |
+| Cells, top (planned 55,000) | at most 110,000 | 59,162 at synthesis (98,724 with the partitions) | release run |
 | Die area | at most 26,500 and 180,000 um² | 26,017 and 178,686 um² | release run |
 | Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | own check `check-mfib` |
 | Channels between partitions | at most 12 um | 4.21 um | own check `check-channels` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | 38.3 ps worst of all corners (`u_egress.credit_port` at FF); partition 7.3 ps | release run |
-| Clock slew at a register pin, TT | at most 60 ps | top 47.4 ps, partition 52.4 ps (both at spare flops) | release run |
-| Static IR drop, partition share | 0.4% | 0.072% at sign-off's power | release run |
-| Static IR drop, top share | 2.0% | 0.93% VSS, 0.81% VDD from the bumps at sign-off's power of 64.75 mW | release run |
-| SLVT share | at most 35% per level | partition 2.5%, top 14.4% (routed, spares counted) | own check `check-slvt` |
-| Flops behind clock gates | at least 92% | partition 99.8% of 3,688, top 97.5% of 11,749 (routed, spares counted; without them 99.8% of 3,644 and 97.7% of 11,601) | own check `check-gating` |
+| Port registers from the mean clock arrival (R11) | within 42 ps | **48.9 ps at SS** at `spare_g000_flop_0`, the head of scan chain 8 (listed in `signoff/pending`); 39.1 ps at TT (the same flop) and 37.3 ps at FF (`u_egress.credit_port`); partition 8.1 ps | release run |
+| Clock slew at a register pin, TT | at most 60 ps | top 38.0 ps, partition 43.2 ps (both at spare flops) | release run |
+| Static IR drop, partition share | 0.4% | 0.077% VDD, 0.062% VSS at sign-off's power | release run |
+| Static IR drop, top share | 2.0% | 0.93% VSS, 0.82% VDD from the bumps at sign-off's power of 65.74 mW | release run |
+| SLVT share | at most 35% per level | partition 4.3%, top 16.6% (routed, spares counted) | own check `check-slvt` |
+| Flops behind clock gates | at least 92% | partition 99.8% of 3,688, top 97.5% of 11,749 (routed, spares counted) | own check `check-gating` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top (26,501 flops), 2 of 2 in the partition (3,688) | own check `check-scan` |
-| Idle and quarter-load power against full load | at most 15% and 40% | idle 10.7%, quarter 37.2% of 45.23 mW | own check `check-power-ratios` |
-| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.813% VDD, 1.852% VSS; partition 0.292% and 0.289% (share 0.4%), top 1.521% and 1.562% (share 2.0%) | `make handoff` in the release build |
-| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,137 and 277,194 markers in the 12 and 15 rules that stock blocks break too | release run |
+| Idle and quarter-load power against full load | at most 15% and 40% | idle 10.9%, quarter 37.7% of 48.03 mW | own check `check-power-ratios` |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.941% VDD, 1.722% VSS; partition 0.384% and 0.299% (share 0.4%), top 1.557% and 1.423% (share 2.0%) | `make handoff` in the release build, judged by its table |
+| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,064 and 278,346 markers in the 12 and 15 rules that stock blocks break too | release run |
 | Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists | release run |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | release run |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | release run |
 | Coverage, partition | 90% lines and branches | 100% lines, 98.2% branches | release run |
 | Coverage, top | 90% lines and branches | 99.7% lines, 98.4% branches | release run |
-| Equivalence of netlist and RTL | proved | passes at both levels; 145 of 38,166 compare points of the top and 252 of 12,280 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
+| Equivalence of netlist and RTL | proved | passes at both levels; 141 of 38,169 compare points of the top and 264 of 12,279 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
 | Spare cells, partition | 1.5 to 5% of the cells, every logic cell within 45 um of a complete group | 22 groups, 330 spares and 22 ties (3.3% of the synthesized cells); every logic cell within 42.5 um | own check `check-spares-mfib_bank` |
-| Spare cells, top | as above | 74 groups, 1,110 spares and 74 ties (1.9%); every logic cell within 41.1 um; 20 of the 148 spare flops on ungated leaves | own check `check-spares-mfib` |
-| Trial ECO, partition (parity status read) | SIGNOFF PASS with the frozen check | PASS: 0 cells added, removed, resized or moved, 22 nets rerouted, 10 spares; setup +55.1 ps, hold +3.6 ps at FF (+9.6 ps before); its test passes on the ECO'd netlist | `make signoff-eco-mfib_bank` |
-| Trial ECO, top (credit count stops at 127) | SIGNOFF PASS with the frozen check | PASS: 0 cells added, removed, resized or moved, 30 nets rerouted, 14 spares from five groups; setup +20.0 ps, hold +11.6 ps at FF (+12.2 ps before); its test passes on the ECO'd netlist | `signoff run signoff/mfib_eco.toml --record`, the configuration's first whole run |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top PASS (commit 0604042, release bars) | release run |
+| Spare cells, top | as above | 74 groups, 1,110 spares and 74 ties (1.9%); every logic cell within 42.3 um | own check `check-spares-mfib` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL on the port skew item alone, which `signoff/pending` lists (commit cbeb144, release bars) | release run |
 
 The partition is about its first estimate and the top about three times
 its own. We neither padded the partition nor cut function from the head, and
@@ -139,49 +138,62 @@ partition and 55,000 for the top, and the specification's size limits are
 twice these (Specification, Planned sizes). The update path moved the aging
 queues into the partitions as 12-bit queues, which took the top from 62,580
 to 59,680 cells and the partition from 9,902 to 10,006. The top's
-synthesis reads the partition's timing view, so the partition of release
-1.3, whose clock tree changed, gives the same RTL 58,468 cells at the top
-(run record clock-leaves-1).
+synthesis reads the partition's timing view, so a partition whose clock
+tree changes changes the top's count too (run record clock-leaves-1). The
+four mends of release 1.4 and the partition's new view give 10,032 and
+59,162.
+
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, power notes, design review table (findings R1 to R60), floorplan,
+  notes, power notes, design review table (findings R1 to R65), floorplan,
   constraint and verification notes, throughput model and its notes.
 - Full RTL of both levels with all 61 macros; the sequencer retires a
   (\*,G) lookup at once and sends its aging update on the update path to a
   queue at the partition's aging write port, an allocation queue of 8 sits
   ahead of the 64 slots, and the slot gates hang on eight group gates. The
   reference model, the self-checking testbench (twelve runs) with the
-  workload of ordinary traffic, the update path's bench (eight tests) and
-  the trace monitor.
+  workload of ordinary traffic, the update path's bench (eight tests), the
+  interface fault bench (four tests), the banks' reset test, the probe mix
+  bench and the trace monitor.
 - Constraints by mode (`func`, `shift`); synthesis, floorplan, power grid,
   scan swap, placement with spare cells, scan stitch, clock tree, routing,
-  the ECO stage on the routed top with its round for the port paths, fill
-  and GDS of both levels under make; per-corner views of the partition, each
-  corner written in a session of its own; hand-off views of both levels
-  (`make handoff`).
-- Spare cells at both levels, the metal-only ECO stage, and a trial fix at
-  each level with its specification paragraph, RTL, test and sign-off run
-  (release 1.3 above).
+  the ECO stage on the routed top with its rounds for long runs and port
+  paths, fill and GDS of both levels under make; per-corner views of the
+  partition, each corner written in a session of its own; hand-off views of
+  both levels (`make handoff`).
+- Spare cells at both levels and the metal-only ECO stage (release 1.3).
 - The 8:1 outline, the power ratios and the static drop of both levels at
-  1.25 times full load (`doc/power.rst`).
+  1.25 times full load (`doc/power.rst`), judged by a table that fails on a
+  broken share or sum.
 - Timing margins at both levels in sign-off and in flat timing.
 - The release run of both levels from a clean checkout with the release
-  bars (release 1.3 above, releases 1.2, 1.1 and 1.0 before it).
+  bars (release 1.4 above, releases 1.3, 1.2, 1.1 and 1.0 before it).
 
-Open (nothing in `signoff/pending`, since these are work to do, not waived
-items):
+Open, in `signoff/pending`:
+
+- The top's port skew at SS: `spare_g000_flop_0` heads the top's scan chain
+  8, so sign-off counts it as a port register of `scan_in[8]`, and it stands
+  48.9 ps after the mean clock arrival (limit 42). The flow hangs each spare
+  flop on the leaf of its nearest register, a far group through a buffer
+  halfway there, and this one came out the latest port register (35.9 ps in
+  release 1.3). Release 1.4 is therefore not signed off. The fix to come
+  balances a spare flop that heads a chain from a scan input with the port
+  registers, and needs a layout run and a release run (run record
+  release-1.4).
+
+Open, as work to do:
 
 - Findings of the design review left open: R50 (a fix that moves a spare
   flop onto the other clock), R52 (the spares check's reach after an ECO),
   R55 (no reference to an arbitrary net, such as a leaf of the reset tree)
   and R56 (the ECO stage does not list every net that the router changed;
   sign-off's frozen check counts them).
-- The partition's trial leaves +3.6 ps of hold at FF, under the 5 ps aim of
-  the release.
+- No trial fix has been wired from the spares of the release 1.4 layout.
+  The trials of release 1.3 run at commit 0604042 only.
 
 Items of the plan that were not met:
 
@@ -197,41 +209,65 @@ Items of the plan that were not met:
 
 Weak points, listed:
 
-- Seeds 2 to 4 of the workload read 999, one to four stall clocks each.
-  The oldest lookup at those clocks is a six-probe lookup with four or five
-  probes at one bank, or a short lookup just behind one, whose serial round
-  trips outlast the window's turnover. On random draws the model still
-  stalls 78 to 109 clocks in 400,000 at 2.5 probes (worst window 998) for the
-  same cause. Only a shorter probe loop or a wider window removes it (run
+- The top's setup and hold margins are +16.0 ps and +9.7 ps
+  in sign-off, and flat timing reads setup +12.0 ps at SS and hold
+  +9.4 ps at FF. The request inputs' window between hold at FF and
+  setup at SS is the narrowest of the top, and it follows the clock tree.
+- Apart from the spare flop that `signoff/pending` lists, the top's port
+  registers stand within 37.3 ps of the mean clock arrival (limit 42), the
+  result port and credit registers early at FF. The head's clock tree came
+  out about 84 ps later than in release 1.3 for the same flow, and the east
+  tap then needed one more balance stage than the flow's estimate gave it.
+  The tap of the east port registers is now aimed at the ingress registers'
+  estimated mean, the other taps and the partitions at that mean less 25 ps,
+  figures read from the routed layouts of single runs (run records
+  release-1.3 and release-1.4). A stage is 33 ps at SS, so a layout change
+  can move a tap by up to half a stage.
+- The partition's clock tree came out two levels deeper than in release 1.3
+  (9 levels and 343 buffers, against 7 and 249), with its latency 45 ps
+  longer. Its worst static drop at 1.25 times full load, at a leaf clock
+  buffer, is 0.384% on VDD against its 0.4% share.
+- The flow's own parasitics leave out via resistance, which sign-off's
+  extraction counts. On one layout they read the reset's 900 um run 31 ps
+  better than sign-off (run record top-eco-3), and the ECO stage's 10%
+  derate on long runs stands in for the difference. The flow's timing of
+  clock arrivals is not a stand-in for sign-off's either (run records
+  release-1.3 and release-1.4).
+- The top's mutant figure is 26 of 30, the bar. Of its five survivors,
+  four are the survivors of earlier releases and one, a reset term of
+  bank 3's input register, changes nothing at the ports as drawn
+  (Verification, Surviving mutants). The banks' reset test kills the wider
+  fault of bank 3 left out of the core reset, but in the four-state
+  simulator it does so at power-up, where that bank never leaves X.
+- Seeds 2 to 4 of the workload read 999, one to four stall clocks each, on
+  the RTL and on the routed netlists of this release. The oldest lookup at
+  those clocks is a six-probe lookup with four or five probes at one bank,
+  or a short lookup just behind one, whose serial round trips outlast the
+  window's turnover. Mixes with many six-probe lookups lose up to 2 lookups
+  in 1,000 at 2.14 probes a lookup and up to 7 at 2.5 (Integration, Known
+  limits). Only a shorter probe loop or a wider window removes it (run
   records throughput-3 and throughput-4).
 - The testbench's small key set gives uneven bank shares: one bank takes up
   to 29% of the probes and 32% of the updates (run record throughput-3).
-- Flat timing's margins are near the aims: setup +10.5 ps at SS, hold
-  +10.5 ps at FF. The request inputs' window pays 5% of the clock insertion
-  twice, so it follows the partition's clock tree.
-- The top's port registers stand up to 38.3 ps from the mean clock arrival
-  (limit 42), the credit port register early at FF. The balance aims the
-  partitions and taps 25 ps below the ingress registers' estimated mean, a
-  figure read from the routed layout of one run (run record release-1.3);
-  a chain's stages are 33 ps each, so a layout change can move a tap by up
-  to half a stage.
-- The flow's own parasitics leave out via resistance, which sign-off's
-  extraction counts. On one layout they read 55 ps of port spread where
-  sign-off read 77.7 ps (run record release-1.3), so the flow's timing of
-  clock arrivals is not a stand-in for sign-off's.
+- The fault test of the configuration operation in the hold clock aims its
+  commands with port timings of the current RTL. A pipeline change shows as
+  a failed count of held operations, not as a pass.
+- The partition's slow view gives its clock pin a minimum period of
+  839.997 ps, although the session that writes it reads the partition's
+  shortest period as 768.13 ps, and sign-off reads +74.8 ps of setup inside
+  the partition. Release 1.3's view gave 785.1 ps, its session's own figure.
+  The top's check of the partition's minimum period therefore passes with
+  3 fs to spare. The cause was not found.
 - Functional timing does not see the scan enable's tree, which sign-off
   judges for slew in both modes; only the ECO stage's round with the case
   lifted mends it after routing (design review R60).
-- The update register's path from the length registers at the west end of
-  the head has +15.5 ps in flat timing.
 - The partition's pin channels are 16.6 um wide, near their 15 um floor.
 - The throughput model's replay counts stall clocks close to the bench's but
   not equal (run records throughput-3 and throughput-4).
 - Sign-off's netlist-to-RTL comparison leaves compare points of both levels
   to random simulation rather than proof (Verification, Equivalence).
-- The spare flops' clock pins are the slowest of both levels (52.4 ps at
-  TT in the partition and 47.4 ps at the top, limit 60) and, with the
-  partition trial's flop on the reset register's leaf, 55.5 ps.
+- The spare flops' clock pins are the slowest of both levels (43.2 ps
+  at TT in the partition and 38.0 ps at the top, limit 60).
 - A hand-mutated idle condition without the update credits lost no update
   and changed no aging bit in our runs, since the queues drain inside the
   idle's 4-clock margin. Only `update_idle_margin` kills it (`make
@@ -240,8 +276,6 @@ Weak points, listed:
   Update path tests).
 - DRC runs on sampled windows and does not judge markers in the rules that
   stock blocks break too.
-- Surviving mutants are listed with their reasons in the verification notes
-  (Surviving mutants); the same mutants survive as in release 1.1.
 
 ## Building and testing
 
@@ -255,6 +289,11 @@ make and Python 3.
     make traces            # the workload test at seeds 1 to 5 with the trace monitor, CSV in build/traces
     make update-tests      # the update path's eight tests, logs in build/update
     make update-mutants    # the update path's hand mutant, which update_idle_margin must kill
+    make fault-tests       # the four interface fault tests, logs in build/fault
+    make fault-mutants     # each fault put back by its patch, which its test must fail on
+    make reset-mutants     # the banks' reset test, and bank 3 left out of the core reset
+    make bench-mix         # rate of one- and six-probe lookups, seeds 1 to 5 (MIX_SIX_PROBES per 1,000)
+    make ir-table-test     # the static drop table on good and bad voltage files
     make netlist-workloads # the workload test at seeds 1 to 5 on the routed netlists
     make picture-update-wires  # the routed top with the update wires marked
     make report-loop-stages  # worst setup path into each probe loop stage, on routed databases in build/
@@ -264,9 +303,12 @@ make and Python 3.
     make own-checks        # the project's own target checks
     make handoff           # views of both routed levels, power and IR notes, under build/handoff
     make signoff           # both levels from a clean checkout, sign-off, own checks, hand-off
-    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (releases 1.0 to 1.3)
+    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars (releases 1.0 to 1.4)
     make check-spares-mfib_bank  # the spares check on a level's final DEF (also check-spares-mfib)
     make picture-spares-mfib  # a routed level with its spare cells marked
+
+The trials of release 1.3 run at commit 0604042, on its layout:
+
     make eco-trial-mfib_bank  # a level's trial fix wired from its spares, under build/eco (also eco-trial-mfib)
     make signoff-eco-mfib_bank  # the same, then its own sign-off run (also signoff-eco-mfib)
     make eco-test-mfib_bank   # a trial's test on its RTL; eco-test-LEVEL-release on the release RTL must fail
