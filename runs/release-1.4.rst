@@ -154,10 +154,11 @@ into this session.
      - 1000, 999, 999, 999, 1000
 
 The own checks of the run all pass, and every bad input fails as it must.
-The workload figures on the routed netlists come from ``make -j5
-netlist-workloads`` in ``devC``, whose netlists are those of this run; the
-drop figures at 1.25 times full load from ``make handoff`` in ``devC`` as
-well (the run's own hand-off gave FIXME).
+Its hand-off passed, with the drop table at 1.25 times full load above and
+24 files in the manifest. The make target ended with an error for the
+top's sign-off alone, after 1 h 48 min. The workload figures on the routed
+netlists come from ``make -j5 netlist-workloads`` in ``devC``, whose
+netlists are those of this run.
 
 Not run: the trial ECOs of release 1.3, which belong to its layout, and no
 new trial on this layout.
