@@ -12,13 +12,14 @@ the block's design and the derivation of its sizes in the Specification.
 
 Every figure of the layout below is read from a file that ``make handoff``
 writes, named in the table or paragraph, or marked with the run that gave
-it. The figures are from the hand-off run of release 1.3, commit 0604042,
-the layout of release 1.2 with spare cells, the clock trunk in the band's
-south rows and the ECO stage's round for the scan enable's slew. Its
-sign-off runs are the release runs of that build. Release 1.3 keeps release
-1.2's outline, pins and budgets; the figures that its changes move (clock
-insertion, port skew, scan chains, the abstract's port paths, power and the
-spares) were read again from that run. A figure that names ``bank_full8`` or
+it. The figures are from the release run of release 1.4, commit cbeb144,
+which ran sign-off on both levels and then the hand-off. Release 1.4 lays
+out the design of release 1.3 again from its RTL, with four mends of faults
+against the Interface specification, the ECO stage's rounds for
+setup-starved inputs and long band runs, and the clock tap of the east port
+registers aimed at the ingress registers' mean. It keeps release 1.3's
+outline and budgets, and every figure of the layout below was read again
+from that run, the pin spans included. A figure that names ``bank_full8`` or
 ``top_full5`` is from the layout of commit c93d92a and was not read again.
 
 Outline and pins
@@ -40,18 +41,18 @@ lists every pin group with its edge, count, span and layers, from the LEF.
    * - Request (``req_*`` but ``req_ready``) and ``req_ready``
      - west
      - 106
-     - y = 59.05 to 98.58
+     - y = 57.74 to 91.92
      - M4, M6
    * - APB (``p*`` but ``pclk`` and ``presetn``)
      - west
      - 85
-     - y = 46.09 to 101.65
+     - y = 46.96 to 101.65
      - M4, M6
    * - ``pclk``, ``presetn``, ``rst_n``
      - west
      - 3
-     - y = 48.78 to 50.96
-     - M6
+     - y = 48.91 to 50.12
+     - M4, M6
    * - ``clk``
      - west
      - 1
@@ -60,12 +61,12 @@ lists every pin group with its edge, count, span and layers, from the LEF.
    * - Test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
      - west
      - 26
-     - y = 46.61 to 101.52
+     - y = 46.09 to 101.52
      - M4, M6
    * - Result (``res_*``) and ``res_credit``
      - east
      - 54
-     - y = 25.64 to 29.00
+     - y = 25.64 to 28.94
      - M4, M6
    * - ``VDD``, ``VSS``
      - face
@@ -102,8 +103,8 @@ Clocks
   and the partitions' trees are balanced into it. The chip drives each clock
   pin as a plain input.
 * The insertion delay of ``clk``, from the pin to the mean arrival at the
-  registers with the SDC's BUFx4 driving the pin, is 992.1 ps at SS and
-  594.1 ps at FF. That of ``pclk`` is 290.6 ps at SS and 163.6 ps at FF.
+  registers with the SDC's BUFx4 driving the pin, is 1,055.1 ps at SS and
+  631.5 ps at FF. That of ``pclk`` is 248.6 ps at SS and 143.6 ps at FF.
   The chip's tree must allow for it at the ports of the core domain,
   because the block's budgets count from the mean arrival (see `Port
   budgets`_). These figures are the last lines of
@@ -142,9 +143,12 @@ direction's figure.
      - as the APB ports
 
 Every input and output of the core domain is registered at the port, and
-the registers on port paths stand within 42 ps of the mean arrival at every
-corner, 38.3 ps at the worst (sign-off's clock check, release run of
-release 1.3). The partition chains'
+the registers on port paths must stand within 42 ps of the mean arrival at
+every corner. Sign-off's clock check in the release run of release 1.4,
+commit cbeb144, reads 39.1 ps at TT and 37.3 ps at FF, but 48.9 ps at SS,
+over the limit, at ``spare_g000_flop_0``. That flop is the first of the
+``scan_in[8]`` chain and the only one of the 166 port registers over it.
+The partition chains'
 ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in ``func``,
 since they are timed in ``shift`` (see Constraints).
 
@@ -300,7 +304,7 @@ final netlists (``make check-scan-mfib`` prints them).
        ``scan_out[c]``
    * - ``scan_in[8]`` to ``scan_out[8]``, and 9 and 10
      - ``clk``
-     - 3,846, 3,846 and 3,847
+     - 3,846, 3,847 and 3,846
      - head, split by x
    * - ``scan_in[11]`` to ``scan_out[11]``
      - ``pclk``
@@ -369,13 +373,13 @@ Power
   power only.
 * The block expects bumps on a 50 um grid, VDD and VSS alternating in a
   checkerboard, each a 16 um square pad that lands on M9 straps of its own
-  net. On the closing layout that is 24 columns by 3 rows, 36 bumps a rail
-  centred on the strip, which the grid stage writes to
+  net. In the release run of release 1.4 that is 24 columns by 3 rows, 36
+  bumps a rail centred on the strip, which the grid stage writes to
   ``build/mfib/mfib.bumps.toml`` as the IR check's feed points.
 * The block's IR budget assumes that feed. Drops outside the block, in the
   bumps and above, are the chip's.
 * Power at each load, the macros' enable rates and the static drop of each
-  rail are in the Power and IR notes. At full load the block draws 98.1 mW
+  rail are in the Power and IR notes. At full load the block draws 100.9 mW
   at TT with the macros at the specification's figures, an estimate.
 
 Partitions
@@ -441,10 +445,9 @@ a count of local changes, if any). None of these files is committed.
      - Pin groups by edge, from the LEF.
 
 The views of the partition are the same as those the top was built with
-(equal checksums of the LEF and the three Liberty views on the closing
-layout). The macros' Liberty views are typical
-only, so every figure that the Liberty abstracts give through a macro is an
-estimate.
+(equal checksums of the LEF and the three Liberty views in the release run
+of release 1.4). The macros' Liberty views are typical only, so every figure
+that the Liberty abstracts give through a macro is an estimate.
 
 Abstract against the routed top
 -------------------------------
@@ -472,81 +475,81 @@ sees it fail on a report that has lost a slack line.
      - Hold, abstract less routed
    * - ``req_valid``
      - SS
-     - 1,133.9
-     - +7.9
-     - -861.6
-     - -10.2
+     - 1,161.4
+     - +8.4
+     - -910.1
+     - -10.4
    * - ``req_group[31]``
      - SS
-     - 1,142.7
-     - +9.7
-     - -868.1
-     - -11.2
+     - 1,188.7
+     - +9.8
+     - -921.4
+     - -11.4
    * - ``res_credit``
      - SS
-     - 1,157.0
-     - +9.4
-     - -865.9
-     - -10.9
+     - 1,224.6
+     - +9.5
+     - -943.3
+     - -11.1
    * - ``res_valid``
      - SS
-     - -944.2
+     - -994.8
      - -12.4
-     - 1,136.2
-     - +9.1
+     - 1,190.4
+     - +9.8
    * - ``res_pointer[0]``
      - SS
-     - -947.6
-     - -12.3
-     - 1,138.7
-     - +9.6
+     - -1,012.6
+     - -13.1
+     - 1,219.7
+     - +9.7
    * - ``psel``
      - SS
-     - 4,411.5
-     - -8.8
-     - -116.1
-     - +4.9
+     - 4,279.5
+     - -12.8
+     - -46.4
+     - +9.8
    * - ``prdata[0]``
      - SS
-     - 4,327.3
-     - -3.5
-     - 527.3
-     - +2.8
+     - 4,436.9
+     - +0.1
+     - 442.3
+     - -0.1
    * - ``scan_in[8]``
      - SS
-     - 1,112.6
-     - +8.8
-     - -860.3
-     - -10.8
+     - 1,142.4
+     - +6.9
+     - -908.0
+     - -9.7
    * - ``req_valid``
      - FF
-     - 889.9
-     - +4.6
-     - -534.9
-     - -5.1
+     - 922.1
+     - +4.5
+     - -568.1
+     - -5.6
    * - ``res_valid``
      - FF
-     - -347.0
-     - -7.2
-     - 636.3
-     - +5.1
+     - -376.3
+     - -7.3
+     - 663.8
+     - +5.6
    * - ``psel``
      - FF
-     - 4,711.1
-     - -5.1
-     - -86.3
-     - +3.0
+     - 4,650.6
+     - -7.4
+     - -44.5
+     - +6.3
    * - ``scan_in[8]``
      - FF
-     - 887.8
-     - +5.1
-     - -534.3
-     - -6.2
+     - 920.4
+     - +3.1
+     - -575.7
+     - -4.3
 
 The full table of 56 paths is ``build/handoff/mfib/abstract_ports.txt``.
-The largest difference is 12.4 ps, on the result outputs' setup at SS, where
+The largest difference is 13.1 ps, on the result outputs' setup at SS, where
 the abstract is pessimistic. On the request inputs the abstract reads setup
-up to 9.7 ps better and hold up to 11.2 ps worse than the routed top. The
+up to 9.8 ps better and hold up to 11.4 ps worse than the routed top. The
 partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
 in both models, so their setup false paths hold in the abstract too.
 
@@ -564,7 +567,7 @@ judges them on the final layout.
 Inventory
 ~~~~~~~~~
 
-Counts of the release 1.3 layout, from its final DEFs.
+Counts of the layout of the release run of release 1.4, from its final DEFs.
 The block's column takes four copies of the partition and the top.
 
 .. list-table::
@@ -677,8 +680,8 @@ or on a clock gate's own output net. At the top a group farther than 25 um
 from that register takes a clock buffer of its own halfway between the
 register and the group (``clock_spare_gNNN``, 26 of them from commit
 18b0580). In the layout of the
-release 1.3 run all 44 of the partition's spare flops sit behind gates, and 20
-of the top's 148 on ungated ``clk`` leaves.
+release run of release 1.4 all 44 of the partition's spare flops sit behind
+gates, and 21 of the top's 148 on ungated ``clk`` leaves.
 
 Running the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -798,16 +801,18 @@ Known limits
      - Figure
      - Source
    * - Setup and hold margins of the top in sign-off
-     - +17.3 ps at SS (``scan_in[9]``), +11.8 ps at FF (``req_vrf[11]``)
-     - ``ports_slack5``, slack check of the layout of commit 1617ca6
+     - +16.0 ps at SS (``scan_in[8]``), +9.7 ps at FF (``scan_in[8]``)
+     - sign-off's slack check, release run of release 1.4, commit cbeb144
    * - Flat timing with the routed partitions inside
-     - setup +9.8 ps at SS, hold +9.6 ps at FF; the result outputs' hold
-       +13.0 ps at FF against the late reference, where sign-off reads
-       +69.6 ps against the early one
-     - own check ``check-flat-timing``, layout of commit 1617ca6
+     - setup +12.0 ps at SS, hold +9.4 ps at FF; on the layout of
+       commit 1617ca6 the result outputs' hold read +13.0 ps at FF against
+       the late reference, where sign-off read +69.6 ps against the early
+       one (+61.2 ps in the release run of release 1.4)
+     - own check ``check-flat-timing``, release run of release 1.4, commit
+       cbeb144, and layout of commit 1617ca6
    * - Abstract against the routed top
-     - up to 13.4 ps on the port paths timed
-     - ``make handoff-compare``, closing layout
+     - up to 13.1 ps on the port paths timed
+     - ``make handoff-compare``, release run of release 1.4
    * - Static drop, macros at the specification's figures
      - within the 3% limit at 1.25 times full load, an estimate
      - Power and IR notes, IR drop

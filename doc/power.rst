@@ -7,9 +7,9 @@ half of its power is in the 61 SRAM macros. The head draws from the bumps
 through the M9 to M5 grid, and each partition draws through its own M6
 supply pins from the top's M7 straps.
 
-The figures below are from ``make handoff`` on the layout of release 1.3,
-commit 0604042, in the release build (``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` from a clean checkout). It read the dumps that ``make check-power-ratios``
+The figures below are from ``make handoff`` in the release run of release 1.4,
+commit cbeb144 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+clean checkout). It read the dumps that ``make check-power-ratios``
 left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
 ``build/handoff/power/ir.txt`` (target ``handoff-ir``). The macros' timing
@@ -30,7 +30,7 @@ Loads and activity
   of each copy (``u_bank0`` to ``u_bank3``) in turn. The top is read with the
   partitions as their Liberty abstract, which carries no power, so each level
   counts only its own cells.
-* The two levels add up to 45.225 mW of standard cells at full load, the
+* The two levels add up to 48.024 mW of standard cells at full load, the
   figure of the flat session of the power ratio check.
 * A macro's enable rate is the share of ``clk`` edges at which its enable is
   high (``ce_in``, or either of ``ren_in`` and ``wen_in`` of a register file).
@@ -58,47 +58,47 @@ the mean of the four copies, in mW.
      - Macros, specification
    * - top
      - full
-     - 8.03
-     - 8.47
-     - 15.36
-     - 31.85
+     - 8.48
+     - 8.67
+     - 16.07
+     - 33.21
      - 100%
      - 70.99
      - 12.40
    * - top
      - quarter
-     - 4.04
-     - 2.76
-     - 5.26
-     - 12.06
-     - 37.9%
-     - 19.62
+     - 4.27
+     - 2.82
+     - 5.61
+     - 12.70
+     - 38.2%
+     - 19.63
      - 3.51
    * - top
      - idle
-     - 2.60
-     - 0.67
-     - 1.22
-     - 4.48
-     - 14.1%
+     - 2.75
+     - 0.69
+     - 1.43
+     - 4.88
+     - 14.7%
      - 3.22
      - 0
    * - partition
      - full
-     - 1.05
-     - 1.23
-     - 1.07
-     - 3.34
+     - 1.26
+     - 1.28
+     - 1.17
+     - 3.70
      - 100%
      - 17.97
      - 10.11
    * - partition
      - quarter
-     - 0.54
-     - 0.35
-     - 0.30
-     - 1.19
-     - 35.7%
+     - 0.66
+     - 0.37
+     - 0.33
+     - 1.36
+     - 36.6%
      - 5.41
      - 2.54
    * - partition
@@ -107,15 +107,15 @@ the mean of the four copies, in mW.
      - 0.01
      - 0.01
      - 0.09
-     - 2.7%
+     - 2.5%
      - 1.16
      - 0
 
-With its four partitions the block's standard cells draw 16.83 mW (37.2%)
-at quarter load and 4.85 mW (10.7%) at idle, within the specification's
+With its four partitions the block's standard cells draw 18.12 mW (37.7%)
+at quarter load and 5.24 mW (10.9%) at idle, within the specification's
 limits of 40% and 15%. The partitions stop their clocks at the root gate
 when idle. At the top the trunk and the tree above the gates still run in
-every clock and make 2.60 of its 4.48 mW at idle. The balance chains of
+every clock and make 2.75 of its 4.88 mW at idle. The balance chains of
 small buffers and the group gates over the slot gates brought this down
 from 6.40 mW on the layout of commit f6fdf49 (run record power-1). The
 Liberty macro power at idle is the macros' leakage.
@@ -137,24 +137,24 @@ Macro enable rates
    * - ``fakeram_256x64`` (filters)
      - top
      - 16
-     - 0.995 for 7, 0 for 9
+     - 1.0 for 7, 0 for 9
      - 0.25 for 7, 0 for 9
      - 1.0
-     - 6.97
+     - 7.00
    * - ``fakeregfile_64x64`` (keys, tag)
      - top
      - 9
-     - 0.996 to 1.0
+     - 1.0
      - 0.30 to 0.44
      - 0.6
-     - 5.39
+     - 5.40
    * - ``fakeram_256x128`` (ways)
      - partition
      - 8
      - 0.56 to 0.72
      - 0.14 to 0.17
      - 2.0
-     - 9.98
+     - 9.99
    * - ``fakeregfile_64x64`` (aging)
      - partition
      - 1
@@ -211,20 +211,20 @@ the figures above:
      - Full load, Liberty
      - Full load, specification
    * - Partition, standard cells
-     - 1.00
-     - 3.34
-     - 3.34
+     - 1.10
+     - 3.70
+     - 3.70
    * - Partition, macros
      - 7.10
      - 17.97
      - 10.11
    * - Top with its four partitions
-     - 64.75
-     - 188.1
-     - 98.1
+     - 65.74
+     - 190.9
+     - 100.9
 
-The sign-off figures are from the release run of release 1.3 (commit
-0604042: the partition 8.10 mW, the top 64.75 mW).
+The sign-off figures are from the release run of release 1.4, commit cbeb144
+(the partition 8.20 mW, the top 65.74 mW).
 The full-load columns add the tables above.
 
 IR drop
@@ -234,9 +234,9 @@ We estimate the static drop at full load in the specification's terms with
 our own session (``scripts/ir_drop.tcl``): standard cells at TT from the
 full-load dump, every macro at the specification's figure times its enable
 rate, and at the top each partition copy at its own full load (cells and
-macros, 53.81 mW for the four). The partition takes the activity of its
+macros, 55.26 mW for the four). The partition takes the activity of its
 copy of most standard-cell power at full load (``u_bank0``), with each
-macro at its highest rate of the four copies, 15.39 mW in all. The feed
+macro at its highest rate of the four copies, 15.77 mW in all. The feed
 points are those of sign-off. Static drop scales with current, so the
 figures at 1.25 times full load are the full-load figures times 1.25.
 
@@ -254,39 +254,39 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - Worst point at full load
    * - partition
      - VDD
-     - 1.64
-     - 0.234%
-     - 0.292%
+     - 2.15
+     - 0.307%
+     - 0.384%
      - 0.4%
-     - 0.072%
-     - clock gate of way 0's compare registers, (29.6, 42.4) um
+     - 0.077%
+     - a leaf buffer of the clock tree, (173.7, 93.2) um
    * - partition
      - VSS
-     - 1.62
-     - 0.232%
-     - 0.289%
+     - 1.68
+     - 0.240%
+     - 0.299%
      - 0.4%
-     - 0.061%
-     - a buffer of the clock tree, (134.0, 30.8) um
+     - 0.062%
+     - clock feed of the aging memory's read gate, (173.7, 93.4) um
    * - top
      - VDD
-     - 8.52
-     - 1.217%
-     - 1.521%
+     - 8.72
+     - 1.246%
+     - 1.557%
      - 2.0%
-     - 0.814%
-     - a macro clock driver at the head's east side, (263.1, 59.1) um
+     - 0.824%
+     - a key file's clock driver at the head's east side, (263.1, 59.1) um
    * - top
      - VSS
-     - 8.75
-     - 1.250%
-     - 1.562%
+     - 7.97
+     - 1.138%
+     - 1.423%
      - 2.0%
-     - 0.928%
-     - another macro clock driver there, (263.1, 88.0) um
+     - 0.929%
+     - the same driver, (263.1, 58.9) um
 
-The two levels' drops add. At 1.25 times full load their sum is 1.813% on
-VDD and 1.852% on VSS, against the specification's 3% a rail, and each
+The two levels' drops add. At 1.25 times full load their sum is 1.941% on
+VDD and 1.722% on VSS, against the specification's 3% a rail, and each
 level stays within its own share. The table script (``scripts/ir_table.py``)
 judges both. ``handoff-ir`` fails with a ``FAIL ir-table`` line when a
 level's drop at 1.25 times full load is over its share or a rail's sum is
@@ -295,11 +295,11 @@ cannot be read. Because the shares add up to 2.4%, the sum can break 3%
 only after a share has broken. ``make ir-table-test``, which
 ``handoff-ir-test`` runs first, needs no layout. It writes small voltage
 files (``tests/cases/ir_voltages.py``) and requires the table to pass the
-drops above and to fail, each with its own ``FAIL`` line, on the partition
-at 0.450% on VDD, on a VSS sum of 3.350% with shares of 1.0% and 2.5%, and
-on an empty file, a short line and a missing rail.
+drops of release 1.3 and to fail, each with its own ``FAIL`` line, on the
+partition at 0.450% on VDD, on a VSS sum of 3.350% with shares of 1.0% and
+2.5%, and on an empty file, a short line and a missing rail.
 
-The sign-off column is from the release run of release 1.3. The top's figure must come from a whole run, since the partitions'
+The sign-off column is from the release run of release 1.4, commit cbeb144. The top's figure must come from a whole run, since the partitions'
 power joins the top only there.
 
 .. figure:: ../runs/mfib_ir.png
@@ -310,9 +310,9 @@ power joins the top only there.
    (``scripts/ir_map.py``) from the voltage files of ``handoff-ir`` in the
    release build of release 1.3.
 
-* The top's worst points are at the key files' clock drivers at the
+* The top's worst point on both rails is a key file's clock driver at the
   head's east side, next to the band.
-* Our estimate of the partition reads about three times sign-off's drop at
+* Our estimate of the partition reads about four times sign-off's drop at
   about twice its power.
 * Our session was not correlated with sign-off's at equal power, and the
   difference at the partition's worst point was not traced on this layout.
