@@ -240,6 +240,41 @@ proc balanced_leaf {net} {
     return 0
 }
 
+# A spare flop that a port reaches, such as the head of a scan chain from a scan input, is a port
+# register, which must stand within the port skew limit of the mean arrival. A buffer of its own
+# puts it a buffer's delay after its register (49 ps at SS for the head of a top chain), so it
+# takes none, however far it stands, and hangs on its register's leaf.
+proc port_reached {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set next "NULL"
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} continue
+            if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+                set next [[$cell findITerm A] getNet]
+            } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                set next [[$cell findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+proc port_spare {inst} {
+    foreach name {SI D QN} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [port_reached $iterm]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc hang_spare_flops {pins} {
     array unset ::clock_port_cache
     set registers {}
@@ -268,7 +303,9 @@ proc hang_spare_flops {pins} {
             error "no register on $port for [[$pin getInst] getName]"
         }
         lassign $best distance net rx ry
-        if {$reach >= 0 && $distance > $reach} {
+        if {$reach >= 0 && $distance > $reach && [port_spare [$pin getInst]]} {
+            puts "[[$pin getInst] getName] is reached from a port and hangs on its register's leaf"
+        } elseif {$reach >= 0 && $distance > $reach} {
             regexp {^spare_(g[0-9]+)_} [[$pin getInst] getName] -> group
             if {![dict exists $feeds $group]} {
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_clock_buffer] clock_spare_$group]
