@@ -822,10 +822,13 @@ Known limits
      - Throughput model, Attempt 5
    * - Rate with many six-probe lookups
      - one- and six-probe lookups at 2.14 (22.8% six-probe, half of each
-       kind ending as (\*,G), table writes at the APB's peak rate): 998 to
-       1000 lookups per 1,000 clocks in 8,192-clock windows; at 2.5, 993 to
-       999
-     - ``make bench-mix``, seeds 1 to 5 on the RTL of commit e6618b4
+       kind ending as (\*,G), table writes at the APB's peak rate): windows
+       of 8,192 clocks as low as 997 lookups per 1,000 clocks; at 2.5 (30%
+       six-probe), as low as 984. The rate depends on how the keys spread
+       over the banks, so these are the lowest windows seen over 160 key
+       sets, not bounds, and other keys can read lower.
+     - ``make bench-mix``, seeds 1 to 160, six windows each, on the RTL of
+       commit 30473be (run record mix-keys-1)
    * - Macro timing and power
      - typical-only views, 10% derate each way
      - kit

@@ -953,6 +953,16 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - 0
      - 26,017 and 178,686 die
+   * - `mix-keys-1`_
+     - 30473be
+     - mfib
+     - testbench, RTL, 160 key sets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
 
 Hold, overflow and DRC are not measured before routing. The routed
 partition's figures are sign-off's.
@@ -994,3 +1004,4 @@ partition's figures are sign-off's.
 .. _top-eco-3: top-eco-3.rst
 .. _ci-coverage-1: ci-coverage-1.rst
 .. _release-1.4: release-1.4.rst
+.. _mix-keys-1: mix-keys-1.rst

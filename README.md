@@ -243,9 +243,9 @@ Weak points, listed:
   the RTL and on the routed netlists of this release. The oldest lookup at
   those clocks is a six-probe lookup with four or five probes at one bank,
   or a short lookup just behind one, whose serial round trips outlast the
-  window's turnover. Mixes with many six-probe lookups lose up to 2 lookups
-  in 1,000 at 2.14 probes a lookup and up to 7 at 2.5 (Integration, Known
-  limits). Only a shorter probe loop or a wider window removes it (run
+  window's turnover. Mixes with many six-probe lookups lose up to 3 lookups
+  in 1,000 at 2.14 probes a lookup and up to 16 at 2.5 in the windows
+  measured, and other keys can lose more (Integration, Known limits). Only a shorter probe loop or a wider window removes it (run
   records throughput-3 and throughput-4).
 - The testbench's small key set gives uneven bank shares: one bank takes up
   to 29% of the probes and 32% of the updates (run record throughput-3).
