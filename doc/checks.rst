@@ -160,13 +160,13 @@ wrong load and a scope that matches nothing.
 Results
 -------
 
-In the release run of release 1.4 (commit cbeb144, a clean clone at
+In the release run of release 1.4 (commit 5cd30c7, a clean clone at
 ``THREADS=8``) ``make -k own-checks`` passed every check: partition
-floorplan 10 of 10, SLVT 4.3% and 16.6%, flops behind clock gates 99.8% of
+floorplan 10 of 10, SLVT 4.3% and 17.1%, flops behind clock gates 99.8% of
 3,688 and 97.5% of 11,749, scan shift of 2 chains with 3,688 flops in all
-and 12 chains with 26,501, spares within 42.5 and 42.3 um of a complete
-group, channels 4.212 um, outline 8.015:1, flat timing setup +12.0 ps at SS
-and hold +9.4 ps at FF, power ratios 37.7% and 10.9% of 48.03 mW, and
+and 12 chains with 26,501, spares within 42.5 and 41.0 um of a complete
+group, channels 4.212 um, outline 8.015:1, flat timing setup +9.3 ps at SS
+and hold +9.4 ps at FF, power ratios 37.9% and 11.1% of 47.87 mW, and
 ``make -k own-checks-test`` saw every check fail its bad input, as it must.
 Release 1.3 (commit 0604042) had read SLVT 2.5% and 14.4%, spares within
 42.5 and 41.1 um, flat timing +10.5 and +10.5 ps and power ratios 37.2% and

@@ -461,3 +461,8 @@ checks.
      - serious
      - Fixed in commit ac6a88a: an input under 5 ps of setup takes SLVT hold buffers while its hold stays at zero on the stricter reading, and a round repairs nets over 35 um with their drivers timed 10% later (run record top-eco-3).
      - sign-off's ``slack`` check on the layout of that commit: setup +7.2 ps, hold +7.2 ps
+   * - R66. A spare flop at the head of a scan chain behind its own clock buffer (found by the release run)
+     - The third release run of release 1.4 (commit cbeb144) read the top's ``spare_g000_flop_0``, the first flop of the ``scan_in[8]`` chain and so a port register, 48.9 ps after the mean clock arrival at SS (limit 42), since its group hangs on a clock buffer halfway to its register 45 um away.
+     - serious
+     - Fixed in commit e03b250: a spare flop that a port reaches hangs on its register's leaf with no buffer of its own (run record release-1.4).
+     - sign-off's ``clocks`` check in the release run of commit 5cd30c7: 20.8 ps at SS

@@ -12,12 +12,13 @@ the block's design and the derivation of its sizes in the Specification.
 
 Every figure of the layout below is read from a file that ``make handoff``
 writes, named in the table or paragraph, or marked with the run that gave
-it. The figures are from the release run of release 1.4, commit cbeb144,
+it. The figures are from the release run of release 1.4, commit 5cd30c7,
 which ran sign-off on both levels and then the hand-off. Release 1.4 lays
 out the design of release 1.3 again from its RTL, with four mends of faults
 against the Interface specification, the ECO stage's rounds for
-setup-starved inputs and long band runs, and the clock tap of the east port
-registers aimed at the ingress registers' mean. It keeps release 1.3's
+setup-starved inputs and long band runs, the clock tap of the east port
+registers aimed at the ingress registers' mean, and the spare flop at the
+head of a scan chain on its register's leaf. It keeps release 1.3's
 outline and budgets, and every figure of the layout below was read again
 from that run, the pin spans included. A figure that names ``bank_full8`` or
 ``top_full5`` is from the layout of commit c93d92a and was not read again.
@@ -145,9 +146,9 @@ direction's figure.
 Every input and output of the core domain is registered at the port, and
 the registers on port paths must stand within 42 ps of the mean arrival at
 every corner. Sign-off's clock check in the release run of release 1.4,
-commit cbeb144, reads 39.1 ps at TT and 37.3 ps at FF, but 48.9 ps at SS,
-over the limit, at ``spare_g000_flop_0``. That flop is the first of the
-``scan_in[8]`` chain and the only one of the 166 port registers over it.
+commit 5cd30c7, reads 20.8 ps at SS, at ``spare_g000_flop_0``, the first
+flop of the ``scan_in[8]`` chain, and 29.1 ps at TT and 35.5 ps at FF, at
+``u_egress.credit_port``, over the 166 port registers.
 The partition chains'
 ``scan_in[7:0]`` and ``scan_out[7:0]`` have no setup check in ``func``,
 since they are timed in ``shift`` (see Constraints).
@@ -475,81 +476,82 @@ sees it fail on a report that has lost a slack line.
      - Hold, abstract less routed
    * - ``req_valid``
      - SS
-     - 1,161.4
-     - +8.4
-     - -910.1
-     - -10.4
+     - 1,202.9
+     - +8.7
+     - -930.3
+     - -10.5
    * - ``req_group[31]``
      - SS
-     - 1,188.7
-     - +9.8
-     - -921.4
-     - -11.4
+     - 1,167.5
+     - +9.5
+     - -908.6
+     - -11.0
    * - ``res_credit``
      - SS
-     - 1,224.6
-     - +9.5
-     - -943.3
-     - -11.1
+     - 1,217.2
+     - +9.2
+     - -937.7
+     - -10.8
    * - ``res_valid``
      - SS
-     - -994.8
-     - -12.4
-     - 1,190.4
-     - +9.8
+     - -1,010.2
+     - -12.1
+     - 1,216.8
+     - +8.9
    * - ``res_pointer[0]``
      - SS
-     - -1,012.6
-     - -13.1
-     - 1,219.7
-     - +9.7
+     - -1,008.0
+     - -12.2
+     - 1,212.9
+     - +8.8
    * - ``psel``
      - SS
-     - 4,279.5
-     - -12.8
-     - -46.4
-     - +9.8
+     - 4,287.1
+     - -13.9
+     - -48.1
+     - +10.5
    * - ``prdata[0]``
      - SS
-     - 4,436.9
-     - +0.1
-     - 442.3
-     - -0.1
+     - 4,431.6
+     - +0.2
+     - 446.5
+     - -0.2
    * - ``scan_in[8]``
      - SS
-     - 1,142.4
-     - +6.9
-     - -908.0
-     - -9.7
+     - 1,163.2
+     - +8.9
+     - -903.0
+     - -10.6
    * - ``req_valid``
      - FF
-     - 922.1
-     - +4.5
-     - -568.1
-     - -5.6
+     - 926.9
+     - +4.9
+     - -570.6
+     - -6.0
    * - ``res_valid``
      - FF
-     - -376.3
-     - -7.3
-     - 663.8
-     - +5.6
+     - -405.8
+     - -7.2
+     - 694.8
+     - +5.1
    * - ``psel``
      - FF
-     - 4,650.6
-     - -7.4
-     - -44.5
-     - +6.3
+     - 4,656.8
+     - -7.5
+     - -45.1
+     - +6.5
    * - ``scan_in[8]``
      - FF
-     - 920.4
-     - +3.1
-     - -575.7
-     - -4.3
+     - 917.8
+     - +5.4
+     - -571.5
+     - -6.4
 
 The full table of 56 paths is ``build/handoff/mfib/abstract_ports.txt``.
-The largest difference is 13.1 ps, on the result outputs' setup at SS, where
-the abstract is pessimistic. On the request inputs the abstract reads setup
-up to 9.8 ps better and hold up to 11.4 ps worse than the routed top. The
+The largest difference is 13.9 ps, on ``psel``'s setup at SS, and the
+result outputs' setup at SS reads up to 12.2 ps worse, both where the
+abstract is pessimistic. On the request inputs the abstract reads setup up
+to 9.5 ps better and hold up to 11.0 ps worse than the routed top. The
 partition chains' ``scan_in[0]`` and ``scan_out[0]`` have hold paths only,
 in both models, so their setup false paths hold in the abstract too.
 
@@ -679,7 +681,9 @@ at the top once the tree is balanced and never on a leaf of a balance chain
 or on a clock gate's own output net. At the top a group farther than 25 um
 from that register takes a clock buffer of its own halfway between the
 register and the group (``clock_spare_gNNN``, 26 of them from commit
-18b0580). In the layout of the
+18b0580). A spare flop that a port reaches, such as ``spare_g000_flop_0`` at
+the head of the ``scan_in[8]`` chain, is a port register and hangs on its
+register's leaf without that buffer. In the layout of the
 release run of release 1.4 all 44 of the partition's spare flops sit behind
 gates, and 21 of the top's 148 on ungated ``clk`` leaves.
 
@@ -801,17 +805,18 @@ Known limits
      - Figure
      - Source
    * - Setup and hold margins of the top in sign-off
-     - +16.0 ps at SS (``scan_in[8]``), +9.7 ps at FF (``scan_in[8]``)
-     - sign-off's slack check, release run of release 1.4, commit cbeb144
+     - +8.0 ps at SS (``req_source[27]``), +11.7 ps at FF (the result
+       port's scan path)
+     - sign-off's slack check, release run of release 1.4, commit 5cd30c7
    * - Flat timing with the routed partitions inside
-     - setup +12.0 ps at SS, hold +9.4 ps at FF; on the layout of
+     - setup +9.3 ps at SS, hold +9.4 ps at FF; on the layout of
        commit 1617ca6 the result outputs' hold read +13.0 ps at FF against
        the late reference, where sign-off read +69.6 ps against the early
-       one (+61.2 ps in the release run of release 1.4)
+       one (+76.9 ps in the release run of release 1.4)
      - own check ``check-flat-timing``, release run of release 1.4, commit
-       cbeb144, and layout of commit 1617ca6
+       5cd30c7, and layout of commit 1617ca6
    * - Abstract against the routed top
-     - up to 13.1 ps on the port paths timed
+     - up to 13.9 ps on the port paths timed
      - ``make handoff-compare``, release run of release 1.4
    * - Static drop, macros at the specification's figures
      - within the 3% limit at 1.25 times full load, an estimate

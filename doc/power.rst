@@ -8,7 +8,7 @@ through the M9 to M5 grid, and each partition draws through its own M6
 supply pins from the top's M7 straps.
 
 The figures below are from ``make handoff`` in the release run of release 1.4,
-commit cbeb144 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+commit 5cd30c7 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
 clean checkout). It read the dumps that ``make check-power-ratios``
 left in ``build/power`` on the same layout. The power tables are
 ``build/handoff/power/power.txt`` (target ``handoff-power``) and the drop table
@@ -30,7 +30,7 @@ Loads and activity
   of each copy (``u_bank0`` to ``u_bank3``) in turn. The top is read with the
   partitions as their Liberty abstract, which carries no power, so each level
   counts only its own cells.
-* The two levels add up to 48.024 mW of standard cells at full load, the
+* The two levels add up to 47.871 mW of standard cells at full load, the
   figure of the flat session of the power ratio check.
 * A macro's enable rate is the share of ``clk`` edges at which its enable is
   high (``ce_in``, or either of ``ren_in`` and ``wen_in`` of a register file).
@@ -58,29 +58,29 @@ the mean of the four copies, in mW.
      - Macros, specification
    * - top
      - full
-     - 8.48
-     - 8.67
-     - 16.07
-     - 33.21
+     - 8.47
+     - 8.57
+     - 16.01
+     - 33.05
      - 100%
-     - 70.99
+     - 70.98
      - 12.40
    * - top
      - quarter
      - 4.27
-     - 2.82
-     - 5.61
-     - 12.70
-     - 38.2%
-     - 19.63
+     - 2.80
+     - 5.66
+     - 12.72
+     - 38.5%
+     - 19.62
      - 3.51
    * - top
      - idle
      - 2.75
      - 0.69
-     - 1.43
-     - 4.88
-     - 14.7%
+     - 1.49
+     - 4.94
+     - 14.9%
      - 3.22
      - 0
    * - partition
@@ -111,11 +111,11 @@ the mean of the four copies, in mW.
      - 1.16
      - 0
 
-With its four partitions the block's standard cells draw 18.12 mW (37.7%)
-at quarter load and 5.24 mW (10.9%) at idle, within the specification's
+With its four partitions the block's standard cells draw 18.14 mW (37.9%)
+at quarter load and 5.30 mW (11.1%) at idle, within the specification's
 limits of 40% and 15%. The partitions stop their clocks at the root gate
 when idle. At the top the trunk and the tree above the gates still run in
-every clock and make 2.75 of its 4.88 mW at idle. The balance chains of
+every clock and make 2.75 of its 4.94 mW at idle. The balance chains of
 small buffers and the group gates over the slot gates brought this down
 from 6.40 mW on the layout of commit f6fdf49 (run record power-1). The
 Liberty macro power at idle is the macros' leakage.
@@ -219,12 +219,12 @@ the figures above:
      - 17.97
      - 10.11
    * - Top with its four partitions
-     - 65.74
-     - 190.9
-     - 100.9
+     - 65.77
+     - 190.7
+     - 100.7
 
-The sign-off figures are from the release run of release 1.4, commit cbeb144
-(the partition 8.20 mW, the top 65.74 mW).
+The sign-off figures are from the release run of release 1.4, commit 5cd30c7
+(the partition 8.20 mW, the top 65.77 mW).
 The full-load columns add the tables above.
 
 IR drop
@@ -270,23 +270,23 @@ figures at 1.25 times full load are the full-load figures times 1.25.
      - clock feed of the aging memory's read gate, (173.7, 93.4) um
    * - top
      - VDD
-     - 8.72
-     - 1.246%
-     - 1.557%
+     - 8.76
+     - 1.252%
+     - 1.564%
      - 2.0%
-     - 0.824%
+     - 0.821%
      - a key file's clock driver at the head's east side, (263.1, 59.1) um
    * - top
      - VSS
-     - 7.97
-     - 1.138%
-     - 1.423%
+     - 8.01
+     - 1.144%
+     - 1.430%
      - 2.0%
-     - 0.929%
+     - 0.928%
      - the same driver, (263.1, 58.9) um
 
-The two levels' drops add. At 1.25 times full load their sum is 1.941% on
-VDD and 1.722% on VSS, against the specification's 3% a rail, and each
+The two levels' drops add. At 1.25 times full load their sum is 1.948% on
+VDD and 1.729% on VSS, against the specification's 3% a rail, and each
 level stays within its own share. The table script (``scripts/ir_table.py``)
 judges both. ``handoff-ir`` fails with a ``FAIL ir-table`` line when a
 level's drop at 1.25 times full load is over its share or a rail's sum is
@@ -299,7 +299,7 @@ drops of release 1.3 and to fail, each with its own ``FAIL`` line, on the
 partition at 0.450% on VDD, on a VSS sum of 3.350% with shares of 1.0% and
 2.5%, and on an empty file, a short line and a missing rail.
 
-The sign-off column is from the release run of release 1.4, commit cbeb144. The top's figure must come from a whole run, since the partitions'
+The sign-off column is from the release run of release 1.4, commit 5cd30c7. The top's figure must come from a whole run, since the partitions'
 power joins the top only there.
 
 .. figure:: ../runs/mfib_ir.png

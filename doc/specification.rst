@@ -1379,7 +1379,11 @@ How a spare sits
   takes a ``BUFx12`` of its own halfway between that register and the
   group, so that the leaf carries half the run and the buffer the other
   half. With the buffer beside the register, driving the whole run, two
-  spare flops read 60.7 ps of clock slew at TT, over the 60 ps limit. The stage fails if a spare flop has no clock before the tree
+  spare flops read 60.7 ps of clock slew at TT, over the 60 ps limit. A
+  spare flop that a port reaches, such as the head of a scan chain, is a
+  port register and takes no buffer, however far it stands, since the
+  buffer's delay put it 49 ps after the mean arrival at SS, over the port
+  skew limit of 42 ps. It hangs on its register's leaf. The stage fails if a spare flop has no clock before the tree
   or no register of its clock is left. A fix that needs
   another leaf moves the flop's clock pin onto the leaf of a register of
   that clock (``clk:REGISTER`` in the script).

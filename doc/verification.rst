@@ -228,8 +228,9 @@ clocks accepted a lookup. Because the
 keys are few (60 groups, 18 sources), the banks' shares of probes differ from a
 quarter by up to 3.5 points in seed 1 and 4.9 in seed 2, and the (\*,G) updates
 by more. We tried twice the groups (120), which gave 960 and 966 at seeds 1 and
-2 and added 2 s to the run, and did not keep it. The rate goal stays at 1,000
-lookups per 1,000 clocks and is open in ``signoff/pending``.
+2 and added 2 s to the run, and did not keep it. The rate goal of 1,000
+lookups per 1,000 clocks is met at the sign-off seed since release 1.2, with
+the update path (run record throughput-4).
 
 Seeds 4 and 5 on the RTL of release 1.0 give 997 and 1000. The fourth attempt
 at the rate goal, probes sent ahead, ran the locked bench on its own RTL and

@@ -11,7 +11,7 @@ has a test (``make fault-tests``) and a patch that puts it back (``make
 fault-mutants``). The tests were also run by hand on the RTL of commit
 0604042, where each failed (Verification, Interface fault tests).
 
-Three release runs were needed. Each was ``make signoff THREADS=8
+Five release runs were needed. Each was ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` in a clean clone.
 
 First run (commit 30473be)
@@ -108,10 +108,84 @@ release 1.3: the flow hangs each spare flop on the leaf of its nearest
 register, a far group through a buffer halfway there, and this one lands
 late. The check of the fix read the arrivals of the east and ingress
 registers alone and missed it. The item is listed in ``signoff/pending``,
-so release 1.4 is not signed off and release 1.3 stays the release. The fix
-to come balances a spare flop that heads a chain from a scan input with the
-port registers; it needs a layout run and a release run, which did not fit
-into this session.
+so this run did not sign release 1.4 off. The own checks of the run all
+passed, and every bad input failed as it must. Its hand-off passed, with
+24 files in the manifest. The make target ended with an error for the top's
+sign-off alone, after 1 h 48 min.
+
+Fourth run (commit e03b250)
+---------------------------
+
+The head of the top's scan chain 8 is a spare flop, whose group stands
+45 um from its nearest register, beyond the flow's 25 um reach for a spare
+flop's clock. Its group took a clock buffer halfway to that register, and
+that buffer's delay put the flop 37 ps after the register's leaf. Commit
+e03b250 hangs a spare flop that a port reaches (through its scan input,
+data input or output, past buffers) on its register's leaf whatever the
+distance, since it is then a port register. The other spare flops keep
+their buffers. The partition has no such flop, and its layout did not
+change.
+
+The new top layout was judged first in a build of its own (``devD``) with
+sign-off's slack check alone and the register arrivals of its
+``sta.tsv``, which the clocks check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit cbeb144
+     - Commit e03b250
+   * - ``spare_g000_flop_0`` from the mean, SS, TT, FF
+     - +48.9, +39.1, +32.4 ps
+     - +20.8, +19.0, +17.2 ps
+   * - Its leaf's registers (``u_ingress.in_source[25]``), SS
+     - +12.2 ps
+     - +17.3 ps
+   * - Worst port register at FF (``u_egress.credit_port``)
+     - -37.3 ps
+     - -35.5 ps
+   * - Clock slew at TT, worst pin
+     - 38.0 ps
+     - 36.6 ps
+   * - Top setup at SS, hold at FF
+     - +16.0, +9.7 ps
+     - +8.0 (``req_source[27]``), +11.7 ps
+
+The setup margin fell to the 8 ps aim. The worst path is now a request
+input, whose hold buffers at FF leave it little room at SS, and the new
+layout's repair placed 676 more cells at the top. Flat timing read setup
++9.3 ps at SS and hold +9.4 ps at FF.
+
+Clone ``rel14d``, started at 03:08. The partition passed every check, with
+the figures of the third run. The top passed every port skew item and
+failed the ``clocks`` check only on the pending row, under which nothing
+failed any more::
+
+    FAIL  clocks       16 of 17 items passed, 2578 s
+            fail pending/port_skew/func/SS/clk: nothing fails under the pending row mfib:clocks:port_skew/func/SS/clk: remove the row
+    SIGNOFF FAIL mfib (not signed off): 29 passed; failed: clocks; not applicable: lock, frozen, antenna, faults
+
+Commit 5cd30c7 removes the row.
+
+Fifth run (commit 5cd30c7)
+--------------------------
+
+Clone ``rel14e``, started at 04:33 and rebuilt from the RTL. Its layout
+is byte for byte that of the fourth run and of ``devD`` (final DEF and
+netlist of both levels equal), and every sign-off figure equals the fourth
+run's. Both levels passed::
+
+    SIGNOFF PASS mfib_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  clocks       16 of 16 items passed, 2982 s
+    PASS  mutants      2 of 2 items passed, 3826 s
+    PASS  drc          3 of 3 items passed, 4657 s
+    PASS  record       29 of 29 items passed, 0 s
+    figures: ... power_mw=65.767 period_ns=0.84 setup_slack_ns=0.008031 hold_slack_ns=0.011656 ...
+    SIGNOFF PASS mfib: 30 passed; not applicable: lock, frozen, antenna, faults
+
+Release 1.4 is signed off at this commit. The table compares it with
+release 1.3 and the third run.
 
 .. list-table::
    :header-rows: 1
@@ -119,46 +193,60 @@ into this session.
    * - Figure
      - Release 1.3
      - Commit cbeb144
+     - Commit 5cd30c7
    * - Partition setup, hold (sign-off)
      - +55.1, +9.6 ps
+     - +74.8, +8.5 ps
      - +74.8, +8.5 ps
    * - Top setup, hold (sign-off)
      - +20.0, +12.2 ps
      - +16.0 (``scan_in[8]``), +9.7 ps
+     - +8.0 (``req_source[27]``), +11.7 ps
    * - Flat timing, setup at SS, hold at FF
      - +10.5, +10.5 ps
      - +12.0, +9.4 ps
+     - +9.3, +9.4 ps
    * - Port registers from the mean, worst at SS, TT, FF
      - 38.3 ps worst (FF)
      - **48.9**, 39.1, 37.3 ps
+     - 20.8, 29.1, 35.5 ps
    * - Synthesized cells, partition and top
      - 10,006 and 58,468
      - 10,032 and 59,162 (98,724 with the partitions)
+     - 10,032 and 59,162
    * - Top power (sign-off, TT)
      - 64.75 mW
      - 65.74 mW
+     - 65.77 mW
    * - Power ratios, quarter and idle
      - 37.2%, 10.7% of 45.23 mW
      - 37.7%, 10.9% of 48.03 mW
+     - 37.9%, 11.1% of 47.87 mW
    * - SLVT share, partition and top
      - 2.5%, 14.4%
      - 4.3%, 16.6%
+     - 4.3%, 17.1%
    * - Static drop at 1.25 times full load, sum of both levels
      - 1.813% VDD, 1.852% VSS
      - 1.941% VDD, 1.722% VSS (partition 0.384% VDD, share 0.4%)
+     - 1.948% VDD, 1.729% VSS (partition 0.384% VDD, share 0.4%)
    * - Mutants, top
      - 27 of 30, 19 of 20
+     - 26 of 30, 19 of 20
      - 26 of 30, 19 of 20
    * - Workload at seeds 1 to 5, routed netlists
      - 1000, 999, 999, 999, 1000
      - 1000, 999, 999, 999, 1000
+     - 1000, 999, 999, 999, 1000
 
-The own checks of the run all pass, and every bad input fails as it must.
-Its hand-off passed, with the drop table at 1.25 times full load above and
-24 files in the manifest. The make target ended with an error for the
-top's sign-off alone, after 1 h 48 min. The workload figures on the routed
-netlists come from ``make -j5 netlist-workloads`` in ``devC``, whose
-netlists are those of this run.
+The own checks of the fifth run all pass, and every bad input fails as it
+must. Its hand-off passed, with the drop table at 1.25 times full load above
+and 24 files in the manifest, and its power, drop and abstract tables equal
+the fourth run's. The make target ended without an error after 2 h 2 min,
+on a machine that ran the fourth run's own checks and a landing check run
+beside it. The workload figures on the routed netlists of this layout come
+from ``make -j5 netlist-workloads`` in ``devD``, whose netlists are those of
+this run.
 
 Not run: the trial ECOs of release 1.3, which belong to its layout, and no
 new trial on this layout.

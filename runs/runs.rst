@@ -953,6 +953,36 @@ own timing after global placement and repair, not from sign-off.
      - not recorded
      - 0
      - 26,017 and 178,686 die
+   * - `release-1.4`_ (spare flop on its leaf, build ``devD``)
+     - e03b250
+     - mfib
+     - GDS, sign-off slack
+     - +8.0
+     - 0
+     - +11.7
+     - not recorded
+     - not run
+     - 178,686 die
+   * - `release-1.4`_ (fourth run, clone ``rel14d``)
+     - e03b250
+     - both
+     - sign-off: partition PASS, top FAIL on ``clocks`` (the pending row alone, nothing under it)
+     - +74.8 / +8.0
+     - 0
+     - +8.5 / +11.7
+     - not recorded
+     - 0
+     - 26,017 and 178,686 die
+   * - `release-1.4`_ (fifth run, clone ``rel14e``)
+     - 5cd30c7
+     - both
+     - GDS, release sign-off: SIGNOFF PASS at both levels
+     - +74.8 / +8.0
+     - 0
+     - +8.5 / +11.7
+     - not recorded
+     - 0
+     - 26,017 and 178,686 die
    * - `mix-keys-1`_
      - 30473be
      - mfib

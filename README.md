@@ -10,24 +10,21 @@ on a credit link. Software fills the table and the filters over APB. The top
 `mfib` holds the head and four copies of the hardened partition `mfib_bank`
 (61 SRAM macros in all), in an 8:1 strip of 1,196.75 x 149.31 um.
 
-![Top level routed, with fill and its spare groups marked (release 1.4 candidate, commit cbeb144)](runs/mfib_spares.png)
+![Top level routed, with fill and its spare groups marked (release 1.4, commit 5cd30c7)](runs/mfib_spares.png)
 
-**Status: release 1.3, commit 0604042, stays the signed-off release.**
-Release 1.4 mends four RTL faults of release 1.3 and was laid out again.
-Its release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a
-clean checkout of commit cbeb144, gave SIGNOFF PASS for the partition and
-SIGNOFF FAIL for the top on one item of the `clocks` check: a spare flop at
-the head of a top scan chain stands 48.9 ps from the mean clock arrival at
-SS (limit 42). That item is listed in `signoff/pending`, every other check
-of both levels passes, and the own checks and the hand-off pass (run record
-release-1.4). The table below gives that run's figures. Later commits
-change documents, `signoff/pending`, run records and pictures only.
+**Status: release 1.4, commit 5cd30c7, is signed off.** Release 1.4 mends
+four RTL faults of release 1.3 and was laid out again. Its release run,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 5cd30c7, gave SIGNOFF PASS at both levels, and the own checks and the
+hand-off pass (run record release-1.4). The table below gives that run's
+figures. Later commits change documents, run records and pictures only.
 Releases 1.0 to 1.3 stay buildable from their commits. The tags
-`release-1.0`, `release-1.1`, `release-1.2`, `release-1.3`,
-`attempt-probes-ahead` and `attempt-spares-1` name commits 4710770, 348bfe4,
-04edf5f, 0604042, 0119f6e and 6387f12 (the first release run of 1.3, which
-failed the top's clocks check), and `candidate-1.4` names cbeb144; a clone
-without them can set them again from these.
+`release-1.0` to `release-1.4`, `attempt-probes-ahead` and
+`attempt-spares-1` name commits 4710770, 348bfe4, 04edf5f, 0604042,
+5cd30c7, 0119f6e and 6387f12 (the first release run of 1.3, which failed the
+top's clocks check), and `candidate-1.4` names cbeb144 (the third release run
+of 1.4, which failed the same check); a clone without them can set them
+again from these.
 
 ## Release 1.4
 
@@ -51,12 +48,15 @@ without them can set them again from these.
   on (`make fault-mutants`). Each test also failed on the RTL of release 1.3.
 - Both levels were laid out again from the RTL. The partition's clock tree
   came out two levels deeper (9 levels, 343 buffers, against 7 and 249) and
-  the top's about 84 ps later than in release 1.3. Two flow changes followed
-  from the release runs: the top's ECO stage takes setup-starved inputs'
-  hold buffers to SLVT and repairs nets longer than 35 um with their
-  drivers timed 10% later (run record top-eco-3), and the east tap of the
-  port registers is balanced to the ingress registers' mean without the
-  head's routing offset (run record release-1.4).
+  the top's about 84 ps later than in release 1.3. Three flow changes
+  followed from the release runs. The top's ECO stage takes setup-starved
+  inputs' hold buffers to SLVT and repairs nets longer than 35 um with their
+  drivers timed 10% later (run record top-eco-3). The east tap of the port
+  registers is balanced to the ingress registers' mean without the head's
+  routing offset. A spare flop that a port reaches, such as the head of a
+  scan chain, hangs on its register's leaf with no clock buffer of its own,
+  which took the top's worst port register at SS from 48.9 to 20.8 ps (run
+  record release-1.4).
 - The static drop table at 1.25 times full load now fails on a broken share
   or sum (`make ir-table-test`), and the landing checks run coverage at both
   levels (run record ci-coverage-1).
@@ -89,7 +89,7 @@ without them can set them again from these.
 
 ## Targets and results
 
-Sign-off figures are those of the release run of commit cbeb144
+Sign-off figures are those of the release run of commit 5cd30c7
 (`build/signoff/mfib_bank`, `build/signoff/mfib` of the release clone). The
 own checks and the hand-off ran in the same build.
 
@@ -102,33 +102,33 @@ own checks and the hand-off ran in the same build.
 | Probe round trip at the farthest bank | at most 9 clocks | 9 (9 at an idle bank) | bench `latency` |
 | Setup at SS, partition | 0.840 ns | +74.8 ps (aim +8 ps) | release run |
 | Hold at FF, partition | 0 | +8.5 ps (aim +5 ps) | release run |
-| Setup at SS, top | 0.840 ns | +16.0 ps, `scan_in[8]` into the first flop of its chain (aim +8 ps) | release run |
-| Hold at FF, top | 0 | +9.7 ps, `scan_in[8]` at FF (aim +5 ps) | release run |
-| Flat timing, top with the routed partitions | 0 | setup +12.0 ps at SS, hold +9.4 ps at FF (+19.7 ps at SS) | own check `check-flat-timing` |
+| Setup at SS, top | 0.840 ns | +8.0 ps, `req_source[27]` into its ingress register (aim +8 ps) | release run |
+| Hold at FF, top | 0 | +11.7 ps, the result port's scan path from `out_data[22]` to `out_data[13]` (aim +5 ps) | release run |
+| Flat timing, top with the routed partitions | 0 | setup +9.3 ps at SS, hold +9.4 ps at FF (+19.7 ps at SS) | own check `check-flat-timing` |
 | Cells, partition (planned 10,000) | at most 20,000 | 10,032 at synthesis | release run |
 | Cells, top (planned 55,000) | at most 110,000 | 59,162 at synthesis (98,724 with the partitions) | release run |
 | Die area | at most 26,500 and 180,000 um² | 26,017 and 178,686 um² | release run |
 | Outline of the top | 8:1 within 1% | 8.015:1, 1,196.75 x 149.31 um | own check `check-mfib` |
 | Channels between partitions | at most 12 um | 4.21 um | own check `check-channels` |
-| Port registers from the mean clock arrival (R11) | within 42 ps | **48.9 ps at SS** at `spare_g000_flop_0`, the head of scan chain 8 (listed in `signoff/pending`); 39.1 ps at TT (the same flop) and 37.3 ps at FF (`u_egress.credit_port`); partition 8.1 ps | release run |
-| Clock slew at a register pin, TT | at most 60 ps | top 38.0 ps, partition 43.2 ps (both at spare flops) | release run |
+| Port registers from the mean clock arrival (R11) | within 42 ps | top 20.8 ps at SS (`spare_g000_flop_0`, the head of scan chain 8), 29.1 ps at TT and 35.5 ps at FF (`u_egress.credit_port`); partition 8.1 ps | release run |
+| Clock slew at a register pin, TT | at most 60 ps | top 36.6 ps, partition 43.2 ps (both at spare flops) | release run |
 | Static IR drop, partition share | 0.4% | 0.077% VDD, 0.062% VSS at sign-off's power | release run |
-| Static IR drop, top share | 2.0% | 0.93% VSS, 0.82% VDD from the bumps at sign-off's power of 65.74 mW | release run |
-| SLVT share | at most 35% per level | partition 4.3%, top 16.6% (routed, spares counted) | own check `check-slvt` |
+| Static IR drop, top share | 2.0% | 0.93% VSS, 0.82% VDD from the bumps at sign-off's power of 65.77 mW | release run |
+| SLVT share | at most 35% per level | partition 4.3%, top 17.1% (routed, spares counted) | own check `check-slvt` |
 | Flops behind clock gates | at least 92% | partition 99.8% of 3,688, top 97.5% of 11,749 (routed, spares counted) | own check `check-gating` |
 | Scan chains shift end to end | every chain | 12 of 12 at the routed top (26,501 flops), 2 of 2 in the partition (3,688) | own check `check-scan` |
-| Idle and quarter-load power against full load | at most 15% and 40% | idle 10.9%, quarter 37.7% of 48.03 mW | own check `check-power-ratios` |
-| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.941% VDD, 1.722% VSS; partition 0.384% and 0.299% (share 0.4%), top 1.557% and 1.423% (share 2.0%) | `make handoff` in the release build, judged by its table |
-| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,064 and 278,346 markers in the 12 and 15 rules that stock blocks break too | release run |
+| Idle and quarter-load power against full load | at most 15% and 40% | idle 11.1%, quarter 37.9% of 47.87 mW | own check `check-power-ratios` |
+| Static IR drop at 1.25 times full load, both levels (estimate, macros at the specification's figures) | 3% a rail | 1.948% VDD, 1.729% VSS; partition 0.384% and 0.299% (share 0.4%), top 1.564% and 1.430% (share 2.0%) | `make handoff` in the release build, judged by its table |
+| Router violations and design rules | none | 0 judged at both levels; the deck ran on 53 of 264 windows of the partition and 360 of 1,800 of the top, and does not judge 32,064 and 277,608 markers in the 12 and 15 rules that stock blocks break too | release run |
 | Memory BIST and every bench run in gate-level simulation | passes | 24 of 24 at each level, synthesized and final netlists | release run |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | release run |
 | Coverage, partition | 90% lines and branches | 100% lines, 98.2% branches | release run |
 | Coverage, top | 90% lines and branches | 99.7% lines, 98.4% branches | release run |
-| Equivalence of netlist and RTL | proved | passes at both levels; 141 of 38,169 compare points of the top and 264 of 12,279 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
+| Equivalence of netlist and RTL | proved | passes at both levels; 140 of 38,169 compare points of the top and 264 of 12,279 of the partition rest on 20,000 random cycles, not a proof (Verification, Equivalence) | release run |
 | Spare cells, partition | 1.5 to 5% of the cells, every logic cell within 45 um of a complete group | 22 groups, 330 spares and 22 ties (3.3% of the synthesized cells); every logic cell within 42.5 um | own check `check-spares-mfib_bank` |
-| Spare cells, top | as above | 74 groups, 1,110 spares and 74 ties (1.9%); every logic cell within 42.3 um | own check `check-spares-mfib` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL on the port skew item alone, which `signoff/pending` lists (commit cbeb144, release bars) | release run |
+| Spare cells, top | as above | 74 groups, 1,110 spares and 74 ties (1.9%); every logic cell within 41.0 um | own check `check-spares-mfib` |
+| Sign-off | SIGNOFF PASS at every level | **PASS** at both levels (commit 5cd30c7, release bars) | release run |
 
 The partition is about its first estimate and the top about three times
 its own. We neither padded the partition nor cut function from the head, and
@@ -149,7 +149,7 @@ four mends of release 1.4 and the partition's new view give 10,032 and
 Closed at this commit:
 
 - Specification (`doc/interface.rst`, `doc/specification.rst`), integration
-  notes, power notes, design review table (findings R1 to R65), floorplan,
+  notes, power notes, design review table (findings R1 to R66), floorplan,
   constraint and verification notes, throughput model and its notes.
 - Full RTL of both levels with all 61 macros; the sequencer retires a
   (\*,G) lookup at once and sends its aging update on the update path to a
@@ -173,17 +173,7 @@ Closed at this commit:
 - The release run of both levels from a clean checkout with the release
   bars (release 1.4 above, releases 1.3, 1.2, 1.1 and 1.0 before it).
 
-Open, in `signoff/pending`:
-
-- The top's port skew at SS: `spare_g000_flop_0` heads the top's scan chain
-  8, so sign-off counts it as a port register of `scan_in[8]`, and it stands
-  48.9 ps after the mean clock arrival (limit 42). The flow hangs each spare
-  flop on the leaf of its nearest register, a far group through a buffer
-  halfway there, and this one came out the latest port register (35.9 ps in
-  release 1.3). Release 1.4 is therefore not signed off. The fix to come
-  balances a spare flop that heads a chain from a scan input with the port
-  registers, and needs a layout run and a release run (run record
-  release-1.4).
+Open, in `signoff/pending`: nothing.
 
 Open, as work to do:
 
@@ -209,20 +199,20 @@ Items of the plan that were not met:
 
 Weak points, listed:
 
-- The top's setup and hold margins are +16.0 ps and +9.7 ps
-  in sign-off, and flat timing reads setup +12.0 ps at SS and hold
-  +9.4 ps at FF. The request inputs' window between hold at FF and
-  setup at SS is the narrowest of the top, and it follows the clock tree.
-- Apart from the spare flop that `signoff/pending` lists, the top's port
-  registers stand within 37.3 ps of the mean clock arrival (limit 42), the
-  result port and credit registers early at FF. The head's clock tree came
-  out about 84 ps later than in release 1.3 for the same flow, and the east
-  tap then needed one more balance stage than the flow's estimate gave it.
-  The tap of the east port registers is now aimed at the ingress registers'
-  estimated mean, the other taps and the partitions at that mean less 25 ps,
-  figures read from the routed layouts of single runs (run records
-  release-1.3 and release-1.4). A stage is 33 ps at SS, so a layout change
-  can move a tap by up to half a stage.
+- The top's setup and hold margins are +8.0 ps and +11.7 ps in sign-off,
+  setup just at its 8 ps aim, and flat timing reads setup +9.3 ps at SS and
+  hold +9.4 ps at FF. The request inputs' window between hold at FF and
+  setup at SS is the narrowest of the top, and it follows the clock tree:
+  the worst input, `req_source[27]`, runs through a chain of hold buffers.
+- The top's port registers stand within 35.5 ps of the mean clock arrival
+  (limit 42), the result port and credit registers early at FF. The head's
+  clock tree came out about 84 ps later than in release 1.3 for the same
+  flow, and the east tap then needed one more balance stage than the flow's
+  estimate gave it. The tap of the east port registers is now aimed at the
+  ingress registers' estimated mean, the other taps and the partitions at
+  that mean less 25 ps, figures read from the routed layouts of single runs
+  (run records release-1.3 and release-1.4). A stage is 33 ps at SS, so a
+  layout change can move a tap by up to half a stage.
 - The partition's clock tree came out two levels deeper than in release 1.3
   (9 levels and 343 buffers, against 7 and 249), with its latency 45 ps
   longer. Its worst static drop at 1.25 times full load, at a leaf clock
@@ -267,7 +257,9 @@ Weak points, listed:
 - Sign-off's netlist-to-RTL comparison leaves compare points of both levels
   to random simulation rather than proof (Verification, Equivalence).
 - The spare flops' clock pins are the slowest of both levels (43.2 ps
-  at TT in the partition and 38.0 ps at the top, limit 60).
+  at TT in the partition and 36.6 ps at the top, limit 60). The spare flop
+  at the head of the top's scan chain 8 hangs on a leaf whose buffer stands
+  45 um away.
 - A hand-mutated idle condition without the update credits lost no update
   and changed no aging bit in our runs, since the queues drain inside the
   idle's 4-clock margin. Only `update_idle_margin` kills it (`make
